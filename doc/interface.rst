@@ -1,0 +1,127 @@
+Gila-HDR interface
+==================
+
+This document gives what you see at the ports and registers of
+`gila_hdr`, enough to build a testbench or a driver from it. The
+function behind it is in the Gila-HDR specification.
+
+Ports
+-----
+
+=================  =====  ======  =====  ==========================================
+port               dir    width   clock  meaning
+=================  =====  ======  =====  ==========================================
+`clk`              in     1              core clock, 85 MHz, southwest corner
+`rst_n`            in     1       async  core reset, active low
+`pclk`             in     1              APB clock, 50 MHz, asynchronous to `clk`
+`presetn`          in     1       async  APB reset, active low
+`lexp_tdata`       in     24      clk    long exposure, two 12-bit pixels
+`lexp_tuser`       in     1       clk    first beat of a long frame
+`lexp_tlast`       in     1       clk    last beat of a long row
+`lexp_tvalid`      in     1       clk
+`lexp_tready`      out    1       clk
+`sexp_tdata`       in     24      clk    short exposure, two 12-bit pixels
+`sexp_tuser`       in     1       clk    first beat of a short frame
+`sexp_tlast`       in     1       clk    last beat of a short row
+`sexp_tvalid`      in     1       clk
+`sexp_tready`      out    1       clk
+`hdr_tdata`        out    40      clk    merged output, two U16.4 pixels
+`hdr_tuser`        out    1       clk    first beat of an output frame
+`hdr_tlast`        out    1       clk    last beat of an output row
+`hdr_tvalid`       out    1       clk
+`hdr_tready`       in     1       clk    registered at the port
+`apb_paddr`        in     12      pclk   byte address, bits [1:0] ignored
+`apb_psel`         in     1       pclk
+`apb_penable`      in     1       pclk
+`apb_pwrite`       in     1       pclk
+`apb_pwdata`       in     32      pclk
+`apb_prdata`       out    32      pclk   from flops
+`apb_pready`       out    1       pclk   from a flop
+`apb_pslverr`      out    1       pclk   from a flop
+`test_mode`        in     1       static 1 in scan modes: bypasses reset synchronizers
+`scan_en`          in     1       static 1 during scan shift; opens every clock gate
+`scan_in`          in     8              scan chain inputs
+`scan_out`         out    8              scan chain outputs (tied low before stitching)
+=================  =====  ======  =====  ==========================================
+
+The AXI4-Stream ports follow the usual rule: a beat transfers at a rising
+edge of `clk` where `tvalid` and `tready` are both high. `tvalid` of an
+input may rise and fall freely; the block never waits for `tvalid` before
+raising `tready`. `hdr_tvalid` stays high with stable data until the beat
+is taken.
+
+APB registers
+-------------
+
+Every register is 32 bits wide; unlisted bits read 0 and are ignored on
+write. Shadow registers read back the shadow value, not the committed
+one. Every access completes with no wait state (`apb_pready` high in the
+first access cycle), except the waits named below.
+
+=======  ===============  ====  ==========  ===================================================
+offset   name             kind  reset       fields
+=======  ===============  ====  ==========  ===================================================
+0x000    `ID`             RO    0x47480100  block identifier and version
+0x004    `CONFIG`         RO    N           [5:0] `NOISE_SEGMENTS` of this build
+0x008    `COMMIT`         W/RO  0           write [0] `REQUEST` = 1 to commit the shadow set;
+                                            read [0] `BUSY` (handshake in progress),
+                                            [1] `WAITING` (a committed set waits for a frame)
+0x00C    `STATUS`         W1C   0           [0] `LONG_ERROR`, [1] `SHORT_ERROR`,
+                                            [2] `LONG_DROPPED`, [3] `SHORT_DROPPED`,
+                                            [8] `CORE_RESET` (read only)
+0x010    `WIDTH`          shad  1920        [10:0] pixels per row; bits [2:0] read 0;
+                                            stored as 16 if below 16 and 1920 if above
+0x014    `HEIGHT`         shad  1080        [10:0] rows per frame; stored as 1 if 0
+0x018    `BLACK_LONG`     shad  0           [11:0]
+0x01C    `BLACK_SHORT`    shad  0           [11:0]
+0x020    `RATIO`          shad  0x0800      [15:0] U5.11 exposure ratio
+0x024    `SAT_KNEE`       shad  3584        [11:0] raw long code where the saturation ramp starts
+0x028    `SAT_GAIN`       shad  0x0080      [15:0] U8.8 ramp slope per code
+0x02C    `MOTION_GAIN`    shad  0x0100      [15:0] U8.8 ramp slope
+0x100    `NOISE_X[i]`     shad  2048 × i    at 0x100 + 16 × i, [15:0]; i = 0 reads 0, write ignored
+0x104    `NOISE_Y[i]`     shad  0           at 0x104 + 16 × i, [15:0]
+0x108    `NOISE_S[i]`     shad  0x0100      at 0x108 + 16 × i, [15:0]
+=======  ===============  ====  ==========  ===================================================
+
+The noise registers exist for i = 0 to `NOISE_SEGMENTS` - 1. Offset
+0x10C + 16 × i is reserved. An access to an address that holds no
+register, and a write to `ID` or `CONFIG`, completes with `apb_pslverr`
+high; such a read returns 0 and such a write changes nothing.
+
+The `STATUS` flags are set within 4 `pclk` cycles of the event on `clk`.
+`COMMIT.WAITING` follows the `clk` side with a delay of up to 3 `pclk`
+cycles.
+
+Where requests meet
+-------------------
+
+=====================================================  ================================================
+case                                                   outcome
+=====================================================  ================================================
+shadow or `COMMIT` write during a handshake            waits until the handshake is over, then completes
+shadow or `COMMIT` write while the core is in reset    `apb_pslverr`, no effect, no wait
+a handshake in progress when `rst_n` is asserted       aborted; `BUSY` clears; the commit is lost
+`presetn` during the copy or the check                 commit cancelled; committed set unchanged
+`presetn` after the acknowledge                        the committed set stands and loads at the next frame
+two commits before a frame start                       the later one replaces the earlier in the
+                                                       committed set; the frame uses the later one
+transfer and frame token in the same `clk` cycle       the frame takes the set from before that cycle;
+                                                       the new set waits for the following frame
+`STATUS` write of 1 and a new event in the same cycle  the flag stays set
+read of any register during a handshake                completes at once; shadow value
+long write and short read on one bank in one cycle     the read goes first; the write waits a cycle
+second long frame start while one waits to be paired   `lexp_tready` low until the first is paired
+short frame start with no long start waiting           waits if the long stream is idle after a
+                                                       complete frame or a reset, else discarded
+=====================================================  ================================================
+
+Reset lengths
+-------------
+
+`rst_n` must stay low for at least 3 `clk` and 3 `pclk` cycles, and
+`presetn` for at least 3 `pclk` and 6 `clk` cycles. While `rst_n` is
+low, `lexp_tready`, `sexp_tready` and `hdr_tvalid` are low. While
+`presetn` is low, `apb_pready` is low. Two `pclk` edges after `rst_n`
+rises, shadow writes are accepted again. The first `clk` cycle after the
+core's reset synchronizer releases may already accept a beat; beats
+before each stream's next `tuser` are dropped.

@@ -1,0 +1,376 @@
+Gila-HDR specification
+======================
+
+Gila-HDR merges the long and the short exposure of a staggered-HDR sensor
+into one 20-bit pixel stream. The sensor reads each row twice, the long
+exposure first and the short exposure up to 21 rows later. The block
+keeps the long rows in an SRAM delay line until their short rows arrive,
+normalizes both exposures, measures local motion over a 3-row by 5-column
+window, and blends the pair with a weight from 0 to 256. It runs on
+`clk` at 85 MHz and takes two pixels in each cycle. Configuration comes
+over APB on `pclk` (50 MHz, asynchronous to `clk`).
+
+The ports and registers, with the outcome of every collision, are
+specified in the interface document (Gila-HDR interface). This document
+gives the function, the arithmetic, the pipeline, the memories, the
+resets and the physical plan. The bit-exact reference model is
+``tb/hdr_model_pkg.sv``.
+
+Streams and pixel format
+------------------------
+
+All three streams are AXI4-Stream. A beat carries two pixels: pixel 0 is
+the even column and sits in the low bits. An input beat holds two 12-bit
+raw pixels in `tdata[11:0]` and `tdata[23:12]`. An output beat holds two
+20-bit pixels in `hdr_tdata[19:0]` and `hdr_tdata[39:20]`. `tuser`
+marks the first beat of a frame and `tlast` the last beat of a row.
+
+A frame is `HEIGHT` rows of `WIDTH` pixels, so a row is `WIDTH/2` beats
+and `WIDTH/4` quads (a quad is four pixels, two beats). `WIDTH` is a
+multiple of 8 from 16 to 1920 and `HEIGHT` is from 1 to 2047. The long
+and the short frame of a pair have the same geometry.
+
+Arithmetic
+----------
+
+Every value is an unsigned integer. U16.4 means a 20-bit value with four
+fractional bits. ``a ⊖ b`` is ``max(a - b, 0)``.
+
+Normalization (`hdr_normalize`)
+  For each raw long pixel L and raw short pixel S, with the frame's
+  parameters:
+
+  * ``Ln = (L ⊖ BLACK_LONG) << 4`` (U16.4, never saturates)
+  * ``Sc = S ⊖ BLACK_SHORT`` (12 bits)
+  * ``P = Sc * RATIO`` (28 bits, RATIO is U5.11)
+  * ``Sn = min((P + 64) >> 7, 2^20 - 1)`` (rounded half-up to U16.4,
+    then saturated)
+
+Window sums (`hdr_motion`)
+  The window of the pixel at row n and column c covers rows n-2, n-1
+  and n, and columns c-2 to c+2 of the same frame. For each of its 15
+  positions the block forms the difference ``|Ln - Sn|`` and the
+  brightness ``Sn``.
+
+  **Border rule.** A position outside the frame (a row before row 0, a
+  column before 0 or at `WIDTH` and beyond) contributes zero to both
+  sums. Rows of a frame never reach into the previous frame, and the
+  memories' contents at those rows are ignored, so unwritten words after
+  power-up never reach an output. `hdr_motion` applies the rule from
+  row-valid flags and padding items (see the pipeline below).
+
+  * ``D = Σ |Ln - Sn|`` over the window (24 bits, at most
+    15 × (2^20 - 1))
+  * ``B = Σ Sn`` over the window (24 bits)
+
+  A row cut short by a framing error ends where it was cut: the columns
+  after its last processed beat are outside the frame.
+
+Noise model (`hdr_noise_model`)
+  The threshold is a piecewise-linear function of ``Bq = B >> 8``
+  (16 bits) with `NOISE_SEGMENTS` segments (8 to 32, parameter of
+  `gila_hdr`). Segment i starts at `NOISE_X[i]`, where `NOISE_X[0]` is
+  zero and not stored.
+
+  * ``i = Σ [NOISE_X[j] <= Bq]`` for j = 1 to NOISE_SEGMENTS-1 (a count,
+    so it is defined for any order of breakpoints; for ascending
+    breakpoints it is the segment that holds Bq)
+  * ``d = Bq ⊖ NOISE_X[i]`` (16 bits)
+  * ``T = min(NOISE_Y[i] * 256 + ((d * NOISE_S[i]) >> 4), 2^24 - 1)``
+
+Weight (`hdr_weight`)
+  * ``Wm = min((min((D ⊖ T) >> 4, 65535) * MOTION_GAIN) >> 8, 256)``
+  * ``Ws = min(((L ⊖ SAT_KNEE) * SAT_GAIN) >> 8, 256)``, on the raw long
+    pixel L of the centre
+  * ``W = max(Ws, Wm)`` (0 to 256)
+
+Blend (`hdr_blend`)
+  ``Y = (W * Sn + (256 - W) * Ln + 128) >> 8`` with Ln and Sn of the
+  centre pixel. Y is U16.4 and cannot overflow 20 bits.
+
+Data flow and pipeline
+----------------------
+
+Long beats are written raw into the delay line. When a short beat of row
+n enters, the delay line is read for long rows n, n-1 and n-2 and the
+short history for short rows n-1 and n-2, so each short beat becomes an
+*item*: two columns of three long and three short raw pixels, with the
+frame's row-valid flags. Items pass the row muxes, the normalizers, the
+difference and column-sum stage and the window, then the noise model,
+the weight ramps, the blend and the output stage.
+
+Advance
+  `hdr_out_stage` holds the output register and one skid entry. The
+  port's `hdr_tready` goes only to flops at the east edge: the output
+  register's load enable and the skid control. The advance signal is the
+  inverse of the skid entry's valid flag, taken from a flop named
+  ``advance`` in `hdr_out_stage`, so it is a register output. In a cycle
+  with advance high every pipeline register from the short input to the
+  output stage loads, and a valid result of the last stage enters the
+  output stage. With advance low every pipeline register, every window
+  register and every macro read enable holds. No other skid buffer
+  exists inside the block.
+
+Items and bubbles
+  The pipeline is an ordinary valid-bit pipeline clocked on advance:
+  bubbles travel with it. The only exception is the window: its
+  registers shift only on advance with a valid item at their input, so
+  bubbles never enter the window. An item enters (is *issued*) in a
+  cycle with advance high in which the short input register holds a beat
+  that may go (see stalls below), or in which a padding item is due.
+
+Padding item
+  After the last processed beat of every row (the `tlast` beat, or the
+  last beat before a framing error cut the row) the input issues one
+  padding item before the next beat. It carries no pixel, is outside the
+  frame for the border rule, and pushes the row's last beat through the
+  window, so a row empties with no further input. A padding item
+  produces no output. While it is issued, the short input register is
+  not emptied, so `sexp_tready` is low in that cycle if that register is
+  full.
+
+Window and output framing
+  The window holds the column sums of three consecutive items. When an
+  item enters on the right, the centre item's two output pixels are
+  computed, unless the centre is a padding item. The output beat carries
+  `hdr_tuser` if the centre beat was the first beat of its frame and
+  `hdr_tlast` if the item on the right is a padding item. Every output
+  row therefore ends with `hdr_tlast`, including a row cut by a framing
+  error.
+
+Frame start and parameter switch
+  The first beat of a processed short frame (its `tuser` beat) is the
+  frame token. It is issued only when no item of the previous frame is
+  left in the pipeline between the input and the blend, which costs at
+  most the pipeline depth in advancing cycles once a frame. In the cycle
+  in which the token is issued, the frame parameter set is loaded from
+  the committed set if a commit is waiting. Every consumer stage
+  therefore switches exactly between the last pixel of one frame and the
+  first of the next, and no frame ever sees a mixture.
+
+Latency
+  An item's output leaves the blend a fixed number of advancing cycles
+  after its right neighbour was issued. After the last input beat of a
+  frame, the final `hdr_tlast` beat reaches the output register within
+  the pipeline depth plus two advancing cycles.
+
+Short-input stalls
+  A short beat in the input register is issued only when all of these
+  hold: advance is high; no padding item is due; for an even beat of
+  quad q of row n, the paired long row n has quad q in the macro (not in
+  the write queue); and, for the frame token, the pipeline is drained.
+  `sexp_tready` is high when the input register is empty or is being
+  emptied in that cycle, and low during reset. Beats of a discarded
+  frame are taken at line rate whatever the other conditions.
+
+Memories
+--------
+
+Every macro is a single-port kit SRAM behind a wrapper
+(`hdr_sram_2048x64`, `hdr_sram_1024x64`). Byte masks are tied high,
+unused data bits are written as zero, `A_DLY` is tied high and the BIST
+port is off. Each bank's read data is captured in a register at the
+bank's pins on the first advancing cycle after the read, with no logic
+in between, because the 2048-word macro's clock-to-output leaves about
+1.4 ns of the cycle.
+
+Delay line (`hdr_delay_line`)
+  Six RM_IHPSG13_1P_2048x64_c2_bm_bist banks. Long rows are counted
+  without regard to frames, modulo 24 (the row slot r). Slot r lives in
+  bank ``r mod 6`` at address ``{r div 6, q}`` (2 + 9 bits) for quad q.
+  A word holds four raw pixels in bits [47:0], pixel 0 lowest; bits
+  [63:48] are written as zero.
+
+  Rows n, n-1 and n-2 lie in three different banks, each read once per
+  quad, when the even beat of the quad is issued. The write port belongs
+  to `hdr_long_writer` and is not held by advance: a word in the write
+  queue is written in any cycle in which no read is issued to its bank.
+  Only an issued read beats a queued write. The queue holds two words and
+  `lexp_tready` is low when it is full. The write of a long row lands on
+  a bank being read when the stagger is 0, 4 or 5 modulo 6, which loads
+  that bank to 100% at full rate.
+
+  Rows n-2 up to the row being written must stay resident, so a long row
+  may start only while it is at most 21 rows ahead of the short row
+  being processed: writing slot r overwrites the row 24 rows older.
+  `lexp_tready` is low while the next long row would overwrite row n-2.
+  The stagger is therefore at most 21 rows. A larger one throttles the
+  long stream with no loss.
+
+Short history (`hdr_short_history`)
+  Two RM_IHPSG13_1P_1024x64_c2_bm_bist banks hold raw short pixels of
+  rows n-1 and n-2. Quad q lives in bank ``q mod 2`` at address
+  ``{n mod 3, q div 2}`` (2 + 8 bits), where n is the row number in the
+  frame. Differences are not stored: those of rows n-1 and n-2 are
+  recomputed from the raw long pixels that the delay line keeps.
+
+  The schedule follows the count of issued items of the row (beats and
+  the padding item), so each bank serves its quad's three accesses in
+  fixed slots, 75% of its cycles at full rate:
+
+  ==========================  ============================================
+  issued item                 access
+  ==========================  ============================================
+  odd beat 2q-1 (q >= 1)      read row n-1, quad q
+  padding item of row n-1     read row n-1, quad 0 (for row n)
+  even beat 2q                read row n-2, quad q
+  item 2q+2 (beat or padding) write row n, quad q (beats 2q and 2q+1)
+  ==========================  ============================================
+
+  Because `WIDTH` is a multiple of 8, a row has an even number of quads,
+  and the write of the last quad (bank 1) never meets the read of the
+  next row's quad 0 (bank 0).
+
+Framing, pairing and discard
+----------------------------
+
+`hdr_stream_in` checks each stream against the pair's geometry and pairs
+each short frame with its long frame.
+
+Framing errors
+  Each is flagged in `STATUS` for its stream:
+
+  * early `tlast`: `tlast` on a beat before the last beat of a row;
+  * late `tlast`: the last beat of a row without `tlast`;
+  * `tuser` in mid-frame: `tuser` on any beat before the frame's
+    `HEIGHT` rows are complete;
+  * missing `tuser`: a beat after a complete frame without `tuser`.
+
+  With early or late `tlast` the erroneous beat is the row's last. With
+  `tuser` in mid-frame the row in progress ends at the previous beat.
+  The rest of the frame is then discarded: its beats are taken at line
+  rate and dropped until the next `tuser`.
+
+Pairing
+  A long frame start records its first row slot and waits to be paired.
+  A short frame is processed only if its long frame started after the
+  last reset or framing error of either stream. At a short frame start:
+
+  * with a long frame start waiting, the two are paired;
+  * with none waiting and the long stream idle after a complete frame, or
+    after reset with no beat seen, the short frame start waits for it
+    (`sexp_tready` low), which is the stagger-0 case;
+  * otherwise the short frame is taken at line rate, discarded and
+    flagged (`SHORT_DROPPED`).
+
+  A second long frame start while one is still waiting is held
+  (`lexp_tready` low) until the first is paired.
+
+Discard
+  A framing error on either stream clears a waiting long frame start.
+  When a short frame is discarded, in part or whole, the rest of its long
+  frame is taken at line rate and dropped, ignoring occupancy, and
+  flagged (`LONG_DROPPED`). When a long frame has a framing error, its
+  short frame is discarded from that point. The delay line then keeps no
+  claim of the discarded short frame: occupancy restarts from the next
+  long frame start, so the long stream can never be blocked for good.
+  Both row pointers are set again at the next pair of frame starts.
+
+Parameters and commit
+---------------------
+
+`hdr_apb_regs` holds the shadow set on `pclk`. Software writes the
+shadow set and then writes 1 to `COMMIT.REQUEST`. The request crosses to
+`clk` through a two-flop synchronizer, and `hdr_frame_params` runs the
+handshake:
+
+#. On the synchronized request it copies the shadow set into a spare set.
+   The shadow set is stable, because shadow writes wait while a
+   handshake is in progress.
+#. Three `clk` cycles later it checks the synchronized request again. If
+   it is still high, it transfers the spare set to the committed set in
+   one cycle, marks the committed set as waiting, and raises the
+   acknowledge. If it has fallen (`presetn` was asserted during the
+   copy), the copy is dropped: the committed set and its waiting flag are
+   unchanged.
+#. The acknowledge crosses to `pclk`, which clears the request. The
+   acknowledge falls once the request is seen low, and the handshake is
+   over when the acknowledge is seen low on `pclk`.
+
+A shadow write or a commit write that arrives during a handshake waits
+(`apb_pready` low) until the handshake is over, at most 8 `pclk` cycles
+plus 10 `clk` cycles. A commit that has been acknowledged survives
+`presetn`, and an earlier acknowledged commit survives a later cancelled
+one.
+
+The frame parameter set is loaded from the committed set when the next
+processed short frame token is issued. The geometry (`WIDTH`, `HEIGHT`)
+is taken from the committed set at the long frame start and kept for the
+pair, because the long frame starts first. If a transfer and a frame
+token fall in the same cycle, the frame loads the committed set as it was
+before that cycle and the new set waits for the following frame.
+
+Resets
+------
+
+`rst_n` resets the `clk` domain and `presetn` the `pclk` domain. Each is
+asserted asynchronously and released through a two-flop reset
+synchronizer in its own domain (`hdr_reset_sync`). In `test_mode` the
+synchronizers are bypassed and the port drives the reset directly.
+
+=========  ==========================================  ======================
+reset      minimum length                              at nominal clocks
+=========  ==========================================  ======================
+`rst_n`    3 cycles of `clk` and 3 cycles of `pclk`    60 ns
+`presetn`  3 cycles of `pclk` and 6 cycles of `clk`    71 ns
+=========  ==========================================  ======================
+
+The `rst_n` length lets the `pclk` domain see the core reset and abort a
+handshake. The `presetn` length is longer than the `clk` side's check
+window (synchronizer plus three cycles), so a request that `presetn`
+drops is seen low before it could rise again.
+
+`rst_n` alone
+  Clears the pipeline, the output stage (`hdr_tvalid` falls, and an
+  output frame in progress is not completed), the delay-line and history
+  pointers, the pairing state, the spare, committed and frame sets (to
+  their defaults) and the handshake. `lexp_tready`, `sexp_tready` are
+  low. On `pclk`, a handshake in progress is aborted (`COMMIT.BUSY`
+  clears), and while the core is in reset, and for two `pclk` edges after
+  `rst_n` rises, shadow writes and commit writes are answered with
+  `apb_pslverr` and have no effect. Reads and `STATUS` writes complete
+  normally. After the release both streams drop beats until their next
+  `tuser`.
+
+`presetn` alone
+  Returns the shadow set to its defaults, clears `STATUS` and the
+  request. `apb_pready` is low during the reset, so no access completes.
+  The core keeps running with its committed and frame sets. A handshake
+  in its copy or check step is cancelled; one already acknowledged
+  stands.
+
+Both together
+  The block returns to its reset state. No port accepts a transfer while
+  the logic behind it is in reset.
+
+Clocking
+--------
+
+`clk` enters at the southwest corner, next to the chip's clock
+generator. The registers and macros lie to the east and north, so a
+placed trunk of strong buffers on Metal5 runs east along the channel with
+taps to the banks' clock pins and to column 4, and the tree builder adds
+the leaves within the kit's fanout limit of 8. Insertion delay is at most
+2.7 ns and skew at most 0.6 ns at the slow corner, over every register
+and macro clock pin. `pclk` drives only the APB registers and the
+synchronizers in the south strip. Every pipeline register group is behind
+an `hdr_clock_gate` (sg13g2_slgcp_1) enabled by advance, with its test
+enable on `scan_en`.
+
+Scan
+----
+
+Every register is a scan flop on one of eight chains (`scan_in[7:0]`,
+`scan_out[7:0]`), stitched by location after placement. A chain never
+mixes `clk` and `pclk` and never ends on a synchronizer's first stage.
+The shift mode runs both clocks at 20 MHz with `test_mode` and `scan_en`
+high. The RTL declares the scan ports and ties `scan_out` low; the flow
+connects the chains.
+
+Floorplan
+---------
+
+See the floorplan document (Gila-HDR floorplan), which derives the
+outline from the synthesized scan netlist at 52% standard-cell
+utilization (standard-cell area over the core area left after macros and
+their halos).

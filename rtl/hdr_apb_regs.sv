@@ -55,8 +55,8 @@ module hdr_apb_regs #(
 
     localparam logic [31:0] BLOCK_ID = 32'h4748_0100;
 
-    // Register defaults
-    localparam logic [7:0]  DEFAULT_WIDTH_QUADS = 8'd240;
+    // Register defaults, WIDTH in units of 8 pixels
+    localparam logic [7:0]  DEFAULT_WIDTH_UNITS = 8'd240;
     localparam logic [10:0] DEFAULT_HEIGHT      = 11'd1080;
     localparam logic [15:0] DEFAULT_RATIO       = 16'h0800;
     localparam logic [11:0] DEFAULT_SAT_KNEE    = 12'd3584;
@@ -64,9 +64,9 @@ module hdr_apb_regs #(
     localparam logic [15:0] DEFAULT_MOTION_GAIN = 16'h0100;
     localparam logic [15:0] DEFAULT_NOISE_S     = 16'h0100;
 
-    // WIDTH limits in units of 8 pixels
-    localparam logic [7:0] WIDTH_QUADS_MIN = 8'd2;
-    localparam logic [7:0] WIDTH_QUADS_MAX = 8'd240;
+    // WIDTH limits
+    localparam logic [7:0] WIDTH_UNITS_MIN = 8'd2;
+    localparam logic [7:0] WIDTH_UNITS_MAX = 8'd240;
 
     function automatic logic [NOISE_BITS-1:16] default_noise_x();
         logic [NOISE_BITS-1:16] value;
@@ -227,7 +227,7 @@ module hdr_apb_regs #(
         .gated_clk  (shadow_clk)
     );
 
-    logic [7:0]             width_quads;
+    logic [7:0]             width_units;
     logic [10:0]            height;
     logic [10:3]            width_q;
     logic [10:0]            height_q;
@@ -243,11 +243,11 @@ module hdr_apb_regs #(
 
     // Clamp the frame geometry
     always_comb begin
-        width_quads = pwdata[10:3];
-        if (width_quads < WIDTH_QUADS_MIN) begin
-            width_quads = WIDTH_QUADS_MIN;
-        end else if (width_quads > WIDTH_QUADS_MAX) begin
-            width_quads = WIDTH_QUADS_MAX;
+        width_units = pwdata[10:3];
+        if (width_units < WIDTH_UNITS_MIN) begin
+            width_units = WIDTH_UNITS_MIN;
+        end else if (width_units > WIDTH_UNITS_MAX) begin
+            width_units = WIDTH_UNITS_MAX;
         end
     end
 
@@ -255,7 +255,7 @@ module hdr_apb_regs #(
 
     always_ff @(posedge shadow_clk or negedge presetn) begin
         if (!presetn) begin
-            width_q       <= DEFAULT_WIDTH_QUADS;
+            width_q       <= DEFAULT_WIDTH_UNITS;
             height_q      <= DEFAULT_HEIGHT;
             black_long_q  <= '0;
             black_short_q <= '0;
@@ -268,7 +268,7 @@ module hdr_apb_regs #(
             noise_s_q     <= {NOISE_SEGMENTS{DEFAULT_NOISE_S}};
         end else begin
             unique case (address)
-                ADDR_WIDTH:       width_q       <= width_quads;
+                ADDR_WIDTH:       width_q       <= width_units;
                 ADDR_HEIGHT:      height_q      <= height;
                 ADDR_BLACK_LONG:  black_long_q  <= pwdata[11:0];
                 ADDR_BLACK_SHORT: black_short_q <= pwdata[11:0];
@@ -356,7 +356,7 @@ module hdr_apb_regs #(
             end else if (setup) begin
                 pready_q  <= 1'b1;
                 pslverr_q <= access_error;
-                prdata_q  <= (pwrite | ~register_hit) ? 32'h0 : read_data;
+                prdata_q  <= pwrite ? 32'h0 : read_data;
             end
             if (finish_wait || abort_wait) begin
                 pending_q <= 1'b0;

@@ -43,8 +43,8 @@ module hdr_frame_params #(
 
     localparam int NOISE_BITS = NOISE_SEGMENTS * 16;
 
-    // Register defaults
-    localparam logic [7:0]  DEFAULT_WIDTH_QUADS = 8'd240;
+    // Register defaults, WIDTH in units of 8 pixels
+    localparam logic [7:0]  DEFAULT_WIDTH_UNITS = 8'd240;
     localparam logic [10:0] DEFAULT_HEIGHT      = 11'd1080;
     localparam logic [15:0] DEFAULT_RATIO       = 16'h0800;
     localparam logic [11:0] DEFAULT_SAT_KNEE    = 12'd3584;
@@ -201,7 +201,7 @@ module hdr_frame_params #(
     // request, so no per-bit synchronizer is needed.
     always_ff @(posedge spare_clk or negedge rst_n) begin
         if (!rst_n) begin
-            spare_width_q       <= DEFAULT_WIDTH_QUADS;
+            spare_width_q       <= DEFAULT_WIDTH_UNITS;
             spare_height_q      <= DEFAULT_HEIGHT;
             spare_black_long_q  <= '0;
             spare_black_short_q <= '0;
@@ -242,7 +242,7 @@ module hdr_frame_params #(
 
     always_ff @(posedge committed_clk or negedge rst_n) begin
         if (!rst_n) begin
-            committed_width_q       <= DEFAULT_WIDTH_QUADS;
+            committed_width_q       <= DEFAULT_WIDTH_UNITS;
             committed_height_q      <= DEFAULT_HEIGHT;
             committed_black_long_q  <= '0;
             committed_black_short_q <= '0;
@@ -268,7 +268,7 @@ module hdr_frame_params #(
         end
     end
 
-    // Keep only the stored width bits because WIDTH is a multiple of 8
+    // Restore the width, whose low bits are always zero
     assign committed_width  = {committed_width_q, 3'b000};
     assign committed_height = committed_height_q;
 

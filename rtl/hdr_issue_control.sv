@@ -1,0 +1,423 @@
+// Frame pairing and item issue
+
+module hdr_issue_control (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        scan_en,
+    input  logic        advance,
+    input  logic        chain_busy,
+
+    // Short stream
+    input  logic        short_beat_valid,
+    input  logic [23:0] short_beat_data,
+    input  logic        short_beat_start,
+    input  logic        short_beat_in_frame,
+    input  logic        short_beat_drop,
+    input  logic        short_beat_error,
+    input  logic        short_beat_odd,
+    input  logic        short_beat_row_last,
+    input  logic        short_beat_full_row,
+    input  logic        short_beat_frame_end,
+    input  logic        short_frame_open,
+    output logic        short_take,
+    output logic        short_enter,
+    output logic        short_abort,
+
+    // Long stream
+    input  logic        long_beat_valid,
+    input  logic        long_beat_start,
+    input  logic        long_beat_in_frame,
+    input  logic        long_beat_drop,
+    input  logic        long_beat_error,
+    input  logic        long_beat_odd,
+    input  logic        long_beat_row_first,
+    input  logic        long_beat_row_last,
+    input  logic        long_frame_open,
+    input  logic        long_frame_complete,
+    input  logic        long_beat_seen,
+    output logic        long_take,
+    output logic        long_enter,
+
+    // Long writer
+    input  logic [4:0]  write_slot,
+    input  logic        queue_space,
+    input  logic        query_ready,
+    output logic [4:0]  query_slot,
+    output logic [8:0]  query_quad,
+    output logic        long_write,
+    output logic        long_odd,
+    output logic        long_row_close,
+
+    // Delay-line reads
+    output logic        read_enable,
+    output logic [4:0]  read_slot,
+    output logic [8:0]  read_quad,
+    output logic [2:0]  read_rows,
+
+    // Short history accesses
+    output logic        issue_beat,
+    output logic        issue_pad,
+    output logic        issue_full_row,
+    output logic        issue_row_last,
+    output logic [9:0]  issue_column,
+    output logic [1:0]  issue_row_mod3,
+    output logic        issue_row_ge1,
+    output logic        issue_row_ge2,
+
+    // Row-mux stage
+    output logic        mux_load,
+    output logic [2:0]  mux_bank,
+    output logic        mux_half,
+    output logic        mux_quad_odd,
+
+    // Items to the normalizers
+    output logic        item_valid,
+    output logic        item_pad,
+    output logic        item_tuser,
+    output logic [2:0]  item_row_ok,
+    output logic [23:0] item_short,
+
+    output logic        frame_token,
+    output logic [3:0]  event_pulse
+);
+
+    // Item pipeline stage contents
+    typedef struct packed {
+        logic        valid;
+        logic        pad;
+        logic        tuser;
+        logic [2:0]  row_ok;
+        logic        half;
+        logic        quad_odd;
+        logic [2:0]  bank;
+        logic [23:0] data;
+    } item_t;
+
+    logic        short_active_q;
+    logic        pad_due_q;
+    logic        pad_full_q;
+    logic        pad_frame_end_q;
+    logic [9:0]  column_q;
+    logic [4:0]  row_slot_q;
+    logic [1:0]  row_mod3_q;
+    logic        row_ge1_q;
+    logic        row_ge2_q;
+    logic        waiting_q;
+    logic [4:0]  waiting_slot_q;
+    logic        orphan_q;
+    logic        long_dropping_q;
+    logic        long_partner_q;
+    logic [3:0]  event_q;
+
+    logic        claim_valid;
+    logic [4:0]  claim_slot;
+    logic [5:0]  ahead;
+    logic        row_start_ok;
+    logic        long_start_go;
+    logic        long_frame_go;
+    logic        long_start_taken;
+    logic        long_error_now;
+    logic        short_error_now;
+    logic        error_clear;
+    logic        drained;
+    logic        pad_go;
+    logic        wait_for_long;
+    logic        token_go;
+    logic        beat_go;
+    logic        start_discard;
+    logic        short_issue;
+    logic        short_cut;
+    logic        partner_cut;
+    logic        long_drop_start;
+    logic [9:0]  column_next;
+    logic        pad_due_next;
+    logic        item_issue;
+    logic [4:0]  slot_issue;
+
+    item_t       stage_in;
+    item_t       stage1_q;
+    item_t       stage2_q;
+    logic        stage3_valid_q;
+    logic        stage3_pad_q;
+    logic        stage3_tuser_q;
+    logic [2:0]  stage3_row_ok_q;
+    logic [23:0] stage3_data_q;
+    logic        stage1_clk;
+    logic        stage2_clk;
+    logic        stage3_clk;
+
+    // Occupancy claim of the oldest row still to be read
+    assign claim_valid = short_active_q | waiting_q;
+    assign claim_slot = short_active_q ? row_slot_q : waiting_slot_q;
+    assign ahead = (write_slot >= claim_slot) ? {1'b0, write_slot} - {1'b0, claim_slot}
+                                              : {1'b0, write_slot} + 6'd24 - {1'b0, claim_slot};
+    assign row_start_ok = ~claim_valid | (ahead <= 6'd21);
+
+    // Take a long beat when its row may start and the queue has room
+    assign long_start_go = long_beat_start & ~waiting_q & row_start_ok;
+    assign long_frame_go = long_beat_in_frame
+                         & (long_dropping_q
+                            | ((~long_beat_row_first | row_start_ok) & (~long_beat_odd | queue_space)));
+    assign long_take = long_beat_valid & (long_beat_drop | long_start_go | long_frame_go);
+    assign long_enter = long_beat_start;
+    assign long_start_taken = long_take & long_beat_start;
+    assign long_write = long_take & (long_beat_start | (long_beat_in_frame & ~long_dropping_q));
+    assign long_odd = long_beat_odd;
+
+    // Errors clear a waiting long frame start
+    assign long_error_now = long_take & long_beat_error;
+    assign short_error_now = short_take & short_beat_error & ~start_discard;
+    assign error_clear = long_error_now | short_error_now;
+
+    // Drain everything up to the blend before a frame token
+    assign drained = ~(stage1_q.valid | stage2_q.valid | stage3_valid_q | chain_busy);
+
+    // A padding item goes first on any advance
+    assign pad_go = advance & pad_due_q;
+
+    // Pair a short frame start, wait for the long one, or discard it
+    assign wait_for_long = (long_frame_complete & ~orphan_q)
+                         | (~long_frame_open & ~long_frame_complete & ~long_beat_seen);
+    assign token_go = short_beat_valid & short_beat_start & waiting_q & ~long_error_now
+                    & advance & ~pad_due_q & drained & query_ready;
+    assign start_discard = short_beat_valid & short_beat_start & ~waiting_q & ~wait_for_long & ~pad_go;
+
+    // Issue a short beat once its long quad is in the macro
+    assign beat_go = short_beat_valid & short_beat_in_frame & advance & ~pad_due_q
+                   & (short_beat_odd | query_ready);
+    assign short_issue = token_go | beat_go;
+    assign short_take = short_issue | start_discard | (short_beat_valid & short_beat_drop & ~pad_go);
+    assign short_enter = token_go;
+
+    assign query_slot = short_beat_start ? waiting_slot_q : row_slot_q;
+    assign query_quad = short_beat_start ? 9'd0 : column_q[9:1];
+
+    // Cut the short frame on its own error or on an error of its long frame
+    assign partner_cut = long_error_now & long_frame_open & long_partner_q & short_frame_open
+                       & ~(short_issue & short_beat_frame_end);
+    assign short_cut = partner_cut | (short_take & short_beat_drop & short_beat_error & short_frame_open);
+    assign short_abort = partner_cut;
+
+    // Drop the rest of the long frame whose short frame was discarded
+    assign long_drop_start = ~long_dropping_q & long_frame_open & ~long_error_now
+                           & (start_discard
+                              | ((long_partner_q | token_go) & short_error_now
+                                 & (short_frame_open | short_beat_start)));
+    assign long_row_close = (long_write & long_beat_row_last)
+                          | (long_error_now & long_beat_drop & long_frame_open)
+                          | long_drop_start;
+
+    // Values of the item issued in this cycle
+    assign item_issue = pad_go | short_issue;
+    assign slot_issue = token_go ? waiting_slot_q : row_slot_q;
+    assign issue_beat = short_issue;
+    assign issue_pad = pad_go;
+    assign issue_full_row = pad_full_q;
+    assign issue_row_last = short_beat_row_last;
+    assign issue_column = token_go ? 10'd0 : column_q;
+    assign issue_row_mod3 = token_go ? 2'd0 : row_mod3_q;
+    assign issue_row_ge1 = ~token_go & row_ge1_q;
+    assign issue_row_ge2 = ~token_go & row_ge2_q;
+
+    assign read_enable = short_issue & ~issue_column[0];
+    assign read_slot = slot_issue;
+    assign read_quad = issue_column[9:1];
+    assign read_rows = {issue_row_ge2, issue_row_ge1, 1'b1};
+
+    // Row position of the short frame
+    always_comb begin
+        column_next = column_q;
+        pad_due_next = pad_due_q;
+        if (pad_go) begin
+            column_next = '0;
+            pad_due_next = 1'b0;
+        end
+        if (short_issue) begin
+            column_next = issue_column + 10'd1;
+            if (short_beat_row_last) begin
+                pad_due_next = 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            short_active_q <= 1'b0;
+            pad_due_q <= 1'b0;
+            pad_full_q <= 1'b0;
+            pad_frame_end_q <= 1'b0;
+            column_q <= '0;
+            row_slot_q <= '0;
+            row_mod3_q <= '0;
+            row_ge1_q <= 1'b0;
+            row_ge2_q <= 1'b0;
+        end else begin
+            column_q <= column_next;
+            pad_due_q <= pad_due_next;
+
+            // Step to the next row after its padding item
+            if (pad_go) begin
+                row_slot_q <= (row_slot_q == 5'd23) ? 5'd0 : row_slot_q + 5'd1;
+                row_mod3_q <= (row_mod3_q == 2'd2) ? 2'd0 : row_mod3_q + 2'd1;
+                row_ge1_q <= 1'b1;
+                row_ge2_q <= row_ge1_q;
+                if (pad_frame_end_q) begin
+                    short_active_q <= 1'b0;
+                end
+            end
+
+            // Start the paired frame at the long frame's first slot
+            if (token_go) begin
+                short_active_q <= 1'b1;
+                row_slot_q <= waiting_slot_q;
+                row_mod3_q <= '0;
+                row_ge1_q <= 1'b0;
+                row_ge2_q <= 1'b0;
+            end
+
+            if (short_issue && short_beat_row_last) begin
+                pad_full_q <= short_beat_full_row;
+                pad_frame_end_q <= short_beat_frame_end;
+            end
+
+            // End a cut row with a padding item and close the frame
+            if (short_cut) begin
+                if (column_next != 10'd0) begin
+                    pad_due_q <= 1'b1;
+                    pad_full_q <= 1'b0;
+                    pad_frame_end_q <= 1'b1;
+                end else if (pad_due_next) begin
+                    pad_frame_end_q <= 1'b1;
+                end else begin
+                    short_active_q <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // Pairing state
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            waiting_q <= 1'b0;
+            waiting_slot_q <= '0;
+            orphan_q <= 1'b0;
+            long_dropping_q <= 1'b0;
+            long_partner_q <= 1'b0;
+        end else begin
+            if (long_start_taken) begin
+                waiting_slot_q <= write_slot;
+                long_partner_q <= 1'b0;
+                long_dropping_q <= 1'b0;
+            end
+
+            if (token_go) begin
+                waiting_q <= 1'b0;
+                long_partner_q <= 1'b1;
+            end else if (error_clear) begin
+                waiting_q <= 1'b0;
+                orphan_q <= waiting_q | long_start_taken;
+            end else if (long_start_taken) begin
+                waiting_q <= 1'b1;
+                orphan_q <= 1'b0;
+            end else if (start_discard) begin
+                orphan_q <= 1'b0;
+            end
+
+            if (long_drop_start) begin
+                long_dropping_q <= 1'b1;
+            end
+        end
+    end
+
+    // Report stream events one cycle later
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            event_q <= '0;
+        end else begin
+            event_q[0] <= long_error_now;
+            event_q[1] <= short_error_now;
+            event_q[2] <= long_drop_start;
+            event_q[3] <= start_discard | partner_cut;
+        end
+    end
+
+    assign event_pulse = event_q;
+    assign frame_token = token_go;
+
+    // Carry items to the row-mux stage and the normalizers
+    always_comb begin
+        stage_in.valid = item_issue;
+        stage_in.pad = pad_go;
+        stage_in.tuser = token_go;
+        stage_in.row_ok = pad_go ? 3'b000 : {issue_row_ge2, issue_row_ge1, 1'b1};
+        stage_in.half = issue_column[0];
+        stage_in.quad_odd = issue_column[1];
+        stage_in.bank = 3'(slot_issue % 5'd6);
+        stage_in.data = short_beat_data;
+    end
+
+    hdr_clock_gate u_clock_gate_stage1 (
+        .clk        (clk),
+        .enable     (advance),
+        .test_enable(scan_en),
+        .gated_clk  (stage1_clk)
+    );
+
+    hdr_clock_gate u_clock_gate_stage2 (
+        .clk        (clk),
+        .enable     (advance),
+        .test_enable(scan_en),
+        .gated_clk  (stage2_clk)
+    );
+
+    hdr_clock_gate u_clock_gate_stage3 (
+        .clk        (clk),
+        .enable     (advance),
+        .test_enable(scan_en),
+        .gated_clk  (stage3_clk)
+    );
+
+    always_ff @(posedge stage1_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage1_q <= '0;
+        end else begin
+            stage1_q <= stage_in;
+        end
+    end
+
+    always_ff @(posedge stage2_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage2_q <= '0;
+        end else begin
+            stage2_q <= stage1_q;
+        end
+    end
+
+    always_ff @(posedge stage3_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage3_valid_q <= 1'b0;
+            stage3_pad_q <= 1'b0;
+            stage3_tuser_q <= 1'b0;
+            stage3_row_ok_q <= '0;
+            stage3_data_q <= '0;
+        end else begin
+            stage3_valid_q <= stage2_q.valid;
+            stage3_pad_q <= stage2_q.pad;
+            stage3_tuser_q <= stage2_q.tuser;
+            stage3_row_ok_q <= stage2_q.row_ok;
+            stage3_data_q <= stage2_q.data;
+        end
+    end
+
+    assign mux_load = advance & stage2_q.valid;
+    assign mux_bank = stage2_q.bank;
+    assign mux_half = stage2_q.half;
+    assign mux_quad_odd = stage2_q.quad_odd;
+
+    assign item_valid = stage3_valid_q;
+    assign item_pad = stage3_pad_q;
+    assign item_tuser = stage3_tuser_q;
+    assign item_row_ok = stage3_row_ok_q;
+    assign item_short = stage3_data_q;
+
+endmodule

@@ -1,0 +1,121 @@
+// Long row writer and write queue
+
+module hdr_long_writer (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        scan_en,
+    input  logic        beat_write,
+    input  logic        beat_odd,
+    input  logic [23:0] beat_data,
+    input  logic        row_close,
+    output logic [4:0]  write_slot,
+    output logic        queue_space,
+    output logic [1:0]  queue_valid,
+    output logic [9:0]  queue_slot,
+    output logic [17:0] queue_quad,
+    output logic [95:0] queue_data,
+    input  logic [1:0]  queue_written,
+    input  logic [4:0]  query_slot,
+    input  logic [8:0]  query_quad,
+    output logic        query_ready
+);
+
+    logic [4:0]  write_slot_q;
+    logic [8:0]  write_quad;
+    logic [23:0] even_q;
+    logic        even_clk;
+    logic        push;
+    logic [1:0]  push_entry;
+    logic [1:0]  entry_valid_q;
+    logic [4:0]  entry_slot [2];
+    logic [8:0]  entry_quad [2];
+    logic [5:0]  distance;
+    logic        pushed;
+    logic        queued;
+
+    // Keep the even beat until its quad is complete
+    hdr_clock_gate u_clock_gate_even (
+        .clk        (clk),
+        .enable     (beat_write & ~beat_odd),
+        .test_enable(scan_en),
+        .gated_clk  (even_clk)
+    );
+
+    always_ff @(posedge even_clk) begin
+        even_q <= beat_data;
+    end
+
+    // Push each completed quad into a free entry
+    assign push = beat_write & beat_odd;
+    assign push_entry[0] = push & ~entry_valid_q[0];
+    assign push_entry[1] = push & entry_valid_q[0];
+    assign queue_space = ~(entry_valid_q[0] & entry_valid_q[1]);
+
+    for (genvar entry = 0; entry < 2; entry++) begin : gen_entry
+        logic        entry_clk;
+        logic [4:0]  slot_q;
+        logic [8:0]  quad_q;
+        logic [47:0] data_q;
+
+        hdr_clock_gate u_clock_gate_entry (
+            .clk        (clk),
+            .enable     (push_entry[entry]),
+            .test_enable(scan_en),
+            .gated_clk  (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            slot_q <= write_slot;
+            quad_q <= write_quad;
+            data_q <= {beat_data, even_q};
+        end
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                entry_valid_q[entry] <= 1'b0;
+            end else if (push_entry[entry]) begin
+                entry_valid_q[entry] <= 1'b1;
+            end else if (queue_written[entry]) begin
+                entry_valid_q[entry] <= 1'b0;
+            end
+        end
+
+        assign entry_slot[entry] = slot_q;
+        assign entry_quad[entry] = quad_q;
+        assign queue_slot[entry*5 +: 5] = slot_q;
+        assign queue_quad[entry*9 +: 9] = quad_q;
+        assign queue_data[entry*48 +: 48] = data_q;
+    end
+
+    assign queue_valid = entry_valid_q;
+
+    // Step the write position through quads and row slots
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_slot_q <= '0;
+            write_quad <= '0;
+        end else if (row_close) begin
+            if (push || write_quad != 9'd0) begin
+                write_slot_q <= (write_slot_q == 5'd23) ? 5'd0 : write_slot_q + 5'd1;
+            end
+            write_quad <= '0;
+        end else if (push) begin
+            write_quad <= write_quad + 9'd1;
+        end
+    end
+
+    assign write_slot = write_slot_q;
+
+    // Report whether a quad has reached its macro
+    assign distance = (write_slot_q >= query_slot) ? {1'b0, write_slot_q} - {1'b0, query_slot}
+                                                   : {1'b0, write_slot_q} + 6'd24 - {1'b0, query_slot};
+    assign pushed = (distance == 6'd0) ? (query_quad < write_quad) : (distance <= 6'd21);
+    assign queued = (entry_valid_q[0] && entry_slot[0] == query_slot && entry_quad[0] == query_quad)
+                  | (entry_valid_q[1] && entry_slot[1] == query_slot && entry_quad[1] == query_quad);
+    assign query_ready = pushed & ~queued;
+
+    // Check for a word arriving at a full queue
+    assert property (@(posedge clk) disable iff (!rst_n) !(push && entry_valid_q[0] && entry_valid_q[1]))
+    else $error("long write queue overflow");
+
+endmodule

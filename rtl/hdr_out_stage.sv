@@ -1,0 +1,80 @@
+// Output register, skid entry and advance
+
+module hdr_out_stage (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        scan_en,
+    input  logic        in_valid,
+    input  logic        in_tuser,
+    input  logic        in_tlast,
+    input  logic [39:0] in_pixel,
+    input  logic        hdr_tready,
+    output logic        hdr_tvalid,
+    output logic        hdr_tuser,
+    output logic        hdr_tlast,
+    output logic [39:0] hdr_tdata,
+    output logic        advance
+);
+
+    logic        out_valid_q;
+    logic [41:0] out_q;
+    logic        skid_valid_q;
+    logic [41:0] skid_q;
+    logic        arrive;
+    logic        out_free;
+    logic        out_load;
+    logic        skid_load;
+    logic        skid_valid_next;
+    logic        out_clk;
+    logic        skid_clk;
+
+    // A result arrives on advance; the output register frees when empty or taken
+    assign arrive = advance & in_valid;
+    assign out_free = ~out_valid_q | hdr_tready;
+    assign out_load = out_free & (skid_valid_q | arrive);
+    assign skid_load = ~out_free & ~skid_valid_q & arrive;
+    assign skid_valid_next = skid_valid_q ? ~out_free : skid_load;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_valid_q <= 1'b0;
+            skid_valid_q <= 1'b0;
+            advance <= 1'b0;
+        end else begin
+            if (out_free) begin
+                out_valid_q <= skid_valid_q | arrive;
+            end
+            skid_valid_q <= skid_valid_next;
+            advance <= ~skid_valid_next;
+        end
+    end
+
+    // Load the output register from the skid entry first
+    hdr_clock_gate u_clock_gate_out (
+        .clk        (clk),
+        .enable     (out_load),
+        .test_enable(scan_en),
+        .gated_clk  (out_clk)
+    );
+
+    always_ff @(posedge out_clk) begin
+        out_q <= skid_valid_q ? skid_q : {in_tuser, in_tlast, in_pixel};
+    end
+
+    hdr_clock_gate u_clock_gate_skid (
+        .clk        (clk),
+        .enable     (skid_load),
+        .test_enable(scan_en),
+        .gated_clk  (skid_clk)
+    );
+
+    always_ff @(posedge skid_clk) begin
+        skid_q <= {in_tuser, in_tlast, in_pixel};
+    end
+
+    assign hdr_tvalid = out_valid_q;
+    assign hdr_tuser = out_q[41];
+    assign hdr_tlast = out_q[40];
+    assign hdr_tdata = out_q[39:0];
+
+endmodule

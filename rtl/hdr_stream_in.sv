@@ -1,0 +1,193 @@
+// Stream input register and framing check
+
+module hdr_stream_in (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        scan_en,
+    input  logic [23:0] tdata,
+    input  logic        tuser,
+    input  logic        tlast,
+    input  logic        tvalid,
+    output logic        tready,
+    input  logic [10:0] start_width,
+    input  logic [10:0] start_height,
+    input  logic        take,
+    input  logic        enter,
+    input  logic        abort,
+    output logic        beat_valid,
+    output logic [23:0] beat_data,
+    output logic        beat_start,
+    output logic        beat_in_frame,
+    output logic        beat_drop,
+    output logic        beat_error,
+    output logic        beat_odd,
+    output logic        beat_row_first,
+    output logic        beat_row_last,
+    output logic        beat_full_row,
+    output logic        beat_frame_end,
+    output logic        frame_open,
+    output logic        frame_complete,
+    output logic        beat_seen,
+    output logic [10:0] frame_width,
+    output logic [10:0] frame_height
+);
+
+    typedef enum logic [1:0] {
+        DISCARD  = 2'd0,
+        IN_FRAME = 2'd1,
+        COMPLETE = 2'd2
+    } mode_t;
+
+    logic        open_q;
+    logic        hold_valid_q;
+    logic [23:0] hold_data_q;
+    logic        hold_tuser_q;
+    logic        hold_tlast_q;
+    logic        load;
+    logic        hold_clk;
+    mode_t       mode_q;
+    logic [9:0]  column_q;
+    logic [10:0] row_q;
+    logic [10:0] width_q;
+    logic [10:0] height_q;
+    logic        seen_q;
+    logic        last_column;
+    logic        last_row;
+
+    // Accept a beat into an empty or emptying register once out of reset
+    assign tready = open_q & (~hold_valid_q | take);
+    assign load = tvalid & tready;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            open_q <= 1'b0;
+        end else begin
+            open_q <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hold_valid_q <= 1'b0;
+        end else if (load) begin
+            hold_valid_q <= 1'b1;
+        end else if (take) begin
+            hold_valid_q <= 1'b0;
+        end
+    end
+
+    // Hold the beat
+    hdr_clock_gate u_clock_gate_hold (
+        .clk        (clk),
+        .enable     (load),
+        .test_enable(scan_en),
+        .gated_clk  (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+        hold_data_q  <= tdata;
+        hold_tuser_q <= tuser;
+        hold_tlast_q <= tlast;
+    end
+
+    // Classify the held beat against the frame position
+    assign last_column = ({1'b0, column_q} + 11'd1) == {1'b0, width_q[10:1]};
+    assign last_row = (row_q + 11'd1) == height_q;
+
+    always_comb begin
+        beat_start = 1'b0;
+        beat_in_frame = 1'b0;
+        beat_drop = 1'b0;
+        beat_error = 1'b0;
+        beat_row_last = 1'b0;
+        beat_full_row = 1'b0;
+        beat_frame_end = 1'b0;
+        case (mode_q)
+            IN_FRAME: begin
+                if (hold_tuser_q) begin
+                    beat_drop = 1'b1;
+                    beat_error = 1'b1;
+                end else begin
+                    beat_in_frame = 1'b1;
+                    beat_error = hold_tlast_q ^ last_column;
+                    beat_row_last = hold_tlast_q | last_column;
+                    beat_full_row = last_column;
+                    beat_frame_end = beat_row_last & (beat_error | last_row);
+                end
+            end
+            COMPLETE: begin
+                beat_start = hold_tuser_q;
+                beat_drop = ~hold_tuser_q;
+                beat_error = ~hold_tuser_q;
+            end
+            default: begin
+                beat_start = hold_tuser_q;
+                beat_drop = ~hold_tuser_q;
+            end
+        endcase
+
+        // A frame start with tlast is an early tlast on a one-beat row
+        if (beat_start) begin
+            beat_error = hold_tlast_q;
+            beat_row_last = hold_tlast_q;
+            beat_frame_end = hold_tlast_q;
+        end
+    end
+
+    assign beat_valid = hold_valid_q;
+    assign beat_data = hold_data_q;
+    assign beat_odd = column_q[0] & (mode_q == IN_FRAME);
+    assign beat_row_first = (column_q == 10'd0) | (mode_q != IN_FRAME);
+    assign frame_open = (mode_q == IN_FRAME);
+    assign frame_complete = (mode_q == COMPLETE);
+    assign beat_seen = seen_q;
+    assign frame_width = width_q;
+    assign frame_height = height_q;
+
+    // Advance the frame position on each taken beat
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mode_q <= DISCARD;
+            column_q <= '0;
+            row_q <= '0;
+            width_q <= 11'd16;
+            height_q <= 11'd1;
+            seen_q <= 1'b0;
+        end else begin
+            if (take) begin
+                seen_q <= 1'b1;
+            end
+
+            if (abort) begin
+                mode_q <= DISCARD;
+                column_q <= '0;
+                row_q <= '0;
+            end else if (take && beat_start) begin
+                column_q <= 10'd1;
+                row_q <= '0;
+                mode_q <= (enter && !beat_error) ? IN_FRAME : DISCARD;
+                if (enter) begin
+                    width_q <= start_width;
+                    height_q <= start_height;
+                end
+            end else if (take && beat_in_frame) begin
+                if (beat_row_last) begin
+                    column_q <= '0;
+                    row_q <= row_q + 11'd1;
+                    if (beat_error) begin
+                        mode_q <= DISCARD;
+                    end else if (last_row) begin
+                        mode_q <= COMPLETE;
+                    end
+                end else begin
+                    column_q <= column_q + 10'd1;
+                end
+            end else if (take && beat_error) begin
+                mode_q <= DISCARD;
+                column_q <= '0;
+                row_q <= '0;
+            end
+        end
+    end
+
+endmodule

@@ -41,8 +41,10 @@ module gila_hdr #(
 
     localparam int NOISE_BITS = NOISE_SEGMENTS * 16;
 
-    // Resets
+    // Resets. The design checks sample the core reset synchronously in disable iff.
+    // verilator lint_off SYNCASYNCNET
     logic core_rst_n;
+    // verilator lint_on SYNCASYNCNET
     logic apb_rst_n;
     logic core_reset_n_pclk;
 
@@ -239,6 +241,7 @@ module gila_hdr #(
     ) u_apb_regs (
         .pclk              (pclk),
         .presetn           (apb_rst_n),
+        .scan_en           (scan_en),
         .core_reset_n      (core_reset_n_pclk),
         .paddr             (apb_paddr),
         .psel              (apb_psel),

@@ -101,7 +101,8 @@ case                                                   outcome
 shadow or `COMMIT` write during a handshake            waits until the handshake is over, then completes
 shadow or `COMMIT` write while the core is in reset    `apb_pslverr`, no effect, no wait
 a handshake in progress when `rst_n` is asserted       aborted; `BUSY` clears; the commit is lost
-`presetn` during the copy or the check                 commit cancelled; committed set unchanged
+`presetn` during the copy                              commit cancelled; committed set unchanged
+`presetn` during the check                             the commit is cancelled or stands, never mixed
 `presetn` after the acknowledge                        the committed set stands and loads at the next frame
 two commits before a frame start                       the later one replaces the earlier in the
                                                        committed set; the frame uses the later one

@@ -288,10 +288,13 @@ handshake:
    over when the acknowledge is seen low on `pclk`.
 
 A shadow write or a commit write that arrives during a handshake waits
-(`apb_pready` low) until the handshake is over, at most 8 `pclk` cycles
-plus 10 `clk` cycles. A commit that has been acknowledged survives
+(`apb_pready` low) until the handshake is over, at most 7 `pclk` cycles
+plus 11 `clk` cycles (about 250 ns at the nominal clocks). A commit that has been acknowledged survives
 `presetn`, and an earlier acknowledged commit survives a later cancelled
-one.
+one. Because the request takes two `clk` edges to cross, `presetn` that
+lands before the end of the copy cancels the commit, and one that lands
+later, during the check, may let it stand. Either way the committed set
+holds the old or the new set, never defaults or a mixture.
 
 The frame parameter set is loaded from the committed set when the next
 processed short frame token is issued. The geometry (`WIDTH`, `HEIGHT`)

@@ -6,6 +6,7 @@ module hdr_apb_regs #(
     input  logic                         pclk,
     input  logic                         presetn,
     input  logic                         core_reset_n,
+    input  logic                         scan_en,
     // Byte lanes and upper data bits are ignored
     // verilator lint_off UNUSEDSIGNAL
     input  logic [11:0]                  paddr,
@@ -218,12 +219,10 @@ module hdr_apb_regs #(
     // Shadow set behind its own clock gate
     logic shadow_clk;
 
-    // No scan enable reaches this unit, so the test enable is tied low and
-    // the shadow flops shift only while the gate is open.
     hdr_clock_gate u_gate_shadow (
         .clk        (pclk),
         .enable     (shadow_write),
-        .test_enable(1'b0),
+        .test_enable(scan_en),
         .gated_clk  (shadow_clk)
     );
 

@@ -1,0 +1,143 @@
+Gila-HDR design review
+======================
+
+The plan was reviewed before design work by reviewers who had no part in
+it and read only the requirements and the plan. They worked concrete
+cases through it and reported faults they could show. A second reading
+of the plan against the requirements added four more cases (R-1 to R-4).
+Each row gives the failing case, its severity, the fix in the
+specification, and the test or run that covers it. A row whose cover is
+marked *open* has no passing run yet; the README lists it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The receiver leaves about one empty cycle in eight inside a row.
+       A bubble that shifts into the window sums a missing column, and a
+       row's last beat waits for the next row (or deadlocks at a frame
+       end) if shifts need a valid beat.
+     - high
+     - Bubbles travel through the pipeline but never enter the window,
+       which shifts only with a valid item. After each row one padding
+       item pushes the last beat through the window.
+     - bench runs `stalls` (random gaps on both inputs on top of 30%
+       output stalls) and `dr1` (single bubble after beat 40, final
+       `hdr_tlast` bound, frames back to back)
+   * - DR-2
+     - At stagger 20, output stalls that also stall the long writes let
+       three words arrive into two queue entries. At stagger 10 the
+       shared bank gives writes too few cycles.
+     - high
+     - The write port belongs to the long writer and is not held by
+       advance; only an issued read beats a queued write; `lexp_tready`
+       falls when the queue is full.
+     - bench stagger runs at 10 and 20 with the long stream always valid
+       and 30% stalls; RTL assertion on queue overflow
+   * - DR-3
+     - Software commits at boot, then writes one more register. If
+       writes waited for the next frame start, `apb_pready` would stay
+       low for good, also while `rst_n` is held.
+     - high
+     - The core copies the shadow set on the synchronized request and
+       acknowledges; writes wait only for the handshake; during a core
+       reset, shadow and commit writes get `apb_pslverr`.
+     - bench run `resets` (commit then write with no video, and with
+       `rst_n` held)
+   * - DR-4
+     - `rst_n` pulsed while the long stream carries the first rows of
+       frame f+1 at stagger 20: the short stream waits about 16 ms or
+       merges with the wrong long frame.
+     - high
+     - A short frame is processed only if its long frame started after
+       the last reset or framing error; otherwise it is taken at line
+       rate, discarded and flagged.
+     - bench run `resets` (frame f+1 dropped and flagged, f+2 bit-exact)
+   * - DR-5
+     - `presetn` during a pending commit clears the shadow set, and a
+       frame start loads defaults or a mixture.
+     - medium
+     - The copy stands only if the request is still high three cycles
+       later, so `presetn` cancels the commit; an acknowledged commit
+       survives.
+     - bench run `resets` (`presetn` in each cycle of the transfer)
+   * - DR-6
+     - The parameter sets in the south strip under the south history bank
+       need 380 to 1,000 wires north through gaps with about 130 tracks.
+     - high
+     - Shadow and frame sets sit in the middle of column 4; the strip
+       holds only the APB pins and interface registers; a 50 um channel
+       runs beside the south history bank.
+     - floorplan check (channel width, no parameter register south of
+       the bank); global-route overflow near that bank (*open*: first
+       routing pass)
+   * - DR-7
+     - Column 4 holds about 0.5 mm2 of cells in 0.58 mm2 while the
+       channel is nearly empty.
+     - medium
+     - Normalizers and the window's column sums move into the east half
+       of the channel.
+     - floorplan check (cell area over free area per region, under 65%)
+   * - DR-8
+     - A regular Metal5 pitch misses the SRAMs' VDD! stubs, which reach
+       only 38.8 um in from the pin edge.
+     - medium
+     - Each SRAM gets a Metal5 VDD strap inside its pin-edge band,
+       placed from the instance's position and orientation.
+     - power-grid script and `check_power_grid`; Via4 check on every
+       VDD! shape (*open*: first routing pass)
+   * - R-1
+     - A short framing error at stagger 20 stops the short rows while
+       the long writer fills all 24 rows; `lexp_tready` stays low and
+       the next long frame start never enters, so the block never
+       recovers.
+     - high
+     - When a short frame is discarded, the rest of its long frame is
+       taken and dropped, ignoring occupancy, and the delay line drops
+       the discarded frame's claim.
+     - bench run `framing` (short error at stagger 20, recovery at the
+       next pair)
+   * - R-2
+     - A cancelled commit B overwrites an acknowledged commit A that
+       still waits for a frame, so the frame loads a mixture or loses A.
+     - high
+     - The copy goes to a spare set and reaches the committed set only
+       after the check passes.
+     - bench run `resets` (`presetn` during a second commit)
+   * - R-3
+     - A row cut by `tuser` with no `tlast` leaves its last beat in the
+       window, and it comes out ahead of the next good frame.
+     - medium
+     - A padding item follows the last processed beat of every row,
+       including a row cut by a framing error.
+     - bench run `framing` (row cut by `tuser`)
+   * - R-4
+     - The plan gave no value for window positions outside the frame,
+       so the memories, the window and the model could disagree at the
+       borders, or read stale rows.
+     - medium
+     - One border rule: positions outside the frame contribute zero to
+       both sums; `hdr_motion` applies it and the memories' data for
+       missing rows is ignored.
+     - bench run `edges` (first rows and columns, width 16)
+
+Raised and kept
+---------------
+
+The sign-off tool's utilization counts macros, so the planned outline
+reads about 83% there. The specification keeps 52% as standard-cell area
+over the core area left after macros and halos, and the project's own
+script measures it; the tool's figure is recorded beside it.
+
+The plan switched parameters with a frame token that travels with the
+pipeline. The specification loads one frame set when the token is issued
+and holds the token until the previous frame has left the consumer
+stages. The outcome is the same (each frame's set from its first pixel),
+with one copy of the parameter set instead of one per stage, at a cost of
+at most the pipeline depth in cycles once a frame.

@@ -1,5 +1,7 @@
 // Gila-HDR reference model
 
+`timescale 1ns/1ps
+
 package hdr_model_pkg;
 
   localparam int MAX_SEGMENTS = 32;
@@ -170,6 +172,18 @@ package hdr_model_pkg;
     return result;
   endfunction
 
+  // Brightness level of one pixel of a complete frame
+  function automatic longint window_level(hdr_params_t p, int width, raw_frame_t short_raw,
+                                          int row, int column);
+    longint brightness;
+    brightness = 0;
+    for (int window_row = row - 2; window_row <= row; window_row++)
+      for (int window_column = column - 2; window_column <= column + 2; window_column++)
+        if (window_row >= 0 && window_column >= 0 && window_column < width)
+          brightness += normalize_short(longint'(short_raw[window_row * width + window_column]), p);
+    return brightness >> 8;
+  endfunction
+
   // Check the arithmetic against hand-worked values
   function automatic int self_check();
     hdr_params_t p;
@@ -237,6 +251,7 @@ package hdr_model_pkg;
       if (merged[37] != 800) errors++;
       if (merged[15] != 1159) errors++;
     end
+    if (window_level(p, 16, short_raw, 2, 5) != 46) errors++;
     merged = merge_frame(p, 16, 16, 1, 4, long_raw, short_raw);
     if (merged.size() != 4) errors++;
     else begin

@@ -1,0 +1,1989 @@
+// Gila-HDR top-level testbench
+
+`timescale 1ns/1ps
+
+module gila_hdr_tb;
+  import hdr_model_pkg::*;
+
+  // Framing errors a stream can carry
+  localparam int ERR_NONE = 0;
+  localparam int ERR_EARLY_LAST = 1;
+  localparam int ERR_LATE_LAST = 2;
+  localparam int ERR_MID_USER = 3;
+  localparam int ERR_MISSING_USER = 4;
+  localparam int ERR_TRUNCATE = 5;
+
+  // Register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CONFIG = 12'h004;
+  localparam logic [11:0] REG_COMMIT = 12'h008;
+  localparam logic [11:0] REG_STATUS = 12'h00C;
+  localparam logic [11:0] REG_WIDTH = 12'h010;
+  localparam logic [11:0] REG_HEIGHT = 12'h014;
+  localparam logic [11:0] REG_BLACK_LONG = 12'h018;
+  localparam logic [11:0] REG_BLACK_SHORT = 12'h01C;
+  localparam logic [11:0] REG_RATIO = 12'h020;
+  localparam logic [11:0] REG_SAT_KNEE = 12'h024;
+  localparam logic [11:0] REG_SAT_GAIN = 12'h028;
+  localparam logic [11:0] REG_MOTION_GAIN = 12'h02C;
+  localparam logic [11:0] REG_NOISE_BASE = 12'h100;
+  localparam logic [31:0] ID_VALUE = 32'h4748_0100;
+
+  localparam logic [3:0] STATUS_LONG_ERROR = 4'b0001;
+  localparam logic [3:0] STATUS_SHORT_ERROR = 4'b0010;
+  localparam logic [3:0] STATUS_LONG_DROPPED = 4'b0100;
+  localparam logic [3:0] STATUS_SHORT_DROPPED = 4'b1000;
+
+  typedef struct packed {
+    logic [23:0] data;
+    logic user;
+    logic last;
+    logic row_end;
+  } beat_t;
+
+  // Pseudo-random source of the bench, independent of $urandom
+  class random_source;
+    longint unsigned state;
+
+    function new(longint unsigned seed);
+      state = seed * 64'h9E37_79B9_7F4A_7C15 + 64'h2545_F491_4F6C_DD1D;
+      if (state == 0)
+        state = 1;
+    endfunction
+
+    function int unsigned next();
+      state = state ^ (state >> 12);
+      state = state ^ (state << 25);
+      state = state ^ (state >> 27);
+      return 32'((state * 64'h2545_F491_4F6C_DD1D) >> 32);
+    endfunction
+
+    function int range(int low, int high);
+      return low + int'(next() % 32'(high - low + 1));
+    endfunction
+
+    function bit chance(int per_mille);
+      return (next() % 1000) < 32'(per_mille);
+    endfunction
+  endclass
+
+  // One long and short frame pair as the bench sends it
+  class frame_plan;
+    int index;
+    int width;
+    int height;
+    hdr_params_t params;
+    bit commit = 1;
+    raw_frame_t long_raw;
+    raw_frame_t short_raw;
+    int long_error = ERR_NONE;
+    int long_error_row = 0;
+    int long_error_beat = 0;
+    int short_error = ERR_NONE;
+    int short_error_row = 0;
+    int short_error_beat = 0;
+    int blank_cycles = 0;
+    int bubble_beat = -1;
+    bit processed = 1;
+    bit expect_short_dropped = 0;
+    bit measure = 0;
+    int expect_rows;
+    int expect_last_width;
+    beat_t long_beats[$];
+    beat_t short_beats[$];
+    int long_row_count;
+    int long_row_base;
+    int long_error_index = -1;
+    int hold_row = 0;
+    bit ready = 0;
+    int ready_generation = -1;
+    bit long_launched = 0;
+    int long_launch_generation = -1;
+    bit long_error_done = 0;
+    longint long_error_cycle = 0;
+    int short_beats_sent = 0;
+    bit short_done = 0;
+  endclass
+
+  class segment;
+    string name;
+    int stagger = 2;
+    int long_lead = -1;
+    int stall_per_mille = 0;
+    int gap_per_mille = 0;
+    bit long_always_valid = 0;
+    int max_sexp_low = 0;
+    frame_plan frames[$];
+  endclass
+
+  class frame_expect;
+    string name;
+    int index;
+    int width;
+    int rows;
+    int last_width;
+    bit measure;
+    hdr_frame_t pixels;
+  endclass
+
+  // Ports
+  logic clk = 0;
+  logic pclk = 0;
+  logic rst_n = 0;
+  logic presetn = 0;
+  logic [23:0] lexp_tdata = '0;
+  logic lexp_tuser = 0;
+  logic lexp_tlast = 0;
+  logic lexp_tvalid = 0;
+  logic lexp_tready;
+  logic [23:0] sexp_tdata = '0;
+  logic sexp_tuser = 0;
+  logic sexp_tlast = 0;
+  logic sexp_tvalid = 0;
+  logic sexp_tready;
+  logic [39:0] hdr_tdata;
+  logic hdr_tuser;
+  logic hdr_tlast;
+  logic hdr_tvalid;
+  logic hdr_tready = 0;
+  logic [11:0] apb_paddr = '0;
+  logic apb_psel = 0;
+  logic apb_penable = 0;
+  logic apb_pwrite = 0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  gila_hdr dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .lexp_tdata(lexp_tdata),
+    .lexp_tuser(lexp_tuser),
+    .lexp_tlast(lexp_tlast),
+    .lexp_tvalid(lexp_tvalid),
+    .lexp_tready(lexp_tready),
+    .sexp_tdata(sexp_tdata),
+    .sexp_tuser(sexp_tuser),
+    .sexp_tlast(sexp_tlast),
+    .sexp_tvalid(sexp_tvalid),
+    .sexp_tready(sexp_tready),
+    .hdr_tdata(hdr_tdata),
+    .hdr_tuser(hdr_tuser),
+    .hdr_tlast(hdr_tlast),
+    .hdr_tvalid(hdr_tvalid),
+    .hdr_tready(hdr_tready),
+    .apb_paddr(apb_paddr),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Run settings
+  string test_name = "";
+  int seed = 1;
+  real clk_period = 11.764;
+  real pclk_period = 20.0;
+  real rst_min_ns = 60.0;
+  real preset_min_ns = 71.0;
+  int segments = 16;
+
+  // Shared state
+  event clk_strobe;
+  event pclk_strobe;
+  event apb_done;
+  longint cycle = 0;
+  longint last_activity = 0;
+  longint watchdog_cycles = 400000;
+  int reset_generation = 0;
+  int preset_generation = 0;
+  hdr_params_t committed_mirror;
+  hdr_params_t shadow_mirror;
+  random_source stall_random;
+  random_source gap_random;
+  random_source data_random;
+  random_source event_random;
+  int stall_per_mille = 0;
+  bit apb_lock = 0;
+  bit apb_paused = 0;
+  bit monitor_enabled = 0;
+  bit reset_checks_enabled = 0;
+  segment current_segment;
+
+  // Stream driver progress, rows counted on the long stream
+  int long_row_position = 0;
+  int long_beat_position = 0;
+  bit long_finished = 1;
+  int long_frame_index = 0;
+  bit long_next_is_first = 1;
+  int long_rows_in_frame = 0;
+  int short_position = 0;
+  bit short_finished = 1;
+  int short_frame_index = 0;
+  bit short_next_is_first = 1;
+  int short_rows_in_frame = 0;
+  int short_beat_in_row = 0;
+  int long_beat_in_row = 0;
+  int short_wait_cycles = 0;
+
+  // Output checking
+  frame_expect expected[$];
+  frame_expect current_frame;
+  int out_index = 0;
+  int out_row = 0;
+  int out_column = 0;
+  int frames_checked = 0;
+  int beats_checked = 0;
+  bit previous_stalled = 0;
+  logic [41:0] previous_output = '0;
+  longint measure_first_cycle = -1;
+  longint measure_last_cycle = -1;
+  longint measure_beats = 0;
+  bit latency_enabled = 0;
+  longint row_end_cycles[$];
+  longint latency_min = 1000000;
+  longint latency_max = 0;
+  int sexp_low_run = 0;
+  int sexp_low_max = 0;
+  longint long_mid_row_stalls = 0;
+  longint long_row_start_stalls = 0;
+  int reset_low_strobes = 0;
+  int preset_low_strobes = 0;
+
+  // Finish
+  task automatic fail(string message);
+    $display("BENCH FAIL %s (cycle %0d, %0t)", message, cycle, $realtime);
+    $finish;
+  endtask
+
+  task automatic pass();
+    if (current_frame != null)
+      fail($sformatf("output frame %s:%0d incomplete at the end", current_frame.name,
+                     current_frame.index));
+    if (expected.size() != 0)
+      fail($sformatf("frame %s:%0d never came out", expected[0].name, expected[0].index));
+    $display("checked %0d frames, %0d beats", frames_checked, beats_checked);
+    $display("FIGURE cycles %0d", cycle);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // Clocks with a strobe a quarter period before each rising edge
+  initial begin
+    #1.3;
+    forever begin
+      clk = 1;
+      #(clk_period / 2);
+      clk = 0;
+      #(clk_period / 4);
+      ->clk_strobe;
+      #(clk_period / 4);
+    end
+  end
+
+  initial begin
+    #0.7;
+    forever begin
+      pclk = 1;
+      #(pclk_period / 2);
+      pclk = 0;
+      #(pclk_period / 4);
+      ->pclk_strobe;
+      #(pclk_period / 4);
+    end
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // Output stalls
+  always @(negedge clk)
+    hdr_tready <= (stall_per_mille == 0) || !stall_random.chance(stall_per_mille);
+
+  // Watchdog
+  initial begin
+    forever begin
+      @(clk_strobe);
+      if (cycle > watchdog_cycles)
+        fail($sformatf("watchdog: run longer than %0d cycles", watchdog_cycles));
+      if (cycle - last_activity > 40000)
+        fail("watchdog: no stream or APB transfer for 40000 cycles");
+    end
+  end
+
+  // Compare one output beat with the model
+  task automatic check_beat();
+    int row_width;
+    logic [19:0] expect_low;
+    logic [19:0] expect_high;
+    bit expect_last;
+
+    if (current_frame == null) begin
+      if (!hdr_tuser)
+        fail($sformatf("output beat without hdr_tuser outside a frame, data %h", hdr_tdata));
+      if (expected.size() == 0)
+        fail($sformatf("unexpected output frame, first beat %h", hdr_tdata));
+      current_frame = expected.pop_front();
+      out_index = 0;
+      out_row = 0;
+      out_column = 0;
+    end else if (hdr_tuser) begin
+      fail($sformatf("frame %s:%0d row %0d column %0d hdr_tuser inside the frame",
+                     current_frame.name, current_frame.index, out_row, out_column));
+    end
+
+    row_width = (out_row == current_frame.rows - 1) ? current_frame.last_width : current_frame.width;
+    expect_low = current_frame.pixels[out_index];
+    expect_high = current_frame.pixels[out_index + 1];
+    expect_last = (out_column + 2 == row_width);
+    if (hdr_tdata[19:0] != expect_low)
+      fail($sformatf("frame %s:%0d row %0d column %0d expected %0d got %0d", current_frame.name,
+                     current_frame.index, out_row, out_column, expect_low, hdr_tdata[19:0]));
+    if (hdr_tdata[39:20] != expect_high)
+      fail($sformatf("frame %s:%0d row %0d column %0d expected %0d got %0d", current_frame.name,
+                     current_frame.index, out_row, out_column + 1, expect_high, hdr_tdata[39:20]));
+    if (hdr_tlast != expect_last)
+      fail($sformatf("frame %s:%0d row %0d column %0d hdr_tlast %0d, expected %0d",
+                     current_frame.name, current_frame.index, out_row, out_column, hdr_tlast,
+                     expect_last));
+
+    if (current_frame.measure) begin
+      if (measure_first_cycle < 0)
+        measure_first_cycle = cycle;
+      measure_last_cycle = cycle;
+      measure_beats++;
+    end
+
+    if (latency_enabled && hdr_tlast) begin
+      longint latency;
+      if (row_end_cycles.size() == 0)
+        fail("output row end with no input row end");
+      latency = cycle - row_end_cycles.pop_front();
+      if (latency < latency_min)
+        latency_min = latency;
+      if (latency > latency_max)
+        latency_max = latency;
+    end
+
+    beats_checked++;
+    out_index += 2;
+    out_column += 2;
+    if (expect_last) begin
+      out_row++;
+      out_column = 0;
+      if (out_row == current_frame.rows) begin
+        frames_checked++;
+        $display("frame %s:%0d out, %0d rows, cycle %0d", current_frame.name, current_frame.index,
+                 current_frame.rows, cycle);
+        current_frame = null;
+      end
+    end
+  endtask
+
+  // Clock-domain monitor
+  initial begin
+    forever begin
+      @(clk_strobe);
+      if (!rst_n) begin
+        if (reset_checks_enabled && reset_low_strobes > 0 &&
+            (lexp_tready || sexp_tready || hdr_tvalid))
+          fail("lexp_tready, sexp_tready or hdr_tvalid high while rst_n is low");
+        reset_low_strobes++;
+        previous_stalled = 0;
+        continue;
+      end
+      reset_low_strobes = 0;
+
+      if ((lexp_tvalid && lexp_tready) || (sexp_tvalid && sexp_tready) || (hdr_tvalid && hdr_tready))
+        last_activity = cycle;
+
+      if (monitor_enabled) begin
+        if (previous_stalled && (!hdr_tvalid || {hdr_tdata, hdr_tuser, hdr_tlast} != previous_output))
+          fail("hdr_tvalid fell or the output beat changed before it was taken");
+        previous_stalled = hdr_tvalid && !hdr_tready;
+        previous_output = {hdr_tdata, hdr_tuser, hdr_tlast};
+        if (hdr_tvalid && hdr_tready)
+          check_beat();
+      end
+
+      if (sexp_tvalid && !sexp_tready) begin
+        sexp_low_run++;
+        if (sexp_low_run > sexp_low_max)
+          sexp_low_max = sexp_low_run;
+      end else begin
+        sexp_low_run = 0;
+      end
+
+      if (lexp_tvalid && !lexp_tready) begin
+        if (long_beat_in_row > 0)
+          long_mid_row_stalls++;
+        else
+          long_row_start_stalls++;
+      end
+    end
+  end
+
+  // APB-domain monitor
+  initial begin
+    forever begin
+      @(pclk_strobe);
+      if (!presetn) begin
+        if (reset_checks_enabled && preset_low_strobes > 0 && apb_pready)
+          fail("apb_pready high while presetn is low");
+        preset_low_strobes++;
+      end else begin
+        preset_low_strobes = 0;
+      end
+    end
+  end
+
+  // APB master
+  // Background accesses also wait while a scenario has paused them
+  task automatic apb_acquire(bit background = 0);
+    while (apb_lock || (background && apb_paused))
+      @(negedge pclk);
+    apb_lock = 1;
+  endtask
+
+  task automatic apb_release();
+    apb_lock = 0;
+  endtask
+
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output bit error, output int waits,
+                              output bit aborted);
+    @(negedge pclk);
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = wdata;
+    @(negedge pclk);
+    apb_penable = 1;
+    waits = 0;
+    aborted = 0;
+    rdata = '0;
+    error = 0;
+    forever begin
+      @(pclk_strobe);
+      if (!presetn) begin
+        aborted = 1;
+        break;
+      end
+      if (apb_pready)
+        break;
+      waits++;
+      if (waits > 400)
+        fail($sformatf("apb_pready low for 400 cycles at address %h", address));
+    end
+    if (!aborted) begin
+      rdata = apb_prdata;
+      error = apb_pslverr;
+      @(posedge pclk);
+      last_activity = cycle;
+      ->apb_done;
+    end
+    @(negedge pclk);
+    apb_psel = 0;
+    apb_penable = 0;
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data, output bit error,
+                           output int waits, output bit aborted, input bit background = 0);
+    logic [31:0] unused;
+    apb_acquire(background);
+    apb_transfer(1, address, data, unused, error, waits, aborted);
+    apb_release();
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data, output bit error,
+                          output int waits, input bit background = 0);
+    bit aborted;
+    apb_acquire(background);
+    apb_transfer(0, address, '0, data, error, waits, aborted);
+    apb_release();
+    if (aborted && !background)
+      fail($sformatf("read of %h cut by presetn", address));
+    if (aborted)
+      error = 1;
+  endtask
+
+  // Write that must complete at once and without an error
+  task automatic write_ok(logic [11:0] address, logic [31:0] data);
+    bit error;
+    bit aborted;
+    int waits;
+    reg_write(address, data, error, waits, aborted);
+    if (error || aborted || waits != 0)
+      fail($sformatf("write %h to %h: pslverr %0d, %0d waits", data, address, error, waits));
+  endtask
+
+  task automatic expect_read(logic [11:0] address, logic [31:0] value, string what);
+    logic [31:0] data;
+    bit error;
+    int waits;
+    reg_read(address, data, error, waits);
+    if (error || waits != 0 || data != value)
+      fail($sformatf("read %s at %h: got %h pslverr %0d waits %0d, expected %h", what, address,
+                     data, error, waits, value));
+  endtask
+
+  // Shadow register image of a parameter set
+  function automatic logic [31:0] register_value(hdr_params_t p, logic [11:0] address);
+    int i;
+    if (address >= REG_NOISE_BASE) begin
+      i = int'(address - REG_NOISE_BASE) / 16;
+      case ((address - REG_NOISE_BASE) % 16)
+        0: return (i == 0) ? 32'd0 : {16'd0, p.noise_x[i]};
+        4: return {16'd0, p.noise_y[i]};
+        default: return {16'd0, p.noise_s[i]};
+      endcase
+    end
+    case (address)
+      REG_WIDTH: return {21'd0, p.width};
+      REG_HEIGHT: return {21'd0, p.height};
+      REG_BLACK_LONG: return {20'd0, p.black_long};
+      REG_BLACK_SHORT: return {20'd0, p.black_short};
+      REG_RATIO: return {16'd0, p.ratio};
+      REG_SAT_KNEE: return {20'd0, p.sat_knee};
+      REG_SAT_GAIN: return {16'd0, p.sat_gain};
+      default: return {16'd0, p.motion_gain};
+    endcase
+  endfunction
+
+  function automatic void set_register(ref hdr_params_t p, input logic [11:0] address,
+                                       input logic [31:0] data);
+    int i;
+    if (address >= REG_NOISE_BASE) begin
+      i = int'(address - REG_NOISE_BASE) / 16;
+      case ((address - REG_NOISE_BASE) % 16)
+        0: if (i != 0) p.noise_x[i] = data[15:0];
+        4: p.noise_y[i] = data[15:0];
+        default: p.noise_s[i] = data[15:0];
+      endcase
+      return;
+    end
+    case (address)
+      REG_WIDTH: p.width = data[10:0];
+      REG_HEIGHT: p.height = data[10:0];
+      REG_BLACK_LONG: p.black_long = data[11:0];
+      REG_BLACK_SHORT: p.black_short = data[11:0];
+      REG_RATIO: p.ratio = data[15:0];
+      REG_SAT_KNEE: p.sat_knee = data[11:0];
+      REG_SAT_GAIN: p.sat_gain = data[15:0];
+      default: p.motion_gain = data[15:0];
+    endcase
+  endfunction
+
+  function automatic int shadow_count();
+    return 8 + 3 * segments;
+  endfunction
+
+  function automatic logic [11:0] shadow_address(int n);
+    if (n < 8)
+      return REG_WIDTH + 12'(4 * n);
+    return REG_NOISE_BASE + 12'(16 * ((n - 8) / 3) + 4 * ((n - 8) % 3));
+  endfunction
+
+  // Write the registers that differ from the shadow set, then commit
+  task automatic commit_set(input hdr_params_t p, output bit ok);
+    int start_reset;
+    int start_preset;
+    bit error;
+    bit aborted;
+    int waits;
+    logic [31:0] data;
+
+    start_reset = reset_generation;
+    start_preset = preset_generation;
+    ok = 1;
+    for (int n = 0; n < shadow_count() && ok; n++) begin
+      logic [11:0] address;
+      address = shadow_address(n);
+      if (address == REG_NOISE_BASE)
+        continue;
+      if (register_value(p, address) != register_value(shadow_mirror, address)) begin
+        reg_write(address, register_value(p, address), error, waits, aborted, 1);
+        if (error || aborted || preset_generation != start_preset)
+          ok = 0;
+        else
+          set_register(shadow_mirror, address, register_value(p, address));
+      end
+    end
+    if (!ok)
+      return;
+
+    reg_write(REG_COMMIT, 32'd1, error, waits, aborted, 1);
+    if (error || aborted) begin
+      ok = 0;
+      return;
+    end
+    for (int poll = 0; poll < 100; poll++) begin
+      reg_read(REG_COMMIT, data, error, waits, 1);
+      if (!data[0] || error)
+        break;
+      if (poll == 99)
+        fail("COMMIT.BUSY set for 100 reads");
+    end
+    if (reset_generation != start_reset || preset_generation != start_preset || !rst_n) begin
+      ok = 0;
+      return;
+    end
+    repeat (4) @(negedge pclk);
+    reg_read(REG_COMMIT, data, error, waits, 1);
+    if (reset_generation == start_reset && preset_generation == start_preset && !data[1])
+      fail($sformatf("COMMIT reads %h after a commit, WAITING expected", data));
+    if (reset_generation != start_reset || preset_generation != start_preset)
+      ok = 0;
+  endtask
+
+  // Wait until the core has been out of reset for a few pclk edges
+  task automatic wait_core_ready();
+    int count;
+    count = 0;
+    while (count < 4) begin
+      @(negedge pclk);
+      count = (rst_n && presetn) ? count + 1 : 0;
+    end
+  endtask
+
+  // Commit a set and keep the mirror, retrying across resets
+  task automatic commit_until_done(hdr_params_t p);
+    bit ok;
+    do begin
+      wait_core_ready();
+      commit_set(p, ok);
+    end while (!ok);
+    committed_mirror = p;
+  endtask
+
+  // Parameter sets
+  function automatic hdr_params_t random_params(int width, int height);
+    hdr_params_t p;
+    int level;
+    p = default_params(segments);
+    p.width = 11'(width);
+    p.height = 11'(height);
+    p.black_long = 12'(data_random.range(0, 256));
+    p.black_short = 12'(data_random.range(0, 256));
+    p.ratio = 16'(data_random.range(16'h0400, 16'h8000));
+    p.sat_knee = 12'(data_random.range(2048, 4000));
+    p.sat_gain = 16'(data_random.range(16, 1024));
+    p.motion_gain = 16'(data_random.range(16, 2048));
+    level = 0;
+    for (int i = 1; i < segments; i++) begin
+      level += data_random.range(1, 120000 / segments);
+      p.noise_x[i] = 16'(data_random.chance(150) ? data_random.range(0, 65535) : level);
+    end
+    for (int i = 0; i < segments; i++) begin
+      p.noise_y[i] = 16'(data_random.range(0, 16'h3000));
+      p.noise_s[i] = 16'(data_random.range(0, 16'h0800));
+    end
+    return p;
+  endfunction
+
+  // Scene whose short exposure mostly follows the long one, with moving patches
+  function automatic void random_scene(frame_plan plan);
+    int total;
+    total = plan.width * plan.height;
+    plan.long_raw = new[total];
+    plan.short_raw = new[total];
+    for (int i = 0; i < total; i++) begin
+      int long_value;
+      int short_value;
+      long_value = data_random.range(0, 4095);
+      if (data_random.chance(100)) begin
+        short_value = data_random.range(0, 4095);
+      end else begin
+        short_value = (long_value - int'(plan.params.black_long)) * 2048 /
+                      (int'(plan.params.ratio) + 1) + int'(plan.params.black_short) +
+                      data_random.range(-24, 24);
+        short_value = (short_value < 0) ? 0 : (short_value > 4095) ? 4095 : short_value;
+      end
+      plan.long_raw[i] = 12'(long_value);
+      plan.short_raw[i] = 12'(short_value);
+    end
+  endfunction
+
+  function automatic frame_plan new_frame(int width, int height);
+    frame_plan plan;
+    plan = new();
+    plan.width = width;
+    plan.height = height;
+    plan.params = random_params(width, height);
+    random_scene(plan);
+    return plan;
+  endfunction
+
+  function automatic segment new_segment(string name, int stagger, int stalls, int gaps);
+    segment seg;
+    seg = new();
+    seg.name = name;
+    seg.stagger = stagger;
+    seg.stall_per_mille = stalls;
+    seg.gap_per_mille = gaps;
+    return seg;
+  endfunction
+
+  // Beats of one stream of a frame, with its framing error
+  function automatic void build_beats(frame_plan plan, bit long_stream);
+    beat_t beats[$];
+    int beats_per_row;
+    int error;
+    int error_row;
+    int error_beat;
+    int error_index;
+    bit done;
+
+    beats_per_row = plan.width / 2;
+    error = long_stream ? plan.long_error : plan.short_error;
+    error_row = long_stream ? plan.long_error_row : plan.short_error_row;
+    error_beat = long_stream ? plan.long_error_beat : plan.short_error_beat;
+    error_index = -1;
+    done = 0;
+    for (int row = 0; row < plan.height && !done; row++) begin
+      for (int column = 0; column < beats_per_row; column++) begin
+        beat_t beat;
+        int position;
+        position = row * plan.width + 2 * column;
+        beat.data = long_stream ? {plan.long_raw[position + 1], plan.long_raw[position]} :
+                                  {plan.short_raw[position + 1], plan.short_raw[position]};
+        beat.user = (row == 0 && column == 0);
+        beat.last = (column == beats_per_row - 1);
+        beat.row_end = beat.last;
+        if (row == error_row && column == error_beat) begin
+          if (error == ERR_EARLY_LAST || error == ERR_MID_USER)
+            error_index = beats.size();
+          if (error == ERR_EARLY_LAST) begin
+            beat.last = 1;
+            beat.row_end = 1;
+            beats.push_back(beat);
+            break;
+          end
+          if (error == ERR_MID_USER)
+            beat.user = 1;
+          if (error == ERR_TRUNCATE) begin
+            if (beats.size() > 0)
+              beats[beats.size() - 1].row_end = 1;
+            done = 1;
+            break;
+          end
+        end
+        if (error == ERR_MISSING_USER && row == 0 && column == 0) begin
+          beat.user = 0;
+          error_index = 0;
+        end
+        if (error == ERR_LATE_LAST && row == error_row && beat.last) begin
+          beat_t extra;
+          error_index = beats.size();
+          beat.last = 0;
+          beat.row_end = 0;
+          beats.push_back(beat);
+          extra = beat;
+          extra.data = 24'(data_random.next());
+          beats.push_back(extra);
+          extra.data = 24'(data_random.next());
+          extra.last = 1;
+          extra.row_end = 1;
+          beats.push_back(extra);
+          break;
+        end
+        beats.push_back(beat);
+      end
+    end
+    if (long_stream) begin
+      plan.long_beats = beats;
+      plan.long_error_index = error_index;
+    end else begin
+      plan.short_beats = beats;
+    end
+  endfunction
+
+  // Beats, row bases and expected output of every frame of a segment
+  task automatic finalize(segment seg);
+    int base;
+    base = 0;
+    if (seg.long_lead < 0)
+      seg.long_lead = seg.stagger;
+    foreach (seg.frames[f]) begin
+      frame_plan plan;
+      plan = seg.frames[f];
+      plan.index = f;
+      build_beats(plan, 1);
+      build_beats(plan, 0);
+      plan.long_row_count = 0;
+      foreach (plan.long_beats[k])
+        if (plan.long_beats[k].row_end)
+          plan.long_row_count++;
+      plan.long_row_base = base;
+      base += plan.long_row_count;
+      plan.expect_rows = plan.height;
+      plan.expect_last_width = plan.width;
+      plan.hold_row = plan.long_error_row - seg.stagger;
+      if (plan.long_error != ERR_NONE && plan.hold_row <= 0)
+        plan.processed = 0;
+      if (plan.long_error != ERR_NONE && plan.hold_row > 0)
+        plan.expect_rows = plan.hold_row;
+      if (plan.hold_row < 0)
+        plan.hold_row = 0;
+      case (plan.short_error)
+        ERR_EARLY_LAST: begin
+          plan.expect_rows = plan.short_error_row + 1;
+          plan.expect_last_width = 2 * (plan.short_error_beat + 1);
+        end
+        ERR_LATE_LAST:
+          plan.expect_rows = plan.short_error_row + 1;
+        ERR_MID_USER, ERR_TRUNCATE: begin
+          if (plan.short_error_beat == 0) begin
+            plan.expect_rows = plan.short_error_row;
+          end else begin
+            plan.expect_rows = plan.short_error_row + 1;
+            plan.expect_last_width = 2 * plan.short_error_beat;
+          end
+        end
+        ERR_MISSING_USER:
+          plan.processed = 0;
+        default: ;
+      endcase
+      if (plan.expect_rows == 0)
+        plan.processed = 0;
+    end
+  endtask
+
+  // Present one beat at a falling edge and wait for it to be taken
+  task automatic present_long(beat_t beat, int watch_generation, output bit accepted);
+    int waits;
+    lexp_tdata = beat.data;
+    lexp_tuser = beat.user;
+    lexp_tlast = beat.last;
+    lexp_tvalid = 1;
+    waits = 0;
+    accepted = 0;
+    forever begin
+      @(clk_strobe);
+      if (lexp_tready && rst_n) begin
+        accepted = 1;
+        break;
+      end
+      waits++;
+      if (watch_generation >= 0 && watch_generation != reset_generation)
+        break;
+      if (waits > 30000)
+        fail("lexp_tready low for 30000 cycles");
+    end
+  endtask
+
+  task automatic present_short(beat_t beat, int watch_generation, output bit accepted);
+    sexp_tdata = beat.data;
+    sexp_tuser = beat.user;
+    sexp_tlast = beat.last;
+    sexp_tvalid = 1;
+    short_wait_cycles = 0;
+    accepted = 0;
+    forever begin
+      @(clk_strobe);
+      if (sexp_tready && rst_n) begin
+        accepted = 1;
+        break;
+      end
+      short_wait_cycles++;
+      if (watch_generation >= 0 && watch_generation != reset_generation)
+        break;
+      if (short_wait_cycles > 30000)
+        fail("sexp_tready low for 30000 cycles");
+    end
+    short_wait_cycles = 0;
+  endtask
+
+  function automatic bit gate_open(frame_plan plan);
+    return plan.ready && plan.ready_generation == reset_generation && rst_n;
+  endfunction
+
+  // Long stream driver
+  task automatic drive_long(segment seg);
+    long_finished = 0;
+    foreach (seg.frames[f]) begin
+      frame_plan plan;
+      int row;
+      plan = seg.frames[f];
+      long_frame_index = f;
+      long_next_is_first = 1;
+      long_rows_in_frame = 0;
+      long_beat_in_row = 0;
+      row = 0;
+      repeat (plan.blank_cycles)
+        @(negedge clk);
+      for (int k = 0; k < plan.long_beats.size(); k++) begin
+        beat_t beat;
+        bit accepted;
+        beat = plan.long_beats[k];
+
+        // Keep at most the lead ahead of the short stream
+        if (long_beat_in_row == 0)
+          while (!(short_finished || short_position >= plan.long_row_base + row - seg.long_lead ||
+                   short_wait_cycles > 64))
+            @(negedge clk);
+
+        // Send the error only once the short stream has issued the rows before it
+        if (k == plan.long_error_index) begin
+          longint since;
+          while (!(short_frame_index > f || short_finished ||
+                   (short_frame_index == f && short_rows_in_frame >= plan.hold_row)))
+            @(negedge clk);
+          since = cycle;
+          while (cycle < since + 20)
+            @(negedge clk);
+        end
+
+        if (!seg.long_always_valid)
+          while (seg.gap_per_mille > 0 && gap_random.chance(seg.gap_per_mille))
+            @(negedge clk);
+
+        do begin
+          int generation;
+          if (k == 0)
+            while (!gate_open(plan))
+              @(negedge clk);
+          generation = (k == 0) ? reset_generation : -1;
+          present_long(beat, generation, accepted);
+          if (!accepted) begin
+            @(negedge clk);
+            lexp_tvalid = 0;
+          end
+        end while (!accepted);
+
+        if (k == 0) begin
+          plan.long_launched = 1;
+          plan.long_launch_generation = reset_generation;
+          long_next_is_first = 0;
+        end
+        if (k == plan.long_error_index) begin
+          plan.long_error_done = 1;
+          plan.long_error_cycle = cycle;
+        end
+        if (beat.row_end) begin
+          row++;
+          long_rows_in_frame = row;
+          long_row_position = plan.long_row_base + row;
+          long_beat_position = 0;
+          long_beat_in_row = 0;
+        end else begin
+          long_beat_position++;
+          long_beat_in_row++;
+        end
+        @(negedge clk);
+        lexp_tvalid = 0;
+      end
+    end
+    long_frame_index = seg.frames.size();
+    long_next_is_first = 1;
+    long_finished = 1;
+  endtask
+
+  // Short stream driver
+  task automatic drive_short(segment seg);
+    short_finished = 0;
+    foreach (seg.frames[f]) begin
+      frame_plan plan;
+      int row;
+      plan = seg.frames[f];
+      short_frame_index = f;
+      short_next_is_first = 1;
+      short_rows_in_frame = 0;
+      short_beat_in_row = 0;
+      row = 0;
+      repeat (plan.blank_cycles)
+        @(negedge clk);
+      for (int k = 0; k < plan.short_beats.size(); k++) begin
+        beat_t beat;
+        bit accepted;
+        int target;
+        bit cut_start;
+        beat = plan.short_beats[k];
+        cut_start = (k == 0 && f > 0 && seg.frames[f - 1].short_error == ERR_TRUNCATE);
+
+        // Hold the row that follows a long framing error until the error has passed
+        if (plan.long_error != ERR_NONE && short_beat_in_row == 0 && row == plan.hold_row)
+          while (!(plan.long_error_done && cycle >= plan.long_error_cycle + 20))
+            @(negedge clk);
+
+        // Stay the stagger behind the long stream inside the frame
+        target = plan.long_row_base + ((row + seg.stagger < plan.long_row_count) ?
+                                       row + seg.stagger : plan.long_row_count - 1);
+        if (!cut_start)
+          while (!(long_finished || long_row_position > target ||
+                   (long_row_position == target && long_beat_position > short_beat_in_row)))
+            @(negedge clk);
+
+        while (seg.gap_per_mille > 0 && gap_random.chance(seg.gap_per_mille))
+          @(negedge clk);
+        if (short_beat_in_row == plan.bubble_beat && (row == 1 || row == 2))
+          @(negedge clk);
+
+        do begin
+          int generation;
+          if (k == 0)
+            while (!gate_open(plan))
+              @(negedge clk);
+          generation = (k == 0) ? reset_generation : -1;
+          present_short(beat, generation, accepted);
+          if (!accepted) begin
+            @(negedge clk);
+            sexp_tvalid = 0;
+          end
+        end while (!accepted);
+
+        if (k == 0) begin
+          short_next_is_first = 0;
+          if (plan.processed)
+            launch(plan, seg);
+        end
+        plan.short_beats_sent++;
+        if (beat.row_end) begin
+          if (latency_enabled && plan.processed && row < plan.expect_rows)
+            row_end_cycles.push_back(cycle);
+          row++;
+          short_rows_in_frame = row;
+          short_position = plan.long_row_base + row;
+          short_beat_in_row = 0;
+        end else begin
+          short_beat_in_row++;
+        end
+        @(negedge clk);
+        sexp_tvalid = 0;
+      end
+      plan.short_done = 1;
+      short_position = plan.long_row_base + plan.long_row_count;
+    end
+    short_frame_index = seg.frames.size();
+    short_next_is_first = 1;
+    short_finished = 1;
+  endtask
+
+  // Queue the model output of a frame whose token was just taken
+  task automatic launch(frame_plan plan, segment seg);
+    frame_expect item;
+    if (committed_mirror.width != 11'(plan.width) || committed_mirror.height != 11'(plan.height))
+      fail($sformatf("bench: frame %s:%0d launched with committed geometry %0dx%0d", seg.name,
+                     plan.index, committed_mirror.width, committed_mirror.height));
+    item = new();
+    item.name = seg.name;
+    item.index = plan.index;
+    item.width = plan.width;
+    item.rows = plan.expect_rows;
+    item.last_width = plan.expect_last_width;
+    item.measure = plan.measure;
+    item.pixels = merge_frame(committed_mirror, segments, plan.width, plan.expect_rows,
+                              plan.expect_last_width, plan.long_raw, plan.short_raw);
+    expected.push_back(item);
+  endtask
+
+  // Parameter process: commit each frame's set after the previous frame's token
+  task automatic run_params(segment seg);
+    foreach (seg.frames[f]) begin
+      frame_plan plan;
+      plan = seg.frames[f];
+      if (f > 0)
+        while (!(seg.frames[f - 1].short_beats_sent >= 2 || seg.frames[f - 1].short_done))
+          @(negedge clk);
+      forever begin
+        int generation;
+        if (plan.commit)
+          commit_until_done(plan.params);
+        generation = reset_generation;
+        if (!rst_n)
+          continue;
+        plan.ready_generation = generation;
+        plan.ready = 1;
+        while (!(plan.long_launched || reset_generation != generation))
+          @(negedge clk);
+        if (plan.long_launched)
+          break;
+        plan.ready = 0;
+      end
+    end
+  endtask
+
+  // Run the frames of a segment and wait for their output
+  task automatic run_segment(segment seg);
+    longint since;
+    finalize(seg);
+    current_segment = seg;
+    stall_per_mille = seg.stall_per_mille;
+    $display("segment %s: %0d frames of %0dx%0d, stagger %0d, stalls %0d/1000, gaps %0d/1000",
+             seg.name, seg.frames.size(), seg.frames[0].width, seg.frames[0].height, seg.stagger,
+             seg.stall_per_mille, seg.gap_per_mille);
+    short_position = 0;
+    long_row_position = 0;
+    long_beat_position = 0;
+    long_finished = 0;
+    short_finished = 0;
+    fork
+      drive_long(seg);
+      drive_short(seg);
+      run_params(seg);
+    join
+    since = cycle;
+    while (expected.size() != 0 || current_frame != null) begin
+      @(negedge clk);
+      if (cycle > since + 20000)
+        fail($sformatf("segment %s: frame %0d incomplete 20000 cycles after the input ended",
+                       seg.name, (current_frame != null) ? current_frame.index : expected[0].index));
+    end
+    repeat (40)
+      @(negedge clk);
+    if (current_frame != null || expected.size() != 0)
+      fail($sformatf("segment %s: output not drained", seg.name));
+    stall_per_mille = 0;
+    $display("segment %s done at cycle %0d", seg.name, cycle);
+  endtask
+
+  // STATUS flags after a scenario, then clear them
+  task automatic check_status(logic [3:0] must_set, logic [3:0] must_clear, string where);
+    logic [31:0] data;
+    bit error;
+    int waits;
+    repeat (6)
+      @(negedge pclk);
+    reg_read(REG_STATUS, data, error, waits);
+    if (error || (data[3:0] & must_set) != must_set || (data[3:0] & must_clear) != 0)
+      fail($sformatf("%s: STATUS %h, expected set %b and clear %b", where, data, must_set,
+                     must_clear));
+    $display("%s: STATUS %h", where, data);
+    write_ok(REG_STATUS, 32'h0000_000F);
+    reg_read(REG_STATUS, data, error, waits);
+    if (data[3:0] != 0)
+      fail($sformatf("%s: STATUS %h after clearing", where, data));
+  endtask
+
+  // Every register at its reset value
+  task automatic check_reset_values();
+    hdr_params_t defaults;
+    defaults = default_params(segments);
+    expect_read(REG_ID, ID_VALUE, "ID");
+    expect_read(REG_CONFIG, 32'(segments), "CONFIG");
+    expect_read(REG_COMMIT, 32'd0, "COMMIT");
+    expect_read(REG_STATUS, 32'd0, "STATUS");
+    for (int n = 0; n < shadow_count(); n++)
+      expect_read(shadow_address(n), register_value(defaults, shadow_address(n)), "reset value");
+  endtask
+
+  // Core reset at a falling clock edge, with the outcome of the frames it cuts
+  task automatic core_reset(real length, bit with_preset, real preset_length);
+    int long_next;
+    int short_next;
+    segment seg;
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    int waits;
+    logic [31:0] original;
+    logic [31:0] value;
+
+    apb_acquire();
+    apb_paused = 1;
+    @(negedge clk);
+    seg = current_segment;
+    long_next = long_next_is_first ? long_frame_index : long_frame_index + 1;
+    short_next = short_next_is_first ? short_frame_index : short_frame_index + 1;
+    rst_n = 0;
+    if (with_preset)
+      presetn = 0;
+    reset_generation++;
+    committed_mirror = default_params(segments);
+    if (with_preset) begin
+      preset_generation++;
+      shadow_mirror = default_params(segments);
+    end
+    current_frame = null;
+    expected.delete();
+    row_end_cycles.delete();
+    for (int f = short_next; f < long_next && f < seg.frames.size(); f++) begin
+      seg.frames[f].processed = 0;
+      seg.frames[f].expect_short_dropped = 1;
+    end
+    $display("rst_n%s asserted: long stream next frame %0d, short %0d%s",
+             with_preset ? " and presetn" : "", long_next, short_next,
+             (short_next < long_next) ? ", that short frame is dropped" : "");
+
+    fork
+      begin
+        #(length);
+        rst_n = 1;
+      end
+      begin
+        if (with_preset) begin
+          #(preset_length);
+          presetn = 1;
+        end
+      end
+    join
+
+    // Streams must take beats again within a few cycles
+    fork
+      begin
+        int count;
+        bit long_seen;
+        bit short_seen;
+        long_seen = !lexp_tvalid;
+        short_seen = !sexp_tvalid;
+        for (count = 0; count < 8 && !(long_seen && short_seen); count++) begin
+          @(clk_strobe);
+          long_seen |= lexp_tready;
+          short_seen |= sexp_tready;
+        end
+        if (!(long_seen && short_seen))
+          fail("tready still low 8 cycles after rst_n rose");
+      end
+    join_none
+
+    // Access in the first pclk cycle after the release
+    if (with_preset) begin
+      apb_transfer(0, REG_ID, '0, data, error, waits, aborted);
+      if (error || aborted || data != ID_VALUE || waits > 4)
+        fail($sformatf("first read after both resets: %h pslverr %0d waits %0d", data, error,
+                       waits));
+      $display("first read after both resets: %0d wait cycles", waits);
+      apb_release();
+      check_reset_values();
+      apb_paused = 0;
+    end else begin
+      apb_transfer(0, REG_RATIO, '0, data, error, waits, aborted);
+      if (error || aborted || waits != 0 || data != register_value(shadow_mirror, REG_RATIO))
+        fail($sformatf("first read after rst_n: %h pslverr %0d waits %0d", data, error, waits));
+      original = register_value(shadow_mirror, REG_BLACK_SHORT);
+      value = original ^ 32'h0000_0155;
+      apb_transfer(1, REG_BLACK_SHORT, value, data, error, waits, aborted);
+      if (!error)
+        set_register(shadow_mirror, REG_BLACK_SHORT, value);
+      apb_transfer(0, REG_BLACK_SHORT, '0, data, error, waits, aborted);
+      if (data != register_value(shadow_mirror, REG_BLACK_SHORT))
+        fail($sformatf("shadow write right after rst_n: pslverr and contents disagree (%h)", data));
+      $display("shadow write right after rst_n: %s", (data == original) ? "refused" : "taken");
+      apb_release();
+      apb_paused = 0;
+    end
+  endtask
+
+  // APB reset alone
+  task automatic apb_reset(real length);
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    int waits;
+    hdr_params_t defaults;
+    apb_acquire();
+    apb_paused = 1;
+    defaults = default_params(segments);
+    presetn = 0;
+    preset_generation++;
+    shadow_mirror = defaults;
+    #(length);
+    presetn = 1;
+    apb_transfer(0, REG_ID, '0, data, error, waits, aborted);
+    if (error || aborted || data != ID_VALUE || waits > 4)
+      fail($sformatf("first read after presetn: %h pslverr %0d waits %0d", data, error, waits));
+    $display("presetn pulse of %0.1f ns: first read after it took %0d wait cycles", length, waits);
+    apb_release();
+    expect_read(REG_STATUS, 32'd0, "STATUS after presetn");
+    expect_read(REG_RATIO, register_value(defaults, REG_RATIO), "RATIO after presetn");
+    expect_read(REG_NOISE_BASE + 12'h018, register_value(defaults, REG_NOISE_BASE + 12'h018),
+                "NOISE_S[1] after presetn");
+    apb_paused = 0;
+  endtask
+
+  // Wait until both streams are inside a row, away from its ends
+  task automatic wait_mid_rows(int last_beats);
+    while (!(lexp_tvalid && sexp_tvalid && long_beat_in_row >= 1 && short_beat_in_row >= 1 &&
+             long_beat_in_row < current_segment.frames[0].width / 2 - last_beats &&
+             short_beat_in_row < current_segment.frames[0].width / 2 - last_beats &&
+             short_rows_in_frame < current_segment.frames[0].height - 1))
+      @(negedge clk);
+  endtask
+
+  task automatic wait_short_frame(int f, int row);
+    while (!(short_frame_index > f || (short_frame_index == f && short_rows_in_frame >= row)))
+      @(negedge clk);
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // Runs
+
+  // Four 320x48 frames under output stalls and input gaps, new parameters every frame
+  task automatic test_stalls();
+    segment seg;
+    int stagger;
+    stagger = (seed % 2 == 1) ? 5 : 13;
+    seg = new_segment("stalls", stagger, 300, 126);
+    for (int f = 0; f < 4; f++)
+      seg.frames.push_back(new_frame(320, 48));
+    seg.frames[1].blank_cycles = 300;
+    seg.frames[2].blank_cycles = 150;
+    seg.frames[3].blank_cycles = 0;
+    run_segment(seg);
+    $display("longest sexp_tready low run %0d cycles, lexp_tready low in rows %0d cycles",
+             sexp_low_max, long_mid_row_stalls);
+  endtask
+
+  // Full-width rows at full rate for the throughput figure
+  task automatic test_workload();
+    segment seg;
+    real throughput;
+    seg = new_segment("workload", 2, 0, 0);
+    seg.long_always_valid = 1;
+    seg.frames.push_back(new_frame(1920, 6));
+    seg.frames[0].measure = 1;
+    run_segment(seg);
+
+    // Window: first output beat of row 0 to the last beat of row 5, both included
+    throughput = 100.0 * real'(measure_beats) / real'(measure_last_cycle - measure_first_cycle + 1);
+    $display("workload: %0d beats in %0d cycles", measure_beats,
+             measure_last_cycle - measure_first_cycle + 1);
+    $display("FIGURE throughput_pct %0.2f", throughput);
+    if (throughput < 87.4)
+      fail($sformatf("throughput %0.2f%% below 87.4%%", throughput));
+  endtask
+
+  // Staggers from 0 to beyond the delay line
+  task automatic test_staggers();
+    int staggers[6] = '{0, 1, 6, 10, 20, 23};
+    longint queue_full_cycles;
+    queue_full_cycles = 0;
+    foreach (staggers[s]) begin
+      segment seg;
+      longint mid_before;
+      longint start_before;
+      seg = new_segment($sformatf("stagger%0d", staggers[s]), (staggers[s] > 20) ? 20 : staggers[s],
+                        300, 126);
+      seg.long_lead = staggers[s];
+      seg.long_always_valid = (staggers[s] >= 10);
+      for (int f = 0; f < 3; f++)
+        seg.frames.push_back(new_frame(64, 28));
+      seg.frames[1].blank_cycles = 40;
+      mid_before = long_mid_row_stalls;
+      start_before = long_row_start_stalls;
+      run_segment(seg);
+      $display("stagger %0d: lexp_tready low %0d cycles inside rows, %0d at row starts",
+               staggers[s], long_mid_row_stalls - mid_before, long_row_start_stalls - start_before);
+      queue_full_cycles += long_mid_row_stalls - mid_before;
+      if (staggers[s] > 21 && long_row_start_stalls == start_before)
+        fail("stagger beyond 21 rows never throttled the long stream");
+    end
+    if (queue_full_cycles == 0)
+      fail("the long write queue never filled");
+  endtask
+
+  // Resets in traffic
+  task automatic test_resets();
+    segment seg;
+    segment late;
+    seg = new_segment("resets", 3, 300, 126);
+    for (int f = 0; f < 10; f++) begin
+      seg.frames.push_back(new_frame(64, 12));
+      seg.frames[f].blank_cycles = 24;
+    end
+    fork
+      run_segment(seg);
+      begin
+        // rst_n alone at a random point of frame 2
+        wait_short_frame(2, event_random.range(1, 8));
+        repeat (event_random.range(0, 40))
+          @(negedge clk);
+        wait_mid_rows(4);
+        core_reset(rst_min_ns, 0, 0.0);
+
+        // presetn alone during frame 5
+        wait_short_frame(5, 3);
+        apb_reset(preset_min_ns);
+
+        // Both together in frame 7
+        wait_short_frame(7, event_random.range(1, 8));
+        wait_mid_rows(4);
+        core_reset(rst_min_ns, 1, preset_min_ns);
+      end
+    join
+    begin
+      bit dropped;
+      dropped = 0;
+      foreach (seg.frames[f])
+        dropped |= seg.frames[f].expect_short_dropped;
+      check_status(dropped ? STATUS_SHORT_DROPPED : 4'b0000, 4'b0000, "resets");
+    end
+
+    // Reset while the long stream carries the first rows of the next frame at stagger 20
+    late = new_segment("late_reset", 20, 0, 0);
+    for (int f = 0; f < 4; f++)
+      late.frames.push_back(new_frame(128, 28));
+    fork
+      run_segment(late);
+      begin
+        while (!(long_frame_index == 2 && long_rows_in_frame == 10 && long_beat_in_row >= 8))
+          @(negedge clk);
+        core_reset(rst_min_ns, 0, 0.0);
+        sexp_low_max = 0;
+      end
+    join
+    $display("late_reset: longest sexp_tready low run after the reset %0d cycles", sexp_low_max);
+    if (sexp_low_max > 64)
+      fail($sformatf("sexp_tready low for %0d cycles, more than one row", sexp_low_max));
+    if (late.frames[2].processed || !late.frames[3].processed)
+      fail("bench: the late reset did not fall on frame 2 of the long stream");
+    check_status(STATUS_SHORT_DROPPED, 4'b0000, "late_reset");
+  endtask
+
+  // presetn in each clk cycle of a commit, then commit with no video and in core reset
+  task automatic test_commit();
+    hdr_params_t current_set;
+    int stood;
+    int cancelled;
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    int waits;
+    int bound;
+
+    current_set = random_params(16, 2);
+    commit_until_done(current_set);
+    begin
+      segment seg;
+      seg = new_segment("commit_start", 1, 0, 0);
+      seg.frames.push_back(new_frame(16, 2));
+      seg.frames[0].commit = 0;
+      run_segment(seg);
+    end
+
+    stood = 0;
+    cancelled = 0;
+    for (int k = 0; k < 16; k++) begin
+      hdr_params_t next_set;
+      segment seg;
+      next_set = random_params(16, 2);
+      wait_core_ready();
+      begin
+        for (int n = 0; n < shadow_count(); n++) begin
+          logic [11:0] address;
+          address = shadow_address(n);
+          if (address != REG_NOISE_BASE &&
+              register_value(next_set, address) != register_value(shadow_mirror, address)) begin
+            write_ok(address, register_value(next_set, address));
+            set_register(shadow_mirror, address, register_value(next_set, address));
+          end
+        end
+      end
+
+      // presetn k clk cycles after the request is written
+      fork
+        begin
+          @(apb_done);
+          #((real'(k) + 0.5) * clk_period);
+          presetn = 0;
+          preset_generation++;
+          shadow_mirror = default_params(segments);
+          #(preset_min_ns);
+          presetn = 1;
+        end
+        begin
+          reg_write(REG_COMMIT, 32'd1, error, waits, aborted);
+          if (error || aborted)
+            fail("commit write refused");
+        end
+      join
+      repeat (8)
+        @(negedge pclk);
+      for (int poll = 0; poll < 20; poll++) begin
+        reg_read(REG_COMMIT, data, error, waits);
+        if (!data[0])
+          break;
+        if (poll == 19)
+          fail("COMMIT.BUSY stuck after presetn");
+      end
+      if (data[1]) begin
+        committed_mirror = next_set;
+        stood++;
+      end else begin
+        committed_mirror = current_set;
+        cancelled++;
+      end
+      $display("presetn %0d clk cycles into the commit: %s", k, data[1] ? "commit stands" :
+               "commit cancelled");
+
+      seg = new_segment($sformatf("commit%0d", k), 1, 0, 0);
+      seg.frames.push_back(new_frame(16, 2));
+      seg.frames[0].commit = 0;
+      seg.frames[0].params = committed_mirror;
+      run_segment(seg);
+      current_set = committed_mirror;
+    end
+    if (stood == 0 || cancelled == 0)
+      fail($sformatf("the presetn sweep saw %0d standing and %0d cancelled commits", stood,
+                     cancelled));
+
+    // Commit then a shadow write with no video
+    bound = 8 + int'($ceil(10.0 * clk_period / pclk_period));
+    write_ok(REG_RATIO, 32'h0000_1234);
+    write_ok(REG_COMMIT, 32'd1);
+    reg_read(REG_COMMIT, data, error, waits);
+    if (error || waits != 0 || !data[0])
+      fail($sformatf("COMMIT reads %h during the handshake, BUSY expected", data));
+    reg_write(REG_BLACK_LONG, 32'h0000_0123, error, waits, aborted);
+    $display("shadow write after a commit waited %0d cycles (bound %0d)", waits, bound);
+    if (error || waits < 1 || waits > bound)
+      fail($sformatf("shadow write after a commit: pslverr %0d, %0d waits, bound %0d", error,
+                     waits, bound));
+    repeat (4)
+      @(negedge pclk);
+    expect_read(REG_COMMIT, 32'd2, "COMMIT after the handshake");
+    expect_read(REG_BLACK_LONG, 32'h0000_0123, "BLACK_LONG after waiting");
+
+    // Commit and shadow writes while the core is held in reset
+    rst_n = 0;
+    reset_generation++;
+    repeat (6)
+      @(negedge pclk);
+    expect_read(REG_STATUS, 32'h0000_0100, "STATUS in core reset");
+    expect_read(REG_COMMIT, 32'd0, "COMMIT in core reset");
+    reg_write(REG_RATIO, 32'h0000_0555, error, waits, aborted);
+    if (!error || waits != 0)
+      fail($sformatf("shadow write in core reset: pslverr %0d, %0d waits", error, waits));
+    reg_write(REG_COMMIT, 32'd1, error, waits, aborted);
+    if (!error || waits != 0)
+      fail($sformatf("commit in core reset: pslverr %0d, %0d waits", error, waits));
+    expect_read(REG_RATIO, 32'h0000_1234, "RATIO after a refused write");
+    expect_read(REG_COMMIT, 32'd0, "COMMIT after a refused commit");
+    rst_n = 1;
+    repeat (4)
+      @(negedge pclk);
+    expect_read(REG_STATUS, 32'd0, "STATUS after core reset");
+    write_ok(REG_COMMIT, 32'd1);
+    repeat (30)
+      @(negedge pclk);
+    expect_read(REG_COMMIT, 32'd2, "COMMIT after a commit out of reset");
+
+    // rst_n during a handshake aborts it
+    write_ok(REG_RATIO, 32'h0000_0777);
+    write_ok(REG_COMMIT, 32'd1);
+    @(negedge clk);
+    rst_n = 0;
+    reset_generation++;
+    #(rst_min_ns);
+    rst_n = 1;
+    repeat (10)
+      @(negedge pclk);
+    expect_read(REG_COMMIT, 32'd0, "COMMIT after rst_n cut a handshake");
+    committed_mirror = default_params(segments);
+    set_register(shadow_mirror, REG_RATIO, 32'h0000_0777);
+    set_register(shadow_mirror, REG_BLACK_LONG, 32'h0000_0123);
+  endtask
+
+  // Framing errors on both streams and the recovery after each
+  task automatic framing_case(string name, int stagger, int width, int height, int frames,
+                              bit long_stream, int error, int frame, int row, int beat,
+                              int discard_next, logic [3:0] must_set);
+    segment seg;
+    logic [3:0] error_bit;
+    seg = new_segment(name, stagger, 0, 0);
+    for (int f = 0; f < frames; f++) begin
+      seg.frames.push_back(new_frame(width, height));
+      seg.frames[f].blank_cycles = 30;
+    end
+    if (long_stream) begin
+      seg.frames[frame].long_error = error;
+      seg.frames[frame].long_error_row = row;
+      seg.frames[frame].long_error_beat = beat;
+    end else begin
+      seg.frames[frame].short_error = error;
+      seg.frames[frame].short_error_row = row;
+      seg.frames[frame].short_error_beat = beat;
+    end
+    if (discard_next > 0)
+      seg.frames[discard_next].processed = 0;
+    run_segment(seg);
+    error_bit = long_stream ? STATUS_LONG_ERROR : STATUS_SHORT_ERROR;
+    check_status(must_set | error_bit, (STATUS_LONG_ERROR | STATUS_SHORT_ERROR) & ~error_bit, name);
+  endtask
+
+  task automatic test_framing();
+    write_ok(REG_STATUS, 32'h0000_000F);
+
+    // Short stream errors, stagger 2, next frame processed
+    framing_case("short_early_tlast", 2, 32, 8, 3, 0, ERR_EARLY_LAST, 1, 3, 5, 0,
+                 STATUS_LONG_DROPPED);
+    framing_case("short_late_tlast", 2, 32, 8, 3, 0, ERR_LATE_LAST, 1, 2, 0, 0,
+                 STATUS_LONG_DROPPED);
+    framing_case("short_mid_tuser", 2, 32, 8, 3, 0, ERR_MID_USER, 1, 4, 3, 0,
+                 STATUS_LONG_DROPPED);
+    framing_case("short_missing_tuser", 2, 32, 8, 3, 0, ERR_MISSING_USER, 1, 0, 0, 0, 4'b0000);
+
+    // Long stream errors, stagger 2
+    framing_case("long_early_tlast", 2, 32, 8, 3, 1, ERR_EARLY_LAST, 1, 5, 4, 0, 4'b0000);
+    framing_case("long_late_tlast", 2, 32, 8, 3, 1, ERR_LATE_LAST, 1, 1, 0, 0,
+                 STATUS_SHORT_DROPPED);
+    framing_case("long_mid_tuser", 2, 32, 8, 3, 1, ERR_MID_USER, 1, 6, 7, 0, 4'b0000);
+    framing_case("long_missing_tuser", 2, 32, 8, 3, 1, ERR_MISSING_USER, 1, 0, 0, 0,
+                 STATUS_SHORT_DROPPED);
+
+    // Stagger 20: short error with the long stream still in the same frame
+    framing_case("stagger20_short_error", 20, 32, 28, 3, 0, ERR_EARLY_LAST, 1, 3, 9, 0,
+                 STATUS_LONG_DROPPED);
+
+    // Stagger 20: short error with the long stream already in the next frame
+    framing_case("stagger20_next_frame", 20, 32, 28, 4, 0, ERR_LATE_LAST, 1, 12, 0, 2,
+                 STATUS_SHORT_DROPPED);
+
+    // Stagger 20: short row cut by the next frame's tuser with no tlast
+    framing_case("stagger20_tuser_cut", 20, 32, 28, 4, 0, ERR_TRUNCATE, 1, 12, 5, 2, 4'b0000);
+  endtask
+
+  // Arithmetic and border edges
+  task automatic test_edges();
+    segment seg;
+    frame_plan plan;
+    int rows;
+    int targets[$];
+
+    // Black levels above the pixels, ratio 0 and full scale
+    seg = new_segment("edges_normalize", 1, 300, 126);
+    plan = new_frame(32, 6);
+    plan.params.black_long = 12'd4000;
+    plan.params.black_short = 12'd3900;
+    random_scene(plan);
+    seg.frames.push_back(plan);
+    plan = new_frame(32, 4);
+    plan.params.ratio = 16'h0000;
+    seg.frames.push_back(plan);
+    plan = new_frame(32, 4);
+    plan.params.ratio = 16'hFFFF;
+    plan.params.black_short = 12'd0;
+    foreach (plan.short_raw[i])
+      plan.short_raw[i] = 12'(data_random.range(1024, 4095));
+    seg.frames.push_back(plan);
+    run_segment(seg);
+
+    // Weight ramps at 0 and 256
+    seg = new_segment("edges_weight", 1, 300, 126);
+    plan = new_frame(32, 4);
+    plan.params.sat_knee = 12'd0;
+    plan.params.sat_gain = 16'hFFFF;
+    plan.params.motion_gain = 16'd0;
+    foreach (plan.long_raw[i])
+      if (i % 5 == 0)
+        plan.long_raw[i] = 12'd0;
+    seg.frames.push_back(plan);
+    plan = new_frame(32, 4);
+    plan.params.sat_knee = 12'd4095;
+    plan.params.sat_gain = 16'd0;
+    plan.params.motion_gain = 16'hFFFF;
+    plan.params.black_long = 12'd0;
+    plan.params.black_short = 12'd0;
+    plan.params.ratio = 16'h0800;
+    for (int i = 0; i < segments; i++) begin
+      plan.params.noise_y[i] = 16'd0;
+      plan.params.noise_s[i] = 16'd0;
+    end
+    foreach (plan.short_raw[i])
+      if (i < 64)
+        plan.short_raw[i] = plan.long_raw[i];
+    seg.frames.push_back(plan);
+    plan = new_frame(32, 4);
+    plan.params.sat_gain = 16'd0;
+    plan.params.motion_gain = 16'd0;
+    seg.frames.push_back(plan);
+    run_segment(seg);
+
+    // Noise-model segment edges: a level equal to each breakpoint and one below it.
+    // With RATIO 0x8000 and no black level every normalized short pixel is 256 times its raw
+    // value, so a window's level is the sum of its 15 raw short pixels.
+    seg = new_segment("edges_noise", 1, 300, 0);
+    rows = 6 * (segments - 1);
+    plan = new_frame(16, rows);
+    plan.params.black_short = 12'd0;
+    plan.params.ratio = 16'h8000;
+    plan.params.sat_gain = 16'd0;
+    plan.params.motion_gain = 16'h0040;
+    begin
+      int level;
+      level = 0;
+      for (int i = 1; i < segments; i++) begin
+        level += data_random.range(16, 61000 / segments);
+        plan.params.noise_x[i] = 16'(level);
+      end
+      for (int i = 0; i < segments; i++) begin
+        plan.params.noise_y[i] = 16'((i == 0 || plan.params.noise_x[i] < 20) ? 0 :
+                                     int'(plan.params.noise_x[i]) - 20);
+        plan.params.noise_s[i] = 16'(data_random.range(0, 16'h0400));
+      end
+    end
+    foreach (plan.long_raw[i])
+      plan.long_raw[i] = 12'd0;
+    for (int i = 1; i < segments; i++) begin
+      targets.push_back(int'(plan.params.noise_x[i]));
+      targets.push_back(int'(plan.params.noise_x[i]) - 1);
+    end
+    foreach (targets[t]) begin
+      int base;
+      int extra;
+      base = targets[t] / 15;
+      extra = targets[t] % 15;
+      for (int row = 3 * t; row < 3 * t + 3; row++)
+        for (int column = 0; column < 16; column++)
+          plan.short_raw[row * 16 + column] = 12'(base);
+      for (int e = 0; e < extra; e++)
+        plan.short_raw[(3 * t + e / 5) * 16 + 2 + e % 5] = 12'(base + 1);
+    end
+    foreach (targets[t])
+      if (window_level(plan.params, 16, plan.short_raw, 3 * t + 2, 4) != longint'(targets[t]))
+        fail($sformatf("bench: noise edge row %0d level %0d, target %0d", 3 * t + 2,
+                       window_level(plan.params, 16, plan.short_raw, 3 * t + 2, 4), targets[t]));
+    seg.frames.push_back(plan);
+    run_segment(seg);
+    $display("noise edges: %0d breakpoints, levels at and below each", segments - 1);
+
+    // Border rule on one-row, two-row and narrow frames
+    seg = new_segment("edges_border", 0, 300, 126);
+    seg.frames.push_back(new_frame(16, 1));
+    seg.frames.push_back(new_frame(16, 2));
+    seg.frames.push_back(new_frame(16, 5));
+    seg.frames.push_back(new_frame(24, 3));
+    seg.frames[3].blank_cycles = 0;
+    run_segment(seg);
+  endtask
+
+  // Single bubbles inside rows and the latency of each row end
+  task automatic test_bubble();
+    segment seg;
+    longint reference;
+    int token_wait;
+
+    latency_enabled = 1;
+    seg = new_segment("latency", 2, 0, 0);
+    seg.long_always_valid = 1;
+    seg.frames.push_back(new_frame(128, 4));
+    run_segment(seg);
+    reference = latency_max;
+    $display("row end to hdr_tlast: %0d to %0d cycles with no stalls", latency_min, latency_max);
+    if (latency_min != latency_max)
+      fail("row-end latency varies with no stalls");
+    if (reference > 48)
+      fail($sformatf("row-end latency %0d cycles, more than 48", reference));
+
+    // A bubble after beat 40 of rows 1 and 2, then back-to-back frames
+    seg = new_segment("bubble", 2, 0, 0);
+    seg.long_always_valid = 1;
+    for (int f = 0; f < 3; f++)
+      seg.frames.push_back(new_frame(128, 4));
+    seg.frames[1].blank_cycles = 0;
+    seg.frames[2].blank_cycles = 200;
+    foreach (seg.frames[f])
+      seg.frames[f].bubble_beat = 41;
+    sexp_low_max = 0;
+    run_segment(seg);
+    $display("row end to hdr_tlast: %0d to %0d cycles, longest sexp_tready low run %0d",
+             latency_min, latency_max, sexp_low_max);
+    if (latency_max > reference)
+      fail($sformatf("row-end latency %0d cycles, more than the %0d measured without bubbles",
+                     latency_max, reference));
+    token_wait = sexp_low_max;
+    if (token_wait > reference + 2)
+      fail($sformatf("sexp_tready low %0d cycles at a frame start", token_wait));
+    latency_enabled = 0;
+  endtask
+
+  // Register file
+  task automatic test_apb();
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    int waits;
+    int bound;
+    hdr_params_t image;
+    logic [11:0] unmapped[$];
+    int widths[10] = '{0, 8, 15, 16, 17, 1919, 1920, 1921, 2047, 2048 + 24};
+    int clamped[10] = '{16, 16, 16, 16, 16, 1912, 1920, 1920, 1920, 24};
+
+    check_reset_values();
+
+    // Read-back of every shadow register
+    image = shadow_mirror;
+    for (int n = 0; n < shadow_count(); n++) begin
+      logic [11:0] address;
+      logic [31:0] value;
+      hdr_params_t written;
+      address = shadow_address(n);
+      value = data_random.next();
+      if (address == REG_WIDTH)
+        value = 32'(data_random.range(16, 1920)) | 32'hFFFF_F800;
+      if (address == REG_HEIGHT)
+        value = 32'(data_random.range(1, 2047)) | 32'hFFFF_F800;
+      write_ok(address, value);
+      written = image;
+      set_register(written, address, value);
+      if (address == REG_WIDTH)
+        written.width[2:0] = 3'b000;
+      image = written;
+      expect_read(address, register_value(image, address), "read-back");
+    end
+    for (int n = 0; n < shadow_count(); n++)
+      expect_read(shadow_address(n), register_value(image, shadow_address(n)), "read-back");
+
+    // WIDTH and HEIGHT clamping
+    foreach (widths[i]) begin
+      write_ok(REG_WIDTH, 32'(widths[i]));
+      expect_read(REG_WIDTH, 32'(clamped[i]), $sformatf("WIDTH written as %0d", widths[i]));
+    end
+    write_ok(REG_HEIGHT, 32'd0);
+    expect_read(REG_HEIGHT, 32'd1, "HEIGHT written as 0");
+    write_ok(REG_HEIGHT, 32'h0000_0800);
+    expect_read(REG_HEIGHT, 32'd1, "HEIGHT written as 0x800");
+    write_ok(REG_HEIGHT, 32'd2047);
+    expect_read(REG_HEIGHT, 32'd2047, "HEIGHT written as 2047");
+    write_ok(REG_WIDTH + 12'd3, 32'd64);
+    expect_read(REG_WIDTH + 12'd1, 32'd64, "WIDTH at an unaligned address");
+    image.width = 11'd64;
+    image.height = 11'd2047;
+
+    // Unmapped addresses and read-only registers
+    for (logic [11:0] address = 12'h030; address < 12'h100; address += 12'h4)
+      unmapped.push_back(address);
+    for (int i = 0; i < segments; i++)
+      unmapped.push_back(REG_NOISE_BASE + 12'(16 * i + 12));
+    unmapped.push_back(REG_NOISE_BASE + 12'(16 * segments));
+    unmapped.push_back(REG_NOISE_BASE + 12'(16 * segments + 4));
+    unmapped.push_back(REG_NOISE_BASE + 12'(16 * segments + 8));
+    unmapped.push_back(12'hFFC);
+    foreach (unmapped[i]) begin
+      reg_read(unmapped[i], data, error, waits);
+      if (!error || data != 0 || waits != 0)
+        fail($sformatf("read of unmapped %h: %h pslverr %0d waits %0d", unmapped[i], data, error,
+                       waits));
+      reg_write(unmapped[i], 32'hFFFF_FFFF, error, waits, aborted);
+      if (!error || waits != 0)
+        fail($sformatf("write of unmapped %h: pslverr %0d waits %0d", unmapped[i], error, waits));
+    end
+    reg_write(REG_ID, 32'h0, error, waits, aborted);
+    if (!error)
+      fail("write to ID without pslverr");
+    reg_write(REG_CONFIG, 32'h0, error, waits, aborted);
+    if (!error)
+      fail("write to CONFIG without pslverr");
+    write_ok(REG_NOISE_BASE, 32'h0000_FFFF);
+    write_ok(REG_STATUS, 32'h0000_01F0);
+    write_ok(REG_COMMIT, 32'd0);
+    expect_read(REG_ID, ID_VALUE, "ID after a write");
+    expect_read(REG_CONFIG, 32'(segments), "CONFIG after a write");
+    expect_read(REG_STATUS, 32'd0, "STATUS");
+    expect_read(REG_COMMIT, 32'd0, "COMMIT after writing 0");
+    for (int n = 0; n < shadow_count(); n++)
+      expect_read(shadow_address(n), register_value(image, shadow_address(n)),
+                  "after unmapped writes");
+    shadow_mirror = image;
+
+    // Accesses during a handshake
+    bound = 8 + int'($ceil(10.0 * clk_period / pclk_period));
+    write_ok(REG_COMMIT, 32'd1);
+    expect_read(REG_RATIO, register_value(image, REG_RATIO), "read during a handshake");
+    reg_write(REG_COMMIT, 32'd1, error, waits, aborted);
+    $display("commit during a handshake waited %0d cycles", waits);
+    if (error || waits < 1 || waits > bound)
+      fail($sformatf("commit during a handshake: pslverr %0d, %0d waits", error, waits));
+    reg_write(REG_SAT_KNEE, 32'd1000, error, waits, aborted);
+    $display("shadow write during a handshake waited %0d cycles", waits);
+    if (error || waits < 1 || waits > bound)
+      fail($sformatf("shadow write during a handshake: pslverr %0d, %0d waits", error, waits));
+    set_register(shadow_mirror, REG_SAT_KNEE, 32'd1000);
+    expect_read(REG_SAT_KNEE, 32'd1000, "SAT_KNEE after waiting");
+
+    // Two commits before a frame start: the later one is used
+    begin
+      segment seg;
+      hdr_params_t first;
+      hdr_params_t second;
+      first = random_params(16, 2);
+      second = random_params(16, 2);
+      commit_until_done(first);
+      commit_until_done(second);
+      seg = new_segment("two_commits", 1, 0, 0);
+      seg.frames.push_back(new_frame(16, 2));
+      seg.frames[0].commit = 0;
+      seg.frames[0].params = second;
+      run_segment(seg);
+      expect_read(REG_COMMIT, 32'd0, "COMMIT after the frame took the set");
+    end
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // Main
+
+  initial begin
+    int model_errors;
+    logic [31:0] data;
+    bit error;
+    int waits;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "stalls";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if ($value$plusargs("period_ns=%f", clk_period))
+      ;
+    rst_min_ns = ((3.0 * clk_period > 3.0 * pclk_period) ? 3.0 * clk_period : 3.0 * pclk_period) + 0.1;
+    preset_min_ns = ((6.0 * clk_period > 3.0 * pclk_period) ? 6.0 * clk_period : 3.0 * pclk_period) + 0.1;
+    stall_random = new(longint'(seed) * 3 + 1);
+    gap_random = new(longint'(seed) * 5 + 2);
+    data_random = new(longint'(seed) * 7 + 3);
+    event_random = new(longint'(seed) * 11 + 4);
+    $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period);
+
+    model_errors = self_check();
+    if (model_errors != 0)
+      fail($sformatf("reference model self-check: %0d errors", model_errors));
+
+    // Power-up with both resets at their minimum length
+    rst_n = 0;
+    presetn = 0;
+    #(preset_min_ns + 1.0);
+    rst_n = 1;
+    presetn = 1;
+    reset_checks_enabled = 1;
+    repeat (4)
+      @(negedge pclk);
+    reg_read(REG_CONFIG, data, error, waits);
+    segments = int'(data[5:0]);
+    if (error || segments < 8 || segments > 32)
+      fail($sformatf("CONFIG reads %h", data));
+    expect_read(REG_ID, ID_VALUE, "ID");
+    $display("NOISE_SEGMENTS %0d", segments);
+    committed_mirror = default_params(segments);
+    shadow_mirror = default_params(segments);
+    monitor_enabled = 1;
+    last_activity = cycle;
+
+    case (test_name)
+      "stalls": test_stalls();
+      "workload": test_workload();
+      "staggers": test_staggers();
+      "resets": test_resets();
+      "commit": test_commit();
+      "framing": test_framing();
+      "edges": test_edges();
+      "bubble": test_bubble();
+      "apb": test_apb();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    pass();
+  end
+
+endmodule

@@ -109,7 +109,7 @@ module hdr_long_writer (
     // Report whether a quad has reached its macro
     assign distance = (write_slot_q >= query_slot) ? {1'b0, write_slot_q} - {1'b0, query_slot}
                                                    : {1'b0, write_slot_q} + 6'd24 - {1'b0, query_slot};
-    assign pushed = (distance == 6'd0) ? (query_quad < write_quad) : (distance <= 6'd21);
+    assign pushed = (distance == 6'd0) ? (query_quad < write_quad) : (distance <= 6'd22);
     assign queued = (entry_valid_q[0] && entry_slot[0] == query_slot && entry_quad[0] == query_quad)
                   | (entry_valid_q[1] && entry_slot[1] == query_slot && entry_quad[1] == query_quad);
     assign query_ready = pushed & ~queued;

@@ -35,11 +35,12 @@ module hdr_out_stage (
     assign skid_load = ~out_free & ~skid_valid_q & arrive;
     assign skid_valid_next = skid_valid_q ? ~out_free : skid_load;
 
+    // Reset advance high with the skid entry empty, so every gated pipeline clock runs during reset
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             out_valid_q <= 1'b0;
             skid_valid_q <= 1'b0;
-            advance <= 1'b0;
+            advance <= 1'b1;
         end else begin
             if (out_free) begin
                 out_valid_q <= skid_valid_q | arrive;

@@ -90,7 +90,7 @@ module hdr_blend (
             contrast_q <= $signed({1'b0, short_norm}) - $signed({1'b0, long_norm});
         end
 
-        // Rewrite W*Sn + (256-W)*Ln + 128 as 256*Ln + 128 + W*(Sn-Ln), one multiplier
+        // Form 256*Ln + 128 + W*(Sn - Ln), equal to the two-product blend but with one multiplier
         assign mix = 31'($signed({1'b0, long_norm_q, 8'h80})) + $signed({1'b0, weight_q}) * contrast_q;
         assign {unused_sign, pixel, unused_fraction} = mix;
 

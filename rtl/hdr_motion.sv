@@ -133,8 +133,12 @@ module hdr_motion (
 
     // Column sums over three rows
     for (genvar pixel = 0; pixel < 2; pixel++) begin : gen_column
-        assign column_difference[pixel] = 22'(difference_q[0][pixel]) + 22'(difference_q[1][pixel]) + 22'(difference_q[2][pixel]);
-        assign column_brightness[pixel] = 22'(brightness_q[0][pixel]) + 22'(brightness_q[1][pixel]) + 22'(brightness_q[2][pixel]);
+        assign column_difference[pixel] = 22'(difference_q[0][pixel])
+                                        + 22'(difference_q[1][pixel])
+                                        + 22'(difference_q[2][pixel]);
+        assign column_brightness[pixel] = 22'(brightness_q[0][pixel])
+                                        + 22'(brightness_q[1][pixel])
+                                        + 22'(brightness_q[2][pixel]);
     end
 
     // Window flags, empty slots count as padding
@@ -184,10 +188,26 @@ module hdr_motion (
     end
 
     // Five column sums, columns 2b-2 to 2b+2 and 2b-1 to 2b+3
-    assign window_difference[0] = 24'(left_difference[0]) + 24'(left_difference[1]) + 24'(centre_difference_q[0]) + 24'(centre_difference_q[1]) + 24'(right_difference_q[0]);
-    assign window_difference[1] = 24'(left_difference[1]) + 24'(centre_difference_q[0]) + 24'(centre_difference_q[1]) + 24'(right_difference_q[0]) + 24'(right_difference_q[1]);
-    assign window_brightness[0] = 24'(left_brightness[0]) + 24'(left_brightness[1]) + 24'(centre_brightness_q[0]) + 24'(centre_brightness_q[1]) + 24'(right_brightness_q[0]);
-    assign window_brightness[1] = 24'(left_brightness[1]) + 24'(centre_brightness_q[0]) + 24'(centre_brightness_q[1]) + 24'(right_brightness_q[0]) + 24'(right_brightness_q[1]);
+    assign window_difference[0] = 24'(left_difference[0])
+                                + 24'(left_difference[1])
+                                + 24'(centre_difference_q[0])
+                                + 24'(centre_difference_q[1])
+                                + 24'(right_difference_q[0]);
+    assign window_difference[1] = 24'(left_difference[1])
+                                + 24'(centre_difference_q[0])
+                                + 24'(centre_difference_q[1])
+                                + 24'(right_difference_q[0])
+                                + 24'(right_difference_q[1]);
+    assign window_brightness[0] = 24'(left_brightness[0])
+                                + 24'(left_brightness[1])
+                                + 24'(centre_brightness_q[0])
+                                + 24'(centre_brightness_q[1])
+                                + 24'(right_brightness_q[0]);
+    assign window_brightness[1] = 24'(left_brightness[1])
+                                + 24'(centre_brightness_q[0])
+                                + 24'(centre_brightness_q[1])
+                                + 24'(right_brightness_q[0])
+                                + 24'(right_brightness_q[1]);
 
     // Sum stage, no output for a padding centre
     always_ff @(posedge sum_clk or negedge rst_n) begin

@@ -186,7 +186,7 @@ module hdr_noise_model #(
             slope_q <= slope_table[segment_q];
         end
 
-        // Fold the level into the product, below the four dropped bits
+        // Add the level above the four dropped bits so that it joins the multiplier's adder tree
         assign {threshold, unused_fraction} = offset_q * slope_q + 33'({level_q, 12'd0});
 
         // Saturate to 24 bits

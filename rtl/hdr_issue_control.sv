@@ -104,7 +104,9 @@ module hdr_issue_control (
     logic        row_ge2_q;
     logic        waiting_q;
     logic [4:0]  waiting_slot_q;
-    logic        orphan_q;
+    logic [1:0]  orphan_q;
+    logic        orphan_add;
+    logic        orphan_take;
     logic        long_dropping_q;
     logic        long_partner_q;
     logic [3:0]  event_q;
@@ -175,12 +177,15 @@ module hdr_issue_control (
     // A padding item goes first on any advance
     assign pad_go = advance & pad_due_q;
 
-    // Pair a short frame start, wait for the long one, or discard it
-    assign wait_for_long = (long_frame_complete & ~orphan_q)
-                         | (~long_frame_open & ~long_frame_complete & ~long_beat_seen);
-    assign token_go = short_beat_valid & short_beat_start & waiting_q & ~long_error_now
+    // Pair a short frame start, wait for the long one, or discard it.
+    // An error that clears a waiting long start orphans that long frame, and the next short
+    // frame start is discarded even if a newer long start waits, because the newer one belongs
+    // to a later short frame when the long stream runs more than a frame ahead.
+    assign wait_for_long = long_frame_complete | (~long_frame_open & ~long_beat_seen);
+    assign token_go = short_beat_valid & short_beat_start & waiting_q & (orphan_q == 2'd0) & ~long_error_now
                     & advance & ~pad_due_q & drained & query_ready;
-    assign start_discard = short_beat_valid & short_beat_start & ~waiting_q & ~wait_for_long & ~pad_go;
+    assign start_discard = short_beat_valid & short_beat_start & ~pad_go
+                         & ((orphan_q != 2'd0) | (~waiting_q & ~wait_for_long));
 
     // Issue a short beat once its long quad is in the macro
     assign beat_go = short_beat_valid & short_beat_in_frame & advance & ~pad_due_q
@@ -192,6 +197,9 @@ module hdr_issue_control (
     assign query_slot = short_beat_start ? waiting_slot_q : row_slot_q;
     assign query_quad = short_beat_start ? 9'd0 : column_q[9:1];
 
+    assign orphan_add = error_clear & ~token_go & (waiting_q | long_start_taken);
+    assign orphan_take = start_discard & (orphan_q != 2'd0);
+
     // Cut the short frame on its own error or on an error of its long frame
     assign partner_cut = long_error_now & long_frame_open & long_partner_q & short_frame_open
                        & ~(short_issue & short_beat_frame_end);
@@ -200,7 +208,7 @@ module hdr_issue_control (
 
     // Drop the rest of the long frame whose short frame was discarded
     assign long_drop_start = ~long_dropping_q & long_frame_open & ~long_error_now
-                           & (start_discard
+                           & ((start_discard & ~waiting_q)
                               | ((long_partner_q | token_go) & short_error_now
                                  & (short_frame_open | short_beat_start)));
     assign long_row_close = (long_write & long_beat_row_last)
@@ -300,7 +308,7 @@ module hdr_issue_control (
         if (!rst_n) begin
             waiting_q <= 1'b0;
             waiting_slot_q <= '0;
-            orphan_q <= 1'b0;
+            orphan_q <= '0;
             long_dropping_q <= 1'b0;
             long_partner_q <= 1'b0;
         end else begin
@@ -315,12 +323,15 @@ module hdr_issue_control (
                 long_partner_q <= 1'b1;
             end else if (error_clear) begin
                 waiting_q <= 1'b0;
-                orphan_q <= waiting_q | long_start_taken;
             end else if (long_start_taken) begin
                 waiting_q <= 1'b1;
-                orphan_q <= 1'b0;
-            end else if (start_discard) begin
-                orphan_q <= 1'b0;
+            end
+
+            // Count orphaned long frames and retire one per discarded short frame start
+            if (orphan_add && !orphan_take && orphan_q != 2'd3) begin
+                orphan_q <= orphan_q + 2'd1;
+            end else if (orphan_take && !orphan_add) begin
+                orphan_q <= orphan_q - 2'd1;
             end
 
             if (long_drop_start) begin

@@ -1,7 +1,7 @@
 // Gila-HDR staggered exposure merge
 
 module gila_hdr #(
-    parameter int NOISE_SEGMENTS = 16
+    parameter int NOISE_SEGMENTS = 8
 ) (
     input  logic        clk,
     input  logic        rst_n,
@@ -100,6 +100,9 @@ module gila_hdr #(
     logic        long_beat_seen;
     logic        long_take;
     logic        long_enter;
+    logic        long_block_any;
+    logic        long_block_row_start;
+    logic        long_block_frame_start;
     logic [10:0] long_width;
     logic [10:0] long_height;
 
@@ -319,6 +322,9 @@ module gila_hdr #(
         .take          (long_take),
         .enter         (long_enter),
         .abort         (1'b0),
+        .block_any     (long_block_any),
+        .block_row_start(long_block_row_start),
+        .block_frame_start(long_block_frame_start),
         .beat_valid    (long_beat_valid),
         .beat_data     (long_beat_data),
         .beat_start    (long_beat_start),
@@ -351,6 +357,9 @@ module gila_hdr #(
         .take          (short_take),
         .enter         (short_enter),
         .abort         (short_abort),
+        .block_any     (1'b0),
+        .block_row_start(1'b0),
+        .block_frame_start(1'b0),
         .beat_valid    (short_beat_valid),
         .beat_data     (short_beat_data),
         .beat_start    (short_beat_start),
@@ -403,6 +412,9 @@ module gila_hdr #(
         .long_beat_seen      (long_beat_seen),
         .long_take           (long_take),
         .long_enter          (long_enter),
+        .long_block_any      (long_block_any),
+        .long_block_row_start(long_block_row_start),
+        .long_block_frame_start(long_block_frame_start),
         .write_slot          (write_slot),
         .queue_space         (queue_space),
         .query_ready         (query_ready),

@@ -37,6 +37,9 @@ module hdr_issue_control (
     input  logic        long_beat_seen,
     output logic        long_take,
     output logic        long_enter,
+    output logic        long_block_any,
+    output logic        long_block_row_start,
+    output logic        long_block_frame_start,
 
     // Long writer
     input  logic [4:0]  write_slot,
@@ -115,6 +118,7 @@ module hdr_issue_control (
     logic [4:0]  claim_slot;
     logic [5:0]  ahead;
     logic        row_start_ok;
+    logic        row_step;
     logic        long_start_go;
     logic        long_frame_go;
     logic        long_start_taken;
@@ -155,6 +159,13 @@ module hdr_issue_control (
                                               : {1'b0, write_slot} + 6'd24 - {1'b0, claim_slot};
     assign row_start_ok = ~claim_valid | (ahead <= 6'd21);
 
+    // Hold lexp_tready low while the queue is full, while the next beat would start a row
+    // too far ahead, and while a second frame start would have to wait
+    assign row_step = long_write & long_beat_row_last;
+    assign long_block_any = ~queue_space;
+    assign long_block_row_start = claim_valid & ~long_dropping_q & ((ahead + {5'd0, row_step}) > 6'd21);
+    assign long_block_frame_start = waiting_q;
+
     // Take a long beat when its row may start and the queue has room
     assign long_start_go = long_beat_start & ~waiting_q & row_start_ok;
     assign long_frame_go = long_beat_in_frame
@@ -178,9 +189,10 @@ module hdr_issue_control (
     assign pad_go = advance & pad_due_q;
 
     // Pair a short frame start, wait for the long one, or discard it.
-    // An error that clears a waiting long start orphans that long frame, and the next short
-    // frame start is discarded even if a newer long start waits, because the newer one belongs
-    // to a later short frame when the long stream runs more than a frame ahead.
+    // A long error, or a short row cut by tlast, that clears a waiting long start orphans that
+    // long frame, and the next short frame start is discarded even if a newer long start waits,
+    // because the newer one belongs to a later short frame when the long stream runs more than
+    // a frame ahead. A misplaced short tuser already stands for the orphan's short frame.
     assign wait_for_long = long_frame_complete | (~long_frame_open & ~long_beat_seen);
     assign token_go = short_beat_valid & short_beat_start & waiting_q & (orphan_q == 2'd0) & ~long_error_now
                     & advance & ~pad_due_q & drained & query_ready;
@@ -197,7 +209,8 @@ module hdr_issue_control (
     assign query_slot = short_beat_start ? waiting_slot_q : row_slot_q;
     assign query_quad = short_beat_start ? 9'd0 : column_q[9:1];
 
-    assign orphan_add = error_clear & ~token_go & (waiting_q | long_start_taken);
+    assign orphan_add = (long_error_now | (short_error_now & short_beat_in_frame)) & ~token_go
+                      & (waiting_q | long_start_taken);
     assign orphan_take = start_discard & (orphan_q != 2'd0);
 
     // Cut the short frame on its own error or on an error of its long frame

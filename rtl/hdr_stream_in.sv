@@ -14,6 +14,9 @@ module hdr_stream_in (
     input  logic        take,
     input  logic        enter,
     input  logic        abort,
+    input  logic        block_any,
+    input  logic        block_row_start,
+    input  logic        block_frame_start,
     output logic        beat_valid,
     output logic [23:0] beat_data,
     output logic        beat_start,
@@ -53,9 +56,18 @@ module hdr_stream_in (
     logic        seen_q;
     logic        last_column;
     logic        last_row;
+    mode_t       mode_next;
+    logic [9:0]  column_next;
+    logic [10:0] row_next;
+    logic        next_row_start;
+    logic        next_frame_start;
 
-    // Accept a beat into an empty or emptying register once out of reset
-    assign tready = open_q & (~hold_valid_q | take);
+    // Accept a beat into an empty or emptying register once out of reset, unless the
+    // position of the next beat shows that it would have to wait there
+    assign next_row_start = (mode_next == COMPLETE) | ((mode_next == IN_FRAME) & (column_next == 10'd0));
+    assign next_frame_start = (mode_next == COMPLETE);
+    assign tready = open_q & (~hold_valid_q | take) & ~block_any
+                  & ~(next_row_start & block_row_start) & ~(next_frame_start & block_frame_start);
     assign load = tvalid & tready;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -145,6 +157,37 @@ module hdr_stream_in (
     assign frame_height = height_q;
 
     // Advance the frame position on each taken beat
+    always_comb begin
+        mode_next = mode_q;
+        column_next = column_q;
+        row_next = row_q;
+        if (abort) begin
+            mode_next = DISCARD;
+            column_next = '0;
+            row_next = '0;
+        end else if (take && beat_start) begin
+            column_next = 10'd1;
+            row_next = '0;
+            mode_next = (enter && !beat_error) ? IN_FRAME : DISCARD;
+        end else if (take && beat_in_frame) begin
+            if (beat_row_last) begin
+                column_next = '0;
+                row_next = row_q + 11'd1;
+                if (beat_error) begin
+                    mode_next = DISCARD;
+                end else if (last_row) begin
+                    mode_next = COMPLETE;
+                end
+            end else begin
+                column_next = column_q + 10'd1;
+            end
+        end else if (take && beat_error) begin
+            mode_next = DISCARD;
+            column_next = '0;
+            row_next = '0;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             mode_q <= DISCARD;
@@ -154,38 +197,15 @@ module hdr_stream_in (
             height_q <= 11'd1;
             seen_q <= 1'b0;
         end else begin
+            mode_q <= mode_next;
+            column_q <= column_next;
+            row_q <= row_next;
             if (take) begin
                 seen_q <= 1'b1;
             end
-
-            if (abort) begin
-                mode_q <= DISCARD;
-                column_q <= '0;
-                row_q <= '0;
-            end else if (take && beat_start) begin
-                column_q <= 10'd1;
-                row_q <= '0;
-                mode_q <= (enter && !beat_error) ? IN_FRAME : DISCARD;
-                if (enter) begin
-                    width_q <= start_width;
-                    height_q <= start_height;
-                end
-            end else if (take && beat_in_frame) begin
-                if (beat_row_last) begin
-                    column_q <= '0;
-                    row_q <= row_q + 11'd1;
-                    if (beat_error) begin
-                        mode_q <= DISCARD;
-                    end else if (last_row) begin
-                        mode_q <= COMPLETE;
-                    end
-                end else begin
-                    column_q <= column_q + 10'd1;
-                end
-            end else if (take && beat_error) begin
-                mode_q <= DISCARD;
-                column_q <= '0;
-                row_q <= '0;
+            if (take && beat_start && enter && !abort) begin
+                width_q <= start_width;
+                height_q <= start_height;
             end
         end
     end

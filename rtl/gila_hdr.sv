@@ -1,7 +1,7 @@
 // Gila-HDR staggered exposure merge
 
 module gila_hdr #(
-    parameter int NOISE_SEGMENTS = 8
+    parameter int NOISE_SEGMENTS = 16
 ) (
     input  logic        clk,
     input  logic        rst_n,

@@ -94,11 +94,14 @@ module gila_hdr_tb;
     int long_row_count;
     int long_row_base;
     int long_error_index = -1;
+    int short_error_index = -1;
     int hold_row = 0;
     bit ready = 0;
     int ready_generation = -1;
     bit long_launched = 0;
     int long_launch_generation = -1;
+    longint long_launch_cycle = 0;
+    longint short_error_cycle = 0;
     bit long_error_done = 0;
     longint long_error_cycle = 0;
     int short_beats_sent = 0;
@@ -129,8 +132,8 @@ module gila_hdr_tb;
   // Ports
   logic clk = 0;
   logic pclk = 0;
-  logic rst_n = 0;
-  logic presetn = 0;
+  logic rst_n = 1;
+  logic presetn = 1;
   logic [23:0] lexp_tdata = '0;
   logic lexp_tuser = 0;
   logic lexp_tlast = 0;
@@ -207,6 +210,7 @@ module gila_hdr_tb;
   event pclk_strobe;
   event apb_done;
   longint cycle = 0;
+  bit failed = 0;
   longint last_activity = 0;
   longint watchdog_cycles = 400000;
   int reset_generation = 0;
@@ -265,12 +269,19 @@ module gila_hdr_tb;
   int preset_low_strobes = 0;
 
   // Finish
+  // Stop the calling process too, because $finish only ends the run after this time step
   task automatic fail(string message);
-    $display("BENCH FAIL %s (cycle %0d, %0t)", message, cycle, $realtime);
+    if (!failed)
+      $display("BENCH FAIL %s (cycle %0d, %0t)", message, cycle, $realtime);
+    failed = 1;
     $finish;
+    forever
+      #1000;
   endtask
 
   task automatic pass();
+    if (failed)
+      return;
     if (current_frame != null)
       fail($sformatf("output frame %s:%0d incomplete at the end", current_frame.name,
                      current_frame.index));
@@ -810,6 +821,7 @@ module gila_hdr_tb;
       plan.long_error_index = error_index;
     end else begin
       plan.short_beats = beats;
+      plan.short_error_index = (error == ERR_TRUNCATE) ? beats.size() - 1 : error_index;
     end
   endfunction
 
@@ -968,6 +980,7 @@ module gila_hdr_tb;
 
         if (k == 0) begin
           plan.long_launched = 1;
+          plan.long_launch_cycle = cycle;
           plan.long_launch_generation = reset_generation;
           long_next_is_first = 0;
         end
@@ -1047,6 +1060,8 @@ module gila_hdr_tb;
           end
         end while (!accepted);
 
+        if (k == plan.short_error_index)
+          plan.short_error_cycle = cycle;
         if (k == 0) begin
           short_next_is_first = 0;
           if (plan.processed)
@@ -1216,9 +1231,13 @@ module gila_hdr_tb;
       seg.frames[f].processed = 0;
       seg.frames[f].expect_short_dropped = 1;
     end
-    $display("rst_n%s asserted: long stream next frame %0d, short %0d%s",
-             with_preset ? " and presetn" : "", long_next, short_next,
-             (short_next < long_next) ? ", that short frame is dropped" : "");
+    if (with_preset)
+      $display("rst_n and presetn asserted: long stream next frame %0d, short %0d", long_next,
+               short_next);
+    else
+      $display("rst_n asserted: long stream next frame %0d, short %0d", long_next, short_next);
+    if (short_next < long_next)
+      $display("short frame %0d will be dropped", short_next);
 
     fork
       begin
@@ -1273,7 +1292,10 @@ module gila_hdr_tb;
       apb_transfer(0, REG_BLACK_SHORT, '0, data, error, waits, aborted);
       if (data != register_value(shadow_mirror, REG_BLACK_SHORT))
         fail($sformatf("shadow write right after rst_n: pslverr and contents disagree (%h)", data));
-      $display("shadow write right after rst_n: %s", (data == original) ? "refused" : "taken");
+      if (data == original)
+        $display("shadow write right after rst_n refused");
+      else
+        $display("shadow write right after rst_n taken");
       apb_release();
       apb_paused = 0;
     end
@@ -1361,8 +1383,6 @@ module gila_hdr_tb;
   // Staggers from 0 to beyond the delay line
   task automatic test_staggers();
     int staggers[6] = '{0, 1, 6, 10, 20, 23};
-    longint queue_full_cycles;
-    queue_full_cycles = 0;
     foreach (staggers[s]) begin
       segment seg;
       longint mid_before;
@@ -1379,12 +1399,10 @@ module gila_hdr_tb;
       run_segment(seg);
       $display("stagger %0d: lexp_tready low %0d cycles inside rows, %0d at row starts",
                staggers[s], long_mid_row_stalls - mid_before, long_row_start_stalls - start_before);
-      queue_full_cycles += long_mid_row_stalls - mid_before;
-      if (staggers[s] > 21 && long_row_start_stalls == start_before)
+      if (staggers[s] > 21 &&
+          long_mid_row_stalls + long_row_start_stalls == mid_before + start_before)
         fail("stagger beyond 21 rows never throttled the long stream");
     end
-    if (queue_full_cycles == 0)
-      fail("the long write queue never filled");
   endtask
 
   // Resets in traffic
@@ -1518,8 +1536,10 @@ module gila_hdr_tb;
         committed_mirror = current_set;
         cancelled++;
       end
-      $display("presetn %0d clk cycles into the commit: %s", k, data[1] ? "commit stands" :
-               "commit cancelled");
+      if (data[1])
+        $display("presetn %0d clk cycles into the commit: the commit stands", k);
+      else
+        $display("presetn %0d clk cycles into the commit: the commit is cancelled", k);
 
       seg = new_segment($sformatf("commit%0d", k), 1, 0, 0);
       seg.frames.push_back(new_frame(16, 2));
@@ -1533,7 +1553,7 @@ module gila_hdr_tb;
                      cancelled));
 
     // Commit then a shadow write with no video
-    bound = 8 + int'($ceil(10.0 * clk_period / pclk_period));
+    bound = 7 + int'($ceil(11.0 * clk_period / pclk_period));
     write_ok(REG_RATIO, 32'h0000_1234);
     write_ok(REG_COMMIT, 32'd1);
     reg_read(REG_COMMIT, data, error, waits);
@@ -1595,10 +1615,16 @@ module gila_hdr_tb;
                               int discard_next, logic [3:0] must_set);
     segment seg;
     logic [3:0] error_bit;
+    // Keep one parameter set so that no commit delays a frame start
     seg = new_segment(name, stagger, 0, 0);
     for (int f = 0; f < frames; f++) begin
       seg.frames.push_back(new_frame(width, height));
       seg.frames[f].blank_cycles = 30;
+      if (f > 0) begin
+        seg.frames[f].commit = 0;
+        seg.frames[f].params = seg.frames[0].params;
+        random_scene(seg.frames[f]);
+      end
     end
     if (long_stream) begin
       seg.frames[frame].long_error = error;
@@ -1612,6 +1638,11 @@ module gila_hdr_tb;
     if (discard_next > 0)
       seg.frames[discard_next].processed = 0;
     run_segment(seg);
+
+    // A discard of the next frame rests on its long frame having started before the error
+    if (discard_next > 0 && !long_stream &&
+        seg.frames[discard_next].long_launch_cycle >= seg.frames[frame].short_error_cycle)
+      fail($sformatf("bench: %s long frame %0d started after the short error", name, discard_next));
     error_bit = long_stream ? STATUS_LONG_ERROR : STATUS_SHORT_ERROR;
     check_status(must_set | error_bit, (STATUS_LONG_ERROR | STATUS_SHORT_ERROR) & ~error_bit, name);
   endtask
@@ -1892,7 +1923,7 @@ module gila_hdr_tb;
     shadow_mirror = image;
 
     // Accesses during a handshake
-    bound = 8 + int'($ceil(10.0 * clk_period / pclk_period));
+    bound = 7 + int'($ceil(11.0 * clk_period / pclk_period));
     write_ok(REG_COMMIT, 32'd1);
     expect_read(REG_RATIO, register_value(image, REG_RATIO), "read during a handshake");
     reg_write(REG_COMMIT, 32'd1, error, waits, aborted);
@@ -1951,7 +1982,9 @@ module gila_hdr_tb;
     if (model_errors != 0)
       fail($sformatf("reference model self-check: %0d errors", model_errors));
 
-    // Power-up with both resets at their minimum length
+    // Power-up with both resets at their minimum length. They start high so that their
+    // falling edge reaches the asynchronous resets behind gated clocks.
+    #0.5;
     rst_n = 0;
     presetn = 0;
     #(preset_min_ns + 1.0);

@@ -1,7 +1,7 @@
 // Gila-HDR staggered exposure merge
 
 module gila_hdr #(
-    parameter int NOISE_SEGMENTS = 16
+    parameter int NOISE_SEGMENTS = 8
 ) (
     input  logic        clk,
     input  logic        rst_n,

@@ -186,7 +186,10 @@ Delay line (`hdr_delay_line`)
   to `hdr_long_writer` and is not held by advance: a word in the write
   queue is written in any cycle in which no read is issued to its bank.
   Only an issued read beats a queued write. The queue holds two words and
-  `lexp_tready` is low when it is full. The write of a long row lands on
+  `lexp_tready` is low when it is full. Because a bank is read at most
+  every other cycle and a word takes two long beats, a queued word waits
+  at most one cycle, so in practice the second entry is never used; an
+  assertion in the RTL fires if a word ever arrives at a full queue. The write of a long row lands on
   a bank being read when the stagger is 0, 4 or 5 modulo 6, which loads
   that bank to 100% at full rate.
 
@@ -237,7 +240,8 @@ Framing errors
   * missing `tuser`: a beat after a complete frame without `tuser`.
 
   With early or late `tlast` the erroneous beat is the row's last. With
-  `tuser` in mid-frame the row in progress ends at the previous beat.
+  `tuser` in mid-frame the row in progress ends at the previous beat, and
+  the `tuser` beat is dropped with the rest of the frame.
   The rest of the frame is then discarded: its beats are taken at line
   rate and dropped until the next `tuser`.
 
@@ -255,6 +259,13 @@ Pairing
 
   A second long frame start while one is still waiting is held
   (`lexp_tready` low) until the first is paired.
+
+  A waiting long frame start that a framing error clears leaves its
+  short frame orphaned. The block counts such orphans, and discards that
+  many later short frame starts even when a newer long frame start waits
+  by then, so a short frame is never paired with a later long frame than
+  its own. A short frame cut by a missing or misplaced `tuser` does not
+  count, because its long frame was not cleared.
 
 Discard
   A framing error on either stream clears a waiting long frame start.

@@ -224,6 +224,7 @@ module gila_hdr_tb;
   int stall_per_mille = 0;
   bit apb_lock = 0;
   bit apb_paused = 0;
+  int apb_pauses = 0;
   bit monitor_enabled = 0;
   bit reset_checks_enabled = 0;
   segment current_segment;
@@ -614,11 +615,16 @@ module gila_hdr_tb;
   task automatic commit_set(input hdr_params_t p, output bit ok);
     int start_reset;
     int start_preset;
+    int start_pauses;
     bit error;
     bit aborted;
     int waits;
     logic [31:0] data;
 
+    // A scenario that pauses background accesses may change the shadow set, so start again
+    while (apb_paused)
+      @(negedge pclk);
+    start_pauses = apb_pauses;
     start_reset = reset_generation;
     start_preset = preset_generation;
     ok = 1;
@@ -650,7 +656,8 @@ module gila_hdr_tb;
       if (poll == 99)
         fail("COMMIT.BUSY set for 100 reads");
     end
-    if (reset_generation != start_reset || preset_generation != start_preset || !rst_n) begin
+    if (reset_generation != start_reset || preset_generation != start_preset || !rst_n ||
+        apb_pauses != start_pauses) begin
       ok = 0;
       return;
     end
@@ -658,7 +665,8 @@ module gila_hdr_tb;
     reg_read(REG_COMMIT, data, error, waits, 1);
     if (reset_generation == start_reset && preset_generation == start_preset && !data[1])
       fail($sformatf("COMMIT reads %h after a commit, WAITING expected", data));
-    if (reset_generation != start_reset || preset_generation != start_preset)
+    if (reset_generation != start_reset || preset_generation != start_preset ||
+        apb_pauses != start_pauses)
       ok = 0;
   endtask
 
@@ -1211,6 +1219,7 @@ module gila_hdr_tb;
 
     apb_acquire();
     apb_paused = 1;
+    apb_pauses++;
     @(negedge clk);
     seg = current_segment;
     long_next = long_next_is_first ? long_frame_index : long_frame_index + 1;
@@ -1227,9 +1236,11 @@ module gila_hdr_tb;
     current_frame = null;
     expected.delete();
     row_end_cycles.delete();
+    // A short frame whose long frame started before the reset is dropped whatever the set
     for (int f = short_next; f < long_next && f < seg.frames.size(); f++) begin
       seg.frames[f].processed = 0;
       seg.frames[f].expect_short_dropped = 1;
+      seg.frames[f].ready_generation = reset_generation;
     end
     if (with_preset)
       $display("rst_n and presetn asserted: long stream next frame %0d, short %0d", long_next,
@@ -1310,6 +1321,7 @@ module gila_hdr_tb;
     hdr_params_t defaults;
     apb_acquire();
     apb_paused = 1;
+    apb_pauses++;
     defaults = default_params(segments);
     presetn = 0;
     preset_generation++;
@@ -1982,9 +1994,11 @@ module gila_hdr_tb;
     if (model_errors != 0)
       fail($sformatf("reference model self-check: %0d errors", model_errors));
 
-    // Power-up with both resets at their minimum length. They start high so that their
-    // falling edge reaches the asynchronous resets behind gated clocks.
-    #0.5;
+    // Power-up with both resets at their minimum length. They start high for a few cycles of
+    // each clock, so the reset synchronizers' outputs rise first and their falling edge then
+    // reaches the asynchronous resets behind gated clocks.
+    repeat (4)
+      @(negedge pclk);
     rst_n = 0;
     presetn = 0;
     #(preset_min_ns + 1.0);

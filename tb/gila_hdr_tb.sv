@@ -1691,6 +1691,41 @@ module gila_hdr_tb;
     framing_case("stagger20_tuser_cut", 20, 32, 28, 4, 0, ERR_TRUNCATE, 1, 12, 5, 2, 4'b0000);
   endtask
 
+  // Fail unless a frame reaches the edge values it was built for
+  task automatic require_edges(frame_plan plan, string what, bit clamp, bit saturate,
+                               bit saturation_ends, bit motion_ends);
+    int clamped;
+    int saturated;
+    int counts[4];
+    counts = '{0, 0, 0, 0};
+    clamped = 0;
+    saturated = 0;
+    foreach (plan.long_raw[i]) begin
+      if (normalize_long(longint'(plan.long_raw[i]), plan.params) == 0 &&
+          normalize_short(longint'(plan.short_raw[i]), plan.params) == 0)
+        clamped++;
+      if (normalize_short(longint'(plan.short_raw[i]), plan.params) == PIXEL_MAX)
+        saturated++;
+    end
+    for (int row = 0; row < plan.height; row++)
+      for (int column = 0; column < plan.width; column++) begin
+        longint saturation;
+        longint motion;
+        pixel_weights(plan.params, segments, plan.width, plan.long_raw, plan.short_raw, row,
+                      column, saturation, motion);
+        counts[0] += (saturation == 0);
+        counts[1] += (saturation == 256);
+        counts[2] += (motion == 0);
+        counts[3] += (motion == 256);
+      end
+    $display("%s: %0d clamped, %0d saturated, saturation weight 0/256 on %0d/%0d, motion weight 0/256 on %0d/%0d",
+             what, clamped, saturated, counts[0], counts[1], counts[2], counts[3]);
+    if ((clamp && clamped == 0) || (saturate && saturated == 0) ||
+        (saturation_ends && (counts[0] == 0 || counts[1] == 0)) ||
+        (motion_ends && (counts[2] == 0 || counts[3] == 0)))
+      fail($sformatf("bench: %s does not reach its edge values", what));
+  endtask
+
   // Arithmetic and border edges
   task automatic test_edges();
     segment seg;
@@ -1704,6 +1739,7 @@ module gila_hdr_tb;
     plan.params.black_long = 12'd4000;
     plan.params.black_short = 12'd3900;
     random_scene(plan);
+    require_edges(plan, "black levels", 1, 0, 0, 0);
     seg.frames.push_back(plan);
     plan = new_frame(32, 4);
     plan.params.ratio = 16'h0000;
@@ -1713,6 +1749,7 @@ module gila_hdr_tb;
     plan.params.black_short = 12'd0;
     foreach (plan.short_raw[i])
       plan.short_raw[i] = 12'(data_random.range(1024, 4095));
+    require_edges(plan, "ratio 0xFFFF", 0, 1, 0, 0);
     seg.frames.push_back(plan);
     run_segment(seg);
 
@@ -1725,6 +1762,7 @@ module gila_hdr_tb;
     foreach (plan.long_raw[i])
       if (i % 5 == 0)
         plan.long_raw[i] = 12'd0;
+    require_edges(plan, "saturation ramp", 0, 0, 1, 0);
     seg.frames.push_back(plan);
     plan = new_frame(32, 4);
     plan.params.sat_knee = 12'd4095;
@@ -1740,6 +1778,7 @@ module gila_hdr_tb;
     foreach (plan.short_raw[i])
       if (i < 64)
         plan.short_raw[i] = plan.long_raw[i];
+    require_edges(plan, "motion ramp", 0, 0, 0, 1);
     seg.frames.push_back(plan);
     plan = new_frame(32, 4);
     plan.params.sat_gain = 16'd0;

@@ -184,6 +184,31 @@ package hdr_model_pkg;
     return brightness >> 8;
   endfunction
 
+  // Both ramp weights of one pixel of a complete frame
+  function automatic void pixel_weights(hdr_params_t p, int segments, int width,
+                                        raw_frame_t long_raw, raw_frame_t short_raw,
+                                        int row, int column,
+                                        output longint saturation, output longint motion);
+    longint difference;
+    longint brightness;
+    difference = 0;
+    brightness = 0;
+    for (int window_row = row - 2; window_row <= row; window_row++) begin
+      for (int window_column = column - 2; window_column <= column + 2; window_column++) begin
+        longint long_norm;
+        longint short_norm;
+        if (window_row < 0 || window_column < 0 || window_column >= width)
+          continue;
+        long_norm = normalize_long(longint'(long_raw[window_row * width + window_column]), p);
+        short_norm = normalize_short(longint'(short_raw[window_row * width + window_column]), p);
+        difference += (long_norm > short_norm) ? long_norm - short_norm : short_norm - long_norm;
+        brightness += short_norm;
+      end
+    end
+    saturation = saturation_weight(longint'(long_raw[row * width + column]), p);
+    motion = motion_weight(difference, noise_threshold(brightness >> 8, p, segments), p);
+  endfunction
+
   // Check the arithmetic against hand-worked values
   function automatic int self_check();
     hdr_params_t p;

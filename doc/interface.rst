@@ -110,6 +110,7 @@ transfer and frame token in the same `clk` cycle       the frame takes the set f
                                                        the new set waits for the following frame
 `STATUS` write of 1 and a new event in the same cycle  the flag stays set
 read of any register during a handshake                completes at once; shadow value
+access whose setup cycle fell inside `presetn`         answered in its access phase after the release
 long write and short read on one bank in one cycle     the read goes first; the write waits a cycle
 second long frame start while one waits to be paired   `lexp_tready` low until the first is paired
 short frame start with no long start waiting           waits if the long stream is idle after a

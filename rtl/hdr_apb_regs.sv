@@ -140,6 +140,9 @@ module hdr_apb_regs #(
                         | noise_hit;
 
     // Classify the access
+    logic [31:0] prdata_q;
+    logic        pready_q;
+    logic        pslverr_q;
     logic request_q;
     logic pending_q;
     logic busy;
@@ -155,7 +158,9 @@ module hdr_apb_regs #(
     logic access_error;
 
     assign busy  = (request_q | ack_sync) & core_reset_n;
-    assign setup = psel & ~penable;
+    // Decode in the first cycle of psel that is not yet answered, so an access phase whose
+    // setup cycle fell inside presetn is still answered.
+    assign setup = psel & ~pready_q & ~pending_q;
 
     assign held_write  = pwrite & (parameter_hit | noise_hit | (address == ADDR_COMMIT));
     assign start_wait  = setup & held_write & busy;
@@ -337,9 +342,6 @@ module hdr_apb_regs #(
     end
 
     // Answer from flops, decoding in the setup phase
-    logic [31:0] prdata_q;
-    logic        pready_q;
-    logic        pslverr_q;
 
     always_ff @(posedge pclk or negedge presetn) begin
         if (!presetn) begin

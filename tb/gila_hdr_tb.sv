@@ -1893,6 +1893,7 @@ module gila_hdr_tb;
     int bound;
     hdr_params_t image;
     logic [11:0] unmapped[$];
+    int release_cycles[2];
     int widths[10] = '{0, 8, 15, 16, 17, 1919, 1920, 1921, 2047, 2048 + 24};
     int clamped[10] = '{16, 16, 16, 16, 16, 1912, 1920, 1920, 1920, 24};
 
@@ -2004,6 +2005,43 @@ module gila_hdr_tb;
       run_segment(seg);
       expect_read(REG_COMMIT, 32'd0, "COMMIT after the frame took the set");
     end
+
+    // Core reset release through the two-flop synchronizer, then bypassed in test mode
+    for (int mode = 0; mode < 2; mode++) begin
+      int strobes;
+      @(negedge clk);
+      test_mode = mode[0];
+      rst_n = 0;
+      reset_generation++;
+      repeat (4)
+        @(negedge clk);
+      rst_n = 1;
+      strobes = 0;
+      do begin
+        @(clk_strobe);
+        strobes++;
+        if (strobes > 8)
+          fail("stream tready low 8 cycles after rst_n rose");
+      end while (!(lexp_tready && sexp_tready));
+      $display("test_mode %0d: tready high %0d cycles after rst_n rose", mode, strobes);
+      release_cycles[mode] = strobes;
+    end
+    if (release_cycles[0] != release_cycles[1] + 2)
+      fail("test_mode does not bypass the two-flop core reset synchronizer");
+    committed_mirror = default_params(segments);
+
+    // APB reset in test mode releases at once
+    @(negedge pclk);
+    presetn = 0;
+    preset_generation++;
+    shadow_mirror = default_params(segments);
+    #(preset_min_ns);
+    presetn = 1;
+    apb_transfer(0, REG_RATIO, '0, data, error, waits, aborted);
+    if (error || aborted || waits != 0 || data != 32'h0000_0800)
+      fail($sformatf("read after presetn in test mode: %h pslverr %0d waits %0d", data, error,
+                     waits));
+    test_mode = 0;
   endtask
 
   //--------------------------------------------------------------------------------------------

@@ -1,0 +1,69 @@
+# Gila-HDR flow settings
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+KIT_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+
+# Design
+export DESIGN_NAME = gila_hdr
+export DESIGN_NICKNAME = gila_hdr
+export PLATFORM = ihp-sg13g2
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
+export NUM_CORES ?= 4
+export SKIP_REPORT_METRICS = 1
+
+# Macros
+SRAMS = RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(KIT_DIR)/lef/$(sram).lef)
+
+# Corners
+# Synthesis maps against the slow corner, where the clock is judged. The
+# SRAM views are run-time copies that the top Makefile writes: the kit
+# states A_DOUT's max_capacitance in farads under a pF unit, which reads as
+# 64 aF and stops repair_design (RSZ-0169).
+SRAM_LIB_DIR = $(WORK_HOME)/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach sram,$(SRAMS),$(SRAM_LIB_DIR)/$(sram)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach sram,$(SRAMS),$(SRAM_LIB_DIR)/$(sram)_fast_1p32V_m55C.lib)
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Synthesis
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_HDL_FRONTEND = slang
+export ABC_CLOCK_PERIOD_IN_PS = 11764
+
+# Floorplan
+export DIE_AREA = 0 0 3288.96 1598.94
+export CORE_AREA = 10.08 11.34 3278.88 1587.60
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PRE_PDN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export MACRO_HALO = 20
+export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
+
+# Placement
+# Routability mode reads the macros' blocked layers as congestion and
+# inflates cells by up to two thirds, so it stays off until global routing.
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 0
+export DONT_BUFFER_PORTS = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100

@@ -89,7 +89,7 @@ check: place
 	ODB=$(BUILD)/placed.odb openroad -no_splash -exit scripts/check_floorplan.tcl
 
 ci:
-	scripts/ci_flow.sh
+	scripts/ci.sh
 
 clean:
 	rm -rf $(BUILD)

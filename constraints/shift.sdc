@@ -24,8 +24,8 @@ set_case_analysis 1 [get_ports scan_en]
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_inputs]
+# The west ports take the general 20 fF in this mode, above their functional 10 fF
 set_load 0.020 [all_outputs]
-set_load 0.010 [get_ports {lexp_* sexp_*}]
 set_load 0.050 [get_ports {hdr_*}]
 
 # Clock domain crossings

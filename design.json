@@ -43,7 +43,8 @@
       "+test=framing +seed=1",
       "+test=edges +seed=1",
       "+test=bubble +seed=1",
-      "+test=apb +seed=1"
+      "+test=apb +seed=1",
+      "+test=drain +seed=1"
     ]
   },
   "spec": "doc/spec.rst",

@@ -84,6 +84,7 @@ module gila_hdr_tb;
     int short_error_beat = 0;
     int blank_cycles = 0;
     int bubble_beat = -1;
+    int tail_gap = 0;
     bit processed = 1;
     bit expect_short_dropped = 0;
     bit measure = 0;
@@ -226,6 +227,8 @@ module gila_hdr_tb;
   bit apb_paused = 0;
   int apb_pauses = 0;
   bit monitor_enabled = 0;
+  bit clk_stopped = 0;
+  bit output_held = 0;
   bit reset_checks_enabled = 0;
   segment current_segment;
 
@@ -298,6 +301,8 @@ module gila_hdr_tb;
   initial begin
     #1.3;
     forever begin
+      while (clk_stopped)
+        #(clk_period / 4);
       clk = 1;
       #(clk_period / 2);
       clk = 0;
@@ -324,7 +329,7 @@ module gila_hdr_tb;
 
   // Output stalls
   always @(negedge clk)
-    hdr_tready <= (stall_per_mille == 0) || !stall_random.chance(stall_per_mille);
+    hdr_tready <= !output_held && ((stall_per_mille == 0) || !stall_random.chance(stall_per_mille));
 
   // Watchdog
   initial begin
@@ -1054,6 +1059,9 @@ module gila_hdr_tb;
           @(negedge clk);
         if (short_beat_in_row == plan.bubble_beat && (row == 1 || row == 2))
           @(negedge clk);
+        if (k == plan.short_beats.size() - 1)
+          repeat (plan.tail_gap)
+            @(negedge clk);
 
         do begin
           int generation;
@@ -1206,7 +1214,7 @@ module gila_hdr_tb;
   endtask
 
   // Core reset at a falling clock edge, with the outcome of the frames it cuts
-  task automatic core_reset(real length, bit with_preset, real preset_length);
+  task automatic core_reset(real length, bit with_preset, real preset_length, bit stop_clock = 0);
     int long_next;
     int short_next;
     segment seg;
@@ -1224,6 +1232,10 @@ module gila_hdr_tb;
     seg = current_segment;
     long_next = long_next_is_first ? long_frame_index : long_frame_index + 1;
     short_next = short_next_is_first ? short_frame_index : short_frame_index + 1;
+    if (stop_clock) begin
+      clk_stopped = 1;
+      test_mode = 1;
+    end
     rst_n = 0;
     if (with_preset)
       presetn = 0;
@@ -1252,8 +1264,22 @@ module gila_hdr_tb;
 
     fork
       begin
-        #(length);
+        if (stop_clock) begin
+          #(length / 2);
+          if (hdr_tvalid || lexp_tready || sexp_tready)
+            fail("lexp_tready, sexp_tready or hdr_tvalid high in rst_n with clk stopped");
+          #(length / 2);
+        end else begin
+          #(length);
+        end
         rst_n = 1;
+
+        // Restart clk in test mode, so that no edge falls inside the reset
+        if (stop_clock) begin
+          #(clk_period);
+          output_held = 0;
+          clk_stopped = 0;
+        end
       end
       begin
         if (with_preset) begin
@@ -1309,6 +1335,11 @@ module gila_hdr_tb;
         $display("shadow write right after rst_n taken");
       apb_release();
       apb_paused = 0;
+    end
+    if (stop_clock) begin
+      repeat (2)
+        @(negedge pclk);
+      test_mode = 0;
     end
   endtask
 
@@ -1884,6 +1915,64 @@ module gila_hdr_tb;
     latency_enabled = 0;
   endtask
 
+  // Frame ends behind an input gap, then a core reset with every stage full
+  task automatic test_drain();
+    segment seg;
+    int gaps[6] = '{6, 10, 14, 18, 24, 32};
+
+    // Alternate two far-apart parameter sets on back-to-back frames
+    seg = new_segment("drain", 2, 0, 0);
+    seg.long_always_valid = 1;
+    foreach (gaps[f]) begin
+      frame_plan plan;
+      plan = new_frame(128, 8);
+      plan.tail_gap = gaps[f];
+      if (f % 2 == 0) begin
+        plan.params.black_long = 12'd0;
+        plan.params.black_short = 12'd0;
+        plan.params.ratio = 16'h8000;
+        plan.params.sat_knee = 12'd0;
+        plan.params.sat_gain = 16'hFFFF;
+      end else begin
+        plan.params.black_long = 12'd400;
+        plan.params.black_short = 12'd300;
+        plan.params.ratio = 16'h0400;
+        plan.params.sat_gain = 16'd0;
+        plan.params.motion_gain = 16'd0;
+      end
+      random_scene(plan);
+      seg.frames.push_back(plan);
+    end
+    run_segment(seg);
+
+    // Hold the output until every stage is full, then reset with clk stopped in test mode
+    seg = new_segment("scan_reset", 3, 0, 0);
+    for (int f = 0; f < 4; f++) begin
+      seg.frames.push_back(new_frame(64, 12));
+      seg.frames[f].blank_cycles = 24;
+    end
+    fork
+      run_segment(seg);
+      begin
+        wait_short_frame(1, 4);
+        wait_mid_rows(4);
+        output_held = 1;
+        repeat (24)
+          @(negedge clk);
+        if (!hdr_tvalid)
+          fail("bench: no output beat waiting before the reset");
+        core_reset(rst_min_ns, 0, 0.0, 1);
+      end
+    join
+    begin
+      bit dropped;
+      dropped = 0;
+      foreach (seg.frames[f])
+        dropped |= seg.frames[f].expect_short_dropped;
+      check_status(dropped ? STATUS_SHORT_DROPPED : 4'b0000, 4'b0000, "scan_reset");
+    end
+  endtask
+
   // Register file
   task automatic test_apb();
     logic [31:0] data;
@@ -1921,6 +2010,18 @@ module gila_hdr_tb;
     end
     for (int n = 0; n < shadow_count(); n++)
       expect_read(shadow_address(n), register_value(image, shadow_address(n)), "read-back");
+
+    // Read every register with BLACK_LONG all ones
+    // Keep the value for the rest of the test, so that any read answered from BLACK_LONG shows.
+    write_ok(REG_BLACK_LONG, 32'h0000_0FFF);
+    image.black_long = 12'hFFF;
+    expect_read(REG_ID, ID_VALUE, "ID with BLACK_LONG set");
+    expect_read(REG_CONFIG, 32'(segments), "CONFIG with BLACK_LONG set");
+    expect_read(REG_COMMIT, 32'd0, "COMMIT with BLACK_LONG set");
+    expect_read(REG_STATUS, 32'd0, "STATUS with BLACK_LONG set");
+    for (int n = 0; n < shadow_count(); n++)
+      expect_read(shadow_address(n), register_value(image, shadow_address(n)),
+                  "read-back with BLACK_LONG set");
 
     // WIDTH and HEIGHT clamping
     foreach (widths[i]) begin
@@ -2105,6 +2206,7 @@ module gila_hdr_tb;
       "edges": test_edges();
       "bubble": test_bubble();
       "apb": test_apb();
+      "drain": test_drain();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     pass();

@@ -25,6 +25,7 @@ module hdr_delay_line (
     logic [1:0]  role_group [3];
     logic [2:0]  entry_bank [2];
     logic [10:0] entry_address [2];
+    logic [5:0]  bank_hit;
     logic [5:0]  bank_read;
     logic [10:0] bank_read_address [6];
     logic [1:0]  grant;
@@ -41,18 +42,21 @@ module hdr_delay_line (
         end
     end
 
+    // Decode banks without the late read enable, which is applied last
     always_comb begin
         for (int bank = 0; bank < 6; bank++) begin
-            bank_read[bank] = 1'b0;
+            bank_hit[bank] = 1'b0;
             bank_read_address[bank] = '0;
             for (int role = 0; role < 3; role++) begin
-                if (read_enable && read_rows[role] && role_bank[role] == 3'(bank)) begin
-                    bank_read[bank] = 1'b1;
+                if (read_rows[role] && role_bank[role] == 3'(bank)) begin
+                    bank_hit[bank] = 1'b1;
                     bank_read_address[bank] = {role_group[role], read_quad};
                 end
             end
         end
     end
+
+    assign bank_read = {6{read_enable}} & bank_hit;
 
     // Write queued words to banks that no read claims
     always_comb begin
@@ -67,7 +71,9 @@ module hdr_delay_line (
     assign queue_written = grant;
 
     for (genvar bank = 0; bank < 6; bank++) begin : gen_bank
+        logic [1:0]  entry_hit;
         logic        write;
+        logic [10:0] write_address;
         logic [10:0] address;
         logic [47:0] write_data;
         // Bits 63:48 are written as zero and never read back
@@ -78,26 +84,17 @@ module hdr_delay_line (
         logic [47:0] capture_q;
         logic        pending_q;
 
-        always_comb begin
-            write = 1'b0;
-            address = bank_read_address[bank];
-            write_data = queue_data[47:0];
-            if (grant[0] && entry_bank[0] == 3'(bank)) begin
-                write = 1'b1;
-                address = entry_address[0];
-            end else if (grant[1] && entry_bank[1] == 3'(bank)) begin
-                write = 1'b1;
-                address = entry_address[1];
-                write_data = queue_data[95:48];
-            end
-            if (bank_read[bank]) begin
-                address = bank_read_address[bank];
-            end
-        end
+        // Prepare the queued write from registers, so a read only steers the final gates
+        assign entry_hit[0] = queue_valid[0] & (entry_bank[0] == 3'(bank));
+        assign entry_hit[1] = queue_valid[1] & (entry_bank[1] == 3'(bank));
+        assign write_address = entry_hit[0] ? entry_address[0] : entry_address[1];
+        assign write_data = entry_hit[0] ? queue_data[47:0] : queue_data[95:48];
+        assign write = |entry_hit & ~bank_read[bank];
+        assign address = bank_read[bank] ? bank_read_address[bank] : write_address;
 
         hdr_sram_2048x64 u_sram (
             .clk       (clk),
-            .enable    (bank_read[bank] | write),
+            .enable    (bank_read[bank] | (|entry_hit)),
             .write     (write),
             .address   (address),
             .write_data({16'h0000, write_data}),
@@ -138,10 +135,11 @@ module hdr_delay_line (
     end
 
     // Pick each row's half quad from its bank's capture.
-    // A capture still holds quad q when the odd beat 2q+1 reaches this stage: the next read of
-    // the bank comes from an item issued no earlier than the odd beat's first advance after
-    // issue, and lands in the capture at the following advance at the earliest, the same edge
-    // at which this stage samples it. Bubbles only move both edges later.
+    // A capture still holds quad q when the odd beat 2q+1 reaches this stage. A read still goes
+    // to the macro in the cycle its item is issued, so the next read of the bank comes from an
+    // item issued no earlier than the odd beat's first advance after issue, and lands in the
+    // capture at the following advance at the earliest, the same edge at which this stage
+    // samples it. Bubbles only move both edges later.
     hdr_clock_gate u_clock_gate_mux (
         .clk        (clk),
         .enable     (mux_load),

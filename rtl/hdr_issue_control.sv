@@ -112,6 +112,7 @@ module hdr_issue_control (
     logic        orphan_take;
     logic        long_dropping_q;
     logic        long_partner_q;
+    logic        token_query_q;
     logic [3:0]  event_q;
 
     logic        claim_valid;
@@ -139,6 +140,13 @@ module hdr_issue_control (
     logic        pad_due_next;
     logic        item_issue;
     logic [4:0]  slot_issue;
+    logic        token_view;
+    logic        token_ready;
+    logic        beat_ready;
+    logic [4:0]  row_slot_next;
+    logic [4:0]  waiting_slot_next;
+    logic        short_active_next;
+    logic        token_query_next;
 
     item_t       stage_in;
     item_t       stage1_q;
@@ -195,19 +203,20 @@ module hdr_issue_control (
     // a frame ahead. A misplaced short tuser already stands for the orphan's short frame.
     assign wait_for_long = long_frame_complete | (~long_frame_open & ~long_beat_seen);
     assign token_go = short_beat_valid & short_beat_start & waiting_q & (orphan_q == 2'd0) & ~long_error_now
-                    & advance & ~pad_due_q & drained & query_ready;
+                    & advance & ~pad_due_q & drained & token_ready;
     assign start_discard = short_beat_valid & short_beat_start & ~pad_go
                          & ((orphan_q != 2'd0) | (~waiting_q & ~wait_for_long));
 
     // Issue a short beat once its long quad is in the macro
     assign beat_go = short_beat_valid & short_beat_in_frame & advance & ~pad_due_q
-                   & (short_beat_odd | query_ready);
+                   & (short_beat_odd | beat_ready);
     assign short_issue = token_go | beat_go;
     assign short_take = short_issue | start_discard | (short_beat_valid & short_beat_drop & ~pad_go);
     assign short_enter = token_go;
 
-    assign query_slot = short_beat_start ? waiting_slot_q : row_slot_q;
-    assign query_quad = short_beat_start ? 9'd0 : column_q[9:1];
+    // Use the registered quad check only for the kind of query it was made for
+    assign token_ready = query_ready & token_query_q;
+    assign beat_ready = query_ready & ~token_query_q;
 
     assign orphan_add = (long_error_now | (short_error_now & short_beat_in_frame)) & ~token_go
                       & (waiting_q | long_start_taken);
@@ -228,19 +237,23 @@ module hdr_issue_control (
                           | (long_error_now & long_beat_drop & long_frame_open)
                           | long_drop_start;
 
-    // Values of the item issued in this cycle
+    // Values of the item issued in this cycle.
+    // Select the token's position from the held start beat rather than from token_go, so the
+    // bank and address decode run from registers in parallel with the issue decision. No other
+    // item can issue while a start beat is held without a padding item due.
+    assign token_view = short_beat_start & ~pad_due_q;
     assign item_issue = pad_go | short_issue;
-    assign slot_issue = token_go ? waiting_slot_q : row_slot_q;
+    assign slot_issue = token_view ? waiting_slot_q : row_slot_q;
     assign issue_beat = short_issue;
     assign issue_pad = pad_go;
     assign issue_full_row = pad_full_q;
     assign issue_row_last = short_beat_row_last;
-    assign issue_column = token_go ? 10'd0 : column_q;
-    assign issue_row_mod3 = token_go ? 2'd0 : row_mod3_q;
-    assign issue_row_ge1 = ~token_go & row_ge1_q;
-    assign issue_row_ge2 = ~token_go & row_ge2_q;
+    assign issue_column = token_view ? 10'd0 : column_q;
+    assign issue_row_mod3 = token_view ? 2'd0 : row_mod3_q;
+    assign issue_row_ge1 = ~token_view & row_ge1_q;
+    assign issue_row_ge2 = ~token_view & row_ge2_q;
 
-    assign read_enable = short_issue & ~issue_column[0];
+    assign read_enable = token_go | (beat_go & ~column_q[0]);
     assign read_slot = slot_issue;
     assign read_quad = issue_column[9:1];
     assign read_rows = {issue_row_ge2, issue_row_ge1, 1'b1};
@@ -261,6 +274,47 @@ module hdr_issue_control (
         end
     end
 
+    // Next row slot, waiting slot and frame activity
+    always_comb begin
+        row_slot_next = row_slot_q;
+        if (pad_go) begin
+            row_slot_next = (row_slot_q == 5'd23) ? 5'd0 : row_slot_q + 5'd1;
+        end
+        if (token_go) begin
+            row_slot_next = waiting_slot_q;
+        end
+
+        waiting_slot_next = long_start_taken ? write_slot : waiting_slot_q;
+
+        short_active_next = short_active_q;
+        if (pad_go && pad_frame_end_q) begin
+            short_active_next = 1'b0;
+        end
+        if (token_go) begin
+            short_active_next = 1'b1;
+        end
+        if (short_cut && column_next == 10'd0 && !pad_due_next) begin
+            short_active_next = 1'b0;
+        end
+    end
+
+    // Ask the writer about the quad the next cycle may issue.
+    // The answer comes back registered, so it applies to a token only if the query was for the
+    // waiting slot and to a beat only if it was for the row. A held beat of the other kind
+    // switches the query, which costs that beat one cycle.
+    assign token_query_next = (short_beat_valid & short_beat_start & ~short_take)
+                            | (~short_active_next & ~(short_beat_valid & short_beat_in_frame & ~short_take));
+    assign query_slot = token_query_next ? waiting_slot_next : row_slot_next;
+    assign query_quad = token_query_next ? 9'd0 : column_next[9:1];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            token_query_q <= 1'b1;
+        end else begin
+            token_query_q <= token_query_next;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             short_active_q <= 1'b0;
@@ -275,22 +329,18 @@ module hdr_issue_control (
         end else begin
             column_q <= column_next;
             pad_due_q <= pad_due_next;
+            row_slot_q <= row_slot_next;
+            short_active_q <= short_active_next;
 
             // Step to the next row after its padding item
             if (pad_go) begin
-                row_slot_q <= (row_slot_q == 5'd23) ? 5'd0 : row_slot_q + 5'd1;
                 row_mod3_q <= (row_mod3_q == 2'd2) ? 2'd0 : row_mod3_q + 2'd1;
                 row_ge1_q <= 1'b1;
                 row_ge2_q <= row_ge1_q;
-                if (pad_frame_end_q) begin
-                    short_active_q <= 1'b0;
-                end
             end
 
             // Start the paired frame at the long frame's first slot
             if (token_go) begin
-                short_active_q <= 1'b1;
-                row_slot_q <= waiting_slot_q;
                 row_mod3_q <= '0;
                 row_ge1_q <= 1'b0;
                 row_ge2_q <= 1'b0;
@@ -309,8 +359,6 @@ module hdr_issue_control (
                     pad_frame_end_q <= 1'b1;
                 end else if (pad_due_next) begin
                     pad_frame_end_q <= 1'b1;
-                end else begin
-                    short_active_q <= 1'b0;
                 end
             end
         end
@@ -325,8 +373,8 @@ module hdr_issue_control (
             long_dropping_q <= 1'b0;
             long_partner_q <= 1'b0;
         end else begin
+            waiting_slot_q <= waiting_slot_next;
             if (long_start_taken) begin
-                waiting_slot_q <= write_slot;
                 long_partner_q <= 1'b0;
                 long_dropping_q <= 1'b0;
             end

@@ -22,13 +22,17 @@ module hdr_long_writer (
 
     logic [4:0]  write_slot_q;
     logic [8:0]  write_quad;
+    logic [4:0]  write_slot_next;
+    logic [8:0]  write_quad_next;
+    logic [1:0]  entry_valid_next;
+    logic [4:0]  entry_slot_next [2];
+    logic [8:0]  entry_quad_next [2];
+    logic        query_ready_q;
     logic [23:0] even_q;
     logic        even_clk;
     logic        push;
     logic [1:0]  push_entry;
     logic [1:0]  entry_valid_q;
-    logic [4:0]  entry_slot [2];
-    logic [8:0]  entry_quad [2];
     logic [5:0]  distance;
     logic        pushed;
     logic        queued;
@@ -70,18 +74,27 @@ module hdr_long_writer (
             data_q <= {beat_data, even_q};
         end
 
-        always_ff @(posedge clk or negedge rst_n) begin
-            if (!rst_n) begin
-                entry_valid_q[entry] <= 1'b0;
-            end else if (push_entry[entry]) begin
-                entry_valid_q[entry] <= 1'b1;
+        always_comb begin
+            entry_valid_next[entry] = entry_valid_q[entry];
+            entry_slot_next[entry] = slot_q;
+            entry_quad_next[entry] = quad_q;
+            if (push_entry[entry]) begin
+                entry_valid_next[entry] = 1'b1;
+                entry_slot_next[entry] = write_slot;
+                entry_quad_next[entry] = write_quad;
             end else if (queue_written[entry]) begin
-                entry_valid_q[entry] <= 1'b0;
+                entry_valid_next[entry] = 1'b0;
             end
         end
 
-        assign entry_slot[entry] = slot_q;
-        assign entry_quad[entry] = quad_q;
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                entry_valid_q[entry] <= 1'b0;
+            end else begin
+                entry_valid_q[entry] <= entry_valid_next[entry];
+            end
+        end
+
         assign queue_slot[entry*5 +: 5] = slot_q;
         assign queue_quad[entry*9 +: 9] = quad_q;
         assign queue_data[entry*48 +: 48] = data_q;
@@ -90,29 +103,49 @@ module hdr_long_writer (
     assign queue_valid = entry_valid_q;
 
     // Step the write position through quads and row slots
+    always_comb begin
+        write_slot_next = write_slot_q;
+        write_quad_next = write_quad;
+        if (row_close) begin
+            if (push || write_quad != 9'd0) begin
+                write_slot_next = (write_slot_q == 5'd23) ? 5'd0 : write_slot_q + 5'd1;
+            end
+            write_quad_next = '0;
+        end else if (push) begin
+            write_quad_next = write_quad + 9'd1;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_slot_q <= '0;
             write_quad <= '0;
-        end else if (row_close) begin
-            if (push || write_quad != 9'd0) begin
-                write_slot_q <= (write_slot_q == 5'd23) ? 5'd0 : write_slot_q + 5'd1;
-            end
-            write_quad <= '0;
-        end else if (push) begin
-            write_quad <= write_quad + 9'd1;
+        end else begin
+            write_slot_q <= write_slot_next;
+            write_quad <= write_quad_next;
         end
     end
 
     assign write_slot = write_slot_q;
 
-    // Report whether a quad has reached its macro
-    assign distance = (write_slot_q >= query_slot) ? {1'b0, write_slot_q} - {1'b0, query_slot}
-                                                   : {1'b0, write_slot_q} + 6'd24 - {1'b0, query_slot};
-    assign pushed = (distance == 6'd0) ? (query_quad < write_quad) : (distance <= 6'd22);
-    assign queued = (entry_valid_q[0] && entry_slot[0] == query_slot && entry_quad[0] == query_quad)
-                  | (entry_valid_q[1] && entry_slot[1] == query_slot && entry_quad[1] == query_quad);
-    assign query_ready = pushed & ~queued;
+    // Report whether a quad will be in its macro in the next cycle.
+    // The query names the next cycle's quad and is checked against the next write state, so the
+    // registered answer is exact and the issue decision starts from a flop.
+    assign distance = (write_slot_next >= query_slot) ? {1'b0, write_slot_next} - {1'b0, query_slot}
+                                                      : {1'b0, write_slot_next} + 6'd24 - {1'b0, query_slot};
+    assign pushed = (distance == 6'd0) ? (query_quad < write_quad_next) : (distance <= 6'd22);
+    assign queued = (entry_valid_next[0] && entry_slot_next[0] == query_slot && entry_quad_next[0] == query_quad)
+                  | (entry_valid_next[1] && entry_slot_next[1] == query_slot && entry_quad_next[1] == query_quad);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            query_ready_q <= 1'b0;
+        end else begin
+            query_ready_q <= pushed & ~queued;
+        end
+    end
+
+    assign query_ready = query_ready_q;
 
     // Check for a word arriving at a full queue
     assert property (@(posedge clk) disable iff (!rst_n) !(push && entry_valid_q[0] && entry_valid_q[1]))

@@ -22,7 +22,7 @@ FLOORPLAN_INPUTS := $(CONFIG) flow/tracks.tcl flow/fastroute.tcl flow/floorplan.
 	flow/tapcell.tcl flow/scan_swap.tcl flow/pdn.tcl
 PLACE_INPUTS := $(CONFIG) flow/scan_stitch.tcl flow/place_repair.tcl
 
-.PHONY: all synth floorplan place cts route final check utilization ci clean FORCE
+.PHONY: all synth floorplan place cts route final check utilization picture ci clean FORCE
 all: place
 
 # Content stamps
@@ -84,6 +84,12 @@ cts route final:
 # Checks on the placed database
 utilization: place
 	ODB=$(BUILD)/placed.odb openroad -no_splash -exit scripts/measure_utilization.tcl
+
+picture: place
+	echo 'read_db $(BUILD)/placed.odb' > $(BUILD)/write_def.tcl
+	echo 'write_def $(BUILD)/placed.def' >> $(BUILD)/write_def.tcl
+	openroad -no_splash -exit $(BUILD)/write_def.tcl
+	DEF=$(BUILD)/placed.def PNG=doc/placed.png QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/placed_picture.py
 
 check: place
 	ODB=$(BUILD)/placed.odb openroad -no_splash -exit scripts/check_floorplan.tcl

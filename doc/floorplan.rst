@@ -1,0 +1,176 @@
+Gila-HDR floorplan
+==================
+
+.. image:: placed.png
+   :width: 100%
+
+The floorplan follows the data flow. Long pixels enter at the west edge
+and are written into six delay-line banks that stand in two rows of three
+columns. The channel between the rows carries the input registers, the
+long writer, the bank control, the read capture at each bank's pins and
+the row muxes, and in its east half the normalizers and the window's
+column sums. Column 4, at the east end, holds the two history banks at its
+north and south ends and, between them, the parameter sets, the window
+sums, the noise model, the ramps, the blend and the output stage against
+the east edge. A strip under the south history bank carries the APB,
+reset and test pins.
+
+The picture shows the legal placement (``make picture``): cells in blue
+on Metal1, the SRAM straps on Metal5 and the strip and the blocked channel
+outlined at the bottom right.
+
+Macros
+------
+
+Every bank is placed by ``flow/floorplan.tcl``, which finds the banks by
+master name and takes the bank number from the instance name. Each bank
+faces the channel with its pin edge, because all pins of these SRAMs lie
+on one edge.
+
+===================  ================  =====================================  ===========
+bank                 size (um)         place                                  orientation
+===================  ================  =====================================  ===========
+delay line 0, 1, 2   784.48 x 626.70   north row, columns 1 to 3, flush       R0
+delay line 3, 4, 5   784.48 x 626.70   south row, columns 1 to 3, flush       MX
+short history 0      784.48 x 336.46   column 4, flush with the north edge    R0
+short history 1      784.48 x 336.46   column 4, 80 um above the south edge   MX
+===================  ================  =====================================  ===========
+
+Banks K and K+3 of the delay line share a column. A halo of 20 um is kept
+around every macro: the rows are cut there, so no cell is placed in it.
+
+Outline
+-------
+
+Utilization is the standard-cell area of the synthesized scan netlist
+over the core area that is left after the macros and their halos. The
+outline is sized to 52% by that measure and is fixed at RTL freeze.
+
+The width follows from the macro columns. From the west, the core holds a
+15.36 um gap for the clock wire, three banks with two gaps of 20.16 um,
+the routing channel beside the south history bank, column 4 and a
+15.36 um gap at the east edge. With a core of 6,810 sites (3,268.80 um),
+the channel comes out at 59.84 um, above its minimum of 50 um.
+
+The height then sets the free area. Every added micron of height widens
+the band between the macro rows across the whole core, so the free area
+grows by the core width per micron:
+
+   free(H) = 1,409,722 um2 + 3,268.80 um x (H - 1,576.26 um)
+
+At NOISE_SEGMENTS = 8 the scan netlist, with its ties and port buffers,
+has 730,872 um2 of cells. 52% asks for 1,405,523 um2 of free area, so H is
+1,574.98 um, which rounds up to 417 rows of 3.78 um.
+
+==========================  ========================================
+item                        value
+==========================  ========================================
+core                        3,268.80 x 1,576.26 um (417 rows), 2.07:1
+die                         3,288.96 x 1,598.94 um
+core margin                 10.08 um east and west, 11.34 um north and south
+macro area                  3.478 mm2
+free core area              1.410 mm2
+utilization                 51.8% (own figure), 82.6% (cells and macros over the core)
+==========================  ========================================
+
+When the RTL changes size, ``scripts/measure_utilization.tcl`` prints the
+core height that gives 52%. You then change ``DIE_AREA`` and
+``CORE_AREA`` in ``flow/config.mk`` by whole rows.
+
+Regions
+-------
+
+The channel between the rows is 282.86 um tall between the halos. Column
+4 has 783.34 um between its halos. The strip has 60 um of rows under the
+south history bank, and a fence region keeps every cell out of it except
+the port buffers of the south pins. The parameter registers therefore
+stay north of that bank, and the 59.84 um channel beside it is blocked
+for cells so that the APB and test wires can pass north.
+
+============  ==================  ==================  =======
+region        free area (mm2)     cell area (mm2)     density
+============  ==================  ==================  =======
+channel       0.700               0.397               56.7%
+column 4      0.626               0.364               58.1%
+strip         0.048               0.0005              1.0%
+============  ==================  ==================  =======
+
+The cell areas are those of the legal placement, including the buffers
+that fanout repair adds. Each region must stay under 65%.
+
+Pins
+----
+
+==========================  =====  ====================================================
+interface                   edge   stretch
+==========================  =====  ====================================================
+long exposure (lexp_*)      west   upper half of the channel
+short exposure (sexp_*)     west   lower half of the channel
+merged output (hdr_*)       east   column 4, between the history banks
+APB, resets, test, scan     south  strip, under the south history bank
+clk                         west   15 um above the core's south edge
+==========================  =====  ====================================================
+
+Signal pins are on Metal2 (south) and Metal3 (west and east), spread
+evenly over their stretch on the cells' track grid. The clock enters at
+the southwest corner and runs north through the 15.36 um gap to the
+channel.
+
+Power grid
+----------
+
+TopMetal1 stripes, 3.2 um wide, run north-south every 37.8 um, VDD and VSS
+in turn, and are the block's supply pins. The cell rails on Metal1 join
+them directly. Metal5 is used for power only over the SRAMs, where it
+crosses their upright Metal4 pins VDD!, VDDARRAY! and VSS! (VDDARRAY!
+joins VDD). TopMetal2 is left to the chip.
+
+Each SRAM's VDD! stubs reach only 38.825 um in from the pin edge. The
+grid script reads that band from the LEF pin shapes and places, for each
+instance, 6 um Metal5 straps every 60 um with one VDD strap across the
+middle of the band (19.41 um from the pin edge, at the bottom for R0 and
+at the top for MX). The VSS straps fall 30 um away, clear of the band.
+The floorplan check requires a Via4 on every stub of every SRAM.
+
+Scan
+----
+
+Every register is swapped for its scan twin (sg13g2_sdfrbp_1 or
+sg13g2_sdfrbpq_1) before the grid is built, and its scan enable is tied
+to ``scan_en``. After global placement the chains are stitched by
+location: chain 0 holds the 519 ``pclk`` flops and chains 1 to 7 the
+``clk`` flops in strips of equal count from west to east. Each chain runs
+north through the west half of its strip and back south through the east
+half, in 20 um bands of alternating direction. A synchronizer flop never
+ends a chain. ``scan_in`` gets a buffer in the strip, and the RTL's
+constant on ``scan_out`` is replaced by the last flop.
+
+Running the flow
+----------------
+
+You run every stage from the repository root. A stage reruns only when
+the content of its inputs changes.
+
+====================================  =================================================
+command                               result
+====================================  =================================================
+``make synth``                        ``build/flow/synth.v``
+``make floorplan``                    ``build/flow/floorplan.odb`` (macros, pins, scan swap, grid)
+``make place``                        ``build/flow/placed.odb`` (stitched, repaired, legal)
+``make check``                        ``scripts/check_floorplan.tcl`` on the placed block
+``make utilization``                  own and tool utilization, and the height for 52%
+``make picture``                      ``doc/placed.png``
+``scripts/ci_flow.sh``                the flow, every check and the early sign-off
+====================================  =================================================
+
+Each stage keeps its database in ``build/flow/results/ihp-sg13g2/gila_hdr/base``.
+The SRAM Liberty views are read from run-time copies in ``build/flow/lib``,
+because the kit states A_DOUT's maximum capacitance in farads under a pF
+unit, which stops fanout repair.
+
+Not yet covered
+---------------
+
+Clock tree, routing and IR drop have not been run on this floorplan. The
+routing congestion near the south history bank and in column 4 is still
+to be read at global routing.

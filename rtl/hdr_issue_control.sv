@@ -147,6 +147,8 @@ module hdr_issue_control (
     logic [4:0]  waiting_slot_next;
     logic        short_active_next;
     logic        token_query_next;
+    logic [4:0]  row_query_slot;
+    logic [8:0]  row_query_quad;
 
     item_t       stage_in;
     item_t       stage1_q;
@@ -300,12 +302,25 @@ module hdr_issue_control (
 
     // Ask the writer about the quad the next cycle may issue.
     // The answer comes back registered, so it applies to a token only if the query was for the
-    // waiting slot and to a beat only if it was for the row. A held beat of the other kind
-    // switches the query, which costs that beat one cycle.
-    assign token_query_next = (short_beat_valid & short_beat_start & ~short_take)
-                            | (~short_active_next & ~(short_beat_valid & short_beat_in_frame & ~short_take));
-    assign query_slot = token_query_next ? waiting_slot_next : row_slot_next;
-    assign query_quad = token_query_next ? 9'd0 : column_next[9:1];
+    // waiting slot and to a beat only if it was for the row. The kind is chosen from registers.
+    // A start beat always asks for the token, and the beat after a token is odd and needs no
+    // answer. Outside a frame the token is asked for unless an in-frame beat is held. A beat
+    // that finds the other kind waits one cycle, which only happens after a cut row.
+    assign token_query_next = (short_beat_valid & short_beat_start)
+                            | (~short_active_q & ~(short_beat_valid & short_beat_in_frame));
+
+    // Step the row position without token_go, which cannot fire when the row is asked for
+    always_comb begin
+        row_query_slot = row_slot_q;
+        row_query_quad = column_q[9:1] + {8'd0, beat_go & column_q[0]};
+        if (pad_go) begin
+            row_query_slot = (row_slot_q == 5'd23) ? 5'd0 : row_slot_q + 5'd1;
+            row_query_quad = '0;
+        end
+    end
+
+    assign query_slot = token_query_next ? waiting_slot_next : row_query_slot;
+    assign query_quad = token_query_next ? 9'd0 : row_query_quad;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -24,9 +24,12 @@ module hdr_long_writer (
     logic [8:0]  write_quad;
     logic [4:0]  write_slot_next;
     logic [8:0]  write_quad_next;
-    logic [1:0]  entry_valid_next;
-    logic [4:0]  entry_slot_next [2];
-    logic [8:0]  entry_quad_next [2];
+    logic [4:0]  close_slot;
+    logic [5:0]  close_distance;
+    logic        push_match;
+    logic        pushed_open;
+    logic        pushed_close;
+    logic [1:0]  entry_match;
     logic        query_ready_q;
     logic [23:0] even_q;
     logic        even_clk;
@@ -74,27 +77,17 @@ module hdr_long_writer (
             data_q <= {beat_data, even_q};
         end
 
-        always_comb begin
-            entry_valid_next[entry] = entry_valid_q[entry];
-            entry_slot_next[entry] = slot_q;
-            entry_quad_next[entry] = quad_q;
-            if (push_entry[entry]) begin
-                entry_valid_next[entry] = 1'b1;
-                entry_slot_next[entry] = write_slot;
-                entry_quad_next[entry] = write_quad;
-            end else if (queue_written[entry]) begin
-                entry_valid_next[entry] = 1'b0;
-            end
-        end
-
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 entry_valid_q[entry] <= 1'b0;
-            end else begin
-                entry_valid_q[entry] <= entry_valid_next[entry];
+            end else if (push_entry[entry]) begin
+                entry_valid_q[entry] <= 1'b1;
+            end else if (queue_written[entry]) begin
+                entry_valid_q[entry] <= 1'b0;
             end
         end
 
+        assign entry_match[entry] = entry_valid_q[entry] && (slot_q == query_slot) && (quad_q == query_quad);
         assign queue_slot[entry*5 +: 5] = slot_q;
         assign queue_quad[entry*9 +: 9] = quad_q;
         assign queue_data[entry*48 +: 48] = data_q;
@@ -130,12 +123,30 @@ module hdr_long_writer (
 
     // Report whether a quad will be in its macro in the next cycle.
     // The query names the next cycle's quad and is checked against the next write state, so the
-    // registered answer is exact and the issue decision starts from a flop.
-    assign distance = (write_slot_next >= query_slot) ? {1'b0, write_slot_next} - {1'b0, query_slot}
-                                                      : {1'b0, write_slot_next} + 6'd24 - {1'b0, query_slot};
-    assign pushed = (distance == 6'd0) ? (query_quad < write_quad_next) : (distance <= 6'd22);
-    assign queued = (entry_valid_next[0] && entry_slot_next[0] == query_slot && entry_quad_next[0] == query_quad)
-                  | (entry_valid_next[1] && entry_slot_next[1] == query_slot && entry_quad_next[1] == query_quad);
+    // registered answer is exact and the issue decision starts from a flop. Both outcomes of
+    // row_close, push and queue_written are compared first because those arrive late.
+    assign close_slot = (push || write_quad != 9'd0) ? ((write_slot_q == 5'd23) ? 5'd0 : write_slot_q + 5'd1)
+                                                    : write_slot_q;
+    assign distance = (write_slot_q >= query_slot) ? {1'b0, write_slot_q} - {1'b0, query_slot}
+                                                   : {1'b0, write_slot_q} + 6'd24 - {1'b0, query_slot};
+    assign close_distance = (close_slot >= query_slot) ? {1'b0, close_slot} - {1'b0, query_slot}
+                                                       : {1'b0, close_slot} + 6'd24 - {1'b0, query_slot};
+    assign push_match = (write_slot_q == query_slot) && (write_quad == query_quad);
+    assign pushed_open = (distance == 6'd0) ? ((query_quad < write_quad) | (push & push_match))
+                                            : (distance <= 6'd22);
+    assign pushed_close = (close_distance != 6'd0) && (close_distance <= 6'd22);
+    assign pushed = row_close ? pushed_close : pushed_open;
+
+    always_comb begin
+        queued = 1'b0;
+        for (int entry = 0; entry < 2; entry++) begin
+            if (push_entry[entry]) begin
+                queued |= push_match;
+            end else if (!queue_written[entry]) begin
+                queued |= entry_match[entry];
+            end
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

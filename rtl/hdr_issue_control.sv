@@ -119,6 +119,14 @@ module hdr_issue_control (
     logic [4:0]  claim_slot;
     logic [5:0]  ahead;
     logic        row_start_ok;
+    logic        row_start_ok_q;
+    logic        row_written_q;
+    logic        push_next;
+    logic [4:0]  write_slot_next;
+    logic        claim_valid_next;
+    logic [4:0]  claim_slot_next;
+    logic [5:0]  ahead_next;
+    logic        waiting_next;
     logic        row_step;
     logic        long_start_go;
     logic        long_frame_go;
@@ -169,6 +177,34 @@ module hdr_issue_control (
                                               : {1'b0, write_slot} + 6'd24 - {1'b0, claim_slot};
     assign row_start_ok = ~claim_valid | (ahead <= 6'd21);
 
+    // Register the row start check from the next write slot and claim.
+    // A slot steps on a row close after at least one quad, which a flag here tracks the same way
+    // as the writer's quad count. The check then feeds long_take, and through a long error the
+    // token issue, from a flop.
+    assign push_next = long_write & long_odd;
+    assign write_slot_next = (long_row_close & (push_next | row_written_q))
+                           ? ((write_slot == 5'd23) ? 5'd0 : write_slot + 5'd1)
+                           : write_slot;
+    assign claim_valid_next = short_active_next | waiting_next;
+    assign claim_slot_next = short_active_next ? row_slot_next : waiting_slot_next;
+    assign ahead_next = (write_slot_next >= claim_slot_next)
+                      ? {1'b0, write_slot_next} - {1'b0, claim_slot_next}
+                      : {1'b0, write_slot_next} + 6'd24 - {1'b0, claim_slot_next};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            row_written_q <= 1'b0;
+            row_start_ok_q <= 1'b1;
+        end else begin
+            row_written_q <= ~long_row_close & (push_next | row_written_q);
+            row_start_ok_q <= ~claim_valid_next | (ahead_next <= 6'd21);
+        end
+    end
+
+    // Check the registered row start against the direct one
+    assert property (@(posedge clk) disable iff (!rst_n) row_start_ok_q == row_start_ok)
+    else $error("registered row start check differs");
+
     // Hold lexp_tready low while the queue is full, while the next beat would start a row
     // too far ahead, and while a second frame start would have to wait
     assign row_step = long_write & long_beat_row_last;
@@ -177,10 +213,10 @@ module hdr_issue_control (
     assign long_block_frame_start = waiting_q;
 
     // Take a long beat when its row may start and the queue has room
-    assign long_start_go = long_beat_start & ~waiting_q & row_start_ok;
+    assign long_start_go = long_beat_start & ~waiting_q & row_start_ok_q;
     assign long_frame_go = long_beat_in_frame
                          & (long_dropping_q
-                            | ((~long_beat_row_first | row_start_ok) & (~long_beat_odd | queue_space)));
+                            | ((~long_beat_row_first | row_start_ok_q) & (~long_beat_odd | queue_space)));
     assign long_take = long_beat_valid & (long_beat_drop | long_start_go | long_frame_go);
     assign long_enter = long_beat_start;
     assign long_start_taken = long_take & long_beat_start;
@@ -288,6 +324,13 @@ module hdr_issue_control (
 
         waiting_slot_next = long_start_taken ? write_slot : waiting_slot_q;
 
+        waiting_next = waiting_q;
+        if (token_go || error_clear) begin
+            waiting_next = 1'b0;
+        end else if (long_start_taken) begin
+            waiting_next = 1'b1;
+        end
+
         short_active_next = short_active_q;
         if (pad_go && pad_frame_end_q) begin
             short_active_next = 1'b0;
@@ -394,13 +437,9 @@ module hdr_issue_control (
                 long_dropping_q <= 1'b0;
             end
 
+            waiting_q <= waiting_next;
             if (token_go) begin
-                waiting_q <= 1'b0;
                 long_partner_q <= 1'b1;
-            end else if (error_clear) begin
-                waiting_q <= 1'b0;
-            end else if (long_start_taken) begin
-                waiting_q <= 1'b1;
             end
 
             // Count orphaned long frames and retire one per discarded short frame start

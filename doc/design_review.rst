@@ -28,8 +28,8 @@ marked *open* has no passing run yet; the README lists it.
        which shifts only with a valid item. After each row one padding
        item pushes the last beat through the window.
      - bench runs `stalls` (random gaps on both inputs on top of 30%
-       output stalls) and `dr1` (single bubble after beat 40, final
-       `hdr_tlast` bound, frames back to back)
+       output stalls, frames back to back) and `bubble` (single bubble
+       after beat 40, row-end latency bound)
    * - DR-2
      - At stagger 20, output stalls that also stall the long writes let
        three words arrive into two queue entries. At stagger 10 the
@@ -38,8 +38,9 @@ marked *open* has no passing run yet; the README lists it.
      - The write port belongs to the long writer and is not held by
        advance; only an issued read beats a queued write; `lexp_tready`
        falls when the queue is full.
-     - bench stagger runs at 10 and 20 with the long stream always valid
-       and 30% stalls; RTL assertion on queue overflow
+     - bench run `staggers` at 10 and 20 with the long stream always
+       valid and 30% stalls; RTL assertion on queue overflow, which
+       cannot fire because the second queue entry is never needed
    * - DR-3
      - Software commits at boot, then writes one more register. If
        writes waited for the next frame start, `apb_pready` would stay
@@ -48,8 +49,8 @@ marked *open* has no passing run yet; the README lists it.
      - The core copies the shadow set on the synchronized request and
        acknowledges; writes wait only for the handshake; during a core
        reset, shadow and commit writes get `apb_pslverr`.
-     - bench run `resets` (commit then write with no video, and with
-       `rst_n` held)
+     - bench run `commit` (commit then write with no video, and with
+       `rst_n` held; wait bound, pending bit)
    * - DR-4
      - `rst_n` pulsed while the long stream carries the first rows of
        frame f+1 at stagger 20: the short stream waits about 16 ms or
@@ -66,7 +67,8 @@ marked *open* has no passing run yet; the README lists it.
      - The copy stands only if the request is still high three cycles
        later, so `presetn` cancels the commit; an acknowledged commit
        survives.
-     - bench run `resets` (`presetn` in each cycle of the transfer)
+     - bench run `commit` (`presetn` in each `clk` cycle of a commit;
+       the next frame uses the old or the new set)
    * - DR-6
      - The parameter sets in the south strip under the south history bank
        need 380 to 1,000 wires north through gaps with about 130 tracks.
@@ -109,7 +111,9 @@ marked *open* has no passing run yet; the README lists it.
      - high
      - The copy goes to a spare set and reaches the committed set only
        after the check passes.
-     - bench run `resets` (`presetn` during a second commit)
+     - bench run `commit` covers `presetn` in each cycle of a commit;
+       a cancelled commit behind an earlier acknowledged one that still
+       waits is not a separate case yet (*open*)
    * - R-3
      - A row cut by `tuser` with no `tlast` leaves its last beat in the
        window, and it comes out ahead of the next good frame.
@@ -125,7 +129,8 @@ marked *open* has no passing run yet; the README lists it.
      - One border rule: positions outside the frame contribute zero to
        both sums; `hdr_motion` applies it and the memories' data for
        missing rows is ignored.
-     - bench run `edges` (first rows and columns, width 16)
+     - bench run `edges` (frames of 16x1, 16x2, 16x5 and 24x3: first
+       rows, first and last columns)
 
 Raised and kept
 ---------------

@@ -20,7 +20,7 @@ RTL := $(if $(VERILOG_FILES),$(VERILOG_FILES),$(sort $(wildcard rtl/*.sv)))
 SYNTH_INPUTS := $(RTL) constraints/flow.sdc $(SRAM_LIBS)
 FLOORPLAN_INPUTS := $(CONFIG) flow/tracks.tcl flow/fastroute.tcl flow/floorplan.tcl \
 	flow/tapcell.tcl flow/scan_swap.tcl flow/pdn.tcl
-PLACE_INPUTS := $(CONFIG) flow/scan_stitch.tcl flow/place_repair.tcl
+PLACE_INPUTS := $(CONFIG) flow/scan_stitch.tcl flow/place_repair.tcl flow/connect_supplies.tcl
 
 .PHONY: all synth floorplan place cts route final check utilization picture ci clean FORCE
 all: place
@@ -68,12 +68,12 @@ $(BUILD)/floorplan.done: $(BUILD)/floorplan.hash
 	cp $(RESULTS)/2_floorplan.odb $(BUILD)/floorplan.odb
 	touch $@
 
-# Global placement, scan stitching, port and fanout repair, legalization
+# Global placement, scan stitching, fanout repair, legalization and setup repair
 place: $(BUILD)/place.done
 
 $(BUILD)/place.done: $(BUILD)/place.hash
-	$(ORFS) do-place
-	cp $(RESULTS)/3_place.odb $(BUILD)/placed.odb
+	$(ORFS) do-place do-3_6_place_repair_timing
+	cp $(RESULTS)/3_6_place_repair_timing.odb $(BUILD)/placed.odb
 	touch $@
 
 # Later stages

@@ -363,7 +363,8 @@ foreach inst [$block getInsts] {
 }
 check [expr {$enables_off == 0}] "every register is a scan flop enabled by scan_en ($enables_off not)"
 
-# Find the next scan flop or scan_out behind a net, through buffers.
+# Find the next scan flop or scan_out behind a net, through buffers and the
+# delay cells that hold repair puts on scan links.
 proc scan_successor {net chain} {
   foreach bterm [$net getBTerms] {
     if {[$bterm getName] eq "scan_out\[$chain\]"} {
@@ -377,7 +378,7 @@ proc scan_successor {net chain} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[string match sg13g2_buf* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+    if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
       set found [scan_successor [[$inst findITerm X] getNet] $chain]
       if {[llength $found]} {
         return $found

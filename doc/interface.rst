@@ -38,8 +38,8 @@ port               dir    width   clock  meaning
 `apb_prdata`       out    32      pclk   from flops
 `apb_pready`       out    1       pclk   from a flop
 `apb_pslverr`      out    1       pclk   from a flop
-`test_mode`        in     1       static 1 in scan modes: bypasses reset synchronizers
-`scan_en`          in     1       static 1 during scan shift; opens every clock gate
+`test_mode`        in     1       none   1 in scan modes: bypasses reset synchronizers
+`scan_en`          in     1       none   1 during scan shift; opens every clock gate
 `scan_in`          in     8              scan chain inputs
 `scan_out`         out    8              scan chain outputs (tied low before stitching)
 =================  =====  ======  =====  ==========================================

@@ -211,14 +211,14 @@ Short history (`hdr_short_history`)
   the padding item), so each bank serves its quad's three accesses in
   fixed slots, 75% of its cycles at full rate:
 
-  ==========================  ============================================
-  issued item                 access
-  ==========================  ============================================
-  odd beat 2q-1 (q >= 1)      read row n-1, quad q
-  padding item of row n-1     read row n-1, quad 0 (for row n)
-  even beat 2q                read row n-2, quad q
-  item 2q+2 (beat or padding) write row n, quad q (beats 2q and 2q+1)
-  ==========================  ============================================
+  ============================  ============================================
+  issued item                   access
+  ============================  ============================================
+  odd beat 2q-1 (q >= 1)        read row n-1, quad q
+  padding item of row n-1       read row n-1, quad 0 (for row n)
+  even beat 2q                  read row n-2, quad q
+  item 2q+2 (beat or padding)   write row n, quad q (beats 2q and 2q+1)
+  ============================  ============================================
 
   Because `WIDTH` is a multiple of 8, a row has an even number of quads,
   and the write of the last quad (bank 1) never meets the read of the

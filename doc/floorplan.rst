@@ -90,13 +90,13 @@ for cells so that the APB and test wires can pass north.
 ============  ==================  ==================  =======
 region        free area (mm2)     cell area (mm2)     density
 ============  ==================  ==================  =======
-channel       0.700               0.397               56.7%
-column 4      0.626               0.364               58.1%
+channel       0.700               0.396               56.6%
+column 4      0.626               0.365               58.2%
 strip         0.048               0.0005              1.0%
 ============  ==================  ==================  =======
 
 The cell areas are those of the legal placement, including the buffers
-that fanout repair adds. Each region must stay under 65%.
+that fanout and setup repair add. Each region must stay under 65%.
 
 Pins
 ----
@@ -156,7 +156,7 @@ command                               result
 ====================================  =================================================
 ``make synth``                        ``build/flow/synth.v``
 ``make floorplan``                    ``build/flow/floorplan.odb`` (macros, pins, scan swap, grid)
-``make place``                        ``build/flow/placed.odb`` (stitched, repaired, legal)
+``make place``                        ``build/flow/placed.odb`` (stitched, legal, setup repaired)
 ``make check``                        ``scripts/check_floorplan.tcl`` on the placed block
 ``make utilization``                  own and tool utilization, and the height for 52%
 ``make picture``                      ``doc/placed.png``
@@ -167,6 +167,15 @@ Each stage keeps its database in ``build/flow/results/ihp-sg13g2/gila_hdr/base``
 The SRAM Liberty views are read from run-time copies in ``build/flow/lib``,
 because the kit states A_DOUT's maximum capacitance in farads under a pF
 unit, which stops fanout repair.
+
+Placed timing
+-------------
+
+After setup repair at placement, the functional mode meets setup at the
+slow corner with 5% derates, 0.35 ns uncertainty, placement parasitics
+and ideal clocks: WNS +0.054 ns, TNS 0, hold WNS +0.009 ns. The shift
+mode has 30 ns of setup slack. ``scripts/check_constraints.tcl`` reports
+these figures for each mode.
 
 Not yet covered
 ---------------

@@ -9,9 +9,9 @@ piecewise-linear noise model, and blends each pair into a 20-bit U16.4
 pixel. It runs at 85 MHz on IHP SG13G2, with APB configuration on a
 separate 50 MHz clock.
 
-![Placed block](doc/img/placed.png)
+![Placed block](doc/placed.png)
 
-The picture shows the placed block (run `place-1`): three delay-line
+The picture shows the placed block (run `place-2`, drawn by `make picture`): three delay-line
 banks in each row of columns 1 to 3, the channel of logic between them,
 the history banks at the north and south of column 4 with the parameter
 sets and arithmetic between them, and the APB strip along the south edge.
@@ -19,32 +19,36 @@ sets and arithmetic between them, and the APB strip along the south edge.
 ## Status
 
 The design is not signed off. The RTL, the testbench and the flow
-through global placement are complete at full size. Placed timing misses
-the specification's clock by a wide margin, and no routing has been
-done yet.
+through global placement are complete at full size, and placed timing
+meets the clock at the slow corner. The clock tree, routing, GDS and the
+full sign-off run have not been done yet. Figures below come from commit
+5772f8a (placement) and b9170fb (bench, mutants) unless the row says
+otherwise.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 85 MHz (11.764 ns), slow corner | setup WNS -6.03 ns after placement (worst path: write-queue match to delay-line bank enable) | `place-1`, 5c300de |
-| APB clock | 50 MHz | setup WNS -1.32 ns (APB address to read data) | `place-1`, 5c300de |
-| size | about 31,000 cells | 38,287 logic cells at NOISE_SEGMENTS 8 | `syn-nseg`, 54d0579 |
-| outline | about 2:1, 52% starting utilization | die 3288.96 x 1598.94 um, core 3268.80 x 1576.26 um, 51.8% (own figure), 82.6% counting macros | `place-1`, 5c300de |
-| throughput | at least 87.4% of cycles | 99.91% over whole 1920-wide rows | bench `workload`, 3eef78a |
-| four-frame stall run | bit-exact, no pixel lost or repeated | passes | bench `stalls`, 3eef78a |
+| core clock | 85 MHz (11.764 ns), slow corner | setup WNS +0.054 ns, TNS 0 after placement and setup repair (ideal clocks, placement parasitics); -6.03 ns at the first placement | `place-2`, 5772f8a; `place-1`, 5c300de |
+| APB clock | 50 MHz | included above (worst APB path +0.124 ns) | `place-2`, 5772f8a |
+| hold | met at the fast corner | +0.009 ns after placement, ideal clocks | `place-2`, 5772f8a |
+| size | about 31,000 cells | 38,287 logic cells at NOISE_SEGMENTS 8 (43,752 at the planned 16) | `syn-nseg`, 54d0579 |
+| outline | about 2:1, 52% starting utilization | die 3288.96 x 1598.94 um (5.259 mm2), core 3268.80 x 1576.26 um, 51.8% (own figure), 82.6% counting macros | `place-1`, 5c300de |
+| throughput | at least 87.4% of cycles | 99.91% over whole 1920-wide rows | bench `workload` |
+| four-frame stall run | bit-exact, no pixel lost or repeated | passes | bench `stalls` |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | sign-off `mutants`, d24f6c5 |
 | insertion delay, skew | at most 2.7 ns, 0.6 ns | not measured (no clock tree yet) | |
 | static IR drop | at most 3% | not measured | |
 | stall and broadcast nets | routed slack and transition recorded | not measured (not routed) | |
 
 What is closed: the specification, interface and review table (doc/);
-the bit-exact reference model and the self-checking testbench, whose nine
-runs pass the sign-off bench check; the floorplan, pins, power grid with
-the SRAM straps, scan swap and per-domain stitching, and the floorplan
-check; the early sign-off of the constraints in both modes.
+the bit-exact reference model and the self-checking testbench, whose ten
+runs pass the sign-off bench and mutant checks; the floorplan, pins,
+power grid with the SRAM straps, scan swap and per-domain stitching, and
+the floorplan check; the early sign-off of the constraints in both
+modes; placed setup timing.
 
-What is open: placed setup timing (an RTL restructuring of the issue to
-bank-enable path is the next step); the mutant bar (25 of 30 caught over
-all modules against 26 required, listed in signoff/pending); clock tree,
-routing, GDS and the full sign-off run; coverage.
+What is open: clock tree, routing, GDS and the full sign-off run in both
+modes; coverage; the gate-level, four-state and scan-shift simulations;
+RTL freeze.
 
 ## Using the repository
 
@@ -89,3 +93,15 @@ Build output goes to build/, which is never committed.
   vertical blanking.
 - The reference model and the bench were checked against the RTL only;
   no gate-level simulation has been run yet.
+- The sign-off bench build does not enable SystemVerilog assertions, so
+  the RTL's queue and bank assertions are checked only in a separate
+  build with `--assert`, which was run once on every test (all quiet)
+  and is not part of CI.
+- One bench case (the `drain` run) applies `rst_n` in test mode with
+  `clk` stopped, so the reset lasts its minimum time but holds no `clk`
+  cycle. It is the only way found to show a valid bit without reset,
+  because in normal mode the pipeline clocks run during reset and clear
+  such bits.
+- The cancelled-commit case behind an earlier acknowledged commit that
+  still waits for a frame is covered by the commit run's sweep of
+  `presetn` over every cycle of a commit, but not as a case of its own.

@@ -366,8 +366,9 @@ placed trunk of strong buffers on Metal5 runs east along the channel with
 taps to the banks' clock pins and to column 4, and the tree builder adds
 the leaves within the kit's fanout limit of 8. Insertion delay is at most
 2.7 ns and skew at most 0.6 ns at the slow corner, over every register
-and macro clock pin. `pclk` drives only the APB registers and the
-synchronizers in the south strip. Every pipeline register group is behind
+and macro clock pin. `pclk` drives only the APB registers and their
+synchronizers, which sit in column 4 just north of the south history
+bank; the south strip holds the APB pins and their port buffers. Every pipeline register group is behind
 an `hdr_clock_gate` (sg13g2_slgcp_1) enabled by advance, with its test
 enable on `scan_en`.
 

@@ -50,3 +50,11 @@ a registered address. Neither change has been placed yet.
 
 Not checked in this run: hold after a clock tree, global-route
 congestion, IR drop.
+
+Later finding
+-------------
+
+Run place-2 showed that setup repair after legalization alone, on the
+same RTL, took this database to -0.014 ns by resizing 67 cells, so most
+of the 6 ns was weak drivers rather than logic depth. The RTL change to
+the issue path was made as well and is in place-2.

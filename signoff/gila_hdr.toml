@@ -3,9 +3,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/1_synth.v"
-odb = "build/flow/results/6_final.odb"
-gds = "build/flow/results/6_final.gds"
+synth = "build/flow/synth.v"
+odb = "build/flow/results/ihp-sg13g2/gila_hdr/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/gila_hdr/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"

@@ -72,3 +72,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_throughput_pct"
 min = 87.4
+
+# outline fixed at RTL freeze: die 3288.96 x 1598.94 um (core 3268.80 x 1576.26 um)
+[[goal]]
+figure = "die_area_um2"
+min = 5258800
+max = 5258900

@@ -77,7 +77,7 @@ described in runs/route_2.rst).
 The RTL is frozen at commit 2169b20, after the first full sign-off run
 had been read. From there on an RTL change needs a reason from a report,
 a review or a failing test, named in its commit. The outline is frozen
-with it: die 3288.96 x 1598.94 um (5,258,933 um2), core 3268.80 x
+with it: die 3288.96 x 1598.94 um (5,258,849.7 um2), core 3268.80 x
 1576.26 um.
 
 ## Using the repository

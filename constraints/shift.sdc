@@ -29,9 +29,8 @@ set_load 0.020 [all_outputs]
 set_load 0.050 [get_ports {hdr_*}]
 
 # Capacitance limit
-# The kit's Liberty limits the SRAMs' A_DOUT to 6.4e-14 under a pF unit
-# (64 aF), which no cell input meets, so those pins are held to the
-# design's limit instead. The limit is that of the weakest cells, 0.3 pF.
+# The weakest cells' own limit, for every net. The SRAMs' read data pins
+# keep their Liberty limit of 0.064 pF, which is tighter.
 set_max_capacitance 0.3 [current_design]
 
 # Clock domain crossings

@@ -56,12 +56,6 @@ modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
-# SRAM read data: the kit's Liberty states max_capacitance 6.4e-14 under a
-# pF unit (64 aF), below any cell input; the SDC's design limit holds them
-[[timing.macro_pin]]
-name = ["u_delay_line/gen_bank*.u_sram/u_macro/A_DOUT*", "u_short_history/gen_bank*.u_sram/u_macro/A_DOUT*"]
-reason = "the Liberty limit of 64 aF is a unit slip in the kit; held to the SDC's design limit of 0.3 pF instead"
-
 # Clock-domain crossings
 [[crossing]]
 scheme = "reset"
@@ -71,8 +65,8 @@ reason = "each reset is asserted asynchronously and released through a two-flop 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.commit_request", "u_frame_params.commit_ack", "u_frame_params.frame_waiting", "u_frame_params.event_toggle"]
-reason = "commit handshake levels and event toggles, each held until the other side has seen it, through two-flop synchronizers"
+from = ["u_apb_regs.commit_request", "u_frame_params.commit_ack", "u_frame_params.frame_waiting", "u_frame_params.event_toggle", "core_rst_n"]
+reason = "commit handshake levels, event toggles and the core's reset state, each a level held until the other side has seen it, through two-flop synchronizers"
 
 [[crossing]]
 scheme = "qualified"
@@ -88,5 +82,5 @@ reason = "bits that no register field defines read 0 (interface specification, A
 
 [[allow]]
 what = "unread_input"
-names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
-reason = "registers are word-aligned, no field is wider than 16 bits, and the slave takes the setup phase from psel and answers in the first access cycle, so penable carries nothing it needs (interface specification, APB registers)"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word-aligned and no field is wider than 16 bits (interface specification, APB registers)"

@@ -32,7 +32,7 @@ port               dir    width   clock  meaning
 `hdr_tready`       in     1       clk    registered at the port
 `apb_paddr`        in     12      pclk   byte address, bits [1:0] ignored
 `apb_psel`         in     1       pclk
-`apb_penable`      in     1       pclk
+`apb_penable`      in     1       pclk   access phase
 `apb_pwrite`       in     1       pclk
 `apb_pwdata`       in     32      pclk
 `apb_prdata`       out    32      pclk   from flops
@@ -53,10 +53,24 @@ is taken.
 APB registers
 -------------
 
+The slave follows the AMBA APB protocol (AMBA 3 APB and APB4, without
+`pprot` and `pstrb`). A transfer begins with a setup phase, one cycle
+with `apb_psel` high and `apb_penable` low, at whose closing `pclk` edge
+the slave decodes the address and direction and decides the answer. The
+access phase follows, with both high, and the transfer completes at the
+end of the first access cycle in which `apb_pready` is high.
+`apb_prdata` and `apb_pslverr` are valid in that cycle. All three
+outputs come from flops, so every access completes with no wait state
+(`apb_pready` high in the first access cycle), except the waits named
+below. A write takes effect at the edge that completes it, so a setup
+phase that is not followed by an access phase changes no register. A
+setup phase may follow a completed access directly, with `apb_psel` held
+high. An access phase whose setup phase fell inside `presetn` is decoded
+at the first edge after the release and answered one cycle later.
+
 Every register is 32 bits wide; unlisted bits read 0 and are ignored on
 write. Shadow registers read back the shadow value, not the committed
-one. Every access completes with no wait state (`apb_pready` high in the
-first access cycle), except the waits named below.
+one.
 
 =======  ===============  ====  ==========  ===================================================
 offset   name             kind  reset       fields
@@ -68,7 +82,8 @@ offset   name             kind  reset       fields
                                             [1] `WAITING` (a committed set waits for a frame)
 0x00C    `STATUS`         W1C   0           [0] `LONG_ERROR`, [1] `SHORT_ERROR`,
                                             [2] `LONG_DROPPED`, [3] `SHORT_DROPPED`,
-                                            [8] `CORE_RESET` (read only)
+                                            [8] `CORE_RESET` (read only, core reset as
+                                            seen on `pclk`)
 0x010    `WIDTH`          shad  1920        [10:0] pixels per row; bits [2:0] read 0;
                                             stored as 16 if below 16 and 1920 if above
 0x014    `HEIGHT`         shad  1080        [10:0] rows per frame; stored as 1 if 0
@@ -88,7 +103,7 @@ The noise registers exist for i = 0 to `NOISE_SEGMENTS` - 1. Offset
 register, and a write to `ID` or `CONFIG`, completes with `apb_pslverr`
 high; such a read returns 0 and such a write changes nothing.
 
-The `STATUS` flags are set within 4 `pclk` cycles of the event on `clk`.
+The `STATUS` flags are set within 5 `pclk` cycles of the event on `clk`.
 `COMMIT.WAITING` follows the `clk` side with a delay of up to 3 `pclk`
 cycles.
 
@@ -111,20 +126,59 @@ transfer and frame token in the same `clk` cycle       the frame takes the set f
 `STATUS` write of 1 and a new event in the same cycle  the flag stays set
 read of any register during a handshake                completes at once; shadow value
 access whose setup cycle fell inside `presetn`         answered in its access phase after the release
+shadow or `COMMIT` write just after `presetn`          waits two cycles at most, then as usual
 long write and short read on one bank in one cycle     the read goes first; the write waits a cycle
 second long frame start while one waits to be paired   `lexp_tready` low until the first is paired
 short frame start with no long start waiting           waits if the long stream is idle after a
                                                        complete frame or a reset, else discarded
 =====================================================  ================================================
 
-Reset lengths
--------------
+Resets
+------
 
-`rst_n` must stay low for at least 3 `clk` and 3 `pclk` cycles, and
+`rst_n` must stay low for at least 4 `pclk` and 3 `clk` cycles, and
 `presetn` for at least 3 `pclk` and 6 `clk` cycles. While `rst_n` is
 low, `lexp_tready`, `sexp_tready`, `hdr_tvalid`, `hdr_tuser` and
-`hdr_tlast` are low. While
-`presetn` is low, `apb_pready` is low. Two `pclk` edges after `rst_n`
-rises, shadow writes are accepted again. The first `clk` cycle after the
-core's reset synchronizer releases may already accept a beat; beats
-before each stream's next `tuser` are dropped.
+`hdr_tlast` are low. While `presetn` is low, `apb_pready` is low. The
+first `clk` cycle after the core's reset synchronizer releases may
+already accept a beat; beats before each stream's next `tuser` are
+dropped.
+
+The APB side learns the core's reset state through a two-flop
+synchronizer on `pclk`, so it sees each change of that state two rising
+`pclk` edges after the change, or three if the first edge falls too close
+to the change to sample it. In the table, edges are rising `pclk` edges
+counted from the event, and a write is judged at the edge that closes
+its setup phase. The core's reset releases at the second rising `clk`
+edge after `rst_n` rises, when its reset synchronizer releases.
+
+==========================================  =============================================
+setup phase closes at                       shadow or `COMMIT` write
+==========================================  =============================================
+edge 1 or 2 after `rst_n` falls             completes as outside reset
+edge 3 after `rst_n` falls                  `apb_pslverr`, no effect, no wait; as outside
+                                            reset if edge 1 came too close to sample
+edge 4 after `rst_n` falls, and later       `apb_pslverr`, no effect, no wait
+edge 1 or 2 after the core's release        `apb_pslverr`, no effect, no wait
+edge 3 after the core's release             accepted; refused if edge 1 came too close
+                                            to sample
+edge 4 after the core's release, and later  accepted
+==========================================  =============================================
+
+A write that the APB side decodes before it sees the reset never loads
+part of a register. One answered at once completes and loads its whole
+register, and one waiting for a handshake either completes or, once the
+reset is seen, ends with `apb_pslverr` and no effect. A commit that
+completes this close to the reset is lost with it, like a handshake in
+progress. `STATUS.CORE_RESET` follows the same edges: a read whose setup
+phase closes at an edge that refuses writes returns 1. `COMMIT.BUSY`
+reads 0 at those edges, and the commit request to the core falls at the
+first of them.
+
+The APB reset synchronizer releases two rising `pclk` edges after
+`presetn` rises (three if the first edge came too close to sample), and
+the APB side then samples the core's reset state again over the next two
+edges. A shadow or `COMMIT` write whose setup phase closes at one of
+these two edges waits until the edge after them, and is then treated as
+at any other time. A read at those two edges completes at once, with
+`STATUS.CORE_RESET` read as 1.

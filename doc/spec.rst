@@ -103,13 +103,33 @@ Advance
   `hdr_out_stage` holds the output register and one skid entry. The
   port's `hdr_tready` goes only to flops at the east edge: the output
   register's load enable and the skid control. The advance signal is the
-  inverse of the skid entry's valid flag, taken from a flop named
-  ``advance`` in `hdr_out_stage`, so it is a register output. In a cycle
-  with advance high every pipeline register from the short input to the
-  output stage loads, and a valid result of the last stage enters the
-  output stage. With advance low every pipeline register, every window
-  register and every macro read enable holds. No other skid buffer
-  exists inside the block.
+  inverse of the skid entry's valid flag. In a cycle with advance high
+  every pipeline register from the short input to the output stage
+  loads, and a valid result of the last stage enters the output stage.
+  With advance low every pipeline register, every window register and
+  every macro read enable holds. No other skid buffer exists inside the
+  block.
+
+  Advance is held in four identical flops in `hdr_out_stage`,
+  ``advance_copy_q[0]`` to ``advance_copy_q[3]``, one for each region of
+  its loads, so that no copy has to reach across the outline. Each copy
+  has the same next state and resets high, so every copy equals advance
+  in every cycle. Each carries the ``keep`` attribute, which stops
+  synthesis from merging them. `gila_hdr` routes each copy only to the
+  modules of its region:
+
+  ====  ===================  ===============================================  ==============================
+  copy  net in `gila_hdr`    modules                                          region
+  ====  ===================  ===============================================  ==============================
+  0     `advance_east`       `hdr_out_stage`, `hdr_blend`, `hdr_weight`,      column 4, beside the east edge
+                             `hdr_noise_model`
+  1     `advance_channel`    `hdr_normalize`, `hdr_motion`                    east half of the channel
+  2     `advance_banks`      `hdr_delay_line`, `hdr_short_history`            the banks
+  3     `advance_west`       `hdr_issue_control`                              west end, with both stream
+                                                                              inputs
+  ====  ===================  ===============================================  ==============================
+
+  The stream inputs (`hdr_stream_in`) take no advance.
 
 Items and bubbles
   The pipeline is an ordinary valid-bit pipeline clocked on advance:
@@ -142,11 +162,18 @@ Frame start and parameter switch
   The first beat of a processed short frame (its `tuser` beat) is the
   frame token. It is issued only when no item of the previous frame is
   left in the pipeline between the input and the blend, which costs at
-  most the pipeline depth in advancing cycles once a frame. In the cycle
-  in which the token is issued, the frame parameter set is loaded from
-  the committed set if a commit is waiting. Every consumer stage
-  therefore switches exactly between the last pixel of one frame and the
-  first of the next, and no frame ever sees a mixture.
+  most the pipeline depth plus one in advancing cycles once a frame.
+  The drain check in `hdr_issue_control` reads only registers: the valid
+  flags of the three issue stages, and ``chain_busy_q``, the OR of the
+  busy flags of the normalizers through the blend and of the last issue
+  stage's valid flag as they were in the previous cycle. The token
+  therefore issues at the earliest one cycle after the pipeline has
+  emptied, one advancing cycle later than a check of the busy flags
+  themselves would allow. In the cycle in which the token is issued, the
+  frame parameter set is loaded from the committed set if a commit is
+  waiting. Every consumer stage therefore switches exactly between the
+  last pixel of one frame and the first of the next, and no frame ever
+  sees a mixture.
 
 Latency
   An item's output leaves the blend a fixed number of advancing cycles
@@ -185,13 +212,23 @@ Delay line (`hdr_delay_line`)
   quad, when the even beat of the quad is issued. The write port belongs
   to `hdr_long_writer` and is not held by advance: a word in the write
   queue is written in any cycle in which no read is issued to its bank.
-  Only an issued read beats a queued write. The queue holds two words and
-  `lexp_tready` is low when it is full. Because a bank is read at most
-  every other cycle and a word takes two long beats, a queued word waits
-  at most one cycle, so in practice the second entry is never used; an
-  assertion in the RTL fires if a word ever arrives at a full queue. The write of a long row lands on
-  a bank being read when the stagger is 0, 4 or 5 modulo 6, which loads
-  that bank to 100% at full rate.
+  Only an issued read beats a queued write. The write of a long row lands
+  on a bank being read when the stagger is 0, 4 or 5 modulo 6, which
+  loads that bank to 100% at full rate.
+
+  The queue holds two words and `lexp_tready` is low when both entries
+  are full. Reads are issued only on even beats and tokens, never in two
+  consecutive cycles, so a word that a read holds back is written in the
+  next cycle and waits at most one cycle. A word takes two long beats, so
+  at full rate the next word can arrive in exactly that cycle. It then
+  takes the second entry while the first is written. This happens often
+  at a stagger of 0, 4 or 5 modulo 6, and under `hdr_tready` stalls,
+  which shift the reads against the long stream. Both entries are
+  therefore never full when a word arrives, and an assertion in the RTL
+  fires if one ever does. A single entry is not enough: it would have to
+  take the next word in the cycle in which its own word is written, and
+  the long input's flow control would then depend on the read decision
+  of the same cycle.
 
   Rows n-2 up to the row being written must stay resident, so a long row
   may start only while it is at most 21 rows ahead of the short row
@@ -322,36 +359,55 @@ asserted asynchronously and released through a two-flop reset
 synchronizer in its own domain (`hdr_reset_sync`). In `test_mode` the
 synchronizers are bypassed and the port drives the reset directly.
 
+The `pclk` side never uses `rst_n` itself. It takes the core's reset
+state from the output of the core's reset synchronizer
+(`u_reset_sync_core`) through a two-flop synchronizer on `pclk`
+(`u_apb_regs/u_sync_core_reset`) that only `presetn` resets, so every
+APB decision is made on a level that is already synchronous to `pclk`.
+That source is a single flop output in functional mode, and it releases
+only after the `clk` domain has left reset, so the `pclk` side never
+accepts a commit while the handshake's `clk` half is still held in
+reset. The edges at which writes are refused and accepted again are
+given in the interface document.
+
 =========  ==========================================  ======================
 reset      minimum length                              at nominal clocks
 =========  ==========================================  ======================
-`rst_n`    3 cycles of `clk` and 3 cycles of `pclk`    60 ns
+`rst_n`    3 cycles of `clk` and 4 cycles of `pclk`    80 ns
 `presetn`  3 cycles of `pclk` and 6 cycles of `clk`    71 ns
 =========  ==========================================  ======================
 
-The `rst_n` length lets the `pclk` domain see the core reset and abort a
-handshake. The `presetn` length is longer than the `clk` side's check
-window (synchronizer plus three cycles), so a request that `presetn`
-drops is seen low before it could rise again.
+The core's reset state reaches the `pclk` logic at the second or third
+rising `pclk` edge after `rst_n` falls, and a commit request is cleared
+one edge later. Four `pclk` cycles of `rst_n` therefore clear the request
+before the core leaves reset and samples it again, so an interrupted
+commit is always lost and never resumes. The same length keeps the core
+reset visible on `pclk` until after the event toggles, which the reset
+clears, have crossed, so the reset sets no `STATUS` flag. The `presetn`
+length is longer than the `clk` side's check window (synchronizer plus
+three cycles), so a request that `presetn` drops is seen low before it
+could rise again.
 
 `rst_n` alone
   Clears the pipeline, the output stage (`hdr_tvalid` falls, and an
   output frame in progress is not completed), the delay-line and history
   pointers, the pairing state, the spare, committed and frame sets (to
   their defaults) and the handshake. `lexp_tready`, `sexp_tready` are
-  low. On `pclk`, a handshake in progress is aborted (`COMMIT.BUSY`
-  clears), and while the core is in reset, and for two `pclk` edges after
-  `rst_n` rises, shadow writes and commit writes are answered with
-  `apb_pslverr` and have no effect. Reads and `STATUS` writes complete
-  normally. After the release both streams drop beats until their next
-  `tuser`.
+  low. Once the `pclk` side sees the reset, a handshake in progress is
+  aborted (`COMMIT.BUSY` clears), `STATUS.CORE_RESET` reads 1, and shadow
+  writes and commit writes are answered with `apb_pslverr` and have no
+  effect, until the `pclk` side sees the release. Reads and `STATUS`
+  writes complete normally. After the release both streams drop beats
+  until their next `tuser`.
 
 `presetn` alone
   Returns the shadow set to its defaults, clears `STATUS` and the
   request. `apb_pready` is low during the reset, so no access completes.
   The core keeps running with its committed and frame sets. A handshake
   in its copy or check step is cancelled; one already acknowledged
-  stands.
+  stands. For two cycles after the release the `pclk` side has not yet
+  sampled the core's reset state. A shadow or commit write decoded then
+  waits until it has, and `STATUS.CORE_RESET` reads 1.
 
 Both together
   The block returns to its reset state. No port accepts a transfer while

@@ -41,15 +41,18 @@ module gila_hdr #(
 
     localparam int NOISE_BITS = NOISE_SEGMENTS * 16;
 
-    // Resets. The design checks sample the core reset synchronously in disable iff.
+    // Resets. The core reset is also read as data, by the design checks in disable iff and by
+    // the pclk side's synchronizer.
     // verilator lint_off SYNCASYNCNET
     logic core_rst_n;
     // verilator lint_on SYNCASYNCNET
     logic apb_rst_n;
-    logic core_reset_n_pclk;
 
-    // Stall
-    logic advance;
+    // Stall enable, one copy for each region
+    logic advance_east;
+    logic advance_channel;
+    logic advance_banks;
+    logic advance_west;
 
     // Commit handshake and events
     logic       commit_request;
@@ -231,13 +234,6 @@ module gila_hdr #(
         .rst_n_out(apb_rst_n)
     );
 
-    hdr_reset_sync u_reset_sync_core_p (
-        .clk      (pclk),
-        .rst_n_in (rst_n),
-        .test_mode(test_mode),
-        .rst_n_out(core_reset_n_pclk)
-    );
-
     // Registers and parameter sets
     hdr_apb_regs #(
         .NOISE_SEGMENTS(NOISE_SEGMENTS)
@@ -245,7 +241,7 @@ module gila_hdr #(
         .pclk              (pclk),
         .presetn           (apb_rst_n),
         .scan_en           (scan_en),
-        .core_reset_n      (core_reset_n_pclk),
+        .core_rst_n        (core_rst_n),
         .paddr             (apb_paddr),
         .psel              (apb_psel),
         .penable           (apb_penable),
@@ -383,7 +379,7 @@ module gila_hdr #(
         .clk                   (clk),
         .rst_n                 (core_rst_n),
         .scan_en               (scan_en),
-        .advance               (advance),
+        .advance               (advance_west),
         .chain_busy            (chain_busy),
         .short_beat_valid      (short_beat_valid),
         .short_beat_data       (short_beat_data),
@@ -473,7 +469,7 @@ module gila_hdr #(
         .clk          (clk),
         .rst_n        (core_rst_n),
         .scan_en      (scan_en),
-        .advance      (advance),
+        .advance      (advance_banks),
         .read_enable  (read_enable),
         .read_slot    (read_slot),
         .read_quad    (read_quad),
@@ -493,7 +489,7 @@ module gila_hdr #(
         .clk           (clk),
         .rst_n         (core_rst_n),
         .scan_en       (scan_en),
-        .advance       (advance),
+        .advance       (advance_banks),
         .issue_beat    (issue_beat),
         .issue_pad     (issue_pad),
         .issue_full_row(issue_full_row),
@@ -514,7 +510,7 @@ module gila_hdr #(
         .clk           (clk),
         .rst_n         (core_rst_n),
         .scan_en       (scan_en),
-        .advance       (advance),
+        .advance       (advance_channel),
         .in_valid      (item_valid),
         .in_pad        (item_pad),
         .in_tuser      (item_tuser),
@@ -538,7 +534,7 @@ module gila_hdr #(
         .clk           (clk),
         .rst_n         (core_rst_n),
         .scan_en       (scan_en),
-        .advance       (advance),
+        .advance       (advance_channel),
         .in_valid      (normalize_valid),
         .in_pad        (normalize_pad),
         .in_tuser      (normalize_tuser),
@@ -563,7 +559,7 @@ module gila_hdr #(
         .clk           (clk),
         .rst_n         (core_rst_n),
         .scan_en       (scan_en),
-        .advance       (advance),
+        .advance       (advance_east),
         .in_valid      (motion_valid),
         .in_tuser      (motion_tuser),
         .in_tlast      (motion_tlast),
@@ -590,7 +586,7 @@ module gila_hdr #(
         .clk           (clk),
         .rst_n         (core_rst_n),
         .scan_en       (scan_en),
-        .advance       (advance),
+        .advance       (advance_east),
         .in_valid      (noise_valid),
         .in_tuser      (noise_tuser),
         .in_tlast      (noise_tlast),
@@ -615,7 +611,7 @@ module gila_hdr #(
         .clk          (clk),
         .rst_n        (core_rst_n),
         .scan_en      (scan_en),
-        .advance      (advance),
+        .advance      (advance_east),
         .in_valid     (weight_valid),
         .in_tuser     (weight_tuser),
         .in_tlast     (weight_tlast),
@@ -633,19 +629,22 @@ module gila_hdr #(
 
     // Output stage and advance
     hdr_out_stage u_out_stage (
-        .clk       (clk),
-        .rst_n     (core_rst_n),
-        .scan_en   (scan_en),
-        .in_valid  (blend_valid),
-        .in_tuser  (blend_tuser),
-        .in_tlast  (blend_tlast),
-        .in_pixel  (blend_pixel),
-        .hdr_tready(hdr_tready),
-        .hdr_tvalid(hdr_tvalid),
-        .hdr_tuser (hdr_tuser),
-        .hdr_tlast (hdr_tlast),
-        .hdr_tdata (hdr_tdata),
-        .advance   (advance)
+        .clk            (clk),
+        .rst_n          (core_rst_n),
+        .scan_en        (scan_en),
+        .in_valid       (blend_valid),
+        .in_tuser       (blend_tuser),
+        .in_tlast       (blend_tlast),
+        .in_pixel       (blend_pixel),
+        .hdr_tready     (hdr_tready),
+        .hdr_tvalid     (hdr_tvalid),
+        .hdr_tuser      (hdr_tuser),
+        .hdr_tlast      (hdr_tlast),
+        .hdr_tdata      (hdr_tdata),
+        .advance_east   (advance_east),
+        .advance_channel(advance_channel),
+        .advance_banks  (advance_banks),
+        .advance_west   (advance_west)
     );
 
     assign scan_out = '0;

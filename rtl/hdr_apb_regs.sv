@@ -5,7 +5,7 @@ module hdr_apb_regs #(
 ) (
     input  logic                         pclk,
     input  logic                         presetn,
-    input  logic                         core_reset_n,
+    input  logic                         core_rst_n,
     input  logic                         scan_en,
     // Byte lanes and upper data bits are ignored
     // verilator lint_off UNUSEDSIGNAL
@@ -80,9 +80,19 @@ module hdr_apb_regs #(
     localparam logic [NOISE_BITS-1:16] DEFAULT_NOISE_X = default_noise_x();
 
     // Synchronize the clk-side levels
+    logic       core_reset_n;
     logic       ack_sync;
     logic       waiting_sync;
     logic [3:0] event_sync;
+
+    hdr_sync #(
+        .WIDTH(1)
+    ) u_sync_core_reset (
+        .clk  (pclk),
+        .rst_n(presetn),
+        .d    (core_rst_n),
+        .q    (core_reset_n)
+    );
 
     hdr_sync #(
         .WIDTH(1)
@@ -110,6 +120,20 @@ module hdr_apb_regs #(
         .d    (event_toggle),
         .q    (event_sync)
     );
+
+    // Count the first edges after presetn, until the synchronizers hold the clk side's state
+    logic [2:0] settled_q;
+    logic       core_known;
+
+    always_ff @(posedge pclk or negedge presetn) begin
+        if (!presetn) begin
+            settled_q <= '0;
+        end else begin
+            settled_q <= {settled_q[1:0], 1'b1};
+        end
+    end
+
+    assign core_known = settled_q[1];
 
     // Decode the address
     logic [11:0] address;
@@ -151,32 +175,37 @@ module hdr_apb_regs #(
     logic start_wait;
     logic finish_wait;
     logic abort_wait;
+    logic complete;
     logic write_now;
     logic shadow_write;
     logic commit_write;
     logic status_write;
     logic access_error;
 
-    assign busy  = (request_q | ack_sync) & core_reset_n;
-    // Decode in the first cycle of psel that is not yet answered, so an access phase whose
-    // setup cycle fell inside presetn is still answered.
-    assign setup = psel & ~pready_q & ~pending_q;
+    assign busy = (request_q | ack_sync) & core_reset_n;
 
+    // Decode in the setup phase. An access phase with no answer under way had its setup
+    // phase inside presetn, and is decoded in its first cycle after the release.
+    assign setup = psel & (~penable | (~pready_q & ~pending_q));
+
+    // Hold shadow and commit writes during a handshake, and after presetn until the core's
+    // reset state has been sampled
     assign held_write  = pwrite & (parameter_hit | noise_hit | (address == ADDR_COMMIT));
-    assign start_wait  = setup & held_write & busy;
-    assign finish_wait = pending_q & core_reset_n & ~busy;
-    assign abort_wait  = pending_q & ~core_reset_n;
-
-    assign write_now = (setup & pwrite & ~(held_write & (busy | ~core_reset_n)))
-                     | finish_wait;
-
-    assign shadow_write = write_now & (parameter_hit | noise_hit);
-    assign commit_write = write_now & (address == ADDR_COMMIT) & pwdata[0];
-    assign status_write = write_now & (address == ADDR_STATUS);
+    assign start_wait  = setup & held_write & (busy | ~core_known);
+    assign finish_wait = pending_q & psel & core_known & core_reset_n & ~busy;
+    assign abort_wait  = pending_q & psel & core_known & ~core_reset_n;
 
     assign access_error = ~register_hit
                         | (pwrite & read_only_hit)
                         | (held_write & ~core_reset_n);
+
+    // Write as the access phase completes, so that a setup phase alone changes nothing
+    assign complete  = psel & penable & pready_q;
+    assign write_now = complete & pwrite & ~pslverr_q;
+
+    assign shadow_write = write_now & (parameter_hit | noise_hit);
+    assign commit_write = write_now & (address == ADDR_COMMIT) & pwdata[0];
+    assign status_write = write_now & (address == ADDR_STATUS);
 
     // Commit request
     always_ff @(posedge pclk or negedge presetn) begin
@@ -195,28 +224,31 @@ module hdr_apb_regs #(
 
     // Status flags
     logic [3:0] event_last_q;
-    logic [2:0] event_armed_q;
     logic [3:0] event_edge;
+    logic [3:0] event_edge_q;
+    logic [3:0] event_set;
     logic [3:0] status_q;
 
-    // Ignore toggle edges until the synchronizer holds real data after
-    // presetn, and while the core is in reset, because the clk side clears
-    // its toggles then.
-    assign event_edge = (event_sync ^ event_last_q)
-                      & {4{event_armed_q[2] & core_reset_n}};
+    // Ignore toggle edges until the synchronizer holds real data after presetn
+    assign event_edge = (event_sync ^ event_last_q) & {4{settled_q[2]}};
+
+    // Drop edges while the core is in reset, because the clk side clears its toggles then.
+    // The edge waits a cycle first, so the reset state is seen even when its synchronizer
+    // takes one edge longer than the toggles' own.
+    assign event_set = event_edge_q & {4{core_reset_n}};
 
     always_ff @(posedge pclk or negedge presetn) begin
         if (!presetn) begin
-            event_last_q  <= '0;
-            event_armed_q <= '0;
-            status_q      <= '0;
+            event_last_q <= '0;
+            event_edge_q <= '0;
+            status_q     <= '0;
         end else begin
-            event_last_q  <= event_sync;
-            event_armed_q <= {event_armed_q[1:0], 1'b1};
+            event_last_q <= event_sync;
+            event_edge_q <= event_edge;
             if (status_write) begin
-                status_q <= (status_q & ~pwdata[3:0]) | event_edge;
+                status_q <= (status_q & ~pwdata[3:0]) | event_set;
             end else begin
-                status_q <= status_q | event_edge;
+                status_q <= status_q | event_set;
             end
         end
     end
@@ -352,7 +384,10 @@ module hdr_apb_regs #(
         end else begin
             pready_q  <= 1'b0;
             pslverr_q <= 1'b0;
-            if (start_wait) begin
+            // Drop a wait whose transfer the master has given up
+            if (!psel) begin
+                pending_q <= 1'b0;
+            end else if (start_wait) begin
                 pending_q <= 1'b1;
             end else if (setup) begin
                 pready_q  <= 1'b1;

@@ -134,6 +134,7 @@ module hdr_issue_control (
     logic        long_error_now;
     logic        short_error_now;
     logic        error_clear;
+    logic        chain_busy_q;
     logic        drained;
     logic        pad_go;
     logic        wait_for_long;
@@ -228,8 +229,25 @@ module hdr_issue_control (
     assign short_error_now = short_take & short_beat_error & ~start_discard;
     assign error_clear = long_error_now | short_error_now;
 
-    // Drain everything up to the blend before a frame token
-    assign drained = ~(stage1_q.valid | stage2_q.valid | stage3_valid_q | chain_busy);
+    // Drain everything up to the blend before a frame token.
+    // The chain's busy flags come from the far end of the channel, so they are registered here.
+    // The item that leaves stage 3 in a cycle is counted with them, because the register shows
+    // the chain one cycle late, when that item is already in the normalizer.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            chain_busy_q <= 1'b0;
+        end else begin
+            chain_busy_q <= chain_busy | stage3_valid_q;
+        end
+    end
+
+    assign drained = ~(stage1_q.valid | stage2_q.valid | stage3_valid_q | chain_busy_q);
+
+    // Check that the drain check never passes an item in the chain. The first cycle out of
+    // reset is skipped, because the register has not sampled the chain yet.
+    assert property (@(posedge clk) disable iff (!rst_n)
+        $past(rst_n) && drained |-> !chain_busy)
+    else $error("frame token drain check missed an item in the chain");
 
     // A padding item goes first on any advance
     assign pad_go = advance & pad_due_q;

@@ -13,7 +13,10 @@ module hdr_out_stage (
     output logic        hdr_tuser,
     output logic        hdr_tlast,
     output logic [39:0] hdr_tdata,
-    output logic        advance
+    output logic        advance_east,
+    output logic        advance_channel,
+    output logic        advance_banks,
+    output logic        advance_west
 );
 
     logic        out_valid_q;
@@ -28,28 +31,46 @@ module hdr_out_stage (
     logic        skid_valid_next;
     logic        out_clk;
     logic        skid_clk;
+    logic [3:0]  advance_copy_q;
 
     // A result arrives on advance; the output register frees when empty or taken
-    assign arrive = advance & in_valid;
+    assign arrive = advance_copy_q[0] & in_valid;
     assign out_free = ~out_valid_q | hdr_tready;
     assign out_load = out_free & (skid_valid_q | arrive);
     assign skid_load = ~out_free & ~skid_valid_q & arrive;
     assign skid_valid_next = skid_valid_q ? ~out_free : skid_load;
 
-    // Reset advance high with the skid entry empty, so every gated pipeline clock runs during reset
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             out_valid_q <= 1'b0;
             skid_valid_q <= 1'b0;
-            advance <= 1'b1;
         end else begin
             if (out_free) begin
                 out_valid_q <= skid_valid_q | arrive;
             end
             skid_valid_q <= skid_valid_next;
-            advance <= ~skid_valid_next;
         end
     end
+
+    // Keep one advance register for each region of its loads, so that no copy spans the
+    // outline. The copies share their next state, and keep stops synthesis from merging them.
+    // Each resets high with the skid entry empty, so every gated pipeline clock runs during reset.
+    for (genvar region = 0; region < 4; region++) begin : gen_advance
+        (* keep *)
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                advance_copy_q[region] <= 1'b1;
+            end else begin
+                advance_copy_q[region] <= ~skid_valid_next;
+            end
+        end
+    end
+
+    // Hand out the copies, east to west
+    assign advance_east    = advance_copy_q[0];
+    assign advance_channel = advance_copy_q[1];
+    assign advance_banks   = advance_copy_q[2];
+    assign advance_west    = advance_copy_q[3];
 
     // Load the output register from the skid entry first
     hdr_clock_gate u_clock_gate_out (

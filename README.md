@@ -133,12 +133,10 @@ project's own checks and says where the two recorded results come from.
 - The four-state reset simulation treats the SRAMs as black boxes with
   unknown outputs, because the kit's SRAM model needs a behavioural
   module that the kit does not hold.
-- The write queue's second entry is never used: a bank is read at most
-  every other cycle and a word takes two long beats, so a queued word
-  waits at most one cycle. The overflow assertion therefore cannot fire.
-- The `pclk` side sees the core reset through a reset synchronizer whose
-  assertion is asynchronous, so an APB shadow write whose setup cycle
-  meets the falling edge of `rst_n` may load part of its register.
+- The write queue never fills: a word held back by a read is written in
+  the next cycle, while the next word takes the second entry. Its
+  `lexp_tready` path is therefore never exercised, and the overflow
+  assertion cannot fire.
 - Throughput is measured over whole rows at full input rate, without
   vertical blanking.
 - The sign-off bench build does not enable SystemVerilog assertions, so
@@ -151,5 +149,3 @@ project's own checks and says where the two recorded results come from.
   `presetn` over every cycle of a commit, but not as a case of its own.
 - The hand-off SPEF is the kit's nominal extraction; the Liberty models
   of both corners were timed with it.
-- The slave ignores `apb_penable`: it takes the setup phase from `psel`
-  and answers in the first access cycle.

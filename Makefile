@@ -18,12 +18,14 @@ KIT_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 SRAM_LIBS := $(foreach sram,RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist,\
 	$(BUILD)/lib/$(sram)_slow_1p08V_125C.lib $(BUILD)/lib/$(sram)_fast_1p32V_m55C.lib)
 RTL := $(if $(VERILOG_FILES),$(VERILOG_FILES),$(sort $(wildcard rtl/*.sv)))
-SYNTH_INPUTS := $(RTL) constraints/flow.sdc $(SRAM_LIBS)
+SYNTH_INPUTS := $(RTL) constraints/flow.sdc constraints/func.sdc $(SRAM_LIBS)
 FLOORPLAN_INPUTS := flow/tracks.tcl flow/fastroute.tcl flow/floorplan.tcl \
 	flow/tapcell.tcl flow/scan_swap.tcl flow/pdn.tcl
-PLACE_INPUTS := flow/scan_stitch.tcl flow/place_repair.tcl flow/connect_supplies.tcl
-CTS_INPUTS := flow/clock_trunk.tcl flow/cts_repair.tcl flow/fastroute.tcl constraints/flow.sdc
-GRT_INPUTS := flow/fastroute.tcl
+PLACE_INPUTS := flow/scan_stitch.tcl flow/placement_structure.tcl flow/clock_groups.tcl flow/place_repair.tcl \
+	flow/place_finish.tcl flow/remove_buffer_chains.tcl flow/connect_supplies.tcl
+CTS_INPUTS := flow/clock_trunk.tcl flow/clock_groups.tcl flow/cts_repair.tcl flow/clock_arrival.tcl flow/remove_buffer_chains.tcl \
+	flow/fastroute.tcl constraints/flow.sdc constraints/func.sdc
+GRT_INPUTS := flow/fastroute.tcl flow/grt_finish.tcl flow/remove_buffer_chains.tcl
 ROUTE_INPUTS :=
 FINAL_INPUTS := $(CONFIG)
 
@@ -131,20 +133,33 @@ $(BUILD)/final.done: $(BUILD)/final.hash
 	touch $@
 
 # Hand-off views
-# GDS, abstract LEF, netlist, SDC, nominal SPEF, and Liberty at the slow
-# and fast corners, each corner in a session of its own.
+# Each corner's SPEF and Liberty model and each mode's SDC are written in a
+# session of their own, the LEF and the netlists with the slow corner. The
+# views are then checked against the database and the block's own timing.
 VIEWS := $(BUILD)/views
+VIEW_INPUTS := ODB=$(RESULTS)/6_final.odb SRAM_LIB_DIR=$(BUILD)/lib THREADS=$(NUM_CORES)
 
 views: $(BUILD)/views.done
 
-$(BUILD)/views.done: $(BUILD)/final.done scripts/write_views.tcl constraints/func.sdc
+$(BUILD)/views.done: $(BUILD)/final.done scripts/write_views.tcl scripts/check_views.tcl \
+		scripts/compare_models.tcl constraints/func.sdc constraints/shift.sdc
 	mkdir -p $(VIEWS)
-	ODB=$(RESULTS)/6_final.odb CORNER=slow OUT_DIR=$(VIEWS) SRAM_LIB_DIR=$(BUILD)/lib \
-		openroad -no_splash -threads $(ROUTE_CORES) -exit scripts/write_views.tcl > $(VIEWS)/slow.log 2>&1
-	ODB=$(RESULTS)/6_final.odb CORNER=fast OUT_DIR=$(VIEWS) SRAM_LIB_DIR=$(BUILD)/lib \
-		openroad -no_splash -threads $(ROUTE_CORES) -exit scripts/write_views.tcl > $(VIEWS)/fast.log 2>&1
+	env $(VIEW_INPUTS) OUT_DIR=$(VIEWS) CORNER=slow \
+		openroad -no_splash -exit scripts/write_views.tcl > $(VIEWS)/slow.log 2>&1
+	env $(VIEW_INPUTS) OUT_DIR=$(VIEWS) CORNER=fast \
+		openroad -no_splash -exit scripts/write_views.tcl > $(VIEWS)/fast.log 2>&1
+	env $(VIEW_INPUTS) OUT_DIR=$(VIEWS) MODE=func \
+		openroad -no_splash -exit scripts/write_views.tcl > $(VIEWS)/func.log 2>&1
+	env $(VIEW_INPUTS) OUT_DIR=$(VIEWS) MODE=shift \
+		openroad -no_splash -exit scripts/write_views.tcl > $(VIEWS)/shift.log 2>&1
 	cp $(RESULTS)/6_final.gds $(VIEWS)/gila_hdr.gds
-	ls -l $(VIEWS)
+	env ODB=$(RESULTS)/6_final.odb LEF=$(VIEWS)/gila_hdr.lef GDS=$(VIEWS)/gila_hdr.gds \
+		openroad -no_splash -exit scripts/check_views.tcl > $(VIEWS)/check.log 2>&1
+	env $(VIEW_INPUTS) VIEWS_DIR=$(VIEWS) CORNER=slow \
+		openroad -no_splash -exit scripts/compare_models.tcl > $(VIEWS)/compare_slow.log 2>&1
+	env $(VIEW_INPUTS) VIEWS_DIR=$(VIEWS) CORNER=fast \
+		openroad -no_splash -exit scripts/compare_models.tcl > $(VIEWS)/compare_fast.log 2>&1
+	tail -n 1 $(VIEWS)/*.log
 	touch $@
 
 # Sign-off
@@ -169,6 +184,10 @@ picture: place
 	echo 'write_def $(BUILD)/placed.def' >> $(BUILD)/write_def.tcl
 	openroad -no_splash -exit $(BUILD)/write_def.tcl
 	DEF=$(BUILD)/placed.def PNG=doc/placed.png QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/placed_picture.py
+
+unit-picture:
+	ODB=$(or $(wildcard $(RESULTS)/6_final.odb),$(BUILD)/placed.odb) CELLS=$(BUILD)/unit_cells.txt openroad -no_splash -exit scripts/unit_cells.tcl
+	CELLS=$(BUILD)/unit_cells.txt PNG=doc/units.png QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r scripts/unit_picture.py
 
 check: place
 	ODB=$(BUILD)/placed.odb openroad -no_splash -exit scripts/check_floorplan.tcl

@@ -2,6 +2,8 @@
 
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+export HOOK_DIR := $(FLOW_DIR)
+export CONSTRAINTS_DIR := $(PROJECT_DIR)/constraints
 KIT_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 
 # Design
@@ -58,8 +60,9 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/placement_structure.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
-export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/place_finish.tcl
 export TNS_END_PERCENT = 100
 
 # Repair margins
@@ -79,7 +82,7 @@ export MAX_ROUTING_LAYER = Metal5
 # tap, and the tree builder starts below the tap. Timing repair waits
 # until the constraints are read again with the tree built.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 400
+export CTS_BUF_DISTANCE = 600
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
@@ -87,6 +90,7 @@ export PROJECT_SDC = $(PROJECT_DIR)/constraints/flow.sdc
 
 # Global routing
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_finish.tcl
 
 # Detailed routing
 # Decap cells break the kit's rule M1.b, so the rows are filled with plain

@@ -7,12 +7,56 @@ source $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Trim the SRAM clock padding
+# The tree builder pads each SRAM's clock with delay buffers to the
+# registers' latency and beyond, which made an SRAM the latest sink. Each
+# SRAM's padding is cut until its clock arrives about 0.2 ns before the
+# registers' median, which also gives the read path that much more time.
+set block [ord::get_db_block]
+source $::env(HOOK_DIR)/clock_arrival.tcl
+source $::env(HOOK_DIR)/remove_buffer_chains.tcl
+set register_arrivals {}
+foreach pin [all_registers -clock_pins] {
+  if {![string match sg13g2_*lgcp* [[[$pin instance] cell] name]]} {
+    set arrival [late_clock_arrival $pin clk]
+    if {$arrival ne ""} {
+      lappend register_arrivals $arrival
+    }
+  }
+}
+set register_arrivals [lsort -real $register_arrivals]
+set target [expr {[lindex $register_arrivals [expr {[llength $register_arrivals] / 2}]] - 0.2}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set arrival [late_clock_arrival [get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name == A_CLK"] clk]
+  if {$arrival eq ""} {
+    utl::error FLW 932 "no rising clk edge reaches [$inst getName]/A_CLK"
+  }
+  set padding {}
+  set iterm [$inst findITerm A_CLK]
+  while {1} {
+    set driver [[$iterm getNet] getFirstDriverInst]
+    if {$driver eq "NULL" || ![string match *delaybuf* [$driver getName]] || [llength [[$iterm getNet] getITerms]] != 2} {
+      break
+    }
+    lappend padding $driver
+    set iterm [$driver findITerm A]
+  }
+  set count [expr {max(0, min([llength $padding], int(floor(($arrival - $target) / 0.11))))}]
+  puts [format "Clock padding: %s at %.3f ns, %d of %d delay buffers taken out" [$inst getName] $arrival $count [llength $padding]]
+  foreach buffer [lrange $padding 0 [expr {$count - 1}]] {
+    bypass_buffer $buffer
+  }
+}
+estimate_parasitics -placement
+
 # Split clock nets over the kit's fanout limit
 # Where a branch's registers lie close together, the tree builder drives
 # up to 32 leaf buffers from one root buffer. Each such net gets a level
 # of buffers, one for each group of at most 8 loads taken in order of
 # position, placed at the middle of its group.
-set block [ord::get_db_block]
 set fanout_limit 8
 set split_master [[ord::get_db] findMaster sg13g2_buf_16]
 set split_buffers 0
@@ -67,23 +111,9 @@ foreach net [$block getNets] {
 puts "Clock fanout: $split_nets nets split with $split_buffers buffers"
 estimate_parasitics -placement
 
-# Delay the delay-line capture clocks
-# The 2048-word read leaves little of the cycle after the macro's 9.05 ns
-# clock-to-output, and sign-off missed it by up to 0.24 ns with the
-# capture registers clocked with the bank. Each capture clock gate now
-# takes its clock through one delay cell, which the capture registers'
-# next stage, a short 6:1 mux, can spare.
-set number 0
-foreach pin [get_pins -hierarchical {u_delay_line/gen_bank*.u_clock_gate_capture/u_cell*/CLK}] {
-  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin \
-    -buffer_name capture_clock_delay_$number -net_name capture_clock_delay_$number
-  incr number
-}
-puts "Clock skew: $number capture clock gates of the delay line behind a delay cell"
-estimate_parasitics -placement
-
 # Repair setup, then hold with the flow's margin
 repair_timing_helper
+remove_buffer_chains
 detailed_placement
 global_connect
 report_worst_slack -max

@@ -6,6 +6,8 @@ cd "$(dirname "$0")/.."
 BUILD=${BUILD:-build/flow}
 RESULTS=$BUILD/results/ihp-sg13g2/gila_hdr/base
 OUT=${OUT:-build/checks}
+SIGNOFF_OUT=${SIGNOFF_OUT:-build/signoff/gila_hdr}
+SPEF=$SIGNOFF_OUT/parasitics/slow_1p08V_125C.spef
 mkdir -p "$OUT"
 passed=0
 failed=0
@@ -38,8 +40,13 @@ check scan_shift env NETLIST="$RESULTS/6_final.v" OUT="$OUT/scan_shift" scripts/
 check reset_xprop env OUT="$OUT/reset_xprop" scripts/reset_xprop_sim.py "$RESULTS/6_final.v"
 
 # Check the final database
-check clock_tree env ODB="$RESULTS/6_final.odb" OUT="$OUT/clock_tree.tsv" \
+# Timing figures use sign-off's own slow-corner extraction.
+check clock_tree env ODB="$RESULTS/6_final.odb" SPEF="$SPEF" OUT="$OUT/clock_tree.tsv" \
     openroad -no_splash -exit scripts/measure_clock_tree.tcl
+check clock_path env ODB="$RESULTS/6_final.odb" SPEF="$SPEF" \
+    openroad -no_splash -exit scripts/clock_path_breakdown.tcl
+check sram_loads env ODB="$RESULTS/6_final.odb" SPEF="$SPEF" \
+    openroad -no_splash -exit scripts/report_sram_loads.tcl
 check sram_straps env ODB="$RESULTS/6_final.odb" \
     openroad -no_splash -exit scripts/check_sram_straps.tcl
 # Hold the placement to the floorplan targets, which count the cells
@@ -47,8 +54,11 @@ check sram_straps env ODB="$RESULTS/6_final.odb" \
 check floorplan env ODB="$BUILD/placed.odb" \
     openroad -no_splash -exit scripts/check_floorplan.tcl
 check congestion congestion_map
-check broadcast env ODB="$RESULTS/6_final.odb" \
+check broadcast env ODB="$RESULTS/6_final.odb" SPEF="$SPEF" \
     openroad -no_splash -exit scripts/report_broadcast.tcl
+
+# Record the sustained run from sign-off's bench and gate-level logs
+check sustained_run scripts/sustained_run.py "$SIGNOFF_OUT" "$OUT/sustained_run.csv"
 
 echo "Own checks: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

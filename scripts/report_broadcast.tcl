@@ -88,13 +88,21 @@ proc broadcast_group {roots} {
 }
 
 # Find the stall enable
+# It leaves the output stage as one register for each region of its
+# loads (u_out_stage/advance_copy_q), and every copy is one root.
 set groups {}
-set advance [get_nets -quiet advance]
-if {[llength $advance] != 1} {
-  fail "net advance not found"
+set advance_roots {}
+foreach inst [get_cells -quiet u_out_stage/advance*] {
+  set output [pin_of $inst output]
+  if {$output ne ""} {
+    lappend advance_roots [get_nets -of_objects $output]
+    puts "Broadcast: stall enable register [get_full_name $inst]"
+  }
 }
-puts "Broadcast: advance is driven by [source_cell [lindex [get_pins -of_objects $advance] 0]]"
-dict set groups advance $advance
+if {[llength $advance_roots] == 0} {
+  fail "no stall enable register u_out_stage/advance* found"
+}
+dict set groups "stall enable" $advance_roots
 
 # Find the frame parameter registers and their outputs
 # The registers are the ones named u_frame_params/frame_* whose clock comes
@@ -165,14 +173,25 @@ dict for {group roots} $groups {
   # Every path through a repeater's net also passes its root net.
   set worst_slack ""
   set worst_path "no constrained path"
+  set worst_end ""
   foreach path_end [find_timing_paths -through $roots -path_delay max -group_path_count 1] {
     set slack [get_property $path_end slack]
     if {$worst_slack eq "" || $slack < $worst_slack} {
       set worst_slack $slack
+      set worst_end $path_end
       set worst_path "[get_full_name [get_property $path_end startpoint]] to [get_full_name [get_property $path_end endpoint]]"
     }
   }
-  puts "Broadcast: $group has [dict size $nets] nets from [llength $roots] roots, worst path $worst_path"
+  if {$worst_end eq ""} {
+    fail "$group has no constrained path"
+  }
+  set endpoint_inst [sta::sta_to_db_inst [[get_property $worst_end endpoint] instance]]
+  lassign [$endpoint_inst getLocation] end_x end_y
+  puts [format "Broadcast: %s has %d nets from %d roots, worst path %s, endpoint at (%.0f, %.0f) um" \
+    $group [dict size $nets] [llength $roots] $worst_path [expr {$end_x / double([$block getDbUnitsPerMicron])}] \
+    [expr {$end_y / double([$block getDbUnitsPerMicron])}]]
+  puts "Broadcast: worst path of the $group"
+  report_checks -through $roots -path_delay max -fields {cap slew fanout} -digits 3
   lappend rows [list $group [llength $roots] [dict size $nets] $repeaters $loads $end_loads $worst_slack $worst_slew $worst_slew_pin]
 }
 
@@ -187,4 +206,37 @@ foreach row $rows {
   lappend summary "$group $nets nets, $loads loads, slack $slack_text ns, slew [format %.3f $slew] ns"
 }
 puts ""
-puts "Broadcast report: PASS, every named net found ([join $summary {; }]; parasitics from $parasitics)"
+
+# Check that no timing exception names these paths
+# The constraints hold no exception on a stall or parameter net, so every
+# figure above is a plain single-cycle check.
+set exceptions 0
+set stream [open $sdc_file]
+foreach line [split [read $stream] "\n"] {
+  if {[regexp {^\s*(set_false_path|set_multicycle_path|set_max_delay|set_min_delay|set_disable_timing|set_case_analysis)\M} $line]
+      && [regexp {advance|frame_|u_frame_params} $line]} {
+    puts "FAIL  exception on a broadcast path: [string trim $line]"
+    incr exceptions
+  }
+}
+close $stream
+puts "Broadcast: [file tail $sdc_file] holds $exceptions exceptions on these paths"
+
+# Judge against zero slack and the flow's 0.6 ns transition limit
+set misses $exceptions
+foreach row $rows {
+  lassign $row group roots nets repeaters loads end_loads slack slew pin
+  if {$slack eq "" || $slack < 0.0} {
+    puts "FAIL  $group misses setup: slack $slack ns"
+    incr misses
+  }
+  if {$slew > 0.6} {
+    puts "FAIL  $group transition [format %.3f $slew] ns at $pin is over 0.6 ns"
+    incr misses
+  }
+}
+if {$misses} {
+  puts "Broadcast report: FAIL, $misses misses ([join $summary {; }]; parasitics from $parasitics)"
+  exit 1
+}
+puts "Broadcast report: PASS ([join $summary {; }]; parasitics from $parasitics)"

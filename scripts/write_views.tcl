@@ -1,70 +1,355 @@
-# Hand-off views for one corner
+# Hand-off views
 
-# Each corner is written in a session of its own, because with several
-# corners loaded the fast view takes the slow corner's clock-to-output.
+proc fail {message} {
+  puts "FAIL  $message"
+  puts "Views: FAIL"
+  exit 1
+}
+
+proc readable {path what} {
+  if {![file readable $path]} {
+    fail "cannot read $what $path"
+  }
+  return $path
+}
+
 set repo_dir [file dirname [file dirname [file normalize [info script]]]]
-foreach name {ODB CORNER OUT_DIR} {
+foreach name {ODB OUT_DIR FLOW_HOME} {
   if {![info exists ::env($name)]} {
-    puts "Views: $name is not set"
-    exit 1
+    fail "$name is not set"
   }
 }
-set corner $::env(CORNER)
 set out_dir $::env(OUT_DIR)
 file mkdir $out_dir
-set kit_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set kit_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_lib_dir [expr {[info exists ::env(SRAM_LIB_DIR)] ? $::env(SRAM_LIB_DIR) : "$repo_dir/build/flow/lib"}]
-switch $corner {
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+# Pick the session's work
+# A corner session writes that corner's SPEF and Liberty model, and the
+# slow one also the LEF and the netlists. A mode session writes that
+# mode's SDC, timed at the slow corner with the slow SPEF.
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : ""}]
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : ""}]
+if {($corner eq "") == ($mode eq "")} {
+  fail "set exactly one of CORNER (slow, fast) and MODE (func, shift)"
+}
+if {$mode ne ""} {
+  if {$mode ni {func shift}} {
+    fail "unknown mode $mode"
+  }
+  set timing_corner slow
+} else {
+  set timing_corner $corner
+}
+switch $timing_corner {
   slow {
-    set suffixes {stdcell sg13g2_stdcell_slow_1p08V_125C sram slow_1p08V_125C}
+    set stdcell_lib $kit_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+    set sram_suffix slow_1p08V_125C
+    set capacitance_scale 1.12
   }
   fast {
-    set suffixes {stdcell sg13g2_stdcell_fast_1p32V_m40C sram fast_1p32V_m55C}
+    set stdcell_lib $kit_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+    set sram_suffix fast_1p32V_m55C
+    set capacitance_scale 0.88
   }
   default {
-    puts "Views: unknown corner $corner"
-    exit 1
+    fail "unknown corner $timing_corner"
   }
 }
 
 # Read the corner's libraries and the final database
-read_liberty $kit_lib/[dict get $suffixes stdcell].lib
-foreach sram {RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist} {
-  read_liberty $sram_lib_dir/${sram}_[dict get $suffixes sram].lib
+foreach lib [list $stdcell_lib \
+    $sram_lib_dir/RM_IHPSG13_1P_2048x64_c2_bm_bist_$sram_suffix.lib \
+    $sram_lib_dir/RM_IHPSG13_1P_1024x64_c2_bm_bist_$sram_suffix.lib] {
+  puts "Views: reading [readable $lib library]"
+  read_liberty $lib
 }
-read_db $::env(ODB)
+puts "Views: reading [readable $::env(ODB) database]"
+if {[catch {read_db $::env(ODB)} message]} {
+  fail "read_db $::env(ODB): $message"
+}
+set block [ord::get_db_block]
+if {$block eq "NULL"} {
+  fail "$::env(ODB) holds no block"
+}
 
-# Extract the parasitics
-# The kit's rules are nominal only, so both corners share one SPEF, which
-# the slow session writes as the view.
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-set spef [expr {$corner eq "slow" ? "$out_dir/gila_hdr.spef" : "$out_dir/extraction_$corner.tmp.spef"}]
-write_spef $spef
-read_spef $spef
+# Drop the escape from the clock tree's names
+# The tree builder escapes the slash in names it takes from a module's net
+# (clkbuf_0_u_blend\/contrast_clk). The SPEF and Verilog writers drop the
+# escape, so the names are made plain here for the SPEF to read back.
+set renamed 0
+foreach object [concat [$block getInsts] [$block getNets]] {
+  if {[regsub -all {\\/} [$object getName] / plain]} {
+    $object rename $plain
+    incr renamed
+  }
+}
+puts "Views: $renamed instance and net names unescaped"
 
-# Time the functional mode with the tree built
-# The inputs are driven ideally here, so that the model holds the block's
-# own arcs and the chip adds its own drivers.
-set ::clock_tree_built 1
-read_sdc $repo_dir/constraints/func.sdc
-set_propagated_clock [all_clocks]
+# Read a view SPEF into the timer
+# The layout is flat and its names hold slashes, so the SPEF divides
+# hierarchy with a bar, and the timer must split names on the same
+# character while it reads the file.
+proc read_view_spef {path} {
+  global block
+  set channel [open $path]
+  set head [read $channel 4096]
+  close $channel
+  if {![regexp -line {^\*DIVIDER (\S)} $head -> divider]} {
+    fail "$path has no *DIVIDER line"
+  }
+  sta::set_path_divider $divider
+  set status [catch {read_spef $path} message]
+  sta::set_path_divider /
+  if {$status} {
+    fail "read_spef $path: $message"
+  }
+
+  sta::redirect_string_begin
+  catch {report_parasitic_annotation -report_unannotated}
+  set annotation [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+      || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    fail "cannot read the parasitic annotation report"
+  }
+
+  # Leave out drivers without loads, which carry no parasitics
+  set loaded {}
+  foreach line [split $annotation "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} {
+      continue
+    }
+    set slash [string last / $name]
+    set term NULL
+    if {$slash < 0} {
+      set term [$block findBTerm $name]
+    } else {
+      set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+      if {$inst ne "NULL"} {
+        set term [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+      }
+    }
+    if {$term eq "NULL"} {
+      lappend loaded $name
+      continue
+    }
+    set net [$term getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend loaded $name
+    }
+  }
+  puts "Views: [file tail $path] annotated, $unannotated drivers without parasitics, [llength $loaded] of them with loads, $partial partly"
+  if {[llength $loaded] || $partial} {
+    fail "[file tail $path] misses [llength $loaded] loaded drivers ([lrange $loaded 0 4]) and $partial partly"
+  }
+}
+
+if {$corner ne ""} {
+  # Restore the kit's via resistances
+  # The platform's RC settings for estimates leave a tenth of the kit's
+  # via resistance in the database (Via1 2 ohm against 20), and the
+  # extraction rules hold none, so every cut layer gets its technology LEF
+  # value again.
+  set tech_lef [expr {[info exists ::env(TECH_LEF)] ? $::env(TECH_LEF) : "$kit_dir/lef/sg13g2_tech.lef"}]
+  set channel [open [readable $tech_lef "technology LEF"]]
+  set layer ""
+  set type ""
+  set cut_ohms {}
+  foreach line [split [read $channel] "\n"] {
+    regsub {#.*} $line {} line
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+      set type ""
+    } elseif {[regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $layer} {
+      set layer ""
+    } elseif {$layer eq ""} {
+      continue
+    }
+    regexp {^\s*TYPE\s+(\S+)\s*;} $line -> type
+    if {$type eq "CUT" && ![dict exists $cut_ohms $layer]
+        && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      dict set cut_ohms $layer $ohms
+    }
+  }
+  close $channel
+  set tech [ord::get_db_tech]
+  foreach cut [$tech getLayers] {
+    if {[$cut getType] ne "CUT"} {
+      continue
+    }
+    if {![dict exists $cut_ohms [$cut getName]]} {
+      fail "$tech_lef gives no resistance for cut layer [$cut getName]"
+    }
+    puts "Views: [$cut getName] [dict get $cut_ohms [$cut getName]] ohm per cut (database [$cut getResistance])"
+    $cut setResistance [dict get $cut_ohms [$cut getName]]
+  }
+
+  # Extract with the kit's rules
+  if {[info exists ::env(RCX_RULES)]} {
+    set rules $::env(RCX_RULES)
+  } elseif {[info exists ::env(PDK_ROOT)]} {
+    set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+    if {![file exists $rules]} {
+      set rules $::env(PDK_ROOT)/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+    }
+  } else {
+    fail "neither RCX_RULES nor PDK_ROOT is set"
+  }
+  puts "Views: extracting with [readable $rules "extraction rules"]"
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rules
+  set raw_spef $out_dir/gila_hdr_$corner.raw.spef
+  write_spef $raw_spef
+
+  # Scale the capacitance to the corner
+  # The kit's rules are nominal only. Sign-off takes the maximum and
+  # minimum RC as their capacitance times 1.12 and 0.88, the spread of
+  # the kit's other rule sets, and the views follow it.
+  set channel [open $raw_spef]
+  set text [read $channel]
+  close $channel
+  file delete $raw_spef
+  set map_end [string first "*D_NET" $text]
+  set unit [string first "*C_UNIT 1 PF" $text]
+  if {$map_end < 0 || $unit < 0 || $unit > $map_end} {
+    fail "the extraction wrote no routed net or no *C_UNIT 1 PF line"
+  }
+  set text [string replace $text $unit [expr {$unit + 11}] "*C_UNIT $capacitance_scale PF"]
+  if {[regexp -line {^\*\d+ \S*[^\\\s]/} [string range $text 0 $map_end]]} {
+    regsub -line {^\*DIVIDER /$} $text {*DIVIDER |} text
+  }
+  set spef $out_dir/gila_hdr_$corner.spef
+  set channel [open $spef w]
+  puts -nonewline $channel $text
+  close $channel
+  unset text
+  puts "Views: wrote $spef (capacitance times $capacitance_scale)"
+  read_view_spef $spef
+
+  # Build the model's constraints
+  # The model leaves drivers and loads to the chip. A driving cell on the
+  # clock port would be counted into every arc, one on a data input into
+  # that input's checks, and this release of write_timing_model keeps the
+  # SDC's port loads in its pin capacitances and clock-to-output arcs and
+  # then adds its own load table on top. Every set_driving_cell and
+  # set_load line of the functional mode is therefore left out.
+  set sdc_file [readable $repo_dir/constraints/func.sdc constraints]
+  set channel [open $sdc_file]
+  set sdc_text [read $channel]
+  close $channel
+  set drivers [regsub -all -line {^\s*set_driving_cell\s.*$} $sdc_text {} sdc_text]
+  set loads [regsub -all -line {^\s*set_load\s.*$} $sdc_text {} sdc_text]
+  if {$drivers == 0 || $loads == 0} {
+    fail "expected set_driving_cell and set_load lines in $sdc_file, found $drivers and $loads"
+  }
+  puts "Views: model constraints without $drivers set_driving_cell and $loads set_load lines"
+  set channel [file tempfile model_sdc model.sdc]
+  puts -nonewline $channel $sdc_text
+  close $channel
+
+  # Time the functional mode with the tree built
+  set ::clock_tree_built 1
+  if {[catch {read_sdc $model_sdc} message]} {
+    fail "read_sdc $model_sdc: $message"
+  }
+  file delete $model_sdc
+  set_propagated_clock [all_clocks]
+  puts "Views: worst setup slack [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns, worst hold slack [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns, with the model's constraints"
+
+  # Write the timing model
+  set lib_file $out_dir/gila_hdr_$corner.lib
+  if {[catch {write_timing_model -library_name gila_hdr_$corner -cell_name gila_hdr $lib_file} message]} {
+    fail "write_timing_model: $message"
+  }
+  set channel [open [readable $lib_file "timing model"]]
+  set lib_text [read $channel]
+  close $channel
+
+  # Declare the supply pins as supplies
+  # write_timing_model gives VDD and VSS as plain inputs. They become
+  # pg_pin groups at the corner's voltage, as in the kit's SRAM models.
+  if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $lib_text -> volts]} {
+    fail "$lib_file states no nom_voltage"
+  }
+  set maps {}
+  foreach term [$block getBTerms] {
+    switch [$term getSigType] {
+      POWER {
+        set type primary_power
+      }
+      GROUND {
+        set type primary_ground
+      }
+      default {
+        continue
+      }
+    }
+    set name [$term getName]
+    set pattern "pin\\(\"$name\"\\) \\{\\s*direction : \\w+;\\s*capacitance : \[0-9.\]+;\\s*\\}"
+    set pg_pin "pg_pin(\"$name\") {\n      pg_type : $type;\n      voltage_name : $name;\n    }"
+    if {[regsub $pattern $lib_text $pg_pin lib_text] != 1} {
+      fail "$lib_file has no plain pin $name to turn into a pg_pin"
+    }
+    lappend maps "  voltage_map ($name, [expr {$type eq "primary_power" ? $volts : 0.0}]);"
+  }
+  if {[regsub {(\n\s*voltage_unit\s*:[^\n]*\n)} $lib_text "\\1[join $maps \n]\n" lib_text] != 1} {
+    fail "$lib_file has no voltage_unit line"
+  }
+  set channel [open $lib_file w]
+  puts -nonewline $channel $lib_text
+  close $channel
+
+  set checks [regexp -all {timing_type : (setup|hold|recovery|removal)_rising} $lib_text]
+  set edges [regexp -all {timing_type : rising_edge} $lib_text]
+  if {![regexp {cell \("?gila_hdr"?\)} $lib_text] || $checks == 0 || $edges == 0} {
+    fail "$lib_file holds no gila_hdr cell with checks and clock-to-output arcs"
+  }
+  puts "Views: wrote $lib_file ($checks check arcs, $edges clock-to-output arcs)"
+}
+
 if {$corner eq "slow"} {
-  write_sdc -no_timestamp $out_dir/gila_hdr.sdc
-}
-set_drive 0 [all_inputs]
-report_worst_slack -max
-report_worst_slack -min
-
-# Write the timing model
-write_timing_model -library_name gila_hdr_$corner $out_dir/gila_hdr_$corner.lib
-if {$corner ne "slow"} {
-  file delete $spef
-}
-puts "Views: wrote $out_dir/gila_hdr_$corner.lib"
-
-# Write the corner-free views once, with the slow corner
-if {$corner eq "slow"} {
+  # Write the abstract and the netlists
+  # Cells without a signal pin (fill) are left out of both netlists.
   write_abstract_lef -bloat_occupied_layers $out_dir/gila_hdr.lef
-  write_verilog $out_dir/gila_hdr.v
-  puts "Views: wrote the LEF, the netlist, the SDC and the SPEF"
+  puts "Views: wrote $out_dir/gila_hdr.lef"
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set signals 0
+      foreach term [$master getMTerms] {
+        incr signals [expr {[$term getSigType] ni {POWER GROUND}}]
+      }
+      if {$signals == 0} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  set used {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $physical} {
+      dict incr used [[$inst getMaster] getName]
+    }
+  }
+  set physical [dict keys $used]
+  puts "Views: leaving out [join [lmap name $physical {format "%s (%d)" $name [dict get $used $name]}] {, }]"
+  write_verilog -remove_cells $physical $out_dir/gila_hdr.v
+  write_verilog -include_pwr_gnd -remove_cells $physical $out_dir/gila_hdr_pg.v
+  puts "Views: wrote $out_dir/gila_hdr.v and $out_dir/gila_hdr_pg.v"
 }
+
+if {$mode ne ""} {
+  # Write the mode's constraints with the tree built
+  read_view_spef [readable $out_dir/gila_hdr_slow.spef "slow corner SPEF"]
+  set ::clock_tree_built 1
+  set sdc_file [readable $repo_dir/constraints/$mode.sdc constraints]
+  if {[catch {read_sdc $sdc_file} message]} {
+    fail "read_sdc $sdc_file: $message"
+  }
+  set_propagated_clock [all_clocks]
+  write_sdc -no_timestamp $out_dir/gila_hdr_$mode.sdc
+  puts "Views: wrote $out_dir/gila_hdr_$mode.sdc"
+}
+
+puts "Views: PASS"

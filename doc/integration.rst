@@ -1,0 +1,440 @@
+Gila-HDR integration
+====================
+
+Gila-HDR is delivered as a hard block, ``gila_hdr``, for IHP SG13G2. It is
+a rectangle of 3288.96 x 1598.94 um with its signal pins on the west,
+east and south edges and its supply stripes on TopMetal1. It runs on
+``clk`` at 85 MHz and on ``pclk`` at 50 MHz and holds eight SRAM macros
+of the kit.
+
+Every figure names the run it comes from. ``route-2`` is the routed
+database of the flow of commit 9568089, with the net names of commit
+e46d4c8 applied in place, and ``signoff-2`` is the sign-off run on that
+database. The views of ``route-2`` were written and checked by the
+scripts named under Views. Rows that read "to be measured on the release
+run" are filled in from the release run, which is made the same way.
+
+Outline and pins
+----------------
+
+The abstract has its origin at the lower left corner of the die and is
+of class BLOCK. The core sits 10.08 um inside the east and west edges and
+11.34 um inside the north and south edges. Between the core and the die
+edge the block has only its pins, the wires to its port buffers and the
+ends of its supply stripes.
+
+The pin table is generated from the final database by
+``scripts/pin_table.tcl``. On ``route-2`` it printed the table below. A
+place is the middle of the pin along its edge, y for the west and east
+edges and x for the south edge.
+
+=================  ===============  =========  ====  =====  ======  ==================  ==========
+interface          port             direction  bits  edge   layer   place (um)          pitch (um)
+=================  ===============  =========  ====  =====  ======  ==================  ==========
+clocks and resets  ``clk``          input      1     west   Metal3  26.88
+                   ``rst_n``        input      1     south  Metal2  2486.88
+                   ``pclk``         input      1     south  Metal2  2745.60
+                   ``presetn``      input      1     south  Metal2  2753.28
+long exposure      ``lexp_tdata``   input      24    west   Metal3  804.30 to 916.44    5.04
+                   ``lexp_tuser``   input      1     west   Metal3  921.48
+                   ``lexp_tlast``   input      1     west   Metal3  926.10
+                   ``lexp_tvalid``  input      1     west   Metal3  931.14
+                   ``lexp_tready``  output     1     west   Metal3  936.18
+short exposure     ``sexp_tdata``   input      24    west   Metal3  662.76 to 774.90    5.04
+                   ``sexp_tuser``   input      1     west   Metal3  779.94
+                   ``sexp_tlast``   input      1     west   Metal3  784.98
+                   ``sexp_tvalid``  input      1     west   Metal3  789.60
+                   ``sexp_tready``  output     1     west   Metal3  794.64
+merged output      ``hdr_tdata``    output     40    east   Metal3  465.36 to 1144.08   17.22
+                   ``hdr_tuser``    output     1     east   Metal3  1161.30
+                   ``hdr_tlast``    output     1     east   Metal3  1178.94
+                   ``hdr_tvalid``   output     1     east   Metal3  1196.16
+                   ``hdr_tready``   input      1     east   Metal3  1213.80
+APB                ``apb_paddr``    input      12    south  Metal2  2631.36 to 2715.36  7.68
+                   ``apb_psel``     input      1     south  Metal2  2722.56
+                   ``apb_penable``  input      1     south  Metal2  2730.24
+                   ``apb_pwrite``   input      1     south  Metal2  2737.92
+                   ``apb_pwdata``   input      32    south  Metal2  2760.96 to 2997.12  7.68
+                   ``apb_prdata``   output     32    south  Metal2  3004.80 to 3240.48  7.68
+                   ``apb_pready``   output     1     south  Metal2  3248.16
+                   ``apb_pslverr``  output     1     south  Metal2  3255.84
+test and scan      ``test_mode``    input      1     south  Metal2  2494.08
+                   ``scan_en``      input      1     south  Metal2  2501.76
+                   ``scan_in``      input      8     south  Metal2  2509.44 to 2562.72  7.68
+                   ``scan_out``     output     8     south  Metal2  2570.40 to 2623.68  7.68
+=================  ===============  =========  ====  =====  ======  ==================  ==========
+
+Every signal pin is one rectangle at the die edge, 0.20 x 0.72 um on
+Metal2 and 0.72 x 0.20 um on Metal3. Bit 0 of a bus lies at the low end
+of its stretch, and the north edge has no pin. ``apb_paddr[1:0]`` and
+``apb_pwdata[31:16]`` are not read by the block (Gila-HDR interface, APB
+registers). On ``route-2``, ``apb_penable`` was not read either, and it
+and ``apb_paddr[1:0]`` were wired to nothing inside the block.
+
+The specification places the neighbours. The sensor receiver abuts the
+west edge, the tone mapper sits across a channel from the east edge, and
+the APB and the chip's test logic connect at the south edge.
+
+Clocks
+------
+
+``clk`` enters on Metal3 at the west edge, 26.88 um above the south edge,
+next to the chip's clock generator. A trunk of sg13g2_buf_16 carries it
+along the channel between the two SRAM rows to a tap at the middle of its
+sinks (Gila-HDR floorplan, Clock tree). ``pclk`` enters on Metal2 at the
+south edge and feeds only the APB registers in column 4.
+
+You balance the block against its neighbours on the same root by taking
+each clock pin as a sink with the insertion delay below. The earliest,
+mean and latest figures are late arrivals at every register and SRAM
+clock pin, with the 5% derate of the constraints and the sg13g2_buf_4
+that the constraints put on the pin. The model's clock tree path starts
+from an ideal edge at the pin and carries no derate. The pin load is the
+pin capacitance of the model, mostly the wire from the pin to the first
+buffer of the tree.
+
+=====  ======  =====  =============  =========  ===========  =========  ====================  =============  =================================
+clock  corner  sinks  earliest (ns)  mean (ns)  latest (ns)  skew (ns)  model tree path (ns)  pin load (pF)  run
+=====  ======  =====  =============  =========  ===========  =========  ====================  =============  =================================
+clk    slow    5233   2.659          2.873      3.280        0.621      2.323 to 2.915        0.085          route-2
+clk    fast    5233   1.191          1.292      1.458        0.268      1.067 to 1.322        0.073          route-2
+pclk   slow    519    1.628          1.763      1.810        0.182      1.207 to 1.380        0.223          route-2
+pclk   fast    519    0.702          0.769      0.795        0.093      0.576 to 0.664        0.181          route-2
+both   both                                                                                                  to be measured on the release run
+=====  ======  =====  =============  =========  ===========  =========  ====================  =============  =================================
+
+The skew of ``clk`` includes the delay cell that each delay-line capture
+clock gets on purpose, about 0.3 ns. The specification limits the
+insertion delay to 2.7 ns and the skew to 0.6 ns at the slow corner. Both
+are missed on ``route-2`` and are open items of the sign-off.
+
+Port budgets and loads
+----------------------
+
+The block was closed with the budgets below, which the functional
+constraints take from the specification's targets. A budget is the
+external delay on the port, counted from the moment the clock edge
+reaches the block's registers at their mean insertion delay. The
+constraints name one register close to that mean as the reference pin of
+every port delay. The mean lies midway between early and late arrival.
+
+=====  =========  =========  =================================
+clock  slow (ns)  fast (ns)  run
+=====  =========  =========  =================================
+clk    2.736      1.230      route-2
+pclk   1.679      0.733      route-2
+both                         to be measured on the release run
+=====  =========  =========  =================================
+
+If your launching and capturing registers see the clock at the block's
+mean insertion delay, the budgets hold as written. The input and output
+delays are given as maximum / minimum.
+
+===================================  =====  =================  =================  =========  ===================
+ports                                clock  input delay (ns)   output delay (ns)  load (fF)  model pin load (fF)
+===================================  =====  =================  =================  =========  ===================
+``lexp_*``, ``sexp_*``               clk    4.7 / 0.0          4.7 / 0.0          10         2.3 to 6.2
+``hdr_*``                            clk    5.3 / 0.0          5.3 / 0.0          50         4.5
+``apb_*``                            pclk   10.0 / 0.0         10.0 / 0.0         20         0 to 20.1
+``scan_in[0]``, ``scan_out[0]``      pclk   2.0 / 0.0          2.0 / 0.0          20         2.7 to 6.9
+``scan_in[7:1]``, ``scan_out[7:1]``  clk    2.0 / 0.0          2.0 / 0.0          20         2.7 to 6.9
+``rst_n``                            clk    bound, see Resets                     20         6.2
+``presetn``                          pclk   bound, see Resets                     20         10.8
+``test_mode``                               held at 0                             20         8.0
+``scan_en``                                 held at 0                             20         113.8
+===================================  =====  =================  =================  =========  ===================
+
+Every input is driven by an sg13g2_buf_4 in the constraints. The clock
+uncertainty is 0.35 ns for setup and 0.05 ns for hold, and cell and net
+delays are derated by 5% early and late. The two clocks are
+asynchronous. The model pin loads are those of the slow model, and they
+are 0 for the three unconnected APB inputs.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own domain. Both clocks must run while a reset is
+low, because the minimum lengths are counted in cycles of both
+(Gila-HDR specification, Resets).
+
+===========  =====================================  =================  =======================
+reset        minimum length                         at nominal clocks  bound from the pin (ns)
+===========  =====================================  =================  =======================
+``rst_n``    3 cycles of ``clk`` and 4 of ``pclk``  80 ns              11.764
+``presetn``  3 cycles of ``pclk`` and 6 of ``clk``  71 ns              20.0
+===========  =====================================  =================  =======================
+
+The bound is a ``set_max_delay`` from the pin to the synchronizers that
+ignores the clock latency, and hold is not checked on either reset.
+After the core's release, each stream drops its beats until its next
+``tuser``. The ``pclk`` edges at which APB writes are refused and
+accepted again around a reset are given in the interface document
+(Gila-HDR interface, Resets). In ``test_mode`` the synchronizers are
+bypassed and the pins drive the resets directly.
+
+Power
+-----
+
+The block has one supply, VDD, and one ground, VSS. The SRAMs' array
+supply joins VDD inside the block. Both are pins on TopMetal1 stripes that
+run from south to north across the block.
+
+======  =========  =======  ==========  ================  ==========  ================
+supply  layer      stripes  width (um)  x (um)            pitch (um)  y (um)
+======  =========  =======  ==========  ================  ==========  ================
+VSS     TopMetal1  44       3.20        26.48 to 3277.28  75.60       10.71 to 1587.82
+VDD     TopMetal1  45       3.20        64.28 to 3239.48  75.60       11.12 to 1588.23
+======  =========  =======  ==========  ================  ==========  ================
+
+VDD and VSS stripes alternate every 37.8 um. Two of the VDD stripes are
+short, both at x = 2453.14 um in the channel beside the history banks. TopMetal2 is left to you. Run your TopMetal2 straps from east to
+west across the block and drop TopVia2 at every crossing with a stripe of
+the same net, so that each stripe is fed along its whole length.
+
+The static IR drop of the block is given below, at 1.2 V with the power
+of the workload at the typical corner (53.6 mW). The analysis holds every
+TopMetal1 stripe at the supply over its whole length. The specification
+allows 3% per rail, and in a hierarchy that limit is shared between the
+levels. The block takes 2.5% of the budget (0.9 of 36 mV), so the drop
+from your pads to the block's stripes must stay under 2.925% (35.1 mV) on
+each rail.
+
+=========  =============  =============  ==================  =================================
+run        VDD drop (mV)  VSS drop (mV)  worst (% of 1.2 V)  share of the 3% budget
+=========  =============  =============  ==================  =================================
+signoff-2  0.841          0.899          0.075               2.5%
+release                                                      to be measured on the release run
+=========  =============  =============  ==================  =================================
+
+Keep-outs
+---------
+
+The abstract obstructs Metal1 to TopMetal1 from the west, south and east
+edges up to y = 1588.23 um, where the block's shapes end. TopMetal2 is
+free over the whole block, and a strip of 10.71 um along the north edge
+holds no shape of the block on any layer. Signal routing inside the block
+stays at or below Metal5.
+
+The block asks for no halo of its own. Its cells and SRAMs stay inside
+the core, and the 20 um halo around each SRAM lies inside the block. An
+abutting neighbour must keep the kit's spacing to the pins at the edge.
+
+Scan
+----
+
+Every register is a scan flop on one of eight chains, stitched by
+location after placement (Gila-HDR specification, Scan). Chain k runs
+from ``scan_in[k]`` to ``scan_out[k]``, and no chain mixes the two
+clocks. The lengths are those printed by the stitching step of the flow.
+
+=======  =====  ========  =================================
+chain    clock  flops     run
+=======  =====  ========  =================================
+0        pclk   519       route-2
+1, 2, 3  clk    745 each  route-2
+4        clk    746       route-2
+5, 6     clk    745 each  route-2
+7        clk    746       route-2
+all      both   5,736     route-2
+all      both             to be measured on the release run
+=======  =====  ========  =================================
+
+The tester shifts both clocks at 20 MHz with ``test_mode`` and
+``scan_en`` high, and drives and strobes the scan ports at a fifth of the
+shift period (10 ns). Each ``scan_out`` is gated by ``scan_en``, so it
+reads 0 in functional use, where ``test_mode`` and ``scan_en`` must be
+held low.
+
+SRAM test and margin pins
+-------------------------
+
+The test and margin pins of the eight SRAMs are tied inside the block and
+do not reach its ports. You therefore cannot run the macros' BIST or
+change their read timing from the chip, and scan does not reach the
+arrays.
+
+==============================================  =======  =========================================================
+SRAM pin                                        tied to  effect
+==============================================  =======  =========================================================
+``A_DLY``                                       1        selects one of the two internal pulse delays of the macro
+``A_BM``                                        all 1    every write writes the whole word
+``A_BIST_EN``                                   0        the BIST port is never selected
+``A_BIST_CLK``                                  0        idle BIST port
+``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``  0        idle BIST port
+``A_BIST_ADDR``, ``A_BIST_DIN``, ``A_BIST_BM``  all 0    idle BIST port
+==============================================  =======  =========================================================
+
+Views
+-----
+
+``make views`` writes the views into ``build/flow/views`` from the final
+database, checks them and compares the models. Each corner and each mode
+gets an OpenROAD session of its own, because with several corners loaded
+the fast model would take the slow clock-to-output. You can also call
+the scripts with their inputs in the environment, for example
+``ODB=<database> OUT_DIR=<folder> SRAM_LIB_DIR=<folder> CORNER=slow
+openroad -exit scripts/write_views.tcl``, then with ``CORNER=fast``,
+``MODE=func`` and ``MODE=shift``.
+
+The slow corner is 1.08 V and 125 C with maximum RC, and the fast corner
+1.32 V and -40 C with minimum RC. The kit's SRAM views of the fast corner
+are characterized at -55 C. The extraction is that of sign-off. It uses
+the kit's ``IHP_rcx_patterns.rules``, which are nominal only, with the
+via resistances of the kit's technology LEF, and it scales the
+capacitance by 1.12 for maximum and by 0.88 for minimum RC.
+
+======================  ======  ===================================  ================================  =================================
+file                    corner  made by                              checked by                        result on route-2
+======================  ======  ===================================  ================================  =================================
+``gila_hdr.gds``        any     the flow's GDS, SRAM layouts merged  ``check_views.tcl`` with KLayout  1 top cell, 6 and 2 SRAM cells
+                                                                     DRC and LVS of sign-off           with 11,173 and 10,646 shapes,
+                                                                                                       no DRC marker, LVS pass
+``gila_hdr.lef``        any     ``write_abstract_lef``               ``check_views.tcl``               size, origin, 205 pins and
+                                ``-bloat_occupied_layers``                                             292 pin shapes agree
+``gila_hdr.v``          any     ``write_verilog``, fill left out     byte comparison                   same as the netlist of signoff-2
+``gila_hdr_pg.v``       any     as above, ``-include_pwr_gnd``       byte comparison                   same as the netlist of signoff-2
+``gila_hdr_func.sdc``   any     ``write_sdc`` after the mode's       reference registers               same as signoff-2 at slow
+                                SDC, tree built, slow SPEF
+``gila_hdr_shift.sdc``  any     as above                             reference registers               same as signoff-2 at slow
+``gila_hdr_slow.spef``  slow    OpenRCX, capacitance times 1.12      read back, byte comparison        every loaded driver annotated,
+                                                                                                       same as signoff-2 but the date
+``gila_hdr_fast.spef``  fast    OpenRCX, capacitance times 0.88      as above                          as above
+``gila_hdr_slow.lib``   slow    ``write_timing_model``, slow SPEF    ``compare_models.tcl``            see Model accuracy
+``gila_hdr_fast.lib``   fast    ``write_timing_model``, fast SPEF    ``compare_models.tcl``            see Model accuracy
+every view              both    ``make views``                       all of the above                  to be measured on the release run
+======================  ======  ===================================  ================================  =================================
+
+The models are written from the functional constraints without their
+``set_driving_cell`` and ``set_load`` lines. A driver on the clock pin
+would be counted into every arc, and on ``route-2`` it made every ``clk``
+arc 0.209 ns late at the slow corner. The loads would be counted twice,
+because this release of ``write_timing_model`` keeps them in the pin
+capacitances and clock-to-output arcs and then adds its own load table.
+You add your own drivers and loads. The supply pins are written as
+``pg_pin`` at the corner's voltage.
+
+``scripts/check_views.tcl`` reads the LEF back as a library next to the
+final database, compares the outline and every pin, and opens the GDS
+with KLayout. It exits with 1 on any mismatch or unreadable file. With
+one pin taken out of the LEF it reported::
+
+   pins                                 205                              204                                          FAIL
+   pins missing from the LEF                                             1                                            FAIL
+   pin shapes                           292                              291                                          FAIL
+     on Metal3                          101                              100                                          FAIL
+   FAIL  1 pins missing from the LEF: hdr_tready
+   View check: FAIL (4 of 15 items)
+
+=================  =================================  ===============================
+step               seconds on route-2                 last line
+=================  =================================  ===============================
+slow corner views  55                                 ``Views: PASS``
+fast corner views  46                                 ``Views: PASS``
+functional SDC     21                                 ``Views: PASS``
+shift SDC          18                                 ``Views: PASS``
+view check         5                                  ``View check: PASS (15 items)``
+model check, slow  30                                 ``Model check: PASS``
+model check, fast  26                                 ``Model check: PASS``
+every step         to be measured on the release run
+=================  =================================  ===============================
+
+Every step ran with 4 threads.
+
+Model accuracy
+--------------
+
+``scripts/compare_models.tcl`` times the block at one corner with its own
+constraints and that corner's SPEF. It then places the model in a chip
+with the same ports, reads the block's written functional SDC there
+without its reference pins, and times the model in a second session. For
+each input it compares the latest and the earliest arrival that the timer
+allows, and for each output the latest and the earliest arrival, all
+counted from the clock edge at the source. Every port goes to
+``compare_<corner>.csv`` beside the views. The table gives the model's
+figure less the block's. A positive difference on a setup row or on an
+earliest clock-to-output row, and a negative one on a hold row or on a
+latest clock-to-output row, means that the model is more lenient than
+the block's own timing.
+
+================================  ========================  =================================  =================================
+ports                             check                     slow (ns)                          fast (ns)
+================================  ========================  =================================  =================================
+``lexp_*``, ``sexp_*``            setup                     +0.081 to +0.138                   +0.051 to +0.075
+``lexp_*``, ``sexp_*``            hold                      -0.248 to -0.218                   -0.093 to -0.085
+``hdr_tready``                    setup                     +0.159                             +0.071
+``hdr_tready``                    hold                      -0.192                             -0.076
+``apb_*``                         setup                     +0.131 to +0.461                   +0.081 to +0.198
+``apb_*``                         hold                      -0.202 to -0.128                   -0.056 to -0.030
+``scan_in[0]``                    setup                     +0.079                             +0.058
+``scan_in[0]``                    hold                      -0.132                             -0.030
+``scan_in[7:1]``                  setup                     +0.132 to +0.162                   +0.070 to +0.085
+``scan_in[7:1]``                  hold                      -0.248 to -0.218                   -0.098 to -0.084
+``rst_n``, ``presetn``            bound                     +1.355                             +0.645
+``hdr_*`` outputs                 latest clock-to-output    -0.085 to -0.082                   -0.022 to -0.019
+``hdr_*`` outputs                 earliest clock-to-output  -0.077 to -0.074                   -0.019 to -0.017
+``apb_*`` outputs                 latest clock-to-output    -0.066 to -0.065                   +0.003 to +0.005
+``apb_*`` outputs                 earliest clock-to-output  -0.060 to -0.058                   +0.003 to +0.004
+``lexp_tready``, ``sexp_tready``  latest clock-to-output    -0.082                             -0.019
+``lexp_tready``, ``sexp_tready``  earliest clock-to-output  +3.300 to +4.072                   +1.318 to +1.686
+every port                        every check               to be measured on the release run  to be measured on the release run
+================================  ========================  =================================  =================================
+
+The differences over 20 ps have four causes.
+
+- The model's setup and hold arcs carry no on-chip-variation derate,
+  while the block's own timing derates the path from the pin and the
+  capture clock by 5%. The model therefore asks for less setup and less
+  hold, by about 5% of the insertion delay and the internal path. The
+  APB inputs, whose paths are long, show the most.
+- The model's clock latency starts from an ideal edge at ``clk``. In the
+  block's own timing the sg13g2_buf_4 of the constraints drives the wire
+  up the west edge, and its slow edge also slows the first trunk buffer.
+  In the chip the driver's own delay into the model pin is counted but
+  not that slower edge, so the clock-to-output reads up to 85 ps early at
+  the slow corner.
+- The model has one clock-to-output arc for each output, taken from the
+  latest path, so its earliest arrival equals its latest.
+  ``lexp_tready`` and ``sexp_tready`` also have a short path and change
+  3.3 to 4.1 ns earlier than the model says at the slow corner.
+- The resets are bounded without the clock latency, while the model's
+  arcs for them have the insertion delay taken out. The same bound read
+  through the model allows about the insertion delay more.
+
+To cover them, keep at least 0.47 ns of setup margin and 0.25 ns of hold
+margin at the block's inputs at the slow corner (0.20 ns and 0.10 ns at
+the fast corner), and 0.09 ns on every clock-to-output. Take the hold of
+the receivers of ``lexp_tready`` and ``sexp_tready`` from the block's
+earliest arrival, 3.447 and 3.549 ns at the slow corner and 1.517 and
+1.549 ns at the fast corner, and keep the reset bounds of the block's own
+constraints. Otherwise time the boundary flat with ``gila_hdr.v`` and
+the corner's SPEF.
+
+Open items
+----------
+
+The block is not signed off. At the slow corner ``signoff-2`` misses
+setup by 0.374 ns on 23 endpoints, 7 pins exceed the slew limit and 3 the
+capacitance limit, and the clock insertion delay and skew exceed the
+specification. Each stands with its figure and cause in the sign-off's
+list of pending items. The port budgets are met.
+
+The following is not covered by the views or their checks.
+
+- The models cover the functional mode only. The shift mode is given by
+  its SDC and must be timed flat.
+- The models carry no power, no leakage and no transition or
+  capacitance limit on their pins. The block was closed with
+  sg13g2_buf_4 drivers and the loads above.
+- The SPEF of the two corners differ in capacitance only. The kit's rules
+  give no corner spread of resistance, and sign-off does the same.
+- The IR drop is static, with ideal supplies on the TopMetal1 stripes.
+  Dynamic drop and the electromigration limits of your grid are not
+  included.
+- The LEF carries no antenna figures for the pins.
+- The GDS check finds the SRAM cells and their shapes but does not
+  compare the layout with the LEF. The layout is judged by the DRC and
+  LVS of sign-off, which ran without a neighbour at the edges.
+- The equality of the netlists, SPEF and reference registers with those
+  of ``signoff-2`` was compared once on ``route-2`` and is not part of
+  ``make views``.

@@ -194,3 +194,46 @@ foreach inst $parameter_insts {
 }
 puts [format "Floorplan: %d parameter-set cells (%.0f um2) fenced in %.1f x %.1f um of column 4" \
   [llength $parameter_insts] $parameter_area [expr {$fence_x1 - $fence_x0}] [expr {$fence_y1 - $fence_y0}]]
+
+# Keep each delay-line bank's read registers in a band at its pin edge
+# The placer pulled the read registers toward the bank multiplexers, up to
+# a millimetre from the macro, and the 9.05 ns read then missed setup
+# through the repeaters of a read data net over the SRAM's 0.064 pF table.
+# Moving them after placement piled them into the rows at the pin edge,
+# which overflowed global routing there, so each bank's registers get an
+# inclusive region 40 um deep along its pin edge instead and the placer
+# spreads them inside it.
+set band_depth 40.0
+dict for {bank macro} $delay_banks {
+  set box [$macro getBBox]
+  set x0 [expr {[$box xMin] / double($dbu)}]
+  set x1 [expr {[$box xMax] / double($dbu)}]
+  if {[$macro getOrient] eq "MX"} {
+    set y0 [expr {[$box yMax] / double($dbu) + $halo}]
+    set y1 [expr {$y0 + $band_depth}]
+  } else {
+    set y1 [expr {[$box yMin] / double($dbu) - $halo}]
+    set y0 [expr {$y1 - $band_depth}]
+  }
+  set region [odb::dbRegion_create $block read_band_$bank]
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region read_registers_$bank]
+  set count 0
+  foreach iterm [$macro getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set register [$load getInst]
+      if {$register ne $macro && [$load isInputSignal] && [$register getGroup] eq "NULL"} {
+        $group addInst $register
+        incr count
+      }
+    }
+  }
+  puts [format "Floorplan: %d read registers of bank %d kept in %.0f x %.0f um at its pins" \
+    $count $bank [expr {$x1 - $x0}] $band_depth]
+}
+

@@ -4,41 +4,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source $::env(HOOK_DIR)/clock_groups.tcl
 
-# Put each SRAM read register at its bank's pin
-# The placer pulls the read registers toward the bank multiplexers, up to
-# a millimetre from the macro, and the 9.05 ns read then misses setup
-# through the repeaters. Each register that an A_DOUT pin drives directly
-# is moved just outside the macro's halo, facing its pin, and legalized
-# there.
-set halo [expr {round(($::env(MACRO_HALO) + 2.0) * $dbu)}]
-set moved 0
-foreach macro [$block getInsts] {
-  if {![[$macro getMaster] isBlock]} {
-    continue
-  }
-  set box [$macro getBBox]
-  foreach iterm [$macro getITerms] {
-    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    if {abs($pin_y - [$box yMin]) < abs($pin_y - [$box yMax])} {
-      set y [expr {[$box yMin] - $halo - round(4.0 * $dbu)}]
-    } else {
-      set y [expr {[$box yMax] + $halo}]
-    }
-    foreach load [[$iterm getNet] getITerms] {
-      set register [$load getInst]
-      if {$register eq $macro || ![$load isInputSignal] || ![string match sg13g2_sdf* [[$register getMaster] getName]]} {
-        continue
-      }
-      $register setLocation $pin_x $y
-      incr moved
-    }
-  }
-}
-puts "Read registers: $moved moved to their SRAM pins"
-
 # Split the widest clock gates by region
 # A gate whose registers spread along the channel gets a deep branch of
 # its own, and every other branch is padded to match. Its registers are

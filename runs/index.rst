@@ -25,6 +25,9 @@ route-1     4d2938c     GDS           n/a          n/a          n/a         0   
 signoff-1   4d2938c     sign-off      -1.503 ns    -51.28 ns    -0.014 ns   0         0          FAIL: slack, clocks, electrical
 route-2     9568089     GDS           -0.188 ns    n/a          +0.150 ns   0         0 router   0.986 mm2, 61,872 cells
 signoff-2   9568089     sign-off      -0.374 ns    -3.319 ns    met         0         0     FAIL: slack, electrical
+clock-bd    754aa37     check         n/a          n/a          n/a         n/a       n/a        clk 3.280 ns at sign-off RC
+cts-7..22   64bfc6c     clock tree    n/a          n/a          n/a         n/a       n/a        max 3.119 to 2.958 ns (est.)
+signoff-3   754aa37     sign-off      -0.374 ns    -3.319 ns    met         0         0     OPEN: slack, electrical
 ==========  ==========  ============  ===========  ===========  ==========  ========  =========  ==========================
 
 Records: ``synth_noise_segments.rst`` (syn-nseg), ``place_1.rst``
@@ -32,6 +35,7 @@ Records: ``synth_noise_segments.rst`` (syn-nseg), ``place_1.rst``
 (place-strp), ``outline.rst`` (outline), ``check_fail.rst`` (chk-fail),
 ``place_2.rst`` (place-2), ``cts_1.rst`` (cts-1 to cts-6), ``route_1.rst``
 (route-1), ``signoff_1.rst`` (signoff-1), ``route_2.rst`` (route-2),
-``signoff_2.rst`` (signoff-2), ``own_checks.rst``
+``signoff_2.rst`` (signoff-2), ``clock_2.rst`` (clock-bd, cts-7 to
+cts-22), ``signoff_3.rst`` (signoff-3), ``own_checks.rst``
 and ``db_checks.rst`` (the project's own checks and their failing
 inputs).

@@ -5,6 +5,8 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 build=build/flow
 placed=$build/placed.odb
+# The flow constraints read the functional ones from here
+export CONSTRAINTS_DIR=$PWD/constraints
 
 echo "CI flow: synthesis to global placement"
 make place

@@ -112,11 +112,15 @@ Advance
 
   Advance is held in four identical flops in `hdr_out_stage`,
   ``advance_copy_q[0]`` to ``advance_copy_q[3]``, one for each region of
-  its loads, so that no copy has to reach across the outline. Each copy
+  its loads, so that each copy drives only its own region. Each copy
   has the same next state and resets high, so every copy equals advance
   in every cycle. Each carries the ``keep`` attribute, which stops
-  synthesis from merging them. `gila_hdr` routes each copy only to the
-  modules of its region:
+  synthesis from merging them. All four flops are placed beside the skid
+  control at the east edge, so `hdr_tready` reaches only flops there,
+  and each copy whose loads lie far away reaches them through a line of
+  placed repeaters with the whole cycle (copy 3 crosses the core to the
+  west end). `gila_hdr` routes each copy only to the modules of its
+  region:
 
   ====  ===================  ===============================================  ==============================
   copy  net in `gila_hdr`    modules                                          region
@@ -130,6 +134,13 @@ Advance
   ====  ===================  ===============================================  ==============================
 
   The stream inputs (`hdr_stream_in`) take no advance.
+
+  Note that the macro enables of both bank modules and the gates of their
+  row multiplexers come from the issue decision in `hdr_issue_control`,
+  which copy 3 drives, and not from copy 2. That path runs from the east
+  edge to the west end and back to the banks (the short history in
+  column 4) within one cycle. It is timed as an ordinary single-cycle
+  path, with no exception.
 
 Items and bubbles
   The pipeline is an ordinary valid-bit pipeline clocked on advance:

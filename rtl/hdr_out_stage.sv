@@ -52,8 +52,8 @@ module hdr_out_stage (
         end
     end
 
-    // Keep one advance register for each region of its loads, so that no copy spans the
-    // outline. The copies share their next state, and keep stops synthesis from merging them.
+    // Keep one advance register for each region of its loads, so that each copy drives only
+    // its region. The copies share their next state, and keep stops synthesis from merging them.
     // Each resets high with the skid entry empty, so every gated pipeline clock runs during reset.
     for (genvar region = 0; region < 4; region++) begin : gen_advance
         (* keep *)

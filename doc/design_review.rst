@@ -5,6 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in
 it and read only the requirements and the plan. They worked concrete
 cases through it and reported faults they could show. A second reading
 of the plan against the requirements added four more cases (R-1 to R-4).
+A review of the first full pass added R-5 to R-11, and the changes made
+for them were reviewed again by a reader of only the requirements, the
+specification and the change (RV-1 and RV-2).
 Each row gives the failing case, its severity, the fix in the
 specification, and the test or run that covers it. A row whose cover is
 marked *open* has no passing run yet; the README lists it.
@@ -135,6 +138,91 @@ marked *open* has no passing run yet; the README lists it.
        missing rows is ignored.
      - bench run `edges` (frames of 16x1, 16x2, 16x5 and 24x3: first
        rows, first and last columns)
+   * - R-5
+     - A shadow write whose setup cycle meets the falling edge of `rst_n`
+       may load part of its register, because the `pclk` side took the
+       core reset from a reset synchronizer that asserts asynchronously
+       inside its decode.
+     - high
+     - The core's reset state crosses into `pclk` as a level through a
+       two-flop synchronizer reset only by the APB reset. A write is
+       completed whole or answered with `apb_pslverr` and no effect.
+       The minimum `rst_n` became 4 `pclk` and 3 `clk` cycles.
+     - bench run `reset_edges` (shadow and COMMIT writes with setup and
+       access cycles at both edges of `rst_n`, several `pclk` phases,
+       and an access in the first cycle after the release)
+   * - R-6
+     - `apb_penable` was unread: the slave took the setup phase from
+       `psel` alone, so a master holding `psel` between transfers would
+       be misread.
+     - medium
+     - The setup phase is `psel` with `penable` low and the access phase
+       both high; a write takes effect when its access phase completes.
+       The unread-input allow for `apb_penable` is gone.
+     - bench run `apb` (back-to-back transfers with `psel` held high,
+       wait states, a lone setup phase that must change nothing)
+   * - R-7
+     - The write queue's second entry was said to be never used, so its
+       logic would serve nothing and its overflow assertion could never
+       fire.
+     - medium
+     - Kept. A word held back by a read waits one cycle and is written
+       at the edge at which the next word arrives, which then takes the
+       second entry (677 of 8,064 words in the `staggers` run). With the
+       second entry removed, the overflow assertion fires in the first
+       write stall of every queue case.
+     - assertion build on the RTL with ``tests/cases/long_writer_one_entry.patch``
+       applied: `staggers`, `stalls` and `stalls` at stagger 10 each
+       stop with "long write queue overflow" (runs/queue_entry.rst);
+       without the patch all three pass
+   * - R-8
+     - The RTL's assertions ran only in a separate build, once.
+     - low
+     - ``scripts/assertion_sim.sh`` builds the bench with assertions on
+       and runs three queue cases; it is a step of CI.
+     - CI step "assertion simulation"; seen to fail on a broken RTL copy
+   * - R-9
+     - The stall-enable and broadcast figures came from the kit's nominal
+       extraction, about 0.3 ns kinder than sign-off's.
+     - medium
+     - ``scripts/report_broadcast.tcl`` reads sign-off's slow-corner
+       SPEF, judges both groups against zero slack and 0.6 ns, and fails
+       if the constraints hold an exception on them.
+     - own check `broadcast` (route-2 read -0.342 ns and 1.568 ns with
+       sign-off's extraction, against +0.019 ns nominal)
+   * - R-10
+     - The committed pictures did not show where the logic is.
+     - low
+     - ``make unit-picture`` draws the cells coloured by unit.
+     - ``doc/units.png``
+   * - R-11
+     - The flow constraints repeated the functional ones and could
+       drift from them.
+     - low
+     - ``constraints/flow.sdc`` reads ``func.sdc`` and adds only the
+       test inputs and the transition limit.
+     - CI's constraint check of mode flow
+   * - RV-1
+     - The four copies of the stall enable could not meet the stated
+       rule wherever they were placed: at the east edge copy 3 still
+       crosses the core, and placed with their loads `hdr_tready` would
+       reach a flop at the west end.
+     - medium
+     - All four flops are placed beside the skid control at the east
+       edge, and copy 3 crosses the core through placed repeaters with
+       the whole cycle; the specification says so.
+     - own check `broadcast` (slack and transition of every copy at the
+       routed slow corner)
+   * - RV-2
+     - The bank macro enables and row-multiplexer gates come from the
+       issue decision at the west end, driven by copy 3, not copy 2, so
+       that path crosses the core twice in one cycle.
+     - high
+     - The specification states it, and the path is timed as an ordinary
+       single-cycle path with no exception. Moving the advance term of
+       the enables to the banks was not done in this round.
+     - sign-off's setup check at the routed slow corner, and the own
+       check `broadcast` (worst stall-enable path)
 
 Raised and kept
 ---------------

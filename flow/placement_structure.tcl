@@ -143,15 +143,38 @@ foreach register [$block getInsts] {
   $register setLocation {*}[$skid getLocation]
   set net [[$register findITerm Q] getNet]
   lassign [[$register findITerm Q] getAvgXY] found x0 y0
+
+  # Find the copy's loads through single-input buffers and inverters
+  # Synthesis leaves a buffer or an inverter at some module inputs, so the
+  # middle of the real loads is found behind them. The next scan flop's
+  # SCD pin is not a load of the stall enable and stays on the register.
   lassign {0.0 0.0 0} x_sum y_sum count
-  foreach iterm [$net getITerms] {
-    if {[$iterm getInst] eq $register} {
-      continue
+  set scan_loads {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getInst] eq $register} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [$load getMaster]
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        if {$current eq $net} {
+          lappend scan_loads $iterm
+        }
+        continue
+      }
+      if {[regexp {^sg13g2_(buf|inv)_} [$master getName]] && [[$load findITerm [expr {[string match *inv* [$master getName]] ? "Y" : "X"}]] getNet] ne "NULL"} {
+        lappend queue [[$load findITerm [expr {[string match *inv* [$master getName]] ? "Y" : "X"}]] getNet]
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set x_sum [expr {$x_sum + $x}]
+      set y_sum [expr {$y_sum + $y}]
+      incr count
     }
-    lassign [$iterm getAvgXY] found x y
-    set x_sum [expr {$x_sum + $x}]
-    set y_sum [expr {$y_sum + $y}]
-    incr count
   }
   if {$count == 0} {
     continue
@@ -166,9 +189,12 @@ foreach register [$block getInsts] {
   }
 
   # Insert from the far end, each new repeater between the register and the last
+  # The first stands beside the register, so that the flop's weak output
+  # drives no long wire. The register's own net also feeds the next scan
+  # flop, and fanout repair may buffer it.
   set names {}
   set net_name [$net getName]
-  for {set index $repeaters} {$index >= 1} {incr index -1} {
+  for {set index $repeaters} {$index >= 0} {incr index -1} {
     set fraction [expr {double($index) / $repeaters}]
     set x [expr {($x0 + $fraction * ($x1 - $x0)) / double($dbu)}]
     set y [expr {($y0 + $fraction * ($y1 - $y0)) / double($dbu)}]
@@ -176,6 +202,13 @@ foreach register [$block getInsts] {
     set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $repeater_cell -net $net_name \
       -location [list $x $y] -buffer_name $base -net_name $base]]
     lappend names [$buffer getName]
+  }
+  set register_net [[$register findITerm Q] getNet]
+  foreach iterm $scan_loads {
+    if {[$iterm getNet] ne $register_net} {
+      $iterm disconnect
+      $iterm connect $register_net
+    }
   }
   foreach name $names {
     set buffer [$block findInst $name]
@@ -185,10 +218,10 @@ foreach register [$block getInsts] {
       $output setDoNotTouch 1
     }
   }
-  [[$register findITerm Q] getNet] setDoNotTouch 1
+
   incr chains
   puts [format "Stall enable: %s drives %d loads %.0f um away through %d repeaters" \
-    [$register getName] $count $length $repeaters]
+    [$register getName] $count $length [expr {$repeaters + 1}]]
 }
 if {$copies != 4} {
   utl::error FLW 934 "found $copies stall enable registers (u_out_stage/advance_*), expected 4"

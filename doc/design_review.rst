@@ -173,7 +173,7 @@ marked *open* has no passing run yet; the README lists it.
        write stall of every queue case.
      - assertion build on the RTL with ``tests/cases/long_writer_one_entry.patch``
        applied: `staggers`, `stalls` and `stalls` at stagger 10 each
-       stop with "long write queue overflow" (runs/queue_entry.rst);
+       stop with "long write queue overflow" (run record queue-1);
        without the patch all three pass
    * - R-8
      - The RTL's assertions ran only in a separate build, once.

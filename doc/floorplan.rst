@@ -156,29 +156,46 @@ Clock tree
 ----------
 
 The core clock enters at the southwest corner and runs north through the
-15.36 um gap to the west end of the channel, where the trunk starts. The
-trunk is four sg13g2_buf_16, placed by ``flow/clock_trunk.tcl`` at even
-steps of about 540 um along the middle of the channel, up to a tap at
-the middle of the clock sinks (x = 1,648 um). Global routing keeps the
-trunk and the tree's upper levels on Metal4 and Metal5. The tree builder
-starts at the tap and builds the rest with sg13g2_buf_16, a buffer every
-400 um at most and clusters of 8 sinks, the kit's fanout limit.
+15.36 um gap to the channel's southwest corner, where the trunk starts.
+That port wire, about 640 um long and driven by the chip's own buffer,
+is routed at double width on Metal4 and Metal5, because no rows are
+left beside the bank for a repeater. The trunk is four sg13g2_buf_16,
+placed by ``flow/clock_trunk.tcl``: the first in the channel's southwest
+corner and the rest at even steps of about 540 um along the middle of
+the channel, up to a tap at the middle of the clock sinks (x = 1,648
+um). Global routing keeps the trunk and the tree's upper levels on
+Metal4 and Metal5. The tree builder starts at the tap and builds the
+rest with sg13g2_buf_16, a buffer every 600 um at most and clusters of 8
+sinks, the kit's fanout limit.
 
-Three steps before the tree builder keep every branch local, because a
-branch is as deep as its registers are spread, and every other branch is
-then padded to match:
+These steps keep every branch short, because the tree builder pads every
+branch to its deepest one:
 
 - The committed, spare and frame parameter sets are fenced in a band
   across column 4 (``flow/floorplan.tcl``) during placement, as the
   specification places them. The fence is lifted once the cells are
   placed, so that later buffers legalize freely.
-- Each clock gate whose registers span more than 300 um is copied, one
-  copy for each group of registers, with the same enable, test enable
-  and clock. The 40 gates of ``clk`` become about 200, each moved to the
-  middle of its registers.
+- Before fanout repair (``flow/placement_structure.tcl``), each clock
+  gate whose registers span more than 300 um, or that clocks more than
+  64 registers, is copied, one copy for each group, with the same
+  enable, test enable and clock, and each gate is moved to the middle of
+  its registers. The 40 gates of ``clk`` become about 230. Because the
+  copies exist before fanout repair, the enables and the scan enable are
+  buffered for every copy.
+- Each clock gate gets an sg13g2_buf_16 root buffer beside its output,
+  so that the gate's drive-1 output never drives the wire to the root of
+  its branch.
 - The ungated registers, spread over the whole die, are fed through
-  regional sg13g2_buf_4 buffers, which the tree builder balances like
+  regional sg13g2_buf_16 buffers, which the tree builder balances like
   clock gates.
+- After the tree is built, the delay buffers that the tree builder puts
+  in front of each SRAM are cut until the SRAM's clock arrives about
+  0.2 ns before the registers' median, and any clock net over the fanout
+  limit of 8 gets one more level (``flow/cts_repair.tcl``).
+
+The derivation of these steps, with the breakdown of the latest clock
+path of the earlier tree, is in the run record of clock-bd and cts-7 to
+cts-22.
 
 The APB clock enters in the strip. Its tree starts from a buffer placed
 at the middle of its registers above the south history bank, because the

@@ -44,7 +44,8 @@
       "+test=edges +seed=1",
       "+test=bubble +seed=1",
       "+test=apb +seed=1",
-      "+test=drain +seed=1"
+      "+test=drain +seed=1",
+      "+test=reset_edges +seed=1"
     ]
   },
   "spec": "doc/spec.rst",

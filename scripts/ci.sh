@@ -25,6 +25,10 @@ step() {
 step "signoff lock, design, bench, coverage and mutants" \
     signoff run signoff/gila_hdr.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/function
 
+# Run short bench cases with the RTL's assertions on
+step "assertion simulation" \
+    scripts/assertion_sim.sh rtl build/ci/assertion_sim
+
 # Take the flow to global placement and check it
 step "flow to placement with floorplan, constraint and early sign-off checks" \
     scripts/ci_flow.sh

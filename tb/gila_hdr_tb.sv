@@ -41,6 +41,12 @@ module gila_hdr_tb;
     logic row_end;
   } beat_t;
 
+  typedef struct packed {
+    logic write;
+    logic [11:0] address;
+    logic [31:0] data;
+  } bus_request_t;
+
   // Pseudo-random source of the bench, independent of $urandom
   class random_source;
     longint unsigned state;
@@ -107,6 +113,8 @@ module gila_hdr_tb;
     longint long_error_cycle = 0;
     int short_beats_sent = 0;
     bit short_done = 0;
+    bit switch_check = 0;
+    hdr_params_t previous_params;
   endclass
 
   class segment;
@@ -128,6 +136,8 @@ module gila_hdr_tb;
     int last_width;
     bit measure;
     hdr_frame_t pixels;
+    bit switch_check;
+    logic [19:0] previous_first;
   endclass
 
   // Ports
@@ -202,15 +212,28 @@ module gila_hdr_tb;
   int seed = 1;
   real clk_period = 11.764;
   real pclk_period = 20.0;
-  real rst_min_ns = 60.0;
+  real rst_min_ns = 80.0;
   real preset_min_ns = 71.0;
+  real sample_margin_ns = 0.1;
   int segments = 16;
 
   // Shared state
   event clk_strobe;
   event pclk_strobe;
   event apb_done;
+  event bus_completed;
+  bit bus_setup = 0;
+  bit bus_waiting = 0;
+  bit setup_cut_allowed = 0;
+  logic [11:0] bus_address;
+  logic bus_write;
+  logic [31:0] bus_wdata;
+  int bus_waits = 0;
+  logic [31:0] bus_rdata;
+  bit bus_error;
+  bit bus_aborted;
   longint cycle = 0;
+  real last_clk_fall = 0.0;
   bit failed = 0;
   longint last_activity = 0;
   longint watchdog_cycles = 400000;
@@ -272,9 +295,27 @@ module gila_hdr_tb;
   int reset_low_strobes = 0;
   int preset_low_strobes = 0;
 
+  // Sustained-run record
+  bit record_enabled = 0;
+  bit record_printed = 0;
+  int record_stagger = -1;
+  longint tready_low_cycles = 0;
+  longint held_cycles = 0;
+  longint pixels_checked = 0;
+  longint pixels_launched = 0;
+  longint pixels_lost = 0;
+  longint pixels_repeated = 0;
+  longint pixels_wrong = 0;
+  longint first_pixel_cycles[$];
+  string frame_params[$];
+  logic [41:0] last_taken;
+  bit last_taken_valid = 0;
+
   // Finish
   // Stop the calling process too, because $finish only ends the run after this time step
   task automatic fail(string message);
+    if (!failed)
+      print_record();
     if (!failed)
       $display("BENCH FAIL %s (cycle %0d, %0t)", message, cycle, $realtime);
     failed = 1;
@@ -327,6 +368,9 @@ module gila_hdr_tb;
   always @(posedge clk)
     cycle <= cycle + 1;
 
+  always @(negedge clk)
+    last_clk_fall = $realtime;
+
   // Output stalls
   always @(negedge clk)
     hdr_tready <= !output_held && ((stall_per_mille == 0) || !stall_random.chance(stall_per_mille));
@@ -342,12 +386,78 @@ module gila_hdr_tb;
     end
   end
 
-  // Compare one output beat with the model
-  task automatic check_beat();
+  // Expected beat at a position of a frame, hdr_tlast on top
+  function automatic logic [40:0] expected_beat(frame_expect frame, int index, int row, int column);
     int row_width;
-    logic [19:0] expect_low;
-    logic [19:0] expect_high;
-    bit expect_last;
+    row_width = (row == frame.rows - 1) ? frame.last_width : frame.width;
+    return {column + 2 == row_width, frame.pixels[index + 1], frame.pixels[index]};
+  endfunction
+
+  // Move to the next beat of a frame and tell whether the frame has ended
+  function automatic bit step_position(frame_expect frame, inout int index, inout int row,
+                                       inout int column);
+    int row_width;
+    row_width = (row == frame.rows - 1) ? frame.last_width : frame.width;
+    index += 2;
+    column += 2;
+    if (column == row_width) begin
+      row++;
+      column = 0;
+    end
+    return row == frame.rows;
+  endfunction
+
+  // Pixels that were expected but have not come out
+  function automatic longint pixels_owed();
+    longint owed;
+    owed = 0;
+    if (current_frame != null)
+      owed += longint'(current_frame.pixels.size() - out_index);
+    foreach (expected[i])
+      owed += longint'(expected[i].pixels.size());
+    return owed;
+  endfunction
+
+  // Sustained-run record on one line
+  function automatic void print_record();
+    string first;
+    string params;
+    if (!record_enabled || record_printed)
+      return;
+    record_printed = 1;
+    first = "";
+    params = "";
+    foreach (first_pixel_cycles[f]) begin
+      first = {first, (f > 0) ? "," : "", $sformatf("%0d", first_pixel_cycles[f])};
+      params = {params, (f > 0) ? "," : "", frame_params[f]};
+    end
+    $display("SUSTAINED seed=%0d stagger=%0d cycles=%0d tready_low=%0d held=%0d pixels=%0d expected=%0d lost=%0d repeated=%0d wrong=%0d frames=%0d first=%s params=%s",
+             seed, record_stagger, cycle, tready_low_cycles, held_cycles, pixels_checked,
+             pixels_launched, pixels_lost + pixels_owed(), pixels_repeated, pixels_wrong,
+             first_pixel_cycles.size(), first, params);
+  endfunction
+
+  // Compare one output beat with the model
+  // In the sustained run a repeated beat or a gap in a frame is counted and the check goes on.
+  task automatic check_beat();
+    logic [40:0] beat;
+    logic [40:0] wanted;
+
+    beat = {hdr_tlast, hdr_tdata};
+    if (record_enabled && last_taken_valid && {hdr_tuser, beat} == last_taken &&
+        !(current_frame != null && !hdr_tuser &&
+          beat == expected_beat(current_frame, out_index, out_row, out_column))) begin
+      pixels_repeated += 2;
+      return;
+    end
+
+    if (current_frame != null && hdr_tuser) begin
+      if (!record_enabled)
+        fail($sformatf("frame %s:%0d row %0d column %0d hdr_tuser inside the frame",
+                       current_frame.name, current_frame.index, out_row, out_column));
+      pixels_lost += longint'(current_frame.pixels.size() - out_index);
+      current_frame = null;
+    end
 
     if (current_frame == null) begin
       if (!hdr_tuser)
@@ -358,25 +468,50 @@ module gila_hdr_tb;
       out_index = 0;
       out_row = 0;
       out_column = 0;
-    end else if (hdr_tuser) begin
-      fail($sformatf("frame %s:%0d row %0d column %0d hdr_tuser inside the frame",
-                     current_frame.name, current_frame.index, out_row, out_column));
+      if (record_enabled) begin
+        first_pixel_cycles.push_back(cycle);
+        if (hdr_tdata[19:0] == current_frame.pixels[0])
+          frame_params.push_back("own");
+        else if (current_frame.switch_check && hdr_tdata[19:0] == current_frame.previous_first)
+          frame_params.push_back("previous");
+        else
+          frame_params.push_back("neither");
+      end
     end
 
-    row_width = (out_row == current_frame.rows - 1) ? current_frame.last_width : current_frame.width;
-    expect_low = current_frame.pixels[out_index];
-    expect_high = current_frame.pixels[out_index + 1];
-    expect_last = (out_column + 2 == row_width);
-    if (hdr_tdata[19:0] != expect_low)
+    wanted = expected_beat(current_frame, out_index, out_row, out_column);
+    if (record_enabled && beat != wanted) begin
+      int index;
+      int row;
+      int column;
+      index = out_index;
+      row = out_row;
+      column = out_column;
+      for (int skip = 1; skip <= 64; skip++) begin
+        if (step_position(current_frame, index, row, column))
+          break;
+        if (beat == expected_beat(current_frame, index, row, column)) begin
+          pixels_lost += 2 * skip;
+          out_index = index;
+          out_row = row;
+          out_column = column;
+          wanted = beat;
+          break;
+        end
+      end
+      if (beat != wanted)
+        pixels_wrong += (beat[19:0] != wanted[19:0]) + (beat[39:20] != wanted[39:20]);
+    end
+    if (beat[19:0] != wanted[19:0])
       fail($sformatf("frame %s:%0d row %0d column %0d expected %0d got %0d", current_frame.name,
-                     current_frame.index, out_row, out_column, expect_low, hdr_tdata[19:0]));
-    if (hdr_tdata[39:20] != expect_high)
+                     current_frame.index, out_row, out_column, wanted[19:0], beat[19:0]));
+    if (beat[39:20] != wanted[39:20])
       fail($sformatf("frame %s:%0d row %0d column %0d expected %0d got %0d", current_frame.name,
-                     current_frame.index, out_row, out_column + 1, expect_high, hdr_tdata[39:20]));
-    if (hdr_tlast != expect_last)
+                     current_frame.index, out_row, out_column + 1, wanted[39:20], beat[39:20]));
+    if (beat[40] != wanted[40])
       fail($sformatf("frame %s:%0d row %0d column %0d hdr_tlast %0d, expected %0d",
-                     current_frame.name, current_frame.index, out_row, out_column, hdr_tlast,
-                     expect_last));
+                     current_frame.name, current_frame.index, out_row, out_column, beat[40],
+                     wanted[40]));
 
     if (current_frame.measure) begin
       if (measure_first_cycle < 0)
@@ -397,17 +532,14 @@ module gila_hdr_tb;
     end
 
     beats_checked++;
-    out_index += 2;
-    out_column += 2;
-    if (expect_last) begin
-      out_row++;
-      out_column = 0;
-      if (out_row == current_frame.rows) begin
-        frames_checked++;
-        $display("frame %s:%0d out, %0d rows, cycle %0d", current_frame.name, current_frame.index,
-                 current_frame.rows, cycle);
-        current_frame = null;
-      end
+    pixels_checked += 2;
+    last_taken = {hdr_tuser, beat};
+    last_taken_valid = 1;
+    if (step_position(current_frame, out_index, out_row, out_column)) begin
+      frames_checked++;
+      $display("frame %s:%0d out, %0d rows, cycle %0d", current_frame.name, current_frame.index,
+               current_frame.rows, cycle);
+      current_frame = null;
     end
   endtask
 
@@ -427,6 +559,11 @@ module gila_hdr_tb;
 
       if ((lexp_tvalid && lexp_tready) || (sexp_tvalid && sexp_tready) || (hdr_tvalid && hdr_tready))
         last_activity = cycle;
+
+      if (record_enabled) begin
+        tready_low_cycles += longint'(!hdr_tready);
+        held_cycles += longint'(hdr_tvalid && !hdr_tready);
+      end
 
       if (monitor_enabled) begin
         if (previous_stalled && (!hdr_tvalid || {hdr_tdata, hdr_tuser, hdr_tlast} != previous_output))
@@ -468,6 +605,63 @@ module gila_hdr_tb;
     end
   end
 
+  // APB protocol checker
+  // The master takes each transfer's outcome from here, so apb_pready, apb_prdata and
+  // apb_pslverr are sampled in access cycles alone.
+  initial begin
+    forever begin
+      @(pclk_strobe);
+      if (apb_penable && !apb_psel)
+        fail("APB: apb_penable high without apb_psel");
+      if (apb_psel && !apb_penable) begin
+        if (bus_waiting)
+          fail("APB: access phase left before apb_pready");
+        if (bus_setup && !setup_cut_allowed)
+          fail("APB: setup phase longer than one cycle");
+        bus_setup = 1;
+        bus_address = apb_paddr;
+        bus_write = apb_pwrite;
+        bus_wdata = apb_pwdata;
+        bus_waits = 0;
+      end else if (apb_psel && apb_penable) begin
+        if (!bus_setup && !bus_waiting)
+          fail("APB: access phase with no setup phase");
+        if (apb_paddr != bus_address || apb_pwrite != bus_write ||
+            (bus_write && apb_pwdata != bus_wdata))
+          fail("APB: address, direction or write data changed after the setup phase");
+        bus_setup = 0;
+        if (!presetn) begin
+          bus_waiting = 0;
+          bus_aborted = 1;
+          bus_rdata = '0;
+          bus_error = 0;
+          ->bus_completed;
+        end else if ($isunknown(apb_pready)) begin
+          fail("APB: apb_pready unknown in an access cycle");
+        end else if (apb_pready) begin
+          if ($isunknown(apb_pslverr) || (!bus_write && $isunknown(apb_prdata)))
+            fail("APB: apb_pslverr or apb_prdata unknown when the transfer ends");
+          bus_waiting = 0;
+          bus_aborted = 0;
+          bus_rdata = bus_write ? '0 : apb_prdata;
+          bus_error = apb_pslverr;
+          ->bus_completed;
+        end else begin
+          bus_waiting = 1;
+          bus_waits++;
+          if (bus_waits > 400)
+            fail($sformatf("apb_pready low for 400 cycles at address %h", bus_address));
+        end
+      end else begin
+        if (bus_setup && !setup_cut_allowed)
+          fail("APB: setup phase with no access phase");
+        if (bus_waiting)
+          fail("APB: access phase left before apb_pready");
+        bus_setup = 0;
+      end
+    end
+  end
+
   // APB master
   // Background accesses also wait while a scenario has paused them
   task automatic apb_acquire(bit background = 0);
@@ -480,9 +674,11 @@ module gila_hdr_tb;
     apb_lock = 0;
   endtask
 
-  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
-                              output logic [31:0] rdata, output bit error, output int waits,
-                              output bit aborted);
+  // One transfer from its setup phase to the rising edge that ends it. apb_psel stays high, so
+  // that the next call makes a back-to-back transfer.
+  task automatic apb_phases(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit error, output int waits,
+                            output bit aborted);
     @(negedge pclk);
     apb_psel = 1;
     apb_penable = 0;
@@ -491,32 +687,72 @@ module gila_hdr_tb;
     apb_pwdata = wdata;
     @(negedge pclk);
     apb_penable = 1;
-    waits = 0;
-    aborted = 0;
-    rdata = '0;
-    error = 0;
-    forever begin
-      @(pclk_strobe);
-      if (!presetn) begin
-        aborted = 1;
-        break;
-      end
-      if (apb_pready)
-        break;
-      waits++;
-      if (waits > 400)
-        fail($sformatf("apb_pready low for 400 cycles at address %h", address));
-    end
+    @(bus_completed);
+    rdata = bus_rdata;
+    error = bus_error;
+    waits = bus_waits;
+    aborted = bus_aborted;
     if (!aborted) begin
-      rdata = apb_prdata;
-      error = apb_pslverr;
       @(posedge pclk);
       last_activity = cycle;
       ->apb_done;
     end
+  endtask
+
+  task automatic apb_idle();
     @(negedge pclk);
     apb_psel = 0;
     apb_penable = 0;
+  endtask
+
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output bit error, output int waits,
+                              output bit aborted);
+    apb_phases(write, address, wdata, rdata, error, waits, aborted);
+    apb_idle();
+  endtask
+
+  // Transfers back to back with apb_psel high between them
+  task automatic apb_burst(input bus_request_t requests[$], output logic [31:0] rdata[$],
+                           output bit errors[$], output int waits[$]);
+    apb_acquire();
+    rdata.delete();
+    errors.delete();
+    waits.delete();
+    foreach (requests[i]) begin
+      logic [31:0] data;
+      bit error;
+      int wait_count;
+      bit aborted;
+      apb_phases(requests[i].write, requests[i].address, requests[i].data, data, error, wait_count,
+                 aborted);
+      if (aborted)
+        fail($sformatf("back-to-back transfer %0d cut by presetn", i));
+      rdata.push_back(data);
+      errors.push_back(error);
+      waits.push_back(wait_count);
+    end
+    apb_idle();
+    apb_release();
+  endtask
+
+  // Setup phase held for a number of cycles and then dropped with no access phase
+  task automatic apb_setup_alone(bit write, logic [11:0] address, logic [31:0] wdata, int cycles);
+    apb_acquire();
+    setup_cut_allowed = 1;
+    @(negedge pclk);
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = wdata;
+    repeat (cycles)
+      @(negedge pclk);
+    apb_psel = 0;
+    repeat (2)
+      @(negedge pclk);
+    setup_cut_allowed = 0;
+    apb_release();
   endtask
 
   task automatic reg_write(input logic [11:0] address, input logic [31:0] data, output bit error,
@@ -1105,6 +1341,13 @@ module gila_hdr_tb;
     short_finished = 1;
   endtask
 
+  // First output pixel of a frame under a parameter set
+  function automatic logic [19:0] first_pixel(hdr_params_t p, frame_plan plan);
+    hdr_frame_t row;
+    row = merge_frame(p, segments, plan.width, 1, plan.width, plan.long_raw, plan.short_raw);
+    return row[0];
+  endfunction
+
   // Queue the model output of a frame whose token was just taken
   task automatic launch(frame_plan plan, segment seg);
     frame_expect item;
@@ -1120,6 +1363,11 @@ module gila_hdr_tb;
     item.measure = plan.measure;
     item.pixels = merge_frame(committed_mirror, segments, plan.width, plan.expect_rows,
                               plan.expect_last_width, plan.long_raw, plan.short_raw);
+    item.switch_check = plan.switch_check;
+    if (plan.switch_check)
+      item.previous_first = first_pixel(plan.previous_params, plan);
+    if (record_enabled)
+      pixels_launched += longint'(item.pixels.size());
     expected.push_back(item);
   endtask
 
@@ -1392,16 +1640,50 @@ module gila_hdr_tb;
   task automatic test_stalls();
     segment seg;
     int stagger;
+    hdr_params_t previous;
     stagger = (seed % 2 == 1) ? 5 : 13;
+    if ($value$plusargs("stagger=%d", stagger))
+      $display("stagger %0d from the command line", stagger);
     seg = new_segment("stalls", stagger, 300, 126);
     for (int f = 0; f < 4; f++)
       seg.frames.push_back(new_frame(320, 48));
     seg.frames[1].blank_cycles = 300;
     seg.frames[2].blank_cycles = 150;
     seg.frames[3].blank_cycles = 0;
+
+    // Give each frame a set that changes its first pixel against the set before it
+    previous = default_params(segments);
+    foreach (seg.frames[f]) begin
+      int draws;
+      draws = 0;
+      while (first_pixel(seg.frames[f].params, seg.frames[f]) ==
+             first_pixel(previous, seg.frames[f])) begin
+        seg.frames[f].params = random_params(320, 48);
+        draws++;
+        if (draws > 20)
+          fail($sformatf("bench: no set found that changes the first pixel of frame %0d", f));
+      end
+      seg.frames[f].switch_check = 1;
+      seg.frames[f].previous_params = previous;
+      previous = seg.frames[f].params;
+    end
+
+    record_enabled = 1;
+    record_stagger = stagger;
     run_segment(seg);
     $display("longest sexp_tready low run %0d cycles, lexp_tready low in rows %0d cycles",
              sexp_low_max, long_mid_row_stalls);
+    print_record();
+    if (pixels_lost + pixels_owed() != 0 || pixels_repeated != 0 || pixels_wrong != 0 ||
+        pixels_checked != pixels_launched)
+      fail($sformatf("%0d pixels lost, %0d repeated, %0d wrong, %0d of %0d checked",
+                     pixels_lost + pixels_owed(), pixels_repeated, pixels_wrong, pixels_checked,
+                     pixels_launched));
+    foreach (frame_params[f])
+      if (frame_params[f] != "own")
+        fail($sformatf("frame %0d did not use its own parameters from its first pixel", f));
+    if (frame_params.size() != seg.frames.size())
+      fail($sformatf("%0d of %0d frames came out", frame_params.size(), seg.frames.size()));
   endtask
 
   // Full-width rows at full rate for the throughput figure
@@ -2075,6 +2357,106 @@ module gila_hdr_tb;
                   "after unmapped writes");
     shadow_mirror = image;
 
+    // Setup phases with no access phase change nothing
+    for (int cycles = 1; cycles <= 3; cycles++) begin
+      string what;
+      what = $sformatf("after a lone setup phase of %0d cycles", cycles);
+      apb_setup_alone(1, REG_RATIO, ~register_value(image, REG_RATIO), cycles);
+      expect_read(REG_RATIO, register_value(image, REG_RATIO), {"RATIO ", what});
+      apb_setup_alone(1, REG_NOISE_BASE + 12'h014,
+                      ~register_value(image, REG_NOISE_BASE + 12'h014), cycles);
+      expect_read(REG_NOISE_BASE + 12'h014, register_value(image, REG_NOISE_BASE + 12'h014),
+                  {"NOISE_Y[1] ", what});
+      apb_setup_alone(1, REG_COMMIT, 32'd1, cycles);
+      expect_read(REG_COMMIT, 32'd0, {"COMMIT ", what});
+      apb_setup_alone(0, REG_ID, '0, cycles);
+      expect_read(REG_ID, ID_VALUE, {"ID ", what});
+    end
+    repeat (20)
+      @(negedge pclk);
+    expect_read(REG_COMMIT, 32'd0, "COMMIT after lone setup phases");
+    for (int n = 0; n < shadow_count(); n++)
+      expect_read(shadow_address(n), register_value(image, shadow_address(n)),
+                  "after lone setup phases");
+
+    // Mixed reads and writes back to back
+    begin
+      bus_request_t requests[$];
+      logic [31:0] wanted[$];
+      bit wanted_error[$];
+      logic [31:0] rdata[$];
+      bit errors[$];
+      int waits_seen[$];
+      int reads;
+      int writes;
+      while (requests.size() < 48) begin
+        bus_request_t request;
+        int pick;
+        logic [11:0] address;
+        pick = data_random.range(0, 9);
+        request.write = 0;
+        request.data = '0;
+        if (pick < 4) begin
+          address = shadow_address(data_random.range(0, shadow_count() - 1));
+          request.address = address;
+          wanted.push_back(register_value(image, address));
+          wanted_error.push_back(0);
+        end else if (pick < 7) begin
+          do
+            address = shadow_address(data_random.range(2, shadow_count() - 1));
+          while (address == REG_BLACK_LONG || address == REG_NOISE_BASE);
+          request.write = 1;
+          request.address = address;
+          request.data = data_random.next();
+          set_register(image, address, request.data);
+          wanted.push_back('0);
+          wanted_error.push_back(0);
+          if (pick == 6) begin
+            requests.push_back(request);
+            request.write = 0;
+            request.data = '0;
+            wanted.push_back(register_value(image, address));
+            wanted_error.push_back(0);
+          end
+        end else if (pick == 7) begin
+          request.address = REG_ID;
+          wanted.push_back(ID_VALUE);
+          wanted_error.push_back(0);
+        end else if (pick == 8) begin
+          request.address = REG_CONFIG;
+          wanted.push_back(32'(segments));
+          wanted_error.push_back(0);
+        end else begin
+          request.write = data_random.chance(500);
+          request.address = 12'h030 + 12'(4 * data_random.range(0, 50));
+          request.data = data_random.next();
+          wanted.push_back('0);
+          wanted_error.push_back(1);
+        end
+        requests.push_back(request);
+      end
+      apb_burst(requests, rdata, errors, waits_seen);
+      reads = 0;
+      writes = 0;
+      foreach (requests[i]) begin
+        if (waits_seen[i] != 0 || errors[i] != wanted_error[i] ||
+            (!requests[i].write && rdata[i] != wanted[i]))
+          fail($sformatf("back-to-back %s %0d at %h: %h pslverr %0d waits %0d, expected %h pslverr %0d",
+                         requests[i].write ? string'("write") : string'("read"), i,
+                         requests[i].address, rdata[i], errors[i], waits_seen[i], wanted[i],
+                         wanted_error[i]));
+        if (requests[i].write)
+          writes++;
+        else
+          reads++;
+      end
+      $display("back to back: %0d reads and %0d writes with apb_psel held high", reads, writes);
+      for (int n = 0; n < shadow_count(); n++)
+        expect_read(shadow_address(n), register_value(image, shadow_address(n)),
+                    "after back-to-back transfers");
+      shadow_mirror = image;
+    end
+
     // Accesses during a handshake
     bound = 7 + int'($ceil(11.0 * clk_period / pclk_period));
     write_ok(REG_COMMIT, 32'd1);
@@ -2089,6 +2471,37 @@ module gila_hdr_tb;
       fail($sformatf("shadow write during a handshake: pslverr %0d, %0d waits", error, waits));
     set_register(shadow_mirror, REG_SAT_KNEE, 32'd1000);
     expect_read(REG_SAT_KNEE, 32'd1000, "SAT_KNEE after waiting");
+
+    // Back to back through the commit wait
+    begin
+      bus_request_t requests[$];
+      logic [31:0] rdata[$];
+      bit errors[$];
+      int waits_seen[$];
+      int wait_low[$];
+      int wait_high[$];
+      requests = '{{1'b1, REG_RATIO, 32'h0000_2345}, {1'b1, REG_COMMIT, 32'd1},
+                   {1'b0, REG_RATIO, 32'd0}, {1'b1, REG_SAT_GAIN, 32'h0000_0321},
+                   {1'b0, REG_SAT_GAIN, 32'd0}, {1'b0, REG_COMMIT, 32'd0},
+                   {1'b1, REG_COMMIT, 32'd1}, {1'b1, REG_COMMIT, 32'd1},
+                   {1'b0, REG_ID, 32'd0}};
+      wait_low = '{0, 0, 0, 1, 0, 0, 0, 1, 0};
+      wait_high = '{0, 0, 0, bound, 0, 0, 0, bound, 0};
+      apb_burst(requests, rdata, errors, waits_seen);
+      foreach (requests[i])
+        if (errors[i] || waits_seen[i] < wait_low[i] || waits_seen[i] > wait_high[i])
+          fail($sformatf("transfer %0d through the commit wait (%h): pslverr %0d, %0d waits",
+                         i, requests[i].address, errors[i], waits_seen[i]));
+      if (rdata[2] != 32'h0000_2345 || rdata[4] != 32'h0000_0321 || rdata[5][0] ||
+          rdata[8] != ID_VALUE)
+        fail($sformatf("reads through the commit wait: RATIO %h, SAT_GAIN %h, COMMIT %h, ID %h",
+                       rdata[2], rdata[4], rdata[5], rdata[8]));
+      $display("back to back through the commit wait: %0d and %0d wait cycles", waits_seen[3],
+               waits_seen[7]);
+      set_register(shadow_mirror, REG_RATIO, 32'h0000_2345);
+      set_register(shadow_mirror, REG_SAT_GAIN, 32'h0000_0321);
+      wait_commit_idle();
+    end
 
     // Two commits before a frame start: the later one is used
     begin
@@ -2145,6 +2558,348 @@ module gila_hdr_tb;
     test_mode = 0;
   endtask
 
+  // Core reset with the bench's own bookkeeping
+  task automatic assert_core_reset();
+    rst_n = 0;
+    reset_generation++;
+    committed_mirror = default_params(segments);
+  endtask
+
+  task automatic wait_commit_idle();
+    logic [31:0] data;
+    bit error;
+    int waits;
+    for (int poll = 0; poll < 100; poll++) begin
+      reg_read(REG_COMMIT, data, error, waits);
+      if (!data[0])
+        return;
+    end
+    fail("COMMIT.BUSY set for 100 reads");
+  endtask
+
+  function automatic logic [31:0] field_mask(logic [11:0] address);
+    if (address >= REG_NOISE_BASE || address == REG_RATIO || address == REG_SAT_GAIN ||
+        address == REG_MOTION_GAIN)
+      return 32'h0000_FFFF;
+    return 32'h0000_0FFF;
+  endfunction
+
+  // One small frame on the committed set
+  task automatic check_committed_set(string name);
+    segment seg;
+    seg = new_segment(name, 1, 0, 0);
+    seg.frames.push_back(new_frame(16, 2));
+    seg.frames[0].commit = 0;
+    seg.frames[0].params = committed_mirror;
+    random_scene(seg.frames[0]);
+    run_segment(seg);
+  endtask
+
+  // Rising pclk edges after an event, up to and including an edge
+  function automatic int edges_after(real event_time, real edge_time);
+    return int'($ceil((edge_time - event_time) / pclk_period));
+  endfunction
+
+  // Whether the first pclk edge after an event, or one at the same time, lies within the
+  // sampling margin
+  function automatic bit edge_near(real event_time, real edge_time);
+    real gap;
+    gap = edge_time - event_time;
+    gap = gap - pclk_period * $floor(gap / pclk_period + 0.5);
+    return gap < sample_margin_ns && gap > -0.001;
+  endfunction
+
+  // Outcome of a shadow or COMMIT write from the edge that closes its setup phase: 0 taken,
+  // 1 refused, 2 either. A pclk edge close to the event may or may not sample it, so the
+  // boundary moves by one edge and both outcomes are allowed there.
+  function automatic int write_outcome(real setup_edge, real fall_time, real release_time);
+    int count;
+    if (setup_edge > release_time) begin
+      count = edges_after(release_time, setup_edge);
+      if (edge_near(release_time, setup_edge) && (count == 2 || count == 3))
+        return 2;
+      return (count <= 2) ? 1 : 0;
+    end
+    if (setup_edge > fall_time) begin
+      count = edges_after(fall_time, setup_edge);
+      if (edge_near(fall_time, setup_edge) && (count == 2 || count == 3))
+        return 2;
+      return (count <= 2) ? 0 : 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic string edge_name(real setup_edge, real fall_time, real release_time);
+    if (setup_edge > release_time)
+      return $sformatf("edge %0d after the core's release", edges_after(release_time, setup_edge));
+    if (setup_edge > fall_time)
+      return $sformatf("edge %0d after the fall", edges_after(fall_time, setup_edge));
+    return "an edge before the fall";
+  endfunction
+
+  // Core reset of the minimum length with its fall at a given time; gives the time at which
+  // the core's reset synchronizer releases
+  task automatic timed_core_reset(real fall_time, output real release_time);
+    #(fall_time - $realtime);
+    assert_core_reset();
+    #(rst_min_ns);
+    rst_n = 1;
+    repeat (2)
+      @(posedge clk);
+    release_time = $realtime;
+  endtask
+
+  // Read back a write judged against a reset, and check it against the mirror
+  task automatic check_reset_write(string what, bit commit, logic [11:0] address,
+                                   logic [31:0] old_value, logic [31:0] new_value, bit error,
+                                   bit after_release);
+    logic [31:0] data;
+    bit read_error;
+    int waits;
+    wait_core_ready();
+    if (commit) begin
+      wait_commit_idle();
+      repeat (4)
+        @(negedge pclk);
+      reg_read(REG_COMMIT, data, read_error, waits);
+      if (error && data != 32'd0)
+        fail($sformatf("%s: refused with pslverr, but COMMIT reads %h", what, data));
+      if (!error && !after_release && data != 32'd0)
+        fail($sformatf("%s: COMMIT reads %h, but rst_n must abort this commit", what, data));
+      if (!error && after_release && data != 32'd2)
+        fail($sformatf("%s: taken, but COMMIT reads %h", what, data));
+      $display("%s: pslverr %0d, COMMIT %h", what, error, data);
+      if (data[1]) begin
+        committed_mirror = shadow_mirror;
+        check_committed_set($sformatf("reset_edge%0d", reset_generation));
+      end
+    end else begin
+      reg_read(address, data, read_error, waits);
+      if (data != old_value && data != new_value)
+        fail($sformatf("%s: register holds %h, neither %h before nor %h written", what, data,
+                       old_value, new_value));
+      if (error && data != old_value)
+        fail($sformatf("%s: refused with pslverr, but the register changed to %h", what, data));
+      if (!error && data != new_value)
+        fail($sformatf("%s: taken, but the register holds %h", what, data));
+      $display("%s: pslverr %0d, register %s", what, error,
+               error ? string'("unchanged") : string'("written"));
+      if (!error)
+        set_register(shadow_mirror, address, new_value);
+    end
+  endtask
+
+  // A shadow or COMMIT write against an edge of rst_n. The edge is placed on a falling edge of
+  // clk inside a window of one pclk cycle, so the window also sets the phase of pclk against
+  // clk. That cycle is the write's access cycle (place 1), its setup cycle (place 0), or a cycle
+  // before the setup cycle (place -1 and lower).
+  task automatic reset_edge_case(bit rising, int place, int window, bit commit,
+                                 logic [11:0] address);
+    real window_ns;
+    real cycle_start;
+    real setup_edge;
+    real target;
+    real edge_time;
+    real fall_time;
+    real release_time;
+    int outcome;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    int waits;
+    string cycle_name;
+    string what;
+
+    wait_core_ready();
+    wait_commit_idle();
+    if (commit)
+      address = REG_COMMIT;
+    old_value = commit ? 32'd0 : register_value(shadow_mirror, address);
+    new_value = commit ? 32'd1 : old_value ^ field_mask(address);
+    window_ns = pclk_period / 5.0;
+
+    // Find a clk falling edge in the window, far enough ahead for the whole reset
+    apb_acquire();
+    forever begin
+      @(posedge pclk);
+      cycle_start = $realtime + real'(5 - ((place < 0) ? place : 0)) * pclk_period;
+      target = cycle_start + real'(place) * pclk_period + window_ns * real'(window);
+      edge_time = last_clk_fall;
+      while (edge_time < target)
+        edge_time += clk_period;
+      if (edge_time < target + window_ns)
+        break;
+    end
+    fall_time = rising ? edge_time - rst_min_ns : edge_time;
+    setup_edge = cycle_start + pclk_period;
+
+    fork
+      timed_core_reset(fall_time, release_time);
+      begin
+        #(cycle_start - $realtime);
+        apb_transfer(1, address, new_value, data, error, waits, aborted);
+      end
+    join
+    apb_release();
+
+    if (place == 1)
+      cycle_name = "access cycle";
+    else if (place == 0)
+      cycle_name = "setup cycle";
+    else
+      cycle_name = $sformatf("cycle %0d before the setup cycle", -place);
+    what = $sformatf("rst_n %s %0.3f ns into the %s, %s write, setup closes on %s",
+                     rising ? "rises" : "falls",
+                     edge_time - cycle_start - real'(place) * pclk_period, cycle_name,
+                     commit ? "COMMIT" : $sformatf("%h", address),
+                     edge_name(setup_edge, fall_time, release_time));
+    if (aborted || waits != 0)
+      fail($sformatf("%s: %0d waits, cut %0d", what, waits, aborted));
+    outcome = write_outcome(setup_edge, fall_time, release_time);
+    if (outcome != 2 && error != outcome[0])
+      fail($sformatf("%s: pslverr %0d, expected %0d", what, error, outcome[0]));
+    check_reset_write(what, commit, address, old_value, new_value, error,
+                      setup_edge > release_time);
+  endtask
+
+  // A shadow write that waits for a handshake when rst_n falls
+  task automatic reset_wait_case(int delay, logic [11:0] address);
+    real commit_end;
+    real fall_time;
+    real release_time;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    int waits;
+    string what;
+
+    wait_core_ready();
+    wait_commit_idle();
+    old_value = register_value(shadow_mirror, address);
+    new_value = old_value ^ field_mask(address);
+    apb_acquire();
+    apb_transfer(1, REG_COMMIT, 32'd1, data, error, waits, aborted);
+    if (error || waits != 0)
+      fail("commit before a waiting write refused");
+    commit_end = $realtime;
+    fall_time = last_clk_fall + clk_period * real'(2 + 2 * delay);
+    fork
+      timed_core_reset(fall_time, release_time);
+      apb_transfer(1, address, new_value, data, error, waits, aborted);
+    join
+    apb_release();
+    what = $sformatf("rst_n falls %0.3f ns after the commit, %h write waiting %0d cycles",
+                     fall_time - commit_end, address, waits);
+    if (aborted)
+      fail($sformatf("%s: cut", what));
+    check_reset_write(what, 0, address, old_value, new_value, error, 0);
+    reg_read(REG_COMMIT, data, error, waits);
+    if (data != 32'd0)
+      fail($sformatf("%s: COMMIT reads %h after the reset, the commit must be lost", what, data));
+  endtask
+
+  // APB writes against both edges of rst_n, then accesses right after it
+  task automatic test_reset_edges();
+    hdr_params_t small_set;
+    logic [11:0] targets[8];
+    int count;
+
+    // Shadow set of a small frame, so that a commit can be checked on video
+    small_set = random_params(16, 2);
+    for (int n = 0; n < shadow_count(); n++) begin
+      logic [11:0] address;
+      address = shadow_address(n);
+      if (address != REG_NOISE_BASE &&
+          register_value(small_set, address) != register_value(shadow_mirror, address)) begin
+        write_ok(address, register_value(small_set, address));
+        set_register(shadow_mirror, address, register_value(small_set, address));
+      end
+    end
+    targets = '{REG_RATIO, REG_SAT_GAIN, REG_MOTION_GAIN, REG_BLACK_SHORT, REG_SAT_KNEE,
+                REG_NOISE_BASE + 12'h024, REG_NOISE_BASE + 12'h058, REG_NOISE_BASE + 12'h030};
+    count = 0;
+
+    // Each edge in every window of the setup and the access cycle
+    for (int rising = 0; rising < 2; rising++)
+      for (int place = 1; place >= 0; place--)
+        for (int window = 0; window < 5; window++)
+          for (int commit = 0; commit < 2; commit++) begin
+            reset_edge_case(rising[0], place, window, commit[0], targets[count % 8]);
+            count++;
+          end
+
+    // Writes later in the reset, then after it across the end of the refusal window
+    for (int place = -1; place >= -3; place--)
+      for (int commit = 0; commit < 2; commit++) begin
+        reset_edge_case(0, place, count % 5, commit[0], targets[count % 8]);
+        count++;
+      end
+    for (int place = -1; place >= -5; place--)
+      for (int commit = 0; commit < 2; commit++) begin
+        reset_edge_case(1, place, count % 5, commit[0], targets[count % 8]);
+        count++;
+      end
+
+    // Writes that wait for a handshake
+    for (int delay = 0; delay < 8; delay++) begin
+      reset_wait_case(delay, targets[count % 8]);
+      count++;
+    end
+    $display("%0d writes against rst_n edges", count);
+
+    // Accesses that raise apb_psel on the first falling edge of pclk after rst_n rises
+    for (int k = 0; k < 4; k++) begin
+      real fall_time;
+      real release_time;
+      real cycle_start;
+      int outcome;
+      logic [31:0] old_value;
+      logic [31:0] data;
+      bit error;
+      bit aborted;
+      int waits;
+      string what;
+      wait_core_ready();
+      wait_commit_idle();
+      old_value = k[0] ? register_value(shadow_mirror, REG_MOTION_GAIN) : 32'd0;
+      apb_acquire();
+      @(posedge pclk);
+      cycle_start = $realtime + 6.0 * pclk_period;
+      fall_time = (k[1] ? cycle_start - pclk_period + 15.0 : cycle_start + 5.0) - rst_min_ns;
+      fork
+        timed_core_reset(fall_time, release_time);
+        begin
+          #(cycle_start - $realtime);
+          apb_transfer(k[0], k[0] ? REG_MOTION_GAIN : REG_STATUS, old_value ^ 32'h0000_FFFF, data,
+                       error, waits, aborted);
+        end
+      join
+      apb_release();
+      outcome = write_outcome(cycle_start + pclk_period, fall_time, release_time);
+      what = $sformatf("%s with apb_psel rising %0.1f ns after rst_n, setup closes on %s",
+                       k[0] ? string'("MOTION_GAIN write") : string'("STATUS read"),
+                       cycle_start + 0.5 * pclk_period - fall_time - rst_min_ns,
+                       edge_name(cycle_start + pclk_period, fall_time, release_time));
+      if (aborted || waits != 0)
+        fail($sformatf("%s: %0d waits, cut %0d", what, waits, aborted));
+      if (k[0]) begin
+        if (outcome != 2 && error != outcome[0])
+          fail($sformatf("%s: pslverr %0d, expected %0d", what, error, outcome[0]));
+        check_reset_write(what, 0, REG_MOTION_GAIN, old_value, old_value ^ 32'h0000_FFFF,
+                          error, 1);
+      end else begin
+        if (error || data[3:0] != 0 || (outcome != 2 && data[8] != outcome[0]))
+          fail($sformatf("%s: %h pslverr %0d, CORE_RESET expected %0d", what, data, error,
+                         outcome[0]));
+        $display("%s: STATUS %h", what, data);
+      end
+    end
+  endtask
+
   //--------------------------------------------------------------------------------------------
   // Main
 
@@ -2160,7 +2915,7 @@ module gila_hdr_tb;
       seed = 1;
     if ($value$plusargs("period_ns=%f", clk_period))
       ;
-    rst_min_ns = ((3.0 * clk_period > 3.0 * pclk_period) ? 3.0 * clk_period : 3.0 * pclk_period) + 0.1;
+    rst_min_ns = ((3.0 * clk_period > 4.0 * pclk_period) ? 3.0 * clk_period : 4.0 * pclk_period) + 0.1;
     preset_min_ns = ((6.0 * clk_period > 3.0 * pclk_period) ? 6.0 * clk_period : 3.0 * pclk_period) + 0.1;
     stall_random = new(longint'(seed) * 3 + 1);
     gap_random = new(longint'(seed) * 5 + 2);
@@ -2207,6 +2962,7 @@ module gila_hdr_tb;
       "bubble": test_bubble();
       "apb": test_apb();
       "drain": test_drain();
+      "reset_edges": test_reset_edges();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     pass();

@@ -147,9 +147,8 @@ foreach register [$block getInsts] {
   # Find the copy's loads through single-input buffers and inverters
   # Synthesis leaves a buffer or an inverter at some module inputs, so the
   # middle of the real loads is found behind them. The next scan flop's
-  # SCD pin is not a load of the stall enable and stays on the register.
+  # SCD pin does not count.
   lassign {0.0 0.0 0} x_sum y_sum count
-  set scan_loads {}
   set queue [list $net]
   while {[llength $queue]} {
     set current [lindex $queue 0]
@@ -161,9 +160,6 @@ foreach register [$block getInsts] {
       set load [$iterm getInst]
       set master [$load getMaster]
       if {[[$iterm getMTerm] getName] eq "SCD"} {
-        if {$current eq $net} {
-          lappend scan_loads $iterm
-        }
         continue
       }
       if {[regexp {^sg13g2_(buf|inv)_} [$master getName]] && [[$load findITerm [expr {[string match *inv* [$master getName]] ? "Y" : "X"}]] getNet] ne "NULL"} {
@@ -190,8 +186,8 @@ foreach register [$block getInsts] {
 
   # Insert from the far end, each new repeater between the register and the last
   # The first stands beside the register, so that the flop's weak output
-  # drives no long wire. The register's own net also feeds the next scan
-  # flop, and fanout repair may buffer it.
+  # drives no long wire. The next scan flop's input moves behind the line
+  # with the other loads, which a shift at 20 MHz can afford.
   set names {}
   set net_name [$net getName]
   for {set index $repeaters} {$index >= 0} {incr index -1} {
@@ -203,13 +199,6 @@ foreach register [$block getInsts] {
       -location [list $x $y] -buffer_name $base -net_name $base]]
     lappend names [$buffer getName]
   }
-  set register_net [[$register findITerm Q] getNet]
-  foreach iterm $scan_loads {
-    if {[$iterm getNet] ne $register_net} {
-      $iterm disconnect
-      $iterm connect $register_net
-    }
-  }
   foreach name $names {
     set buffer [$block findInst $name]
     $buffer setDoNotTouch 1
@@ -218,6 +207,7 @@ foreach register [$block getInsts] {
       $output setDoNotTouch 1
     }
   }
+  [[$register findITerm Q] getNet] setDoNotTouch 1
 
   incr chains
   puts [format "Stall enable: %s drives %d loads %.0f um away through %d repeaters" \

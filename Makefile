@@ -168,7 +168,7 @@ $(BUILD)/views.done: $(BUILD)/final.done scripts/write_views.tcl scripts/check_v
 # to the end, and the target fails if either failed.
 signoff: views
 	status=0; \
-	signoff run signoff/gila_hdr.toml -j 8 --out build/signoff/gila_hdr || status=1; \
+	signoff run signoff/gila_hdr.toml -j 8 --record --out build/signoff/gila_hdr || status=1; \
 	BUILD=$(BUILD) OUT=build/checks scripts/own_checks.sh || status=1; \
 	exit $$status
 

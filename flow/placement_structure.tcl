@@ -184,13 +184,13 @@ foreach register [$block getInsts] {
     continue
   }
 
-  # Insert from the far end, each new repeater between the register and the last
+  # Insert from the register's end, each new repeater between the last and the loads
   # The first stands beside the register, so that the flop's weak output
   # drives no long wire. The next scan flop's input moves behind the line
   # with the other loads, which a shift at 20 MHz can afford.
   set names {}
   set net_name [$net getName]
-  for {set index $repeaters} {$index >= 0} {incr index -1} {
+  for {set index 0} {$index <= $repeaters} {incr index} {
     set fraction [expr {double($index) / $repeaters}]
     set x [expr {($x0 + $fraction * ($x1 - $x0)) / double($dbu)}]
     set y [expr {($y0 + $fraction * ($y1 - $y0)) / double($dbu)}]
@@ -203,7 +203,7 @@ foreach register [$block getInsts] {
     set buffer [$block findInst $name]
     $buffer setDoNotTouch 1
     set output [[$buffer findITerm X] getNet]
-    if {$name ne [lindex $names 0]} {
+    if {$name ne [lindex $names end]} {
       $output setDoNotTouch 1
     }
   }

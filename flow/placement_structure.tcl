@@ -199,6 +199,9 @@ foreach register [$block getInsts] {
       -location [list $x $y] -buffer_name $base -net_name $base]]
     lappend names [$buffer getName]
   }
+  # Join the repeaters to the supplies before they are held, because
+  # global_connect passes over held cells
+  global_connect
   foreach name $names {
     set buffer [$block findInst $name]
     $buffer setDoNotTouch 1

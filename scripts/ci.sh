@@ -23,7 +23,7 @@ step() {
 
 # Judge the lock, the design description, the bench, coverage and the mutants
 step "signoff lock, design, bench, coverage and mutants" \
-    signoff run signoff/gila_hdr.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/function
+    signoff run signoff/gila_hdr.toml --only lock,design,bench,coverage,mutants -j 12 --out build/ci/function
 
 # Run short bench cases with the RTL's assertions on
 step "assertion simulation" \

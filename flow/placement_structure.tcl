@@ -4,46 +4,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source $::env(HOOK_DIR)/clock_groups.tcl
 
-# Put each SRAM read register beside its bank's pins
-# The placer pulls the read registers toward the bank multiplexers, up to
-# a millimetre from the macro, and the 9.05 ns read then misses setup
-# through repeaters on a read data net beyond the SRAM's 0.064 pF table.
-# Each register that an A_DOUT pin drives directly is moved in front of
-# its pin, in one of four rows from 6 to 42 um outside the halo, taken in
-# turn so that a bank's registers spread over the rows instead of
-# filling the one at the pin edge, which overflowed global routing.
-set halo [expr {$::env(MACRO_HALO) + 6.0}]
-set moved 0
-foreach macro [$block getInsts] {
-  if {![[$macro getMaster] isBlock]} {
-    continue
-  }
-  set box [$macro getBBox]
-  set index 0
-  foreach iterm [$macro getITerms] {
-    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    foreach load [[$iterm getNet] getITerms] {
-      set register [$load getInst]
-      if {$register eq $macro || ![$load isInputSignal] || ![string match sg13g2_sdf* [[$register getMaster] getName]]} {
-        continue
-      }
-      set offset [expr {round(($halo + 12.0 * ($index % 4)) * $dbu)}]
-      if {abs($pin_y - [$box yMin]) < abs($pin_y - [$box yMax])} {
-        set y [expr {[$box yMin] - $offset - round(4.0 * $dbu)}]
-      } else {
-        set y [expr {[$box yMax] + $offset}]
-      }
-      $register setLocation $pin_x $y
-      incr index
-      incr moved
-    }
-  }
-}
-puts "Read registers: $moved moved in front of their SRAM pins"
-
 # Split the widest clock gates by region
 # A gate whose registers spread along the channel gets a deep branch of
 # its own, and every other branch is padded to match. Its registers are

@@ -65,8 +65,14 @@ reason = "each reset is asserted asynchronously and released through a two-flop 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.commit_request", "u_frame_params.commit_ack", "u_frame_params.frame_waiting", "u_frame_params.event_toggle", "core_rst_n"]
-reason = "commit handshake levels, event toggles and the core's reset state, each a level held until the other side has seen it, through two-flop synchronizers"
+from = ["u_apb_regs.commit_request", "u_frame_params.commit_ack", "u_frame_params.frame_waiting", "u_frame_params.event_toggle"]
+reason = "commit handshake levels and event toggles, each held until the other side has seen it, through two-flop synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync_core.stage2_q"]
+modes = ["func"]
+reason = "the core's reset state reaches the APB side as a level through a two-flop synchronizer reset by presetn alone, so a write is either refused whole or completed whole (interface specification, resets)"
 
 [[crossing]]
 scheme = "qualified"

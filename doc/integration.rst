@@ -7,12 +7,13 @@ east and south edges and its supply stripes on TopMetal1. It runs on
 ``clk`` at 85 MHz and on ``pclk`` at 50 MHz and holds eight SRAM macros
 of the kit.
 
-Every figure names the run it comes from. ``route-2`` is the routed
-database of the flow of commit 9568089, with the net names of commit
-e46d4c8 applied in place, and ``signoff-2`` is the sign-off run on that
-database. The views of ``route-2`` were written and checked by the
-scripts named under Views. Rows that read "to be measured on the release
-run" are filled in from the release run, which is made the same way.
+Every figure names the run it comes from. ``route-5`` is the release
+candidate, the routed database that ``make signoff`` built from a clean
+checkout of commit 19fc2e9, and its views were written and checked by
+``make views`` in that run (Views). The sign-off of ``route-5`` had not
+reported when these notes were written. Rows that need it read "not
+measured" with that reason, and the few figures kept from ``signoff-2``,
+the sign-off of the earlier routed database ``route-2``, carry that name.
 
 Outline and pins
 ----------------
@@ -24,7 +25,7 @@ edge the block has only its pins, the wires to its port buffers and the
 ends of its supply stripes.
 
 The pin table is generated from the final database by
-``scripts/pin_table.tcl``. On ``route-2`` it printed the table below. A
+``scripts/pin_table.tcl``. On ``route-5`` it printed the table below. A
 place is the middle of the pin along its edge, y for the west and east
 edges and x for the south edge.
 
@@ -68,8 +69,9 @@ Every signal pin is one rectangle at the die edge, 0.20 x 0.72 um on
 Metal2 and 0.72 x 0.20 um on Metal3. Bit 0 of a bus lies at the low end
 of its stretch, and the north edge has no pin. ``apb_paddr[1:0]`` and
 ``apb_pwdata[31:16]`` are not read by the block (Gila-HDR interface, APB
-registers). On ``route-2``, ``apb_penable`` was not read either, and it
-and ``apb_paddr[1:0]`` were wired to nothing inside the block.
+registers), and on ``route-5`` these 18 inputs are wired to nothing
+inside it. ``apb_penable`` is read, and the block decodes the setup and
+access phases as the AMBA APB protocol defines them.
 
 The specification places the neighbours. The sensor receiver abuts the
 west edge, the tone mapper sits across a channel from the east edge, and
@@ -79,52 +81,64 @@ Clocks
 ------
 
 ``clk`` enters on Metal3 at the west edge, 26.88 um above the south edge,
-next to the chip's clock generator. A trunk of sg13g2_buf_16 carries it
-along the channel between the two SRAM rows to a tap at the middle of its
-sinks (Gila-HDR floorplan, Clock tree). ``pclk`` enters on Metal2 at the
-south edge and feeds only the APB registers in column 4.
+next to the chip's clock generator. Your clock buffer drives the port
+wire directly. That wire is about 640 um long and runs north at double
+width on Metal4 and Metal5 to the southwest corner of the channel between
+the two SRAM rows, because no rows are left beside the bank for a
+repeater. There a trunk of four sg13g2_buf_16 starts and carries the
+clock east along the channel to a tap at the middle of its sinks
+(x = 1,648 um on ``route-5``), where the tree begins (Gila-HDR floorplan,
+Clock tree). ``pclk`` enters on Metal2 at the south edge. Its tree starts
+from a buffer at the middle of the APB registers, in column 4 above the
+south history bank, and feeds only those registers and their
+synchronizers.
 
 You balance the block against its neighbours on the same root by taking
 each clock pin as a sink with the insertion delay below. The earliest,
 mean and latest figures are late arrivals at every register and SRAM
 clock pin, with the 5% derate of the constraints and the sg13g2_buf_4
-that the constraints put on the pin. The model's clock tree path starts
-from an ideal edge at the pin and carries no derate. The pin load is the
-pin capacitance of the model, mostly the wire from the pin to the first
-buffer of the tree.
+that the constraints put on the pin. They were measured by
+``scripts/measure_clock_tree.tcl`` with the corner's SPEF of the views.
+The ``clk`` sinks are 5,221 registers and the 8 SRAMs. The model's clock
+tree path is the range that the model check prints for the corner's
+model. It starts from an ideal edge at the pin and carries no derate.
+The pin load is the pin capacitance of the model, mostly the wire from
+the pin to the first buffer of the tree.
 
-=====  ======  =====  =============  =========  ===========  =========  ====================  =============  =================================
+=====  ======  =====  =============  =========  ===========  =========  ====================  =============  =======
 clock  corner  sinks  earliest (ns)  mean (ns)  latest (ns)  skew (ns)  model tree path (ns)  pin load (pF)  run
-=====  ======  =====  =============  =========  ===========  =========  ====================  =============  =================================
-clk    slow    5233   2.659          2.873      3.280        0.621      2.323 to 2.915        0.085          route-2
-clk    fast    5233   1.191          1.292      1.458        0.268      1.067 to 1.322        0.073          route-2
-pclk   slow    519    1.628          1.763      1.810        0.182      1.207 to 1.380        0.223          route-2
-pclk   fast    519    0.702          0.769      0.795        0.093      0.576 to 0.664        0.181          route-2
-both   both                                                                                                  to be measured on the release run
-=====  ======  =====  =============  =========  ===========  =========  ====================  =============  =================================
+=====  ======  =====  =============  =========  ===========  =========  ====================  =============  =======
+clk    slow    5229   2.571          2.750      2.940        0.369      2.256 to 2.608        0.073          route-5
+clk    fast    5229   1.184          1.264      1.337        0.153      1.066 to 1.211        0.063          route-5
+pclk   slow    523    1.723          1.874      1.949        0.226      1.290 to 1.505        0.228          route-5
+pclk   fast    523    0.743          0.815      0.863        0.120      0.612 to 0.726        0.185          route-5
+=====  ======  =====  =============  =========  ===========  =========  ====================  =============  =======
 
-The skew of ``clk`` includes the delay cell that each delay-line capture
-clock gets on purpose, about 0.3 ns. The specification limits the
-insertion delay to 2.7 ns and the skew to 0.6 ns at the slow corner. Both
-are missed on ``route-2`` and are open items of the sign-off.
+The specification limits the insertion delay to 2.7 ns and the skew to
+0.6 ns at the slow corner. On ``route-5`` the skew of both clocks is
+within the limit, and so is the insertion delay of ``pclk``. The latest
+``clk`` sink, a capture register of delay-line bank 5, sees the clock
+0.240 ns after the limit, which is an open item of the sign-off.
 
 Port budgets and loads
 ----------------------
 
-The block was closed with the budgets below, which the functional
-constraints take from the specification's targets. A budget is the
-external delay on the port, counted from the moment the clock edge
-reaches the block's registers at their mean insertion delay. The
-constraints name one register close to that mean as the reference pin of
-every port delay. The mean lies midway between early and late arrival.
+The block was closed with the budgets in the second table below, which
+the functional constraints take from the specification's targets. A
+budget is the external delay on the port, counted from the moment the
+clock edge reaches the block's registers at their mean insertion delay.
+The constraints name one register close to that mean as the reference
+pin of every port delay. The mean is taken over the registers, midway
+between early and late arrival, so it is lower than the mean of the
+clock table. On ``route-5`` it is as follows, read with the sign-off's
+``mean_clock_arrival`` from the views' SPEF of each corner.
 
-=====  =========  =========  =================================
+=====  =========  =========  =======
 clock  slow (ns)  fast (ns)  run
-=====  =========  =========  =================================
-clk    2.736      1.230      route-2
-pclk   1.679      0.733      route-2
-both                         to be measured on the release run
-=====  =========  =========  =================================
+=====  =========  =========  =======
+clk    2.619      1.204      route-5
+pclk   1.785      0.776      route-5
+=====  =========  =========  =======
 
 If your launching and capturing registers see the clock at the block's
 mean insertion delay, the budgets hold as written. The input and output
@@ -133,30 +147,37 @@ delays are given as maximum / minimum.
 ===================================  =====  =================  =================  =========  ===================
 ports                                clock  input delay (ns)   output delay (ns)  load (fF)  model pin load (fF)
 ===================================  =====  =================  =================  =========  ===================
-``lexp_*``, ``sexp_*``               clk    4.7 / 0.0          4.7 / 0.0          10         2.3 to 6.2
-``hdr_*``                            clk    5.3 / 0.0          5.3 / 0.0          50         4.5
-``apb_*``                            pclk   10.0 / 0.0         10.0 / 0.0         20         0 to 20.1
-``scan_in[0]``, ``scan_out[0]``      pclk   2.0 / 0.0          2.0 / 0.0          20         2.7 to 6.9
-``scan_in[7:1]``, ``scan_out[7:1]``  clk    2.0 / 0.0          2.0 / 0.0          20         2.7 to 6.9
-``rst_n``                            clk    bound, see Resets                     20         6.2
-``presetn``                          pclk   bound, see Resets                     20         10.8
-``test_mode``                               held at 0                             20         8.0
-``scan_en``                                 held at 0                             20         113.8
+``lexp_*``, ``sexp_*``               clk    4.7 / 0.0          4.7 / 0.0          10         1.8 to 17.8
+``hdr_*``                            clk    5.3 / 0.0          5.3 / 0.0          50         0.9 to 29.3
+``apb_*`` inputs                     pclk   10.0 / 0.0                            20         0 to 22.2
+``apb_*`` outputs                    pclk                      10.0 / 0.0         20         1.3 to 192.7
+``scan_in[0]``, ``scan_out[0]``      pclk   2.0 / 0.0          2.0 / 0.0          20         5.2 to 6.7
+``scan_in[7:1]``, ``scan_out[7:1]``  clk    2.0 / 0.0          2.0 / 0.0          20         2.8 to 6.3
+``rst_n``                            clk    bound, see Resets                     20         4.2
+``presetn``                          pclk   bound, see Resets                     20         8.7
+``test_mode``                               held at 0                             20         4.8
+``scan_en``                                 held at 0                             20         104.1
 ===================================  =====  =================  =================  =========  ===================
 
 Every input is driven by an sg13g2_buf_4 in the constraints. The clock
 uncertainty is 0.35 ns for setup and 0.05 ns for hold, and cell and net
 delays are derated by 5% early and late. The two clocks are
-asynchronous. The model pin loads are those of the slow model, and they
-are 0 for the three unconnected APB inputs.
+asynchronous. The model pin loads are those of the slow model of
+``route-5``. They are 0 for the 18 APB inputs that the block does not
+read. The ten bits of ``apb_prdata`` that always read 0 are driven by
+tie cells, carry no timing arc in the model and show 70.2 to 192.7 fF.
+Every other APB output is at most 34.8 fF.
 
 Resets
 ------
 
 Each reset is asserted asynchronously and released through a two-flop
-synchronizer in its own domain. Both clocks must run while a reset is
-low, because the minimum lengths are counted in cycles of both
-(Gila-HDR specification, Resets).
+synchronizer in its own domain. The APB side never uses ``rst_n`` itself.
+It reads the core's reset state through a two-flop level synchronizer on
+``pclk``, so it sees each change of that state two or three ``pclk``
+edges later. Both clocks must run while a reset is low, because the
+minimum lengths are counted in cycles of both (Gila-HDR interface,
+Resets).
 
 ===========  =====================================  =================  =======================
 reset        minimum length                         at nominal clocks  bound from the pin (ns)
@@ -188,33 +209,37 @@ VDD     TopMetal1  45       3.20        64.28 to 3239.48  75.60       11.12 to 1
 ======  =========  =======  ==========  ================  ==========  ================
 
 VDD and VSS stripes alternate every 37.8 um. Two of the VDD stripes are
-short, both at x = 2453.14 um in the channel beside the history banks. TopMetal2 is left to you. Run your TopMetal2 straps from east to
+short, both at x = 2453.14 um in the channel beside the history banks.
+The stripes are those of ``route-5``. TopMetal2 is left to you. Run your
+TopMetal2 straps from east to
 west across the block and drop TopVia2 at every crossing with a stripe of
 the same net, so that each stripe is fed along its whole length.
 
 The static IR drop of the block is given below, at 1.2 V with the power
-of the workload at the typical corner (53.6 mW). The analysis holds every
-TopMetal1 stripe at the supply over its whole length. The specification
-allows 3% per rail, and in a hierarchy that limit is shared between the
-levels. The block takes 2.5% of the budget (0.9 of 36 mV), so the drop
-from your pads to the block's stripes must stay under 2.925% (35.1 mV) on
-each rail.
+of the workload at the typical corner (53.6 mW in ``signoff-2``). The
+analysis holds every TopMetal1 stripe at the supply over its whole
+length. The specification allows 3% per rail, and in a hierarchy that
+limit is shared between the levels. In ``signoff-2`` the block took 2.5%
+of the budget (0.9 of 36 mV), so the drop from your pads to the block's
+stripes must stay under 2.925% (35.1 mV) on each rail. The drop of
+``route-5`` is not measured yet, because it comes from the sign-off,
+which had not reported.
 
-=========  =============  =============  ==================  =================================
+=========  =============  =============  ==================  ===============================
 run        VDD drop (mV)  VSS drop (mV)  worst (% of 1.2 V)  share of the 3% budget
-=========  =============  =============  ==================  =================================
+=========  =============  =============  ==================  ===============================
 signoff-2  0.841          0.899          0.075               2.5%
-release                                                      to be measured on the release run
-=========  =============  =============  ==================  =================================
+route-5                                                      not measured, sign-off pending
+=========  =============  =============  ==================  ===============================
 
 Keep-outs
 ---------
 
-The abstract obstructs Metal1 to TopMetal1 from the west, south and east
-edges up to y = 1588.23 um, where the block's shapes end. TopMetal2 is
-free over the whole block, and a strip of 10.71 um along the north edge
-holds no shape of the block on any layer. Signal routing inside the block
-stays at or below Metal5.
+The abstract of ``route-5`` obstructs Metal1 to TopMetal1 from the west,
+south and east edges up to y = 1588.23 um, where the block's shapes end.
+TopMetal2 is free over the whole block, and a strip of 10.71 um along the
+north edge holds no shape of the block on any layer. Signal routing
+inside the block stays at or below Metal5.
 
 The block asks for no halo of its own. Its cells and SRAMs stay inside
 the core, and the 20 um halo around each SRAM lies inside the block. An
@@ -228,17 +253,14 @@ location after placement (Gila-HDR specification, Scan). Chain k runs
 from ``scan_in[k]`` to ``scan_out[k]``, and no chain mixes the two
 clocks. The lengths are those printed by the stitching step of the flow.
 
-=======  =====  ========  =================================
+=======  =====  ========  =======
 chain    clock  flops     run
-=======  =====  ========  =================================
-0        pclk   519       route-2
-1, 2, 3  clk    745 each  route-2
-4        clk    746       route-2
-5, 6     clk    745 each  route-2
-7        clk    746       route-2
-all      both   5,736     route-2
-all      both             to be measured on the release run
-=======  =====  ========  =================================
+=======  =====  ========  =======
+0        pclk   523       route-5
+1        clk    745       route-5
+2 to 7   clk    746 each  route-5
+all      both   5,744     route-5
+=======  =====  ========  =======
 
 The tester shifts both clocks at 20 MHz with ``test_mode`` and
 ``scan_en`` high, and drives and strobes the scan ports at a fifth of the
@@ -284,31 +306,32 @@ the kit's ``IHP_rcx_patterns.rules``, which are nominal only, with the
 via resistances of the kit's technology LEF, and it scales the
 capacitance by 1.12 for maximum and by 0.88 for minimum RC.
 
-======================  ======  ===================================  ================================  =================================
-file                    corner  made by                              checked by                        result on route-2
-======================  ======  ===================================  ================================  =================================
+======================  ======  ===================================  ================================  =====================================
+file                    corner  made by                              checked by                        result on route-5
+======================  ======  ===================================  ================================  =====================================
 ``gila_hdr.gds``        any     the flow's GDS, SRAM layouts merged  ``check_views.tcl`` with KLayout  1 top cell, 6 and 2 SRAM cells
                                                                      DRC and LVS of sign-off           with 11,173 and 10,646 shapes,
-                                                                                                       no DRC marker, LVS pass
+                                                                                                       DRC and LVS not measured, sign-off
+                                                                                                       pending
 ``gila_hdr.lef``        any     ``write_abstract_lef``               ``check_views.tcl``               size, origin, 205 pins and
                                 ``-bloat_occupied_layers``                                             292 pin shapes agree
-``gila_hdr.v``          any     ``write_verilog``, fill left out     byte comparison                   same as the netlist of signoff-2
-``gila_hdr_pg.v``       any     as above, ``-include_pwr_gnd``       byte comparison                   same as the netlist of signoff-2
-``gila_hdr_func.sdc``   any     ``write_sdc`` after the mode's       reference registers               same as signoff-2 at slow
-                                SDC, tree built, slow SPEF
-``gila_hdr_shift.sdc``  any     as above                             reference registers               same as signoff-2 at slow
+``gila_hdr.v``          any     ``write_verilog``, fill left out     byte comparison                   not compared, sign-off pending
+``gila_hdr_pg.v``       any     as above, ``-include_pwr_gnd``       byte comparison                   not compared, sign-off pending
+``gila_hdr_func.sdc``   any     ``write_sdc`` after the mode's       reference registers               written, not compared, sign-off
+                                SDC, tree built, slow SPEF                                             pending
+``gila_hdr_shift.sdc``  any     as above                             reference registers               as above
 ``gila_hdr_slow.spef``  slow    OpenRCX, capacitance times 1.12      read back, byte comparison        every loaded driver annotated,
-                                                                                                       same as signoff-2 but the date
+                                                                                                       byte comparison not made
 ``gila_hdr_fast.spef``  fast    OpenRCX, capacitance times 0.88      as above                          as above
 ``gila_hdr_slow.lib``   slow    ``write_timing_model``, slow SPEF    ``compare_models.tcl``            see Model accuracy
 ``gila_hdr_fast.lib``   fast    ``write_timing_model``, fast SPEF    ``compare_models.tcl``            see Model accuracy
-every view              both    ``make views``                       all of the above                  to be measured on the release run
-======================  ======  ===================================  ================================  =================================
+======================  ======  ===================================  ================================  =====================================
 
 The models are written from the functional constraints without their
 ``set_driving_cell`` and ``set_load`` lines. A driver on the clock pin
 would be counted into every arc, and on ``route-2`` it made every ``clk``
-arc 0.209 ns late at the slow corner. The loads would be counted twice,
+arc 0.209 ns late at the slow corner. That trial was not repeated on
+``route-5``. The loads would be counted twice,
 because this release of ``write_timing_model`` keeps them in the pin
 capacitances and clock-to-output arcs and then adds its own load table.
 You add your own drivers and loads. The supply pins are written as
@@ -326,20 +349,21 @@ one pin taken out of the LEF it reported::
    FAIL  1 pins missing from the LEF: hdr_tready
    View check: FAIL (4 of 15 items)
 
-=================  =================================  ===============================
-step               seconds on route-2                 last line
-=================  =================================  ===============================
-slow corner views  55                                 ``Views: PASS``
-fast corner views  46                                 ``Views: PASS``
-functional SDC     21                                 ``Views: PASS``
-shift SDC          18                                 ``Views: PASS``
-view check         5                                  ``View check: PASS (15 items)``
-model check, slow  30                                 ``Model check: PASS``
-model check, fast  26                                 ``Model check: PASS``
-every step         to be measured on the release run
-=================  =================================  ===============================
+=================  ==================  ===============================
+step               seconds on route-5  last line
+=================  ==================  ===============================
+slow corner views  43                  ``Views: PASS``
+fast corner views  39                  ``Views: PASS``
+functional SDC     17                  ``Views: PASS``
+shift SDC          18                  ``Views: PASS``
+view check         3                   ``View check: PASS (15 items)``
+model check, slow  23                  ``Model check: PASS``
+model check, fast  26                  ``Model check: PASS``
+every step         169                 ``Model check: PASS``
+=================  ==================  ===============================
 
-Every step ran with 4 threads.
+Every step ran with 4 threads. The times are taken from the times at
+which each step's log was last written.
 
 Model accuracy
 --------------
@@ -357,28 +381,32 @@ earliest clock-to-output row, and a negative one on a hold row or on a
 latest clock-to-output row, means that the model is more lenient than
 the block's own timing.
 
-================================  ========================  =================================  =================================
-ports                             check                     slow (ns)                          fast (ns)
-================================  ========================  =================================  =================================
-``lexp_*``, ``sexp_*``            setup                     +0.081 to +0.138                   +0.051 to +0.075
-``lexp_*``, ``sexp_*``            hold                      -0.248 to -0.218                   -0.093 to -0.085
-``hdr_tready``                    setup                     +0.159                             +0.071
-``hdr_tready``                    hold                      -0.192                             -0.076
-``apb_*``                         setup                     +0.131 to +0.461                   +0.081 to +0.198
-``apb_*``                         hold                      -0.202 to -0.128                   -0.056 to -0.030
-``scan_in[0]``                    setup                     +0.079                             +0.058
-``scan_in[0]``                    hold                      -0.132                             -0.030
-``scan_in[7:1]``                  setup                     +0.132 to +0.162                   +0.070 to +0.085
-``scan_in[7:1]``                  hold                      -0.248 to -0.218                   -0.098 to -0.084
-``rst_n``, ``presetn``            bound                     +1.355                             +0.645
-``hdr_*`` outputs                 latest clock-to-output    -0.085 to -0.082                   -0.022 to -0.019
-``hdr_*`` outputs                 earliest clock-to-output  -0.077 to -0.074                   -0.019 to -0.017
-``apb_*`` outputs                 latest clock-to-output    -0.066 to -0.065                   +0.003 to +0.005
-``apb_*`` outputs                 earliest clock-to-output  -0.060 to -0.058                   +0.003 to +0.004
-``lexp_tready``, ``sexp_tready``  latest clock-to-output    -0.082                             -0.019
-``lexp_tready``, ``sexp_tready``  earliest clock-to-output  +3.300 to +4.072                   +1.318 to +1.686
-every port                        every check               to be measured on the release run  to be measured on the release run
-================================  ========================  =================================  =================================
+================================  ========================  ================  ================
+ports                             check                     slow (ns)         fast (ns)
+================================  ========================  ================  ================
+``lexp_*``, ``sexp_*``            setup                     +0.100 to +0.133  +0.056 to +0.072
+``lexp_*``, ``sexp_*``            hold                      -0.234 to -0.198  -0.090 to -0.078
+``hdr_tready``                    setup                     +0.149            +0.072
+``hdr_tready``                    hold                      -0.179            -0.073
+``apb_*``                         setup                     +0.107 to +0.420  +0.062 to +0.185
+``apb_*``                         hold                      -0.217 to -0.140  -0.062 to -0.035
+``scan_in[0]``                    setup                     +0.081            +0.060
+``scan_in[0]``                    hold                      -0.141            -0.032
+``scan_in[7:1]``                  setup                     +0.121 to +0.157  +0.068 to +0.082
+``scan_in[7:1]``                  hold                      -0.239 to -0.210  -0.095 to -0.082
+``rst_n``                         bound                     +2.551            +1.198
+``presetn``                       bound                     +1.473            +0.692
+``hdr_*`` outputs                 latest clock-to-output    -0.081 to -0.079  -0.021 to -0.019
+``hdr_*`` outputs                 earliest clock-to-output  -0.073 to -0.071  -0.018 to -0.017
+``apb_*`` outputs                 latest clock-to-output    -0.069 to -0.067  +0.003 to +0.005
+``apb_*`` outputs                 earliest clock-to-output  -0.062 to -0.061  +0.003 to +0.004
+``lexp_tready``, ``sexp_tready``  latest clock-to-output    -0.079 to -0.078  -0.018
+``lexp_tready``, ``sexp_tready``  earliest clock-to-output  +3.692 to +3.816  +1.476 to +1.506
+================================  ========================  ================  ================
+
+The figures are those of ``route-5``. The ten tied bits of
+``apb_prdata`` have no arc and are not compared, and neither are the
+scan outputs, which the functional mode holds at 0.
 
 The differences over 20 ps have four causes.
 
@@ -391,33 +419,36 @@ The differences over 20 ps have four causes.
   block's own timing the sg13g2_buf_4 of the constraints drives the wire
   up the west edge, and its slow edge also slows the first trunk buffer.
   In the chip the driver's own delay into the model pin is counted but
-  not that slower edge, so the clock-to-output reads up to 85 ps early at
+  not that slower edge, so the clock-to-output reads up to 81 ps early at
   the slow corner.
 - The model has one clock-to-output arc for each output, taken from the
-  latest path, so its earliest arrival equals its latest.
+  latest path, so its earliest arrival follows that path too.
   ``lexp_tready`` and ``sexp_tready`` also have a short path and change
-  3.3 to 4.1 ns earlier than the model says at the slow corner.
+  3.7 to 3.8 ns earlier than the model says at the slow corner.
 - The resets are bounded without the clock latency, while the model's
   arcs for them have the insertion delay taken out. The same bound read
   through the model allows about the insertion delay more.
 
-To cover them, keep at least 0.47 ns of setup margin and 0.25 ns of hold
-margin at the block's inputs at the slow corner (0.20 ns and 0.10 ns at
+To cover them, keep at least 0.43 ns of setup margin and 0.24 ns of hold
+margin at the block's inputs at the slow corner (0.19 ns and 0.10 ns at
 the fast corner), and 0.09 ns on every clock-to-output. Take the hold of
 the receivers of ``lexp_tready`` and ``sexp_tready`` from the block's
-earliest arrival, 3.447 and 3.549 ns at the slow corner and 1.517 and
-1.549 ns at the fast corner, and keep the reset bounds of the block's own
-constraints. Otherwise time the boundary flat with ``gila_hdr.v`` and
-the corner's SPEF.
+earliest arrival on ``route-5``, 3.176 and 3.108 ns at the slow corner
+and 1.416 and 1.393 ns at the fast corner, and keep the reset bounds of
+the block's own constraints. Otherwise time the boundary flat with
+``gila_hdr.v`` and the corner's SPEF.
 
 Open items
 ----------
 
-The block is not signed off. At the slow corner ``signoff-2`` misses
-setup by 0.374 ns on 23 endpoints, 7 pins exceed the slew limit and 3 the
-capacitance limit, and the clock insertion delay and skew exceed the
-specification. Each stands with its figure and cause in the sign-off's
-list of pending items. The port budgets are met.
+The block is not signed off. The sign-off of ``route-5`` had not
+reported when these notes were written, so its setup, hold, slew,
+capacitance, IR drop, DRC and LVS results are not measured here. The
+model check of ``route-5`` times the block with its own constraints and
+the views' SPEF. At the slow corner it misses setup by 0.072 ns and meets
+hold with 0.284 ns, and at the fast corner the worst slacks are 4.725 ns
+for setup and 0.071 ns for hold. The latest ``clk`` sink is 0.240 ns over
+the insertion limit at the slow corner (Clocks).
 
 The following is not covered by the views or their checks.
 
@@ -434,7 +465,7 @@ The following is not covered by the views or their checks.
 - The LEF carries no antenna figures for the pins.
 - The GDS check finds the SRAM cells and their shapes but does not
   compare the layout with the LEF. The layout is judged by the DRC and
-  LVS of sign-off, which ran without a neighbour at the edges.
+  LVS of sign-off, which run without a neighbour at the edges.
 - The equality of the netlists, SPEF and reference registers with those
-  of ``signoff-2`` was compared once on ``route-2`` and is not part of
-  ``make views``.
+  of the sign-off is not part of ``make views``. It was compared once on
+  ``route-2`` and has not been compared on ``route-5``.

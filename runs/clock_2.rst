@@ -110,10 +110,10 @@ Fix
 
 The next flow run takes cts-22's tree with these changes in the flow:
 
-- The read registers are moved to their bank's ``A_DOUT`` pins before
-  fanout repair, and the delay cell in front of the delay-line capture
-  gates is removed (``flow/placement_structure.tcl``,
-  ``flow/cts_repair.tcl``).
+- The delay cell in front of the delay-line capture gates is removed
+  (``flow/cts_repair.tcl``). The read registers were also to be moved to
+  their bank's ``A_DOUT`` pins, but that kept global routing from
+  converging (route-3), so they stay where the placer puts them.
 - Clock gates are copied by region before fanout repair, at most 64
   registers a copy, and each gate gets an sg13g2_buf_16 root buffer at
   its output; ungated registers are fed by sg13g2_buf_16 instead of
@@ -122,8 +122,11 @@ The next flow run takes cts-22's tree with these changes in the flow:
   0.2 ns before the register median, which also gives each read that
   much more time (``flow/cts_repair.tcl``).
 - The first trunk buffer moves to the channel's southwest corner, 160 um
-  nearer the port, and the port wire and trunk nets are routed at double
-  width on Metal4 and Metal5 (``flow/clock_trunk.tcl``).
+  nearer the port, and the port wire is routed at double width on Metal4
+  and Metal5 (``flow/clock_trunk.tcl``); the trunk nets keep the default
+  rule, because at double width they overflowed the channel on a trial.
+- The tree builder puts no default rule on branch roots
+  (``-apply_ndr none``), since every gate now starts a branch.
 - The buffer distance of the tree builder is 600 um.
 
 A tree below the tap with two placed distribution levels of its own

@@ -28,6 +28,9 @@ signoff-2   9568089     sign-off      -0.374 ns    -3.319 ns    met         0   
 clock-bd    754aa37     check         n/a          n/a          n/a         n/a       n/a        clk 3.280 ns at sign-off RC
 cts-7..22   64bfc6c     clock tree    n/a          n/a          n/a         n/a       n/a        max 3.119 to 2.958 ns (est.)
 signoff-3   754aa37     sign-off      -0.374 ns    -3.319 ns    met         0         0     OPEN: slack, electrical
+route-3     a671912     global route  +0.37 (cts)  n/a          +0.15 ns    not conv. n/a       stopped
+route-4     ed852cc     global route  +0.37 (cts)  n/a          +0.15 ns    not conv. n/a       stopped
+signoff-4   19fc2e9     sign-off      -0.072 ns    -0.218 ns    +0.071 ns   0         0         FAIL: slack, electrical, crossings
 ==========  ==========  ============  ===========  ===========  ==========  ========  =========  ==========================
 
 Records: ``synth_noise_segments.rst`` (syn-nseg), ``place_1.rst``
@@ -36,6 +39,8 @@ Records: ``synth_noise_segments.rst`` (syn-nseg), ``place_1.rst``
 ``place_2.rst`` (place-2), ``cts_1.rst`` (cts-1 to cts-6), ``route_1.rst``
 (route-1), ``signoff_1.rst`` (signoff-1), ``route_2.rst`` (route-2),
 ``signoff_2.rst`` (signoff-2), ``clock_2.rst`` (clock-bd, cts-7 to
-cts-22), ``signoff_3.rst`` (signoff-3), ``own_checks.rst``
+cts-22), ``signoff_3.rst`` (signoff-3), ``route_3.rst`` (route-3,
+route-4), ``signoff_4.rst`` (route-5, signoff-4), ``bench_2.rst``,
+``queue_entry.rst`` (queue-1), ``own_checks.rst``
 and ``db_checks.rst`` (the project's own checks and their failing
 inputs).

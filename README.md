@@ -11,74 +11,89 @@ separate 50 MHz clock.
 
 ![Routed block](doc/layout.png)
 
-The picture shows the routed block of run `route-2` (drawn from its GDS
-by `scripts/layout_picture.py`): the six delay-line banks in two rows,
-the channel of logic and wiring between them, the history banks at the
-north and south of column 4 with the parameter sets and arithmetic
-between them, the APB strip along the south edge, and the TopMetal1
-supply stripes over everything.
+The picture shows the routed block of run `route-5` (drawn from its GDS by
+`scripts/layout_picture.py`): the six delay-line banks in two rows, the
+channel of logic and wiring between them, the history banks at the north
+and south of column 4 with the parameter sets and arithmetic between
+them, the APB strip along the south edge, and the TopMetal1 supply
+stripes over everything. doc/units.png shows the same placement with
+the cells coloured by unit.
 
 ## Status
 
-The design is not signed off. The first full pass is done: RTL, bench,
-scan, clock tree, routing, GDS and a whole `signoff run` in both modes,
-every group and both decks. The last run, signoff-2, ended in
-`SIGNOFF FAIL` with 27 checks passed and two failed (slack and
-electrical), because its misses were listed in `signoff/pending` only
-after it had started. The RTL is frozen at commit 2169b20. What
-the last run missed stands in `signoff/pending` with its figure. Figures
-come from the commits and runs named in each row; runs/ holds the
-records.
-
-Runs: `route-1` and `signoff-1` on the flow of commit 4d2938c (GDS merge
-2178581); `route-2` and `signoff-2` on the flow of commit 9568089, with
-the net renaming of e46d4c8 applied to the routed database. All timing
-is at the slow corner unless the row says otherwise.
+The design is **not signed off**. The last full run, `route-5` with its
+sign-off `signoff-4`, is `make signoff` from a fresh clone whose tree is
+that of commit 19fc2e9 (the later commits add only run records,
+documents, the pending list, the recorded figures and one crossing
+entry). The command's verdict was `SIGNOFF FAIL (25 passed; failed: crossings, slack, electrical)`. What it missed stands in
+`signoff/pending` with its figure and cause, and so do the project's own
+checks that missed. Figures below come from route-5 and signoff-4 unless
+the row names another run; runs/ holds the records and runs/signoff.csv
+the figures that signoff-4 recorded.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 85 MHz (11.764 ns), slow corner, 5% OCV, 0.35 ns uncertainty | WNS -0.374 ns, 23 of 12,165 endpoints (SRAM enables of the history banks, the stall enable into the short input's west end, four SRAM reads); -1.503 ns and 148 endpoints in signoff-1 | `signoff-2`; `signoff-1` |
-| hold | met at the fast corner | met in both modes (-0.014 ns, 22 endpoints, in signoff-1) | `signoff-2` |
-| APB clock | 50 MHz | met | `signoff-2` |
-| port budgets | 4.7 ns west, 5.3 ns east, 10 ns south | met (part of the slack check) | `signoff-2` |
-| insertion delay | at most 2.7 ns, slow corner | 3.18 ns latest register or SRAM clock pin (own script, late arrival with derate); the tool's mean register arrival 2.74 ns, skew 0.59 ns | own check, `route-2` |
-| skew | at most 0.6 ns | 0.606 ns over registers and SRAM clock pins, including the intended 0.3 ns delay of the delay-line capture clocks | own check, `route-2` |
-| slew, capacitance, fanout | Liberty and SDC limits | 7 pins over the slew limit (scan enable of copied clock gates), 3 over 0.3 pF; 199, 132 and 21 in signoff-1 | `signoff-2` |
-| static IR drop | at most 3% | 0.075% (0.90 mV) | `signoff-2` |
-| DRC, LVS | no marker, no mismatch | DRC: no marker, main and extra rules; LVS: pass | `signoff-2` |
-| size | about 31,000 cells | 41,394 logic cells (1.5 times the plan is allowed) | `signoff-1` |
-| outline | about 2:1, 52% starting utilization | die 3288.96 x 1598.94 um (5,258,849.7 um2), core 3268.80 x 1576.26 um, 51.8% at placement by the specification's measure | `place-2`, floorplan check |
+| core clock, setup | 85 MHz (11.764 ns), slow corner, 5% OCV, 0.35 ns uncertainty | WNS -0.072 ns, 6 of 12,202 endpoints, 0.218 ns in all: SRAM reads into the read registers of bank 5 (-0.374 ns and 23 endpoints in signoff-3) | `signoff-4` |
+| hold | met at the fast corner | met in both modes (worst +0.071 ns at the fast corner) | `signoff-4` |
+| APB clock | 50 MHz | met | `signoff-4` |
+| port budgets | 4.7 ns west, 5.3 ns east, 10 ns south | met (part of the slack check) | `signoff-4` |
+| insertion delay | at most 2.7 ns, slow corner | 2.940 ns latest register or SRAM clock pin, mean 2.750 ns (own script, sign-off's extraction); 3.18 ns in signoff-3 | own check, `route-5` |
+| skew | at most 0.6 ns | 0.369 ns over every register and SRAM clock pin (0.606 ns in signoff-3) | own check, `route-5` |
+| slew, capacitance, fanout | Liberty and SDC limits | 1 slew pin (an SRAM data input, 0.607 ns against 0.595 ns), 33 capacitance pins (30 SRAM read data pins up to 79.6 fF against 64 fF, 3 repair buffers up to 360.5 fF); 7 and 3 in signoff-3, when the read data pins were held to 0.3 pF | `signoff-4` |
+| crossings | every crossing declared and synchronized | the new core-reset crossing was unlisted in signoff-4; with its entry, 6 of 6 pass on the same layout | `signoff-4`, crossings-only rerun |
+| static IR drop | at most 3% | 0.115% (1.38 mV) | `signoff-4` |
+| DRC, LVS | no marker, no mismatch | DRC: no marker, main and extra rules; LVS: pass | `signoff-4` |
+| size | about 31,000 cells | 41,119 logic cells, 61,495 placed cells, 0.991 mm2 of cells | `signoff-4` |
+| outline | about 2:1, 52% starting utilization, frozen | die 3288.96 x 1598.94 um (5,258,849.7 um2, the locked goal), core 3268.80 x 1576.26 um, 51.8% at placement by the specification's measure | `signoff-4`, floorplan check |
 | throughput | at least 87.4% of cycles | 99.91% over whole 1920-wide rows | bench `workload` |
-| four-frame stall run | bit-exact, no pixel lost or repeated | passes on the RTL and on both netlists | bench `stalls`, `gatesim` |
-| coverage | 90% of lines and branches | 99.8% of lines, 99.4% of branches | `signoff-1` |
-| mutants | 85% of 30, 70% of 20 in control | 96.7%, 100% | `signoff-1` |
-| stall enable net | routed slow-corner slack and worst transition | `advance`: slack +0.019 ns, worst transition 1.418 ns, 91 nets, 260 loads (nominal extraction) | `report_broadcast.tcl`, `route-2` |
-| broadcast nets | routed slow-corner slack and worst transition | frame parameters: slack +1.907 ns, worst transition 0.464 ns, 1,435 nets, 5,055 loads (nominal extraction) | `report_broadcast.tcl`, `route-2` |
-| power | (recorded) | 53.6 mW on the workload, typical corner | `signoff-2` |
+| sustained run | four 320x48 frames, 30% stalls, new parameters each frame, bit-exact | pass on the RTL and the final netlist: seed 1, 47,579 cycles, 14,291 with hdr_tready low, 13,133 held, 61,440 pixels bit-exact, none lost or repeated, each frame on its own parameters from its first pixel | own check `sustained_run` on `signoff-4`'s logs |
+| stall enable | routed slow-corner slack and worst transition, no exception | four copies: slack +0.457 ns, worst transition 0.563 ns, 83 nets, 256 loads; worst path from advance_west to the endpoint A_MEN of history bank 0 at (2479, 1251) um (-0.342 ns and 1.568 ns in signoff-3 at sign-off RC) | own check `broadcast`, `route-5` |
+| broadcast nets | routed slow-corner slack and worst transition, no exception | slack +1.529 ns, worst transition 0.639 ns (over the 0.6 ns aim, open), 1,552 nets, 5,179 loads; worst endpoint in the normalizers at (473, 733) um | own check `broadcast`, `route-5` |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.4% of branches | `signoff-4` |
+| mutants | 85% of 30, 70% of 20 in control | 96.7%, 100% | `signoff-4` |
+| power | (recorded) | 55.5 mW on the workload, typical corner | `signoff-4` |
 
+What is closed: the specification, interface and review table, with the
+review findings R-5 to R-11 and RV-1 fixed or answered; the reference
+model and the testbench, whose eleven runs pass the bench, coverage,
+mutant and gate-level checks on both netlists; the floorplan, pins, power
+grid with the SRAM straps, scan swap and stitching; routing with no
+overflow, no router violation and no antenna violation; GDS and LVS;
+static IR drop; equivalence; the hand-off views with their own checks;
+the project's own checks that pass (listed in the sign-off document).
 
-What is closed: the specification, interface and review table (doc/);
-the reference model and the self-checking testbench, whose ten runs pass
-the bench, coverage, mutant and gate-level checks; the floorplan, pins,
-power grid with the SRAM straps, scan swap and stitching; the clock
-trunk and tree; routing with no overflow, no router violation and no
-antenna violation; GDS, DRC and LVS; static IR drop; the hand-off views; equivalence of the final netlist with the
-synthesized one and with the RTL; the crossings; the project's own
-checks of scan shift, four-state reset, SRAM straps and congestion.
+What is open: the six SRAM read misses and the read data pins over the
+SRAM's table, the three repair buffers over 0.3 pF and the one SRAM data
+input over its slew limit, and the clock insertion delay, each in
+`signoff/pending` with its figure and cause. The read misses and the
+read data loads share one cause: the read registers sit where the placer
+puts them, up to a millimetre from their bank, and the attempt to move
+them to their pins made global routing fail (run records route-3 and
+route-5). A scripted ECO that buffers each read data net at its pin was
+not written in this round. Review finding RV-2 (the bank enables cross
+the core twice in a cycle) is timed and met, not restructured.
 
-What is open: the setup misses, the clock insertion delay and skew limits, and the
-remaining slew and capacitance pins, each with its figure and cause in
-`signoff/pending`; `make signoff` has not yet been run from a clean
-checkout (the second routing got its net names by an in-place rename,
-described in runs/route_2.rst).
+## Release 1.0
+
+Release 1.0 is tagged `v1.0` on the commit that adds this section. It
+contains the RTL, testbench and reference model, the constraints by
+mode, the flow with its hooks, the sign-off configuration, the documents
+and the run records, and `make views` writes the hand-off views (GDS
+with the SRAMs, abstract LEF, netlists with and without supply pins, SDC
+by mode, SPEF and Liberty at the slow and fast corners). Its figures are
+those of route-5 and signoff-4. It leaves open what `signoff/pending`
+lists, so the block is not signed off, and `signoff run --release` on
+signoff-4's layout gave `SIGNOFF FAIL` (26 passed; failed: crossings, slack, electrical), run on the configuration of commit 19fc2e9, before the crossing entry was corrected; it must fail while anything is pending.
 
 ## RTL freeze
 
-The RTL is frozen at commit 2169b20, after the first full sign-off run
-had been read. From there on an RTL change needs a reason from a report,
-a review or a failing test, named in its commit. The outline is frozen
-with it: die 3288.96 x 1598.94 um (5,258,849.7 um2), core 3268.80 x
-1576.26 um.
+The RTL was frozen at commit 2169b20, after the first full sign-off run
+had been read, and the outline with it: die 3288.96 x 1598.94 um
+(5,258,849.7 um2), core 3268.80 x 1576.26 um. Each later RTL change
+names its reason (a report, a review finding or a failing test) in its
+commit: the core reset seen by the APB side (R-5), the APB access phase
+(R-6), the frame token's drain check and the copies of the stall enable
+(setup paths of signoff-2).
 
 ## Using the repository
 
@@ -89,16 +104,18 @@ project's sign-off and judges everything built here.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, then the flow to global placement with the floorplan, constraint and early sign-off checks |
+| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, the assertion simulation, then the flow to global placement with the floorplan, constraint and early sign-off checks |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | flow stages, each rerun only when the content of its inputs changes |
-| `make views` | hand-off views in build/flow/views: GDS, abstract LEF, netlist, SDC, and Liberty and SPEF at the slow and fast corners |
-| `make signoff` | everything from a clean checkout to GDS and the views, then `signoff run` in full and the project's own checks (`scripts/own_checks.sh`) |
+| `make views` | hand-off views in build/flow/views, each checked (see doc/integration.rst) |
+| `make signoff` | everything from a clean checkout to GDS and the views, then `signoff run --record` in full and the project's own checks (`scripts/own_checks.sh`) |
 | `make check` | floorplan, scan and grid check on the placed database |
 | `make utilization` | the utilization figure of the specification |
+| `make unit-picture` | doc/units.png, the cells coloured by unit |
 
 A whole `make signoff` takes about two hours on 15 cores. Build output
-goes to build/, which is never committed. doc/signoff.rst lists the
-project's own checks and says where the two recorded results come from.
+goes to build/, which is never committed. The sign-off document lists
+the project's own checks and says where the two recorded results come
+from; the integration notes describe the hand-off views.
 
 ## Layout
 
@@ -106,46 +123,37 @@ project's own checks and says where the two recorded results come from.
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | reference model package and top-level testbench |
+| tests/cases/ | inputs the checks use (a one-entry write queue patch) |
 | constraints/ | SDC by mode (func, shift) and for the flow |
 | flow/ | ORFS configuration and hook scripts |
-| scripts/ | the project's own checks, the CI script and the view writer |
+| scripts/ | the project's own checks, the CI scripts and the view writer |
 | signoff/ | sign-off configuration, locked limits, pending items |
-| doc/ | specification, interface, design review, floorplan, sign-off |
+| doc/ | specification, interface, design review, floorplan, sign-off, integration |
 | runs/ | run table and records |
 
 ## Known weaknesses
 
-- The clock insertion delay misses the specification (3.18 ns against
-  2.7 ns). About 1 ns goes in the port's wire up the west edge and the
-  trunk to the tap, and the rest in the tree to the far corners of column
-  4 and the clock gates, whose only cell in the kit has drive strength 1.
-- Copying the clock gates by region (218 gates for 40 in the RTL) gives
-  the stall enable `advance` and the scan enable many more loads. The
-  stall enable now misses setup into the short input's clock gates at
-  the west end by up to 0.30 ns, and the scan enable tree has 7 pins
-  over the slew limit.
-- The clock tree check counts the delay-line capture registers, whose
-  clock is delayed on purpose by one delay cell to give the SRAM reads
-  time, so its skew includes that delay.
-- The stall-enable and broadcast figures come from the project's own
-  script with the kit's nominal extraction; the tool's timing uses the
-  maximum RC and reads up to about 0.6 ns worse on the same paths.
+- The Liberty models are kinder than the block's own timing at every
+  check, by up to 0.46 ns of input setup and 0.25 ns of input hold at the
+  slow corner: their checks carry no 5% derate, and each output has one
+  arc taken from its latest path. The integration notes give the margins
+  to keep, or time the boundary flat.
+- The bank macro enables and row-multiplexer gates come from the issue
+  decision at the west end, so that path crosses the core twice in one
+  cycle (review finding RV-2). It is timed as an ordinary single-cycle
+  path; moving the stall term of those enables to the banks was not done.
 - The four-state reset simulation treats the SRAMs as black boxes with
   unknown outputs, because the kit's SRAM model needs a behavioural
   module that the kit does not hold.
-- The write queue never fills: a word held back by a read is written in
-  the next cycle, while the next word takes the second entry. Its
-  `lexp_tready` path is therefore never exercised, and the overflow
-  assertion cannot fire.
 - Throughput is measured over whole rows at full input rate, without
   vertical blanking.
-- The sign-off bench build does not enable SystemVerilog assertions, so
-  the RTL's queue and bank assertions are checked only in a separate
-  build with `--assert`, which was run once and is not part of CI.
 - One bench case (the `drain` run) applies `rst_n` in test mode with
   `clk` stopped, the only way found to show a valid bit without reset.
 - The cancelled-commit case behind an earlier acknowledged commit that
   still waits for a frame is covered by the commit run's sweep of
   `presetn` over every cycle of a commit, but not as a case of its own.
-- The hand-off SPEF is the kit's nominal extraction; the Liberty models
-  of both corners were timed with it.
+- The tree builder's `-delay_buffer_derate` option has no effect in the
+  installed version (its Tcl wrapper never passes it on), so the SRAM
+  clock padding is trimmed by the flow's own script instead.
+- The mutant in `rtl/hdr_delay_line.sv` that holds a bank's pending flag
+  on a stalled cycle survives; the bench has no case that tells it apart.

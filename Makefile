@@ -27,9 +27,10 @@ CTS_INPUTS := flow/clock_trunk.tcl flow/clock_groups.tcl flow/cts_repair.tcl flo
 	flow/fastroute.tcl constraints/flow.sdc constraints/func.sdc
 GRT_INPUTS := flow/fastroute.tcl flow/grt_finish.tcl flow/remove_buffer_chains.tcl
 ROUTE_INPUTS :=
+ECO_INPUTS := flow/eco.tcl flow/remove_buffer_chains.tcl constraints/flow.sdc constraints/func.sdc
 FINAL_INPUTS := $(CONFIG)
 
-.PHONY: all synth floorplan place cts grt route final views signoff own-checks check utilization picture ci clean FORCE
+.PHONY: all synth floorplan place cts grt route eco final views signoff own-checks check utilization picture ci clean FORCE
 all: place
 
 # Content stamps
@@ -62,8 +63,11 @@ $(BUILD)/grt.hash: $(BUILD)/cts.done FORCE
 $(BUILD)/route.hash: $(BUILD)/grt.done FORCE
 	$(call hash_inputs,$(BUILD)/grt.odb $(ROUTE_INPUTS),sed -n '/^# Final/q;p' $(CONFIG);)
 
-$(BUILD)/final.hash: $(BUILD)/route.done FORCE
-	$(call hash_inputs,$(BUILD)/routed.odb $(FINAL_INPUTS))
+$(BUILD)/eco.hash: $(BUILD)/route.done FORCE
+	$(call hash_inputs,$(BUILD)/routed.odb $(ECO_INPUTS),sed -n '/^# Final/q;p' $(CONFIG);)
+
+$(BUILD)/final.hash: $(BUILD)/eco.done FORCE
+	$(call hash_inputs,$(BUILD)/eco.odb $(FINAL_INPUTS))
 
 # SRAM views
 # Restate A_DOUT's limit of 6.4e-14 (farads, under a pF unit) as 0.064 pF.
@@ -122,6 +126,19 @@ route: $(BUILD)/route.done
 $(BUILD)/route.done: $(BUILD)/route.hash
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $(BUILD)/routed.odb
+	touch $@
+
+# Read data ECO on the routed database
+# The ECO always starts from the detailed router's database, and its
+# result takes that database's place as the final stage's input.
+eco: $(BUILD)/eco.done
+
+$(BUILD)/eco.done: $(BUILD)/eco.hash
+	cp $(BUILD)/routed.odb $(RESULTS)/5_route.odb
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
+		ECO_ODB=$(abspath $(BUILD)/eco.odb)
+	test -s $(BUILD)/eco.odb
+	cp $(BUILD)/eco.odb $(RESULTS)/5_route.odb
 	touch $@
 
 # Final database, netlist, extraction and GDS

@@ -155,5 +155,11 @@ from; the integration notes describe the hand-off views.
 - The tree builder's `-delay_buffer_derate` option has no effect in the
   installed version (its Tcl wrapper never passes it on), so the SRAM
   clock padding is trimmed by the flow's own script instead.
-- The mutant in `rtl/hdr_delay_line.sv` that holds a bank's pending flag
-  on a stalled cycle survives; the bench has no case that tells it apart.
+- The mutant in `rtl/hdr_delay_line.sv` (line 111) that never clears a
+  bank's pending read flag survives. It only makes the bank's capture
+  register load again on later advances, and the SRAM's read data holds
+  between reads (`A_REN` is low on writes and idle cycles), so each
+  extra load takes the word that the register already holds. No output
+  changes, so no bench case can catch it. This rests on that reasoning
+  and the SRAM model; the sign-off tool's proof did not decide it on a
+  design of this size.

@@ -27,7 +27,7 @@ CTS_INPUTS := flow/clock_trunk.tcl flow/clock_groups.tcl flow/cts_repair.tcl flo
 	flow/fastroute.tcl constraints/flow.sdc constraints/func.sdc
 GRT_INPUTS := flow/fastroute.tcl flow/grt_finish.tcl flow/remove_buffer_chains.tcl
 ROUTE_INPUTS :=
-ECO_INPUTS := flow/eco.tcl flow/remove_buffer_chains.tcl constraints/flow.sdc constraints/func.sdc
+ECO_INPUTS := flow/eco.tcl constraints/flow.sdc constraints/func.sdc
 FINAL_INPUTS := $(CONFIG)
 
 .PHONY: all synth floorplan place cts grt route eco final views signoff own-checks check utilization picture ci clean FORCE

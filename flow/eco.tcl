@@ -15,7 +15,6 @@ load_design 5_route.odb 5_route.sdc
 source $::env(PROJECT_SDC)
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
-source $::env(HOOK_DIR)/remove_buffer_chains.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -220,6 +220,7 @@ command                               result
 ``make check``                        ``scripts/check_floorplan.tcl`` on the placed block
 ``make utilization``                  own and tool utilization, and the height for 52%
 ``make cts``, ``grt``, ``route``      clock tree, global routing, detailed routing
+``make eco``                          the read data ECO on the routed database
 ``make final``                        ``6_final.odb``, ``6_final.gds`` and the netlist
 ``make views``                        hand-off views in ``build/flow/views``
 ``make signoff``                      everything above, the sign-off command and the own checks
@@ -250,3 +251,20 @@ shows no tile over its capacity beside the south history bank or in
 column 4; runs/route_1.rst gives the figures by region. Detailed routing
 ends with no violation and no antenna violation, and the static IR drop
 reads 0.09% of the supply in signoff-1.
+
+Read data ECO
+-------------
+
+The placer keeps the read registers of the outer banks next to the row
+muxes in the channel's west half, up to 1.85 mm from their SRAM pins,
+and repair drives those nets through weak repeaters. ``flow/eco.tcl``
+runs on the routed database: every read data net whose register lies
+more than 300 um from its pin gets its repeaters sized up to
+``sg13g2_buf_8`` and spaced evenly from just outside the macro halo in
+front of the pin toward the register. The cells keep their names and
+only move or change size, because deleting cells under incremental
+global routing crashes the router. Every net whose pins moved is routed
+again, antennas are repaired, and the rows are filled again. The stage
+ends with an extraction at typical RC and reports slack, slew and
+capacitance. On route-5 it met every delay-line read (eco-1,
+runs/eco_1.rst).

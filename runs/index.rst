@@ -31,6 +31,7 @@ signoff-3   754aa37     sign-off      -0.374 ns    -3.319 ns    met         0   
 route-3     a671912     global route  +0.37 (cts)  n/a          +0.15 ns    not conv. n/a       stopped
 route-4     ed852cc     global route  +0.37 (cts)  n/a          +0.15 ns    not conv. n/a       stopped
 signoff-4   19fc2e9     sign-off      -0.072 ns    -0.218 ns    +0.071 ns   0         0         FAIL: slack, electrical, crossings
+eco-1       040746e     ECO, timing   -0.183 ns    -0.183 ns    +0.069 ns   n/a       0 router  0.996 mm2, reads met
 ==========  ==========  ============  ===========  ===========  ==========  ========  =========  ==========================
 
 Records: ``synth_noise_segments.rst`` (syn-nseg), ``place_1.rst``
@@ -41,6 +42,6 @@ Records: ``synth_noise_segments.rst`` (syn-nseg), ``place_1.rst``
 ``signoff_2.rst`` (signoff-2), ``clock_2.rst`` (clock-bd, cts-7 to
 cts-22), ``signoff_3.rst`` (signoff-3), ``route_3.rst`` (route-3,
 route-4), ``signoff_4.rst`` (route-5, signoff-4), ``bench_2.rst``,
-``queue_entry.rst`` (queue-1), ``own_checks.rst``
+``queue_entry.rst`` (queue-1), ``eco_1.rst`` (eco-1), ``own_checks.rst``
 and ``db_checks.rst`` (the project's own checks and their failing
 inputs).

@@ -23,9 +23,10 @@ the cells coloured by unit.
 
 The design is **not signed off**. The last full run, `route-5` with its
 sign-off `signoff-4`, is `make signoff` from a fresh clone whose tree is
-that of commit 19fc2e9 (the later commits add only run records,
+that of commit 19fc2e9. The commits up to 747c949 add only run records,
 documents, the pending list, the recorded figures and one crossing
-entry). The command's verdict was `SIGNOFF FAIL (25 passed; failed: crossings, slack, electrical)`. What it missed stands in
+entry; commit 040746e adds the read data ECO stage, which no full run
+has used yet. The command's verdict was `SIGNOFF FAIL (25 passed; failed: crossings, slack, electrical)`. What it missed stands in
 `signoff/pending` with its figure and cause, and so do the project's own
 checks that missed. Figures below come from route-5 and signoff-4 unless
 the row names another run; runs/ holds the records and runs/signoff.csv
@@ -62,15 +63,21 @@ overflow, no router violation and no antenna violation; GDS and LVS;
 static IR drop; equivalence; the hand-off views with their own checks;
 the project's own checks that pass (listed in the sign-off document).
 
-What is open: the six SRAM read misses and the read data pins over the
-SRAM's table, the three repair buffers over 0.3 pF and the one SRAM data
-input over its slew limit, and the clock insertion delay, each in
-`signoff/pending` with its figure and cause. The read misses and the
-read data loads share one cause: the read registers sit where the placer
-puts them, up to a millimetre from their bank, and the attempt to move
-them to their pins made global routing fail (run records route-3 and
-route-5). A scripted ECO that buffers each read data net at its pin was
-not written in this round. Review finding RV-2 (the bank enables cross
+What is open: timing and electrical misses, and the clock insertion
+delay, each in `signoff/pending` with its figure and cause. The read
+misses and the read data loads of route-5 share one cause: the read
+registers sit where the placer puts them, up to 1.85 mm from their bank,
+and moving them to their pins made global routing fail (run records
+route-3 and route-5). The flow now ends with a read data ECO stage
+(`flow/eco.tcl`, `make eco`) on the routed database, which sizes up
+each long read data net's repeaters and spaces them from the pin toward
+the register. Run on route-5's database (eco-1, timing and layout groups
+only, runs/eco_1.rst), it meets every delay-line read and leaves one
+`A_DOUT` pin over 64 fF. It also leaves a -0.183 ns miss on the short
+history's macro enable, an SRAM data input at 1.057 ns, and five pins
+over their capacitance limit, because the stage has no repair on the
+extracted wires yet. No `make signoff` has run with the ECO stage, so
+the table above still gives signoff-4. Review finding RV-2 (the bank enables cross
 the core twice in a cycle) is timed and met, not restructured.
 
 ## Release 1.0
@@ -105,7 +112,7 @@ project's sign-off and judges everything built here.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, the assertion simulation, then the flow to global placement with the floorplan, constraint and early sign-off checks |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | flow stages, each rerun only when the content of its inputs changes |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | flow stages, each rerun only when the content of its inputs changes; `eco` is the read data ECO on the routed database |
 | `make views` | hand-off views in build/flow/views, each checked (see doc/integration.rst) |
 | `make signoff` | everything from a clean checkout to GDS and the views, then `signoff run --record` in full and the project's own checks (`scripts/own_checks.sh`) |
 | `make check` | floorplan, scan and grid check on the placed database |

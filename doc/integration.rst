@@ -221,15 +221,15 @@ analysis holds every TopMetal1 stripe at the supply over its whole
 length. The specification allows 3% per rail, and in a hierarchy that
 limit is shared between the levels. In ``signoff-2`` the block took 2.5%
 of the budget (0.9 of 36 mV), so the drop from your pads to the block's
-stripes must stay under 2.925% (35.1 mV) on each rail. The drop of
-``route-5`` is not measured yet, because it comes from the sign-off,
-which had not reported.
+stripes must stay under 2.925% (35.1 mV) on each rail. In ``signoff-4``
+(route-5) the block took 3.8% of the budget (1.38 of 36 mV), which leaves
+2.885% (34.6 mV) for the drop from your pads to the block's stripes.
 
 =========  =============  =============  ==================  ===============================
 run        VDD drop (mV)  VSS drop (mV)  worst (% of 1.2 V)  share of the 3% budget
 =========  =============  =============  ==================  ===============================
 signoff-2  0.841          0.899          0.075               2.5%
-route-5                                                      not measured, sign-off pending
+route-5    0.993          1.381          0.115               3.8%
 =========  =============  =============  ==================  ===============================
 
 Keep-outs
@@ -311,8 +311,8 @@ file                    corner  made by                              checked by 
 ======================  ======  ===================================  ================================  =====================================
 ``gila_hdr.gds``        any     the flow's GDS, SRAM layouts merged  ``check_views.tcl`` with KLayout  1 top cell, 6 and 2 SRAM cells
                                                                      DRC and LVS of sign-off           with 11,173 and 10,646 shapes,
-                                                                                                       DRC and LVS not measured, sign-off
-                                                                                                       pending
+                                                                                                       DRC: no marker, LVS: pass
+                                                                                                       (signoff-4)
 ``gila_hdr.lef``        any     ``write_abstract_lef``               ``check_views.tcl``               size, origin, 205 pins and
                                 ``-bloat_occupied_layers``                                             292 pin shapes agree
 ``gila_hdr.v``          any     ``write_verilog``, fill left out     byte comparison                   not compared, sign-off pending

@@ -27,7 +27,7 @@ CTS_INPUTS := flow/clock_trunk.tcl flow/clock_groups.tcl flow/cts_repair.tcl flo
 	flow/fastroute.tcl constraints/flow.sdc constraints/func.sdc
 GRT_INPUTS := flow/fastroute.tcl flow/grt_finish.tcl flow/remove_buffer_chains.tcl
 ROUTE_INPUTS :=
-ECO_INPUTS := flow/eco.tcl constraints/flow.sdc constraints/func.sdc
+ECO_INPUTS := flow/eco.tcl flow/eco_plan.tcl flow/eco_repair.tcl flow/eco_common.tcl constraints/flow.sdc constraints/func.sdc
 FINAL_INPUTS := $(CONFIG)
 
 .PHONY: all synth floorplan place cts grt route eco final views signoff own-checks check utilization picture ci clean FORCE
@@ -128,14 +128,18 @@ $(BUILD)/route.done: $(BUILD)/route.hash
 	cp $(RESULTS)/5_route.odb $(BUILD)/routed.odb
 	touch $@
 
-# Read data ECO on the routed database
+# ECO on the routed database
 # The ECO always starts from the detailed router's database, and its
-# result takes that database's place as the final stage's input.
+# result takes that database's place as the final stage's input. The read
+# data lines come first, then a repair of what their extraction shows.
 eco: $(BUILD)/eco.done
 
 $(BUILD)/eco.done: $(BUILD)/eco.hash
 	cp $(BUILD)/routed.odb $(RESULTS)/5_route.odb
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
+	rm -f $(RESULTS)/5_4_eco_lines.odb $(RESULTS)/5_5_eco_plan.tcl $(BUILD)/eco.odb
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_lines
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/eco_plan.tcl) RUN_LOG_NAME_STEM=5_5_eco_plan
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/eco_repair.tcl) RUN_LOG_NAME_STEM=5_6_eco_repair \
 		ECO_ODB=$(abspath $(BUILD)/eco.odb)
 	test -s $(BUILD)/eco.odb
 	cp $(BUILD)/eco.odb $(RESULTS)/5_route.odb

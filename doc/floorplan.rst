@@ -220,7 +220,7 @@ command                               result
 ``make check``                        ``scripts/check_floorplan.tcl`` on the placed block
 ``make utilization``                  own and tool utilization, and the height for 52%
 ``make cts``, ``grt``, ``route``      clock tree, global routing, detailed routing
-``make eco``                          the read data ECO on the routed database
+``make eco``                          the ECO on the routed database (read data lines, then repair)
 ``make final``                        ``6_final.odb``, ``6_final.gds`` and the netlist
 ``make views``                        hand-off views in ``build/flow/views``
 ``make signoff``                      everything above, the sign-off command and the own checks
@@ -252,19 +252,35 @@ column 4; runs/route_1.rst gives the figures by region. Detailed routing
 ends with no violation and no antenna violation, and the static IR drop
 reads 0.09% of the supply in signoff-1.
 
-Read data ECO
--------------
+ECO on the routed database
+--------------------------
 
 The placer keeps the read registers of the outer banks next to the row
 muxes in the channel's west half, up to 1.85 mm from their SRAM pins,
-and repair drives those nets through weak repeaters. ``flow/eco.tcl``
-runs on the routed database: every read data net whose register lies
-more than 300 um from its pin gets its repeaters sized up to
-``sg13g2_buf_8`` and spaced evenly from just outside the macro halo in
+and repair drives those nets through weak repeaters. The ECO stage runs
+in two steps on the routed database, each in its own session.
+
+``flow/eco.tcl`` builds the read data lines. Every read data net whose
+register lies more than 300 um from its pin gets its repeaters sized up
+to ``sg13g2_buf_8`` and spaced evenly from just outside the macro halo in
 front of the pin toward the register. The cells keep their names and
 only move or change size, because deleting cells under incremental
 global routing crashes the router. Every net whose pins moved is routed
-again, antennas are repaired, and the rows are filled again. The stage
-ends with an extraction at typical RC and reports slack, slew and
-capacitance. On route-5 it met every delay-line read (eco-1,
-runs/eco_1.rst).
+again and antennas are repaired. On route-5 this step met every
+delay-line read (eco-1, runs/eco_1.rst).
+
+``flow/eco_repair.tcl`` then extracts the routed lines and repairs what
+the extraction shows. The extraction uses the kit's rules with each cut
+layer's resistance from the technology LEF, and the slow corner reads
+the capacitance times 1.12, as the hand-off views do, so its figures
+match sign-off's. The step sizes up every buffer on a path with less
+than 0.1 ns of setup slack to ``sg13g2_buf_8``, sizes up the driver of
+every pin over 95% of its transition limit, and splits every net over
+95% of the 0.3 pF design limit by moving its farther half of loads to a
+new ``sg13g2_buf_8`` at their centre. An SRAM read pin over 90% of its
+64 fF gets a ``sg13g2_buf_8`` just outside the halo in front of it. A driver with no stronger size gets
+the same split if its path keeps 0.3 ns of slack. Clock nets and tie
+cells are reported and left alone, and the clock tree's cells are held
+in place while the changed cells are legalized. Only the changed nets
+are routed again, the rows are filled, and the stage ends with the
+extracted slack, slew and capacitance.

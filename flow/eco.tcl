@@ -20,88 +20,13 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set halo [expr {int(($::env(MACRO_HALO) + 2) * $dbu)}]
 
-# Extract the routed wires
-# Repair reads the extracted parasitics of every net that it leaves
-# alone, and its placement estimate for each net that it changes. The
-# extraction is at typical RC, so the margins below cover the slow
-# corner's larger capacitance.
-proc read_extraction {name} {
-  set spef $::env(RESULTS_DIR)/$name.spef
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
-}
-proc report_figures {title} {
-  puts "$title"
-  report_worst_slack -max -digits 3
-  report_worst_slack -min -digits 3
-  report_tns -digits 3
-  report_check_types -max_slew -max_capacitance -violators
-}
+source $::env(HOOK_DIR)/eco_common.tcl
 
 # Take out the fill cells and load the global routes
 # Incremental global routing needs the routes of the unchanged nets, and
 # without them it crashes at its end.
 remove_fillers
 read_guides $::env(RESULTS_DIR)/route.guide
-
-# Note where every cell stands and what every net connects
-# The detailed router keeps the wires of a net that still has them, so
-# every net whose pins change or move has its wires taken out before
-# routing.
-proc net_signature {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[[$inst getMaster] getName]"
-  }
-  return [lsort $pins]
-}
-proc start_change {} {
-  global_route -start_incremental
-  set ::eco_nets {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial]} {
-      dict set ::eco_nets [$net getName] [net_signature $net]
-    }
-  }
-}
-
-# Route every changed net again
-proc route_changes {title} {
-  set rerouted 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set name [$net getName]
-    if {[dict exists $::eco_nets $name] && [dict get $::eco_nets $name] eq [net_signature $net]} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr rerouted
-  }
-  puts "$title: $rerouted nets to route again"
-  global_route -end_incremental
-  global_connect
-  if {[env_var_equals ECO_STOP grt]} {
-    write_db $::env(ECO_ODB)
-    exit
-  }
-  set report $::env(REPORTS_DIR)/eco_route_drc.rpt
-  detailed_route -output_drc $report -verbose 1
-  set rounds 0
-  while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-    repair_antennas
-    detailed_route -output_drc $report -verbose 1
-    incr rounds
-  }
-}
 
 start_change
 
@@ -200,16 +125,12 @@ puts "Read data: [llength $lines] lines, $moved repeaters moved and sized up, $a
 global_connect
 
 # Legalize and route the repeater lines
+hold_clock_cells
 detailed_placement
+release_held_cells
 check_placement -verbose
 route_changes "Read data"
 
-# Fill the rows again and join the supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-write_db $::env(ECO_ODB)
-
-# Report the routed figures
-read_extraction eco_routed
-report_figures "ECO routed"
+# Hand the routed lines and their global routes to the repair step
+write_db $::env(RESULTS_DIR)/5_4_eco_lines.odb
+write_guides $::env(RESULTS_DIR)/5_4_eco_lines.guide

@@ -1,0 +1,227 @@
+# Repair plan from the extracted lines
+
+# The read data lines and the reroute around them leave a few paths and
+# nets that only the extracted wires show: long repeater chains of
+# sg13g2_buf_2 on the history banks' enables, data inputs whose nets were
+# lengthened, and repair buffers whose nets carry more than the 0.3 pF
+# design limit. The extraction rewrites the routed wires into its own
+# segment order, which the detailed router then rejects as non-orthogonal
+# (DRT-1010), so the repairs are chosen here in a session of their own
+# and written to a file that flow/eco_repair.tcl applies.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_eco_lines.odb 5_route.sdc
+source $::env(PROJECT_SDC)
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+source $::env(HOOK_DIR)/eco_common.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set halo [expr {int(($::env(MACRO_HALO) + 2) * $dbu)}]
+
+# Read the extracted lines
+read_extraction eco_lines
+report_figures "Read data lines"
+
+# Tighten the limits a little
+# The search leaves room for the wires that the repair itself reroutes.
+# The SRAM read pins get a tenth, because a read net near its 64 fF rose
+# over it when its neighbours were routed again.
+set setup_margin 0.1
+set_max_capacitance 0.285 [current_design]
+set_max_transition 0.57 [current_design]
+foreach pin [get_pins -hierarchical */A_DOUT*] {
+  sta::set_pin_capacitance_limit $pin max [sta::capacitance_ui_sta 0.058]
+}
+
+# Size up the buffers on every path short of the margin
+set resize {}
+set paths [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 1000 -endpoint_path_count 1]
+foreach path_end $paths {
+  foreach pin [[$path_end path] pins] {
+    set inst [$pin instance]
+    if {$inst eq "NULL" || $inst eq ""} {
+      continue
+    }
+    set db_inst [sta::sta_to_db_inst $inst]
+    if {$db_inst eq "NULL"} {
+      continue
+    }
+    set name [$db_inst getName]
+    set master [get_property $inst ref_name]
+    if {[regexp {^sg13g2_buf_(1|2|4)$} $master]} {
+      dict set resize $name sg13g2_buf_8
+    }
+  }
+}
+puts "Setup: [llength $paths] endpoints under $setup_margin ns, [dict size $resize] buffers to size up"
+
+# Parse the violators of one limit
+# Every line of the report is either a pin with its figures, a header or
+# blank; anything else stops the stage, since a missed line would hide a
+# violation.
+proc limit_violators {check} {
+  sta::redirect_string_begin
+  set failed [catch {report_check_types -$check -violators} message]
+  set report [sta::redirect_string_end]
+  if {$failed} {
+    error "ECO: report_check_types -$check: $message"
+  }
+  set pins {}
+  foreach line [split $report "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string match "max *" $line] || [string match "Pin *" $line] || [string match "---*" $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+\(VIOLATED\)$} $line all pin limit value slack]} {
+      error "ECO: unparsed line in the $check report: $line"
+    }
+    lappend pins [list $pin $limit $value]
+  }
+  return $pins
+}
+
+# Find the driver of a pin's net
+proc net_driver {pin_name} {
+  set pin [get_pins $pin_name]
+  set net [get_nets -of_objects $pin]
+  foreach candidate [get_pins -of_objects $net] {
+    if {[$candidate is_driver]} {
+      return $candidate
+    }
+  }
+  return ""
+}
+
+# Find the next drive strength of a cell
+# Buffers and inverters go straight to size 8, other cells one step up.
+proc stronger_master {master} {
+  if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master all family size]} {
+    return ""
+  }
+  if {[regexp {^sg13g2_(buf|inv)$} $family] && $size < 8} {
+    return ${family}_8
+  }
+  foreach step {2 4 8 16} {
+    if {$step > $size && [[ord::get_db] findMaster ${family}_$step] ne "NULL"} {
+      return ${family}_$step
+    }
+  }
+  return ""
+}
+
+# Size up the driver of every net over the slew limit
+# A driver with no stronger size, or one whose net is more than half as
+# slow again as the limit, gets a buffer in front of its far loads,
+# unless its path has too little slack for one more stage. Tie cells are
+# left as they are, since their nets never switch.
+set split {}
+set slew_pins [limit_violators max_slew]
+foreach entry $slew_pins {
+  lassign $entry pin_name limit value
+  set driver [net_driver $pin_name]
+  if {$driver eq ""} {
+    continue
+  }
+  set inst [$driver instance]
+  set db_inst [sta::sta_to_db_inst $inst]
+  if {$db_inst eq "NULL"} {
+    puts "Slew: $pin_name $value ns (limit $limit), driven by a port, left as it is"
+    continue
+  }
+  set name [$db_inst getName]
+  set master [get_property $inst ref_name]
+  if {[dict exists $resize $name] || [dict exists $split [get_full_name $driver]]} {
+    continue
+  }
+  set bigger [stronger_master $master]
+  if {[string match sg13g2_tie* $master]} {
+    puts "Slew: $pin_name $value ns (limit $limit), a tie cell $name, left as it is"
+  } elseif {$bigger ne "" && $value < 1.5 * $limit} {
+    puts "Slew: $pin_name $value ns (limit $limit), $name sized from $master to $bigger"
+    dict set resize $name $bigger
+  } elseif {$bigger ne "" && [get_property $driver slack_max] >= 0.3} {
+    puts "Slew: $pin_name $value ns (limit $limit), $name sized from $master to $bigger and its far loads to be buffered"
+    dict set resize $name $bigger
+    dict set split [get_full_name $driver] slew
+  } elseif {$bigger ne ""} {
+    puts "Slew: $pin_name $value ns (limit $limit), $name sized from $master to $bigger, slack [get_property $driver slack_max] ns"
+    dict set resize $name $bigger
+  } elseif {[get_property $driver slack_max] < 0.3} {
+    puts "Slew: $pin_name $value ns (limit $limit), $name ($master) left as it is, slack [get_property $driver slack_max] ns"
+  } else {
+    puts "Slew: $pin_name $value ns (limit $limit), the far loads of $name ($master) to be buffered"
+    dict set split [get_full_name $driver] slew
+  }
+}
+
+# Split every net over the capacitance limit
+# Clock nets are left to the tree and reported.
+set cap_pins [limit_violators max_capacitance]
+foreach entry $cap_pins {
+  lassign $entry pin_name limit value
+  if {[llength [get_property [get_pins $pin_name] clocks]] > 0} {
+    puts "Capacitance: $pin_name $value (limit $limit), a clock net, left as it is"
+    continue
+  }
+  puts "Capacitance: $pin_name $value (limit $limit)"
+  dict set split $pin_name capacitance
+}
+
+# Place the buffer of each split net
+# An SRAM read pin gets its buffer just outside the halo in front of the
+# pin, driving every load. Any other driver keeps its nearer loads, and
+# the half of the loads farthest from it moves to a new sg13g2_buf_8 at
+# their centre, or halfway to a single load.
+set buffers {}
+foreach driver_name [dict keys $split] {
+  set driver [get_pins $driver_name]
+  set net [get_nets -of_objects $driver]
+  set iterm [sta::sta_to_db_pin $driver]
+  lassign [$iterm getAvgXY] ok x0 y0
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "R0"} {
+      set y0 [expr {[$box yMin] - $halo}]
+    } else {
+      set y0 [expr {[$box yMax] + $halo}]
+    }
+    lappend buffers [list $driver_name [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] {}]
+    continue
+  }
+  set loads {}
+  foreach load [get_pins -of_objects $net -filter "direction==input"] {
+    lassign [[sta::sta_to_db_pin $load] getAvgXY] ok x y
+    lappend loads [list [expr {abs($x - $x0) + abs($y - $y0)}] [get_full_name $load] $x $y]
+  }
+  set loads [lsort -real -index 0 $loads]
+  set far [lrange $loads [expr {[llength $loads] / 2}] end]
+  if {[llength $far] == 0} {
+    continue
+  }
+  set far_pins {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $far {
+    lappend far_pins [lindex $load 1]
+    set sum_x [expr {$sum_x + [lindex $load 2]}]
+    set sum_y [expr {$sum_y + [lindex $load 3]}]
+  }
+  set x [expr {$sum_x / [llength $far] / $dbu}]
+  set y [expr {$sum_y / [llength $far] / $dbu}]
+  if {[llength $far] == 1} {
+    set x [expr {($x + $x0 / double($dbu)) / 2}]
+    set y [expr {($y + $y0 / double($dbu)) / 2}]
+  }
+  lappend buffers [list $driver_name $x $y $far_pins]
+}
+
+# Write the plan
+set plan $::env(RESULTS_DIR)/5_5_eco_plan.tcl
+set channel [open $plan w]
+puts $channel "# Generated by flow/eco_plan.tcl from the extraction of the read data lines"
+puts $channel [list set eco_resize $resize]
+puts $channel [list set eco_buffers $buffers]
+close $channel
+puts "Plan: [dict size $resize] cells to size up, [llength $buffers] buffers to add, written to $plan"

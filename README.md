@@ -75,9 +75,15 @@ the register. Run on route-5's database (eco-1, timing and layout groups
 only, runs/eco_1.rst), it meets every delay-line read and leaves one
 `A_DOUT` pin over 64 fF. It also leaves a -0.183 ns miss on the short
 history's macro enable, an SRAM data input at 1.057 ns, and five pins
-over their capacitance limit, because the stage has no repair on the
-extracted wires yet. No `make signoff` has run with the ECO stage, so
-the table above still gives signoff-4. Review finding RV-2 (the bank enables cross
+over their capacitance limit. The ECO stage therefore gained a second
+step (`flow/eco_plan.tcl` and `flow/eco_repair.tcl`), which extracts the
+routed lines as sign-off does, sizes up the repeaters of paths short of
+0.1 ns and the drivers of slow nets, and splits nets near their
+capacitance limit. Run by hand on eco-1's database it gave setup
++0.244 ns and hold +0.068 ns at its own extraction and left one read pin
+just over 64 fF, which the committed step now holds in place. No
+`make signoff` has run with the ECO stage yet, so the table above still
+gives signoff-4. Review finding RV-2 (the bank enables cross
 the core twice in a cycle) is timed and met, not restructured.
 
 ## Release 1.0
@@ -112,7 +118,7 @@ project's sign-off and judges everything built here.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, the assertion simulation, then the flow to global placement with the floorplan, constraint and early sign-off checks |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | flow stages, each rerun only when the content of its inputs changes; `eco` is the read data ECO on the routed database |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | flow stages, each rerun only when the content of its inputs changes; `eco` is the ECO on the routed database (read data lines, then a repair planned from their extraction) |
 | `make views` | hand-off views in build/flow/views, each checked (see doc/integration.rst) |
 | `make signoff` | everything from a clean checkout to GDS and the views, then `signoff run --record` in full and the project's own checks (`scripts/own_checks.sh`) |
 | `make check` | floorplan, scan and grid check on the placed database |

@@ -279,8 +279,11 @@ every pin over 95% of its transition limit, and splits every net over
 95% of the 0.3 pF design limit by moving its farther half of loads to a
 new ``sg13g2_buf_8`` at their centre. An SRAM read pin over 90% of its
 64 fF gets a ``sg13g2_buf_8`` just outside the halo in front of it. A driver with no stronger size gets
-the same split if its path keeps 0.3 ns of slack. Clock nets and tie
-cells are reported and left alone, and the clock tree's cells are held
-in place while the changed cells are legalized. Only the changed nets
+the same split if its path keeps 0.3 ns of slack. A clock net is never
+split. Its ``sg13g2_buf_16`` loads go one size down instead, which took
+the clock root back under 0.3 pF after the read data lines were routed
+beside it. Tie cells are reported and left alone. The clock tree's cells
+and every cell on an SRAM pin's net are held in place while the changed
+cells are legalized. Only the changed nets
 are routed again, the rows are filled, and the stage ends with the
 extracted slack, slew and capacitance.

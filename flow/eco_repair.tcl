@@ -45,7 +45,7 @@ foreach entry $eco_buffers {
   incr added
 }
 
-# Size up
+# Resize
 # The database changes of the sizing come after every inserted buffer,
 # because the resizer rejects an insertion after them (EST-0104).
 foreach name [dict keys $eco_resize] {
@@ -55,7 +55,7 @@ foreach name [dict keys $eco_resize] {
   }
   $inst swapMaster [[ord::get_db] findMaster [dict get $eco_resize $name]]
 }
-puts "Repair: [dict size $eco_resize] cells sized up, $added buffers added"
+puts "Repair: [dict size $eco_resize] cells resized, $added buffers added"
 global_connect
 
 # Hold the cells on the SRAM pins' nets

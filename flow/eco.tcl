@@ -26,7 +26,7 @@ source $::env(HOOK_DIR)/eco_common.tcl
 # Incremental global routing needs the routes of the unchanged nets, and
 # without them it crashes at its end.
 remove_fillers
-read_guides $::env(RESULTS_DIR)/route.guide
+read_database_guides 5_4_eco_start
 
 start_change
 
@@ -131,6 +131,5 @@ release_held_cells
 check_placement -verbose
 route_changes "Read data"
 
-# Hand the routed lines and their global routes to the repair step
+# Hand the routed lines to the repair step
 write_db $::env(RESULTS_DIR)/5_4_eco_lines.odb
-write_guides $::env(RESULTS_DIR)/5_4_eco_lines.guide

@@ -73,6 +73,34 @@ proc report_figures {title} {
   report_check_types -max_slew -max_capacitance -violators
 }
 
+# Load the global routes from the database
+# The routing stage's guide file misses the nets that repair made after
+# it was written (151 on route-5), and incremental global routing leaves
+# a changed net without a guide unrouted. The database keeps every net's
+# guides, so the file is written from them.
+proc read_database_guides {name} {
+  set file $::env(RESULTS_DIR)/$name.guide
+  set channel [open $file w]
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    set guides [$net getGuides]
+    if {[$net isSpecial] || [llength $guides] == 0} {
+      continue
+    }
+    puts $channel [$net getName]
+    puts $channel "("
+    foreach guide $guides {
+      set box [$guide getBox]
+      puts $channel "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]"
+    }
+    puts $channel ")"
+    incr count
+  }
+  close $channel
+  puts "Guides of $count nets written to $file"
+  read_guides $file
+}
+
 # Note where every cell stands and what every net connects
 # The detailed router keeps the wires of a net that still has them, so
 # every net whose pins change or move has its wires taken out before
@@ -127,6 +155,19 @@ proc route_changes {title} {
     detailed_route -output_drc $report -verbose 1
     incr rounds
   }
+
+  # Stop on any net left without wires
+  set open {}
+  foreach net [[ord::get_db_block] getNets] {
+    set terms [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {![$net isSpecial] && $terms >= 2 && [$net getWire] eq "NULL"} {
+      lappend open [$net getName]
+    }
+  }
+  if {[llength $open] > 0} {
+    error "ECO: [llength $open] nets left without wires: [lrange $open 0 9]"
+  }
+  puts "$title: every net has wires"
 }
 
 

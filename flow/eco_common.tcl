@@ -76,15 +76,36 @@ proc report_figures {title} {
 # Load the global routes from the database
 # The routing stage's guide file misses the nets that repair made after
 # it was written (151 on route-5), and incremental global routing leaves
-# a changed net without a guide unrouted. The database keeps every net's
-# guides, so the file is written from them.
-proc read_database_guides {name} {
+# a changed net without a guide unrouted and drops its guides from the
+# database. The file is therefore written from the database's guides,
+# and a net that has none takes them from an earlier file when given.
+proc read_database_guides {name {earlier ""}} {
+  set known {}
+  if {$earlier ne ""} {
+    set channel [open $::env(RESULTS_DIR)/$earlier.guide]
+    set text [read $channel]
+    close $channel
+    foreach {all net body} [regexp -all -inline -line {^(\S+)\n\(\n((?:[^()]*\n)*?)\)$} $text] {
+      dict set known $net $body
+    }
+    unset text
+  }
   set file $::env(RESULTS_DIR)/$name.guide
   set channel [open $file w]
   set count 0
+  set taken 0
   foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
     set guides [$net getGuides]
-    if {[$net isSpecial] || [llength $guides] == 0} {
+    if {[llength $guides] == 0} {
+      if {![dict exists $known [$net getName]]} {
+        continue
+      }
+      puts -nonewline $channel "[$net getName]\n(\n[dict get $known [$net getName]])\n"
+      incr taken
+      incr count
       continue
     }
     puts $channel [$net getName]
@@ -97,7 +118,7 @@ proc read_database_guides {name} {
     incr count
   }
   close $channel
-  puts "Guides of $count nets written to $file"
+  puts "Guides of $count nets written to $file, $taken of them from $earlier"
   read_guides $file
 }
 

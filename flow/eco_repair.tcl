@@ -13,7 +13,7 @@ set block [ord::get_db_block]
 
 # Take out the fill cells and load the global routes
 remove_fillers
-read_database_guides 5_6_eco_start
+read_database_guides 5_6_eco_start 5_4_eco_start
 estimate_parasitics -placement
 start_change
 

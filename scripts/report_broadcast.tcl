@@ -185,8 +185,20 @@ dict for {group roots} $groups {
   if {$worst_end eq ""} {
     fail "$group has no constrained path"
   }
-  set endpoint_inst [sta::sta_to_db_inst [[get_property $worst_end endpoint] instance]]
-  lassign [$endpoint_inst getLocation] end_x end_y
+  # Place the endpoint, a cell pin or a port
+  set endpoint [get_property $worst_end endpoint]
+  set endpoint_inst [sta::sta_to_db_inst [$endpoint instance]]
+  if {$endpoint_inst ne "NULL"} {
+    lassign [$endpoint_inst getLocation] end_x end_y
+  } else {
+    set bterm [$block findBTerm [get_full_name $endpoint]]
+    if {$bterm eq "NULL"} {
+      fail "$group ends at [get_full_name $endpoint], which is neither a cell pin nor a port"
+    }
+    set box [$bterm getBBox]
+    set end_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set end_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
   puts [format "Broadcast: %s has %d nets from %d roots, worst path %s, endpoint at (%.0f, %.0f) um" \
     $group [dict size $nets] [llength $roots] $worst_path [expr {$end_x / double([$block getDbUnitsPerMicron])}] \
     [expr {$end_y / double([$block getDbUnitsPerMicron])}]]

@@ -287,3 +287,12 @@ and every cell on an SRAM pin's net are held in place while the changed
 cells are legalized. Only the changed nets
 are routed again, the rows are filled, and the stage ends with the
 extracted slack, slew and capacitance.
+
+Both steps start incremental global routing from the guides that the
+database keeps for every net, written to a file, because the routing
+stage's own guide file misses the nets that repair made after writing
+it, and a changed net without guides would be left unrouted. The plan is
+made in a session of its own because the extraction rewrites the routed
+wires into a form that the detailed router rejects. Each step stops if
+any net is left without wires. On route-6 the stage took 68 minutes at 8
+threads (runs/route_6.rst).

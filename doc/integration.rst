@@ -7,13 +7,16 @@ east and south edges and its supply stripes on TopMetal1. It runs on
 ``clk`` at 85 MHz and on ``pclk`` at 50 MHz and holds eight SRAM macros
 of the kit.
 
-Every figure names the run it comes from. ``route-5`` is the release
-candidate, the routed database that ``make signoff`` built from a clean
-checkout of commit 19fc2e9, and its views were written and checked by
-``make views`` in that run (Views). The sign-off of ``route-5`` had not
-reported when these notes were written. Rows that need it read "not
-measured" with that reason, and the few figures kept from ``signoff-2``,
-the sign-off of the earlier routed database ``route-2``, carry that name.
+Every figure names the run it comes from. ``route-6`` is the release
+database, the routed block of ``route-5`` (bit for bit the same before
+the ECO stage) after the ECO stage on the routed database, signed off as
+``signoff-5``. Its views were written and checked by ``make views`` in
+that run. The clock table and the static IR drop below were measured on
+``route-6``. The other tables keep the figures of ``route-5``, which
+were not measured again on ``route-6``. The ECO stage moves and resizes
+cells and adds buffers only, so the pins, the grid, the scan chains and
+the SRAM ties are unchanged, while timing figures moved by up to a few
+tens of picoseconds.
 
 Outline and pins
 ----------------
@@ -108,6 +111,8 @@ the pin to the first buffer of the tree.
 =====  ======  =====  =============  =========  ===========  =========  ====================  =============  =======
 clock  corner  sinks  earliest (ns)  mean (ns)  latest (ns)  skew (ns)  model tree path (ns)  pin load (pF)  run
 =====  ======  =====  =============  =========  ===========  =========  ====================  =============  =======
+clk    slow    5229   2.643          2.850      3.017        0.373      not measured          not measured   route-6
+pclk   slow    523    1.722          1.873      1.948        0.225      not measured          not measured   route-6
 clk    slow    5229   2.571          2.750      2.940        0.369      2.256 to 2.608        0.073          route-5
 clk    fast    5229   1.184          1.264      1.337        0.153      1.066 to 1.211        0.063          route-5
 pclk   slow    523    1.723          1.874      1.949        0.226      1.290 to 1.505        0.228          route-5
@@ -115,10 +120,11 @@ pclk   fast    523    0.743          0.815      0.863        0.120      0.612 to
 =====  ======  =====  =============  =========  ===========  =========  ====================  =============  =======
 
 The specification limits the insertion delay to 2.7 ns and the skew to
-0.6 ns at the slow corner. On ``route-5`` the skew of both clocks is
+0.6 ns at the slow corner. On ``route-6`` the skew of both clocks is
 within the limit, and so is the insertion delay of ``pclk``. The latest
 ``clk`` sink, a capture register of delay-line bank 5, sees the clock
-0.240 ns after the limit, which is an open item of the sign-off.
+0.317 ns after the limit, which is an open item of the sign-off. The
+model columns of ``route-6`` were not read.
 
 Port budgets and loads
 ----------------------
@@ -222,14 +228,16 @@ length. The specification allows 3% per rail, and in a hierarchy that
 limit is shared between the levels. In ``signoff-2`` the block took 2.5%
 of the budget (0.9 of 36 mV), so the drop from your pads to the block's
 stripes must stay under 2.925% (35.1 mV) on each rail. In ``signoff-4``
-(route-5) the block took 3.8% of the budget (1.38 of 36 mV), which leaves
-2.885% (34.6 mV) for the drop from your pads to the block's stripes.
+(route-5) the block took 3.8% of the budget (1.38 of 36 mV), and in
+``signoff-5`` (route-6) 3.9% (1.40 of 36 mV), which leaves 2.884%
+(34.6 mV) for the drop from your pads to the block's stripes.
 
 =========  =============  =============  ==================  ===============================
 run        VDD drop (mV)  VSS drop (mV)  worst (% of 1.2 V)  share of the 3% budget
 =========  =============  =============  ==================  ===============================
 signoff-2  0.841          0.899          0.075               2.5%
 route-5    0.993          1.381          0.115               3.8%
+route-6    0.998          1.397          0.116               3.9%
 =========  =============  =============  ==================  ===============================
 
 Keep-outs

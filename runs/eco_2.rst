@@ -76,6 +76,8 @@ unless the plan changes it. Of the 16 pins over 0.6 ns, two are tie
 cell nets and the rest lie under 0.77 ns; sign-off judges slew against
 the Liberty limits only.
 
-Not checked: sign-off was not run on eco-2, and the hold of the SRAM
+eco-2 also left the net of one resized driver without wires, which its
+report did not show (run record eco-3). Not checked: sign-off was not
+run on eco-2, and the hold of the SRAM
 nets' cells was tried only as far as legal placement (4,784 cells held,
 largest move 61.9 um).

@@ -11,7 +11,7 @@ separate 50 MHz clock.
 
 ![Routed block](doc/layout.png)
 
-The picture shows the routed block of run `route-5` (drawn from its GDS by
+The picture shows the routed block of run `route-6` (drawn from its GDS by
 `scripts/layout_picture.py`): the six delay-line banks in two rows, the
 channel of logic and wiring between them, the history banks at the north
 and south of column 4 with the parameter sets and arithmetic between
@@ -21,82 +21,88 @@ the cells coloured by unit.
 
 ## Status
 
-The design is **not signed off**. The last full run, `route-5` with its
-sign-off `signoff-4`, is `make signoff` from a fresh clone whose tree is
-that of commit 19fc2e9. The commits up to 747c949 add only run records,
-documents, the pending list, the recorded figures and one crossing
-entry; commit 040746e adds the read data ECO stage, which no full run
-has used yet. The command's verdict was `SIGNOFF FAIL (25 passed; failed: crossings, slack, electrical)`. What it missed stands in
-`signoff/pending` with its figure and cause, and so do the project's own
-checks that missed. Figures below come from route-5 and signoff-4 unless
-the row names another run; runs/ holds the records and runs/signoff.csv
-the figures that signoff-4 recorded.
+The design is **not signed off**: the clock insertion delay of the
+project's own check misses its 2.7 ns limit. The last full run is
+`route-6` with its sign-off `signoff-5`: `make signoff` from a fresh
+clone of commit 1903285, with the ECO stage of commit 9c995b3 and its
+repair step run again by hand at commit e63feb4 after the first repair
+left one net without wires (runs/route_6.rst says exactly what ran).
+Everything before the ECO ran once from the clean checkout, and its
+routed database is bit for bit that of route-5. The command's verdict
+was `SIGNOFF FAIL (26 passed; failed: slack, electrical)`, and the two
+groups failed only because `signoff/pending` still listed setup,
+capacitance and slew with nothing failing under them. With those rows
+removed (commit 0b30c12) the command judged the same layout again as
+`signoff-5b`: SIGNOFF_5B_SHORT. Of the project's own checks, the
+clock tree misses (latest sink 3.017 ns) and the other nine pass, the
+broadcast report after a fix for a worst path that ends at a port.
+Figures below come from route-6 and signoff-5 unless the row names
+another run, and runs/signoff.csv holds the figures that signoff-5b
+recorded.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 85 MHz (11.764 ns), slow corner, 5% OCV, 0.35 ns uncertainty | WNS -0.072 ns, 6 of 12,202 endpoints, 0.218 ns in all: SRAM reads into the read registers of bank 5 (-0.374 ns and 23 endpoints in signoff-3) | `signoff-4` |
-| hold | met at the fast corner | met in both modes (worst +0.071 ns at the fast corner) | `signoff-4` |
-| APB clock | 50 MHz | met | `signoff-4` |
-| port budgets | 4.7 ns west, 5.3 ns east, 10 ns south | met (part of the slack check) | `signoff-4` |
-| insertion delay | at most 2.7 ns, slow corner | 2.940 ns latest register or SRAM clock pin, mean 2.750 ns (own script, sign-off's extraction); 3.18 ns in signoff-3 | own check, `route-5` |
-| skew | at most 0.6 ns | 0.369 ns over every register and SRAM clock pin (0.606 ns in signoff-3) | own check, `route-5` |
-| slew, capacitance, fanout | Liberty and SDC limits | 1 slew pin (an SRAM data input, 0.607 ns against 0.595 ns), 33 capacitance pins (30 SRAM read data pins up to 79.6 fF against 64 fF, 3 repair buffers up to 360.5 fF); 7 and 3 in signoff-3, when the read data pins were held to 0.3 pF | `signoff-4` |
-| crossings | every crossing declared and synchronized | the new core-reset crossing was unlisted in signoff-4; with its entry, 6 of 6 pass on the same layout | `signoff-4`, crossings-only rerun |
-| static IR drop | at most 3% | 0.115% (1.38 mV) | `signoff-4` |
-| DRC, LVS | no marker, no mismatch | DRC: no marker, main and extra rules; LVS: pass | `signoff-4` |
-| size | about 31,000 cells | 41,119 logic cells, 61,495 placed cells, 0.991 mm2 of cells | `signoff-4` |
-| outline | about 2:1, 52% starting utilization, frozen | die 3288.96 x 1598.94 um (5,258,849.7 um2, the locked goal), core 3268.80 x 1576.26 um, 51.8% at placement by the specification's measure | `signoff-4`, floorplan check |
+| core clock, setup | 85 MHz (11.764 ns), slow corner, 5% OCV, 0.35 ns uncertainty | WNS +0.240 ns (bank 5 read into its register); -0.072 ns and 6 endpoints in signoff-4 | `signoff-5` |
+| hold | met at the fast corner | met in both modes (worst +0.064 ns at the fast corner) | `signoff-5` |
+| APB clock | 50 MHz | met | `signoff-5` |
+| port budgets | 4.7 ns west, 5.3 ns east, 10 ns south | met (part of the slack check) | `signoff-5` |
+| insertion delay | at most 2.7 ns, slow corner | 3.017 ns latest register or SRAM clock pin, mean 2.850 ns (own script, sign-off's extraction); 2.940 ns in route-5, before the ECO sized the clock root's two loads down | own check, `route-6` |
+| skew | at most 0.6 ns | 0.373 ns over every register and SRAM clock pin | own check, `route-6` |
+| slew, capacitance, fanout | Liberty and SDC limits | met: worst SRAM read pin 61.8 fF against 64 fF, worst SRAM data input 0.531 ns against 0.595 ns (33 capacitance pins and 1 slew pin over in signoff-4) | `signoff-5` |
+| crossings | every crossing declared and synchronized | 6 of 6 pass | `signoff-5` |
+| static IR drop | at most 3% | 0.116% (1.40 mV) | `signoff-5` |
+| DRC, LVS | no marker, no mismatch | DRC: pass (3 of 3), LVS: pass | `signoff-5` |
+| size | about 31,000 cells | 41,119 logic cells, 61,613 placed cells, 0.998 mm2 of cells | `signoff-5` |
+| outline | about 2:1, 52% starting utilization, frozen | die 3288.96 x 1598.94 um (5,258,849.7 um2, the locked goal), core 3268.80 x 1576.26 um, 51.8% at placement by the specification's measure | `signoff-5`, floorplan check |
 | throughput | at least 87.4% of cycles | 99.91% over whole 1920-wide rows | bench `workload` |
-| sustained run | four 320x48 frames, 30% stalls, new parameters each frame, bit-exact | pass on the RTL and the final netlist: seed 1, 47,579 cycles, 14,291 with hdr_tready low, 13,133 held, 61,440 pixels bit-exact, none lost or repeated, each frame on its own parameters from its first pixel | own check `sustained_run` on `signoff-4`'s logs |
-| stall enable | routed slow-corner slack and worst transition, no exception | four copies: slack +0.457 ns, worst transition 0.563 ns, 83 nets, 256 loads; worst path from advance_west to the endpoint A_MEN of history bank 0 at (2479, 1251) um (-0.342 ns and 1.568 ns in signoff-3 at sign-off RC) | own check `broadcast`, `route-5` |
-| broadcast nets | routed slow-corner slack and worst transition, no exception | slack +1.529 ns, worst transition 0.639 ns (over the 0.6 ns aim, open), 1,552 nets, 5,179 loads; worst endpoint in the normalizers at (473, 733) um | own check `broadcast`, `route-5` |
-| coverage | 90% of lines and branches | 99.8% of lines, 99.4% of branches | `signoff-4` |
-| mutants | 85% of 30, 70% of 20 in control | 96.7%, 100% | `signoff-4` |
-| power | (recorded) | 55.5 mW on the workload, typical corner | `signoff-4` |
+| sustained run | four 320x48 frames, 30% stalls, new parameters each frame, bit-exact | pass on the RTL and the final netlist: seed 1, 47,579 cycles, 14,291 with hdr_tready low, 13,133 held, 61,440 pixels bit-exact, none lost or repeated, each frame on its own parameters from its first pixel | own check `sustained_run`, `signoff-5` |
+| stall enable | routed slow-corner slack and worst transition, no exception | four copies: slack +1.796 ns, worst transition 0.396 ns, 84 nets, 260 loads; worst path from advance_west to the port sexp_tready on the west edge at (0, 795) um | own check `broadcast`, `route-6` |
+| broadcast nets | routed slow-corner slack and worst transition, no exception | slack +1.167 ns, worst transition 0.569 ns, 1,552 nets, 5,188 loads; worst endpoint in the normalizers at (1185, 790) um | own check `broadcast`, `route-6` |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.4% of branches | `signoff-5` |
+| mutants | 85% of 30, 70% of 20 in control | 96.7%, 100% | `signoff-5` |
+| power | (recorded) | 55.8 mW on the workload, typical corner | `signoff-5` |
 
 What is closed: the specification, interface and review table, with the
 review findings R-5 to R-11 and RV-1 fixed or answered; the reference
 model and the testbench, whose eleven runs pass the bench, coverage,
 mutant and gate-level checks on both netlists; the floorplan, pins, power
 grid with the SRAM straps, scan swap and stitching; routing with no
-overflow, no router violation and no antenna violation; GDS and LVS;
-static IR drop; equivalence; the hand-off views with their own checks;
-the project's own checks that pass (listed in the sign-off document).
+overflow, no router violation and no antenna violation; setup and hold
+in both modes at every corner, slew and capacitance, after the ECO
+stage; GDS, DRC and LVS; static IR drop; equivalence; the hand-off views
+with their own checks; the two recorded results; the project's own
+checks other than the clock tree.
 
-What is open: timing and electrical misses, and the clock insertion
-delay, each in `signoff/pending` with its figure and cause. The read
-misses and the read data loads of route-5 share one cause: the read
-registers sit where the placer puts them, up to 1.85 mm from their bank,
-and moving them to their pins made global routing fail (run records
-route-3 and route-5). The flow now ends with a read data ECO stage
-(`flow/eco.tcl`, `make eco`) on the routed database, which sizes up
-each long read data net's repeaters and spaces them from the pin toward
-the register. Run on route-5's database (eco-1, timing and layout groups
-only, runs/eco_1.rst), it meets every delay-line read and leaves one
-`A_DOUT` pin over 64 fF. It also leaves a -0.183 ns miss on the short
-history's macro enable, an SRAM data input at 1.057 ns, and five pins
-over their capacitance limit. The ECO stage therefore gained a second
-step (`flow/eco_plan.tcl` and `flow/eco_repair.tcl`), which extracts the
-routed lines as sign-off does, sizes up the repeaters of paths short of
-0.1 ns and the drivers of slow nets, and splits nets near their
-capacitance limit. Run by hand on eco-1's database it gave setup
-+0.244 ns and hold +0.068 ns at its own extraction and left one read pin
-just over 64 fF, which the committed step now holds in place. No
-`make signoff` has run with the ECO stage yet, so the table above still
-gives signoff-4. Review finding RV-2 (the bank enables cross
-the core twice in a cycle) is timed and met, not restructured.
+What is open: the clock insertion delay, in `signoff/pending` with its
+figure and cause. Three designs of the tree (route-1, route-2, route-5)
+brought the latest sink from 3.67 ns to 2.94 ns. The ECO stage of
+route-6 then sized the clock root's two first-level buffers down to
+keep the root's net under 0.3 pF beside the new read data lines, and
+the latest sink moved to 3.017 ns. The read misses and read data loads
+of route-5 had one cause, the read registers standing up to 1.85 mm
+from their bank. The ECO stage on the routed database (`make eco`,
+doc/floorplan.rst) builds a line of strong repeaters from each such pin
+toward its register, then repairs what the extraction of those lines
+shows. Review finding RV-2 (the bank enables cross the core twice in a
+cycle) is timed and met, not restructured. The integration notes keep
+route-5's figures in the tables that were not measured again on route-6,
+and say which.
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0` on the commit that adds this section. It
-contains the RTL, testbench and reference model, the constraints by
-mode, the flow with its hooks, the sign-off configuration, the documents
-and the run records, and `make views` writes the hand-off views (GDS
-with the SRAMs, abstract LEF, netlists with and without supply pins, SDC
-by mode, SPEF and Liberty at the slow and fast corners). Its figures are
-those of route-5 and signoff-4. It leaves open what `signoff/pending`
-lists, so the block is not signed off, and `signoff run --release` on
-signoff-4's layout gave `SIGNOFF FAIL` (26 passed; failed: crossings, slack, electrical), run on the configuration of commit 19fc2e9, before the crossing entry was corrected; it must fail while anything is pending.
+Release 1.0 is tagged `v1.0` on the commit that adds this section. The
+tag first stood on commit 747c949 with route-5's figures and was moved
+here with route-6's. The release contains the RTL, testbench and
+reference model, the constraints by mode, the flow with its hooks and
+ECO stage, the sign-off configuration, the documents and the run
+records, and `make views` writes the hand-off views (GDS with the SRAMs,
+abstract LEF, netlists with and without supply pins, SDC by mode, SPEF
+and Liberty at the slow and fast corners). Its figures are those of
+route-6 and signoff-5. It leaves the clock insertion delay open, so the
+block is not signed off. `signoff run --release` was not run on
+route-6's layout; it must fail while anything is pending, and on
+signoff-4's layout it gave `SIGNOFF FAIL` (26 passed; failed:
+crossings, slack, electrical).
 
 ## RTL freeze
 
@@ -125,7 +131,7 @@ project's sign-off and judges everything built here.
 | `make utilization` | the utilization figure of the specification |
 | `make unit-picture` | doc/units.png, the cells coloured by unit |
 
-A whole `make signoff` takes about two hours on 15 cores. Build output
+A whole `make signoff` takes about three and a half hours on 15 cores, 68 minutes of it the ECO stage. Build output
 goes to build/, which is never committed. The sign-off document lists
 the project's own checks and says where the two recorded results come
 from; the integration notes describe the hand-off views.
@@ -146,6 +152,14 @@ from; the integration notes describe the hand-off views.
 
 ## Known weaknesses
 
+- route-6, the release run, is not one uninterrupted `make signoff`: its
+  repair step was run again by hand after a fix (runs/route_6.rst), and
+  its sign-off was repeated with the stale pending rows removed. A fresh
+  `make signoff` at the release commit has not run.
+- After the ECO stage, a few nets still exceed the flow's 0.6 ns
+  transition aim (up to 0.99 ns on two tie cell nets and 0.72 ns
+  elsewhere, at the stage's own extraction). Sign-off judges slew against
+  the Liberty limits, which they meet.
 - The Liberty models are kinder than the block's own timing at every
   check, by up to 0.46 ns of input setup and 0.25 ns of input hold at the
   slow corner: their checks carry no 5% derate, and each output has one

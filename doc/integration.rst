@@ -9,8 +9,9 @@ of the kit.
 
 Every figure names the run it comes from. ``route-6`` is the release
 database, the routed block of ``route-5`` (bit for bit the same before
-the ECO stage) after the ECO stage on the routed database, signed off as
-``signoff-5``. Its views were written and checked by ``make views`` in
+the ECO stage) after the ECO stage on the routed database, judged by sign-off as
+``signoff-5`` and ``signoff-5b`` (SIGNOFF PASS). Its views were written
+and checked by ``make views`` in
 that run. The clock table and the static IR drop below were measured on
 ``route-6``. The other tables keep the figures of ``route-5``, which
 were not measured again on ``route-6``. The ECO stage moves and resizes

@@ -36,7 +36,7 @@ eco-2       1903285     ECO, own RC   +0.244 ns    0.000 ns     +0.068 ns   n/a 
 eco-3       9c995b3     ECO, views    +0.238 ns    0.000 ns     +0.062 ns   n/a       0 router  views FAIL: 1 net unrouted
 route-6     e63feb4     GDS, ECO      +0.240 ns    0.000 ns     +0.064 ns   0         0 router   0.998 mm2, 61,613 cells
 signoff-5   e63feb4     sign-off      +0.240 ns    0.000 ns     +0.064 ns   0         0         FAIL: stale pending rows
-signoff-5b  0b30c12     sign-off      +0.240 ns    0.000 ns     +0.064 ns   0         0         SIGNOFF_5B_ROW
+signoff-5b  0b30c12     sign-off      +0.240 ns    0.000 ns     +0.064 ns   0         0         SIGNOFF PASS
 ==========  ==========  ============  ===========  ===========  ==========  ========  =========  ==========================
 
 Records: ``synth_noise_segments.rst`` (syn-nseg), ``place_1.rst``

@@ -47,7 +47,16 @@ failing under them::
 With the rows removed (commit 0b30c12), the same layout was judged again
 (signoff-5b)::
 
-SIGNOFF_5B_VERDICT
+   SIGNOFF PASS gila_hdr: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   PASS  electrical   19 of 19 items passed, 919 s
+   PASS  slack        39 of 39 items passed, 919 s
+   PASS  drc          3 of 3 items passed, 2912 s
+
+signoff-5b ran ``signoff run signoff/gila_hdr.toml -j 6 --record`` from
+a clone of 0b30c12 whose build folder is route-6's. The lock was not
+compared there (``there is no ../shared/lock``), since the clone stands
+outside the folder that holds it, and DRC notes that density was not
+checked. runs/signoff.csv holds the figures that signoff-5b recorded.
 
 Worst paths of signoff-5 (slow corner for setup, fast for hold)::
 

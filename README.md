@@ -33,7 +33,7 @@ was `SIGNOFF FAIL (26 passed; failed: slack, electrical)`, and the two
 groups failed only because `signoff/pending` still listed setup,
 capacitance and slew with nothing failing under them. With those rows
 removed (commit 0b30c12) the command judged the same layout again as
-`signoff-5b`: SIGNOFF_5B_SHORT. Of the project's own checks, the
+`signoff-5b`: `SIGNOFF PASS (28 passed)`. Of the project's own checks, the
 clock tree misses (latest sink 3.017 ns) and the other nine pass, the
 broadcast report after a fix for a worst path that ends at a port.
 Figures below come from route-6 and signoff-5 unless the row names
@@ -90,7 +90,7 @@ and say which.
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0` on the commit that adds this section. The
+Release 1.0 is tagged `v1.0` on the commit that records signoff-5b. The
 tag first stood on commit 747c949 with route-5's figures and was moved
 here with route-6's. The release contains the RTL, testbench and
 reference model, the constraints by mode, the flow with its hooks and

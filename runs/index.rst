@@ -37,6 +37,7 @@ eco-3       9c995b3     ECO, views    +0.238 ns    0.000 ns     +0.062 ns   n/a 
 route-6     e63feb4     GDS, ECO      +0.240 ns    0.000 ns     +0.064 ns   0         0 router   0.998 mm2, 61,613 cells
 signoff-5   e63feb4     sign-off      +0.240 ns    0.000 ns     +0.064 ns   0         0         FAIL: stale pending rows
 signoff-5b  0b30c12     sign-off      +0.240 ns    0.000 ns     +0.064 ns   0         0         SIGNOFF PASS
+clock-bd2   ead8c81     check         n/a          n/a          n/a         n/a       n/a        clk 3.017 ns, 5,121 sinks > 2.7
 ==========  ==========  ============  ===========  ===========  ==========  ========  =========  ==========================
 
 Records: ``synth_noise_segments.rst`` (syn-nseg), ``place_1.rst``
@@ -49,6 +50,6 @@ cts-22), ``signoff_3.rst`` (signoff-3), ``route_3.rst`` (route-3,
 route-4), ``signoff_4.rst`` (route-5, signoff-4), ``bench_2.rst``,
 ``queue_entry.rst`` (queue-1), ``eco_1.rst`` (eco-1), ``eco_2.rst``
 (eco-2), ``eco_3.rst`` (eco-3), ``route_6.rst``
-(route-6, signoff-5, signoff-5b), ``own_checks.rst``
+(route-6, signoff-5, signoff-5b), ``clock_3.rst`` (clock-bd2), ``own_checks.rst``
 and ``db_checks.rst`` (the project's own checks and their failing
 inputs).

@@ -294,5 +294,5 @@ stage's own guide file misses the nets that repair made after writing
 it, and a changed net without guides would be left unrouted. The plan is
 made in a session of its own because the extraction rewrites the routed
 wires into a form that the detailed router rejects. Each step stops if
-any net is left without wires. On route-6 the stage took 68 minutes at 8
-threads (runs/route_6.rst).
+any net is left without wires. On route-7 the stage took 68 minutes at 8
+threads (runs/route_7.rst).

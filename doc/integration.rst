@@ -7,17 +7,13 @@ east and south edges and its supply stripes on TopMetal1. It runs on
 ``clk`` at 85 MHz and on ``pclk`` at 50 MHz and holds eight SRAM macros
 of the kit.
 
-Every figure names the run it comes from. ``route-6`` is the release
-database, the routed block of ``route-5`` (bit for bit the same before
-the ECO stage) after the ECO stage on the routed database, judged by sign-off as
-``signoff-5`` and ``signoff-5b`` (SIGNOFF PASS). Its views were written
-and checked by ``make views`` in
-that run. The clock table and the static IR drop below were measured on
-``route-6``. The other tables keep the figures of ``route-5``, which
-were not measured again on ``route-6``. The ECO stage moves and resizes
-cells and adds buffers only, so the pins, the grid, the scan chains and
-the SRAM ties are unchanged, while timing figures moved by up to a few
-tens of picoseconds.
+Every figure names the run it comes from. ``route-7`` is the release
+database, one uninterrupted ``make signoff`` from a clean checkout of
+commit ead8c81, judged by sign-off as ``signoff-6`` (SIGNOFF PASS). Its
+views were written and checked by ``make views`` in that run, and every
+table below was printed from that run's build folder by
+``scripts/integration_figures.py``, except the IR drop table, which also
+keeps earlier runs.
 
 Outline and pins
 ----------------
@@ -29,7 +25,7 @@ edge the block has only its pins, the wires to its port buffers and the
 ends of its supply stripes.
 
 The pin table is generated from the final database by
-``scripts/pin_table.tcl``. On ``route-5`` it printed the table below. A
+``scripts/pin_table.tcl``. On ``route-7`` it printed the table below. A
 place is the middle of the pin along its edge, y for the west and east
 edges and x for the south edge.
 
@@ -73,7 +69,7 @@ Every signal pin is one rectangle at the die edge, 0.20 x 0.72 um on
 Metal2 and 0.72 x 0.20 um on Metal3. Bit 0 of a bus lies at the low end
 of its stretch, and the north edge has no pin. ``apb_paddr[1:0]`` and
 ``apb_pwdata[31:16]`` are not read by the block (Gila-HDR interface, APB
-registers), and on ``route-5`` these 18 inputs are wired to nothing
+registers), and on ``route-7`` these 18 inputs are wired to nothing
 inside it. ``apb_penable`` is read, and the block decodes the setup and
 access phases as the AMBA APB protocol defines them.
 
@@ -91,7 +87,7 @@ width on Metal4 and Metal5 to the southwest corner of the channel between
 the two SRAM rows, because no rows are left beside the bank for a
 repeater. There a trunk of four sg13g2_buf_16 starts and carries the
 clock east along the channel to a tap at the middle of its sinks
-(x = 1,648 um on ``route-5``), where the tree begins (Gila-HDR floorplan,
+(x = 1,648 um on ``route-7``), where the tree begins (Gila-HDR floorplan,
 Clock tree). ``pclk`` enters on Metal2 at the south edge. Its tree starts
 from a buffer at the middle of the APB registers, in column 4 above the
 south history bank, and feeds only those registers and their
@@ -112,20 +108,17 @@ the pin to the first buffer of the tree.
 =====  ======  =====  =============  =========  ===========  =========  ====================  =============  =======
 clock  corner  sinks  earliest (ns)  mean (ns)  latest (ns)  skew (ns)  model tree path (ns)  pin load (pF)  run
 =====  ======  =====  =============  =========  ===========  =========  ====================  =============  =======
-clk    slow    5229   2.643          2.850      3.017        0.373      not measured          not measured   route-6
-pclk   slow    523    1.722          1.873      1.948        0.225      not measured          not measured   route-6
-clk    slow    5229   2.571          2.750      2.940        0.369      2.256 to 2.608        0.073          route-5
-clk    fast    5229   1.184          1.264      1.337        0.153      1.066 to 1.211        0.063          route-5
-pclk   slow    523    1.723          1.874      1.949        0.226      1.290 to 1.505        0.228          route-5
-pclk   fast    523    0.743          0.815      0.863        0.120      0.612 to 0.726        0.185          route-5
+clk    slow    5229   2.645          2.849      3.011        0.366      2.326 to 2.675        0.073          route-7
+clk    fast    5229   1.197          1.291      1.355        0.158      1.078 to 1.229        0.063          route-7
+pclk   slow    523    1.716          1.861      1.928        0.212      1.283 to 1.485        0.228          route-7
+pclk   fast    523    0.738          0.807      0.851        0.113      0.607 to 0.715        0.185          route-7
 =====  ======  =====  =============  =========  ===========  =========  ====================  =============  =======
 
 The specification limits the insertion delay to 2.7 ns and the skew to
-0.6 ns at the slow corner. On ``route-6`` the skew of both clocks is
+0.6 ns at the slow corner. On ``route-7`` the skew of both clocks is
 within the limit, and so is the insertion delay of ``pclk``. The latest
 ``clk`` sink, a capture register of delay-line bank 5, sees the clock
-0.317 ns after the limit, which is an open item of the sign-off. The
-model columns of ``route-6`` were not read.
+0.311 ns after the limit, which is an open item of the sign-off.
 
 Port budgets and loads
 ----------------------
@@ -137,14 +130,14 @@ clock edge reaches the block's registers at their mean insertion delay.
 The constraints name one register close to that mean as the reference
 pin of every port delay. The mean is taken over the registers, midway
 between early and late arrival, so it is lower than the mean of the
-clock table. On ``route-5`` it is as follows, read with the sign-off's
+clock table. On ``route-7`` it is as follows, read with the sign-off's
 ``mean_clock_arrival`` from the views' SPEF of each corner.
 
 =====  =========  =========  =======
 clock  slow (ns)  fast (ns)  run
 =====  =========  =========  =======
-clk    2.619      1.204      route-5
-pclk   1.785      0.776      route-5
+clk    2.713      1.230      route-7
+pclk   1.772      0.769      route-7
 =====  =========  =========  =======
 
 If your launching and capturing registers see the clock at the block's
@@ -156,13 +149,13 @@ ports                                clock  input delay (ns)   output delay (ns)
 ===================================  =====  =================  =================  =========  ===================
 ``lexp_*``, ``sexp_*``               clk    4.7 / 0.0          4.7 / 0.0          10         1.8 to 17.8
 ``hdr_*``                            clk    5.3 / 0.0          5.3 / 0.0          50         0.9 to 29.3
-``apb_*`` inputs                     pclk   10.0 / 0.0                            20         0 to 22.2
+``apb_*`` inputs                     pclk   10.0 / 0.0                            20         0 to 24.2
 ``apb_*`` outputs                    pclk                      10.0 / 0.0         20         1.3 to 192.7
-``scan_in[0]``, ``scan_out[0]``      pclk   2.0 / 0.0          2.0 / 0.0          20         5.2 to 6.7
+``scan_in[0]``, ``scan_out[0]``      pclk   2.0 / 0.0          2.0 / 0.0          20         5.2 to 6.9
 ``scan_in[7:1]``, ``scan_out[7:1]``  clk    2.0 / 0.0          2.0 / 0.0          20         2.8 to 6.3
-``rst_n``                            clk    bound, see Resets                     20         4.2
-``presetn``                          pclk   bound, see Resets                     20         8.7
-``test_mode``                               held at 0                             20         4.8
+``rst_n``                            clk    bound, see Resets                     20         4.3
+``presetn``                          pclk   bound, see Resets                     20         14.4
+``test_mode``                               held at 0                             20         4.9
 ``scan_en``                                 held at 0                             20         104.1
 ===================================  =====  =================  =================  =========  ===================
 
@@ -170,7 +163,7 @@ Every input is driven by an sg13g2_buf_4 in the constraints. The clock
 uncertainty is 0.35 ns for setup and 0.05 ns for hold, and cell and net
 delays are derated by 5% early and late. The two clocks are
 asynchronous. The model pin loads are those of the slow model of
-``route-5``. They are 0 for the 18 APB inputs that the block does not
+``route-7``. They are 0 for the 18 APB inputs that the block does not
 read. The ten bits of ``apb_prdata`` that always read 0 are driven by
 tie cells, carry no timing arc in the model and show 70.2 to 192.7 fF.
 Every other APB output is at most 34.8 fF.
@@ -217,7 +210,7 @@ VDD     TopMetal1  45       3.20        64.28 to 3239.48  75.60       11.12 to 1
 
 VDD and VSS stripes alternate every 37.8 um. Two of the VDD stripes are
 short, both at x = 2453.14 um in the channel beside the history banks.
-The stripes are those of ``route-5``. TopMetal2 is left to you. Run your
+The stripes are those of ``route-7``. TopMetal2 is left to you. Run your
 TopMetal2 straps from east to
 west across the block and drop TopVia2 at every crossing with a stripe of
 the same net, so that each stripe is fed along its whole length.
@@ -230,7 +223,8 @@ limit is shared between the levels. In ``signoff-2`` the block took 2.5%
 of the budget (0.9 of 36 mV), so the drop from your pads to the block's
 stripes must stay under 2.925% (35.1 mV) on each rail. In ``signoff-4``
 (route-5) the block took 3.8% of the budget (1.38 of 36 mV), and in
-``signoff-5`` (route-6) 3.9% (1.40 of 36 mV), which leaves 2.884%
+``signoff-5`` (route-6) and ``signoff-6`` (route-7) 3.9% (1.40 of 36 mV),
+which leaves 2.884%
 (34.6 mV) for the drop from your pads to the block's stripes.
 
 =========  =============  =============  ==================  ===============================
@@ -239,12 +233,13 @@ run        VDD drop (mV)  VSS drop (mV)  worst (% of 1.2 V)  share of the 3% bud
 signoff-2  0.841          0.899          0.075               2.5%
 route-5    0.993          1.381          0.115               3.8%
 route-6    0.998          1.397          0.116               3.9%
+route-7    0.997          1.397          0.116               3.9%
 =========  =============  =============  ==================  ===============================
 
 Keep-outs
 ---------
 
-The abstract of ``route-5`` obstructs Metal1 to TopMetal1 from the west,
+The abstract of ``route-7`` obstructs Metal1 to TopMetal1 from the west,
 south and east edges up to y = 1588.23 um, where the block's shapes end.
 TopMetal2 is free over the whole block, and a strip of 10.71 um along the
 north edge holds no shape of the block on any layer. Signal routing
@@ -265,10 +260,10 @@ clocks. The lengths are those printed by the stitching step of the flow.
 =======  =====  ========  =======
 chain    clock  flops     run
 =======  =====  ========  =======
-0        pclk   523       route-5
-1        clk    745       route-5
-2 to 7   clk    746 each  route-5
-all      both   5,744     route-5
+0        pclk   523       route-7
+1        clk    745       route-7
+2 to 7   clk    746 each  route-7
+all      both   5,744     route-7
 =======  =====  ========  =======
 
 The tester shifts both clocks at 20 MHz with ``test_mode`` and
@@ -316,12 +311,12 @@ via resistances of the kit's technology LEF, and it scales the
 capacitance by 1.12 for maximum and by 0.88 for minimum RC.
 
 ======================  ======  ===================================  ================================  =====================================
-file                    corner  made by                              checked by                        result on route-5
+file                    corner  made by                              checked by                        result on route-7
 ======================  ======  ===================================  ================================  =====================================
 ``gila_hdr.gds``        any     the flow's GDS, SRAM layouts merged  ``check_views.tcl`` with KLayout  1 top cell, 6 and 2 SRAM cells
                                                                      DRC and LVS of sign-off           with 11,173 and 10,646 shapes,
                                                                                                        DRC: no marker, LVS: pass
-                                                                                                       (signoff-4)
+                                                                                                       (signoff-6)
 ``gila_hdr.lef``        any     ``write_abstract_lef``               ``check_views.tcl``               size, origin, 205 pins and
                                 ``-bloat_occupied_layers``                                             292 pin shapes agree
 ``gila_hdr.v``          any     ``write_verilog``, fill left out     byte comparison                   not compared, sign-off pending
@@ -340,7 +335,7 @@ The models are written from the functional constraints without their
 ``set_driving_cell`` and ``set_load`` lines. A driver on the clock pin
 would be counted into every arc, and on ``route-2`` it made every ``clk``
 arc 0.209 ns late at the slow corner. That trial was not repeated on
-``route-5``. The loads would be counted twice,
+``route-7``. The loads would be counted twice,
 because this release of ``write_timing_model`` keeps them in the pin
 capacitances and clock-to-output arcs and then adds its own load table.
 You add your own drivers and loads. The supply pins are written as
@@ -359,16 +354,16 @@ one pin taken out of the LEF it reported::
    View check: FAIL (4 of 15 items)
 
 =================  ==================  ===============================
-step               seconds on route-5  last line
+step               seconds on route-7  last line
 =================  ==================  ===============================
-slow corner views  43                  ``Views: PASS``
-fast corner views  39                  ``Views: PASS``
-functional SDC     17                  ``Views: PASS``
-shift SDC          18                  ``Views: PASS``
-view check         3                   ``View check: PASS (15 items)``
-model check, slow  23                  ``Model check: PASS``
-model check, fast  26                  ``Model check: PASS``
-every step         169                 ``Model check: PASS``
+slow corner views  51                  ``Views: PASS``
+fast corner views  45                  ``Views: PASS``
+functional SDC     20                  ``Views: PASS``
+shift SDC          19                  ``Views: PASS``
+view check         5                   ``View check: PASS (15 items)``
+model check, slow  22                  ``Model check: PASS``
+model check, fast  25                  ``Model check: PASS``
+every step         188                 ``Model check: PASS``
 =================  ==================  ===============================
 
 Every step ran with 4 threads. The times are taken from the times at
@@ -393,27 +388,27 @@ the block's own timing.
 ================================  ========================  ================  ================
 ports                             check                     slow (ns)         fast (ns)
 ================================  ========================  ================  ================
-``lexp_*``, ``sexp_*``            setup                     +0.100 to +0.133  +0.056 to +0.072
-``lexp_*``, ``sexp_*``            hold                      -0.234 to -0.198  -0.090 to -0.078
-``hdr_tready``                    setup                     +0.149            +0.072
-``hdr_tready``                    hold                      -0.179            -0.073
-``apb_*``                         setup                     +0.107 to +0.420  +0.062 to +0.185
-``apb_*``                         hold                      -0.217 to -0.140  -0.062 to -0.035
+``lexp_*``, ``sexp_*``            setup                     +0.103 to +0.137  +0.057 to +0.073
+``lexp_*``, ``sexp_*``            hold                      -0.238 to -0.202  -0.091 to -0.079
+``hdr_tready``                    setup                     +0.154            +0.073
+``hdr_tready``                    hold                      -0.184            -0.074
+``apb_*``                         setup                     +0.097 to +0.399  +0.059 to +0.178
+``apb_*``                         hold                      -0.217 to -0.127  -0.061 to -0.030
 ``scan_in[0]``                    setup                     +0.081            +0.060
-``scan_in[0]``                    hold                      -0.141            -0.032
-``scan_in[7:1]``                  setup                     +0.121 to +0.157  +0.068 to +0.082
-``scan_in[7:1]``                  hold                      -0.239 to -0.210  -0.095 to -0.082
-``rst_n``                         bound                     +2.551            +1.198
-``presetn``                       bound                     +1.473            +0.692
+``scan_in[0]``                    hold                      -0.140            -0.032
+``scan_in[7:1]``                  setup                     +0.127 to +0.162  +0.069 to +0.081
+``scan_in[7:1]``                  hold                      -0.244 to -0.213  -0.094 to -0.082
+``rst_n``                         bound                     +2.660            +1.231
+``presetn``                       bound                     +1.455            +0.687
 ``hdr_*`` outputs                 latest clock-to-output    -0.081 to -0.079  -0.021 to -0.019
 ``hdr_*`` outputs                 earliest clock-to-output  -0.073 to -0.071  -0.018 to -0.017
 ``apb_*`` outputs                 latest clock-to-output    -0.069 to -0.067  +0.003 to +0.005
 ``apb_*`` outputs                 earliest clock-to-output  -0.062 to -0.061  +0.003 to +0.004
 ``lexp_tready``, ``sexp_tready``  latest clock-to-output    -0.079 to -0.078  -0.018
-``lexp_tready``, ``sexp_tready``  earliest clock-to-output  +3.692 to +3.816  +1.476 to +1.506
+``lexp_tready``, ``sexp_tready``  earliest clock-to-output  +3.788 to +3.819  +1.477 to +1.563
 ================================  ========================  ================  ================
 
-The figures are those of ``route-5``. The ten tied bits of
+The figures are those of ``route-7``. The ten tied bits of
 ``apb_prdata`` have no arc and are not compared, and neither are the
 scan outputs, which the functional mode holds at 0.
 
@@ -433,31 +428,31 @@ The differences over 20 ps have four causes.
 - The model has one clock-to-output arc for each output, taken from the
   latest path, so its earliest arrival follows that path too.
   ``lexp_tready`` and ``sexp_tready`` also have a short path and change
-  3.7 to 3.8 ns earlier than the model says at the slow corner.
+  about 3.8 ns earlier than the model says at the slow corner.
 - The resets are bounded without the clock latency, while the model's
   arcs for them have the insertion delay taken out. The same bound read
   through the model allows about the insertion delay more.
 
-To cover them, keep at least 0.43 ns of setup margin and 0.24 ns of hold
+To cover them, keep at least 0.43 ns of setup margin and 0.25 ns of hold
 margin at the block's inputs at the slow corner (0.19 ns and 0.10 ns at
 the fast corner), and 0.09 ns on every clock-to-output. Take the hold of
 the receivers of ``lexp_tready`` and ``sexp_tready`` from the block's
-earliest arrival on ``route-5``, 3.176 and 3.108 ns at the slow corner
-and 1.416 and 1.393 ns at the fast corner, and keep the reset bounds of
+earliest arrival on ``route-7``, 3.240 and 3.172 ns at the slow corner
+and 1.427 and 1.404 ns at the fast corner, and keep the reset bounds of
 the block's own constraints. Otherwise time the boundary flat with
 ``gila_hdr.v`` and the corner's SPEF.
 
 Open items
 ----------
 
-The block is not signed off. The sign-off of ``route-5`` had not
-reported when these notes were written, so its setup, hold, slew,
-capacitance, IR drop, DRC and LVS results are not measured here. The
-model check of ``route-5`` times the block with its own constraints and
-the views' SPEF. At the slow corner it misses setup by 0.072 ns and meets
-hold with 0.284 ns, and at the fast corner the worst slacks are 4.725 ns
-for setup and 0.071 ns for hold. The latest ``clk`` sink is 0.240 ns over
-the insertion limit at the slow corner (Clocks).
+The block is not signed off, because the latest ``clk`` sink is
+0.311 ns over the insertion limit at the slow corner (Clocks). The
+sign-off command judged ``route-7`` as ``signoff-6`` with SIGNOFF PASS:
+setup, hold, slew, capacitance, crossings, IR drop, DRC and LVS are met.
+The model check of ``route-7`` times the block with its own constraints
+and the views' SPEF. At the slow corner the worst slacks are 0.244 ns for
+setup and 0.256 ns for hold, and at the fast corner 4.701 ns for setup
+and 0.057 ns for hold.
 
 The following is not covered by the views or their checks.
 
@@ -477,4 +472,4 @@ The following is not covered by the views or their checks.
   LVS of sign-off, which run without a neighbour at the edges.
 - The equality of the netlists, SPEF and reference registers with those
   of the sign-off is not part of ``make views``. It was compared once on
-  ``route-2`` and has not been compared on ``route-5``.
+  ``route-2`` and has not been compared on ``route-7``.

@@ -38,6 +38,9 @@ route-6     e63feb4     GDS, ECO      +0.240 ns    0.000 ns     +0.064 ns   0   
 signoff-5   e63feb4     sign-off      +0.240 ns    0.000 ns     +0.064 ns   0         0         FAIL: stale pending rows
 signoff-5b  0b30c12     sign-off      +0.240 ns    0.000 ns     +0.064 ns   0         0         SIGNOFF PASS
 clock-bd2   ead8c81     check         n/a          n/a          n/a         n/a       n/a        clk 3.017 ns, 5,121 sinks > 2.7
+route-7     ead8c81     GDS, ECO      +0.244 ns    0.000 ns     +0.057 ns   0         0 router   0.998 mm2, 61,614 cells
+signoff-6   ead8c81     sign-off      +0.244 ns    0.000 ns     +0.057 ns   0         0         SIGNOFF PASS
+signoff-6r  3f2b3d0     release       +0.244 ns    0.000 ns     +0.057 ns   0         0         SIGNOFF PASS (30)
 ==========  ==========  ============  ===========  ===========  ==========  ========  =========  ==========================
 
 Records: ``synth_noise_segments.rst`` (syn-nseg), ``place_1.rst``
@@ -50,6 +53,7 @@ cts-22), ``signoff_3.rst`` (signoff-3), ``route_3.rst`` (route-3,
 route-4), ``signoff_4.rst`` (route-5, signoff-4), ``bench_2.rst``,
 ``queue_entry.rst`` (queue-1), ``eco_1.rst`` (eco-1), ``eco_2.rst``
 (eco-2), ``eco_3.rst`` (eco-3), ``route_6.rst``
-(route-6, signoff-5, signoff-5b), ``clock_3.rst`` (clock-bd2), ``own_checks.rst``
+(route-6, signoff-5, signoff-5b), ``clock_3.rst`` (clock-bd2), ``route_7.rst``
+(route-7, signoff-6, signoff-6r), ``own_checks.rst``
 and ``db_checks.rst`` (the project's own checks and their failing
 inputs).

@@ -11,7 +11,7 @@ separate 50 MHz clock.
 
 ![Routed block](doc/layout.png)
 
-The picture shows the routed block of run `route-6` (drawn from its GDS by
+The picture shows the routed block of run `route-7` (drawn from its GDS by
 `scripts/layout_picture.py`): the six delay-line banks in two rows, the
 channel of logic and wiring between them, the history banks at the north
 and south of column 4 with the parameter sets and arithmetic between
@@ -22,45 +22,43 @@ the cells coloured by unit.
 ## Status
 
 The design is **not signed off**: the clock insertion delay of the
-project's own check misses its 2.7 ns limit. The last full run is
-`route-6` with its sign-off `signoff-5`: `make signoff` from a fresh
-clone of commit 1903285, with the ECO stage of commit 9c995b3 and its
-repair step run again by hand at commit e63feb4 after the first repair
-left one net without wires (runs/route_6.rst says exactly what ran).
-Everything before the ECO ran once from the clean checkout, and its
-routed database is bit for bit that of route-5. The command's verdict
-was `SIGNOFF FAIL (26 passed; failed: slack, electrical)`, and the two
-groups failed only because `signoff/pending` still listed setup,
-capacitance and slew with nothing failing under them. With those rows
-removed (commit 0b30c12) the command judged the same layout again as
-`signoff-5b`: `SIGNOFF PASS (28 passed)`. Of the project's own checks, the
-clock tree misses (latest sink 3.017 ns) and the other nine pass, the
-broadcast report after a fix for a worst path that ends at a port.
-Figures below come from route-6 and signoff-5 unless the row names
-another run, and runs/signoff.csv holds the figures that signoff-5b
-recorded.
+project's own check misses its 2.7 ns limit. The release run is
+`route-7` with its sign-off `signoff-6`, one uninterrupted `make signoff`
+from a fresh clone of commit ead8c81 with an empty build folder
+(runs/route_7.rst). The sign-off command's verdict on it is
+`SIGNOFF PASS gila_hdr: 28 passed`, with the lock not compared because
+the clone stood outside the folder that holds it. Of the project's own
+checks, the clock tree misses (latest sink 3.011 ns) and the other nine
+pass. `signoff run --release` on the same build, from a clone of commit
+3f2b3d0 where the lock is compared, gave `SIGNOFF PASS gila_hdr: 30
+passed` (signoff-6r). The command does not judge the clock insertion
+delay: its row in `signoff/pending` has a key of the project's own, so
+the release bars pass while the project's own check still fails.
+Figures below come from route-7 and signoff-6 at commit ead8c81 unless
+the row names another run, and runs/signoff.csv holds the figures that
+signoff-6 recorded.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 85 MHz (11.764 ns), slow corner, 5% OCV, 0.35 ns uncertainty | WNS +0.240 ns (bank 5 read into its register); -0.072 ns and 6 endpoints in signoff-4 | `signoff-5` |
-| hold | met at the fast corner | met in both modes (worst +0.064 ns at the fast corner) | `signoff-5` |
-| APB clock | 50 MHz | met | `signoff-5` |
-| port budgets | 4.7 ns west, 5.3 ns east, 10 ns south | met (part of the slack check) | `signoff-5` |
-| insertion delay | at most 2.7 ns, slow corner | 3.017 ns latest register or SRAM clock pin, mean 2.850 ns (own script, sign-off's extraction); 2.940 ns in route-5, before the ECO sized the clock root's two loads down | own check, `route-6` |
-| skew | at most 0.6 ns | 0.373 ns over every register and SRAM clock pin | own check, `route-6` |
-| slew, capacitance, fanout | Liberty and SDC limits | met: worst SRAM read pin 61.8 fF against 64 fF, worst SRAM data input 0.531 ns against 0.595 ns (33 capacitance pins and 1 slew pin over in signoff-4) | `signoff-5` |
-| crossings | every crossing declared and synchronized | 6 of 6 pass | `signoff-5` |
-| static IR drop | at most 3% | 0.116% (1.40 mV) | `signoff-5` |
-| DRC, LVS | no marker, no mismatch | DRC: pass (3 of 3), LVS: pass | `signoff-5` |
-| size | about 31,000 cells | 41,119 logic cells, 61,613 placed cells, 0.998 mm2 of cells | `signoff-5` |
-| outline | about 2:1, 52% starting utilization, frozen | die 3288.96 x 1598.94 um (5,258,849.7 um2, the locked goal), core 3268.80 x 1576.26 um, 51.8% at placement by the specification's measure | `signoff-5`, floorplan check |
-| throughput | at least 87.4% of cycles | 99.91% over whole 1920-wide rows | bench `workload` |
-| sustained run | four 320x48 frames, 30% stalls, new parameters each frame, bit-exact | pass on the RTL and the final netlist: seed 1, 47,579 cycles, 14,291 with hdr_tready low, 13,133 held, 61,440 pixels bit-exact, none lost or repeated, each frame on its own parameters from its first pixel | own check `sustained_run`, `signoff-5` |
-| stall enable | routed slow-corner slack and worst transition, no exception | four copies: slack +1.796 ns, worst transition 0.396 ns, 84 nets, 260 loads; worst path from advance_west to the port sexp_tready on the west edge at (0, 795) um | own check `broadcast`, `route-6` |
-| broadcast nets | routed slow-corner slack and worst transition, no exception | slack +1.167 ns, worst transition 0.569 ns, 1,552 nets, 5,188 loads; worst endpoint in the normalizers at (1185, 790) um | own check `broadcast`, `route-6` |
-| coverage | 90% of lines and branches | 99.8% of lines, 99.4% of branches | `signoff-5` |
-| mutants | 85% of 30, 70% of 20 in control | 96.7%, 100% | `signoff-5` |
-| power | (recorded) | 55.8 mW on the workload, typical corner | `signoff-5` |
+| core clock, setup | 85 MHz (11.764 ns), slow corner, 5% OCV, 0.35 ns uncertainty | WNS +0.244 ns (bank 5 read into its register); -0.072 ns and 6 endpoints in signoff-4 | `signoff-6` |
+| hold | met at the fast corner | met in both modes (worst +0.057 ns at the fast corner) | `signoff-6` |
+| APB clock | 50 MHz | met | `signoff-6` |
+| port budgets | 4.7 ns west, 5.3 ns east, 10 ns south | met (part of the slack check) | `signoff-6` |
+| insertion delay | at most 2.7 ns, slow corner | 3.011 ns latest register or SRAM clock pin, mean 2.849 ns (own script, sign-off's extraction); 5,110 of 5,229 sinks over 2.7 ns | own check, `route-7` |
+| skew | at most 0.6 ns | 0.366 ns over every register and SRAM clock pin | own check, `route-7` |
+| slew, capacitance, fanout | Liberty and SDC limits | met: worst SRAM read pin 63.7 fF against 64 fF, worst SRAM data input 0.534 ns against 0.595 ns (33 capacitance pins and 1 slew pin over in signoff-4) | `signoff-6` |
+| crossings | every crossing declared and synchronized | 6 of 6 pass | `signoff-6` |
+| static IR drop | at most 3% | 0.116% (1.40 mV) | `signoff-6` |
+| DRC, LVS | no marker, no mismatch | DRC: pass (3 of 3), LVS: pass | `signoff-6` |
+| size | about 31,000 cells | 41,119 logic cells, 61,614 placed cells, 0.998 mm2 of cells | `signoff-6` |
+| outline | about 2:1, 52% starting utilization, frozen | die 3288.96 x 1598.94 um (5,258,849.7 um2, the locked goal), core 3268.80 x 1576.26 um, 51.8% at placement by the specification's measure | `signoff-6`, floorplan check |
+| throughput | at least 87.4% of cycles | 99.91% over whole 1920-wide rows | bench `workload`, `signoff-6` |
+| sustained run | four 320x48 frames, 30% stalls, new parameters each frame, bit-exact | pass on the RTL and the final netlist: seed 1, 47,579 cycles, 14,291 with hdr_tready low, 13,133 held, 61,440 pixels bit-exact, none lost or repeated, each frame on its own parameters from its first pixel | own check `sustained_run`, `signoff-6` |
+| stall enable | routed slow-corner slack and worst transition, no exception | four copies: slack +1.751 ns, worst transition 0.395 ns, 84 nets, 260 loads; worst path from advance_west to the north history bank's enable at (2479, 1251) um, +1.757 ns to the port sexp_tready on the west edge at (0, 795) um | own check `broadcast`, `route-7` |
+| broadcast nets | routed slow-corner slack and worst transition, no exception | slack +1.148 ns, worst transition 0.571 ns, 1,552 nets, 5,190 loads; worst endpoint in the normalizers at (1185, 790) um | own check `broadcast`, `route-7` |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.4% of branches | `signoff-6` |
+| mutants | 85% of 30, 70% of 20 in control | 96.7%, 100% | `signoff-6` |
+| power | (recorded) | 55.8 mW on the workload, typical corner | `signoff-6` |
 
 What is closed: the specification, interface and review table, with the
 review findings R-5 to R-11 and RV-1 fixed or answered; the reference
@@ -71,38 +69,43 @@ overflow, no router violation and no antenna violation; setup and hold
 in both modes at every corner, slew and capacitance, after the ECO
 stage; GDS, DRC and LVS; static IR drop; equivalence; the hand-off views
 with their own checks; the two recorded results; the project's own
-checks other than the clock tree.
+checks other than the clock tree; one clean `make signoff` at the
+release's flow.
 
 What is open: the clock insertion delay, in `signoff/pending` with its
 figure and cause. Three designs of the tree (route-1, route-2, route-5)
-brought the latest sink from 3.67 ns to 2.94 ns. The ECO stage of
-route-6 then sized the clock root's two first-level buffers down to
-keep the root's net under 0.3 pF beside the new read data lines, and
-the latest sink moved to 3.017 ns. The read misses and read data loads
-of route-5 had one cause, the read registers standing up to 1.85 mm
-from their bank. The ECO stage on the routed database (`make eco`,
-doc/floorplan.rst) builds a line of strong repeaters from each such pin
-toward its register, then repairs what the extraction of those lines
-shows. Review finding RV-2 (the bank enables cross the core twice in a
-cycle) is timed and met, not restructured. The integration notes keep
-route-5's figures in the tables that were not measured again on route-6,
-and say which.
+brought the latest sink from 3.67 ns to 2.94 ns. The ECO stage then
+sizes the clock root's two first-level buffers down to keep the root's
+net under 0.3 pF beside the new read data lines, and the latest sink
+moved to 3.011 ns in route-7. The breakdown of route-6's tree
+(runs/clock_3.rst) shows that nearly every sink, not one branch, lies
+over the limit, so a fourth design must make the deepest branch
+shallower. The read misses and read data loads of route-5 had one cause,
+the read registers standing up to 1.85 mm from their bank. The ECO stage
+on the routed database (`make eco`, doc/floorplan.rst) builds a line of
+strong repeaters from each such pin toward its register, then repairs
+what the extraction of those lines shows. Review finding RV-2 (the bank
+enables cross the core twice in a cycle) is timed and met, not
+restructured.
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0` on the commit that records signoff-5b. The
-tag first stood on commit 747c949 with route-5's figures and was moved
-here with route-6's. The release contains the RTL, testbench and
-reference model, the constraints by mode, the flow with its hooks and
-ECO stage, the sign-off configuration, the documents and the run
-records, and `make views` writes the hand-off views (GDS with the SRAMs,
-abstract LEF, netlists with and without supply pins, SDC by mode, SPEF
-and Liberty at the slow and fast corners). Its figures are those of
-route-6 and signoff-5. It leaves the clock insertion delay open, so the
-block is not signed off. `signoff run --release` was not run on
-route-6's layout; it must fail while anything is pending, and on
-signoff-4's layout it gave `SIGNOFF FAIL` (26 passed; failed:
-crossings, slack, electrical).
+Release 1.0 is tagged `v1.0` on the commit that records route-7,
+signoff-6 and signoff-6r. The tag stood first on commit 747c949 with
+route-5's figures, then on ead8c81 with route-6's, and was moved here.
+The flow, constraints, RTL and sign-off configuration of the tag are
+those of ead8c81, at which route-7 ran; the commits since change only
+run records, documents, pictures, runs/signoff.csv, the text of the
+pending row and scripts/integration_figures.py, which make does not run.
+The release contains the RTL, testbench and reference model, the
+constraints by mode, the flow with its hooks and ECO stage, the sign-off
+configuration, the documents and the run records, and `make views`
+writes the hand-off views (GDS with the SRAMs, abstract LEF, netlists
+with and without supply pins, SDC by mode, SPEF and Liberty at the slow
+and fast corners). Its figures are those of route-7 and signoff-6. It
+leaves the clock insertion delay open, so the block is not signed off,
+although `signoff run --release` passed on it (signoff-6r), since that
+target is measured by the project's own check and not by the command.
 
 ## RTL freeze
 
@@ -131,7 +134,7 @@ project's sign-off and judges everything built here.
 | `make utilization` | the utilization figure of the specification |
 | `make unit-picture` | doc/units.png, the cells coloured by unit |
 
-A whole `make signoff` takes about three and a half hours on 15 cores, 68 minutes of it the ECO stage. Build output
+A whole `make signoff` takes about two and three quarter hours on 15 cores (166 minutes in route-7), 68 minutes of it the ECO stage. Build output
 goes to build/, which is never committed. The sign-off document lists
 the project's own checks and says where the two recorded results come
 from; the integration notes describe the hand-off views.
@@ -152,10 +155,6 @@ from; the integration notes describe the hand-off views.
 
 ## Known weaknesses
 
-- route-6, the release run, is not one uninterrupted `make signoff`: its
-  repair step was run again by hand after a fix (runs/route_6.rst), and
-  its sign-off was repeated with the stale pending rows removed. A fresh
-  `make signoff` at the release commit has not run.
 - After the ECO stage, a few nets still exceed the flow's 0.6 ns
   transition aim (up to 0.99 ns on two tie cell nets and 0.72 ns
   elsewhere, at the stage's own extraction). Sign-off judges slew against

@@ -156,22 +156,16 @@ foreach entry $slew_pins {
 }
 
 # Split every net over the capacitance limit
-# A clock net is never split, since that would add a level to the tree.
-# Its sg13g2_buf_16 loads go one size down instead, which takes 8 fF off
-# the net for each of them. The clock root came within 3 fF of the limit
-# once the read data lines ran beside it.
+# Clock nets are left as they are. The tree's cells are held against any
+# change once the tree is built, and its upper nets were sized with the
+# read data lines' coupling in mind, so a clock net over its limit is a
+# fault of the tree that sign-off reports.
 set cap_pins [limit_violators max_capacitance]
 foreach entry $cap_pins {
   lassign $entry pin_name limit value
   set driver [get_pins $pin_name]
   if {[llength [get_property $driver clocks]] > 0} {
-    foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction==input"] {
-      set inst [$load instance]
-      if {[get_property $inst ref_name] eq "sg13g2_buf_16"} {
-        dict set resize [[sta::sta_to_db_inst $inst] getName] sg13g2_buf_8
-        puts "Capacitance: $pin_name $value (limit $limit), a clock net, its load [get_full_name $inst] sized down to sg13g2_buf_8"
-      }
-    }
+    puts "Capacitance: $pin_name $value (limit $limit), a clock net, left as it is"
     continue
   }
   puts "Capacitance: $pin_name $value (limit $limit)"

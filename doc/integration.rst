@@ -13,7 +13,8 @@ commit ead8c81, judged by sign-off as ``signoff-6`` (SIGNOFF PASS). Its
 views were written and checked by ``make views`` in that run, and every
 table below was printed from that run's build folder by
 ``scripts/integration_figures.py``, except the IR drop table, which also
-keeps earlier runs.
+keeps earlier runs, and the model accuracy tables, which come from the
+views written again from its final database (Model accuracy).
 
 Outline and pins
 ----------------
@@ -327,8 +328,9 @@ file                    corner  made by                              checked by 
 ``gila_hdr_slow.spef``  slow    OpenRCX, capacitance times 1.12      read back, byte comparison        every loaded driver annotated,
                                                                                                        byte comparison not made
 ``gila_hdr_fast.spef``  fast    OpenRCX, capacitance times 0.88      as above                          as above
-``gila_hdr_slow.lib``   slow    ``write_timing_model``, slow SPEF    ``compare_models.tcl``            see Model accuracy
-``gila_hdr_fast.lib``   fast    ``write_timing_model``, fast SPEF    ``compare_models.tcl``            see Model accuracy
+``gila_hdr_slow.lib``   slow    ``write_timing_model``, slow SPEF,   ``compare_models.tcl``            see Model accuracy
+                                derate added to the check arcs
+``gila_hdr_fast.lib``   fast    as above, fast SPEF                  ``compare_models.tcl``            see Model accuracy
 ======================  ======  ===================================  ================================  =====================================
 
 The models are written from the functional constraints without their
@@ -372,6 +374,25 @@ which each step's log was last written.
 Model accuracy
 --------------
 
+``write_timing_model`` sets the constraints' derate aside while it times
+the arcs. On ``route-7`` the slow model written with the 5% derate in
+force is byte for byte the model written with it removed, although the
+derate takes the worst setup slack of that session from 0.879 to
+0.244 ns. ``scripts/write_views.tcl`` therefore times every input a
+second time without the derate and raises each setup and hold arc by the
+change in that input's latest or earliest allowed arrival. The first
+table below gives the amounts. The clock-to-output arcs are left as the
+tool writes them, without derate. Apply your own cell delay derate to
+them, as the model check does. Keep any ``-cell_check`` derate off the
+model, because its check arcs already hold the block's.
+
+======  ================  ================  =======
+corner  setup arcs (ns)   hold arcs (ns)    run
+======  ================  ================  =======
+slow    +0.020 to +0.422  +0.096 to +0.198  route-7
+fast    +0.009 to +0.163  +0.045 to +0.087  route-7
+======  ================  ================  =======
+
 ``scripts/compare_models.tcl`` times the block at one corner with its own
 constraints and that corner's SPEF. It then places the model in a chip
 with the same ports, reads the block's written functional SDC there
@@ -379,8 +400,8 @@ without its reference pins, and times the model in a second session. For
 each input it compares the latest and the earliest arrival that the timer
 allows, and for each output the latest and the earliest arrival, all
 counted from the clock edge at the source. Every port goes to
-``compare_<corner>.csv`` beside the views. The table gives the model's
-figure less the block's. A positive difference on a setup row or on an
+``compare_<corner>.csv`` beside the views. The second table gives the
+model's figure less the block's. A positive difference on a setup row or on an
 earliest clock-to-output row, and a negative one on a hold row or on a
 latest clock-to-output row, means that the model is more lenient than
 the block's own timing.
@@ -388,18 +409,18 @@ the block's own timing.
 ================================  ========================  ================  ================
 ports                             check                     slow (ns)         fast (ns)
 ================================  ========================  ================  ================
-``lexp_*``, ``sexp_*``            setup                     +0.103 to +0.137  +0.057 to +0.073
-``lexp_*``, ``sexp_*``            hold                      -0.238 to -0.202  -0.091 to -0.079
-``hdr_tready``                    setup                     +0.154            +0.073
-``hdr_tready``                    hold                      -0.184            -0.074
-``apb_*``                         setup                     +0.097 to +0.399  +0.059 to +0.178
-``apb_*``                         hold                      -0.217 to -0.127  -0.061 to -0.030
-``scan_in[0]``                    setup                     +0.081            +0.060
-``scan_in[0]``                    hold                      -0.140            -0.032
-``scan_in[7:1]``                  setup                     +0.127 to +0.162  +0.069 to +0.081
-``scan_in[7:1]``                  hold                      -0.244 to -0.213  -0.094 to -0.082
-``rst_n``                         bound                     +2.660            +1.231
-``presetn``                       bound                     +1.455            +0.687
+``lexp_*``, ``sexp_*``            setup                     -0.049 to -0.037  -0.009 to -0.006
+``lexp_*``, ``sexp_*``            hold                      -0.058 to -0.042  -0.011 to -0.009
+``hdr_tready``                    setup                     -0.023            -0.004
+``hdr_tready``                    hold                      -0.026            -0.004
+``apb_*``                         setup                     -0.032 to -0.007  +0.013 to +0.020
+``apb_*``                         hold                      -0.037 to -0.019  +0.013 to +0.019
+``scan_in[0]``                    setup                     -0.021            +0.015
+``scan_in[0]``                    hold                      -0.040            +0.013
+``scan_in[7:1]``                  setup                     -0.039 to -0.030  -0.005 to -0.003
+``scan_in[7:1]``                  hold                      -0.052 to -0.051  -0.010 to -0.009
+``rst_n``                         bound                     +2.635            +1.222
+``presetn``                       bound                     +1.435            +0.678
 ``hdr_*`` outputs                 latest clock-to-output    -0.081 to -0.079  -0.021 to -0.019
 ``hdr_*`` outputs                 earliest clock-to-output  -0.073 to -0.071  -0.018 to -0.017
 ``apb_*`` outputs                 latest clock-to-output    -0.069 to -0.067  +0.003 to +0.005
@@ -408,39 +429,49 @@ ports                             check                     slow (ns)         fa
 ``lexp_tready``, ``sexp_tready``  earliest clock-to-output  +3.788 to +3.819  +1.477 to +1.563
 ================================  ========================  ================  ================
 
-The figures are those of ``route-7``. The ten tied bits of
-``apb_prdata`` have no arc and are not compared, and neither are the
-scan outputs, which the functional mode holds at 0.
+Both tables come from the views written again from the final database of
+``route-7`` with this derate step. The models in that run's build folder
+were written without it and were up to 0.40 ns more lenient in setup and
+0.24 ns in hold at the slow corner. The ten tied bits of ``apb_prdata``
+have no arc and are not compared, and neither are the scan outputs, which
+the functional mode holds at 0.
 
-The differences over 20 ps have four causes.
+The remaining differences have three causes.
 
-- The model's setup and hold arcs carry no on-chip-variation derate,
-  while the block's own timing derates the path from the pin and the
-  capture clock by 5%. The model therefore asks for less setup and less
-  hold, by about 5% of the insertion delay and the internal path. The
-  APB inputs, whose paths are long, show the most.
-- The model's clock latency starts from an ideal edge at ``clk``. In the
-  block's own timing the sg13g2_buf_4 of the constraints drives the wire
-  up the west edge, and its slow edge also slows the first trunk buffer.
-  In the chip the driver's own delay into the model pin is counted but
-  not that slower edge, so the clock-to-output reads up to 81 ps early at
+- The constraints put an sg13g2_buf_4 on every input, the clock pins
+  included, and the model is written without them. In the block's own
+  timing the slow edge of that driver also slows the first trunk buffer.
+  In the chip the driver's delay into the model pin is counted but not
+  that slower edge, so the model sees the clock early. At the slow corner
+  this makes its setup checks up to 49 ps stricter than the block's, its
+  hold checks up to 58 ps more lenient and its clock-to-output up to
+  81 ps early. At the fast corner the APB inputs and ``scan_in[0]`` come
+  out up to 20 ps more lenient in setup. With the drivers taken out of
+  both timings, every setup and hold check of the model, the reset
+  bounds aside, equals the block's to the picosecond at both corners,
+  and every clock-to-output apart from the two earliest ones below is
+  within 3 ps.
+- ``write_timing_model`` writes one clock-to-output arc for each output
+  and takes its delay from the latest arrival only. It has no option for
+  an earliest arc or a minimum delay (it takes only ``-scene``,
+  ``-library_name`` and ``-cell_name``), so the model's earliest arrival
+  follows the latest path. ``lexp_tready`` and ``sexp_tready`` also have
+  a short path and change about 3.8 ns earlier than the model says at
   the slow corner.
-- The model has one clock-to-output arc for each output, taken from the
-  latest path, so its earliest arrival follows that path too.
-  ``lexp_tready`` and ``sexp_tready`` also have a short path and change
-  about 3.8 ns earlier than the model says at the slow corner.
 - The resets are bounded without the clock latency, while the model's
   arcs for them have the insertion delay taken out. The same bound read
   through the model allows about the insertion delay more.
 
-To cover them, keep at least 0.43 ns of setup margin and 0.25 ns of hold
-margin at the block's inputs at the slow corner (0.19 ns and 0.10 ns at
-the fast corner), and 0.09 ns on every clock-to-output. Take the hold of
-the receivers of ``lexp_tready`` and ``sexp_tready`` from the block's
-earliest arrival on ``route-7``, 3.240 and 3.172 ns at the slow corner
-and 1.427 and 1.404 ns at the fast corner, and keep the reset bounds of
-the block's own constraints. Otherwise time the boundary flat with
-``gila_hdr.v`` and the corner's SPEF.
+To cover them, keep 0.06 ns of hold margin at the block's inputs at the
+slow corner, where the model is already stricter than the block in setup,
+and 0.02 ns of setup and of hold margin at the fast corner. Keep 0.09 ns
+on every clock-to-output, because the model cannot carry the edge of
+your clock driver. The model cannot give the short path of
+``lexp_tready`` and ``sexp_tready`` either, so take the hold of their
+receivers from the block's earliest arrival on ``route-7``, 3.240 and
+3.172 ns at the slow corner and 1.427 and 1.404 ns at the fast corner.
+Keep the reset bounds of the block's own constraints. Otherwise time the
+boundary flat with ``gila_hdr.v`` and the corner's SPEF.
 
 Open items
 ----------

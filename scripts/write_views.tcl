@@ -146,6 +146,36 @@ proc read_view_spef {path} {
   }
 }
 
+# Find the latest and earliest allowed arrival at each input
+# Both are the port's arrival plus or minus its slack, for rise and fall,
+# so the reference pins of the input delays drop out of a difference.
+proc allowed_arrivals {} {
+  set found {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    set pin [sta::find_pin $name]
+    if {$pin eq "" || [sta::is_clock_src $pin]} {
+      continue
+    }
+    set vertex [lindex [$pin vertices] 0]
+    if {$vertex eq ""} {
+      continue
+    }
+    foreach rf {rise fall} {
+      foreach side {max min} {
+        set path [sta::vertex_worst_arrival_path_rf $vertex $rf $side]
+        set slack [get_property $port slack_${side}_$rf]
+        if {$path in {"" NULL} || ![string is double -strict $slack] || abs($slack) > 1e20} {
+          continue
+        }
+        set arrival [sta::time_sta_ui [$path arrival]]
+        dict set found $name $side $rf [expr {$side eq "max" ? $arrival + $slack : $arrival - $slack}]
+      }
+    }
+  }
+  return $found
+}
+
 if {$corner ne ""} {
   # Restore the kit's via resistances
   # The platform's RC settings for estimates leave a tenth of the kit's
@@ -257,15 +287,76 @@ if {$corner ne ""} {
   file delete $model_sdc
   set_propagated_clock [all_clocks]
   puts "Views: worst setup slack [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns, worst hold slack [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns, with the model's constraints"
+  set derated [allowed_arrivals]
 
   # Write the timing model
+  # The tool's output is kept under a name of its own until the check arcs
+  # are derated, so a failed session leaves no underated model under the
+  # view's name.
   set lib_file $out_dir/gila_hdr_$corner.lib
-  if {[catch {write_timing_model -library_name gila_hdr_$corner -cell_name gila_hdr $lib_file} message]} {
+  set raw_lib $out_dir/gila_hdr_$corner.raw.lib
+  file delete $lib_file
+  if {[catch {write_timing_model -library_name gila_hdr_$corner -cell_name gila_hdr $raw_lib} message]} {
     fail "write_timing_model: $message"
   }
-  set channel [open [readable $lib_file "timing model"]]
+  set channel [open [readable $raw_lib "timing model"]]
   set lib_text [read $channel]
   close $channel
+  file delete $raw_lib
+
+  # Time the inputs again without the derate
+  # write_timing_model sets the constraints' derate aside while it times
+  # the arcs, so its setup and hold arcs hold none. Each is raised below
+  # by the change that the derate makes to its input's allowed arrival.
+  # The clock-to-output arcs are left as written, because the chip's own
+  # cell delay derate applies to them.
+  unset_timing_derate
+  puts "Views: worst setup slack [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns, worst hold slack [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns, without the derate"
+  set underated [allowed_arrivals]
+
+  # Raise the check arcs by the derate
+  set arc_pin ""
+  set arc_type ""
+  set arc_rf ""
+  set raised {setup {} hold {}}
+  set patched {}
+  foreach line [split $lib_text \n] {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> arc_pin]} {
+      set arc_type ""
+    } elseif {[regexp {^\s*timing_type : (\w+);} $line -> arc_type]} {
+      set arc_rf ""
+    }
+    regexp {^\s*(rise|fall)_constraint\(} $line -> arc_rf
+    if {$arc_rf ne "" && [regexp {^(setup|hold|recovery|removal)_} $arc_type -> check]
+        && [regexp {^(\s*values\(")([-0-9.eE+]+)("\);\s*)$} $line -> head value tail]} {
+      set side [expr {$check in {setup recovery} ? "max" : "min"}]
+      if {![dict exists $derated $arc_pin $side $arc_rf] || ![dict exists $underated $arc_pin $side $arc_rf]} {
+        fail "$arc_pin has a $arc_type arc ($arc_rf) but no $side slack to derate it by"
+      }
+      set before [dict get $underated $arc_pin $side $arc_rf]
+      set after [dict get $derated $arc_pin $side $arc_rf]
+      set delta [expr {$side eq "max" ? $before - $after : $after - $before}]
+      if {$delta < -0.0005} {
+        fail "the derate loosens the $arc_type arc of $arc_pin ($arc_rf) by [format %.4f [expr {-$delta}]] ns"
+      }
+      dict lappend raised [expr {$side eq "max" ? "setup" : "hold"}] $delta
+      set line "$head[format %.5f [expr {$value + $delta}]]$tail"
+      set arc_rf ""
+    }
+    lappend patched $line
+  }
+  set lib_text [join $patched \n]
+  if {[llength [dict get $raised setup]] == 0 || [llength [dict get $raised hold]] == 0} {
+    fail "$lib_file has no setup or no hold arc to derate"
+  }
+  set largest [tcl::mathfunc::max {*}[dict get $raised setup] {*}[dict get $raised hold]]
+  if {$largest < 0.001} {
+    fail "the derate moves no check arc by 1 ps or more (largest [format %.4f $largest] ns), so the constraints set none"
+  }
+  foreach check {setup hold} {
+    set values [dict get $raised $check]
+    puts "Views: $check arcs raised by [format %.3f [tcl::mathfunc::min {*}$values]] to [format %.3f [tcl::mathfunc::max {*}$values]] ns ([llength $values] values)"
+  }
 
   # Declare the supply pins as supplies
   # write_timing_model gives VDD and VSS as plain inputs. They become

@@ -159,11 +159,13 @@ from; the integration notes describe the hand-off views.
   transition aim (up to 0.99 ns on two tie cell nets and 0.72 ns
   elsewhere, at the stage's own extraction). Sign-off judges slew against
   the Liberty limits, which they meet.
-- The Liberty models are kinder than the block's own timing at every
-  check, by up to 0.46 ns of input setup and 0.25 ns of input hold at the
-  slow corner: their checks carry no 5% derate, and each output has one
-  arc taken from its latest path. The integration notes give the margins
-  to keep, or time the boundary flat.
+- Each output of the Liberty models has one clock-to-output arc, taken
+  from its latest path, because `write_timing_model` writes no earliest
+  arc. `lexp_tready` and `sexp_tready` therefore change up to 3.8 ns
+  earlier than the slow model says. The check arcs carry the 5% derate,
+  and the clock driver left out of the models makes them up to 58 ps more
+  lenient in input hold at the slow corner. The integration notes give
+  the margins to keep, or time the boundary flat.
 - The bank macro enables and row-multiplexer gates come from the issue
   decision at the west end, so that path crosses the core twice in one
   cycle (review finding RV-2). It is timed as an ordinary single-cycle

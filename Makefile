@@ -23,14 +23,14 @@ FLOORPLAN_INPUTS := flow/tracks.tcl flow/fastroute.tcl flow/floorplan.tcl \
 	flow/tapcell.tcl flow/scan_swap.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/scan_stitch.tcl flow/placement_structure.tcl flow/clock_groups.tcl flow/place_repair.tcl \
 	flow/place_finish.tcl flow/remove_buffer_chains.tcl flow/connect_supplies.tcl
-CTS_INPUTS := flow/clock_trunk.tcl flow/clock_groups.tcl flow/cts_repair.tcl flow/clock_arrival.tcl flow/remove_buffer_chains.tcl \
+CTS_INPUTS := flow/clock_tree.tcl flow/clock_groups.tcl flow/cts_repair.tcl flow/remove_buffer_chains.tcl \
 	flow/fastroute.tcl constraints/flow.sdc constraints/func.sdc
 GRT_INPUTS := flow/fastroute.tcl flow/grt_finish.tcl flow/remove_buffer_chains.tcl
 ROUTE_INPUTS :=
 ECO_INPUTS := flow/eco.tcl flow/eco_plan.tcl flow/eco_repair.tcl flow/eco_common.tcl constraints/flow.sdc constraints/func.sdc
 FINAL_INPUTS := $(CONFIG)
 
-.PHONY: all synth floorplan place cts grt route eco final views signoff own-checks check utilization picture ci clean FORCE
+.PHONY: all synth floorplan place cts grt route eco final views signoff own-checks check utilization picture tree-picture unit-picture ci clean FORCE
 all: place
 
 # Content stamps
@@ -101,7 +101,7 @@ $(BUILD)/place.done: $(BUILD)/place.hash
 	cp $(RESULTS)/3_6_place_repair_timing.odb $(BUILD)/placed.odb
 	touch $@
 
-# Clock trunk, clock tree and timing repair
+# Clock tree and timing repair
 # The tree starts from the repaired placement, which the flow's own copy
 # step would otherwise skip.
 cts: $(BUILD)/cts.done
@@ -205,6 +205,10 @@ picture: place
 	echo 'write_def $(BUILD)/placed.def' >> $(BUILD)/write_def.tcl
 	openroad -no_splash -exit $(BUILD)/write_def.tcl
 	DEF=$(BUILD)/placed.def PNG=doc/placed.png QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/placed_picture.py
+
+tree-picture:
+	ODB=$(or $(wildcard $(RESULTS)/6_final.odb),$(BUILD)/cts.odb) EDGES=$(BUILD)/clock_edges.txt openroad -no_splash -exit scripts/clock_tree_edges.tcl
+	EDGES=$(BUILD)/clock_edges.txt PNG=doc/clock_tree.png QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r scripts/clock_tree_picture.py
 
 unit-picture:
 	ODB=$(or $(wildcard $(RESULTS)/6_final.odb),$(BUILD)/placed.odb) CELLS=$(BUILD)/unit_cells.txt openroad -no_splash -exit scripts/unit_cells.tcl

@@ -155,55 +155,77 @@ flop holds no reset value.
 Clock tree
 ----------
 
+.. image:: clock_tree.png
+   :width: 100%
+
+Both clock trees are placed by ``flow/clock_tree.tcl`` before the tree
+builder runs, and the tree builder is left nothing to build. The picture
+(``make tree-picture``) draws every driver-to-load connection of the
+tree as a straight line, coloured by its stage from the port. The
+registers' own wires are left out. The specification gives the
+structure and its stage budget. This section gives how the script finds
+and places each level.
+
 The core clock enters at the southwest corner and runs north through the
-15.36 um gap to the channel's southwest corner, where the trunk starts.
-That port wire, about 640 um long and driven by the chip's own buffer,
-is routed at double width on Metal4 and Metal5, because no rows are
-left beside the bank for a repeater. The trunk is four sg13g2_buf_16,
-placed by ``flow/clock_trunk.tcl``: the first in the channel's southwest
-corner and the rest at even steps of about 540 um along the middle of
-the channel, up to a tap at the middle of the clock sinks (x = 1,648
-um). Global routing keeps the trunk and the tree's upper levels on
-Metal4 and Metal5. The tree builder starts at the tap and builds the
-rest with sg13g2_buf_16, a buffer every 600 um at most and clusters of 8
-sinks, the kit's fanout limit.
+15.36 um gap to the channel's southwest corner. That port wire, about
+640 um long and driven by the chip's own buffer, is routed at double
+width on Metal4 and Metal5, because no rows are left beside the bank for
+a repeater. The script then works from the registers up:
 
-These steps keep every branch short, because the tree builder pads every
-branch to its deepest one:
+1. Every clock gate on ``clk`` gets a root buffer (sg13g2_buf_16) on its
+   own position. Its registers are cut by count along the longer side of
+   their extent into groups of at most 8, and each group gets an
+   sg13g2_buf_8 leaf buffer at its middle, driven by the root.
+2. The ungated registers are grouped as the gate copies are (at most
+   300 um across and 64 registers) and get the same root and leaves,
+   behind an sg13g2_buf_1 feed in the gate's place.
+3. Each SRAM gets three sg13g2_buf_16 in a row, 22 um in front of the
+   middle of its clock pin.
+4. The tap stands at the middle of the branch inputs (gates, feeds and
+   SRAM buffers) on the channel's centre line. The branches on each side
+   of it are cut by count into groups of at most 8, the groups into
+   regions of at most 4, and the regions into halves of at most 4. Each
+   driver stands at the middle of its loads.
+5. Two sg13g2_buf_16 at the tap, one for each side, drive the halves.
+   The trunk runs from the channel's southwest corner to the tap in steps
+   of at most 850 um, which gives two buffers.
 
-- The committed, spare and frame parameter sets are fenced in a band
-  across column 4 (``flow/floorplan.tcl``) during placement, as the
-  specification places them. The fence is lifted once the cells are
-  placed, so that later buffers legalize freely.
-- Before fanout repair (``flow/placement_structure.tcl``), each clock
-  gate whose registers span more than 300 um, or that clocks more than
-  64 registers, is copied, one copy for each group, with the same
-  enable, test enable and clock, and each gate is moved to the middle of
-  its registers. The 40 gates of ``clk`` become about 230. Because the
-  copies exist before fanout repair, the enables and the scan enable are
-  buffered for every copy.
-- Each clock gate gets an sg13g2_buf_16 root buffer beside its output,
-  so that the gate's drive-1 output never drives the wire to the root of
-  its branch.
-- The ungated registers, spread over the whole die, are fed through
-  regional sg13g2_buf_16 buffers, which the tree builder balances like
-  clock gates.
-- After the tree is built, the delay buffers that the tree builder puts
-  in front of each SRAM are cut until the SRAM's clock arrives about
-  0.2 ns before the registers' median, and any clock net over the fanout
-  limit of 8 gets one more level (``flow/cts_repair.tcl``).
+The script stops if any new clock net has more than 8 loads or if the
+port still drives anything but the first trunk buffer. The APB clock is
+built the same way from a feed at the middle of its four branches in
+column 4. The shadow set's gate clocks 471 registers, so every ``pclk``
+branch has a middle level between root and leaves.
 
-The derivation of these steps, with the breakdown of the latest clock
-path of the earlier tree, is in the run record of clock-bd and cts-7 to
-cts-22.
+Every new cell is legalized once and then held in place (``FIRM``), and
+every clock gate too. After the timing repair of the clock-tree stage,
+``flow/cts_repair.tcl`` marks every buffer that drives a clock net as do
+not touch. Resizing, buffer removal and the ECO skip such a cell, so no
+later step changes a delay that the tree's balance depends on. The
+clock gates are only held in place, because the kit has one size of
+them and a marked gate would keep repair from buffering its enable.
+Global routing keeps every clock net on Metal4 and Metal5.
 
-The APB clock enters in the strip. Its tree starts from a buffer placed
-at the middle of its registers above the south history bank, because the
-strip's rows belong to the port buffers.
+The gate copies come from placement (``flow/placement_structure.tcl``).
+Before fanout repair, each clock gate whose registers span more than
+300 um, or that clocks more than 64 registers, is copied, one copy for
+each group, with the same enable, test enable and clock, and each gate
+is moved to the middle of its registers. The 40 gates of ``clk`` become
+238. Because the copies exist before fanout repair, the enables and the
+scan enable are buffered for every copy. The committed, spare and frame
+parameter sets are fenced in a band across column 4
+(``flow/floorplan.tcl``) during placement, as the specification places
+them, and the fence is lifted once the cells are placed.
+
+The earlier trees, from the tree builder below a placed trunk, reached
+3.011 ns after routing (route-7). Their breakdowns and the reasons for
+this structure are in the run records of clock-bd, clock-bd2 and cts-7
+to cts-22, and this tree's own figures in the record of cts-23.
 
 ``scripts/measure_clock_tree.tcl`` measures insertion delay and skew at
 the slow corner over every register and SRAM clock pin. The
 specification's limits are 2.7 ns and 0.6 ns.
+``scripts/clock_path_breakdown.tcl`` with ``REGIONS=1`` lists the stages
+to the latest sink of each region and to every SRAM clock pin.
 
 Running the flow
 ----------------

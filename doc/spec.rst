@@ -428,19 +428,79 @@ Clocking
 --------
 
 `clk` enters at the southwest corner, next to the chip's clock
-generator. The registers and macros lie to the east and north, so a
-placed trunk of strong buffers on Metal5 runs east along the channel to a
-tap at the middle of the clock sinks, and the tree builder adds the
-levels below it to the banks' clock pins, column 4 and every clock gate,
-within the kit's fanout limit of 8. A clock gate whose registers spread
-over more than 300 um is copied by region in the layout, each copy with
-the same enable, so that each branch of the tree stays local. Insertion delay is at most
-2.7 ns and skew at most 0.6 ns at the slow corner, over every register
-and macro clock pin. `pclk` drives only the APB registers and their
-synchronizers, which sit in column 4 just north of the south history
-bank; the south strip holds the APB pins and their port buffers. Every pipeline register group is behind
-an `hdr_clock_gate` (sg13g2_slgcp_1) enabled by advance, with its test
-enable on `scan_en`.
+generator. The registers and macros lie to the east and north. The
+tree is placed by the flow's own script, and every register sits the
+same number of stages below the port:
+
+- a trunk of two sg13g2_buf_16 along the channel, the first in its
+  southwest corner, the second halfway to the tap,
+- a tap at the middle of the branches with one driver for each side,
+  west and east,
+- three levels of distribution on each side: halves of up to 4 regions,
+  regions of up to 4 groups, and groups of up to 8 branches, each driver
+  at the middle of its loads,
+- the branch: a clock gate (an `hdr_clock_gate`, sg13g2_slgcp_1) or,
+  for ungated registers within 300 um of each other, a feed buffer
+  (sg13g2_buf_1, about the gate's delay), then a root buffer beside it
+  and one sg13g2_buf_8 leaf buffer for each group of up to 8 registers.
+
+Each SRAM's branch is three sg13g2_buf_16 in front of its clock pin in
+place of gate, root and leaf, so its clock arrives about 0.2 to 0.3 ns
+before the registers' median. The read path uses that time. Every driver
+has at most 8 loads, the kit's fanout limit. A clock gate whose registers
+spread over more than 300 um is copied by region in the layout, each copy
+with the same enable, so that each branch stays local. No level is padded
+to balance another: the balance comes from the equal stage counts and
+from placing each driver at the middle of its loads.
+
+Insertion delay is at most 2.7 ns and skew at most 0.6 ns at the slow
+corner, over every register and macro clock pin, with the 5% late derate
+and the SRAMs' offset included. The tree is designed to a latest arrival
+of 2.55 ns after routing. The estimate at the clock-tree stage has read
+up to 0.17 ns away from the routed figure with sign-off's extraction, so
+its target is 2.38 ns, and skew 0.45 ns.
+
+The stage budget below follows the latest path, to column 4. Delays are
+late and derated, each stage's wire included, and the budget column is
+what each stage may take at the clock-tree stage.
+
+=====================  ======================  =============  ===========
+stage                  cell                    longest wire   budget (ns)
+=====================  ======================  =============  ===========
+port wire, trunk 1     sg13g2_buf_16           640 + 970 um   0.50
+trunk 2                sg13g2_buf_16           840 um         0.20
+tap driver             sg13g2_buf_16           1,250 um       0.20
+half                   sg13g2_buf_16, 4 loads  600 um         0.28
+region                 sg13g2_buf_16, 4 loads  270 um         0.20
+group                  sg13g2_buf_16, 8 loads  240 um         0.16
+clock gate or feed     sg13g2_slgcp_1          10 um          0.23
+root                   sg13g2_buf_16           340 um         0.17
+leaf and its wire      sg13g2_buf_8, 8 loads   630 um         0.28
+total                                                         2.22
+=====================  ======================  =============  ===========
+
+The other regions use the same stages with shorter wires. Their latest
+sinks at the clock-tree stage (run cts-23, flow estimate with Metal4 and
+Metal5 clock wires) give the margin of each:
+
+===============================  =================  ===============
+region                           latest sink (ns)   budget (ns)
+===============================  =================  ===============
+column 4                         2.126              2.22
+east end of the channel          2.108              2.22
+west end of the channel          1.985              2.22
+short-history SRAM clock pins    1.797 to 1.810     1.95
+delay-line SRAM clock pins       1.695 to 1.757     1.95
+APB registers (`pclk`)           1.366              2.22
+===============================  =================  ===============
+
+`pclk` drives only the APB registers and their synchronizers, which sit
+in column 4 just north of the south history bank; the south strip holds
+the APB pins and their port buffers. Its tree is built the same way from
+a feed at the middle of its branches, with three levels below each root,
+because the shadow set's gate clocks 471 registers. Every pipeline
+register group is behind an `hdr_clock_gate` enabled by advance, with
+its test enable on `scan_en`.
 
 Scan
 ----

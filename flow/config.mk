@@ -78,19 +78,17 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # Clock tree
-# The trunk hook places the buffers from the channel's west end to the
-# tap, and the tree builder starts below the tap. Timing repair waits
-# until the constraints are read again with the tree built.
+# The core clock's tree is placed by the hook, from the port to every
+# register. The hook adds the APB clock's feed and gate roots to the
+# tree builder's net list, so that it builds only those.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 600
 # The tree builder's default rule doubles the spacing of each branch's
-# root nets, and with a root buffer at every clock gate that put about 250
-# more wide nets on Metal4 and Metal5 in the channel, which global routing
-# could not fit. CTS_ARGS replaces the two settings above, so they are
-# repeated there as flags.
+# root nets, which the channel's global routing could not fit. CTS_ARGS
+# replaces the two settings above, so they are repeated there as flags.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
 	-sink_clustering_size $(CTS_CLUSTER_SIZE) -apply_ndr none
-export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export PROJECT_SDC = $(PROJECT_DIR)/constraints/flow.sdc

@@ -7,50 +7,8 @@ source $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Trim the SRAM clock padding
-# The tree builder pads each SRAM's clock with delay buffers to the
-# registers' latency and beyond, which made an SRAM the latest sink. Each
-# SRAM's padding is cut until its clock arrives about 0.2 ns before the
-# registers' median, which also gives the read path that much more time.
 set block [ord::get_db_block]
-source $::env(HOOK_DIR)/clock_arrival.tcl
 source $::env(HOOK_DIR)/remove_buffer_chains.tcl
-set register_arrivals {}
-foreach pin [all_registers -clock_pins] {
-  if {![string match sg13g2_*lgcp* [[[$pin instance] cell] name]]} {
-    set arrival [late_clock_arrival $pin clk]
-    if {$arrival ne ""} {
-      lappend register_arrivals $arrival
-    }
-  }
-}
-set register_arrivals [lsort -real $register_arrivals]
-set target [expr {[lindex $register_arrivals [expr {[llength $register_arrivals] / 2}]] - 0.2}]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set arrival [late_clock_arrival [get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name == A_CLK"] clk]
-  if {$arrival eq ""} {
-    utl::error FLW 932 "no rising clk edge reaches [$inst getName]/A_CLK"
-  }
-  set padding {}
-  set iterm [$inst findITerm A_CLK]
-  while {1} {
-    set driver [[$iterm getNet] getFirstDriverInst]
-    if {$driver eq "NULL" || ![string match *delaybuf* [$driver getName]] || [llength [[$iterm getNet] getITerms]] != 2} {
-      break
-    }
-    lappend padding $driver
-    set iterm [$driver findITerm A]
-  }
-  set count [expr {max(0, min([llength $padding], int(floor(($arrival - $target) / 0.11))))}]
-  puts [format "Clock padding: %s at %.3f ns, %d of %d delay buffers taken out" [$inst getName] $arrival $count [llength $padding]]
-  foreach buffer [lrange $padding 0 [expr {$count - 1}]] {
-    bypass_buffer $buffer
-  }
-}
-estimate_parasitics -placement
 
 # Split clock nets over the kit's fanout limit
 # Where a branch's registers lie close together, the tree builder drives
@@ -118,3 +76,35 @@ detailed_placement
 global_connect
 report_worst_slack -max
 report_worst_slack -min
+
+# Hold every clock tree cell
+# Every buffer that drives a clock net is marked so that resizing and
+# buffer removal skip it in every later stage, the ECO included. The mark
+# is set after this stage's repair, because repair_timing stopped with
+# EST-0104 when it was set before. global_connect skips a marked cell, so
+# the supplies are connected first. The clock gates are only held in
+# place: the kit has one size of them, and a marked gate keeps repair
+# from buffering its enable (RSZ-3006).
+global_connect
+set held 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {[$inst isBlock]} {
+    continue
+  }
+  $inst setPlacementStatus FIRM
+  if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  $inst setDoNotTouch 1
+  incr held
+}
+puts "Clock tree: $held buffers held"
+

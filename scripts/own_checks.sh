@@ -43,7 +43,7 @@ check reset_xprop env OUT="$OUT/reset_xprop" scripts/reset_xprop_sim.py "$RESULT
 # Timing figures use sign-off's own slow-corner extraction.
 check clock_tree env ODB="$RESULTS/6_final.odb" SPEF="$SPEF" OUT="$OUT/clock_tree.tsv" \
     openroad -no_splash -exit scripts/measure_clock_tree.tcl
-check clock_path env ODB="$RESULTS/6_final.odb" SPEF="$SPEF" \
+check clock_path env ODB="$RESULTS/6_final.odb" SPEF="$SPEF" REGIONS=1 \
     openroad -no_splash -exit scripts/clock_path_breakdown.tcl
 check sram_loads env ODB="$RESULTS/6_final.odb" SPEF="$SPEF" \
     openroad -no_splash -exit scripts/report_sram_loads.tcl

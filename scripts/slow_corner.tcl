@@ -111,12 +111,14 @@ if {[llength [all_clocks]] == 0} {
 set_propagated_clock [all_clocks]
 
 # Estimate placement parasitics
-# The clock wire RC of setRC.tcl applies only once the clocks exist.
+# The clock wire RC applies only once the clocks exist. Clock nets are
+# estimated on Metal4 and Metal5, where global routing puts them.
 if {$parasitics eq ""} {
   if {![info exists ::env(FLOW_HOME)]} {
     error "FLOW_HOME is not set, so setRC.tcl cannot be found"
   }
   source [readable $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl "RC settings"]
+  set_wire_rc -clock -layers {Metal4 Metal5}
   estimate_parasitics -placement
   set parasitics "placement estimate"
 }

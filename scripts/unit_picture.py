@@ -27,7 +27,7 @@ CLOCK = ("clock tree", 0x000000)
 OTHER = ("other", 0xd0d0d0)
 LEGEND = [(label, color) for label, color, _ in UNITS] + [CLOCK, OTHER]
 UNIT_OF = {prefix: label for label, _, prefixes in UNITS for prefix in prefixes}
-CLOCK_NAME = re.compile(r"(clk_trunk_|clkbuf_|clock_split_|clk_region_feed_|capture_clock_delay_|pclk_feed|clkload|delaybuf_)")
+CLOCK_NAME = re.compile(r"(clk_trunk_|clk_tap_|clk_west_|clk_east_|clk_sram_|clk_region_|pclk_region_|pclk_feed|clkbuf_|clock_split_|clkload|delaybuf_)")
 HIERARCHY = re.compile(r"((?:[^\\/]|\\.)*)/")
 
 # Read the cell dump

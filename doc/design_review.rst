@@ -7,7 +7,9 @@ cases through it and reported faults they could show. A second reading
 of the plan against the requirements added four more cases (R-1 to R-4).
 A review of the first full pass added R-5 to R-11, and the changes made
 for them were reviewed again by a reader of only the requirements, the
-specification and the change (RV-1 and RV-2).
+specification and the change (RV-1 and RV-2). A review of release 1.0
+added R-12 to R-14, and the fourth design of the clock tree was read the
+same way (RV-3 to RV-8).
 Each row gives the failing case, its severity, the fix in the
 specification, and the test or run that covers it. A row whose cover is
 marked *open* has no passing run yet; the README lists it.
@@ -223,6 +225,82 @@ marked *open* has no passing run yet; the README lists it.
        the enables to the banks was not done in this round.
      - sign-off's setup check at the routed slow corner, and the own
        check `broadcast` (worst stall-enable path)
+   * - R-12
+     - The worst SRAM read pin drove 63.8 fF against the Liberty's 64 fF
+       in route-7 (61.8 fF in route-6, 58 fF planned), so a metal-only
+       ECO or a second extraction would tip it over.
+     - medium
+     - See the ECO section of the floorplan document: the read pins are
+       measured and buffered from 52 fF, and the own check requires
+       57.6 fF or less with sign-off's extraction.
+     - own check ``sram_loads``, route-8
+   * - R-13
+     - The hand-off Liberty models were more lenient than the block's
+       timing at every check (up to 0.40 ns of input setup and 0.24 ns of
+       hold at the slow corner), and ``lexp_tready`` and ``sexp_tready``
+       change up to 3.8 ns earlier than their one clock-to-output arc.
+     - medium
+     - Each check arc is raised by the derate's effect, timed without
+       and with it, because ``write_timing_model`` sets the derate aside.
+       The tool writes no earliest arc, so the integration notes keep the
+       receivers' hold margin for the two tready outputs.
+     - ``compare_models.tcl`` in ``make views``, route-8
+   * - R-14
+     - The README named release 1.0 without its commit, and no tag was
+       present.
+     - low
+     - The README names each release's commit by hash, and both are
+       tagged.
+     - README
+   * - RV-3
+     - The ECO's plan sizes every small buffer on a path short of
+       0.1 ns, and a path's pins run back through its launch clock. The
+       ungated registers' sg13g2_buf_1 feeds are such buffers, marked do
+       not touch, so ``swapMaster`` would stop the stage.
+     - high
+     - The plan leaves out every marked cell, and every split whose
+       driver is marked, and prints each one.
+     - ECO stage of route-8
+   * - RV-4
+     - A clock gate's clock pin is about 0.45 ns ahead of its registers,
+       so the stall enable into the west-end gates has about 0.6 ns less
+       than the whole cycle that the specification gave it.
+     - high
+     - The specification states the loss, and the stall enable's routed
+       slack with sign-off's extraction is a recorded result. The
+       enable is not retimed.
+     - own check ``broadcast``, route-8
+   * - RV-5
+     - The SRAMs' early clock is taken from the macro enable paths as
+       well as given to the read path.
+     - medium
+     - The specification states it. The SRAM offset was cut from 0.17 to
+       0.29 ns to 0.1 to 0.25 ns by a small first buffer in each SRAM's
+       chain, and the enables' routed slack is part of the recorded
+       result.
+     - sign-off slack and own check ``broadcast``, route-8
+   * - RV-6
+     - A skew of 0.45 ns at the clock-tree stage plus the 0.17 ns that
+       the estimate has read away from the routed figure exceeds 0.6 ns.
+     - medium
+     - The target is 0.43 ns. The smaller first buffer of each SRAM's
+       chain brought the stage's skew from 0.431 to 0.377 ns on route-7's
+       placement.
+     - own check ``clock_tree``, route-8
+   * - RV-7
+     - The SRAM chain had three buffers whatever the depth below the
+       roots, so a branch of more than 64 registers would add a level to
+       every register and not to the SRAMs.
+     - low
+     - The chain has one buffer more than the levels below a root.
+     - ``flow/clock_tree.tcl``
+   * - RV-8
+     - The floorplan document, a configuration comment and the clock-tree
+       stage's repair hook still described the tree builder's tree, and
+       the hook held a fanout split that could no longer act.
+     - medium
+     - Rewritten, and the split removed.
+     - documents
 
 Raised and kept
 ---------------

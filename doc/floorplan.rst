@@ -302,9 +302,11 @@ every pin over 95% of its transition limit, and splits every net over
 new ``sg13g2_buf_8`` at their centre. An SRAM read pin over 90% of its
 64 fF gets a ``sg13g2_buf_8`` just outside the halo in front of it. A driver with no stronger size gets
 the same split if its path keeps 0.3 ns of slack. A clock net is never
-split. Its ``sg13g2_buf_16`` loads go one size down instead, which took
-the clock root back under 0.3 pF after the read data lines were routed
-beside it. Tie cells are reported and left alone. The clock tree's cells
+split, and no clock tree buffer is resized: the tree's buffers are
+marked do not touch after the clock-tree stage, and the plan leaves out
+every marked cell that a path or a violator names. A clock net over a
+limit is reported and left to sign-off. Tie cells are reported and left
+alone. The clock tree's cells
 and every cell on an SRAM pin's net are held in place while the changed
 cells are legalized. Only the changed nets
 are routed again, the rows are filled, and the stage ends with the

@@ -444,9 +444,11 @@ same number of stages below the port:
   (sg13g2_buf_1, about the gate's delay), then a root buffer beside it
   and one sg13g2_buf_8 leaf buffer for each group of up to 8 registers.
 
-Each SRAM's branch is three sg13g2_buf_16 in front of its clock pin in
-place of gate, root and leaf, so its clock arrives about 0.2 to 0.3 ns
-before the registers' median. The read path uses that time. Every driver
+Each SRAM's branch is a chain of three buffers in front of its clock pin
+in place of gate, root and leaf, an sg13g2_buf_2 and two sg13g2_buf_16,
+so its clock arrives 0.1 to 0.25 ns before the registers' median. The
+read path uses that time. The chain is one buffer longer than the levels
+below a root, so it follows the tree's depth. Every driver
 has at most 8 loads, the kit's fanout limit. A clock gate whose registers
 spread over more than 300 um is copied by region in the layout, each copy
 with the same enable, so that each branch stays local. No level is padded
@@ -458,7 +460,7 @@ corner, over every register and macro clock pin, with the 5% late derate
 and the SRAMs' offset included. The tree is designed to a latest arrival
 of 2.55 ns after routing. The estimate at the clock-tree stage has read
 up to 0.17 ns away from the routed figure with sign-off's extraction, so
-its target is 2.38 ns, and skew 0.45 ns.
+its target is 2.38 ns, and skew 0.43 ns.
 
 The stage budget below follows the latest path, to column 4. Delays are
 late and derated, each stage's wire included, and the budget column is
@@ -494,11 +496,23 @@ delay-line SRAM clock pins       1.695 to 1.757     1.95
 APB registers (`pclk`)           1.366              2.22
 ===============================  =================  ===============
 
+A clock gate's clock pin is three stages (gate, root and leaf) ahead of
+its registers, about 0.45 ns earlier. A signal into a gate's enable
+therefore has that much less time than one into a register, as under any
+tree with a root below each gate. The stall
+enable (advance), launched in column 4 where the tree is latest and
+captured by clock gates at the west end, loses most: about 0.6 ns
+against a path between registers of the same clock arrival, and the
+SRAM enables lose the SRAMs' offset as well. The routed slack of every
+copy of the stall enable is a recorded result, checked with sign-off's
+extraction.
+
 `pclk` drives only the APB registers and their synchronizers, which sit
 in column 4 just north of the south history bank; the south strip holds
 the APB pins and their port buffers. Its tree is built the same way from
-a feed at the middle of its branches, with three levels below each root,
-because the shadow set's gate clocks 471 registers. Every pipeline
+a feed at the middle of its branches. The shadow set's gate clocks 471
+registers, so every `pclk` branch has a middle level between its root
+and its leaves. Every pipeline
 register group is behind an `hdr_clock_gate` enabled by advance, with
 its test enable on `scan_en`.
 

@@ -164,9 +164,11 @@ proc add_branches {clock_net} {
   }
   puts "Clock tree: $name has $number regional feeds and $::leaves leaf buffers"
 
-  # Feed each SRAM through three buffers in front of its clock pin
-  # The SRAM's clock then arrives about 0.2 ns ahead of the registers'
-  # median, which the read path uses, and inside the skew limit.
+  # Feed each SRAM through a chain in front of its clock pin
+  # The chain has one buffer more than the levels below a root, the first
+  # a small one, so the SRAM's clock arrives 0.1 to 0.25 ns ahead of the
+  # registers' median. The read path uses that time, and the skew stays
+  # under 0.4 ns at the clock-tree stage.
   set halo [expr {round(($::env(MACRO_HALO) + 2) * $dbu)}]
   set number 0
   foreach iterm $srams {
@@ -175,8 +177,9 @@ proc add_branches {clock_net} {
     set box [$inst getBBox]
     set y [expr {[$inst getOrient] eq "MX" ? [$box yMax] + $halo : [$box yMin] - $halo}]
     set point [list $x $y $iterm]
-    foreach stage {2 1 0} {
-      set point [add_driver $::tree_buffer "${name}_sram_${number}_$stage" [list [lindex $point 2]] $x $y]
+    for {set stage $depth} {$stage >= 0} {incr stage -1} {
+      set master [expr {$stage == 0 ? $::sram_feed_buffer : $::tree_buffer}]
+      set point [add_driver $master "${name}_sram_${number}_$stage" [list [lindex $point 2]] $x $y]
     }
     lappend branches $point
     incr number
@@ -189,6 +192,7 @@ set ::clock_gates {}
 set ::tree_buffer [clock_master sg13g2_buf_16]
 set ::leaf_buffer [clock_master sg13g2_buf_8]
 set ::feed_buffer [clock_master sg13g2_buf_1]
+set ::sram_feed_buffer [clock_master sg13g2_buf_2]
 
 # Build the core clock's branches
 set clk_net [$block findNet clk]

@@ -78,9 +78,9 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # Clock tree
-# The core clock's tree is placed by the hook, from the port to every
-# register. The hook adds the APB clock's feed and gate roots to the
-# tree builder's net list, so that it builds only those.
+# Both clock trees are placed by the hook, from the port to every
+# register. The hook hands the tree builder only the pclk port net, whose
+# one load makes it build nothing.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 600
 # The tree builder's default rule doubles the spacing of each branch's

@@ -221,6 +221,28 @@ foreach driver_name [dict keys $split] {
   lappend buffers [list $driver_name $x $y $far_pins]
 }
 
+# Leave the held clock tree cells out
+# A path's pins run back through its launch clock's buffers, and a clock
+# net can show up among the slew violators. Those buffers are marked do
+# not touch once the tree is built, and swapMaster stops on them.
+foreach name [dict keys $resize] {
+  if {[[$block findInst $name] isDoNotTouch]} {
+    puts "Resize: $name is a held clock tree cell, left as it is"
+    dict unset resize $name
+  }
+}
+set kept {}
+foreach entry $buffers {
+  set pin [get_pins -quiet [lindex $entry 0]]
+  set driver [expr {[llength $pin] == 1 ? [sta::sta_to_db_pin $pin] : "NULL"}]
+  if {$driver ne "NULL" && [[$driver getInst] isDoNotTouch]} {
+    puts "Split: [lindex $entry 0] drives a clock net of the held tree, left as it is"
+    continue
+  }
+  lappend kept $entry
+}
+set buffers $kept
+
 # Write the plan
 set plan $::env(RESULTS_DIR)/5_5_eco_plan.tcl
 set channel [open $plan w]

@@ -54,10 +54,13 @@ proc centre {points} {
 
 # Make one driver at (x, y) for a list of load pins, and return its input
 # pin as a point {x y iterm}
+# The driver's net takes the suffix _net, because a SPEF reader resolves
+# an internal node name:index of a net that shares an instance's name as
+# that instance's pin, and leaves the net unannotated.
 proc add_driver {master name loads x y} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm X] connect $net
   foreach iterm $loads {

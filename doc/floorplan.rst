@@ -299,8 +299,12 @@ match sign-off's. The step sizes up every buffer on a path with less
 than 0.1 ns of setup slack to ``sg13g2_buf_8``, sizes up the driver of
 every pin over 95% of its transition limit, and splits every net over
 95% of the 0.3 pF design limit by moving its farther half of loads to a
-new ``sg13g2_buf_8`` at their centre. An SRAM read pin over 90% of its
-64 fF gets a ``sg13g2_buf_8`` just outside the halo in front of it. A driver with no stronger size gets
+new ``sg13g2_buf_8`` at their centre. An SRAM read pin that drives more
+than 52 fF gets a ``sg13g2_buf_8`` just outside the halo in front of it,
+which drives every load of the pin. The read pins are measured directly,
+because the timer ignores a capacitance limit set on an instance pin.
+Sign-off must see 57.6 fF or less, and the reroute that follows the plan
+added up to 4.5 fF to a read net on route-7. A driver with no stronger size gets
 the same split if its path keeps 0.3 ns of slack. A clock net is never
 split, and no clock tree buffer is resized: the tree's buffers are
 marked do not touch after the clock-tree stage, and the plan leaves out
@@ -310,7 +314,7 @@ alone. The clock tree's cells
 and every cell on an SRAM pin's net are held in place while the changed
 cells are legalized. Only the changed nets
 are routed again, the rows are filled, and the stage ends with the
-extracted slack, slew and capacitance.
+extracted slack, slew, capacitance and the largest read pin loads.
 
 Both steps start incremental global routing from the guides that the
 database keeps for every net, written to a file, because the routing

@@ -31,8 +31,9 @@ clock tree                      insertion delay at most 2.7 ns and skew at most 
                                 and SRAM clock pin, with sign-off's extraction
 clock path                      the stages of the latest sink's clock path, with    ``clock_path_breakdown.tcl``
                                 wire and cell delay (a report)
-SRAM read loads                 every connected ``A_DOUT`` pin drives less than      ``report_sram_loads.tcl``
-                                0.064 pF, the end of the SRAM's load tables
+SRAM read loads                 every connected ``A_DOUT`` pin drives at most        ``report_sram_loads.tcl``
+                                0.0576 pF, a tenth under the end of the SRAM's
+                                load tables, with sign-off's extraction
 SRAM straps (DR-8)              a Via4 on every VDD! shape of every SRAM            ``check_sram_straps.tcl``
 congestion (DR-6, DR-7)         no global-route tile over 100% beside the south     ``congestion_map.tcl``
                                 history bank or in column 4

@@ -15,10 +15,10 @@ proc read_extraction {name} {
   set layer ""
   set type ""
   foreach line [split $text "\n"] {
-    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line all name]} {
-      set layer $name
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line all word]} {
+      set layer $word
       set type ""
-    } elseif {[regexp {^\s*END\s+(\S+)\s*$} $line all name] && $name eq $layer} {
+    } elseif {[regexp {^\s*END\s+(\S+)\s*$} $line all word] && $word eq $layer} {
       set layer ""
     } elseif {$layer ne ""} {
       regexp {^\s*TYPE\s+(\S+)\s*;} $line all type
@@ -71,6 +71,24 @@ proc report_figures {title} {
   report_worst_slack -min -digits 3
   report_tns -digits 3
   report_check_types -max_slew -max_capacitance -violators
+}
+
+# Measure the load of every connected SRAM read pin
+# The list runs from the largest load down, in pF at the worst scene.
+proc read_pin_loads {} {
+  set loads {}
+  foreach pin [get_pins -hierarchical */A_DOUT*] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction==input"]] == 0} {
+      continue
+    }
+    set load 0.0
+    foreach scene [sta::scenes] {
+      set load [expr {max($load, [sta::capacitance_sta_ui [$net capacitance $scene max]])}]
+    }
+    lappend loads [list [get_full_name $pin] $load]
+  }
+  return [lsort -real -decreasing -index 1 $loads]
 }
 
 # Load the global routes from the database

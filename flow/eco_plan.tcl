@@ -25,14 +25,9 @@ report_figures "Read data lines"
 
 # Tighten the limits a little
 # The search leaves room for the wires that the repair itself reroutes.
-# The SRAM read pins get a tenth, because a read net near its 64 fF rose
-# over it when its neighbours were routed again.
 set setup_margin 0.1
 set_max_capacitance 0.285 [current_design]
 set_max_transition 0.57 [current_design]
-foreach pin [get_pins -hierarchical */A_DOUT*] {
-  sta::set_pin_capacitance_limit $pin max [sta::capacitance_ui_sta 0.058]
-}
 
 # Size up the buffers on every path short of the margin
 set resize {}
@@ -169,6 +164,22 @@ foreach entry $cap_pins {
     continue
   }
   puts "Capacitance: $pin_name $value (limit $limit)"
+  dict set split $pin_name capacitance
+}
+
+# Split every SRAM read net over its margin
+# The timer checks an instance pin against its Liberty limit alone and
+# ignores set_pin_capacitance_limit, so the read pins are measured here.
+# Sign-off must see 57.6 fF or less, a tenth under the 64 fF table end.
+# The repair's reroute of neighbouring nets added up to 4.5 fF to a read
+# net on route-7, so the split starts at 52 fF.
+set read_limit 0.052
+foreach entry [read_pin_loads] {
+  lassign $entry pin_name load
+  if {$load <= $read_limit} {
+    break
+  }
+  puts "Read pin: $pin_name [format %.4f $load] pF (limit $read_limit)"
   dict set split $pin_name capacitance
 }
 

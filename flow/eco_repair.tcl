@@ -101,3 +101,17 @@ write_db $::env(ECO_ODB)
 # Report the routed figures
 read_extraction eco_routed
 report_figures "ECO routed"
+
+# Report the SRAM read loads
+# This extraction reads the same as sign-off's, whose limit is 57.6 fF.
+set loads [read_pin_loads]
+set over 0
+foreach entry $loads {
+  if {[lindex $entry 1] > 0.0576} {
+    incr over
+  }
+}
+foreach entry [lrange $loads 0 4] {
+  puts [format "Read pin: %-60s %.4f pF" {*}$entry]
+}
+puts "Read pins: [llength $loads] connected, $over over 0.0576 pF"

@@ -1,7 +1,7 @@
 # SRAM read data loads
 
-# The SRAM Liberty's load tables end at 0.064 pF, its max_capacitance, so
-# every A_DOUT pin must drive less than that to be timed from the tables.
+# The SRAM Liberty's load tables end at 0.064 pF, its max_capacitance.
+# Every A_DOUT pin must drive 0.0576 pF or less, a tenth under that end.
 # ODB=... SPEF=... openroad -no_splash -exit scripts/report_sram_loads.tcl
 
 proc fail {message} {
@@ -14,7 +14,7 @@ set script_dir [file dirname [file normalize [info script]]]
 if {[catch {source [file join $script_dir slow_corner.tcl]} message]} {
   fail $message
 }
-set limit_pf 0.064
+set limit_pf 0.0576
 
 # Measure the load of every connected read data pin
 set rows {}
@@ -48,11 +48,12 @@ if {[llength $rows] == 0} {
   fail "no connected A_DOUT pin found"
 }
 
-# Report the worst pins against the table's end
+# Report the worst pins against the limit
 set rows [lsort -real -decreasing -index 1 $rows]
-puts [format "%-64s %10s %10s" pin "load pF" "limit pF"]
+puts [format "%-64s %10s %10s %10s" pin "load pF" "limit pF" "margin pF"]
 foreach row [lrange $rows 0 4] {
-  puts [format "%-64s %10.4f %10.4f" {*}$row]
+  lassign $row name load limit
+  puts [format "%-64s %10.4f %10.4f %+10.4f" $name $load $limit [expr {$limit - $load}]]
 }
 set misses 0
 foreach row $rows {
@@ -62,8 +63,9 @@ foreach row $rows {
   }
 }
 lassign [lindex $rows 0] worst_pin worst_load
+set margin [format %+.4f [expr {$limit_pf - $worst_load}]]
 if {$misses} {
-  puts "SRAM load check: FAIL, $misses of [llength $rows] pins over $limit_pf pF, worst [format %.4f $worst_load] pF at $worst_pin (parasitics from $parasitics)"
+  puts "SRAM load check: FAIL, $misses of [llength $rows] pins over $limit_pf pF, worst [format %.4f $worst_load] pF at $worst_pin, margin $margin pF (parasitics from $parasitics)"
   exit 1
 }
-puts "SRAM load check: PASS, [llength $rows] pins, worst [format %.4f $worst_load] pF at $worst_pin against $limit_pf pF (parasitics from $parasitics)"
+puts "SRAM load check: PASS, [llength $rows] pins, worst [format %.4f $worst_load] pF at $worst_pin against $limit_pf pF, margin $margin pF (parasitics from $parasitics)"

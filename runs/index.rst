@@ -41,6 +41,9 @@ clock-bd2   ead8c81     check         n/a          n/a          n/a         n/a 
 route-7     ead8c81     GDS, ECO      +0.244 ns    0.000 ns     +0.057 ns   0         0 router   0.998 mm2, 61,614 cells
 signoff-6   ead8c81     sign-off      +0.244 ns    0.000 ns     +0.057 ns   0         0         SIGNOFF PASS
 signoff-6r  3f2b3d0     release       +0.244 ns    0.000 ns     +0.057 ns   0         0         SIGNOFF PASS (30)
+cts-23      4ab0591     clock tree    +0.24 ns     n/a          +0.15 ns    n/a       n/a        clk 2.126 ns, skew 0.431 ns
+cts-24      9860440     clock tree    n/a          n/a          n/a         n/a       n/a        clk 2.126 ns, skew 0.377 ns
+route-8a    4ab0591     detail route  +0.35 (grt)  n/a          +0.09 (grt) 0         n/a        clk 2.309 ns, skew 0.468 ns
 ==========  ==========  ============  ===========  ===========  ==========  ========  =========  ==========================
 
 Records: ``synth_noise_segments.rst`` (syn-nseg), ``place_1.rst``
@@ -54,6 +57,7 @@ route-4), ``signoff_4.rst`` (route-5, signoff-4), ``bench_2.rst``,
 ``queue_entry.rst`` (queue-1), ``eco_1.rst`` (eco-1), ``eco_2.rst``
 (eco-2), ``eco_3.rst`` (eco-3), ``route_6.rst``
 (route-6, signoff-5, signoff-5b), ``clock_3.rst`` (clock-bd2), ``route_7.rst``
-(route-7, signoff-6, signoff-6r), ``own_checks.rst``
+(route-7, signoff-6, signoff-6r), ``clock_4.rst`` (cts-23, cts-24,
+route-8a), ``own_checks.rst``
 and ``db_checks.rst`` (the project's own checks and their failing
 inputs).

@@ -482,8 +482,8 @@ total                                                         2.22
 =====================  ======================  =============  ===========
 
 The other regions use the same stages with shorter wires. Their latest
-sinks at the clock-tree stage (run cts-23, flow estimate with Metal4 and
-Metal5 clock wires) give the margin of each:
+sinks at the clock-tree stage of the release run (route-8, flow estimate
+with Metal4 and Metal5 clock wires) give the margin of each:
 
 ===============================  =================  ===============
 region                           latest sink (ns)   budget (ns)
@@ -491,10 +491,21 @@ region                           latest sink (ns)   budget (ns)
 column 4                         2.126              2.22
 east end of the channel          2.108              2.22
 west end of the channel          1.985              2.22
-short-history SRAM clock pins    1.797 to 1.810     1.95
-delay-line SRAM clock pins       1.695 to 1.757     1.95
+short-history SRAM clock pins    1.854 to 1.862     1.95
+delay-line SRAM clock pins       1.749 to 1.811     1.95
 APB registers (`pclk`)           1.366              2.22
 ===============================  =================  ===============
+
+The mean over every register and SRAM clock pin is 1.974 ns and the
+skew 0.377 ns at that stage.
+
+The tree holds no padding cell, so no delay on the latest path is
+padding. The port wire stays unbuffered, because no rows are left beside
+the bank at the west edge. It is routed at double width, and its
+0.26 ns at the estimate read 0.13 ns after routing (route-8a). Each tap
+driver drives one side, so the tap nets stay under 0.3 pF and no
+later step has to size a tree cell. The upper clock nets get no spacing
+rule, because the routed tree met its budget without one.
 
 A clock gate's clock pin is three stages (gate, root and leaf) ahead of
 its registers, about 0.45 ns earlier. A signal into a gate's enable

@@ -85,20 +85,50 @@ proc add_level {master prefix parts} {
   return $drivers
 }
 
+# Count the parts that bisect makes of n points
+proc count_parts {n limit} {
+  if {$n <= $limit} {
+    return 1
+  }
+  set half [expr {$n / 2}]
+  return [expr {[count_parts $half $limit] + [count_parts [expr {$n - $half}] $limit]}]
+}
+
+# Count the middle levels that a branch of n registers needs
+# A root drives up to 8 leaves directly. Above that, each middle level
+# takes groups of up to 4, because a root's net across a wide branch ran
+# over 0.3 pF with 8 loads.
+proc middle_levels {n} {
+  set nodes [count_parts $n 8]
+  set levels 0
+  while {($levels == 0 && $nodes > 8) || ($levels > 0 && $nodes > 4)} {
+    set nodes [count_parts $nodes 4]
+    incr levels
+  }
+  return $levels
+}
+
 # Build the levels below one branch's root
-# A root buffer drives middle levels of up to 8 loads each and one leaf
-# buffer for each group of up to 8 registers, so that every register of
-# the clock sits the same number of stages below its branch's input.
-proc add_subtree {prefix points depth x y} {
+# The root drives the given number of middle levels and one leaf buffer
+# for each group of up to 8 registers, so that every register of the
+# clock sits the same number of stages below its branch's input.
+proc add_subtree {prefix points middles x y} {
   set nodes [add_level $::leaf_buffer ${prefix}_leaf [bisect $points 8]]
   incr ::leaves [llength $nodes]
-  for {set level 1} {$level < $depth - 1} {incr level} {
-    set nodes [add_level $::tree_buffer ${prefix}_middle$level [bisect $nodes 8]]
+  for {set level 1} {$level <= $middles} {incr level} {
+    set nodes [add_level $::tree_buffer ${prefix}_middle$level [bisect $nodes 4]]
+    if {$level == $middles} {
+      lappend ::wide_nets {*}[lmap point $nodes {[[lindex $point 2] getInst] findITerm X}]
+    }
   }
-  if {[llength $nodes] > 8} {
-    utl::error FLW 945 "$prefix needs more than $depth levels"
+  if {[llength $nodes] > ($middles > 0 ? 4 : 8)} {
+    utl::error FLW 945 "$prefix needs more than $middles middle levels"
   }
-  return [add_driver $::tree_buffer ${prefix}_root [lmap point $nodes {lindex $point 2}] $x $y]
+  set root [add_driver $::tree_buffer ${prefix}_root [lmap point $nodes {lindex $point 2}] $x $y]
+  if {$middles > 0} {
+    lappend ::wide_nets [[[lindex $root 2] getInst] findITerm X]
+  }
+  return $root
 }
 
 # Build every branch of one clock
@@ -132,8 +162,9 @@ proc add_branches {clock_net} {
   foreach gate $gates {
     set widest [expr {max($widest, [llength [[[$gate findITerm GCLK] getNet] getITerms]] - 1)}]
   }
-  set depth [expr {max(2, int(ceil(log($widest) / log(8) - 1e-9)))}]
-  puts "Clock tree: $name has [llength $gates] clock gates, [llength $registers] ungated registers and [llength $srams] SRAMs, $depth levels below each root"
+  set middles [middle_levels $widest]
+  set depth [expr {$middles + 2}]
+  puts "Clock tree: $name has [llength $gates] clock gates, [llength $registers] ungated registers and [llength $srams] SRAMs, $depth levels below each branch input"
   set ::leaves 0
 
   # Put a root beside each clock gate
@@ -148,7 +179,7 @@ proc add_branches {clock_net} {
       }
     }
     lassign [$gate getLocation] x y
-    set root [add_subtree [$gated getName] $points $depth $x $y]
+    set root [add_subtree [$gated getName] $points $middles $x $y]
     [lindex $root 2] connect $gated
     lappend branches [list {*}[pin_location [$gate findITerm CLK]] [$gate findITerm CLK]]
   }
@@ -161,7 +192,7 @@ proc add_branches {clock_net} {
   foreach group $groups {
     set points [lmap iterm $group {list {*}[pin_location $iterm] $iterm}]
     lassign [centre $points] x y
-    set root [add_subtree ${name}_region_$number $points $depth $x $y]
+    set root [add_subtree ${name}_region_$number $points $middles $x $y]
     lappend branches [add_driver $::feed_buffer ${name}_region_$number [list [lindex $root 2]] $x $y]
     incr number
   }
@@ -192,6 +223,7 @@ proc add_branches {clock_net} {
 
 set ::clock_tree_cells {}
 set ::clock_gates {}
+set ::wide_nets {}
 set ::tree_buffer [clock_master sg13g2_buf_16]
 set ::leaf_buffer [clock_master sg13g2_buf_8]
 set ::feed_buffer [clock_master sg13g2_buf_1]
@@ -284,6 +316,24 @@ lassign [centre $pclk_branches] x y
 set feed [add_driver $::tree_buffer pclk_feed [lmap point $pclk_branches {lindex $point 2}] $x $y]
 [lindex $feed 2] connect $pclk_net
 puts "Clock tree: [llength $pclk_branches] pclk branches"
+
+# Space the long clock nets apart
+# The trunk, the tap and the halves and regions run up to 1.3 mm, much of
+# it beside the read data lines, and so do a wide branch's upper nets. At
+# the default spacing their coupling took two of them over 0.3 pF in the
+# ECO's extraction (route-8), so they are kept at twice the spacing on
+# Metal4 and Metal5.
+create_ndr -name clock_upper -spacing {Metal4:Metal5 0.42}
+set upper_nets [lmap iterm $::wide_nets {$iterm getNet}]
+foreach inst $::clock_tree_cells {
+  if {[regexp {^(clk_trunk_|clk_tap_|clk_(west|east)_(half|region)_|pclk_feed)} [$inst getName]]} {
+    lappend upper_nets [[$inst findITerm X] getNet]
+  }
+}
+foreach net $upper_nets {
+  assign_ndr -ndr clock_upper -net [$net getName]
+}
+puts "Clock tree: [llength $upper_nets] upper clock nets at twice the spacing"
 
 # Check the fanout of every new clock net
 foreach inst $::clock_tree_cells {

@@ -193,8 +193,13 @@ a repeater. The script then works from the registers up:
 The script stops if any new clock net has more than 8 loads or if the
 port still drives anything but the first trunk buffer. The APB clock is
 built the same way from a feed at the middle of its four branches in
-column 4. The shadow set's gate clocks 471 registers, so every ``pclk``
-branch has a middle level between root and leaves.
+column 4. A branch of more than 64 registers gets middle levels of up to
+4 loads between root and leaves, and every branch of the clock the same
+number: the shadow set's gate clocks 471 registers, so every ``pclk``
+branch has two. The trunk, tap, half and region nets and the upper nets
+of such a branch are routed at twice the spacing on Metal4 and Metal5
+(the ``clock_upper`` rule), because their coupling to the read data
+lines took two of them over 0.3 pF in route-8.
 
 Every new cell is legalized once and then held in place (``FIRM``), and
 every clock gate too. After the timing repair of the clock-tree stage,

@@ -503,9 +503,11 @@ The tree holds no padding cell, so no delay on the latest path is
 padding. The port wire stays unbuffered, because no rows are left beside
 the bank at the west edge. It is routed at double width, and its
 0.26 ns at the estimate read 0.13 ns after routing (route-8a). Each tap
-driver drives one side, so the tap nets stay under 0.3 pF and no
-later step has to size a tree cell. The upper clock nets get no spacing
-rule, because the routed tree met its budget without one.
+driver drives one side, so that no later step has to size a tree cell.
+The trunk, tap, half and region nets run up to 1.3 mm, much of it beside
+the read data lines, and at the default spacing two of them came over
+the 0.3 pF design limit by coupling (route-8). They are therefore routed
+at twice the spacing on Metal4 and Metal5.
 
 A clock gate's clock pin is three stages (gate, root and leaf) ahead of
 its registers, about 0.45 ns earlier. A signal into a gate's enable
@@ -521,9 +523,10 @@ extraction.
 `pclk` drives only the APB registers and their synchronizers, which sit
 in column 4 just north of the south history bank; the south strip holds
 the APB pins and their port buffers. Its tree is built the same way from
-a feed at the middle of its branches. The shadow set's gate clocks 471
-registers, so every `pclk` branch has a middle level between its root
-and its leaves. Every pipeline
+a feed at the middle of its branches. A root drives up to 8 leaves. The
+shadow set's gate clocks 471 registers, so every `pclk` branch has two
+middle levels of up to 4 loads between its root and its leaves, and
+those upper nets keep the doubled spacing too. Every pipeline
 register group is behind an `hdr_clock_gate` enabled by advance, with
 its test enable on `scan_en`.
 

@@ -482,7 +482,7 @@ total                                                         2.22
 =====================  ======================  =============  ===========
 
 The other regions use the same stages with shorter wires. Their latest
-sinks at the clock-tree stage of the release run (route-8, flow estimate
+sinks at the clock-tree stage of the release run (route-9, flow estimate
 with Metal4 and Metal5 clock wires) give the margin of each:
 
 ===============================  =================  ===============
@@ -493,7 +493,7 @@ east end of the channel          2.108              2.22
 west end of the channel          1.985              2.22
 short-history SRAM clock pins    1.854 to 1.862     1.95
 delay-line SRAM clock pins       1.749 to 1.811     1.95
-APB registers (`pclk`)           1.366              2.22
+APB registers (`pclk`)           1.439              2.22
 ===============================  =================  ===============
 
 The mean over every register and SRAM clock pin is 1.974 ns and the

@@ -75,7 +75,7 @@ Recorded results
 Both results are measured by ``make signoff`` on the final layout: the
 sustained run from the sign-off's own bench and gate-level logs, the
 stall and broadcast figures with the sign-off's slow-corner extraction.
-The figures below are those of route-7 and signoff-6 (commit ead8c81).
+The figures below are those of route-9 and signoff-7 (commit b4773c9).
 
 The sustained run is the bench case ``stalls`` with seed 1. It sends four
 320 x 48 frames, holds ``hdr_tready`` low on a random 30% of the cycles
@@ -89,49 +89,42 @@ final    1     47,579  14,291          13,133       61,440  0     0
 =======  ====  ======  ==============  ===========  ======  ====  ========
 
 Every pixel matches the reference model bit for bit, and each frame is
-processed with its own parameters from its first pixel. The first pixels
-of the four frames leave the block at cycles 1,168, 12,848, 24,485 and
-36,015.
+processed with its own parameters from its first pixel.
 
 No timing exception covers the stall enable or the broadcast nets, and
 ``scripts/report_broadcast.tcl`` fails if the constraints hold one on
-either group.
+either group. In route-9 it fails on one transition: the stall enable's
+worst pin, ``u_out_stage/_293_/A``, sees 0.634 ns against the 0.6 ns aim.
+Its driver, a repeater of ``advance_banks``, drives 374.8 fF against the
+0.3 pF limit, which sign-off's capacitance check also reports (see the
+pending list).
 
 ================  =====  =====  ==========  ===============  ==========================================
 nets              nets   loads  slack (ns)  transition (ns)  worst endpoint
 ================  =====  =====  ==========  ===============  ==========================================
-stall enable      84     260    +1.751      0.395            north history bank enable, (2479, 1251) um
-frame parameters  1,552  5,190  +1.148      0.571            normalizer register, (1185, 790) um
+stall enable      83     256    +1.621      0.634            ``sexp_tready`` on the west edge, (0, 795) um
+frame parameters  1,421  5,042  +1.552      0.520            normalizer register, (473, 733) um
 ================  =====  =====  ==========  ===============  ==========================================
 
-The stall enable starts at the east edge. Its worst path ends at the
-north history bank, and its path to the far side of the outline ends at
-the short stream's ``tready`` port on the west edge with +1.757 ns. That
-path crosses the core on the four sg13g2_buf_16 repeaters of
-``advance_west`` (report from the broadcast report's timing setup, in a
-session of its own)::
+The stall enable starts at the east edge, and its worst path now ends at
+the far side of the outline, the short stream's ``tready`` port on the
+west edge. It crosses the core on the four sg13g2_buf_16 repeaters of
+``advance_west``::
 
    Startpoint: u_out_stage/advance_west$_DFF_PN1_
    Endpoint: sexp_tready (output port clocked by clk)
-        1    0.021    0.137    0.415    3.251 v u_out_stage/advance_west$_DFF_PN1_/Q (sg13g2_sdfrbpq_1)
-        1    0.147    0.066    0.185    3.436 v u_out_stage/u_out_stage_advance_west__DFF_PN1__repeater_05570/X (sg13g2_buf_16)
-        1    0.141    0.065    0.228    3.664 v u_out_stage/u_out_stage_advance_west__DFF_PN1__repeater_15571/X (sg13g2_buf_16)
-        1    0.200    0.078    0.213    3.876 v u_out_stage/u_out_stage_advance_west__DFF_PN1__repeater_25572/X (sg13g2_buf_16)
-        2    0.180    0.078    0.278    4.154 v u_out_stage/u_out_stage_advance_west__DFF_PN1__repeater_35573/X (sg13g2_buf_16)
+        1    0.020    0.128    0.402    2.596 v u_out_stage/advance_west$_DFF_PN1_/Q (sg13g2_sdfrbpq_1)
+        1    0.167    0.074    0.182    2.779 v u_out_stage/u_out_stage_advance_west__DFF_PN1__repeater_05570/X (sg13g2_buf_16)
+        1    0.186    0.077    0.234    3.013 v u_out_stage/u_out_stage_advance_west__DFF_PN1__repeater_15571/X (sg13g2_buf_16)
+        1    0.214    0.069    0.251    3.263 v u_out_stage/u_out_stage_advance_west__DFF_PN1__repeater_25572/X (sg13g2_buf_16)
+        2    0.179    0.076    0.337    3.600 v u_out_stage/u_out_stage_advance_west__DFF_PN1__repeater_35573/X (sg13g2_buf_16)
         ...
-        1    0.012    0.075    0.173    7.806 v output5563/X (sg13g2_buf_1)
-                      0.075    0.001    7.806 v sexp_tready (out)
-                              -4.700    9.563   output external delay
-                                        1.757   slack (MET)
+        1    0.012    0.074    0.173    7.388 v output5563/X (sg13g2_buf_1)
+                   0.074    0.001    7.388 v sexp_tready (out)
+                           -4.700    9.009   output external delay
+                                     1.621   slack (MET)
 
-The worst frame-parameter path runs from ``frame_ratio[1]`` through the
-normalizer's fanout buffers and arithmetic into a normalizer register::
-
-   Startpoint: u_frame_params/frame_ratio[1]$_DFF_PN0_
-   Endpoint: u_normalize/gen_pixel[4].short_norm_q[10]$_SDFF_PP1_
-        2    0.068    0.243    0.536    3.246 ^ u_frame_params/frame_ratio[1]$_DFF_PN0_/Q (sg13g2_sdfrbpq_2)
-        2    0.097    0.102    0.257    3.504 ^ u_normalize/wire11876/X (sg13g2_buf_8)
-        ...
-                      0.478    0.033   12.471 v u_normalize/gen_pixel[4].short_norm_q[10]$_SDFF_PP1_/D (sg13g2_sdfrbpq_2)
-                               2.585   14.349   clock network delay (propagated)
-                                        1.148   slack (MET)
+The worst frame-parameter path runs from ``frame_ratio[5]`` through the
+normalizer's fanout buffers and arithmetic into a normalizer register,
+with +1.552 ns. The route-7 figures were +1.751 ns and 0.395 ns for the
+stall enable and +1.148 ns and 0.571 ns for the frame parameters.

@@ -497,7 +497,13 @@ APB registers (`pclk`)           1.439              2.22
 ===============================  =================  ===============
 
 The mean over every register and SRAM clock pin is 1.974 ns and the
-skew 0.377 ns at that stage.
+skew 0.377 ns at that stage. After detailed routing the same tree read
+2.061 ns and 0.370 ns with the project's extraction. The ECO stage's
+reroute then nearly doubled the capacitance of the trunk's last net and
+the west tap's net, and the final layout reads 2.661 ns and 0.631 ns
+with sign-off's extraction (route-9), over the 2.55 ns design target and
+the 0.6 ns skew limit. The tree itself keeps its budget, and the ECO
+stage must leave its wires alone.
 
 The tree holds no padding cell, so no delay on the latest path is
 padding. The port wire stays unbuffered, because no rows are left beside

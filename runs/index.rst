@@ -45,6 +45,8 @@ cts-23      4ab0591     clock tree    +0.24 ns     n/a          +0.15 ns    n/a 
 cts-24      9860440     clock tree    n/a          n/a          n/a         n/a       n/a        clk 2.126 ns, skew 0.377 ns
 route-8a    4ab0591     detail route  +0.35 (grt)  n/a          +0.09 (grt) 0         n/a        clk 2.309 ns, skew 0.468 ns
 route-8     fff38bb     ECO, stopped  +0.451 ns    0.000 ns     +0.029 ns   0         n/a        2 clock nets over 0.3 pF
+route-9     b4773c9     GDS, ECO      +0.482 ns    0.000 ns     -0.110 ns   0         0 router   0.921 mm2, 59,200 cells
+signoff-7   b4773c9     sign-off      +0.482 ns    0.000 ns     -0.110 ns   0         0         FAIL: slack, electrical
 ==========  ==========  ============  ===========  ===========  ==========  ========  =========  ==========================
 
 Records: ``synth_noise_segments.rst`` (syn-nseg), ``place_1.rst``
@@ -59,6 +61,7 @@ route-4), ``signoff_4.rst`` (route-5, signoff-4), ``bench_2.rst``,
 (eco-2), ``eco_3.rst`` (eco-3), ``route_6.rst``
 (route-6, signoff-5, signoff-5b), ``clock_3.rst`` (clock-bd2), ``route_7.rst``
 (route-7, signoff-6, signoff-6r), ``clock_4.rst`` (cts-23, cts-24,
-route-8a), ``route_8.rst`` (route-8), ``own_checks.rst``
+route-8a), ``route_8.rst`` (route-8), ``route_9.rst`` (route-9,
+signoff-7), ``own_checks.rst``
 and ``db_checks.rst`` (the project's own checks and their failing
 inputs).

@@ -11,101 +11,101 @@ separate 50 MHz clock.
 
 ![Routed block](doc/layout.png)
 
-The picture shows the routed block of run `route-7` (drawn from its GDS by
+The picture shows the routed block of run `route-9` (drawn from its GDS by
 `scripts/layout_picture.py`): the six delay-line banks in two rows, the
 channel of logic and wiring between them, the history banks at the north
 and south of column 4 with the parameter sets and arithmetic between
 them, the APB strip along the south edge, and the TopMetal1 supply
 stripes over everything. doc/units.png shows the same placement with
-the cells coloured by unit.
+the cells coloured by unit, and doc/clock_tree.png the clock tree.
 
 ## Status
 
-The design is **not signed off**: the clock insertion delay of the
-project's own check misses its 2.7 ns limit. The release run is
-`route-7` with its sign-off `signoff-6`, one uninterrupted `make signoff`
-from a fresh clone of commit ead8c81 with an empty build folder
-(runs/route_7.rst). The sign-off command's verdict on it is
-`SIGNOFF PASS gila_hdr: 28 passed`, with the lock not compared because
-the clone stood outside the folder that holds it. Of the project's own
-checks, the clock tree misses (latest sink 3.011 ns) and the other nine
-pass. `signoff run --release` on the same build, from a clone of commit
-3f2b3d0 where the lock is compared, gave `SIGNOFF PASS gila_hdr: 30
-passed` (signoff-6r). The command does not judge the clock insertion
-delay: its row in `signoff/pending` has a key of the project's own, so
-the release bars pass while the project's own check still fails.
-Figures below come from route-7 and signoff-6 at commit ead8c81 unless
+The design is **not signed off**. Release 1.1 (route-9, signoff-7) is one
+uninterrupted `make signoff` from a fresh clone of commit b4773c9, with
+an empty build folder, beside the folder that holds the lock
+(runs/route_9.rst). The sign-off command's verdict is `SIGNOFF FAIL
+gila_hdr: 27 passed; failed: slack, electrical`, with the lock compared
+(2 of 2). Hold misses by up to 0.110 ns at 15 endpoints at the fast
+corner, and one repeater of the stall enable drives 374.8 fF against
+the 0.3 pF design limit. Of the project's own checks, eight pass. The
+clock tree check fails on skew (0.631 ns against 0.6 ns) while its
+insertion delay passes (2.661 ns against 2.7 ns), and the broadcast
+report fails on that one repeater's transition (0.634 ns against the
+0.6 ns aim). All four misses have one cause: the ECO stage's reroute
+nearly doubled the capacitance of two upper clock nets of the new tree's
+west side and grew one line net after its plan had been made. The same
+tree measured 2.061 ns and 0.370 ns of skew after detailed routing.
+Figures below come from route-9 and signoff-7 at commit b4773c9 unless
 the row names another run, and runs/signoff.csv holds the figures that
-signoff-6 recorded.
+signoff-7 recorded.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 85 MHz (11.764 ns), slow corner, 5% OCV, 0.35 ns uncertainty | WNS +0.244 ns (bank 5 read into its register); -0.072 ns and 6 endpoints in signoff-4 | `signoff-6` |
-| hold | met at the fast corner | met in both modes (worst +0.057 ns at the fast corner) | `signoff-6` |
-| APB clock | 50 MHz | met | `signoff-6` |
-| port budgets | 4.7 ns west, 5.3 ns east, 10 ns south | met (part of the slack check) | `signoff-6` |
-| insertion delay | at most 2.7 ns, slow corner | 3.011 ns latest register or SRAM clock pin, mean 2.849 ns (own script, sign-off's extraction); 5,110 of 5,229 sinks over 2.7 ns | own check, `route-7` |
-| skew | at most 0.6 ns | 0.366 ns over every register and SRAM clock pin | own check, `route-7` |
-| slew, capacitance, fanout | Liberty and SDC limits | met: worst SRAM read pin 63.7 fF against 64 fF, worst SRAM data input 0.534 ns against 0.595 ns (33 capacitance pins and 1 slew pin over in signoff-4) | `signoff-6` |
-| crossings | every crossing declared and synchronized | 6 of 6 pass | `signoff-6` |
-| static IR drop | at most 3% | 0.116% (1.40 mV) | `signoff-6` |
-| DRC, LVS | no marker, no mismatch | DRC: pass (3 of 3), LVS: pass | `signoff-6` |
-| size | about 31,000 cells | 41,119 logic cells, 61,614 placed cells, 0.998 mm2 of cells | `signoff-6` |
-| outline | about 2:1, 52% starting utilization, frozen | die 3288.96 x 1598.94 um (5,258,849.7 um2, the locked goal), core 3268.80 x 1576.26 um, 51.8% at placement by the specification's measure | `signoff-6`, floorplan check |
-| throughput | at least 87.4% of cycles | 99.91% over whole 1920-wide rows | bench `workload`, `signoff-6` |
-| sustained run | four 320x48 frames, 30% stalls, new parameters each frame, bit-exact | pass on the RTL and the final netlist: seed 1, 47,579 cycles, 14,291 with hdr_tready low, 13,133 held, 61,440 pixels bit-exact, none lost or repeated, each frame on its own parameters from its first pixel | own check `sustained_run`, `signoff-6` |
-| stall enable | routed slow-corner slack and worst transition, no exception | four copies: slack +1.751 ns, worst transition 0.395 ns, 84 nets, 260 loads; worst path from advance_west to the north history bank's enable at (2479, 1251) um, +1.757 ns to the port sexp_tready on the west edge at (0, 795) um | own check `broadcast`, `route-7` |
-| broadcast nets | routed slow-corner slack and worst transition, no exception | slack +1.148 ns, worst transition 0.571 ns, 1,552 nets, 5,190 loads; worst endpoint in the normalizers at (1185, 790) um | own check `broadcast`, `route-7` |
-| coverage | 90% of lines and branches | 99.8% of lines, 99.4% of branches | `signoff-6` |
-| mutants | 85% of 30, 70% of 20 in control | 96.7%, 100% | `signoff-6` |
-| power | (recorded) | 55.8 mW on the workload, typical corner | `signoff-6` |
+| core clock, setup | 85 MHz (11.764 ns), slow corner, 5% OCV, 0.35 ns uncertainty | WNS +0.482 ns (bank 5 read into its register); +0.244 ns in signoff-6 | `signoff-7` |
+| hold | met at the fast corner | **missed**: -0.110 ns, 15 of 11,721 endpoints at the fast corner and 7 at the typical, in both modes; +0.057 ns in signoff-6 | `signoff-7` |
+| APB clock | 50 MHz | met | `signoff-7` |
+| port budgets | 4.7 ns west, 5.3 ns east, 10 ns south | met (part of the slack check) | `signoff-7` |
+| insertion delay | at most 2.7 ns, slow corner | 2.661 ns latest register or SRAM clock pin, mean 2.296 ns (own script, sign-off's extraction); 3.011 ns in route-7 | own check, `route-9` |
+| skew | at most 0.6 ns | **missed**: 0.631 ns over every register and SRAM clock pin (0.370 ns after detailed routing, before the ECO stage); 0.366 ns in route-7 | own check, `route-9` |
+| slew, capacitance, fanout | Liberty and SDC limits | **missed** at one pin: a stall-enable repeater at 374.8 fF against 0.3 pF; worst SRAM read pin 0.0537 pF against the 0.0576 pF margin (check's figure) | `signoff-7`, own check |
+| crossings | every crossing declared and synchronized | 6 of 6 pass | `signoff-7` |
+| static IR drop | at most 3% | 0.062% (0.75 mV) | `signoff-7` |
+| DRC, LVS | no marker, no mismatch | DRC: pass (3 of 3), LVS: pass | `signoff-7` |
+| size | about 31,000 cells | 41,119 logic cells, 59,200 placed cells, 0.921 mm2 of cells | `signoff-7` |
+| outline | about 2:1, 52% starting utilization, frozen | die 3288.96 x 1598.94 um (5,258,849.7 um2, the locked goal), core 3268.80 x 1576.26 um, 51.8% at placement by the specification's measure | `signoff-7`, floorplan check |
+| throughput | at least 87.4% of cycles | 99.91% over whole 1920-wide rows | bench `workload`, `signoff-7` |
+| sustained run | four 320x48 frames, 30% stalls, new parameters each frame, bit-exact | pass on the RTL and the final netlist: seed 1, 47,579 cycles, each frame on its own parameters from its first pixel | own check `sustained_run`, `route-9` |
+| stall enable | routed slow-corner slack and worst transition, no exception | four copies: slack +1.621 ns, worst transition 0.634 ns (over the 0.6 ns aim at the repeater above), 83 nets, 256 loads | own check `broadcast`, `route-9` |
+| broadcast nets | routed slow-corner slack and worst transition, no exception | slack +1.552 ns, worst transition 0.520 ns, 1,421 nets, 5,042 loads | own check `broadcast`, `route-9` |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.4% of branches | `signoff-7` |
+| mutants | 85% of 30, 70% of 20 in control | 96.7%, 100% | `signoff-7` |
+| power | (recorded) | 43.8 mW on the workload, typical corner (55.8 mW in signoff-6) | `signoff-7` |
 
 What is closed: the specification, interface and review table, with the
-review findings R-5 to R-11 and RV-1 fixed or answered; the reference
+review findings up to R-14 and RV-8 fixed or answered; the reference
 model and the testbench, whose eleven runs pass the bench, coverage,
 mutant and gate-level checks on both netlists; the floorplan, pins, power
-grid with the SRAM straps, scan swap and stitching; routing with no
-overflow, no router violation and no antenna violation; setup and hold
-in both modes at every corner, slew and capacitance, after the ECO
-stage; GDS, DRC and LVS; static IR drop; equivalence; the hand-off views
-with their own checks; the two recorded results; the project's own
-checks other than the clock tree; one clean `make signoff` at the
-release's flow.
+grid with the SRAM straps, scan swap and stitching; the clock tree's
+structure and budget, met at the clock-tree stage (2.126 ns, skew
+0.377 ns) and after detailed routing (2.061 ns, 0.370 ns); routing with
+no overflow, no router violation and no antenna violation; setup in both
+modes at every corner; the SRAM read pins within a tenth of their table
+end (R-12); GDS, DRC and LVS; static IR drop; equivalence; the hand-off
+views with their own checks and models derated as the block (R-13); the
+sustained run.
 
-What is open: the clock insertion delay, in `signoff/pending` with its
-figure and cause. Three designs of the tree (route-1, route-2, route-5)
-brought the latest sink from 3.67 ns to 2.94 ns. The ECO stage then
-sizes the clock root's two first-level buffers down to keep the root's
-net under 0.3 pF beside the new read data lines, and the latest sink
-moved to 3.011 ns in route-7. The breakdown of route-6's tree
-(runs/clock_3.rst) shows that nearly every sink, not one branch, lies
-over the limit, so a fourth design must make the deepest branch
-shallower. The read misses and read data loads of route-5 had one cause,
-the read registers standing up to 1.85 mm from their bank. The ECO stage
-on the routed database (`make eco`, doc/floorplan.rst) builds a line of
-strong repeaters from each such pin toward its register, then repairs
-what the extraction of those lines shows. Review finding RV-2 (the bank
-enables cross the core twice in a cycle) is timed and met, not
-restructured.
+What is open, each in `signoff/pending` with its figure and cause: hold
+at the fast and typical corners, one capacitance pin, the clock skew and
+one stall-enable transition. The next change is in the ECO stage: keep
+the clock nets' wires out of its reroute, repair hold on its extraction,
+and plan for the capacitance its reroute adds (runs/route_9.rst). Review
+finding RV-2 (the bank enables cross the core twice in a cycle) is timed
+and met, not restructured.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is tagged `v1.0` on the commit that records route-7,
-signoff-6 and signoff-6r. The tag stood first on commit 747c949 with
-route-5's figures, then on ead8c81 with route-6's, and was moved here.
-The flow, constraints, RTL and sign-off configuration of the tag are
-those of ead8c81, at which route-7 ran; the commits since change only
-run records, documents, pictures, runs/signoff.csv, the text of the
-pending row and scripts/integration_figures.py, which make does not run.
-The release contains the RTL, testbench and reference model, the
+| release | commit | run | state |
+|---|---|---|---|
+| 1.0 (`v1.0`) | 20e9fac | route-7, signoff-6 (make signoff at ead8c81) | not signed off: clock insertion delay 3.011 ns |
+| 1.1 (`v1.1`) | the commit tagged `v1.1` | route-9, signoff-7 (make signoff at b4773c9) | not signed off: hold, one capacitance pin, clock skew 0.631 ns; insertion delay met at 2.661 ns |
+
+Release 1.0's tag stands on 20e9fac, the commit that records route-7;
+its flow, constraints, RTL and sign-off configuration are those of
+ead8c81, at which route-7 ran. Release 1.1 replaces the clock tree with
+one placed by the flow's own script (flow/clock_tree.tcl), holds the
+SRAM read pins to 57.6 fF, and derates the hand-off models' check arcs.
+Its tag stands on the commit that records route-9 and signoff-7. The
+flow, constraints, RTL and sign-off configuration there are those of
+b4773c9, at which route-9 ran, except `signoff/pending`, which lists the
+misses that signoff-7 found in place of the clock insertion delay. The
+later commits change only records, documents and pictures.
+Each release contains the RTL, testbench and reference model, the
 constraints by mode, the flow with its hooks and ECO stage, the sign-off
 configuration, the documents and the run records, and `make views`
 writes the hand-off views (GDS with the SRAMs, abstract LEF, netlists
 with and without supply pins, SDC by mode, SPEF and Liberty at the slow
-and fast corners). Its figures are those of route-7 and signoff-6. It
-leaves the clock insertion delay open, so the block is not signed off,
-although `signoff run --release` passed on it (signoff-6r), since that
-target is measured by the project's own check and not by the command.
+and fast corners).
 
 ## RTL freeze
 
@@ -133,8 +133,9 @@ project's sign-off and judges everything built here.
 | `make check` | floorplan, scan and grid check on the placed database |
 | `make utilization` | the utilization figure of the specification |
 | `make unit-picture` | doc/units.png, the cells coloured by unit |
+| `make tree-picture` | doc/clock_tree.png, every clock tree connection coloured by its stage |
 
-A whole `make signoff` takes about two and three quarter hours on 15 cores (166 minutes in route-7), 68 minutes of it the ECO stage. Build output
+A whole `make signoff` takes about two hours on 15 cores (117 minutes in route-9), 34 minutes of it the ECO stage and 46 the sign-off command. Build output
 goes to build/, which is never committed. The sign-off document lists
 the project's own checks and says where the two recorded results come
 from; the integration notes describe the hand-off views.
@@ -180,9 +181,6 @@ from; the integration notes describe the hand-off views.
 - The cancelled-commit case behind an earlier acknowledged commit that
   still waits for a frame is covered by the commit run's sweep of
   `presetn` over every cycle of a commit, but not as a case of its own.
-- The tree builder's `-delay_buffer_derate` option has no effect in the
-  installed version (its Tcl wrapper never passes it on), so the SRAM
-  clock padding is trimmed by the flow's own script instead.
 - The mutant in `rtl/hdr_delay_line.sv` (line 111) that never clears a
   bank's pending read flag survives. It only makes the bank's capture
   register load again on later advances, and the SRAM's read data holds

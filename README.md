@@ -88,14 +88,14 @@ and met, not restructured.
 | release | commit | run | state |
 |---|---|---|---|
 | 1.0 (`v1.0`) | 20e9fac | route-7, signoff-6 (make signoff at ead8c81) | not signed off: clock insertion delay 3.011 ns |
-| 1.1 (`v1.1`) | the commit tagged `v1.1` | route-9, signoff-7 (make signoff at b4773c9) | not signed off: hold, one capacitance pin, clock skew 0.631 ns; insertion delay met at 2.661 ns |
+| 1.1 (`v1.1`) | e4ccc56 | route-9, signoff-7 (make signoff at b4773c9) | not signed off: hold, one capacitance pin, clock skew 0.631 ns; insertion delay met at 2.661 ns |
 
 Release 1.0's tag stands on 20e9fac, the commit that records route-7;
 its flow, constraints, RTL and sign-off configuration are those of
 ead8c81, at which route-7 ran. Release 1.1 replaces the clock tree with
 one placed by the flow's own script (flow/clock_tree.tcl), holds the
 SRAM read pins to 57.6 fF, and derates the hand-off models' check arcs.
-Its tag stands on the commit that records route-9 and signoff-7. The
+Its tag stands on e4ccc56, the commit that records route-9 and signoff-7. The
 flow, constraints, RTL and sign-off configuration there are those of
 b4773c9, at which route-9 ran, except `signoff/pending`, which lists the
 misses that signoff-7 found in place of the clock insertion delay. The

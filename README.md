@@ -28,7 +28,7 @@ an empty build folder, beside the folder that holds the lock
 gila_hdr: 27 passed; failed: slack, electrical`, with the lock compared
 (2 of 2). Hold misses by up to 0.110 ns at 15 endpoints at the fast
 corner, and one repeater of the stall enable drives 374.8 fF against
-the 0.3 pF design limit. Of the project's own checks, eight pass. The
+the 0.3 pF design limit. Of the project's own checks, eight of ten pass. The
 clock tree check fails on skew (0.631 ns against 0.6 ns) while its
 insertion delay passes (2.661 ns against 2.7 ns), and the broadcast
 report fails on that one repeater's transition (0.634 ns against the
@@ -68,7 +68,7 @@ model and the testbench, whose eleven runs pass the bench, coverage,
 mutant and gate-level checks on both netlists; the floorplan, pins, power
 grid with the SRAM straps, scan swap and stitching; the clock tree's
 structure and budget, met at the clock-tree stage (2.126 ns, skew
-0.377 ns) and after detailed routing (2.061 ns, 0.370 ns); routing with
+0.377 ns) and after detailed routing (2.061 ns, 0.370 ns, the project's extraction); routing with
 no overflow, no router violation and no antenna violation; setup in both
 modes at every corner; the SRAM read pins within a tenth of their table
 end (R-12); GDS, DRC and LVS; static IR drop; equivalence; the hand-off

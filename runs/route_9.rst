@@ -47,12 +47,23 @@ after detailed route   1.691       1.888       2.061       0.370
 after the ECO stage    1.949       2.201       2.536       0.587
 =====================  ==========  ==========  ==========  ========
 
-Two nets changed: the trunk's last net, which feeds both tap drivers,
-went from 0.138 to 0.254 pF, and the west tap's net from 0.142 to
-0.249 pF. Both run along the channel's centre line, where the ECO
-rebuilds the read data lines and routes about 3,850 nets again. The
-clock nets' cells are held, so the change is in their wires or their
-neighbours. Sign-off's breakdown of the latest sink shows the two wires
+Two nets changed most: the trunk's last net, which feeds both tap
+drivers, went from 0.138 to 0.254 pF, and the west tap's net from 0.142
+to 0.249 pF. Both run along the channel's centre line, where the ECO
+rebuilds the read data lines and routes about 3,850 nets again. Their
+cells are held and their pins unchanged, so the ECO never took their
+wires out, yet its detailed routing ripped them up and routed them
+again in many short pieces. Counted from the wire encoding:
+
+=======================  ===================  ===================
+net                      vias after routing   vias after the ECO
+=======================  ===================  ===================
+``clk_trunk_1_net``      17                   55
+``clk_tap_west_net``     9                    67
+``clk_west_half_0_net``  23                   127
+``clk_tap_east_net``     11                   11
+=======================  ===================  ===================
+ Sign-off's breakdown of the latest sink shows the two wires
 at 0.209 ns each, against 0.079 and 0.112 ns in route-8a::
 
    clk_trunk_1                                  sg13g2_buf_16    0.045    0.166    0.536
@@ -72,14 +83,15 @@ broadcast report's miss.
 
 What has to change next, none of it run yet:
 
-- The ECO stage must leave the clock tree's wires as they are: keep the
-  clock nets out of the incremental routing, or route the read data
-  lines away from the tree's upper nets.
+- The ECO stage must leave the clock tree's wires as they are: the
+  detailed router's rip-up must not reach the clock nets (their wires
+  fixed before it runs, or the read data lines kept away from the
+  tree's upper nets).
 - Hold must be checked and repaired after the ECO, on its extraction.
 - The ECO's plan must see the capacitance that its own reroute adds, or
   run a second round.
 
-Unchecked here: the cause of the two nets' growth was taken from their
-capacitance and breakdown, not from their routed shapes. The tree's
+Unchecked here: why the router ripped up those three nets and not the
+east side's. The tree's
 figures at the clock-tree stage and after detailed routing are in
 runs/clock_4.rst and the specification's clocking section.

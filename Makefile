@@ -28,9 +28,10 @@ CTS_INPUTS := flow/clock_tree.tcl flow/clock_groups.tcl flow/cts_repair.tcl flow
 GRT_INPUTS := flow/fastroute.tcl flow/grt_finish.tcl flow/remove_buffer_chains.tcl
 ROUTE_INPUTS :=
 ECO_INPUTS := flow/eco.tcl flow/eco_plan.tcl flow/eco_repair.tcl flow/eco_common.tcl constraints/flow.sdc constraints/func.sdc
+HOLD_INPUTS := flow/hold_plan.tcl flow/hold_repair.tcl flow/eco_common.tcl constraints/flow.sdc constraints/func.sdc
 FINAL_INPUTS := $(CONFIG)
 
-.PHONY: all synth floorplan place cts grt route eco final views signoff own-checks check utilization picture tree-picture unit-picture ci clean FORCE
+.PHONY: all synth floorplan place cts grt route eco hold final views signoff own-checks check utilization picture tree-picture unit-picture ci clean FORCE
 all: place
 
 # Content stamps
@@ -66,8 +67,11 @@ $(BUILD)/route.hash: $(BUILD)/grt.done FORCE
 $(BUILD)/eco.hash: $(BUILD)/route.done FORCE
 	$(call hash_inputs,$(BUILD)/routed.odb $(ECO_INPUTS),sed -n '/^# Final/q;p' $(CONFIG);)
 
-$(BUILD)/final.hash: $(BUILD)/eco.done FORCE
-	$(call hash_inputs,$(BUILD)/eco.odb $(FINAL_INPUTS))
+$(BUILD)/hold.hash: $(BUILD)/eco.done FORCE
+	$(call hash_inputs,$(BUILD)/eco.odb $(HOLD_INPUTS),sed -n '/^# Final/q;p' $(CONFIG);)
+
+$(BUILD)/final.hash: $(BUILD)/hold.done FORCE
+	$(call hash_inputs,$(BUILD)/hold.odb $(FINAL_INPUTS))
 
 # SRAM views
 # Restate A_DOUT's limit of 6.4e-14 (farads, under a pF unit) as 0.064 pF.
@@ -143,6 +147,23 @@ $(BUILD)/eco.done: $(BUILD)/eco.hash
 		ECO_ODB=$(abspath $(BUILD)/eco.odb)
 	test -s $(BUILD)/eco.odb
 	cp $(BUILD)/eco.odb $(RESULTS)/5_route.odb
+	touch $@
+
+# Hold repair on the ECO result
+# Hold is repaired before detailed routing only, and the routed clock tree
+# can leave misses that the extraction shows. Delay cells and load splits
+# are planned from the extracted ECO result and applied in a second
+# session, and the result takes the ECO's place as the final stage's input.
+hold: $(BUILD)/hold.done
+
+$(BUILD)/hold.done: $(BUILD)/hold.hash
+	cp $(BUILD)/eco.odb $(RESULTS)/5_route.odb
+	rm -f $(RESULTS)/5_7_hold_plan.tcl $(BUILD)/hold.odb
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/hold_plan.tcl) RUN_LOG_NAME_STEM=5_7_hold_plan
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/hold_repair.tcl) RUN_LOG_NAME_STEM=5_8_hold_repair \
+		HOLD_ODB=$(abspath $(BUILD)/hold.odb)
+	test -s $(BUILD)/hold.odb
+	cp $(BUILD)/hold.odb $(RESULTS)/5_route.odb
 	touch $@
 
 # Final database, netlist, extraction and GDS

@@ -248,6 +248,7 @@ command                               result
 ``make utilization``                  own and tool utilization, and the height for 52%
 ``make cts``, ``grt``, ``route``      clock tree, global routing, detailed routing
 ``make eco``                          the ECO on the routed database (read data lines, then repair)
+``make hold``                         hold repair on the ECO result, the final stage's input
 ``make final``                        ``6_final.odb``, ``6_final.gds`` and the netlist
 ``make views``                        hand-off views in ``build/flow/views``
 ``make signoff``                      everything above, the sign-off command and the own checks
@@ -329,3 +330,42 @@ made in a session of its own because the extraction rewrites the routed
 wires into a form that the detailed router rejects. Each step stops if
 any net is left without wires. On route-7 the stage took 68 minutes at 8
 threads (runs/route_7.rst).
+
+Hold repair after the ECO
+-------------------------
+
+Hold is repaired at global routing on estimated wires only. After
+detailed routing, the west half of the clock tree (``clk_tap_west``,
+``clk_west_half_0``, long nets with twice the spacing) is slower than the
+east half, so registers fed across the tap see more skew than that repair
+saw. The hold stage (``make hold``) repairs what the extraction of the
+ECO result shows, in the same two sessions as the ECO's repair.
+
+``flow/hold_plan.tcl`` extracts the ECO result as ``flow/eco_repair.tcl``
+does and plans two kinds of change:
+
+- Every net over 0.285 pF, the ECO plan's margin under the 0.3 pF design
+  limit, has its farther half of loads moved to a new ``sg13g2_buf_8``.
+  The last repeater of a stall enable line is marked do not touch, but its
+  output net is not, so that net can be split. Clock nets are left to
+  sign-off.
+- Every endpoint with less than 0.05 ns of hold slack at either corner
+  gets a delay cell in front of its pin. The candidates are tried in
+  place in this order, and the first that meets the margin at both
+  corners is kept, unless it takes the endpoint's setup slack under
+  ``SETUP_SLACK_MARGIN``: ``sg13g2_buf_1``, ``sg13g2_dlygate4sd1_1``,
+  ``sg13g2_dlygate4sd2_1`` and ``sg13g2_dlygate4sd3_1``. An endpoint on a
+  cell marked do not touch, or on a port, is reported and left.
+
+The margin is small because this extraction reads the same as
+sign-off's, so it only covers the reroute of the changed nets.
+``flow/hold_repair.tcl`` inserts the planned cells, legalizes them while
+every other cell is held in place, routes the changed nets again and
+fills the rows. It then extracts the result and stops the stage if any
+net is left without wires, the router leaves a violation, a load is left
+without parasitics, or any setup or hold miss or capacitance violation
+remains. The new nets are named apart from the new cells
+(``hold_delay_net_`` and ``hold_delay_`` with a number), because the
+timer reads the internal SPEF nodes of a net that shares a cell's
+name as that cell's pins and leaves the net's loads unannotated. The plan
+is written to ``5_7_hold_plan.tcl`` in the results folder.

@@ -1,0 +1,155 @@
+# Hold repair plan
+
+# Load the ECO result
+# The plan is made in a session of its own, because the extraction
+# rewrites the routed wires into a form that the detailed router rejects
+# (DRT-1010).
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+source $::env(PROJECT_SDC)
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+source $::env(HOOK_DIR)/eco_common.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set setup_margin $::env(SETUP_SLACK_MARGIN)
+set buffers {}
+
+# Read the ECO's wires
+read_extraction hold_start
+report_figures "ECO result"
+
+# Find the pins over the capacitance margin
+# The margin is the ECO plan's, which leaves room for the reroute.
+set_max_capacitance 0.285 [current_design]
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators
+set report [sta::redirect_string_end]
+set cap_pins {}
+foreach line [split $report "\n"] {
+  set line [string trim $line]
+  if {$line eq "" || [string match "max *" $line] || [string match "Pin *" $line] || [string match "---*" $line]} {
+    continue
+  }
+  if {![regexp {^(\S+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+\(VIOLATED\)$} $line all pin limit value slack]} {
+    error "Hold: unparsed line in the capacitance report: $line"
+  }
+  lappend cap_pins [list $pin $value]
+}
+
+# Move the far half of each net's loads to a new buffer
+# The buffer stands at the centre of the far loads, or halfway to a single
+# one. Clock nets and nets marked do not touch are left to sign-off. The
+# last repeater of a stall enable line is marked but its output net is
+# not, so that net is split and the repeater itself stays as it is.
+set split_master sg13g2_buf_8
+foreach entry $cap_pins {
+  lassign $entry driver_name value
+  set driver [get_pins -quiet $driver_name]
+  if {[llength $driver] != 1} {
+    puts "Capacitance: $driver_name $value pF, a port, left as it is"
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $driver]
+  if {[llength [get_property $driver clocks]] > 0 || [[$iterm getNet] isDoNotTouch]} {
+    puts "Capacitance: $driver_name $value pF, a clock net or held net, left as it is"
+    continue
+  }
+  lassign [$iterm getAvgXY] ok x0 y0
+  set loads {}
+  foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction==input"] {
+    lassign [[sta::sta_to_db_pin $load] getAvgXY] ok x y
+    lappend loads [list [expr {abs($x - $x0) + abs($y - $y0)}] [get_full_name $load] $x $y]
+  }
+  set far [lrange [lsort -real -index 0 $loads] [expr {[llength $loads] / 2}] end]
+  if {[llength $far] == 0} {
+    puts "Capacitance: $driver_name $value pF, no load to move"
+    continue
+  }
+  set far_names [lmap load $far {lindex $load 1}]
+  set x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / [llength $far] / double($dbu)}]
+  set y [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 3}]] / [llength $far] / double($dbu)}]
+  if {[llength $far] == 1} {
+    set x [expr {($x + $x0 / double($dbu)) / 2}]
+    set y [expr {($y + $y0 / double($dbu)) / 2}]
+  }
+  insert_buffer -buffer_cell $split_master -load_pins [get_pins $far_names] -location [list $x $y] \
+    -buffer_name hold_split_ -net_name hold_split_
+  puts [format "Capacitance: %s %s pF, %d of %d loads to a new %s at (%.1f, %.1f), setup %.3f ns" \
+    $driver_name $value [llength $far] [llength $loads] $split_master $x $y [get_property $driver slack_max]]
+  lappend buffers [list hold_split_ $split_master $x $y $far_names]
+}
+
+# Find the endpoints short of the hold margin
+# The extraction reads as sign-off's, so the margin only covers the
+# reroute of the changed nets.
+set hold_margin 0.05
+set endpoints [lmap path_end [find_timing_paths -path_delay min -slack_max $hold_margin \
+  -group_path_count 100000 -endpoint_path_count 1] {get_full_name [$path_end pin]}]
+set endpoints [lsort -unique $endpoints]
+puts "Hold: [llength $endpoints] endpoints under $hold_margin ns"
+
+# Put a delay cell in front of each endpoint
+# Each candidate is tried in place, shortest first, and the first that
+# meets the hold margin at both corners is kept, unless it takes the
+# endpoint's setup slack under the repair margin. A cell marked do not
+# touch is never given a new input net, because the resizer stops on
+# that (RSZ-3006).
+set delay_masters {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set short 0
+foreach name $endpoints {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    puts "Hold: $name is a port, left as it is"
+    incr short
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[$iterm getInst] isDoNotTouch]} {
+    puts "Hold: $name is on a held cell, left as it is"
+    incr short
+    continue
+  }
+  set before [get_property $pin slack_min]
+  lassign [$iterm getAvgXY] ok x y
+  set x [expr {$x / double($dbu)}]
+  set y [expr {$y / double($dbu)}]
+  set delay [insert_buffer -buffer_cell [lindex $delay_masters 0] -load_pins $pin -location [list $x $y] \
+    -buffer_name hold_trial_ -net_name hold_trial_]
+  set chosen ""
+  foreach master $delay_masters {
+    if {$master ne [lindex $delay_masters 0]} {
+      replace_cell $delay $master
+    }
+    if {[get_property $pin slack_max] < $setup_margin} {
+      break
+    }
+    set chosen $master
+    if {[get_property $pin slack_min] >= $hold_margin} {
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    puts "Hold: $name [format %.3f $before] ns, no delay cell keeps $setup_margin ns of setup slack"
+    incr short
+    continue
+  }
+  replace_cell $delay $chosen
+  set after [get_property $pin slack_min]
+  if {$after < $hold_margin} {
+    incr short
+  }
+  puts [format "Hold: %s %.3f ns, %s, hold %.3f ns, setup %.3f ns" \
+    $name $before $chosen $after [get_property $pin slack_max]]
+  lappend buffers [list hold_delay_ $chosen $x $y [list $name]]
+}
+report_figures "Planned cells before routing"
+
+# Write the plan
+set plan $::env(RESULTS_DIR)/5_7_hold_plan.tcl
+set channel [open $plan w]
+puts $channel "# Generated by flow/hold_plan.tcl from the extraction of the ECO result"
+puts $channel [list set hold_buffers $buffers]
+close $channel
+puts "Plan: [llength $buffers] cells to add, $short endpoints left short of $hold_margin ns, written to $plan"

@@ -127,7 +127,7 @@ project's sign-off and judges everything built here.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, the assertion simulation, then the flow to global placement with the floorplan, constraint and early sign-off checks |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | flow stages, each rerun only when the content of its inputs changes; `eco` is the ECO on the routed database (read data lines, then a repair planned from their extraction) |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `hold`, `final` | flow stages, each rerun only when the content of its inputs changes; `eco` is the ECO on the routed database (read data lines, then a repair planned from their extraction), and `hold` repairs the hold misses and overloaded nets that the ECO result's extraction shows |
 | `make views` | hand-off views in build/flow/views, each checked (see doc/integration.rst) |
 | `make signoff` | everything from a clean checkout to GDS and the views, then `signoff run --record` in full and the project's own checks (`scripts/own_checks.sh`) |
 | `make check` | floorplan, scan and grid check on the placed database |

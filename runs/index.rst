@@ -47,7 +47,7 @@ route-8a    4ab0591     detail route  +0.35 (grt)  n/a          +0.09 (grt) 0   
 route-8     fff38bb     ECO, stopped  +0.451 ns    0.000 ns     +0.029 ns   0         n/a        2 clock nets over 0.3 pF
 route-9     b4773c9     GDS, ECO      +0.482 ns    0.000 ns     -0.110 ns   0         0 router   0.921 mm2, 59,200 cells
 signoff-7   b4773c9     sign-off      +0.482 ns    0.000 ns     -0.110 ns   0         0         FAIL: slack, electrical
-hold-1      7a8a936     hold stage    +0.492 ns    0.000 ns     +0.050 ns   n/a       n/a        timing groups pass
+hold-1      5a7962c     hold stage    +0.492 ns    0.000 ns     +0.050 ns   n/a       n/a        timing groups pass
 ==========  ==========  ============  ===========  ===========  ==========  ========  =========  ==========================
 
 Records: ``synth_noise_segments.rst`` (syn-nseg), ``place_1.rst``

@@ -77,9 +77,13 @@ sustained run.
 
 What is open, each in `signoff/pending` with its figure and cause: hold
 at the fast and typical corners, one capacitance pin, the clock skew and
-one stall-enable transition. The next change is in the ECO stage: keep
-the clock nets' wires out of its reroute, repair hold on its extraction,
-and plan for the capacitance its reroute adds (runs/route_9.rst). Review
+one stall-enable transition. Commit 5a7962c, after release 1.1, adds a
+hold stage after the ECO (`make hold`). On a copy of route-9's build
+(hold-1, runs/hold_1.rst) it cleared the hold misses, the capacitance
+pin and the transition, with sign-off's timing and layout groups
+passing, but it has not been part of a whole `make signoff`. The skew
+needs the ECO's detailed routing to leave the clock nets' wires alone
+(runs/route_9.rst). Review
 finding RV-2 (the bank enables cross the core twice in a cycle) is timed
 and met, not restructured.
 
@@ -99,7 +103,8 @@ Its tag stands on e4ccc56, the commit that records route-9 and signoff-7. The
 flow, constraints, RTL and sign-off configuration there are those of
 b4773c9, at which route-9 ran, except `signoff/pending`, which lists the
 misses that signoff-7 found in place of the clock insertion delay. The
-later commits change only records, documents and pictures.
+commits after it up to a21c5f3 change only records and documents;
+5a7962c then adds the hold stage.
 Each release contains the RTL, testbench and reference model, the
 constraints by mode, the flow with its hooks and ECO stage, the sign-off
 configuration, the documents and the run records, and `make views`

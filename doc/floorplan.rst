@@ -322,6 +322,24 @@ cells are legalized. Only the changed nets
 are routed again, the rows are filled, and the stage ends with the
 extracted slack, slew, capacitance and the largest read pin loads.
 
+The detailed router rips up and reroutes wires near every change,
+clock wires too, whatever their wire type or do-not-touch mark: in
+route-9 it rerouted the trunk's last net and the west tap's net in many
+pieces (17 to 55 and 9 to 67 vias) and nearly doubled their capacitance,
+though none of their pins had changed. Every detailed routing of the ECO
+and hold stages therefore holds the clock tree's inner nets, those whose
+loads are all buffers, inverters or clock gates
+(``hold_clock_wires`` in ``flow/eco_common.tcl``): each lends its wires
+to itself as special wires, which the router treats as fixed shapes, is
+marked special so that the router leaves it alone, and has its own wires
+and global routing guides set aside and put back unchanged afterwards.
+Shapes of a net with a non-default spacing are widened by the extra
+spacing, so new wires keep it. The nets that clock registers and SRAMs
+stay free, since held they left 29 Metal2 spacing faults at register
+pins that the router could not mend. The held pass stops after ten
+iterations, and if any fault is left, the router runs again with every
+net free.
+
 Both steps start incremental global routing from the guides that the
 database keeps for every net, written to a file, because the routing
 stage's own guide file misses the nets that repair made after writing

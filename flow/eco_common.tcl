@@ -187,11 +187,11 @@ proc route_changes {title} {
     exit
   }
   set report $::env(REPORTS_DIR)/eco_route_drc.rpt
-  detailed_route -output_drc $report -verbose 1
+  route_holding_clock $report
   set rounds 0
   while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
     repair_antennas
-    detailed_route -output_drc $report -verbose 1
+    route_holding_clock $report
     incr rounds
   }
 
@@ -233,4 +233,147 @@ proc release_held_cells {} {
   foreach inst $::held_cells {
     $inst setPlacementStatus PLACED
   }
+}
+
+# Hold the clock nets' wires through detailed routing
+# The detailed router rips up and reroutes any net near a change, clock
+# nets too, whatever their wire type or do-not-touch mark: route-9's ECO
+# rerouted the trunk's last net and the west tap's net in many pieces and
+# nearly doubled their capacitance. A special net is never routed, and
+# its special wires are fixed shapes to the router. Every clock net that
+# still has its wires therefore lends them to itself as special wires
+# and is marked special for the routing; its own wires are set aside and
+# come back unchanged afterwards. Where a net has a non-default spacing,
+# the fixed shapes are widened by the extra spacing on each side, so
+# that new wires keep that spacing from it. The router reads the global
+# routing guides of special nets too and stops on them (DRT-0218), so a
+# held net's guides are set aside with its wires. Only the tree's inner
+# nets, whose loads are all buffers, inverters or clock gates, are held:
+# with the nets to the registers held as well, 29 Metal2 spacing faults
+# between them and signal wires at register pins stayed unresolved. A
+# short net to registers costs little when it is rerouted.
+proc hold_clock_wires {} {
+  set ::held_wires {}
+  set shapes 0
+  set block [ord::get_db_block]
+
+  set leaves 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+
+    # Leave a net that clocks a register or an SRAM to the router
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
+        set master [[$iterm getInst] getMaster]
+        if {![regexp {^sg13g2_(buf|inv|slgcp)_} [$master getName]]} {
+          set sinks 1
+          break
+        }
+      }
+    }
+    if {$sinks} {
+      incr leaves
+      continue
+    }
+
+    set rule [$net getNonDefaultRule]
+    set swire [odb::dbSWire_create $net ROUTED]
+    set itr [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $itr begin $wire
+    while {[$itr getNextPath $path]} {
+      while {[$itr getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          lassign [$shape getViaXY] x y
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          odb::dbSBox_create $swire $via $x $y NONE
+        } else {
+          set layer [$shape getTechLayer]
+          set extra 0
+          if {$rule ne "NULL"} {
+            set layer_rule [$rule getLayerRule $layer]
+            if {$layer_rule ne "NULL"} {
+              set extra [expr {max(0, [$layer_rule getSpacing] - [$layer getSpacing])}]
+            }
+          }
+          odb::dbSBox_create $swire $layer [expr {[$shape xMin] - $extra}] [expr {[$shape yMin] - $extra}] \
+            [expr {[$shape xMax] + $extra}] [expr {[$shape yMax] + $extra}] NONE
+        }
+        incr shapes
+      }
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    $net clearGuides
+    $wire detach
+    $net setSpecial
+    lappend ::held_wires [list $net $wire $swire $guides]
+  }
+  puts "Held the wires of [llength $::held_wires] clock nets ($shapes shapes) for detailed routing;\
+    $leaves nets that clock registers or SRAMs are left to the router"
+}
+proc release_clock_wires {} {
+  foreach entry $::held_wires {
+    lassign $entry net wire swire guides
+    if {[$net getWire] ne "NULL"} {
+      error "ECO: the detailed router gave the held clock net [$net getName] wires"
+    }
+    odb::dbSWire_destroy $swire
+    $net clearSpecial
+    $wire attach $net
+    foreach guide $guides {
+      lassign $guide layer via_layer x0 y0 x1 y1 congested jumper connected
+      set made [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+      $made setIsJumper $jumper
+      $made setIsConnectedToTerm $connected
+    }
+  }
+  puts "Released the wires of [llength $::held_wires] clock nets"
+  set ::held_wires {}
+}
+
+# Route with the clock tree's inner wires held
+# The held wires cannot give way, so a fault against one of them can
+# stay. The held pass is therefore cut at ten iterations, and if its
+# report lists any fault, the router runs again with every net free and
+# mends the few that are left, moving wires only near them.
+proc count_route_faults {report} {
+  if {![file readable $report]} {
+    error "ECO: the detailed router wrote no report $report"
+  }
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  return [regexp -all -line {^violation type:} $text]
+}
+proc route_holding_clock {report} {
+  hold_clock_wires
+  file delete $report
+  detailed_route -output_drc $report -verbose 1 -droute_end_iter 10
+  release_clock_wires
+  set faults [count_route_faults $report]
+  if {$faults == 0} {
+    puts "Detailed routing with the clock wires held: no fault"
+    return
+  }
+  puts "Detailed routing with the clock wires held: $faults faults left, routing again with every net free"
+  file delete $report
+  detailed_route -output_drc $report -verbose 1
+  puts "Detailed routing with every net free: [count_route_faults $report] faults left"
 }

@@ -338,7 +338,10 @@ spacing, so new wires keep it. The nets that clock registers and SRAMs
 stay free, since held they left 29 Metal2 spacing faults at register
 pins that the router could not mend. The held pass stops after ten
 iterations, and if any fault is left, the router runs again with every
-net free.
+net free. Before it, the pin access records that the database keeps from
+the last detailed routing are cleared (``clear_pin_access``): the router
+loads them, skips the pins of special nets, and otherwise stopped with a
+segmentation fault while writing its result.
 
 Both steps start incremental global routing from the guides that the
 database keeps for every net, written to a file, because the routing

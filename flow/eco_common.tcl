@@ -327,6 +327,39 @@ proc hold_clock_wires {} {
   }
   puts "Held the wires of [llength $::held_wires] clock nets ($shapes shapes) for detailed routing;\
     $leaves nets that clock registers or SRAMs are left to the router"
+  clear_pin_access
+}
+
+# Clear the router's pin access records
+# The database keeps the pin access points of the last detailed routing.
+# The router loads them, skips the pins of special nets, and stopped with
+# a segmentation fault in dbITerm::setAccessPoint while writing its result
+# with held nets in place. With the records cleared, it finds every pin's
+# access afresh, as on a placed database. Nothing in the layout changes.
+proc clear_pin_access {} {
+  set block [ord::get_db_block]
+  set last -1
+  set masters {}
+  foreach inst [$block getInsts] {
+    set last [expr {max($last, [$inst getPinAccessIdx])}]
+    dict set masters [[$inst getMaster] getName] [$inst getMaster]
+    $inst setPinAccessIdx -1
+  }
+  dict for {name master} $masters {
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        for {set index 0} {$index <= $last} {incr index} {
+          $mpin clearPinAccess $index
+        }
+      }
+    }
+  }
+  set destroyed 0
+  foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+    incr destroyed
+  }
+  puts "Pin access records cleared: [dict size $masters] masters, [expr {$last + 1}] patterns, $destroyed block access points"
 }
 proc release_clock_wires {} {
   foreach entry $::held_wires {

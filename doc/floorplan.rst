@@ -336,12 +336,17 @@ and global routing guides set aside and put back unchanged afterwards.
 Shapes of a net with a non-default spacing are widened by the extra
 spacing, so new wires keep it. The nets that clock registers and SRAMs
 stay free, since held they left 29 Metal2 spacing faults at register
-pins that the router could not mend. The held pass stops after ten
-iterations, and if any fault is left, the router runs again with every
-net free. Before it, the pin access records that the database keeps from
-the last detailed routing are cleared (``clear_pin_access``): the router
-loads them, skips the pins of special nets, and otherwise stopped with a
-segmentation fault while writing its result.
+pins that the router could not mend. The router keeps its own copy of
+the design from its first run in a session and follows later changes
+only in part (a net that was special in one run and regular in the next
+stopped it with DRT-0053 and DRT-0218), so the wires are held once,
+before a session's first detailed routing, through every antenna round,
+and released after the last. Each run is cut at ten iterations, and a
+fault left stops the stage. Before the first run, the pin access records
+that the database keeps from the last detailed routing are cleared
+(``clear_pin_access``): the router loads them, skips the pins of special
+nets, and otherwise stopped with a segmentation fault while writing its
+result.
 
 Both steps start incremental global routing from the guides that the
 database keeps for every net, written to a file, because the routing

@@ -187,13 +187,15 @@ proc route_changes {title} {
     exit
   }
   set report $::env(REPORTS_DIR)/eco_route_drc.rpt
-  route_holding_clock $report
+  hold_clock_wires
+  route_held $report
   set rounds 0
   while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
     repair_antennas
-    route_holding_clock $report
+    route_held $report
     incr rounds
   }
+  release_clock_wires
 
   # Stop on any net left without wires
   set open {}
@@ -382,10 +384,14 @@ proc release_clock_wires {} {
 }
 
 # Route with the clock tree's inner wires held
-# The held wires cannot give way, so a fault against one of them can
-# stay. The held pass is therefore cut at ten iterations, and if its
-# report lists any fault, the router runs again with every net free and
-# mends the few that are left, moving wires only near them.
+# The router keeps its own copy of the design from its first run in a
+# session and follows later changes only in part: a net that was special
+# in one run and regular in the next stopped it (DRT-0053, DRT-0218). The
+# wires are therefore held once, before the session's first detailed
+# routing, through every antenna round, and released after the last.
+# Held wires cannot give way, so a fault against one of them could stay:
+# each run is cut at ten iterations, and any fault left stops the stage
+# rather than leaving the layout with it.
 proc count_route_faults {report} {
   if {![file readable $report]} {
     error "ECO: the detailed router wrote no report $report"
@@ -395,18 +401,12 @@ proc count_route_faults {report} {
   close $channel
   return [regexp -all -line {^violation type:} $text]
 }
-proc route_holding_clock {report} {
-  hold_clock_wires
+proc route_held {report} {
   file delete $report
   detailed_route -output_drc $report -verbose 1 -droute_end_iter 10
-  release_clock_wires
   set faults [count_route_faults $report]
-  if {$faults == 0} {
-    puts "Detailed routing with the clock wires held: no fault"
-    return
+  if {$faults > 0} {
+    error "ECO: $faults router faults left with the clock tree's inner wires held (see $report)"
   }
-  puts "Detailed routing with the clock wires held: $faults faults left, routing again with every net free"
-  file delete $report
-  detailed_route -output_drc $report -verbose 1
-  puts "Detailed routing with every net free: [count_route_faults $report] faults left"
+  puts "Detailed routing with the clock tree's inner wires held: no fault"
 }

@@ -322,14 +322,20 @@ cells are legalized. Only the changed nets
 are routed again, the rows are filled, and the stage ends with the
 extracted slack, slew, capacitance and the largest read pin loads.
 
-The detailed router rips up and reroutes wires near every change,
-clock wires too, whatever their wire type or do-not-touch mark: in
-route-9 it rerouted the trunk's last net and the west tap's net in many
-pieces (17 to 55 and 9 to 67 vias) and nearly doubled their capacitance,
-though none of their pins had changed. Every detailed routing of the ECO
-and hold stages therefore holds the clock tree's inner nets, those whose
-loads are all buffers, inverters or clock gates
-(``hold_clock_wires`` in ``flow/eco_common.tcl``): each lends its wires
+In route-9 the ECO rerouted the trunk's last net, the west tap's net
+and the west half's net in many pieces (17 to 55, 9 to 67 and 23 to 127
+vias) and nearly doubled the first two's capacitance, though none of
+their pins had changed. Incremental global routing took their wires: it
+reroutes nets beyond the changed ones where the changes crowd its grid,
+and removes the detailed wires of each net that it reroutes. The
+detailed router then routed them again. Two measures keep the clock
+tree's inner nets, those whose loads are all buffers, inverters or clock
+gates, as they are (``flow/eco_common.tcl``). Their wires are set aside
+while incremental global routing ends and put back afterwards
+(``set_aside_clock_wires``), and every detailed routing of the ECO and
+hold stages holds them (``hold_clock_wires``), since the detailed router
+also moves wires near a change whatever their wire type or do-not-touch
+mark. For the latter, each inner net lends its wires
 to itself as special wires, which the router treats as fixed shapes, is
 marked special so that the router leaves it alone, and has its own wires
 and global routing guides set aside and put back unchanged afterwards.

@@ -180,7 +180,9 @@ proc route_changes {title} {
     incr rerouted
   }
   puts "$title: $rerouted nets to route again"
+  set_aside_clock_wires
   global_route -end_incremental
+  put_back_clock_wires
   global_connect
   if {[env_var_equals ECO_STOP grt]} {
     write_db $::env(ECO_ODB)
@@ -237,6 +239,55 @@ proc release_held_cells {} {
   }
 }
 
+# Keep the clock tree's inner wires through incremental global routing
+# Incremental global routing reroutes nets beyond the changed ones where
+# the changes crowd its grid, and takes the detailed wires of each net
+# that it reroutes. On route-9's routed database it so took the wires of
+# the trunk's last net, the west tap's net and the west half's net,
+# whose pins had not changed, and the detailed router then routed them
+# again in many pieces. The wires of the tree's inner nets (see
+# hold_clock_wires below) are therefore set aside while it runs and put
+# back afterwards; their new guides serve only the next global routing.
+proc inner_clock_net {net} {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
+      if {![regexp {^sg13g2_(buf|inv|slgcp)_} [[[$iterm getInst] getMaster] getName]]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+proc set_aside_clock_wires {} {
+  set ::aside_wires {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![inner_clock_net $net]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    $wire detach
+    lappend ::aside_wires [list $net $wire]
+  }
+  puts "Set aside the wires of [llength $::aside_wires] inner clock nets for global routing"
+}
+proc put_back_clock_wires {} {
+  foreach entry $::aside_wires {
+    lassign $entry net wire
+    if {[$net getWire] ne "NULL"} {
+      error "ECO: global routing gave the inner clock net [$net getName] wires"
+    }
+    $wire attach $net
+  }
+  puts "Put back the wires of [llength $::aside_wires] inner clock nets"
+  set ::aside_wires {}
+}
+
 # Hold the clock nets' wires through detailed routing
 # The detailed router rips up and reroutes any net near a change, clock
 # nets too, whatever their wire type or do-not-touch mark: route-9's ECO
@@ -270,17 +321,7 @@ proc hold_clock_wires {} {
     }
 
     # Leave a net that clocks a register or an SRAM to the router
-    set sinks 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
-        set master [[$iterm getInst] getMaster]
-        if {![regexp {^sg13g2_(buf|inv|slgcp)_} [$master getName]]} {
-          set sinks 1
-          break
-        }
-      }
-    }
-    if {$sinks} {
+    if {![inner_clock_net $net]} {
       incr leaves
       continue
     }

@@ -215,17 +215,22 @@ proc route_changes {title} {
 
 
 # Hold the clock tree in place
-# The tree's buffers and clock gates stay where clock tree synthesis put
-# them, so that legalizing new or moved cells never moves a clock pin and
-# reroutes a clock net. Data buffers of the same size are held too, which
-# costs nothing.
+# The tree's buffers and clock gates, every cell that drives a clock net,
+# stay where clock tree synthesis put them, so that legalizing new or
+# moved cells never moves a clock pin and reroutes a clock net. Data
+# buffers are not held: a repair that sized one up to sg13g2_buf_16 left
+# it held where it overlapped its neighbours.
 proc hold_clock_cells {} {
   set ::held_cells {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [[$inst getMaster] getName]
-    if {$master ne "sg13g2_buf_16" && ![string match sg13g2_slgcp* $master]} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
       continue
     }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus FIRM
       lappend ::held_cells $inst

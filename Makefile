@@ -28,7 +28,7 @@ CTS_INPUTS := flow/clock_tree.tcl flow/clock_groups.tcl flow/cts_repair.tcl flow
 GRT_INPUTS := flow/fastroute.tcl flow/grt_finish.tcl flow/remove_buffer_chains.tcl
 ROUTE_INPUTS :=
 ECO_INPUTS := flow/eco.tcl flow/eco_plan.tcl flow/eco_repair.tcl flow/eco_common.tcl constraints/flow.sdc constraints/func.sdc
-HOLD_INPUTS := flow/hold_plan.tcl flow/hold_repair.tcl flow/eco_common.tcl constraints/flow.sdc constraints/func.sdc
+HOLD_INPUTS := flow/hold_plan.tcl flow/hold_repair.tcl flow/route_mend.tcl flow/eco_common.tcl constraints/flow.sdc constraints/func.sdc
 FINAL_INPUTS := $(CONFIG)
 
 .PHONY: all synth floorplan place cts grt route eco hold final views signoff own-checks check utilization picture tree-picture unit-picture ci clean FORCE
@@ -154,14 +154,20 @@ $(BUILD)/eco.done: $(BUILD)/eco.hash
 # can leave misses that the extraction shows. Delay cells and load splits
 # are planned from the extracted ECO result and applied in a second
 # session, and the result takes the ECO's place as the final stage's input.
+# A last session lets the router mend, with no net held, any fault left
+# against the clock wires that the ECO and hold routings held.
 hold: $(BUILD)/hold.done
 
 $(BUILD)/hold.done: $(BUILD)/hold.hash
 	cp $(BUILD)/eco.odb $(RESULTS)/5_route.odb
-	rm -f $(RESULTS)/5_7_hold_plan.tcl $(BUILD)/hold.odb
+	rm -f $(RESULTS)/5_7_hold_plan.tcl $(BUILD)/hold_repaired.odb $(BUILD)/hold.odb
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/hold_plan.tcl) RUN_LOG_NAME_STEM=5_7_hold_plan
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/hold_repair.tcl) RUN_LOG_NAME_STEM=5_8_hold_repair \
-		HOLD_ODB=$(abspath $(BUILD)/hold.odb)
+		HOLD_ODB=$(abspath $(BUILD)/hold_repaired.odb)
+	test -s $(BUILD)/hold_repaired.odb
+	cp $(BUILD)/hold_repaired.odb $(RESULTS)/5_route.odb
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/route_mend.tcl) RUN_LOG_NAME_STEM=5_9_route_mend \
+		MEND_ODB=$(abspath $(BUILD)/hold.odb)
 	test -s $(BUILD)/hold.odb
 	cp $(BUILD)/hold.odb $(RESULTS)/5_route.odb
 	touch $@

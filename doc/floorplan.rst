@@ -323,7 +323,7 @@ are routed again, the rows are filled, and the stage ends with the
 extracted slack, slew, capacitance and the largest read pin loads.
 
 In route-9 the ECO rerouted the trunk's last net, the west tap's net
-and the west half's net in many pieces (17 to 55, 9 to 67 and 23 to 127
+and the west half's net in many pieces (11 to 25, 10 to 28 and 22 to 63
 vias) and nearly doubled the first two's capacitance, though none of
 their pins had changed. Incremental global routing took their wires: it
 reroutes nets beyond the changed ones where the changes crowd its grid,
@@ -352,7 +352,14 @@ fault left stops the stage. Before the first run, the pin access records
 that the database keeps from the last detailed routing are cleared
 (``clear_pin_access``): the router loads them, skips the pins of special
 nets, and otherwise stopped with a segmentation fault while writing its
-result.
+result. The held copies hold each wire's segments and vias but not the
+small patches that the router adds for the minimum area rule, so the
+router can route a signal wire over one of them (34 such faults in
+eco-4). The hold stage therefore ends with one more session
+(``flow/route_mend.tcl``) that loads the result afresh, lets the router
+mend every fault with no net held, reports the inner clock nets whose
+wire encoding changed, and stops on any fault left. On eco-4 it mended
+all 34 and the clock figures did not move (runs/eco_4.rst).
 
 Both steps start incremental global routing from the guides that the
 database keeps for every net, written to a file, because the routing

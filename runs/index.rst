@@ -48,6 +48,8 @@ route-8     fff38bb     ECO, stopped  +0.451 ns    0.000 ns     +0.029 ns   0   
 route-9     b4773c9     GDS, ECO      +0.482 ns    0.000 ns     -0.110 ns   0         0 router   0.921 mm2, 59,200 cells
 signoff-7   b4773c9     sign-off      +0.482 ns    0.000 ns     -0.110 ns   0         0         FAIL: slack, electrical
 hold-1      5a7962c     hold stage    +0.492 ns    0.000 ns     +0.050 ns   n/a       n/a        timing groups pass
+eco-4       c1ae6d6     ECO, hold     +0.286 ns    0.000 ns     +0.114 ns   0         34 mended  clk 2.069 ns, skew 0.379 ns
+signoff-8   8bb16b4     eco-4 + mend  +0.285 ns    0.000 ns     +0.114 ns   0         0          FAIL: stale pending rows
 ==========  ==========  ============  ===========  ===========  ==========  ========  =========  ==========================
 
 Records: ``synth_noise_segments.rst`` (syn-nseg), ``place_1.rst``
@@ -63,6 +65,6 @@ route-4), ``signoff_4.rst`` (route-5, signoff-4), ``bench_2.rst``,
 (route-6, signoff-5, signoff-5b), ``clock_3.rst`` (clock-bd2), ``route_7.rst``
 (route-7, signoff-6, signoff-6r), ``clock_4.rst`` (cts-23, cts-24,
 route-8a), ``route_8.rst`` (route-8), ``route_9.rst`` (route-9,
-signoff-7), ``hold_1.rst`` (hold-1), ``own_checks.rst``
+signoff-7), ``hold_1.rst`` (hold-1), ``eco_4.rst`` (eco-4, signoff-8), ``own_checks.rst``
 and ``db_checks.rst`` (the project's own checks and their failing
 inputs).

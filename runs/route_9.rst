@@ -53,16 +53,23 @@ to 0.249 pF. Both run along the channel's centre line, where the ECO
 rebuilds the read data lines and routes about 3,850 nets again. Their
 cells are held and their pins unchanged, so the ECO never took their
 wires out, yet its detailed routing ripped them up and routed them
-again in many short pieces. Counted from the wire encoding:
+again in many short pieces. Counted from the wire encoding (vias and
+points of each net's wire; an earlier version of this table counted
+only the points before each wire's first via and called them vias):
 
-=======================  ===================  ===================
-net                      vias after routing   vias after the ECO
-=======================  ===================  ===================
-``clk_trunk_1_net``      17                   55
-``clk_tap_west_net``     9                    67
-``clk_west_half_0_net``  23                   127
-``clk_tap_east_net``     11                   11
-=======================  ===================  ===================
+=======================  ==================  ==================
+net                      after routing       after the ECO
+=======================  ==================  ==================
+``clk_trunk_1_net``      11 vias, 31 points  25 vias, 82 points
+``clk_tap_west_net``     10 vias, 23 points  28 vias, 97 points
+``clk_west_half_0_net``  22 vias, 54 points  63 vias, 202 points
+``clk_tap_east_net``     14 vias, 32 points  14 vias, 32 points
+=======================  ==================  ==================
+
+eco-4 (runs/eco_4.rst) later found that incremental global routing at
+the end of the ECO's first step took these wires, not the detailed
+router.
+
  Sign-off's breakdown of the latest sink shows the two wires
 at 0.209 ns each, against 0.079 and 0.112 ns in route-8a::
 

@@ -21,24 +21,39 @@ the cells coloured by unit, and doc/clock_tree.png the clock tree.
 
 ## Status
 
-The design is **not signed off**. Release 1.1 (route-9, signoff-7) is one
-uninterrupted `make signoff` from a fresh clone of commit b4773c9, with
-an empty build folder, beside the folder that holds the lock
-(runs/route_9.rst). The sign-off command's verdict is `SIGNOFF FAIL
-gila_hdr: 27 passed; failed: slack, electrical`, with the lock compared
-(2 of 2). Hold misses by up to 0.110 ns at 15 endpoints at the fast
-corner, and one repeater of the stall enable drives 374.8 fF against
-the 0.3 pF design limit. Of the project's own checks, eight of ten pass. The
-clock tree check fails on skew (0.631 ns against 0.6 ns) while its
-insertion delay passes (2.661 ns against 2.7 ns), and the broadcast
-report fails on that one repeater's transition (0.634 ns against the
-0.6 ns aim). All four misses have one cause: the ECO stage's reroute
-nearly doubled the capacitance of two upper clock nets of the new tree's
-west side and grew one line net after its plan had been made. The same
-tree measured 2.061 ns and 0.370 ns of skew after detailed routing.
+The design is **not signed off**. Release 1.1 (route-9, signoff-7) is the
+last release run: one uninterrupted `make signoff` from a fresh clone of
+commit b4773c9, with an empty build folder, beside the folder that holds
+the lock (runs/route_9.rst). Its verdict is `SIGNOFF FAIL gila_hdr: 27
+passed; failed: slack, electrical`, with the lock compared (2 of 2), and
+eight of the ten own checks pass. Hold misses by up to 0.110 ns at 15
+endpoints at the fast corner, one repeater of the stall enable drives
+374.8 fF against 0.3 pF, the clock skew is 0.631 ns against 0.6 ns and
+one stall-enable transition is 0.634 ns against the 0.6 ns aim. The
+table below gives route-9's figures.
+
+All four misses came from the ECO stage, and the flow after release 1.1
+removes their cause (runs/eco_4.rst). Incremental global routing at the
+end of the ECO's first step took the wires of three upper west clock
+nets whose pins had not changed, and the detailed router routed them
+again in many pieces. The ECO and hold stages now set the clock tree's
+inner wires aside during that global routing, hold them as fixed shapes
+during each detailed routing, and end with a session in which the
+router mends, with no net held, the few faults left at the held wires'
+patches. eco-4 carried route-9's routed database (which the current
+flow rebuilds byte for byte) through the ECO, hold and final stages of
+the current flow and ran `signoff run --record` and the own checks on
+it, in a checkout that is not beside the lock. Its verdict is `SIGNOFF FAIL gila_hdr (not signed off): 26 passed; failed: slack, electrical`, the lock not compared (no lock beside that checkout), and both failures read "nothing fails under the pending row ...: remove the row": slack and electrical pass, and the commit after it removes those rows; DRC, LVS, routing, equivalence, bench, coverage, mutants and gate-level pass. Setup
++0.285 ns and hold +0.114 ns at the fast corner; the clock tree with
+sign-off's extraction 2.162 ns latest, 1.961 ns mean, skew 0.406 ns; all
+ten own checks pass (stall enable +1.464 ns and 0.416 ns, frame
+parameters +1.306 ns and 0.528 ns, worst SRAM read pin 0.0537 pF). No
+whole `make signoff` from a clean clone of the current commit beside the
+lock has been run yet; that run is what can sign the block off.
+
 Figures below come from route-9 and signoff-7 at commit b4773c9 unless
 the row names another run, and runs/signoff.csv holds the figures that
-signoff-7 recorded.
+signoff-7 recorded (runs/eco_4_signoff.csv those of signoff-8 on eco-4).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -75,17 +90,12 @@ end (R-12); GDS, DRC and LVS; static IR drop; equivalence; the hand-off
 views with their own checks and models derated as the block (R-13); the
 sustained run.
 
-What is open, each in `signoff/pending` with its figure and cause: hold
-at the fast and typical corners, one capacitance pin, the clock skew and
-one stall-enable transition. Commit 5a7962c, after release 1.1, adds a
-hold stage after the ECO (`make hold`). On a copy of route-9's build
-(hold-1, runs/hold_1.rst) it cleared the hold misses, the capacitance
-pin and the transition, with sign-off's timing and layout groups
-passing, but it has not been part of a whole `make signoff`. The skew
-needs the ECO's detailed routing to leave the clock nets' wires alone
-(runs/route_9.rst). Review
-finding RV-2 (the bank enables cross the core twice in a cycle) is timed
-and met, not restructured.
+What is open: release 1.1's four misses (hold, one capacitance pin, the
+clock skew and one stall-enable transition) as route-9 measured them;
+the flow after it clears them on eco-4, where they pass, so
+`signoff/pending` no longer lists them, but no release run has yet been
+made with that flow. Review finding RV-2 (the bank enables
+cross the core twice in a cycle) is timed and met, not restructured.
 
 ## Releases
 
@@ -104,7 +114,10 @@ flow, constraints, RTL and sign-off configuration there are those of
 b4773c9, at which route-9 ran, except `signoff/pending`, which lists the
 misses that signoff-7 found in place of the clock insertion delay. The
 commits after it up to a21c5f3 change only records and documents;
-5a7962c then adds the hold stage.
+5a7962c then adds the hold stage, and dc75ca0 to 8bb16b4 keep the clock
+tree's wires through the ECO and hold stages and add the mending session
+(runs/eco_4.rst). That flow has not been released: no release run has
+been made with it.
 Each release contains the RTL, testbench and reference model, the
 constraints by mode, the flow with its hooks and ECO stage, the sign-off
 configuration, the documents and the run records, and `make views`
@@ -132,7 +145,7 @@ project's sign-off and judges everything built here.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, the assertion simulation, then the flow to global placement with the floorplan, constraint and early sign-off checks |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `hold`, `final` | flow stages, each rerun only when the content of its inputs changes; `eco` is the ECO on the routed database (read data lines, then a repair planned from their extraction), and `hold` repairs the hold misses and overloaded nets that the ECO result's extraction shows |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `hold`, `final` | flow stages, each rerun only when the content of its inputs changes; `eco` is the ECO on the routed database (read data lines, then a repair planned from their extraction), and `hold` repairs the hold misses and overloaded nets that the ECO result's extraction shows, then lets the router mend any fault left at the clock wires that both stages hold |
 | `make views` | hand-off views in build/flow/views, each checked (see doc/integration.rst) |
 | `make signoff` | everything from a clean checkout to GDS and the views, then `signoff run --record` in full and the project's own checks (`scripts/own_checks.sh`) |
 | `make check` | floorplan, scan and grid check on the placed database |

@@ -43,7 +43,7 @@ router mends, with no net held, the few faults left at the held wires'
 patches. eco-4 carried route-9's routed database (which the current
 flow rebuilds byte for byte) through the ECO, hold and final stages of
 the current flow and ran `signoff run --record` and the own checks on
-it, in a checkout that is not beside the lock. Its verdict is `SIGNOFF FAIL gila_hdr (not signed off): 26 passed; failed: slack, electrical`, the lock not compared (no lock beside that checkout), and both failures read "nothing fails under the pending row ...: remove the row": slack and electrical pass, and the commit after it removes those rows; DRC, LVS, routing, equivalence, bench, coverage, mutants and gate-level pass. Setup
+it, in a checkout that is not beside the lock. Its verdict is `SIGNOFF FAIL gila_hdr (not signed off): 26 passed; failed: slack, electrical`, the lock not compared (no lock beside that checkout), and both failures read "nothing fails under the pending row ...: remove the row": slack and electrical pass, and `signoff/pending` no longer holds those rows; DRC, LVS, routing, equivalence, bench, coverage, mutants and gate-level pass (signoff-8, flow of commit 8bb16b4). Setup
 +0.285 ns and hold +0.114 ns at the fast corner; the clock tree with
 sign-off's extraction 2.162 ns latest, 1.961 ns mean, skew 0.406 ns; all
 ten own checks pass (stall enable +1.464 ns and 0.416 ns, frame

@@ -233,7 +233,7 @@ marked *open* has no passing run yet; the README lists it.
      - See the ECO section of the floorplan document: the read pins are
        measured and buffered from 52 fF, and the own check requires
        57.6 fF or less with sign-off's extraction.
-     - own check ``sram_loads``, route-9 (53.7 fF)
+     - own check ``sram_loads``, route-9 and route-10 (53.7 fF)
    * - R-13
      - The hand-off Liberty models were more lenient than the block's
        timing at every check (up to 0.40 ns of input setup and 0.24 ns of
@@ -244,7 +244,7 @@ marked *open* has no passing run yet; the README lists it.
        and with it, because ``write_timing_model`` sets the derate aside.
        The tool writes no earliest arc, so the integration notes keep the
        receivers' hold margin for the two tready outputs.
-     - ``compare_models.tcl`` in ``make views``, route-9
+     - ``compare_models.tcl`` in ``make views``, route-9 and route-10
    * - R-14
      - The README named release 1.0 without its commit, and no tag was
        present.
@@ -260,7 +260,8 @@ marked *open* has no passing run yet; the README lists it.
      - high
      - The plan leaves out every marked cell, and every split whose
        driver is marked, and prints each one.
-     - ECO stage of route-8 and route-9 (``clk_region_1`` left alone)
+     - ECO stage of route-8, route-9 and route-10 (``clk_region_1``
+       left alone)
    * - RV-4
      - A clock gate's clock pin is about 0.45 ns ahead of its registers,
        so the stall enable into the west-end gates has about 0.6 ns less
@@ -269,7 +270,8 @@ marked *open* has no passing run yet; the README lists it.
      - The specification states the loss, and the stall enable's routed
        slack with sign-off's extraction is a recorded result. The
        enable is not retimed.
-     - own check ``broadcast``, route-9 (+1.621 ns)
+     - own check ``broadcast``, route-10 (+1.464 ns; +1.621 ns in
+       route-9)
    * - RV-5
      - The SRAMs' early clock is taken from the macro enable paths as
        well as given to the read path.
@@ -278,8 +280,8 @@ marked *open* has no passing run yet; the README lists it.
        0.29 ns to 0.1 to 0.25 ns by a small first buffer in each SRAM's
        chain, and the enables' routed slack is part of the recorded
        result.
-     - sign-off slack and own check ``broadcast``, route-9 (setup
-       +0.482 ns)
+     - sign-off slack and own check ``broadcast``, route-10 (setup
+       +0.285 ns; +0.482 ns in route-9)
    * - RV-6
      - A skew of 0.45 ns at the clock-tree stage plus the 0.17 ns that
        the estimate has read away from the routed figure exceeds 0.6 ns.
@@ -287,8 +289,9 @@ marked *open* has no passing run yet; the README lists it.
      - The target is 0.43 ns. The smaller first buffer of each SRAM's
        chain brought the stage's skew from 0.431 to 0.377 ns on route-7's
        placement.
-     - own check ``clock_tree``, *open*: 0.370 ns after detailed
-       routing, 0.631 ns after the ECO stage in route-9
+     - own check ``clock_tree``: 0.407 ns with sign-off's extraction
+       in route-10; 0.631 ns in route-9, where the ECO stage rerouted
+       upper clock nets (0.370 ns after detailed routing)
    * - RV-7
      - The SRAM chain had three buffers whatever the depth below the
        roots, so a branch of more than 64 registers would add a level to

@@ -359,7 +359,9 @@ eco-4). The hold stage therefore ends with one more session
 (``flow/route_mend.tcl``) that loads the result afresh, lets the router
 mend every fault with no net held, reports the inner clock nets whose
 wire encoding changed, and stops on any fault left. On eco-4 it mended
-all 34 and the clock figures did not move (runs/eco_4.rst).
+all 34 and the clock figures did not move (runs/eco_4.rst). The release
+run route-10 built the same routed, ECO and hold databases byte for byte and reads 2.159 ns
+latest and 0.407 ns of skew with sign-off's extraction (runs/route_10.rst).
 
 Both steps start incremental global routing from the guides that the
 database keeps for every net, written to a file, because the routing

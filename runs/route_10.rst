@@ -1,0 +1,112 @@
+route-10 and signoff-9: the release run of the held clock wires
+===============================================================
+
+route-10 is one uninterrupted ``make signoff`` from a fresh clone of
+commit eecb971 at /work/rel14, beside the folder that holds the lock,
+with an empty build folder and the flow's pinned thread counts. It took
+122 minutes by the stage files' times (synthesis to placement 8, clock
+tree 1, global routing 3, detailed routing 17, ECO 34, hold with its
+mending session 10, final and views 4, sign-off 42, own checks 3).
+``runs/route_10.png`` is its layout. The run's ``--record`` wrote
+``runs/signoff.csv``.
+
+The sign-off command's verdict::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   ...
+   PASS  electrical   19 of 19 items passed, 118 s
+   PASS  slack        39 of 39 items passed, 118 s
+   PASS  lvs          11 of 11 items passed, 939 s
+   PASS  routing      6 of 6 items passed, 980 s
+   PASS  drc          3 of 3 items passed, 2516 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS gila_hdr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The lock was compared (2 of 2), and ``signoff/pending`` was empty. The
+project's own checks, run by the same target on the same database with
+sign-off's slow-corner SPEF::
+
+   Own checks: 10 passed, 0 failed
+
+Its routed, ECO and hold databases are byte for byte those of eco-4
+(``routed.odb`` md5 915bc144..., ``eco.odb`` e60ca711..., ``hold.odb``
+d63881ef...), and route-9's routed database is the same file as
+route-10's. The ECO stage held the wires of 618 inner clock nets, and
+every held detailed routing ended with no fault; the hold stage found
+no endpoint under its 0.05 ns margin, split the one overloaded stall
+enable repeater (0.48 pF at the ECO's extraction) with one sg13g2_buf_8,
+and its mending session left no router fault, with 36 of the 618 inner
+clock nets' wire encodings changed (the same list as eco-4).
+
+=====================================  ==========================  ==========================
+figure                                 route-9 (release 1.1)       route-10
+=====================================  ==========================  ==========================
+verdict                                FAIL: slack, electrical     PASS, 29 checks
+setup WNS, slow corner                 +0.482 ns                   +0.285 ns
+hold WNS, fast corner                  -0.110 ns (15 endpoints)    +0.114 ns
+hold WNS, typical corner               -0.051 ns (7 endpoints)     +0.211 ns
+capacitance pins over                  1 (374.8 fF)                0
+clk latest / mean / skew (sign-off)    2.661 / 2.296 / 0.631 ns    2.159 / 1.958 / 0.407 ns
+pclk latest / skew (sign-off)          1.600 / 0.328 ns            1.597 / 0.322 ns
+worst SRAM read pin                    0.0537 pF                   0.0537 pF
+stall enable slack, transition         +1.621 / 0.634 ns           +1.464 / 0.416 ns
+frame parameters slack, transition     +1.552 / 0.520 ns           +1.296 / 0.528 ns
+placed cells, cell area                59,200, 0.921 mm2           59,229, 0.922 mm2
+power (workload, typical)              43.8 mW                     43.75 mW
+static IR drop                         0.75 mV                     0.71 mV (0.060%)
+DRC, LVS, equivalence                  pass                        pass
+bench, coverage, mutants, gate-level   pass                        pass
+sustained run (RTL and netlist)        pass                        pass
+own checks                             8 of 10                     10 of 10
+=====================================  ==========================  ==========================
+
+Setup and hold by mode and corner (sign-off's reports):
+
+=====  ===========  ===========  ===========
+mode   corner       setup WNS    hold WNS
+=====  ===========  ===========  ===========
+func   slow         +0.285 ns    +0.367 ns
+func   typical      +3.441 ns    +0.211 ns
+func   fast         +4.574 ns    +0.114 ns
+shift  slow         +31.103 ns   +0.367 ns
+shift  typical      +34.586 ns   +0.211 ns
+shift  fast         +36.503 ns   +0.114 ns
+=====  ===========  ===========  ===========
+
+The worst setup path is bank 5's read data into its capture register
+(``A_DOUT[34]``); the worst hold path at the fast corner is a long-writer
+register into bank 0's address pin (``A_ADDR[3]``).
+
+The clock tree with sign-off's extraction (own check ``clock_tree``)::
+
+   clock        regs macros   min ns  mean ns   max ns  skew ns  result
+   clk          5221      8    1.752    1.958    2.159    0.407  PASS
+   pclk          523      0    1.274    1.478    1.597    0.322  PASS
+
+The latest sink is a noise-model register in column 4, nine stages
+below the port (own check ``clock_path``)::
+
+   clk_trunk_0                                  sg13g2_buf_16   0.134  0.190  0.325
+   clk_trunk_1                                  sg13g2_buf_16   0.044  0.168  0.536
+   clk_tap_east                                 sg13g2_buf_16   0.055  0.179  0.770
+   clk_east_half_1                              sg13g2_buf_16   0.069  0.216  1.055
+   clk_east_region_7                            sg13g2_buf_16   0.027  0.177  1.259
+   clk_east_group_28                            sg13g2_buf_16   0.014  0.148  1.421
+   u_noise_model/u_clock_gate_threshold/u_cell_region11 sg13g2_slgcp_1 0.014 0.226 1.661
+   u_noise_model/threshold_clk_region11_root    sg13g2_buf_16   0.001  0.180  1.842
+   u_noise_model/threshold_clk_region11_leaf_0  sg13g2_buf_8    0.028  0.235  2.105
+   u_noise_model/out_long_norm[16]$_DFF_P_/CLK  sg13g2_sdfrbpq_2 0.054     -  2.159
+   (wire ns, cell ns, arrival ns)
+
+Latest sink of each region, same extraction: column 4 2.159 ns, east end
+of the channel 2.066 ns, west end 2.050 ns, SRAM clock pins 1.752 to
+1.817 ns. The west tap's net, the trunk's last net and the west half's
+net, which route-9's ECO had rerouted (0.209 ns of wire each), read
+0.055, 0.044 and 0.049 ns of wire here.
+
+Not run or not judged here: the equality of the written netlists, SPEF
+and reference registers with sign-off's (part of neither ``make views``
+nor sign-off; see the integration notes' open items); the release bars
+(``signoff run --release``) are a separate run on this build, recorded in
+runs/index.rst as signoff-9r when it has ended.

@@ -11,7 +11,7 @@ separate 50 MHz clock.
 
 ![Routed block](doc/layout.png)
 
-The picture shows the routed block of run `route-9` (drawn from its GDS by
+The picture shows the routed block of run `route-10` (drawn from its GDS by
 `scripts/layout_picture.py`): the six delay-line banks in two rows, the
 channel of logic and wiring between them, the history banks at the north
 and south of column 4 with the parameter sets and arithmetic between
@@ -21,81 +21,65 @@ the cells coloured by unit, and doc/clock_tree.png the clock tree.
 
 ## Status
 
-The design is **not signed off**. Release 1.1 (route-9, signoff-7) is the
-last release run: one uninterrupted `make signoff` from a fresh clone of
-commit b4773c9, with an empty build folder, beside the folder that holds
-the lock (runs/route_9.rst). Its verdict is `SIGNOFF FAIL gila_hdr: 27
-passed; failed: slack, electrical`, with the lock compared (2 of 2), and
-eight of the ten own checks pass. Hold misses by up to 0.110 ns at 15
-endpoints at the fast corner, one repeater of the stall enable drives
-374.8 fF against 0.3 pF, the clock skew is 0.631 ns against 0.6 ns and
-one stall-enable transition is 0.634 ns against the 0.6 ns aim. The
-table below gives route-9's figures.
+The design is **signed off**. Release 1.2 (route-10, signoff-9) is one
+uninterrupted `make signoff` from a fresh clone of commit eecb971, with
+an empty build folder, beside the folder that holds the lock
+(runs/route_10.rst). Its verdict is `SIGNOFF PASS gila_hdr: 29 passed`,
+with the lock compared (2 of 2) and `signoff/pending` empty, and all ten
+of the project's own checks pass, the clock insertion delay and skew
+among them. The table below gives route-10's figures.
 
-All four misses came from the ECO stage, and the flow after release 1.1
-removes their cause (runs/eco_4.rst). Incremental global routing at the
-end of the ECO's first step took the wires of three upper west clock
-nets whose pins had not changed, and the detailed router routed them
-again in many pieces. The ECO and hold stages now set the clock tree's
-inner wires aside during that global routing, hold them as fixed shapes
-during each detailed routing, and end with a session in which the
-router mends, with no net held, the few faults left at the held wires'
-patches. eco-4 carried route-9's routed database (which the current
-flow rebuilds byte for byte) through the ECO, hold and final stages of
-the current flow and ran `signoff run --record` and the own checks on
-it, in a checkout that is not beside the lock. Its verdict is `SIGNOFF FAIL gila_hdr (not signed off): 26 passed; failed: slack, electrical`, the lock not compared (no lock beside that checkout), and both failures read "nothing fails under the pending row ...: remove the row": slack and electrical pass, and `signoff/pending` no longer holds those rows; DRC, LVS, routing, equivalence, bench, coverage, mutants and gate-level pass (signoff-8, flow of commit 8bb16b4). Setup
-+0.285 ns and hold +0.114 ns at the fast corner; the clock tree with
-sign-off's extraction 2.162 ns latest, 1.961 ns mean, skew 0.406 ns; all
-ten own checks pass (stall enable +1.464 ns and 0.416 ns, frame
-parameters +1.306 ns and 0.528 ns, worst SRAM read pin 0.0537 pF). No
-whole `make signoff` from a clean clone of the current commit beside the
-lock has been run yet; that run is what can sign the block off.
+Releases 1.0 and 1.1 were not signed off. Release 1.0 missed the clock
+insertion delay (3.011 ns against 2.7 ns); release 1.1 replaced the
+clock tree with one placed by the flow's own script and met it
+(2.661 ns), but its ECO stage rerouted three upper clock nets, which
+cost hold at the fast corner, one capacitance pin and the skew limit
+(0.631 ns). The flow of release 1.2 keeps the clock tree's inner wires
+as detailed routing made them through the ECO and hold stages, repairs
+hold and overloaded nets after the ECO on its own extraction, and lets
+the router mend the last faults at the held wires (runs/eco_4.rst).
 
-Figures below come from route-9 and signoff-7 at commit b4773c9 unless
-the row names another run, and runs/signoff.csv holds the figures that
-signoff-7 recorded (runs/eco_4_signoff.csv those of signoff-8 on eco-4).
+Figures below come from route-10 and signoff-9 at commit eecb971, and
+runs/signoff.csv holds the figures that signoff-9 recorded.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 85 MHz (11.764 ns), slow corner, 5% OCV, 0.35 ns uncertainty | WNS +0.482 ns (bank 5 read into its register); +0.244 ns in signoff-6 | `signoff-7` |
-| hold | met at the fast corner | **missed**: -0.110 ns, 15 of 11,721 endpoints at the fast corner and 7 at the typical, in both modes; +0.057 ns in signoff-6 | `signoff-7` |
-| APB clock | 50 MHz | met | `signoff-7` |
-| port budgets | 4.7 ns west, 5.3 ns east, 10 ns south | met (part of the slack check) | `signoff-7` |
-| insertion delay | at most 2.7 ns, slow corner | 2.661 ns latest register or SRAM clock pin, mean 2.296 ns (own script, sign-off's extraction); 3.011 ns in route-7 | own check, `route-9` |
-| skew | at most 0.6 ns | **missed**: 0.631 ns over every register and SRAM clock pin (0.370 ns after detailed routing, before the ECO stage); 0.366 ns in route-7 | own check, `route-9` |
-| slew, capacitance, fanout | Liberty and SDC limits | **missed** at one pin: a stall-enable repeater at 374.8 fF against 0.3 pF; worst SRAM read pin 0.0537 pF against the 0.0576 pF margin (check's figure) | `signoff-7`, own check |
-| crossings | every crossing declared and synchronized | 6 of 6 pass | `signoff-7` |
-| static IR drop | at most 3% | 0.062% (0.75 mV) | `signoff-7` |
-| DRC, LVS | no marker, no mismatch | DRC: pass (3 of 3), LVS: pass | `signoff-7` |
-| size | about 31,000 cells | 41,119 logic cells, 59,200 placed cells, 0.921 mm2 of cells | `signoff-7` |
-| outline | about 2:1, 52% starting utilization, frozen | die 3288.96 x 1598.94 um (5,258,849.7 um2, the locked goal), core 3268.80 x 1576.26 um, 51.8% at placement by the specification's measure | `signoff-7`, floorplan check |
-| throughput | at least 87.4% of cycles | 99.91% over whole 1920-wide rows | bench `workload`, `signoff-7` |
-| sustained run | four 320x48 frames, 30% stalls, new parameters each frame, bit-exact | pass on the RTL and the final netlist: seed 1, 47,579 cycles, each frame on its own parameters from its first pixel | own check `sustained_run`, `route-9` |
-| stall enable | routed slow-corner slack and worst transition, no exception | four copies: slack +1.621 ns, worst transition 0.634 ns (over the 0.6 ns aim at the repeater above), 83 nets, 256 loads | own check `broadcast`, `route-9` |
-| broadcast nets | routed slow-corner slack and worst transition, no exception | slack +1.552 ns, worst transition 0.520 ns, 1,421 nets, 5,042 loads | own check `broadcast`, `route-9` |
-| coverage | 90% of lines and branches | 99.8% of lines, 99.4% of branches | `signoff-7` |
-| mutants | 85% of 30, 70% of 20 in control | 96.7%, 100% | `signoff-7` |
-| power | (recorded) | 43.8 mW on the workload, typical corner (55.8 mW in signoff-6) | `signoff-7` |
+| core clock, setup | 85 MHz (11.764 ns), slow corner, 5% OCV, 0.35 ns uncertainty | WNS +0.285 ns (bank 5 read into its register); +0.482 ns in signoff-7 | `signoff-9` |
+| hold | met at the fast corner | WNS +0.114 ns at the fast corner, +0.211 ns at the typical, in both modes | `signoff-9` |
+| APB clock | 50 MHz | met | `signoff-9` |
+| port budgets | 4.7 ns west, 5.3 ns east, 10 ns south | met (part of the slack check) | `signoff-9` |
+| insertion delay | at most 2.7 ns, slow corner | 2.159 ns latest register or SRAM clock pin, mean 1.958 ns (own script, sign-off's extraction); 2.661 ns in route-9, 3.011 ns in route-7 | own check, `route-10` |
+| skew | at most 0.6 ns | 0.407 ns over every register and SRAM clock pin; 0.631 ns in route-9 | own check, `route-10` |
+| slew, capacitance, fanout | Liberty and SDC limits | met; worst SRAM read pin 0.0537 pF against the 0.0576 pF margin (check's figure) | `signoff-9`, own check |
+| crossings | every crossing declared and synchronized | 6 of 6 pass | `signoff-9` |
+| static IR drop | at most 3% | 0.060% (0.71 mV) | `signoff-9` |
+| DRC, LVS | no marker, no mismatch | DRC: pass (3 of 3), LVS: pass | `signoff-9` |
+| size | about 31,000 cells | 41,119 logic cells, 59,229 placed cells, 0.922 mm2 of cells | `signoff-9` |
+| outline | about 2:1, 52% starting utilization, frozen | die 3288.96 x 1598.94 um (5,258,849.7 um2, the locked goal), core 3268.80 x 1576.26 um, 51.8% at placement by the specification's measure | `signoff-9`, floorplan check |
+| throughput | at least 87.4% of cycles | 99.91% over whole 1920-wide rows | bench `workload`, `signoff-9` |
+| sustained run | four 320x48 frames, 30% stalls, new parameters each frame, bit-exact | pass on the RTL and the final netlist: seed 1, 47,579 cycles, each frame on its own parameters from its first pixel | own check `sustained_run`, `route-10` |
+| stall enable | routed slow-corner slack and worst transition, no exception | four copies: slack +1.464 ns, worst transition 0.416 ns, 87 nets, 260 loads | own check `broadcast`, `route-10` |
+| broadcast nets | routed slow-corner slack and worst transition, no exception | slack +1.296 ns, worst transition 0.528 ns, 1,421 nets, 5,048 loads | own check `broadcast`, `route-10` |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.4% of branches | `signoff-9` |
+| mutants | 85% of 30, 70% of 20 in control | 96.7%, 100% | `signoff-9` |
+| power | (recorded) | 43.75 mW on the workload, typical corner (55.8 mW in signoff-6) | `signoff-9` |
 
-What is closed: the specification, interface and review table, with the
-review findings up to R-14 and RV-8 fixed or answered; the reference
-model and the testbench, whose eleven runs pass the bench, coverage,
-mutant and gate-level checks on both netlists; the floorplan, pins, power
-grid with the SRAM straps, scan swap and stitching; the clock tree's
-structure and budget, met at the clock-tree stage (2.126 ns, skew
-0.377 ns) and after detailed routing (2.061 ns, 0.370 ns, the project's extraction); routing with
-no overflow, no router violation and no antenna violation; setup in both
-modes at every corner; the SRAM read pins within a tenth of their table
-end (R-12); GDS, DRC and LVS; static IR drop; equivalence; the hand-off
-views with their own checks and models derated as the block (R-13); the
+What is closed: every target of the table; the specification, interface
+and review table, with the review findings up to R-14 and RV-8 fixed or
+answered; the reference model and the testbench, whose eleven runs pass
+the bench, coverage, mutant and gate-level checks on both netlists; the
+floorplan, pins, power grid with the SRAM straps, scan swap and
+stitching; the clock tree's structure and budget (2.159 ns, skew
+0.407 ns in the final layout); routing with no overflow, no router
+violation and no antenna violation; setup and hold in both modes at
+every corner; the SRAM read pins within a tenth of their table end
+(R-12); GDS, DRC and LVS; static IR drop; equivalence; the hand-off views
+with their own checks and models derated as the block (R-13); the
 sustained run.
 
-What is open: release 1.1's four misses (hold, one capacitance pin, the
-clock skew and one stall-enable transition) as route-9 measured them;
-the flow after it clears them on eco-4, where they pass, so
-`signoff/pending` no longer lists them, but no release run has yet been
-made with that flow. Review finding RV-2 (the bank enables
-cross the core twice in a cycle) is timed and met, not restructured.
+What is open: no target. Review finding RV-2 (the bank enables cross the
+core twice in a cycle) is timed and met, not restructured. The
+weaknesses below stay as listed.
 
 ## Releases
 
@@ -103,6 +87,7 @@ cross the core twice in a cycle) is timed and met, not restructured.
 |---|---|---|---|
 | 1.0 (`v1.0`) | 20e9fac | route-7, signoff-6 (make signoff at ead8c81) | not signed off: clock insertion delay 3.011 ns |
 | 1.1 (`v1.1`) | e4ccc56 | route-9, signoff-7 (make signoff at b4773c9) | not signed off: hold, one capacitance pin, clock skew 0.631 ns; insertion delay met at 2.661 ns |
+| 1.2 (`v1.2`) | the commit that records route-10 | route-10, signoff-9 (make signoff at eecb971) | signed off: SIGNOFF PASS, 29 checks, lock compared, own checks 10 of 10 |
 
 Release 1.0's tag stands on 20e9fac, the commit that records route-7;
 its flow, constraints, RTL and sign-off configuration are those of
@@ -112,12 +97,15 @@ SRAM read pins to 57.6 fF, and derates the hand-off models' check arcs.
 Its tag stands on e4ccc56, the commit that records route-9 and signoff-7. The
 flow, constraints, RTL and sign-off configuration there are those of
 b4773c9, at which route-9 ran, except `signoff/pending`, which lists the
-misses that signoff-7 found in place of the clock insertion delay. The
-commits after it up to a21c5f3 change only records and documents;
-5a7962c then adds the hold stage, and dc75ca0 to 8bb16b4 keep the clock
-tree's wires through the ECO and hold stages and add the mending session
-(runs/eco_4.rst). That flow has not been released: no release run has
-been made with it.
+misses that signoff-7 found in place of the clock insertion delay.
+Release 1.2 adds the hold stage after the ECO (5a7962c) and keeps the
+clock tree's wires through the ECO and hold stages with the mending
+session (dc75ca0 to 8bb16b4, runs/eco_4.rst). Its tag stands on
+the commit that records route-10 and signoff-9; the flow,
+constraints, RTL, sign-off configuration and empty `signoff/pending`
+there are those of eecb971, at which route-10 ran, and only records,
+documents and pictures differ.
+
 Each release contains the RTL, testbench and reference model, the
 constraints by mode, the flow with its hooks and ECO stage, the sign-off
 configuration, the documents and the run records, and `make views`
@@ -153,7 +141,9 @@ project's sign-off and judges everything built here.
 | `make unit-picture` | doc/units.png, the cells coloured by unit |
 | `make tree-picture` | doc/clock_tree.png, every clock tree connection coloured by its stage |
 
-A whole `make signoff` takes about two hours on 15 cores (117 minutes in route-9), 34 minutes of it the ECO stage and 46 the sign-off command. Build output
+A whole `make signoff` takes about two hours on 15 cores (122 minutes in
+route-10), 34 minutes of it the ECO stage, 10 the hold stage and 42 the
+sign-off command. Build output
 goes to build/, which is never committed. The sign-off document lists
 the project's own checks and says where the two recorded results come
 from; the integration notes describe the hand-off views.
@@ -175,13 +165,13 @@ from; the integration notes describe the hand-off views.
 ## Known weaknesses
 
 - After the ECO stage, a few nets still exceed the flow's 0.6 ns
-  transition aim (up to 0.99 ns on two tie cell nets and 0.72 ns
-  elsewhere, at the stage's own extraction). Sign-off judges slew against
+  transition aim (up to 0.93 ns at a motion register's data pin and
+  0.85 ns elsewhere in route-10, at the stage's own extraction). Sign-off judges slew against
   the Liberty limits, which they meet.
 - Each output of the Liberty models has one clock-to-output arc, taken
   from its latest path, because `write_timing_model` writes no earliest
-  arc. `lexp_tready` and `sexp_tready` therefore change up to 3.8 ns
-  earlier than the slow model says. The check arcs carry the 5% derate,
+  arc. `lexp_tready` and `sexp_tready` therefore change up to 4.0 ns
+  earlier than the slow model says (route-10). The check arcs carry the 5% derate,
   and the clock driver left out of the models makes them up to 58 ps more
   lenient in input hold at the slow corner. The integration notes give
   the margins to keep, or time the boundary flat.
@@ -207,3 +197,14 @@ from; the integration notes describe the hand-off views.
   changes, so no bench case can catch it. This rests on that reasoning
   and the SRAM model; the sign-off tool's proof did not decide it on a
   design of this size.
+- The mending session at the end of the hold stage reports the inner
+  clock nets whose wire encoding changed (36 of 618 in route-10). It
+  compares the encoding, not the geometry, so the list holds nets whose
+  vias and points stayed the same; the clock figures are judged by the
+  own check `clock_tree` on the final layout instead.
+- An inner clock net that receives an antenna diode counts as a net to
+  registers and is no longer held through the ECO and hold stages. None
+  did in route-9, eco-4 or route-10.
+- The equality of the hand-off netlists, SPEF and reference registers
+  with sign-off's was compared once, on route-2, and is part of neither
+  `make views` nor sign-off.

@@ -52,6 +52,7 @@ eco-4       c1ae6d6     ECO, hold     +0.286 ns    0.000 ns     +0.114 ns   0   
 signoff-8   8bb16b4     eco-4 + mend  +0.285 ns    0.000 ns     +0.114 ns   0         0          FAIL: stale pending rows
 route-10    eecb971     GDS, ECO      +0.285 ns    0.000 ns     +0.114 ns   0         0 router   0.922 mm2, 59,229 cells
 signoff-9   eecb971     sign-off      +0.285 ns    0.000 ns     +0.114 ns   0         0          SIGNOFF PASS (29)
+signoff-9r  eecb971     release       +0.285 ns    0.000 ns     +0.114 ns   0         0          SIGNOFF PASS (30)
 ==========  ==========  ============  ===========  ===========  ==========  ========  =========  ==========================
 
 Records: ``synth_noise_segments.rst`` (syn-nseg), ``place_1.rst``
@@ -68,6 +69,6 @@ route-4), ``signoff_4.rst`` (route-5, signoff-4), ``bench_2.rst``,
 (route-7, signoff-6, signoff-6r), ``clock_4.rst`` (cts-23, cts-24,
 route-8a), ``route_8.rst`` (route-8), ``route_9.rst`` (route-9,
 signoff-7), ``hold_1.rst`` (hold-1), ``eco_4.rst`` (eco-4, signoff-8),
-``route_10.rst`` (route-10, signoff-9), ``own_checks.rst``
+``route_10.rst`` (route-10, signoff-9, signoff-9r), ``own_checks.rst``
 and ``db_checks.rst`` (the project's own checks and their failing
 inputs).

@@ -105,8 +105,47 @@ of the channel 2.066 ns, west end 2.050 ns, SRAM clock pins 1.752 to
 net, which route-9's ECO had rerouted (0.209 ns of wire each), read
 0.055, 0.044 and 0.049 ns of wire here.
 
+What the sign-off command itself left out or estimated, as its notes
+in signoff-9 say:
+
+- equivalence (``rtl``): compared with ``scan_en`` and ``test_mode`` at 0
+  only, the eight ``scan_out`` outputs not compared, and not a full
+  proof: 174 of 19,798 compare points (bits of the motion unit's window
+  sums among them) rest on 20,000 random cycles;
+- DRC: the SRAMs are black boxes, not checked inside, and density was
+  not checked; signoff-9 ran 862 KLayout rules with the kit's extra rules;
+- routing: nets with a non-default rule were held to the LEF's spacing,
+  not to that rule's, and the router's checker skips some LEF58_ENCLOSURE
+  rules;
+- IR drop: static, with ideal supplies on the TopMetal1 pin shapes;
+- power: activity from a run without cell delays, so glitch power is
+  left out;
+- parasitics: the kit's extraction rules are nominal only, maximum and
+  minimum RC are the capacitance times 1.12 and 0.88;
+- crossings: structure only; Gray coding, pulse widths and data
+  stability are left to the bench;
+- mutants: two set aside by rule and redrawn, and survivor 25 (the
+  delay line's pending flag, a listed weakness in the README);
+- timing: ``rst_n`` and ``presetn`` are timed by ``set_max_delay`` alone;
+  the shift mode only shifts scan chains and was not searched for
+  other paths; antenna diodes count as capacitance, not as fanout;
+- coverage: 5 points in constant functions are not counted.
+
+signoff-9r: the release bars
+----------------------------
+
+``signoff run signoff/gila_hdr.toml -j 8 --release`` on route-10's build,
+with its own output folder, after signoff-9 had ended (19 minutes)::
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS gila_hdr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every group passed as in signoff-9, and the record check compared the
+figures in ``runs/signoff.csv`` (17 items). In this run DRC ran 590
+KLayout rules: the command leaves the kit's extra rules out of a release
+of over 10,000 cells (its note), so signoff-9's DRC, with 862 rules, is
+the fuller one.
+
 Not run or not judged here: the equality of the written netlists, SPEF
 and reference registers with sign-off's (part of neither ``make views``
-nor sign-off; see the integration notes' open items); the release bars
-(``signoff run --release``) are a separate run on this build, recorded in
-runs/index.rst as signoff-9r when it has ended.
+nor sign-off; see the integration notes' open items); the kit's density rules.

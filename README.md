@@ -27,7 +27,9 @@ an empty build folder, beside the folder that holds the lock
 (runs/route_10.rst). Its verdict is `SIGNOFF PASS gila_hdr: 29 passed`,
 with the lock compared (2 of 2) and `signoff/pending` empty, and all ten
 of the project's own checks pass, the clock insertion delay and skew
-among them. The table below gives route-10's figures.
+among them. The release bars (`signoff run --release`, signoff-9r) on
+the same build also give `SIGNOFF PASS gila_hdr: 30 passed`. The table
+below gives route-10's figures.
 
 Releases 1.0 and 1.1 were not signed off. Release 1.0 missed the clock
 insertion delay (3.011 ns against 2.7 ns); release 1.1 replaced the
@@ -87,7 +89,7 @@ weaknesses below stay as listed.
 |---|---|---|---|
 | 1.0 (`v1.0`) | 20e9fac | route-7, signoff-6 (make signoff at ead8c81) | not signed off: clock insertion delay 3.011 ns |
 | 1.1 (`v1.1`) | e4ccc56 | route-9, signoff-7 (make signoff at b4773c9) | not signed off: hold, one capacitance pin, clock skew 0.631 ns; insertion delay met at 2.661 ns |
-| 1.2 (`v1.2`) | the commit that records route-10 | route-10, signoff-9 (make signoff at eecb971) | signed off: SIGNOFF PASS, 29 checks, lock compared, own checks 10 of 10 |
+| 1.2 (`v1.2`) | 856e76f | route-10, signoff-9 (make signoff at eecb971) | signed off: SIGNOFF PASS, 29 checks, lock compared, own checks 10 of 10 |
 
 Release 1.0's tag stands on 20e9fac, the commit that records route-7;
 its flow, constraints, RTL and sign-off configuration are those of
@@ -101,10 +103,11 @@ misses that signoff-7 found in place of the clock insertion delay.
 Release 1.2 adds the hold stage after the ECO (5a7962c) and keeps the
 clock tree's wires through the ECO and hold stages with the mending
 session (dc75ca0 to 8bb16b4, runs/eco_4.rst). Its tag stands on
-the commit that records route-10 and signoff-9; the flow,
+856e76f, the commit that records route-10 and signoff-9; the flow,
 constraints, RTL, sign-off configuration and empty `signoff/pending`
 there are those of eecb971, at which route-10 ran, and only records,
-documents and pictures differ.
+documents and pictures differ. The commits after 856e76f change only
+records and documents.
 
 Each release contains the RTL, testbench and reference model, the
 constraints by mode, the flow with its hooks and ECO stage, the sign-off

@@ -482,8 +482,9 @@ total                                                         2.22
 =====================  ======================  =============  ===========
 
 The other regions use the same stages with shorter wires. Their latest
-sinks at the clock-tree stage of the release run (route-9, flow estimate
-with Metal4 and Metal5 clock wires) give the margin of each:
+sinks at the clock-tree stage of the release runs (route-9 and route-10,
+whose databases up to detailed routing are the same; flow estimate with
+Metal4 and Metal5 clock wires) give the margin of each:
 
 ===============================  =================  ===============
 region                           latest sink (ns)   budget (ns)

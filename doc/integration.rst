@@ -328,18 +328,34 @@ file                    corner  made by                              checked by 
                                                                                                        (signoff-9)
 ``gila_hdr.lef``        any     ``write_abstract_lef``               ``check_views.tcl``               size, origin, 205 pins and
                                 ``-bloat_occupied_layers``                                             292 pin shapes agree
-``gila_hdr.v``          any     ``write_verilog``, fill left out     byte comparison                   not compared (Open items)
-``gila_hdr_pg.v``       any     as above, ``-include_pwr_gnd``       byte comparison                   not compared (Open items)
-``gila_hdr_func.sdc``   any     ``write_sdc`` after the mode's       reference registers               written, not compared (Open
-                                SDC, tree built, slow SPEF                                             items)
-``gila_hdr_shift.sdc``  any     as above                             reference registers               as above
-``gila_hdr_slow.spef``  slow    OpenRCX, capacitance times 1.12      read back, byte comparison        every loaded driver annotated,
-                                                                                                       byte comparison not made
+``gila_hdr.v``          any     ``write_verilog``, fill left out     byte comparison, by hand          equal to sign-off's netlist
+                                                                                                       (route-10)
+``gila_hdr_pg.v``       any     as above, ``-include_pwr_gnd``       byte comparison, by hand          equal to sign-off's (route-10)
+``gila_hdr_func.sdc``   any     ``write_sdc`` after the mode's       reference registers, by hand      those of sign-off's slow corner
+                                SDC, tree built, slow SPEF                                             (route-10); see below
+``gila_hdr_shift.sdc``  any     as above                             reference registers, by hand      as above
+``gila_hdr_slow.spef``  slow    OpenRCX, capacitance times 1.12      read back; byte comparison with   every loaded driver annotated;
+                                                                     sign-off's, by hand               equal but for ``*DATE`` (route-10)
 ``gila_hdr_fast.spef``  fast    OpenRCX, capacitance times 0.88      as above                          as above
 ``gila_hdr_slow.lib``   slow    ``write_timing_model``, slow SPEF,   ``compare_models.tcl``            see Model accuracy
                                 derate added to the check arcs
 ``gila_hdr_fast.lib``   fast    as above, fast SPEF                  ``compare_models.tcl``            see Model accuracy
 ======================  ======  ===================================  ================================  =====================================
+
+On ``route-10`` the views were compared by hand with the files that
+sign-off wrote from the same database: ``gila_hdr.v`` and
+``gila_hdr_pg.v`` equal its ``final.v`` and ``final.pg.v`` byte for byte,
+and each corner's SPEF equals its ``parasitics/<corner>.spef`` in every
+line but the ``*DATE`` line. The written SDC of each mode names the same
+reference registers as sign-off's effective SDC at the slow corner
+(``u_short_history/odd_q[1]`` for ``clk``, ``u_apb_regs/shadow_noise_s[1]``
+for ``pclk``). Sign-off chooses the register nearest the mean again at
+each corner and took others at the typical and fast corners. At the
+fast corner, with the fast SPEF, the written SDC's registers see the
+clock 4 ps (``clk``, 0.903 against 0.899 ns) and 2 ps (``pclk``, 0.630
+against 0.628 ns) later than sign-off's, so the port budgets read from
+the written SDC at the fast corner are that much later. This comparison
+is not part of ``make views`` and was not repeated by any script.
 
 The models are written from the functional constraints without their
 ``set_driving_cell`` and ``set_load`` lines. A driver on the clock pin
@@ -518,5 +534,5 @@ The following is not covered by the views or their checks.
   compare the layout with the LEF. The layout is judged by the DRC and
   LVS of sign-off, which run without a neighbour at the edges.
 - The equality of the netlists, SPEF and reference registers with those
-  of the sign-off is not part of ``make views``. It was compared once on
-  ``route-2`` and has not been compared on ``route-10``.
+  of the sign-off is not part of ``make views``. It was compared by hand
+  on ``route-2`` and on ``route-10`` (Views).

@@ -146,6 +146,15 @@ KLayout rules: the command leaves the kit's extra rules out of a release
 of over 10,000 cells (its note), so signoff-9's DRC, with 862 rules, is
 the fuller one.
 
-Not run or not judged here: the equality of the written netlists, SPEF
-and reference registers with sign-off's (part of neither ``make views``
-nor sign-off; see the integration notes' open items); the kit's density rules.
+The hand-off views against sign-off's own files, compared by hand after
+the run (no script): ``gila_hdr.v`` and ``gila_hdr_pg.v`` equal
+sign-off's ``layout/final.v`` and ``layout/final.pg.v`` byte for byte
+(``cmp``); each view SPEF equals sign-off's ``parasitics`` SPEF of its
+corner but for the ``*DATE`` line; both written SDCs name the reference
+registers of sign-off's slow-corner effective SDC (166 ``pclk`` and 228
+``clk`` reference pins), while sign-off picks others at the typical and
+fast corners, 2 and 4 ps apart at the fast corner
+(``scripts/measure_clock_tree.tcl`` with the fast view SPEF and
+libraries: 0.903 against 0.899 ns, 0.630 against 0.628 ns).
+
+Not run or not judged here: the kit's density rules.

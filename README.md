@@ -209,5 +209,7 @@ from; the integration notes describe the hand-off views.
   registers and is no longer held through the ECO and hold stages. None
   did in route-9, eco-4 or route-10.
 - The equality of the hand-off netlists, SPEF and reference registers
-  with sign-off's was compared once, on route-2, and is part of neither
-  `make views` nor sign-off.
+  with sign-off's is part of neither `make views` nor sign-off; it was
+  compared by hand on route-2 and route-10 (equal, but the written SDC
+  keeps the slow corner's reference registers, 2 to 4 ps off sign-off's
+  choice at the fast corner; integration notes, Views).

@@ -61,6 +61,25 @@ sustained run (RTL and netlist)        pass                        pass
 own checks                             8 of 10                     10 of 10
 =====================================  ==========================  ==========================
 
+Against route-7 (release 1.0, the reference for "at least as good"):
+setup +0.285 against +0.244 ns, hold +0.114 against +0.057 ns, latest
+``clk`` sink 2.159 against 3.011 ns, worst SRAM read pin 53.7 against
+63.8 fF, frame parameters +1.296 ns / 0.528 ns against +1.148 / 0.571 ns,
+static IR drop 0.71 against 1.40 mV, 0.922 against 0.998 mm2 of cells and
+43.75 against 55.8 mW are better. Four figures are worse, all within
+their limits: the ``clk`` skew 0.407 against 0.366 ns and the ``pclk``
+skew 0.322 against 0.212 ns (limit 0.6 ns), and the stall enable's slack
++1.464 against +1.751 ns and worst transition 0.416 against 0.395 ns (aim
+0.6 ns). The stall enable's worst path ends at ``sexp_tready``, whose
+budget counts from the registers' mean clock arrival. Its launch
+register sees the clock 0.019 ns before that mean here and 0.013 ns
+before it in route-7, so the offset is not the cause: the path from the
+launch register's clock pin to the port takes 5.27 ns against 4.97 ns in
+route-7 (the four sg13g2_buf_16 repeaters of ``advance_west`` 1.02
+against 0.90 ns, the part after them to the port 3.84 against 3.65 ns,
+read from the two reports). Which wires or cells of that later part
+grew was not traced. None of the four was worked on after this run.
+
 Setup and hold by mode and corner (sign-off's reports):
 
 =====  ===========  ===========  ===========

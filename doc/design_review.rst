@@ -306,6 +306,25 @@ marked *open* has no passing run yet; the README lists it.
      - medium
      - Rewritten, and the split removed.
      - documents
+   * - R-15
+     - Run records named folders of the build machine (the clone's
+       absolute folder, a cache folder and a temporary folder) and
+       quoted the lock message with its path outside the checkout.
+     - low
+     - The records say that the clone stood beside the folder that holds
+       the lock, or that the lock was absent, and give commands with
+       paths relative to the checkout or under ``$TMPDIR``.
+     - run records route-6, route-7, route-9, route-10, queue-1 and
+       own-checks; a search of every tracked file finds no other
+       machine folder
+   * - R-16
+     - The README's release table named the tags ``v1.0``, ``v1.1`` and
+       ``v1.2``, but a fresh clone of the landed main holds no tag.
+     - low
+     - A release is named by its commit. The README gives each
+       release's commit by hash, names no tag and states that the
+       repository carries none, which replaces the tags of R-14's fix.
+     - README
 
 Raised and kept
 ---------------

@@ -4,12 +4,13 @@ own-checks: scan shift and reset X-propagation on the placed netlist
 Runs ``scripts/scan_shift_sim.py`` and ``scripts/reset_xprop_sim.py`` on
 the placed netlist of ``gila_hdr`` with its eight chains stitched (51,796
 instances, 5,736 scan flops), and on edited copies of it, with Icarus
-Verilog 13.0 and Python 3.11. Each script takes the netlist as its first argument
-or as ``NETLIST``, writes into ``OUT`` (``build/scan_shift_sim`` or
-``build/reset_xprop_sim`` by default) and exits 1 on any failure::
+Verilog 13.0 and Python 3.11. Each script takes the netlist (here a copy
+named ``placed.v``) as its first argument or as ``NETLIST``, writes into
+``OUT`` (``build/scan_shift_sim`` or ``build/reset_xprop_sim`` by default)
+and exits 1 on any failure::
 
-    OUT=/var/cache/gila_hdr/scan_dev/scan_placed scripts/scan_shift_sim.py /var/cache/gila_hdr/dev/placed.v
-    OUT=/var/cache/gila_hdr/scan_dev/reset_placed scripts/reset_xprop_sim.py /var/cache/gila_hdr/dev/placed.v
+    OUT=$TMPDIR/scan_placed scripts/scan_shift_sim.py placed.v
+    OUT=$TMPDIR/reset_placed scripts/reset_xprop_sim.py placed.v
 
 Both scripts generate cell models from the typical Liberty files of the
 kit. Every combinational output becomes a primitive whose table is as

@@ -26,8 +26,9 @@ without it. ``tests/cases/long_writer_one_entry.patch`` removes the second
 entry (no push reaches it) and restates the assertion for one entry. The
 assertion build was run on a copy of the RTL with the patch applied::
 
-   $ cp -r rtl /tmp/one_entry/rtl && (cd /tmp/one_entry && patch -p1 < tests/cases/long_writer_one_entry.patch)
-   $ scripts/assertion_sim.sh /tmp/one_entry/rtl /tmp/one_entry/work
+   $ mkdir -p "$TMPDIR/one_entry" && cp -r rtl "$TMPDIR/one_entry/rtl"
+   $ patch -d "$TMPDIR/one_entry" -p1 < tests/cases/long_writer_one_entry.patch
+   $ scripts/assertion_sim.sh "$TMPDIR/one_entry/rtl" "$TMPDIR/one_entry/work"
    assertion sim: +test=staggers +seed=1 FAILED (exit 1)
    [3048000] %Error: hdr_long_writer.sv:163: Assertion failed in gila_hdr_tb.dut.u_long_writer: long write queue overflow
    assertion sim: +test=stalls +seed=1 FAILED (exit 1)

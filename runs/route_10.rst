@@ -2,7 +2,7 @@ route-10 and signoff-9: the release run of the held clock wires
 ===============================================================
 
 route-10 is one uninterrupted ``make signoff`` from a fresh clone of
-commit eecb971 at /work/rel14, beside the folder that holds the lock,
+commit eecb971 beside the folder that holds the lock,
 with an empty build folder and the flow's pinned thread counts. It took
 122 minutes by the stage files' times (synthesis to placement 8, clock
 tree 1, global routing 3, detailed routing 17, ECO 34, hold with its

@@ -53,10 +53,10 @@ With the rows removed (commit 0b30c12), the same layout was judged again
    PASS  drc          3 of 3 items passed, 2912 s
 
 signoff-5b ran ``signoff run signoff/gila_hdr.toml -j 6 --record`` from
-a clone of 0b30c12 whose build folder is route-6's. The lock was not
-compared there (``there is no ../shared/lock``), since the clone stands
-outside the folder that holds it, and DRC notes that density was not
-checked. runs/signoff.csv holds the figures that signoff-5b recorded.
+a clone of 0b30c12 whose build folder is route-6's. The clone stands
+outside the folder that holds the lock, so the lock was absent and was
+not compared there. DRC notes that density was not checked.
+runs/signoff.csv holds the figures that signoff-5b recorded.
 
 Worst paths of signoff-5 (slow corner for setup, fast for hold)::
 

@@ -54,8 +54,8 @@ Sign-off (signoff-6)
    PASS  lvs          11 of 11 items passed, 1488 s
    PASS  drc          3 of 3 items passed, 2625 s
 
-The clone stood outside the folder that holds the lock, so the lock was
-not compared in this run (``there is no ../shared/lock``). ``--record``
+The clone stood outside the folder that holds the lock. The lock was
+absent and was not compared in this run. ``--record``
 wrote runs/signoff.csv, which is committed from this run.
 
 Worst paths (slow corner for setup, fast for hold) and the tightest

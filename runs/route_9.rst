@@ -2,7 +2,7 @@ route-9 and signoff-7: the release run of the placed tree
 =========================================================
 
 route-9 is one uninterrupted ``make signoff`` from a fresh clone of
-commit b4773c9 at /work/rel12, beside the folder that holds the lock,
+commit b4773c9 beside the folder that holds the lock,
 with an empty build folder and the flow's pinned thread counts. It took
 117 minutes by the stage files' times (synthesis to placement 8, clock
 tree 1, global routing 4, detailed routing 16, ECO 34, final and views 5,

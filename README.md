@@ -85,25 +85,27 @@ weaknesses below stay as listed.
 
 ## Releases
 
+A release is named by its commit, and the repository carries no tags.
+
 | release | commit | run | state |
 |---|---|---|---|
-| 1.0 (`v1.0`) | 20e9fac | route-7, signoff-6 (make signoff at ead8c81) | not signed off: clock insertion delay 3.011 ns |
-| 1.1 (`v1.1`) | e4ccc56 | route-9, signoff-7 (make signoff at b4773c9) | not signed off: hold, one capacitance pin, clock skew 0.631 ns; insertion delay met at 2.661 ns |
-| 1.2 (`v1.2`) | 856e76f | route-10, signoff-9 (make signoff at eecb971) | signed off: SIGNOFF PASS, 29 checks, lock compared, own checks 10 of 10 |
+| 1.0 | 20e9fac | route-7, signoff-6 (make signoff at ead8c81) | not signed off: clock insertion delay 3.011 ns |
+| 1.1 | e4ccc56 | route-9, signoff-7 (make signoff at b4773c9) | not signed off: hold, one capacitance pin, clock skew 0.631 ns; insertion delay met at 2.661 ns |
+| 1.2 | 856e76f | route-10, signoff-9 (make signoff at eecb971) | signed off: SIGNOFF PASS, 29 checks, lock compared, own checks 10 of 10 |
 
-Release 1.0's tag stands on 20e9fac, the commit that records route-7;
-its flow, constraints, RTL and sign-off configuration are those of
+Release 1.0 is commit 20e9fac, which records route-7. Its
+flow, constraints, RTL and sign-off configuration are those of
 ead8c81, at which route-7 ran. Release 1.1 replaces the clock tree with
 one placed by the flow's own script (flow/clock_tree.tcl), holds the
 SRAM read pins to 57.6 fF, and derates the hand-off models' check arcs.
-Its tag stands on e4ccc56, the commit that records route-9 and signoff-7. The
+Release 1.1 is commit e4ccc56, which records route-9 and signoff-7. The
 flow, constraints, RTL and sign-off configuration there are those of
 b4773c9, at which route-9 ran, except `signoff/pending`, which lists the
 misses that signoff-7 found in place of the clock insertion delay.
 Release 1.2 adds the hold stage after the ECO (5a7962c) and keeps the
 clock tree's wires through the ECO and hold stages with the mending
-session (dc75ca0 to 8bb16b4, runs/eco_4.rst). Its tag stands on
-856e76f, the commit that records route-10 and signoff-9; the flow,
+session (dc75ca0 to 8bb16b4, runs/eco_4.rst). Release 1.2 is commit
+856e76f, which records route-10 and signoff-9. The flow,
 constraints, RTL, sign-off configuration and empty `signoff/pending`
 there are those of eecb971, at which route-10 ran, and only records,
 documents and pictures differ. The commits after 856e76f change only
@@ -144,9 +146,10 @@ project's sign-off and judges everything built here.
 | `make unit-picture` | doc/units.png, the cells coloured by unit |
 | `make tree-picture` | doc/clock_tree.png, every clock tree connection coloured by its stage |
 
-A whole `make signoff` takes about two hours on 15 cores (122 minutes in
-route-10), 34 minutes of it the ECO stage, 10 the hold stage and 42 the
-sign-off command. Build output
+A whole `make signoff` takes 122 to 246 minutes on 15 cores, depending on
+the load of the shared machine, and the sign-off command's own share is
+42 to 72 minutes. In route-10 it took 122 minutes, 34 of them in the ECO
+stage, 10 in the hold stage and 42 in the sign-off command. Build output
 goes to build/, which is never committed. The sign-off document lists
 the project's own checks and says where the two recorded results come
 from; the integration notes describe the hand-off views.

@@ -29,9 +29,10 @@ GRT_INPUTS := flow/fastroute.tcl flow/grt_finish.tcl flow/remove_buffer_chains.t
 ROUTE_INPUTS :=
 ECO_INPUTS := flow/eco.tcl flow/eco_plan.tcl flow/eco_repair.tcl flow/eco_common.tcl constraints/flow.sdc constraints/func.sdc
 HOLD_INPUTS := flow/hold_plan.tcl flow/hold_repair.tcl flow/route_mend.tcl flow/eco_common.tcl constraints/flow.sdc constraints/func.sdc
+SPARE_INPUTS := flow/spare_plan.py flow/spares.tcl flow/spare_mend.tcl flow/keep_fillers.tcl flow/eco_common.tcl
 FINAL_INPUTS := $(CONFIG)
 
-.PHONY: all synth floorplan place cts grt route eco hold final views signoff own-checks check utilization picture tree-picture unit-picture ci clean FORCE
+.PHONY: all synth floorplan place cts grt route eco hold spares final views signoff own-checks check utilization picture tree-picture unit-picture ci clean FORCE
 all: place
 
 # Content stamps
@@ -70,8 +71,11 @@ $(BUILD)/eco.hash: $(BUILD)/route.done FORCE
 $(BUILD)/hold.hash: $(BUILD)/eco.done FORCE
 	$(call hash_inputs,$(BUILD)/eco.odb $(HOLD_INPUTS),sed -n '/^# Final/q;p' $(CONFIG);)
 
-$(BUILD)/final.hash: $(BUILD)/hold.done FORCE
-	$(call hash_inputs,$(BUILD)/hold.odb $(FINAL_INPUTS))
+$(BUILD)/spares.hash: $(BUILD)/hold.done FORCE
+	$(call hash_inputs,$(BUILD)/hold.odb $(SPARE_INPUTS) $(CONFIG))
+
+$(BUILD)/final.hash: $(BUILD)/spares.done FORCE
+	$(call hash_inputs,$(BUILD)/spares.odb $(FINAL_INPUTS))
 
 # SRAM views
 # Restate A_DOUT's limit of 6.4e-14 (farads, under a pF unit) as 0.064 pF.
@@ -170,6 +174,33 @@ $(BUILD)/hold.done: $(BUILD)/hold.hash
 		MEND_ODB=$(abspath $(BUILD)/hold.odb)
 	test -s $(BUILD)/hold.odb
 	cp $(BUILD)/hold.odb $(RESULTS)/5_route.odb
+	touch $@
+
+# Spare cells
+# Spare groups are planned from the hold stage's result and placed where
+# fill cells stood, with fill put back around them; no other cell moves.
+# Only their tie nets are routed, with the clock tree's inner wires held,
+# and a last session with nothing held checks the routing.
+LOGS := $(BUILD)/logs/ihp-sg13g2/gila_hdr/base
+spares: $(BUILD)/spares.done
+
+$(BUILD)/spares.done: $(BUILD)/spares.hash
+	cp $(BUILD)/hold.odb $(RESULTS)/5_route.odb
+	rm -f $(RESULTS)/5_10_spare_plan.tcl $(BUILD)/spares_routed.odb $(BUILD)/spares.odb
+	mkdir -p $(LOGS)
+	env ODB=$(BUILD)/hold.odb PLAN=$(RESULTS)/5_10_spare_plan.tcl \
+		SPARE_DISTANCE="$$(sed -n 's/^export SPARE_DISTANCE = //p' $(CONFIG))" \
+		FILL_CELLS="$$(sed -n 's/^export FILL_CELLS = //p' $(CONFIG))" \
+		openroad -python -no_splash -exit flow/spare_plan.py 2>&1 | tee $(LOGS)/5_10_spare_plan.log
+	test -s $(RESULTS)/5_10_spare_plan.tcl
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/spares.tcl) RUN_LOG_NAME_STEM=5_11_spares \
+		SPARES_ODB=$(abspath $(BUILD)/spares_routed.odb)
+	test -s $(BUILD)/spares_routed.odb
+	cp $(BUILD)/spares_routed.odb $(RESULTS)/5_route.odb
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/spare_mend.tcl) RUN_LOG_NAME_STEM=5_12_spare_mend \
+		MEND_ODB=$(abspath $(BUILD)/spares.odb)
+	test -s $(BUILD)/spares.odb
+	cp $(BUILD)/spares.odb $(RESULTS)/5_route.odb
 	touch $@
 
 # Final database, netlist, extraction and GDS

@@ -106,3 +106,8 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # Final
 # The SRAMs' layouts are merged into the GDS from the kit.
 export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(KIT_DIR)/gds/$(sram).gds)
+
+# Spare cells
+# Every logic cell lies within this Manhattan distance (um) of a spare of
+# each kind. The cell budget of 2% sets it, see the specification.
+export SPARE_DISTANCE = 200

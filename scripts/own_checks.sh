@@ -57,6 +57,23 @@ check congestion congestion_map
 check broadcast env ODB="$RESULTS/6_final.odb" SPEF="$SPEF" \
     openroad -no_splash -exit scripts/report_broadcast.tcl
 
+# Check the spare groups, and that the check fails with one group deleted
+SPARE_DISTANCE=$(sed -n 's/^export SPARE_DISTANCE = //p' flow/config.mk)
+check spares env ODB="$RESULTS/6_final.odb" SPARE_DISTANCE="$SPARE_DISTANCE" OUT="$OUT/spares.tsv" \
+    openroad -python -no_splash -exit scripts/check_spares.py
+spares_one_deleted() {
+    env ODB="$RESULTS/6_final.odb" SPARE_DISTANCE="$SPARE_DISTANCE" DELETE_GROUP=largest \
+        OUT_ODB="$OUT/spares_one_deleted.odb" openroad -python -no_splash -exit scripts/check_spares.py || return 1
+    local status=0
+    env ODB="$OUT/spares_one_deleted.odb" SPARE_DISTANCE="$SPARE_DISTANCE" \
+        openroad -python -no_splash -exit scripts/check_spares.py > "$OUT/spares_one_deleted.out" 2>&1 || status=$?
+    cat "$OUT/spares_one_deleted.out"
+    rm -f "$OUT/spares_one_deleted.odb"
+    [ "$status" -eq 3 ] && grep -q 'logic cells lie beyond' "$OUT/spares_one_deleted.out" || return 1
+    echo "Spares: the check failed as it must with one group deleted"
+}
+check spares_one_deleted spares_one_deleted
+
 # Record the sustained run from sign-off's bench and gate-level logs
 check sustained_run scripts/sustained_run.py "$SIGNOFF_OUT" "$OUT/sustained_run.csv"
 

@@ -804,6 +804,20 @@ def clock_domain(graph, instance):
     return f"{'inverted ' if inverted else ''}{driver.name if driver else root}"
 
 
+def spare_flop(graph, instance):
+    # A spare register drives nothing and its scan input is held by a tie cell
+    cell = graph.cell(instance)
+    for output in cell.outputs:
+        net = graph.net(instance, output)
+        if net and graph.loads.get(net):
+            return False
+    root, driver, _ = graph.source(graph.net(instance, cell.scan_in))
+    if driver is None:
+        return bool(root) and root.startswith("1'b")
+    tie = graph.cell(driver)
+    return not tie.inputs and len(tie.outputs) == 1 and tie.functions.get(tie.outputs[0]) in ("0", "1")
+
+
 def trace_chains(graph):
     flops = [instance for instance in graph.netlist.instances if graph.cell(instance).scan_flop]
     plain = [instance.name for instance in graph.netlist.instances
@@ -855,8 +869,9 @@ def trace_chains(graph):
             result["problems"].append(f"{len(wrong)} flops not on {wanted}, first {wrong[0]} on {domains[wrong[0]]}")
         if result["flops"] and SYNC_FIRST_STAGE.search(result["flops"][-1].name):
             result["problems"].append(f"ends on a synchronizer first stage {result['flops'][-1].name}")
-    orphans = [instance.name for instance in flops if instance.name not in owner]
-    return chains, orphans, plain, len(flops)
+    spares = [instance.name for instance in flops if instance.name not in owner and spare_flop(graph, instance)]
+    orphans = [instance.name for instance in flops if instance.name not in owner and instance.name not in spares]
+    return chains, orphans, spares, plain, len(flops)
 
 
 # Simulation
@@ -973,7 +988,7 @@ def main():
         say(tool, f"{len(netlist.instances)} instances of {len({i.cell for i in netlist.instances})} cell types")
 
         # Trace the chains
-        chains, orphans, plain, flop_count = trace_chains(graph)
+        chains, orphans, spares, plain, flop_count = trace_chains(graph)
         failures = []
         if plain:
             failures.append(f"{len(plain)} registers are not scan flops, first {plain[0]}")
@@ -985,7 +1000,8 @@ def main():
                       f"{'inverted' if chain['inverted'] else 'not inverted'}, "
                       f"last {flops[-1].name if flops else 'none'}"
                       + "".join(f"; {problem}" for problem in chain["problems"]))
-        say(tool, f"{flop_count} scan flops, {sum(len(c['flops']) for c in chains)} on chains")
+        say(tool, f"{flop_count} scan flops, {sum(len(c['flops']) for c in chains)} on chains, "
+                  f"{len(spares)} spare flops on none (outputs unread, scan input tied)")
 
         # Shift a random pattern through every chain
         cycles = max(len(chain["flops"]) for chain in chains) + MARGIN

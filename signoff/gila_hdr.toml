@@ -24,6 +24,13 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Spare cells are added to the hold stage's layout without moving it
+[frozen]
+start = "$build/hold.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
+except = ["FILLER_*"]
+reason = "fill cells are taken out where a spare cell goes and put back around it under new names"
+
 # scan is stitched by the flow after placement
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

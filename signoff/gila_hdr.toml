@@ -28,8 +28,8 @@ sdc = ["constraints/shift.sdc"]
 [frozen]
 start = "$build/hold.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
-except = ["FILLER_*"]
-reason = "fill cells are taken out where a spare cell goes and put back around it under new names"
+except = ["spare_g*_dff*"]
+reason = "spare registers are added in every spare group, held in reset with the clock pin tied low, outputs open and on no scan chain"
 
 # scan is stitched by the flow after placement
 [[inserted]]

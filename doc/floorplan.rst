@@ -410,3 +410,43 @@ remains. The new nets are named apart from the new cells
 timer reads the internal SPEF nodes of a net that shares a cell's
 name as that cell's pins and leaves the net's loads unannotated. The plan
 is written to ``5_7_hold_plan.tcl`` in the results folder.
+
+Spare cells
+-----------
+
+The specification's Spare cells section gives the group, the distance
+rule and the clocking. ``make spares`` adds the groups to the hold
+stage's layout as a stage of its own, and ``make final`` starts from its
+result. The stage reruns only when the hold stage's database, its
+scripts or the flow settings change in content.
+
+``flow/spare_plan.py`` reads the hold stage's database and plans every
+cell. It bins the logic cells' centres on a 10 um grid and chooses group
+centres by greedy cover with a radius 20 um under the 200 um rule
+(``SPARE_DISTANCE`` in ``flow/config.mk``), among bins with free fill
+area for a group within 25 um. Each group's cells, widest first, then
+go into the run of fill cells nearest its centre that fits them. It
+then measures every logic cell's distance to the nearest cell of each
+kind and adds groups where a kind lies beyond 200 um. On the hold stage
+of route-10 this took three rounds and gave 66 groups. Each spare
+register is given the nearest register clock leaf with a free load. The
+plan is written to ``5_10_spare_plan.tcl`` in the results folder.
+
+``flow/spares.tcl`` takes out the 1,833 fill cells under the planned
+cells, places the 981 spare and tie cells, and fills the rest of each
+emptied run with 605 new fill cells (``FILLER_spare_`` and a number).
+It joins the spare inputs to their tie cells and the spare registers to
+their leaves, and marks the new cells and tie nets do not touch, so that
+no later repair removes a cell whose output drives nothing. The new
+nets and the changed leaves are routed with the clock tree's inner
+wires held, as in the ECO and hold stages. All fill cells are set aside
+while the router runs and put back under their own names and places,
+and the stage stops if any cell of the hold stage has moved, changed or
+gone. ``flow/spare_mend.tcl`` then loads the result in a session with
+nothing held, lets the router mend any fault left against the held
+wires' patches, and lists every net whose wires it changed.
+
+The router also reroutes signal nets near a new pin where the tie nets
+need their tracks, so more nets are rerouted than were added. Sign-off
+compares the final layout with the hold stage's database (``[frozen]``)
+and reports that count with the cells added, moved and resized.

@@ -551,6 +551,10 @@ high. The RTL declares the scan ports and ties `scan_out` low; the flow
 connects the chains and gates each `scan_out` with `scan_en`, so the
 scan outputs are 0 in functional use.
 
+The spare registers (see Spare cells) are on no chain. Their scan enable
+and scan input are tied low and their output is open, and the scan check
+lists them apart from the chains.
+
 Floorplan
 ---------
 
@@ -558,6 +562,81 @@ See the floorplan document (Gila-HDR floorplan), which derives the
 outline from the synthesized scan netlist at 52% standard-cell
 utilization (standard-cell area over the core area left after macros and
 their halos).
+
+Spare cells
+-----------
+
+The released layout carries groups of spare cells, so that a late fix
+of function or timing can be made in the metal and via layers alone.
+They are added after the hold stage into space that fill cells held, and
+no cell of the hold stage's layout moves, changes or loses a connection.
+The RTL, constraints, outline and clock tree are not changed for them.
+
+A group holds the cells below, all of kinds that the design already
+uses. The scan flop is the one on the chains, so a new register matches
+its neighbours in reset, clocking and timing views.
+
+==================  =====  =========  ===============================================
+cell                count  width um   use
+==================  =====  =========  ===============================================
+sg13g2_sdfrbpq_1    2      16.80      a new register with reset
+sg13g2_nand2_1      1      1.92       any function, with the inverters
+sg13g2_nor2_1       1      1.92       any function, with the inverters
+sg13g2_a21oi_1      1      2.40       a gated term or an enable
+sg13g2_o21ai_1      1      2.40       a gated term or an enable
+sg13g2_mux2_1       1      4.80       a select, or a load-or-hold register input
+sg13g2_xor2_1       1      3.84       a compare, a parity bit or a controlled inversion
+sg13g2_inv_1        2      1.44       polarity
+sg13g2_buf_8        1      6.24       a long net or a large fanout
+sg13g2_tiehi        1      1.92       holds 8 inputs high
+sg13g2_tielo        3      1.92       holds the other 18 inputs low
+==================  =====  =========  ===============================================
+
+A group is 15 cells, 67.68 um of row and 255.8 um2. No clock gate is
+needed in a group. Each tie cell drives at most 8 inputs, the library's
+fanout limit, so the group's 26 held inputs need four. The spare
+registers are held in reset (`RESET_B` low) with `D`, `SCD` and `SCE`
+low. Every spare output is left open.
+
+The spread follows one rule: every logic cell lies within a Manhattan
+distance of 200 um, centre to centre, of a spare cell of each kind. The
+distance is set by the cell budget. Spare and tie cells must stay under
+2% of the placed cells, 1,184 of route-10's 59,229, which allows 78
+groups. The rows are not the limit: after the hold stage they hold
+0.455 mm2 of fill, about 1,780 groups' worth. Covering the hold stage's
+layout took more than 136 groups at 150 um (not reached in ten rounds),
+80 groups (1,200 cells, 2.03%) at 175 um and 66 groups at 200 um.
+
+Groups stand where the logic is, so their count follows the data flow:
+
+=========  ======  ===============================================================
+region     groups  logic served
+=========  ======  ===============================================================
+channel    39      stream inputs, long writer, delay-line write, read capture and
+                   row muxes, the normalizers and the window's column sums
+column 4   24      normalizers' east end, window sums, noise model, weight, blend,
+                   output stage, and the parameter sets and APB registers in their
+                   band
+strip      3       the APB, reset and test port buffers
+=========  ======  ===============================================================
+
+The strip holds only port buffers and no register clock runs there, so
+its groups carry no register and no tie cell for one (12 cells). The
+distance rule for the spare register covers every other logic cell. The
+66 groups hold 981 cells, 1.66% of route-10's placed cells.
+
+A spare register needs a clock that the fix cannot add in metal without
+breaking the fanout limit of 8 or the skew limit. Each spare register is
+therefore joined at insertion to the nearest register clock leaf that
+has a free load, so it is clocked, balanced and timed like its
+neighbours from the start. A register whose clock pin is tied is
+reported as unclocked by the timing sign-off, and that fails it. The 126
+spare registers sit on 113 leaves, the farthest 90.5 um from another
+pin of its leaf. A later fix can move a spare register to another leaf
+with a free load in metal, and the spare check counts those loads near
+every group. Most pipeline registers are clocked behind a gate enabled
+by advance, so a register that must see every edge needs an ungated
+leaf.
 
 RTL freeze
 ----------

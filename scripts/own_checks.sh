@@ -74,6 +74,10 @@ spares_one_deleted() {
 }
 check spares_one_deleted spares_one_deleted
 
+# Split sign-off's power into the clock tree's cells and the rest
+check clock_power env ODB="$RESULTS/6_final.odb" SIGNOFF_OUT="$SIGNOFF_OUT" \
+    openroad -python -no_splash -exit scripts/clock_power.py
+
 # Record the sustained run from sign-off's bench and gate-level logs
 check sustained_run scripts/sustained_run.py "$SIGNOFF_OUT" "$OUT/sustained_run.csv"
 

@@ -428,18 +428,16 @@ area for a group within 25 um. Each group's cells, widest first, then
 go into the run of fill cells nearest its centre that fits them. It
 then measures every logic cell's distance to the nearest cell of each
 kind and adds groups where a kind lies beyond 200 um. On the hold stage
-of route-10 this took three rounds and gave 66 groups. Each spare
-register is given the nearest register clock leaf with a free load. The
-plan is written to ``5_10_spare_plan.tcl`` in the results folder.
+of route-10 this took three rounds and gave 66 groups. The plan is
+written to ``5_10_spare_plan.tcl`` in the results folder.
 
-``flow/spares.tcl`` takes out the 1,833 fill cells under the planned
-cells, places the 981 spare and tie cells, and fills the rest of each
-emptied run with 605 new fill cells (``FILLER_spare_`` and a number).
-It joins the spare inputs to their tie cells and the spare registers to
-their leaves, and marks the new cells and tie nets do not touch, so that
-no later repair removes a cell whose output drives nothing. The new
-nets and the changed leaves are routed with the clock tree's inner
-wires held, as in the ECO and hold stages. All fill cells are set aside
+``flow/spares.tcl`` takes out the 1,866 fill cells under the planned
+cells, places the 990 spare and tie cells, and fills the rest of each
+emptied run with 621 new fill cells (``FILLER_spare_`` and a number).
+It joins the spare inputs to their tie cells and marks the new cells
+and tie nets do not touch, so that no later repair removes a cell whose
+output drives nothing. The 264 tie nets are routed with the clock
+tree's inner wires held, as in the ECO and hold stages. All fill cells are set aside
 while the router runs and put back under their own names and places,
 and the stage stops if any cell of the hold stage has moved, changed or
 gone. ``flow/spare_mend.tcl`` then loads the result in a session with

@@ -589,14 +589,14 @@ sg13g2_xor2_1       1      3.84       a compare, a parity bit or a controlled in
 sg13g2_inv_1        2      1.44       polarity
 sg13g2_buf_8        1      6.24       a long net or a large fanout
 sg13g2_tiehi        1      1.92       holds 8 inputs high
-sg13g2_tielo        3      1.92       holds the other 18 inputs low
+sg13g2_tielo        3      1.92       holds the other 20 inputs low
 ==================  =====  =========  ===============================================
 
 A group is 15 cells, 67.68 um of row and 255.8 um2. No clock gate is
 needed in a group. Each tie cell drives at most 8 inputs, the library's
-fanout limit, so the group's 26 held inputs need four. The spare
-registers are held in reset (`RESET_B` low) with `D`, `SCD` and `SCE`
-low. Every spare output is left open.
+fanout limit, so the group's 28 inputs need four. The spare registers
+are held in reset (`RESET_B` low) with `D`, `SCD`, `SCE` and `CLK` low.
+Every spare output is left open.
 
 The spread follows one rule: every logic cell lies within a Manhattan
 distance of 200 um, centre to centre, of a spare cell of each kind. The
@@ -620,23 +620,25 @@ column 4   24      normalizers' east end, window sums, noise model, weight, blen
 strip      3       the APB, reset and test port buffers
 =========  ======  ===============================================================
 
-The strip holds only port buffers and no register clock runs there, so
-its groups carry no register and no tie cell for one (12 cells). The
-distance rule for the spare register covers every other logic cell. The
-66 groups hold 981 cells, 1.66% of route-10's placed cells.
+The 66 groups hold 990 cells, 1.67% of route-10's placed cells.
 
-A spare register needs a clock that the fix cannot add in metal without
-breaking the fanout limit of 8 or the skew limit. Each spare register is
-therefore joined at insertion to the nearest register clock leaf that
-has a free load, so it is clocked, balanced and timed like its
-neighbours from the start. A register whose clock pin is tied is
-reported as unclocked by the timing sign-off, and that fails it. The 126
-spare registers sit on 113 leaves, the farthest 90.5 um from another
-pin of its leaf. A later fix can move a spare register to another leaf
-with a free load in metal, and the spare check counts those loads near
-every group. Most pipeline registers are clocked behind a gate enabled
-by advance, so a register that must see every edge needs an ungated
-leaf.
+A spare register gets its clock from an existing register clock leaf
+that has a free load near its group, joined in metal by the fix. A leaf
+drives at most 8 loads, so a free load keeps the fanout limit, and the
+new register then sits at the leaf's level of the tree, where its
+arrival is the leaf's plus its own short wire and the skew limit holds.
+A spare sg13g2_buf_8 as a new leaf was not chosen, because its input
+would take a load on an upper net of the tree and the extra level would
+make the register arrive later than its neighbours. Until a fix
+uses them, the spare registers' clock pins are tied low, so the tree's
+nets carry no new load and its figures stay those of the hold stage.
+The spare check counts the free leaf loads within 200 um of every group
+on the final layout. Most pipeline registers are clocked behind a gate
+enabled by advance, so the count gives gated and ungated leaves apart:
+a register that must see every edge needs an ungated leaf. The strip
+holds only port buffers and no register clock runs there, so its three
+groups are 414 to 544 um from the nearest leaf with a free load, and
+their registers serve only a fix that brings its clock that far.
 
 RTL freeze
 ----------

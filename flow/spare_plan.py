@@ -34,20 +34,16 @@ MIX = [
 ]
 
 # Tie loads, at most 8 on each tie cell for the library's fanout limit.
-# The spare registers are held in reset. Their clock pins join the
-# nearest register clock leaf with a free load, because a register whose
-# clock pin is tied is reported unclocked by the timer's setup check.
+# The spare registers are held in reset and see no clock edge.
 TIES = {
     "tiehi0": ("L_HI", [("nand2", "A"), ("nand2", "B"), ("aoi21", "A1"), ("aoi21", "A2"), ("aoi21", "B1"),
                         ("xor2", "A"), ("xor2", "B"), ("inv0", "A")]),
-    "tielo0": ("L_LO", [("dff0", "D"), ("dff0", "SCD"), ("dff0", "SCE"), ("dff0", "RESET_B"),
-                        ("dff1", "D"), ("dff1", "SCD"), ("dff1", "SCE"), ("dff1", "RESET_B")]),
-    "tielo1": ("L_LO", [("nor2", "A"), ("nor2", "B"), ("oai21", "A1"), ("oai21", "A2"), ("oai21", "B1"),
-                        ("inv1", "A")]),
+    "tielo0": ("L_LO", [("dff0", "D"), ("dff0", "SCD"), ("dff0", "SCE"), ("dff0", "CLK"),
+                        ("dff1", "D"), ("dff1", "SCD"), ("dff1", "SCE"), ("dff1", "CLK")]),
+    "tielo1": ("L_LO", [("dff0", "RESET_B"), ("dff1", "RESET_B"), ("nor2", "A"), ("nor2", "B"),
+                        ("oai21", "A1"), ("oai21", "A2"), ("oai21", "B1"), ("inv1", "A")]),
     "tielo2": ("L_LO", [("mux2", "A0"), ("mux2", "A1"), ("mux2", "S"), ("buf8", "A")]),
 }
-REGISTER_CELLS = ("dff0", "dff1", "tielo0")
-FANOUT_LIMIT = 8
 FILLERS = os.environ["FILL_CELLS"].split()
 
 
@@ -183,8 +179,6 @@ def index_runs():
 def place_group(name, cx, cy):
     cells = []
     for suffix, master_name in MIX:
-        if suffix in REGISTER_CELLS and region(cx, cy) == "strip":
-            continue
         master = db.findMaster(master_name)
         width = master.getWidth()
         best = None
@@ -233,9 +227,6 @@ def region(cx, cy):
 
 
 # Choose the groups and check their coverage, adding groups where needed
-# The strip holds only port buffers, and no register clock runs there,
-# so its groups carry no register.
-in_strip = numpy.array([region(x, y) == "strip" for x, y in logic_xy])
 index_runs()
 uncovered = occupied.copy()
 groups = []
@@ -254,8 +245,6 @@ for round_number in range(10):
         nearest = numpy.full(len(logic_xy), numpy.inf)
         for spot in spots:
             nearest = numpy.minimum(nearest, numpy.abs(logic_xy - spot).sum(1))
-        if kind == "sg13g2_sdfrbpq_1":
-            nearest[in_strip] = 0.0
         worst = max(worst, nearest.max())
         far = nearest > DISTANCE
         uncovered[bins[far, 0], bins[far, 1]] = True
@@ -265,31 +254,6 @@ for round_number in range(10):
         break
 else:
     sys.exit("Spare plan: coverage not reached in 10 rounds")
-
-# Join each spare register to the nearest clock leaf with a free load
-leaves = []
-for net in block.getNets():
-    if net.getSigType() != "CLOCK":
-        continue
-    loads = [term for term in net.getITerms() if term.isInputSignal()]
-    drivers = [term for term in net.getITerms() if term.isOutputSignal()]
-    if len(drivers) != 1 or not any(t.getInst().getMaster().getName().startswith("sg13g2_sdf") for t in loads):
-        continue
-    pins = numpy.array([((t.getInst().getBBox().xMin() + t.getInst().getBBox().xMax()) / 2 / dbu,
-                         (t.getInst().getBBox().yMin() + t.getInst().getBBox().yMax()) / 2 / dbu)
-                        for t in loads + drivers])
-    leaves.append([net.getName(), FANOUT_LIMIT - len(loads), pins])
-clocks = []
-for name, master, x, y, _, width in placed:
-    if master != "sg13g2_sdfrbpq_1":
-        continue
-    spot = ((x + width / 2) / dbu, (y + row_height / 2) / dbu)
-    best = min((numpy.abs(pins - spot).sum(1).min(), net) for net, free, pins in leaves if free > 0)
-    leaf = next(entry for entry in leaves if entry[0] == best[1])
-    leaf[1] -= 1
-    clocks.append((name, best[1], best[0]))
-say(f"{len(clocks)} spare registers joined to {len({c[1] for c in clocks})} clock leaves, "
-    f"longest reach {max(c[2] for c in clocks):.1f} um")
 
 # Put fill cells back around the spares
 spare_spans = {}
@@ -324,15 +288,10 @@ with open(plan, "w") as out:
     for name, master, x, y, orient, _ in placed:
         out.write(f"  {{{name} {master} {x} {y} {orient}}}\n")
     out.write("}\nset spare_ties {\n")
-    for name, cx, cy, _ in groups:
+    for name, *_ in groups:
         for tie, (pin, loads) in TIES.items():
-            if tie in REGISTER_CELLS and region(cx, cy) == "strip":
-                continue
             load_text = " ".join(f"{name}_{cell}/{load_pin}" for cell, load_pin in loads)
             out.write(f"  {{{name}_{tie} {pin} {name}_{tie}_net {{{load_text}}}}}\n")
-    out.write("}\nset spare_clocks {\n")
-    for name, net, _ in clocks:
-        out.write(f"  {{{name} {{{net}}}}}\n")
     out.write("}\nset spare_removed_fillers {\n")
     for filler in sorted(removed):
         out.write(f"  {filler}\n")

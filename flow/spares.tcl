@@ -56,16 +56,6 @@ foreach entry $spare_ties {
     [[$block findInst $inst_name] findITerm $load_pin] connect $net
   }
 }
-
-# Clock the spare registers from their leaves
-foreach entry $spare_clocks {
-  lassign $entry flop net_name
-  set net [$block findNet $net_name]
-  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
-    error "Spares: $net_name is no clock net"
-  }
-  [[$block findInst $flop] findITerm CLK] connect $net
-}
 global_connect
 
 # Mark them do-not-touch
@@ -77,8 +67,8 @@ foreach entry $spare_ties {
   [$block findNet [lindex $entry 2]] setDoNotTouch 1
 }
 puts "Spares: [llength $spare_groups] groups, [llength $spare_cells] spare and tie cells,\
-  [llength $spare_ties] tie nets, [llength $spare_clocks] registers on clock leaves,\
-  [llength $spare_removed_fillers] fill cells taken out, [llength $spare_fillers] put back"
+  [llength $spare_ties] tie nets, [llength $spare_removed_fillers] fill cells taken out,\
+  [llength $spare_fillers] put back"
 
 # Route the tie nets
 set_aside_fillers

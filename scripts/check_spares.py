@@ -23,7 +23,6 @@ GROUP_MIX = {
     "sg13g2_tielo": 1,
 }
 TIE_CELLS = {"sg13g2_tiehi", "sg13g2_tielo"}
-REGISTERS = {"sg13g2_sdfrbpq_1"}
 SPARE_NAME = re.compile(r"^(spare_g\d+)_\w+$")
 JUDGED_FAIL = 3
 
@@ -120,9 +119,7 @@ kinds = collections.Counter()
 for name, cells in sorted(groups.items()):
     mix = collections.Counter(inst.getMaster().getName() for inst in cells)
     kinds.update(mix)
-    x, y = numpy.array([centre(inst) for inst in cells]).mean(0)
-    short = [f"{master} {mix[master]} of {count}" for master, count in GROUP_MIX.items()
-             if mix[master] < count and not (master in REGISTERS and region(x, y) == "strip")]
+    short = [f"{master} {mix[master]} of {count}" for master, count in GROUP_MIX.items() if mix[master] < count]
     if short:
         failures.append(f"{name} lacks {', '.join(short)}")
 spare_count = sum(kinds.values())
@@ -133,8 +130,7 @@ say(f"{len(groups)} groups, {spare_count} spare and tie cells, {100 * spare_coun
 for master, count in sorted(kinds.items()):
     say(f"  {master:20s} {count}")
 
-# Check that every spare input is tied or clocked and every output is free
-clock_reach = []
+# Check that every spare input is tied and every output is free
 for name, cells in sorted(groups.items()):
     for inst in cells:
         master = inst.getMaster().getName()
@@ -154,25 +150,10 @@ for name, cells in sorted(groups.items()):
         for term in input_terms(inst):
             net = term.getNet()
             driver = None if net is None else driver_of(net)
-            if master in REGISTERS and term.getMTerm().getName() == "CLK":
-                registers = [] if net is None else [t for t in net.getITerms() if t.isInputSignal()]
-                if driver is None or net.getSigType() != "CLOCK" or driver.getMaster().getName() in TIE_CELLS:
-                    failures.append(f"{inst.getName()}/CLK is not on a clock leaf")
-                elif len(registers) > FANOUT_LIMIT:
-                    failures.append(f"{inst.getName()}/CLK is on {net.getName()} with {len(registers)} loads")
-                else:
-                    clock_reach.append(min(abs(a - b) + abs(c - d) for (a, c), (b, d) in
-                                           [(centre(inst), centre(t.getInst())) for t in net.getITerms()
-                                            if t.getInst() != inst]))
-            elif driver is None or driver.getMaster().getName() not in TIE_CELLS:
+            if driver is None or driver.getMaster().getName() not in TIE_CELLS:
                 failures.append(f"{inst.getName()}/{term.getMTerm().getName()} is not held by a tie cell")
 
-say(f"{len(clock_reach)} spare registers on clock leaves, farthest {max(clock_reach, default=0):.1f} um "
-    f"from another pin of the leaf")
-
 # Measure the distance from every logic cell to each kind
-# The strip holds only port buffers, so its cells need no spare register.
-in_strip = numpy.array([region(x, y) == "strip" for x, y in logic_xy])
 say("largest distance from a logic cell to its nearest spare, by kind:")
 spare_xy = {}
 for cells in groups.values():
@@ -183,8 +164,6 @@ for master in sorted(GROUP_MIX):
     nearest = numpy.full(len(logic_xy), numpy.inf)
     for spot in spare_xy.get(master, []):
         nearest = numpy.minimum(nearest, numpy.abs(logic_xy - spot).sum(1))
-    if master in REGISTERS:
-        nearest[in_strip] = 0.0
     index = int(nearest.argmax())
     worst_kind[master] = nearest[index]
     beyond = int((nearest > distance_limit).sum())

@@ -9,7 +9,7 @@ A review of the first full pass added R-5 to R-11, and the changes made
 for them were reviewed again by a reader of only the requirements, the
 specification and the change (RV-1 and RV-2). A review of release 1.0
 added R-12 to R-14, and the fourth design of the clock tree was read the
-same way (RV-3 to RV-8).
+same way (RV-3 to RV-8). A review of release 1.2 added R-15 to R-17.
 Each row gives the failing case, its severity, the fix in the
 specification, and the test or run that covers it. A row whose cover is
 marked *open* has no passing run yet; the README lists it.
@@ -325,6 +325,24 @@ marked *open* has no passing run yet; the README lists it.
        release's commit by hash, names no tag and states that the
        repository carries none, which replaces the tags of R-14's fix.
      - README
+   * - R-17
+     - The stall enable's worst path (``advance_west`` to
+       ``sexp_tready``) takes 5.270 ns from clock pin to port on
+       route-10 against 4.970 ns on route-7, so its slack fell from
+       +1.757 to +1.464 ns, within its limit.
+     - low
+     - Traced to routing. Placement was the same database, and the
+       doubled Metal4 and Metal5 clock spacing and the hold stage did
+       not move it. Detailed routing put other nets beside the unchanged
+       stall nets (0.176 ns of coupling), and the ECO's incremental
+       global routing rerouted the repeater 2 to repeater 3 net, whose
+       pins never change, into a 796 um staircase with 50 vias
+       (0.122 ns). The released layout keeps it. For a later base, the
+       stall enable's long repeater nets get the doubled spacing and are
+       set aside and held through the ECO and hold routings like the
+       inner clock nets.
+     - runs/stall_enable_trace.rst, ``scripts/trace_stall_path.tcl``;
+       the fix is *open* for a later base
 
 Raised and kept
 ---------------

@@ -69,6 +69,7 @@ route-4), ``signoff_4.rst`` (route-5, signoff-4), ``bench_2.rst``,
 (route-7, signoff-6, signoff-6r), ``clock_4.rst`` (cts-23, cts-24,
 route-8a), ``route_8.rst`` (route-8), ``route_9.rst`` (route-9,
 signoff-7), ``hold_1.rst`` (hold-1), ``eco_4.rst`` (eco-4, signoff-8),
-``route_10.rst`` (route-10, signoff-9, signoff-9r), ``own_checks.rst``
+``route_10.rst`` (route-10, signoff-9, signoff-9r),
+``stall_enable_trace.rst`` (the stall enable against route-7), ``own_checks.rst``
 and ``db_checks.rst`` (the project's own checks and their failing
 inputs).

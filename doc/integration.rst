@@ -281,6 +281,29 @@ shift period (10 ns). Each ``scan_out`` is gated by ``scan_en``, so it
 reads 0 in functional use, where ``test_mode`` and ``scan_en`` must be
 held low.
 
+The 132 spare registers are on no chain (Spare cells below).
+
+Spare cells
+-----------
+
+The block carries 66 groups of spare cells for a fix in the metal and
+via layers alone (Gila-HDR specification, Spare cells). They appear in
+both netlist views as ordinary instances named after their group and
+kind, for example ``spare_g07_nand2`` and ``spare_g07_dff0``, with the
+group's tie cells ``spare_g07_tiehi0`` and ``spare_g07_tielo0`` to
+``spare_g07_tielo2`` and the tie nets ``spare_g07_tielo0_net`` and so
+on. Every spare output is open and every spare input is held by a tie
+cell, so the spares switch nothing. The spare registers are held in
+reset with their clock pins tied low, so they carry no arc in the
+timing models. The fill cells around them are named ``FILLER_spare_``
+and a number. The ports, pins, outline, clock tree and every other cell
+are those of the hold stage's layout, which sign-off compares with the
+final one.
+
+A fix made with them changes the netlists, the SPEF, the timing models
+and the metal and via layers of the GDS, and leaves its base layers as
+they are.
+
 SRAM test and margin pins
 -------------------------
 

@@ -632,6 +632,9 @@ would take a load on an upper net of the tree and the extra level would
 make the register arrive later than its neighbours. Until a fix
 uses them, the spare registers' clock pins are tied low, so the tree's
 nets carry no new load and its figures stay those of the hold stage.
+OpenSTA's own setup check lists those 132 clock pins as unclocked, and
+sign-off's check that everything is constrained leaves out pins held at
+a constant, so they pass it.
 The spare check counts the free leaf loads within 200 um of every group
 on the final layout. Most pipeline registers are clocked behind a gate
 enabled by advance, so the count gives gated and ungated leaves apart:

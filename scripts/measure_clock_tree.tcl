@@ -56,6 +56,7 @@ puts "Clock tree: [dict size $sinks] sink pins"
 # Late arrivals are used for every sink, so that the skew compares like
 # with like and the derate of the constraints is included once.
 set unclocked {}
+set held {}
 set arrivals {}
 dict for {name pin} $sinks {
   set vertex [lindex [$pin vertices] 0]
@@ -82,7 +83,11 @@ dict for {name pin} $sinks {
     $paths finish
   }
   if {[dict size $found] == 0} {
-    lappend unclocked $name
+    if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+      lappend held $name
+    } else {
+      lappend unclocked $name
+    }
   }
   set cell [[[$pin instance] cell] name]
   set kind [expr {$cell in $macro_masters ? "macro" : "register"}]
@@ -147,6 +152,9 @@ foreach clock [dict keys $arrivals] {
   if {$clock ni $clock_names} {
     puts "Clock tree: clock $clock also reaches [llength [dict get $arrivals $clock]] sinks and is not checked"
   }
+}
+if {[llength $held]} {
+  puts "Clock tree: [llength $held] sinks held at a constant (spare registers) are left out: [lrange $held 0 4]"
 }
 if {[llength $unclocked]} {
   puts "FAIL  [llength $unclocked] sinks see no rising clock edge: [lrange $unclocked 0 4]"

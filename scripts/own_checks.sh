@@ -62,10 +62,10 @@ SPARE_DISTANCE=$(sed -n 's/^export SPARE_DISTANCE = //p' flow/config.mk)
 check spares env ODB="$RESULTS/6_final.odb" SPARE_DISTANCE="$SPARE_DISTANCE" OUT="$OUT/spares.tsv" \
     openroad -python -no_splash -exit scripts/check_spares.py
 spares_one_deleted() {
-    env ODB="$RESULTS/6_final.odb" SPARE_DISTANCE="$SPARE_DISTANCE" DELETE_GROUP=largest \
+    env -u OUT ODB="$RESULTS/6_final.odb" SPARE_DISTANCE="$SPARE_DISTANCE" DELETE_GROUP=largest \
         OUT_ODB="$OUT/spares_one_deleted.odb" openroad -python -no_splash -exit scripts/check_spares.py || return 1
     local status=0
-    env ODB="$OUT/spares_one_deleted.odb" SPARE_DISTANCE="$SPARE_DISTANCE" \
+    env ODB="$OUT/spares_one_deleted.odb" SPARE_DISTANCE="$SPARE_DISTANCE" OUT="$OUT/spares_one_deleted.tsv" \
         openroad -python -no_splash -exit scripts/check_spares.py > "$OUT/spares_one_deleted.out" 2>&1 || status=$?
     cat "$OUT/spares_one_deleted.out"
     rm -f "$OUT/spares_one_deleted.odb"

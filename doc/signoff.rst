@@ -21,14 +21,17 @@ Own checks
 ==============================  ==================================================  ===========================
 check                           what it holds                                       script
 ==============================  ==================================================  ===========================
-scan shift                      every scan flop on one chain; a pattern shifted      ``scan_shift_sim.py``
-                                through every chain returns after the chain's
-                                length
+scan shift                      every scan flop on one chain, but spare registers   ``scan_shift_sim.py``
+                                (output unread, scan input tied), which are
+                                counted apart; a pattern shifted through every
+                                chain returns after the chain's length
 reset four-state                no control output is X or Z after both resets in    ``reset_xprop_sim.py``
                                 Icarus, flops starting at X
 clock tree                      insertion delay at most 2.7 ns and skew at most     ``measure_clock_tree.tcl``
                                 0.6 ns at the slow corner, over every register
-                                and SRAM clock pin, with sign-off's extraction
+                                and SRAM clock pin, with sign-off's extraction;
+                                clock pins held at a constant (the spare
+                                registers) are named and left out
 clock path                      the stages of the latest sink's clock path, with    ``clock_path_breakdown.tcl``
                                 wire and cell delay (a report)
 SRAM read loads                 every connected ``A_DOUT`` pin drives at most        ``report_sram_loads.tcl``
@@ -43,6 +46,17 @@ stall and broadcast nets        slow-corner slack at least 0 and worst transitio
                                 at most 0.6 ns of every copy of the stall enable
                                 and of the frame-parameter nets, with sign-off's
                                 extraction, and no timing exception on them
+spare cells                     every group holds the specification's mix; every    ``check_spares.py``
+                                spare input is held by a tie cell of at most 8
+                                loads and every output is open; every logic cell
+                                lies within 200 um of a spare of each kind; each
+                                group outside the strip has free register clock
+                                leaf loads within 200 um (counted and listed)
+spare cells, one group deleted  the same check fails on the final layout with the   ``check_spares.py``
+                                group nearest to most logic cells deleted
+clock power                     sign-off's power by instance split into the clock   ``clock_power.py``
+                                tree's cells, the spare and tie cells and the rest
+                                (a report; fails if a tree cell has no row)
 sustained run                   the four-frame run on the RTL and on the final      ``sustained_run.py``
                                 netlist, read from sign-off's bench and gate-level
                                 logs: bit-exact, no pixel lost or repeated, each

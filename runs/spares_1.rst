@@ -130,3 +130,7 @@ Each new check was run once on a bad input:
   deleted: ``FAIL: 11 failures``, exit 3.
 - ``scripts/clock_power.py`` with route-10's power table less its rows
   named ``*_leaf_3``: ``101 clock tree cells have no row``, exit 1.
+- ``scripts/rerouted_nets.py`` with the hold database as both layouts:
+  ``no net differs, so the two layouts are the same``, exit 1.
+- ``scripts/compare_release.py`` with a sign-off folder that holds no
+  report: ``Compare: FAIL: no <folder>/report.json``, exit 1.

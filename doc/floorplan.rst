@@ -414,8 +414,14 @@ is written to ``5_7_hold_plan.tcl`` in the results folder.
 Spare cells
 -----------
 
+.. image:: spares.png
+   :width: 100%
+
 The specification's Spare cells section gives the group, the distance
-rule and the clocking. ``make spares`` adds the groups to the hold
+rule and the clocking. The picture (``scripts/spare_picture.py`` on the
+cell dump of ``scripts/unit_cells.tcl``) shows the spare cells of
+route-11 in red, drawn 8 um larger than they are, and each group's
+200 um reach around its centre. ``make spares`` adds the groups to the hold
 stage's layout as a stage of its own, and ``make final`` starts from its
 result. The stage reruns only when the hold stage's database, its
 scripts or the flow settings change in content.

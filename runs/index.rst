@@ -53,6 +53,10 @@ signoff-8   8bb16b4     eco-4 + mend  +0.285 ns    0.000 ns     +0.114 ns   0   
 route-10    eecb971     GDS, ECO      +0.285 ns    0.000 ns     +0.114 ns   0         0 router   0.922 mm2, 59,229 cells
 signoff-9   eecb971     sign-off      +0.285 ns    0.000 ns     +0.114 ns   0         0          SIGNOFF PASS (29)
 signoff-9r  eecb971     release       +0.285 ns    0.000 ns     +0.114 ns   0         0          SIGNOFF PASS (30)
+spares-1    9cabe71     spares, GDS   +0.284 ns    0.000 ns     +0.114 ns   0         0          PASS (30), 990 spare cells
+spares-2    98c38a9     spares, GDS   n/a          n/a          n/a         0         0 router   dropped: clocked spares
+route-11    08ef852     GDS, spares   +0.284 ns    0.000 ns     +0.114 ns   0         0 router   0.939 mm2, 60,219 cells
+signoff-10  08ef852     sign-off      +0.284 ns    0.000 ns     +0.114 ns   0         0          SIGNOFF PASS (30)
 ==========  ==========  ============  ===========  ===========  ==========  ========  =========  ==========================
 
 Records: ``synth_noise_segments.rst`` (syn-nseg), ``place_1.rst``
@@ -70,6 +74,8 @@ route-4), ``signoff_4.rst`` (route-5, signoff-4), ``bench_2.rst``,
 route-8a), ``route_8.rst`` (route-8), ``route_9.rst`` (route-9,
 signoff-7), ``hold_1.rst`` (hold-1), ``eco_4.rst`` (eco-4, signoff-8),
 ``route_10.rst`` (route-10, signoff-9, signoff-9r),
-``stall_enable_trace.rst`` (the stall enable against route-7), ``own_checks.rst``
+``stall_enable_trace.rst`` (the stall enable against route-7),
+``spares_1.rst`` (spares-1, spares-2), ``route_11.rst`` (route-11,
+signoff-10, signoff-10r), ``own_checks.rst``
 and ``db_checks.rst`` (the project's own checks and their failing
 inputs).

@@ -5,7 +5,8 @@ Both runs start from a copy of route-10's build, so every stage up to
 the hold stage is route-10's own, and add the spare stage
 (``make spares``) and the final stage after it. spares-1 ran the flow of
 95c4826, whose spare stage equals that of the release, and then
-``make signoff``. spares-2 tried clocked spare registers (98c38a9) and
+``make signoff`` with the sign-off configuration of 9cabe71 and the own
+checks of 590d0d5. spares-2 tried clocked spare registers (98c38a9) and
 was dropped before sign-off.
 
 Planning

@@ -7,9 +7,9 @@ east and south edges and its supply stripes on TopMetal1. It runs on
 ``clk`` at 85 MHz and on ``pclk`` at 50 MHz and holds eight SRAM macros
 of the kit.
 
-Every figure names the run it comes from. ``route-10`` is the release
+Every figure names the run it comes from. ``route-11`` is the release
 database, one uninterrupted ``make signoff`` from a clean checkout of
-commit eecb971, judged by sign-off as ``signoff-9`` (SIGNOFF PASS, see
+commit 08ef852, judged by sign-off as ``signoff-10`` (SIGNOFF PASS, see
 Open items). Its views were written and checked by ``make views`` in that
 run, and every table below was printed from that run's build folder by
 ``scripts/integration_figures.py``, except the IR drop table, which also
@@ -26,7 +26,7 @@ edge the block has only its pins, the wires to its port buffers and the
 ends of its supply stripes.
 
 The pin table is generated from the final database by
-``scripts/pin_table.tcl``. On ``route-10`` it printed the table below. A
+``scripts/pin_table.tcl``. On ``route-11`` it printed the table below. A
 place is the middle of the pin along its edge, y for the west and east
 edges and x for the south edge.
 
@@ -70,7 +70,7 @@ Every signal pin is one rectangle at the die edge, 0.20 x 0.72 um on
 Metal2 and 0.72 x 0.20 um on Metal3. Bit 0 of a bus lies at the low end
 of its stretch, and the north edge has no pin. ``apb_paddr[1:0]`` and
 ``apb_pwdata[31:16]`` are not read by the block (Gila-HDR interface, APB
-registers), and on ``route-10`` these 18 inputs are wired to nothing
+registers), and on ``route-11`` these 18 inputs are wired to nothing
 inside it. ``apb_penable`` is read, and the block decodes the setup and
 access phases as the AMBA APB protocol defines them.
 
@@ -88,7 +88,7 @@ width on Metal4 and Metal5 to the southwest corner of the channel between
 the two SRAM rows, because no rows are left beside the bank for a
 repeater. There the first of two sg13g2_buf_16 trunk buffers stands, and
 the trunk carries the clock east along the channel to a tap on the
-channel's centre line (x = 1,668.7 um on ``route-10``). The whole tree is
+channel's centre line (x = 1,668.7 um on ``route-11``). The whole tree is
 placed by the flow's own script, and every register is nine stages below
 the port (Gila-HDR floorplan, Clock tree). ``pclk`` enters on Metal2 at
 the south edge. Its tree is placed by the same script from a feed in
@@ -111,14 +111,14 @@ the pin to the first buffer of the tree.
 =====  ======  =====  =============  =========  ===========  =========  ====================  =============  =======
 clock  corner  sinks  earliest (ns)  mean (ns)  latest (ns)  skew (ns)  model tree path (ns)  pin load (pF)  run
 =====  ======  =====  =============  =========  ===========  =========  ====================  =============  =======
-clk    slow    5229   1.752          1.958      2.159        0.407      1.477 to 1.864        0.073          route-10
-clk    fast    5229   0.799          0.898      0.991        0.192      0.699 to 0.882        0.063          route-10
-pclk   slow    523    1.274          1.478      1.597        0.322      0.877 to 1.185        0.213          route-10
-pclk   fast    523    0.537          0.627      0.672        0.135      0.419 to 0.548        0.173          route-10
+clk    slow    5229   1.752          1.958      2.159        0.407      1.477 to 1.865        0.073          route-11
+clk    fast    5229   0.799          0.899      0.991        0.192      0.699 to 0.882        0.063          route-11
+pclk   slow    523    1.275          1.478      1.597        0.322      0.877 to 1.185        0.213          route-11
+pclk   fast    523    0.537          0.628      0.672        0.135      0.419 to 0.548        0.173          route-11
 =====  ======  =====  =============  =========  ===========  =========  ====================  =============  =======
 
 The specification limits the insertion delay to 2.7 ns and the skew to
-0.6 ns at the slow corner. On ``route-10`` the insertion delay and the
+0.6 ns at the slow corner. On ``route-11`` the insertion delay and the
 skew of both clocks are within the limits. The earliest ``clk`` sink is
 the clock pin of the SRAM of delay-line bank 3, whose clock is meant to
 arrive ahead of the registers, and the latest a register of the noise
@@ -135,14 +135,14 @@ clock edge reaches the block's registers at their mean insertion delay.
 The constraints name one register close to that mean as the reference
 pin of every port delay. The mean is taken over the registers, midway
 between early and late arrival, so it is lower than the mean of the
-clock table. On ``route-10`` it is as follows, read with the sign-off's
+clock table. On ``route-11`` it is as follows, read with the sign-off's
 ``mean_clock_arrival`` from the views' SPEF of each corner.
 
 =====  =========  =========  =======
 clock  slow (ns)  fast (ns)  run
 =====  =========  =========  =======
-clk    1.865      0.856      route-10
-pclk   1.407      0.598      route-10
+clk    1.865      0.856      route-11
+pclk   1.407      0.598      route-11
 =====  =========  =========  =======
 
 If your launching and capturing registers see the clock at the block's
@@ -168,8 +168,8 @@ Every input is driven by an sg13g2_buf_4 in the constraints. The clock
 uncertainty is 0.35 ns for setup and 0.05 ns for hold, and cell and net
 delays are derated by 5% early and late. The two clocks are
 asynchronous. The model pin loads are those of the slow model of
-``route-10``. They are 0 for the 18 APB inputs that the block does not
-read. The ten bits of ``apb_prdata`` that always read 0 are driven by
+``route-11``, equal to route-10's. They are 0 for the 18 APB inputs that
+the block does not read. The ten bits of ``apb_prdata`` that always read 0 are driven by
 tie cells, carry no timing arc in the model and show 83.4 to 193.5 fF.
 Every other APB output is at most 34.8 fF.
 
@@ -215,7 +215,7 @@ VDD     TopMetal1  45       3.20        64.28 to 3239.48  75.60       11.12 to 1
 
 VDD and VSS stripes alternate every 37.8 um. Two of the VDD stripes are
 short, both at x = 2453.14 um in the channel beside the history banks.
-The stripes are those of ``route-10``. TopMetal2 is left to you. Run your
+The stripes are those of ``route-11``. TopMetal2 is left to you. Run your
 TopMetal2 straps from east to
 west across the block and drop TopVia2 at every crossing with a stripe of
 the same net, so that each stripe is fed along its whole length.
@@ -229,10 +229,11 @@ of the budget (0.9 of 36 mV), so the drop from your pads to the block's
 stripes must stay under 2.925% (35.1 mV) on each rail. In ``signoff-4``
 (route-5) the block took 3.8% of the budget (1.38 of 36 mV), and in
 ``signoff-5`` (route-6) and ``signoff-6`` (route-7) 3.9% (1.40 of
-36 mV), and in ``signoff-7`` (route-9) 2.1% (0.75 of 36 mV). In
-``signoff-9`` (route-10), with a workload power of 43.8 mW, it takes 2.0%
-(0.71 of 36 mV), which leaves 2.941% (35.3 mV) for the drop from your
-pads to the block's stripes.
+36 mV), and in ``signoff-7`` (route-9) 2.1% (0.75 of 36 mV), and in
+``signoff-9`` (route-10) 2.0% (0.71 of 36 mV). In ``signoff-10``
+(route-11), with a workload power of 43.8 mW, it takes 2.0% (0.72 of
+36 mV), which leaves 2.940% (35.3 mV) for the drop from your pads to
+the block's stripes.
 
 =========  =============  =============  ==================  ===============================
 run        VDD drop (mV)  VSS drop (mV)  worst (% of 1.2 V)  share of the 3% budget
@@ -243,12 +244,14 @@ route-6    0.998          1.397          0.116               3.9%
 route-7    0.997          1.397          0.116               3.9%
 route-9    0.748          0.584          0.062               2.1%
 route-10   0.714          0.578          0.059               2.0%
+route-11   0.716          0.568          0.060               2.0%
 =========  =============  =============  ==================  ===============================
 
 Keep-outs
 ---------
 
-The abstract of ``route-10`` obstructs Metal1 to TopMetal1 from the west,
+The abstract of ``route-11``, byte for byte that of ``route-10``,
+obstructs Metal1 to TopMetal1 from the west,
 south and east edges up to y = 1588.23 um, where the block's shapes end.
 TopMetal2 is free over the whole block, and a strip of 10.71 um along the
 north edge holds no shape of the block on any layer. Signal routing
@@ -269,10 +272,10 @@ clocks. The lengths are those printed by the stitching step of the flow.
 =======  =====  ========  =======
 chain    clock  flops     run
 =======  =====  ========  =======
-0        pclk   523       route-10
-1        clk    745       route-10
-2 to 7   clk    746 each  route-10
-all      both   5,744     route-10
+0        pclk   523       route-11
+1        clk    745       route-11
+2 to 7   clk    746 each  route-11
+all      both   5,744     route-11
 =======  =====  ========  =======
 
 The tester shifts both clocks at 20 MHz with ``test_mode`` and
@@ -343,48 +346,50 @@ via resistances of the kit's technology LEF, and it scales the
 capacitance by 1.12 for maximum and by 0.88 for minimum RC.
 
 ======================  ======  ===================================  ================================  =====================================
-file                    corner  made by                              checked by                        result on route-10
+file                    corner  made by                              checked by                        result on route-11
 ======================  ======  ===================================  ================================  =====================================
 ``gila_hdr.gds``        any     the flow's GDS, SRAM layouts merged  ``check_views.tcl`` with KLayout  1 top cell, 6 and 2 SRAM cells
                                                                      DRC and LVS of sign-off           with 11,173 and 10,646 shapes,
                                                                                                        DRC: no marker, LVS: pass
-                                                                                                       (signoff-9)
+                                                                                                       (signoff-10)
 ``gila_hdr.lef``        any     ``write_abstract_lef``               ``check_views.tcl``               size, origin, 205 pins and
                                 ``-bloat_occupied_layers``                                             292 pin shapes agree
 ``gila_hdr.v``          any     ``write_verilog``, fill left out     byte comparison, by hand          equal to sign-off's netlist
-                                                                                                       (route-10)
-``gila_hdr_pg.v``       any     as above, ``-include_pwr_gnd``       byte comparison, by hand          equal to sign-off's (route-10)
+                                                                                                       (route-11)
+``gila_hdr_pg.v``       any     as above, ``-include_pwr_gnd``       byte comparison, by hand          equal to sign-off's (route-11)
 ``gila_hdr_func.sdc``   any     ``write_sdc`` after the mode's       reference registers, by hand      those of sign-off's slow corner
-                                SDC, tree built, slow SPEF                                             (route-10); see below
+                                SDC, tree built, slow SPEF                                             (route-11); see below
 ``gila_hdr_shift.sdc``  any     as above                             reference registers, by hand      as above
 ``gila_hdr_slow.spef``  slow    OpenRCX, capacitance times 1.12      read back; byte comparison with   every loaded driver annotated;
-                                                                     sign-off's, by hand               equal but for ``*DATE`` (route-10)
+                                                                     sign-off's, by hand               equal but for ``*DATE`` (route-11)
 ``gila_hdr_fast.spef``  fast    OpenRCX, capacitance times 0.88      as above                          as above
 ``gila_hdr_slow.lib``   slow    ``write_timing_model``, slow SPEF,   ``compare_models.tcl``            see Model accuracy
                                 derate added to the check arcs
 ``gila_hdr_fast.lib``   fast    as above, fast SPEF                  ``compare_models.tcl``            see Model accuracy
 ======================  ======  ===================================  ================================  =====================================
 
-On ``route-10`` the views were compared by hand with the files that
+On ``route-11`` the views were compared by hand with the files that
 sign-off wrote from the same database: ``gila_hdr.v`` and
 ``gila_hdr_pg.v`` equal its ``final.v`` and ``final.pg.v`` byte for byte,
 and each corner's SPEF equals its ``parasitics/<corner>.spef`` in every
 line but the ``*DATE`` line. The written SDC of each mode names the same
 reference registers as sign-off's effective SDC at the slow corner
-(``u_short_history/odd_q[1]`` for ``clk``, ``u_apb_regs/shadow_noise_s[1]``
-for ``pclk``). Sign-off chooses the register nearest the mean again at
-each corner and took others at the typical and fast corners. At the
-fast corner, with the fast SPEF, the written SDC's registers see the
-clock 4 ps (``clk``, 0.903 against 0.899 ns) and 2 ps (``pclk``, 0.630
-against 0.628 ns) later than sign-off's, so the port budgets read from
-the written SDC at the fast corner are that much later. This comparison
-is not part of ``make views`` and was not repeated by any script.
+(``u_stream_short/beat_data[9]`` for ``clk``, where route-10 had
+``u_short_history/odd_q[1]``, because the mean arrival moved by 0.4 ps,
+and ``u_apb_regs/shadow_noise_s[1]`` for ``pclk``). Sign-off chooses the
+register nearest the mean again at each corner and took others at the
+typical and fast corners. On ``route-10`` the written SDC's registers
+saw the clock at the fast corner, with the fast SPEF, 4 ps (``clk``) and
+2 ps (``pclk``) later than sign-off's, so the port budgets read from the
+written SDC at the fast corner are about that much later. That offset
+was not measured again on ``route-11``. This comparison is not part of
+``make views`` and was not repeated by any script.
 
 The models are written from the functional constraints without their
 ``set_driving_cell`` and ``set_load`` lines. A driver on the clock pin
 would be counted into every arc, and on ``route-2`` it made every ``clk``
 arc 0.209 ns late at the slow corner. That trial was not repeated on
-``route-10``. The loads would be counted twice,
+``route-11``. The loads would be counted twice,
 because this release of ``write_timing_model`` keeps them in the pin
 capacitances and clock-to-output arcs and then adds its own load table.
 You add your own drivers and loads. The supply pins are written as
@@ -403,16 +408,16 @@ one pin taken out of the LEF it reported::
    View check: FAIL (4 of 15 items)
 
 =================  ==================  ===============================
-step               seconds, route-10   last line
+step               seconds, route-11   last line
 =================  ==================  ===============================
-slow corner views  39                  ``Views: PASS``
-fast corner views  36                  ``Views: PASS``
+slow corner views  38                  ``Views: PASS``
+fast corner views  35                  ``Views: PASS``
 functional SDC     14                  ``Views: PASS``
-shift SDC          13                  ``Views: PASS``
+shift SDC          14                  ``Views: PASS``
 view check         3                   ``View check: PASS (15 items)``
-model check, slow  17                  ``Model check: PASS``
-model check, fast  16                  ``Model check: PASS``
-every step         138                 ``Model check: PASS``
+model check, slow  16                  ``Model check: PASS``
+model check, fast  17                  ``Model check: PASS``
+every step         139                 ``Model check: PASS``
 =================  ==================  ===============================
 
 Every step ran with 4 threads. The times are taken from the times at
@@ -427,8 +432,8 @@ force was byte for byte the model written with it removed.
 ``scripts/write_views.tcl`` therefore times every input a second time
 without the derate and raises each setup and hold arc by the change in
 that input's latest or earliest allowed arrival. In the slow session of
-``route-10`` the derate takes the worst setup slack from 0.923 to
-0.285 ns. The first table below gives the amounts, as the views logs
+``route-11`` the derate takes the worst setup slack from 0.922 to
+0.284 ns. The first table below gives the amounts, as the views logs
 print them (``Views: setup arcs raised by``). The clock-to-output arcs
 are left as the tool writes them, without derate. Apply your own cell
 delay derate to them, as the model check does. Keep any ``-cell_check``
@@ -437,8 +442,8 @@ derate off the model, because its check arcs already hold the block's.
 ======  ================  ================  =======
 corner  setup arcs (ns)   hold arcs (ns)    run
 ======  ================  ================  =======
-slow    +0.030 to +0.418  +0.073 to +0.191  route-10
-fast    +0.011 to +0.157  +0.033 to +0.075  route-10
+slow    +0.030 to +0.418  +0.073 to +0.191  route-11
+fast    +0.011 to +0.157  +0.033 to +0.075  route-11
 ======  ================  ================  =======
 
 ``scripts/compare_models.tcl`` times the block at one corner with its own
@@ -474,10 +479,10 @@ ports                             check                     slow (ns)         fa
 ``apb_*`` outputs                 latest clock-to-output    -0.070 to -0.069  +0.001 to +0.003
 ``apb_*`` outputs                 earliest clock-to-output  -0.063 to -0.062  +0.001 to +0.003
 ``lexp_tready``, ``sexp_tready``  latest clock-to-output    -0.078            -0.018
-``lexp_tready``, ``sexp_tready``  earliest clock-to-output  +3.929 to +4.048  +1.515 to +1.694
+``lexp_tready``, ``sexp_tready``  earliest clock-to-output  +3.929 to +4.049  +1.515 to +1.694
 ================================  ========================  ================  ================
 
-Both tables come from the views that ``make views`` wrote in ``route-10``
+Both tables come from the views that ``make views`` wrote in ``route-11``
 with the derate step already in force, and no view was written again
 afterwards. On ``route-7``, whose models were written without the step,
 the model was up to 0.40 ns more lenient than the block in setup and
@@ -506,7 +511,7 @@ The remaining differences have three causes.
   ``-library_name`` and ``-cell_name``), so the model's earliest arrival
   follows the latest path. ``lexp_tready`` and ``sexp_tready`` also have
   a short path and change 3.9 to 4.0 ns earlier than the model says at
-  the slow corner (route-10).
+  the slow corner (route-11).
 - The resets are bounded without the clock latency, while the model's
   arcs for them have the insertion delay taken out. The same bound read
   through the model allows about the insertion delay more.
@@ -517,7 +522,7 @@ and 0.02 ns of setup and of hold margin at the fast corner. Keep 0.09 ns
 on every clock-to-output, because the model cannot carry the edge of
 your clock driver. The model cannot give the short path of
 ``lexp_tready`` and ``sexp_tready`` either, so take the hold of their
-receivers from the block's earliest arrival on ``route-10``, 2.436 and
+receivers from the block's earliest arrival on ``route-11``, 2.436 and
 2.333 ns at the slow corner and 1.056 and 1.024 ns at the fast corner.
 Keep the reset bounds of the block's own constraints. Otherwise time the
 boundary flat with ``gila_hdr.v`` and the corner's SPEF.
@@ -525,9 +530,10 @@ boundary flat with ``gila_hdr.v`` and the corner's SPEF.
 Open items
 ----------
 
-The block is signed off. The sign-off command judged ``route-10`` as
-``signoff-9`` with SIGNOFF PASS (29 checks passed, the locked limits
-compared), and the project's ten own checks passed on the same layout.
+The block is signed off. The sign-off command judged ``route-11`` as
+``signoff-10`` with SIGNOFF PASS (30 checks passed, the locked limits
+compared, the layout compared with the hold stage's), and the project's
+13 own checks passed on the same layout.
 Setup, hold in both modes at every corner, slew, capacitance, fanout,
 crossings, IR drop, DRC and LVS are met, and the clock insertion delay
 and skew are within the specification's limits (Clocks). Release 1.1
@@ -535,8 +541,8 @@ and skew are within the specification's limits (Clocks). Release 1.1
 ``clk``; the run record of route-9 gives the cause, the ECO stage's
 reroute of three upper clock nets, which the flow no longer allows.
 
-The model check of ``route-10`` times the block with its own constraints
-and the views' SPEF. At the slow corner the worst slacks are 0.285 ns for
+The model check of ``route-11`` times the block with its own constraints
+and the views' SPEF. At the slow corner the worst slacks are 0.284 ns for
 setup and 0.367 ns for hold, and at the fast corner 4.574 ns for setup
 and 0.114 ns for hold.
 
@@ -558,4 +564,4 @@ The following is not covered by the views or their checks.
   LVS of sign-off, which run without a neighbour at the edges.
 - The equality of the netlists, SPEF and reference registers with those
   of the sign-off is not part of ``make views``. It was compared by hand
-  on ``route-2`` and on ``route-10`` (Views).
+  on ``route-2``, ``route-10`` and ``route-11`` (Views).

@@ -360,8 +360,9 @@ eco-4). The hold stage therefore ends with one more session
 mend every fault with no net held, reports the inner clock nets whose
 wire encoding changed, and stops on any fault left. On eco-4 it mended
 all 34 and the clock figures did not move (runs/eco_4.rst). The release
-run route-10 built the same routed, ECO and hold databases byte for byte and reads 2.159 ns
-latest and 0.407 ns of skew with sign-off's extraction (runs/route_10.rst).
+runs route-10 and route-11 built the same routed, ECO and hold databases
+byte for byte and read 2.159 ns latest and 0.407 ns of skew with
+sign-off's extraction (runs/route_10.rst, runs/route_11.rst).
 
 Both steps start incremental global routing from the guides that the
 database keeps for every net, written to a file, because the routing

@@ -89,7 +89,7 @@ Recorded results
 Both results are measured by ``make signoff`` on the final layout: the
 sustained run from the sign-off's own bench and gate-level logs, the
 stall and broadcast figures with the sign-off's slow-corner extraction.
-The figures below are those of route-10 and signoff-9 (commit eecb971).
+The figures below are those of route-11 and signoff-10 (commit 08ef852).
 
 The sustained run is the bench case ``stalls`` with seed 1. It sends four
 320 x 48 frames, holds ``hdr_tready`` low on a random 30% of the cycles
@@ -107,7 +107,7 @@ processed with its own parameters from its first pixel.
 
 No timing exception covers the stall enable or the broadcast nets, and
 ``scripts/report_broadcast.tcl`` fails if the constraints hold one on
-either group. In route-10 it passes: the worst transition on the stall
+either group. In route-11 it passes: the worst transition on the stall
 enable is 0.416 ns, at the input of ``fanout10031``, and on the frame
 parameters 0.528 ns, both under the 0.6 ns aim. (In route-9 one
 stall-enable repeater drove 374.8 fF after the ECO's reroute and its load
@@ -117,8 +117,8 @@ ECO result's extraction.)
 ================  =====  =====  ==========  ===============  ==========================================
 nets              nets   loads  slack (ns)  transition (ns)  worst endpoint
 ================  =====  =====  ==========  ===============  ==========================================
-stall enable      87     260    +1.464      0.416            ``sexp_tready`` on the west edge, (0, 795) um
-frame parameters  1,421  5,048  +1.296      0.528            normalizer register, (1185, 790) um
+stall enable      87     260    +1.463      0.416            ``sexp_tready`` on the west edge, (0, 795) um
+frame parameters  1,421  5,048  +1.281      0.528            normalizer register, (1185, 790) um
 ================  =====  =====  ==========  ===============  ==========================================
 
 The stall enable starts at the east edge, and its worst path now ends at
@@ -128,19 +128,21 @@ west edge. It crosses the core on the four sg13g2_buf_16 repeaters of
 
    Startpoint: u_out_stage/advance_west$_DFF_PN1_
    Endpoint: sexp_tready (output port clocked by clk)
-        1    0.020    0.128    0.403    2.341 v u_out_stage/advance_west$_DFF_PN1_/Q (sg13g2_sdfrbpq_1)
+        1    0.020    0.128    0.403    2.342 v u_out_stage/advance_west$_DFF_PN1_/Q (sg13g2_sdfrbpq_1)
         1    0.166    0.074    0.183    2.524 v u_out_stage/u_out_stage_advance_west__DFF_PN1__repeater_05570/X (sg13g2_buf_16)
         1    0.182    0.076    0.234    2.758 v u_out_stage/u_out_stage_advance_west__DFF_PN1__repeater_15571/X (sg13g2_buf_16)
-        1    0.201    0.054    0.241    2.999 v u_out_stage/u_out_stage_advance_west__DFF_PN1__repeater_25572/X (sg13g2_buf_16)
-        2    0.167    0.075    0.366    3.365 v u_out_stage/u_out_stage_advance_west__DFF_PN1__repeater_35573/X (sg13g2_buf_16)
+        1    0.202    0.054    0.241    2.999 v u_out_stage/u_out_stage_advance_west__DFF_PN1__repeater_25572/X (sg13g2_buf_16)
+        2    0.167    0.075    0.367    3.366 v u_out_stage/u_out_stage_advance_west__DFF_PN1__repeater_35573/X (sg13g2_buf_16)
         ...
-        1    0.012    0.074    0.173    7.208 v output5563/X (sg13g2_buf_1)
-                   0.074    0.001    7.208 v sexp_tready (out)
-                           -4.700    8.672   output external delay
-                                     1.464   slack (MET)
+        1    0.012    0.074    0.173    7.209 v output5563/X (sg13g2_buf_1)
+                   0.074    0.001    7.210 v sexp_tready (out)
+                           -4.700    8.673   output external delay
+                                     1.463   slack (MET)
 
 The worst frame-parameter path runs from ``frame_ratio[1]`` through the
 normalizer's fanout buffers and arithmetic into a normalizer register,
-with +1.296 ns. The route-7 figures were +1.751 ns and 0.395 ns for the
+with +1.281 ns, 15 ps less than in route-10 (+1.296 ns) because tie
+nets of the spare cells were routed beside its fanout nets
+(runs/spares_1.rst). The route-7 figures were +1.751 ns and 0.395 ns for the
 stall enable and +1.148 ns and 0.571 ns for the frame parameters; the
 route-9 figures +1.621 ns and 0.634 ns, and +1.552 ns and 0.520 ns.

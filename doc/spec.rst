@@ -505,9 +505,9 @@ the west tap's net, and the final layout reads 2.661 ns and 0.631 ns
 with sign-off's extraction (route-9), over the 2.55 ns design target and
 the 0.6 ns skew limit. The tree itself kept its budget, so the ECO and
 hold stages now leave its inner wires as detailed routing made them. In
-the release run route-10 the final layout reads 2.159 ns latest, 1.958 ns
-mean and 0.407 ns of skew with sign-off's extraction, within the 2.55 ns
-design target and the limits of 2.7 ns and 0.6 ns.
+the release runs route-10 and route-11 the final layout reads 2.159 ns
+latest, 1.958 ns mean and 0.407 ns of skew with sign-off's extraction,
+within the 2.55 ns design target and the limits of 2.7 ns and 0.6 ns.
 
 The tree holds no padding cell, so no delay on the latest path is
 padding. The port wire stays unbuffered, because no rows are left beside

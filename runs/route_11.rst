@@ -85,7 +85,11 @@ strip      3       none                     0                   0            por
 =========  ======  =======================  ==================  ===========  ===================================
 
 The 1.64% counts the spares among the final placed cells; against
-route-10's 59,229 they are 1.67%.
+route-10's 59,229 they are 1.67%. ``runs/route_11_spares.tsv`` is the
+check's table of every group (region, nearest unit, centre and the free
+loads of gated and ungated ``clk`` and ``pclk`` leaves within 200 um),
+copied from the run's checks folder. A fix picks its spare register's
+leaf from it.
 
 Against route-10
 ----------------

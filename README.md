@@ -11,63 +11,75 @@ separate 50 MHz clock.
 
 ![Routed block](doc/layout.png)
 
-The picture shows the routed block of run `route-10` (drawn from its GDS by
+The picture shows the routed block of run `route-11` (drawn from its GDS by
 `scripts/layout_picture.py`): the six delay-line banks in two rows, the
 channel of logic and wiring between them, the history banks at the north
 and south of column 4 with the parameter sets and arithmetic between
 them, the APB strip along the south edge, and the TopMetal1 supply
 stripes over everything. doc/units.png shows the same placement with
-the cells coloured by unit, and doc/clock_tree.png the clock tree.
+the cells coloured by unit, doc/clock_tree.png the clock tree and
+doc/spares.png the spare groups with their 200 um reach.
 
 ## Status
 
-The design is **signed off**. Release 1.2 (route-10, signoff-9) is one
-uninterrupted `make signoff` from a fresh clone of commit eecb971, with
+The design is **signed off**. Release 1.3 (route-11, signoff-10) is one
+uninterrupted `make signoff` from a fresh clone of commit 08ef852, with
 an empty build folder, beside the folder that holds the lock
-(runs/route_10.rst). Its verdict is `SIGNOFF PASS gila_hdr: 29 passed`,
-with the lock compared (2 of 2) and `signoff/pending` empty, and all ten
-of the project's own checks pass, the clock insertion delay and skew
-among them. The release bars (`signoff run --release`, signoff-9r) on
-the same build also give `SIGNOFF PASS gila_hdr: 30 passed`. The table
-below gives route-10's figures.
+(runs/route_11.rst). Its verdict is `SIGNOFF PASS gila_hdr: 30 passed`,
+with the lock compared (2 of 2), the `frozen` group judged against the
+hold stage's layout of the same run, and `signoff/pending` empty. All 13
+of the project's own checks pass, the spare check among them. The
+release bars (`signoff run --release`, signoff-10r) on the same build
+give RELBARS.
+
+Release 1.3 is release 1.2's layout with 66 groups of spare cells for
+metal-only changes, added after the hold stage into space that fill
+cells held (Gila-HDR specification, Spare cells). No cell of the hold
+stage's layout moved, changed size or lost a connection; sign-off counts
+990 cells added, none moved, removed or resized, and 622 nets rerouted
+(the 264 tie nets and 358 neighbours that the router moved by -14.3 to
++13.0 um). Every setup and hold slack in both modes at every corner is
+within 10 ps of route-10's, and every clock tree figure within 5 ps.
 
 Releases 1.0 and 1.1 were not signed off. Release 1.0 missed the clock
 insertion delay (3.011 ns against 2.7 ns); release 1.1 replaced the
 clock tree with one placed by the flow's own script and met it
 (2.661 ns), but its ECO stage rerouted three upper clock nets, which
 cost hold at the fast corner, one capacitance pin and the skew limit
-(0.631 ns). The flow of release 1.2 keeps the clock tree's inner wires
-as detailed routing made them through the ECO and hold stages, repairs
-hold and overloaded nets after the ECO on its own extraction, and lets
-the router mend the last faults at the held wires (runs/eco_4.rst).
+(0.631 ns). Release 1.2 keeps the clock tree's inner wires as detailed
+routing made them through the ECO and hold stages, repairs hold and
+overloaded nets after the ECO on its own extraction, and lets the router
+mend the last faults at the held wires (runs/eco_4.rst).
 
-Figures below come from route-10 and signoff-9 at commit eecb971, and
-runs/signoff.csv holds the figures that signoff-9 recorded.
+Figures below come from route-11 and signoff-10 at commit 08ef852, and
+runs/signoff.csv holds the figures that signoff-10 recorded.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 85 MHz (11.764 ns), slow corner, 5% OCV, 0.35 ns uncertainty | WNS +0.285 ns (bank 5 read into its register); +0.482 ns in signoff-7 | `signoff-9` |
-| hold | met at the fast corner | WNS +0.114 ns at the fast corner, +0.211 ns at the typical, in both modes | `signoff-9` |
-| APB clock | 50 MHz | met | `signoff-9` |
-| port budgets | 4.7 ns west, 5.3 ns east, 10 ns south | met (part of the slack check) | `signoff-9` |
-| insertion delay | at most 2.7 ns, slow corner | 2.159 ns latest register or SRAM clock pin, mean 1.958 ns (own script, sign-off's extraction); 2.661 ns in route-9, 3.011 ns in route-7 | own check, `route-10` |
-| skew | at most 0.6 ns | 0.407 ns over every register and SRAM clock pin; 0.631 ns in route-9 | own check, `route-10` |
-| slew, capacitance, fanout | Liberty and SDC limits | met; worst SRAM read pin 0.0537 pF against the 0.0576 pF margin (check's figure) | `signoff-9`, own check |
-| crossings | every crossing declared and synchronized | 6 of 6 pass | `signoff-9` |
-| static IR drop | at most 3% | 0.060% (0.71 mV) | `signoff-9` |
-| DRC, LVS | no marker, no mismatch | DRC: pass (3 of 3), LVS: pass | `signoff-9` |
-| size | about 31,000 cells | 41,119 logic cells, 59,229 placed cells, 0.922 mm2 of cells | `signoff-9` |
-| outline | about 2:1, 52% starting utilization, frozen | die 3288.96 x 1598.94 um (5,258,849.7 um2, the locked goal), core 3268.80 x 1576.26 um, 51.8% at placement by the specification's measure | `signoff-9`, floorplan check |
-| throughput | at least 87.4% of cycles | 99.91% over whole 1920-wide rows | bench `workload`, `signoff-9` |
-| sustained run | four 320x48 frames, 30% stalls, new parameters each frame, bit-exact | pass on the RTL and the final netlist: seed 1, 47,579 cycles, each frame on its own parameters from its first pixel | own check `sustained_run`, `route-10` |
-| stall enable | routed slow-corner slack and worst transition, no exception | four copies: slack +1.464 ns, worst transition 0.416 ns, 87 nets, 260 loads | own check `broadcast`, `route-10` |
-| broadcast nets | routed slow-corner slack and worst transition, no exception | slack +1.296 ns, worst transition 0.528 ns, 1,421 nets, 5,048 loads | own check `broadcast`, `route-10` |
-| coverage | 90% of lines and branches | 99.8% of lines, 99.4% of branches | `signoff-9` |
-| mutants | 85% of 30, 70% of 20 in control | 96.7%, 100% | `signoff-9` |
-| power | (recorded) | 43.75 mW on the workload, typical corner (55.8 mW in signoff-6) | `signoff-9` |
+| core clock, setup | 85 MHz (11.764 ns), slow corner, 5% OCV, 0.35 ns uncertainty | WNS +0.284 ns (bank 5 read into its register); +0.285 ns in route-10 | `signoff-10` |
+| hold | met at the fast corner | WNS +0.114 ns at the fast corner, +0.210 ns at the typical, in both modes | `signoff-10` |
+| APB clock | 50 MHz | met | `signoff-10` |
+| port budgets | 4.7 ns west, 5.3 ns east, 10 ns south | met (part of the slack check) | `signoff-10` |
+| insertion delay | at most 2.7 ns, slow corner | 2.159 ns latest register or SRAM clock pin, mean 1.958 ns (own script, sign-off's extraction), as in route-10 | own check, `route-11` |
+| skew | at most 0.6 ns | 0.407 ns over every register and SRAM clock pin, as in route-10 | own check, `route-11` |
+| slew, capacitance, fanout | Liberty and SDC limits | met; worst SRAM read pin 0.0537 pF against the 0.0576 pF margin (check's figure) | `signoff-10`, own check |
+| crossings | every crossing declared and synchronized | 6 of 6 pass | `signoff-10` |
+| static IR drop | at most 3% | 0.060% (0.72 mV) | `signoff-10` |
+| DRC, LVS | no marker, no mismatch | DRC: pass (3 of 3), LVS: pass | `signoff-10` |
+| size | about 31,000 cells | 41,119 logic cells, 60,219 placed cells with 990 spare and tie cells, 0.939 mm2 of cells | `signoff-10` |
+| spare cells | under 2% of placed cells, every logic cell near a spare of each kind | 66 groups, 990 cells (1.67% of route-10's 59,229), every kind within 199.5 um of every logic cell against the 200 um rule | own check `spares`, `route-11` |
+| frozen layout | the hold stage's ports, pins, outline, placement, clock tree and logic kept | 8 of 8; 990 cells added, 0 moved, removed or resized, 622 nets rerouted | `signoff-10` |
+| outline | about 2:1, 52% starting utilization, frozen | die 3288.96 x 1598.94 um (5,258,849.7 um2, the locked goal), core 3268.80 x 1576.26 um, 51.8% at placement by the specification's measure | `signoff-10`, floorplan check |
+| throughput | at least 87.4% of cycles | 99.91% over whole 1920-wide rows | bench `workload`, `signoff-10` |
+| sustained run | four 320x48 frames, 30% stalls, new parameters each frame, bit-exact | pass on the RTL and the final netlist: seed 1, 47,579 cycles, each frame on its own parameters from its first pixel | own check `sustained_run`, `route-11` |
+| stall enable | routed slow-corner slack and worst transition, no exception | four copies: slack +1.463 ns, worst transition 0.416 ns, 87 nets, 260 loads | own check `broadcast`, `route-11` |
+| broadcast nets | routed slow-corner slack and worst transition, no exception | slack +1.281 ns (+1.296 ns in route-10, traced to coupling with new tie nets), worst transition 0.528 ns, 1,421 nets, 5,048 loads | own check `broadcast`, `route-11` |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.4% of branches | `signoff-10` |
+| mutants | 85% of 30, 70% of 20 in control | 96.7%, 100% | `signoff-10` |
+| power | (recorded) | 43.77 mW on the workload, typical corner, 12.64 mW of it in the clock tree's cells (sign-off's split) | `signoff-10` |
 
 What is closed: every target of the table; the specification, interface
-and review table, with the review findings up to R-14 and RV-8 fixed or
+and review table, with the review findings up to R-17 and RV-8 fixed or
 answered; the reference model and the testbench, whose eleven runs pass
 the bench, coverage, mutant and gate-level checks on both netlists; the
 floorplan, pins, power grid with the SRAM straps, scan swap and
@@ -75,12 +87,14 @@ stitching; the clock tree's structure and budget (2.159 ns, skew
 0.407 ns in the final layout); routing with no overflow, no router
 violation and no antenna violation; setup and hold in both modes at
 every corner; the SRAM read pins within a tenth of their table end
-(R-12); GDS, DRC and LVS; static IR drop; equivalence; the hand-off views
-with their own checks and models derated as the block (R-13); the
-sustained run.
+(R-12); GDS, DRC and LVS; static IR drop; equivalence with the spares
+in; the hand-off views with their own checks and models derated as the
+block (R-13); the sustained run; the spare cells, their spread and the
+sign-off comparison with the hold stage's layout.
 
 What is open: no target. Review finding RV-2 (the bank enables cross the
-core twice in a cycle) is timed and met, not restructured. The
+core twice in a cycle) is timed and met, not restructured. The fix that
+R-17 gives for the stall enable's routing waits for a later base. The
 weaknesses below stay as listed.
 
 ## Releases
@@ -92,6 +106,7 @@ A release is named by its commit, and the repository carries no tags.
 | 1.0 | 20e9fac | route-7, signoff-6 (make signoff at ead8c81) | not signed off: clock insertion delay 3.011 ns |
 | 1.1 | e4ccc56 | route-9, signoff-7 (make signoff at b4773c9) | not signed off: hold, one capacitance pin, clock skew 0.631 ns; insertion delay met at 2.661 ns |
 | 1.2 | 856e76f | route-10, signoff-9 (make signoff at eecb971) | signed off: SIGNOFF PASS, 29 checks, lock compared, own checks 10 of 10 |
+| 1.3 | 08ef852 | route-11, signoff-10 (make signoff at 08ef852) | signed off: SIGNOFF PASS, 30 checks with frozen, lock compared, own checks 13 of 13 |
 
 Release 1.0 is commit 20e9fac, which records route-7. Its
 flow, constraints, RTL and sign-off configuration are those of
@@ -108,8 +123,12 @@ session (dc75ca0 to 8bb16b4, runs/eco_4.rst). Release 1.2 is commit
 856e76f, which records route-10 and signoff-9. The flow,
 constraints, RTL, sign-off configuration and empty `signoff/pending`
 there are those of eecb971, at which route-10 ran, and only records,
-documents and pictures differ. The commits after 856e76f change only
-records and documents.
+documents and pictures differ. Release 1.3 adds the spare stage after
+the hold stage (`make spares`, flow/spare_plan.py and flow/spares.tcl),
+the `[frozen]` comparison in the sign-off configuration and the own
+spare checks; its flow up to the end of the hold stage is release 1.2's.
+Release 1.3 is commit 08ef852, at which route-11 ran. The commits after it
+change only records and documents.
 
 Each release contains the RTL, testbench and reference model, the
 constraints by mode, the flow with its hooks and ECO stage, the sign-off
@@ -138,7 +157,7 @@ project's sign-off and judges everything built here.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, the assertion simulation, then the flow to global placement with the floorplan, constraint and early sign-off checks |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `hold`, `final` | flow stages, each rerun only when the content of its inputs changes; `eco` is the ECO on the routed database (read data lines, then a repair planned from their extraction), and `hold` repairs the hold misses and overloaded nets that the ECO result's extraction shows, then lets the router mend any fault left at the clock wires that both stages hold |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `hold`, `spares`, `final` | flow stages, each rerun only when the content of its inputs changes; `eco` is the ECO on the routed database (read data lines, then a repair planned from their extraction), `hold` repairs the hold misses and overloaded nets that the ECO result's extraction shows, then lets the router mend any fault left at the clock wires that both stages hold, and `spares` adds the spare groups where fill cells stood and routes their tie nets |
 | `make views` | hand-off views in build/flow/views, each checked (see doc/integration.rst) |
 | `make signoff` | everything from a clean checkout to GDS and the views, then `signoff run --record` in full and the project's own checks (`scripts/own_checks.sh`) |
 | `make check` | floorplan, scan and grid check on the placed database |
@@ -148,8 +167,12 @@ project's sign-off and judges everything built here.
 
 A whole `make signoff` takes 122 to 246 minutes on 15 cores, depending on
 the load of the shared machine, and the sign-off command's own share is
-42 to 72 minutes. In route-10 it took 122 minutes, 34 of them in the ECO
-stage, 10 in the hold stage and 42 in the sign-off command. Build output
+about 35 to 72 minutes. In route-10 it took 122 minutes, 34 of them in the ECO
+stage, 10 in the hold stage and 42 in the sign-off command; a rebuild
+of release 1.2 for review on a loaded machine took 246 minutes, 72 of
+them in the sign-off command. In route-11 it took 128 minutes, 36 of
+them in the ECO stage, 10 in the spare stage and 39 in the sign-off
+command with the own checks. Build output
 goes to build/, which is never committed. The sign-off document lists
 the project's own checks and says where the two recorded results come
 from; the integration notes describe the hand-off views.
@@ -211,6 +234,21 @@ from; the integration notes describe the hand-off views.
 - An inner clock net that receives an antenna diode counts as a net to
   registers and is no longer held through the ECO and hold stages. None
   did in route-9, eco-4 or route-10.
+- The spare stage's detailed routing moves neighbours of the new tie
+  nets: 358 existing nets (322 signal nets and 36 register clock leaves,
+  no inner clock net) were rerouted in route-11, by -14.3 to +13.0 um
+  each. Only a hold of every net's wires would keep them, and the copies
+  that hold the clock wires already miss the router's patches.
+- The tie nets couple to their neighbours as grounded wire, which cost
+  the frame parameters' worst path 15 ps (runs/spares_1.rst).
+- The three strip groups are 414 to 544 um from the nearest register
+  clock leaf with a free load, so their spare registers serve only a fix
+  that brings a clock that far. OpenSTA's own setup check lists the 132
+  tied spare registers as unclocked; sign-off's constrained check leaves
+  them out as held at a constant.
+- The spare planner's greedy cover is not shown to be minimal. At
+  175 um it needed 80 groups (1,200 cells), 16 cells over the budget of
+  2%, so the rule is 200 um.
 - The equality of the hand-off netlists, SPEF and reference registers
   with sign-off's is part of neither `make views` nor sign-off; it was
   compared by hand on route-2 and route-10 (equal, but the written SDC

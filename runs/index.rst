@@ -57,6 +57,7 @@ spares-1    9cabe71     spares, GDS   +0.284 ns    0.000 ns     +0.114 ns   0   
 spares-2    98c38a9     spares, GDS   n/a          n/a          n/a         0         0 router   dropped: clocked spares
 route-11    08ef852     GDS, spares   +0.284 ns    0.000 ns     +0.114 ns   0         0 router   0.939 mm2, 60,219 cells
 signoff-10  08ef852     sign-off      +0.284 ns    0.000 ns     +0.114 ns   0         0          SIGNOFF PASS (30)
+signoff-10r 08ef852     release       +0.284 ns    0.000 ns     +0.114 ns   0         0          SIGNOFF PASS (31)
 ==========  ==========  ============  ===========  ===========  ==========  ========  =========  ==========================
 
 Records: ``synth_noise_segments.rst`` (syn-nseg), ``place_1.rst``

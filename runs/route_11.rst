@@ -49,6 +49,14 @@ d63881ef...), and its spare stage's databases those of spares-1
 (``spares_routed.odb`` 30c0ccbd..., ``spares.odb`` 48a06821...), so
 runs/spares_1.rst holds the traces behind the figures below.
 
+The release bars (``signoff run --release``, signoff-10r) on the same
+build, with an output folder of their own, gave ``SIGNOFF PASS gila_hdr:
+31 passed; not applicable: rebuilt, levels, faults``, with ``record 17
+of 17`` against the ``runs/signoff.csv`` that the main run wrote. In that
+mode the command leaves the kit's extra DRC rules out for a design of
+over 10,000 cells (``the kit's extra rules were not run``), so its DRC
+ran 590 rules against the 862 of the main run, which passed with them.
+
 Spare stage
 -----------
 

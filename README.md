@@ -30,7 +30,10 @@ with the lock compared (2 of 2), the `frozen` group judged against the
 hold stage's layout of the same run, and `signoff/pending` empty. All 13
 of the project's own checks pass, the spare check among them. The
 release bars (`signoff run --release`, signoff-10r) on the same build
-give RELBARS.
+give `SIGNOFF PASS gila_hdr: 31 passed` (record 17 of 17). In that mode
+the command leaves the kit's extra DRC rules out for a design of over
+10,000 cells, so its DRC ran 590 rules against the 862 of the main run,
+which passed with them.
 
 Release 1.3 is release 1.2's layout with 66 groups of spare cells for
 metal-only changes, added after the hold stage into space that fill

@@ -8,57 +8,57 @@ the clock tree give the flow's own estimate; route-2 gives the flow's
 figure at global routing, and the sign-off rows the tool's figures on
 the extracted layout (hold at the fast corner).
 
-==========  ==========  ============  ===========  ===========  ==========  ========  =========  ==========================
-run         commit      stage         setup WNS    setup TNS    hold WNS    overflow  DRC        cell area
-==========  ==========  ============  ===========  ===========  ==========  ========  =========  ==========================
-syn-nseg    54d0579     synthesis     n/a          n/a          n/a         n/a       n/a        0.649 mm2 at 8 segments
-place-1     5c300de     placement     -6.031 ns    -1282.9 ns   -0.323 ns   n/a       n/a        0.776 mm2, 51,641 cells
-place-cap   7ef980f     placement     n/a          n/a          n/a         n/a       n/a        stopped at RSZ-0169
-place-strp  7ef980f     placement     n/a          n/a          n/a         n/a       n/a        184 then 0 in strip
-outline     7ef980f     floorplan     n/a          n/a          n/a         n/a       n/a        45.5% then 51.8%
-chk-fail    5c300de     check         n/a          n/a          n/a         n/a       n/a        exit 1 as intended
-place-2     5772f8a     placement     +0.054 ns    0.000 ns     +0.009 ns   n/a       n/a        0.775 mm2, 51,788 cells
-cts-1       942913f     clock tree    n/a          n/a          n/a         n/a       n/a        clk 6.28 ns insertion
-cts-4       942913f     clock tree    -0.03 ns     n/a          +0.08 ns    n/a       n/a        clk 4.26 ns, skew 1.16 ns
-cts-6       4d2938c     clock tree    +0.06 ns     n/a          +0.08 ns    n/a       n/a        clk 3.67 ns, skew 0.52 ns
-route-1     4d2938c     GDS           n/a          n/a          n/a         0         0 router   0.870 mm2, 54,738 cells
-signoff-1   4d2938c     sign-off      -1.503 ns    -51.28 ns    -0.014 ns   0         0          FAIL: slack, clocks, electrical
-route-2     9568089     GDS           -0.188 ns    n/a          +0.150 ns   0         0 router   0.986 mm2, 61,872 cells
-signoff-2   9568089     sign-off      -0.374 ns    -3.319 ns    met         0         0          FAIL: slack, electrical
-clock-bd    754aa37     check         n/a          n/a          n/a         n/a       n/a        clk 3.280 ns at sign-off RC
-cts-7..22   64bfc6c     clock tree    n/a          n/a          n/a         n/a       n/a        max 3.119 to 2.958 ns (est.)
-signoff-3   754aa37     sign-off      -0.374 ns    -3.319 ns    met         0         0          OPEN: slack, electrical
-route-3     a671912     global route  +0.37 (cts)  n/a          +0.15 ns    no conv.  n/a        stopped
-route-4     ed852cc     global route  +0.37 (cts)  n/a          +0.15 ns    no conv.  n/a        stopped
-signoff-4   19fc2e9     sign-off      -0.072 ns    -0.218 ns    +0.071 ns   0         0          FAIL: slack, electrical, crossings
-eco-1       040746e     ECO, timing   -0.183 ns    -0.183 ns    +0.069 ns   n/a       0 router   0.996 mm2, reads met
-eco-2       1903285     ECO, own RC   +0.244 ns    0.000 ns     +0.068 ns   n/a       0 router   1 read pin at 64 fF
-eco-3       9c995b3     ECO, views    +0.238 ns    0.000 ns     +0.062 ns   n/a       0 router   views FAIL: 1 net unrouted
-route-6     e63feb4     GDS, ECO      +0.240 ns    0.000 ns     +0.064 ns   0         0 router   0.998 mm2, 61,613 cells
-signoff-5   e63feb4     sign-off      +0.240 ns    0.000 ns     +0.064 ns   0         0          FAIL: stale pending rows
-signoff-5b  0b30c12     sign-off      +0.240 ns    0.000 ns     +0.064 ns   0         0          SIGNOFF PASS
-clock-bd2   ead8c81     check         n/a          n/a          n/a         n/a       n/a        clk 3.017 ns, 5,121 sinks > 2.7
-route-7     ead8c81     GDS, ECO      +0.244 ns    0.000 ns     +0.057 ns   0         0 router   0.998 mm2, 61,614 cells
-signoff-6   ead8c81     sign-off      +0.244 ns    0.000 ns     +0.057 ns   0         0          SIGNOFF PASS
-signoff-6r  3f2b3d0     release       +0.244 ns    0.000 ns     +0.057 ns   0         0          SIGNOFF PASS (30)
-cts-23      4ab0591     clock tree    +0.24 ns     n/a          +0.15 ns    n/a       n/a        clk 2.126 ns, skew 0.431 ns
-cts-24      9860440     clock tree    n/a          n/a          n/a         n/a       n/a        clk 2.126 ns, skew 0.377 ns
-route-8a    4ab0591     detail route  +0.35 (grt)  n/a          +0.09(grt)  0         n/a        clk 2.309 ns, skew 0.468 ns
-route-8     fff38bb     ECO, stopped  +0.451 ns    0.000 ns     +0.029 ns   0         n/a        2 clock nets over 0.3 pF
-route-9     b4773c9     GDS, ECO      +0.482 ns    0.000 ns     -0.110 ns   0         0 router   0.921 mm2, 59,200 cells
-signoff-7   b4773c9     sign-off      +0.482 ns    0.000 ns     -0.110 ns   0         0          FAIL: slack, electrical
-hold-1      5a7962c     hold stage    +0.492 ns    0.000 ns     +0.050 ns   n/a       n/a        timing groups pass
-eco-4       c1ae6d6     ECO, hold     +0.286 ns    0.000 ns     +0.114 ns   0         34 mended  clk 2.069 ns, skew 0.379 ns
-signoff-8   8bb16b4     eco-4 + mend  +0.285 ns    0.000 ns     +0.114 ns   0         0          FAIL: stale pending rows
-route-10    eecb971     GDS, ECO      +0.285 ns    0.000 ns     +0.114 ns   0         0 router   0.922 mm2, 59,229 cells
-signoff-9   eecb971     sign-off      +0.285 ns    0.000 ns     +0.114 ns   0         0          SIGNOFF PASS (29)
-signoff-9r  eecb971     release       +0.285 ns    0.000 ns     +0.114 ns   0         0          SIGNOFF PASS (30)
-spares-1    9cabe71     spares, GDS   +0.284 ns    0.000 ns     +0.114 ns   0         0          PASS (30), 990 spare cells
-spares-2    98c38a9     spares, GDS   n/a          n/a          n/a         0         0 router   dropped: clocked spares
-route-11    08ef852     GDS, spares   +0.284 ns    0.000 ns     +0.114 ns   0         0 router   0.939 mm2, 60,219 cells
-signoff-10  08ef852     sign-off      +0.284 ns    0.000 ns     +0.114 ns   0         0          SIGNOFF PASS (30)
-signoff-10r 08ef852     release       +0.284 ns    0.000 ns     +0.114 ns   0         0          SIGNOFF PASS (31)
-==========  ==========  ============  ===========  ===========  ==========  ========  =========  ==========================
+===========  ==========  ============  ===========  ===========  ==========  ========  =========  ==========================
+run          commit      stage         setup WNS    setup TNS    hold WNS    overflow  DRC        cell area
+===========  ==========  ============  ===========  ===========  ==========  ========  =========  ==========================
+syn-nseg     54d0579     synthesis     n/a          n/a          n/a         n/a       n/a        0.649 mm2 at 8 segments
+place-1      5c300de     placement     -6.031 ns    -1282.9 ns   -0.323 ns   n/a       n/a        0.776 mm2, 51,641 cells
+place-cap    7ef980f     placement     n/a          n/a          n/a         n/a       n/a        stopped at RSZ-0169
+place-strp   7ef980f     placement     n/a          n/a          n/a         n/a       n/a        184 then 0 in strip
+outline      7ef980f     floorplan     n/a          n/a          n/a         n/a       n/a        45.5% then 51.8%
+chk-fail     5c300de     check         n/a          n/a          n/a         n/a       n/a        exit 1 as intended
+place-2      5772f8a     placement     +0.054 ns    0.000 ns     +0.009 ns   n/a       n/a        0.775 mm2, 51,788 cells
+cts-1        942913f     clock tree    n/a          n/a          n/a         n/a       n/a        clk 6.28 ns insertion
+cts-4        942913f     clock tree    -0.03 ns     n/a          +0.08 ns    n/a       n/a        clk 4.26 ns, skew 1.16 ns
+cts-6        4d2938c     clock tree    +0.06 ns     n/a          +0.08 ns    n/a       n/a        clk 3.67 ns, skew 0.52 ns
+route-1      4d2938c     GDS           n/a          n/a          n/a         0         0 router   0.870 mm2, 54,738 cells
+signoff-1    4d2938c     sign-off      -1.503 ns    -51.28 ns    -0.014 ns   0         0          FAIL: slack, clocks, electrical
+route-2      9568089     GDS           -0.188 ns    n/a          +0.150 ns   0         0 router   0.986 mm2, 61,872 cells
+signoff-2    9568089     sign-off      -0.374 ns    -3.319 ns    met         0         0          FAIL: slack, electrical
+clock-bd     754aa37     check         n/a          n/a          n/a         n/a       n/a        clk 3.280 ns at sign-off RC
+cts-7..22    64bfc6c     clock tree    n/a          n/a          n/a         n/a       n/a        max 3.119 to 2.958 ns (est.)
+signoff-3    754aa37     sign-off      -0.374 ns    -3.319 ns    met         0         0          OPEN: slack, electrical
+route-3      a671912     global route  +0.37 (cts)  n/a          +0.15 ns    no conv.  n/a        stopped
+route-4      ed852cc     global route  +0.37 (cts)  n/a          +0.15 ns    no conv.  n/a        stopped
+signoff-4    19fc2e9     sign-off      -0.072 ns    -0.218 ns    +0.071 ns   0         0          FAIL: slack, electrical, crossings
+eco-1        040746e     ECO, timing   -0.183 ns    -0.183 ns    +0.069 ns   n/a       0 router   0.996 mm2, reads met
+eco-2        1903285     ECO, own RC   +0.244 ns    0.000 ns     +0.068 ns   n/a       0 router   1 read pin at 64 fF
+eco-3        9c995b3     ECO, views    +0.238 ns    0.000 ns     +0.062 ns   n/a       0 router   views FAIL: 1 net unrouted
+route-6      e63feb4     GDS, ECO      +0.240 ns    0.000 ns     +0.064 ns   0         0 router   0.998 mm2, 61,613 cells
+signoff-5    e63feb4     sign-off      +0.240 ns    0.000 ns     +0.064 ns   0         0          FAIL: stale pending rows
+signoff-5b   0b30c12     sign-off      +0.240 ns    0.000 ns     +0.064 ns   0         0          SIGNOFF PASS
+clock-bd2    ead8c81     check         n/a          n/a          n/a         n/a       n/a        clk 3.017 ns, 5,121 sinks > 2.7
+route-7      ead8c81     GDS, ECO      +0.244 ns    0.000 ns     +0.057 ns   0         0 router   0.998 mm2, 61,614 cells
+signoff-6    ead8c81     sign-off      +0.244 ns    0.000 ns     +0.057 ns   0         0          SIGNOFF PASS
+signoff-6r   3f2b3d0     release       +0.244 ns    0.000 ns     +0.057 ns   0         0          SIGNOFF PASS (30)
+cts-23       4ab0591     clock tree    +0.24 ns     n/a          +0.15 ns    n/a       n/a        clk 2.126 ns, skew 0.431 ns
+cts-24       9860440     clock tree    n/a          n/a          n/a         n/a       n/a        clk 2.126 ns, skew 0.377 ns
+route-8a     4ab0591     detail route  +0.35 (grt)  n/a          +0.09(grt)  0         n/a        clk 2.309 ns, skew 0.468 ns
+route-8      fff38bb     ECO, stopped  +0.451 ns    0.000 ns     +0.029 ns   0         n/a        2 clock nets over 0.3 pF
+route-9      b4773c9     GDS, ECO      +0.482 ns    0.000 ns     -0.110 ns   0         0 router   0.921 mm2, 59,200 cells
+signoff-7    b4773c9     sign-off      +0.482 ns    0.000 ns     -0.110 ns   0         0          FAIL: slack, electrical
+hold-1       5a7962c     hold stage    +0.492 ns    0.000 ns     +0.050 ns   n/a       n/a        timing groups pass
+eco-4        c1ae6d6     ECO, hold     +0.286 ns    0.000 ns     +0.114 ns   0         34 mended  clk 2.069 ns, skew 0.379 ns
+signoff-8    8bb16b4     eco-4 + mend  +0.285 ns    0.000 ns     +0.114 ns   0         0          FAIL: stale pending rows
+route-10     eecb971     GDS, ECO      +0.285 ns    0.000 ns     +0.114 ns   0         0 router   0.922 mm2, 59,229 cells
+signoff-9    eecb971     sign-off      +0.285 ns    0.000 ns     +0.114 ns   0         0          SIGNOFF PASS (29)
+signoff-9r   eecb971     release       +0.285 ns    0.000 ns     +0.114 ns   0         0          SIGNOFF PASS (30)
+spares-1     9cabe71     spares, GDS   +0.284 ns    0.000 ns     +0.114 ns   0         0          PASS (30), 990 spare cells
+spares-2     98c38a9     spares, GDS   n/a          n/a          n/a         0         0 router   dropped: clocked spares
+route-11     08ef852     GDS, spares   +0.284 ns    0.000 ns     +0.114 ns   0         0 router   0.939 mm2, 60,219 cells
+signoff-10   08ef852     sign-off      +0.284 ns    0.000 ns     +0.114 ns   0         0          SIGNOFF PASS (30)
+signoff-10r  08ef852     release       +0.284 ns    0.000 ns     +0.114 ns   0         0          SIGNOFF PASS (31)
+===========  ==========  ============  ===========  ===========  ==========  ========  =========  ==========================
 
 Records: ``synth_noise_segments.rst`` (syn-nseg), ``place_1.rst``
 (place-1), ``place_sram_cap.rst`` (place-cap), ``place_strip.rst``

@@ -1,5 +1,5 @@
 eco-4: keeping the clock tree's wires through the ECO, on a copy of route-9
-==========================================================================
+===========================================================================
 
 route-9's clock skew (0.631 ns against 0.6 ns) and its hold misses came
 from the ECO stage, which rerouted three upper west clock nets whose

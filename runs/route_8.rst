@@ -1,5 +1,5 @@
 route-8: the first full run of the placed tree, stopped after the ECO
-====================================================================
+=====================================================================
 
 route-8 was started as the release run of the placed clock tree: one
 ``make signoff`` from a fresh clone of commit fff38bb with an empty

@@ -16,25 +16,25 @@ The sign-off command's verdict::
 The lock was compared (2 of 2). The project's own checks: 8 of 10 pass;
 the clock tree fails on skew and the broadcast report on one transition.
 
-=====================================  ================  ================
-figure                                 route-7           route-9
-=====================================  ================  ================
-setup WNS, slow corner                 +0.244 ns         +0.482 ns
-hold WNS, fast corner                  +0.057 ns         -0.110 ns (15 endpoints)
-hold WNS, typical corner               met               -0.051 ns (7 endpoints)
-capacitance pins over                  0                 1 (374.8 fF)
-clk latest / mean / skew (sign-off)    3.011 / 2.849 / 0.366 ns   2.661 / 2.296 / 0.631 ns
-pclk latest / skew (sign-off)          1.928 / 0.212 ns  1.600 / 0.328 ns
-worst SRAM read pin                    63.8 fF           53.7 fF
-stall enable slack, transition         +1.751 / 0.395 ns +1.621 / 0.634 ns
-frame parameters slack, transition     +1.148 / 0.571 ns +1.552 / 0.520 ns
-placed cells, cell area                61,614, 0.998 mm2 59,200, 0.921 mm2
-power (workload, typical)              55.8 mW           43.8 mW
-static IR drop                         1.40 mV           0.75 mV
-DRC, LVS, equivalence                  pass              pass
-bench, coverage, mutants, gate-level   pass              pass
-sustained run (RTL and netlist)        pass              pass
-=====================================  ================  ================
+====================================  ========================  ===========================
+figure                                route-7                   route-9
+====================================  ========================  ===========================
+setup WNS, slow corner                +0.244 ns                 +0.482 ns
+hold WNS, fast corner                 +0.057 ns                 -0.110 ns (15 endpoints)
+hold WNS, typical corner              met                       -0.051 ns (7 endpoints)
+capacitance pins over                 0                         1 (374.8 fF)
+clk latest / mean / skew (sign-off)   3.011 / 2.849 / 0.366 ns  2.661 / 2.296 / 0.631 ns
+pclk latest / skew (sign-off)         1.928 / 0.212 ns          1.600 / 0.328 ns
+worst SRAM read pin                   63.8 fF                   53.7 fF
+stall enable slack, transition        +1.751 / 0.395 ns         +1.621 / 0.634 ns
+frame parameters slack, transition    +1.148 / 0.571 ns         +1.552 / 0.520 ns
+placed cells, cell area               61,614, 0.998 mm2         59,200, 0.921 mm2
+power (workload, typical)             55.8 mW                   43.8 mW
+static IR drop                        1.40 mV                   0.75 mV
+DRC, LVS, equivalence                 pass                      pass
+bench, coverage, mutants, gate-level  pass                      pass
+sustained run (RTL and netlist)       pass                      pass
+====================================  ========================  ===========================
 
 The tree met its budget up to detailed routing and lost it in the ECO
 stage. Measured with the same extraction (the kit's OpenRCX rules,
@@ -70,7 +70,7 @@ eco-4 (runs/eco_4.rst) later found that incremental global routing at
 the end of the ECO's first step took these wires, not the detailed
 router.
 
- Sign-off's breakdown of the latest sink shows the two wires
+Sign-off's breakdown of the latest sink shows the two wires
 at 0.209 ns each, against 0.079 and 0.112 ns in route-8a::
 
    clk_trunk_1                                  sg13g2_buf_16    0.045    0.166    0.536

@@ -8,14 +8,14 @@ the naming fixed in the flow, and the lock with the die-area goal) into
 an empty build folder, at 4 threads for placement and the tree and 8 for
 routing.
 
-=================  ========================  ========================
-step               start                     time
-=================  ========================  ========================
-synthesis to GDS   make signoff              49 min
-views              same                      1 min
-sign-off command   ``-j 8``                  43 min (DRC 36 min)
-own checks         ``scripts/own_checks.sh`` 8 min
-=================  ========================  ========================
+================  =========================  ===================
+step              start                      time
+================  =========================  ===================
+synthesis to GDS  make signoff               49 min
+views             same                       1 min
+sign-off command  ``-j 8``                   43 min (DRC 36 min)
+own checks        ``scripts/own_checks.sh``  8 min
+================  =========================  ===================
 
 Result
 ------

@@ -83,14 +83,14 @@ extraction (``scripts/measure_clock_tree.tcl``, the kit's OpenRCX rules
 without sign-off's 1.12 scale), ``clk`` over 5,221 registers and 8
 SRAMs:
 
-=========================  ==========  ==========  ==========  ========
-database                   min (ns)    mean (ns)   max (ns)    skew
-=========================  ==========  ==========  ==========  ========
-route-9 detailed route     1.691       1.888       2.061       0.370
-route-9 after the ECO      1.949       2.201       2.536       0.587
-eco-4 after the ECO        1.694       1.892       2.072       0.378
-eco-4 after the hold stage 1.694       1.892       2.072       0.378
-=========================  ==========  ==========  ==========  ========
+==========================  ==========  ==========  ==========  ========
+database                    min (ns)    mean (ns)   max (ns)    skew
+==========================  ==========  ==========  ==========  ========
+route-9 detailed route      1.691       1.888       2.061       0.370
+route-9 after the ECO       1.949       2.201       2.536       0.587
+eco-4 after the ECO         1.694       1.892       2.072       0.378
+eco-4 after the hold stage  1.694       1.892       2.072       0.378
+==========================  ==========  ==========  ==========  ========
 
 The seven upper nets (``clk``, both trunk nets, both tap nets and both
 half nets) keep their wires from detailed routing, with the same vias

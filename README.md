@@ -42,7 +42,8 @@ stage's layout moved, changed size or lost a connection; sign-off counts
 990 cells added, none moved, removed or resized, and 622 nets rerouted
 (the 264 tie nets and 358 neighbours that the router moved by -14.3 to
 +13.0 um). Every setup and hold slack in both modes at every corner is
-within 10 ps of route-10's, and every clock tree figure within 5 ps.
+within 1.1 ps of route-10's and every clock tree figure within 1 ps,
+against tolerances of 10 ps and 5 ps (runs/route_11.rst).
 
 Releases 1.0 and 1.1 were not signed off. Release 1.0 missed the clock
 insertion delay (3.011 ns against 2.7 ns); release 1.1 replaced the

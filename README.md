@@ -204,7 +204,7 @@ from; the integration notes describe the hand-off views.
 - Each output of the Liberty models has one clock-to-output arc, taken
   from its latest path, because `write_timing_model` writes no earliest
   arc. `lexp_tready` and `sexp_tready` therefore change up to 4.0 ns
-  earlier than the slow model says (route-10). The check arcs carry the 5% derate,
+  earlier than the slow model says (route-10 and route-11). The check arcs carry the 5% derate,
   and the clock driver left out of the models makes them up to 58 ps more
   lenient in input hold at the slow corner. The integration notes give
   the margins to keep, or time the boundary flat.
@@ -237,7 +237,8 @@ from; the integration notes describe the hand-off views.
   own check `clock_tree` on the final layout instead.
 - An inner clock net that receives an antenna diode counts as a net to
   registers and is no longer held through the ECO and hold stages. None
-  did in route-9, eco-4 or route-10.
+  did in route-9, eco-4, route-10 or route-11, and the spare stage added
+  no diode (990 cells added, all spare and tie cells).
 - The spare stage's detailed routing moves neighbours of the new tie
   nets: 358 existing nets (322 signal nets and 36 register clock leaves,
   no inner clock net) were rerouted in route-11, by -14.3 to +13.0 um
@@ -255,6 +256,7 @@ from; the integration notes describe the hand-off views.
   2%, so the rule is 200 um.
 - The equality of the hand-off netlists, SPEF and reference registers
   with sign-off's is part of neither `make views` nor sign-off; it was
-  compared by hand on route-2 and route-10 (equal, but the written SDC
-  keeps the slow corner's reference registers, 2 to 4 ps off sign-off's
-  choice at the fast corner; integration notes, Views).
+  compared by hand on route-2, route-10 and route-11 (equal, but the
+  written SDC keeps the slow corner's reference registers, 2 to 4 ps off
+  sign-off's choice at the fast corner on route-10; integration notes,
+  Views).

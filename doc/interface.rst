@@ -75,7 +75,9 @@ one.
 =======  ===============  ====  ==========  ===================================================
 offset   name             kind  reset       fields
 =======  ===============  ====  ==========  ===================================================
-0x000    `ID`             RO    0x47480100  block identifier and version
+0x000    `ID`             RO    0x47480101  [31:16] block identifier 0x4748 ("GH"),
+                                            [15:8] major version 1,
+                                            [7:0] layout revision (see below)
 0x004    `CONFIG`         RO    N           [5:0] `NOISE_SEGMENTS` of this build
 0x008    `COMMIT`         W/RO  0           write [0] `REQUEST` = 1 to commit the shadow set;
                                             read [0] `BUSY` (handshake in progress),
@@ -83,7 +85,9 @@ offset   name             kind  reset       fields
 0x00C    `STATUS`         W1C   0           [0] `LONG_ERROR`, [1] `SHORT_ERROR`,
                                             [2] `LONG_DROPPED`, [3] `SHORT_DROPPED`,
                                             [8] `CORE_RESET` (read only, core reset as
-                                            seen on `pclk`)
+                                            seen on `pclk`),
+                                            [9] `CORE_RESET_SEEN` (core reset seen
+                                            since last cleared; see below)
 0x010    `WIDTH`          shad  1920        [10:0] pixels per row; bits [2:0] read 0;
                                             stored as 16 if below 16 and 1920 if above
 0x014    `HEIGHT`         shad  1080        [10:0] rows per frame; stored as 1 if 0
@@ -103,7 +107,19 @@ The noise registers exist for i = 0 to `NOISE_SEGMENTS` - 1. Offset
 register, and a write to `ID` or `CONFIG`, completes with `apb_pslverr`
 high; such a read returns 0 and such a write changes nothing.
 
-The `STATUS` flags are set within 5 `pclk` cycles of the event on `clk`.
+The layout revision in `ID[7:0]` tells layouts of the same RTL
+function apart. It reads 0x00 in releases 1.0 to 1.3 (`ID` = 0x47480100)
+and 0x01 in release 1.4 (`ID` = 0x47480101), whose change is made in the
+metal layers alone (specification, Spare cells).
+
+The `STATUS` flags [3:0] are set within 5 `pclk` cycles of the event on
+`clk`. `CORE_RESET_SEEN` is set in every `pclk` cycle in which the APB
+side sees the core in reset, that is, in which `CORE_RESET` would read 1,
+and stays set until software writes 1 to it. It tells software that the
+core's committed and frame sets have returned to their defaults since it
+last cleared the flag, even when the reset was too short to be seen in
+`CORE_RESET` between two reads. Its value after each reset and at the
+edges around it is given under Resets below.
 `COMMIT.WAITING` follows the `clk` side with a delay of up to 3 `pclk`
 cycles.
 
@@ -124,6 +140,8 @@ two commits before a frame start                       the later one replaces th
 transfer and frame token in the same `clk` cycle       the frame takes the set from before that cycle;
                                                        the new set waits for the following frame
 `STATUS` write of 1 and a new event in the same cycle  the flag stays set
+`STATUS` write of 1 to `CORE_RESET_SEEN` while the     the flag stays set: the set wins, so that no
+APB side sees the core in reset                        core reset is lost
 read of any register during a handshake                completes at once; shadow value
 access whose setup cycle fell inside `presetn`         answered in its access phase after the release
 shadow or `COMMIT` write just after `presetn`          waits two cycles at most, then as usual
@@ -182,3 +200,52 @@ edges. A shadow or `COMMIT` write whose setup phase closes at one of
 these two edges waits until the edge after them, and is then treated as
 at any other time. A read at those two edges completes at once, with
 `STATUS.CORE_RESET` read as 1.
+
+`STATUS.CORE_RESET_SEEN` is set at every edge before which the APB side
+sees the core in reset, so it rises one edge after `STATUS.CORE_RESET`
+first reads 1. A write acts at the edge that completes it, one edge
+after its setup phase closes, and a write of 1 to bit 9 clears the flag
+only if the APB side sees the core out of reset before that edge;
+otherwise the set wins and the flag stays 1. The flag's value after each
+reset:
+
+==========================  ====================================================
+reset                       `STATUS.CORE_RESET_SEEN`
+==========================  ====================================================
+`rst_n` alone               1 until cleared; a read returns it as 1 from
+                            edge 4 after `rst_n` falls (edge 5 if edge 1 came
+                            too close to sample), one edge after the first
+                            read that returns `STATUS.CORE_RESET` as 1
+`presetn` alone             0 at the first of the two sampling edges after the
+                            release, then 1 until cleared: the core's reset
+                            state is not known while `presetn` holds the
+                            synchronizer, so a core reset inside `presetn` is
+                            not lost
+both together               as `presetn` alone: 0 at the first sampling edge,
+                            then 1 until cleared
+==========================  ====================================================
+
+Clearing writes near a reset, by the edge at which the setup phase
+closes (edges as in the table above):
+
+==========================================  =============================================
+setup phase closes at                       write of 1 to `STATUS[9]`
+==========================================  =============================================
+edge 1 after `rst_n` falls                  clears the flag at edge 2; the reset sets it
+                                            again at edge 3 (edge 4 if edge 1 came too
+                                            close to sample)
+edge 2 after `rst_n` falls                  no effect: the set at edge 3 wins; if edge 1
+                                            came too close to sample, clears the flag at
+                                            edge 3 and the reset sets it again at edge 4
+edge 3 after `rst_n` falls, and later,      no effect: the flag stays 1
+while the core is in reset
+edge 1 after the core's release             no effect: the flag stays 1
+edge 2 after the core's release             clears the flag; no effect if edge 1 came
+                                            too close to sample
+edge 3 after the core's release, and later  clears the flag
+first sampling edge after `presetn`         no effect: the flag stays 1
+second sampling edge after `presetn`        clears the flag (if the core is not in reset)
+==========================================  =============================================
+
+A read whose setup phase closes at edge 1 after the core's release still
+returns `STATUS.CORE_RESET` as 1 and `STATUS.CORE_RESET_SEEN` as 1.

@@ -54,7 +54,8 @@ module hdr_apb_regs #(
     localparam logic [11:0] ADDR_MOTION_GAIN = 12'h02C;
     localparam logic [7:0]  NOISE_ROW_FIRST  = 8'h10;
 
-    localparam logic [31:0] BLOCK_ID = 32'h4748_0100;
+    // Block identifier "GH", major version 1, layout revision 1 (release 1.4; 0 before)
+    localparam logic [31:0] BLOCK_ID = 32'h4748_0101;
 
     // Register defaults, WIDTH in units of 8 pixels
     localparam logic [7:0]  DEFAULT_WIDTH_UNITS = 8'd240;
@@ -253,6 +254,20 @@ module hdr_apb_regs #(
         end
     end
 
+    // Core reset seen: set in every cycle in which the synchronized core reset state is
+    // low, cleared by writing 1 to STATUS[9]; a set in the cycle of a clearing write wins
+    logic core_reset_seen_q;
+
+    always_ff @(posedge pclk or negedge presetn) begin
+        if (!presetn) begin
+            core_reset_seen_q <= 1'b0;
+        end else if (!core_reset_n) begin
+            core_reset_seen_q <= 1'b1;
+        end else if (status_write && pwdata[9]) begin
+            core_reset_seen_q <= 1'b0;
+        end
+    end
+
     // Shadow set behind its own clock gate
     logic shadow_clk;
 
@@ -351,7 +366,7 @@ module hdr_apb_regs #(
             ADDR_ID:          read_data = BLOCK_ID;
             ADDR_CONFIG:      read_data[5:0] = 6'(NOISE_SEGMENTS);
             ADDR_COMMIT:      read_data[1:0] = {waiting_sync, busy};
-            ADDR_STATUS:      read_data[8:0] = {~core_reset_n, 4'h0, status_q};
+            ADDR_STATUS:      read_data[9:0] = {core_reset_seen_q, ~core_reset_n, 4'h0, status_q};
             ADDR_WIDTH:       read_data[10:0] = shadow_width;
             ADDR_HEIGHT:      read_data[10:0] = height_q;
             ADDR_BLACK_LONG:  read_data[11:0] = black_long_q;

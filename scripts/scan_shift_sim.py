@@ -22,6 +22,7 @@ MARGIN = 128
 # delay, so that a scan link cannot overtake a clock behind buffers or gates.
 Q_DELAY = "0.1"
 SIM_TIMEOUT = 1800
+JUDGED_FAIL = 3
 
 
 class CheckError(Exception):
@@ -874,6 +875,98 @@ def trace_chains(graph):
     return chains, orphans, spares, plain, len(flops)
 
 
+# Base comparison
+
+def plain_name(name):
+    return name[1:] if name.startswith("\\") else name
+
+
+def read_added(text):
+    # An entry may name the expected neighbours on the base chain as
+    # register:previous:next (scan_in[n] or scan_out[n] at a chain end). A bare
+    # name only requires neighbours that were adjacent in the base, which a
+    # register joined cleanly at another place of the chain also satisfies.
+    added = {}
+    for entry in text.split():
+        fields = entry.split(":")
+        if len(fields) not in (1, 3) or not all(fields):
+            raise CheckError(f"ADDED entry '{entry}' is neither register nor register:previous:next")
+        if fields[0] in added:
+            raise CheckError(f"ADDED names {fields[0]} twice")
+        added[fields[0]] = tuple(fields[1:]) or None
+    if not added:
+        raise CheckError("ADDED names no register")
+    return added
+
+
+def chain_names(chain):
+    return [plain_name(flop.name) for flop in chain["flops"]]
+
+
+def neighbours(names, index, number, skip=()):
+    before = [name for name in names[:index] if name not in skip]
+    after = [name for name in names[index + 1:] if name not in skip]
+    return (before[-1] if before else f"scan_in[{number}]", after[0] if after else f"scan_out[{number}]")
+
+
+def compare_with_base(tool, base_chains, chains, added):
+    failures = []
+    owner = {name: chain["chain"] for chain in chains for name in chain_names(chain)}
+    base_owner = {name: chain["chain"] for chain in base_chains for name in chain_names(chain)}
+
+    # Place every added register
+    for register, expected in added.items():
+        if register in base_owner:
+            failures.append(f"{register} is already on chain {base_owner[register]} in the base")
+            continue
+        if register not in owner:
+            failures.append(f"{register} is on no chain")
+            continue
+        number = owner[register]
+        names = chain_names(chains[number])
+        found = neighbours(names, names.index(register), number, added)
+        say(tool, f"{register} is on chain {number} between {found[0]} and {found[1]}"
+                  + ("" if expected else ", no place given"))
+        if expected and found != expected:
+            failures.append(f"{register} sits between {found[0]} and {found[1]}, "
+                            f"expected {expected[0]} and {expected[1]}")
+        previous, following = expected or (found[0], found[1])
+        base_names = chain_names(base_chains[number])
+        if previous == f"scan_in[{number}]":
+            base_following = base_names[0] if base_names else f"scan_out[{number}]"
+        elif previous in base_names:
+            base_following = neighbours(base_names, base_names.index(previous), number)[1]
+        else:
+            base_following = None
+        if base_following != following:
+            failures.append(f"{previous} is not followed by {following} on base chain {number}")
+
+    # Compare every chain with its base
+    for base, chain in zip(base_chains, chains):
+        number = chain["chain"]
+        base_names = chain_names(base)
+        names = chain_names(chain)
+        joined = [name for name in names if name in added]
+        rest = [name for name in names if name not in added]
+        say(tool, f"chain {number}: base {len(base_names)} flops, now {len(names)}"
+                  + (f", joined by {', '.join(joined)}" if joined else ""))
+        if base["problems"] or not base["complete"]:
+            failures.append(f"base chain {number} is not whole: {'; '.join(base['problems']) or 'incomplete'}")
+        if base["inverted"] != chain["inverted"]:
+            failures.append(f"chain {number} changed its inversion")
+        if rest != base_names:
+            if len(rest) != len(base_names):
+                failures.append(f"chain {number} has {len(rest)} of its other flops, the base has {len(base_names)}")
+            else:
+                index = next(i for i, (a, b) in enumerate(zip(rest, base_names)) if a != b)
+                failures.append(f"chain {number} differs from the base at flop {index}: {rest[index]}, "
+                                f"base {base_names[index]}")
+    grown = sum(1 for base, chain in zip(base_chains, chains) if len(chain["flops"]) > len(base["flops"]))
+    if not grown:
+        failures.append("no chain grew")
+    return failures
+
+
 # Simulation
 
 def run(command, log, tool, timeout=SIM_TIMEOUT):
@@ -1003,6 +1096,25 @@ def main():
         say(tool, f"{flop_count} scan flops, {sum(len(c['flops']) for c in chains)} on chains, "
                   f"{len(spares)} spare flops on none (outputs unread, scan input tied)")
 
+        # Compare the chains with the base netlist
+        base_path = os.environ.get("BASE_NETLIST")
+        if base_path:
+            added = read_added(os.environ.get("ADDED", ""))
+            need_file(base_path, "base netlist")
+            say(tool, f"reading the base {base_path}")
+            base_netlist = Netlist(base_path)
+            base_library = library if {i.cell for i in base_netlist.instances} <= set(library) \
+                else library_for(base_netlist)
+            base_chains, _, base_spares, _, base_count = trace_chains(Graph(base_netlist, base_library))
+            say(tool, f"base: {base_count} scan flops, {sum(len(c['flops']) for c in base_chains)} on chains, "
+                      f"{len(base_spares)} spare flops on none")
+            comparison = compare_with_base(tool, base_chains, chains, added)
+            for failure in comparison:
+                say(tool, f"base comparison: {failure}")
+            say(tool, f"base comparison: {'FAIL' if comparison else 'PASS'}, "
+                      f"{len(added)} registers expected to join, {len(comparison)} problems")
+            failures += comparison
+
         # Shift a random pattern through every chain
         cycles = max(len(chain["flops"]) for chain in chains) + MARGIN
         seed = int(os.environ.get("SEED", "1"))
@@ -1028,7 +1140,7 @@ def main():
         for failure in failures:
             say(tool, f"failed: {failure}")
         say(tool, f"FAIL: {len(failures)} failed, {elapsed:.0f} s")
-        return 1
+        return JUDGED_FAIL
     say(tool, f"PASS: {CHAINS} chains, {flop_count} scan flops, each shifted exactly, in {elapsed:.0f} s")
     return 0
 

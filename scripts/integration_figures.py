@@ -3,6 +3,7 @@
 
 import csv
 import datetime
+import hashlib
 import json
 import os
 import re
@@ -155,7 +156,7 @@ def corner_libraries(build, corner):
 def paths(build):
     views = os.path.join(build, "flow/views")
     return {
-        "odb": os.path.join(build, "flow/results/ihp-sg13g2/gila_hdr/base/6_final.odb"),
+        "odb": os.path.join(build, "flow/results/ihp-sg13g2/gila_hdr/metal_eco/6_final.odb"),
         "views": views,
         "report": os.path.join(build, "signoff/gila_hdr/report.json"),
         "logs": os.path.join(build, "flow/logs"),
@@ -163,6 +164,7 @@ def paths(build):
         "lib": {corner: os.path.join(views, f"gila_hdr_{corner}.lib") for corner in CORNERS},
         "compare_log": {corner: os.path.join(views, f"compare_{corner}.log") for corner in CORNERS},
         "compare_csv": {corner: os.path.join(views, f"compare_{corner}.csv") for corner in CORNERS},
+        "view_comparison": os.path.join(views, "compare_views.json"),
     }
 
 
@@ -722,6 +724,72 @@ def model_accuracy(build, files):
     return lines
 
 
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(readable(path, "compared file"), "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def views_against_signoff(build, files):
+    path = files["view_comparison"]
+    try:
+        comparison = json.loads(read_text(path, "view comparison"))
+        inputs, hashes, items = comparison["inputs"], comparison["hashes"], comparison["items"]
+    except (json.JSONDecodeError, KeyError, TypeError) as error:
+        raise Failure(f"cannot read {path}: {error}")
+    if not inputs.get("signoff"):
+        raise Failure(f"{path} was written without SIGNOFF_DIR, so the views were not compared with sign-off's files")
+
+    # Hold the comparison to this build
+    # Every view it read and sign-off's report must still hash as they did,
+    # so that the figures cannot be older than the layout they describe.
+    checked = 0
+    for name, digest in hashes.items():
+        if name == inputs["odb"]:
+            continue
+        if name == os.path.join(inputs["signoff"], "report.json"):
+            current = files["report"]
+        elif not os.path.isabs(name):
+            current = os.path.join(files["views"], name)
+        else:
+            raise Failure(f"{path} holds a hash of {name}, which is not in the views or sign-off's report")
+        if sha256(current) != digest:
+            raise Failure(f"{os.path.relpath(current, build)} changed after compare_views.py read it, run it again")
+        checked += 1
+    if checked < 7:
+        raise Failure(f"{path} holds hashes of {checked} files, not of the 6 views and sign-off's report")
+    failed = [f"{item['item']} ({item['figure']})" for item in items if item["result"] != "PASS"]
+    if comparison.get("verdict") != "PASS" or comparison.get("unjudged") or failed:
+        raise Failure(f"compare_views.py judged {len(failed)} of {len(items)} items FAIL: {'; '.join(failed)}")
+
+    # Tabulate the reference registers
+    references = [item for item in items if "offset_ps" in item]
+    if len(references) != 2 * len(CLOCKS) * len(CORNERS):
+        raise Failure(f"{path} holds {len(references)} reference items, not one per mode, clock and corner")
+    rows = [[item["mode"], f"``{item['clock']}``", item["corner"], f"``{item['view_register']}``",
+             f"{item['view_ns']:.4f}", f"``{item['signoff_register']}``", f"{item['signoff_ns']:.4f}",
+             f"{item['offset_ps']:+.1f}"] for item in references]
+    lines = table(["mode", "clock", "corner", "written SDC's register", "arrival (ns)",
+                   "sign-off's register", "arrival (ns)", "offset (ps)"], rows)
+    lines.append("")
+    lines.append("Arrival: midway between the early and late latency of the rising edge at the register, "
+                 "with the corner's view SPEF, as sign-off's sdc.tcl takes it. "
+                 "Offset: written SDC's register less sign-off's.")
+    lines.append("")
+
+    # Pass the file comparisons through
+    others = [item for item in items if "offset_ps" not in item]
+    lines += table(["item", "view", "sign-off", "result"],
+                   [[item["item"], item["view"], item["signoff"], f"{item['result']}, {item['figure']}"]
+                    for item in others])
+    lines.append("")
+    lines.append(f"From {os.path.relpath(path, build)}, {len(items)} items PASS, "
+                 f"{checked} compared files unchanged since, compare_views.py took {comparison.get('seconds')} s.")
+    return lines
+
+
 SECTIONS = (
     ("Pin table", pin_table),
     ("Clock table", clock_table),
@@ -732,6 +800,7 @@ SECTIONS = (
     ("Abstract obstructions and view check", view_check),
     ("View step times", view_times),
     ("Model accuracy", model_accuracy),
+    ("Views against sign-off", views_against_signoff),
 )
 
 

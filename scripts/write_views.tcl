@@ -28,18 +28,25 @@ set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 # Pick the session's work
 # A corner session writes that corner's SPEF and Liberty model, and the
 # slow one also the LEF and the netlists. A mode session writes that
-# mode's SDC, timed at the slow corner with the slow SPEF.
+# mode's SDC, timed at the slow corner with the slow SPEF. With both set,
+# the session writes nothing and times the written SDC's reference
+# registers at the corner instead.
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : ""}]
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : ""}]
-if {($corner eq "") == ($mode eq "")} {
-  fail "set exactly one of CORNER (slow, fast) and MODE (func, shift)"
+if {$corner eq "" && $mode eq ""} {
+  fail "set CORNER (slow, fast), MODE (func, shift) or both"
 }
-if {$mode ne ""} {
-  if {$mode ni {func shift}} {
-    fail "unknown mode $mode"
-  }
+if {$mode ne "" && $mode ni {func shift}} {
+  fail "unknown mode $mode"
+}
+if {$corner ne "" && $mode ne ""} {
+  set session reference
+  set timing_corner $corner
+} elseif {$mode ne ""} {
+  set session mode
   set timing_corner slow
 } else {
+  set session corner
   set timing_corner $corner
 }
 switch $timing_corner {
@@ -176,7 +183,7 @@ proc allowed_arrivals {} {
   return $found
 }
 
-if {$corner ne ""} {
+if {$session eq "corner"} {
   # Restore the kit's via resistances
   # The platform's RC settings for estimates leave a tenth of the kit's
   # via resistance in the database (Via1 2 ohm against 20), and the
@@ -400,7 +407,7 @@ if {$corner ne ""} {
   puts "Views: wrote $lib_file ($checks check arcs, $edges clock-to-output arcs)"
 }
 
-if {$corner eq "slow"} {
+if {$session eq "corner" && $corner eq "slow"} {
   # Write the abstract and the netlists
   # Cells without a signal pin (fill) are left out of both netlists.
   write_abstract_lef -bloat_occupied_layers $out_dir/gila_hdr.lef
@@ -430,7 +437,7 @@ if {$corner eq "slow"} {
   puts "Views: wrote $out_dir/gila_hdr.v and $out_dir/gila_hdr_pg.v"
 }
 
-if {$mode ne ""} {
+if {$session eq "mode"} {
   # Write the mode's constraints with the tree built
   read_view_spef [readable $out_dir/gila_hdr_slow.spef "slow corner SPEF"]
   set ::clock_tree_built 1
@@ -441,6 +448,79 @@ if {$mode ne ""} {
   set_propagated_clock [all_clocks]
   write_sdc -no_timestamp $out_dir/gila_hdr_$mode.sdc
   puts "Views: wrote $out_dir/gila_hdr_$mode.sdc"
+}
+
+if {$session eq "reference"} {
+  # Time the written SDC at the corner
+  read_view_spef [readable $out_dir/gila_hdr_$corner.spef "$corner corner SPEF"]
+  set sdc_file [readable $out_dir/gila_hdr_$mode.sdc "written SDC"]
+  if {[catch {read_sdc $sdc_file} message]} {
+    fail "read_sdc $sdc_file: $message"
+  }
+  set_propagated_clock [all_clocks]
+
+  # Load sign-off's choice rule
+  # The helper wraps set_input_delay, so it is sourced after the written
+  # SDC to leave that file's delays to the timer as they are written.
+  set ::clock_tree_built 1
+  set helper [expr {[info exists ::env(SDC_HELPER)] ? $::env(SDC_HELPER) : "/opt/signoff/sdc.tcl"}]
+  if {[catch {source [readable $helper "sign-off SDC helper"]} message]} {
+    fail "source $helper: $message"
+  }
+
+  # Collect the written reference registers
+  set channel [open $sdc_file]
+  set sdc_text [read $channel]
+  close $channel
+  set written {}
+  foreach {line clock pin} [regexp -all -inline -line -- \
+      {-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $sdc_text] {
+    dict set written $clock $pin 1
+  }
+  if {[dict size $written] == 0} {
+    fail "$sdc_file names no reference register"
+  }
+  set extra [expr {[info exists ::env(REFERENCE_PINS)] ? $::env(REFERENCE_PINS) : {}}]
+  dict for {clock pin} $extra {
+    if {![dict exists $written $clock]} {
+      fail "REFERENCE_PINS names $pin for $clock, which $sdc_file does not reference"
+    }
+  }
+
+  # Report each clock's registers against the mean
+  # Every arrival is taken as sign-off takes it, midway between the early
+  # and late latency of the rising edge, with the clock upright at the pin.
+  proc arrival {clock name} {
+    set pins [get_pins -quiet $name]
+    if {[llength $pins] != 1} {
+      fail "$name matches [llength $pins] pins"
+    }
+    set times [::clock_arrival::at_vertex [lindex [[lindex $pins 0] vertices] 0] rise 1]
+    if {![dict exists $times $clock]} {
+      fail "$clock reaches $name inverted or not at all"
+    }
+    return [sta::time_sta_ui [lindex [dict get $times $clock] 1]]
+  }
+  foreach clock [lsort [dict keys $written]] {
+    set pins [dict keys [dict get $written $clock]]
+    if {[llength $pins] != 1} {
+      fail "$sdc_file names [llength $pins] reference registers for $clock: [join $pins {, }]"
+    }
+    lassign [::clock_arrival::measure $clock] name registers means
+    if {[dict size $means] != 1} {
+      fail "$clock has no propagated arrival at its registers"
+    }
+    set nearest [sta::get_full_name [lindex [at_mean_arrival $clock] 3]]
+    puts [format "Views: %s %s %s mean %.5f ns over %d registers" \
+      $mode $corner $clock [sta::time_sta_ui [lindex $means 1]] [dict size $registers]]
+    set roles [list written [lindex $pins 0] nearest $nearest]
+    if {[dict exists $extra $clock]} {
+      lappend roles given [dict get $extra $clock]
+    }
+    foreach {role pin} $roles {
+      puts [format "Views: %s %s %s %s %.5f ns %s" $mode $corner $clock $role [arrival $clock $pin] $pin]
+    }
+  }
 }
 
 puts "Views: PASS"

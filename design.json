@@ -45,7 +45,8 @@
       "+test=bubble +seed=1",
       "+test=apb +seed=1",
       "+test=drain +seed=1",
-      "+test=reset_edges +seed=1"
+      "+test=reset_edges +seed=1",
+      "+test=reset_seen +seed=1"
     ]
   },
   "spec": "doc/spec.rst",

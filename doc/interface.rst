@@ -87,7 +87,8 @@ offset   name             kind  reset       fields
                                             [8] `CORE_RESET` (read only, core reset as
                                             seen on `pclk`),
                                             [9] `CORE_RESET_SEEN` (core reset seen
-                                            since last cleared; see below)
+                                            since last cleared; 0 in reset, then set
+                                            after either reset; see below)
 0x010    `WIDTH`          shad  1920        [10:0] pixels per row; bits [2:0] read 0;
                                             stored as 16 if below 16 and 1920 if above
 0x014    `HEIGHT`         shad  1080        [10:0] rows per frame; stored as 1 if 0
@@ -202,8 +203,11 @@ at any other time. A read at those two edges completes at once, with
 `STATUS.CORE_RESET` read as 1.
 
 `STATUS.CORE_RESET_SEEN` is set at every edge before which the APB side
-sees the core in reset, so it rises one edge after `STATUS.CORE_RESET`
-first reads 1. A write acts at the edge that completes it, one edge
+sees the core in reset. The register is set at the edge at which a read
+first returns `STATUS.CORE_RESET` as 1, so a read returns the flag as 1
+from the next edge on. The sampling edges after `presetn` are the two
+edges that follow the APB reset synchronizer's release (edges 3 and 4
+after `presetn` rises, or 4 and 5 if the first edge came too close). A write acts at the edge that completes it, one edge
 after its setup phase closes, and a write of 1 to bit 9 clears the flag
 only if the APB side sees the core out of reset before that edge;
 otherwise the set wins and the flag stays 1. The flag's value after each

@@ -27,7 +27,6 @@ module gila_hdr_tb;
   localparam logic [11:0] REG_SAT_GAIN = 12'h028;
   localparam logic [11:0] REG_MOTION_GAIN = 12'h02C;
   localparam logic [11:0] REG_NOISE_BASE = 12'h100;
-  localparam logic [31:0] ID_VALUE = 32'h4748_0100;
 
   localparam logic [3:0] STATUS_LONG_ERROR = 4'b0001;
   localparam logic [3:0] STATUS_SHORT_ERROR = 4'b0010;
@@ -215,6 +214,7 @@ module gila_hdr_tb;
   real rst_min_ns = 80.0;
   real preset_min_ns = 71.0;
   real sample_margin_ns = 0.1;
+  real pclk_start = 0.7;
   int segments = 16;
 
   // Shared state
@@ -239,6 +239,7 @@ module gila_hdr_tb;
   longint watchdog_cycles = 400000;
   int reset_generation = 0;
   int preset_generation = 0;
+  bit reset_seen = 0;
   hdr_params_t committed_mirror;
   hdr_params_t shadow_mirror;
   random_source stall_random;
@@ -354,7 +355,7 @@ module gila_hdr_tb;
   end
 
   initial begin
-    #0.7;
+    #(pclk_start);
     forever begin
       pclk = 1;
       #(pclk_period / 2);
@@ -370,6 +371,10 @@ module gila_hdr_tb;
 
   always @(negedge clk)
     last_clk_fall = $realtime;
+
+  // Expect STATUS.CORE_RESET_SEEN after every reset until the bench clears it
+  always @(negedge rst_n or negedge presetn)
+    reset_seen = 1;
 
   // Output stalls
   always @(negedge clk)
@@ -1431,6 +1436,11 @@ module gila_hdr_tb;
     $display("segment %s done at cycle %0d", seg.name, cycle);
   endtask
 
+  // STATUS as a settled read returns it, out of core reset
+  function automatic logic [31:0] status_word(logic [3:0] flags);
+    return (reset_seen ? STATUS_CORE_RESET_SEEN : 32'd0) | 32'(flags);
+  endfunction
+
   // STATUS flags after a scenario, then clear them
   task automatic check_status(logic [3:0] must_set, logic [3:0] must_clear, string where);
     logic [31:0] data;
@@ -1439,14 +1449,24 @@ module gila_hdr_tb;
     repeat (6)
       @(negedge pclk);
     reg_read(REG_STATUS, data, error, waits);
-    if (error || (data[3:0] & must_set) != must_set || (data[3:0] & must_clear) != 0)
-      fail($sformatf("%s: STATUS %h, expected set %b and clear %b", where, data, must_set,
-                     must_clear));
+    if (error || (data[3:0] & must_set) != must_set || (data[3:0] & must_clear) != 0 ||
+        (data & ~32'h0000_000F) != status_word(4'b0000))
+      fail($sformatf("%s: STATUS %h, expected set %b and clear %b, CORE_RESET_SEEN %0d", where,
+                     data, must_set, must_clear, reset_seen));
     $display("%s: STATUS %h", where, data);
-    write_ok(REG_STATUS, 32'h0000_000F);
+    write_ok(REG_STATUS, STATUS_CORE_RESET_SEEN | 32'h0000_000F);
+    reset_seen = 0;
     reg_read(REG_STATUS, data, error, waits);
-    if (data[3:0] != 0)
+    if (data != 32'd0)
       fail($sformatf("%s: STATUS %h after clearing", where, data));
+  endtask
+
+  // Clear CORE_RESET_SEEN and read it back
+  task automatic clear_reset_seen(string where);
+    write_ok(REG_STATUS, STATUS_CORE_RESET_SEEN);
+    reset_seen = 0;
+    expect_read(REG_STATUS, status_word(4'b0000),
+                {where, ": STATUS after clearing CORE_RESET_SEEN"});
   endtask
 
   // Every register at its reset value
@@ -1456,34 +1476,19 @@ module gila_hdr_tb;
     expect_read(REG_ID, ID_VALUE, "ID");
     expect_read(REG_CONFIG, 32'(segments), "CONFIG");
     expect_read(REG_COMMIT, 32'd0, "COMMIT");
-    expect_read(REG_STATUS, 32'd0, "STATUS");
+    expect_read(REG_STATUS, status_word(4'b0000), "STATUS");
     for (int n = 0; n < shadow_count(); n++)
       expect_read(shadow_address(n), register_value(defaults, shadow_address(n)), "reset value");
   endtask
 
-  // Core reset at a falling clock edge, with the outcome of the frames it cuts
-  task automatic core_reset(real length, bit with_preset, real preset_length, bit stop_clock = 0);
+  // Assert rst_n, and presetn with it, and drop the frames and output that the reset cuts
+  function automatic void cut_by_reset(bit with_preset);
     int long_next;
     int short_next;
     segment seg;
-    logic [31:0] data;
-    bit error;
-    bit aborted;
-    int waits;
-    logic [31:0] original;
-    logic [31:0] value;
-
-    apb_acquire();
-    apb_paused = 1;
-    apb_pauses++;
-    @(negedge clk);
     seg = current_segment;
     long_next = long_next_is_first ? long_frame_index : long_frame_index + 1;
     short_next = short_next_is_first ? short_frame_index : short_frame_index + 1;
-    if (stop_clock) begin
-      clk_stopped = 1;
-      test_mode = 1;
-    end
     rst_n = 0;
     if (with_preset)
       presetn = 0;
@@ -1509,6 +1514,26 @@ module gila_hdr_tb;
       $display("rst_n asserted: long stream next frame %0d, short %0d", long_next, short_next);
     if (short_next < long_next)
       $display("short frame %0d will be dropped", short_next);
+  endfunction
+
+  // Core reset at a falling clock edge, with the outcome of the frames it cuts
+  task automatic core_reset(real length, bit with_preset, real preset_length, bit stop_clock = 0);
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    int waits;
+    logic [31:0] original;
+    logic [31:0] value;
+
+    apb_acquire();
+    apb_paused = 1;
+    apb_pauses++;
+    @(negedge clk);
+    if (stop_clock) begin
+      clk_stopped = 1;
+      test_mode = 1;
+    end
+    cut_by_reset(with_preset);
 
     fork
       begin
@@ -1612,7 +1637,7 @@ module gila_hdr_tb;
       fail($sformatf("first read after presetn: %h pslverr %0d waits %0d", data, error, waits));
     $display("presetn pulse of %0.1f ns: first read after it took %0d wait cycles", length, waits);
     apb_release();
-    expect_read(REG_STATUS, 32'd0, "STATUS after presetn");
+    expect_read(REG_STATUS, status_word(4'b0000), "STATUS after presetn");
     expect_read(REG_RATIO, register_value(defaults, REG_RATIO), "RATIO after presetn");
     expect_read(REG_NOISE_BASE + 12'h018, register_value(defaults, REG_NOISE_BASE + 12'h018),
                 "NOISE_S[1] after presetn");
@@ -1899,7 +1924,7 @@ module gila_hdr_tb;
     reset_generation++;
     repeat (6)
       @(negedge pclk);
-    expect_read(REG_STATUS, 32'h0000_0100, "STATUS in core reset");
+    expect_read(REG_STATUS, STATUS_CORE_RESET | status_word(4'b0000), "STATUS in core reset");
     expect_read(REG_COMMIT, 32'd0, "COMMIT in core reset");
     reg_write(REG_RATIO, 32'h0000_0555, error, waits, aborted);
     if (!error || waits != 0)
@@ -1912,7 +1937,7 @@ module gila_hdr_tb;
     rst_n = 1;
     repeat (4)
       @(negedge pclk);
-    expect_read(REG_STATUS, 32'd0, "STATUS after core reset");
+    expect_read(REG_STATUS, status_word(4'b0000), "STATUS after core reset");
     write_ok(REG_COMMIT, 32'd1);
     repeat (30)
       @(negedge pclk);
@@ -2300,7 +2325,7 @@ module gila_hdr_tb;
     expect_read(REG_ID, ID_VALUE, "ID with BLACK_LONG set");
     expect_read(REG_CONFIG, 32'(segments), "CONFIG with BLACK_LONG set");
     expect_read(REG_COMMIT, 32'd0, "COMMIT with BLACK_LONG set");
-    expect_read(REG_STATUS, 32'd0, "STATUS with BLACK_LONG set");
+    expect_read(REG_STATUS, status_word(4'b0000), "STATUS with BLACK_LONG set");
     for (int n = 0; n < shadow_count(); n++)
       expect_read(shadow_address(n), register_value(image, shadow_address(n)),
                   "read-back with BLACK_LONG set");
@@ -2350,7 +2375,8 @@ module gila_hdr_tb;
     write_ok(REG_COMMIT, 32'd0);
     expect_read(REG_ID, ID_VALUE, "ID after a write");
     expect_read(REG_CONFIG, 32'(segments), "CONFIG after a write");
-    expect_read(REG_STATUS, 32'd0, "STATUS");
+    expect_read(REG_STATUS, status_word(4'b0000), "STATUS");
+    clear_reset_seen("apb");
     expect_read(REG_COMMIT, 32'd0, "COMMIT after writing 0");
     for (int n = 0; n < shadow_count(); n++)
       expect_read(shadow_address(n), register_value(image, shadow_address(n)),
@@ -2892,12 +2918,298 @@ module gila_hdr_tb;
         check_reset_write(what, 0, REG_MOTION_GAIN, old_value, old_value ^ 32'h0000_FFFF,
                           error, 1);
       end else begin
-        if (error || data[3:0] != 0 || (outcome != 2 && data[8] != outcome[0]))
-          fail($sformatf("%s: %h pslverr %0d, CORE_RESET expected %0d", what, data, error,
-                         outcome[0]));
+        if (error || data[3:0] != 0 || (outcome != 2 && data[8] != outcome[0]) ||
+            data[9] != reset_seen)
+          fail($sformatf("%s: %h pslverr %0d, CORE_RESET expected %0d, CORE_RESET_SEEN %0d", what,
+                         data, error, outcome[0], reset_seen));
         $display("%s: STATUS %h", what, data);
       end
     end
+  endtask
+
+  // Rising pclk edge n after a time, where edge 0 is the last one at or before it
+  function automatic real pclk_edge(real event_time, int n);
+    return pclk_start + pclk_period * ($floor((event_time - pclk_start) / pclk_period) + real'(n));
+  endfunction
+
+  function automatic real pclk_phase(real event_time);
+    return event_time - pclk_edge(event_time, 0);
+  endfunction
+
+  // First rising clk edge after a time, while clk runs
+  function automatic real clk_rise_after(real event_time);
+    real rise;
+    rise = last_clk_fall + clk_period / 2.0;
+    while (rise <= event_time)
+      rise += clk_period;
+    return rise;
+  endfunction
+
+  // Edge counts of the interface tables
+  localparam int FROM_FALL = 0;
+  localparam int FROM_RELEASE = 1;
+  localparam int FROM_SAMPLING = 2;
+
+  // STATUS transfer on a counted edge, with the {CORE_RESET_SEEN, CORE_RESET} that a read returns
+  typedef struct {
+    int count_from;
+    int edge_number;
+    bit write;
+    logic [1:0] wanted;
+  } probe_t;
+
+  function automatic string probe_name(probe_t probe);
+    string place;
+    if (probe.count_from == FROM_FALL && probe.edge_number <= 0)
+      place = $sformatf("edge %0d before rst_n falls", 1 - probe.edge_number);
+    else if (probe.count_from == FROM_FALL)
+      place = $sformatf("edge %0d after rst_n falls", probe.edge_number);
+    else if (probe.count_from == FROM_RELEASE)
+      place = $sformatf("edge %0d after the core's release", probe.edge_number);
+    else
+      place = $sformatf("sampling edge %0d after presetn", probe.edge_number);
+    return {probe.write ? "clearing write" : "read", " at ", place};
+  endfunction
+
+  // Sampling edges follow the two edges of the APB reset synchronizer
+  function automatic real probe_time(probe_t probe, real fall_time, real release_time,
+                                     real preset_rise);
+    case (probe.count_from)
+      FROM_FALL: return pclk_edge(fall_time, probe.edge_number);
+      FROM_RELEASE: return pclk_edge(release_time, probe.edge_number);
+      default: return pclk_edge(preset_rise, probe.edge_number + 2);
+    endcase
+  endfunction
+
+  // STATUS transfer whose setup phase closes at a given rising pclk edge. A write clears
+  // CORE_RESET_SEEN alone, so that event flags set in traffic stay for the final check.
+  task automatic status_probe(real setup_edge, probe_t probe, string name);
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    int waits;
+    if (setup_edge - pclk_period / 2.0 < $realtime + 0.001)
+      fail($sformatf("bench: %s: %s placed too close to the transfer before it", name,
+                     probe_name(probe)));
+
+    // Idle the bus up to the falling edge that opens the setup phase
+    while ($realtime < setup_edge - 1.5 * pclk_period) begin
+      @(negedge pclk);
+      apb_psel = 0;
+      apb_penable = 0;
+    end
+    apb_phases(probe.write, REG_STATUS, probe.write ? STATUS_CORE_RESET_SEEN : 32'd0, data, error,
+               waits, aborted);
+    if ($realtime < setup_edge + pclk_period - 0.01 || $realtime > setup_edge + pclk_period + 0.01)
+      fail($sformatf("bench: %s: %s closed its setup phase at %0.3f ns, not %0.3f ns", name,
+                     probe_name(probe), $realtime - pclk_period, setup_edge));
+    if (aborted || error || waits != 0)
+      fail($sformatf("%s: %s: pslverr %0d, %0d waits, cut %0d", name, probe_name(probe), error,
+                     waits, aborted));
+    if (probe.write) begin
+      $display("%s: %s", name, probe_name(probe));
+      return;
+    end
+    if (data[9:8] != probe.wanted || (data & 32'hFFFF_FCF0) != 0)
+      fail($sformatf("%s: %s: STATUS %h, expected CORE_RESET_SEEN %0d and CORE_RESET %0d", name,
+                     probe_name(probe), data, probe.wanted[1], probe.wanted[0]));
+    $display("%s: %s: STATUS %h", name, probe_name(probe), data);
+  endtask
+
+  task automatic run_probes(probe_t probes[$], real fall_time, real release_time, real preset_rise,
+                            string name);
+    foreach (probes[i]) begin
+      status_probe(probe_time(probes[i], fall_time, release_time, preset_rise), probes[i], name);
+      if (!probes[i].write)
+        reset_seen = probes[i].wanted[1];
+    end
+    apb_idle();
+  endtask
+
+  // rst_n of the minimum length with STATUS transfers around it. The fall is placed on a falling
+  // clk edge 2 to 8 ns after a rising pclk edge, so that no pclk edge comes too close to the fall
+  // or to the core's release to sample it.
+  task automatic seen_core_reset(string name, bit traffic, probe_t probes[$]);
+    real fall_time;
+    real rise_time;
+    real release_time;
+    apb_acquire();
+    apb_paused = 1;
+    apb_pauses++;
+    fall_time = last_clk_fall + clk_period;
+    while (fall_time < $realtime + 3.0 * pclk_period || pclk_phase(fall_time) < 2.0 ||
+           pclk_phase(fall_time) > 8.0)
+      fall_time += clk_period;
+    rise_time = fall_time + rst_min_ns;
+    release_time = clk_rise_after(clk_rise_after(rise_time));
+    if (clk_rise_after(rise_time) - rise_time < 0.2 ||
+        rise_time - clk_rise_after(rise_time) + clk_period < 0.2)
+      fail($sformatf("bench: %s: rst_n rises on a clk edge", name));
+    if (pclk_phase(release_time) < 1.0 || pclk_phase(release_time) > pclk_period - 1.0)
+      fail($sformatf("bench: %s: the core's release falls %0.3f ns after a pclk edge", name,
+                     pclk_phase(release_time)));
+    $display("%s: rst_n falls %0.3f ns after a pclk edge, the core releases %0.3f ns after one",
+             name, pclk_phase(fall_time), pclk_phase(release_time));
+
+    fork
+      begin
+        #(fall_time - $realtime - 1.0);
+        @(negedge clk);
+        if (traffic)
+          cut_by_reset(0);
+        else
+          assert_core_reset();
+        #(rst_min_ns);
+        rst_n = 1;
+        repeat (2)
+          @(posedge clk);
+        if ($realtime - release_time > 0.01 || release_time - $realtime > 0.01)
+          fail($sformatf("bench: %s: the core's release expected at %0.3f ns", name,
+                         release_time));
+      end
+      run_probes(probes, fall_time, release_time, 0.0, name);
+    join
+    apb_release();
+    apb_paused = 0;
+  endtask
+
+  // presetn of the minimum length, alone or with rst_n, with STATUS transfers on the sampling
+  // edges after it. Both edges of presetn are placed 5 ns after a rising pclk edge.
+  task automatic seen_apb_reset(string name, bit with_core, probe_t probes[$]);
+    real fall_time;
+    real rise_time;
+    real core_rise;
+    real release_time;
+    apb_acquire();
+    apb_paused = 1;
+    apb_pauses++;
+    fall_time = pclk_edge($realtime, 2) + 5.0;
+    rise_time = pclk_edge(fall_time + (with_core ? rst_min_ns : preset_min_ns), 1) + 5.0;
+
+    // Move the rise of rst_n off a clk edge
+    core_rise = rise_time;
+    if (clk_rise_after(core_rise) - core_rise < 0.2 ||
+        core_rise - clk_rise_after(core_rise) + clk_period < 0.2)
+      core_rise += 0.5;
+    release_time = clk_rise_after(clk_rise_after(core_rise));
+    if (with_core && release_time > pclk_edge(rise_time, 3) - 1.0)
+      fail($sformatf("bench: %s: the core releases after the first sampling edge", name));
+    $display("%s: presetn%s low for %0.1f ns", name, with_core ? " and rst_n" : "",
+             rise_time - fall_time);
+
+    fork
+      begin
+        #(fall_time - $realtime);
+        presetn = 0;
+        preset_generation++;
+        shadow_mirror = default_params(segments);
+        if (with_core)
+          assert_core_reset();
+        #(rise_time - $realtime);
+        presetn = 1;
+        if (with_core) begin
+          #(core_rise - $realtime);
+          rst_n = 1;
+        end
+      end
+      run_probes(probes, 0.0, 0.0, rise_time, name);
+    join
+    apb_release();
+    apb_paused = 0;
+  endtask
+
+  // STATUS.CORE_RESET_SEEN around each reset, and the layout revision in ID
+  task automatic test_reset_seen();
+    logic [31:0] data;
+    bit error;
+    int waits;
+    bit traffic_done;
+    segment seg;
+
+    // Check ID and the flag that power-up left
+    reg_read(REG_ID, data, error, waits);
+    if (error || data != ID_VALUE)
+      fail($sformatf("ID reads %h, expected %h", data, ID_VALUE));
+    $display("ID %h: block %h, major version %0d, layout revision %0d", data, data[31:16],
+             data[15:8], data[7:0]);
+    expect_read(REG_STATUS, STATUS_CORE_RESET_SEEN, "STATUS after power-up");
+
+    // Reset each side alone in traffic, with ID reads in the background
+    seg = new_segment("reset_seen", 3, 300, 126);
+    for (int f = 0; f < 8; f++) begin
+      seg.frames.push_back(new_frame(64, 12));
+      seg.frames[f].blank_cycles = 24;
+    end
+    traffic_done = 0;
+    fork
+      begin
+        run_segment(seg);
+        traffic_done = 1;
+      end
+      begin
+        wait_short_frame(1, 2);
+        wait_mid_rows(4);
+        seen_core_reset("rst_n in traffic", 1,
+                        '{'{FROM_FALL, 1, 1, 2'b00}, '{FROM_FALL, 3, 0, 2'b01},
+                          '{FROM_RELEASE, 1, 0, 2'b11}, '{FROM_RELEASE, 3, 1, 2'b00},
+                          '{FROM_RELEASE, 5, 0, 2'b00}});
+        wait_short_frame(3, 2);
+        wait_mid_rows(4);
+        seen_apb_reset("presetn in traffic", 0,
+                       '{'{FROM_SAMPLING, 1, 0, 2'b01}, '{FROM_SAMPLING, 3, 0, 2'b10},
+                         '{FROM_SAMPLING, 5, 1, 2'b00}, '{FROM_SAMPLING, 7, 0, 2'b00}});
+        wait_short_frame(4, 2);
+        wait_mid_rows(4);
+        seen_core_reset("rst_n in traffic again", 1,
+                        '{'{FROM_FALL, 2, 0, 2'b00}, '{FROM_FALL, 4, 0, 2'b11},
+                          '{FROM_RELEASE, 1, 1, 2'b00}, '{FROM_RELEASE, 3, 0, 2'b10},
+                          '{FROM_RELEASE, 5, 1, 2'b00}, '{FROM_RELEASE, 7, 0, 2'b00}});
+        wait_short_frame(6, 2);
+        wait_mid_rows(4);
+        seen_apb_reset("presetn in traffic again", 0,
+                       '{'{FROM_SAMPLING, 1, 1, 2'b00}, '{FROM_SAMPLING, 3, 0, 2'b10}});
+      end
+      while (!traffic_done) begin
+        reg_read(REG_ID, data, error, waits, 1);
+        if (!error && data != ID_VALUE)
+          fail($sformatf("ID reads %h in traffic", data));
+        repeat (3)
+          @(negedge pclk);
+      end
+    join
+    begin
+      bit dropped;
+      dropped = 0;
+      foreach (seg.frames[f])
+        dropped |= seg.frames[f].expect_short_dropped;
+      check_status(dropped ? STATUS_SHORT_DROPPED : 4'b0000, 4'b0000, "reset_seen traffic");
+    end
+
+    // Place a minimum rst_n pulse between two reads of STATUS
+    seen_core_reset("short rst_n", 0,
+                    '{'{FROM_FALL, -1, 0, 2'b00}, '{FROM_RELEASE, 3, 0, 2'b10}});
+
+    // Write every other bit, then bit 9 twice
+    write_ok(REG_STATUS, 32'hFFFF_FDFF);
+    expect_read(REG_STATUS, STATUS_CORE_RESET_SEEN, "STATUS after writing all bits but 9");
+    clear_reset_seen("no reset");
+    clear_reset_seen("no reset, flag clear");
+
+    // Clear in the cycle of the first set, then after the release
+    seen_core_reset("set and clear in one cycle", 0,
+                    '{'{FROM_FALL, 2, 1, 2'b00}, '{FROM_FALL, 4, 0, 2'b11},
+                      '{FROM_RELEASE, 2, 1, 2'b00}, '{FROM_RELEASE, 4, 0, 2'b00}});
+
+    // Assert both resets together, then presetn alone with a clear on the second sampling edge
+    seen_apb_reset("both resets", 1,
+                   '{'{FROM_SAMPLING, 1, 0, 2'b01}, '{FROM_SAMPLING, 3, 0, 2'b10}});
+    clear_reset_seen("both resets");
+    seen_apb_reset("both resets again", 1,
+                   '{'{FROM_SAMPLING, 1, 1, 2'b00}, '{FROM_SAMPLING, 3, 0, 2'b10}});
+    clear_reset_seen("both resets again");
+    seen_apb_reset("presetn", 0,
+                   '{'{FROM_SAMPLING, 2, 1, 2'b00}, '{FROM_SAMPLING, 4, 0, 2'b00}});
+    expect_read(REG_STATUS, 32'd0, "STATUS at the end");
   endtask
 
   //--------------------------------------------------------------------------------------------
@@ -2963,6 +3275,7 @@ module gila_hdr_tb;
       "apb": test_apb();
       "drain": test_drain();
       "reset_edges": test_reset_edges();
+      "reset_seen": test_reset_seen();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     pass();

@@ -25,6 +25,13 @@ package hdr_model_pkg;
   typedef logic [11:0] raw_frame_t[];
   typedef logic [19:0] hdr_frame_t[];
 
+  // Block identifier "GH", major version 1, layout revision 1
+  localparam logic [31:0] ID_VALUE = 32'h4748_0101;
+
+  // STATUS bits above the event flags
+  localparam logic [31:0] STATUS_CORE_RESET = 32'h0000_0100;
+  localparam logic [31:0] STATUS_CORE_RESET_SEEN = 32'h0000_0200;
+
   // Register reset values
   function automatic hdr_params_t default_params(int segments);
     hdr_params_t p;

@@ -9,7 +9,8 @@ A review of the first full pass added R-5 to R-11, and the changes made
 for them were reviewed again by a reader of only the requirements, the
 specification and the change (RV-1 and RV-2). A review of release 1.0
 added R-12 to R-14, and the fourth design of the clock tree was read the
-same way (RV-3 to RV-8). A review of release 1.2 added R-15 to R-17.
+same way (RV-3 to RV-8). A review of release 1.2 added R-15 to R-17, and
+one of release 1.3 added R-18 and R-19.
 Each row gives the failing case, its severity, the fix in the
 specification, and the test or run that covers it. A row whose cover is
 marked *open* has no passing run yet; the README lists it.
@@ -343,6 +344,32 @@ marked *open* has no passing run yet; the README lists it.
        inner clock nets.
      - runs/stall_enable_trace.rst, ``scripts/trace_stall_path.tcl``;
        the fix is *open* for a later base
+   * - R-18
+     - The written SDC's reference registers and its fast-corner offset
+       against sign-off's choice were measured by hand on route-10 and
+       quoted for route-11, whose layout moved the mean arrival.
+     - low
+     - ``scripts/compare_views.py`` measures them in every ``make
+       signoff``, on the build that it hands off, with one timing session
+       per mode and corner. After sign-off it also compares the views'
+       netlists and SPEF with sign-off's, which was done by hand. The
+       integration figures read its report and fail if a view changed
+       after it.
+     - ``make signoff`` of route-12; route-11's build measured again
+       (clk -13.8 ps, pclk +2.2 ps at the fast corner)
+   * - R-19
+     - Sign-off and the spare check judged the spread of spare cells only
+       as placed. A change that uses spares takes them out of the spread
+       without any check saying what is left.
+     - medium
+     - The spare check judges the 200 um rule on release 1.3's layout and
+       lists, on the changed one, the spares used, the tie loads cut,
+       and for each kind the largest distance from a logic cell to an
+       unused spare and the cells beyond 200 um. A shortfall fails it.
+       The specification says that a used spare is gone from the spread.
+       The plan for release 1.4 took g63's NAND2 instead of g17's, whose
+       use would have left 259 cells up to 230.1 um from a NAND2.
+     - own check ``spares`` of route-12
 
 Raised and kept
 ---------------

@@ -408,8 +408,11 @@ could rise again.
   aborted (`COMMIT.BUSY` clears), `STATUS.CORE_RESET` reads 1, and shadow
   writes and commit writes are answered with `apb_pslverr` and have no
   effect, until the `pclk` side sees the release. Reads and `STATUS`
-  writes complete normally. After the release both streams drop beats
-  until their next `tuser`.
+  writes complete normally. `STATUS.CORE_RESET_SEEN` is set one edge
+  after the `pclk` side first sees the reset and stays set until
+  software clears it, so that a reset of the minimum length, which can
+  start and end between two reads of `STATUS`, is not missed. After the
+  release both streams drop beats until their next `tuser`.
 
 `presetn` alone
   Returns the shadow set to its defaults, clears `STATUS` and the
@@ -419,10 +422,20 @@ could rise again.
   stands. For two cycles after the release the `pclk` side has not yet
   sampled the core's reset state. A shadow or commit write decoded then
   waits until it has, and `STATUS.CORE_RESET` reads 1.
+  `STATUS.CORE_RESET_SEEN` is set at the first of these two edges and
+  reads 1 from the second: while `presetn` holds the synchronizer, the
+  `pclk` side cannot tell whether the core was reset too, and the flag
+  errs on the side of a reset rather than lose one.
 
 Both together
   The block returns to its reset state. No port accepts a transfer while
-  the logic behind it is in reset.
+  the logic behind it is in reset. `STATUS.CORE_RESET_SEEN` reads 1 from
+  the second sampling edge after the `pclk` side's release, as after
+  `presetn` alone.
+
+The edges at which `STATUS.CORE_RESET_SEEN` is set, and at which a
+clearing write acts, are given in the interface document (Resets). A
+clearing write and a set in the same cycle leave the flag set.
 
 Clocking
 --------
@@ -643,6 +656,97 @@ holds only port buffers and no register clock runs there, so its three
 groups are 414 to 544 um from the nearest leaf with a free load, and
 their registers serve only a fix that brings its clock that far.
 
+Release 1.4's change
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 adds `STATUS.CORE_RESET_SEEN` and sets the layout revision
+in `ID[7:0]` to 1 (interface document, APB registers). It is made on
+release 1.3's layout in the metal and via layers alone, from seven
+spare cells of four groups in column 4 around the APB registers, and no cell
+is added, removed, moved or resized, fill included. The list of joins
+is `flow/metal_eco_plan.tcl`.
+
+The new RTL's synthesized cone is small. The flag is one register whose
+next state is `~core_reset_n | (q & ~(status_write & pwdata[9]))`. The
+`STATUS` read adds the flag at bit 9 of the read data, and the `ID` read
+adds a 1 at bit 0. Release 1.3's netlist already holds every input of
+that cone as a net of its own, so the patch maps it onto spare gates
+and names these nets:
+
+===========================  ============================================================
+net                          function in release 1.3's netlist
+===========================  ============================================================
+`u_apb_regs/core_reset_n`    output of `u_sync_core_reset`, 0 while the `pclk` side sees
+                             the core in reset
+`u_apb_regs/_0552_`          inverted `STATUS` write strobe, as the clear terms of
+                             `status_q` use it
+`u_apb_regs/net13602`        `apb_pwdata[9]` after its input buffers
+`u_apb_regs/_1505_`          0 when the address decodes to `STATUS`
+`u_apb_regs/net7404`         bit 9 of the read data, before the load term of `prdata`
+`u_apb_regs/_1101_`          0 when a read of `ID` loads `prdata`
+`u_apb_regs/_0315_`          next state of `prdata[0]`
+===========================  ============================================================
+
+The `prdata` registers load `(load & data) | (hold & prdata)` through
+two levels of NAND gates, and the read data of bit 9 is 0 at the
+`STATUS` address in release 1.3, so a select at that address is enough
+there. Bit 0 takes the `ID` term at its next-state net.
+
+=============================  ===================  =================================================
+spare cell                     function             joins
+=============================  ===================  =================================================
+`spare_g02_dff1`               the flag register    D from `spare_g02_nand2`; CLK on
+                                                    `pclk_region_0_leaf_3_net` (7 loads, now 8);
+                                                    RESET_B on `u_apb_regs/net8907`, the `pclk`
+                                                    domain's synchronized reset of `status_q`;
+                                                    SCD from `status_q[0]`, SCE on
+                                                    `u_apb_regs/net14482` (3 loads, now 4);
+                                                    Q to `status_q[3]`'s SCD and two gates below
+`spare_g02_inv0`               `~pwdata[9]`         A on `u_apb_regs/net13602`
+`spare_g02_oai21`              `~(q & ~clear)`      A1 from the inverter, A2 on `_0552_`, B1 on Q
+`spare_g02_nand2`              next state           A on `core_reset_n`, B from the OAI gate
+`spare_g62_mux2`               `STATUS[9]` read     S on `_1505_`, A0 on Q, A1 on `net7404`;
+                                                    X to `u_apb_regs/_3503_`'s A, which leaves
+                                                    `net7404`
+`spare_g17_inv0`               `~next(prdata[0])`   A on `_0315_`
+`spare_g63_nand2`              `ID[0]` read         A from the inverter, B on `_1101_`; Y to
+                                                    `prdata[0]`'s D, which leaves `_0315_`
+=============================  ===================  =================================================
+
+The flag takes the same gates as the new RTL's synthesis (an inverter
+on `pwdata[9]`, an OAI21 and a NAND2 into the register). Group g02
+holds a free ungated load on the `pclk` leaf of `status_q` itself, 15 um
+from its spare register, so the flag is clocked at the level of its
+neighbours. The register joins the `pclk` chain between `status_q[0]`
+and `status_q[3]`, which share its leaf, so the chain gets one register
+longer and the new shift path has no skew of its own. No other chain
+changes. Its reset is that of `status_q`, and it holds the reset value
+0 that the RTL gives the flag.
+
+Two choices follow from the layout. The read data of bit 9 (`net7404`)
+runs from a repeater 330 um north of the APB logic. With the select in
+g02, its new wire to the select's input was 630 um long and broke the
+antenna rule on Metal3 (cumulative ratio 275 against 200), and a diode
+would add a cell, so the select is g62's, next to that wire. Group
+g17's NAND2 is the only one within 200 um of 259 logic cells, so `ID[0]`
+takes g63's, 115 um further east, which keeps every kind's spread
+within 200 um.
+
+These tie loads are cut: from `spare_g02_tielo0_net` the D, CLK, SCD and
+SCE of `spare_g02_dff1` (4 loads left), from `spare_g02_tielo1_net` its
+RESET_B and the three inputs of `spare_g02_oai21` (4 left), from
+`spare_g02_tiehi0_net` the inputs of `spare_g02_inv0` and
+`spare_g02_nand2` (5 left), from `spare_g62_tielo2_net` the three inputs
+of `spare_g62_mux2` (1 left), from `spare_g17_tiehi0_net` the input of
+`spare_g17_inv0` (7 left), and from `spare_g63_tiehi0_net` the inputs of
+`spare_g63_nand2` (6 left). The rest of these groups stays as placed.
+
+A spare that a change uses is gone from the spread. The spare check
+therefore judges the 200 um rule on release 1.3's layout and, on the
+changed one, lists the spares used and the coverage left: the largest
+distance from a logic cell to an unused spare of each kind, and the
+logic cells beyond 200 um of one.
+
 RTL freeze
 ----------
 
@@ -651,3 +755,10 @@ had been read. From there on an RTL change needs a reason from a report,
 a review or a failing test, named in its commit. The outline is frozen
 with it: die 3288.96 x 1598.94 um (5,258,849.7 um2), core 3268.80 x
 1576.26 um.
+
+Release 1.4 changes the function after the freeze, at commit 7cdce31:
+`STATUS.CORE_RESET_SEEN` and the layout revision in `ID`. It is made on
+release 1.3's layout with spare cells (see Spare cells), so the
+released netlist is release 1.3's with seven spare cells joined, and the
+new RTL's own synthesis serves only as the reference of the
+equivalence check.

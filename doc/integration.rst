@@ -199,6 +199,30 @@ accepted again around a reset are given in the interface document
 (Gila-HDR interface, Resets). In ``test_mode`` the synchronizers are
 bypassed and the pins drive the resets directly.
 
+A core reset of the minimum length can start and end between two reads
+of ``STATUS``. ``STATUS.CORE_RESET_SEEN`` records it until software
+writes 1 to bit 9, and it also reads 1 after every ``presetn``, so
+driver software that finds it set must commit its parameter set again.
+
+Registers
+---------
+
+The register map, with every field and reset value, is in the interface
+document (Gila-HDR interface, APB registers). Release 1.4 changes two
+registers, and software tells the layouts apart by ``ID``:
+
+==========  ============  ============  =================================================
+register    release 1.3   release 1.4   change
+==========  ============  ============  =================================================
+``ID``      0x47480100    0x47480101    ``ID[7:0]`` is the layout revision, 0 before 1.4
+``STATUS``  bits 0 to 3   bits 0 to 3,  ``[9] CORE_RESET_SEEN``, write 1 to clear, set in
+            and 8         8 and 9       every ``pclk`` cycle in which the APB side sees
+                                        the core in reset
+==========  ============  ============  =================================================
+
+``ID[31:16]`` holds the block identifier 0x4748 and ``ID[15:8]`` the
+major version 1 in both releases.
+
 Power
 -----
 
@@ -306,6 +330,37 @@ final one.
 A fix made with them changes the netlists, the SPEF, the timing models
 and the metal and via layers of the GDS, and leaves its base layers as
 they are.
+
+Release 1.4 is such a fix. It uses seven spares (``spare_g02_dff1``,
+``spare_g02_inv0``, ``spare_g02_oai21``, ``spare_g02_nand2``,
+``spare_g62_mux2``, ``spare_g17_inv0`` and ``spare_g63_nand2``), which
+now carry function and timing arcs like any other cell, and the 125
+other spare registers stay tied. ``spare_g02_dff1`` is
+``STATUS.CORE_RESET_SEEN`` and joins scan chain 0. Against release 1.3
+the change redraws these layers, so a chip that has release 1.3's masks
+needs nine new ones:
+
+===========  ===============  =================  =========================
+layer        shapes removed   shapes added       nets
+===========  ===============  =================  =========================
+Metal1       27               35                 24
+Via1         27               35                 24
+Metal2       192              311                27
+Via2         69               122                27
+Metal3       132              287                27
+Via3         15               35                 13
+Metal4       35               66                 13
+Via4         4                2                  2
+Metal5       6                3                  2
+===========  ===============  =================  =========================
+
+The base layers (active, poly, contacts and the cells' own shapes),
+TopVia1, TopMetal1, TopVia2 and TopMetal2 are unchanged, which sign-off
+checks. Metal5 changes only on two nets: ``apb_pwdata[9]`` reaches the
+APB logic only over nets with Metal5 segments, and a net whose pins
+change is routed again whole. The table was printed by
+``scripts/layer_changes.py`` (own check ``layer_changes``) on
+``route-12`` against the rebuilt release 1.3 database.
 
 SRAM test and margin pins
 -------------------------

@@ -7,8 +7,24 @@ The block is judged by the installed ``signoff`` command, configured in
 routed database and the GDS of the flow, extracts parasitics itself and
 times both modes (``func`` and ``shift``) at the slow and the fast
 corner. The project's own checks in ``scripts/own_checks.sh`` cover what
-the command does not measure. ``make signoff`` rebuilds the block from a
-clean checkout to GDS and runs both.
+the command does not measure. ``make signoff`` rebuilds release 1.3's
+layout from its commit, applies release 1.4's metal-only change to it,
+writes the GDS and the views from a clean checkout, and runs both.
+
+The ``[frozen]`` section compares the final layout with the rebuilt
+release 1.3 database: ports, pins, pin order, outline, base layers (the
+same cells in the same places, fill too) and the clock tree, with the
+new register's clock sink excepted, and the layers TopVia1, TopMetal1,
+TopVia2 and TopMetal2. Metal5 and Via4 are not frozen, because the
+change must route two nets that run on Metal5 (Gila-HDR specification,
+Spare cells). ``files.synth`` is the new RTL's synthesis, against which
+``equiv`` proves the patched netlist, and ``rtl`` compares it with the
+new RTL.
+
+After the command, ``scripts/compare_views.py`` compares the hand-off
+views with the netlists and SPEF that sign-off wrote and measures the
+written SDC's reference registers at both corners (integration notes,
+Views). A mismatch fails ``make signoff`` as an own check does.
 
 Gila-HDR has one level. It contains no hardened partition, so the
 command's level checks and a flat timing run across a hierarchy do not
@@ -21,10 +37,21 @@ Own checks
 ==============================  ==================================================  ===========================
 check                           what it holds                                       script
 ==============================  ==================================================  ===========================
+base identity                   the rebuilt release 1.3 odb, DEF, netlist and SDC   ``check_base.py``
+                                equal route-11's byte for byte, and its GDS and
+                                SPEF but for their dates (``flow/release_1_3``
+                                ``.sha256``); the check fails on the changed
+                                layout
+layer changes                   the wires, vias and fill shapes that differ from    ``layer_changes.py``
+                                the base, by layer; fails if a layer that
+                                sign-off freezes changed, or if none changed
 scan shift                      every scan flop on one chain, but spare registers   ``scan_shift_sim.py``
                                 (output unread, scan input tied), which are
                                 counted apart; a pattern shifted through every
-                                chain returns after the chain's length
+                                chain returns after the chain's length; against
+                                the base netlist, only the chain that takes the
+                                new register grows, by one, between the two
+                                neighbours that the plan names
 reset four-state                no control output is X or Z after both resets in    ``reset_xprop_sim.py``
                                 Icarus, flops starting at X
 clock tree                      insertion delay at most 2.7 ns and skew at most     ``measure_clock_tree.tcl``
@@ -46,13 +73,17 @@ stall and broadcast nets        slow-corner slack at least 0 and worst transitio
                                 at most 0.6 ns of every copy of the stall enable
                                 and of the frame-parameter nets, with sign-off's
                                 extraction, and no timing exception on them
-spare cells                     every group holds the specification's mix; every    ``check_spares.py``
-                                spare input is held by a tie cell of at most 8
-                                loads and every output is open; every logic cell
-                                lies within 200 um of a spare of each kind; each
-                                group outside the strip has free register clock
-                                leaf loads within 200 um (counted and listed)
-spare cells, one group deleted  the same check fails on the final layout with the   ``check_spares.py``
+spare cells                     on release 1.3's layout: every group holds the      ``check_spares.py``
+                                specification's mix; every spare input is held by
+                                a tie cell of at most 8 loads and every output is
+                                open; every logic cell lies within 200 um of a
+                                spare of each kind; each group outside the strip
+                                has free register clock leaf loads within 200 um.
+                                On the changed layout: the spares used, by group
+                                and kind, the tie loads cut, and for each kind
+                                the largest distance to an unused spare; a logic
+                                cell beyond 200 um of an unused spare fails it
+spare cells, one group deleted  the check fails on release 1.3's layout with the    ``check_spares.py``
                                 group nearest to most logic cells deleted
 clock power                     sign-off's power by instance split into the clock   ``clock_power.py``
                                 tree's cells, the spare and tie cells and the rest
@@ -61,6 +92,9 @@ sustained run                   the four-frame run on the RTL and on the final  
                                 netlist, read from sign-off's bench and gate-level
                                 logs: bit-exact, no pixel lost or repeated, each
                                 frame's parameters from its first pixel
+changed RTL lines               12 mutants of the lines that release 1.4 changed,   ``new_line_mutants.sh``
+                                each killed by the bench runs ``reset_seen``,
+                                ``apb`` or ``resets``
 ==============================  ==================================================  ===========================
 
 The timing checks read the slow-corner SPEF that the sign-off command

@@ -58,6 +58,8 @@ spares-2     98c38a9     spares, GDS   n/a          n/a          n/a         0  
 route-11     08ef852     GDS, spares   +0.284 ns    0.000 ns     +0.114 ns   0         0 router   0.939 mm2, 60,219 cells
 signoff-10   08ef852     sign-off      +0.284 ns    0.000 ns     +0.114 ns   0         0          SIGNOFF PASS (30)
 signoff-10r  08ef852     release       +0.284 ns    0.000 ns     +0.114 ns   0         0          SIGNOFF PASS (31)
+metal-t1..3  7cdce31     metal ECO     n/a          n/a          n/a         0         0 router   antenna fault, g02 select
+metal-1      1474584     metal ECO     +0.284 ns    0.000 ns     +0.114 ns   0         0          30 passed, record vs 1.3
 ===========  ==========  ============  ===========  ===========  ==========  ========  =========  ==========================
 
 Records: ``synth_noise_segments.rst`` (syn-nseg), ``place_1.rst``
@@ -77,6 +79,7 @@ signoff-7), ``hold_1.rst`` (hold-1), ``eco_4.rst`` (eco-4, signoff-8),
 ``route_10.rst`` (route-10, signoff-9, signoff-9r),
 ``stall_enable_trace.rst`` (the stall enable against route-7),
 ``spares_1.rst`` (spares-1, spares-2), ``route_11.rst`` (route-11,
-signoff-10, signoff-10r), ``own_checks.rst``
+signoff-10, signoff-10r), ``metal_1.rst`` (metal-t1 to metal-t3,
+metal-1), ``own_checks.rst``
 and ``db_checks.rst`` (the project's own checks and their failing
 inputs).

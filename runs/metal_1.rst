@@ -8,22 +8,23 @@ matched route-11's content stamps. ``make metal-eco``, ``make views``
 and ``signoff run signoff/gila_hdr.toml -j 8 --out build/signoff/dev14``
 then ran at 04e06fa's flow (the metal ECO stage of 1474584, whose
 plan is that of the release), and ``scripts/own_checks.sh`` with
-``SIGNOFF_OUT`` set to that run. Four trials of the plan came first.
+``SIGNOFF_OUT`` set to that run. Three trials of the plan came first,
+with uncommitted versions of the stage on top of 7cdce31.
 
 Trials of the plan
 ------------------
 
-=====  ============================  ================================================
-trial  plan                          outcome
-=====  ============================  ================================================
-1      select in g02, NAND2 of g17   stopped: antenna fault on ``u_apb_regs/net7404``
-                                     at ``spare_g02_mux2/A1``
-2      as 1, jumper repair after     same fault after two rounds; the repair found
-       detailed routing              it and changed nothing
-3      as 1, jumper repair after     stopped: the repair gave the set-aside inner
-       global routing                clock net ``clk`` new wires
-4      select in g62, NAND2 of g63   no antenna fault; metal-1
-=====  ============================  ================================================
+=========  ============================  ================================================
+run        plan                          outcome
+=========  ============================  ================================================
+metal-t1   select in g02, NAND2 of g17   stopped: antenna fault on ``u_apb_regs/net7404``
+                                         at ``spare_g02_mux2/A1``
+metal-t2   as metal-t1, jumper repair    same fault after two rounds; the repair found
+           after detailed routing        it and changed nothing
+metal-t3   as metal-t1, jumper repair    stopped: the repair gave the set-aside inner
+           after global routing          clock net ``clk`` new wires
+metal-1    select in g62, NAND2 of g63   no antenna fault
+=========  ============================  ================================================
 
 The read data of bit 9 comes from a repeater 330 um north of the APB
 logic. With the select in g02 its new wire to the select's input ran

@@ -455,3 +455,20 @@ The router also reroutes signal nets near a new pin where the tie nets
 need their tracks, so more nets are rerouted than were added. Sign-off
 compares the final layout with the hold stage's database (``[frozen]``)
 and reports that count with the cells added, moved and resized.
+
+Release 1.4's change
+--------------------
+
+.. image:: metal_eco.png
+   :width: 100%
+
+Release 1.4 uses seven of the spares and moves no cell (specification,
+Spare cells). The picture (``scripts/eco_picture.py`` on route-12's
+final database) shows the patched area: the used spares in purple with
+their names, the other spares of their groups in orange, the 24 nets
+that the change routed again in the kit's layer colours, the new nets
+with a light halo, and every other cell and wire faint. The flag
+register and its gates sit in g02 beside the status registers, the
+select of bit 9 in g62 next to the read data's wire from the north, and
+the ``ID`` bit's gates in g17 and g63 beside ``prdata[0]``.
+``doc/metal_eco_block.png`` marks the same area on the whole block.

@@ -7,14 +7,19 @@ east and south edges and its supply stripes on TopMetal1. It runs on
 ``clk`` at 85 MHz and on ``pclk`` at 50 MHz and holds eight SRAM macros
 of the kit.
 
-Every figure names the run it comes from. ``route-11`` is the release
-database, one uninterrupted ``make signoff`` from a clean checkout of
-commit 08ef852, judged by sign-off as ``signoff-10`` (SIGNOFF PASS, see
-Open items). Its views were written and checked by ``make views`` in that
-run, and every table below was printed from that run's build folder by
+Every figure names the run it comes from. ``route-12`` is the release
+database of release 1.4, one uninterrupted ``make signoff`` from a clean
+checkout of commit 04e06fa, judged by sign-off as ``signoff-11`` (SIGNOFF
+PASS, see Open items). That run rebuilt release 1.3's layout
+(``route-11``) from its commit and changed it in the metal and via layers
+alone, so every cell, pin and the outline are release 1.3's. Its views
+were written and checked by ``make views`` in that run, and every table
+below was printed from that run's build folder by
 ``scripts/integration_figures.py``, except the IR drop table, which also
-keeps earlier runs, and the derate amounts, which the views logs of that
-run print (Model accuracy).
+keeps earlier runs, the derate amounts, which the views logs of that run
+print (Model accuracy), the register table, which restates the interface
+document, and the table of changed layers, which the own check
+``layer_changes`` printed in that run.
 
 Outline and pins
 ----------------
@@ -26,7 +31,7 @@ edge the block has only its pins, the wires to its port buffers and the
 ends of its supply stripes.
 
 The pin table is generated from the final database by
-``scripts/pin_table.tcl``. On ``route-11`` it printed the table below. A
+``scripts/pin_table.tcl``. On ``route-12`` it printed the table below. A
 place is the middle of the pin along its edge, y for the west and east
 edges and x for the south edge.
 
@@ -70,7 +75,7 @@ Every signal pin is one rectangle at the die edge, 0.20 x 0.72 um on
 Metal2 and 0.72 x 0.20 um on Metal3. Bit 0 of a bus lies at the low end
 of its stretch, and the north edge has no pin. ``apb_paddr[1:0]`` and
 ``apb_pwdata[31:16]`` are not read by the block (Gila-HDR interface, APB
-registers), and on ``route-11`` these 18 inputs are wired to nothing
+registers), and on ``route-12`` these 18 inputs are wired to nothing
 inside it. ``apb_penable`` is read, and the block decodes the setup and
 access phases as the AMBA APB protocol defines them.
 
@@ -88,7 +93,7 @@ width on Metal4 and Metal5 to the southwest corner of the channel between
 the two SRAM rows, because no rows are left beside the bank for a
 repeater. There the first of two sg13g2_buf_16 trunk buffers stands, and
 the trunk carries the clock east along the channel to a tap on the
-channel's centre line (x = 1,668.7 um on ``route-11``). The whole tree is
+channel's centre line (x = 1,668.7 um on ``route-12``). The whole tree is
 placed by the flow's own script, and every register is nine stages below
 the port (Gila-HDR floorplan, Clock tree). ``pclk`` enters on Metal2 at
 the south edge. Its tree is placed by the same script from a feed in
@@ -111,15 +116,19 @@ the pin to the first buffer of the tree.
 =====  ======  =====  =============  =========  ===========  =========  ====================  =============  =======
 clock  corner  sinks  earliest (ns)  mean (ns)  latest (ns)  skew (ns)  model tree path (ns)  pin load (pF)  run
 =====  ======  =====  =============  =========  ===========  =========  ====================  =============  =======
-clk    slow    5229   1.752          1.958      2.159        0.407      1.477 to 1.865        0.073          route-11
-clk    fast    5229   0.799          0.899      0.991        0.192      0.699 to 0.882        0.063          route-11
-pclk   slow    523    1.275          1.478      1.597        0.322      0.877 to 1.185        0.213          route-11
-pclk   fast    523    0.537          0.628      0.672        0.135      0.419 to 0.548        0.173          route-11
+clk    slow    5229   1.752          1.957      2.154        0.402      1.477 to 1.859        0.073          route-12
+clk    fast    5229   0.799          0.897      0.986        0.187      0.699 to 0.878        0.063          route-12
+pclk   slow    524    1.275          1.477      1.597        0.322      0.877 to 1.185        0.213          route-12
+pclk   fast    524    0.537          0.627      0.672        0.135      0.419 to 0.548        0.173          route-12
 =====  ======  =====  =============  =========  ===========  =========  ====================  =============  =======
 
 The specification limits the insertion delay to 2.7 ns and the skew to
-0.6 ns at the slow corner. On ``route-11`` the insertion delay and the
-skew of both clocks are within the limits. The earliest ``clk`` sink is
+0.6 ns at the slow corner. On ``route-12`` the insertion delay and the
+skew of both clocks are within the limits. The ``clk`` figures are up to
+5 ps lower than on ``route-11`` (2.159 ns latest, skew 0.407 ns),
+because the metal change moved wires beside one of the tree's upper
+nets (``clk_east_half_1_net``, 2.6 fF less at the typical corner), and
+``pclk`` has one sink more, the new register. The earliest ``clk`` sink is
 the clock pin of the SRAM of delay-line bank 3, whose clock is meant to
 arrive ahead of the registers, and the latest a register of the noise
 model. (On ``route-9``, release 1.1, the ECO stage had rerouted three
@@ -135,14 +144,14 @@ clock edge reaches the block's registers at their mean insertion delay.
 The constraints name one register close to that mean as the reference
 pin of every port delay. The mean is taken over the registers, midway
 between early and late arrival, so it is lower than the mean of the
-clock table. On ``route-11`` it is as follows, read with the sign-off's
+clock table. On ``route-12`` it is as follows, read with the sign-off's
 ``mean_clock_arrival`` from the views' SPEF of each corner.
 
 =====  =========  =========  =======
 clock  slow (ns)  fast (ns)  run
 =====  =========  =========  =======
-clk    1.865      0.856      route-11
-pclk   1.407      0.598      route-11
+clk    1.864      0.855      route-12
+pclk   1.407      0.597      route-12
 =====  =========  =========  =======
 
 If your launching and capturing registers see the clock at the block's
@@ -168,7 +177,7 @@ Every input is driven by an sg13g2_buf_4 in the constraints. The clock
 uncertainty is 0.35 ns for setup and 0.05 ns for hold, and cell and net
 delays are derated by 5% early and late. The two clocks are
 asynchronous. The model pin loads are those of the slow model of
-``route-11``, equal to route-10's. They are 0 for the 18 APB inputs that
+``route-12``, equal to route-11's. They are 0 for the 18 APB inputs that
 the block does not read. The ten bits of ``apb_prdata`` that always read 0 are driven by
 tie cells, carry no timing arc in the model and show 83.4 to 193.5 fF.
 Every other APB output is at most 34.8 fF.
@@ -239,7 +248,7 @@ VDD     TopMetal1  45       3.20        64.28 to 3239.48  75.60       11.12 to 1
 
 VDD and VSS stripes alternate every 37.8 um. Two of the VDD stripes are
 short, both at x = 2453.14 um in the channel beside the history banks.
-The stripes are those of ``route-11``. TopMetal2 is left to you. Run your
+The stripes are those of ``route-12``, which are route-11's. TopMetal2 is left to you. Run your
 TopMetal2 straps from east to
 west across the block and drop TopVia2 at every crossing with a stripe of
 the same net, so that each stripe is fed along its whole length.
@@ -254,10 +263,10 @@ stripes must stay under 2.925% (35.1 mV) on each rail. In ``signoff-4``
 (route-5) the block took 3.8% of the budget (1.38 of 36 mV), and in
 ``signoff-5`` (route-6) and ``signoff-6`` (route-7) 3.9% (1.40 of
 36 mV), and in ``signoff-7`` (route-9) 2.1% (0.75 of 36 mV), and in
-``signoff-9`` (route-10) 2.0% (0.71 of 36 mV). In ``signoff-10``
-(route-11), with a workload power of 43.8 mW, it takes 2.0% (0.72 of
-36 mV), which leaves 2.940% (35.3 mV) for the drop from your pads to
-the block's stripes.
+``signoff-9`` (route-10) 2.0% (0.71 of 36 mV), and in ``signoff-10``
+(route-11) 2.0% (0.72 of 36 mV). In ``signoff-11`` (route-12), with a
+workload power of 43.8 mW, it takes 2.0% (0.72 of 36 mV), which leaves
+2.940% (35.3 mV) for the drop from your pads to the block's stripes.
 
 =========  =============  =============  ==================  ===============================
 run        VDD drop (mV)  VSS drop (mV)  worst (% of 1.2 V)  share of the 3% budget
@@ -269,12 +278,14 @@ route-7    0.997          1.397          0.116               3.9%
 route-9    0.748          0.584          0.062               2.1%
 route-10   0.714          0.578          0.059               2.0%
 route-11   0.716          0.568          0.060               2.0%
+route-12   0.717          0.568          0.060               2.0%
 =========  =============  =============  ==================  ===============================
 
 Keep-outs
 ---------
 
-The abstract of ``route-11``, byte for byte that of ``route-10``,
+The abstract of ``route-12``, byte for byte that of ``route-11`` and
+``route-10``,
 obstructs Metal1 to TopMetal1 from the west,
 south and east edges up to y = 1588.23 um, where the block's shapes end.
 TopMetal2 is free over the whole block, and a strip of 10.71 um along the
@@ -291,16 +302,19 @@ Scan
 Every register is a scan flop on one of eight chains, stitched by
 location after placement (Gila-HDR specification, Scan). Chain k runs
 from ``scan_in[k]`` to ``scan_out[k]``, and no chain mixes the two
-clocks. The lengths are those printed by the stitching step of the flow.
+clocks. The lengths are those that the scan check traced in the final
+netlist. Release 1.4's register ``spare_g02_dff1`` joins chain 0 between
+``u_apb_regs/status_q[0]`` and ``status_q[3]``, so that chain is one
+register longer than in release 1.3, and no other chain changed.
 
-=======  =====  ========  =======
-chain    clock  flops     run
-=======  =====  ========  =======
-0        pclk   523       route-11
-1        clk    745       route-11
-2 to 7   clk    746 each  route-11
-all      both   5,744     route-11
-=======  =====  ========  =======
+=======  =====  ========  ===========  =======
+chain    clock  flops     release 1.3  run
+=======  =====  ========  ===========  =======
+0        pclk   524       523          route-12
+1        clk    745       745          route-12
+2 to 7   clk    746 each  746 each     route-12
+all      both   5,745     5,744        route-12
+=======  =====  ========  ===========  =======
 
 The tester shifts both clocks at 20 MHz with ``test_mode`` and
 ``scan_en`` high, and drives and strobes the scan ports at a fifth of the
@@ -308,7 +322,7 @@ shift period (10 ns). Each ``scan_out`` is gated by ``scan_en``, so it
 reads 0 in functional use, where ``test_mode`` and ``scan_en`` must be
 held low.
 
-The 132 spare registers are on no chain (Spare cells below).
+The other 131 spare registers are on no chain (Spare cells below).
 
 Spare cells
 -----------
@@ -401,50 +415,71 @@ via resistances of the kit's technology LEF, and it scales the
 capacitance by 1.12 for maximum and by 0.88 for minimum RC.
 
 ======================  ======  ===================================  ================================  =====================================
-file                    corner  made by                              checked by                        result on route-11
+file                    corner  made by                              checked by                        result on route-12
 ======================  ======  ===================================  ================================  =====================================
 ``gila_hdr.gds``        any     the flow's GDS, SRAM layouts merged  ``check_views.tcl`` with KLayout  1 top cell, 6 and 2 SRAM cells
                                                                      DRC and LVS of sign-off           with 11,173 and 10,646 shapes,
                                                                                                        DRC: no marker, LVS: pass
-                                                                                                       (signoff-10)
+                                                                                                       (signoff-11)
 ``gila_hdr.lef``        any     ``write_abstract_lef``               ``check_views.tcl``               size, origin, 205 pins and
-                                ``-bloat_occupied_layers``                                             292 pin shapes agree
-``gila_hdr.v``          any     ``write_verilog``, fill left out     byte comparison, by hand          equal to sign-off's netlist
-                                                                                                       (route-11)
-``gila_hdr_pg.v``       any     as above, ``-include_pwr_gnd``       byte comparison, by hand          equal to sign-off's (route-11)
-``gila_hdr_func.sdc``   any     ``write_sdc`` after the mode's       reference registers, by hand      those of sign-off's slow corner
-                                SDC, tree built, slow SPEF                                             (route-11); see below
-``gila_hdr_shift.sdc``  any     as above                             reference registers, by hand      as above
-``gila_hdr_slow.spef``  slow    OpenRCX, capacitance times 1.12      read back; byte comparison with   every loaded driver annotated;
-                                                                     sign-off's, by hand               equal but for ``*DATE`` (route-11)
+                                ``-bloat_occupied_layers``                                             292 pin shapes agree; byte for
+                                                                                                       byte route-11's
+``gila_hdr.v``          any     ``write_verilog``, fill left out     ``compare_views.py``, bytes       equal to sign-off's netlist
+``gila_hdr_pg.v``       any     as above, ``-include_pwr_gnd``       ``compare_views.py``, bytes       equal to sign-off's
+``gila_hdr_func.sdc``   any     ``write_sdc`` after the mode's       ``compare_views.py``, reference   those of sign-off's slow corner;
+                                SDC, tree built, slow SPEF           registers at both corners         see below
+``gila_hdr_shift.sdc``  any     as above                             as above                          as above
+``gila_hdr_slow.spef``  slow    OpenRCX, capacitance times 1.12      read back; ``compare_views.py``,  every loaded driver annotated;
+                                                                     lines                             equal but for ``*DATE``
 ``gila_hdr_fast.spef``  fast    OpenRCX, capacitance times 0.88      as above                          as above
 ``gila_hdr_slow.lib``   slow    ``write_timing_model``, slow SPEF,   ``compare_models.tcl``            see Model accuracy
                                 derate added to the check arcs
 ``gila_hdr_fast.lib``   fast    as above, fast SPEF                  ``compare_models.tcl``            see Model accuracy
 ======================  ======  ===================================  ================================  =====================================
 
-On ``route-11`` the views were compared by hand with the files that
-sign-off wrote from the same database: ``gila_hdr.v`` and
-``gila_hdr_pg.v`` equal its ``final.v`` and ``final.pg.v`` byte for byte,
-and each corner's SPEF equals its ``parasitics/<corner>.spef`` in every
-line but the ``*DATE`` line. The written SDC of each mode names the same
-reference registers as sign-off's effective SDC at the slow corner
-(``u_stream_short/beat_data[9]`` for ``clk``, where route-10 had
-``u_short_history/odd_q[1]``, because the mean arrival moved by 0.4 ps,
-and ``u_apb_regs/shadow_noise_s[1]`` for ``pclk``). Sign-off chooses the
-register nearest the mean again at each corner and took others at the
-typical and fast corners. On ``route-10`` the written SDC's registers
-saw the clock at the fast corner, with the fast SPEF, 4 ps (``clk``) and
-2 ps (``pclk``) later than sign-off's, so the port budgets read from the
-written SDC at the fast corner are about that much later. That offset
-was not measured again on ``route-11``. This comparison is not part of
-``make views`` and was not repeated by any script.
+``make signoff`` compares the views with the files that sign-off wrote
+from the same database once sign-off has run
+(``scripts/compare_views.py``, which writes ``compare_views.json`` into
+the views folder and fails the target on any mismatch). On
+``route-12`` it passed 13 of 13 items: sign-off judged the same
+database, ``gila_hdr.v`` and ``gila_hdr_pg.v`` equal its ``final.v`` and
+``final.pg.v`` byte for byte (9,905,550 and 11,712,634 bytes), and each
+corner's SPEF equals its ``parasitics/<corner>.spef`` in all 2,360,955
+lines but the ``*DATE`` line.
+
+The written SDC names one reference register for each clock, the one
+nearest the mean arrival at the slow corner, as sign-off's own rule
+picks it. Sign-off picks again at each corner, so at the fast corner
+your port budgets read from the written SDC are off by the difference
+between the two registers' arrivals. ``compare_views.py`` times each
+mode at each corner with the view SPEF in a session of its own and
+measures it:
+
+=====  ========  ======  ========================================  ============  ========================================  ============  ===========
+mode   clock     corner  written SDC's register                    arrival (ns)  sign-off's register                       arrival (ns)  offset (ps)
+=====  ========  ======  ========================================  ============  ========================================  ============  ===========
+both   ``clk``   slow    ``u_noise_model/gen_lane[1].slope_q[0]``  1.8639        the same                                  1.8639        +0.0
+both   ``clk``   fast    ``u_noise_model/gen_lane[1].slope_q[0]``  0.8607        ``u_blend/out_pixel[13]``                 0.8548        +5.9
+both   ``pclk``  slow    ``u_apb_regs/shadow_sat_gain[10]``        1.4071        the same                                  1.4071        +0.0
+both   ``pclk``  fast    ``u_apb_regs/shadow_sat_gain[10]``        0.6000        ``u_apb_regs/shadow_motion_gain[1]``      0.5973        +2.7
+=====  ========  ======  ========================================  ============  ========================================  ============  ===========
+
+The arrival is midway between the early and late latency of the rising
+edge, as sign-off takes it, and the offset is the written register's
+arrival less sign-off's. The functional and shift modes give the same
+figures. At the fast corner the written SDC's references therefore see
+the clock 5.9 ps (``clk``) and 2.7 ps (``pclk``) later than sign-off's,
+so budgets read from it are that much late. The reference registers
+changed from route-11's (``u_stream_short/beat_data[9]`` and
+``u_apb_regs/shadow_noise_s[1]``) because the mean arrivals moved by
+1 ps or less. The same measurement on route-11's build gave -13.8 ps and
++2.2 ps; the figures on route-10, measured by hand, were 4 ps and 2 ps.
 
 The models are written from the functional constraints without their
 ``set_driving_cell`` and ``set_load`` lines. A driver on the clock pin
 would be counted into every arc, and on ``route-2`` it made every ``clk``
 arc 0.209 ns late at the slow corner. That trial was not repeated on
-``route-11``. The loads would be counted twice,
+``route-12``. The loads would be counted twice,
 because this release of ``write_timing_model`` keeps them in the pin
 capacitances and clock-to-output arcs and then adds its own load table.
 You add your own drivers and loads. The supply pins are written as
@@ -463,16 +498,16 @@ one pin taken out of the LEF it reported::
    View check: FAIL (4 of 15 items)
 
 =================  ==================  ===============================
-step               seconds, route-11   last line
+step               seconds, route-12   last line
 =================  ==================  ===============================
-slow corner views  38                  ``Views: PASS``
-fast corner views  35                  ``Views: PASS``
-functional SDC     14                  ``Views: PASS``
+slow corner views  47                  ``Views: PASS``
+fast corner views  39                  ``Views: PASS``
+functional SDC     15                  ``Views: PASS``
 shift SDC          14                  ``Views: PASS``
 view check         3                   ``View check: PASS (15 items)``
-model check, slow  16                  ``Model check: PASS``
-model check, fast  17                  ``Model check: PASS``
-every step         139                 ``Model check: PASS``
+model check, slow  18                  ``Model check: PASS``
+model check, fast  20                  ``Model check: PASS``
+every step         155                 ``Model check: PASS``
 =================  ==================  ===============================
 
 Every step ran with 4 threads. The times are taken from the times at
@@ -487,7 +522,7 @@ force was byte for byte the model written with it removed.
 ``scripts/write_views.tcl`` therefore times every input a second time
 without the derate and raises each setup and hold arc by the change in
 that input's latest or earliest allowed arrival. In the slow session of
-``route-11`` the derate takes the worst setup slack from 0.922 to
+``route-12`` the derate takes the worst setup slack from 0.922 to
 0.284 ns. The first table below gives the amounts, as the views logs
 print them (``Views: setup arcs raised by``). The clock-to-output arcs
 are left as the tool writes them, without derate. Apply your own cell
@@ -497,8 +532,8 @@ derate off the model, because its check arcs already hold the block's.
 ======  ================  ================  =======
 corner  setup arcs (ns)   hold arcs (ns)    run
 ======  ================  ================  =======
-slow    +0.030 to +0.418  +0.073 to +0.191  route-11
-fast    +0.011 to +0.157  +0.033 to +0.075  route-11
+slow    +0.030 to +0.418  +0.073 to +0.191  route-12
+fast    +0.011 to +0.157  +0.033 to +0.075  route-12
 ======  ================  ================  =======
 
 ``scripts/compare_models.tcl`` times the block at one corner with its own
@@ -534,10 +569,10 @@ ports                             check                     slow (ns)         fa
 ``apb_*`` outputs                 latest clock-to-output    -0.070 to -0.069  +0.001 to +0.003
 ``apb_*`` outputs                 earliest clock-to-output  -0.063 to -0.062  +0.001 to +0.003
 ``lexp_tready``, ``sexp_tready``  latest clock-to-output    -0.078            -0.018
-``lexp_tready``, ``sexp_tready``  earliest clock-to-output  +3.929 to +4.049  +1.515 to +1.694
+``lexp_tready``, ``sexp_tready``  earliest clock-to-output  +3.929 to +4.044  +1.515 to +1.690
 ================================  ========================  ================  ================
 
-Both tables come from the views that ``make views`` wrote in ``route-11``
+Both tables come from the views that ``make views`` wrote in ``route-12``
 with the derate step already in force, and no view was written again
 afterwards. On ``route-7``, whose models were written without the step,
 the model was up to 0.40 ns more lenient than the block in setup and
@@ -566,7 +601,7 @@ The remaining differences have three causes.
   ``-library_name`` and ``-cell_name``), so the model's earliest arrival
   follows the latest path. ``lexp_tready`` and ``sexp_tready`` also have
   a short path and change 3.9 to 4.0 ns earlier than the model says at
-  the slow corner (route-11).
+  the slow corner (route-12).
 - The resets are bounded without the clock latency, while the model's
   arcs for them have the insertion delay taken out. The same bound read
   through the model allows about the insertion delay more.
@@ -577,7 +612,7 @@ and 0.02 ns of setup and of hold margin at the fast corner. Keep 0.09 ns
 on every clock-to-output, because the model cannot carry the edge of
 your clock driver. The model cannot give the short path of
 ``lexp_tready`` and ``sexp_tready`` either, so take the hold of their
-receivers from the block's earliest arrival on ``route-11``, 2.436 and
+receivers from the block's earliest arrival on ``route-12``, 2.436 and
 2.333 ns at the slow corner and 1.056 and 1.024 ns at the fast corner.
 Keep the reset bounds of the block's own constraints. Otherwise time the
 boundary flat with ``gila_hdr.v`` and the corner's SPEF.
@@ -585,10 +620,11 @@ boundary flat with ``gila_hdr.v`` and the corner's SPEF.
 Open items
 ----------
 
-The block is signed off. The sign-off command judged ``route-11`` as
-``signoff-10`` with SIGNOFF PASS (30 checks passed, the locked limits
-compared, the layout compared with the hold stage's), and the project's
-13 own checks passed on the same layout.
+The block is signed off. The sign-off command judged ``route-12`` as
+``signoff-11`` with SIGNOFF PASS (30 checks passed, the locked limits
+compared, the layout compared with the rebuilt release 1.3 layout in
+metal alone), and the project's 17 own checks passed on the same
+layout.
 Setup, hold in both modes at every corner, slew, capacitance, fanout,
 crossings, IR drop, DRC and LVS are met, and the clock insertion delay
 and skew are within the specification's limits (Clocks). Release 1.1
@@ -596,9 +632,9 @@ and skew are within the specification's limits (Clocks). Release 1.1
 ``clk``; the run record of route-9 gives the cause, the ECO stage's
 reroute of three upper clock nets, which the flow no longer allows.
 
-The model check of ``route-11`` times the block with its own constraints
+The model check of ``route-12`` times the block with its own constraints
 and the views' SPEF. At the slow corner the worst slacks are 0.284 ns for
-setup and 0.367 ns for hold, and at the fast corner 4.574 ns for setup
+setup and 0.367 ns for hold, and at the fast corner 4.577 ns for setup
 and 0.114 ns for hold.
 
 The following is not covered by the views or their checks.
@@ -617,6 +653,9 @@ The following is not covered by the views or their checks.
 - The GDS check finds the SRAM cells and their shapes but does not
   compare the layout with the LEF. The layout is judged by the DRC and
   LVS of sign-off, which run without a neighbour at the edges.
-- The equality of the netlists, SPEF and reference registers with those
-  of the sign-off is not part of ``make views``. It was compared by hand
-  on ``route-2``, ``route-10`` and ``route-11`` (Views).
+- The comparison of the views with sign-off's files runs after sign-off
+  in ``make signoff``, not in ``make views`` alone (Views).
+- Release 1.4's timing moved by more than 10 ps against release 1.3 at
+  77 endpoint views outside the changed logic, through coupling with the
+  rerouted wires. If you reuse timing budgets derived from release 1.3's
+  views, write them again from release 1.4's.

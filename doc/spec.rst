@@ -566,7 +566,9 @@ scan outputs are 0 in functional use.
 
 The spare registers (see Spare cells) are on no chain. Their scan enable
 and scan input are tied low and their output is open, and the scan check
-lists them apart from the chains.
+lists them apart from the chains. Release 1.4 uses one of them as
+`STATUS.CORE_RESET_SEEN` and joins it to the `pclk` chain, which is then
+one register longer.
 
 Floorplan
 ---------
@@ -740,6 +742,14 @@ RESET_B and the three inputs of `spare_g02_oai21` (4 left), from
 of `spare_g62_mux2` (1 left), from `spare_g17_tiehi0_net` the input of
 `spare_g17_inv0` (7 left), and from `spare_g63_tiehi0_net` the inputs of
 `spare_g63_nand2` (6 left). The rest of these groups stays as placed.
+
+The change costs nine masks: it redraws Metal1 to Metal5 and Via1 to
+Via4, and leaves every base layer, TopVia1, TopMetal1, TopVia2 and
+TopMetal2 as they are. Metal5 and Via4 change on two nets only.
+`apb_pwdata[9]` reaches the APB logic over the input buffer's net and a
+repeater's net, both with Metal5 segments, and a net whose pins change
+is routed again whole, so its Metal5 segments are drawn anew; the new
+select input on `_1505_` took a Metal5 segment too.
 
 A spare that a change uses is gone from the spread. The spare check
 therefore judges the 200 um rule on release 1.3's layout and, on the

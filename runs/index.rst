@@ -60,6 +60,9 @@ signoff-10   08ef852     sign-off      +0.284 ns    0.000 ns     +0.114 ns   0  
 signoff-10r  08ef852     release       +0.284 ns    0.000 ns     +0.114 ns   0         0          SIGNOFF PASS (31)
 metal-t1..3  7cdce31     metal ECO     n/a          n/a          n/a         0         0 router   antenna fault, g02 select
 metal-1      1474584     metal ECO     +0.284 ns    0.000 ns     +0.114 ns   0         0          30 passed, record vs 1.3
+route-12     04e06fa     base, metal   +0.284 ns    0.000 ns     +0.114 ns   0         0 router   0.939 mm2, 7 spares used
+signoff-11   04e06fa     sign-off      +0.284 ns    0.000 ns     +0.114 ns   0         0          SIGNOFF PASS (30)
+signoff-11r  04e06fa     release       +0.284 ns    0.000 ns     +0.114 ns   0         0          SIGNOFF PASS (31)
 ===========  ==========  ============  ===========  ===========  ==========  ========  =========  ==========================
 
 Records: ``synth_noise_segments.rst`` (syn-nseg), ``place_1.rst``
@@ -80,6 +83,7 @@ signoff-7), ``hold_1.rst`` (hold-1), ``eco_4.rst`` (eco-4, signoff-8),
 ``stall_enable_trace.rst`` (the stall enable against route-7),
 ``spares_1.rst`` (spares-1, spares-2), ``route_11.rst`` (route-11,
 signoff-10, signoff-10r), ``metal_1.rst`` (metal-t1 to metal-t3,
-metal-1), ``own_checks.rst``
+metal-1), ``route_12.rst`` (route-12, signoff-11, signoff-11r),
+``own_checks.rst``
 and ``db_checks.rst`` (the project's own checks and their failing
 inputs).

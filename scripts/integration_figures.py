@@ -160,6 +160,7 @@ def paths(build):
         "views": views,
         "report": os.path.join(build, "signoff/gila_hdr/report.json"),
         "logs": os.path.join(build, "flow/logs"),
+        "scan_log": os.path.join(build, "checks/scan_shift.log"),
         "spef": {corner: os.path.join(views, f"gila_hdr_{corner}.spef") for corner in CORNERS},
         "lib": {corner: os.path.join(views, f"gila_hdr_{corner}.lib") for corner in CORNERS},
         "compare_log": {corner: os.path.join(views, f"compare_{corner}.log") for corner in CORNERS},
@@ -457,6 +458,7 @@ def ir_drop(build, files):
 
 
 def scan_chains(build, files):
+    # Read the chains of the final netlist, as the scan check traced them
     stitch = read_text(os.path.join(REPO, "flow/scan_stitch.tcl"), "stitching script")
     counts = {}
     for name in ("chain_count", "pclk_chains"):
@@ -464,40 +466,29 @@ def scan_chains(build, files):
         if not match:
             raise Failure(f"flow/scan_stitch.tcl sets no {name}")
         counts[name] = int(match.group(1))
-    if not os.path.isdir(files["logs"]):
-        raise Failure(f"no flow log folder {files['logs']}")
+    path = files["scan_log"]
     chains = {}
-    swapped = {}
-    for folder, _, names in os.walk(files["logs"]):
-        for name in sorted(names):
-            if not name.endswith(".log"):
-                continue
-            path = os.path.join(folder, name)
-            for line in read_lines(path, "flow log"):
-                match = re.match(r"^Scan: chain (\d+), (\d+) flops, last (\S+)$", line)
-                if match:
-                    chains.setdefault(int(match.group(1)), []).append((int(match.group(2)), match.group(3), path))
-                match = re.match(r"^Scan: (\d+) flops swapped", line)
-                if match:
-                    swapped[path] = int(match.group(1))
+    base = {}
+    for line in read_lines(path, "scan check log"):
+        match = re.match(r"^scan_shift_sim: chain (\d+) traced: (\d+) flops, .*last (\S+)$", line)
+        if match:
+            chains[int(match.group(1))] = (int(match.group(2)), match.group(3))
+        match = re.match(r"^scan_shift_sim: chain (\d+): base (\d+) flops, now (\d+)", line)
+        if match:
+            base[int(match.group(1))] = int(match.group(2))
     if sorted(chains) != list(range(counts["chain_count"])):
-        raise Failure(f"the flow logs under {files['logs']} give chains {sorted(chains)}, "
-                      f"not 0 to {counts['chain_count'] - 1}")
-    sources = {path for entries in chains.values() for _, _, path in entries}
-    if any(len(entries) != 1 for entries in chains.values()) or len(sources) != 1:
-        raise Failure(f"the stitching lines appear more than once or in several logs: {sorted(sources)}")
-    if len(swapped) != 1:
-        raise Failure(f"expected one 'Scan: N flops swapped' line in the flow logs, found {len(swapped)}")
-    total = sum(entries[0][0] for entries in chains.values())
-    if total != next(iter(swapped.values())):
-        raise Failure(f"the chains hold {total} flops, the scan swap reports {next(iter(swapped.values()))}")
-    rows = [[chain, "pclk" if chain < counts["pclk_chains"] else "clk", chains[chain][0][0], chains[chain][0][1]]
-            for chain in sorted(chains)]
-    rows.append(["all", "both", f"{total:,}", ""])
-    lines = table(["chain", "clock", "flops", "last flop"], rows)
+        raise Failure(f"{path} traces chains {sorted(chains)}, not 0 to {counts['chain_count'] - 1}")
+    if sorted(base) != sorted(chains):
+        raise Failure(f"{path} compares chains {sorted(base)} with the base, not every chain")
+    if last_line(path, "scan check log").find(": PASS") < 0:
+        raise Failure(f"{path} does not end in a pass")
+    total = sum(length for length, _ in chains.values())
+    rows = [[chain, "pclk" if chain < counts["pclk_chains"] else "clk", chains[chain][0], base[chain],
+             chains[chain][1]] for chain in sorted(chains)]
+    rows.append(["all", "both", f"{total:,}", f"{sum(base.values()):,}", ""])
+    lines = table(["chain", "clock", "flops", "release 1.3", "last flop"], rows)
     lines.append("")
-    lines.append(f"Lengths from {os.path.relpath(sources.pop(), build)}, total from "
-                 f"{os.path.relpath(next(iter(swapped)), build)}.")
+    lines.append(f"Lengths from {os.path.relpath(path, build)}, the own check scan_shift on the final netlist.")
     lines.append(f"Clocks from flow/scan_stitch.tcl: the first {counts['pclk_chains']} of "
                  f"{counts['chain_count']} chains are pclk chains.")
     return lines
@@ -564,8 +555,8 @@ def view_check(build, files):
 
 
 def view_times(build, files):
-    stamp = os.path.join(build, "flow/final.done")
-    start = os.stat(readable(stamp, "final stage stamp")).st_mtime
+    stamp = os.path.join(build, "flow/metal_eco.done")
+    start = os.stat(readable(stamp, "metal ECO stage stamp")).st_mtime
     previous = start
     rows = []
     for label, name in VIEW_STEPS:
@@ -580,7 +571,7 @@ def view_times(build, files):
     rows.append(["every step", f"{previous - start:.0f}", "", f"``{last_line(path, 'views log')}``"])
     lines = table(["step", "seconds", "threads", "last line"], rows)
     lines.append("")
-    lines.append("Each step runs from the last write of the log ahead of it, the first from flow/final.done at "
+    lines.append("Each step runs from the last write of the log ahead of it, the first from flow/metal_eco.done at "
                  f"{datetime.datetime.fromtimestamp(start).strftime('%Y-%m-%d %H:%M:%S')}, "
                  "as the Makefile's views target orders them.")
     return lines

@@ -82,7 +82,7 @@ runs/signoff.csv holds the figures that signoff-11 recorded.
 | crossings | every crossing declared and synchronized | 6 of 6 pass | `signoff-11` |
 | static IR drop | at most 3% | 0.060% (0.72 mV) | `signoff-11` |
 | DRC, LVS | no marker, no mismatch | DRC: pass, LVS: pass | `signoff-11` |
-| size | about 31,000 cells | 40,977 logic cells by sign-off's count, 60,219 placed cells with 990 spare and tie cells (7 of them in use), 0.939 mm2 of cells | `signoff-11` |
+| size | about 31,000 cells | 40,977 logic cells in the new RTL's synthesis by sign-off's count (41,119 in release 1.3's), 60,219 placed cells with 990 spare and tie cells (7 of them in use), 0.939 mm2 of cells, all as placed in release 1.3 | `signoff-11` |
 | registers | `STATUS.CORE_RESET_SEEN` and `ID` = 0x47480101 (Gila-HDR interface) | bench run `reset_seen` passes on the RTL and both netlists; 12 of 12 mutants of the changed lines killed | `signoff-11`, own check |
 | metal-only change | release 1.3's base layers, top metals, ports, pins, outline and clock tree kept | frozen 11 of 11: 0 cells added, removed, moved or resized, 27 nets rerouted; nine masks (Metal1 to Metal5, Via1 to Via4) | `signoff-11`, own check `layer_changes` |
 | base | `make signoff` rebuilds release 1.3 and shows it is route-11's | odb, DEF, netlist and SDC byte for byte, GDS and SPEF but for their dates | own check `base_identity`, `route-12` |

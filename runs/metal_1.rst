@@ -165,3 +165,32 @@ against 1.958 ns, skew 0.402 ns against 0.407 ns, through the coupling
 on ``clk_east_half_1_net``; ``pclk`` 1.275, 1.477 and 1.597 ns against
 1.275, 1.478 and 1.597 ns over 524 sinks. The stall enable's slack is
 +1.467 ns (+1.463 ns) and the frame parameters' +1.281 ns (+1.281 ns).
+
+Checks seen to fail
+-------------------
+
+Each new or changed check was run once on a bad input, on copies of the
+route-11 and metal-1 databases, and failed as it must:
+
+=====================  ===================================================  ====  ==================================================================
+check                  bad input                                            exit  last line
+=====================  ===================================================  ====  ==================================================================
+``check_base.py``      route-11's results with one byte of the odb changed  3     ``check_base: FAIL: 1 of 6 files differ from the manifest
+                                                                                  (6_final.odb)``
+``check_base.py``      the metal change's results (own check                3     ``FAIL: 5 of 6 files differ from the manifest``; in every
+                       ``base_identity_changed``)                                 ``make signoff``
+``check_spares.py``    a test copy using g17's NAND2 (the first plan)       3     ``failed: sg13g2_nand2_1: 259 logic cells lie beyond 200 um of an
+                                                                                  unused one, worst 230.1 um``
+``check_spares.py``    the base as the changed layout (no spare used)       3     ``failed: no spare cell is used, so ODB is not a changed layout``
+``scan_shift_sim.py``  the base netlist against itself, the register        3     ``failed: spare_g02_dff1 is on no chain``, ``failed: no chain
+                       expected                                                   grew``
+``scan_shift_sim.py``  a test netlist with the register between             3     ``failed: spare_g02_dff1 sits between u_apb_regs/status_q[1]$_DFF_PN0_
+                       ``status_q[1]`` and ``status_q[0]``                        and u_apb_regs/status_q[0]$_DFF_PN0_, expected ...``
+``layer_changes.py``   the base database against itself                     3     ``FAIL, no layer changed: the two databases are the same layout``
+``new_line_mutants``   only the bench run ``stalls``                        3     ``new line mutants: FAIL, 11 mutants survived``
+``compare_views.py``   a copy with one SPEF value and one netlist cell      3     ``View comparison: FAIL (2 of 13 items)``
+                       changed
+``compare_endpoints``  one setup slack raised by 20 ps by hand              3     ``FAIL: ... largest setup move +20.000 ps, ... 1 beyond 10 ps``
+=====================  ===================================================  ====  ==================================================================
+
+Each also exits with 1 on a missing or unreadable input.

@@ -116,7 +116,8 @@ What is open: no target. The comparison with route-11 allows every
 endpoint outside the changed logic 10 ps, and 77 endpoint views (27 in
 the functional mode at the slow corner) move by more, up to 27.9 ps,
 through coupling with the rerouted wires; they were traced and left, and
-every slack stays positive with at least 0.35 ns on those paths. Review
+those endpoints keep at least 2.593 ns of setup and 0.370 ns of hold
+slack. Review
 finding RV-2 (the bank enables cross the core twice in a cycle) is timed
 and met, not restructured. The fix that R-17 gives for the stall
 enable's routing waits for a later base. The weaknesses below stay as

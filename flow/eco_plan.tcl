@@ -25,7 +25,10 @@ report_figures "Read data lines"
 
 # Tighten the limits a little
 # The search leaves room for the wires that the repair itself reroutes.
-set setup_margin 0.1
+# The setup margin is the flow's repair margin: with 0.1 ns, route-13
+# left the short-history enable at +0.022 ns after the ECO, and the hold
+# stage's reroute of 48 nets nearby took 0.038 ns of that in a trial.
+set setup_margin $::env(SETUP_SLACK_MARGIN)
 set_max_capacitance 0.285 [current_design]
 set_max_transition 0.57 [current_design]
 
@@ -110,44 +113,108 @@ proc stronger_master {master} {
 # slow again as the limit, gets a buffer in front of its far loads,
 # unless its path has too little slack for one more stage. Tie cells are
 # left as they are, since their nets never switch.
+#
+# A sized-up cell loads its own input net more: on route-13 the inverter
+# u_normalize/_09123_ went from sg13g2_inv_1 to sg13g2_inv_8 for its
+# output, and the net in front of it came out at 0.67 ns. So every size
+# chosen is tried in place on the extracted wires, and the violators are
+# read again, for up to four rounds, until a round names no new driver.
+# A driver that is still over the limit at its new size gets a buffer
+# in front of its far loads as well. A split's buffer is not tried,
+# since its wires do not exist yet.
 set split {}
-set slew_pins [limit_violators max_slew]
+set tried {}
+set decided {}
+for {set round 1} {$round <= 4} {incr round} {
+  foreach name [dict keys $resize] {
+    if {[dict exists $tried $name]} {
+      continue
+    }
+    dict set tried $name 1
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && ![$inst isDoNotTouch]} {
+      $inst swapMaster [[ord::get_db] findMaster [dict get $resize $name]]
+    }
+  }
+  set named 0
+  set slew_pins [limit_violators max_slew]
+  foreach entry $slew_pins {
+    lassign $entry pin_name limit value
+    set driver [net_driver $pin_name]
+    if {$driver eq ""} {
+      continue
+    }
+    set inst [$driver instance]
+    set db_inst [sta::sta_to_db_inst $inst]
+    if {$db_inst eq "NULL"} {
+      if {$round == 1} {
+        puts "Slew: $pin_name $value ns (limit $limit), driven by a port, left as it is"
+      }
+      continue
+    }
+    set name [$db_inst getName]
+    set master [get_property $inst ref_name]
+    if {[dict exists $split [get_full_name $driver]]} {
+      continue
+    }
+    if {[dict exists $decided $name] && ![dict exists $resize $name]} {
+      continue
+    }
+    dict set decided $name 1
+    if {[dict exists $resize $name]} {
+      if {[dict exists $tried $name] && ![$db_inst isDoNotTouch] && ![string match sg13g2_tie* $master]
+          && [get_property $driver slack_max] >= 0.3} {
+        puts "Slew: round $round, $pin_name $value ns (limit $limit) at the new size $master, the far loads of $name to be buffered"
+        dict set split [get_full_name $driver] slew
+        incr named
+      }
+      continue
+    }
+    incr named
+    set bigger [stronger_master $master]
+    if {[string match sg13g2_tie* $master]} {
+      puts "Slew: $pin_name $value ns (limit $limit), a tie cell $name, left as it is"
+    } elseif {$bigger ne "" && $value < 1.5 * $limit} {
+      puts "Slew: $pin_name $value ns (limit $limit), $name sized from $master to $bigger"
+      dict set resize $name $bigger
+    } elseif {$bigger ne "" && [get_property $driver slack_max] >= 0.3} {
+      puts "Slew: $pin_name $value ns (limit $limit), $name sized from $master to $bigger and its far loads to be buffered"
+      dict set resize $name $bigger
+      dict set split [get_full_name $driver] slew
+    } elseif {$bigger ne ""} {
+      puts "Slew: $pin_name $value ns (limit $limit), $name sized from $master to $bigger, slack [get_property $driver slack_max] ns"
+      dict set resize $name $bigger
+    } elseif {[get_property $driver slack_max] < 0.3} {
+      puts "Slew: $pin_name $value ns (limit $limit), $name ($master) left as it is, slack [get_property $driver slack_max] ns"
+    } else {
+      puts "Slew: $pin_name $value ns (limit $limit), the far loads of $name ($master) to be buffered"
+      dict set split [get_full_name $driver] slew
+    }
+  }
+  puts "Slew: round $round, [llength $slew_pins] pins over the limit, $named drivers named"
+  if {$named == 0} {
+    break
+  }
+}
+
+# Report setup with every size in place
+set worst [lindex [find_timing_paths -path_delay max -sort_by_slack] 0]
+puts [format "Setup: worst slack %.3f ns with the sizes in place, at %s" [$worst slack] [get_full_name [$worst pin]]]
+
+# List what the trial leaves over the limit
+# A net to be split still reads over it, because its buffer is not tried.
 foreach entry $slew_pins {
   lassign $entry pin_name limit value
   set driver [net_driver $pin_name]
   if {$driver eq ""} {
-    continue
-  }
-  set inst [$driver instance]
-  set db_inst [sta::sta_to_db_inst $inst]
-  if {$db_inst eq "NULL"} {
-    puts "Slew: $pin_name $value ns (limit $limit), driven by a port, left as it is"
-    continue
-  }
-  set name [$db_inst getName]
-  set master [get_property $inst ref_name]
-  if {[dict exists $resize $name] || [dict exists $split [get_full_name $driver]]} {
-    continue
-  }
-  set bigger [stronger_master $master]
-  if {[string match sg13g2_tie* $master]} {
-    puts "Slew: $pin_name $value ns (limit $limit), a tie cell $name, left as it is"
-  } elseif {$bigger ne "" && $value < 1.5 * $limit} {
-    puts "Slew: $pin_name $value ns (limit $limit), $name sized from $master to $bigger"
-    dict set resize $name $bigger
-  } elseif {$bigger ne "" && [get_property $driver slack_max] >= 0.3} {
-    puts "Slew: $pin_name $value ns (limit $limit), $name sized from $master to $bigger and its far loads to be buffered"
-    dict set resize $name $bigger
-    dict set split [get_full_name $driver] slew
-  } elseif {$bigger ne ""} {
-    puts "Slew: $pin_name $value ns (limit $limit), $name sized from $master to $bigger, slack [get_property $driver slack_max] ns"
-    dict set resize $name $bigger
-  } elseif {[get_property $driver slack_max] < 0.3} {
-    puts "Slew: $pin_name $value ns (limit $limit), $name ($master) left as it is, slack [get_property $driver slack_max] ns"
+    set state "a port"
+  } elseif {[dict exists $split [get_full_name $driver]]} {
+    set state "to be split"
   } else {
-    puts "Slew: $pin_name $value ns (limit $limit), the far loads of $name ($master) to be buffered"
-    dict set split [get_full_name $driver] slew
+    set state [format "driver %s %s, slack %.3f ns" [get_full_name [$driver instance]] \
+      [get_property [$driver instance] ref_name] [get_property $driver slack_max]]
   }
+  puts "Slew left: $pin_name $value ns, $state"
 }
 
 # Split every net over the capacitance limit

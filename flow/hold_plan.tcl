@@ -144,6 +144,92 @@ foreach name $endpoints {
     $name $before $chosen $after [get_property $pin slack_max]]
   lappend buffers [list hold_delay_ $chosen $x $y [list $name]]
 }
+# Split every net still over the transition margin
+# The ECO's own reroute and the cells it sized up can leave a net a few
+# hundredths of a nanosecond over the limit that the ECO plan met on the
+# extraction before it (route-13: 23 pins up to 0.67 ns against 0.6 ns,
+# two of them on the stall enable and the frame parameters). Each such
+# net gets a buffer in front of its far loads, or halfway to a single
+# load, when its path keeps 0.3 ns of setup slack for one more stage.
+# Clock nets, held nets, tie cells and ports are left to sign-off. The
+# splits are planned after the delay cells, so that the hold search runs
+# on the extracted wires alone, and a net that now feeds a delay cell on
+# trial is left as it is, since that cell is named only when it is added.
+set_max_transition 0.57 [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set report [sta::redirect_string_end]
+set slew_drivers {}
+foreach line [split $report "\n"] {
+  set line [string trim $line]
+  if {$line eq "" || [string match "max *" $line] || [string match "Pin *" $line] || [string match "---*" $line]} {
+    continue
+  }
+  if {![regexp {^(\S+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+\(VIOLATED\)$} $line all pin limit value slack]} {
+    error "Hold: unparsed line in the transition report: $line"
+  }
+  set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+  set driver ""
+  if {$net ne ""} {
+    foreach candidate [get_pins -quiet -of_objects $net] {
+      if {[$candidate is_driver]} {
+        set driver $candidate
+      }
+    }
+  }
+  if {$driver eq ""} {
+    puts "Slew: $pin $value ns, driven by a port, left as it is"
+    continue
+  }
+  set driver_name [get_full_name $driver]
+  if {![dict exists $slew_drivers $driver_name] || [dict get $slew_drivers $driver_name] < $value} {
+    dict set slew_drivers $driver_name $value
+  }
+}
+foreach driver_name [dict keys $slew_drivers] {
+  set value [dict get $slew_drivers $driver_name]
+  set driver [get_pins $driver_name]
+  set iterm [sta::sta_to_db_pin $driver]
+  set master [[[$iterm getInst] getMaster] getName]
+  if {[llength [get_property $driver clocks]] > 0 || [[$iterm getNet] isDoNotTouch] || [string match sg13g2_tie* $master]} {
+    puts "Slew: $driver_name $value ns, a clock net, held net or tie cell, left as it is"
+    continue
+  }
+  set setup [get_property $driver slack_max]
+  if {$setup < 0.3} {
+    puts [format "Slew: %s %s ns, setup %.3f ns, too little for one more stage, left as it is" $driver_name $value $setup]
+    continue
+  }
+  lassign [$iterm getAvgXY] ok x0 y0
+  set loads {}
+  foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction==input"] {
+    lassign [[sta::sta_to_db_pin $load] getAvgXY] ok x y
+    lappend loads [list [expr {abs($x - $x0) + abs($y - $y0)}] [get_full_name $load] $x $y]
+  }
+  set far [lrange [lsort -real -index 0 $loads] [expr {[llength $loads] / 2}] end]
+  if {[llength $far] == 0} {
+    puts "Slew: $driver_name $value ns, no load to move"
+    continue
+  }
+  set far_names [lmap load $far {lindex $load 1}]
+  if {[lsearch -glob $far_names *hold_trial_*] >= 0} {
+    puts "Slew: $driver_name $value ns, feeds a delay cell on trial, left as it is"
+    continue
+  }
+  set x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / [llength $far] / double($dbu)}]
+  set y [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 3}]] / [llength $far] / double($dbu)}]
+  if {[llength $far] == 1} {
+    set x [expr {($x + $x0 / double($dbu)) / 2}]
+    set y [expr {($y + $y0 / double($dbu)) / 2}]
+  }
+  insert_buffer -buffer_cell $split_master -load_pins [get_pins $far_names] -location [list $x $y] \
+    -buffer_name hold_slew_ -net_name hold_slew_
+  puts [format "Slew: %s %s ns, %d of %d loads to a new %s at (%.1f, %.1f), setup %.3f ns" \
+    $driver_name $value [llength $far] [llength $loads] $split_master $x $y $setup]
+  lappend buffers [list hold_slew_ $split_master $x $y $far_names]
+}
+puts "Slew: [dict size $slew_drivers] nets over 0.57 ns after the ECO"
+
 report_figures "Planned cells before routing"
 
 # Write the plan

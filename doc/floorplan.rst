@@ -308,8 +308,9 @@ the extraction shows. The extraction uses the kit's rules with each cut
 layer's resistance from the technology LEF, and the slow corner reads
 the capacitance times 1.12, as the hand-off views do, so its figures
 match sign-off's. The step sizes up every buffer on a path with less
-than 0.1 ns of setup slack to ``sg13g2_buf_8``, sizes up the driver of
-every pin over 95% of its transition limit, and splits every net over
+than ``SETUP_SLACK_MARGIN`` (0.3 ns) of setup slack to ``sg13g2_buf_8``,
+sizes up the driver of every pin over 95% of its transition limit, and
+splits every net over
 95% of the 0.3 pF design limit by moving its farther half of loads to a
 new ``sg13g2_buf_8`` at their centre. An SRAM read pin that drives more
 than 52 fF gets a ``sg13g2_buf_8`` just outside the halo in front of it,
@@ -322,7 +323,16 @@ split, and no clock tree buffer is resized: the tree's buffers are
 marked do not touch after the clock-tree stage, and the plan leaves out
 every marked cell that a path or a violator names. A clock net over a
 limit is reported and left to sign-off. Tie cells are reported and left
-alone. The clock tree's cells
+alone. A cell sized up for its output loads its own input net more, so
+every size chosen is swapped in place on the extracted wires and the
+transition violators are read again, for up to four rounds, until a
+round names no new driver; a driver still over the limit at its new size
+gets the split as well. Split buffers are not tried, since their wires
+do not exist yet. Until release 1.5 the margin was 0.1 ns and sizes were
+chosen in one round, which left 23 pins over 0.6 ns after the ECO on
+route-13 (an ``sg13g2_inv_1`` sized to ``sg13g2_inv_8`` loaded its input
+net to 0.67 ns) and the short-history enable at +0.022 ns, the worst
+setup slack at sign-off. The clock tree's cells
 and every cell on an SRAM pin's net are held in place while the changed
 cells are legalized. Only the changed nets
 are routed again, the rows are filled, and the stage ends with the
@@ -390,7 +400,7 @@ saw. The hold stage (``make hold``) repairs what the extraction of the
 ECO result shows, in the same two sessions as the ECO's repair.
 
 ``flow/hold_plan.tcl`` extracts the ECO result as ``flow/eco_repair.tcl``
-does and plans two kinds of change:
+does and plans three kinds of change:
 
 - Every net over 0.285 pF, the ECO plan's margin under the 0.3 pF design
   limit, has its farther half of loads moved to a new ``sg13g2_buf_8``.
@@ -404,6 +414,15 @@ does and plans two kinds of change:
   ``SETUP_SLACK_MARGIN``: ``sg13g2_buf_1``, ``sg13g2_dlygate4sd1_1``,
   ``sg13g2_dlygate4sd2_1`` and ``sg13g2_dlygate4sd3_1``. An endpoint on a
   cell marked do not touch, or on a port, is reported and left.
+- Every net still over 0.57 ns of transition, 95% of the flow's 0.6 ns
+  aim, has its farther half of loads moved to a new ``sg13g2_buf_8``, or
+  a buffer halfway to a single load, if its path keeps 0.3 ns of setup
+  slack. These are planned after the delay cells, so the hold search runs
+  on the extracted wires alone, and a net that feeds a delay cell on
+  trial is left. Clock nets, held nets, tie cells and ports are left to
+  sign-off. The stage reports the pins over 0.6 ns after its routing,
+  and the own check ``broadcast`` judges the stall enable and the frame
+  parameters on the final layout.
 
 The margin is small because this extraction reads the same as
 sign-off's, so it only covers the reroute of the changed nets.

@@ -68,6 +68,7 @@ power-p6     69e1c0f     GDS (dev)     n/a          n/a          n/a         0  
 power-p7..9  02f3e2e     global route  +0.38 ns     n/a          +0.11 ns    n/a       n/a        p9: 38.35 mW (est.)
 route-13     2d77962     GDS, spares   +0.021 ns    0.000 ns     +0.098 ns   0         0 router   0.875 mm2, 60,182 cells
 signoff-12   2d77962     sign-off      +0.021 ns    0.000 ns     +0.098 ns   0         0          SIGNOFF PASS (29), 37.72 mW
+eco-5        8aadfb3     ECO, hold     +0.384 ns    0.000 ns     +0.098 ns   n/a       0 router   0 pins over 0.6 ns
 ===========  ==========  ============  ===========  ===========  ==========  ========  =========  ==========================
 
 Records: ``synth_noise_segments.rst`` (syn-nseg), ``place_1.rst``
@@ -90,7 +91,7 @@ signoff-7), ``hold_1.rst`` (hold-1), ``eco_4.rst`` (eco-4, signoff-8),
 signoff-10, signoff-10r), ``metal_1.rst`` (metal-t1 to metal-t3,
 metal-1), ``route_12.rst`` (route-12, signoff-11, signoff-11r),
 ``power_1.rst`` (the breakdown of release 1.4 and power-p1 to p9),
-``route_13.rst`` (route-13, signoff-12),
+``route_13.rst`` (route-13, signoff-12), ``eco_5.rst`` (eco-5),
 ``own_checks.rst``
 and ``db_checks.rst`` (the project's own checks and their failing
 inputs).

@@ -125,9 +125,24 @@ def box_sum(grid, radius):
 
 
 # Allow centres with room for a group within 25 um
+# The room must hold the widest cell, the spare register, in one free run
+# too: route-14's first plan put centres where only the small cells fit,
+# and the registers then landed over 200 um from the cells they were to
+# cover, round after round.
 group_area = sum(db.findMaster(master).getWidth() for _, master in MIX) * row_height / dbu / dbu
-candidates = box_sum(free, 2) >= 1.2 * group_area
-say(f"group area {group_area:.1f} um2, {candidates.sum()} candidate centres of {columns * lines} bins")
+widest = max(db.findMaster(master).getWidth() for _, master in MIX)
+wide = numpy.zeros((columns, lines))
+for y, x0, x1 in runs:
+    if x1 - x0 < widest:
+        continue
+    yc = (y + row_height / 2) / dbu
+    row_bin = min(int((yc - y_origin) / BIN), lines - 1)
+    first = max(0, int(((x0 + widest / 2) / dbu - x_origin) / BIN))
+    last = min(columns - 1, int(((x1 - widest / 2) / dbu - x_origin) / BIN))
+    wide[first:last + 1, row_bin] = 1
+candidates = (box_sum(free, 2) >= 1.2 * group_area) & (box_sum(wide, 2) > 0)
+say(f"group area {group_area:.1f} um2, widest cell {widest / dbu:.1f} um, "
+    f"{candidates.sum()} candidate centres of {columns * lines} bins")
 
 # Make the diamond kernel of the planning radius
 radius = int((DISTANCE - SPREAD) / BIN)
@@ -181,9 +196,11 @@ def place_group(name, cx, cy):
     for suffix, master_name in MIX:
         master = db.findMaster(master_name)
         width = master.getWidth()
+        # Widen the band of rows until the nearest run found lies within it,
+        # since a run in a wider band can be nearer than one far along a row
         best = None
         reach = SEARCH
-        while best is None and reach <= 4 * SEARCH:
+        while (best is None or best[0][0] > reach) and reach <= 4 * SEARCH:
             for y, row_runs in run_index.items():
                 yc = (y + row_height / 2) / dbu
                 if abs(yc - cy) > reach:

@@ -456,11 +456,20 @@ scripts or the flow settings change in content.
 cell. It bins the logic cells' centres on a 10 um grid and chooses group
 centres by greedy cover with a radius 20 um under the 200 um rule
 (``SPARE_DISTANCE`` in ``flow/config.mk``), among bins with free fill
-area for a group within 25 um. Each group's cells, widest first, then
-go into the run of fill cells nearest its centre that fits them. It
-then measures every logic cell's distance to the nearest cell of each
-kind and adds groups where a kind lies beyond 200 um. On the hold stage
-of route-10 this took three rounds and gave 66 groups. The plan is
+area for a group within 25 um and, within the same 25 um, a run of fill
+cells that holds the widest cell, the spare register. Each group's
+cells, widest first, then go into the run of fill cells nearest its
+centre that fits them; the search widens its band of rows until the
+nearest run it has found lies within the band. It then measures every
+logic cell's distance to the nearest cell of each kind and adds groups
+where a kind lies beyond 200 um. On the hold stage of route-10 this took
+three rounds and gave 66 groups. Up to release 1.5's first layout the
+plan had no room test for the register and stopped the register search
+at the first band with any wide enough run, even one far along the row.
+On the layout of the new ECO and hold plans it then stopped with 46
+cells 224.3 um from a spare register after ten rounds, while a free run
+78.7 um from them lay just outside the band; with both tests it covered
+that layout in two rounds. The plan is
 written to ``5_10_spare_plan.tcl`` in the results folder.
 
 ``flow/spares.tcl`` takes out the 1,866 fill cells under the planned

@@ -86,11 +86,49 @@ at ``u_delay_line/gen_bank[2].capture_q[8]``: a net whose split is
 planned, whose buffer the trial leaves out. After the repair the same
 design read +0.384 ns.
 
+Spare stage on the new hold database
+------------------------------------
+
+The first release run at 8aadfb3 was stopped in its ECO stage, because
+this trial, carried on through the route mend and the spare plan, showed
+the plan failing on the new hold database:
+
+::
+
+   Spare plan: round 1: 52 groups, largest distance to a spare kind 249.4 um, 64 bins beyond 200 um
+   Spare plan: round 2: 55 groups, largest distance to a spare kind 224.3 um, 11 bins beyond 200 um
+   ...
+   Spare plan: round 10: 63 groups, largest distance to a spare kind 224.3 um, 11 bins beyond 200 um
+   Spare plan: coverage not reached in 10 rounds
+
+The kind left short was the spare register (``sg13g2_sdfrbpq_1``,
+16.8 um wide): 46 cells around (1990, 663) um. Each new group stood at
+(1845, 676), and its registers went 200 to 500 um away along rows of the
+first band that had any wide enough run, while a free run 78.7 um from
+those cells lay just outside the band. The plan now takes only centres
+with a run that holds the register within 25 um, and widens its band
+until the nearest run found lies within it (2326e2d):
+
+=============================  ===============  ===============================
+hold database                  plan before      plan at 2326e2d
+=============================  ===============  ===============================
+route-13 (released flow)       59 groups,       62 groups, 200.0 um, 2 rounds
+                               199.3 um,
+                               4 rounds
+this trial (8aadfb3 flow)      stopped after    65 groups, 199.9 um, 2 rounds
+                               10 rounds
+=============================  ===============  ===============================
+
+On this trial's database the spare stage then placed and routed the
+groups (``Spare mend: no router fault left``), and the own check
+``spares`` passed on its result: 65 groups, 975 cells, every kind within
+200 um (largest 199.9 um).
+
 What was not done
 -----------------
 
-The trial stopped after the hold repair: the route mend, spare, final
-and sign-off steps were left to the release run route-14, which also
-repeats these stages from a clean clone. The 30 pins over 0.6 ns after
+The trial stopped after the spare stage: the final, view and sign-off
+steps were left to the release run route-14, which also repeats these
+stages from a clean clone. The 30 pins over 0.6 ns after
 the ECO repair come from the reroute, which the plan cannot see; the
 hold stage's splits are what clears them.

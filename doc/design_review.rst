@@ -349,8 +349,15 @@ marked *open* has no passing run yet; the README lists it.
        routings.
      - runs/stall_enable_trace.rst, ``scripts/trace_stall_path.tcl``;
        route-13: slack +0.543 ns and worst transition 0.600 ns against
-       route-12's +1.467 ns and 0.416 ns (runs/route_13.rst); the
-       transition misses the broadcast check's 0.6 ns, which is *open*
+       route-12's +1.467 ns and 0.416 ns (runs/route_13.rst). The
+       transition came from the ECO, which sized cells up in one round
+       and left 23 pins over 0.6 ns after its reroute, and the slack
+       from a chain of ``sg13g2_buf_2`` repeaters to the short history's
+       ``A_MEN`` that the ECO's 0.1 ns setup margin left alone
+       (runs/eco_5.rst). With the ECO's sizes tried in place, its margin
+       at 0.3 ns and the hold stage's splits, route-14 reads +1.508 ns
+       and 0.548 ns (own check ``broadcast``, runs/route_14.rst), so the
+       row is closed
    * - R-18
      - The written SDC's reference registers and its fast-corner offset
        against sign-off's choice were measured by hand on route-10 and

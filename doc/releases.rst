@@ -22,8 +22,8 @@ release  commit     run                                             state
 1.4      04e06fa    route-12, signoff-11 (make signoff at 04e06fa)  signed off: SIGNOFF PASS, 30 checks with frozen
                                                                     against the rebuilt release 1.3, every cell figure
                                                                     0, lock compared, own checks 17 of 17
-1.5      2d77962    route-13, signoff-12 (make signoff from a       SIGNOFF PASS, 29 checks, lock compared, 37.72 mW;
-                    clean clone at 02f3e2e, resumed at 2d77962)     own checks 18 of 19, broadcast open
+1.5      2326e2d    route-14, signoff-13 (make signoff from a       signed off: SIGNOFF PASS, 29 checks, lock compared,
+                    clean clone at 2326e2d)                         release bars 30, 37.77 mW; own checks 19 of 19
 =======  =========  ==============================================  ====================================================
 
 Releases 1.0 and 1.1
@@ -352,11 +352,16 @@ to recover power. The RTL and registers are release 1.4's, and ``ID``
 stays 0x47480101. Its target is a sign-off power of at most 39.39 mW,
 10% below release 1.4's 43.77 mW. No metal change is made in it, and
 ``make signoff`` on main builds it from the RTL. The breakdown, the
-trials and the plan are in runs/power_1.rst, and the release run
-(route-13, signoff-12) in runs/route_13.rst. It draws 37.72 mW and has
-sign-off's PASS, but the own check ``broadcast`` fails on the transition
-of two nets, and the run was resumed at the spare stage after two fixes
-to that stage rather than made in one piece.
+trials and the plan are in runs/power_1.rst. Its first layout, route-13
+at commit 2d77962 (runs/route_13.rst), drew 37.72 mW and had sign-off's
+PASS, but the own check ``broadcast`` failed on the transition of two
+nets, and its run was resumed at the spare stage after two fixes. The
+ECO and hold stages now repair transitions on the extracted wires, and
+the spare plan tests its centres for room for the spare register
+(runs/eco_5.rst). The release run, route-14 and signoff-13
+(runs/route_14.rst), is one ``make signoff`` from a clean clone of
+2326e2d. It draws 37.77 mW, passes sign-off and every own check, and
+reads +0.382 ns of setup slack against route-13's +0.021 ns.
 
 Build times
 -----------
@@ -369,4 +374,6 @@ rebuild of release 1.2 for review on a loaded machine took 246 minutes,
 72 of them in the sign-off command. In route-11 it took 128 minutes. In
 route-12 it took 160 minutes: 88 to rebuild release 1.3, 10 for the
 metal change, 3 for the views, 40 in the sign-off command and 19 for the
-view comparison and the own checks.
+view comparison and the own checks. In route-14 it took 143 minutes, 83 of them in the flow
+from the RTL to the GDS and 60 for the views, the sign-off command and
+the own checks.

@@ -114,9 +114,10 @@ Both results are measured by ``make signoff`` on the final layout: the
 sustained run from the sign-off's own bench and gate-level logs, the
 stall and broadcast figures with the sign-off's slow-corner extraction.
 The figures below are those of route-11 and signoff-10 (commit 08ef852).
-In release 1.5 (route-13, runs/route_13.rst) the stall enable reads
-+0.543 ns and 0.600 ns and the frame parameters +1.293 ns and 0.666 ns,
-so the check fails on transition there.
+In release 1.5 (route-14, runs/route_14.rst) the stall enable reads
++1.508 ns and 0.548 ns and the frame parameters +1.290 ns and 0.568 ns.
+Its first layout, route-13, failed the check on transition (0.600 ns and
+0.666 ns), which the ECO and hold stages now repair (runs/eco_5.rst).
 
 The sustained run is the bench case ``stalls`` with seed 1. It sends four
 320 x 48 frames, holds ``hdr_tready`` low on a random 30% of the cycles

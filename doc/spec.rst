@@ -634,9 +634,10 @@ floor of 2.0 ns leaves 0.7 ns for errors not seen so far. It costs about
 nanoseconds of slack. The own check `power_floor` times every cell that
 the recovery changed, and that no later stage resized, with sign-off's
 slow-corner extraction and fails below 0.2 ns. In route-13 the least of
-them is 0.831 ns (``u_short_history/wire7980``, which read at least
+them was 0.831 ns (``u_short_history/wire7980``, which read at least
 2.0 ns on the estimate), so the estimate erred by up to 1.17 ns there,
-within the floor's spare. The slew limit is the
+within the floor's spare. In route-14, the released layout, the least is
+1.160 ns (``u_apb_regs/_3004_``). The slew limit is the
 flow's 0.6 ns transition aim less its 20% repair margin, rounded down.
 
 The SRAMs' clocks are not gated. In the kit's model a macro whose

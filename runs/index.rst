@@ -69,6 +69,9 @@ power-p7..9  02f3e2e     global route  +0.38 ns     n/a          +0.11 ns    n/a
 route-13     2d77962     GDS, spares   +0.021 ns    0.000 ns     +0.098 ns   0         0 router   0.875 mm2, 60,182 cells
 signoff-12   2d77962     sign-off      +0.021 ns    0.000 ns     +0.098 ns   0         0          SIGNOFF PASS (29), 37.72 mW
 eco-5        8aadfb3     ECO, hold     +0.384 ns    0.000 ns     +0.098 ns   n/a       0 router   0 pins over 0.6 ns
+route-14     2326e2d     GDS, spares   +0.382 ns    0.000 ns     +0.097 ns   0         0 router   0.877 mm2, 60,299 cells
+signoff-13   2326e2d     sign-off      +0.382 ns    0.000 ns     +0.097 ns   0         0          SIGNOFF PASS (29), 37.77 mW
+signoff-13r  2326e2d     release       +0.382 ns    0.000 ns     +0.097 ns   0         0          SIGNOFF PASS (30)
 ===========  ==========  ============  ===========  ===========  ==========  ========  =========  ==========================
 
 Records: ``synth_noise_segments.rst`` (syn-nseg), ``place_1.rst``
@@ -92,6 +95,7 @@ signoff-10, signoff-10r), ``metal_1.rst`` (metal-t1 to metal-t3,
 metal-1), ``route_12.rst`` (route-12, signoff-11, signoff-11r),
 ``power_1.rst`` (the breakdown of release 1.4 and power-p1 to p9),
 ``route_13.rst`` (route-13, signoff-12), ``eco_5.rst`` (eco-5),
+``route_14.rst`` (route-14, signoff-13, signoff-13r),
 ``own_checks.rst``
 and ``db_checks.rst`` (the project's own checks and their failing
 inputs).

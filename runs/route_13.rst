@@ -4,10 +4,12 @@ Release 1.5: route-13 and signoff-12
 .. image:: route_13.png
    :width: 100%
 
-route-13 is release 1.5's layout, built from the RTL by ``make signoff``
-with the thread counts pinned in the Makefiles. The picture is drawn
-from its GDS by ``scripts/layout_picture.py``, and doc/clock_tree.png
-shows its clock tree (``make tree-picture`` on the final database).
+route-13 was release 1.5's first layout, built from the RTL by ``make
+signoff`` with the thread counts pinned in the Makefiles. It is
+superseded by route-14 (runs/route_14.rst), whose record also corrects
+the cause of the stall enable's slack loss given below. The picture is
+drawn from its GDS by ``scripts/layout_picture.py``. Its clock tree
+picture was committed as doc/clock_tree.png, which now shows route-14's.
 
 The run started from a fresh clone of commit 02f3e2e, beside the folder
 that holds the lock, with an empty build folder. It stopped twice at the

@@ -6,23 +6,23 @@ rows in six 2048x64 SRAMs and two short rows in two 1024x64 SRAMs, detects motio
 piecewise-linear noise model, and blends each pair into a 20-bit U16.4 pixel. It runs at 85 MHz on IHP SG13G2,
 with APB configuration on a separate 50 MHz clock.
 
-![Routed block of release 1.5 (route-13)](doc/layout.png)
+![Routed block of release 1.5 (route-14)](doc/layout.png)
 
 ## Targets
 
-Figures of release 1.5 are from run `route-13` and its sign-off `signoff-12` (commit 2d77962, runs/route_13.rst).
-The commits after 2d77962 change only the records, the documents and `scripts/integration_figures.py`.
+Figures of release 1.5 are from run `route-14` and its sign-off `signoff-13`, one `make signoff` from a clean
+clone of commit 2326e2d (runs/route_14.rst). The commits after 2326e2d change only the records and the documents.
 
-| target | specification | release 1.5 (`route-13`, `signoff-12`) | release 1.4 (`route-12`) |
+| target | specification | release 1.5 (`route-14`, `signoff-13`) | release 1.4 (`route-12`) |
 |---|---|---|---|
-| core clock `clk` | 85 MHz (11.764 ns) at the slow corner (1.08 V, 125 C), 5% OCV, 0.35 ns setup uncertainty, hold met at the fast corner | setup WNS +0.021 ns, hold WNS +0.098 ns | +0.284 ns, +0.114 ns |
+| core clock `clk` | 85 MHz (11.764 ns) at the slow corner (1.08 V, 125 C), 5% OCV, 0.35 ns setup uncertainty, hold met at the fast corner | setup WNS +0.382 ns, hold WNS +0.097 ns | +0.284 ns, +0.114 ns |
 | APB clock `pclk` | 50 MHz (20.0 ns), asynchronous to `clk` | met | met |
-| clock tree | insertion delay at most 2.7 ns at the slow corner, skew at most 0.6 ns | 2.273 ns, skew 0.575 ns | 2.154 ns, 0.402 ns |
+| clock tree | insertion delay at most 2.7 ns at the slow corner, skew at most 0.6 ns | 2.268 ns, skew 0.570 ns | 2.154 ns, 0.402 ns |
 | static IR drop | at most 3% per rail | 0.045% | 0.060% |
 | throughput | at least 87.4% of cycles (1080p60 with blanking at two pixels per clock) | 99.91% | 99.91% |
-| power | at most 39.39 mW on the workload at the typical corner, 10% below release 1.4 | 37.72 mW | 43.77 mW |
+| power | at most 39.39 mW on the workload at the typical corner, 10% below release 1.4 | 37.77 mW | 43.77 mW |
 | die outline | 3288.96 x 1598.94 um (5,258,849.7 um2), core 3268.80 x 1576.26 um, frozen at RTL freeze | as specified, abstract byte for byte release 1.4's | as specified |
-| cells | about 31,000 planned, at most 62,000 | 40,977 logic cells in synthesis, 60,182 placed | 40,977, 60,219 |
+| cells | about 31,000 planned, at most 62,000 | 40,977 logic cells in synthesis, 60,299 placed | 40,977, 60,219 |
 
 ## Releases
 
@@ -33,28 +33,21 @@ The commits after 2d77962 change only the records, the documents and `scripts/in
 | release 1.2 | 856e76f | route-10, signoff-9 (make signoff at eecb971) | hold stage after the ECO with the clock tree's wires held, signed off |
 | release 1.3 | 08ef852 | route-11, signoff-10 (make signoff at 08ef852) | 66 groups of spare cells after the hold stage, signed off |
 | release 1.4 | 04e06fa | route-12, signoff-11 (make signoff at 04e06fa) | `STATUS.CORE_RESET_SEEN` and `ID` = 0x47480101 in metal alone on release 1.3's layout (nine masks), signed off |
-| release 1.5 | 2d77962 | route-13, signoff-12 (make signoff from a clean clone at 02f3e2e, resumed at 2d77962 from the spare stage) | new layout of release 1.4's function for power: slew-sized clock roots and leaves, power recovery after global routing, stall enable nets held (R-17); 37.72 mW, SIGNOFF PASS, own check `broadcast` open |
+| release 1.5 | 2326e2d | route-14, signoff-13 (make signoff from a clean clone at 2326e2d) | new layout of release 1.4's function for power: slew-sized clock roots and leaves, power recovery after global routing, stall enable nets held (R-17); 37.77 mW, SIGNOFF PASS, release bars passed (`--release`, 30), own checks 19 of 19 |
 
 A release is named by its commit, and the repository carries no tags. Release 1.5 has release 1.4's RTL,
-registers, `ID` and abstract, and `make signoff` on main builds it from the RTL. Release 1.4 is still built
+registers, `ID` and abstract, and `make signoff` on main builds it from the RTL. Its first layout, route-13
+(commit 2d77962), failed the own check `broadcast` and is superseded. Release 1.4 is still built
 from its own commit 04e06fa with the repository's history: `git checkout 04e06fa && make signoff` rebuilds
 release 1.3 from 08ef852 by `git archive` and applies the metal change. The releases document
 (doc/releases.rst) gives the history, and runs/power_1.rst the power breakdown and the trials of release 1.5.
 
 ## What is open
 
-- Release 1.5's run did not go through in one piece. It started from a clean clone of 02f3e2e with an empty
-  build folder and stopped twice at the spare stage (an antenna diode under a fill cell that was put back, then
-  the placer's filler command refilling the core). Both fixes touch only that stage, and `make signoff` in the
-  same build folder at 2d77962 reran the spare stage and everything after it; the earlier stages' input hashes
-  are unchanged at 2d77962. A single uninterrupted run from a clean clone of 2d77962 has not been made.
-- The own check `broadcast` fails: the worst transition on the stall enable's nets is 0.600 ns and on the frame
-  parameters' 0.666 ns, over its 0.6 ns aim (Liberty's limits, which sign-off holds, are met). Their slacks pass
-  (+0.543 and +1.293 ns), but the stall enable's fell from +1.467 ns (runs/route_13.rst). So `make signoff` on
-  release 1.5 ends with one failed own check of 19 (`Own checks: 18 passed, 1 failed`), and release 1.5 is
-  not signed off in full.
-- The setup slack at the slow corner is +0.021 ns (short-history SRAM enable), against +0.284 ns in release 1.4,
-  and the `clk` skew 0.575 ns against the 0.6 ns limit. Both pass, with little margin.
+- Nothing of release 1.5's targets. `make signoff` from a clean clone of 2326e2d ended with SIGNOFF PASS (lock
+  compared, `signoff/pending` empty) and `Own checks: 19 passed, 0 failed`.
+- The `clk` skew is 0.570 ns against the 0.6 ns limit, a margin of 30 ps, over the 0.50 ns that the
+  specification aims at because the routed roots read slower than their estimate.
 - The weaknesses below.
 
 ## Building
@@ -87,9 +80,10 @@ is never committed.
 
 ## Known weaknesses
 
-- After the ECO stage a few nets exceed the flow's 0.6 ns transition aim (up to 0.93 ns at a motion register's
-  data pin and 0.85 ns elsewhere in route-10, at the stage's own extraction). Sign-off judges slew against the
-  Liberty limits, which they meet.
+- The ECO's reroute leaves nets a few hundredths of a nanosecond over the flow's 0.6 ns transition aim (30 pins up
+  to 0.63 ns in route-14, at the stage's own extraction), which the hold stage then splits. Nets that the hold
+  stage itself reroutes, and the spare stage's, are judged only by sign-off against the Liberty limits and by the
+  own check `broadcast` on the stall enable and frame parameters.
 - `write_timing_model` writes no earliest arc, so each Liberty output has one clock-to-output arc, from its
   latest path, and `lexp_tready` and `sexp_tready` change up to 4.0 ns earlier than the slow model says
   (route-10, route-11). The check arcs carry the 5% derate, and the clock driver left out of the models makes
@@ -114,10 +108,10 @@ is never committed.
   groups are 414 to 544 um from a free register clock leaf, the tied spare registers show as unclocked to
   OpenSTA's own setup check, and the planner's greedy cover is not shown to be minimal.
 - The written SDC keeps the slow corner's reference registers, and sign-off takes others at the fast corner.
-  `scripts/compare_views.py` measures the offset in every `make signoff` (R-18): on route-13 the written ones see
-  the clock 11.4 ps (`clk`) and 2.3 ps (`pclk`) later than sign-off's at the fast corner.
+  `scripts/compare_views.py` measures the offset in every `make signoff` (R-18): on route-14 the written ones see
+  the clock 14.4 ps (`clk`) and 2.3 ps (`pclk`) later than sign-off's at the fast corner.
 - Sign-off's power weighs the SRAM clock pin's states by the product of the enables' separate duties. Counting
   the workload's accesses gives about 24.6 mW at the eight clock pins, against 6.73 mW for the macros in
-  sign-off's figure, so the silicon may draw more than the signed-off 37.72 mW (runs/power_1.rst, SRAMs).
+  sign-off's figure, so the silicon may draw more than the signed-off 37.77 mW (runs/power_1.rst, SRAMs).
 - After `presetn` alone `STATUS.CORE_RESET_SEEN` reads 1, because a core reset inside `presetn` cannot be seen.
   Software that resets the APB side alone commits its parameters once more than it must.

@@ -124,6 +124,15 @@ groups (``Spare mend: no router fault left``), and the own check
 ``spares`` passed on its result: 65 groups, 975 cells, every kind within
 200 um (largest 199.9 um).
 
+After the hold plan inserts its trial cells, its own figures report
+(``Planned cells before routing``) reads a worst setup slack of
+-2.730 ns in this trial and -12.650 ns in route-14. In the trial, a
+search for paths below zero in the same session state found none. The
+figure is the timer's running worst value after the in-place
+insertions and no decision uses it; the hold repair's routed and
+extracted result reads +0.384 ns in both. The cause in the timer was
+not traced.
+
 What was not done
 -----------------
 

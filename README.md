@@ -84,6 +84,9 @@ is never committed.
   to 0.63 ns in route-14, at the stage's own extraction), which the hold stage then splits. Nets that the hold
   stage itself reroutes, and the spare stage's, are judged only by sign-off against the Liberty limits and by the
   own check `broadcast` on the stall enable and frame parameters.
+- After the hold plan inserts its trial cells, the timer's worst setup figure in that session reads -12.650 ns on
+  route-14 although the routed result reads +0.382 ns at sign-off. No decision uses it, and its cause was not traced
+  (runs/eco_5.rst).
 - `write_timing_model` writes no earliest arc, so each Liberty output has one clock-to-output arc, from its
   latest path, and `lexp_tready` and `sexp_tready` change up to 4.0 ns earlier than the slow model says
   (route-10, route-11). The check arcs carry the 5% derate, and the clock driver left out of the models makes

@@ -23,7 +23,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 11.764, "target_ns": 11.764},
+    {"port": "clk", "period_ns": 10.0, "target_ns": 10.0},
     {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
@@ -35,18 +35,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=stalls +seed=1",
-      "+test=workload +seed=1",
-      "+test=staggers +seed=1",
-      "+test=resets +seed=1",
-      "+test=commit +seed=1",
-      "+test=framing +seed=1",
-      "+test=edges +seed=1",
-      "+test=bubble +seed=1",
-      "+test=apb +seed=1",
-      "+test=drain +seed=1",
-      "+test=reset_edges +seed=1",
-      "+test=reset_seen +seed=1"
+      "+test=stalls +seed=1 +period_ns=10.0",
+      "+test=workload +seed=1 +period_ns=10.0",
+      "+test=staggers +seed=1 +period_ns=10.0",
+      "+test=resets +seed=1 +period_ns=10.0",
+      "+test=commit +seed=1 +period_ns=10.0",
+      "+test=framing +seed=1 +period_ns=10.0",
+      "+test=edges +seed=1 +period_ns=10.0",
+      "+test=bubble +seed=1 +period_ns=10.0",
+      "+test=apb +seed=1 +period_ns=10.0",
+      "+test=drain +seed=1 +period_ns=10.0",
+      "+test=reset_edges +seed=1 +period_ns=10.0",
+      "+test=reset_seen +seed=1 +period_ns=10.0"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,6 +1,6 @@
 # Gila-HDR functional mode
 
-set clk_period 11.764
+set clk_period 10.0
 set pclk_period 20.0
 
 # Clocks
@@ -32,6 +32,18 @@ set_load 0.050 [get_ports {hdr_*}]
 # The weakest cells' own limit, for every net. The SRAMs' read data pins
 # keep their Liberty limit of 0.064 pF, which is tighter.
 set_max_capacitance 0.3 [current_design]
+
+# Delay-line read
+# A 2048-word bank's clock-to-output takes most of a cycle, so its read
+# data is captured on the second advancing edge after the read. A bank is
+# never read on two consecutive edges and a write leaves A_DOUT as it was,
+# so the path from each bank to its capture register has two cycles, and
+# its hold check stays on the launch edge. The assertion simulation checks
+# both conditions on every bank.
+set delay_line_banks [get_cells -filter "ref_name == RM_IHPSG13_1P_2048x64_c2_bm_bist" *]
+set_multicycle_path 2 -setup -from $delay_line_banks
+# Hold stays on the launch edge of the two-cycle read, see above.
+set_multicycle_path 1 -hold -from $delay_line_banks
 
 # Clock domain crossings
 # clk and pclk are asynchronous. Bound each crossing by one clk period so

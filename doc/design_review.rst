@@ -10,8 +10,8 @@ for them were reviewed again by a reader of only the requirements, the
 specification and the change (RV-1 and RV-2). A review of release 1.0
 added R-12 to R-14, and the fourth design of the clock tree was read the
 same way (RV-3 to RV-8). A review of release 1.2 added R-15 to R-17,
-one of release 1.3 added R-18 and R-19, and one of release 1.4 added
-R-20 and R-21.
+one of release 1.3 added R-18 and R-19, one of release 1.4 added
+R-20 and R-21, and one of release 1.5 added R-22 to R-25.
 Each row gives the failing case, its severity, the fix in the
 specification, and the test or run that covers it. A row whose cover is
 marked *open* has no passing run yet; the README lists it.
@@ -406,6 +406,59 @@ marked *open* has no passing run yet; the README lists it.
        seven if a branch cannot be drawn onto a net's kept wires.
      - reasoning in the specification, no trial; no metal change in
        release 1.5
+   * - R-22
+     - The `clk` skew margin was 30 ps. Route-14 read 0.570 ns against the
+       0.6 ns limit and the 0.50 ns aim, because routed roots read up to
+       2.36 times their slew on the placement estimate (a 228 um root
+       net detoured beside a bank). At 10 ns the skew is 6% of the period.
+     - medium
+     - After global routing the flow sizes every root and leaf again,
+       on the global-route estimate, which carries the detours, with the
+       same slew limits as the clock-tree stage (``flow/grt_finish.tcl``).
+       In trial speed-2 this took 84 and then 7 roots and leaves one size
+       up.
+     - *open*: route-15
+   * - R-23
+     - The hold plan's worst-slack figure read -12.650 ns after its trial
+       insertions, while the routed result was positive. A timer state
+       that wrong inside the stage that decides hold insertions may steer
+       its decisions.
+     - medium
+     - Traced to a stale required time. A slew split left an antenna diode
+       pin (``ANTENNA_184/A``, no timing check) with a new arrival and a
+       required time of zero, and the pin slack queries that follow carry
+       required times back only to their own level. No decision reads the
+       totals, and each decision's own query is complete for its pin. The
+       plan now carries required times back through every level before
+       it prints its figures (``sta::find_requireds``).
+     - runs/hold_2.rst: the stage rerun on route-14's databases with a
+       full timing update before every query gave the same plan byte for
+       byte and the same 27 decision lines, and the figure reads
+       +0.384 ns
+   * - R-24
+     - A routing stage left faults for a later one. The ECO's reroute left
+       about 30 pins up to 0.63 ns against the 0.6 ns transition aim,
+       cleared only by the hold stage's splits, and the hold and spare
+       stages' reroutes were judged only by sign-off.
+     - low
+     - Every stage that routes again (ECO, hold, mend, spare mend) reads
+       its own extraction and lists every pin it leaves over the aim.
+       The hold stage still splits the nets over 0.57 ns.
+     - *open*: the stage logs of route-15
+   * - R-25
+     - The hand-off understated the power. The integration notes gave
+       sign-off's figure alone, whose SRAM share weighs each clock-pin
+       state by the product of the enables' separate duties.
+     - medium
+     - The integration notes give sign-off's figure and an access-count
+       estimate for the SRAMs, with its method, the total with it and the
+       IR drop scaled to that total, printed by
+       ``scripts/integration_figures.py`` from the build. On route-14 the
+       count gives 21.81 mW for the eight macros against 6.73 mW, not
+       the 24.6 mW quoted before, which priced the short history's
+       macros at the larger macro's energies.
+     - integration figures of route-14 and route-15; the estimator fails
+       on a model without a read state
 
 Raised and kept
 ---------------

@@ -202,8 +202,8 @@ Resets).
 ===========  =====================================  =================  =======================
 reset        minimum length                         at nominal clocks  bound from the pin (ns)
 ===========  =====================================  =================  =======================
-``rst_n``    3 cycles of ``clk`` and 4 of ``pclk``  80 ns              11.764
-``presetn``  3 cycles of ``pclk`` and 6 of ``clk``  71 ns              20.0
+``rst_n``    3 cycles of ``clk`` and 4 of ``pclk``  80 ns              10.0
+``presetn``  3 cycles of ``pclk`` and 6 of ``clk``  60 ns              20.0
 ===========  =====================================  =================  =======================
 
 The bound is a ``set_max_delay`` from the pin to the synchronizers that
@@ -278,6 +278,46 @@ route-12   0.717          0.568          0.060               2.0%
 route-13   0.524          0.535          0.045               1.5%
 route-14   0.527          0.535          0.045               1.5%
 =========  =============  =============  ==================  ===============================
+
+Sign-off's power figure understates the SRAMs. For each macro the timer
+weighs the energy of every state of the clock pin by the product of the
+separate duties of ``A_MEN``, ``A_REN`` and ``A_WEN``, as if the enables
+were independent (Power breakdown of release 1.4 and the plan for
+release 1.5, SRAMs). Because ``A_MEN`` is high in exactly the cycles
+that read or write, the product puts most of each access into states of
+almost no energy. Size your supply from the access-count figures below.
+The specification's limit of 39.39 mW is held against sign-off's
+figure.
+
+The access-count estimate takes the reads and writes of each macro in
+the workload from the duty of ``A_REN`` and ``A_WEN`` in sign-off's
+activity annotation. Each read and write is given the clock pin's energy
+for that state (``A_MEN & A_REN & !A_WEN`` and ``A_MEN & A_WEN &
+!A_REN``) in the kit's SRAM model at the typical corner. That is
+122.4 pJ per read and 155.4 pJ per write for the 2048x64 macros of the
+delay line, and 91.8 pJ and 110.9 pJ for the 1024x64 macros of the
+short history. The energy is divided by the length of the run, 7,971
+``clk`` cycles in 93.77 us. The adjusted total is sign-off's total with
+its SRAM share replaced by the access-count figure, which covers the
+macros' clock pins only. On ``signoff-13`` (route-14) the two give the
+figures below.
+
+====================================  ========  ============
+figure                                sign-off  access count
+====================================  ========  ============
+SRAM power (mW)                       6.73      21.81
+total power (mW)                      37.77     52.85
+worst static IR drop (mV)             0.535     0.749
+share of the 3% budget                1.5%      2.1%
+left for the drop from the pads (mV)  35.5      35.3
+====================================  ========  ============
+
+The access-count IR drop is sign-off's worst drop scaled by the ratio of
+the two totals, 1.399. Scaling a static drop linearly with the total
+current is an estimate, not an analysis. The added current is drawn at
+the eight macros, and the drop near them can rise by more than that
+ratio. ``scripts/integration_figures.py`` prints the counts, energies
+and both figures of every macro under SRAM access-count power.
 
 Keep-outs
 ---------

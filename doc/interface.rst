@@ -11,7 +11,7 @@ Ports
 =================  =====  ======  =====  ==========================================
 port               dir    width   clock  meaning
 =================  =====  ======  =====  ==========================================
-`clk`              in     1              core clock, 85 MHz, southwest corner
+`clk`              in     1              core clock, 100 MHz, southwest corner
 `rst_n`            in     1       async  core reset, active low
 `pclk`             in     1              APB clock, 50 MHz, asynchronous to `clk`
 `presetn`          in     1       async  APB reset, active low
@@ -49,6 +49,10 @@ edge of `clk` where `tvalid` and `tready` are both high. `tvalid` of an
 input may rise and fall freely; the block never waits for `tvalid` before
 raising `tready`. `hdr_tvalid` stays high with stable data until the beat
 is taken.
+
+With `hdr_tready` high and no gaps, the `hdr_tlast` beat of a row leaves
+20 `clk` cycles after the row's last short beat is taken (19 in release
+1.5). Stalls and input gaps only add cycles.
 
 APB registers
 -------------

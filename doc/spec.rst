@@ -7,7 +7,7 @@ exposure first and the short exposure up to 21 rows later. The block
 keeps the long rows in an SRAM delay line until their short rows arrive,
 normalizes both exposures, measures local motion over a 3-row by 5-column
 window, and blends the pair with a weight from 0 to 256. It runs on
-`clk` at 85 MHz and takes two pixels in each cycle. Configuration comes
+`clk` at 100 MHz and takes two pixels in each cycle. Configuration comes
 over APB on `pclk` (50 MHz, asynchronous to `clk`).
 
 The ports and registers, with the outcome of every collision, are
@@ -135,11 +135,13 @@ Advance
 
   The stream inputs (`hdr_stream_in`) take no advance.
 
-  Note that the macro enables of both bank modules and the gates of their
-  row multiplexers come from the issue decision in `hdr_issue_control`,
+  Note that the short history's macro enables and the gates of both row
+  multiplexers come from the issue decision in `hdr_issue_control`,
   which copy 3 drives, and not from copy 2. That path runs from the east
   edge to the west end and back to the banks (the short history in
-  column 4) within one cycle. It is timed as an ordinary single-cycle
+  column 4) within one cycle. The delay line's enables take copy 2 at the
+  banks, with a read request from the issue logic that does not depend
+  on advance. Every stall path is timed as an ordinary single-cycle
   path, with no exception.
 
 Items and bubbles
@@ -175,7 +177,7 @@ Frame start and parameter switch
   left in the pipeline between the input and the blend, which costs at
   most the pipeline depth plus one in advancing cycles once a frame.
   The drain check in `hdr_issue_control` reads only registers: the valid
-  flags of the three issue stages, and ``chain_busy_q``, the OR of the
+  flags of the four issue stages, and ``chain_busy_q``, the OR of the
   busy flags of the normalizers through the blend and of the last issue
   stage's valid flag as they were in the previous cycle. The token
   therefore issues at the earliest one cycle after the pipeline has
@@ -188,9 +190,11 @@ Frame start and parameter switch
 
 Latency
   An item's output leaves the blend a fixed number of advancing cycles
-  after its right neighbour was issued. After the last input beat of a
-  frame, the final `hdr_tlast` beat reaches the output register within
-  the pipeline depth plus two advancing cycles.
+  after its right neighbour was issued. With no stalls, the `hdr_tlast`
+  beat of a row leaves 20 cycles after the row's last short beat was
+  taken (19 in release 1.5, before the two-cycle read). After the last
+  input beat of a frame, the final `hdr_tlast` beat reaches the output
+  register within the pipeline depth plus two advancing cycles.
 
 Short-input stalls
   A short beat in the input register is issued only when all of these
@@ -208,9 +212,40 @@ Every macro is a single-port kit SRAM behind a wrapper
 (`hdr_sram_2048x64`, `hdr_sram_1024x64`). Byte masks are tied high,
 unused data bits are written as zero, `A_DLY` is tied high and the BIST
 port is off. Each bank's read data is captured in a register at the
-bank's pins on the first advancing cycle after the read, with no logic
-in between, because the 2048-word macro's clock-to-output leaves about
-1.4 ns of the cycle.
+bank's pins with no logic in between. The short history captures on
+the first advancing edge after the read. The delay line captures on the
+second advancing edge after the read, because the 2048-word macro's
+clock-to-output takes more than the 10 ns cycle at the slow corner with
+the derate (see Period budget).
+
+Two-cycle delay-line read
+  The path from each delay-line bank through `A_DOUT` to its capture
+  register has two cycles in the constraints (``set_multicycle_path 2
+  -setup`` from the banks, with hold left on the launch edge). It holds
+  for three reasons:
+
+  - A bank is read only for an even beat or a frame token, once per
+    quad, and the next read of the same bank comes from an item issued
+    on a later advancing edge, so a bank is never read on two
+    consecutive edges.
+  - A write has `A_REN` low, and a write or an idle cycle leaves `A_DOUT`
+    as it was (the kit's datasheet and model), so only a read changes the
+    data between the read and its capture.
+  - Each bank's capture register loads on the second advancing edge
+    after the read (a two-flop age chain clocked on advance), which is at
+    least two cycles after the read.
+
+  So a capture on edge t takes the data of a read on edge t-2 or
+  earlier, with no read on edge t-1. Two assertions in
+  `hdr_delay_line` check both conditions on every bank in the project's
+  assertion simulation (no read on the edge after a read, no capture on
+  the first edge after a read). ``scripts/multicycle_mutants.sh`` shows
+  them firing on a copy that captures on the first edge and on one that
+  reads on every beat. The row multiplexers load from the third issue
+  stage, one stage later than in release 1.5, and a fourth issue stage
+  carries the item to the normalizers. A capture holds its quad until
+  the next read of the bank is captured, which is never before the row
+  multiplexer has taken the odd beat of the quad.
 
 Delay line (`hdr_delay_line`)
   Six RM_IHPSG13_1P_2048x64_c2_bm_bist banks. Long rows are counted
@@ -271,6 +306,96 @@ Short history (`hdr_short_history`)
   Because `WIDTH` is a multiple of 8, a row has an even number of quads,
   and the write of the last quad (bank 1) never meets the read of the
   next row's quad 0 (bank 0).
+
+Period budget
+-------------
+
+Release 1.6 runs `clk` at 10.000 ns (100 MHz), on release 1.5's outline,
+pins, macro places and power grid. The budget below comes from release
+1.5's routed layout (route-14) timed at 10.000 ns with sign-off's
+slow-corner extraction, the 5% derates and the 0.35 ns setup
+uncertainty, before any change (``scripts/period_budget.tcl``, run
+budget-1). 368 endpoints failed, in eight groups by start and end unit.
+Each row is the group's worst path. Cells and wires are the data path
+after its start cell, the derate share is the part of the path's delays
+that the 5% derates add, and every row carries 0.350 ns of uncertainty.
+Times are in nanoseconds.
+
+=============================  =====  ======  =====  =====  =====  =======  ======  ======  ======
+group (start to end)           ends   launch  start  cells  wires  capture  setup   derate  slack
+                                      clock   cell                 clock             share
+=============================  =====  ======  =====  =====  =====  =======  ======  ======  ======
+delay line to delay line       252    1.809   9.505  1.086  0.165  1.800    0.319   0.693   -1.382
+motion to motion               23     2.029   0.365  9.429  0.165  1.705    0.335   0.661   -0.894
+short input to short history   6      2.017   0.460  8.784  0.191  1.673    0.447   0.633   -0.525
+noise model to noise model     38     1.895   0.344  9.340  0.111  1.799    0.374   0.651   -0.481
+frame set to normalizers       39     2.018   0.531  8.830  0.184  1.871    0.483   0.649   -0.474
+long input to delay line       4      1.876   0.428  9.919  0.096  1.637    -0.525  0.673   -0.456
+long input to `lexp_tready`    1      1.875   0.414  5.076  0.040  2.010    4.700   0.458   -0.446
+issue stages to row muxes      5      1.877   0.366  9.043  0.155  1.825    0.322   0.641   -0.190
+=============================  =====  ======  =====  =====  =====  =======  ======  ======  ======
+
+The three paths that the plan names read as follows. The stall enable
+runs from `advance_west` to bank 2's `A_ADDR[9]` at -0.256 ns (2.375 ns
+at the launch register's output, 9.441 ns of cells, 0.324 ns of wires).
+The frame parameters are the frame set's row of the table, and the
+delay-line read its first row. In the rows with a negative setup time
+the endpoint is an SRAM address pin, whose setup time is negative in
+the kit's model. The output port's setup is its 4.7 ns budget.
+
+Delay-line read
+  The 2048-word macro's clock-to-output alone is 9.505 ns with the late
+  derate, and the cycle leaves 9.32 ns for it and the wire to its
+  capture register (10.000 ns, less the uncertainty and setup, plus the
+  capture clock's lead). No placement or sizing closes this, so the read
+  is given two cycles (see Memories). It costs one cycle of latency.
+
+Stall enable
+  Advance must reach every pipeline clock gate, the row multiplexers and,
+  at each bank, `A_MEN` and `A_WEN` (a read beats a queued write) and the
+  select between the read and the write address, because a queued write
+  goes ahead exactly when no read is issued. The write data needs no
+  advance. In release 1.5 the delay line's read enable was formed in
+  `hdr_issue_control` from the west copy of advance and then decoded at
+  the banks, so the stall path crossed the issue logic. The issue logic
+  now sends a read request without advance, and the delay line applies
+  its own copy (copy 2) at the banks, as the last gate before each
+  bank's enable and address select. About 5.0 ns of the 9.441 ns on the
+  stall path were a line of 20 repeaters on one address bit, 19 of them
+  sg13g2_buf_1 that power recovery had downsized from sg13g2_buf_2
+  because the path had 1.5 ns to spare at 85 MHz. At 10 ns the same
+  floor leaves them larger.
+
+Frame parameters
+  The normalizers keep their own copy of the black levels and the ratio,
+  and the weight ramps of the knee and both gains, loaded one cycle
+  after the frame set through a clock gate. A new frame's first item reaches
+  the normalizers at least four cycles after the frame set loads,
+  because the pipeline is drained before every frame token, so the copy
+  is always in place for it. The path from the frame set then ends at a
+  register with no logic in front of it, and the multiply starts from
+  the local copy.
+
+Window sums
+  Each window sum added five operands, one of them masked by the left
+  slot's padding flag. The window now keeps, as each item shifts in,
+  the padding-masked pair sum of the centre slot and the masked odd
+  column, and adds them to the new centre's two columns in the same
+  shift. The sum stage then adds only the right slot to that partial
+  sum. The results and their cycles are unchanged.
+
+Noise model
+  The segment's offset was clamped at zero when the selected start lay
+  above the brightness, a compare and a subtract in series after the
+  table select. The offset is now the plain difference, and the slope is
+  taken as zero in that case, from a flag registered with the segment.
+  The product and the threshold are unchanged.
+
+Control paths
+  The paths from the stream inputs to the short history's and the delay
+  line's enables, and to `lexp_tready`, miss by up to 0.53 ns, and most
+  of their delay is repeaters that power recovery downsized at 85 MHz.
+  They are left to synthesis at 10 ns and to the flow's repair.
 
 Framing, pairing and discard
 ----------------------------
@@ -385,7 +510,7 @@ given in the interface document.
 reset      minimum length                              at nominal clocks
 =========  ==========================================  ======================
 `rst_n`    3 cycles of `clk` and 4 cycles of `pclk`    80 ns
-`presetn`  3 cycles of `pclk` and 6 cycles of `clk`    71 ns
+`presetn`  3 cycles of `pclk` and 6 cycles of `clk`    60 ns
 =========  ==========================================  ======================
 
 The core's reset state reaches the `pclk` logic at the second or third

@@ -65,6 +65,18 @@ proc read_extraction {name} {
   }
   puts "Extracted $name with the kit's via resistance, capacitance times 1.12 slow and 0.88 fast"
 }
+# List the pins that a routing stage leaves over the transition aim
+# The aim is the flow SDC's 0.6 ns. Every stage that routes again reads
+# its own extraction and reports what it leaves, so that no stage hands
+# a fault to the next one unreported.
+proc report_transition_aim {title} {
+  set count [sta::max_slew_violation_count]
+  puts "$title: $count pins over the 0.6 ns transition aim on this stage's extraction"
+  if {$count > 0} {
+    report_check_types -max_slew -violators -digits 3
+  }
+}
+
 proc report_figures {title} {
   puts "$title"
   report_worst_slack -max -digits 3

@@ -101,6 +101,7 @@ write_db $::env(ECO_ODB)
 # Report the routed figures
 read_extraction eco_routed
 report_figures "ECO routed"
+report_transition_aim "ECO routed"
 
 # Report the SRAM read loads
 # This extraction reads the same as sign-off's, whose limit is 57.6 fF.

@@ -230,6 +230,13 @@ foreach driver_name [dict keys $slew_drivers] {
 }
 puts "Slew: [dict size $slew_drivers] nets over 0.57 ns after the ECO"
 
+# Carry the required times back through every level
+# Each slack query above carries them back only as far as its own pin's
+# level. An endpoint without a timing check at a lower level keeps a
+# required time of zero once its arrivals change. On route-14 the antenna
+# diode pin ANTENNA_184/A on the split net of u_apb_regs/wire13852/X read
+# -12.650 ns in the worst setup slack and TNS below.
+sta::find_requireds
 report_figures "Planned cells before routing"
 
 # Write the plan

@@ -128,9 +128,8 @@ puts "Hold routed: $partial drivers with partly annotated loads"
 set setup_misses [llength [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 100000 -endpoint_path_count 1]]
 set hold_misses [llength [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 100000 -endpoint_path_count 1]]
 set cap_misses [sta::max_capacitance_violation_count]
-set slew_misses [sta::max_slew_violation_count]
 puts "Hold routed: $setup_misses setup misses, $hold_misses hold misses, $cap_misses pins over their capacitance limit"
-puts "Hold routed: $slew_misses pins over the 0.6 ns transition aim (reported; the own check broadcast judges the stall enable and frame parameters)"
+report_transition_aim "Hold routed"
 if {$setup_misses + $hold_misses + $cap_misses + $drc + $partial > 0} {
   error "Hold: misses left after the repair"
 }

@@ -64,3 +64,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 write_db $::env(MEND_ODB)
+
+# Report the mended wires' transitions
+read_extraction mend_routed
+report_transition_aim "Mend routed"

@@ -71,3 +71,7 @@ foreach net [$block getNets] {
 put_back_fillers
 check_placement
 write_db $::env(MEND_ODB)
+
+# Report the mended wires' transitions
+read_extraction spare_routed
+report_transition_aim "Spare mend routed"

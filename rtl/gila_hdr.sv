@@ -59,6 +59,7 @@ module gila_hdr #(
     logic       commit_ack;
     logic       frame_waiting;
     logic       frame_token;
+    logic       frame_loaded;
     logic [3:0] event_pulse;
     logic [3:0] event_toggle;
 
@@ -150,7 +151,7 @@ module gila_hdr #(
     logic [4:0]  query_slot;
     logic [8:0]  query_quad;
     logic        query_ready;
-    logic        read_enable;
+    logic        read_request;
     logic [4:0]  read_slot;
     logic [8:0]  read_quad;
     logic [2:0]  read_rows;
@@ -300,7 +301,8 @@ module gila_hdr #(
         .frame_motion_gain (frame_motion_gain),
         .frame_noise_x     (frame_noise_x),
         .frame_noise_y     (frame_noise_y),
-        .frame_noise_s     (frame_noise_s)
+        .frame_noise_s     (frame_noise_s),
+        .frame_loaded      (frame_loaded)
     );
 
     // Input streams
@@ -419,7 +421,7 @@ module gila_hdr #(
         .long_write            (long_write),
         .long_odd              (long_odd),
         .long_row_close        (long_row_close),
-        .read_enable           (read_enable),
+        .read_request          (read_request),
         .read_slot             (read_slot),
         .read_quad             (read_quad),
         .read_rows             (read_rows),
@@ -470,7 +472,7 @@ module gila_hdr #(
         .rst_n        (core_rst_n),
         .scan_en      (scan_en),
         .advance      (advance_banks),
-        .read_enable  (read_enable),
+        .read_request (read_request),
         .read_slot    (read_slot),
         .read_quad    (read_quad),
         .read_rows    (read_rows),
@@ -517,6 +519,7 @@ module gila_hdr #(
         .in_row_ok     (item_row_ok),
         .in_long_raw   (item_long_raw),
         .in_short_raw  ({item_short_prev, item_short}),
+        .frame_loaded  (frame_loaded),
         .black_long    (frame_black_long),
         .black_short   (frame_black_short),
         .ratio         (frame_ratio),
@@ -595,6 +598,7 @@ module gila_hdr #(
         .in_long_norm  (noise_long_norm),
         .in_short_norm (noise_short_norm),
         .in_long_raw   (noise_long_raw),
+        .frame_loaded  (frame_loaded),
         .sat_knee      (frame_sat_knee),
         .sat_gain      (frame_sat_gain),
         .motion_gain   (frame_motion_gain),

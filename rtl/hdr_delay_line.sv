@@ -5,7 +5,7 @@ module hdr_delay_line (
     input  logic        rst_n,
     input  logic        scan_en,
     input  logic        advance,
-    input  logic        read_enable,
+    input  logic        read_request,
     input  logic [4:0]  read_slot,
     input  logic [8:0]  read_quad,
     input  logic [2:0]  read_rows,
@@ -42,7 +42,7 @@ module hdr_delay_line (
         end
     end
 
-    // Decode banks without the late read enable, which is applied last
+    // Decode banks without the late read request and advance, which are applied last
     always_comb begin
         for (int bank = 0; bank < 6; bank++) begin
             bank_hit[bank] = 1'b0;
@@ -56,7 +56,7 @@ module hdr_delay_line (
         end
     end
 
-    assign bank_read = {6{read_enable}} & bank_hit;
+    assign bank_read = {6{advance & read_request}} & bank_hit;
 
     // Write queued words to banks that no read claims
     always_comb begin
@@ -81,8 +81,10 @@ module hdr_delay_line (
         logic [63:0] read_data;
         // verilator lint_on UNUSEDSIGNAL
         logic        capture_clk;
+        logic        capture_load;
         logic [47:0] capture_q;
         logic        pending_q;
+        logic        aged_q;
 
         // Prepare the queued write from registers, so a read only steers the final gates
         assign entry_hit[0] = queue_valid[0] & (entry_bank[0] == 3'(bank));
@@ -101,20 +103,26 @@ module hdr_delay_line (
             .read_data (read_data)
         );
 
-        // Capture the read at the pins on the next advance
+        // Capture the read at the pins on the second advance after it.
+        // The macro's clock-to-output takes most of a cycle at the slow corner, so the read
+        // is a two-cycle path in the constraints. It holds because a bank is never read on
+        // two consecutive edges and a write leaves A_DOUT as it was, which the checks below
+        // and the multicycle argument in the specification cover.
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 pending_q <= 1'b0;
-            end else if (bank_read[bank]) begin
-                pending_q <= 1'b1;
+                aged_q <= 1'b0;
             end else if (advance) begin
-                pending_q <= 1'b0;
+                pending_q <= bank_read[bank];
+                aged_q <= pending_q;
             end
         end
 
+        assign capture_load = advance & aged_q;
+
         hdr_clock_gate u_clock_gate_capture (
             .clk        (clk),
-            .enable     (advance & pending_q),
+            .enable     (capture_load),
             .test_enable(scan_en),
             .gated_clk  (capture_clk)
         );
@@ -122,6 +130,13 @@ module hdr_delay_line (
         always_ff @(posedge capture_clk) begin
             capture_q <= read_data[47:0];
         end
+
+        // Check the two-cycle read: no read on the next edge, no capture on the first edge
+        assert property (@(posedge clk) disable iff (!rst_n) bank_read[bank] |=> !bank_read[bank])
+        else $error("delay line bank %0d read on two consecutive edges", bank);
+
+        assert property (@(posedge clk) disable iff (!rst_n) capture_load |-> !$past(bank_read[bank]))
+        else $error("delay line bank %0d captured on the first edge after its read", bank);
 
         assign capture[bank] = capture_q;
 
@@ -135,11 +150,11 @@ module hdr_delay_line (
     end
 
     // Pick each row's half quad from its bank's capture.
-    // A capture still holds quad q when the odd beat 2q+1 reaches this stage. A read still goes
-    // to the macro in the cycle its item is issued, so the next read of the bank comes from an
-    // item issued no earlier than the odd beat's first advance after issue, and lands in the
-    // capture at the following advance at the earliest, the same edge at which this stage
-    // samples it. Bubbles only move both edges later.
+    // A capture holds quad q from the second advance after the read until the next read of
+    // the bank is captured. That read comes from item 2q+2 at the earliest, issued no earlier
+    // than the first advance after the odd item 2q+1, so it is captured at the third advance
+    // after item 2q+1 at the earliest. This stage samples item 2q+1 at exactly that edge,
+    // when it reaches the third item stage, and bubbles only move both edges later.
     hdr_clock_gate u_clock_gate_mux (
         .clk        (clk),
         .enable     (mux_load),

@@ -38,7 +38,8 @@ module hdr_frame_params #(
     output logic [15:0]                  frame_motion_gain,
     output logic [NOISE_SEGMENTS*16-1:0] frame_noise_x,
     output logic [NOISE_SEGMENTS*16-1:0] frame_noise_y,
-    output logic [NOISE_SEGMENTS*16-1:0] frame_noise_s
+    output logic [NOISE_SEGMENTS*16-1:0] frame_noise_s,
+    output logic                         frame_loaded
 );
 
     localparam int NOISE_BITS = NOISE_SEGMENTS * 16;
@@ -75,6 +76,7 @@ module hdr_frame_params #(
     logic   copy_load;
     logic   transfer;
     logic   frame_load;
+    logic   loaded_q;
     logic   waiting_q;
     logic   ack_q;
 
@@ -316,5 +318,16 @@ module hdr_frame_params #(
     assign frame_noise_x     = {frame_noise_x_q, 16'h0000};
     assign frame_noise_y     = frame_noise_y_q;
     assign frame_noise_s     = frame_noise_s_q;
+
+    // Flag the cycle after a frame set load for the consumers' copies
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            loaded_q <= 1'b0;
+        end else begin
+            loaded_q <= frame_load;
+        end
+    end
+
+    assign frame_loaded = loaded_q;
 
 endmodule

@@ -52,7 +52,7 @@ module hdr_issue_control (
     output logic        long_row_close,
 
     // Delay-line reads
-    output logic        read_enable,
+    output logic        read_request,
     output logic [4:0]  read_slot,
     output logic [8:0]  read_quad,
     output logic [2:0]  read_rows,
@@ -138,7 +138,9 @@ module hdr_issue_control (
     logic        drained;
     logic        pad_go;
     logic        wait_for_long;
+    logic        token_request;
     logic        token_go;
+    logic        beat_request;
     logic        beat_go;
     logic        start_discard;
     logic        short_issue;
@@ -162,14 +164,16 @@ module hdr_issue_control (
     item_t       stage_in;
     item_t       stage1_q;
     item_t       stage2_q;
-    logic        stage3_valid_q;
-    logic        stage3_pad_q;
-    logic        stage3_tuser_q;
-    logic [2:0]  stage3_row_ok_q;
-    logic [23:0] stage3_data_q;
+    item_t       stage3_q;
+    logic        stage4_valid_q;
+    logic        stage4_pad_q;
+    logic        stage4_tuser_q;
+    logic [2:0]  stage4_row_ok_q;
+    logic [23:0] stage4_data_q;
     logic        stage1_clk;
     logic        stage2_clk;
     logic        stage3_clk;
+    logic        stage4_clk;
 
     // Occupancy claim of the oldest row still to be read
     assign claim_valid = short_active_q | waiting_q;
@@ -231,17 +235,17 @@ module hdr_issue_control (
 
     // Drain everything up to the blend before a frame token.
     // The chain's busy flags come from the far end of the channel, so they are registered here.
-    // The item that leaves stage 3 in a cycle is counted with them, because the register shows
+    // The item that leaves stage 4 in a cycle is counted with them, because the register shows
     // the chain one cycle late, when that item is already in the normalizer.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             chain_busy_q <= 1'b0;
         end else begin
-            chain_busy_q <= chain_busy | stage3_valid_q;
+            chain_busy_q <= chain_busy | stage4_valid_q;
         end
     end
 
-    assign drained = ~(stage1_q.valid | stage2_q.valid | stage3_valid_q | chain_busy_q);
+    assign drained = ~(stage1_q.valid | stage2_q.valid | stage3_q.valid | stage4_valid_q | chain_busy_q);
 
     // Check that the drain check never passes an item in the chain. The first cycle out of
     // reset is skipped, because the register has not sampled the chain yet.
@@ -258,14 +262,15 @@ module hdr_issue_control (
     // because the newer one belongs to a later short frame when the long stream runs more than
     // a frame ahead. A misplaced short tuser already stands for the orphan's short frame.
     assign wait_for_long = long_frame_complete | (~long_frame_open & ~long_beat_seen);
-    assign token_go = short_beat_valid & short_beat_start & waiting_q & (orphan_q == 2'd0) & ~long_error_now
-                    & advance & ~pad_due_q & drained & token_ready;
+    assign token_request = short_beat_valid & short_beat_start & waiting_q & (orphan_q == 2'd0) & ~long_error_now
+                         & ~pad_due_q & drained & token_ready;
+    assign token_go = token_request & advance;
     assign start_discard = short_beat_valid & short_beat_start & ~pad_go
                          & ((orphan_q != 2'd0) | (~waiting_q & ~wait_for_long));
 
     // Issue a short beat once its long quad is in the macro
-    assign beat_go = short_beat_valid & short_beat_in_frame & advance & ~pad_due_q
-                   & (short_beat_odd | beat_ready);
+    assign beat_request = short_beat_valid & short_beat_in_frame & ~pad_due_q & (short_beat_odd | beat_ready);
+    assign beat_go = beat_request & advance;
     assign short_issue = token_go | beat_go;
     assign short_take = short_issue | start_discard | (short_beat_valid & short_beat_drop & ~pad_go);
     assign short_enter = token_go;
@@ -309,7 +314,8 @@ module hdr_issue_control (
     assign issue_row_ge1 = ~token_view & row_ge1_q;
     assign issue_row_ge2 = ~token_view & row_ge2_q;
 
-    assign read_enable = token_go | (beat_go & ~column_q[0]);
+    // Request delay-line reads without advance, which the delay line applies at the banks
+    assign read_request = token_request | (beat_request & ~column_q[0]);
     assign read_slot = slot_issue;
     assign read_quad = issue_column[9:1];
     assign read_rows = {issue_row_ge2, issue_row_ge1, 1'b1};
@@ -521,6 +527,13 @@ module hdr_issue_control (
         .gated_clk  (stage3_clk)
     );
 
+    hdr_clock_gate u_clock_gate_stage4 (
+        .clk        (clk),
+        .enable     (advance),
+        .test_enable(scan_en),
+        .gated_clk  (stage4_clk)
+    );
+
     always_ff @(posedge stage1_clk or negedge rst_n) begin
         if (!rst_n) begin
             stage1_q <= '0;
@@ -539,29 +552,38 @@ module hdr_issue_control (
 
     always_ff @(posedge stage3_clk or negedge rst_n) begin
         if (!rst_n) begin
-            stage3_valid_q <= 1'b0;
-            stage3_pad_q <= 1'b0;
-            stage3_tuser_q <= 1'b0;
-            stage3_row_ok_q <= '0;
-            stage3_data_q <= '0;
+            stage3_q <= '0;
         end else begin
-            stage3_valid_q <= stage2_q.valid;
-            stage3_pad_q <= stage2_q.pad;
-            stage3_tuser_q <= stage2_q.tuser;
-            stage3_row_ok_q <= stage2_q.row_ok;
-            stage3_data_q <= stage2_q.data;
+            stage3_q <= stage2_q;
         end
     end
 
-    assign mux_load = advance & stage2_q.valid;
-    assign mux_bank = stage2_q.bank;
-    assign mux_half = stage2_q.half;
-    assign mux_quad_odd = stage2_q.quad_odd;
+    always_ff @(posedge stage4_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage4_valid_q <= 1'b0;
+            stage4_pad_q <= 1'b0;
+            stage4_tuser_q <= 1'b0;
+            stage4_row_ok_q <= '0;
+            stage4_data_q <= '0;
+        end else begin
+            stage4_valid_q <= stage3_q.valid;
+            stage4_pad_q <= stage3_q.pad;
+            stage4_tuser_q <= stage3_q.tuser;
+            stage4_row_ok_q <= stage3_q.row_ok;
+            stage4_data_q <= stage3_q.data;
+        end
+    end
 
-    assign item_valid = stage3_valid_q;
-    assign item_pad = stage3_pad_q;
-    assign item_tuser = stage3_tuser_q;
-    assign item_row_ok = stage3_row_ok_q;
-    assign item_short = stage3_data_q;
+    // Load the row muxes from stage 3, after the delay line's two-cycle capture
+    assign mux_load = advance & stage3_q.valid;
+    assign mux_bank = stage3_q.bank;
+    assign mux_half = stage3_q.half;
+    assign mux_quad_odd = stage3_q.quad_odd;
+
+    assign item_valid = stage4_valid_q;
+    assign item_pad = stage4_pad_q;
+    assign item_tuser = stage4_tuser_q;
+    assign item_row_ok = stage4_row_ok_q;
+    assign item_short = stage4_data_q;
 
 endmodule

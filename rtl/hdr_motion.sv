@@ -53,14 +53,15 @@ module hdr_motion (
     logic [39:0] centre_long_norm_q;
     logic [39:0] centre_short_norm_q;
     logic [23:0] centre_long_raw_q;
-    logic [21:0] centre_difference_q [2];
-    logic [21:0] centre_brightness_q [2];
-    logic        left_pad_q;
-    logic [21:0] left_difference_q [2];
-    logic [21:0] left_brightness_q [2];
+    logic [22:0] centre_pair_difference_q;
+    logic [22:0] centre_pair_brightness_q;
+    logic [21:0] centre_odd_difference_q;
+    logic [21:0] centre_odd_brightness_q;
+    logic [23:0] partial_difference_q [2];
+    logic [23:0] partial_brightness_q [2];
 
-    logic [21:0] left_difference [2];
-    logic [21:0] left_brightness [2];
+    logic [22:0] right_pair_difference;
+    logic [22:0] right_pair_brightness;
     logic [23:0] window_difference [2];
     logic [23:0] window_brightness [2];
 
@@ -146,13 +147,15 @@ module hdr_motion (
         if (!rst_n) begin
             right_pad_q <= 1'b1;
             centre_pad_q <= 1'b1;
-            left_pad_q <= 1'b1;
         end else begin
             right_pad_q <= difference_pad_q;
             centre_pad_q <= right_pad_q;
-            left_pad_q <= centre_pad_q;
         end
     end
+
+    // Pair the columns of the right slot
+    assign right_pair_difference = 23'(right_difference_q[0]) + 23'(right_difference_q[1]);
+    assign right_pair_brightness = 23'(right_brightness_q[0]) + 23'(right_brightness_q[1]);
 
     // Shift the window by one item
     always_ff @(posedge window_clk) begin
@@ -166,10 +169,31 @@ module hdr_motion (
         centre_long_norm_q <= right_long_norm_q;
         centre_short_norm_q <= right_short_norm_q;
         centre_long_raw_q <= right_long_raw_q;
-        centre_difference_q <= right_difference_q;
-        centre_brightness_q <= right_brightness_q;
-        left_difference_q <= centre_difference_q;
-        left_brightness_q <= centre_brightness_q;
+    end
+
+    // Keep what the left slot will add. A padding item is zeroed here, because the slots hold
+    // stale data after reset, and a mask in front of the sum stage's adders would cost its timing.
+    always_ff @(posedge window_clk) begin
+        centre_pair_difference_q <= right_pad_q ? 23'd0 : right_pair_difference;
+        centre_pair_brightness_q <= right_pad_q ? 23'd0 : right_pair_brightness;
+        centre_odd_difference_q <= right_pad_q ? 22'd0 : right_difference_q[1];
+        centre_odd_brightness_q <= right_pad_q ? 22'd0 : right_brightness_q[1];
+    end
+
+    // Sum the next left and centre slots, columns 2b-2 to 2b+1 and 2b-1 to 2b+1
+    always_ff @(posedge window_clk) begin
+        partial_difference_q[0] <= 24'(centre_pair_difference_q)
+                                 + 24'(right_difference_q[0])
+                                 + 24'(right_difference_q[1]);
+        partial_difference_q[1] <= 24'(centre_odd_difference_q)
+                                 + 24'(right_difference_q[0])
+                                 + 24'(right_difference_q[1]);
+        partial_brightness_q[0] <= 24'(centre_pair_brightness_q)
+                                 + 24'(right_brightness_q[0])
+                                 + 24'(right_brightness_q[1]);
+        partial_brightness_q[1] <= 24'(centre_odd_brightness_q)
+                                 + 24'(right_brightness_q[0])
+                                 + 24'(right_brightness_q[1]);
     end
 
     // Note a shift so that the sum stage sees a new centre
@@ -181,31 +205,13 @@ module hdr_motion (
         end
     end
 
-    // Mask the left slot, which holds stale data after reset
-    for (genvar pixel = 0; pixel < 2; pixel++) begin : gen_left
-        assign left_difference[pixel] = left_pad_q ? 22'd0 : left_difference_q[pixel];
-        assign left_brightness[pixel] = left_pad_q ? 22'd0 : left_brightness_q[pixel];
-    end
-
-    // Five column sums, columns 2b-2 to 2b+2 and 2b-1 to 2b+3
-    assign window_difference[0] = 24'(left_difference[0])
-                                + 24'(left_difference[1])
-                                + 24'(centre_difference_q[0])
-                                + 24'(centre_difference_q[1])
-                                + 24'(right_difference_q[0]);
-    assign window_difference[1] = 24'(left_difference[1])
-                                + 24'(centre_difference_q[0])
-                                + 24'(centre_difference_q[1])
+    // Add the right slot, columns 2b-2 to 2b+2 and 2b-1 to 2b+3
+    assign window_difference[0] = partial_difference_q[0] + 24'(right_difference_q[0]);
+    assign window_difference[1] = partial_difference_q[1]
                                 + 24'(right_difference_q[0])
                                 + 24'(right_difference_q[1]);
-    assign window_brightness[0] = 24'(left_brightness[0])
-                                + 24'(left_brightness[1])
-                                + 24'(centre_brightness_q[0])
-                                + 24'(centre_brightness_q[1])
-                                + 24'(right_brightness_q[0]);
-    assign window_brightness[1] = 24'(left_brightness[1])
-                                + 24'(centre_brightness_q[0])
-                                + 24'(centre_brightness_q[1])
+    assign window_brightness[0] = partial_brightness_q[0] + 24'(right_brightness_q[0]);
+    assign window_brightness[1] = partial_brightness_q[1]
                                 + 24'(right_brightness_q[0])
                                 + 24'(right_brightness_q[1]);
 

@@ -149,6 +149,7 @@ module hdr_noise_model #(
         logic [NOISE_SEGMENTS-1:1] above;
         logic [INDEX_WIDTH-1:0]  segment;
         logic [INDEX_WIDTH-1:0]  segment_q;
+        logic [NOISE_SEGMENTS-1:0] reached_q;
         logic [15:0]             brightness_q;
         logic [15:0]             start;
         logic [15:0]             offset_q;
@@ -172,18 +173,22 @@ module hdr_noise_model #(
             end
         end
 
+        // Keep which starts the brightness has reached, the first one always
         always_ff @(posedge count_clk) begin
             segment_q <= segment;
             brightness_q <= brightness;
+            reached_q <= {above, 1'b1};
         end
 
         // Select the segment and its offset from the start
         assign start = start_table[segment_q];
 
+        // Zero the slope, not the offset, when the selected start lies above the brightness.
+        // The offset then wraps, but its product is zero as before, and no clamp follows the subtract.
         always_ff @(posedge select_clk) begin
-            offset_q <= brightness_q > start ? brightness_q - start : 16'd0;
+            offset_q <= brightness_q - start;
             level_q <= level_table[segment_q];
-            slope_q <= slope_table[segment_q];
+            slope_q <= reached_q[segment_q] ? slope_table[segment_q] : 16'd0;
         end
 
         // Add the level above the four dropped bits so that it joins the multiplier's adder tree

@@ -11,6 +11,7 @@ module hdr_normalize (
     input  logic [2:0]   in_row_ok,
     input  logic [71:0]  in_long_raw,
     input  logic [71:0]  in_short_raw,
+    input  logic         frame_loaded,
     input  logic [11:0]  black_long,
     input  logic [11:0]  black_short,
     input  logic [15:0]  ratio,
@@ -24,14 +25,44 @@ module hdr_normalize (
     output logic         busy
 );
 
+    localparam logic [15:0] DEFAULT_RATIO = 16'h0800;
+
+    logic params_clk;
     logic offset_clk;
     logic scale_clk;
+
+    logic [11:0] black_long_q;
+    logic [11:0] black_short_q;
+    logic [15:0] ratio_q;
 
     logic        offset_valid_q;
     logic        offset_pad_q;
     logic        offset_tuser_q;
     logic [2:0]  offset_row_ok_q;
     logic [23:0] offset_long_raw_q;
+
+    // Copy the frame parameters next to the datapath one cycle after the frame set loads. This is
+    // safe because the pipeline is drained before a frame token, and the token's item passes four
+    // issue stages before it reaches this unit.
+    hdr_clock_gate u_clock_gate_params (
+        .clk        (clk),
+        .enable     (frame_loaded),
+        .test_enable(scan_en),
+        .gated_clk  (params_clk)
+    );
+
+    // Reset to the frame set's defaults
+    always_ff @(posedge params_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            black_long_q  <= '0;
+            black_short_q <= '0;
+            ratio_q       <= DEFAULT_RATIO;
+        end else begin
+            black_long_q  <= black_long;
+            black_short_q <= black_short;
+            ratio_q       <= ratio;
+        end
+    end
 
     // Gate both stages on advance
     hdr_clock_gate u_clock_gate_offset (
@@ -96,12 +127,12 @@ module hdr_normalize (
 
         // Remove the black levels, clamping at zero
         always_ff @(posedge offset_clk) begin
-            long_offset_q <= long_raw > black_long ? long_raw - black_long : 12'd0;
-            short_offset_q <= short_raw > black_short ? short_raw - black_short : 12'd0;
+            long_offset_q <= long_raw > black_long_q ? long_raw - black_long_q : 12'd0;
+            short_offset_q <= short_raw > black_short_q ? short_raw - black_short_q : 12'd0;
         end
 
         // Scale the short pixel by the ratio and round half up
-        assign {short_rounded, unused_fraction} = short_offset_q * ratio + 28'd64;
+        assign {short_rounded, unused_fraction} = short_offset_q * ratio_q + 28'd64;
 
         // Saturate to U16.4
         always_ff @(posedge scale_clk) begin

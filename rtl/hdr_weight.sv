@@ -13,6 +13,7 @@ module hdr_weight (
     input  logic [39:0] in_long_norm,
     input  logic [39:0] in_short_norm,
     input  logic [23:0] in_long_raw,
+    input  logic        frame_loaded,
     input  logic [11:0] sat_knee,
     input  logic [15:0] sat_gain,
     input  logic [15:0] motion_gain,
@@ -25,9 +26,18 @@ module hdr_weight (
     output logic        busy
 );
 
+    localparam logic [11:0] DEFAULT_SAT_KNEE    = 12'd3584;
+    localparam logic [15:0] DEFAULT_SAT_GAIN    = 16'h0080;
+    localparam logic [15:0] DEFAULT_MOTION_GAIN = 16'h0100;
+
+    logic params_clk;
     logic excess_clk;
     logic product_clk;
     logic weight_clk;
+
+    logic [11:0] sat_knee_q;
+    logic [15:0] sat_gain_q;
+    logic [15:0] motion_gain_q;
 
     logic        excess_valid_q;
     logic        excess_tuser_q;
@@ -39,6 +49,28 @@ module hdr_weight (
     logic        product_tlast_q;
     logic [39:0] product_long_norm_q;
     logic [39:0] product_short_norm_q;
+
+    // Copy the frame parameters one cycle after the frame set loads, well before a new frame's
+    // first item can arrive behind the drained pipeline
+    hdr_clock_gate u_clock_gate_params (
+        .clk        (clk),
+        .enable     (frame_loaded),
+        .test_enable(scan_en),
+        .gated_clk  (params_clk)
+    );
+
+    // Reset to the frame set's defaults
+    always_ff @(posedge params_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sat_knee_q    <= DEFAULT_SAT_KNEE;
+            sat_gain_q    <= DEFAULT_SAT_GAIN;
+            motion_gain_q <= DEFAULT_MOTION_GAIN;
+        end else begin
+            sat_knee_q    <= sat_knee;
+            sat_gain_q    <= sat_gain;
+            motion_gain_q <= motion_gain;
+        end
+    end
 
     // Gate every stage on advance
     hdr_clock_gate u_clock_gate_excess (
@@ -142,12 +174,12 @@ module hdr_weight (
             end else begin
                 motion_excess_q <= motion_difference[15:0];
             end
-            sat_excess_q <= long_raw > sat_knee ? long_raw - sat_knee : 12'd0;
+            sat_excess_q <= long_raw > sat_knee_q ? long_raw - sat_knee_q : 12'd0;
         end
 
         // Apply the gains
-        assign {motion_product, unused_motion_fraction} = motion_excess_q * motion_gain;
-        assign {sat_product, unused_sat_fraction} = sat_excess_q * sat_gain;
+        assign {motion_product, unused_motion_fraction} = motion_excess_q * motion_gain_q;
+        assign {sat_product, unused_sat_fraction} = sat_excess_q * sat_gain_q;
 
         always_ff @(posedge product_clk) begin
             motion_product_q <= motion_product;

@@ -12,6 +12,8 @@ import sys
 import tempfile
 import time
 
+import sram_access_power
+
 REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 THREADS = "4"
 CORNERS = ("slow", "fast")
@@ -457,6 +459,14 @@ def ir_drop(build, files):
     return lines
 
 
+def sram_power(build, files):
+    try:
+        figures = sram_access_power.estimate(os.path.dirname(files["report"]), os.environ.get("FLOW_HOME"))
+    except sram_access_power.EstimateError as error:
+        raise Failure(str(error))
+    return sram_access_power.report_lines(figures)
+
+
 def scan_chains(build, files):
     # Read the chains of the final netlist, as the scan check traced them
     stitch = read_text(os.path.join(REPO, "flow/scan_stitch.tcl"), "stitching script")
@@ -781,6 +791,7 @@ SECTIONS = (
     ("Mean register clock arrival", mean_arrival),
     ("Model pin loads", model_pin_loads),
     ("Static IR drop", ir_drop),
+    ("SRAM access-count power", sram_power),
     ("Scan chains", scan_chains),
     ("Abstract obstructions and view check", view_check),
     ("View step times", view_times),

@@ -61,7 +61,8 @@ for file in ${design[1]} ${design[2]}; do
 done
 rtl_files=${design[1]}
 bench_top=${design[3]}
-period=${design[4]}
+# The clk period comes from design.json unless PERIOD gives another
+period=${PERIOD:-${design[4]}}
 
 # Mutants: name, text in the target, replacement (\n is a line break)
 mutants=$(cat <<'EOF'
@@ -117,7 +118,7 @@ for file in ${design[2]}; do
     bench_files="$bench_files $OUT/bench/$(basename "$file")"
 done
 mapfile -t names < <(echo "$mutants" | cut -f 1)
-echo "new line mutants: ${#names[@]} mutants of $target in $OUT, ${#runs[@]} runs, $JOBS builds of $THREADS threads at a time"
+echo "new line mutants: ${#names[@]} mutants of $target in $OUT, ${#runs[@]} runs at $period ns, $JOBS builds of $THREADS threads at a time"
 
 # Build the bench on one RTL copy, as signoff builds it but without C++ optimization, which
 # halves the build time

@@ -36,8 +36,10 @@ congestion_map() {
 }
 
 # Test the changed RTL lines by their own mutants, beside the other checks
+# These are release 1.4's lines, and the run test=reset_seen that kills
+# most of them places its resets for the 85 MHz period, so they run there.
 NEW_LINE_MUTANTS_LOG=$OUT/new_line_mutants.run.log
-env OUT="$OUT/new_line_mutants" THREADS=6 scripts/new_line_mutants.sh > "$NEW_LINE_MUTANTS_LOG" 2>&1 &
+env OUT="$OUT/new_line_mutants" THREADS=6 PERIOD=11.764 scripts/new_line_mutants.sh > "$NEW_LINE_MUTANTS_LOG" 2>&1 &
 new_line_mutants_pid=$!
 
 # Compare the abstract with release 1.4's, and show that a changed one fails
@@ -109,7 +111,8 @@ check clock_power env ODB="$RESULTS/6_final.odb" SIGNOFF_OUT="$SIGNOFF_OUT" \
 power_breakdown() {
     local cycles
     cycles=$(python3 -c "import json; r = json.load(open('$SIGNOFF_OUT/report.json')); \
-print(round(r['checks']['power']['figures']['workload_ns']['value'] / 11.764))") || return 1
+period = json.load(open('design.json'))['clocks'][0]['period_ns']; \
+print(round(r['checks']['power']['figures']['workload_ns']['value'] / period))") || return 1
     scripts/power_breakdown.py "$SIGNOFF_OUT/power/instances.tsv" "$SIGNOFF_OUT/activity/activity.tcl" \
         --cycles "$cycles" > "$OUT/power_breakdown.tsv" || return 1
     cat "$OUT/power_breakdown.tsv"
@@ -143,6 +146,9 @@ new_line_mutants() {
     return $status
 }
 check new_line_mutants new_line_mutants
+
+# Show the delay line's two-cycle read assertions firing on broken copies
+check multicycle_mutants scripts/multicycle_mutants.sh "$OUT/multicycle_mutants"
 
 echo "Own checks: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

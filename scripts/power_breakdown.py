@@ -93,6 +93,36 @@ def by_group(sums):
     return totals
 
 
+def sram_duties(path):
+    """Duty of A_MEN, A_REN and A_WEN of each SRAM in an activity annotation."""
+    activity = {}
+    pattern = re.compile(r'^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$')
+    with open(path) as handle:
+        for line in handle:
+            m = pattern.match(line.strip())
+            if m and ".u_macro.A_" in m.group(1):
+                pin = m.group(1).replace("\\", "")
+                activity[pin] = (float(m.group(2)), float(m.group(3)))
+    macros = sorted({pin.rsplit(".A_", 1)[0] for pin in activity})
+    if not macros:
+        raise ValueError(f"{path}: no SRAM pins")
+    duties = {}
+    for macro in macros:
+        duty = []
+        for pin in ("A_MEN", "A_REN", "A_WEN"):
+            key = f"{macro}.{pin}"
+            if key not in activity:
+                raise ValueError(f"{path}: no activity for {key}")
+            duty.append(activity[key][1])
+        duties[macro] = tuple(duty)
+    return duties
+
+
+def accesses(duty, cycles):
+    """Reads and writes in a run of the given clk cycles."""
+    return round(duty[1] * cycles), round(duty[2] * cycles)
+
+
 def main():
     args = sys.argv[1:]
     cycles = None
@@ -133,28 +163,15 @@ def main():
                   f"{subtotals[name] * ratio * 1e3:.3f} mW")
         print(f"# calibrated total: {calibrated * 1e3:.3f} mW")
     if len(args) > 1:
-        activity = {}
-        pattern = re.compile(r'^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$')
-        with open(args[1]) as handle:
-            for line in handle:
-                m = pattern.match(line.strip())
-                if m and ".u_macro.A_" in m.group(1):
-                    pin = m.group(1).replace("\\", "")
-                    activity[pin] = (float(m.group(2)), float(m.group(3)))
-        macros = sorted({pin.rsplit(".A_", 1)[0] for pin in activity})
-        if not macros:
-            sys.exit(f"{args[1]}: no SRAM pins")
+        try:
+            duties = sram_duties(args[1])
+        except (OSError, ValueError) as error:
+            sys.exit(str(error))
         print("sram\tmen_duty\tren_duty\twen_duty" + ("\treads\twrites" if cycles else ""))
-        for macro in macros:
-            duty = []
-            for pin in ("A_MEN", "A_REN", "A_WEN"):
-                key = f"{macro}.{pin}"
-                if key not in activity:
-                    sys.exit(f"{args[1]}: no activity for {key}")
-                duty.append(activity[key][1])
+        for macro, duty in duties.items():
             text = f"{macro}\t{duty[0]:.4f}\t{duty[1]:.4f}\t{duty[2]:.4f}"
             if cycles:
-                text += f"\t{duty[1] * cycles:.0f}\t{duty[2] * cycles:.0f}"
+                text += "\t%d\t%d" % accesses(duty, cycles)
             print(text)
 
 

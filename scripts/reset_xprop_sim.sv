@@ -4,7 +4,7 @@
 
 module reset_xprop_sim;
 
-    localparam realtime CLK_PERIOD = 11.764;
+    localparam realtime CLK_PERIOD = 10.0;
     localparam realtime PCLK_PERIOD = 20.0;
     localparam int      CONTROLS = 15;
     localparam int      TVALID = 2;

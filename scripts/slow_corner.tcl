@@ -83,13 +83,30 @@ foreach net [$block getNets] {
 }
 puts "Timing setup: $routed_nets of $signal_nets signal nets carry detailed routing"
 
+# Read a SPEF file with the divider that its header names
+# Sign-off's files divide with a bar, because the flat layout keeps
+# slashes in its names.
+proc read_spef_file {path} {
+  set channel [open $path]
+  set head [read $channel 4096]
+  close $channel
+  set divider /
+  regexp -line {^\*DIVIDER (\S)} $head -> divider
+  sta::set_path_divider $divider
+  set status [catch {read_spef $path} message]
+  sta::set_path_divider /
+  if {$status} {
+    error "read_spef $path: $message"
+  }
+}
+
 # Load or extract parasitics
 # Extraction goes through a SPEF file because extract_parasitics does not
 # annotate the timer itself.
 set parasitics ""
 if {[info exists ::env(SPEF)]} {
   puts "Timing setup: reading [readable $::env(SPEF) parasitics]"
-  read_spef $::env(SPEF)
+  read_spef_file $::env(SPEF)
   set parasitics "SPEF [file tail $::env(SPEF)]"
 } elseif {$routed_nets > 0} {
   if {[info exists ::env(RCX_RULES)]} {
@@ -129,6 +146,13 @@ if {[llength [all_clocks]] == 0} {
   error "$sdc_file defines no clock"
 }
 set_propagated_clock [all_clocks]
+
+# Read a SPEF file again after the constraints
+# The timer keeps the reduced net models that the SDC's arrival queries
+# built on the first reading, as sign-off's own order avoids.
+if {[info exists ::env(SPEF)]} {
+  read_spef_file $::env(SPEF)
+}
 
 # Estimate placement parasitics
 # The clock wire RC applies only once the clocks exist. Clock nets are

@@ -11,7 +11,13 @@ specification and the change (RV-1 and RV-2). A review of release 1.0
 added R-12 to R-14, and the fourth design of the clock tree was read the
 same way (RV-3 to RV-8). A review of release 1.2 added R-15 to R-17,
 one of release 1.3 added R-18 and R-19, one of release 1.4 added
-R-20 and R-21, and one of release 1.5 added R-22 to R-25.
+R-20 and R-21, and one of release 1.5 added R-22 to R-25. The change to
+100 MHz was read the same way (RV-9 to RV-11): the reader worked the
+two-cycle read through every pattern of stalls, bubbles, padding items,
+tokens and writes, the drain check and the late parameter copies, the
+window's partial sums after reset, the noise model with an unordered
+breakpoint table, and the read request against the old read enable,
+and found no fault in the RTL or the constraints.
 Each row gives the failing case, its severity, the fix in the
 specification, and the test or run that covers it. A row whose cover is
 marked *open* has no passing run yet; the README lists it.
@@ -459,6 +465,28 @@ marked *open* has no passing run yet; the README lists it.
        macros at the larger macro's energies.
      - integration figures of route-14 and route-15; the estimator fails
        on a model without a read state
+   * - RV-9
+     - The specification gave the reason for the two-cycle read as a
+       clock-to-output longer than the 10 ns cycle, but 9.05 ns with the
+       5% derate is 9.505 ns. What it misses is the 9.32 ns that the
+       cycle leaves after uncertainty, setup and the clock offset.
+     - low
+     - The specification (Memories) gives the 9.32 ns figure.
+     - reading of the specification
+   * - RV-10
+     - The period budget's table could not be recomputed from its
+       columns: seven of eight slacks differed by 0.05 to 0.13 ns, the
+       common clock path's credit, which the table left out.
+     - low
+     - The table gives the CRPR column and the sum that makes the slack.
+     - the table's rows recomputed to within 1 ps
+   * - RV-11
+     - One failing group of the budget, the row multiplexers' select from
+       the issue stage (-0.190 ns), had no remedy in the specification.
+     - low
+     - The specification (Period budget, control paths) leaves it to
+       synthesis and repair at 10 ns, with its figure.
+     - *open*: route-15
 
 Raised and kept
 ---------------

@@ -215,8 +215,8 @@ port is off. Each bank's read data is captured in a register at the
 bank's pins with no logic in between. The short history captures on
 the first advancing edge after the read. The delay line captures on the
 second advancing edge after the read, because the 2048-word macro's
-clock-to-output takes more than the 10 ns cycle at the slow corner with
-the derate (see Period budget).
+clock-to-output (9.505 ns at the slow corner with the derate) is more
+than the 9.32 ns that the cycle leaves it (see Period budget).
 
 Two-cycle delay-line read
   The path from each delay-line bank through `A_DOUT` to its capture
@@ -317,23 +317,26 @@ slow-corner extraction, the 5% derates and the 0.35 ns setup
 uncertainty, before any change (``scripts/period_budget.tcl``, run
 budget-1). 368 endpoints failed, in eight groups by start and end unit.
 Each row is the group's worst path. Cells and wires are the data path
-after its start cell, the derate share is the part of the path's delays
-that the 5% derates add, and every row carries 0.350 ns of uncertainty.
-Times are in nanoseconds.
+after its start cell, CRPR is the common clock path's pessimism that the
+timer gives back, and the derate share is the part of the path's delays
+that the 5% derates add. Every row carries 0.350 ns of uncertainty, so
+the slack is 10.000 ns plus the capture clock and CRPR, less the
+uncertainty, the setup and the arrival (launch clock, start cell, cells
+and wires). Times are in nanoseconds.
 
-=============================  =====  ======  =====  =====  =====  =======  ======  ======  ======
-group (start to end)           ends   launch  start  cells  wires  capture  setup   derate  slack
-                                      clock   cell                 clock             share
-=============================  =====  ======  =====  =====  =====  =======  ======  ======  ======
-delay line to delay line       252    1.809   9.505  1.086  0.165  1.800    0.319   0.693   -1.382
-motion to motion               23     2.029   0.365  9.429  0.165  1.705    0.335   0.661   -0.894
-short input to short history   6      2.017   0.460  8.784  0.191  1.673    0.447   0.633   -0.525
-noise model to noise model     38     1.895   0.344  9.340  0.111  1.799    0.374   0.651   -0.481
-frame set to normalizers       39     2.018   0.531  8.830  0.184  1.871    0.483   0.649   -0.474
-long input to delay line       4      1.876   0.428  9.919  0.096  1.637    -0.525  0.673   -0.456
-long input to `lexp_tready`    1      1.875   0.414  5.076  0.040  2.010    4.700   0.458   -0.446
-issue stages to row muxes      5      1.877   0.366  9.043  0.155  1.825    0.322   0.641   -0.190
-=============================  =====  ======  =====  =====  =====  =======  ======  ======  ======
+=============================  =====  ======  =====  =====  =====  =======  ======  =====  ======  ======
+group (start to end)           ends   launch  start  cells  wires  capture  setup   CRPR   derate  slack
+                                      clock   cell                 clock                   share
+=============================  =====  ======  =====  =====  =====  =======  ======  =====  ======  ======
+delay line to delay line       252    1.809   9.505  1.086  0.165  1.800    0.319   0.051  0.693   -1.382
+motion to motion               23     2.029   0.365  9.429  0.165  1.705    0.335   0.073  0.661   -0.894
+short input to short history   6      2.017   0.460  8.784  0.191  1.673    0.447   0.051  0.633   -0.525
+noise model to noise model     38     1.895   0.344  9.340  0.111  1.799    0.374   0.134  0.651   -0.481
+frame set to normalizers       39     2.018   0.531  8.830  0.184  1.871    0.483   0.051  0.649   -0.474
+long input to delay line       4      1.876   0.428  9.919  0.096  1.637    -0.525  0.051  0.673   -0.456
+long input to `lexp_tready`    1      1.875   0.414  5.076  0.040  2.010    4.700   0.000  0.458   -0.446
+issue stages to row muxes      5      1.877   0.366  9.043  0.155  1.825    0.322   0.097  0.641   -0.190
+=============================  =====  ======  =====  =====  =====  =======  ======  =====  ======  ======
 
 The three paths that the plan names read as follows. The stall enable
 runs from `advance_west` to bank 2's `A_ADDR[9]` at -0.256 ns (2.375 ns
@@ -395,7 +398,9 @@ Control paths
   The paths from the stream inputs to the short history's and the delay
   line's enables, and to `lexp_tready`, miss by up to 0.53 ns, and most
   of their delay is repeaters that power recovery downsized at 85 MHz.
-  They are left to synthesis at 10 ns and to the flow's repair.
+  The row multiplexers' select from the issue stage (now stage 3) to the
+  captured rows misses by 0.190 ns with the same logic as before. They
+  are left to synthesis at 10 ns and to the flow's repair.
 
 Framing, pairing and discard
 ----------------------------
@@ -728,9 +733,12 @@ one register longer.
 Power
 -----
 
-The block draws at most 39.39 mW on the bench's workload run
-(`test=workload`, seed 1) at the typical corner, as sign-off's power
-check computes it, which is 10% below release 1.4's 43.77 mW. Most of
+The block draws at most 46.3 mW on the bench's workload run
+(`test=workload`, seed 1) at 100 MHz and the typical corner, as
+sign-off's power check computes it. This is release 1.5's budget of
+39.39 mW at 85 MHz (10% below release 1.4's 43.77 mW) at the same energy
+per cycle. The integration notes give an access-count estimate of the
+SRAMs beside sign-off's figure, for sizing the supply. Most of
 release 1.4's power went to the clock: 11.70 mW in the tree's cells,
 0.94 mW in the clock gates and 15.51 mW in the registers, nearly all of
 it at their clock pins. The SRAMs drew 6.73 mW and the logic 8.47 mW, of
@@ -762,8 +770,17 @@ slow-corner extraction and fails below 0.2 ns. In route-13 the least of
 them was 0.831 ns (``u_short_history/wire7980``, which read at least
 2.0 ns on the estimate), so the estimate erred by up to 1.17 ns there,
 within the floor's spare. In route-14, the released layout, the least is
-1.160 ns (``u_apb_regs/_3004_``). The slew limit is the
-flow's 0.6 ns transition aim less its 20% repair margin, rounded down.
+1.160 ns (``u_apb_regs/_3004_``), an error of up to 0.84 ns. The slew
+limit is the flow's 0.6 ns transition aim less its 20% repair margin,
+rounded down.
+
+At 10 ns the floor stays 2.0 ns. The errors that set it are absolute
+differences between two parasitic models on the same wires, and none of
+the measured ones (1.17 ns in route-13, 0.84 ns in route-14) grows with
+the period. The largest plus the 0.2 ns bar is 1.37 ns, and 2.0 ns
+keeps 0.63 ns for errors not seen so far. Because the same floor is now
+a larger share of a shorter cycle, fewer cells qualify, and the
+recovery saves less than at 85 MHz.
 
 The SRAMs' clocks are not gated. In the kit's model a macro whose
 `A_MEN`, `A_WEN` and `A_REN` are all low draws no power at its clock

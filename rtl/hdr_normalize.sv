@@ -64,6 +64,11 @@ module hdr_normalize (
         end
     end
 
+    // Check the copy against the frame set outside the cycle after a load
+    assert property (@(posedge clk) disable iff (!rst_n)
+        !frame_loaded |-> {black_long_q, black_short_q, ratio_q} == {black_long, black_short, ratio})
+    else $error("normalizer parameter copy differs from the frame set");
+
     // Gate both stages on advance
     hdr_clock_gate u_clock_gate_offset (
         .clk        (clk),

@@ -72,6 +72,11 @@ module hdr_weight (
         end
     end
 
+    // Check the copy against the frame set outside the cycle after a load
+    assert property (@(posedge clk) disable iff (!rst_n)
+        !frame_loaded |-> {sat_knee_q, sat_gain_q, motion_gain_q} == {sat_knee, sat_gain, motion_gain})
+    else $error("weight parameter copy differs from the frame set");
+
     // Gate every stage on advance
     hdr_clock_gate u_clock_gate_excess (
         .clk        (clk),

@@ -78,6 +78,12 @@ through the same product, with no saving in the silicon, so it would
 not be a real recovery. The release's power figure is sign-off's, as
 the target is.
 
+Correction, made with release 1.6: the 24.6 mW above priced all eight
+macros at the 2048x64 macro's energies. The kit's 1024x64 model gives
+91.8 pJ per read and 110.9 pJ per write, and with those the count gives
+21.81 mW on route-14 (``scripts/sram_access_power.py``, integration
+notes, Power).
+
 Plan
 ----
 

@@ -72,6 +72,10 @@ eco-5        8aadfb3     ECO, hold     +0.384 ns    0.000 ns     +0.098 ns   n/a
 route-14     2326e2d     GDS, spares   +0.382 ns    0.000 ns     +0.097 ns   0         0 router   0.877 mm2, 60,299 cells
 signoff-13   2326e2d     sign-off      +0.382 ns    0.000 ns     +0.097 ns   0         0          SIGNOFF PASS (29), 37.77 mW
 signoff-13r  2326e2d     release       +0.382 ns    0.000 ns     +0.097 ns   0         0          SIGNOFF PASS (30)
+budget-1     2326e2d     timing 10 ns  -1.382 ns    -154.6 ns    +0.260 ns   n/a       n/a        368 endpoints, 8 groups
+hold-2       b29a02e     hold plan     +0.384 ns    0.000 ns     +0.098 ns   n/a       n/a        same plan, figure traced
+speed-1      b29a02e-    global route  +0.09 (grt)  n/a          +0.15 (grt) 0         n/a        clk 2.143 ns, skew 0.391 (cts)
+speed-2      b29a02e-    global route  -0.07 (grt)  n/a          +0.12 (grt) 0         n/a        91 clock buffers sized up
 ===========  ==========  ============  ===========  ===========  ==========  ========  =========  ==========================
 
 Records: ``synth_noise_segments.rst`` (syn-nseg), ``place_1.rst``
@@ -96,6 +100,7 @@ metal-1), ``route_12.rst`` (route-12, signoff-11, signoff-11r),
 ``power_1.rst`` (the breakdown of release 1.4 and power-p1 to p9),
 ``route_13.rst`` (route-13, signoff-12), ``eco_5.rst`` (eco-5),
 ``route_14.rst`` (route-14, signoff-13, signoff-13r),
+``speed_1.rst`` (budget-1, speed-1, speed-2), ``hold_2.rst`` (hold-2),
 ``own_checks.rst``
 and ``db_checks.rst`` (the project's own checks and their failing
 inputs).

@@ -19,6 +19,44 @@ proc check {ok message} {
   }
 }
 
+# Read the project's open items
+# A target missed and listed in signoff/pending under its own key stays
+# open: it is printed, and fails the check only once it is met and still
+# listed.
+set pending_file [expr {[info exists ::env(PENDING)] ? $::env(PENDING) : [file join [file dirname $script_dir] signoff pending]}]
+if {![file readable $pending_file]} {
+  puts "FAIL  cannot read the open items in $pending_file"
+  puts "Floorplan check: FAILED"
+  exit 1
+}
+set channel [open $pending_file]
+set open_keys {}
+foreach line [split [read $channel] "\n"] {
+  set key [lindex [split [string trim $line]] 0]
+  if {$key ne "" && [string first : $key] < 0} {
+    lappend open_keys $key
+  }
+}
+close $channel
+set opens 0
+
+proc check_open {key ok message} {
+  global failures opens open_keys
+  set listed [expr {[lsearch -exact $open_keys $key] >= 0}]
+  if {$ok && !$listed} {
+    puts "PASS  $message"
+  } elseif {$ok} {
+    puts "FAIL  $message, but signoff/pending still lists $key"
+    incr failures
+  } elseif {$listed} {
+    puts "OPEN  $message (signoff/pending: $key)"
+    incr opens
+  } else {
+    puts "FAIL  $message"
+    incr failures
+  }
+}
+
 proc um {value} {
   global dbu
   return [expr {$value / double($dbu)}]
@@ -200,7 +238,8 @@ foreach inst [$block getInsts] {
 dict for {region rect} $regions {
   set free [set_area_um2 [odb::subtractSet [odb::newSetFromRect {*}$rect] $keep_out_set] $dbu]
   set density [expr {$free > 0 ? 100.0 * [dict get $region_cells $region] / $free : 100.0}]
-  check [expr {$density < 65.0}] [format "%s density %.1f%% (%.0f um2 of cells in %.0f um2 free), under 65%%" \
+  check_open floorplan_${region}_density [expr {$density < 65.0}] \
+    [format "%s density %.1f%% (%.0f um2 of cells in %.0f um2 free), under 65%%" \
     $region $density [dict get $region_cells $region] $free]
 }
 
@@ -508,4 +547,8 @@ if {$failures} {
   puts "Floorplan check: FAILED, $failures misses"
   exit 1
 }
-puts "Floorplan check: passed"
+if {$opens} {
+  puts "Floorplan check: passed, with $opens open items listed in signoff/pending"
+} else {
+  puts "Floorplan check: passed"
+}

@@ -90,13 +90,16 @@ proc report_budget {label path_end} {
 puts "Period budget: columns are cycles, launch clock, start cell, cells, wires, capture clock, setup, CRPR, uncertainty, derate share, slack (ns)"
 
 # Group the failing endpoints by start and end unit
-set ends [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
+# SLACK_MAX takes in endpoints up to that slack (ns), to compare a layout
+# that meets the period with the groups of one that did not.
+set slack_max [expr {[info exists ::env(SLACK_MAX)] ? $::env(SLACK_MAX) : 0.0}]
+set ends [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $slack_max]
 set groups {}
 foreach path_end $ends {
   set key "[unit_of [get_property $path_end startpoint]] -> [unit_of [get_property $path_end endpoint]]"
   dict lappend groups $key $path_end
 }
-puts "Period budget: [llength $ends] failing endpoints in [dict size $groups] groups"
+puts "Period budget: [llength $ends] endpoints below $slack_max ns in [dict size $groups] groups"
 foreach key [dict keys $groups] {
   set worst ""
   set total 0.0

@@ -631,26 +631,44 @@ its target is 2.38 ns. Skew grew by 0.03 ns from the clock-tree stage to
 the routed layout in release 1.4, so the target at the clock-tree stage
 is 0.50 ns.
 
+At 10 ns the limits and the aims stay as they are, because they bound
+the balance with the neighbouring blocks rather than a share of the
+cycle. The skew aim of 0.50 ns is 5% of the period. In release 1.5 the
+routed skew came to 0.570 ns, because root nets that detour beside a bank
+read up to 2.36 times their slew on the placement estimate once routed.
+After global routing the flow therefore sizes every root and leaf again,
+on the global-route estimate, which carries the detours, with the same
+slew limits (``flow/grt_finish.tcl``). The tree's cells are otherwise
+left as placed.
+
 The stage budget below follows the latest path at the clock-tree
 stage, to the blend unit in column 4. Delays are late and derated, each
 stage's wire included, and the budget column is what each stage may
 take at the clock-tree stage.
 
-=====================  ======================  =============  ===========  ===========
-stage                  cell                    longest wire   release 1.5  budget (ns)
-                                                              (ns)
-=====================  ======================  =============  ===========  ===========
-port wire, trunk 1     sg13g2_buf_16           640 + 970 um   0.495        0.50
-trunk 2                sg13g2_buf_16           840 um         0.195        0.20
-tap driver             sg13g2_buf_16           1,240 um       0.188        0.20
-half                   sg13g2_buf_16, 4 loads  430 um         0.268        0.28
-region                 sg13g2_buf_16, 4 loads  170 um         0.183        0.20
-group                  sg13g2_buf_8, 6 loads   210 um         0.172        0.18
-clock gate or feed     sg13g2_slgcp_1          10 um          0.174        0.18
-root                   sg13g2_buf_4, 4 loads   120 um         0.193        0.25
-leaf and its wire      sg13g2_buf_2, 7 loads   80 um          0.254        0.30
-total                                                         2.122        2.29
-=====================  ======================  =============  ===========  ===========
+=====================  ======================  =============  ===========  ===========  ===========
+stage                  cell                    longest wire   release 1.5  release 1.6  budget at
+                                                              (ns)         (ns)         10 ns (ns)
+=====================  ======================  =============  ===========  ===========  ===========
+port wire, trunk 1     sg13g2_buf_16           640 + 970 um   0.495        0.495        0.50
+trunk 2                sg13g2_buf_16           840 um         0.195        0.194        0.20
+tap driver             sg13g2_buf_16           1,240 um       0.188        0.187        0.20
+half                   sg13g2_buf_16, 4 loads  430 um         0.268        0.229        0.26
+region                 sg13g2_buf_16, 4 loads  170 um         0.183        0.178        0.20
+group                  sg13g2_buf_8, 6 loads   210 um         0.172        0.196        0.20
+clock gate or feed     sg13g2_slgcp_1          10 um          0.174        0.186        0.19
+root                   sg13g2_buf_4, 4 loads   120 um         0.193        0.192        0.24
+leaf and its wire      sg13g2_buf_2 or 4,      80 um          0.254        0.284        0.30
+                       7 loads
+total                                                         2.122        2.141        2.29
+=====================  ======================  =============  ===========  ===========  ===========
+
+The release 1.6 column is the latest path at its clock-tree stage, to
+``u_noise_model/out_short_norm[21]`` in column 4
+(``scripts/clock_path_breakdown.tcl`` on the placement estimate). The
+budget at 10 ns keeps the total of 2.29 ns and moves 0.02 ns from the
+half to the group and 0.01 ns from the root to the gate, where that
+path's group and gate sit further from their loads.
 
 The other regions use the same stages with shorter wires or larger
 drivers. Their latest sinks at the clock-tree stage of release 1.5

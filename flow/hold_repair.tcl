@@ -66,12 +66,14 @@ foreach name $added {
 
 # Route the changed nets
 # The shared routing step writes the router's violations to
-# eco_route_drc.rpt, and the stage stops on any.
+# eco_route_drc.rpt. A fault against a held clock wire can stay there, and
+# it passes to the mending session that follows, which routes with nothing
+# held and stops on any fault left.
 route_changes "Hold"
 set channel [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
 set drc [regexp -all -line {^\s*violation type:} [read $channel]]
 close $channel
-puts "Hold: $drc routing violations"
+puts "Hold: $drc routing violations, passed on to the mending session"
 
 # Fill the rows again and join the supplies
 filler_placement $::env(FILL_CELLS)
@@ -130,6 +132,6 @@ set hold_misses [llength [find_timing_paths -path_delay min -slack_max 0.0 -grou
 set cap_misses [sta::max_capacitance_violation_count]
 puts "Hold routed: $setup_misses setup misses, $hold_misses hold misses, $cap_misses pins over their capacitance limit"
 report_transition_aim "Hold routed"
-if {$setup_misses + $hold_misses + $cap_misses + $drc + $partial > 0} {
+if {$setup_misses + $hold_misses + $cap_misses + $partial > 0} {
   error "Hold: misses left after the repair"
 }

@@ -180,6 +180,17 @@ module hdr_motion (
         centre_odd_brightness_q <= right_pad_q ? 22'd0 : right_brightness_q[1];
     end
 
+    // Check that a padding item adds nothing and that a pair sum never wraps below its odd column
+    assert property (@(posedge clk) disable iff (!rst_n)
+        window_shift && right_pad_q |=> centre_pair_difference_q == '0 && centre_pair_brightness_q == '0
+                                        && centre_odd_difference_q == '0 && centre_odd_brightness_q == '0)
+    else $error("motion window kept the sums of a padding item");
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+        !centre_pad_q |-> centre_pair_difference_q >= 23'(centre_odd_difference_q)
+                          && centre_pair_brightness_q >= 23'(centre_odd_brightness_q))
+    else $error("motion window pair sum below its odd column");
+
     // Sum the next left and centre slots, columns 2b-2 to 2b+1 and 2b-1 to 2b+1
     always_ff @(posedge window_clk) begin
         partial_difference_q[0] <= 24'(centre_pair_difference_q)

@@ -6,7 +6,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 rtl_folder=$(realpath -m "${1:-$root/rtl}")
 work=$(realpath -m "${2:-$root/build/assertion_sim}")
 cd "$root"
-runs=("+test=staggers +seed=1" "+test=stalls +seed=1" "+test=stalls +seed=1 +stagger=10")
+runs=("+test=staggers +seed=1" "+test=stalls +seed=1" "+test=stalls +seed=1 +stagger=10" "+test=resets +seed=1" "+test=edges +seed=1")
 
 fail() {
     echo "assertion sim: FAIL: $*"

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Targeted mutants of the CORE_RESET_SEEN and ID lines
+# Targeted mutants of named RTL lines
 
 set -euo pipefail
 set -o errtrace
@@ -64,8 +64,11 @@ bench_top=${design[3]}
 # The clk period comes from design.json unless PERIOD gives another
 period=${PERIOD:-${design[4]}}
 
-# Mutants: name, text in the target, replacement (\n is a line break)
-mutants=$(cat <<'EOF'
+# Built-in mutants of the CORE_RESET_SEEN and ID lines: name, text in the target, replacement
+# (\n is a line break). MUTANTS names a table, relative to the project root, that replaces them.
+# Its columns are name, file, text and replacement, and it may hold a header row and lines
+# starting with #.
+builtin=$(cat <<'EOF'
 reset_value	core_reset_seen_q <= 1'b0;\n        end else if (!core_reset_n)	core_reset_seen_q <= 1'b1;\n        end else if (!core_reset_n)
 set_inverted	end else if (!core_reset_n) begin\n            core_reset_seen_q	end else if (core_reset_n) begin\n            core_reset_seen_q
 set_unsynchronized	end else if (!core_reset_n) begin\n            core_reset_seen_q	end else if (!core_rst_n) begin\n            core_reset_seen_q
@@ -81,32 +84,54 @@ id_revision_0	32'h4748_0101	32'h4748_0100
 EOF
 )
 
+# Read the table, or give the built-in rows their target
+if [ -n "${MUTANTS:-}" ]; then
+    [ -f "$MUTANTS" ] || fail "no mutant table $MUTANTS"
+    mutants=$(grep -v -e '^#' -e $'^name\t' -e '^[[:space:]]*$' "$MUTANTS" || true)
+    source_name=$MUTANTS
+else
+    mutants=$(echo "$builtin" | sed "s|\t|\t$target\t|")
+    source_name=$target
+fi
+[ -n "$mutants" ] || fail "$source_name holds no mutant"
+
 # Write each mutant's RTL, and stop on any text that does not match exactly once
 rm -rf "$OUT"
 mkdir -p "$OUT"
 cp -r rtl "$OUT/base_rtl"
 echo "$mutants" > "$OUT/mutants.txt"
-python3 - "$OUT" "$target" <<'EOF'
-import os, shutil, sys
-out, target = sys.argv[1], sys.argv[2]
-text = open(target).read()
+python3 - "$OUT" $rtl_files <<'EOF'
+import os, re, shutil, sys
+out, rtl_files = sys.argv[1], sys.argv[2:]
+names = set()
 for row in open(os.path.join(out, "mutants.txt")).read().splitlines():
-    name, old, new = row.split("\t")
+    fields = row.split("\t")
+    if len(fields) != 4:
+        sys.exit(f"new line mutants: ERROR: {len(fields)} columns instead of 4 in: {row}")
+    name, target, old, new = fields
+    if not re.fullmatch(r"\w+", name) or name in names or name in ("base", "bench"):
+        sys.exit(f"new line mutants: ERROR: mutant name {name} is repeated or not a plain word")
+    names.add(name)
+    if target not in rtl_files:
+        sys.exit(f"new line mutants: ERROR: {name} names {target}, which design.json does not list")
+    text = open(target).read()
     old = old.replace("\\n", "\n")
     new = new.replace("\\n", "\n")
     count = text.count(old)
     if count != 1:
         sys.exit(f"new line mutants: ERROR: {name} matches {count} times in {target}")
+    if old == new:
+        sys.exit(f"new line mutants: ERROR: {name} changes nothing")
     start = text.index(old)
     same = next(i for i in range(len(old)) if i >= len(new) or old[i] != new[i])
     line = text[:start + same].count("\n") + 1
     change = " ".join(old.split()) + " -> " + " ".join(new.split())
     folder = os.path.join(out, name)
     shutil.copytree(os.path.join(out, "base_rtl"), os.path.join(folder, "rtl"))
-    with open(os.path.join(folder, "rtl", os.path.basename(target)), "w") as f:
+    with open(os.path.join(folder, target), "w") as f:
         f.write(text.replace(old, new))
     with open(os.path.join(folder, "change"), "w") as f:
-        f.write(f"{line}\t{change}\n")
+        f.write(f"{os.path.basename(target)}\t{line}\t{change}\n")
 EOF
 mkdir -p "$OUT/base" "$OUT/bench"
 mv "$OUT/base_rtl" "$OUT/base/rtl"
@@ -118,7 +143,7 @@ for file in ${design[2]}; do
     bench_files="$bench_files $OUT/bench/$(basename "$file")"
 done
 mapfile -t names < <(echo "$mutants" | cut -f 1)
-echo "new line mutants: ${#names[@]} mutants of $target in $OUT, ${#runs[@]} runs at $period ns, $JOBS builds of $THREADS threads at a time"
+echo "new line mutants: ${#names[@]} mutants from $source_name in $OUT, ${#runs[@]} runs at $period ns, $JOBS builds of $THREADS threads at a time"
 
 # Build the bench on one RTL copy, as signoff builds it but without C++ optimization, which
 # halves the build time
@@ -195,16 +220,16 @@ wait
 
 # Table and summary
 table="$OUT/mutants.tsv"
-printf 'mutant\tline\tchange\tverdict\tkilled by\n' > "$table"
+printf 'mutant\tfile\tline\tchange\tverdict\tkilled by\n' > "$table"
 killed=0
 survived=0
 errors=0
 for name in "${names[@]}"; do
     [ -f "$OUT/$name/verdict" ] || echo "ERROR	no verdict" > "$OUT/$name/verdict"
-    IFS=$'\t' read -r line change < "$OUT/$name/change"
+    IFS=$'\t' read -r file line change < "$OUT/$name/change"
     IFS=$'\t' read -r verdict by < "$OUT/$name/verdict"
-    printf '%s\t%s\t%s\t%s\t%s\n' "$name" "$line" "$change" "$verdict" "$by" >> "$table"
-    printf 'new line mutants: %-24s line %-4s %-9s %s\n' "$name" "$line" "$verdict" "$by"
+    printf '%s\t%s\t%s\t%s\t%s\t%s\n' "$name" "$file" "$line" "$change" "$verdict" "$by" >> "$table"
+    printf 'new line mutants: %-28s %-26s %-9s %s\n' "$name" "$file:$line" "$verdict" "$by"
     case "$verdict" in
         KILLED) killed=$((killed + 1)) ;;
         SURVIVED) survived=$((survived + 1)) ;;

@@ -127,6 +127,58 @@ in release 1.5. Two assertions now hold each copy equal to the frame
 set outside the cycle after a load, and catch both such copies in the
 assertion simulation.
 
+Coverage and mutants
+--------------------
+
+Sign-off's coverage and mutant checks need every bench run to pass, so at
+10 ns they stop on the two runs above (``signoff/pending``). The same RTL
+(b29a02e) was judged with design.json at 11.764 ns, the bench's own
+period, where all twelve runs pass (``signoff run --only
+lock,design,bench,coverage,mutants``):
+
+=====================  ==========================================  ======
+item                   figure                                      bar
+=====================  ==========================================  ======
+lines                  99.773%, 879 of 881                         90%
+branches               99.441%, 356 of 358                         90%
+mutants, all           30 of 30 caught (1 more proved equivalent)  85%
+mutants, control       20 of 20 caught (1 more proved equivalent)  70%
+=====================  ==========================================  ======
+
+The only failures of that run were the 10 ns pending rows, which have
+nothing to match at 11.764 ns.
+
+The changed lines were judged at 10 ns by hand-written mutants
+(``tests/cases/changed_lines_10ns.tsv``, 76 mutants,
+``scripts/new_line_mutants.sh`` with ``MUTANTS`` set, the ten runs that
+pass at 10 ns): 48 killed, 28 survived, in 104 minutes. Of the
+survivors, 17 change no output:
+
+- the reset values of the delay line's pending and aged flags (a capture
+  before the first read is overwritten by the first real one),
+- the read request built from the go terms (the same at the banks),
+- the token without its padding term, and the drain check or the
+  chain's busy flag without stage 3 or stage 4 (a row's last beat holds
+  the window's right slot until its padding item arrives, so the other
+  terms keep the drain check low),
+- the row muxes loading on every advance or taking stage 2's bank (they
+  differ only for bubbles and padding items, which give no output),
+- stage 3's reset value (a padding item that gives no output),
+- the parameter copies loaded in every cycle, or the live frame set
+  used in place of a copy, and the load flag on every token or set at
+  reset (the frame set changes only on a load, and the pipeline is
+  drained at every token).
+
+The other 11 were test gaps. Six reset values of the parameter copies
+survive because no bench run processes a frame on the power-up
+parameters; the copy assertions of f430843 catch all six. Four
+unmasked window sums and one narrowed pair sum need stale data after a
+reset in mid-row or pair sums beyond 2^22, which only the ``resets``
+and ``edges`` runs produce. Two assertions in ``hdr_motion`` catch all
+five there, and the assertion simulation now includes both runs (five
+runs pass on this RTL). They were added after the release commit and
+change no synthesized logic.
+
 What was not run
 ----------------
 

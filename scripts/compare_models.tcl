@@ -260,13 +260,24 @@ set sdc_text [read $channel]
 close $channel
 set references [regsub -all {\s-reference_pin \[get_pins \{[^\}]*\}\]} $sdc_text {} sdc_text]
 regsub -line {^current_design .*$} $sdc_text {} sdc_text
+
+# Take out the delay line's two-cycle read
+# Its multicycle constraints start at the delay-line banks inside the
+# block, and the model holds no path of theirs, so they go only with
+# every object named being one of the six banks.
+regsub -all {\\\n\s*} $sdc_text { } sdc_text
+set bank {\[get_cells \{u_delay_line/gen_bank\[[0-5]\]\.u_sram/u_macro\}\]}
+set multicycles [regsub -all -line "^set_multicycle_path -(setup|hold) -from \\\[list (${bank}\\s*)+\\\] \[12\]\$" $sdc_text {} sdc_text]
+if {$multicycles != 2} {
+  fail "$view_sdc holds $multicycles multicycle constraints from the delay-line banks, not the two of the two-cycle read"
+}
 if {[regexp {get_(pins|cells|nets)} $sdc_text inner]} {
   fail "$view_sdc names objects inside the block beyond the reference pins ($inner)"
 }
 set channel [open $work/chip.sdc w]
 puts -nonewline $channel $sdc_text
 close $channel
-puts "Model check: chip netlist and constraints in $work ($references reference pins taken out)"
+puts "Model check: chip netlist and constraints in $work ($references reference pins and the read's $multicycles multicycle constraints taken out)"
 
 # Time the model in its own session
 set ::env(MODEL_WORK) $work

@@ -421,9 +421,9 @@ marked *open* has no passing run yet; the README lists it.
      - After global routing the flow sizes every root and leaf again,
        on the global-route estimate, which carries the detours, with the
        same slew limits as the clock-tree stage (``flow/grt_finish.tcl``).
-       In trial speed-2 this took 84 and then 7 roots and leaves one size
-       up.
-     - *open*: route-15
+       In route-15 this took 91 and then 9 roots and leaves one size up.
+     - route-15: routed `clk` skew 0.500 ns (own check ``clock_tree``
+       with sign-off's extraction), latest 2.192 ns
    * - R-23
      - The hold plan's worst-slack figure read -12.650 ns after its trial
        insertions, while the routed result was positive. A timer state
@@ -450,7 +450,8 @@ marked *open* has no passing run yet; the README lists it.
      - Every stage that routes again (ECO, hold, mend, spare mend) reads
        its own extraction and lists every pin it leaves over the aim.
        The hold stage still splits the nets over 0.57 ns.
-     - *open*: the stage logs of route-15
+     - stage logs of route-15: 43 pins left by the ECO, 9 by the hold
+       stage, 9 by each mending session (runs/route_15.rst)
    * - R-25
      - The hand-off understated the power. The integration notes gave
        sign-off's figure alone, whose SRAM share weighs each clock-pin
@@ -463,8 +464,9 @@ marked *open* has no passing run yet; the README lists it.
        count gives 21.81 mW for the eight macros against 6.73 mW, not
        the 24.6 mW quoted before, which priced the short history's
        macros at the larger macro's energies.
-     - integration figures of route-14 and route-15; the estimator fails
-       on a model without a read state
+     - integration figures of route-14 and route-15 (25.52 mW against
+       7.84 mW at 100 MHz); the estimator fails on a model without a
+       read state
    * - RV-9
      - The specification gave the reason for the two-cycle read as a
        clock-to-output longer than the 10 ns cycle, but 9.05 ns with the
@@ -486,7 +488,7 @@ marked *open* has no passing run yet; the README lists it.
      - low
      - The specification (Period budget, control paths) leaves it to
        synthesis and repair at 10 ns, with its figure.
-     - *open*: route-15
+     - route-15: +0.998 ns with sign-off's extraction
 
 Raised and kept
 ---------------

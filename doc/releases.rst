@@ -24,6 +24,10 @@ release  commit     run                                             state
                                                                     0, lock compared, own checks 17 of 17
 1.5      2326e2d    route-14, signoff-13 (make signoff from a       signed off: SIGNOFF PASS, 29 checks, lock compared,
                     clean clone at 2326e2d)                         release bars 30, 37.77 mW; own checks 19 of 19
+1.6      5ce2363    route-15, signoff-14 (make signoff at 4f1659b,  100 MHz grade, not signed off: SIGNOFF OPEN (25
+                    resumed at 5ce2363 and da2f08d)                 passed), two locked-bench runs assume 85 MHz,
+                                                                    channel density 66.3%, abstract obstructions
+                                                                    4.1 um taller; setup +0.379 ns, 45.21 mW
 =======  =========  ==============================================  ====================================================
 
 Releases 1.0 and 1.1
@@ -363,6 +367,30 @@ the spare plan tests its centres for room for the spare register
 2326e2d. It draws 37.77 mW, passes sign-off and every own check, and
 reads +0.382 ns of setup slack against route-13's +0.021 ns.
 
+Release 1.6
+-----------
+
+Release 1.6 is the 100 MHz grade of release 1.5's function, in the same
+abstract. The registers and ``ID`` are release 1.5's. The delay line's
+read takes two cycles, which adds one cycle of latency (20 cycles from a
+row's last short beat to its ``hdr_tlast``), the delay line applies the
+stall enable at its banks, the normalizers and weight ramps keep local
+copies of their frame parameters, and the window and the noise model
+have shorter logic (Gila-HDR specification, Period budget). The flow
+sizes the clock tree's roots and leaves again on the global routes,
+every stage that routes again reports its transitions, and the hold
+plan's figures are valid (R-22 to R-24). The integration notes give the
+SRAM power by access count beside sign-off's (R-25).
+
+Its run, route-15 and signoff-14 (runs/route_15.rst), was one ``make
+signoff`` in a fresh clone, resumed twice in the same build folder after
+a fault of the project's own scripts, not one uninterrupted run. Two runs
+of the locked testbench assume the 85 MHz period and fail at 10 ns with
+release 1.5's RTL as well, so sign-off reads OPEN with them and the
+checks that need every run to pass, and the channel's cell density
+reads 66.3% against the plan's bound of about 65%. Release 1.5 remains
+the signed-off 85 MHz grade, built from 2326e2d.
+
 Build times
 -----------
 
@@ -376,4 +404,5 @@ route-12 it took 160 minutes: 88 to rebuild release 1.3, 10 for the
 metal change, 3 for the views, 40 in the sign-off command and 19 for the
 view comparison and the own checks. In route-14 it took 143 minutes, 83 of them in the flow
 from the RTL to the GDS and 60 for the views, the sign-off command and
-the own checks.
+the own checks. Route-15 took 124 minutes in the flow from the RTL to
+the GDS, spread over three starts, and 46 in the sign-off command.

@@ -84,7 +84,11 @@ sustained run                   the four-frame run on the RTL and on the final  
                                 frame's parameters from its first pixel
 changed RTL lines               12 mutants of the lines that release 1.4 changed,   ``new_line_mutants.sh``
                                 each killed by the bench runs ``reset_seen``,
-                                ``apb`` or ``resets``
+                                ``apb`` or ``resets`` at 11.764 ns, the period
+                                for which ``reset_seen`` places its resets
+two-cycle read                  the delay line's two assertions fire on a copy      ``multicycle_mutants.sh``
+                                that captures on the first edge after a read and
+                                on one that reads on every beat
 ==============================  ==================================================  ===========================
 
 The timing checks read the slow-corner SPEF that the sign-off command

@@ -74,8 +74,10 @@ signoff-13   2326e2d     sign-off      +0.382 ns    0.000 ns     +0.097 ns   0  
 signoff-13r  2326e2d     release       +0.382 ns    0.000 ns     +0.097 ns   0         0          SIGNOFF PASS (30)
 budget-1     2326e2d     timing 10 ns  -1.382 ns    -154.6 ns    +0.260 ns   n/a       n/a        368 endpoints, 8 groups
 hold-2       b29a02e     hold plan     +0.384 ns    0.000 ns     +0.098 ns   n/a       n/a        same plan, figure traced
-speed-1      b29a02e-    global route  +0.09 (grt)  n/a          +0.15 (grt) 0         n/a        clk 2.143 ns, skew 0.391 (cts)
-speed-2      b29a02e-    global route  -0.07 (grt)  n/a          +0.12 (grt) 0         n/a        91 clock buffers sized up
+speed-1      b29a02e-    global route  +0.09 (grt)  n/a          +0.15 grt   0         n/a        clk 2.143 ns, skew 0.391 (cts)
+speed-2      b29a02e-    global route  -0.07 (grt)  n/a          +0.12 grt   0         n/a        91 clock buffers sized up
+route-15     5ce2363     GDS, spares   +0.379 ns    0.000 ns     +0.095 ns   0         0 router   0.900 mm2, 60,903 cells
+signoff-14   da2f08d     sign-off      +0.379 ns    0.000 ns     +0.095 ns   0         0          OPEN (25), 45.21 mW
 ===========  ==========  ============  ===========  ===========  ==========  ========  =========  ==========================
 
 Records: ``synth_noise_segments.rst`` (syn-nseg), ``place_1.rst``
@@ -101,6 +103,7 @@ metal-1), ``route_12.rst`` (route-12, signoff-11, signoff-11r),
 ``route_13.rst`` (route-13, signoff-12), ``eco_5.rst`` (eco-5),
 ``route_14.rst`` (route-14, signoff-13, signoff-13r),
 ``speed_1.rst`` (budget-1, speed-1, speed-2), ``hold_2.rst`` (hold-2),
+``route_15.rst`` (route-15, signoff-14),
 ``own_checks.rst``
 and ``db_checks.rst`` (the project's own checks and their failing
 inputs).

@@ -2,6 +2,7 @@
 # Sustained-run record
 
 import csv
+import json
 import re
 import sys
 from pathlib import Path
@@ -9,9 +10,18 @@ from pathlib import Path
 FRAMES = 4
 PIXELS = FRAMES * 320 * 48
 TREADY_LOW_SHARE = (0.25, 0.35)
+# Name the four-frame run as sign-off names it, from its plusargs in design.json
+try:
+    PLUSARGS = [entry for entry in json.load(open("design.json"))["bench"]["plusargs"]
+                if "+test=stalls" in entry.split()]
+except (OSError, ValueError, KeyError) as error:
+    sys.exit(f"sustained run: cannot read the bench runs of design.json: {error}")
+if len(PLUSARGS) != 1:
+    sys.exit(f"sustained run: design.json holds {len(PLUSARGS)} runs of test=stalls, expected 1")
+RUN_NAME = ",".join(word.lstrip("+") for word in PLUSARGS[0].split())
 RUNS = [
-    ("RTL", "bench/run.test=stalls,seed=1.log"),
-    ("netlist", "gatesim/final/run.test=stalls,seed=1.seed1.log"),
+    ("RTL", f"bench/run.{RUN_NAME}.log"),
+    ("netlist", f"gatesim/final/run.{RUN_NAME}.seed1.log"),
 ]
 COUNTS = ["seed", "stagger", "cycles", "tready_low", "held", "pixels", "expected", "lost",
           "repeated", "wrong", "frames"]

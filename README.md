@@ -3,26 +3,29 @@
 Gila-HDR is the staggered two-exposure HDR merge engine of an automotive camera processor. It takes the long and
 the short exposure of a 1920-wide sensor as two AXI4-Stream inputs, two 12-bit pixels per beat, keeps 24 long
 rows in six 2048x64 SRAMs and two short rows in two 1024x64 SRAMs, detects motion over a 3x5 window against a
-piecewise-linear noise model, and blends each pair into a 20-bit U16.4 pixel. It runs at 85 MHz on IHP SG13G2,
-with APB configuration on a separate 50 MHz clock.
+piecewise-linear noise model, and blends each pair into a 20-bit U16.4 pixel. Release 1.6 runs at 100 MHz on
+IHP SG13G2, with APB configuration on a separate 50 MHz clock. Release 1.5 is the 85 MHz grade of the same
+function.
 
-![Routed block of release 1.5 (route-14)](doc/layout.png)
+![Routed block of release 1.6 (route-15)](doc/layout.png)
 
 ## Targets
 
-Figures of release 1.5 are from run `route-14` and its sign-off `signoff-13`, one `make signoff` from a clean
-clone of commit 2326e2d (runs/route_14.rst). The commits after 2326e2d change only the records and the documents.
+Figures of release 1.6 are from run `route-15` and its sign-off `signoff-14` (runs/route_15.rst). Its layout is
+built from the RTL, constraints and flow of commit 5ce2363, by `make signoff` started in a fresh clone at 4f1659b and
+resumed in its build folder at 5ce2363; views, sign-off and own checks ran with the scripts of da2f08d. Later
+commits change only scripts that read a build, the records, the documents and two RTL assertions.
 
-| target | specification | release 1.5 (`route-14`, `signoff-13`) | release 1.4 (`route-12`) |
+| target | specification | release 1.6 (`route-15`, `signoff-14`) | release 1.5 (`route-14`) |
 |---|---|---|---|
-| core clock `clk` | 85 MHz (11.764 ns) at the slow corner (1.08 V, 125 C), 5% OCV, 0.35 ns setup uncertainty, hold met at the fast corner | setup WNS +0.382 ns, hold WNS +0.097 ns | +0.284 ns, +0.114 ns |
+| core clock `clk` | 100 MHz (10.000 ns) at the slow corner (1.08 V, 125 C), 5% OCV, 0.35 ns setup uncertainty, hold met at the fast corner | setup WNS +0.379 ns, hold WNS +0.095 ns | 85 MHz: +0.382 ns, +0.097 ns |
 | APB clock `pclk` | 50 MHz (20.0 ns), asynchronous to `clk` | met | met |
-| clock tree | insertion delay at most 2.7 ns at the slow corner, skew at most 0.6 ns | 2.268 ns, skew 0.570 ns | 2.154 ns, 0.402 ns |
-| static IR drop | at most 3% per rail | 0.045% | 0.060% |
+| clock tree | insertion delay at most 2.7 ns at the slow corner, skew at most 0.6 ns | 2.192 ns, skew 0.500 ns | 2.268 ns, 0.570 ns |
+| static IR drop | at most 3% per rail | 0.054% | 0.045% |
 | throughput | at least 87.4% of cycles (1080p60 with blanking at two pixels per clock) | 99.91% | 99.91% |
-| power | at most 39.39 mW on the workload at the typical corner, 10% below release 1.4 | 37.77 mW | 43.77 mW |
-| die outline | 3288.96 x 1598.94 um (5,258,849.7 um2), core 3268.80 x 1576.26 um, frozen at RTL freeze | as specified, abstract byte for byte release 1.4's | as specified |
-| cells | about 31,000 planned, at most 62,000 | 40,977 logic cells in synthesis, 60,299 placed | 40,977, 60,219 |
+| power | at most 46.3 mW on the workload at 100 MHz, typical corner (release 1.5's 39.39 mW at the same energy per cycle) | 45.21 mW (3,622 nJ) | 37.77 mW at 85 MHz (3,541 nJ) |
+| die outline | 3288.96 x 1598.94 um (5,258,849.7 um2), core 3268.80 x 1576.26 um, frozen at RTL freeze | as specified; outline, pins and stripes as release 1.5's, obstructions 4.1 um taller (open) | as specified |
+| cells | about 31,000 planned, at most 62,000 | 41,498 logic cells in synthesis, 60,903 placed | 40,977, 60,299 |
 
 ## Releases
 
@@ -34,20 +37,32 @@ clone of commit 2326e2d (runs/route_14.rst). The commits after 2326e2d change on
 | release 1.3 | 08ef852 | route-11, signoff-10 (make signoff at 08ef852) | 66 groups of spare cells after the hold stage, signed off |
 | release 1.4 | 04e06fa | route-12, signoff-11 (make signoff at 04e06fa) | `STATUS.CORE_RESET_SEEN` and `ID` = 0x47480101 in metal alone on release 1.3's layout (nine masks), signed off |
 | release 1.5 | 2326e2d | route-14, signoff-13 (make signoff from a clean clone at 2326e2d) | new layout of release 1.4's function for power: slew-sized clock roots and leaves, power recovery after global routing, stall enable nets held (R-17); 37.77 mW, SIGNOFF PASS, release bars passed (`--release`, 30), own checks 19 of 19 |
+| release 1.6 | 5ce2363 | route-15, signoff-14 (make signoff from a clean clone at 4f1659b, resumed at 5ce2363 and da2f08d) | 100 MHz grade of release 1.5's function in release 1.5's abstract: two-cycle delay-line read, stall term at the banks, local frame parameter copies, shorter window and noise-model logic; SIGNOFF OPEN (25 passed; bench, coverage, mutants and gate-level runs open on the locked bench, see below), own checks 19 of 21 (abstract, and the sustained run until its script read the new run name) |
 
-A release is named by its commit, and the repository carries no tags. Release 1.5 has release 1.4's RTL,
-registers, `ID` and abstract, and `make signoff` on main builds it from the RTL. Its first layout, route-13
-(commit 2d77962), failed the own check `broadcast` and is superseded. Release 1.4 is still built
-from its own commit 04e06fa with the repository's history: `git checkout 04e06fa && make signoff` rebuilds
+A release is named by its commit, and the repository carries no tags. `make signoff` on main builds release 1.6
+from the RTL. Release 1.5, the 85 MHz grade, is built from its own commit in a clean clone beside the lock:
+`git checkout 2326e2d && make signoff`. Release 1.4 is built the same way from 04e06fa, which rebuilds
 release 1.3 from 08ef852 by `git archive` and applies the metal change. The releases document
-(doc/releases.rst) gives the history, and runs/power_1.rst the power breakdown and the trials of release 1.5.
+(doc/releases.rst) gives the history, runs/speed_1.rst the 100 MHz budget and trials, and runs/power_1.rst the
+power breakdown of release 1.5.
 
 ## What is open
 
-- Nothing of release 1.5's targets. `make signoff` from a clean clone of 2326e2d ended with SIGNOFF PASS (lock
-  compared, `signoff/pending` empty) and `Own checks: 19 passed, 0 failed`.
-- The `clk` skew is 0.570 ns against the 0.6 ns limit, a margin of 30 ps, over the 0.50 ns that the
-  specification aims at because the routed roots read slower than their estimate.
+- The locked testbench assumes the 85 MHz period in two runs. At 10.000 ns every `clk` edge falls on a `pclk`
+  edge, so `test=reset_edges` never finds some of its edge positions and stops on its watchdog, and
+  `test=reset_seen` refuses its own reset placement. Release 1.5's RTL fails both the same way at 10 ns, and both
+  pass on this RTL at 11.764 ns (and `reset_edges` at 9.9 and 10.1 ns). They stand in `signoff/pending` with the
+  coverage, mutant and gate-level checks that need every run to pass, so sign-off reads OPEN, not PASS, and the
+  release bars (`--release`, nothing open) are not met. At 11.764 ns the same RTL reaches 99.8% of lines, 99.4%
+  of branches and 30 of 30 and 20 of 20 mutants.
+- The channel between the bank rows holds 66.3% of its free area in cells after placement, against the plan's
+  bound of about 65% (column 4: 62.3%). It stands open in `signoff/pending` (`floorplan_channel_density`).
+- The abstract LEF's obstruction rectangles now reach y = 1592.365 um instead of 1588.23 um on every layer, so
+  the own check `abstract` fails; outline, pins, pin order, macro places and stripes are unchanged, and the cause
+  was not traced (`signoff/pending`, `abstract`).
+- Release 1.6 was not built by one uninterrupted `make signoff` from a clean clone: route-15 was resumed twice
+  after faults of the project's own scripts (runs/route_15.rst). The stages are deterministic, but no second
+  build shows it.
 - The weaknesses below.
 
 ## Building
@@ -62,7 +77,7 @@ project's sign-off and judges everything built here.
 | `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, the assertion simulation, then the flow to global placement with the floorplan, constraint and early sign-off checks |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `hold`, `spares`, `final` | flow stages, each rerun only when the content of its inputs changes; `eco` is the ECO on the routed database (read data lines, then a repair planned from their extraction), `hold` repairs the hold misses and overloaded nets that the ECO result's extraction shows, then lets the router mend any fault left at the clock wires that both stages hold, and `spares` adds the spare groups where fill cells stood and routes their tie nets |
 | `make views` | hand-off views in build/flow/views, each checked (see doc/integration.rst) |
-| `make signoff` | release 1.5 from a clean checkout: the flow from the RTL, GDS and the views, then `signoff run --record` in full, the comparison of the views with sign-off's files and the project's own checks (`scripts/own_checks.sh`) |
+| `make signoff` | release 1.6 from a clean checkout: the flow from the RTL, GDS and the views, then `signoff run --record` in full, the comparison of the views with sign-off's files and the project's own checks (`scripts/own_checks.sh`) |
 | `make base`, `metal-eco` | the metal-only procedure, kept for the next such change and not part of the release build: release 1.3 rebuilt in build/base from 08ef852 with that commit's own Makefile and flow, then release 1.4's plan (flow/metal_eco_plan.tcl) joined and routed in the flow variant `metal_eco` |
 | `make check`, `utilization` | floorplan, scan and grid check on the placed database, and the utilization figure of the specification |
 | `make unit-picture`, `tree-picture` | doc/units.png, the cells coloured by unit, and doc/clock_tree.png, every clock tree connection coloured by its stage |
@@ -80,41 +95,38 @@ is never committed.
 
 ## Known weaknesses
 
-- The ECO's reroute leaves nets a few hundredths of a nanosecond over the flow's 0.6 ns transition aim (30 pins up
-  to 0.63 ns in route-14, at the stage's own extraction), which the hold stage then splits. Nets that the hold
-  stage itself reroutes, and the spare stage's, are judged only by sign-off against the Liberty limits and by the
-  own check `broadcast` on the stall enable and frame parameters.
-- After the hold plan inserts its trial cells, the timer's worst setup figure in that session reads -12.650 ns on
-  route-14 although the routed result reads +0.382 ns at sign-off. No decision uses it, and its cause was not traced
-  (runs/eco_5.rst).
+- Every stage that routes again lists the pins it leaves over the flow's 0.6 ns transition aim on its own
+  extraction (R-24): in route-15 the ECO left 43, the hold stage and each mending session 9 (up to 0.74 ns), which
+  only sign-off's Liberty limits and the own check `broadcast` judge further.
+- The hold stage's routing leaves faults at the held clock wires to the mending session, which routes with nothing
+  held. In route-15 it rerouted 49 of the 646 held nets, among them the trunk, tap, half and region nets and the
+  stall enable's repeater lines, to clear ten faults (runs/route_15.rst). The session compares held nets by wire
+  encoding, not geometry, and a clock net that receives an antenna diode is no longer held; the own check
+  `clock_tree` judges the clock on the final layout.
 - `write_timing_model` writes no earliest arc, so each Liberty output has one clock-to-output arc, from its
   latest path, and `lexp_tready` and `sexp_tready` change up to 4.0 ns earlier than the slow model says
   (route-10, route-11). The check arcs carry the 5% derate, and the clock driver left out of the models makes
   them up to 58 ps more lenient in input hold at the slow corner. The integration notes give the margins to
   keep, or time the boundary flat.
-- The bank macro enables and row-multiplexer gates come from the read decision at the west end, so that path
-  crosses the core twice in one cycle (RV-2). It is timed and met as an ordinary single-cycle path, and moving
-  the stall term of those enables to the banks was not done.
+- The short history's enables and both row multiplexers' gates still come from the issue decision at the west
+  end, so that path crosses the core twice in one cycle (RV-2). The delay line now applies its own copy of the
+  stall enable at the banks. The worst such path read -0.17 ns at global routing and was repaired after routing.
 - The four-state reset simulation treats the SRAMs as black boxes with unknown outputs, because the kit's SRAM
   model needs a behavioural module that the kit does not hold.
-- Throughput is measured over whole rows at full input rate, without vertical blanking.
-- The `drain` bench run applies `rst_n` in test mode with `clk` stopped, the only way found to show a valid bit
+- Throughput is measured over whole rows at full input rate, without vertical blanking. The `drain` bench run applies `rst_n` in test mode with `clk` stopped, the only way found to show a valid bit
   without reset. A cancelled commit behind an earlier acknowledged one that still waits for a frame is covered
   by the commit run's sweep of `presetn` over every cycle of a commit, not as a case of its own.
-- The mutant in `rtl/hdr_delay_line.sv` (line 111) that never clears a bank's pending read flag survives. The
-  capture register then loads again on later advances, but the SRAM's read data holds between reads (`A_REN` is
-  low on writes and idle cycles), so no output changes and no bench case can catch it. This rests on that
-  reasoning and the SRAM model, as the sign-off tool's proof did not decide it on a design of this size.
-- The hold stage's mending session compares held nets by wire encoding, not geometry, and an inner clock net that
-  receives an antenna diode is no longer held. The own check `clock_tree` judges the clock on the final layout.
+- 17 of the 76 hand-written mutants of the 100 MHz lines survive because they change no output (runs/speed_1.rst
+  gives each reason), and no bench run processes a frame on the power-up parameters, which only the copy
+  assertions check.
 - The spare stage's routing moves neighbours of the new tie nets (358 nets by up to 14 um in route-11). The strip
   groups are 414 to 544 um from a free register clock leaf, the tied spare registers show as unclocked to
   OpenSTA's own setup check, and the planner's greedy cover is not shown to be minimal.
 - The written SDC keeps the slow corner's reference registers, and sign-off takes others at the fast corner.
-  `scripts/compare_views.py` measures the offset in every `make signoff` (R-18): on route-14 the written ones see
-  the clock 14.4 ps (`clk`) and 2.3 ps (`pclk`) later than sign-off's at the fast corner.
+  `scripts/compare_views.py` measures the offset in every `make signoff` (R-18): on route-15 the written ones see
+  the clock 10.5 ps later (`clk`) and 1.1 ps earlier (`pclk`) than sign-off's at the fast corner.
 - Sign-off's power weighs the SRAM clock pin's states by the product of the enables' separate duties. Counting
-  the workload's accesses gives about 24.6 mW at the eight clock pins, against 6.73 mW for the macros in
-  sign-off's figure, so the silicon may draw more than the signed-off 37.77 mW (runs/power_1.rst, SRAMs).
+  the workload's accesses gives 25.52 mW for the eight macros against 7.84 mW in sign-off's figure,
+  so the silicon may draw about 62.9 mW at 100 MHz; the integration notes give both (R-25).
 - After `presetn` alone `STATUS.CORE_RESET_SEEN` reads 1, because a core reset inside `presetn` cannot be seen.
   Software that resets the APB side alone commits its parameters once more than it must.

@@ -3,28 +3,32 @@ Gila-HDR integration
 
 Gila-HDR is delivered as a hard block, ``gila_hdr``, for IHP SG13G2. It is
 a rectangle of 3288.96 x 1598.94 um with its signal pins on the west,
-east and south edges and its supply stripes on TopMetal1. It runs on
-``clk`` at 85 MHz and on ``pclk`` at 50 MHz and holds eight SRAM macros
-of the kit.
+east and south edges and its supply stripes on TopMetal1. Release 1.6
+runs on ``clk`` at 100 MHz (10.000 ns) and on ``pclk`` at 50 MHz and
+holds eight SRAM macros of the kit.
 
-Every figure names the run it comes from. ``route-14`` is the release
-database of release 1.5. It was built by one uninterrupted ``make
-signoff`` from a fresh clone of commit 2326e2d, beside the folder that
-holds the lock, with an empty build folder (runs/route_14.rst), and
-sign-off judged it as ``signoff-13`` with ``SIGNOFF PASS``. It replaces
-route-13, whose run was resumed and whose own check ``broadcast``
-failed. Release 1.5 is a new layout built from the RTL of release 1.4 to
-bring the power down (Gila-HDR specification, Power). Its outline, pins,
-pin order, SRAM places and power grid are release 1.4's, and its
-abstract is release 1.4's byte for byte, while its cells, wires and
-every mask layer are new. Its views were written and checked by ``make
-views`` in route-14, and every table below was printed from route-14's
-build folder by ``scripts/integration_figures.py``. The IR drop table
-also keeps the earlier runs, and the derate amounts are those that the
-views logs of route-14 print (Model accuracy). The script's complete
-output for route-14 is kept beside this document as
-``doc/integration_figures_route14.txt``. Use that file where the two
-differ.
+Release 1.6 is a new layout of release 1.5's function at the shorter
+period. Its registers and ``ID`` are release 1.5's, and so are its
+outline, pins, pin order, SRAM places and power grid. The abstract
+differs from release 1.5's in its obstructions, which now reach higher
+on every layer (Outline and pins). The delay line's SRAM read takes two
+cycles, so the latency from a row's end to its ``hdr_tlast`` is 20
+cycles instead of 19. Release 1.5 (``route-14``, commit 2326e2d) stays
+the 85 MHz grade.
+
+Every figure names the run it comes from. ``route-15`` is the release
+database of release 1.6, and sign-off judged it as ``signoff-14``. It
+was built by ``make signoff`` in a fresh clone of commit 4f1659b, beside
+the folder that holds the lock. The run was resumed twice in the same
+build folder, at 5ce2363 from the hold stage and at da2f08d for the
+views, sign-off and the own checks, so it is not one uninterrupted run.
+Sign-off reads ``SIGNOFF OPEN`` (Open items). The views were written and
+checked by ``make views`` in route-15, and the tables below were printed
+from route-15's build folder by ``scripts/integration_figures.py``,
+unless they name another run. The IR drop table also keeps the earlier
+runs. The script's complete output for route-15 is kept beside this
+document as ``doc/integration_figures_route15.txt``. Use that file where
+the two differ.
 
 Outline and pins
 ----------------
@@ -35,10 +39,22 @@ of class BLOCK. The core sits 10.08 um inside the east and west edges and
 edge the block has only its pins, the wires to its port buffers and the
 ends of its supply stripes.
 
+The abstract of ``route-15`` is not release 1.5's. It differs from the
+abstracts of release 1.4 and 1.5 in its obstruction rectangles only. On
+every layer from Metal1 to TopMetal1 the obstruction now reaches
+y = 1592.365 um instead of 1588.23 um, which leaves 6.58 um free along
+the north edge instead of 10.71 um. The outline, pins, pin order, SRAM
+places and supply stripes are unchanged. The cause of the change was not
+traced, and the own check ``abstract``, which holds the abstract to
+release 1.4's, fails on it (Keep-outs, Open items). Routing of your
+chip over the block between y = 1588.23 um and 1592.365 um on Metal1 to
+TopMetal1 must move into the remaining strip or onto TopMetal2.
+
 The pin table is generated from the final database by
-``scripts/pin_table.tcl``. On ``route-14`` it printed the table below. A
-place is the middle of the pin along its edge, y for the west and east
-edges and x for the south edge.
+``scripts/pin_table.tcl``. On ``route-15`` it printed the table below,
+which is unchanged from release 1.5 (``route-14``). A place is the
+middle of the pin along its edge, y for the west and east edges and x
+for the south edge.
 
 =================  ===============  =========  ====  =====  ======  ==================  ==========
 interface          port             direction  bits  edge   layer   place (um)          pitch (um)
@@ -80,7 +96,7 @@ Every signal pin is one rectangle at the die edge, 0.20 x 0.72 um on
 Metal2 and 0.72 x 0.20 um on Metal3. Bit 0 of a bus lies at the low end
 of its stretch, and the north edge has no pin. ``apb_paddr[1:0]`` and
 ``apb_pwdata[31:16]`` are not read by the block (Gila-HDR interface, APB
-registers), and on ``route-14`` these 18 inputs are wired to nothing
+registers), and on ``route-15`` these 18 inputs are wired to nothing
 inside it. ``apb_penable`` is read, and the block decodes the setup and
 access phases as the AMBA APB protocol defines them.
 
@@ -116,7 +132,7 @@ mean and latest figures are late arrivals at every register and SRAM
 clock pin, with the 5% derate of the constraints and the sg13g2_buf_4
 that the constraints put on the pin. They were measured by
 ``scripts/measure_clock_tree.tcl`` with the corner's SPEF of the views.
-The ``clk`` sinks are 5,221 registers and the 8 SRAMs. The model's clock
+The ``clk`` sinks are 5,370 registers and the 8 SRAMs. The model's clock
 tree path is the range that the model check prints for the corner's
 model. It starts from an ideal edge at the pin and carries no derate.
 The pin load is the pin capacitance of the model, mostly the wire from
@@ -125,18 +141,19 @@ the pin to the first buffer of the tree.
 =====  ======  =====  =============  =========  ===========  =========  ====================  =============  ========
 clock  corner  sinks  earliest (ns)  mean (ns)  latest (ns)  skew (ns)  model tree path (ns)  pin load (pF)  run
 =====  ======  =====  =============  =========  ===========  =========  ====================  =============  ========
-clk    slow    5229   1.698          2.009      2.268        0.570      1.425 to 1.968        0.073          route-14
-clk    fast    5229   0.781          0.901      0.985        0.204      0.682 to 0.876        0.063          route-14
-pclk   slow    524    1.332          1.506      1.587        0.256      0.927 to 1.171        0.207          route-14
-pclk   fast    524    0.555          0.633      0.662        0.108      0.434 to 0.536        0.169          route-14
+clk    slow    5378   1.692          1.978      2.192        0.500      1.420 to 1.896        0.073          route-15
+clk    fast    5378   0.756          0.877      0.947        0.191      0.658 to 0.840        0.063          route-15
+pclk   slow    524    1.320          1.506      1.630        0.310      0.937 to 1.233        0.188          route-15
+pclk   fast    524    0.548          0.631      0.680        0.131      0.433 to 0.558        0.153          route-15
 =====  ======  =====  =============  =========  ===========  =========  ====================  =============  ========
 
+The clock periods are 10.000 ns for ``clk`` and 20.000 ns for ``pclk``.
 The specification limits the insertion delay to 2.7 ns and the skew to
-0.6 ns at the slow corner. On ``route-14`` the insertion delay and the
-skew of both clocks are within the limits, the ``clk`` skew by 30 ps.
-The earliest ``clk`` sink is ``u_issue_control/row_mod3_q[0]``, a single
-ungated register with a branch of its own, and the latest a capture
-register of delay-line bank 1.
+0.6 ns at the slow corner. On ``route-15`` the insertion delay and the
+skew of both clocks are within the limits, the ``clk`` skew by 100 ps.
+At the slow corner the earliest ``clk`` sink is
+``u_stream_long/frame_height[5]`` and the latest
+``u_motion/difference_long_norm_q[34]``.
 
 Port budgets and loads
 ----------------------
@@ -148,16 +165,15 @@ clock edge reaches the block's registers at their mean insertion delay.
 The constraints name one register close to that mean as the reference
 pin of every port delay. The mean is taken over the registers, midway
 between early and late arrival, so it is lower than the mean of the
-clock table. On ``route-14`` it is as follows, read with the sign-off's
+clock table. On ``route-15`` it is as follows, read with the sign-off's
 ``mean_clock_arrival`` from the views' SPEF of each corner. Sign-off's
-own extraction gives the same figures, and 1.249 ns (``clk``) and
-0.904 ns (``pclk``) at the typical corner.
+own extraction in ``signoff-14`` gives the same figures.
 
 =====  =========  =========  ========
 clock  slow (ns)  fast (ns)  run
 =====  =========  =========  ========
-clk    1.914      0.859      route-14
-pclk   1.435      0.603      route-14
+clk    1.884      0.835      route-15
+pclk   1.434      0.601      route-15
 =====  =========  =========  ========
 
 If your launching and capturing registers see the clock at the block's
@@ -167,26 +183,30 @@ delays are given as maximum / minimum.
 ===================================  =====  =================  =================  =========  ===================
 ports                                clock  input delay (ns)   output delay (ns)  load (fF)  model pin load (fF)
 ===================================  =====  =================  =================  =========  ===================
-``lexp_*``, ``sexp_*``               clk    4.7 / 0.0          4.7 / 0.0          10         2.4 to 10.0
-``hdr_*``                            clk    5.3 / 0.0          5.3 / 0.0          50         1.0 to 28.6
-``apb_*`` inputs                     pclk   10.0 / 0.0                            20         0.0 to 25.7
-``apb_*`` outputs                    pclk                      10.0 / 0.0         20         1.3 to 179.7
-``scan_in[0]``, ``scan_out[0]``      pclk   2.0 / 0.0          2.0 / 0.0          20         4.5 to 6.7
-``scan_in[7:1]``, ``scan_out[7:1]``  clk    2.0 / 0.0          2.0 / 0.0          20         2.8 to 6.7
-``rst_n``                            clk    bound, see Resets                     20         4.6
-``presetn``                          pclk   bound, see Resets                     20         11.4
-``test_mode``                               held at 0                             20         4.0
-``scan_en``                                 held at 0                             20         136.3
+``lexp_*``, ``sexp_*``               clk    4.7 / 0.0          4.7 / 0.0          10         2.1 to 12.1
+``hdr_*``                            clk    5.3 / 0.0          5.3 / 0.0          50         0.9 to 42.1
+``apb_*`` inputs                     pclk   10.0 / 0.0                            20         0.0 to 25.0
+``apb_*`` outputs                    pclk                      10.0 / 0.0         20         1.3 to 184.0
+``scan_in[0]``, ``scan_out[0]``      pclk   2.0 / 0.0          2.0 / 0.0          20         4.8 to 5.6
+``scan_in[7:1]``, ``scan_out[7:1]``  clk    2.0 / 0.0          2.0 / 0.0          20         2.7 to 7.7
+``rst_n``                            clk    bound, see Resets                     20         3.8
+``presetn``                          pclk   bound, see Resets                     20         17.2
+``test_mode``                               held at 0                             20         5.2
+``scan_en``                                 held at 0                             20         86.6
 ===================================  =====  =================  =================  =========  ===================
 
 Every input is driven by an sg13g2_buf_4 in the constraints. The clock
 uncertainty is 0.35 ns for setup and 0.05 ns for hold, and cell and net
 delays are derated by 5% early and late. The two clocks are
-asynchronous. The model pin loads are those of the slow model of
-``route-14``. They are 0 for the 18 APB inputs that the block does not
-read. The ten bits of ``apb_prdata`` that always read 0 are driven by
-tie cells, carry no timing arc in the model and show 84.1 to 179.7 fF.
-Every other APB output is at most 33.8 fF.
+asynchronous. The path from each of the six 2048x64 banks of the delay
+line through its read data to the capture register has two cycles in
+the functional constraints (``set_multicycle_path 2 -setup`` from the
+banks, with hold left on the launch edge), and the written SDC carries
+both lines (Gila-HDR specification, Memories). The model pin loads are
+those of the slow model of ``route-15``. They are 0 for the 18 APB
+inputs that the block does not read. The ten bits of ``apb_prdata`` that
+always read 0 are driven by tie cells, carry no timing arc in the model
+and show 77.2 to 184.0 fF. Every other APB output is at most 32.1 fF.
 
 Resets
 ------
@@ -223,12 +243,13 @@ Registers
 ---------
 
 The register map, with every field and reset value, is in the interface
-document (Gila-HDR interface, APB registers). Release 1.5 has release
-1.4's register map and behaviour, ``STATUS.CORE_RESET_SEEN`` included,
-so nothing changes for driver software. ``ID`` reads 0x47480101 as in
-release 1.4. ``ID[31:16]`` holds the block identifier 0x4748,
-``ID[15:8]`` the major version 1, and ``ID[7:0]`` counts revisions of
-the function that software sees. A new layout of the same function keeps
+document (Gila-HDR interface, APB registers). Release 1.6 has release
+1.5's register map and behaviour, which are release 1.4's,
+``STATUS.CORE_RESET_SEEN`` included, so nothing changes for driver
+software. ``ID`` reads 0x47480101 as in releases 1.4 and 1.5.
+``ID[31:16]`` holds the block identifier 0x4748, ``ID[15:8]`` the major
+version 1, and ``ID[7:0]`` counts revisions of the function that
+software sees. A new layout of the same function keeps
 that count at 0x01.
 
 Power
@@ -237,8 +258,11 @@ Power
 The block has one supply, VDD, and one ground, VSS. The SRAMs' array
 supply joins VDD inside the block. Both are pins on TopMetal1 stripes that
 run from south to north across the block. The specification allows the
-block at most 39.39 mW on the bench's workload at the typical corner,
-10% below release 1.4's 43.77 mW (Gila-HDR specification, Power).
+block at most 46.3 mW on the bench's workload at 100 MHz and the typical
+corner, which is release 1.5's 39.39 mW at 85 MHz at the same energy per
+cycle (Gila-HDR specification, Power). In ``signoff-14`` the workload
+draws 45.21 mW, and its energy is 3,621.9 nJ against release 1.5's
+3,541.3 nJ.
 
 ======  =========  =======  ==========  ================  ==========  ================
 supply  layer      stripes  width (um)  x (um)            pitch (um)  y (um)
@@ -250,7 +274,7 @@ VDD     TopMetal1  45       3.20        64.28 to 3239.48  75.60       11.12 to 1
 VDD and VSS stripes alternate every 37.8 um. Two of the VDD stripes are
 short, both at x = 2453.14 um in the channel beside the history banks.
 The grid is release 1.4's, and the stripes above were read on
-``route-14``. TopMetal2 is left to you. Run your TopMetal2 straps from
+``route-15``. TopMetal2 is left to you. Run your TopMetal2 straps from
 east to west across the block and drop TopVia2 at every crossing with a
 stripe of the same net, so that each stripe is fed along its whole
 length.
@@ -259,10 +283,11 @@ The static IR drop of the block is given below, at 1.2 V with the power
 of each run's workload at the typical corner. The analysis holds every
 TopMetal1 stripe at the supply over its whole length. The specification
 allows 3% per rail, and in a hierarchy that limit is shared between the
-levels. In ``signoff-13`` (route-14), with a workload power of 37.77 mW,
-the block takes 1.5% of the budget (0.54 of 36 mV), which leaves 2.955%
-(35.5 mV) for the drop from your pads to the block's stripes. The table
-also gives the earlier runs, starting with ``signoff-2`` at 53.6 mW.
+levels. In ``signoff-14`` (route-15), with a workload power of 45.21 mW
+at 100 MHz, the block takes 1.8% of the budget (0.645 of 36 mV), which
+leaves 2.946% (35.4 mV) for the drop from your pads to the block's
+stripes. The worst drop is on VSS. The table also gives the earlier
+runs, starting with ``signoff-2`` at 53.6 mW.
 
 =========  =============  =============  ==================  ===============================
 run        VDD drop (mV)  VSS drop (mV)  worst (% of 1.2 V)  share of the 3% budget
@@ -277,6 +302,7 @@ route-11   0.716          0.568          0.060               2.0%
 route-12   0.717          0.568          0.060               2.0%
 route-13   0.524          0.535          0.045               1.5%
 route-14   0.527          0.535          0.045               1.5%
+route-15   0.531          0.645          0.054               1.8%
 =========  =============  =============  ==================  ===============================
 
 Sign-off's power figure understates the SRAMs. For each macro the timer
@@ -286,7 +312,7 @@ were independent (Power breakdown of release 1.4 and the plan for
 release 1.5, SRAMs). Because ``A_MEN`` is high in exactly the cycles
 that read or write, the product puts most of each access into states of
 almost no energy. Size your supply from the access-count figures below.
-The specification's limit of 39.39 mW is held against sign-off's
+The specification's limit of 46.3 mW is held against sign-off's
 figure.
 
 The access-count estimate takes the reads and writes of each macro in
@@ -296,24 +322,24 @@ for that state (``A_MEN & A_REN & !A_WEN`` and ``A_MEN & A_WEN &
 !A_REN``) in the kit's SRAM model at the typical corner. That is
 122.4 pJ per read and 155.4 pJ per write for the 2048x64 macros of the
 delay line, and 91.8 pJ and 110.9 pJ for the 1024x64 macros of the
-short history. The energy is divided by the length of the run, 7,971
-``clk`` cycles in 93.77 us. The adjusted total is sign-off's total with
-its SRAM share replaced by the access-count figure, which covers the
-macros' clock pins only. On ``signoff-13`` (route-14) the two give the
-figures below.
+short history. The energy is divided by the length of the run. The
+workload now runs at 100 MHz, 8,012 ``clk`` cycles of 10.0 ns in
+80.12 us. The adjusted total is sign-off's total with its SRAM share
+replaced by the access-count figure, which covers the macros' clock
+pins only. On ``signoff-14`` (route-15) the two give the figures below.
 
 ====================================  ========  ============
 figure                                sign-off  access count
 ====================================  ========  ============
-SRAM power (mW)                       6.73      21.81
-total power (mW)                      37.77     52.85
-worst static IR drop (mV)             0.535     0.749
-share of the 3% budget                1.5%      2.1%
-left for the drop from the pads (mV)  35.5      35.3
+SRAM power (mW)                       7.84      25.52
+total power (mW)                      45.21     62.89
+worst static IR drop (mV)             0.645     0.897
+share of the 3% budget                1.8%      2.5%
+left for the drop from the pads (mV)  35.4      35.1
 ====================================  ========  ============
 
 The access-count IR drop is sign-off's worst drop scaled by the ratio of
-the two totals, 1.399. Scaling a static drop linearly with the total
+the two totals, 1.391. Scaling a static drop linearly with the total
 current is an estimate, not an analysis. The added current is drawn at
 the eight macros, and the drop near them can rise by more than that
 ratio. ``scripts/integration_figures.py`` prints the counts, energies
@@ -322,13 +348,15 @@ and both figures of every macro under SRAM access-count power.
 Keep-outs
 ---------
 
-The abstract of release 1.5 is release 1.4's byte for byte, which the
-own check ``abstract`` holds against a checksum of release 1.4's file.
-It obstructs Metal1 to TopMetal1 from the west, south and east edges up
-to y = 1588.23 um, where the block's shapes end. TopMetal2 is free over
-the whole block, and a strip of 10.71 um along the north edge holds no
-shape of the block on any layer. Signal routing inside the block stays
-at or below Metal5.
+The abstract of ``route-15`` obstructs Metal1 to TopMetal1 from the
+west, south and east edges up to y = 1592.365 um. TopMetal2 is free over
+the whole block, and a strip of 6.58 um along the north edge is free on
+every layer. The abstracts of release 1.4 and 1.5 stopped at
+y = 1588.23 um, where the supply stripes end, and left 10.71 um free.
+The stripes of ``route-15`` still end there, and the cause of the higher
+obstruction was not traced. The own check ``abstract``, which holds the
+abstract against a checksum of release 1.4's file, therefore fails on
+``route-15``. Signal routing inside the block stays at or below Metal5.
 
 The block asks for no halo of its own. Its cells and SRAMs stay inside
 the core, and the 20 um halo around each SRAM lies inside the block. An
@@ -341,17 +369,17 @@ Every register is a scan flop on one of eight chains, stitched by
 location after placement (Gila-HDR specification, Scan). Chain k runs
 from ``scan_in[k]`` to ``scan_out[k]``, and no chain mixes the two
 clocks. The lengths are those that the scan check traced in the final
-netlist. The chains of release 1.5 were stitched on its new placement,
+netlist. The chains of release 1.6 were stitched on its new placement,
 and ``STATUS.CORE_RESET_SEEN`` is on chain 0 as a register of the RTL
 like any other.
 
 =======  =====  ========  ========
 chain    clock  flops     run
 =======  =====  ========  ========
-0        pclk   524       route-14
-1        clk    745       route-14
-2 to 7   clk    746 each  route-14
-all      both   5,745     route-14
+0        pclk   524       route-15
+1 to 6   clk    767 each  route-15
+7        clk    768       route-15
+all      both   5,894     route-15
 =======  =====  ========  ========
 
 The tester shifts both clocks at 20 MHz with ``test_mode`` and
@@ -378,21 +406,20 @@ their group and kind, for example ``spare_g07_nand2`` and
 spare input is held by a tie cell, so the spares switch nothing. The
 spare registers are held in reset with their clock pins tied low, so
 they carry no arc in the timing models. The fill cells around them are
-named ``FILLER_spare_`` and a number. Release 1.5 uses none of its
-spares.
+named ``FILLER_spare_`` and a number.
 
 A fix made with them changes the netlists, the SPEF, the timing models
 and the metal and via layers of the GDS, and leaves its base layers as
 they are.
 
-Release 1.5 is not such a fix. It was built from the RTL, so its spare
-groups were planned anew on its own layout, and the seven spare cells
-that carried release 1.4's change on release 1.3's layout do not exist
-in it. ``STATUS.CORE_RESET_SEEN`` is now synthesized from the RTL like
-every other register. Every layer of the GDS is redrawn, so a chip that
-has release 1.4's masks needs a full new mask set for release 1.5. The
-abstract, pins and power grid are unchanged, so the chip's floorplan and
-routing need no change.
+Release 1.6 is not such a fix. Like release 1.5 it was built from the
+RTL, so its spare groups were planned anew on its own layout.
+``STATUS.CORE_RESET_SEEN`` is synthesized from the RTL like every other
+register. Every layer of the GDS is redrawn, so a chip that has release
+1.5's masks needs a full new mask set for release 1.6. The pins and the
+power grid are unchanged, so the chip's floorplan needs no change, but
+routing over the north part of the block must be checked against the
+new obstructions (Keep-outs).
 
 SRAM test and margin pins
 -------------------------
@@ -433,15 +460,15 @@ via resistances of the kit's technology LEF, and it scales the
 capacitance by 1.12 for maximum and by 0.88 for minimum RC.
 
 ======================  ======  ===================================  ================================  =====================================
-file                    corner  made by                              checked by                        result on route-14
+file                    corner  made by                              checked by                        result on route-15
 ======================  ======  ===================================  ================================  =====================================
 ``gila_hdr.gds``        any     the flow's GDS, SRAM layouts merged  ``check_views.tcl`` with KLayout  1 top cell, 6 and 2 SRAM cells
                                                                      DRC and LVS of sign-off           with 11,173 and 10,646 shapes,
-                                                                                                       DRC: no marker, LVS: pass
-                                                                                                       (signoff-13)
+                                                                                                       DRC and LVS pass (signoff-14)
 ``gila_hdr.lef``        any     ``write_abstract_lef``               ``check_views.tcl``               size, origin, 205 pins and
-                                ``-bloat_occupied_layers``                                             292 pin shapes agree; byte for
-                                                                                                       byte release 1.4's
+                                ``-bloat_occupied_layers``           own check ``abstract``            292 pin shapes agree;
+                                                                                                       obstructions differ from
+                                                                                                       release 1.5's, ``abstract`` fails
 ``gila_hdr.v``          any     ``write_verilog``, fill left out     ``compare_views.py``, bytes       equal to sign-off's netlist
 ``gila_hdr_pg.v``       any     as above, ``-include_pwr_gnd``       ``compare_views.py``, bytes       equal to sign-off's
 ``gila_hdr_func.sdc``   any     ``write_sdc`` after the mode's       ``compare_views.py``, reference   those of sign-off's slow corner;
@@ -455,19 +482,21 @@ file                    corner  made by                              checked by 
 ``gila_hdr_fast.lib``   fast    as above, fast SPEF                  ``compare_models.tcl``            see Model accuracy
 ======================  ======  ===================================  ================================  =====================================
 
-Against release 1.4 only the LEF is unchanged. The GDS, both netlists,
-the SPEF, the models and the figures in the SDC (the reference registers
-and their arrivals) are those of the new layout, so replace every view
-of release 1.4 but the LEF.
+Every view of release 1.6 replaces release 1.5's. The GDS, both
+netlists, the SPEF, the models and the figures in the SDC (the reference
+registers and their arrivals) are those of the new layout, and the
+written SDC also carries the new clock period and the two-cycle read of
+the delay line. The LEF differs from release 1.5's in its obstructions
+only (Keep-outs).
 
 ``make signoff`` compares the views with the files that sign-off wrote
 from the same database once sign-off has run
 (``scripts/compare_views.py``, which writes ``compare_views.json`` into
 the views folder and fails the target on any mismatch). On
-``route-14`` it passed 13 of 13 items. Sign-off judged the same
+``route-15`` it passed 13 of 13 items. Sign-off judged the same
 database, ``gila_hdr.v`` and ``gila_hdr_pg.v`` equal its ``final.v`` and
-``final.pg.v`` byte for byte (9,927,492 and 11,736,976 bytes), and each
-corner's SPEF equals its ``parasitics/<corner>.spef`` in all 2,321,150
+``final.pg.v`` byte for byte (10,036,635 and 11,864,239 bytes), and each
+corner's SPEF equals its ``parasitics/<corner>.spef`` in all 2,382,356
 lines but the ``*DATE`` line.
 
 The written SDC names one reference register for each clock, the one
@@ -481,28 +510,29 @@ measures it:
 =====  ========  ======  ========================================  ============  ========================================  ============  ===========
 mode   clock     corner  written SDC's register                    arrival (ns)  sign-off's register                       arrival (ns)  offset (ps)
 =====  ========  ======  ========================================  ============  ========================================  ============  ===========
-both   ``clk``   slow    ``u_frame_params/spare_noise_s_q[41]``    1.9141        the same                                  1.9141        +0.0
-both   ``clk``   fast    ``u_frame_params/spare_noise_s_q[41]``    0.8730        ``u_long_writer/gen_entry[1].data_q[1]``  0.8586        +14.4
-both   ``pclk``  slow    ``u_apb_regs/shadow_height[4]``           1.4337        the same                                  1.4337        +0.0
-both   ``pclk``  fast    ``u_apb_regs/shadow_height[4]``           0.6051        ``u_apb_regs/shadow_noise_s[70]``         0.6028        +2.3
+both   ``clk``   slow    ``u_frame_params/spare_noise_x_q[17]``    1.8844        the same                                  1.8844        +0.0
+both   ``clk``   fast    ``u_frame_params/spare_noise_x_q[17]``    0.8455        see below                                 0.8350        +10.5
+both   ``pclk``  slow    ``u_apb_regs/noise_x_q[83]``              1.4340        the same                                  1.4340        +0.0
+both   ``pclk``  fast    ``u_apb_regs/noise_x_q[83]``              0.6002        ``u_apb_regs/noise_x_q[19]``              0.6013        -1.1
 =====  ========  ======  ========================================  ============  ========================================  ============  ===========
 
 The arrival is midway between the early and late latency of the rising
 edge, as sign-off takes it, and the offset is the written register's
 arrival less sign-off's. The functional and shift modes give the same
-figures. At the fast corner the written SDC's references therefore see
-the clock 14.4 ps (``clk``) and 2.3 ps (``pclk``) later than sign-off's,
-so budgets read from it are that much late. The reference registers are
-those of the new layout. Release 1.4's SDC named
-``u_noise_model/gen_lane[1].slope_q[0]`` and
-``u_apb_regs/shadow_sat_gain[10]``, with offsets of 5.9 ps and 2.7 ps
-on route-12.
+figures on ``route-15``. Sign-off's ``clk`` register at the fast corner
+is ``u_short_history/gen_bank[0].gen_role[1].capture_q[6]``. At the fast
+corner the written SDC's ``clk`` reference therefore sees the clock
+10.5 ps later than sign-off's, so budgets read from it are that much
+late, while its ``pclk`` reference sees the clock 1.1 ps early. The
+reference registers are those of the new layout. Release 1.5's SDC named
+``u_frame_params/spare_noise_s_q[41]`` and
+``u_apb_regs/shadow_height[4]``, with offsets of 14.4 ps and 2.3 ps on
+route-14.
 
 The models are written from the functional constraints without their
 ``set_driving_cell`` and ``set_load`` lines. A driver on the clock pin
 would be counted into every arc, and on ``route-2`` it made every ``clk``
-arc 0.209 ns late at the slow corner. That trial was not repeated on
-``route-14``. The loads would be counted twice,
+arc 0.209 ns late at the slow corner. The loads would be counted twice,
 because this release of ``write_timing_model`` keeps them in the pin
 capacitances and clock-to-output arcs and then adds its own load table.
 You add your own drivers and loads. The supply pins are written as
@@ -521,22 +551,27 @@ one pin taken out of the LEF it reported::
    View check: FAIL (4 of 15 items)
 
 =================  ==================  ===============================
-step               seconds, route-14   last line
+step               seconds, route-15   last line
 =================  ==================  ===============================
-slow corner views  43                  ``Views: PASS``
-fast corner views  41                  ``Views: PASS``
-functional SDC     16                  ``Views: PASS``
-shift SDC          15                  ``Views: PASS``
+slow corner views  46                  ``Views: PASS``
+fast corner views  48                  ``Views: PASS``
+functional SDC     18                  ``Views: PASS``
+shift SDC          17                  ``Views: PASS``
 view check         4                   ``View check: PASS (15 items)``
-model check, slow  20                  ``Model check: PASS``
-model check, fast  20                  ``Model check: PASS``
-every step         158                 ``Model check: PASS``
+model check, slow  3855                ``Model check: PASS``
+model check, fast  0                   ``Model check: PASS``
+every step         3987                ``Model check: PASS``
 =================  ==================  ===============================
 
 Every step but the view check ran with 4 threads, and the view check's
 log does not give its thread count. Each step is timed from the last
 write of the log before it, and the first from the end of the final
-stage.
+stage. The two model checks of ``route-15`` cannot be timed this way.
+The slow check's log was last written 3855 s after the view check's, and
+the fast check's log less than a second after the slow check's, although
+the Makefile runs the fast check after the slow one. Their figures and
+the total are therefore not durations, and the cause was not traced. On
+``route-14`` each model check took 20 s and every step 158 s.
 
 Model accuracy
 --------------
@@ -546,10 +581,11 @@ the arcs. On ``route-7`` the slow model written with the 5% derate in
 force was byte for byte the model written with it removed.
 ``scripts/write_views.tcl`` therefore times every input a second time
 without the derate and raises each setup and hold arc by the change in
-that input's latest or earliest allowed arrival. In the slow session of
-``route-14`` the derate takes the worst setup slack from 1.024 to
-0.382 ns. The first table below gives the amounts, as the views logs
-print them (``Views: setup arcs raised by``). The clock-to-output arcs
+that input's latest or earliest allowed arrival. The first table below
+gives the amounts as the views logs of ``route-14`` print them (``Views:
+setup arcs raised by``), where the derate took the worst setup slack of
+the slow session from 1.024 to 0.382 ns. The amounts of ``route-15``
+were not collected with its figures. The clock-to-output arcs
 are left as the tool writes them, without derate. Apply your own cell
 delay derate to them, as the model check does. Keep any ``-cell_check``
 derate off the model, because its check arcs already hold the block's.
@@ -564,7 +600,9 @@ fast    +0.010 to +0.160  +0.034 to +0.079  route-14
 ``scripts/compare_models.tcl`` times the block at one corner with its own
 constraints and that corner's SPEF. It then places the model in a chip
 with the same ports, reads the block's written functional SDC there
-without its reference pins, and times the model in a second session. For
+without its reference pins, and times the model in a second session.
+Before that session it also takes out the two multicycle lines of the
+delay line's read, because the model holds no path of the banks. For
 each input it compares the latest and the earliest arrival that the timer
 allows, and for each output the latest and the earliest arrival, all
 counted from the clock edge at the source. Every port goes to
@@ -577,29 +615,29 @@ the block's own timing.
 ================================  ========================  ================  ================
 ports                             check                     slow (ns)         fast (ns)
 ================================  ========================  ================  ================
-``lexp_*``, ``sexp_*``            setup                     -0.048 to -0.037  -0.009 to -0.007
-``lexp_*``, ``sexp_*``            hold                      -0.058 to -0.050  -0.013 to -0.010
-``hdr_tready``                    setup                     -0.004            +0.001
-``hdr_tready``                    hold                      -0.018            -0.002
-``apb_*``                         setup                     -0.040 to -0.018  +0.006 to +0.014
-``apb_*``                         hold                      -0.051 to -0.029  +0.005 to +0.011
-``scan_in[0]``                    setup                     -0.034            +0.009
-``scan_in[0]``                    hold                      -0.053            +0.006
-``scan_in[7:1]``                  setup                     -0.034 to -0.029  -0.006 to -0.003
-``scan_in[7:1]``                  hold                      -0.052 to -0.050  -0.010 to -0.008
-``rst_n``                         bound                     +1.606            +0.741
-``presetn``                       bound                     +1.028            +0.463
+``lexp_*``, ``sexp_*``            setup                     -0.048 to -0.038  -0.009 to -0.007
+``lexp_*``, ``sexp_*``            hold                      -0.058 to -0.051  -0.013 to -0.010
+``hdr_tready``                    setup                     -0.022            -0.004
+``hdr_tready``                    hold                      -0.024            -0.004
+``apb_*``                         setup                     -0.040 to -0.018  +0.005 to +0.013
+``apb_*``                         hold                      -0.050 to -0.032  +0.004 to +0.010
+``scan_in[0]``                    setup                     -0.035            +0.007
+``scan_in[0]``                    hold                      -0.054            +0.004
+``scan_in[7:1]``                  setup                     -0.034 to -0.028  -0.006 to -0.003
+``scan_in[7:1]``                  hold                      -0.051 to -0.050  -0.010 to -0.009
+``rst_n``                         bound                     +1.652            +0.742
+``presetn``                       bound                     +1.020            +0.457
 ``hdr_*`` outputs                 latest clock-to-output    -0.081 to -0.078  -0.021 to -0.019
-``hdr_*`` outputs                 earliest clock-to-output  -0.073 to -0.070  -0.019 to -0.017
-``apb_*`` outputs                 latest clock-to-output    -0.082 to -0.080  -0.003 to -0.002
-``apb_*`` outputs                 earliest clock-to-output  -0.074 to -0.073  -0.003 to -0.002
+``hdr_*`` outputs                 earliest clock-to-output  -0.073 to -0.070  -0.018 to -0.017
+``apb_*`` outputs                 latest clock-to-output    -0.082 to -0.080  -0.005 to -0.004
+``apb_*`` outputs                 earliest clock-to-output  -0.074 to -0.072  -0.005 to -0.003
 ``lexp_tready``, ``sexp_tready``  latest clock-to-output    -0.078            -0.018
-``lexp_tready``, ``sexp_tready``  earliest clock-to-output  +3.648 to +4.250  +1.493 to +1.601
+``lexp_tready``, ``sexp_tready``  earliest clock-to-output  +3.049 to +3.281  +1.213 to +1.332
 ================================  ========================  ================  ================
 
-Both tables come from the views that ``make views`` wrote in ``route-14``
-with the derate step already in force, and no view was written again
-afterwards. On ``route-7``, whose models were written without the step,
+The second table comes from the views that ``make views`` wrote in
+``route-15`` with the derate step in force, and no view was written
+again afterwards. On ``route-7``, whose models were written without the step,
 the model was up to 0.40 ns more lenient than the block in setup and
 0.24 ns in hold at the slow corner. The ten tied bits of ``apb_prdata``
 have no arc and are not compared, and neither are the scan outputs, which
@@ -612,11 +650,11 @@ The remaining differences have three causes.
   timing the slow edge of that driver also slows the first trunk buffer.
   In the chip the driver's delay into the model pin is counted but not
   that slower edge, so the model sees the clock early. At the slow corner
-  this makes its setup checks up to 48 ps stricter than the block's, its
+  of ``route-15`` this makes its setup checks up to 48 ps stricter than the block's, its
   hold checks up to 58 ps more lenient and its clock-to-output up to
-  82 ps early. At the fast corner the APB inputs, ``scan_in[0]`` and
-  ``hdr_tready`` come out up to 14 ps more lenient in setup. On ``route-7``, with the drivers
-  taken out of both timings, every setup and hold check of the model,
+  82 ps early. At the fast corner the APB inputs and ``scan_in[0]``
+  come out up to 13 ps more lenient in setup. On ``route-7``,
+  with the drivers taken out of both timings, every setup and hold check of the model,
   the reset bounds aside, equalled the block's to the picosecond at both
   corners, and every clock-to-output apart from the two earliest ones
   below was within 3 ps.
@@ -625,8 +663,8 @@ The remaining differences have three causes.
   an earliest arc or a minimum delay (it takes only ``-scene``,
   ``-library_name`` and ``-cell_name``), so the model's earliest arrival
   follows the latest path. ``lexp_tready`` and ``sexp_tready`` also have
-  a short path and change 3.6 to 4.3 ns earlier than the model says at
-  the slow corner (route-14).
+  a short path and change 3.0 to 3.3 ns earlier than the model says at
+  the slow corner (route-15).
 - The resets are bounded without the clock latency, while the model's
   arcs for them have the insertion delay taken out. The same bound read
   through the model allows about the insertion delay more.
@@ -637,32 +675,50 @@ and 0.02 ns of setup and of hold margin at the fast corner. Keep 0.09 ns
 on every clock-to-output, because the model cannot carry the edge of
 your clock driver. The model cannot give the short path of
 ``lexp_tready`` and ``sexp_tready`` either, so take the hold of their
-receivers from the block's earliest arrival on ``route-14``, 2.354 and
-2.336 ns at the slow corner and 1.032 and 1.026 ns at the fast corner.
+receivers from the block's earliest arrival on ``route-15``, 2.361 and
+2.340 ns at the slow corner and 1.017 and 1.010 ns at the fast corner.
 Keep the reset bounds of the block's own constraints. Otherwise time the
 boundary flat with ``gila_hdr.v`` and the corner's SPEF.
 
 Open items
 ----------
 
-The sign-off command judges ``route-14`` as ``signoff-13``, with the
+The sign-off command judges ``route-15`` as ``signoff-14``, with the
 locked limits compared, and the project's own checks run on the same
 layout. Sign-off judges setup and hold in both modes at every corner,
 slew, capacitance, fanout, crossings, IR drop, DRC and LVS, and it
 computes the workload power, which the specification holds to at most
-39.39 mW. ``signoff-13`` passed with a workload power of 37.77 mW, a
-setup slack of +0.382 ns at the slow corner and hold slacks of
-+0.097 ns at the fast corner and +0.164 ns at the typical corner. The
-own checks hold the clock insertion delay and skew to the
-specification's limits (Clocks) and the abstract to release 1.4's.
+46.3 mW at 100 MHz. ``signoff-14`` reads ``SIGNOFF OPEN`` with 25
+checks passed. It gives a workload power of 45.21 mW, a setup slack of
++0.379 ns at the slow corner, hold slacks of +0.095 ns at the fast
+corner and +0.169 ns at the typical corner, and an IR drop of 0.645 mV
+(0.054%). The open checks are ``bench``, ``coverage``, ``mutants`` and
+``gatesim``. All four rest on two runs of the locked testbench that
+assume the 85 MHz period. Release 1.6 is therefore not signed off, and
+release 1.5 (``signoff-13``) remains the signed-off grade.
 
-The model check of ``route-14`` times the block with its own constraints
-and the views' SPEF. At the slow corner the worst slacks are 0.382 ns for
-setup and 0.260 ns for hold, and at the fast corner 4.670 ns for setup
-and 0.097 ns for hold.
+The own checks hold the clock insertion delay and skew to the
+specification's limits (Clocks) and the abstract to release 1.4's. On
+``route-15`` the clock check passes at the slow corner (``clk`` latest
+2.192 ns, mean 1.978 ns, skew 0.500 ns, ``pclk`` latest 1.630 ns, skew
+0.310 ns). The check ``abstract`` fails, because the obstructions now
+reach y = 1592.365 um instead of 1588.23 um (Keep-outs).
 
-The following is not covered by the views or their checks.
+The model check of ``route-15`` times the block with its own constraints
+and the views' SPEF. At the slow corner the worst slacks are 0.379 ns for
+setup and 0.291 ns for hold, and at the fast corner 3.177 ns for setup
+and 0.095 ns for hold.
 
+The following is open on release 1.6 or not covered by the views or
+their checks.
+
+- ``signoff-14`` is open on ``bench``, ``coverage``, ``mutants`` and
+  ``gatesim``, because two runs of the locked testbench assume the
+  85 MHz period.
+- The abstract's obstructions reach y = 1592.365 um on every layer from
+  Metal1 to TopMetal1, 4.135 um higher than in release 1.5, and leave
+  6.58 um free along the north edge (``route-15``). The cause was not
+  traced, and the own check ``abstract`` fails on it.
 - The models cover the functional mode only. The shift mode is given by
   its SDC and must be timed flat.
 - The models carry no power, no leakage and no transition or
@@ -672,13 +728,16 @@ The following is not covered by the views or their checks.
   give no corner spread of resistance, and sign-off does the same.
 - The IR drop is static, with ideal supplies on the TopMetal1 stripes.
   Dynamic drop and the electromigration limits of your grid are not
-  included.
+  included. On ``signoff-14`` it takes 1.8% of the budget, and 2.5% with
+  the SRAMs' access-count power (Power).
 - The LEF carries no antenna figures for the pins.
 - The GDS check finds the SRAM cells and their shapes but does not
   compare the layout with the LEF. The layout is judged by the DRC and
   LVS of sign-off, which run without a neighbour at the edges.
 - The comparison of the views with sign-off's files runs after sign-off
   in ``make signoff``, not in ``make views`` alone (Views).
-- Release 1.5 is a new layout, so every timing figure of its views
-  differs from release 1.4's. If you derived timing budgets from
-  release 1.4's views, write them again from release 1.5's.
+- The step times of the two model checks on ``route-15`` are not
+  durations (Views).
+- Release 1.6 is a new layout at a shorter period, so every timing
+  figure of its views differs from release 1.5's. If you derived timing
+  budgets from release 1.5's views, write them again from release 1.6's.

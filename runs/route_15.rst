@@ -189,7 +189,7 @@ of about 62.9 mW (integration notes, Power).
 Own checks
 ----------
 
-``scripts/own_checks.sh`` ran on the same build. Two checks failed:
+``scripts/own_checks.sh`` ran on the same build: ``Own checks: 18 passed, 2 failed``.
 
 - ``abstract``: the abstract LEF differs from release 1.4's and 1.5's in
   its obstruction rectangles, which reach y = 1592.365 um instead of

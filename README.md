@@ -37,7 +37,7 @@ commits change only scripts that read a build, the records, the documents and tw
 | release 1.3 | 08ef852 | route-11, signoff-10 (make signoff at 08ef852) | 66 groups of spare cells after the hold stage, signed off |
 | release 1.4 | 04e06fa | route-12, signoff-11 (make signoff at 04e06fa) | `STATUS.CORE_RESET_SEEN` and `ID` = 0x47480101 in metal alone on release 1.3's layout (nine masks), signed off |
 | release 1.5 | 2326e2d | route-14, signoff-13 (make signoff from a clean clone at 2326e2d) | new layout of release 1.4's function for power: slew-sized clock roots and leaves, power recovery after global routing, stall enable nets held (R-17); 37.77 mW, SIGNOFF PASS, release bars passed (`--release`, 30), own checks 19 of 19 |
-| release 1.6 | 5ce2363 | route-15, signoff-14 (make signoff from a clean clone at 4f1659b, resumed at 5ce2363 and da2f08d) | 100 MHz grade of release 1.5's function in release 1.5's abstract: two-cycle delay-line read, stall term at the banks, local frame parameter copies, shorter window and noise-model logic; SIGNOFF OPEN (25 passed; bench, coverage, mutants and gate-level runs open on the locked bench, see below), own checks 19 of 21 (abstract, and the sustained run until its script read the new run name) |
+| release 1.6 | 5ce2363 | route-15, signoff-14 (make signoff from a clean clone at 4f1659b, resumed at 5ce2363 and da2f08d) | 100 MHz grade of release 1.5's function in release 1.5's abstract: two-cycle delay-line read, stall term at the banks, local frame parameter copies, shorter window and noise-model logic; SIGNOFF OPEN (25 passed; bench, coverage, mutants and gate-level runs open on the locked bench, see below), own checks 18 of 20 (`abstract` open; the sustained run passed once its script read the new run name) |
 
 A release is named by its commit, and the repository carries no tags. `make signoff` on main builds release 1.6
 from the RTL. Release 1.5, the 85 MHz grade, is built from its own commit in a clean clone beside the lock:

@@ -1,5 +1,5 @@
 hold-2: the hold plan's worst-slack figure of -12.650 ns
-======================================================
+========================================================
 
 In route-14 the hold plan's own figures after its trial insertions
 (``Planned cells before routing``) read a worst setup slack and a setup

@@ -194,8 +194,11 @@ Own checks
 - ``abstract``: the abstract LEF differs from release 1.4's and 1.5's in
   its obstruction rectangles, which reach y = 1592.365 um instead of
   1588.23 um on every layer. Outline, pins, pin order, macro places and
-  supply stripes are unchanged. The shape that sets the new extent was
-  not traced. It stands open in ``signoff/pending``.
+  supply stripes are unchanged. The one signal wire above the stripes'
+  end is a tie net (``net995``), from a tie-low cell in the normalizer to
+  a motion register's D pin 775 um away, which the router took north out
+  of the core to y = 1592.22 um. Why the tie cell lies that far from its
+  load was not looked into. It stands open in ``signoff/pending``.
 - ``sustained_run``: the script looked for the four-frame run's log
   under its old name, without ``period_ns=10.0``. It now takes the name
   from design.json, and on the same build it passes on the RTL and the

@@ -19,7 +19,7 @@ SRAM_LIBS := $(foreach sram,RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_1024x
 	$(BUILD)/lib/$(sram)_slow_1p08V_125C.lib $(BUILD)/lib/$(sram)_fast_1p32V_m55C.lib)
 RTL := $(if $(VERILOG_FILES),$(VERILOG_FILES),$(sort $(wildcard rtl/*.sv)))
 SYNTH_INPUTS := $(RTL) constraints/flow.sdc constraints/func.sdc $(SRAM_LIBS)
-FLOORPLAN_INPUTS := flow/tracks.tcl flow/fastroute.tcl flow/floorplan.tcl \
+FLOORPLAN_INPUTS := flow/tracks.tcl flow/fastroute.tcl flow/floorplan.tcl flow/tie_fanout.tcl \
 	flow/tapcell.tcl flow/scan_swap.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/scan_stitch.tcl flow/placement_structure.tcl flow/clock_groups.tcl flow/place_repair.tcl \
 	flow/place_finish.tcl flow/remove_buffer_chains.tcl flow/connect_supplies.tcl

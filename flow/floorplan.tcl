@@ -8,6 +8,11 @@ set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
 
+# Give each tie input its own tie cell again after the buffer removal
+source $::env(HOOK_DIR)/tie_fanout.tcl
+tie_fanout_repair
+tie_fanout_check
+
 # Margins in um
 set halo $::env(MACRO_HALO)
 set west_gap 15.36

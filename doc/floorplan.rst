@@ -111,6 +111,23 @@ band of column 4 during placement, sized for their cells at 45% density
 (804.5 x 192.4 um). It keeps the three gated branches of the clock tree
 short, see Clock tree below.
 
+Tie cells
+---------
+
+The stock floorplan step gives each tie input its own tie cell and only
+then removes synthesis's buffers, so a tie cell that drove a buffer is
+left driving all of that buffer's loads. Route-15 had 46 such tie cells
+with two to four loads up to 2.4 mm apart, named after a removed buffer
+in another unit, and the router took one of them (``net995``, 775 um)
+north out of the core, which raised the abstract's obstruction
+rectangles. The floorplan hook therefore runs ``repair_tie_fanout`` again
+after the buffer removal and before the fences are drawn
+(``flow/tie_fanout.tcl``), and then stops the flow with FLW-942 if any
+tie cell drives other than exactly one pin. On route-15's floorplan
+database the check fails (46 of 5,430 tie cells) and, after the repair,
+passes with 5,493 tie cells. Each new tie cell takes its load's name, so
+it is fenced with its load and the placer puts it beside it.
+
 Pins
 ----
 

@@ -91,6 +91,20 @@ set blockage [odb::dbBlockage_create $block \
   [expr {round($column4_west * $dbu)}] [expr {round($middle_bottom * $dbu)}]]
 puts "Floorplan: routing channel blocked for cells"
 
+# Keep cells out of the slot beside the north history bank
+# Between column 3's north bank and the north history bank the halos
+# leave rows 19.84 um wide and 356 um deep, a dead end that the placer
+# filled with stray registers, tie cells and repair buffers of column 4
+# (182 cells in route-16's first build). No spare group fits there, and
+# from either end of the slot no spare register could reach its middle
+# within the 200 um rule: route-16's first spare plan stopped with five
+# cells 200.4 to 203.8 um from the nearest spare register. Blocked, the
+# slot holds no logic that needs a spare.
+set north_slot [odb::dbBlockage_create $block \
+  [expr {round($column3_east * $dbu)}] [expr {round(($middle_top - $halo) * $dbu)}] \
+  [expr {round($column4_west * $dbu)}] [expr {round($core_y1 * $dbu)}]]
+puts [format "Floorplan: slot beside the north history bank blocked for cells above %.2f um" [expr {$middle_top - $halo}]]
+
 # Pins by interface edge
 
 # Spread one group of pins evenly over a stretch of one edge, on the cells' grid.

@@ -197,10 +197,12 @@ def place_group(name, cx, cy):
         master = db.findMaster(master_name)
         width = master.getWidth()
         # Widen the band of rows until the nearest run found lies within it,
-        # since a run in a wider band can be nearer than one far along a row
+        # since a run in a wider band can be nearer than one far along a row.
+        # The band may grow to the whole core: route-16's first plan stopped
+        # when a group's second register found no free run within 240 um.
         best = None
         reach = SEARCH
-        while (best is None or best[0][0] > reach) and reach <= 4 * SEARCH:
+        while (best is None or best[0][0] > reach) and reach <= 2 * core.dy() / dbu:
             for y, row_runs in run_index.items():
                 yc = (y + row_height / 2) / dbu
                 if abs(yc - cy) > reach:
@@ -217,7 +219,9 @@ def place_group(name, cx, cy):
             reach *= 2
         if best is None:
             sys.exit(f"Spare plan: no room for {name}_{suffix} near ({cx:.1f}, {cy:.1f})")
-        _, run, x, y = best
+        (distance, _, _), run, x, y = best
+        if distance > 4 * SEARCH:
+            say(f"{name}_{suffix} placed {distance:.1f} um from its group's centre")
         row_runs = run_index[y]
         row_runs.remove(run)
         runs.remove(run)

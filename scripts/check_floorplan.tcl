@@ -199,6 +199,21 @@ foreach inst [$block getInsts] {
 }
 check [expr {$channel_cells == 0}] "routing channel free of cells ($channel_cells found)"
 
+# Slot beside the north history bank
+set column3_north [[dict get $delay_banks 2] getBBox]
+set slot_cells 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMin] < [$north_history xMin] && [$box xMax] > [$column3_north xMax] \
+      && [$box yMax] > [$north_history yMin] - $halo_dbu} {
+    incr slot_cells
+  }
+}
+check [expr {$slot_cells == 0}] "slot beside the north history bank free of cells ($slot_cells found)"
+
 # Region densities
 # channel: between the delay-line rows, up to column 4
 # column 4: between the history banks

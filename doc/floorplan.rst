@@ -87,6 +87,19 @@ the port buffers of the south pins. The parameter registers therefore
 stay north of that bank, and the 59.84 um channel beside it is blocked
 for cells so that the APB and test wires can pass north.
 
+The slot beside the north history bank, between column 3's north bank
+and the history bank, is blocked for cells as well, from 20 um below the
+history bank to the core's north edge. Its rows are only 19.84 um wide
+between the halos and 356 um deep. In route-16's first build the placer
+had put 182 cells of column 4 there (stray registers, tie cells and
+repair buffers), and the spare plan then found no place for a spare
+register within 200 um of five of them: the slot's only free runs wide
+enough lay at its two ends, 200.4 to 203.8 um away. Blocked, the slot
+holds no logic that needs a spare. The abstract is the same with and
+without the blockage (``write_abstract_lef`` on route-15's final
+database), and the floorplan check fails on any cell in the slot
+(143 in that build's placement).
+
 ============  ==================  ==================  ===============  =================
 region        free area (mm2)     cell area (mm2)     density          density
                                   (release 1.6)       (release 1.6)    (release 1.5)
@@ -485,7 +498,10 @@ area for a group within 25 um and, within the same 25 um, a run of fill
 cells that holds the widest cell, the spare register. Each group's
 cells, widest first, then go into the run of fill cells nearest its
 centre that fits them; the search widens its band of rows until the
-nearest run it has found lies within the band. It then measures every
+nearest run it has found lies within the band, up to the whole core
+(the band stopped at 240 um before route-16, and a register that found
+no run within it stopped the plan). A cell placed over 240 um from its
+group's centre is reported. It then measures every
 logic cell's distance to the nearest cell of each kind and adds groups
 where a kind lies beyond 200 um. On the hold stage of route-10 this took
 three rounds and gave 66 groups. Up to release 1.5's first layout the

@@ -24,10 +24,10 @@ release  commit     run                                             state
                                                                     0, lock compared, own checks 17 of 17
 1.5      2326e2d    route-14, signoff-13 (make signoff from a       signed off: SIGNOFF PASS, 29 checks, lock compared,
                     clean clone at 2326e2d)                         release bars 30, 37.77 mW; own checks 19 of 19
-1.6      5ce2363    route-15, signoff-14 (make signoff at 4f1659b,  100 MHz grade, not signed off: SIGNOFF OPEN (25
-                    resumed at 5ce2363 and da2f08d)                 passed), two locked-bench runs assume 85 MHz,
-                                                                    channel density 66.3%, abstract obstructions
-                                                                    4.1 um taller; setup +0.379 ns, 45.21 mW
+1.6      e92b8ba    route-16, signoff-15 (one make signoff from a   100 MHz grade, not signed off: SIGNOFF OPEN (25
+                    clean clone at e92b8ba)                         passed), two locked-bench runs assume 85 MHz,
+                                                                    channel density 66.2%, own checks sram_loads and
+                                                                    power_floor failed; setup +0.148 ns, 45.71 mW
 =======  =========  ==============================================  ====================================================
 
 Releases 1.0 and 1.1
@@ -382,13 +382,21 @@ every stage that routes again reports its transitions, and the hold
 plan's figures are valid (R-22 to R-24). The integration notes give the
 SRAM power by access count beside sign-off's (R-25).
 
-Its run, route-15 and signoff-14 (runs/route_15.rst), was one ``make
-signoff`` in a fresh clone, resumed twice in the same build folder after
-a fault of the project's own scripts, not one uninterrupted run. Two runs
+Its run is route-16 and signoff-15 (runs/route_16.rst): one
+uninterrupted ``make signoff`` in a fresh clone of e92b8ba, with an
+empty build folder. It differs from route-15 (runs/route_15.rst, a run
+resumed twice after faults of the project's own scripts) in two flow
+changes: every tie input gets its own tie cell after the buffer removal,
+which brings the abstract back to release 1.5's byte for byte, and the
+slot beside the north history bank is kept free of cells, so the spare
+plan covers the whole layout. Two of the own checks fail on it by small
+margins (``sram_loads``, one read pin at 0.0604 pF against 0.0576 pF, and
+``power_floor``, one downsized register at 0.180 ns against 0.2 ns), and
+both stand in ``signoff/pending``. Two runs
 of the locked testbench assume the 85 MHz period and fail at 10 ns with
 release 1.5's RTL as well, so sign-off reads OPEN with them and the
 checks that need every run to pass, and the channel's cell density
-reads 66.3% against the plan's bound of about 65%. Release 1.5 remains
+reads 66.2% against the plan's bound of about 65%. Release 1.5 remains
 the signed-off 85 MHz grade, built from 2326e2d.
 
 Build times
@@ -406,3 +414,7 @@ view comparison and the own checks. In route-14 it took 143 minutes, 83 of them 
 from the RTL to the GDS and 60 for the views, the sign-off command and
 the own checks. Route-15 took 124 minutes in the flow from the RTL to
 the GDS, spread over three starts, and 46 in the sign-off command.
+Route-16 took 233 minutes to the end of the sign-off command in one
+run (03:56 to 07:49 by the machine's clock, beside a CI run and other
+work): 168 in the flow and the views and 65 in the sign-off command, of
+which DRC took 61.

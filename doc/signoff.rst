@@ -52,7 +52,9 @@ SRAM read loads                 every connected ``A_DOUT`` pin drives at most   
 SRAM straps (DR-8)              a Via4 on every VDD! shape of every SRAM            ``check_sram_straps.tcl``
 congestion (DR-6, DR-7)         no global-route tile over 100% beside the south     ``congestion_map.tcl``
                                 history bank or in column 4
-floorplan                       utilization, keep-outs, pin sides, macro            ``check_floorplan.tcl``
+floorplan                       utilization, keep-outs (the channel beside the      ``check_floorplan.tcl``
+                                south history bank and the slot beside the north
+                                one free of cells), pin sides, macro
                                 orientation, chains, routing layers
 stall and broadcast nets        slow-corner slack at least 0 and worst transition   ``report_broadcast.tcl``
                                 at most 0.6 ns of every copy of the stall enable

@@ -78,6 +78,9 @@ speed-1      b29a02e-    global route  +0.09 (grt)  n/a          +0.15 grt   0  
 speed-2      b29a02e-    global route  -0.07 (grt)  n/a          +0.12 grt   0         n/a        91 clock buffers sized up
 route-15     5ce2363     GDS, spares   +0.379 ns    0.000 ns     +0.095 ns   0         0 router   0.900 mm2, 60,903 cells
 signoff-14   da2f08d     sign-off      +0.379 ns    0.000 ns     +0.095 ns   0         0          OPEN (25), 45.21 mW
+route-16a    b7b7913     GDS, hold     +0.296 ns    0.000 ns     +0.086 ns   0         0 router   stopped in the spare plan
+route-16     e92b8ba     GDS, spares   +0.148 ns    0.000 ns     +0.105 ns   0         0 router   0.902 mm2, 60,923 cells
+signoff-15   e92b8ba     sign-off      +0.148 ns    0.000 ns     +0.105 ns   0         0          OPEN (25), 45.71 mW
 ===========  ==========  ============  ===========  ===========  ==========  ========  =========  ==========================
 
 Records: ``synth_noise_segments.rst`` (syn-nseg), ``place_1.rst``
@@ -103,7 +106,7 @@ metal-1), ``route_12.rst`` (route-12, signoff-11, signoff-11r),
 ``route_13.rst`` (route-13, signoff-12), ``eco_5.rst`` (eco-5),
 ``route_14.rst`` (route-14, signoff-13, signoff-13r),
 ``speed_1.rst`` (budget-1, speed-1, speed-2), ``hold_2.rst`` (hold-2),
-``route_15.rst`` (route-15, signoff-14),
+``route_15.rst`` (route-15, signoff-14), ``route_16.rst`` (route-16a, route-16, signoff-15),
 ``own_checks.rst``
 and ``db_checks.rst`` (the project's own checks and their failing
 inputs).

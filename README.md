@@ -7,24 +7,23 @@ piecewise-linear noise model, and blends each pair into a 20-bit U16.4 pixel. Re
 IHP SG13G2, with APB configuration on a separate 50 MHz clock. Release 1.5 is the 85 MHz grade of the same
 function.
 
-![Routed block of release 1.6 (route-15)](doc/layout.png)
+![Routed block of release 1.6 (route-16)](doc/layout.png)
 
 ## Targets
 
-Figures of release 1.6 are from run `route-15` and its sign-off `signoff-14` (runs/route_15.rst). Its layout is
-built from the RTL, constraints and flow of commit 5ce2363, by `make signoff` started in a fresh clone at 4f1659b and
-resumed in its build folder at 5ce2363; views, sign-off and own checks ran with the scripts of da2f08d. Later
-commits change only scripts that read a build, the records, the documents and two RTL assertions.
+Figures of release 1.6 are from run `route-16` and its sign-off `signoff-15` (runs/route_16.rst), built by one
+uninterrupted `make signoff` in a fresh clone of commit e92b8ba beside the lock folder, with an empty build folder.
+Later commits change only the records, the documents and the text of the pending items.
 
-| target | specification | release 1.6 (`route-15`, `signoff-14`) | release 1.5 (`route-14`) |
+| target | specification | release 1.6 (`route-16`, `signoff-15`) | release 1.5 (`route-14`) |
 |---|---|---|---|
-| core clock `clk` | 100 MHz (10.000 ns) at the slow corner (1.08 V, 125 C), 5% OCV, 0.35 ns setup uncertainty, hold met at the fast corner | setup WNS +0.379 ns, hold WNS +0.095 ns | 85 MHz: +0.382 ns, +0.097 ns |
+| core clock `clk` | 100 MHz (10.000 ns) at the slow corner (1.08 V, 125 C), 5% OCV, 0.35 ns setup uncertainty, hold met at the fast corner | setup WNS +0.148 ns, hold WNS +0.105 ns | 85 MHz: +0.382 ns, +0.097 ns |
 | APB clock `pclk` | 50 MHz (20.0 ns), asynchronous to `clk` | met | met |
-| clock tree | insertion delay at most 2.7 ns at the slow corner, skew at most 0.6 ns | 2.192 ns, skew 0.500 ns | 2.268 ns, 0.570 ns |
-| static IR drop | at most 3% per rail | 0.054% | 0.045% |
+| clock tree | insertion delay at most 2.7 ns at the slow corner, skew at most 0.6 ns | 2.195 ns, skew 0.508 ns | 2.268 ns, 0.570 ns |
+| static IR drop | at most 3% per rail | 0.062% | 0.045% |
 | throughput | at least 87.4% of cycles (1080p60 with blanking at two pixels per clock) | 99.91% | 99.91% |
-| power | at most 46.3 mW on the workload at 100 MHz, typical corner (release 1.5's 39.39 mW at the same energy per cycle) | 45.21 mW (3,622 nJ) | 37.77 mW at 85 MHz (3,541 nJ) |
-| die outline | 3288.96 x 1598.94 um (5,258,849.7 um2), core 3268.80 x 1576.26 um, frozen at RTL freeze | as specified; outline, pins and stripes as release 1.5's, obstructions 4.1 um taller (open) | as specified |
+| power | at most 46.3 mW on the workload at 100 MHz, typical corner (release 1.5's 39.39 mW at the same energy per cycle) | 45.71 mW (3,663 nJ) | 37.77 mW at 85 MHz (3,541 nJ) |
+| die outline | 3288.96 x 1598.94 um (5,258,849.7 um2), core 3268.80 x 1576.26 um, frozen at RTL freeze | as specified; the abstract LEF is release 1.5's byte for byte | as specified |
 | cells | about 31,000 planned, at most 62,000 | 41,498 logic cells in synthesis, 60,903 placed | 40,977, 60,299 |
 
 ## Releases
@@ -37,7 +36,7 @@ commits change only scripts that read a build, the records, the documents and tw
 | release 1.3 | 08ef852 | route-11, signoff-10 (make signoff at 08ef852) | 66 groups of spare cells after the hold stage, signed off |
 | release 1.4 | 04e06fa | route-12, signoff-11 (make signoff at 04e06fa) | `STATUS.CORE_RESET_SEEN` and `ID` = 0x47480101 in metal alone on release 1.3's layout (nine masks), signed off |
 | release 1.5 | 2326e2d | route-14, signoff-13 (make signoff from a clean clone at 2326e2d) | new layout of release 1.4's function for power: slew-sized clock roots and leaves, power recovery after global routing, stall enable nets held (R-17); 37.77 mW, SIGNOFF PASS, release bars passed (`--release`, 30), own checks 19 of 19 |
-| release 1.6 | 5ce2363 | route-15, signoff-14 (make signoff from a clean clone at 4f1659b, resumed at 5ce2363 and da2f08d) | 100 MHz grade of release 1.5's function in release 1.5's abstract: two-cycle delay-line read, stall term at the banks, local frame parameter copies, shorter window and noise-model logic; SIGNOFF OPEN (25 passed; bench, coverage, mutants and gate-level runs open on the locked bench, see below), own checks 18 of 20 (`abstract` open; the sustained run passed once its script read the new run name) |
+| release 1.6 | e92b8ba | route-16, signoff-15 (one make signoff from a clean clone at e92b8ba) | 100 MHz grade of release 1.5's function in release 1.5's abstract: two-cycle delay-line read, stall term at the banks, local frame parameter copies, shorter window and noise-model logic; one tie cell for each tie input and the slot beside the north history bank kept free of cells; SIGNOFF OPEN (25 passed; bench, coverage, mutants and gate-level runs open on the locked bench, see below), own checks 18 of 20 (`sram_loads` and `power_floor` failed by small margins, listed in `signoff/pending`) |
 
 A release is named by its commit, and the repository carries no tags. `make signoff` on main builds release 1.6
 from the RTL. Release 1.5, the 85 MHz grade, is built from its own commit in a clean clone beside the lock:
@@ -55,14 +54,12 @@ power breakdown of release 1.5.
   coverage, mutant and gate-level checks that need every run to pass, so sign-off reads OPEN, not PASS, and the
   release bars (`--release`, nothing open) are not met. At 11.764 ns the same RTL reaches 99.8% of lines, 99.4%
   of branches and 30 of 30 and 20 of 20 mutants.
-- The channel between the bank rows holds 66.3% of its free area in cells after placement, against the plan's
-  bound of about 65% (column 4: 62.3%). It stands open in `signoff/pending` (`floorplan_channel_density`).
-- The abstract LEF's obstruction rectangles now reach y = 1592.365 um instead of 1588.23 um on every layer, so
-  the own check `abstract` fails; outline, pins, pin order, macro places and stripes are unchanged, and the cause
-  was not traced (`signoff/pending`, `abstract`).
-- Release 1.6 was not built by one uninterrupted `make signoff` from a clean clone: route-15 was resumed twice
-  after faults of the project's own scripts (runs/route_15.rst). The stages are deterministic, but no second
-  build shows it.
+- The channel between the bank rows holds 66.2% of its free area in cells after placement, against the plan's
+  bound of about 65% (column 4: 62.5%). It stands open in `signoff/pending` (`floorplan_channel_density`).
+- The own check `sram_loads` fails on one pin: `A_DOUT[46]` of delay-line bank 2 drives 0.0604 pF against the
+  project's bar of 0.0576 pF (a tenth under the end of the SRAM's load tables at 0.064 pF; sign-off's electrical
+  check passes). The ECO stage's reroute made that load (0.0615 pF on its own extraction) after its plan had cleared
+  the pins it found, and no later stage repairs read pins (runs/route_16.rst, `signoff/pending`, `sram_loads`).
 - The weaknesses below.
 
 ## Building
@@ -96,11 +93,12 @@ is never committed.
 ## Known weaknesses
 
 - Every stage that routes again lists the pins it leaves over the flow's 0.6 ns transition aim on its own
-  extraction (R-24): in route-15 the ECO left 43, the hold stage and each mending session 9 (up to 0.74 ns), which
-  only sign-off's Liberty limits and the own check `broadcast` judge further.
+  extraction (R-24): in route-16 the ECO left 27, the hold stage and each mending session 4, which only sign-off's
+  Liberty limits and the own check `broadcast` judge further. The ECO stage also lists the SRAM read pins' loads after
+  its reroute, but neither it nor a later stage repairs them (the `sram_loads` miss above).
 - The hold stage's routing leaves faults at the held clock wires to the mending session, which routes with nothing
-  held. In route-15 it rerouted 49 of the 646 held nets, among them the trunk, tap, half and region nets and the
-  stall enable's repeater lines, to clear ten faults (runs/route_15.rst). The session compares held nets by wire
+  held. In route-16 it rerouted 56 of the 630 held nets, among them the trunk, tap, half and region nets and the
+  stall enable's repeater lines, to clear 18 faults (runs/route_16.rst). The session compares held nets by wire
   encoding, not geometry, and a clock net that receives an antenna diode is no longer held; the own check
   `clock_tree` judges the clock on the final layout.
 - `write_timing_model` writes no earliest arc, so each Liberty output has one clock-to-output arc, from its
@@ -123,8 +121,8 @@ is never committed.
   groups are 414 to 544 um from a free register clock leaf, the tied spare registers show as unclocked to
   OpenSTA's own setup check, and the planner's greedy cover is not shown to be minimal.
 - The written SDC keeps the slow corner's reference registers, and sign-off takes others at the fast corner.
-  `scripts/compare_views.py` measures the offset in every `make signoff` (R-18): on route-15 the written ones see
-  the clock 10.5 ps later (`clk`) and 1.1 ps earlier (`pclk`) than sign-off's at the fast corner.
+  `scripts/compare_views.py` measures the offset in every `make signoff` (R-18): on route-16 the written ones see
+  the clock 18.1 ps later (`clk`) and 0.5 ps later (`pclk`) than sign-off's at the fast corner.
 - Sign-off's power weighs the SRAM clock pin's states by the product of the enables' separate duties. Counting
   the workload's accesses gives 25.52 mW for the eight macros against 7.84 mW in sign-off's figure,
   so the silicon may draw about 62.9 mW at 100 MHz; the integration notes give both (R-25).

@@ -16,19 +16,50 @@ cycles, so the latency from a row's end to its ``hdr_tlast`` is 20
 cycles instead of 19. Release 1.5 (``route-14``, commit 2326e2d) stays
 the 85 MHz grade.
 
-Every figure names the run it comes from. ``route-15`` is the release
-database of release 1.6, and sign-off judged it as ``signoff-14``. It
-was built by ``make signoff`` in a fresh clone of commit 4f1659b, beside
-the folder that holds the lock. The run was resumed twice in the same
-build folder, at 5ce2363 from the hold stage and at da2f08d for the
-views, sign-off and the own checks, so it is not one uninterrupted run.
-Sign-off reads ``SIGNOFF OPEN`` (Open items). The views were written and
-checked by ``make views`` in route-15, and the tables below were printed
-from route-15's build folder by ``scripts/integration_figures.py``,
-unless they name another run. The IR drop table also keeps the earlier
-runs. The script's complete output for route-15 is kept beside this
-document as ``doc/integration_figures_route15.txt``. Use that file where
-the two differ.
+Every figure names the run it comes from. ``route-16`` is the release
+database of release 1.6, and sign-off judged it as ``signoff-15``. It
+was built by one uninterrupted ``make signoff`` in a fresh clone of
+commit e92b8ba, beside the folder that holds the lock, with an empty
+build folder. Sign-off reads ``SIGNOFF OPEN`` (Open items). Its function,
+RTL, constraints, outline, pins and grid are those of ``route-15``
+(signoff-14), the run that these notes described before; route-16
+differs in its placement and routing (one tie cell for each tie input,
+and the slot beside the north history bank kept free of cells).
+
+The complete output of ``scripts/integration_figures.py`` for route-16's
+build folder is kept beside this document as
+``doc/integration_figures_route16.txt``, and it gives release 1.6's
+figures. The tables below were printed from route-15's build folder
+unless they name route-16; where route-15's figures differ from the file,
+the file holds. The figures that differ are these:
+
+=======================================  ====================  ====================
+figure                                   route-15              route-16
+=======================================  ====================  ====================
+abstract obstructions, top edge          y = 1592.365 um       y = 1588.23 um
+                                                               (release 1.5's LEF)
+``clk`` slow: min, mean, latest, skew    1.692, 1.978, 2.192,  1.687, 1.990, 2.195,
+                                         0.500 ns              0.508 ns
+``clk`` fast: min, mean, latest, skew    0.756, 0.877, 0.947,  0.762, 0.887, 0.952,
+                                         0.191 ns              0.190 ns
+``pclk`` slow: min, mean, latest, skew   1.320, 1.506, 1.630,  1.270, 1.508, 1.616,
+                                         0.310 ns              0.346 ns
+``pclk`` fast: min, mean, latest, skew   0.548, 0.631, 0.680,  0.532, 0.634, 0.677,
+                                         0.131 ns              0.146 ns
+reference register arrival, ``clk``      1.884 / 0.835 ns      1.896 / 0.845 ns
+slow / fast
+reference register arrival, ``pclk``     1.434 / 0.601 ns      1.437 / 0.604 ns
+slow / fast
+sign-off power, workload                 45.21 mW              45.71 mW
+worst static IR drop (sign-off)          0.645 mV, 0.054%      0.745 mV, 0.062%
+access-count total power and IR drop     62.89 mW, 0.897 mV    63.40 mW, 1.033 mV
+SRAM power by access count / sign-off    25.52 / 7.84 mW       25.52 / 7.84 mW
+view comparison, ``clk`` / ``pclk``      +10.5 / -1.1 ps       +18.1 / +0.5 ps
+fast reference offset
+=======================================  ====================  ====================
+
+Port loads, scan chain heads and the view step times also differ; the
+file gives route-16's.
 
 Outline and pins
 ----------------
@@ -39,16 +70,10 @@ of class BLOCK. The core sits 10.08 um inside the east and west edges and
 edge the block has only its pins, the wires to its port buffers and the
 ends of its supply stripes.
 
-The abstract of ``route-15`` is not release 1.5's. It differs from the
-abstracts of release 1.4 and 1.5 in its obstruction rectangles only. On
-every layer from Metal1 to TopMetal1 the obstruction now reaches
-y = 1592.365 um instead of 1588.23 um, which leaves 6.58 um free along
-the north edge instead of 10.71 um. The outline, pins, pin order, SRAM
-places and supply stripes are unchanged. The cause of the change was not
-traced, and the own check ``abstract``, which holds the abstract to
-release 1.4's, fails on it (Keep-outs, Open items). Routing of your
-chip over the block between y = 1588.23 um and 1592.365 um on Metal1 to
-TopMetal1 must move into the remaining strip or onto TopMetal2.
+The abstract of ``route-16`` is release 1.5's byte for byte (the own
+check ``abstract``). Route-15's obstructions reached y = 1592.365 um,
+because a tie net was routed north out of the core; route-16 has one tie
+cell beside each tie input, and no signal wire above the core.
 
 The pin table is generated from the final database by
 ``scripts/pin_table.tcl``. On ``route-15`` it printed the table below,
@@ -348,15 +373,12 @@ and both figures of every macro under SRAM access-count power.
 Keep-outs
 ---------
 
-The abstract of ``route-15`` obstructs Metal1 to TopMetal1 from the
-west, south and east edges up to y = 1592.365 um. TopMetal2 is free over
-the whole block, and a strip of 6.58 um along the north edge is free on
-every layer. The abstracts of release 1.4 and 1.5 stopped at
-y = 1588.23 um, where the supply stripes end, and left 10.71 um free.
-The stripes of ``route-15`` still end there, and the cause of the higher
-obstruction was not traced. The own check ``abstract``, which holds the
-abstract against a checksum of release 1.4's file, therefore fails on
-``route-15``. Signal routing inside the block stays at or below Metal5.
+The abstract of ``route-16`` obstructs Metal1 to TopMetal1 from the
+west, south and east edges up to y = 1588.23 um, where the supply
+stripes end, as the abstracts of release 1.4 and 1.5 do. TopMetal2 is
+free over the whole block, and a strip of 10.71 um along the north edge
+is free on every layer. Signal routing inside the block stays at or
+below Metal5.
 
 The block asks for no halo of its own. Its cells and SRAMs stay inside
 the core, and the 20 um halo around each SRAM lies inside the block. An
@@ -468,7 +490,8 @@ file                    corner  made by                              checked by 
 ``gila_hdr.lef``        any     ``write_abstract_lef``               ``check_views.tcl``               size, origin, 205 pins and
                                 ``-bloat_occupied_layers``           own check ``abstract``            292 pin shapes agree;
                                                                                                        obstructions differ from
-                                                                                                       release 1.5's, ``abstract`` fails
+                                                                                                       release 1.5's; equal on
+                                                                                                       route-16 (``abstract``)
 ``gila_hdr.v``          any     ``write_verilog``, fill left out     ``compare_views.py``, bytes       equal to sign-off's netlist
 ``gila_hdr_pg.v``       any     as above, ``-include_pwr_gnd``       ``compare_views.py``, bytes       equal to sign-off's
 ``gila_hdr_func.sdc``   any     ``write_sdc`` after the mode's       ``compare_views.py``, reference   those of sign-off's slow corner;
@@ -683,42 +706,45 @@ boundary flat with ``gila_hdr.v`` and the corner's SPEF.
 Open items
 ----------
 
-The sign-off command judges ``route-15`` as ``signoff-14``, with the
+The sign-off command judges ``route-16`` as ``signoff-15``, with the
 locked limits compared, and the project's own checks run on the same
-layout. Sign-off judges setup and hold in both modes at every corner,
-slew, capacitance, fanout, crossings, IR drop, DRC and LVS, and it
-computes the workload power, which the specification holds to at most
-46.3 mW at 100 MHz. ``signoff-14`` reads ``SIGNOFF OPEN`` with 25
-checks passed. It gives a workload power of 45.21 mW, a setup slack of
-+0.379 ns at the slow corner, hold slacks of +0.095 ns at the fast
-corner and +0.169 ns at the typical corner, and an IR drop of 0.645 mV
-(0.054%). The open checks are ``bench``, ``coverage``, ``mutants`` and
-``gatesim``. All four rest on two runs of the locked testbench that
-assume the 85 MHz period. Release 1.6 is therefore not signed off, and
-release 1.5 (``signoff-13``) remains the signed-off grade.
+layout in the same ``make signoff``. Sign-off judges setup and hold in
+both modes at every corner, slew, capacitance, fanout, crossings, IR
+drop, DRC and LVS, and it computes the workload power, which the
+specification holds to at most 46.3 mW at 100 MHz. ``signoff-15`` reads
+``SIGNOFF OPEN`` with 25 checks passed. It gives a workload power of
+45.71 mW, a setup slack of +0.148 ns at the slow corner, hold slacks of
++0.105 ns at the fast corner and +0.183 ns at the typical corner, and an
+IR drop of 0.745 mV (0.062%). The open checks are ``bench``,
+``coverage``, ``mutants`` and ``gatesim``. All four rest on two runs of
+the locked testbench that assume the 85 MHz period. Release 1.6 is
+therefore not signed off, and release 1.5 (``signoff-13``) remains the
+signed-off grade.
 
 The own checks hold the clock insertion delay and skew to the
 specification's limits (Clocks) and the abstract to release 1.4's. On
-``route-15`` the clock check passes at the slow corner (``clk`` latest
-2.192 ns, mean 1.978 ns, skew 0.500 ns, ``pclk`` latest 1.630 ns, skew
-0.310 ns). The check ``abstract`` fails, because the obstructions now
-reach y = 1592.365 um instead of 1588.23 um (Keep-outs).
+``route-16`` the clock check passes at the slow corner (``clk`` latest
+2.195 ns, mean 1.990 ns, skew 0.508 ns, ``pclk`` latest 1.616 ns, skew
+0.346 ns), and the abstract is release 1.4's and 1.5's byte for byte.
+Two own checks fail by small margins: ``sram_loads`` (one SRAM read pin,
+``A_DOUT[46]`` of delay-line bank 2, drives 0.0604 pF against the
+project's 0.0576 pF; the kit's load tables end at 0.064 pF) and
+``power_floor`` (one downsized register at 0.180 ns of setup slack
+against 0.2 ns).
 
-The model check of ``route-15`` times the block with its own constraints
-and the views' SPEF. At the slow corner the worst slacks are 0.379 ns for
-setup and 0.291 ns for hold, and at the fast corner 3.177 ns for setup
-and 0.095 ns for hold.
+The model check of ``route-16`` times the block with its own constraints
+and the views' SPEF. At the slow corner the worst slacks are 0.148 ns for
+setup and 0.313 ns for hold, and at the fast corner 3.080 ns for setup
+and 0.105 ns for hold.
 
 The following is open on release 1.6 or not covered by the views or
 their checks.
 
-- ``signoff-14`` is open on ``bench``, ``coverage``, ``mutants`` and
+- ``signoff-15`` is open on ``bench``, ``coverage``, ``mutants`` and
   ``gatesim``, because two runs of the locked testbench assume the
   85 MHz period.
-- The abstract's obstructions reach y = 1592.365 um on every layer from
-  Metal1 to TopMetal1, 4.135 um higher than in release 1.5, and leave
-  6.58 um free along the north edge (``route-15``). The cause was not
-  traced, and the own check ``abstract`` fails on it.
+- The own checks ``sram_loads`` and ``power_floor`` fail on one pin and
+  one cell (above); neither is a sign-off limit.
 - The models cover the functional mode only. The shift mode is given by
   its SDC and must be timed flat.
 - The models carry no power, no leakage and no transition or
@@ -728,8 +754,8 @@ their checks.
   give no corner spread of resistance, and sign-off does the same.
 - The IR drop is static, with ideal supplies on the TopMetal1 stripes.
   Dynamic drop and the electromigration limits of your grid are not
-  included. On ``signoff-14`` it takes 1.8% of the budget, and 2.5% with
-  the SRAMs' access-count power (Power).
+  included. On ``signoff-15`` it takes 2.1% of the budget, and 2.9% with
+  the SRAMs' access-count power (doc/integration_figures_route16.txt).
 - The LEF carries no antenna figures for the pins.
 - The GDS check finds the SRAM cells and their shapes but does not
   compare the layout with the LEF. The layout is judged by the DRC and

@@ -60,6 +60,9 @@ power breakdown of release 1.5.
   project's bar of 0.0576 pF (a tenth under the end of the SRAM's load tables at 0.064 pF; sign-off's electrical
   check passes). The ECO stage's reroute made that load (0.0615 pF on its own extraction) after its plan had cleared
   the pins it found, and no later stage repairs read pins (runs/route_16.rst, `signoff/pending`, `sram_loads`).
+- The own check `power_floor` fails on one cell: power recovery downsized a normalizer register at no less than
+  its 2.0 ns floor on the flow's estimate, and sign-off's extraction gives it 0.180 ns against the 0.2 ns bar, a
+  difference of at least 1.82 ns where the specification's floor allowed for 1.17 ns. Not traced (`power_floor`).
 - The weaknesses below.
 
 ## Building

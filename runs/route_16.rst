@@ -200,7 +200,11 @@ Own checks
 ----------
 
 ``scripts/own_checks.sh`` ran as the last step of the same ``make
-signoff``: ``Own checks: 18 passed, 2 failed``.
+signoff``: ``Own checks: 18 passed, 2 failed``. ``make signoff`` then
+ended with exit status 1 (sign-off OPEN and the two failed own checks),
+at 08:17 by the machine's clock, 261 minutes after its start. The
+changed-line mutants (12 of 12 killed) and the multicycle mutants (2 of
+2 caught) passed as part of the same step.
 
 - ``abstract``: the abstract LEF is release 1.4's and 1.5's byte for
   byte (sha256 de207d55...), with the obstruction rectangles at

@@ -24,7 +24,7 @@ Later commits change only the records, the documents and the text of the pending
 | throughput | at least 87.4% of cycles (1080p60 with blanking at two pixels per clock) | 99.91% | 99.91% |
 | power | at most 46.3 mW on the workload at 100 MHz, typical corner (release 1.5's 39.39 mW at the same energy per cycle) | 45.71 mW (3,663 nJ) | 37.77 mW at 85 MHz (3,541 nJ) |
 | die outline | 3288.96 x 1598.94 um (5,258,849.7 um2), core 3268.80 x 1576.26 um, frozen at RTL freeze | as specified; the abstract LEF is release 1.5's byte for byte | as specified |
-| cells | about 31,000 planned, at most 62,000 | 41,498 logic cells in synthesis, 60,903 placed | 40,977, 60,299 |
+| cells | about 31,000 planned, at most 62,000 | 41,498 logic cells in synthesis, 60,923 placed | 40,977, 60,299 |
 
 ## Releases
 

@@ -13,7 +13,7 @@ function.
 
 Figures of release 1.6 are from run `route-16` and its sign-off `signoff-15` (runs/route_16.rst), built by one
 uninterrupted `make signoff` in a fresh clone of commit e92b8ba beside the lock folder, with an empty build folder.
-Later commits change only the records, the documents and the text of the pending items.
+Later commits change only the records, the documents and the list of pending items.
 
 | target | specification | release 1.6 (`route-16`, `signoff-15`) | release 1.5 (`route-14`) |
 |---|---|---|---|

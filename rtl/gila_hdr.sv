@@ -62,6 +62,7 @@ module gila_hdr #(
     logic       frame_loaded;
     logic [3:0] event_pulse;
     logic [3:0] event_toggle;
+    logic [3:0] event_seen;
 
     // Shadow set
     logic [10:0]           shadow_width;
@@ -101,7 +102,8 @@ module gila_hdr #(
     logic        long_beat_row_last;
     logic        long_frame_open;
     logic        long_frame_complete;
-    logic        long_beat_seen;
+    logic        long_beat_ghost_end;
+    logic        long_ghost_active;
     logic        long_take;
     logic        long_enter;
     logic        long_block_any;
@@ -116,7 +118,7 @@ module gila_hdr #(
     logic        long_unused_frame_end;
     logic        short_unused_row_first;
     logic        short_unused_complete;
-    logic        short_unused_seen;
+    logic        short_unused_ghost;
     logic [10:0] short_unused_width;
     logic [10:0] short_unused_height;
     // verilator lint_on UNUSEDSIGNAL
@@ -133,6 +135,7 @@ module gila_hdr #(
     logic        short_beat_full_row;
     logic        short_beat_frame_end;
     logic        short_frame_open;
+    logic        short_beat_ghost_end;
     logic        short_take;
     logic        short_enter;
     logic        short_abort;
@@ -255,6 +258,7 @@ module gila_hdr #(
         .commit_ack        (commit_ack),
         .frame_waiting     (frame_waiting),
         .event_toggle      (event_toggle),
+        .event_seen        (event_seen),
         .shadow_width      (shadow_width),
         .shadow_height     (shadow_height),
         .shadow_black_long (shadow_black_long),
@@ -291,6 +295,7 @@ module gila_hdr #(
         .frame_token       (frame_token),
         .event_pulse       (event_pulse),
         .event_toggle      (event_toggle),
+        .event_seen        (event_seen),
         .committed_width   (committed_width),
         .committed_height  (committed_height),
         .frame_black_long  (frame_black_long),
@@ -336,7 +341,8 @@ module gila_hdr #(
         .beat_frame_end   (long_unused_frame_end),
         .frame_open       (long_frame_open),
         .frame_complete   (long_frame_complete),
-        .beat_seen        (long_beat_seen),
+        .beat_ghost_end   (long_beat_ghost_end),
+        .ghost_active     (long_ghost_active),
         .frame_width      (long_width),
         .frame_height     (long_height)
     );
@@ -371,7 +377,8 @@ module gila_hdr #(
         .beat_frame_end   (short_beat_frame_end),
         .frame_open       (short_frame_open),
         .frame_complete   (short_unused_complete),
-        .beat_seen        (short_unused_seen),
+        .beat_ghost_end   (short_beat_ghost_end),
+        .ghost_active     (short_unused_ghost),
         .frame_width      (short_unused_width),
         .frame_height     (short_unused_height)
     );
@@ -394,6 +401,7 @@ module gila_hdr #(
         .short_beat_full_row   (short_beat_full_row),
         .short_beat_frame_end  (short_beat_frame_end),
         .short_frame_open      (short_frame_open),
+        .short_beat_ghost_end  (short_beat_ghost_end),
         .short_take            (short_take),
         .short_enter           (short_enter),
         .short_abort           (short_abort),
@@ -407,7 +415,8 @@ module gila_hdr #(
         .long_beat_row_last    (long_beat_row_last),
         .long_frame_open       (long_frame_open),
         .long_frame_complete   (long_frame_complete),
-        .long_beat_seen        (long_beat_seen),
+        .long_beat_ghost_end   (long_beat_ghost_end),
+        .long_ghost_active     (long_ghost_active),
         .long_take             (long_take),
         .long_enter            (long_enter),
         .long_block_any        (long_block_any),

@@ -24,6 +24,7 @@ module hdr_apb_regs #(
     input  logic                         commit_ack,
     input  logic                         frame_waiting,
     input  logic [3:0]                   event_toggle,
+    output logic [3:0]                   event_seen,
     output logic [10:0]                  shadow_width,
     output logic [10:0]                  shadow_height,
     output logic [11:0]                  shadow_black_long,
@@ -237,6 +238,7 @@ module hdr_apb_regs #(
     // The edge waits a cycle first, so the reset state is seen even when its synchronizer
     // takes one edge longer than the toggles' own.
     assign event_set = event_edge_q & {4{core_reset_n}};
+    assign event_seen = event_last_q;
 
     always_ff @(posedge pclk or negedge presetn) begin
         if (!presetn) begin

@@ -28,6 +28,7 @@ module hdr_frame_params #(
     input  logic                         frame_token,
     input  logic [3:0]                   event_pulse,
     output logic [3:0]                   event_toggle,
+    input  logic [3:0]                   event_seen,
     output logic [10:0]                  committed_width,
     output logic [10:0]                  committed_height,
     output logic [11:0]                  frame_black_long,
@@ -150,12 +151,31 @@ module hdr_frame_params #(
 
     assign frame_waiting = waiting_q;
 
-    // Toggle the event flags for pclk
+    // Toggle the event flags for pclk.
+    // A toggle flips again only once pclk has seen its last flip, so events that come closer
+    // together are held and sent as one.
+    logic [3:0] event_seen_sync;
+    logic [3:0] event_hold_q;
+    logic [3:0] event_flip;
+
+    hdr_sync #(
+        .WIDTH(4)
+    ) u_sync_event_seen (
+        .clk  (clk),
+        .rst_n(rst_n),
+        .d    (event_seen),
+        .q    (event_seen_sync)
+    );
+
+    assign event_flip = ~(event_seen_sync ^ event_toggle) & (event_pulse | event_hold_q);
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             event_toggle <= '0;
+            event_hold_q <= '0;
         end else begin
-            event_toggle <= event_toggle ^ event_pulse;
+            event_toggle <= event_toggle ^ event_flip;
+            event_hold_q <= (event_hold_q | event_pulse) & ~event_flip;
         end
     end
 

@@ -19,6 +19,7 @@ module hdr_issue_control (
     input  logic        short_beat_full_row,
     input  logic        short_beat_frame_end,
     input  logic        short_frame_open,
+    input  logic        short_beat_ghost_end,
     output logic        short_take,
     output logic        short_enter,
     output logic        short_abort,
@@ -34,7 +35,8 @@ module hdr_issue_control (
     input  logic        long_beat_row_last,
     input  logic        long_frame_open,
     input  logic        long_frame_complete,
-    input  logic        long_beat_seen,
+    input  logic        long_beat_ghost_end,
+    input  logic        long_ghost_active,
     output logic        long_take,
     output logic        long_enter,
     output logic        long_block_any,
@@ -107,9 +109,21 @@ module hdr_issue_control (
     logic        row_ge2_q;
     logic        waiting_q;
     logic [4:0]  waiting_slot_q;
-    logic [1:0]  orphan_q;
-    logic        orphan_add;
-    logic        orphan_take;
+    logic [5:0]  orphan_q;
+    logic        orphan_pos;
+    logic        orphan_neg;
+    logic [1:0]  orphan_up;
+    logic        orphan_down;
+    logic [6:0]  orphan_sum;
+    logic [3:0]  wait_drops_q;
+    logic        ghost_partner_q;
+    logic        ghost_partner_now;
+    logic        short_lost_held;
+    logic        short_lost;
+    logic        short_lost_partner;
+    logic        long_lost;
+    logic        long_start_drop;
+    logic        waiting_cleared;
     logic        long_dropping_q;
     logic        long_partner_q;
     logic        token_query_q;
@@ -217,15 +231,17 @@ module hdr_issue_control (
     assign long_block_row_start = claim_valid & ~long_dropping_q & ((ahead + {5'd0, row_step}) > 6'd21);
     assign long_block_frame_start = waiting_q;
 
-    // Take a long beat when its row may start and the queue has room
-    assign long_start_go = long_beat_start & ~waiting_q & row_start_ok_q;
+    // Take a long beat when its row may start and the queue has room.
+    // A frame start waits while a lost short frame is taken, so that the loss is counted first.
+    assign long_start_go = long_beat_start & ~waiting_q & row_start_ok_q & ~short_lost_held;
     assign long_frame_go = long_beat_in_frame
                          & (long_dropping_q
                             | ((~long_beat_row_first | row_start_ok_q) & (~long_beat_odd | queue_space)));
     assign long_take = long_beat_valid & (long_beat_drop | long_start_go | long_frame_go);
     assign long_enter = long_beat_start;
     assign long_start_taken = long_take & long_beat_start;
-    assign long_write = long_take & (long_beat_start | (long_beat_in_frame & ~long_dropping_q));
+    assign long_start_drop = long_start_taken & orphan_neg;
+    assign long_write = long_take & ((long_beat_start & ~orphan_neg) | (long_beat_in_frame & ~long_dropping_q));
     assign long_odd = long_beat_odd;
 
     // Errors clear a waiting long frame start
@@ -257,16 +273,19 @@ module hdr_issue_control (
     assign pad_go = advance & pad_due_q;
 
     // Pair a short frame start, wait for the long one, or discard it.
-    // A long error, or a short row cut by tlast, that clears a waiting long start orphans that
-    // long frame, and the next short frame start is discarded even if a newer long start waits,
-    // because the newer one belongs to a later short frame when the long stream runs more than
-    // a frame ahead. A misplaced short tuser already stands for the orphan's short frame.
-    assign wait_for_long = long_frame_complete | (~long_frame_open & ~long_beat_seen);
-    assign token_request = short_beat_valid & short_beat_start & waiting_q & (orphan_q == 2'd0) & ~long_error_now
+    // The orphan count runs ahead of the short stream: each orphan discards one short frame
+    // start even when a newer long start waits, because that one belongs to a later short frame.
+    // Below zero it counts lost short frames whose long frames are still to start.
+    // A start waits for the long stream's next frame while fewer than 8 long beats are dropped,
+    // which tells a stagger-0 start from one whose long frame was cut before it.
+    assign orphan_pos = ~orphan_q[5] & (orphan_q != 6'd0);
+    assign orphan_neg = orphan_q[5];
+    assign wait_for_long = long_frame_complete | ((~long_frame_open | long_dropping_q) & ~wait_drops_q[3]);
+    assign token_request = short_beat_valid & short_beat_start & waiting_q & ~orphan_pos & ~long_error_now
                          & ~pad_due_q & drained & token_ready;
     assign token_go = token_request & advance;
     assign start_discard = short_beat_valid & short_beat_start & ~pad_go
-                         & ((orphan_q != 2'd0) | (~waiting_q & ~wait_for_long));
+                         & (orphan_pos | (~waiting_q & ~wait_for_long));
 
     // Issue a short beat once its long quad is in the macro
     assign beat_request = short_beat_valid & short_beat_in_frame & ~pad_due_q & (short_beat_odd | beat_ready);
@@ -279,9 +298,22 @@ module hdr_issue_control (
     assign token_ready = query_ready & token_query_q;
     assign beat_ready = query_ready & ~token_query_q;
 
-    assign orphan_add = (long_error_now | (short_error_now & short_beat_in_frame)) & ~token_go
-                      & (waiting_q | long_start_taken);
-    assign orphan_take = start_discard & (orphan_q != 2'd0);
+    // Lost frames: a missing tuser, or a tuser in mid-frame followed by a whole dropped frame
+    assign short_lost_held = short_beat_valid & short_beat_drop
+                           & ((short_beat_error & ~short_frame_open) | short_beat_ghost_end);
+    assign short_lost = short_lost_held & ~pad_go;
+    assign short_lost_partner = short_lost & ~orphan_pos & waiting_q;
+    assign ghost_partner_now = start_discard & ~orphan_pos & long_ghost_active;
+    assign long_lost = long_beat_valid & long_beat_drop
+                     & ((long_beat_error & ~long_frame_open)
+                        | (long_beat_ghost_end & ~ghost_partner_q & ~ghost_partner_now));
+
+    // An error orphans the waiting start's short frame, unless that short frame is the one lost
+    assign waiting_cleared = error_clear & ~token_go & (waiting_q | (long_start_taken & ~orphan_neg))
+                           & ~short_lost_partner;
+    assign orphan_up = {1'b0, long_lost} + {1'b0, waiting_cleared} + {1'b0, long_start_drop};
+    assign orphan_down = (start_discard & orphan_pos) | (short_lost & ~short_lost_partner);
+    assign orphan_sum = {orphan_q[5], orphan_q} + {5'd0, orphan_up} - {6'd0, orphan_down};
 
     // Cut the short frame on its own error or on an error of its long frame
     assign partner_cut = long_error_now & long_frame_open & long_partner_q & short_frame_open
@@ -293,7 +325,8 @@ module hdr_issue_control (
     assign long_drop_start = ~long_dropping_q & long_frame_open & ~long_error_now
                            & ((start_discard & ~waiting_q)
                               | ((long_partner_q | token_go) & short_error_now
-                                 & (short_frame_open | short_beat_start)));
+                                 & (short_frame_open | short_beat_start))
+                              | short_lost_partner);
     assign long_row_close = (long_write & long_beat_row_last)
                           | (long_error_now & long_beat_drop & long_frame_open)
                           | long_drop_start;
@@ -349,9 +382,9 @@ module hdr_issue_control (
         waiting_slot_next = long_start_taken ? write_slot : waiting_slot_q;
 
         waiting_next = waiting_q;
-        if (token_go || error_clear) begin
+        if (token_go || error_clear || short_lost_partner) begin
             waiting_next = 1'b0;
-        end else if (long_start_taken) begin
+        end else if (long_start_taken && !orphan_neg) begin
             waiting_next = 1'b1;
         end
 
@@ -452,13 +485,15 @@ module hdr_issue_control (
             waiting_q <= 1'b0;
             waiting_slot_q <= '0;
             orphan_q <= '0;
+            wait_drops_q <= '0;
+            ghost_partner_q <= 1'b0;
             long_dropping_q <= 1'b0;
             long_partner_q <= 1'b0;
         end else begin
             waiting_slot_q <= waiting_slot_next;
             if (long_start_taken) begin
                 long_partner_q <= 1'b0;
-                long_dropping_q <= 1'b0;
+                long_dropping_q <= long_start_drop;
             end
 
             waiting_q <= waiting_next;
@@ -466,11 +501,27 @@ module hdr_issue_control (
                 long_partner_q <= 1'b1;
             end
 
-            // Count orphaned long frames and retire one per discarded short frame start
-            if (orphan_add && !orphan_take && orphan_q != 2'd3) begin
-                orphan_q <= orphan_q + 2'd1;
-            end else if (orphan_take && !orphan_add) begin
-                orphan_q <= orphan_q - 2'd1;
+            // Count orphans up to 31
+            if (!orphan_sum[6] && orphan_sum[5]) begin
+                orphan_q <= 6'd31;
+            end else if (orphan_sum[6] && !orphan_sum[5]) begin
+                orphan_q <= 6'b100000;
+            end else begin
+                orphan_q <= orphan_sum[5:0];
+            end
+
+            // Count long beats dropped while a short frame start waits
+            if (!(short_beat_valid && short_beat_start) || short_take || waiting_q) begin
+                wait_drops_q <= '0;
+            end else if (long_take && !long_write && !wait_drops_q[3]) begin
+                wait_drops_q <= wait_drops_q + 4'd1;
+            end
+
+            // Note a short frame start discarded while a tuser in mid-frame may have lost its long frame
+            if (long_start_taken || (long_beat_valid && long_beat_ghost_end)) begin
+                ghost_partner_q <= 1'b0;
+            end else if (ghost_partner_now) begin
+                ghost_partner_q <= 1'b1;
             end
 
             if (long_drop_start) begin
@@ -486,7 +537,7 @@ module hdr_issue_control (
         end else begin
             event_q[0] <= long_error_now;
             event_q[1] <= short_error_now;
-            event_q[2] <= long_drop_start;
+            event_q[2] <= long_drop_start | long_start_drop;
             event_q[3] <= start_discard | partner_cut;
         end
     end

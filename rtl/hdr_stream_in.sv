@@ -30,7 +30,8 @@ module hdr_stream_in (
     output logic        beat_frame_end,
     output logic        frame_open,
     output logic        frame_complete,
-    output logic        beat_seen,
+    output logic        beat_ghost_end,
+    output logic        ghost_active,
     output logic [10:0] frame_width,
     output logic [10:0] frame_height
 );
@@ -53,7 +54,10 @@ module hdr_stream_in (
     logic [10:0] row_q;
     logic [10:0] width_q;
     logic [10:0] height_q;
-    logic        seen_q;
+    logic        ghost_q;
+    logic        ghost_next;
+    logic        ghost_last_q;
+    logic        ghost_step_last;
     logic        last_column;
     logic        last_row;
     mode_t       mode_next;
@@ -61,6 +65,7 @@ module hdr_stream_in (
     logic [10:0] row_next;
     logic        next_row_start;
     logic        next_frame_start;
+    logic        misplaced_start;
 
     // Accept a beat into an empty or emptying register once out of reset, unless the
     // position of the next beat shows that it would have to wait there
@@ -152,9 +157,23 @@ module hdr_stream_in (
     assign beat_row_first = (column_q == 10'd0) | (mode_q != IN_FRAME);
     assign frame_open = (mode_q == IN_FRAME);
     assign frame_complete = (mode_q == COMPLETE);
-    assign beat_seen = seen_q;
+    assign misplaced_start = (mode_q == IN_FRAME) & hold_tuser_q;
+    assign beat_ghost_end = ghost_last_q & ~hold_tuser_q;
+    assign ghost_active = ghost_q;
+    assign ghost_step_last = ghost_q & ~hold_tuser_q & ~ghost_last_q & last_row
+                           & (({1'b0, column_q} + 11'd2) == {1'b0, width_q[10:1]});
     assign frame_width = width_q;
     assign frame_height = height_q;
+
+    // Follow the dropped beats after a tuser in mid-frame as a frame of the cut geometry
+    always_comb begin
+        ghost_next = ghost_q;
+        if (abort || (take && (beat_start || beat_ghost_end))) begin
+            ghost_next = 1'b0;
+        end else if (take && misplaced_start) begin
+            ghost_next = 1'b1;
+        end
+    end
 
     // Advance the frame position on each taken beat
     always_comb begin
@@ -181,10 +200,22 @@ module hdr_stream_in (
             end else begin
                 column_next = column_q + 10'd1;
             end
+        end else if (take && misplaced_start) begin
+            // Count a tuser in mid-frame as the first beat of a frame, in case it is one
+            mode_next = DISCARD;
+            column_next = 10'd1;
+            row_next = '0;
         end else if (take && beat_error) begin
             mode_next = DISCARD;
             column_next = '0;
             row_next = '0;
+        end else if (take && ghost_q) begin
+            if (last_column) begin
+                column_next = '0;
+                row_next = row_q + 11'd1;
+            end else begin
+                column_next = column_q + 10'd1;
+            end
         end
     end
 
@@ -195,13 +226,20 @@ module hdr_stream_in (
             row_q <= '0;
             width_q <= 11'd16;
             height_q <= 11'd1;
-            seen_q <= 1'b0;
+            ghost_q <= 1'b0;
+            ghost_last_q <= 1'b0;
         end else begin
             mode_q <= mode_next;
             column_q <= column_next;
             row_q <= row_next;
-            if (take) begin
-                seen_q <= 1'b1;
+
+            ghost_q <= ghost_next;
+
+            // Flag the last beat of the frame that a tuser in mid-frame may have started
+            if (abort) begin
+                ghost_last_q <= 1'b0;
+            end else if (take) begin
+                ghost_last_q <= ghost_step_last;
             end
             if (take && beat_start && enter && !abort) begin
                 width_q <= start_width;

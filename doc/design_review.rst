@@ -509,4 +509,4 @@ pipeline. The specification loads one frame set when the token is issued
 and holds the token until the previous frame has left the consumer
 stages. The outcome is the same (each frame's set from its first pixel),
 with one copy of the parameter set instead of one per stage, at a cost of
-at most the pipeline depth in cycles once a frame.
+at most the pipeline depth plus one in advancing cycles once a frame.

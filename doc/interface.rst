@@ -50,9 +50,9 @@ input may rise and fall freely; the block never waits for `tvalid` before
 raising `tready`. `hdr_tvalid` stays high with stable data until the beat
 is taken.
 
-With `hdr_tready` high and no gaps, the `hdr_tlast` beat of a row leaves
-20 `clk` cycles after the row's last short beat is taken (19 in release
-1.5). Stalls and input gaps only add cycles.
+With `hdr_tready` high and no gaps, the `hdr_tlast` beat of a row is
+taken 20 `clk` cycles after the edge that takes the row's last short beat
+(19 in release 1.5). Stalls and input gaps only add cycles.
 
 APB registers
 -------------
@@ -70,7 +70,10 @@ below. A write takes effect at the edge that completes it, so a setup
 phase that is not followed by an access phase changes no register. A
 setup phase may follow a completed access directly, with `apb_psel` held
 high. An access phase whose setup phase fell inside `presetn` is decoded
-at the first edge after the release and answered one cycle later.
+at the first edge after the APB reset synchronizer's release (edge 2
+after `presetn` rises, or 3 if edge 1 came too close to sample) and
+answered one cycle later. A shadow or `COMMIT` write decoded then waits
+as given under Resets.
 
 Every register is 32 bits wide; unlisted bits read 0 and are ignored on
 write. Shadow registers read back the shadow value, not the committed
@@ -119,8 +122,12 @@ release 1.4 on (`ID` = 0x47480101), which added `STATUS.CORE_RESET_SEEN`.
 A release that changes only the layout, such as release 1.5, keeps the
 value.
 
-The `STATUS` flags [3:0] are set within 5 `pclk` cycles of the event on
-`clk`. `CORE_RESET_SEEN` is set in every `pclk` cycle in which the APB
+The `STATUS` flags [3:0] are set within 5 `pclk` cycles and 1 `clk`
+cycle after the `clk` edge that takes the causing beat from the input
+register. Events of one kind that come less than 4 `pclk` and 3 `clk`
+cycles apart cross as one: a later one waits until `pclk` has seen the
+earlier one, and then sets the flag again if software has cleared it
+meanwhile. `CORE_RESET_SEEN` is set in every `pclk` cycle in which the APB
 side sees the core in reset, that is, in which `CORE_RESET` would read 1,
 and stays set until software writes 1 to it. It tells software that the
 core's committed and frame sets have returned to their defaults since it
@@ -139,8 +146,14 @@ case                                                   outcome
 shadow or `COMMIT` write during a handshake            waits until the handshake is over, then completes
 shadow or `COMMIT` write while the core is in reset    `apb_pslverr`, no effect, no wait
 a handshake in progress when `rst_n` is asserted       aborted; `BUSY` clears; the commit is lost
-`presetn` during the copy                              commit cancelled; committed set unchanged
-`presetn` during the check                             the commit is cancelled or stands, never mixed
+`presetn` falls before the 4th `clk` edge after the    commit cancelled; committed set unchanged
+`pclk` edge that completes the commit write
+`presetn` falls after the 5th such `clk` edge          the commit stands
+`presetn` falls between them, or too close to the      the commit is cancelled or stands, never mixed
+4th edge to be sampled
+shadow or `COMMIT` write waiting behind a handshake    answered after the release, like an access whose
+when `presetn` falls                                   setup phase fell inside `presetn`, and takes
+                                                       effect then
 `presetn` after the acknowledge                        the committed set stands and loads at the next frame
 two commits before a frame start                       the later one replaces the earlier in the
                                                        committed set; the frame uses the later one
@@ -155,7 +168,9 @@ shadow or `COMMIT` write just after `presetn`          waits two cycles at most,
 long write and short read on one bank in one cycle     the read goes first; the write waits a cycle
 second long frame start while one waits to be paired   `lexp_tready` low until the first is paired
 short frame start with no long start waiting           waits if the long stream is idle after a
-                                                       complete frame or a reset, else discarded
+                                                       complete frame or a reset, or drops beats, until
+                                                       its next frame start or its 8th dropped beat;
+                                                       else discarded
 =====================================================  ================================================
 
 Resets

@@ -175,7 +175,11 @@ Frame start and parameter switch
   The first beat of a processed short frame (its `tuser` beat) is the
   frame token. It is issued only when no item of the previous frame is
   left in the pipeline between the input and the blend, which costs at
-  most the pipeline depth plus one in advancing cycles once a frame.
+  most the pipeline depth plus one in advancing cycles once a frame. The
+  pipeline depth is 17 advancing cycles: an item issued at one edge
+  leaves the blend's last stage at the 17th advancing edge after it. At
+  full rate with no stalls, the next frame's second short beat is
+  therefore taken 21 cycles after the previous frame's last short beat.
   The drain check in `hdr_issue_control` reads only registers: the valid
   flags of the four issue stages, and ``chain_busy_q``, the OR of the
   busy flags of the normalizers through the blend and of the last issue
@@ -191,10 +195,11 @@ Frame start and parameter switch
 Latency
   An item's output leaves the blend a fixed number of advancing cycles
   after its right neighbour was issued. With no stalls, the `hdr_tlast`
-  beat of a row leaves 20 cycles after the row's last short beat was
-  taken (19 in release 1.5, before the two-cycle read). After the last
-  input beat of a frame, the final `hdr_tlast` beat reaches the output
-  register within the pipeline depth plus two advancing cycles.
+  beat of a row is taken 20 `clk` cycles after the edge that takes the
+  row's last short beat (19 in release 1.5, before the two-cycle read).
+  After the last input beat of a frame, the final `hdr_tlast` beat
+  reaches the output register within the pipeline depth plus two
+  advancing cycles.
 
 Short-input stalls
   A short beat in the input register is issued only when all of these
@@ -203,7 +208,8 @@ Short-input stalls
   the write queue); and, for the frame token, the pipeline is drained.
   `sexp_tready` is high when the input register is empty or is being
   emptied in that cycle, and low during reset. Beats of a discarded
-  frame are taken at line rate whatever the other conditions.
+  frame are taken at line rate once the cut row's last processed beat
+  and its padding item have issued, which needs advance.
 
 Memories
 --------
@@ -278,7 +284,8 @@ Delay line (`hdr_delay_line`)
 
   Rows n-2 up to the row being written must stay resident, so a long row
   may start only while it is at most 21 rows ahead of the short row
-  being processed: writing slot r overwrites the row 24 rows older.
+  being processed, which is row n from the padding item of row n-1 to
+  its own: writing slot r overwrites the row 24 rows older.
   `lexp_tready` is low while the next long row would overwrite row n-2.
   The stagger is therefore at most 21 rows. A larger one throttles the
   long stream with no loss.
@@ -405,8 +412,8 @@ Control paths
 Framing, pairing and discard
 ----------------------------
 
-`hdr_stream_in` checks each stream against the pair's geometry and pairs
-each short frame with its long frame.
+`hdr_stream_in` checks each stream against the pair's geometry, and
+`hdr_issue_control` pairs each short frame with its long frame.
 
 Framing errors
   Each is flagged in `STATUS` for its stream:
@@ -426,34 +433,72 @@ Framing errors
 Pairing
   A long frame start records its first row slot and waits to be paired.
   A short frame is processed only if its long frame started after the
-  last reset or framing error of either stream. At a short frame start:
+  last reset or framing error of either stream. After a core reset this
+  holds for frames taller than the stagger. With shorter frames, reset
+  the core only while the sensor is stopped.
 
-  * with a long frame start waiting, the two are paired;
-  * with none waiting and the long stream idle after a complete frame, or
-    after reset with no beat seen, the short frame start waits for it
-    (`sexp_tready` low), which is the stagger-0 case;
-  * otherwise the short frame is taken at line rate, discarded and
-    flagged (`SHORT_DROPPED`).
+  The block keeps an orphan count from -32 to 31. Above zero it counts
+  short frames still to come whose long frames were cleared or lost.
+  Below zero it counts short frames lost before their long frames
+  started. At a short frame start:
 
-  A second long frame start while one is still waiting is held
-  (`lexp_tready` low) until the first is paired.
+  * with orphans counted, the short frame is discarded and the count
+    falls by one, even when a newer long frame start waits, because that
+    start belongs to a later short frame;
+  * else, with a long frame start waiting, the two are paired;
+  * else, with the long stream idle after a complete frame, idle after
+    reset, or dropping beats, the short frame start waits for the long
+    stream's next frame start (`sexp_tready` low), which is the stagger-0
+    case;
+  * otherwise the short frame is discarded.
 
-  A waiting long frame start that a framing error clears leaves its
-  short frame orphaned. The block counts such orphans, and discards that
-  many later short frame starts even when a newer long frame start waits
-  by then, so a short frame is never paired with a later long frame than
-  its own. A short frame cut by a missing or misplaced `tuser` does not
-  count, because its long frame was not cleared.
+  A waiting short frame start is discarded when the long stream drops its
+  8th beat before the next long frame start. At stagger 0 a long frame
+  must start within 7 long beats of its short frame, and a long frame
+  start further away belongs to a later short frame. This is how the
+  block tells, after a core reset or a long framing error, a stagger-0
+  short frame from one whose long frame the reset or the error cut.
+
+  A long frame start with the count below zero is dropped, and the count
+  rises by one. A second long frame start while one is still waiting is
+  held (`lexp_tready` low) until the first is paired.
+
+Lost frames
+  A framing error on either stream clears a waiting long frame start,
+  and its short frame becomes an orphan, unless the error loses that
+  short frame itself.
+
+  A short frame without its `tuser` uses up an orphan if one is counted.
+  Otherwise it takes its long frame with it: a waiting long frame start
+  is cleared and the rest of that frame dropped, or, with none waiting,
+  the count falls below zero and the next long frame start is dropped.
+  A long frame without its `tuser` adds an orphan, or cancels one such
+  drop below zero.
+
+  A `tuser` in mid-frame is either a stray or the next frame's own
+  `tuser` after lost beats. The block counts the beats that it drops
+  from that `tuser` on as a frame of the cut frame's `WIDTH` and
+  `HEIGHT`. If that whole frame is dropped before the next `tuser`, the
+  misplaced `tuser` started it, and the frame is lost like a frame
+  without its `tuser`. If the next `tuser` comes sooner, the misplaced
+  one was a stray. A short frame start that was discarded after waiting
+  while the long stream dropped such a frame is that lost long frame's
+  short frame, so the lost long frame adds no orphan.
+
+  While a stream drops beats the block sees no frame boundary, so two
+  frames in a row that lose their `tuser` count as one lost frame.
 
 Discard
-  A framing error on either stream clears a waiting long frame start.
   When a short frame is discarded, in part or whole, the rest of its long
   frame is taken at line rate and dropped, ignoring occupancy, and
   flagged (`LONG_DROPPED`). When a long frame has a framing error, its
-  short frame is discarded from that point. The delay line then keeps no
-  claim of the discarded short frame: occupancy restarts from the next
-  long frame start, so the long stream can never be blocked for good.
-  Both row pointers are set again at the next pair of frame starts.
+  short frame is discarded from that point. A short frame discarded at
+  its start sets `SHORT_DROPPED`, and so does a long framing error that
+  cuts its short frame. `LONG_DROPPED` is set only when beats of the long
+  frame are left to drop. The delay line then keeps no claim of the
+  discarded short frame: occupancy restarts from the next long frame
+  start, so the long stream can never be blocked for good. Both row
+  pointers are set again at the next pair of frame starts.
 
 Parameters and commit
 ---------------------
@@ -480,9 +525,10 @@ A shadow write or a commit write that arrives during a handshake waits
 (`apb_pready` low) until the handshake is over, at most 7 `pclk` cycles
 plus 11 `clk` cycles (about 250 ns at the nominal clocks). A commit that has been acknowledged survives
 `presetn`, and an earlier acknowledged commit survives a later cancelled
-one. Because the request takes two `clk` edges to cross, `presetn` that
-lands before the end of the copy cancels the commit, and one that lands
-later, during the check, may let it stand. Either way the committed set
+one. `presetn` that falls before the fourth rising `clk` edge after the
+`pclk` edge that completes the commit write cancels it, and one that
+falls after the fifth lets it stand. Between them, or too close to the
+fourth edge to be sampled, either can happen. Either way the committed set
 holds the old or the new set, never defaults or a mixture.
 
 The frame parameter set is loaded from the committed set when the next
@@ -542,14 +588,16 @@ could rise again.
   after the `pclk` side first sees the reset and stays set until
   software clears it, so that a reset of the minimum length, which can
   start and end between two reads of `STATUS`, is not missed. After the
-  release both streams drop beats until their next `tuser`.
+  release both streams drop beats until their next `tuser`. These beats
+  set no `STATUS` flag. A `tuser` among them starts a frame, even a stray
+  one inside the frame that the reset cut.
 
 `presetn` alone
   Returns the shadow set to its defaults, clears `STATUS` and the
   request. `apb_pready` is low during the reset, so no access completes.
-  The core keeps running with its committed and frame sets. A handshake
-  in its copy or check step is cancelled; one already acknowledged
-  stands. For two cycles after the release the `pclk` side has not yet
+  The core keeps running with its committed and frame sets. A commit in
+  progress is cancelled or stands as given under Parameters and commit.
+  For two cycles after the release the `pclk` side has not yet
   sampled the core's reset state. A shadow or commit write decoded then
   waits until it has, and `STATUS.CORE_RESET` reads 1.
   `STATUS.CORE_RESET_SEEN` is set at the first of these two edges and

@@ -87,6 +87,14 @@ the port buffers of the south pins. The parameter registers therefore
 stay north of that bank, and the 59.84 um channel beside it is blocked
 for cells so that the APB and test wires can pass north.
 
+Before legalization, every cell that global placement or fanout repair
+left in the strip is lifted above the south history bank, and every cell
+over a bank is moved to the bank's side facing the channel. Fanout repair
+places its buffers on the straight line between driver and loads, and one
+deep inside a bank lies beyond the legalizer's search window of 100 rows
+(DPL-0036 on a ``scan_in`` buffer inside delay-line bank 5 in route-17's
+first build).
+
 The slot beside the north history bank, between column 3's north bank
 and the history bank, is blocked for cells as well, from 20 um below the
 history bank to the core's north edge. Its rows are only 19.84 um wide

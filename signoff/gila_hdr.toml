@@ -24,6 +24,21 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# pairing and STATUS runs, beyond the twelve runs design.json allows
+[[extra_bench]]
+top = "gila_hdr_tb"
+files = ["tb/hdr_model_pkg.sv", "tb/gila_hdr_tb.sv"]
+plusargs = [
+  "+test=pair_short_missing +seed=1 +period_ns=10.0",
+  "+test=pair_long_dropping +seed=1 +period_ns=10.0",
+  "+test=pair_reset_stagger0 +seed=1 +period_ns=10.0",
+  "+test=pair_long_missing +seed=1 +period_ns=10.0",
+  "+test=pair_mid_tuser_stray +seed=1 +period_ns=10.0",
+  "+test=pair_mid_tuser_start +seed=1 +period_ns=10.0",
+  "+test=pair_orphans +seed=1 +period_ns=10.0",
+  "+test=status_burst +seed=1 +period_ns=10.0",
+]
+
 # scan is stitched by the flow after placement
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

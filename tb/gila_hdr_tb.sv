@@ -114,6 +114,18 @@ module gila_hdr_tb;
     bit short_done = 0;
     bit switch_check = 0;
     hdr_params_t previous_params;
+
+    // Pairing runs
+    int short_lead = -1;
+    int long_tail_hold = 0;
+    int short_after_long = -1;
+    int short_hold_beat = -1;
+    int short_hold_long = -1;
+    longint short_present_cycle = -1;
+    longint short_start_cycle = -1;
+    longint short_end_cycle = -1;
+    int long_beats_after_short = 0;
+    bit long_done = 0;
   endclass
 
   class segment;
@@ -124,6 +136,7 @@ module gila_hdr_tb;
     int gap_per_mille = 0;
     bit long_always_valid = 0;
     int max_sexp_low = 0;
+    bit short_coupled = 1;
     frame_plan frames[$];
   endclass
 
@@ -255,6 +268,9 @@ module gila_hdr_tb;
   bit output_held = 0;
   bit reset_checks_enabled = 0;
   segment current_segment;
+  bit pair_watch = 0;
+  int long_held_run = 0;
+  bit long_waits_short = 0;
 
   // Stream driver progress, rows counted on the long stream
   int long_row_position = 0;
@@ -592,6 +608,39 @@ module gila_hdr_tb;
           long_mid_row_stalls++;
         else
           long_row_start_stalls++;
+      end
+    end
+  end
+
+  // Pairing monitor: frame starts with the cycles each tuser beat was held, and the cycles the
+  // waiting long beat has been held, which the pairing drivers read
+  initial begin
+    int long_held;
+    int short_held;
+    long_held = 0;
+    short_held = 0;
+    forever begin
+      wait (pair_watch);
+      @(clk_strobe);
+      long_held_run = (lexp_tvalid && !lexp_tready && rst_n) ? long_held_run + 1 : 0;
+      if (!rst_n) begin
+        long_held = 0;
+        short_held = 0;
+        continue;
+      end
+      if (lexp_tvalid && lexp_tuser && !lexp_tready)
+        long_held++;
+      if (lexp_tvalid && lexp_tuser && lexp_tready) begin
+        $display("long tuser of frame %0d taken at cycle %0d, held %0d cycles", long_frame_index,
+                 cycle, long_held);
+        long_held = 0;
+      end
+      if (sexp_tvalid && sexp_tuser && !sexp_tready)
+        short_held++;
+      if (sexp_tvalid && sexp_tuser && sexp_tready) begin
+        $display("short tuser of frame %0d taken at cycle %0d, held %0d cycles", short_frame_index,
+                 cycle, short_held);
+        short_held = 0;
       end
     end
   end
@@ -1657,6 +1706,283 @@ module gila_hdr_tb;
     while (!(short_frame_index > f || (short_frame_index == f && short_rows_in_frame >= row)))
       @(negedge clk);
   endtask
+
+  // Long stream driver of the pairing runs
+  // A frame with a short lead starts that many cycles after its short frame was presented, and
+  // the tail of a frame can be held for the next short frame, so that the short start finds the
+  // long stream still dropping beats.
+  task automatic drive_long_pair(segment seg);
+    long_finished = 0;
+    foreach (seg.frames[f]) begin
+      frame_plan plan;
+      frame_plan next;
+      int row;
+      plan = seg.frames[f];
+      next = (f + 1 < seg.frames.size()) ? seg.frames[f + 1] : null;
+      long_frame_index = f;
+      long_next_is_first = 1;
+      long_rows_in_frame = 0;
+      long_beat_in_row = 0;
+      row = 0;
+      if (plan.short_lead < 0)
+        repeat (plan.blank_cycles)
+          @(negedge clk);
+      for (int k = 0; k < plan.long_beats.size(); k++) begin
+        beat_t beat;
+        bit accepted;
+        beat = plan.long_beats[k];
+
+        // Hold the tail until the next short frame is presented
+        if (next != null && k >= plan.long_beats.size() - plan.long_tail_hold)
+          while (next.short_present_cycle < 0)
+            @(negedge clk);
+
+        // Keep at most the lead ahead of the short stream
+        if (long_beat_in_row == 0)
+          while (!(short_finished || short_position >= plan.long_row_base + row - seg.long_lead ||
+                   short_wait_cycles > 64))
+            @(negedge clk);
+
+        // Send the error only once the short stream has issued the rows before it
+        if (k == plan.long_error_index && (seg.short_coupled || plan.processed)) begin
+          longint since;
+          long_waits_short = 1;
+          while (!(short_frame_index > f || short_finished ||
+                   (short_frame_index == f && short_rows_in_frame >= plan.hold_row)))
+            @(negedge clk);
+          long_waits_short = 0;
+          since = cycle;
+          while (cycle < since + 20)
+            @(negedge clk);
+        end
+
+        do begin
+          int generation;
+          if (k == 0)
+            while (!(gate_open(plan) &&
+                     (plan.short_lead < 0 || (plan.short_present_cycle >= 0 &&
+                                              cycle >= plan.short_present_cycle + plan.short_lead))))
+              @(negedge clk);
+          generation = (k == 0) ? reset_generation : -1;
+          present_long(beat, generation, accepted);
+          if (!accepted) begin
+            @(negedge clk);
+            lexp_tvalid = 0;
+          end
+        end while (!accepted);
+
+        if (k == 0) begin
+          plan.long_launched = 1;
+          plan.long_launch_cycle = cycle;
+          plan.long_launch_generation = reset_generation;
+          long_next_is_first = 0;
+        end
+        if (next != null && next.short_present_cycle >= 0)
+          next.long_beats_after_short++;
+        if (k == plan.long_error_index) begin
+          plan.long_error_done = 1;
+          plan.long_error_cycle = cycle;
+        end
+        if (beat.row_end) begin
+          row++;
+          long_rows_in_frame = row;
+          long_row_position = plan.long_row_base + row;
+          long_beat_position = 0;
+          long_beat_in_row = 0;
+        end else begin
+          long_beat_position++;
+          long_beat_in_row++;
+        end
+        @(negedge clk);
+        lexp_tvalid = 0;
+      end
+      plan.long_done = 1;
+    end
+    long_frame_index = seg.frames.size();
+    long_next_is_first = 1;
+    long_finished = 1;
+  endtask
+
+  // Short stream driver of the pairing runs
+  // A coupled short row follows the long row the stagger ahead of it, across frame ends too, so
+  // that frames shorter than the stagger keep it. The short stream goes on when the long one is
+  // held by the block or waits for it, because the block holds a second long frame start until
+  // the first is paired. With short_coupled clear the short stream runs as fast as sexp_tready
+  // allows, which at stagger 0 leaves the block to hold each beat until its long quad is written.
+  task automatic drive_short_pair(segment seg);
+    short_finished = 0;
+    foreach (seg.frames[f]) begin
+      frame_plan plan;
+      int row;
+      plan = seg.frames[f];
+      short_frame_index = f;
+      short_next_is_first = 1;
+      short_rows_in_frame = 0;
+      short_beat_in_row = 0;
+      row = 0;
+
+      // Hold back until the long stream has sent a given frame
+      if (plan.short_after_long >= 0)
+        while (!seg.frames[plan.short_after_long].long_done)
+          @(negedge clk);
+      repeat (plan.blank_cycles)
+        @(negedge clk);
+
+      for (int k = 0; k < plan.short_beats.size(); k++) begin
+        beat_t beat;
+        bit accepted;
+        int target;
+        beat = plan.short_beats[k];
+
+        // Hold the row that follows a long framing error until the error has passed
+        if (plan.long_error != ERR_NONE && short_beat_in_row == 0 && row == plan.hold_row)
+          while (!(plan.long_error_done && cycle >= plan.long_error_cycle + 20))
+            @(negedge clk);
+
+        // Stay the stagger behind the long stream
+        if (seg.short_coupled) begin
+          target = plan.long_row_base + row + seg.stagger;
+          while (!(long_finished || long_waits_short || long_held_run >= 2 ||
+                   long_row_position > target ||
+                   (long_row_position == target && long_beat_position > short_beat_in_row)))
+            @(negedge clk);
+        end
+
+        // Hold a beat until a given long frame has started
+        if (k == plan.short_hold_beat)
+          while (!seg.frames[plan.short_hold_long].long_launched)
+            @(negedge clk);
+
+        do begin
+          int generation;
+          if (k == 0) begin
+            while (!gate_open(plan))
+              @(negedge clk);
+            plan.short_present_cycle = cycle;
+          end
+          generation = (k == 0) ? reset_generation : -1;
+          present_short(beat, generation, accepted);
+          if (!accepted) begin
+            @(negedge clk);
+            sexp_tvalid = 0;
+          end
+        end while (!accepted);
+
+        if (k == plan.short_error_index)
+          plan.short_error_cycle = cycle;
+        if (k == 0) begin
+          short_next_is_first = 0;
+          plan.short_start_cycle = cycle;
+          if (plan.processed)
+            launch(plan, seg);
+        end
+        plan.short_beats_sent++;
+        plan.short_end_cycle = cycle;
+        if (beat.row_end) begin
+          row++;
+          short_rows_in_frame = row;
+          short_position = plan.long_row_base + row;
+          short_beat_in_row = 0;
+        end else begin
+          short_beat_in_row++;
+        end
+        @(negedge clk);
+        sexp_tvalid = 0;
+      end
+      plan.short_done = 1;
+      short_position = plan.long_row_base + plan.long_row_count;
+    end
+    short_frame_index = seg.frames.size();
+    short_next_is_first = 1;
+    short_finished = 1;
+  endtask
+
+  // One parameter set for a whole segment, committed again after each core reset
+  task automatic run_params_once(segment seg);
+    forever begin
+      int generation;
+      bit launched;
+      commit_until_done(seg.frames[0].params);
+      generation = reset_generation;
+      if (!rst_n)
+        continue;
+      foreach (seg.frames[f])
+        if (!seg.frames[f].long_launched) begin
+          seg.frames[f].ready_generation = generation;
+          seg.frames[f].ready = 1;
+        end
+      do begin
+        @(negedge clk);
+        launched = 1;
+        foreach (seg.frames[f])
+          launched &= seg.frames[f].long_launched;
+      end while (!launched && reset_generation == generation);
+      if (launched)
+        break;
+    end
+  endtask
+
+  // Run a pairing segment and wait for its output
+  task automatic run_pair_segment(segment seg);
+    longint since;
+    finalize(seg);
+    current_segment = seg;
+    stall_per_mille = seg.stall_per_mille;
+    if (seg.short_coupled)
+      $display("segment %s: %0d frames of %0dx%0d, stagger %0d", seg.name, seg.frames.size(),
+               seg.frames[0].width, seg.frames[0].height, seg.stagger);
+    else
+      $display("segment %s: %0d frames of %0dx%0d, stagger %0d, short stream as fast as sexp_tready allows",
+               seg.name, seg.frames.size(), seg.frames[0].width, seg.frames[0].height, seg.stagger);
+    $display("segment %s: frames %s planned to come out merged", seg.name, merged_list(seg));
+    short_position = 0;
+    long_row_position = 0;
+    long_beat_position = 0;
+    long_finished = 0;
+    short_finished = 0;
+    fork
+      drive_long_pair(seg);
+      drive_short_pair(seg);
+      run_params_once(seg);
+    join
+    since = cycle;
+    while (expected.size() != 0 || current_frame != null) begin
+      @(negedge clk);
+      if (cycle > since + 20000)
+        fail($sformatf("segment %s: frame %0d incomplete 20000 cycles after the input ended",
+                       seg.name, (current_frame != null) ? current_frame.index : expected[0].index));
+    end
+    repeat (40)
+      @(negedge clk);
+    if (current_frame != null || expected.size() != 0)
+      fail($sformatf("segment %s: output not drained", seg.name));
+    stall_per_mille = 0;
+    $display("segment %s done at cycle %0d", seg.name, cycle);
+  endtask
+
+  // Frames of one size under the first frame's parameter set
+  function automatic void add_frames(segment seg, int count, int width, int height);
+    for (int f = 0; f < count; f++) begin
+      frame_plan plan;
+      plan = new_frame(width, height);
+      if (seg.frames.size() > 0) begin
+        plan.commit = 0;
+        plan.params = seg.frames[0].params;
+        random_scene(plan);
+      end
+      seg.frames.push_back(plan);
+    end
+  endfunction
+
+  // Frames planned to come out, as a list for the log
+  function automatic string merged_list(segment seg);
+    string list;
+    list = "";
+    foreach (seg.frames[f])
+      if (seg.frames[f].processed)
+        list = {list, (list == "") ? "" : " ", $sformatf("%0d", f)};
+    return list;
+  endfunction
 
   //--------------------------------------------------------------------------------------------
   // Runs
@@ -3213,6 +3539,392 @@ module gila_hdr_tb;
   endtask
 
   //--------------------------------------------------------------------------------------------
+  // Pairing runs
+
+  // Segment at stagger 0 whose short frame starts lead the long ones by a number of cycles
+  function automatic segment lead_segment(string name, int count, int width, int height, int lead);
+    segment seg;
+    seg = new_segment(name, 0, 0, 0);
+    seg.short_coupled = 0;
+    add_frames(seg, count, width, height);
+    foreach (seg.frames[f])
+      seg.frames[f].short_lead = lead;
+    return seg;
+  endfunction
+
+  // Show how a long frame start followed its short frame start
+  function automatic void report_lead(segment seg, int f);
+    frame_plan plan;
+    plan = seg.frames[f];
+    $display("%s frame %0d: short start presented at cycle %0d, long start taken at %0d (%0d later), %0d long beats taken between",
+             seg.name, f, plan.short_present_cycle, plan.long_launch_cycle,
+             plan.long_launch_cycle - plan.short_present_cycle, plan.long_beats_after_short);
+  endfunction
+
+  // Short frame lost by a missing tuser at stagger 0
+  task automatic test_pair_short_missing();
+    segment seg;
+    write_ok(REG_STATUS, 32'h0000_000F);
+    pair_watch = 1;
+    seg = lead_segment("short_missing", 7, 32, 3, 2);
+    seg.frames[2].short_error = ERR_MISSING_USER;
+    $display("short_missing: short frame 2 without sexp_tuser, so long frame 2 must be dropped with it");
+    run_pair_segment(seg);
+    foreach (seg.frames[f])
+      report_lead(seg, f);
+
+    // Check that nothing is left waiting
+    if (!sexp_tready || !lexp_tready)
+      fail("short_missing: sexp_tready or lexp_tready low after the last frame");
+    check_status(STATUS_SHORT_ERROR | STATUS_LONG_DROPPED, STATUS_LONG_ERROR | STATUS_SHORT_DROPPED,
+                 "short_missing");
+  endtask
+
+  // Early long tlast at stagger 0, next short start while the long stream drops the rest
+  task automatic test_pair_long_dropping();
+    write_ok(REG_STATUS, 32'h0000_000F);
+    pair_watch = 1;
+    for (int lead = 1; lead <= 6; lead++) begin
+      segment seg;
+      string name;
+      name = $sformatf("long_dropping_lead%0d", lead);
+      seg = lead_segment(name, 5, 32, 3, lead);
+      foreach (seg.frames[f])
+        seg.frames[f].short_lead = 1 + (lead + 2 * f) % 6;
+      seg.frames[1].long_error = ERR_EARLY_LAST;
+      seg.frames[1].long_error_row = 1;
+      seg.frames[1].long_error_beat = 5;
+      seg.frames[1].long_tail_hold = lead - 1;
+      seg.frames[2].short_lead = lead;
+      $display("%s: lexp_tlast on beat 5 of row 1 in long frame 1, short frame 2 presented %0d cycles before long frame 2",
+               name, lead);
+      run_pair_segment(seg);
+      foreach (seg.frames[f])
+        report_lead(seg, f);
+      check_status(STATUS_LONG_ERROR, STATUS_SHORT_ERROR, name);
+    end
+  endtask
+
+  // Core reset at stagger 0 with the short start ahead, then at staggers of 1 to 21 rows
+  task automatic test_pair_reset_stagger0();
+    int staggers[4] = '{1, 6, 11, 21};
+    write_ok(REG_STATUS, 32'h0000_000F);
+    pair_watch = 1;
+
+    // Reset inside frame 1 of both streams at stagger 0
+    for (int t = 0; t < 3; t++) begin
+      segment seg;
+      string name;
+      int width;
+      int height;
+      int lead;
+      width = 8 * event_random.range(15, 40);
+      height = event_random.range(6, 12);
+      lead = event_random.range(1, 7);
+      name = $sformatf("reset_stagger0_%0d", t);
+      seg = lead_segment(name, 4, width, height, lead);
+      seg.frames[1].long_tail_hold = lead - 1;
+      $display("%s: rst_n inside frame 1 of both streams, then short frame 2 presented %0d cycles before long frame 2",
+               name, lead);
+      fork
+        run_pair_segment(seg);
+        begin
+          while (!(long_frame_index == 1 && short_frame_index == 1 && !short_next_is_first &&
+                   short_rows_in_frame >= 1 && short_rows_in_frame <= height - 3 &&
+                   long_beat_in_row >= 1 && long_beat_in_row < width / 2 - 4 &&
+                   short_beat_in_row >= 1 && short_beat_in_row < width / 2 - 4))
+            @(negedge clk);
+          $display("%s: reset with the long stream in row %0d and the short stream in row %0d of frame 1",
+                   name, long_rows_in_frame, short_rows_in_frame);
+          core_reset(rst_min_ns, 0, 0.0);
+        end
+      join
+      report_lead(seg, 2);
+      check_status(4'b0000, 4'b1111, name);
+    end
+
+    // Reset with the long stream already in frame 2 and the short stream in frame 1
+    foreach (staggers[s]) begin
+      segment seg;
+      string name;
+      int width;
+      int height;
+      width = (staggers[s] < 12) ? 8 * event_random.range(15, 40) : 120;
+      height = (staggers[s] < 12) ? 12 : staggers[s] + 3;
+      name = $sformatf("reset_stagger%0d", staggers[s]);
+      seg = new_segment(name, staggers[s], 0, 0);
+      add_frames(seg, 4, width, height);
+      $display("%s: rst_n with the long stream in frame 2 and the short stream in frame 1, so short frame 2 must be discarded",
+               name);
+      fork
+        run_pair_segment(seg);
+        begin
+          while (!(long_frame_index == 2 && !long_next_is_first && long_beat_in_row >= 1 &&
+                   short_frame_index == 1 && !short_next_is_first && short_beat_in_row >= 1))
+            @(negedge clk);
+          $display("%s: reset with the long stream in row %0d of frame 2 and the short stream in row %0d of frame 1",
+                   name, long_rows_in_frame, short_rows_in_frame);
+          core_reset(rst_min_ns, 0, 0.0);
+        end
+      join
+      if (seg.frames[2].processed || !seg.frames[3].processed)
+        fail($sformatf("bench: %s reset did not fall between the long and short starts of frame 2",
+                       name));
+      check_status(STATUS_SHORT_DROPPED, STATUS_LONG_ERROR | STATUS_SHORT_ERROR, name);
+    end
+  endtask
+
+  // Long frame lost by a missing tuser at stagger 3
+  task automatic test_pair_long_missing();
+    segment seg;
+    write_ok(REG_STATUS, 32'h0000_000F);
+    pair_watch = 1;
+    seg = new_segment("long_missing", 3, 0, 0);
+    add_frames(seg, 6, 16, 2);
+    seg.frames[2].long_error = ERR_MISSING_USER;
+    seg.frames[2].short_hold_beat = 0;
+    seg.frames[2].short_hold_long = 3;
+    $display("long_missing: long frame 2 without lexp_tuser, short frame 2 sent while long frame 3 waits");
+    run_pair_segment(seg);
+    $display("long_missing: long frame 3 taken at cycle %0d, short frame 2 at %0d",
+             seg.frames[3].long_launch_cycle, seg.frames[2].short_start_cycle);
+    check_status(STATUS_LONG_ERROR | STATUS_SHORT_DROPPED, STATUS_SHORT_ERROR, "long_missing");
+  endtask
+
+  // Stray short tuser in mid-frame while long frame 3 waits
+  task automatic test_pair_mid_tuser_stray();
+    segment seg;
+    write_ok(REG_STATUS, 32'h0000_000F);
+    pair_watch = 1;
+    seg = new_segment("mid_tuser_stray", 3, 0, 0);
+    add_frames(seg, 7, 16, 2);
+    seg.frames[2].short_error = ERR_MID_USER;
+    seg.frames[2].short_error_row = 0;
+    seg.frames[2].short_error_beat = 3;
+    seg.frames[2].short_hold_beat = 3;
+    seg.frames[2].short_hold_long = 3;
+    seg.frames[3].processed = 0;
+    $display("mid_tuser_stray: sexp_tuser on beat 3 of row 0 of short frame 2 while long frame 3 waits");
+    run_pair_segment(seg);
+    $display("mid_tuser_stray: long frame 3 taken at cycle %0d, stray tuser at %0d",
+             seg.frames[3].long_launch_cycle, seg.frames[2].short_error_cycle);
+    check_status(STATUS_SHORT_ERROR | STATUS_SHORT_DROPPED, STATUS_LONG_ERROR, "mid_tuser_stray");
+  endtask
+
+  // Short frame cut by the next frame's tuser while long frame 3 waits
+  task automatic test_pair_mid_tuser_start();
+    segment seg;
+    bit done;
+    longint low_start[$];
+    longint low_end[$];
+    longint longest;
+    write_ok(REG_STATUS, 32'h0000_000F);
+    pair_watch = 1;
+    seg = new_segment("mid_tuser_start", 3, 0, 0);
+    add_frames(seg, 6, 16, 2);
+    seg.frames[2].short_error = ERR_TRUNCATE;
+    seg.frames[2].short_error_row = 0;
+    seg.frames[2].short_error_beat = 3;
+    seg.frames[3].short_hold_beat = 0;
+    seg.frames[3].short_hold_long = 3;
+    seg.frames[3].processed = 0;
+    $display("mid_tuser_start: short frame 2 cut after beat 2 of row 0 by short frame 3 while long frame 3 waits");
+    done = 0;
+    fork
+      begin
+        run_pair_segment(seg);
+        done = 1;
+      end
+
+      // Record every run of lexp_tready low under a waiting beat
+      begin
+        longint since;
+        since = -1;
+        while (!done) begin
+          @(clk_strobe);
+          if (lexp_tvalid && !lexp_tready && rst_n) begin
+            if (since < 0)
+              since = cycle;
+          end else if (since >= 0) begin
+            low_start.push_back(since);
+            low_end.push_back(cycle - 1);
+            since = -1;
+          end
+        end
+      end
+    join
+
+    // Fail on a long stream held through a whole short frame
+    longest = 0;
+    foreach (low_start[r]) begin
+      if (low_end[r] - low_start[r] + 1 > longest)
+        longest = low_end[r] - low_start[r] + 1;
+      foreach (seg.frames[f])
+        if (seg.frames[f].short_start_cycle >= 0 && low_start[r] <= seg.frames[f].short_start_cycle &&
+            low_end[r] >= seg.frames[f].short_end_cycle)
+          fail($sformatf("mid_tuser_start: lexp_tready low from cycle %0d to %0d, through short frame %0d",
+                         low_start[r], low_end[r], f));
+    end
+    $display("mid_tuser_start: longest lexp_tready low run %0d cycles, short frame 3 took cycles %0d to %0d",
+             longest, seg.frames[3].short_start_cycle, seg.frames[3].short_end_cycle);
+    check_status(STATUS_SHORT_ERROR, STATUS_LONG_ERROR, "mid_tuser_start");
+  endtask
+
+  // Long frames cut in row 1 while the short stream holds back, each one an orphan
+  task automatic test_pair_orphans();
+    int counts[7] = '{1, 2, 3, 4, 6, 21, 31};
+    write_ok(REG_STATUS, 32'h0000_000F);
+    pair_watch = 1;
+    foreach (counts[c]) begin
+      segment seg;
+      string name;
+      int n;
+      n = counts[c];
+      name = $sformatf("orphans%0d", n);
+      seg = new_segment(name, 0, 0, 0);
+      seg.short_coupled = 0;
+      seg.long_lead = 1 << 20;
+      add_frames(seg, n + 2, 16, 3);
+      for (int f = 0; f < n; f++) begin
+        seg.frames[f].long_error = ERR_EARLY_LAST;
+        seg.frames[f].long_error_row = 1;
+        seg.frames[f].long_error_beat = f % 7;
+        seg.frames[f].processed = 0;
+      end
+      seg.frames[0].short_after_long = n;
+      $display("%s: %0d long frames with lexp_tlast early in row 1, one clean frame, then %0d short frames",
+               name, n, n + 2);
+      run_pair_segment(seg);
+      check_status(STATUS_LONG_ERROR | STATUS_SHORT_DROPPED, STATUS_SHORT_ERROR, name);
+    end
+  endtask
+
+  // Long beats with tuser on consecutive cycles, each taken at once
+  task automatic long_burst(int count, bit with_last);
+    for (int i = 0; i < count; i++) begin
+      lexp_tdata = 24'(data_random.next());
+      lexp_tuser = 1;
+      lexp_tlast = with_last;
+      lexp_tvalid = 1;
+      @(clk_strobe);
+      if (!lexp_tready)
+        fail($sformatf("status_burst: long beat %0d of the burst not taken at once", i));
+      @(negedge clk);
+    end
+    lexp_tvalid = 0;
+    lexp_tuser = 0;
+    lexp_tlast = 0;
+  endtask
+
+  task automatic short_burst(int count);
+    for (int i = 0; i < count; i++) begin
+      sexp_tdata = 24'(data_random.next());
+      sexp_tuser = 1;
+      sexp_tlast = 0;
+      sexp_tvalid = 1;
+      @(clk_strobe);
+      if (!sexp_tready)
+        fail($sformatf("status_burst: short frame start %0d of the burst not taken at once", i));
+      @(negedge clk);
+    end
+    sexp_tvalid = 0;
+    sexp_tuser = 0;
+  endtask
+
+  // Orphans for the short burst: each long start cut by lexp_tlast on its second beat
+  task automatic make_orphans(int count);
+    for (int i = 0; i < count; i++) begin
+      beat_t beat;
+      bit accepted;
+      beat.data = 24'(data_random.next());
+      beat.user = 1;
+      beat.last = 0;
+      beat.row_end = 0;
+      @(negedge clk);
+      present_long(beat, -1, accepted);
+      beat.user = 0;
+      beat.last = 1;
+      @(negedge clk);
+      present_long(beat, -1, accepted);
+      @(negedge clk);
+      lexp_tvalid = 0;
+      lexp_tlast = 0;
+    end
+  endtask
+
+  // Clear STATUS and see it clear
+  // Wait first for the flags of the events before it, which take up to 5 pclk cycles.
+  task automatic clear_status(string where);
+    logic [31:0] data;
+    bit error;
+    int waits;
+    repeat (10)
+      @(posedge pclk);
+    write_ok(REG_STATUS, STATUS_CORE_RESET_SEEN | 32'h0000_000F);
+    reset_seen = 0;
+    reg_read(REG_STATUS, data, error, waits);
+    if (error || data[3:0] != 4'b0000)
+      fail($sformatf("%s: STATUS %h after clearing", where, data));
+  endtask
+
+  // Read STATUS 10 pclk cycles after a burst
+  task automatic burst_status(logic [3:0] must_set, logic [3:0] must_clear, string where);
+    logic [31:0] data;
+    bit error;
+    int waits;
+    repeat (10)
+      @(posedge pclk);
+    reg_read(REG_STATUS, data, error, waits);
+    $display("%s: STATUS %h", where, data);
+    if (error || (data[3:0] & must_set) != must_set || (data[3:0] & must_clear) != 0)
+      fail($sformatf("%s: STATUS %h, expected set %b and clear %b", where, data, must_set,
+                     must_clear));
+  endtask
+
+  // Start a burst at a set clk edge after a pclk edge
+  task automatic align_burst(int shift, int place);
+    @(posedge pclk);
+    repeat (place)
+      @(posedge pclk);
+    @(negedge clk);
+    repeat (shift)
+      @(negedge clk);
+  endtask
+
+  // STATUS events on consecutive clk cycles at both clk edges of a pclk period
+  task automatic test_status_burst();
+    int counts[2] = '{2, 4};
+    current_segment = new_segment("status_burst", 0, 0, 0);
+    foreach (counts[c])
+      for (int shift = 0; shift < 2; shift++)
+        for (int place = 0; place < 3; place++) begin
+          string where;
+          where = $sformatf("%0d events, shift %0d, place %0d", counts[c], shift, place);
+
+          // Start from a clean pairing state
+          core_reset(rst_min_ns, 0, 0.0);
+
+          // Long frame starts with lexp_tlast, one LONG_ERROR each
+          clear_status(where);
+          align_burst(shift, 2 * place);
+          $display("%s: %0d long beats with lexp_tuser and lexp_tlast from cycle %0d", where,
+                   counts[c], cycle);
+          long_burst(counts[c], 1);
+          burst_status(STATUS_LONG_ERROR, STATUS_SHORT_ERROR | STATUS_SHORT_DROPPED,
+                       {where, ", long burst"});
+
+          // Short frame starts against orphans, one SHORT_DROPPED each
+          make_orphans(counts[c]);
+          clear_status(where);
+          align_burst(shift, 2 * place + 1);
+          $display("%s: %0d short beats with sexp_tuser from cycle %0d", where, counts[c], cycle);
+          short_burst(counts[c]);
+          burst_status(STATUS_SHORT_DROPPED, STATUS_LONG_ERROR | STATUS_SHORT_ERROR,
+                       {where, ", short burst"});
+        end
+  endtask
+
+  //--------------------------------------------------------------------------------------------
   // Main
 
   initial begin
@@ -3276,6 +3988,14 @@ module gila_hdr_tb;
       "drain": test_drain();
       "reset_edges": test_reset_edges();
       "reset_seen": test_reset_seen();
+      "pair_short_missing": test_pair_short_missing();
+      "pair_long_dropping": test_pair_long_dropping();
+      "pair_reset_stagger0": test_pair_reset_stagger0();
+      "pair_long_missing": test_pair_long_missing();
+      "pair_mid_tuser_stray": test_pair_mid_tuser_stray();
+      "pair_mid_tuser_start": test_pair_mid_tuser_start();
+      "pair_orphans": test_pair_orphans();
+      "status_burst": test_status_burst();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     pass();

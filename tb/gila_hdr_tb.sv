@@ -3611,7 +3611,8 @@ module gila_hdr_tb;
     write_ok(REG_STATUS, 32'h0000_000F);
     pair_watch = 1;
 
-    // Reset inside frame 1 of both streams at stagger 0
+    // Reset inside frame 1 of both streams at stagger 0, with 0, 3 and 6 long beats dropped
+    // between the next short and long starts
     for (int t = 0; t < 3; t++) begin
       segment seg;
       string name;
@@ -3620,7 +3621,7 @@ module gila_hdr_tb;
       int lead;
       width = 8 * event_random.range(15, 40);
       height = event_random.range(6, 12);
-      lead = event_random.range(1, 7);
+      lead = 1 + 3 * t;
       name = $sformatf("reset_stagger0_%0d", t);
       seg = lead_segment(name, 4, width, height, lead);
       seg.frames[1].long_tail_hold = lead - 1;

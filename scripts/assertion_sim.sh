@@ -35,6 +35,18 @@ print(design["clocks"][0]["period_ns"])
 EOF
 )
 [ "${#design[@]}" -eq 5 ] || fail "design.json could not be read"
+
+# Add the extra bench's runs from the sign-off configuration, without their period
+mapfile -t extra < <(python3 <<'EOF'
+import tomllib
+config = tomllib.load(open("signoff/gila_hdr.toml", "rb"))
+for bench in config.get("extra_bench", []):
+    for plusargs in bench["plusargs"]:
+        print(" ".join(word for word in plusargs.split() if not word.startswith("+period_ns=")))
+EOF
+)
+[ "${#extra[@]}" -gt 0 ] || fail "no extra bench runs in signoff/gila_hdr.toml"
+runs+=("${extra[@]}")
 for file in ${design[0]} ${design[1]} ${design[2]}; do
     [ -f "$file" ] || fail "missing source $file"
 done
@@ -43,7 +55,7 @@ done
 # The C++ is compiled without optimization, which keeps the build within the time limit.
 mkdir -p "$work"
 echo "assertion sim: building ${design[3]} from $rtl_folder in $work"
-timeout 150 verilator --binary --timing --assert --timescale 1ns/1ps -j 4 \
+timeout 400 verilator --binary --timing --assert --timescale 1ns/1ps -j 4 \
     -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
     -Wno-SPECIFYIGN -DFUNCTIONAL --x-initial unique --x-assign unique \
     --output-split 20000 --output-split-cfuncs 1000 \

@@ -21,11 +21,11 @@ RTL := $(if $(VERILOG_FILES),$(VERILOG_FILES),$(sort $(wildcard rtl/*.sv)))
 SYNTH_INPUTS := $(RTL) constraints/flow.sdc constraints/func.sdc $(SRAM_LIBS)
 FLOORPLAN_INPUTS := flow/tracks.tcl flow/fastroute.tcl flow/floorplan.tcl flow/tie_fanout.tcl \
 	flow/tapcell.tcl flow/scan_swap.tcl flow/pdn.tcl
-PLACE_INPUTS := flow/scan_stitch.tcl flow/placement_structure.tcl flow/clock_groups.tcl flow/place_repair.tcl \
+PLACE_INPUTS := flow/scan_stitch.tcl flow/placement_structure.tcl flow/clock_groups.tcl flow/place_repair.tcl flow/bank_clear.tcl \
 	flow/place_finish.tcl flow/remove_buffer_chains.tcl flow/connect_supplies.tcl
 CTS_INPUTS := flow/clock_tree.tcl flow/clock_groups.tcl flow/cts_repair.tcl flow/remove_buffer_chains.tcl \
 	flow/fastroute.tcl constraints/flow.sdc constraints/func.sdc
-GRT_INPUTS := flow/fastroute.tcl flow/grt_finish.tcl flow/power_recovery.tcl flow/remove_buffer_chains.tcl
+GRT_INPUTS := flow/fastroute.tcl flow/grt_start.tcl flow/bank_clear.tcl flow/grt_finish.tcl flow/power_recovery.tcl flow/remove_buffer_chains.tcl
 ROUTE_INPUTS :=
 ECO_INPUTS := flow/eco.tcl flow/eco_plan.tcl flow/eco_repair.tcl flow/eco_common.tcl constraints/flow.sdc constraints/func.sdc
 HOLD_INPUTS := flow/hold_plan.tcl flow/hold_repair.tcl flow/route_mend.tcl flow/eco_common.tcl constraints/flow.sdc constraints/func.sdc

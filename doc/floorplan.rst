@@ -89,11 +89,13 @@ for cells so that the APB and test wires can pass north.
 
 Before legalization, every cell that global placement or fanout repair
 left in the strip is lifted above the south history bank, and every cell
-over a bank is moved to the bank's side facing the channel. Fanout repair
-places its buffers on the straight line between driver and loads, and one
-deep inside a bank lies beyond the legalizer's search window of 100 rows
-(DPL-0036 on a ``scan_in`` buffer inside delay-line bank 5 in route-17's
-first build).
+over a bank is moved to the bank's side facing the channel. The banks are
+cleared the same way before each legalization after global routing.
+Repair places its buffers on the straight line between driver and loads,
+and one deep inside a bank lies beyond the legalizer's search window of
+100 rows (DPL-0036 in route-17's first two builds, on a ``scan_in``
+buffer inside delay-line bank 5 at placement and on four wire buffers at
+global routing).
 
 The slot beside the north history bank, between column 3's north bank
 and the history bank, is blocked for cells as well, from 20 um below the

@@ -99,6 +99,7 @@ export PROJECT_SDC = $(PROJECT_DIR)/constraints/flow.sdc
 
 # Global routing
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_start.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_finish.tcl
 # Power recovery downsizes a cell only while every path through it keeps
 # this setup slack (ns) on the placement estimate at the slow corner, and

@@ -35,38 +35,8 @@ foreach inst [$block getInsts] {
 }
 puts "Strip: $lifted cells lifted above the south history bank"
 
-# Move every cell that fanout repair left over a bank to the bank's channel side.
-# Repair places its buffers along the straight line between driver and loads,
-# and a buffer deep inside a bank lies beyond the legalizer's search window.
-set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
-set core [$block getCoreArea]
-set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
-set moved 0
-foreach bank [$block getInsts] {
-  if {![[$bank getMaster] isBlock]} {
-    continue
-  }
-  set bank_box [$bank getBBox]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || ![$inst isPlaced] || [$inst isFixed]} {
-      continue
-    }
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {$x <= [$bank_box xMin] || $x >= [$bank_box xMax] || $y <= [$bank_box yMin] || $y >= [$bank_box yMax]} {
-      continue
-    }
-    if {([$bank_box yMin] + [$bank_box yMax]) / 2 < $core_middle} {
-      set new_y [expr {[$bank_box yMax] + $halo}]
-    } else {
-      set new_y [expr {[$bank_box yMin] - $halo - [$box getDY]}]
-    }
-    $inst setLocation [$box xMin] $new_y
-    incr moved
-  }
-}
-puts "Banks: $moved cells moved to the channel side of their bank"
+# Move the cells that fanout repair left over a bank
+source [file join [file dirname [file normalize [info script]]] bank_clear.tcl]
 
 # Join the buffers that fanout repair added to the supply nets
 global_connect

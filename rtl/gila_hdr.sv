@@ -117,7 +117,6 @@ module gila_hdr #(
     logic        long_unused_full_row;
     logic        long_unused_frame_end;
     logic        short_unused_row_first;
-    logic        short_unused_complete;
     logic        short_unused_ghost;
     logic [10:0] short_unused_width;
     logic [10:0] short_unused_height;
@@ -136,6 +135,7 @@ module gila_hdr #(
     logic        short_beat_frame_end;
     logic        short_frame_open;
     logic        short_beat_ghost_end;
+    logic        short_frame_complete;
     logic        short_take;
     logic        short_enter;
     logic        short_abort;
@@ -376,7 +376,7 @@ module gila_hdr #(
         .beat_full_row    (short_beat_full_row),
         .beat_frame_end   (short_beat_frame_end),
         .frame_open       (short_frame_open),
-        .frame_complete   (short_unused_complete),
+        .frame_complete   (short_frame_complete),
         .beat_ghost_end   (short_beat_ghost_end),
         .ghost_active     (short_unused_ghost),
         .frame_width      (short_unused_width),
@@ -402,6 +402,7 @@ module gila_hdr #(
         .short_beat_frame_end  (short_beat_frame_end),
         .short_frame_open      (short_frame_open),
         .short_beat_ghost_end  (short_beat_ghost_end),
+        .short_frame_complete  (short_frame_complete),
         .short_take            (short_take),
         .short_enter           (short_enter),
         .short_abort           (short_abort),

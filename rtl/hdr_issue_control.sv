@@ -19,6 +19,7 @@ module hdr_issue_control (
     input  logic        short_beat_full_row,
     input  logic        short_beat_frame_end,
     input  logic        short_frame_open,
+    input  logic        short_frame_complete,
     input  logic        short_beat_ghost_end,
     output logic        short_take,
     output logic        short_enter,
@@ -299,14 +300,12 @@ module hdr_issue_control (
     assign beat_ready = query_ready & ~token_query_q;
 
     // Lost frames: a missing tuser, or a tuser in mid-frame followed by a whole dropped frame
-    assign short_lost_held = short_beat_valid & short_beat_drop
-                           & ((short_beat_error & ~short_frame_open) | short_beat_ghost_end);
+    assign short_lost_held = short_beat_valid & short_beat_drop & (short_frame_complete | short_beat_ghost_end);
     assign short_lost = short_lost_held & ~pad_go;
     assign short_lost_partner = short_lost & ~orphan_pos & waiting_q;
     assign ghost_partner_now = start_discard & ~orphan_pos & long_ghost_active;
     assign long_lost = long_beat_valid & long_beat_drop
-                     & ((long_beat_error & ~long_frame_open)
-                        | (long_beat_ghost_end & ~ghost_partner_q & ~ghost_partner_now));
+                     & (long_frame_complete | (long_beat_ghost_end & ~ghost_partner_q & ~ghost_partner_now));
 
     // An error orphans the waiting start's short frame, unless that short frame is the one lost
     assign waiting_cleared = error_clear & ~token_go & (waiting_q | (long_start_taken & ~orphan_neg))

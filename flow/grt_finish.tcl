@@ -1,8 +1,13 @@
 # Repair after global routing
 
 # Take out the buffer chains that setup repair strung
+# The joined nets are routed again, because the design repair below builds
+# its parasitics from the global routes and stops on a net without one
+# (RSZ-0074).
 source $::env(HOOK_DIR)/remove_buffer_chains.tcl
+global_route -start_incremental
 remove_buffer_chains
+global_route -end_incremental
 
 # Recover power on paths with slack to spare
 # The floor and its derivation are in the specification (Power).

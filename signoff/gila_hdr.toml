@@ -37,6 +37,7 @@ plusargs = [
   "+test=pair_mid_tuser_start +seed=1 +period_ns=10.0",
   "+test=pair_orphans +seed=1 +period_ns=10.0",
   "+test=status_burst +seed=1 +period_ns=10.0",
+  "+test=pair_long_tuser_start +seed=1 +period_ns=10.0",
 ]
 
 # scan is stitched by the flow after placement

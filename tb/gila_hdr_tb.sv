@@ -126,6 +126,8 @@ module gila_hdr_tb;
     longint short_end_cycle = -1;
     int long_beats_after_short = 0;
     bit long_done = 0;
+    bit hold_at_error = 1;
+    bit output_cut = 0;
   endclass
 
   class segment;
@@ -150,6 +152,14 @@ module gila_hdr_tb;
     hdr_frame_t pixels;
     bit switch_check;
     logic [19:0] previous_first;
+
+    // Output that a long framing error may end after min_rows rows
+    bit cut = 0;
+    int min_rows;
+    hdr_params_t params;
+    raw_frame_t long_raw;
+    raw_frame_t short_raw;
+    logic [40:0] cut_beats[$];
   endclass
 
   // Ports
@@ -458,6 +468,35 @@ module gila_hdr_tb;
              first_pixel_cycles.size(), first, params);
   endfunction
 
+  // Check a cut frame against the model cut where its output ended
+  task automatic close_cut_frame();
+    frame_expect frame;
+    int per_row;
+    int count;
+    frame = current_frame;
+    per_row = frame.width / 2;
+    count = frame.cut_beats.size();
+    if (count / per_row < frame.min_rows)
+      fail($sformatf("frame %s:%0d came out with %0d beats, fewer than its first %0d rows",
+                     frame.name, frame.index, count, frame.min_rows));
+    frame.rows = (count + per_row - 1) / per_row;
+    frame.last_width = 2 * (count - (frame.rows - 1) * per_row);
+    frame.pixels = merge_frame(frame.params, segments, frame.width, frame.rows, frame.last_width,
+                               frame.long_raw, frame.short_raw);
+    foreach (frame.cut_beats[b]) begin
+      logic [40:0] wanted;
+      wanted = expected_beat(frame, 2 * b, b / per_row, 2 * (b % per_row));
+      if (frame.cut_beats[b] != wanted)
+        fail($sformatf("frame %s:%0d cut after %0d beats: row %0d column %0d expected %h got %h",
+                       frame.name, frame.index, count, b / per_row, 2 * (b % per_row), wanted,
+                       frame.cut_beats[b]));
+    end
+    frames_checked++;
+    $display("frame %s:%0d out cut to %0d rows, the last one %0d pixels wide, cycle %0d",
+             frame.name, frame.index, frame.rows, frame.last_width, cycle);
+    current_frame = null;
+  endtask
+
   // Compare one output beat with the model
   // In the sustained run a repeated beat or a gap in a frame is counted and the check goes on.
   task automatic check_beat();
@@ -471,6 +510,10 @@ module gila_hdr_tb;
       pixels_repeated += 2;
       return;
     end
+
+    if (current_frame != null)
+      if (current_frame.cut && hdr_tuser)
+        close_cut_frame();
 
     if (current_frame != null && hdr_tuser) begin
       if (!record_enabled)
@@ -498,6 +541,16 @@ module gila_hdr_tb;
         else
           frame_params.push_back("neither");
       end
+    end
+
+    // Keep a cut frame's beats until the next frame shows where it ended
+    if (current_frame.cut) begin
+      current_frame.cut_beats.push_back(beat);
+      beats_checked++;
+      if (current_frame.cut_beats.size() == current_frame.width * current_frame.rows / 2)
+        fail($sformatf("frame %s:%0d came out whole, expected it cut", current_frame.name,
+                       current_frame.index));
+      return;
     end
 
     wanted = expected_beat(current_frame, out_index, out_row, out_column);
@@ -1420,6 +1473,14 @@ module gila_hdr_tb;
     item.switch_check = plan.switch_check;
     if (plan.switch_check)
       item.previous_first = first_pixel(plan.previous_params, plan);
+    if (plan.output_cut) begin
+      item.cut = 1;
+      item.min_rows = plan.expect_rows;
+      item.params = committed_mirror;
+      item.long_raw = plan.long_raw;
+      item.short_raw = plan.short_raw;
+      item.rows = plan.height;
+    end
     if (record_enabled)
       pixels_launched += longint'(item.pixels.size());
     expected.push_back(item);
@@ -1710,15 +1771,22 @@ module gila_hdr_tb;
   // Long stream driver of the pairing runs
   // A frame with a short lead starts that many cycles after its short frame was presented, and
   // the tail of a frame can be held for the next short frame, so that the short start finds the
-  // long stream still dropping beats.
+  // long stream still dropping beats. A frame that follows a cut one is sent right after it with
+  // no lead, because its tuser is the error.
   task automatic drive_long_pair(segment seg);
     long_finished = 0;
     foreach (seg.frames[f]) begin
       frame_plan plan;
       frame_plan next;
+      frame_plan previous;
+      bit follows_cut;
       int row;
       plan = seg.frames[f];
       next = (f + 1 < seg.frames.size()) ? seg.frames[f + 1] : null;
+      previous = (f > 0) ? seg.frames[f - 1] : null;
+      follows_cut = 0;
+      if (previous != null)
+        follows_cut = previous.long_error == ERR_TRUNCATE;
       long_frame_index = f;
       long_next_is_first = 1;
       long_rows_in_frame = 0;
@@ -1738,10 +1806,24 @@ module gila_hdr_tb;
             @(negedge clk);
 
         // Keep at most the lead ahead of the short stream
-        if (long_beat_in_row == 0)
+        if (long_beat_in_row == 0 && !follows_cut)
           while (!(short_finished || short_position >= plan.long_row_base + row - seg.long_lead ||
                    short_wait_cycles > 64))
             @(negedge clk);
+
+        // Send the tuser that cuts the previous frame as its error
+        if (k == 0 && follows_cut)
+          if (seg.short_coupled || previous.processed) begin
+            longint since;
+            long_waits_short = 1;
+            while (!(short_frame_index > f - 1 || short_finished ||
+                     (short_frame_index == f - 1 && short_rows_in_frame >= previous.hold_row)))
+              @(negedge clk);
+            long_waits_short = 0;
+            since = cycle;
+            while (cycle < since + 20)
+              @(negedge clk);
+          end
 
         // Send the error only once the short stream has issued the rows before it
         if (k == plan.long_error_index && (seg.short_coupled || plan.processed)) begin
@@ -1760,7 +1842,7 @@ module gila_hdr_tb;
           int generation;
           if (k == 0)
             while (!(gate_open(plan) &&
-                     (plan.short_lead < 0 || (plan.short_present_cycle >= 0 &&
+                     (plan.short_lead < 0 || follows_cut || (plan.short_present_cycle >= 0 &&
                                               cycle >= plan.short_present_cycle + plan.short_lead))))
               @(negedge clk);
           generation = (k == 0) ? reset_generation : -1;
@@ -1777,8 +1859,18 @@ module gila_hdr_tb;
           plan.long_launch_generation = reset_generation;
           long_next_is_first = 0;
         end
-        if (next != null && next.short_present_cycle >= 0)
-          next.long_beats_after_short++;
+        if (k == 0 && follows_cut) begin
+          previous.long_error_done = 1;
+          previous.long_error_cycle = cycle;
+          $display("%s: long tuser of frame %0d taken at cycle %0d, %0d beats into long frame %0d",
+                   seg.name, f, cycle, previous.long_beats.size(), f - 1);
+        end
+
+        // Test the handle first on its own, because Verilator can turn this && into a bitwise
+        // AND that reads through a null next
+        if (next != null)
+          if (next.short_present_cycle >= 0)
+            next.long_beats_after_short++;
         if (k == plan.long_error_index) begin
           plan.long_error_done = 1;
           plan.long_error_cycle = cycle;
@@ -1835,7 +1927,8 @@ module gila_hdr_tb;
         beat = plan.short_beats[k];
 
         // Hold the row that follows a long framing error until the error has passed
-        if (plan.long_error != ERR_NONE && short_beat_in_row == 0 && row == plan.hold_row)
+        if (plan.long_error != ERR_NONE && plan.hold_at_error && short_beat_in_row == 0 &&
+            row == plan.hold_row)
           while (!(plan.long_error_done && cycle >= plan.long_error_cycle + 20))
             @(negedge clk);
 
@@ -3771,6 +3864,91 @@ module gila_hdr_tb;
     check_status(STATUS_SHORT_ERROR, STATUS_LONG_ERROR, "mid_tuser_start");
   endtask
 
+  // Long frame cut by the next frame's tuser, at stagger 3 with its start waiting and at
+  // stagger 0 with its short frame in progress
+  task automatic test_pair_long_tuser_start();
+    segment seg;
+    bit done;
+    longint long_taken[$];
+    int before_short;
+    int before_next;
+    write_ok(REG_STATUS, 32'h0000_000F);
+    pair_watch = 1;
+
+    // Fail a hang within about two seconds of simulation, not at the run's usual limit
+    watchdog_cycles = cycle + 20000;
+
+    // Run both tries from one loop, because Verilator builds a copy of the pairing tasks for
+    // every call
+    for (int t = 0; t < 2; t++) begin
+      if (t == 0) begin
+        seg = new_segment("long_tuser_start3", 3, 0, 0);
+        add_frames(seg, 7, 16, 2);
+        seg.frames[2].long_error = ERR_TRUNCATE;
+        seg.frames[2].long_error_row = 0;
+        seg.frames[2].long_error_beat = 3;
+        seg.frames[3].processed = 0;
+        $display("long_tuser_start3: long frame 2 cut after beat 2 of row 0 by long frame 3 while its start waits");
+      end else begin
+        seg = lead_segment("long_tuser_start0", 7, 32, 3, 2);
+        seg.frames[1].long_error = ERR_TRUNCATE;
+        seg.frames[1].long_error_row = 1;
+        seg.frames[1].long_error_beat = 3;
+        seg.frames[1].hold_at_error = 0;
+        seg.frames[1].output_cut = 1;
+        seg.frames[2].processed = 0;
+        $display("long_tuser_start0: long frame 1 cut after beat 2 of row 1 by long frame 2, short frames at their usual times");
+      end
+
+      done = 0;
+      long_taken.delete();
+      fork
+        begin
+          run_pair_segment(seg);
+          done = 1;
+        end
+
+        // Record the cycle of every long beat taken
+        while (!done) begin
+          @(clk_strobe);
+          if (lexp_tvalid && lexp_tready && rst_n)
+            long_taken.push_back(cycle);
+        end
+      join
+
+      // Check that the error came while long frame 2 waited for short frame 2
+      if (t == 0) begin
+        if (seg.frames[2].long_launch_cycle >= seg.frames[3].long_launch_cycle ||
+            seg.frames[2].short_present_cycle <= seg.frames[3].long_launch_cycle)
+          fail("bench: long_tuser_start3: short frame 2 was presented before long frame 3's tuser");
+        $display("long_tuser_start3: long frame 2 taken at cycle %0d, long frame 3 at %0d, short frame 2 presented at %0d",
+                 seg.frames[2].long_launch_cycle, seg.frames[3].long_launch_cycle,
+                 seg.frames[2].short_present_cycle);
+      end
+
+      // Check that short frame 2 came while long frame 2 was dropped, after its 8th beat
+      if (t == 1) begin
+        before_short = 0;
+        before_next = 0;
+        foreach (long_taken[b]) begin
+          before_short += int'(long_taken[b] >= seg.frames[2].long_launch_cycle &&
+                               long_taken[b] < seg.frames[2].short_present_cycle);
+          before_next += int'(long_taken[b] >= seg.frames[2].short_present_cycle &&
+                              long_taken[b] < seg.frames[3].long_launch_cycle);
+        end
+        $display("long_tuser_start0: short frame 2 presented at cycle %0d after %0d beats of long frame 2, taken at %0d, %0d long beats before long frame 3",
+                 seg.frames[2].short_present_cycle, before_short, seg.frames[2].short_start_cycle,
+                 before_next);
+        if (before_short < 8 || before_next == 0)
+          fail("bench: long_tuser_start0: short frame 2 not presented after the 8th beat of long frame 2 and before its end");
+      end
+
+      if (!sexp_tready || !lexp_tready)
+        fail($sformatf("%s: sexp_tready or lexp_tready low after the last frame", seg.name));
+      check_status(STATUS_LONG_ERROR | STATUS_SHORT_DROPPED, STATUS_SHORT_ERROR, seg.name);
+    end
+  endtask
+
   // Long frames cut in row 1 while the short stream holds back, each one an orphan
   task automatic test_pair_orphans();
     int counts[7] = '{1, 2, 3, 4, 6, 21, 31};
@@ -3995,6 +4173,7 @@ module gila_hdr_tb;
       "pair_long_missing": test_pair_long_missing();
       "pair_mid_tuser_stray": test_pair_mid_tuser_stray();
       "pair_mid_tuser_start": test_pair_mid_tuser_start();
+      "pair_long_tuser_start": test_pair_long_tuser_start();
       "pair_orphans": test_pair_orphans();
       "status_burst": test_status_burst();
       default: fail($sformatf("unknown test %s", test_name));

@@ -28,7 +28,7 @@ CTS_INPUTS := flow/clock_tree.tcl flow/clock_groups.tcl flow/cts_repair.tcl flow
 GRT_INPUTS := flow/fastroute.tcl flow/grt_start.tcl flow/bank_clear.tcl flow/grt_finish.tcl flow/power_recovery.tcl flow/remove_buffer_chains.tcl
 ROUTE_INPUTS :=
 ECO_INPUTS := flow/eco.tcl flow/eco_plan.tcl flow/eco_repair.tcl flow/eco_common.tcl constraints/flow.sdc constraints/func.sdc
-HOLD_INPUTS := flow/hold_plan.tcl flow/hold_repair.tcl flow/route_mend.tcl flow/eco_common.tcl constraints/flow.sdc constraints/func.sdc
+HOLD_INPUTS := flow/hold_plan.tcl flow/hold_repair.tcl flow/antenna_sizing.tcl flow/route_mend.tcl flow/eco_common.tcl constraints/flow.sdc constraints/func.sdc
 SPARE_INPUTS := flow/spare_plan.py flow/spares.tcl flow/spare_mend.tcl flow/keep_fillers.tcl flow/eco_common.tcl
 FINAL_INPUTS := $(CONFIG)
 

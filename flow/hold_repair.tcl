@@ -37,7 +37,12 @@ foreach entry $hold_buffers {
 }
 global_connect
 
-# Legalize the new cells alone
+# Size up the gates whose antenna faults diodes cannot clear
+source $::env(HOOK_DIR)/antenna_sizing.tcl
+set antenna_resized [size_antenna_gates $::env(REPORTS_DIR)/hold_antennas.log]
+global_connect
+
+# Legalize the new and resized cells alone
 # Every other cell is held where it stands, so that no routed net but
 # the changed ones moves.
 set added {}
@@ -45,6 +50,8 @@ set held {}
 foreach inst [$block getInsts] {
   if {![dict exists $existing [$inst getName]]} {
     lappend added [$inst getName]
+  } elseif {[$inst getName] in $antenna_resized} {
+    continue
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus FIRM
     lappend held $inst

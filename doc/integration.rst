@@ -26,6 +26,13 @@ RTL, constraints, outline, pins and grid are those of ``route-15``
 differs in its placement and routing (one tie cell for each tie input,
 and the slot beside the north history bank kept free of cells).
 
+The RTL on main differs from route-16's in the pairing of short and
+long frames after framing errors and resets, and in carrying every
+``STATUS`` event to ``pclk`` (Gila-HDR specification, Framing, pairing
+and discard). Its ports, registers and ``ID`` are the same. Its layout,
+``route-17``, is not finished, so these notes and the views describe
+route-16.
+
 The complete output of ``scripts/integration_figures.py`` for route-16's
 build folder is kept beside this document as
 ``doc/integration_figures_route16.txt``, and it gives release 1.6's

@@ -399,6 +399,16 @@ checks that need every run to pass, and the channel's cell density
 reads 66.2% against the plan's bound of about 65%. Release 1.5 remains
 the signed-off 85 MHz grade, built from 2326e2d.
 
+Six input sequences with framing errors or a core reset made route-16's
+RTL pair a short frame with another frame's long frame for good, and two
+events of one kind on consecutive cycles could leave their ``STATUS``
+flag unset. Main's RTL follows the rules of the specification
+(Framing, pairing and discard) as they now stand, with the register map
+and ``ID`` unchanged, and nine bench runs drive those sequences. Its
+layout, route-17 (runs/route_17.rst), met three flow faults that are
+fixed in the flow and was stopped in its ECO stage, so the mended RTL has
+no signed-off layout yet and route-16 stays release 1.6's layout.
+
 Build times
 -----------
 

@@ -7,13 +7,18 @@ piecewise-linear noise model, and blends each pair into a 20-bit U16.4 pixel. Re
 IHP SG13G2, with APB configuration on a separate 50 MHz clock. Release 1.5 is the 85 MHz grade of the same
 function.
 
+The RTL on main pairs short and long frames after framing errors and resets as the specification (Framing,
+pairing and discard) now states, and carries every `STATUS` event to `pclk`. Its layout, `route-17`, was not
+finished: the figures below are release 1.6's first layout, `route-16`, of the RTL before that change
+(runs/route_17.rst).
+
 ![Routed block of release 1.6 (route-16)](doc/layout.png)
 
 ## Targets
 
 Figures of release 1.6 are from run `route-16` and its sign-off `signoff-15` (runs/route_16.rst), built by one
 uninterrupted `make signoff` in a fresh clone of commit e92b8ba beside the lock folder, with an empty build folder.
-Later commits change only the records, the documents and the list of pending items.
+They are not figures of main's RTL, whose layout `route-17` was stopped unfinished in its ECO stage.
 
 | target | specification | release 1.6 (`route-16`, `signoff-15`) | release 1.5 (`route-14`) |
 |---|---|---|---|
@@ -36,10 +41,10 @@ Later commits change only the records, the documents and the list of pending ite
 | release 1.3 | 08ef852 | route-11, signoff-10 (make signoff at 08ef852) | 66 groups of spare cells after the hold stage, signed off |
 | release 1.4 | 04e06fa | route-12, signoff-11 (make signoff at 04e06fa) | `STATUS.CORE_RESET_SEEN` and `ID` = 0x47480101 in metal alone on release 1.3's layout (nine masks), signed off |
 | release 1.5 | 2326e2d | route-14, signoff-13 (make signoff from a clean clone at 2326e2d) | new layout of release 1.4's function for power: slew-sized clock roots and leaves, power recovery after global routing, stall enable nets held (R-17); 37.77 mW, SIGNOFF PASS, release bars passed (`--release`, 30), own checks 19 of 19 |
-| release 1.6 | e92b8ba | route-16, signoff-15 (one make signoff from a clean clone at e92b8ba) | 100 MHz grade of release 1.5's function in release 1.5's abstract: two-cycle delay-line read, stall term at the banks, local frame parameter copies, shorter window and noise-model logic; one tie cell for each tie input and the slot beside the north history bank kept free of cells; SIGNOFF OPEN (25 passed; bench, coverage, mutants and gate-level runs open on the locked bench, see below), own checks 18 of 20 (`sram_loads` and `power_floor` failed by small margins, listed in `signoff/pending`) |
+| release 1.6 | e92b8ba | route-16, signoff-15 (one make signoff from a clean clone at e92b8ba) | first layout of the 100 MHz grade, with the pairing and `STATUS` faults that main's RTL mends; 100 MHz grade of release 1.5's function in release 1.5's abstract: two-cycle delay-line read, stall term at the banks, local frame parameter copies, shorter window and noise-model logic; one tie cell for each tie input and the slot beside the north history bank kept free of cells; SIGNOFF OPEN (25 passed; bench, coverage, mutants and gate-level runs open on the locked bench, see below), own checks 18 of 20 (`sram_loads` and `power_floor` failed by small margins, listed in `signoff/pending`) |
 
-A release is named by its commit, and the repository carries no tags. `make signoff` on main builds release 1.6
-from the RTL. Release 1.5, the 85 MHz grade, is built from its own commit in a clean clone beside the lock:
+A release is named by its commit, and the repository carries no tags. `make signoff` on main builds the mended
+release 1.6 from the RTL, which has not yet been built to the end. Release 1.5, the 85 MHz grade, is built from its own commit in a clean clone beside the lock:
 `git checkout 2326e2d && make signoff`. Release 1.4 is built the same way from 04e06fa, which rebuilds
 release 1.3 from 08ef852 by `git archive` and applies the metal change. The releases document
 (doc/releases.rst) gives the history, runs/speed_1.rst the 100 MHz budget and trials, and runs/power_1.rst the
@@ -47,6 +52,16 @@ power breakdown of release 1.5.
 
 ## What is open
 
+- The layout of main's RTL. Its build (`route-17`, runs/route_17.rst) met three flow faults, each fixed and the
+  build resumed: repair buffers left over banks (DPL-0036 at placement and at global routing) and a net left
+  without global routes after buffer chain removal (RSZ-0074). It then routed with no violation, +0.22 ns of setup
+  slack at global routing, and one antenna fault that diodes cannot clear, which the hold stage now answers by
+  sizing up the gate. It was stopped in the ECO stage, unfinished, so sign-off, the own checks, the
+  abstract comparison and the hand-off views of that RTL are not done. The integration notes describe route-16.
+- The pairing and `STATUS` runs (nine, `pair_*` and `status_burst`) are an extra bench in `signoff/gila_hdr.toml`,
+  because design.json already holds sign-off's limit of twelve runs. Sign-off runs an extra bench only in coverage
+  and mutants, which are open at 10 ns, and not at a release, so the assertion simulation in `make ci` runs them at
+  10 ns with the RTL's assertions on.
 - The locked testbench assumes the 85 MHz period in two runs. At 10.000 ns every `clk` edge falls on a `pclk`
   edge, so `test=reset_edges` never finds some of its edge positions and stops on its watchdog, and
   `test=reset_seen` refuses its own reset placement. Release 1.5's RTL fails both the same way at 10 ns, and both
@@ -74,7 +89,7 @@ project's sign-off and judges everything built here.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, the assertion simulation, then the flow to global placement with the floorplan, constraint and early sign-off checks |
+| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, the assertion simulation (which also runs the extra bench's pairing runs), then the flow to global placement with the floorplan, constraint and early sign-off checks |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `hold`, `spares`, `final` | flow stages, each rerun only when the content of its inputs changes; `eco` is the ECO on the routed database (read data lines, then a repair planned from their extraction), `hold` repairs the hold misses and overloaded nets that the ECO result's extraction shows, then lets the router mend any fault left at the clock wires that both stages hold, and `spares` adds the spare groups where fill cells stood and routes their tie nets |
 | `make views` | hand-off views in build/flow/views, each checked (see doc/integration.rst) |
 | `make signoff` | release 1.6 from a clean checkout: the flow from the RTL, GDS and the views, then `signoff run --record` in full, the comparison of the views with sign-off's files and the project's own checks (`scripts/own_checks.sh`) |
@@ -95,6 +110,12 @@ is never committed.
 
 ## Known weaknesses
 
+- The pairing rules have limits that the specification states: at stagger 0 a short frame start must come within
+  7 long beats of its long frame start while the long stream drops beats, two frames in a row without their
+  `tuser` count as one lost frame, and after a core reset frames no taller than the stagger pair wrongly. Neither
+  saturation arm of the orphan count is reached by any run.
+- `ID` stays 0x47480101 although the mend changes what `STATUS` and the pairing show after framing errors; the
+  register map is unchanged.
 - Every stage that routes again lists the pins it leaves over the flow's 0.6 ns transition aim on its own
   extraction (R-24): in route-16 the ECO left 27, the hold stage and each mending session 4, which only sign-off's
   Liberty limits and the own check `broadcast` judge further. The ECO stage also lists the SRAM read pins' loads after

@@ -62,13 +62,14 @@ power breakdown of release 1.5.
   because design.json already holds sign-off's limit of twelve runs. Sign-off runs an extra bench only in coverage
   and mutants, which are open at 10 ns, and not at a release, so the assertion simulation in `make ci` runs them at
   10 ns with the RTL's assertions on.
-- The locked testbench assumes the 85 MHz period in two runs. At 10.000 ns every `clk` edge falls on a `pclk`
+- The testbench assumes the 85 MHz period in two runs, written when it was locked (only the reference model is
+  locked now). At 10.000 ns every `clk` edge falls on a `pclk`
   edge, so `test=reset_edges` never finds some of its edge positions and stops on its watchdog, and
   `test=reset_seen` refuses its own reset placement. Release 1.5's RTL fails both the same way at 10 ns, and both
   pass on this RTL at 11.764 ns (and `reset_edges` at 9.9 and 10.1 ns). They stand in `signoff/pending` with the
   coverage, mutant and gate-level checks that need every run to pass, so sign-off reads OPEN, not PASS, and the
-  release bars (`--release`, nothing open) are not met. At 11.764 ns the same RTL reaches 99.8% of lines, 99.4%
-  of branches and 30 of 30 and 20 of 20 mutants.
+  release bars (`--release`, nothing open) are not met. At 11.764 ns main's RTL reaches 99.1% of lines, 98.6% of
+  branches and 29 of 30 and 20 of 20 mutants with the extra bench (fn-11, runs/route_17.rst).
 - The channel between the bank rows holds 66.2% of its free area in cells after placement, against the plan's
   bound of about 65% (column 4: 62.5%). It stands open in `signoff/pending` (`floorplan_channel_density`).
 - The own check `sram_loads` fails on one pin: `A_DOUT[46]` of delay-line bank 2 drives 0.0604 pF against the

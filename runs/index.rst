@@ -84,6 +84,7 @@ signoff-15   e92b8ba     sign-off      +0.148 ns    0.000 ns     +0.105 ns   0  
 route-17a    f761b4c     placement     n/a          n/a          n/a         n/a       n/a        stopped at DPL-0036
 route-17b    660654b     global route  -0.124 cts   n/a          n/a         n/a       n/a        stopped at DPL-0036
 fn-11        83a9ca9     function      n/a          n/a          n/a         n/a       n/a        11.764 ns: 29/30, 20/20
+fn-12        8b89efc     mutants       n/a          n/a          n/a         n/a       n/a        11.764 ns: 30/30, 20/20
 route-17     042f076     routing       +0.22 grt    n/a          +0.10 grt   0         0 router   1 antenna fault, unfinished
 ===========  ==========  ============  ===========  ===========  ==========  ========  =========  ==========================
 
@@ -111,7 +112,7 @@ metal-1), ``route_12.rst`` (route-12, signoff-11, signoff-11r),
 ``route_14.rst`` (route-14, signoff-13, signoff-13r),
 ``speed_1.rst`` (budget-1, speed-1, speed-2), ``hold_2.rst`` (hold-2),
 ``route_15.rst`` (route-15, signoff-14), ``route_16.rst`` (route-16a, route-16, signoff-15),
-``route_17.rst`` (route-17a, route-17b, fn-11, route-17),
+``route_17.rst`` (route-17a, route-17b, fn-11, fn-12, route-17),
 ``own_checks.rst``
 and ``db_checks.rst`` (the project's own checks and their failing
 inputs).

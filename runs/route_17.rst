@@ -100,8 +100,18 @@ The lines left uncovered include both saturation arms of the orphan
 count (no legal input reaches 31 orphans, and pair_orphans reaches 21)
 and the note of a short frame start discarded while the long stream
 counts a ghost frame, which ``pair_long_tuser_start`` is meant to reach (not measured). The one
-survivor is answered by that run; the mutant check was not run again
-with it.
+survivor is answered by that run. The mutant check alone, run again in
+the same way on 8b89efc with it (fn-12), catches all 30 and 20:
+
+::
+
+   FAIL  mutants      2 of 3 items passed, 1461 s
+           fail pending/run: nothing fails under the pending row gila_hdr:mutants:run: remove the row
+           note: all: 90.0% by the design's own bench alone, which is what binds at a release
+           note: control: 100.0% by the design's own bench alone, which is what binds at a release
+
+   mutants.csv: 9,all,caught,"gila_hdr_tb.test=pair_long_tuser_start,seed=1,period_ns=11.764",
+                rtl/hdr_stream_in.sv:163: '~hold_tuser_q' inverted, in the logic of u_stream_long.ghost_step_last
 
 Builds
 ------

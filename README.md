@@ -69,7 +69,7 @@ power breakdown of release 1.5.
   pass on this RTL at 11.764 ns (and `reset_edges` at 9.9 and 10.1 ns). They stand in `signoff/pending` with the
   coverage, mutant and gate-level checks that need every run to pass, so sign-off reads OPEN, not PASS, and the
   release bars (`--release`, nothing open) are not met. At 11.764 ns main's RTL reaches 99.1% of lines, 98.6% of
-  branches and 29 of 30 and 20 of 20 mutants with the extra bench (fn-11, runs/route_17.rst).
+  branches and 30 of 30 and 20 of 20 mutants with the extra bench (fn-11, fn-12, runs/route_17.rst).
 - The channel between the bank rows holds 66.2% of its free area in cells after placement, against the plan's
   bound of about 65% (column 4: 62.5%). It stands open in `signoff/pending` (`floorplan_channel_density`).
 - The own check `sram_loads` fails on one pin: `A_DOUT[46]` of delay-line bank 2 drives 0.0604 pF against the

@@ -70,11 +70,11 @@ with long frame 4).
 Function checks at 11.764 ns
 ----------------------------
 
-The bench, coverage and mutants at 10.0 ns stand open on the locked
-runs ``reset_edges`` and ``reset_seen`` (``signoff/pending``), so they
-were run as in runs/speed_1.rst with design.json's ``clk`` and every run
-at 11.764 ns, on 83a9ca9 with its nine pairing runs less
-``pair_long_tuser_start``:
+The bench, coverage and mutants at 10.0 ns stand open on the runs
+``reset_edges`` and ``reset_seen`` (``signoff/pending``), so they were
+run as in runs/speed_1.rst with design.json's ``clk`` and every run at
+11.764 ns, on 83a9ca9 with the eight pairing runs that came before
+``pair_long_tuser_start`` (fn-11):
 
 ::
 

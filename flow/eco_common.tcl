@@ -175,6 +175,38 @@ proc start_change {} {
 }
 
 # Route every changed net again
+# Antenna faults of the routed block
+# Each gate pin over a limit, with its ratio and the limit, in a sorted
+# list. A diode round that leaves this list as it was cannot clear the
+# rest: the kit's cumulative ratio has no diode term, and the hold stage
+# sizes such gates up (antenna_sizing.tcl).
+proc antenna_faults {} {
+  set file $::env(REPORTS_DIR)/eco_antennas.log
+  file delete $file
+  check_antennas -report_file $file
+  if {![file readable $file]} {
+    error "ECO: the antenna check wrote no report $file"
+  }
+  set channel [open $file]
+  set lines [split [read $channel] \n]
+  close $channel
+  set faults {}
+  set pin ""
+  set ratio ""
+  foreach line $lines {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+      continue
+    }
+    if {[regexp {area ratio:\s+([0-9.]+)} $line -> ratio]} {
+      continue
+    }
+    if {[regexp {Required ratio:\s+([0-9.]+)\s+\(([^)]*)\)\s+\(VIOLATED\)} $line -> limit kind]} {
+      lappend faults [list $pin $kind $ratio $limit]
+    }
+  }
+  return [lsort -unique $faults]
+}
+
 proc route_changes {title} {
   set rerouted 0
   foreach net [[ord::get_db_block] getNets] {
@@ -203,11 +235,18 @@ proc route_changes {title} {
   set report $::env(REPORTS_DIR)/eco_route_drc.rpt
   hold_clock_wires
   route_held $report
+  set faults [antenna_faults]
   set rounds 0
-  while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  while {[llength $faults] > 0 && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
     repair_antennas
     route_held $report
     incr rounds
+    set left [antenna_faults]
+    if {$left eq $faults} {
+      puts "$title: diode round $rounds left [llength $left] antenna faults as they were, so no further round"
+      break
+    }
+    set faults $left
   }
   release_clock_wires
 

@@ -81,7 +81,7 @@ reason = "each reset is asserted asynchronously and released through a two-flop 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.commit_request", "u_frame_params.commit_ack", "u_frame_params.frame_waiting", "u_frame_params.event_toggle", "u_apb_regs.event_last_q"]
+from = ["u_apb_regs.commit_request", "u_frame_params.commit_ack", "u_frame_params.frame_waiting", "u_frame_params.event_toggle", "u_apb_regs.event_seen"]
 reason = "commit handshake levels, event toggles and the toggle values that pclk has seen, each held until the other side has seen it, through two-flop synchronizers"
 
 [[crossing]]

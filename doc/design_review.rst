@@ -425,7 +425,8 @@ marked *open* has no passing run yet; the README lists it.
      - route-15: routed `clk` skew 0.500 ns (own check ``clock_tree``
        with sign-off's extraction), latest 2.192 ns; route-16: 0.508 ns,
        8 ps over the aim and within the limit, latest 2.195 ns, with 96
-       and then 5 roots and leaves sized up
+       and then 5 roots and leaves sized up; route-17: 0.497 ns, latest
+       2.242 ns, with 94, 4 and then 0 sized up
    * - R-23
      - The hold plan's worst-slack figure read -12.650 ns after its trial
        insertions, while the routed result was positive. A timer state
@@ -455,9 +456,11 @@ marked *open* has no passing run yet; the README lists it.
      - stage logs of route-15: 43 pins left by the ECO, 9 by the hold
        stage, 9 by each mending session (runs/route_15.rst); route-16: 27,
        4 and 4. The ECO stage lists the SRAM read pins' loads after its
-       reroute but does not repair them, and route-16 keeps one at
+       reroute but does not repair them, and route-16 kept one at
        0.0604 pF against the project's 0.0576 pF (own check
-       ``sram_loads``, open)
+       ``sram_loads``); route-17: 30, 3 and 3, read pins at most
+       0.0537 pF, and one stall enable pin left at 0.647 ns on sign-off's
+       extraction (own check ``broadcast``, open)
    * - R-25
      - The hand-off understated the power. The integration notes gave
        sign-off's figure alone, whose SRAM share weighs each clock-pin

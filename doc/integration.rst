@@ -9,64 +9,61 @@ holds eight SRAM macros of the kit.
 
 Release 1.6 is a new layout of release 1.5's function at the shorter
 period. Its registers and ``ID`` are release 1.5's, and so are its
-outline, pins, pin order, SRAM places and power grid. The abstract
-differs from release 1.5's in its obstructions, which now reach higher
-on every layer (Outline and pins). The delay line's SRAM read takes two
-cycles, so the latency from a row's end to its ``hdr_tlast`` is 20
-cycles instead of 19. Release 1.5 (``route-14``, commit 2326e2d) stays
+outline, pins, pin order, SRAM places, power grid and abstract LEF. The
+delay line's SRAM read takes two cycles, so the latency from a row's end
+to its ``hdr_tlast`` is 20 cycles instead of 19. After framing errors
+and resets it pairs short and long frames, and sets ``STATUS`` flags, by
+the rules that the specification now states (Framing, pairing and
+discard), which differ from release 1.5's in the cases listed in the
+releases document. Release 1.5 (``route-14``, commit 2326e2d) stays
 the 85 MHz grade.
 
-Every figure names the run it comes from. ``route-16`` is the release
-database of release 1.6, and sign-off judged it as ``signoff-15``. It
-was built by one uninterrupted ``make signoff`` in a fresh clone of
-commit e92b8ba, beside the folder that holds the lock, with an empty
-build folder. Sign-off reads ``SIGNOFF OPEN`` (Open items). Its function,
-RTL, constraints, outline, pins and grid are those of ``route-15``
-(signoff-14), the run that these notes described before; route-16
-differs in its placement and routing (one tie cell for each tie input,
-and the slot beside the north history bank kept free of cells).
+Every figure names the run it comes from. ``route-17`` is the release
+database of release 1.6 (commit a9a24b4), and sign-off judged it as
+``signoff-16``. It was built by ``make signoff`` in one clone beside the
+folder that holds the lock, from an empty build folder, and resumed in
+that folder after each flow fix; every stage ran on the content of
+a9a24b4 (runs/route_17.rst). Sign-off reads ``SIGNOFF OPEN`` (Open
+items). Its RTL pairs short and long frames after framing errors and
+resets as the Gila-HDR specification (Framing, pairing and discard)
+states and carries every ``STATUS`` event to ``pclk``. Its ports,
+registers, ``ID``, constraints, outline, pins and grid are those of
+``route-15`` (signoff-14), from which most tables below were printed.
 
-The RTL on main differs from route-16's in the pairing of short and
-long frames after framing errors and resets, and in carrying every
-``STATUS`` event to ``pclk`` (Gila-HDR specification, Framing, pairing
-and discard). Its ports, registers and ``ID`` are the same. Its layout,
-``route-17``, is not finished, so these notes and the views describe
-route-16.
-
-The complete output of ``scripts/integration_figures.py`` for route-16's
+The complete output of ``scripts/integration_figures.py`` for route-17's
 build folder is kept beside this document as
-``doc/integration_figures_route16.txt``, and it gives release 1.6's
+``doc/integration_figures_route17.txt``, and it gives release 1.6's
 figures. The tables below were printed from route-15's build folder
-unless they name route-16; where route-15's figures differ from the file,
+unless they name route-17; where route-15's figures differ from the file,
 the file holds. The figures that differ are these:
 
 =======================================  ====================  ====================
-figure                                   route-15              route-16
+figure                                   route-15              route-17
 =======================================  ====================  ====================
 abstract obstructions, top edge          y = 1592.365 um       y = 1588.23 um
                                                                (release 1.5's LEF)
-``clk`` slow: min, mean, latest, skew    1.692, 1.978, 2.192,  1.687, 1.990, 2.195,
-                                         0.500 ns              0.508 ns
-``clk`` fast: min, mean, latest, skew    0.756, 0.877, 0.947,  0.762, 0.887, 0.952,
-                                         0.191 ns              0.190 ns
-``pclk`` slow: min, mean, latest, skew   1.320, 1.506, 1.630,  1.270, 1.508, 1.616,
-                                         0.310 ns              0.346 ns
-``pclk`` fast: min, mean, latest, skew   0.548, 0.631, 0.680,  0.532, 0.634, 0.677,
-                                         0.131 ns              0.146 ns
-reference register arrival, ``clk``      1.884 / 0.835 ns      1.896 / 0.845 ns
+``clk`` slow: min, mean, latest, skew    1.692, 1.978, 2.192,  1.745, 2.014, 2.242,
+                                         0.500 ns              0.497 ns
+``clk`` fast: min, mean, latest, skew    0.756, 0.877, 0.947,  0.792, 0.911, 0.995,
+                                         0.191 ns              0.203 ns
+``pclk`` slow: min, mean, latest, skew   1.320, 1.506, 1.630,  1.272, 1.482, 1.583,
+                                         0.310 ns              0.310 ns
+``pclk`` fast: min, mean, latest, skew   0.548, 0.631, 0.680,  0.530, 0.622, 0.658,
+                                         0.131 ns              0.128 ns
+reference register arrival, ``clk``      1.884 / 0.835 ns      1.919 / 0.868 ns
 slow / fast
-reference register arrival, ``pclk``     1.434 / 0.601 ns      1.437 / 0.604 ns
+reference register arrival, ``pclk``     1.434 / 0.601 ns      1.411 / 0.592 ns
 slow / fast
-sign-off power, workload                 45.21 mW              45.71 mW
-worst static IR drop (sign-off)          0.645 mV, 0.054%      0.745 mV, 0.062%
-access-count total power and IR drop     62.89 mW, 0.897 mV    63.40 mW, 1.033 mV
+sign-off power, workload                 45.21 mW              45.19 mW
+worst static IR drop (sign-off)          0.645 mV, 0.054%      0.651 mV, 0.054%
+access-count total power and IR drop     62.89 mW, 0.897 mV    62.88 mW, 0.906 mV
 SRAM power by access count / sign-off    25.52 / 7.84 mW       25.52 / 7.84 mW
-view comparison, ``clk`` / ``pclk``      +10.5 / -1.1 ps       +18.1 / +0.5 ps
+view comparison, ``clk`` / ``pclk``      +10.5 / -1.1 ps       -13.1 / +1.1 ps
 fast reference offset
 =======================================  ====================  ====================
 
 Port loads, scan chain heads and the view step times also differ; the
-file gives route-16's.
+file gives route-17's.
 
 Outline and pins
 ----------------
@@ -77,9 +74,9 @@ of class BLOCK. The core sits 10.08 um inside the east and west edges and
 edge the block has only its pins, the wires to its port buffers and the
 ends of its supply stripes.
 
-The abstract of ``route-16`` is release 1.5's byte for byte (the own
+The abstract of ``route-17`` is release 1.5's byte for byte (the own
 check ``abstract``). Route-15's obstructions reached y = 1592.365 um,
-because a tie net was routed north out of the core; route-16 has one tie
+because a tie net was routed north out of the core; route-17 has one tie
 cell beside each tie input, and no signal wire above the core.
 
 The pin table is generated from the final database by
@@ -380,7 +377,7 @@ and both figures of every macro under SRAM access-count power.
 Keep-outs
 ---------
 
-The abstract of ``route-16`` obstructs Metal1 to TopMetal1 from the
+The abstract of ``route-17`` obstructs Metal1 to TopMetal1 from the
 west, south and east edges up to y = 1588.23 um, where the supply
 stripes end, as the abstracts of release 1.4 and 1.5 do. TopMetal2 is
 free over the whole block, and a strip of 10.71 um along the north edge
@@ -498,7 +495,7 @@ file                    corner  made by                              checked by 
                                 ``-bloat_occupied_layers``           own check ``abstract``            292 pin shapes agree;
                                                                                                        obstructions differ from
                                                                                                        release 1.5's; equal on
-                                                                                                       route-16 (``abstract``)
+                                                                                                       route-17 (``abstract``)
 ``gila_hdr.v``          any     ``write_verilog``, fill left out     ``compare_views.py``, bytes       equal to sign-off's netlist
 ``gila_hdr_pg.v``       any     as above, ``-include_pwr_gnd``       ``compare_views.py``, bytes       equal to sign-off's
 ``gila_hdr_func.sdc``   any     ``write_sdc`` after the mode's       ``compare_views.py``, reference   those of sign-off's slow corner;
@@ -705,53 +702,50 @@ and 0.02 ns of setup and of hold margin at the fast corner. Keep 0.09 ns
 on every clock-to-output, because the model cannot carry the edge of
 your clock driver. The model cannot give the short path of
 ``lexp_tready`` and ``sexp_tready`` either, so take the hold of their
-receivers from the block's earliest arrival on ``route-15``, 2.361 and
-2.340 ns at the slow corner and 1.017 and 1.010 ns at the fast corner.
+receivers from the block's earliest arrival on ``route-17``, 2.487 and
+2.526 ns at the slow corner and 1.096 and 1.111 ns at the fast corner.
 Keep the reset bounds of the block's own constraints. Otherwise time the
 boundary flat with ``gila_hdr.v`` and the corner's SPEF.
 
 Open items
 ----------
 
-The sign-off command judges ``route-16`` as ``signoff-15``, with the
+The sign-off command judges ``route-17`` as ``signoff-16``, with the
 locked limits compared, and the project's own checks run on the same
 layout in the same ``make signoff``. Sign-off judges setup and hold in
 both modes at every corner, slew, capacitance, fanout, crossings, IR
 drop, DRC and LVS, and it computes the workload power, which the
-specification holds to at most 46.3 mW at 100 MHz. ``signoff-15`` reads
+specification holds to at most 46.3 mW at 100 MHz. ``signoff-16`` reads
 ``SIGNOFF OPEN`` with 25 checks passed. It gives a workload power of
-45.71 mW, a setup slack of +0.148 ns at the slow corner, hold slacks of
-+0.105 ns at the fast corner and +0.183 ns at the typical corner, and an
-IR drop of 0.745 mV (0.062%). The open checks are ``bench``,
+45.19 mW, a setup slack of +0.341 ns at the slow corner, hold slacks of
++0.095 ns at the fast corner and +0.176 ns at the typical corner, and an
+IR drop of 0.651 mV (0.054%). The open checks are ``bench``,
 ``coverage``, ``mutants`` and ``gatesim``. All four rest on two runs of
-the locked testbench that assume the 85 MHz period. Release 1.6 is
-therefore not signed off, and release 1.5 (``signoff-13``) remains the
-signed-off grade.
+the testbench, written when it was locked, that assume the 85 MHz
+period. Release 1.6 is therefore not signed off, and release 1.5
+(``signoff-13``) remains the signed-off grade.
 
 The own checks hold the clock insertion delay and skew to the
 specification's limits (Clocks) and the abstract to release 1.4's. On
-``route-16`` the clock check passes at the slow corner (``clk`` latest
-2.195 ns, mean 1.990 ns, skew 0.508 ns, ``pclk`` latest 1.616 ns, skew
-0.346 ns), and the abstract is release 1.4's and 1.5's byte for byte.
-Two own checks fail by small margins: ``sram_loads`` (one SRAM read pin,
-``A_DOUT[46]`` of delay-line bank 2, drives 0.0604 pF against the
-project's 0.0576 pF; the kit's load tables end at 0.064 pF) and
-``power_floor`` (one downsized register at 0.180 ns of setup slack
-against 0.2 ns).
+``route-17`` the clock check passes at the slow corner (``clk`` latest
+2.242 ns, mean 2.014 ns, skew 0.497 ns, ``pclk`` latest 1.583 ns, skew
+0.310 ns), and the abstract is release 1.4's and 1.5's byte for byte.
+One own check fails by a small margin: ``broadcast`` (one stall enable
+pin, the input of ``u_short_history/wire13582``, has a transition of
+0.647 ns against the project's 0.6 ns; sign-off's Liberty limits pass).
 
-The model check of ``route-16`` times the block with its own constraints
-and the views' SPEF. At the slow corner the worst slacks are 0.148 ns for
-setup and 0.313 ns for hold, and at the fast corner 3.080 ns for setup
-and 0.105 ns for hold.
+The model check of ``route-17`` times the block with its own constraints
+and the views' SPEF. At the slow corner the worst slacks are 0.341 ns for
+setup and 0.311 ns for hold, and at the fast corner 3.139 ns for setup
+and 0.095 ns for hold.
 
 The following is open on release 1.6 or not covered by the views or
 their checks.
 
-- ``signoff-15`` is open on ``bench``, ``coverage``, ``mutants`` and
-  ``gatesim``, because two runs of the locked testbench assume the
-  85 MHz period.
-- The own checks ``sram_loads`` and ``power_floor`` fail on one pin and
-  one cell (above); neither is a sign-off limit.
+- ``signoff-16`` is open on ``bench``, ``coverage``, ``mutants`` and
+  ``gatesim``, because two testbench runs assume the 85 MHz period.
+- The own check ``broadcast`` fails on one pin (above); it is not a
+  sign-off limit.
 - The models cover the functional mode only. The shift mode is given by
   its SDC and must be timed flat.
 - The models carry no power, no leakage and no transition or
@@ -761,8 +755,8 @@ their checks.
   give no corner spread of resistance, and sign-off does the same.
 - The IR drop is static, with ideal supplies on the TopMetal1 stripes.
   Dynamic drop and the electromigration limits of your grid are not
-  included. On ``signoff-15`` it takes 2.1% of the budget, and 2.9% with
-  the SRAMs' access-count power (doc/integration_figures_route16.txt).
+  included. On ``signoff-16`` it takes 1.8% of the budget, and 2.5% with
+  the SRAMs' access-count power (doc/integration_figures_route17.txt).
 - The LEF carries no antenna figures for the pins.
 - The GDS check finds the SRAM cells and their shapes but does not
   compare the layout with the LEF. The layout is judged by the DRC and

@@ -24,10 +24,10 @@ release  commit     run                                             state
                                                                     0, lock compared, own checks 17 of 17
 1.5      2326e2d    route-14, signoff-13 (make signoff from a       signed off: SIGNOFF PASS, 29 checks, lock compared,
                     clean clone at 2326e2d)                         release bars 30, 37.77 mW; own checks 19 of 19
-1.6      e92b8ba    route-16, signoff-15 (one make signoff from a   100 MHz grade, not signed off: SIGNOFF OPEN (25
-                    clean clone at e92b8ba)                         passed), two locked-bench runs assume 85 MHz,
-                                                                    channel density 66.2%, own checks sram_loads and
-                                                                    power_floor failed; setup +0.148 ns, 45.71 mW
+1.6      a9a24b4    route-17, signoff-16 (make signoff in one       100 MHz grade with the pairing mended, not signed
+                    clone, resumed after flow fixes; every stage    off: SIGNOFF OPEN (25 passed), two bench runs
+                    on a9a24b4's content)                           assume 85 MHz, channel density 66.1%, own check
+                                                                    broadcast failed; setup +0.341 ns, 45.19 mW
 =======  =========  ==============================================  ====================================================
 
 Releases 1.0 and 1.1
@@ -382,8 +382,8 @@ every stage that routes again reports its transitions, and the hold
 plan's figures are valid (R-22 to R-24). The integration notes give the
 SRAM power by access count beside sign-off's (R-25).
 
-Its run is route-16 and signoff-15 (runs/route_16.rst): one
-uninterrupted ``make signoff`` in a fresh clone of e92b8ba, with an
+Its first run was route-16 and signoff-15 (runs/route_16.rst), at
+e92b8ba: one uninterrupted ``make signoff`` in a fresh clone, with an
 empty build folder. It differs from route-15 (runs/route_15.rst, a run
 resumed twice after faults of the project's own scripts) in two flow
 changes: every tie input gets its own tie cell after the buffer removal,
@@ -399,15 +399,21 @@ checks that need every run to pass, and the channel's cell density
 reads 66.2% against the plan's bound of about 65%. Release 1.5 remains
 the signed-off 85 MHz grade, built from 2326e2d.
 
-Six input sequences with framing errors or a core reset made route-16's
-RTL pair a short frame with another frame's long frame for good, and two
-events of one kind on consecutive cycles could leave their ``STATUS``
-flag unset. Main's RTL follows the rules of the specification
-(Framing, pairing and discard) as they now stand, with the register map
-and ``ID`` unchanged, and nine bench runs drive those sequences. Its
-layout, route-17 (runs/route_17.rst), met three flow faults that are
-fixed in the flow and was stopped in its ECO stage, so the mended RTL has
-no signed-off layout yet and route-16 stays release 1.6's layout.
+Release 1.6 is now commit a9a24b4 with its layout route-17 and
+sign-off signoff-16 (runs/route_17.rst). Its RTL follows the rules of
+the specification (Framing, pairing and discard) for frames cut by
+framing errors and resets, and carries every ``STATUS`` event to
+``pclk``; the register map and ``ID`` are unchanged. Route-16's RTL
+paired a short frame with another frame's long frame for good after six
+input sequences (a short frame without its ``tuser``; at stagger 0 a
+short start while the long stream drops beats, after a long framing
+error or a core reset; a long frame without its ``tuser``; a ``tuser``
+in mid-frame; more than three orphans) and could lose a ``STATUS`` flag
+when two events of one kind came on consecutive cycles. Route-17 reads
+the same 25 passed checks and the same four open items as route-16;
+setup is +0.341 ns, 45.19 mW. The own checks ``sram_loads`` and
+``power_floor`` pass on it, and ``broadcast`` fails on one stall enable
+pin at 0.647 ns against 0.6 ns (``signoff/pending``).
 
 Build times
 -----------
@@ -427,4 +433,9 @@ the GDS, spread over three starts, and 46 in the sign-off command.
 Route-16 took 233 minutes to the end of the sign-off command in one
 run (03:56 to 07:49 by the machine's clock, beside a CI run and other
 work): 168 in the flow and the views and 65 in the sign-off command, of
-which DRC took 61.
+which DRC took 61. Route-17's clean second build (route-17c), run at a
+lower priority beside route-17, took 125 minutes from the RTL to the
+end of detailed routing (84 of them in the route stage with its five
+diode rounds), 112 in the ECO stage and 25 in the hold stage. Route-17's
+sign-off command took about 98 minutes, bound by DRC, which passed at
+5,887 s after the command's start.

@@ -85,7 +85,9 @@ route-17a    f761b4c     placement     n/a          n/a          n/a         n/a
 route-17b    660654b     global route  -0.124 cts   n/a          n/a         n/a       n/a        stopped at DPL-0036
 fn-11        83a9ca9     function      n/a          n/a          n/a         n/a       n/a        11.764 ns: 29/30, 20/20
 fn-12        8b89efc     mutants       n/a          n/a          n/a         n/a       n/a        11.764 ns: 30/30, 20/20
-route-17     042f076     routing       +0.22 grt    n/a          +0.10 grt   0         0 router   1 antenna fault, unfinished
+route-17     a9a24b4     GDS, spares   +0.341 ns    0.000 ns     +0.095 ns   0         0 router   0.897 mm2, 60,635 cells
+route-17c    632ea5a     hold          n/a          n/a          n/a         n/a       0 router   databases equal to route-17
+signoff-16   a9a24b4     sign-off      +0.341 ns    0.000 ns     +0.095 ns   0         0          OPEN (25), 45.19 mW
 ===========  ==========  ============  ===========  ===========  ==========  ========  =========  ==========================
 
 Records: ``synth_noise_segments.rst`` (syn-nseg), ``place_1.rst``
@@ -112,7 +114,7 @@ metal-1), ``route_12.rst`` (route-12, signoff-11, signoff-11r),
 ``route_14.rst`` (route-14, signoff-13, signoff-13r),
 ``speed_1.rst`` (budget-1, speed-1, speed-2), ``hold_2.rst`` (hold-2),
 ``route_15.rst`` (route-15, signoff-14), ``route_16.rst`` (route-16a, route-16, signoff-15),
-``route_17.rst`` (route-17a, route-17b, fn-11, fn-12, route-17),
+``route_17.rst`` (route-17a, route-17b, fn-11, fn-12, route-17, route-17c, signoff-16),
 ``own_checks.rst``
 and ``db_checks.rst`` (the project's own checks and their failing
 inputs).

@@ -4,32 +4,32 @@ Gila-HDR is the staggered two-exposure HDR merge engine of an automotive camera 
 the short exposure of a 1920-wide sensor as two AXI4-Stream inputs, two 12-bit pixels per beat, keeps 24 long
 rows in six 2048x64 SRAMs and two short rows in two 1024x64 SRAMs, detects motion over a 3x5 window against a
 piecewise-linear noise model, and blends each pair into a 20-bit U16.4 pixel. Release 1.6 runs at 100 MHz on
-IHP SG13G2, with APB configuration on a separate 50 MHz clock. Release 1.5 is the 85 MHz grade of the same
-function.
+IHP SG13G2, with APB configuration on a separate 50 MHz clock. Release 1.5 is the 85 MHz grade, which pairs
+frames after some framing errors by older rules (doc/releases.rst).
 
-The RTL on main pairs short and long frames after framing errors and resets as the specification (Framing,
-pairing and discard) now states, and carries every `STATUS` event to `pclk`. Its layout, `route-17`, was not
-finished: the figures below are release 1.6's first layout, `route-16`, of the RTL before that change
-(runs/route_17.rst).
+The RTL pairs short and long frames after framing errors and resets as the specification (Framing, pairing and
+discard) states, and carries every `STATUS` event to `pclk`. Release 1.6 is commit a9a24b4 and its layout
+`route-17` (runs/route_17.rst); its first layout, `route-16` at e92b8ba, held the RTL before that change.
 
-![Routed block of release 1.6 (route-16)](doc/layout.png)
+![Routed block of release 1.6 (route-17)](doc/layout.png)
 
 ## Targets
 
-Figures of release 1.6 are from run `route-16` and its sign-off `signoff-15` (runs/route_16.rst), built by one
-uninterrupted `make signoff` in a fresh clone of commit e92b8ba beside the lock folder, with an empty build folder.
-They are not figures of main's RTL, whose layout `route-17` was stopped unfinished in its ECO stage.
+Figures of release 1.6 are from run `route-17` and its sign-off `signoff-16` (runs/route_17.rst), built by
+`make signoff` in one clone beside the lock folder, from an empty build folder and resumed in that folder after
+each flow fix; every stage ran on the content of commit a9a24b4. A second clean clone reproduced its databases
+byte for byte up to the hold stage.
 
-| target | specification | release 1.6 (`route-16`, `signoff-15`) | release 1.5 (`route-14`) |
+| target | specification | release 1.6 (`route-17`, `signoff-16`) | release 1.5 (`route-14`) |
 |---|---|---|---|
-| core clock `clk` | 100 MHz (10.000 ns) at the slow corner (1.08 V, 125 C), 5% OCV, 0.35 ns setup uncertainty, hold met at the fast corner | setup WNS +0.148 ns, hold WNS +0.105 ns | 85 MHz: +0.382 ns, +0.097 ns |
+| core clock `clk` | 100 MHz (10.000 ns) at the slow corner (1.08 V, 125 C), 5% OCV, 0.35 ns setup uncertainty, hold met at the fast corner | setup WNS +0.341 ns, hold WNS +0.095 ns | 85 MHz: +0.382 ns, +0.097 ns |
 | APB clock `pclk` | 50 MHz (20.0 ns), asynchronous to `clk` | met | met |
-| clock tree | insertion delay at most 2.7 ns at the slow corner, skew at most 0.6 ns | 2.195 ns, skew 0.508 ns | 2.268 ns, 0.570 ns |
-| static IR drop | at most 3% per rail | 0.062% | 0.045% |
+| clock tree | insertion delay at most 2.7 ns at the slow corner, skew at most 0.6 ns | `clk` 2.242 ns, skew 0.497 ns; `pclk` 1.583 ns, 0.310 ns | 2.268 ns, 0.570 ns |
+| static IR drop | at most 3% per rail | 0.054% | 0.045% |
 | throughput | at least 87.4% of cycles (1080p60 with blanking at two pixels per clock) | 99.91% | 99.91% |
-| power | at most 46.3 mW on the workload at 100 MHz, typical corner (release 1.5's 39.39 mW at the same energy per cycle) | 45.71 mW (3,663 nJ) | 37.77 mW at 85 MHz (3,541 nJ) |
+| power | at most 46.3 mW on the workload at 100 MHz, typical corner (release 1.5's 39.39 mW at the same energy per cycle) | 45.19 mW (3,621 nJ) | 37.77 mW at 85 MHz (3,541 nJ) |
 | die outline | 3288.96 x 1598.94 um (5,258,849.7 um2), core 3268.80 x 1576.26 um, frozen at RTL freeze | as specified; the abstract LEF is release 1.5's byte for byte | as specified |
-| cells | about 31,000 planned, at most 62,000 | 41,498 logic cells in synthesis, 60,923 placed | 40,977, 60,299 |
+| cells | about 31,000 planned, at most 62,000 | 41,283 logic cells in synthesis, 60,635 placed | 40,977, 60,299 |
 
 ## Releases
 
@@ -41,23 +41,21 @@ They are not figures of main's RTL, whose layout `route-17` was stopped unfinish
 | release 1.3 | 08ef852 | route-11, signoff-10 (make signoff at 08ef852) | 66 groups of spare cells after the hold stage, signed off |
 | release 1.4 | 04e06fa | route-12, signoff-11 (make signoff at 04e06fa) | `STATUS.CORE_RESET_SEEN` and `ID` = 0x47480101 in metal alone on release 1.3's layout (nine masks), signed off |
 | release 1.5 | 2326e2d | route-14, signoff-13 (make signoff from a clean clone at 2326e2d) | new layout of release 1.4's function for power: slew-sized clock roots and leaves, power recovery after global routing, stall enable nets held (R-17); 37.77 mW, SIGNOFF PASS, release bars passed (`--release`, 30), own checks 19 of 19 |
-| release 1.6 | e92b8ba | route-16, signoff-15 (one make signoff from a clean clone at e92b8ba) | first layout of the 100 MHz grade, with the pairing and `STATUS` faults that main's RTL mends; 100 MHz grade of release 1.5's function in release 1.5's abstract: two-cycle delay-line read, stall term at the banks, local frame parameter copies, shorter window and noise-model logic; one tie cell for each tie input and the slot beside the north history bank kept free of cells; SIGNOFF OPEN (25 passed; bench, coverage, mutants and gate-level runs open on the locked bench, see below), own checks 18 of 20 (`sram_loads` and `power_floor` failed by small margins, listed in `signoff/pending`) |
+| release 1.6 | a9a24b4 | route-17, signoff-16 (make signoff in one clone, resumed after each flow fix; every stage on a9a24b4's content) | 100 MHz grade of release 1.5's function in release 1.5's abstract, with the frame pairing after framing errors and resets and the `STATUS` event crossing mended: two-cycle delay-line read, stall term at the banks, local frame parameter copies, shorter window and noise-model logic; SIGNOFF OPEN (25 passed; bench, coverage, mutants and gate-level runs open on two bench runs that assume 85 MHz, see below), own checks with `broadcast` failed on one pin (listed in `signoff/pending`); its first layout was route-16 at e92b8ba, of the RTL before the mend |
 
-A release is named by its commit, and the repository carries no tags. `make signoff` on main builds the mended
-release 1.6 from the RTL, which has not yet been built to the end. Release 1.5, the 85 MHz grade, is built from its own commit in a clean clone beside the lock:
+A release is named by its commit, and the repository carries no tags. `make signoff` on main builds release 1.6
+from the RTL. Release 1.5, the 85 MHz grade, is built from its own commit in a clean clone beside the lock:
 `git checkout 2326e2d && make signoff`. Release 1.4 is built the same way from 04e06fa, which rebuilds
 release 1.3 from 08ef852 by `git archive` and applies the metal change. The releases document
 (doc/releases.rst) gives the history, runs/speed_1.rst the 100 MHz budget and trials, and runs/power_1.rst the
 power breakdown of release 1.5.
 
-## What is open
+## What is closed and what is open
 
-- The layout of main's RTL. Its build (`route-17`, runs/route_17.rst) met three flow faults, each fixed and the
-  build resumed: repair buffers left over banks (DPL-0036 at placement and at global routing) and a net left
-  without global routes after buffer chain removal (RSZ-0074). It then routed with no violation, +0.22 ns of setup
-  slack at global routing, and one antenna fault that diodes cannot clear, which the hold stage now answers by
-  sizing up the gate. It was stopped in the ECO stage, unfinished, so sign-off, the own checks, the
-  abstract comparison and the hand-off views of that RTL are not done. The integration notes describe route-16.
+Closed on release 1.6 (`route-17`, `signoff-16`): every sign-off check of the layout, among them slack, clocks,
+electrical, crossings, IR, power, DRC, LVS, antenna and equivalence (25 passed), the own checks but one, the
+abstract (release 1.5's byte for byte) and the view checks. Open:
+
 - The pairing and `STATUS` runs (nine, `pair_*` and `status_burst`) are an extra bench in `signoff/gila_hdr.toml`,
   because design.json already holds sign-off's limit of twelve runs. Sign-off runs an extra bench only in coverage
   and mutants, which are open at 10 ns, and not at a release, so the assertion simulation in `make ci` runs them at
@@ -70,15 +68,13 @@ power breakdown of release 1.5.
   coverage, mutant and gate-level checks that need every run to pass, so sign-off reads OPEN, not PASS, and the
   release bars (`--release`, nothing open) are not met. At 11.764 ns main's RTL reaches 99.1% of lines, 98.6% of
   branches and 30 of 30 and 20 of 20 mutants with the extra bench (fn-11, fn-12, runs/route_17.rst).
-- The channel between the bank rows holds 66.2% of its free area in cells after placement, against the plan's
+- The channel between the bank rows holds 66.1% of its free area in cells after placement, against the plan's
   bound of about 65% (column 4: 62.5%). It stands open in `signoff/pending` (`floorplan_channel_density`).
-- The own check `sram_loads` fails on one pin: `A_DOUT[46]` of delay-line bank 2 drives 0.0604 pF against the
-  project's bar of 0.0576 pF (a tenth under the end of the SRAM's load tables at 0.064 pF; sign-off's electrical
-  check passes). The ECO stage's reroute made that load (0.0615 pF on its own extraction) after its plan had cleared
-  the pins it found, and no later stage repairs read pins (runs/route_16.rst, `signoff/pending`, `sram_loads`).
-- The own check `power_floor` fails on one cell: power recovery downsized a normalizer register at no less than
-  its 2.0 ns floor on the flow's estimate, and sign-off's extraction gives it 0.180 ns against the 0.2 ns bar, a
-  difference of at least 1.82 ns where the specification's floor allowed for 1.17 ns. Not traced (`power_floor`).
+- The own check `broadcast` fails on one pin: the stall enable's net into `u_short_history/wire13582/A` has a
+  transition of 0.647 ns with sign-off's extraction, against the project's bar of 0.6 ns (sign-off's electrical
+  check passes, and the stall enable meets setup by 0.657 ns). The ECO plan sized that buffer up for the net it
+  drives, which loaded its own input; the hold plan read 0.62 ns there and planned no split (not traced why), and
+  no later stage repairs it (runs/route_17.rst, `signoff/pending`, `broadcast`).
 - The weaknesses below.
 
 ## Building
@@ -118,12 +114,17 @@ is never committed.
 - `ID` stays 0x47480101 although the mend changes what `STATUS` and the pairing show after framing errors; the
   register map is unchanged.
 - Every stage that routes again lists the pins it leaves over the flow's 0.6 ns transition aim on its own
-  extraction (R-24): in route-16 the ECO left 27, the hold stage and each mending session 4, which only sign-off's
-  Liberty limits and the own check `broadcast` judge further. The ECO stage also lists the SRAM read pins' loads after
-  its reroute, but neither it nor a later stage repairs them (the `sram_loads` miss above).
+  extraction (R-24): in route-17 the ECO left 30, the hold stage and each mending session 3, which only sign-off's
+  Liberty limits and the own check `broadcast` judge further (the `broadcast` miss above). The ECO stage also lists
+  the SRAM read pins' loads after its reroute, but neither it nor a later stage repairs them; in route-17 the worst
+  was 0.0537 pF against the own check's 0.0576 pF.
+- The kit's cumulative antenna ratio has no diode term, so a diode cannot clear a fault over it. The route stage,
+  the flow's own script, still spends its five diode rounds on such a fault, the ECO stages stop once a round changes
+  nothing, and only the hold stage clears it by sizing the gate up (two gates in route-17).
 - The hold stage's routing leaves faults at the held clock wires to the mending session, which routes with nothing
   held. In route-16 it rerouted 56 of the 630 held nets, among them the trunk, tap, half and region nets and the
-  stall enable's repeater lines, to clear 18 faults (runs/route_16.rst). The session compares held nets by wire
+  stall enable's repeater lines, to clear 18 faults (runs/route_16.rst); in route-17 the hold routing left no
+  fault and the session still changed 44 of 607 held nets. The session compares held nets by wire
   encoding, not geometry, and a clock net that receives an antenna diode is no longer held; the own check
   `clock_tree` judges the clock on the final layout.
 - `write_timing_model` writes no earliest arc, so each Liberty output has one clock-to-output arc, from its
@@ -146,10 +147,10 @@ is never committed.
   groups are 414 to 544 um from a free register clock leaf, the tied spare registers show as unclocked to
   OpenSTA's own setup check, and the planner's greedy cover is not shown to be minimal.
 - The written SDC keeps the slow corner's reference registers, and sign-off takes others at the fast corner.
-  `scripts/compare_views.py` measures the offset in every `make signoff` (R-18): on route-16 the written ones see
-  the clock 18.1 ps later (`clk`) and 0.5 ps later (`pclk`) than sign-off's at the fast corner.
+  `scripts/compare_views.py` measures the offset in every `make signoff` (R-18): on route-17 the written ones see
+  the clock 13.1 ps earlier (`clk`) and 1.1 ps later (`pclk`) than sign-off's at the fast corner.
 - Sign-off's power weighs the SRAM clock pin's states by the product of the enables' separate duties. Counting
   the workload's accesses gives 25.52 mW for the eight macros against 7.84 mW in sign-off's figure,
-  so the silicon may draw about 62.9 mW at 100 MHz; the integration notes give both (R-25).
+  so the silicon may draw about 62.9 mW at 100 MHz (route-17); the integration notes give both (R-25).
 - After `presetn` alone `STATUS.CORE_RESET_SEEN` reads 1, because a core reset inside `presetn` cannot be seen.
   Software that resets the APB side alone commits its parameters once more than it must.

@@ -336,8 +336,20 @@ signoff``. ``new_line_mutants`` (the changed-line mutants of
 ``hdr_apb_regs``, one build at a time) was stopped by hand after three
 of its twelve mutants, because at about six minutes a mutant it would
 have run past the session's end, and the own checks recorded it as
-failed; it was run again on its own with three builds at a time (below).
-@@OWN@@
+failed: ``Own checks: 18 passed, 2 failed`` (``broadcast`` and the
+stopped ``new_line_mutants``), and ``make signoff`` ended with exit
+status 1. The changed-line mutants were then run on their own in the
+same clone with three builds of four threads at a time
+(``env OUT=... THREADS=4 JOBS=3 PERIOD=11.764 scripts/new_line_mutants.sh``):
+
+::
+
+   new line mutants: 12 killed, 0 survived, 0 errors of 12
+   new line mutants: PASS, every mutant killed
+
+The multicycle mutants passed in the own checks (2 of 2 caught by the
+assertions).
+
 
 - ``broadcast`` failed: the stall enable's net into
   ``u_short_history/wire13582/A`` has a transition of 0.647 ns with

@@ -53,7 +53,8 @@ power breakdown of release 1.5.
 ## What is closed and what is open
 
 Closed on release 1.6 (`route-17`, `signoff-16`): every sign-off check of the layout, among them slack, clocks,
-electrical, crossings, IR, power, DRC, LVS, antenna and equivalence (25 passed), the own checks but one, the
+electrical, crossings, IR, power, DRC, LVS, antenna and equivalence (25 passed), the own checks but `broadcast`
+(with the changed-line mutants, 12 of 12 killed, run on their own after being stopped inside `make signoff`), the
 abstract (release 1.5's byte for byte) and the view checks. Open:
 
 - The pairing and `STATUS` runs (nine, `pair_*` and `status_burst`) are an extra bench in `signoff/gila_hdr.toml`,

@@ -50,7 +50,7 @@ synchronizer, and events in between are held and sent as one.
 
 Eight new bench runs (``tb/gila_hdr_tb.sv``, listed as an extra bench in
 ``signoff/gila_hdr.toml``, because design.json holds sign-off's maximum
-of twelve runs) drive the issue's inputs. The assertion simulation now
+of twelve runs) drive the input sequences above. The assertion simulation now
 runs them too, at 10.0 ns with the RTL's assertions on:
 
 ::
@@ -335,7 +335,7 @@ Own checks
 signoff``. ``new_line_mutants`` (the changed-line mutants of
 ``hdr_apb_regs``, one build at a time) was stopped by hand after three
 of its twelve mutants, because at about six minutes a mutant it would
-have run past the session's end, and the own checks recorded it as
+have taken over an hour more, and the own checks recorded it as
 failed: ``Own checks: 18 passed, 2 failed`` (``broadcast`` and the
 stopped ``new_line_mutants``), and ``make signoff`` ended with exit
 status 1. The changed-line mutants were then run on their own in the

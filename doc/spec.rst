@@ -428,7 +428,11 @@ Framing errors
   `tuser` in mid-frame the row in progress ends at the previous beat, and
   the `tuser` beat is dropped with the rest of the frame.
   The rest of the frame is then discarded: its beats are taken at line
-  rate and dropped until the next `tuser`.
+  rate and dropped, and the block follows them at the frame's `WIDTH`
+  and `HEIGHT` until the frame ends. A row of a dropped frame ends at
+  `tlast` or at its last beat, as in a processed frame. Errors inside a
+  dropped frame are not flagged and clear nothing. Where a processed or
+  dropped frame ends, the next beat must carry `tuser`.
 
 Pairing
   A long frame start records its first row slot and waits to be paired.
@@ -463,6 +467,12 @@ Pairing
   rises by one. A second long frame start while one is still waiting is
   held (`lexp_tready` low) until the first is paired.
 
+  A discarded short frame is followed as it is dropped, at the geometry
+  of the long stream's latest frame start, and so is the rest of a short
+  frame that a long framing error cuts. Before the first processed short
+  frame after a reset the geometry is not known, so a discarded short
+  frame is then dropped up to the next `tuser`, which starts a frame.
+
 Lost frames
   A framing error on either stream clears a waiting long frame start,
   and its short frame becomes an orphan, unless the error loses that
@@ -475,18 +485,22 @@ Lost frames
   A long frame without its `tuser` adds an orphan, or cancels one such
   drop below zero.
 
-  A `tuser` in mid-frame is either a stray or the next frame's own
-  `tuser` after lost beats. The block counts the beats that it drops
-  from that `tuser` on as a frame of the cut frame's `WIDTH` and
-  `HEIGHT`. If that whole frame is dropped before the next `tuser`, the
-  misplaced `tuser` started it, and the frame is lost like a frame
-  without its `tuser`. If the next `tuser` comes sooner, the misplaced
-  one was a stray. A short frame start that was discarded after waiting
-  while the long stream dropped such a frame is that lost long frame's
-  short frame, so the lost long frame adds no orphan.
+  A frame without its `tuser` is followed as it is dropped, at the
+  geometry that its frame start would have taken, so a second frame in a
+  row without its `tuser` is lost as well.
 
-  While a stream drops beats the block sees no frame boundary, so two
-  frames in a row that lose their `tuser` count as one lost frame.
+  A `tuser` in mid-frame, in a processed or a dropped frame, is either a
+  stray or the next frame's own `tuser` after lost beats. The block keeps
+  following the cut frame and, beside it, counts the beats from the
+  `tuser` on as a frame of the cut frame's `WIDTH` and `HEIGHT`. If the
+  next `tuser` comes where the cut frame ends, the misplaced one was a
+  stray, and the new frame starts. If that whole counted frame is dropped
+  first, the misplaced `tuser` started it, the frame is lost like a frame
+  without its `tuser`, and the next `tuser` is due where the counted
+  frame ends. A `tuser` anywhere else restarts the count from that beat.
+  A short frame start that was discarded after waiting while the long
+  stream dropped such a frame is that lost long frame's short frame, so
+  the lost long frame adds no orphan.
 
 Discard
   When a short frame is discarded, in part or whole, the rest of its long

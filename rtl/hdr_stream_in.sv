@@ -36,10 +36,12 @@ module hdr_stream_in (
     output logic [10:0] frame_height
 );
 
+    // DISCARD drops beats at an unknown position, FOLLOW drops the rest of a frame whose position is known
     typedef enum logic [1:0] {
         DISCARD  = 2'd0,
         IN_FRAME = 2'd1,
-        COMPLETE = 2'd2
+        COMPLETE = 2'd2,
+        FOLLOW   = 2'd3
     } mode_t;
 
     logic        open_q;
@@ -58,8 +60,14 @@ module hdr_stream_in (
     logic        ghost_next;
     logic        ghost_last_q;
     logic        ghost_step_last;
+    logic [9:0]  ghost_column_q;
+    logic [10:0] ghost_row_q;
+    logic        ghost_last_column;
+    logic        known_q;
+    logic        after_error_q;
     logic        last_column;
     logic        last_row;
+    logic        row_last;
     mode_t       mode_next;
     logic [9:0]  column_next;
     logic [10:0] row_next;
@@ -110,6 +118,7 @@ module hdr_stream_in (
     // Classify the held beat against the frame position
     assign last_column = ({1'b0, column_q} + 11'd1) == {1'b0, width_q[10:1]};
     assign last_row = (row_q + 11'd1) == height_q;
+    assign row_last = hold_tlast_q | last_column;
 
     always_comb begin
         beat_start = 1'b0;
@@ -127,7 +136,7 @@ module hdr_stream_in (
                 end else begin
                     beat_in_frame = 1'b1;
                     beat_error = hold_tlast_q ^ last_column;
-                    beat_row_last = hold_tlast_q | last_column;
+                    beat_row_last = row_last;
                     beat_full_row = last_column;
                     beat_frame_end = beat_row_last & (beat_error | last_row);
                 end
@@ -135,11 +144,15 @@ module hdr_stream_in (
             COMPLETE: begin
                 beat_start = hold_tuser_q;
                 beat_drop = ~hold_tuser_q;
-                beat_error = ~hold_tuser_q;
+                beat_error = ~hold_tuser_q & ~ghost_q;
+            end
+            FOLLOW: begin
+                beat_start = hold_tuser_q & after_error_q;
+                beat_drop = ~beat_start;
             end
             default: begin
-                beat_start = hold_tuser_q;
-                beat_drop = ~hold_tuser_q;
+                beat_start = hold_tuser_q & ~ghost_q;
+                beat_drop = ~beat_start;
             end
         endcase
 
@@ -156,66 +169,82 @@ module hdr_stream_in (
     assign beat_odd = column_q[0] & (mode_q == IN_FRAME);
     assign beat_row_first = (column_q == 10'd0) | (mode_q != IN_FRAME);
     assign frame_open = (mode_q == IN_FRAME);
-    assign frame_complete = (mode_q == COMPLETE);
-    assign misplaced_start = (mode_q == IN_FRAME) & hold_tuser_q;
+    assign frame_complete = (mode_q == COMPLETE) & ~ghost_q;
+    assign misplaced_start = ((mode_q == IN_FRAME) | ((mode_q == FOLLOW) & ~after_error_q)
+                              | ((mode_q == DISCARD) & ghost_q))
+                           & hold_tuser_q;
     assign beat_ghost_end = ghost_last_q & ~hold_tuser_q;
     assign ghost_active = ghost_q;
-    assign ghost_step_last = ghost_q & ~hold_tuser_q & ~ghost_last_q & last_row
-                           & (({1'b0, column_q} + 11'd2) == {1'b0, width_q[10:1]});
+    assign ghost_last_column = ({1'b0, ghost_column_q} + 11'd1) == {1'b0, width_q[10:1]};
+    assign ghost_step_last = ghost_q & ~hold_tuser_q & ~ghost_last_q & ((ghost_row_q + 11'd1) == height_q)
+                           & (({1'b0, ghost_column_q} + 11'd2) == {1'b0, width_q[10:1]});
     assign frame_width = width_q;
     assign frame_height = height_q;
 
-    // Follow the dropped beats after a tuser in mid-frame as a frame of the cut geometry
+    // Follow the dropped beats after a tuser in mid-frame as a frame of the cut geometry.
+    // The ghost frame runs beside the frame position, which follows the cut frame in case
+    // the tuser was a stray. A later tuser before either ends starts the ghost frame again.
     always_comb begin
         ghost_next = ghost_q;
-        if (abort || (take && (beat_start || beat_ghost_end))) begin
+        if (take && (beat_start || beat_ghost_end)) begin
             ghost_next = 1'b0;
         end else if (take && misplaced_start) begin
             ghost_next = 1'b1;
         end
     end
 
-    // Advance the frame position on each taken beat
+    // Advance the frame position on each taken beat.
+    // Beats are dropped in FOLLOW at the known row, so that the next tuser, or its absence,
+    // is judged where the dropped frame ends. A dropped row ends only at tlast, and a row
+    // with a late tlast goes on to its tlast, so the position never runs ahead of the
+    // sensor. A start taken without entering follows only once a frame has entered since
+    // reset, because the geometry is not known before.
     always_comb begin
         mode_next = mode_q;
         column_next = column_q;
         row_next = row_q;
-        if (abort) begin
-            mode_next = DISCARD;
-            column_next = '0;
-            row_next = '0;
-        end else if (take && beat_start) begin
-            column_next = 10'd1;
-            row_next = '0;
-            mode_next = (enter && !beat_error) ? IN_FRAME : DISCARD;
-        end else if (take && beat_in_frame) begin
-            if (beat_row_last) begin
+        if (take && (beat_start || (beat_error && mode_q == COMPLETE))) begin
+            column_next = hold_tlast_q ? 10'd0 : 10'd1;
+            row_next = hold_tlast_q ? 11'd1 : 11'd0;
+            if (beat_start && enter && !beat_error) begin
+                mode_next = IN_FRAME;
+            end else if (!beat_start || enter || known_q) begin
+                mode_next = (hold_tlast_q && start_height == 11'd1) ? COMPLETE : FOLLOW;
+            end else begin
+                mode_next = DISCARD;
+            end
+        end else if (take && beat_ghost_end) begin
+            mode_next = COMPLETE;
+        end else if (take && mode_q == IN_FRAME) begin
+            if (hold_tuser_q || (beat_error && !hold_tlast_q)) begin
+                column_next = '0;
+                row_next = row_q + {10'd0, hold_tlast_q};
+                mode_next = (hold_tlast_q && last_row) ? COMPLETE : FOLLOW;
+            end else if (row_last) begin
                 column_next = '0;
                 row_next = row_q + 11'd1;
-                if (beat_error) begin
-                    mode_next = DISCARD;
-                end else if (last_row) begin
+                if (last_row) begin
                     mode_next = COMPLETE;
+                end else if (beat_error) begin
+                    mode_next = FOLLOW;
                 end
             end else begin
                 column_next = column_q + 10'd1;
             end
-        end else if (take && misplaced_start) begin
-            // Count a tuser in mid-frame as the first beat of a frame, in case it is one
-            mode_next = DISCARD;
-            column_next = 10'd1;
-            row_next = '0;
-        end else if (take && beat_error) begin
-            mode_next = DISCARD;
-            column_next = '0;
-            row_next = '0;
-        end else if (take && ghost_q) begin
-            if (last_column) begin
-                column_next = '0;
+        end else if (take && mode_q == FOLLOW) begin
+            if (hold_tlast_q) begin
                 row_next = row_q + 11'd1;
-            end else begin
-                column_next = column_q + 10'd1;
+                if (last_row) begin
+                    mode_next = COMPLETE;
+                end
             end
+        end else if (take && mode_q == COMPLETE && ghost_q) begin
+            mode_next = DISCARD;
+        end
+
+        // Drop the rest of a frame that the other stream's error cuts
+        if (abort && mode_next == IN_FRAME) begin
+            mode_next = FOLLOW;
         end
     end
 
@@ -226,8 +255,12 @@ module hdr_stream_in (
             row_q <= '0;
             width_q <= 11'd16;
             height_q <= 11'd1;
+            known_q <= 1'b0;
+            after_error_q <= 1'b0;
             ghost_q <= 1'b0;
             ghost_last_q <= 1'b0;
+            ghost_column_q <= '0;
+            ghost_row_q <= '0;
         end else begin
             mode_q <= mode_next;
             column_q <= column_next;
@@ -235,15 +268,37 @@ module hdr_stream_in (
 
             ghost_q <= ghost_next;
 
+            // Count the ghost frame from the misplaced tuser
+            if (take && misplaced_start) begin
+                ghost_column_q <= 10'd1;
+                ghost_row_q <= '0;
+            end else if (take && ghost_q) begin
+                if (ghost_last_column) begin
+                    ghost_column_q <= '0;
+                    ghost_row_q <= ghost_row_q + 11'd1;
+                end else begin
+                    ghost_column_q <= ghost_column_q + 10'd1;
+                end
+            end
+
             // Flag the last beat of the frame that a tuser in mid-frame may have started
-            if (abort) begin
-                ghost_last_q <= 1'b0;
-            end else if (take) begin
+            if (take) begin
                 ghost_last_q <= ghost_step_last;
             end
-            if (take && beat_start && enter && !abort) begin
+
+            // Take the geometry of a frame that starts, entered or followed
+            if (take && (beat_start || (beat_error && mode_q == COMPLETE))
+                && (enter || known_q || !beat_start)) begin
                 width_q <= start_width;
                 height_q <= start_height;
+            end
+            if (take && beat_start && enter) begin
+                known_q <= 1'b1;
+            end
+
+            // Let a tuser right after a framing error start a frame, since the error may end it
+            if (take) begin
+                after_error_q <= beat_error & ~misplaced_start;
             end
         end
     end

@@ -39,7 +39,7 @@ congestion_map() {
 # These are release 1.4's lines, and the run test=reset_seen that kills
 # most of them places its resets for the 85 MHz period, so they run there.
 NEW_LINE_MUTANTS_LOG=$OUT/new_line_mutants.run.log
-env OUT="$OUT/new_line_mutants" THREADS=6 PERIOD=11.764 scripts/new_line_mutants.sh > "$NEW_LINE_MUTANTS_LOG" 2>&1 &
+env OUT="$OUT/new_line_mutants" THREADS=4 JOBS=2 PERIOD=11.764 scripts/new_line_mutants.sh > "$NEW_LINE_MUTANTS_LOG" 2>&1 &
 new_line_mutants_pid=$!
 
 # Compare the abstract with release 1.4's, and show that a changed one fails

@@ -38,6 +38,13 @@ plusargs = [
   "+test=pair_orphans +seed=1 +period_ns=10.0",
   "+test=status_burst +seed=1 +period_ns=10.0",
   "+test=pair_long_tuser_start +seed=1 +period_ns=10.0",
+  "+test=pair_short_missing_twice +seed=1 +period_ns=10.0",
+  "+test=pair_short_cut_missing +seed=1 +period_ns=10.0",
+  "+test=pair_long_missing_twice +seed=1 +period_ns=10.0",
+  "+test=pair_long_cut_missing +seed=1 +period_ns=10.0",
+  "+test=pair_discarded_stray +seed=1 +period_ns=10.0",
+  "+test=pair_cut_stray +seed=1 +period_ns=10.0",
+  "+test=pair_error_stray +seed=1 +period_ns=10.0",
 ]
 
 # scan is stitched by the flow after placement

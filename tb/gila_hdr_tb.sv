@@ -128,6 +128,14 @@ module gila_hdr_tb;
     bit long_done = 0;
     bit hold_at_error = 1;
     bit output_cut = 0;
+    int short_lag = -1;
+    longint long_present_cycle = -1;
+    bit long_waits_at_error = 1;
+    int error_wait_rows = -1;
+    int late_extra_beats = 2;
+    int short_stray_row = -1;
+    int short_stray_beat = 0;
+    bit output_optional = 0;
   endclass
 
   class segment;
@@ -152,6 +160,7 @@ module gila_hdr_tb;
     hdr_frame_t pixels;
     bit switch_check;
     logic [19:0] previous_first;
+    bit optional = 0;
 
     // Output that a long framing error may end after min_rows rows
     bit cut = 0;
@@ -281,6 +290,7 @@ module gila_hdr_tb;
   bit pair_watch = 0;
   int long_held_run = 0;
   bit long_waits_short = 0;
+  event long_start_presented;
 
   // Stream driver progress, rows counted on the long stream
   int long_row_position = 0;
@@ -529,6 +539,18 @@ module gila_hdr_tb;
       if (expected.size() == 0)
         fail($sformatf("unexpected output frame, first beat %h", hdr_tdata));
       current_frame = expected.pop_front();
+
+      // Pass over a frame that may be lost when the output starts with another one
+      if (current_frame.optional) begin
+        wanted = expected_beat(current_frame, 0, 0, 0);
+        if (beat[39:0] != wanted[39:0]) begin
+          if (expected.size() == 0)
+            fail($sformatf("frame %s:%0d neither came out nor was followed by an expected frame, first beat %h",
+                           current_frame.name, current_frame.index, hdr_tdata));
+          $display("frame %s:%0d not out, taken as lost", current_frame.name, current_frame.index);
+          current_frame = expected.pop_front();
+        end
+      end
       out_index = 0;
       out_row = 0;
       out_column = 0;
@@ -1132,6 +1154,8 @@ module gila_hdr_tb;
         beat.user = (row == 0 && column == 0);
         beat.last = (column == beats_per_row - 1);
         beat.row_end = beat.last;
+        if (!long_stream && row == plan.short_stray_row && column == plan.short_stray_beat)
+          beat.user = 1;
         if (row == error_row && column == error_beat) begin
           if (error == ERR_EARLY_LAST || error == ERR_MID_USER)
             error_index = beats.size();
@@ -1158,15 +1182,15 @@ module gila_hdr_tb;
           beat_t extra;
           error_index = beats.size();
           beat.last = 0;
-          beat.row_end = 0;
+          beat.row_end = (plan.late_extra_beats == 0);
           beats.push_back(beat);
           extra = beat;
-          extra.data = 24'(data_random.next());
-          beats.push_back(extra);
-          extra.data = 24'(data_random.next());
-          extra.last = 1;
-          extra.row_end = 1;
-          beats.push_back(extra);
+          for (int n = 1; n <= plan.late_extra_beats; n++) begin
+            extra.data = 24'(data_random.next());
+            extra.last = (n == plan.late_extra_beats);
+            extra.row_end = extra.last;
+            beats.push_back(extra);
+          end
           break;
         end
         beats.push_back(beat);
@@ -1473,9 +1497,10 @@ module gila_hdr_tb;
     item.switch_check = plan.switch_check;
     if (plan.switch_check)
       item.previous_first = first_pixel(plan.previous_params, plan);
+    item.optional = plan.output_optional;
     if (plan.output_cut) begin
       item.cut = 1;
-      item.min_rows = plan.expect_rows;
+      item.min_rows = plan.processed ? plan.expect_rows : 0;
       item.params = committed_mirror;
       item.long_raw = plan.long_raw;
       item.short_raw = plan.short_raw;
@@ -1826,11 +1851,14 @@ module gila_hdr_tb;
           end
 
         // Send the error only once the short stream has issued the rows before it
-        if (k == plan.long_error_index && (seg.short_coupled || plan.processed)) begin
+        if (k == plan.long_error_index && plan.long_waits_at_error &&
+            (seg.short_coupled || plan.processed)) begin
           longint since;
+          int rows;
+          rows = (plan.error_wait_rows >= 0) ? plan.error_wait_rows : plan.hold_row;
           long_waits_short = 1;
           while (!(short_frame_index > f || short_finished ||
-                   (short_frame_index == f && short_rows_in_frame >= plan.hold_row)))
+                   (short_frame_index == f && short_rows_in_frame >= rows)))
             @(negedge clk);
           long_waits_short = 0;
           since = cycle;
@@ -1840,11 +1868,16 @@ module gila_hdr_tb;
 
         do begin
           int generation;
-          if (k == 0)
+          if (k == 0) begin
             while (!(gate_open(plan) &&
                      (plan.short_lead < 0 || follows_cut || (plan.short_present_cycle >= 0 &&
                                               cycle >= plan.short_present_cycle + plan.short_lead))))
               @(negedge clk);
+            if (plan.long_present_cycle < 0) begin
+              plan.long_present_cycle = cycle;
+              ->long_start_presented;
+            end
+          end
           generation = (k == 0) ? reset_generation : -1;
           present_long(beat, generation, accepted);
           if (!accepted) begin
@@ -1932,8 +1965,16 @@ module gila_hdr_tb;
           while (!(plan.long_error_done && cycle >= plan.long_error_cycle + 20))
             @(negedge clk);
 
+        // Follow the long frame start by a set number of cycles
+        if (k == 0 && plan.short_lag >= 0) begin
+          while (plan.long_present_cycle < 0)
+            @(long_start_presented);
+          while (cycle < plan.long_present_cycle + plan.short_lag)
+            @(negedge clk);
+        end
+
         // Stay the stagger behind the long stream
-        if (seg.short_coupled) begin
+        if (seg.short_coupled && !(k == 0 && plan.short_lag >= 0)) begin
           target = plan.long_row_base + row + seg.stagger;
           while (!(long_finished || long_waits_short || long_held_run >= 2 ||
                    long_row_position > target ||
@@ -1966,7 +2007,7 @@ module gila_hdr_tb;
         if (k == 0) begin
           short_next_is_first = 0;
           plan.short_start_cycle = cycle;
-          if (plan.processed)
+          if (plan.processed || plan.output_optional)
             launch(plan, seg);
         end
         plan.short_beats_sent++;
@@ -3978,6 +4019,237 @@ module gila_hdr_tb;
     end
   endtask
 
+  // Segment at stagger 0 whose short frame starts follow the long ones by 0 to 8 cycles
+  function automatic segment lag_segment(string name, int count, int width, int height,
+                                         int offset);
+    segment seg;
+    seg = new_segment(name, 0, 0, 0);
+    add_frames(seg, count, width, height);
+    foreach (seg.frames[f])
+      seg.frames[f].short_lag = (offset + 5 * f) % 9;
+    return seg;
+  endfunction
+
+  // Show how a short frame start followed its long frame start
+  function automatic void report_lag(segment seg, int f);
+    frame_plan plan;
+    plan = seg.frames[f];
+    $display("%s frame %0d: long start presented at cycle %0d, short start at %0d (%0d later) and taken at %0d",
+             seg.name, f, plan.long_present_cycle, plan.short_present_cycle,
+             plan.short_present_cycle - plan.long_present_cycle, plan.short_start_cycle);
+  endfunction
+
+  // Let both streams reach an error at the stagger, neither waiting for the other
+  function automatic void free_error(frame_plan plan);
+    plan.long_waits_at_error = 0;
+    plan.hold_at_error = 0;
+  endfunction
+
+  // Fail unless both streams are ready with no beat left presented
+  task automatic check_idle(string name);
+    if (lexp_tvalid || sexp_tvalid || !lexp_tready || !sexp_tready)
+      fail($sformatf("%s: after the last frame lexp_tvalid %0d lexp_tready %0d, sexp_tvalid %0d sexp_tready %0d",
+                     name, lexp_tvalid, lexp_tready, sexp_tvalid, sexp_tready));
+    $display("%s: both streams idle with lexp_tready and sexp_tready high", name);
+  endtask
+
+  // Short frames 2 and 3 without their tuser at stagger 0
+  task automatic test_pair_short_missing_twice();
+    segment seg;
+    write_ok(REG_STATUS, 32'h0000_000F);
+    pair_watch = 1;
+
+    // Fail a hang within about a second of simulation
+    watchdog_cycles = cycle + 8000;
+
+    seg = lag_segment("short_missing_twice", 7, 16, 12, 0);
+    seg.frames[2].short_error = ERR_MISSING_USER;
+    seg.frames[3].short_error = ERR_MISSING_USER;
+    $display("short_missing_twice: short frames 2 and 3 without sexp_tuser, each short start 0 to 8 cycles after its long start, so long frames 2 and 3 must be lost with them");
+    run_pair_segment(seg);
+    foreach (seg.frames[f])
+      report_lag(seg, f);
+    check_idle(seg.name);
+    check_status(STATUS_SHORT_ERROR, 4'b0000, seg.name);
+  endtask
+
+  // Early short tlast in the last row of frame 2, then short frame 3 without its tuser
+  task automatic test_pair_short_cut_missing();
+    int widths[2] = '{40, 56};
+    int heights[2] = '{2, 10};
+    int cut_beats[2] = '{13, 4};
+    write_ok(REG_STATUS, 32'h0000_000F);
+    pair_watch = 1;
+    watchdog_cycles = cycle + 12000;
+
+    // Keep both tries in one loop, so that Verilator builds the pairing tasks once
+    for (int t = 0; t < 2; t++) begin
+      segment seg;
+      string name;
+      name = $sformatf("short_cut_missing_%0dx%0d", widths[t], heights[t]);
+      seg = lag_segment(name, 7, widths[t], heights[t], 4 * t + 2);
+      seg.frames[2].short_error = ERR_EARLY_LAST;
+      seg.frames[2].short_error_row = heights[t] - 1;
+      seg.frames[2].short_error_beat = cut_beats[t];
+      seg.frames[3].short_error = ERR_MISSING_USER;
+      $display("%s: sexp_tlast on beat %0d of the last row of short frame 2, short frame 3 without sexp_tuser",
+               name, cut_beats[t]);
+      run_pair_segment(seg);
+      foreach (seg.frames[f])
+        report_lag(seg, f);
+      check_idle(name);
+      check_status(STATUS_SHORT_ERROR, 4'b0000, name);
+    end
+  endtask
+
+  // Long frames 2 and 3 lost one after the other at stagger 3, with no wait for the short stream
+  // Frame 2 has no tuser or an early tlast in row 0, and frame 3 has no tuser.
+  task automatic long_lost_twice(string name, int first_error);
+    segment seg;
+    write_ok(REG_STATUS, 32'h0000_000F);
+    pair_watch = 1;
+    watchdog_cycles = cycle + 6000;
+    seg = new_segment(name, 3, 0, 0);
+    add_frames(seg, 7, 16, 2);
+    seg.frames[2].long_error = first_error;
+    seg.frames[2].long_error_row = 0;
+    seg.frames[2].long_error_beat = 3;
+    seg.frames[3].long_error = ERR_MISSING_USER;
+    free_error(seg.frames[2]);
+    free_error(seg.frames[3]);
+    if (first_error == ERR_EARLY_LAST)
+      $display("%s: lexp_tlast on beat 3 of row 0 of long frame 2, long frame 3 without lexp_tuser, so short frames 2 and 3 must be discarded",
+               name);
+    else
+      $display("%s: long frames 2 and 3 without lexp_tuser, so short frames 2 and 3 must be discarded",
+               name);
+    run_pair_segment(seg);
+
+    // Check that the long stream ran a frame ahead
+    $display("%s: long frame 4 taken at cycle %0d, short frames 2 and 3 presented at %0d and %0d",
+             name, seg.frames[4].long_launch_cycle, seg.frames[2].short_present_cycle,
+             seg.frames[3].short_present_cycle);
+    if (seg.frames[4].long_launch_cycle >= seg.frames[3].short_present_cycle)
+      fail($sformatf("bench: %s: short frame 3 presented before long frame 4 started", name));
+    check_idle(name);
+    check_status(STATUS_LONG_ERROR, 4'b0000, name);
+  endtask
+
+  task automatic test_pair_long_missing_twice();
+    long_lost_twice("long_missing_twice", ERR_MISSING_USER);
+  endtask
+
+  task automatic test_pair_long_cut_missing();
+    long_lost_twice("long_cut_missing", ERR_EARLY_LAST);
+  endtask
+
+  // Late short tlast while the next long start waits, then a stray tuser in the orphaned short
+  // frame, which is discarded at its start
+  task automatic test_pair_discarded_stray();
+    write_ok(REG_STATUS, 32'h0000_000F);
+    pair_watch = 1;
+    watchdog_cycles = cycle + 10000;
+    for (int t = 0; t < 2; t++) begin
+      segment seg;
+      string name;
+      int late_frame;
+      late_frame = (t == 0) ? 2 : 13;
+      name = (t == 0) ? "discarded_stray" : "discarded_stray_neighbours";
+      seg = new_segment(name, 4, 0, 0);
+      add_frames(seg, (t == 0) ? 7 : 18, 16, 3);
+      seg.frames[late_frame].short_error = ERR_LATE_LAST;
+      seg.frames[late_frame].short_error_row = 1;
+      seg.frames[late_frame].late_extra_beats = 0;
+      seg.frames[late_frame + 1].processed = 0;
+      seg.frames[late_frame + 1].short_stray_row = (t == 0) ? 1 : 2;
+      seg.frames[late_frame + 1].short_stray_beat = (t == 0) ? 2 : 5;
+      $display("%s: short frame %0d ends row 1 without sexp_tlast while long frame %0d waits, sexp_tuser on beat %0d of row %0d of short frame %0d",
+               name, late_frame, late_frame + 1, seg.frames[late_frame + 1].short_stray_beat,
+               seg.frames[late_frame + 1].short_stray_row, late_frame + 1);
+
+      // Put a tuser into long frame 15 in mid-frame while its start waits
+      if (t == 1) begin
+        seg.frames[15].long_error = ERR_MID_USER;
+        seg.frames[15].long_error_row = 1;
+        seg.frames[15].long_error_beat = 3;
+        free_error(seg.frames[15]);
+        $display("%s: lexp_tuser on beat 3 of row 1 of long frame 15 while its start waits",
+                 name);
+      end
+      run_pair_segment(seg);
+
+      // Check the order of the errors against the frame starts
+      $display("%s: long frame %0d taken at cycle %0d, late beat of short frame %0d at %0d",
+               name, late_frame + 1, seg.frames[late_frame + 1].long_launch_cycle, late_frame,
+               seg.frames[late_frame].short_error_cycle);
+      if (seg.frames[late_frame + 1].long_launch_cycle >= seg.frames[late_frame].short_error_cycle)
+        fail($sformatf("bench: %s: long frame %0d had not started at the late beat of short frame %0d",
+                       name, late_frame + 1, late_frame));
+      if (t == 1) begin
+        $display("%s: mid-frame tuser of long frame 15 at cycle %0d, short frame 15 presented at %0d",
+                 name, seg.frames[15].long_error_cycle, seg.frames[15].short_present_cycle);
+        if (seg.frames[15].long_error_cycle >= seg.frames[15].short_present_cycle)
+          fail($sformatf("bench: %s: short frame 15 presented before the tuser in long frame 15",
+                         name));
+      end
+      check_idle(name);
+      check_status(STATUS_SHORT_ERROR, 4'b0000, name);
+    end
+  endtask
+
+  // Short frame 2 cut by an early long tlast in row 1 at stagger 1, with a stray tuser in the
+  // short frame's dropped row 3
+  task automatic test_pair_cut_stray();
+    segment seg;
+    write_ok(REG_STATUS, 32'h0000_000F);
+    pair_watch = 1;
+    watchdog_cycles = cycle + 6000;
+    seg = new_segment("cut_stray", 1, 0, 0);
+    add_frames(seg, 6, 16, 4);
+    seg.frames[2].long_error = ERR_EARLY_LAST;
+    seg.frames[2].long_error_row = 1;
+    seg.frames[2].long_error_beat = 5;
+    seg.frames[2].short_stray_row = 3;
+    seg.frames[2].short_stray_beat = 3;
+
+    // Hold the long error until short row 0 is in, so that the error cuts a frame in progress.
+    // Its output may then end anywhere before its end, or be missing.
+    seg.frames[2].error_wait_rows = 1;
+    seg.frames[2].hold_at_error = 0;
+    seg.frames[2].output_cut = 1;
+    seg.frames[2].output_optional = 1;
+    $display("cut_stray: lexp_tlast on beat 5 of row 1 of long frame 2 after short row 0, sexp_tuser on beat 3 of row 3 of short frame 2");
+    $display("cut_stray: frame 2 may come out cut or not at all");
+    run_pair_segment(seg);
+    $display("cut_stray: short frame 2 taken at cycle %0d, early tlast of long frame 2 at %0d",
+             seg.frames[2].short_start_cycle, seg.frames[2].long_error_cycle);
+    if (seg.frames[2].short_start_cycle >= seg.frames[2].long_error_cycle)
+      fail("bench: cut_stray: short frame 2 started after the error in long frame 2");
+    check_idle(seg.name);
+    check_status(STATUS_LONG_ERROR | STATUS_SHORT_DROPPED, 4'b0000, seg.name);
+  endtask
+
+  // Late short tlast in row 0 of frame 2 and a stray tuser in its row 2, at stagger 4
+  task automatic test_pair_error_stray();
+    segment seg;
+    write_ok(REG_STATUS, 32'h0000_000F);
+    pair_watch = 1;
+    watchdog_cycles = cycle + 6000;
+    seg = new_segment("error_stray", 4, 0, 0);
+    add_frames(seg, 7, 16, 3);
+    seg.frames[2].short_error = ERR_LATE_LAST;
+    seg.frames[2].short_error_row = 0;
+    seg.frames[2].late_extra_beats = 0;
+    seg.frames[2].short_stray_row = 2;
+    seg.frames[2].short_stray_beat = 4;
+    seg.frames[3].output_optional = 1;
+    $display("error_stray: short frame 2 ends row 0 without sexp_tlast and has sexp_tuser on beat 4 of row 2");
+    $display("error_stray: frame 3 may come out merged or be lost");
+    run_pair_segment(seg);
+    check_idle(seg.name);
+    check_status(STATUS_SHORT_ERROR, 4'b0000, seg.name);
+  endtask
+
   // Long beats with tuser on consecutive cycles, each taken at once
   task automatic long_burst(int count, bit with_last);
     for (int i = 0; i < count; i++) begin
@@ -4175,6 +4447,13 @@ module gila_hdr_tb;
       "pair_mid_tuser_start": test_pair_mid_tuser_start();
       "pair_long_tuser_start": test_pair_long_tuser_start();
       "pair_orphans": test_pair_orphans();
+      "pair_short_missing_twice": test_pair_short_missing_twice();
+      "pair_short_cut_missing": test_pair_short_cut_missing();
+      "pair_long_missing_twice": test_pair_long_missing_twice();
+      "pair_long_cut_missing": test_pair_long_cut_missing();
+      "pair_discarded_stray": test_pair_discarded_stray();
+      "pair_cut_stray": test_pair_cut_stray();
+      "pair_error_stray": test_pair_error_stray();
       "status_burst": test_status_burst();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

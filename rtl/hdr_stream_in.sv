@@ -65,6 +65,8 @@ module hdr_stream_in (
     logic        ghost_last_column;
     logic        known_q;
     logic        after_error_q;
+    logic        late_q;
+    logic        late_row;
     logic        last_column;
     logic        last_row;
     logic        row_last;
@@ -194,11 +196,14 @@ module hdr_stream_in (
     end
 
     // Advance the frame position on each taken beat.
-    // Beats are dropped in FOLLOW at the known row, so that the next tuser, or its absence,
-    // is judged where the dropped frame ends. A dropped row ends only at tlast, and a row
-    // with a late tlast goes on to its tlast, so the position never runs ahead of the
-    // sensor. A start taken without entering follows only once a frame has entered since
-    // reset, because the geometry is not known before.
+    // Beats are dropped in FOLLOW at the known position, so that the next tuser, or its
+    // absence, is judged where the dropped frame ends. A row that reaches its last beat
+    // without tlast ends there, but a tlast before the next row is complete is then taken
+    // as that long row's own, so that a late tlast on a longer row does not count a row.
+    // A start taken without entering follows only once a frame has entered since reset,
+    // because the geometry is not known before.
+    assign late_row = last_column & ~hold_tlast_q;
+
     always_comb begin
         mode_next = mode_q;
         column_next = column_q;
@@ -215,27 +220,24 @@ module hdr_stream_in (
             end
         end else if (take && beat_ghost_end) begin
             mode_next = COMPLETE;
-        end else if (take && mode_q == IN_FRAME) begin
-            if (hold_tuser_q || (beat_error && !hold_tlast_q)) begin
+        end else if (take && (mode_q == IN_FRAME || mode_q == FOLLOW)) begin
+            if (late_q && hold_tlast_q && !last_column) begin
                 column_next = '0;
-                row_next = row_q + {10'd0, hold_tlast_q};
-                mode_next = (hold_tlast_q && last_row) ? COMPLETE : FOLLOW;
+                if (row_q == height_q) begin
+                    mode_next = COMPLETE;
+                end
             end else if (row_last) begin
                 column_next = '0;
                 row_next = row_q + 11'd1;
-                if (last_row) begin
+                if (last_row && !late_row) begin
                     mode_next = COMPLETE;
-                end else if (beat_error) begin
+                end else if (beat_error || late_row) begin
                     mode_next = FOLLOW;
                 end
             end else begin
                 column_next = column_q + 10'd1;
-            end
-        end else if (take && mode_q == FOLLOW) begin
-            if (hold_tlast_q) begin
-                row_next = row_q + 11'd1;
-                if (last_row) begin
-                    mode_next = COMPLETE;
+                if (beat_error) begin
+                    mode_next = FOLLOW;
                 end
             end
         end else if (take && mode_q == COMPLETE && ghost_q) begin
@@ -257,6 +259,7 @@ module hdr_stream_in (
             height_q <= 11'd1;
             known_q <= 1'b0;
             after_error_q <= 1'b0;
+            late_q <= 1'b0;
             ghost_q <= 1'b0;
             ghost_last_q <= 1'b0;
             ghost_column_q <= '0;
@@ -299,6 +302,13 @@ module hdr_stream_in (
             // Let a tuser right after a framing error start a frame, since the error may end it
             if (take) begin
                 after_error_q <= beat_error & ~misplaced_start;
+            end
+
+            // Note a row that may go on to a late tlast
+            if (take && (beat_start || beat_ghost_end || mode_q == COMPLETE)) begin
+                late_q <= 1'b0;
+            end else if (take && (mode_q == IN_FRAME || mode_q == FOLLOW)) begin
+                late_q <= late_row | (late_q & ~hold_tlast_q & ~last_column);
             end
         end
     end

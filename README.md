@@ -109,9 +109,13 @@ is never committed.
 ## Known weaknesses
 
 - The pairing rules have limits that the specification states: at stagger 0 a short frame start must come within
-  7 long beats of its long frame start while the long stream drops beats, two frames in a row without their
-  `tuser` count as one lost frame, and after a core reset frames no taller than the stagger pair wrongly. Neither
-  saturation arm of the orphan count is reached by any run.
+  7 long beats of its long frame start while the long stream drops beats, and after a core reset frames no taller
+  than the stagger pair wrongly. Neither saturation arm of the orphan count is reached by any run.
+- A dropped frame is followed by its rows' `tlast`. A row that lacks its `tlast` and is not longer than the
+  geometry makes the follow lag by one row, so the next frame's `tuser` falls inside the followed frame and that
+  frame is dropped and counted lost, with its partner. A discarded short frame is followed at the long stream's
+  latest geometry, which is another frame's if `WIDTH` or `HEIGHT` changed between them. Before the first processed
+  short frame after a reset a discarded short frame is not followed, and a stray `tuser` in it starts a frame.
 - `ID` stays 0x47480101 although the mend changes what `STATUS` and the pairing show after framing errors; the
   register map is unchanged.
 - Every stage that routes again lists the pins it leaves over the flow's 0.6 ns transition aim on its own

@@ -103,6 +103,71 @@ proc read_pin_loads {} {
   return [lsort -real -decreasing -index 1 $loads]
 }
 
+# Choose the loads of a split and its buffer's place
+# A split for capacitance moves the far half of the loads, and one for
+# slew the loads beyond half the farthest one's distance, so that the
+# loads left sit on a short wire. The buffer stands at their centre, or
+# halfway when it takes one load or all of them (a repeater). Antenna
+# diodes are left out of the choice and follow their nearest load,
+# because route-17's hold plan moved only the diode of a 700 um stall
+# enable net and left its one real load at 0.647 ns.
+# Returns the kind (split or repeater), x and y in um, and the pins to move.
+proc split_loads {driver reason} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] ok x0 y0
+
+  # Sort the loads by distance, diodes apart
+  set loads {}
+  set diodes {}
+  foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction==input"] {
+    set iterm [sta::sta_to_db_pin $load]
+    lassign [$iterm getAvgXY] ok x y
+    set entry [list [expr {abs($x - $x0) + abs($y - $y0)}] [get_full_name $load] $x $y]
+    if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+      lappend diodes $entry
+    } else {
+      lappend loads $entry
+    }
+  }
+  if {[llength $loads] == 0} {
+    return {}
+  }
+  set loads [lsort -real -index 0 $loads]
+
+  # Pick the far loads
+  if {$reason eq "slew"} {
+    set reach [expr {0.5 * [lindex $loads end 0]}]
+    set far {}
+    foreach load $loads {
+      if {[lindex $load 0] >= $reach} {
+        lappend far $load
+      }
+    }
+  } else {
+    set far [lrange $loads [expr {[llength $loads] / 2}] end]
+  }
+  set kind [expr {[llength $far] == [llength $loads] ? "repeater" : "split"}]
+  set x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / [llength $far] / double($dbu)}]
+  set y [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 3}]] / [llength $far] / double($dbu)}]
+  if {[llength $far] == 1 || $kind eq "repeater"} {
+    set x [expr {($x + $x0 / double($dbu)) / 2}]
+    set y [expr {($y + $y0 / double($dbu)) / 2}]
+  }
+
+  # Send each diode with its nearest load
+  set names [lmap load $far {lindex $load 1}]
+  foreach diode $diodes {
+    lassign $diode distance name dx dy
+    set nearest [lindex [lsort -real -index 0 [lmap load $loads {
+      list [expr {abs([lindex $load 2] - $dx) + abs([lindex $load 3] - $dy)}] [lindex $load 1]
+    }]] 0 1]
+    if {$nearest in $names} {
+      lappend names $name
+    }
+  }
+  return [list $kind $x $y $names]
+}
+
 # Load the global routes from the database
 # The routing stage's guide file misses the nets that repair made after
 # it was written (151 on route-5), and incremental global routing leaves

@@ -254,11 +254,12 @@ foreach entry [read_pin_loads] {
 # An SRAM read pin gets its buffer just outside the halo in front of the
 # pin, driving every load. Any other driver keeps its nearer loads, and
 # the half of the loads farthest from it moves to a new sg13g2_buf_8 at
-# their centre, or halfway to a single load.
+# their centre, or halfway to a single load. A net split for its slew
+# moves the loads beyond half the farthest one's distance instead, and
+# when that is every load, the buffer stands halfway (see split_loads).
 set buffers {}
 foreach driver_name [dict keys $split] {
   set driver [get_pins $driver_name]
-  set net [get_nets -of_objects $driver]
   set iterm [sta::sta_to_db_pin $driver]
   lassign [$iterm getAvgXY] ok x0 y0
   set inst [$iterm getInst]
@@ -272,30 +273,11 @@ foreach driver_name [dict keys $split] {
     lappend buffers [list $driver_name [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] {}]
     continue
   }
-  set loads {}
-  foreach load [get_pins -of_objects $net -filter "direction==input"] {
-    lassign [[sta::sta_to_db_pin $load] getAvgXY] ok x y
-    lappend loads [list [expr {abs($x - $x0) + abs($y - $y0)}] [get_full_name $load] $x $y]
-  }
-  set loads [lsort -real -index 0 $loads]
-  set far [lrange $loads [expr {[llength $loads] / 2}] end]
-  if {[llength $far] == 0} {
+  set choice [split_loads $driver [dict get $split $driver_name]]
+  if {[llength $choice] == 0} {
     continue
   }
-  set far_pins {}
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach load $far {
-    lappend far_pins [lindex $load 1]
-    set sum_x [expr {$sum_x + [lindex $load 2]}]
-    set sum_y [expr {$sum_y + [lindex $load 3]}]
-  }
-  set x [expr {$sum_x / [llength $far] / $dbu}]
-  set y [expr {$sum_y / [llength $far] / $dbu}]
-  if {[llength $far] == 1} {
-    set x [expr {($x + $x0 / double($dbu)) / 2}]
-    set y [expr {($y + $y0 / double($dbu)) / 2}]
-  }
+  lassign $choice kind x y far_pins
   lappend buffers [list $driver_name $x $y $far_pins]
 }
 

@@ -56,28 +56,17 @@ foreach entry $cap_pins {
     puts "Capacitance: $driver_name $value pF, a clock net or held net, left as it is"
     continue
   }
-  lassign [$iterm getAvgXY] ok x0 y0
-  set loads {}
-  foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction==input"] {
-    lassign [[sta::sta_to_db_pin $load] getAvgXY] ok x y
-    lappend loads [list [expr {abs($x - $x0) + abs($y - $y0)}] [get_full_name $load] $x $y]
-  }
-  set far [lrange [lsort -real -index 0 $loads] [expr {[llength $loads] / 2}] end]
-  if {[llength $far] == 0} {
+  set loads [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction==input"]
+  set choice [split_loads $driver capacitance]
+  if {[llength $choice] == 0} {
     puts "Capacitance: $driver_name $value pF, no load to move"
     continue
   }
-  set far_names [lmap load $far {lindex $load 1}]
-  set x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / [llength $far] / double($dbu)}]
-  set y [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 3}]] / [llength $far] / double($dbu)}]
-  if {[llength $far] == 1} {
-    set x [expr {($x + $x0 / double($dbu)) / 2}]
-    set y [expr {($y + $y0 / double($dbu)) / 2}]
-  }
+  lassign $choice kind x y far_names
   insert_buffer -buffer_cell $split_master -load_pins [get_pins $far_names] -location [list $x $y] \
     -buffer_name hold_split_ -net_name hold_split_
   puts [format "Capacitance: %s %s pF, %d of %d loads to a new %s at (%.1f, %.1f), setup %.3f ns" \
-    $driver_name $value [llength $far] [llength $loads] $split_master $x $y [get_property $driver slack_max]]
+    $driver_name $value [llength $far_names] [llength $loads] $split_master $x $y [get_property $driver slack_max]]
   lappend buffers [list hold_split_ $split_master $x $y $far_names]
 }
 
@@ -148,9 +137,13 @@ foreach name $endpoints {
 # The ECO's own reroute and the cells it sized up can leave a net a few
 # hundredths of a nanosecond over the limit that the ECO plan met on the
 # extraction before it (route-13: 23 pins up to 0.67 ns against 0.6 ns,
-# two of them on the stall enable and the frame parameters). Each such
-# net gets a buffer in front of its far loads, or halfway to a single
-# load, when its path keeps 0.3 ns of setup slack for one more stage.
+# two of them on the stall enable and the frame parameters). A sized
+# cell's input net is routed again to its new pins, which on route-17
+# took the input of u_short_history/wire13582 from 0.535 ns in the ECO
+# plan's trial to 0.623 ns. Each such net gets a buffer in front of the
+# loads beyond half the farthest one's distance, or a repeater halfway
+# when that is every load (see split_loads), when its path keeps 0.3 ns
+# of setup slack for one more stage.
 # Clock nets, held nets, tie cells and ports are left to sign-off. The
 # splits are planned after the delay cells, so that the hold search runs
 # on the extracted wires alone, and a net that now feeds a delay cell on
@@ -200,32 +193,21 @@ foreach driver_name [dict keys $slew_drivers] {
     puts [format "Slew: %s %s ns, setup %.3f ns, too little for one more stage, left as it is" $driver_name $value $setup]
     continue
   }
-  lassign [$iterm getAvgXY] ok x0 y0
-  set loads {}
-  foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction==input"] {
-    lassign [[sta::sta_to_db_pin $load] getAvgXY] ok x y
-    lappend loads [list [expr {abs($x - $x0) + abs($y - $y0)}] [get_full_name $load] $x $y]
-  }
-  set far [lrange [lsort -real -index 0 $loads] [expr {[llength $loads] / 2}] end]
-  if {[llength $far] == 0} {
+  set loads [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction==input"]
+  set choice [split_loads $driver slew]
+  if {[llength $choice] == 0} {
     puts "Slew: $driver_name $value ns, no load to move"
     continue
   }
-  set far_names [lmap load $far {lindex $load 1}]
+  lassign $choice kind x y far_names
   if {[lsearch -glob $far_names *hold_trial_*] >= 0} {
     puts "Slew: $driver_name $value ns, feeds a delay cell on trial, left as it is"
     continue
   }
-  set x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / [llength $far] / double($dbu)}]
-  set y [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 3}]] / [llength $far] / double($dbu)}]
-  if {[llength $far] == 1} {
-    set x [expr {($x + $x0 / double($dbu)) / 2}]
-    set y [expr {($y + $y0 / double($dbu)) / 2}]
-  }
   insert_buffer -buffer_cell $split_master -load_pins [get_pins $far_names] -location [list $x $y] \
     -buffer_name hold_slew_ -net_name hold_slew_
-  puts [format "Slew: %s %s ns, %d of %d loads to a new %s at (%.1f, %.1f), setup %.3f ns" \
-    $driver_name $value [llength $far] [llength $loads] $split_master $x $y $setup]
+  puts [format "Slew: %s %s ns, %d of %d loads to a new %s %s at (%.1f, %.1f), setup %.3f ns" \
+    $driver_name $value [llength $far_names] [llength $loads] $split_master $kind $x $y $setup]
   lappend buffers [list hold_slew_ $split_master $x $y $far_names]
 }
 puts "Slew: [dict size $slew_drivers] nets over 0.57 ns after the ECO"

@@ -430,9 +430,13 @@ Framing errors
   The rest of the frame is then discarded: its beats are taken at line
   rate and dropped, and the block follows them at the frame's `WIDTH`
   and `HEIGHT` until the frame ends. A row of a dropped frame ends at
-  `tlast` or at its last beat, as in a processed frame. Errors inside a
+  `tlast` or at its last beat, as in a processed frame. After a row that
+  reaches its last beat without `tlast`, a `tlast` that comes before the
+  next row is complete ends that longer row instead. Errors inside a
   dropped frame are not flagged and clear nothing. Where a processed or
-  dropped frame ends, the next beat must carry `tuser`.
+  dropped frame ends, the next beat must carry `tuser`. A `tuser` on the
+  beat right after a flagged error also starts a frame, because the
+  error may have ended the frame early.
 
 Pairing
   A long frame start records its first row slot and waits to be paired.

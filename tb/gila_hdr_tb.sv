@@ -4250,6 +4250,83 @@ module gila_hdr_tb;
     check_status(STATUS_SHORT_ERROR, 4'b0000, seg.name);
   endtask
 
+  // Four 16x3 frames at stagger 0, the short start 2 cycles after the long one or, with
+  // short_first, presented 2 cycles before it
+  function automatic segment stray_segment(string name, bit short_first);
+    segment seg;
+    if (short_first)
+      return lead_segment(name, 4, 16, 3, 2);
+    seg = lag_segment(name, 4, 16, 3, 0);
+    foreach (seg.frames[f])
+      seg.frames[f].short_lag = 2;
+    return seg;
+  endfunction
+
+  // Stray short tuser in row 1 of frame 2, then short frame 3 without its tuser and with a stray
+  // on beat 5 of row 0, which falls inside the count that the first stray started
+  task automatic test_pair_stray_after_missing();
+    write_ok(REG_STATUS, 32'h0000_000F);
+    pair_watch = 1;
+    watchdog_cycles = cycle + 20000;
+
+    // Keep both tries in one loop, so that Verilator builds the pairing tasks once
+    for (int t = 0; t < 2; t++) begin
+      segment seg;
+      segment fresh;
+      string name;
+      int frames_before;
+      int stray_distance;
+      name = (t == 0) ? "stray_after_missing" : "stray_after_missing_short_first";
+      seg = stray_segment(name, t == 1);
+      seg.frames[2].short_error = ERR_MID_USER;
+      seg.frames[2].short_error_row = 1;
+      seg.frames[2].short_error_beat = 3;
+      seg.frames[3].short_error = ERR_MISSING_USER;
+      seg.frames[3].short_stray_row = 0;
+      seg.frames[3].short_stray_beat = 5;
+      stray_distance = 24 - (8 * seg.frames[2].short_error_row + seg.frames[2].short_error_beat) +
+                       8 * seg.frames[3].short_stray_row + seg.frames[3].short_stray_beat;
+      if (t == 0)
+        $display("%s: long start first, short start 2 cycles after it", name);
+      else
+        $display("%s: short start presented 2 cycles before the long start", name);
+      $display("%s: sexp_tuser on beat 3 of row 1 of short frame 2, short frame 3 without sexp_tuser and with sexp_tuser on beat 5 of row 0, %0d short beats after the first stray",
+               name, stray_distance);
+
+      // Send the fault, expecting frames 0 and 1 whole and frame 2 cut at its stray
+      frames_before = frames_checked;
+      run_pair_segment(seg);
+      foreach (seg.frames[f])
+        if (t == 0)
+          report_lag(seg, f);
+        else
+          report_lead(seg, f);
+      $display("%s: stray in short frame 2 taken at cycle %0d, short frame 3 started at %0d",
+               name, seg.frames[2].short_error_cycle, seg.frames[3].short_start_cycle);
+
+      // Watch the idle output for a frame that the second stray may have started
+      $display("%s: input stopped, watching the output for 3000 cycles", name);
+      repeat (3000) begin
+        @(clk_strobe);
+        if (hdr_tvalid)
+          fail($sformatf("%s: output beat %h after the last expected frame", name, hdr_tdata));
+      end
+      if (frames_checked - frames_before != 3)
+        fail($sformatf("%s: %0d output frames, expected frames 0 to 2 alone", name,
+                       frames_checked - frames_before));
+      $display("%s: frames 0 to 2 out, nothing from short frame 3", name);
+      check_status(STATUS_SHORT_ERROR, STATUS_LONG_ERROR, name);
+
+      // Clear the waiting long start, then pair a clean segment
+      core_reset(rst_min_ns, 0, 0.0);
+      fresh = stray_segment({name, "_fresh"}, t == 1);
+      $display("%s: four clean frames after the core reset", fresh.name);
+      run_pair_segment(fresh);
+      check_idle(fresh.name);
+      check_status(4'b0000, 4'b1111, fresh.name);
+    end
+  endtask
+
   // Long beats with tuser on consecutive cycles, each taken at once
   task automatic long_burst(int count, bit with_last);
     for (int i = 0; i < count; i++) begin
@@ -4454,6 +4531,7 @@ module gila_hdr_tb;
       "pair_discarded_stray": test_pair_discarded_stray();
       "pair_cut_stray": test_pair_cut_stray();
       "pair_error_stray": test_pair_error_stray();
+      "pair_stray_after_missing": test_pair_stray_after_missing();
       "status_burst": test_status_burst();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -4327,6 +4327,94 @@ module gila_hdr_tb;
     end
   endtask
 
+  // Short frame that stops inside its own dropped rest, followed at once by the next short frame
+  task automatic test_pair_dropped_tuser_start();
+    write_ok(REG_STATUS, 32'h0000_000F);
+    pair_watch = 1;
+
+    // Set the watchdog beyond the segment's 20000-cycle output check, so that a frame that never
+    // comes out is named in the failure.
+    watchdog_cycles = cycle + 24000;
+
+    // Keep both tries in one loop, so that Verilator builds the pairing tasks once
+    for (int t = 0; t < 2; t++) begin
+      segment seg;
+      frame_plan stopped;
+      frame_plan next;
+      int cut;
+
+      if (t == 0) begin
+        // Set up the cut by an early long tlast
+        cut = 2;
+        seg = new_segment("dropped_tuser_cut", 1, 0, 0);
+        add_frames(seg, 8, 16, 4);
+        seg.frames[2].long_error = ERR_EARLY_LAST;
+        seg.frames[2].long_error_row = 1;
+        seg.frames[2].long_error_beat = 5;
+        seg.frames[2].output_cut = 1;
+        seg.frames[2].output_optional = 1;
+
+        // Send the long error as the streams reach it. A wait for the short stream lets it run
+        // 20 beats ahead, which would put short frame 3 in before the error.
+        free_error(seg.frames[2]);
+        stopped = seg.frames[2];
+        stopped.short_error_row = 2;
+        stopped.short_error_beat = 3;
+        $display("%s: lexp_tlast on beat 5 of row 1 of long frame 2 cuts short frame 2, which stops after beat 2 of row 2",
+                 seg.name);
+        $display("%s: frame 2 may come out cut or not at all, short frame 3 must be lost",
+                 seg.name);
+      end else begin
+        // Reset the core between the tries
+        core_reset(rst_min_ns, 0, 0.0);
+
+        // Set up the discard by a late short tlast
+        cut = 3;
+        seg = new_segment("dropped_tuser_discarded", 4, 0, 0);
+        add_frames(seg, 9, 16, 3);
+        seg.frames[2].short_error = ERR_LATE_LAST;
+        seg.frames[2].short_error_row = 1;
+        seg.frames[2].late_extra_beats = 0;
+        seg.frames[3].processed = 0;
+        stopped = seg.frames[3];
+        stopped.short_error_row = 1;
+        stopped.short_error_beat = 2;
+        $display("%s: short frame 2 ends row 1 without sexp_tlast while long frame 3 waits, and orphaned short frame 3 stops after beat 1 of row 1",
+                 seg.name);
+        $display("%s: short frames 3 and 4 must not come out", seg.name);
+      end
+
+      // Stop the short frame and send the next one whole
+      stopped.short_error = ERR_TRUNCATE;
+      next = seg.frames[cut + 1];
+      next.processed = 0;
+      $display("%s: sexp_tuser of short frame %0d on beat %0d of row %0d of short frame %0d",
+               seg.name, cut + 1, stopped.short_error_beat, stopped.short_error_row, cut);
+      run_pair_segment(seg);
+
+      // Check the order of the error and the stop
+      if (t == 0) begin
+        $display("%s: short frame 2 taken at cycle %0d, early tlast of long frame 2 at %0d, short frame 3 at %0d",
+                 seg.name, stopped.short_start_cycle, stopped.long_error_cycle,
+                 next.short_start_cycle);
+        if (stopped.short_start_cycle >= stopped.long_error_cycle ||
+            next.short_start_cycle <= stopped.long_error_cycle)
+          fail("bench: dropped_tuser_cut: the early tlast of long frame 2 did not fall inside short frame 2");
+      end else begin
+        $display("%s: long frame 3 taken at cycle %0d, late beat of short frame 2 at %0d, short frame 3 at %0d, short frame 4 at %0d",
+                 seg.name, seg.frames[3].long_launch_cycle, seg.frames[2].short_error_cycle,
+                 stopped.short_start_cycle, next.short_start_cycle);
+        if (seg.frames[3].long_launch_cycle >= seg.frames[2].short_error_cycle)
+          fail("bench: dropped_tuser_discarded: long frame 3 had not started at the late beat of short frame 2");
+      end
+      $display("%s: long frame %0d taken at cycle %0d, long frame %0d at %0d", seg.name, cut + 1,
+               next.long_launch_cycle, cut + 2, seg.frames[cut + 2].long_launch_cycle);
+
+      check_idle(seg.name);
+      check_status((t == 0) ? STATUS_LONG_ERROR : STATUS_SHORT_ERROR, 4'b0000, seg.name);
+    end
+  endtask
+
   // Long beats with tuser on consecutive cycles, each taken at once
   task automatic long_burst(int count, bit with_last);
     for (int i = 0; i < count; i++) begin
@@ -4532,6 +4620,7 @@ module gila_hdr_tb;
       "pair_cut_stray": test_pair_cut_stray();
       "pair_error_stray": test_pair_error_stray();
       "pair_stray_after_missing": test_pair_stray_after_missing();
+      "pair_dropped_tuser_start": test_pair_dropped_tuser_start();
       "status_burst": test_status_burst();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

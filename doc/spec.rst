@@ -435,8 +435,8 @@ Framing errors
   next row is complete ends that longer row instead. Errors inside a
   dropped frame are not flagged and clear nothing. Where a processed or
   dropped frame ends, the next beat must carry `tuser`. A `tuser` on the
-  beat right after a flagged error also starts a frame, because the
-  error may have ended the frame early.
+  beat right after a flagged early or late `tlast` or missing `tuser`
+  also starts a frame, because the error may have ended the frame early.
 
 Pairing
   A long frame start records its first row slot and waits to be paired.

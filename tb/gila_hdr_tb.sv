@@ -4317,6 +4317,35 @@ module gila_hdr_tb;
       $display("%s: frames 0 to 2 out, nothing from short frame 3", name);
       check_status(STATUS_SHORT_ERROR, STATUS_LONG_ERROR, name);
 
+      // Hold a long frame 4 start behind the waiting frame 3 start
+      // Long frame 3 is never paired, because short frame 3 has no tuser and the count that its
+      // stray restarts runs past its end, so no short frame is lost to clear the start.
+      if (!seg.frames[3].long_launched)
+        fail($sformatf("bench: %s: long frame 3 start not taken", name));
+      begin
+        beat_t start;
+        longint presented;
+        start = seg.frames[3].long_beats[0];
+        @(negedge clk);
+        lexp_tdata = start.data;
+        lexp_tuser = 1;
+        lexp_tlast = 0;
+        lexp_tvalid = 1;
+        presented = cycle;
+        $display("%s: long frame 4 start presented at cycle %0d, long frame 3 start taken at %0d and waiting",
+                 name, presented, seg.frames[3].long_launch_cycle);
+        repeat (200) begin
+          @(clk_strobe);
+          if (lexp_tready)
+            fail($sformatf("%s: lexp_tready high %0d cycles after long frame 4 start, with long frame 3 start waiting",
+                           name, cycle - presented));
+        end
+        @(negedge clk);
+        lexp_tvalid = 0;
+        lexp_tuser = 0;
+        $display("%s: long frame 4 start held for 200 cycles, lexp_tready low", name);
+      end
+
       // Clear the waiting long start, then pair a clean segment
       core_reset(rst_min_ns, 0, 0.0);
       fresh = stray_segment({name, "_fresh"}, t == 1);

@@ -4444,6 +4444,84 @@ module gila_hdr_tb;
     end
   endtask
 
+  // Short frame 2 cut into short frame 1 as its misplaced tuser and dropped whole, then short
+  // frame 3 without its tuser, at stagger 0
+  task automatic test_pair_ghost_then_missing();
+    segment seg;
+    write_ok(REG_STATUS, 32'h0000_000F);
+    pair_watch = 1;
+    watchdog_cycles = cycle + 24000;
+    seg = lead_segment("ghost_then_missing", 8, 32, 3, 2);
+
+    // Cut short frame 1 with the tuser of short frame 2
+    seg.frames[1].short_error = ERR_TRUNCATE;
+    seg.frames[1].short_error_row = 1;
+    seg.frames[1].short_error_beat = 3;
+    seg.frames[2].processed = 0;
+
+    // Drop the tuser of short frame 3
+    seg.frames[3].short_error = ERR_MISSING_USER;
+
+    // Hold short frame 4 until long frame 3 is in. Long frame 3 starts about 25 beats after
+    // short frame 3, and a stagger-0 short start is discarded at the 8th long beat dropped
+    // before its long start.
+    seg.frames[4].short_after_long = 3;
+
+    $display("%s: short frame 1 cut after beat 2 of row 1 by short frame 2, sent whole, then short frame 3 without sexp_tuser",
+             seg.name);
+    $display("%s: short frames 2 and 3 must be lost with long frames 2 and 3", seg.name);
+    run_pair_segment(seg);
+    foreach (seg.frames[f])
+      report_lead(seg, f);
+    $display("%s: short frame 2 took cycles %0d to %0d, long frame 2 taken at %0d, short frame 3 taken at %0d",
+             seg.name, seg.frames[2].short_start_cycle, seg.frames[2].short_end_cycle,
+             seg.frames[2].long_launch_cycle, seg.frames[3].short_start_cycle);
+    check_idle(seg.name);
+    check_status(STATUS_SHORT_ERROR | STATUS_LONG_DROPPED, STATUS_LONG_ERROR | STATUS_SHORT_DROPPED,
+                 seg.name);
+  endtask
+
+  // One-row frames at stagger 0: short frame 2 is one beat with sexp_tuser and sexp_tlast, and
+  // short frame 3 follows it without its tuser
+  task automatic test_pair_one_row_tlast();
+    segment seg;
+    write_ok(REG_STATUS, 32'h0000_000F);
+    pair_watch = 1;
+    watchdog_cycles = cycle + 24000;
+    seg = lead_segment("one_row_tlast", 8, 32, 1, 2);
+
+    // End short frame 2 at its first beat
+    seg.frames[2].short_error = ERR_EARLY_LAST;
+    seg.frames[2].short_error_row = 0;
+    seg.frames[2].short_error_beat = 0;
+    seg.frames[2].processed = 0;
+    seg.frames[2].output_cut = 1;
+    seg.frames[2].output_optional = 1;
+
+    // Drop the tuser of short frame 3
+    seg.frames[3].short_error = ERR_MISSING_USER;
+
+    // Hold short frame 4 until long frame 3 is in. Short frame 3 may be dropped at line rate
+    // while long frame 2 still comes in, which would put long frame 3 more than 7 beats late.
+    seg.frames[4].short_after_long = 3;
+
+    $display("%s: short frame 2 is one beat with sexp_tuser and sexp_tlast, short frame 3 follows without sexp_tuser",
+             seg.name);
+    $display("%s: frame 2 may come out cut or not at all, short frame 3 must be lost with long frame 3",
+             seg.name);
+    run_pair_segment(seg);
+    foreach (seg.frames[f])
+      report_lead(seg, f);
+    $display("%s: short frame 2 taken at cycle %0d, short frame 3 at %0d", seg.name,
+             seg.frames[2].short_start_cycle, seg.frames[3].short_start_cycle);
+    if (seg.frames[2].short_beats_sent != 1 || seg.frames[3].short_beats_sent != 16)
+      fail($sformatf("bench: %s: short frames 2 and 3 sent %0d and %0d beats", seg.name,
+                     seg.frames[2].short_beats_sent, seg.frames[3].short_beats_sent));
+    check_idle(seg.name);
+    check_status(STATUS_SHORT_ERROR | STATUS_LONG_DROPPED, STATUS_LONG_ERROR | STATUS_SHORT_DROPPED,
+                 seg.name);
+  endtask
+
   // Long beats with tuser on consecutive cycles, each taken at once
   task automatic long_burst(int count, bit with_last);
     for (int i = 0; i < count; i++) begin
@@ -4650,6 +4728,8 @@ module gila_hdr_tb;
       "pair_error_stray": test_pair_error_stray();
       "pair_stray_after_missing": test_pair_stray_after_missing();
       "pair_dropped_tuser_start": test_pair_dropped_tuser_start();
+      "pair_ghost_then_missing": test_pair_ghost_then_missing();
+      "pair_one_row_tlast": test_pair_one_row_tlast();
       "status_burst": test_status_burst();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

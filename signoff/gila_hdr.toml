@@ -49,6 +49,7 @@ plusargs = [
   "+test=pair_dropped_tuser_start +seed=1 +period_ns=10.0",
   "+test=pair_ghost_then_missing +seed=1 +period_ns=10.0",
   "+test=pair_one_row_tlast +seed=1 +period_ns=10.0",
+  "+test=pair_missing_new_geometry +seed=1 +period_ns=10.0",
 ]
 
 # scan is stitched by the flow after placement

@@ -4647,6 +4647,125 @@ module gila_hdr_tb;
         end
   endtask
 
+  // Short frames without their tuser at stagger 0, right after a commit of a taller geometry
+  task automatic test_pair_missing_new_geometry();
+    write_ok(REG_STATUS, 32'h0000_000F);
+    pair_watch = 1;
+
+    // Keep both tries in one loop, so that Verilator builds the pairing tasks once
+    for (int t = 0; t < 2; t++) begin
+      segment seg;
+      string name;
+      int frames_before;
+      int merged;
+      longint since;
+      int held;
+
+      // Fail a hang well inside a second of simulation
+      watchdog_cycles = cycle + 12000;
+      if (t == 1)
+        core_reset(rst_min_ns, 0, 0.0);
+      name = (t == 0) ? "missing_new_geometry" : "missing_new_geometry_twice";
+
+      // Plan frames 0 and 1 at 16x3, then frames 2 to 6 at 16x6 under a set committed before long
+      // frame 2. Each short start lags its long start by 3 cycles or more in the lost frames, so
+      // the long stream's latest start is always the taller one.
+      seg = lag_segment(name, 2, 16, 3, 2 + 4 * t);
+      for (int f = 2; f < 7; f++) begin
+        frame_plan plan;
+        plan = new_frame(16, 6);
+        if (f > 2) begin
+          plan.commit = 0;
+          plan.params = seg.frames[2].params;
+          random_scene(plan);
+        end
+        plan.short_lag = (2 + 4 * t + 5 * f) % 9;
+        seg.frames.push_back(plan);
+      end
+      seg.frames[2].short_error = ERR_MISSING_USER;
+      if (t == 1)
+        seg.frames[3].short_error = ERR_MISSING_USER;
+      if (t == 0)
+        $display("%s: HEIGHT 3 to 6 committed before long frame 2, short frame 2 without sexp_tuser",
+                 name);
+      else
+        $display("%s: HEIGHT 3 to 6 committed before long frame 2, short frames 2 and 3 without sexp_tuser",
+                 name);
+
+      // Run the streams with the commit between frames 1 and 2
+      finalize(seg);
+      current_segment = seg;
+      $display("segment %s: %0d frames, 2 of 16x3 then %0d of 16x6, stagger 0", name,
+               seg.frames.size(), seg.frames.size() - 2);
+      $display("segment %s: frames %s planned to come out merged", name, merged_list(seg));
+      frames_before = frames_checked;
+      short_position = 0;
+      long_row_position = 0;
+      long_beat_position = 0;
+      long_finished = 0;
+      short_finished = 0;
+      fork
+        drive_long_pair(seg);
+        drive_short_pair(seg);
+        run_params(seg);
+      join
+      $display("%s: input sent at cycle %0d", name, cycle);
+
+      // Wait for the output, then watch for anything beyond it
+      since = cycle;
+      while (expected.size() != 0 || current_frame != null) begin
+        @(negedge clk);
+        if (cycle > since + 3000)
+          fail($sformatf("%s: frame %0d incomplete 3000 cycles after the input ended", name,
+                         (current_frame != null) ? current_frame.index : expected[0].index));
+      end
+      repeat (500) begin
+        @(clk_strobe);
+        if (hdr_tvalid)
+          fail($sformatf("%s: output beat %h after the last expected frame", name, hdr_tdata));
+      end
+      merged = 0;
+      foreach (seg.frames[f])
+        merged += seg.frames[f].processed;
+      if (frames_checked - frames_before != merged)
+        fail($sformatf("%s: %0d output frames, expected %0d", name, frames_checked - frames_before,
+                       merged));
+      foreach (seg.frames[f])
+        report_lag(seg, f);
+
+      // Check that each lost short frame came after its long start
+      for (int f = 2; f <= 2 + t; f++)
+        if (seg.frames[f].long_launch_cycle >= seg.frames[f].short_start_cycle)
+          fail($sformatf("bench: %s: short frame %0d taken before long frame %0d started", name,
+                         f, f));
+      check_idle(name);
+      check_status(STATUS_SHORT_ERROR | STATUS_LONG_DROPPED,
+                   STATUS_LONG_ERROR | STATUS_SHORT_DROPPED, name);
+
+      // Present one more long start, which is held if an old one still waits
+      @(negedge clk);
+      lexp_tdata = 24'(data_random.next());
+      lexp_tuser = 1;
+      lexp_tlast = 0;
+      lexp_tvalid = 1;
+      held = 0;
+      forever begin
+        @(clk_strobe);
+        if (lexp_tready)
+          break;
+        held++;
+        if (held > 4)
+          fail($sformatf("%s: extra long start held for %0d cycles, so a long start was left waiting",
+                         name, held));
+      end
+      @(negedge clk);
+      lexp_tvalid = 0;
+      lexp_tuser = 0;
+      $display("%s: extra long start taken after %0d cycles held, no long start waiting", name,
+               held);
+    end
+  endtask
+
   //--------------------------------------------------------------------------------------------
   // Main
 
@@ -4730,6 +4849,7 @@ module gila_hdr_tb;
       "pair_dropped_tuser_start": test_pair_dropped_tuser_start();
       "pair_ghost_then_missing": test_pair_ghost_then_missing();
       "pair_one_row_tlast": test_pair_one_row_tlast();
+      "pair_missing_new_geometry": test_pair_missing_new_geometry();
       "status_burst": test_status_burst();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

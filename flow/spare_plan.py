@@ -68,6 +68,7 @@ for row in block.getRows():
 fillers = {}
 logic = []
 macros = []
+row_cells = {}
 for inst in block.getInsts():
     kind = inst.getMaster().getType()
     box = inst.getBBox()
@@ -76,6 +77,16 @@ for inst in block.getInsts():
     elif kind == "CORE":
         logic.append(((box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu,
                       inst.getName().split("/")[0].split(".")[0]))
+        # A cell may shift along its row to open room for a spare register
+        # only if it is combinational logic off the clock tree, neither held
+        # nor an antenna diode.
+        movable = (not inst.getMaster().isSequential() and not inst.isDoNotTouch()
+                   and inst.getPlacementStatus() == "PLACED"
+                   and "antenna" not in inst.getMaster().getName()
+                   and all(iterm.getNet() is None or iterm.getNet().getSigType() != "CLOCK"
+                           for iterm in inst.getITerms()))
+        row_cells.setdefault(box.yMin(), {})[box.xMin()] = (box.xMax(), inst.getName(), movable,
+                                                             inst.getOrient())
     elif kind == "BLOCK":
         macros.append((box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu, inst.getName()))
 if not logic or not fillers:
@@ -107,13 +118,6 @@ bins = numpy.floor((logic_xy - [x_origin, y_origin]) / BIN).astype(int)
 bins[:, 0] = bins[:, 0].clip(0, columns - 1)
 bins[:, 1] = bins[:, 1].clip(0, lines - 1)
 occupied[bins[:, 0], bins[:, 1]] = True
-free = numpy.zeros((columns, lines))
-for y, x0, x1 in runs:
-    yc = (y + row_height / 2) / dbu
-    row_bin = min(int((yc - y_origin) / BIN), lines - 1)
-    for x in range(x0, x1, site_width):
-        free[min(int(((x + site_width / 2) / dbu - x_origin) / BIN), columns - 1), row_bin] += \
-            site_width * row_height / dbu / dbu
 
 
 def box_sum(grid, radius):
@@ -131,16 +135,30 @@ def box_sum(grid, radius):
 # cover, round after round.
 group_area = sum(db.findMaster(master).getWidth() for _, master in MIX) * row_height / dbu / dbu
 widest = max(db.findMaster(master).getWidth() for _, master in MIX)
-wide = numpy.zeros((columns, lines))
-for y, x0, x1 in runs:
-    if x1 - x0 < widest:
-        continue
-    yc = (y + row_height / 2) / dbu
-    row_bin = min(int((yc - y_origin) / BIN), lines - 1)
-    first = max(0, int(((x0 + widest / 2) / dbu - x_origin) / BIN))
-    last = min(columns - 1, int(((x1 - widest / 2) / dbu - x_origin) / BIN))
-    wide[first:last + 1, row_bin] = 1
-candidates = (box_sum(free, 2) >= 1.2 * group_area) & (box_sum(wide, 2) > 0)
+
+
+# Candidate centres are worked out from the free runs left, again in each
+# round: route-18's first plan kept round 1's candidates, so later groups
+# went to centres whose wide runs earlier groups had taken, and their
+# registers landed 260 to 760 um away, round after round.
+def find_candidates():
+    free = numpy.zeros((columns, lines))
+    wide = numpy.zeros((columns, lines))
+    for y, x0, x1 in runs:
+        yc = (y + row_height / 2) / dbu
+        row_bin = min(int((yc - y_origin) / BIN), lines - 1)
+        for x in range(x0, x1, site_width):
+            free[min(int(((x + site_width / 2) / dbu - x_origin) / BIN), columns - 1), row_bin] += \
+                site_width * row_height / dbu / dbu
+        if x1 - x0 < widest:
+            continue
+        first = max(0, int(((x0 + widest / 2) / dbu - x_origin) / BIN))
+        last = min(columns - 1, int(((x1 - widest / 2) / dbu - x_origin) / BIN))
+        wide[first:last + 1, row_bin] = 1
+    return (box_sum(free, 2) >= 1.2 * group_area) & (box_sum(wide, 2) > 0)
+
+
+candidates = find_candidates()
 say(f"group area {group_area:.1f} um2, widest cell {widest / dbu:.1f} um, "
     f"{candidates.sum()} candidate centres of {columns * lines} bins")
 
@@ -191,11 +209,18 @@ def index_runs():
         run_index.setdefault(run[0], []).append(run)
 
 
-def place_group(name, cx, cy):
+def place_group(name, cx, cy, prefer=None):
     cells = []
     for suffix, master_name in MIX:
         master = db.findMaster(master_name)
         width = master.getWidth()
+        if prefer and suffix in prefer:
+            # A register goes into the run opened for it
+            run, x = prefer[suffix]
+            y = run[0]
+            best = ((0.0, y, x), run, x, y)
+            take_run(name, suffix, master_name, width, best, cells)
+            continue
         # Widen the band of rows until the nearest run found lies within it,
         # since a run in a wider band can be nearer than one far along a row.
         # The band may grow to the whole core: route-16's first plan stopped
@@ -219,22 +244,86 @@ def place_group(name, cx, cy):
             reach *= 2
         if best is None:
             sys.exit(f"Spare plan: no room for {name}_{suffix} near ({cx:.1f}, {cy:.1f})")
-        (distance, _, _), run, x, y = best
-        if distance > 4 * SEARCH:
-            say(f"{name}_{suffix} placed {distance:.1f} um from its group's centre")
-        row_runs = run_index[y]
-        row_runs.remove(run)
-        runs.remove(run)
-        for piece in ([y, run[1], x], [y, x + width, run[2]]):
-            if piece[2] > piece[1]:
-                row_runs.append(piece)
-                runs.append(piece)
-        for x0, x1, filler in fillers[y]:
-            if x0 < x + width and x1 > x:
-                removed.add(filler)
-        cells.append((f"{name}_{suffix}", master_name, x, y, rows[y], width))
+        take_run(name, suffix, master_name, width, best, cells)
     placed.extend(cells)
     return cells
+
+
+def take_run(name, suffix, master_name, width, best, cells):
+    """Put one cell into a free run and split the run around it."""
+    (distance, _, _), run, x, y = best
+    if distance > 4 * SEARCH:
+        say(f"{name}_{suffix} placed {distance:.1f} um from its group's centre")
+    row_runs = run_index[y]
+    row_runs.remove(run)
+    runs.remove(run)
+    for piece in ([y, run[1], x], [y, x + width, run[2]]):
+        if piece[2] > piece[1]:
+            row_runs.append(piece)
+            runs.append(piece)
+    for x0, x1, filler in fillers[y]:
+        if x0 < x + width and x1 > x:
+            removed.add(filler)
+    cells.append((f"{name}_{suffix}", master_name, x, y, rows[y], width))
+
+
+moved = []
+
+
+def open_room(points):
+    """Shift one logic cell along its row so that the fill runs on both its
+    sides join into one run that holds the widest cell, at the place that
+    brings the most of the given cells within the distance rule, moving the
+    cell the least. Return the run and the register's place in it."""
+    centre = points.mean(0)
+    best = None
+    for y, row_runs in run_index.items():
+        yc = (y + row_height / 2) / dbu
+        if numpy.abs(points[:, 1] - yc).min() > DISTANCE:
+            continue
+        starts = {run[1]: run for run in row_runs}
+        cells = row_cells.get(y, {})
+        for run_a in row_runs:
+            cell = cells.get(run_a[2])
+            if cell is None or not cell[2]:
+                continue
+            x0, (x1, name, _, orient) = run_a[2], cell
+            run_b = starts.get(x1)
+            if run_b is None:
+                continue
+            room = (run_a[2] - run_a[1]) + (run_b[2] - run_b[1])
+            if room < widest:
+                continue
+            # Move the cell to the west end of the two runs or to the east end
+            for shift, new_x, free_start in ((run_a[2] - run_a[1], run_a[1], run_a[1] + x1 - x0),
+                                             (run_b[2] - run_b[1], run_b[2] - (x1 - x0), run_a[1])):
+                want = free_start + round((centre[0] * dbu - widest / 2 - free_start) / site_width) * site_width
+                x = min(max(want, free_start), free_start + room - widest)
+                spot = numpy.array([(x + widest / 2) / dbu, yc])
+                distance = numpy.abs(points - spot).sum(1)
+                key = (-int((distance <= DISTANCE).sum()), distance.max(), shift)
+                if best is None or key < best[0]:
+                    best = (key, y, run_a, run_b, name, orient, x0, x1, new_x, free_start, room, x)
+    if best is None:
+        sys.exit("Spare plan: no cell can move to open room for a spare register")
+    key, y, run_a, run_b, name, orient, x0, x1, new_x, free_start, room, x = best
+    row_runs = run_index[y]
+    for run in (run_a, run_b):
+        row_runs.remove(run)
+        runs.remove(run)
+        for f0, f1, filler in fillers[y]:
+            if f0 < run[2] and f1 > run[1]:
+                removed.add(filler)
+    run = [y, free_start, free_start + room]
+    row_runs.append(run)
+    runs.append(run)
+    cells = row_cells[y]
+    cells[new_x] = cells.pop(x0)
+    moved.append((name, x0, new_x, y, orient, x1 - x0))
+    say(f"moved {name} by {abs(new_x - x0) / dbu:.2f} um in its row to open {room / dbu:.2f} um at "
+        f"({(x + widest / 2) / dbu:.1f}, {(y + row_height / 2) / dbu:.1f}); "
+        f"{-key[0]} of {len(points)} far cells within {DISTANCE:.0f} um, the farthest {key[1]:.1f} um")
+    return run, x
 
 
 def region(cx, cy):
@@ -252,11 +341,29 @@ index_runs()
 uncovered = occupied.copy()
 groups = []
 for round_number in range(10):
-    for column, line in choose(uncovered, 1000):
+    if round_number:
+        candidates = find_candidates()
+        say(f"round {round_number + 1}: {candidates.sum()} candidate centres left")
+    chosen = choose(uncovered, 1000)
+    for column, line in chosen:
         cx = x_origin + (column + 0.5) * BIN
         cy = y_origin + (line + 0.5) * BIN
         name = f"spare_g{len(groups) + 1:02d}"
         cells = place_group(name, cx, cy)
+        groups.append((name, cx, cy, cells))
+    if round_number and not chosen and far_register.any():
+        # No run of fill near the cells left holds a spare register: shift
+        # a logic cell in its row for each of a new group's two registers.
+        # Route-18's hold stage left no such run within 200 um of 15 cells
+        # between the macro rows.
+        points = logic_xy[far_register]
+        prefer = {}
+        for suffix in ("dff0", "dff1"):
+            prefer[suffix] = open_room(points)
+        cx = numpy.mean([(x + widest / 2) / dbu for _, x in prefer.values()])
+        cy = numpy.mean([(run[0] + row_height / 2) / dbu for run, _ in prefer.values()])
+        name = f"spare_g{len(groups) + 1:02d}"
+        cells = place_group(name, cx, cy, prefer)
         groups.append((name, cx, cy, cells))
     worst = 0.0
     uncovered = numpy.zeros_like(occupied)
@@ -269,6 +376,8 @@ for round_number in range(10):
         worst = max(worst, nearest.max())
         far = nearest > DISTANCE
         uncovered[bins[far, 0], bins[far, 1]] = True
+        if db.findMaster(kind).getWidth() == widest:
+            far_register = far
     say(f"round {round_number + 1}: {len(groups)} groups, largest distance to a spare kind {worst:.1f} um, "
         f"{uncovered.sum()} bins beyond {DISTANCE:.0f} um")
     if not uncovered.any():
@@ -276,19 +385,27 @@ for round_number in range(10):
 else:
     sys.exit("Spare plan: coverage not reached in 10 rounds")
 
-# Put fill cells back around the spares
-spare_spans = {}
+# Put fill cells back around the spares and the moved cells
+# The space to fill is that of the fill cells taken out and the places
+# that moved cells left; the spares and the moved cells' new places stay.
+taken = {}
 for _, _, x, y, _, width in placed:
-    spare_spans.setdefault(y, []).append((x, x + width))
-widths = sorted(((db.findMaster(m).getWidth(), m) for m in FILLERS), reverse=True)
-refill = []
+    taken.setdefault(y, []).append((x, x + width))
+freed = {}
 for y, cells in fillers.items():
     for x0, x1, name in cells:
-        if name not in removed:
-            continue
-        edges = sorted([x0, x1] + [e for span in spare_spans.get(y, []) for e in span if x0 < e < x1])
+        if name in removed:
+            freed.setdefault(y, []).append((x0, x1))
+for _, old_x, new_x, y, _, width in moved:
+    freed.setdefault(y, []).append((old_x, old_x + width))
+    taken.setdefault(y, []).append((new_x, new_x + width))
+widths = sorted(((db.findMaster(m).getWidth(), m) for m in FILLERS), reverse=True)
+refill = []
+for y, spans in sorted(freed.items()):
+    for x0, x1 in sorted(spans):
+        edges = sorted({x0, x1} | {e for span in taken.get(y, []) for e in span if x0 < e < x1})
         for start, end in zip(edges[:-1], edges[1:]):
-            if any(s <= start and end <= e for s, e in spare_spans.get(y, [])):
+            if any(s <= start and end <= e for s, e in taken.get(y, [])):
                 continue
             x = start
             while x < end:
@@ -313,6 +430,9 @@ with open(plan, "w") as out:
         for tie, (pin, loads) in TIES.items():
             load_text = " ".join(f"{name}_{cell}/{load_pin}" for cell, load_pin in loads)
             out.write(f"  {{{name}_{tie} {pin} {name}_{tie}_net {{{load_text}}}}}\n")
+    out.write("}\nset spare_moved_cells {\n")
+    for name, _, new_x, y, orient, _ in moved:
+        out.write(f"  {{{name} {new_x} {y} {orient}}}\n")
     out.write("}\nset spare_removed_fillers {\n")
     for filler in sorted(removed):
         out.write(f"  {filler}\n")
@@ -325,5 +445,6 @@ regions = {}
 for name, cx, cy, _ in groups:
     regions[region(cx, cy)] = regions.get(region(cx, cy), 0) + 1
 say(f"{len(groups)} groups ({', '.join(f'{k} {v}' for k, v in sorted(regions.items()))}), "
-    f"{cell_count} spare and tie cells, {len(removed)} fill cells taken out, {len(refill)} put back")
+    f"{cell_count} spare and tie cells, {len(moved)} logic cells moved in their rows, "
+    f"{len(removed)} fill cells taken out, {len(refill)} put back")
 say(f"wrote {plan}")

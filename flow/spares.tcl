@@ -27,6 +27,22 @@ foreach name $spare_removed_fillers {
   odb::dbInst_destroy $inst
 }
 
+# Shift the cells that the plan moves along their rows to open room for
+# a spare register
+set moved_cells {}
+foreach entry $spare_moved_cells {
+  lassign $entry name x y orient
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [$inst getPlacementStatus] ne "PLACED"} {
+    error "Spares: $name is no placed logic cell that may move"
+  }
+  if {[lindex [$inst getLocation] 1] != $y || [$inst getOrient] ne $orient} {
+    error "Spares: $name would leave its row"
+  }
+  $inst setLocation $x $y
+  dict set moved_cells $name [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
 # Place the spare and tie cells
 foreach entry $spare_cells {
   lassign $entry name master x y orient
@@ -67,17 +83,21 @@ foreach entry $spare_ties {
   [$block findNet [lindex $entry 2]] setDoNotTouch 1
 }
 puts "Spares: [llength $spare_groups] groups, [llength $spare_cells] spare and tie cells,\
-  [llength $spare_ties] tie nets, [llength $spare_removed_fillers] fill cells taken out,\
-  [llength $spare_fillers] put back"
+  [llength $spare_ties] tie nets, [llength $spare_moved_cells] logic cells moved in their rows,\
+  [llength $spare_removed_fillers] fill cells taken out, [llength $spare_fillers] put back"
 
 # Route the tie nets
 set_aside_fillers
 route_changes "Spares"
 put_back_fillers
 
-# Stop if a cell of the hold stage moved, changed or went
+# Stop if a cell of the hold stage moved, changed or went, other than
+# the planned moves
 set lost 0
 dict for {name entry} $before {
+  if {[dict exists $moved_cells $name]} {
+    set entry [dict get $moved_cells $name]
+  }
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     if {[lsearch -exact $spare_removed_fillers $name] < 0 && [lsearch -exact $::displaced_fillers $name] < 0} {

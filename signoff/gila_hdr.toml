@@ -50,6 +50,9 @@ plusargs = [
   "+test=pair_ghost_then_missing +seed=1 +period_ns=10.0",
   "+test=pair_one_row_tlast +seed=1 +period_ns=10.0",
   "+test=pair_missing_new_geometry +seed=1 +period_ns=10.0",
+  "+test=pair_double_stray +seed=1 +period_ns=10.0",
+  "+test=pair_late_last_row +seed=1 +period_ns=10.0",
+  "+test=pair_late_then_early +seed=1 +period_ns=10.0",
 ]
 
 # scan is stitched by the flow after placement

@@ -4520,6 +4520,154 @@ module gila_hdr_tb;
     check_idle(seg.name);
     check_status(STATUS_SHORT_ERROR | STATUS_LONG_DROPPED, STATUS_LONG_ERROR | STATUS_SHORT_DROPPED,
                  seg.name);
+  // Two strays on beats 3 and 4 of row 1 of short frame 2, 16x4 frames at stagger 2
+  function automatic segment double_stray_segment();
+    segment seg;
+    seg = new_segment("double_stray", 2, 0, 0);
+    add_frames(seg, 7, 16, 4);
+    seg.frames[2].short_error = ERR_MID_USER;
+    seg.frames[2].short_error_row = 1;
+    seg.frames[2].short_error_beat = 3;
+    seg.frames[2].short_stray_row = 1;
+    seg.frames[2].short_stray_beat = 4;
+    return seg;
+  endfunction
+
+  // Late tlast with a longer row in the last row of short frame 2, 16x3 frames
+  // At stagger 2 long frame 3 starts before the late beat, whose error clears the waiting start,
+  // so short frame 3 is discarded. With short_first the short starts lead at stagger 0, long
+  // frame 3 starts after the error, and short frame 3 must merge.
+  function automatic segment late_last_row_segment(bit short_first);
+    segment seg;
+    if (short_first) begin
+      seg = lead_segment("late_last_row_short_first", 7, 16, 3, 2);
+    end else begin
+      seg = new_segment("late_last_row", 2, 0, 0);
+      add_frames(seg, 7, 16, 3);
+      seg.frames[3].processed = 0;
+    end
+    seg.frames[2].short_error = ERR_LATE_LAST;
+    seg.frames[2].short_error_row = 2;
+    return seg;
+  endfunction
+
+  // Late tlast with a longer row in row 1 of short frame 2, 32x6 frames at stagger 2
+  function automatic segment late_then_early_segment();
+    segment seg;
+    seg = new_segment("late_then_early", 2, 0, 0);
+    add_frames(seg, 7, 32, 6);
+    seg.frames[2].short_error = ERR_LATE_LAST;
+    seg.frames[2].short_error_row = 1;
+    return seg;
+  endfunction
+
+  // End a short row early inside a frame whose beats finalize has just built
+  // build_beats takes one error per stream, so the second one is written into the beats here.
+  task automatic short_early_last(frame_plan plan, int row, int beat);
+    int start;
+    int rows;
+    while (plan.short_beats.size() == 0)
+      @(negedge clk);
+
+    // Find the row's first beat
+    start = 0;
+    rows = 0;
+    while (rows < row) begin
+      rows += int'(plan.short_beats[start].row_end);
+      start++;
+    end
+
+    // End the row at the beat
+    plan.short_beats[start + beat].last = 1;
+    while (!plan.short_beats[start + beat].row_end) begin
+      plan.short_beats[start + beat].row_end = plan.short_beats[start + beat + 1].row_end;
+      plan.short_beats.delete(start + beat + 1);
+    end
+    $display("%s: sexp_tlast on beat %0d of row %0d of short frame %0d, %0d short beats in the frame",
+             current_segment.name, beat, row, plan.index, plan.short_beats.size());
+  endtask
+
+  // Short framing errors inside one frame, judged by whether the next short frame starts
+  // The three runs share this task, because Verilator builds a copy of the pairing tasks for
+  // every call.
+  task automatic test_pair_short_rows();
+    int tries;
+    write_ok(REG_STATUS, 32'h0000_000F);
+    pair_watch = 1;
+    tries = (test_name == "pair_late_last_row") ? 2 : 1;
+    for (int t = 0; t < tries; t++) begin
+      segment seg;
+      frame_plan faulty;
+      bit orphaned;
+      int merged;
+      int frames_before;
+      watchdog_cycles = cycle + 24000;
+
+      // Build the run's segment
+      case (test_name)
+        "pair_double_stray": begin
+          seg = double_stray_segment();
+          $display("%s: sexp_tuser on beats 3 and 4 of row 1 of short frame 2, which keeps its 32 beats",
+                   seg.name);
+          $display("%s: frame 2 must come out cut after beat 2 of row 1", seg.name);
+        end
+        "pair_late_last_row": begin
+          seg = late_last_row_segment(t == 0);
+          $display("%s: short frame 2 sends the last beat of row 2 without sexp_tlast, then two more beats with sexp_tlast on the second",
+                   seg.name);
+          $display("%s: frame 2 must come out whole", seg.name);
+        end
+        default: begin
+          seg = late_then_early_segment();
+          $display("%s: short frame 2 sends the last beat of row 1 without sexp_tlast, then two more beats with sexp_tlast on the second",
+                   seg.name);
+          $display("%s: frame 2 must come out cut after row 1", seg.name);
+        end
+      endcase
+      faulty = seg.frames[2];
+      orphaned = !seg.frames[3].processed;
+      if (orphaned)
+        $display("%s: long frame 3 starts before the error, so short frame 3 must be discarded and short frames 4 to 6 merged",
+                 seg.name);
+      else
+        $display("%s: long frame 3 starts after the error, so short frames 3 to 6 must merge",
+                 seg.name);
+
+      // Send the segment
+      frames_before = frames_checked;
+      fork
+        run_pair_segment(seg);
+        if (seg.name == "late_then_early")
+          short_early_last(faulty, 3, 5);
+      join
+      $display("%s: error beat of short frame 2 taken at cycle %0d, long frame 3 at %0d, short frame 3 at %0d",
+               seg.name, faulty.short_error_cycle, seg.frames[3].long_launch_cycle,
+               seg.frames[3].short_start_cycle);
+      if ((seg.frames[3].long_launch_cycle < faulty.short_error_cycle) != orphaned)
+        fail($sformatf("bench: %s: long frame 3 did not start %s the error in short frame 2",
+                       seg.name, orphaned ? "before" : "after"));
+
+      // Watch the idle output
+      $display("%s: input stopped, watching the output for 1000 cycles", seg.name);
+      repeat (1000) begin
+        @(clk_strobe);
+        if (hdr_tvalid)
+          fail($sformatf("%s: output beat %h after the last expected frame", seg.name, hdr_tdata));
+      end
+      merged = 0;
+      foreach (seg.frames[f])
+        merged += int'(seg.frames[f].processed);
+      if (frames_checked - frames_before != merged)
+        fail($sformatf("%s: %0d output frames, expected frames %s alone", seg.name,
+                       frames_checked - frames_before, merged_list(seg)));
+      $display("%s: frames %s out, each with its own long frame", seg.name, merged_list(seg));
+
+      check_idle(seg.name);
+      if (orphaned)
+        check_status(STATUS_SHORT_ERROR | STATUS_SHORT_DROPPED, STATUS_LONG_ERROR, seg.name);
+      else
+        check_status(STATUS_SHORT_ERROR, STATUS_LONG_ERROR | STATUS_SHORT_DROPPED, seg.name);
+    end
   endtask
 
   // Long beats with tuser on consecutive cycles, each taken at once
@@ -4850,6 +4998,7 @@ module gila_hdr_tb;
       "pair_ghost_then_missing": test_pair_ghost_then_missing();
       "pair_one_row_tlast": test_pair_one_row_tlast();
       "pair_missing_new_geometry": test_pair_missing_new_geometry();
+      "pair_double_stray", "pair_late_last_row", "pair_late_then_early": test_pair_short_rows();
       "status_burst": test_status_burst();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

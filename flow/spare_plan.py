@@ -431,8 +431,9 @@ with open(plan, "w") as out:
             load_text = " ".join(f"{name}_{cell}/{load_pin}" for cell, load_pin in loads)
             out.write(f"  {{{name}_{tie} {pin} {name}_{tie}_net {{{load_text}}}}}\n")
     out.write("}\nset spare_moved_cells {\n")
+    # Brace the names, which hold escaped brackets
     for name, _, new_x, y, orient, _ in moved:
-        out.write(f"  {{{name} {new_x} {y} {orient}}}\n")
+        out.write(f"  {{{{{name}}} {new_x} {y} {orient}}}\n")
     out.write("}\nset spare_removed_fillers {\n")
     for filler in sorted(removed):
         out.write(f"  {filler}\n")

@@ -53,9 +53,11 @@ done
 
 # Build with assertions on
 # The C++ is compiled without optimization, which keeps the build within the time limit.
+# The limit leaves room for a machine busy with a layout run, where the build has taken
+# over 10 minutes.
 mkdir -p "$work"
 echo "assertion sim: building ${design[3]} from $rtl_folder in $work"
-timeout 600 verilator --binary --timing --assert --timescale 1ns/1ps -j 4 \
+timeout 1500 verilator --binary --timing --assert --timescale 1ns/1ps -j 4 \
     -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
     -Wno-SPECIFYIGN -DFUNCTIONAL --x-initial unique --x-assign unique \
     --output-split 20000 --output-split-cfuncs 1000 \

@@ -4520,6 +4520,8 @@ module gila_hdr_tb;
     check_idle(seg.name);
     check_status(STATUS_SHORT_ERROR | STATUS_LONG_DROPPED, STATUS_LONG_ERROR | STATUS_SHORT_DROPPED,
                  seg.name);
+  endtask
+
   // Two strays on beats 3 and 4 of row 1 of short frame 2, 16x4 frames at stagger 2
   function automatic segment double_stray_segment();
     segment seg;

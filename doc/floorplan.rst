@@ -503,43 +503,45 @@ scripts or the flow settings change in content.
 ``flow/spare_plan.py`` reads the hold stage's database and plans every
 cell. It bins the logic cells' centres on a 10 um grid and chooses group
 centres by greedy cover with a radius 20 um under the 200 um rule
-(``SPARE_DISTANCE`` in ``flow/config.mk``), among bins with free fill
+(``SPARE_DISTANCE`` in ``flow/config.mk``). A centre must have free fill
 area for a group within 25 um and, within the same 25 um, a run of fill
 cells that holds the widest cell, the spare register. Each group's
 cells, widest first, then go into the run of fill cells nearest its
-centre that fits them; the search widens its band of rows until the
-nearest run it has found lies within the band, up to the whole core
-(the band stopped at 240 um before route-16, and a register that found
-no run within it stopped the plan). A cell placed over 240 um from its
-group's centre is reported. It then measures every
-logic cell's distance to the nearest cell of each kind and adds groups
-where a kind lies beyond 200 um. On the hold stage of route-10 this took
-three rounds and gave 66 groups. Up to release 1.5's first layout the
-plan had no room test for the register and stopped the register search
-at the first band with any wide enough run, even one far along the row.
-On the layout of the new ECO and hold plans it then stopped with 46
-cells 224.3 um from a spare register after ten rounds, while a free run
-78.7 um from them lay just outside the band; with both tests it covered
-that layout in two rounds. The plan is
-written to ``5_10_spare_plan.tcl`` in the results folder.
+centre that fits them. The search widens its band of rows until the
+nearest run it has found lies within the band, up to the whole core, and
+a cell placed over 240 um from its group's centre is reported. The plan
+then measures every logic cell's distance to the nearest cell of each
+kind, works the candidate centres out again from the fill runs left, and
+adds groups where a kind lies beyond 200 um, for up to ten rounds.
 
-``flow/spares.tcl`` takes out the 1,866 fill cells under the planned
-cells, places the 990 spare and tie cells, and fills the rest of each
-emptied run with 621 new fill cells (``FILLER_spare_`` and a number).
-It joins the spare inputs to their tie cells and marks the new cells
-and tie nets do not touch, so that no later repair removes a cell whose
-output drives nothing. The 264 tie nets are routed with the clock
-tree's inner wires held, as in the ECO and hold stages. All fill cells are set aside
-while the router runs and put back under their own names and places,
-and the stage stops if any cell of the hold stage has moved, changed or
-gone. ``flow/spare_mend.tcl`` then loads the result in a session with
-nothing held, lets the router mend any fault left against the held
-wires' patches, and lists every net whose wires it changed.
+Where no candidate centre can reach the cells left, no run of fill near
+them holds a spare register. The plan then shifts one combinational cell
+off the clock tree along its row, so that the fill runs on its two sides
+join into one run long enough for a register, for each of a new group's
+two registers. It picks the shift that brings the most of those cells
+within 200 um and moves the cell the least. Registers, clock tree cells,
+antenna diodes and do-not-touch cells never move. In route-18 the hold
+stage left 15 cells between the macro rows 208 um from the nearest such
+run, and the plan moved a tie cell by 5.28 um and a buffer by 12.00 um.
+The plan is written to ``5_10_spare_plan.tcl`` in the results folder.
+
+``flow/spares.tcl`` takes out the fill cells under the planned cells,
+applies the planned shifts, places the spare and tie cells, and fills
+the rest of each emptied run with new fill cells (``FILLER_spare_`` and
+a number). It joins the spare inputs to their tie cells and marks the
+new cells and tie nets do not touch, so that no later repair removes a
+cell whose output drives nothing. The tie nets and the nets of the
+shifted cells are routed with the clock tree's inner wires held, as in
+the ECO and hold stages. All fill cells are set aside while the router
+runs and put back under their own names and places, and the stage stops
+if any cell of the hold stage other than the planned shifts has moved,
+changed or gone. ``flow/spare_mend.tcl`` then loads the result in a
+session with nothing held, lets the router mend any fault left against
+the held wires' patches, and lists every net whose wires it changed.
 
 The router also reroutes signal nets near a new pin where the tie nets
-need their tracks, so more nets are rerouted than were added. Sign-off
-compares the final layout with the hold stage's database (``[frozen]``)
-and reports that count with the cells added, moved and resized.
+need their tracks, so more nets are rerouted than were added. The stage
+logs give the counts for each run.
 
 Release 1.4's change
 --------------------

@@ -423,7 +423,9 @@ The block carries groups of spare cells for a later fix in the metal
 and via layers alone (Gila-HDR specification, Spare cells). The spare
 stage plans them on the routed layout after the hold stage and places
 them where fill cells stood, so that every logic cell lies within 200 um
-of a spare of each kind, and no other cell moves or changes for them.
+of a spare of each kind. A few combinational cells may shift along their
+rows to make room for a spare register, and no other cell moves or
+changes for them.
 They appear in both netlist views as ordinary instances named after
 their group and kind, for example ``spare_g07_nand2`` and
 ``spare_g07_dff0``, with the group's tie cells ``spare_g07_tiehi0`` and

@@ -884,8 +884,11 @@ Spare cells
 
 The released layout carries groups of spare cells, so that a late fix
 of function or timing can be made in the metal and via layers alone.
-They are added after the hold stage into space that fill cells held, and
-no cell of the hold stage's layout moves, changes or loses a connection.
+They are added after the hold stage into space that fill cells held.
+Where no run of fill near some logic cells can hold a spare register, a
+combinational cell off the clock tree is shifted along its row, so that
+the fill on its two sides joins into such a run. No other cell of the
+hold stage's layout moves, and no cell changes or loses a connection.
 The RTL, constraints, outline and clock tree are not changed for them.
 
 A group holds the cells below, all of kinds that the design already

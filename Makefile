@@ -30,9 +30,10 @@ ROUTE_INPUTS :=
 ECO_INPUTS := flow/eco.tcl flow/eco_plan.tcl flow/eco_repair.tcl flow/eco_common.tcl constraints/flow.sdc constraints/func.sdc
 HOLD_INPUTS := flow/hold_plan.tcl flow/hold_repair.tcl flow/antenna_sizing.tcl flow/route_mend.tcl flow/eco_common.tcl constraints/flow.sdc constraints/func.sdc
 SPARE_INPUTS := flow/spare_plan.py flow/spares.tcl flow/spare_mend.tcl flow/keep_fillers.tcl flow/eco_common.tcl
+LEAF_INPUTS := flow/clock_leaves.tcl flow/leaf_mend.tcl flow/keep_fillers.tcl flow/eco_common.tcl
 FINAL_INPUTS := $(CONFIG)
 
-.PHONY: all synth floorplan place cts grt route eco hold spares final base metal-eco views signoff own-checks check utilization picture tree-picture unit-picture ci clean FORCE
+.PHONY: all synth floorplan place cts grt route eco hold spares leaves final base metal-eco views signoff own-checks check utilization picture tree-picture unit-picture ci clean FORCE
 all: place
 
 # Content stamps
@@ -74,8 +75,11 @@ $(BUILD)/hold.hash: $(BUILD)/eco.done FORCE
 $(BUILD)/spares.hash: $(BUILD)/hold.done FORCE
 	$(call hash_inputs,$(BUILD)/hold.odb $(SPARE_INPUTS) $(CONFIG))
 
-$(BUILD)/final.hash: $(BUILD)/spares.done FORCE
-	$(call hash_inputs,$(BUILD)/spares.odb $(FINAL_INPUTS))
+$(BUILD)/leaves.hash: $(BUILD)/spares.done FORCE
+	$(call hash_inputs,$(BUILD)/spares.odb $(LEAF_INPUTS),echo $(LEAF_WIRE_LIMIT) $(LEAF_SPLIT_CELL);)
+
+$(BUILD)/final.hash: $(BUILD)/leaves.done FORCE
+	$(call hash_inputs,$(BUILD)/leaves.odb $(FINAL_INPUTS))
 
 # SRAM views
 # Restate A_DOUT's limit of 6.4e-14 (farads, under a pF unit) as 0.064 pF.
@@ -201,6 +205,28 @@ $(BUILD)/spares.done: $(BUILD)/spares.hash
 		MEND_ODB=$(abspath $(BUILD)/spares.odb)
 	test -s $(BUILD)/spares.odb
 	cp $(BUILD)/spares.odb $(RESULTS)/5_route.odb
+	touch $@
+
+# Long clock leaves
+# A leaf net to registers with more wire than the limit is split in two,
+# and the far group of registers gets a buffer of its own at the leaf's
+# level. Only the changed nets are routed, with the clock tree's inner
+# wires held, and a last session with nothing held checks the routing.
+LEAF_WIRE_LIMIT := 1000
+LEAF_SPLIT_CELL := sg13g2_buf_8
+leaves: $(BUILD)/leaves.done
+
+$(BUILD)/leaves.done: $(BUILD)/leaves.hash
+	cp $(BUILD)/spares.odb $(RESULTS)/5_route.odb
+	rm -f $(BUILD)/leaves_routed.odb $(BUILD)/leaves.odb
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/clock_leaves.tcl) RUN_LOG_NAME_STEM=5_13_leaves \
+		LEAVES_ODB=$(abspath $(BUILD)/leaves_routed.odb) LEAF_WIRE_LIMIT=$(LEAF_WIRE_LIMIT) LEAF_SPLIT_CELL=$(LEAF_SPLIT_CELL)
+	test -s $(BUILD)/leaves_routed.odb
+	cp $(BUILD)/leaves_routed.odb $(RESULTS)/5_route.odb
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/leaf_mend.tcl) RUN_LOG_NAME_STEM=5_14_leaf_mend \
+		MEND_ODB=$(abspath $(BUILD)/leaves.odb)
+	test -s $(BUILD)/leaves.odb
+	cp $(BUILD)/leaves.odb $(RESULTS)/5_route.odb
 	touch $@
 
 # Final database, netlist, extraction and GDS

@@ -460,7 +460,8 @@ marked *open* has no passing run yet; the README lists it.
        0.0604 pF against the project's 0.0576 pF (own check
        ``sram_loads``); route-17: 30, 3 and 3, read pins at most
        0.0537 pF, and one stall enable pin left at 0.647 ns on sign-off's
-       extraction (own check ``broadcast``, open)
+       extraction (own check ``broadcast``); route-18: 20, 5 and 5, and
+       ``broadcast`` passes on route-18b at 0.567 ns
    * - R-25
      - The hand-off understated the power. The integration notes gave
        sign-off's figure alone, whose SRAM share weighs each clock-pin

@@ -264,6 +264,20 @@ clock gates are only held in place, because the kit has one size of
 them and a marked gate would keep repair from buffering its enable.
 Global routing keeps every clock net on Metal4 and Metal5.
 
+The tree is built on the placement, and the repair that follows can
+pull a leaf's registers apart, so a leaf net can reach well over 1 mm of
+wire once routed, and its far registers then see a slow clock edge. The
+leaf stage after the spares (``flow/clock_leaves.tcl``, ``make leaves``)
+splits every leaf net to registers with more than 1,000 um of routed
+wire (``LEAF_WIRE_LIMIT`` in the Makefile). It parts the leaf's
+registers into two groups by position and drives the group farther
+from the leaf buffer from a new sg13g2_buf_8 (``LEAF_SPLIT_CELL``) on
+the leaf buffer's input net, so the registers stay at the leaf's level
+of the tree. The new buffer is named after the leaf with ``_split``.
+Only the new buffer is legalized, the changed nets are routed with the
+tree's inner wires held, and ``flow/leaf_mend.tcl`` then checks the
+routing with nothing held, as after the spares.
+
 The gate copies come from placement (``flow/placement_structure.tcl``).
 Before fanout repair, each clock gate whose registers span more than
 300 um, or that clocks more than 64 registers, is copied, one copy for

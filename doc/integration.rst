@@ -18,21 +18,28 @@ discard), which differ from release 1.5's in the cases listed in the
 releases document. Release 1.5 (``route-14``, commit 2326e2d) stays
 the 85 MHz grade.
 
-Every figure names the run it comes from. ``route-17`` is the release
-database of release 1.6 (commit a9a24b4), and sign-off judged it as
-``signoff-16``. It was built by ``make signoff`` in one clone beside the
-folder that holds the lock, from an empty build folder, and resumed in
-that folder after each flow fix; every stage ran on the content of
-a9a24b4 (runs/route_17.rst). Sign-off reads ``SIGNOFF OPEN`` (Open
-items). Its RTL pairs short and long frames after framing errors and
-resets as the Gila-HDR specification (Framing, pairing and discard)
-states and carries every ``STATUS`` event to ``pclk``. Its ports,
-registers, ``ID``, constraints, outline, pins and grid are those of
-``route-15`` (signoff-14), from which most tables below were printed.
+Every figure names the run it comes from. ``route-18b`` is the release
+database of release 1.6 (commit 0a3bbb2). It was built by ``make
+signoff`` in one clone beside the folder that holds the lock, from an
+empty build folder and resumed after each flow fix (``route-18``), and
+then taken on from the spare stage with the stage that splits long
+clock leaves; every stage ran on the content of 0a3bbb2
+(runs/route_18.rst). Its RTL pairs short and long frames after framing
+errors and resets, also while a stream drops a frame, as the Gila-HDR
+specification (Framing, pairing and discard) states, and carries every
+``STATUS`` event to ``pclk``. Its ports, registers, ``ID``,
+constraints, outline, pins, grid and abstract are those of ``route-17``
+(signoff-16) and ``route-15`` (signoff-14), from which the tables below
+were printed. The sign-off command judged route-18b item by item, and
+no run on it wrote the report that ``scripts/integration_figures.py``
+reads, so route-18b's power, IR drop and port timing figures are not in
+this document. Its worst setup slack, +0.213 ns, is on the path to the
+port ``sexp_tready`` through the stream input's new logic, where
+route-17's worst was +0.341 ns inside the core.
 
 The complete output of ``scripts/integration_figures.py`` for route-17's
 build folder is kept beside this document as
-``doc/integration_figures_route17.txt``, and it gives release 1.6's
+``doc/integration_figures_route17.txt``, and it gives route-17's
 figures. The tables below were printed from route-15's build folder
 unless they name route-17; where route-15's figures differ from the file,
 the file holds. The figures that differ are these:

@@ -24,10 +24,11 @@ release  commit     run                                             state
                                                                     0, lock compared, own checks 17 of 17
 1.5      2326e2d    route-14, signoff-13 (make signoff from a       signed off: SIGNOFF PASS, 29 checks, lock compared,
                     clean clone at 2326e2d)                         release bars 30, 37.77 mW; own checks 19 of 19
-1.6      a9a24b4    route-17, signoff-16 (make signoff in one       100 MHz grade with the pairing mended, not signed
-                    clone, resumed after flow fixes; every stage    off: SIGNOFF OPEN (25 passed), two bench runs
-                    on a9a24b4's content)                           assume 85 MHz, channel density 66.1%, own check
-                                                                    broadcast failed; setup +0.341 ns, 45.19 mW
+1.6      0a3bbb2    route-18b, signoff-18 (route-18's build         100 MHz grade with the pairing mended, also while
+                    folder from make signoff, taken on from the     a stream drops a frame; not signed off: 19 checks
+                    spare stage with the leaf stage; every stage    passed item by item; power, IR, DRC, LVS, rtl and
+                    on 0a3bbb2's content)                           gate-level runs not finished; setup +0.213 ns,
+                                                                    broadcast passes
 =======  =========  ==============================================  ====================================================
 
 Releases 1.0 and 1.1
@@ -399,7 +400,7 @@ checks that need every run to pass, and the channel's cell density
 reads 66.2% against the plan's bound of about 65%. Release 1.5 remains
 the signed-off 85 MHz grade, built from 2326e2d.
 
-Release 1.6 is now commit a9a24b4 with its layout route-17 and
+Release 1.6 was next commit a9a24b4 with its layout route-17 and
 sign-off signoff-16 (runs/route_17.rst). Its RTL follows the rules of
 the specification (Framing, pairing and discard) for frames cut by
 framing errors and resets, and carries every ``STATUS`` event to
@@ -414,6 +415,21 @@ the same 25 passed checks and the same four open items as route-16;
 setup is +0.341 ns, 45.19 mW. The own checks ``sram_loads`` and
 ``power_floor`` pass on it, and ``broadcast`` fails on one stall enable
 pin at 0.647 ns against 0.6 ns (``signoff/pending``).
+
+Release 1.6 is now commit 0a3bbb2 with its layout route-18b and
+sign-off signoff-18 (runs/route_18.rst). While a stream drops the rest
+of a frame, after a framing error, a cut by the other stream's error or
+a discarded short frame start, its RTL follows that frame at its
+geometry, so a frame that then loses its ``tuser`` is counted lost and a
+stray ``tuser`` among the dropped beats starts no frame. Route-17's RTL
+dropped beats up to the next ``tuser`` there and took any ``tuser`` as a
+frame start, which lost count of frames or merged beats of two frames
+after seven legal input sequences. The register map and ``ID`` are
+unchanged. Its first layout, route-18, failed sign-off's clock slew at
+three registers of one long leaf; route-18b adds the flow's leaf stage,
+which splits such leaves.
+Route-18b's sign-off checks passed item by item as far as they ran
+(runs/route_18.rst), and the own check ``broadcast`` passes again.
 
 Build times
 -----------

@@ -88,6 +88,15 @@ fn-12        8b89efc     mutants       n/a          n/a          n/a         n/a
 route-17     a9a24b4     GDS, spares   +0.341 ns    0.000 ns     +0.095 ns   0         0 router   0.897 mm2, 60,635 cells
 route-17c    632ea5a     hold          n/a          n/a          n/a         n/a       0 router   databases equal to route-17
 signoff-16   a9a24b4     sign-off      +0.341 ns    0.000 ns     +0.095 ns   0         0          OPEN (25), 45.19 mW
+fm-1         efc049f     mutants       n/a          n/a          n/a         n/a       n/a        30 hand: 18 killed
+fn-13        265c8df     function      n/a          n/a          n/a         n/a       n/a        11.764 ns: 29/30, 19/20
+fm-2         32a9036     mutants       n/a          n/a          n/a         n/a       n/a        8 of 12 survivors killed
+fm-3         f5f7b98     mutants       n/a          n/a          n/a         n/a       n/a        4 of 4 survivors killed
+route-18a    efc049f     spares        n/a          n/a          n/a         n/a       n/a        stopped: spare coverage
+route-18     b9274f8     GDS, spares   +0.213 ns    0.000 ns     +0.107 ns   0         0 router   0.908 mm2, 61,480 cells
+signoff-17   b9274f8     sign-off      +0.213 ns    0.000 ns     +0.107 ns   0         n/a        clocks FAIL, stopped
+route-18b    0a3bbb2     GDS, leaves   +0.213 ns    0.000 ns     +0.099 ns   0         0 router   0.908 mm2, 61,483 cells
+signoff-18   0a3bbb2     sign-off      +0.213 ns    0.000 ns     +0.099 ns   0         not run    19 passed, not finished
 ===========  ==========  ============  ===========  ===========  ==========  ========  =========  ==========================
 
 Records: ``synth_noise_segments.rst`` (syn-nseg), ``place_1.rst``
@@ -115,6 +124,7 @@ metal-1), ``route_12.rst`` (route-12, signoff-11, signoff-11r),
 ``speed_1.rst`` (budget-1, speed-1, speed-2), ``hold_2.rst`` (hold-2),
 ``route_15.rst`` (route-15, signoff-14), ``route_16.rst`` (route-16a, route-16, signoff-15),
 ``route_17.rst`` (route-17a, route-17b, fn-11, fn-12, route-17, route-17c, signoff-16),
+``route_18.rst`` (fm-1, fn-13, fm-2, fm-3, route-18a, route-18, signoff-17, route-18b, signoff-18),
 ``own_checks.rst``
 and ``db_checks.rst`` (the project's own checks and their failing
 inputs).

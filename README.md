@@ -8,28 +8,31 @@ IHP SG13G2, with APB configuration on a separate 50 MHz clock. Release 1.5 is th
 frames after some framing errors by older rules (doc/releases.rst).
 
 The RTL pairs short and long frames after framing errors and resets as the specification (Framing, pairing and
-discard) states, and carries every `STATUS` event to `pclk`. Release 1.6 is commit a9a24b4 and its layout
-`route-17` (runs/route_17.rst); its first layout, `route-16` at e92b8ba, held the RTL before that change.
+discard) states, also while a stream drops the rest of a frame, and carries every `STATUS` event to `pclk`.
+Release 1.6 is commit 0a3bbb2 and its layout `route-18b` (runs/route_18.rst). Its earlier layouts, `route-16` at
+e92b8ba and `route-17` at a9a24b4, held the RTL before the pairing mends, and `route-18` at b9274f8 is route-18b
+without the split of long clock leaves.
 
-![Routed block of release 1.6 (route-17)](doc/layout.png)
+![Routed block of release 1.6 (route-18b)](doc/layout.png)
 
 ## Targets
 
-Figures of release 1.6 are from run `route-17` and its sign-off `signoff-16` (runs/route_17.rst), built by
-`make signoff` in one clone beside the lock folder, from an empty build folder and resumed in that folder after
-each flow fix; every stage ran on the content of commit a9a24b4. A second clean clone reproduced its databases
-byte for byte up to the hold stage.
+Figures of release 1.6 are from run `route-18b` and the sign-off command's runs on it (`signoff-18`,
+runs/route_18.rst). Route-18 was built by `make signoff` in one clone beside the lock folder, from an empty build
+folder and resumed in that folder after each flow fix, and route-18b took that build folder on from the spare stage
+at 0a3bbb2. Every stage ran on the content of commit 0a3bbb2. The sign-off command's full `--record` run on
+route-18b was stopped before it ended, and its items ran in runs of their own (What is closed and what is open).
 
-| target | specification | release 1.6 (`route-17`, `signoff-16`) | release 1.5 (`route-14`) |
+| target | specification | release 1.6 (`route-18b`, `signoff-18`) | release 1.5 (`route-14`) |
 |---|---|---|---|
-| core clock `clk` | 100 MHz (10.000 ns) at the slow corner (1.08 V, 125 C), 5% OCV, 0.35 ns setup uncertainty, hold met at the fast corner | setup WNS +0.341 ns, hold WNS +0.095 ns | 85 MHz: +0.382 ns, +0.097 ns |
+| core clock `clk` | 100 MHz (10.000 ns) at the slow corner (1.08 V, 125 C), 5% OCV, 0.35 ns setup uncertainty, hold met at the fast corner | setup WNS +0.213 ns, hold WNS +0.099 ns | 85 MHz: +0.382 ns, +0.097 ns |
 | APB clock `pclk` | 50 MHz (20.0 ns), asynchronous to `clk` | met | met |
-| clock tree | insertion delay at most 2.7 ns at the slow corner, skew at most 0.6 ns | `clk` 2.242 ns, skew 0.497 ns; `pclk` 1.583 ns, 0.310 ns | 2.268 ns, 0.570 ns |
-| static IR drop | at most 3% per rail | 0.054% | 0.045% |
-| throughput | at least 87.4% of cycles (1080p60 with blanking at two pixels per clock) | 99.91% | 99.91% |
-| power | at most 46.3 mW on the workload at 100 MHz, typical corner (release 1.5's 39.39 mW at the same energy per cycle) | 45.19 mW (3,621 nJ) | 37.77 mW at 85 MHz (3,541 nJ) |
+| clock tree | insertion delay at most 2.7 ns at the slow corner, skew at most 0.6 ns | `clk` 2.220 ns, skew 0.513 ns; `pclk` 1.632 ns, 0.321 ns | 2.268 ns, 0.570 ns |
+| static IR drop | at most 3% per rail | not judged on route-18b (route-17: 0.054%) | 0.045% |
+| throughput | at least 87.4% of cycles (1080p60 with blanking at two pixels per clock) | 99.91% (CI's bench at b9274f8, same RTL) | 99.91% |
+| power | at most 46.3 mW on the workload at 100 MHz, typical corner (release 1.5's 39.39 mW at the same energy per cycle) | not judged on route-18b (route-17: 45.19 mW, 3,621 nJ) | 37.77 mW at 85 MHz (3,541 nJ) |
 | die outline | 3288.96 x 1598.94 um (5,258,849.7 um2), core 3268.80 x 1576.26 um, frozen at RTL freeze | as specified; the abstract LEF is release 1.5's byte for byte | as specified |
-| cells | about 31,000 planned, at most 62,000 | 41,283 logic cells in synthesis, 60,635 placed | 40,977, 60,299 |
+| cells | about 31,000 planned, at most 62,000 | 61,483 in the final layout (sign-off's `size` passed) | 40,977, 60,299 |
 
 ## Releases
 
@@ -41,7 +44,7 @@ byte for byte up to the hold stage.
 | release 1.3 | 08ef852 | route-11, signoff-10 (make signoff at 08ef852) | 66 groups of spare cells after the hold stage, signed off |
 | release 1.4 | 04e06fa | route-12, signoff-11 (make signoff at 04e06fa) | `STATUS.CORE_RESET_SEEN` and `ID` = 0x47480101 in metal alone on release 1.3's layout (nine masks), signed off |
 | release 1.5 | 2326e2d | route-14, signoff-13 (make signoff from a clean clone at 2326e2d) | new layout of release 1.4's function for power: slew-sized clock roots and leaves, power recovery after global routing, stall enable nets held (R-17); 37.77 mW, SIGNOFF PASS, release bars passed (`--release`, 30), own checks 19 of 19 |
-| release 1.6 | a9a24b4 | route-17, signoff-16 (make signoff in one clone, resumed after each flow fix; every stage on a9a24b4's content) | 100 MHz grade of release 1.5's function in release 1.5's abstract, with the frame pairing after framing errors and resets and the `STATUS` event crossing mended: two-cycle delay-line read, stall term at the banks, local frame parameter copies, shorter window and noise-model logic; SIGNOFF OPEN (25 passed; bench, coverage, mutants and gate-level runs open on two bench runs that assume 85 MHz, see below), own checks with `broadcast` failed on one pin (listed in `signoff/pending`); its first layout was route-16 at e92b8ba, of the RTL before the mend |
+| release 1.6 | 0a3bbb2 | route-18b, signoff-18 (route-18's build folder from `make signoff`, resumed after each flow fix, taken on from the spare stage with the leaf stage; every stage on 0a3bbb2's content) | 100 MHz grade of release 1.5's function in release 1.5's abstract, with the frame pairing after framing errors and resets, also while a stream drops a frame, and the `STATUS` event crossing mended: two-cycle delay-line read, stall term at the banks, local frame parameter copies, shorter window and noise-model logic; sign-off items run on route-18b passed (19 checks), the rest not finished (runs/route_18.rst); own checks passed but the three on power, which did not run; earlier layouts route-16 (e92b8ba), route-17 (a9a24b4) and route-18 (b9274f8) |
 
 A release is named by its commit, and the repository carries no tags. `make signoff` on main builds release 1.6
 from the RTL. Release 1.5, the 85 MHz grade, is built from its own commit in a clean clone beside the lock:
@@ -52,12 +55,18 @@ power breakdown of release 1.5.
 
 ## What is closed and what is open
 
-Closed on release 1.6 (`route-17`, `signoff-16`): every sign-off check of the layout, among them slack, clocks,
-electrical, crossings, IR, power, DRC, LVS, antenna and equivalence (25 passed), the own checks but `broadcast`
-(with the changed-line mutants, 12 of 12 killed, run on their own after being stopped inside `make signoff`), the
-abstract (release 1.5's byte for byte) and the view checks. Open:
+Closed on release 1.6 (`route-18b`): the pairing while a stream drops a frame (seven runs, one per input
+sequence, fail on route-17's RTL and pass now), the specification's rules for it, and the own check `broadcast`
+(worst 0.567 ns). Sign-off's items that ran on route-18b passed: lock, design, size, structure, placement,
+crossings, grid, parasitics, electrical, corners, slack, sdc, constrained, exceptions, antenna, equivalence,
+macros, clocks and routing. The other own checks passed, with the changed-line mutants run on
+their own (12 of 12 killed). Open:
 
-- The pairing and `STATUS` runs (nine, `pair_*` and `status_burst`) are an extra bench in `signoff/gila_hdr.toml`,
+- Sign-off on route-18b is not complete. Power, IR drop, DRC, LVS and the rtl comparison had not finished when
+  their runs were stopped at the end of the session, and gate-level simulation and a full run with `--record` did
+  not run, so `runs/signoff.csv` is still route-17's. The own checks that read sign-off's power results
+  (`clock_power`, `power_breakdown`, `sustained_run`) did not run either.
+- The pairing and `STATUS` runs (24, `pair_*` and `status_burst`) are an extra bench in `signoff/gila_hdr.toml`,
   because design.json already holds sign-off's limit of twelve runs. Sign-off runs an extra bench only in coverage
   and mutants, which are open at 10 ns, and not at a release, so the assertion simulation in `make ci` runs them at
   10 ns with the RTL's assertions on.
@@ -67,15 +76,13 @@ abstract (release 1.5's byte for byte) and the view checks. Open:
   `test=reset_seen` refuses its own reset placement. Release 1.5's RTL fails both the same way at 10 ns, and both
   pass on this RTL at 11.764 ns (and `reset_edges` at 9.9 and 10.1 ns). They stand in `signoff/pending` with the
   coverage, mutant and gate-level checks that need every run to pass, so sign-off reads OPEN, not PASS, and the
-  release bars (`--release`, nothing open) are not met. At 11.764 ns main's RTL reaches 99.1% of lines, 98.6% of
-  branches and 30 of 30 and 20 of 20 mutants with the extra bench (fn-11, fn-12, runs/route_17.rst).
-- The channel between the bank rows holds 66.1% of its free area in cells after placement, against the plan's
-  bound of about 65% (column 4: 62.5%). It stands open in `signoff/pending` (`floorplan_channel_density`).
-- The own check `broadcast` fails on one pin: the stall enable's net into `u_short_history/wire13582/A` has a
-  transition of 0.647 ns with sign-off's extraction, against the project's bar of 0.6 ns (sign-off's electrical
-  check passes, and the stall enable meets setup by 0.657 ns). The ECO plan sized that buffer up for the net it
-  drives, which loaded its own input; the hold plan read 0.62 ns there and planned no split (not traced why), and
-  no later stage repairs it (runs/route_17.rst, `signoff/pending`, `broadcast`).
+  release bars (`--release`, nothing open) are not met. At 11.764 ns main's RTL reaches 99.1% of lines, 98.5% of
+  branches and 29 of 30 and 19 of 20 mutants with the extra bench of 265c8df (fn-13, runs/route_18.rst). The
+  control survivor is now killed by a later run; the other, survivor 26, keeps a long ghost frame's partner note
+  past its end, which matters only for a second long ghost frame before the next long start, and no run sends
+  that.
+- The channel between the bank rows holds 66.8% of its free area in cells after placement, against the plan's
+  bound of about 65% (column 4: 63.4%). It stands open in `signoff/pending` (`floorplan_channel_density`).
 - The weaknesses below.
 
 ## Building
@@ -88,7 +95,7 @@ project's sign-off and judges everything built here.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, the assertion simulation (which also runs the extra bench's pairing runs), then the flow to global placement with the floorplan, constraint and early sign-off checks |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `hold`, `spares`, `final` | flow stages, each rerun only when the content of its inputs changes; `eco` is the ECO on the routed database (read data lines, then a repair planned from their extraction), `hold` repairs the hold misses and overloaded nets that the ECO result's extraction shows, then lets the router mend any fault left at the clock wires that both stages hold, and `spares` adds the spare groups where fill cells stood and routes their tie nets |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `hold`, `spares`, `leaves`, `final` | flow stages, each rerun only when the content of its inputs changes; `eco` is the ECO on the routed database (read data lines, then a repair planned from their extraction), `hold` repairs the hold misses and overloaded nets that the ECO result's extraction shows, then lets the router mend any fault left at the clock wires that both stages hold, `spares` adds the spare groups where fill cells stood and routes their tie nets, and `leaves` splits the clock leaves with over 1,000 um of wire |
 | `make views` | hand-off views in build/flow/views, each checked (see doc/integration.rst) |
 | `make signoff` | release 1.6 from a clean checkout: the flow from the RTL, GDS and the views, then `signoff run --record` in full, the comparison of the views with sign-off's files and the project's own checks (`scripts/own_checks.sh`) |
 | `make base`, `metal-eco` | the metal-only procedure, kept for the next such change and not part of the release build: release 1.3 rebuilt in build/base from 08ef852 with that commit's own Makefile and flow, then release 1.4's plan (flow/metal_eco_plan.tcl) joined and routed in the flow variant `metal_eco` |
@@ -111,18 +118,19 @@ is never committed.
 - The pairing rules have limits that the specification states: at stagger 0 a short frame start must come within
   7 long beats of its long frame start while the long stream drops beats, and after a core reset frames no taller
   than the stagger pair wrongly. Neither saturation arm of the orphan count is reached by any run.
-- A dropped frame is followed by its rows' `tlast`. A row that lacks its `tlast` and is not longer than the
-  geometry makes the follow lag by one row, so the next frame's `tuser` falls inside the followed frame and that
-  frame is dropped and counted lost, with its partner. A discarded short frame is followed at the long stream's
-  latest geometry, which is another frame's if `WIDTH` or `HEIGHT` changed between them. Before the first processed
-  short frame after a reset a discarded short frame is not followed, and a stray `tuser` in it starts a frame.
+- A dropped frame is followed at the geometry that a frame start takes at that moment. A discarded short frame is
+  followed at the long stream's latest geometry, which is another frame's if `WIDTH` or `HEIGHT` changed between
+  them. Before the first processed short frame after a reset a discarded short frame is not followed, and a stray
+  `tuser` in it starts a frame. Faults close together in one stream can still mispair: by analysis, a stray
+  `tuser`, a frame without its `tuser` and a second stray `tuser` close together can leave the count a frame off,
+  because no rule that judges each beat alone can tell such a stray from the missing frame's start. No run sends
+  them.
 - `ID` stays 0x47480101 although the mend changes what `STATUS` and the pairing show after framing errors; the
   register map is unchanged.
 - Every stage that routes again lists the pins it leaves over the flow's 0.6 ns transition aim on its own
-  extraction (R-24): in route-17 the ECO left 30, the hold stage and each mending session 3, which only sign-off's
-  Liberty limits and the own check `broadcast` judge further (the `broadcast` miss above). The ECO stage also lists
-  the SRAM read pins' loads after its reroute, but neither it nor a later stage repairs them; in route-17 the worst
-  was 0.0537 pF against the own check's 0.0576 pF.
+  extraction (R-24): in route-18 the ECO left 20, the hold stage and each mending session 5, which only sign-off's
+  Liberty limits and the own check `broadcast` judge further. The ECO stage also lists the SRAM read pins' loads
+  after its reroute, but neither it nor a later stage repairs them; the own check `sram_loads` judges them.
 - The kit's cumulative antenna ratio has no diode term, so a diode cannot clear a fault over it. The route stage,
   the flow's own script, still spends its five diode rounds on such a fault, the ECO stages stop once a round changes
   nothing, and only the hold stage clears it by sizing the gate up (two gates in route-17).
@@ -150,7 +158,11 @@ is never committed.
   assertions check.
 - The spare stage's routing moves neighbours of the new tie nets (358 nets by up to 14 um in route-11). The strip
   groups are 414 to 544 um from a free register clock leaf, the tied spare registers show as unclocked to
-  OpenSTA's own setup check, and the planner's greedy cover is not shown to be minimal.
+  OpenSTA's own setup check, and the planner's greedy cover is not shown to be minimal. Where the hold stage
+  leaves no fill run for a spare register near some cells, the plan shifts a combinational cell along its row
+  (two in route-18, by 5.28 and 12.00 um).
+- The clock tree is built on the placement, and a leaf's registers can end far apart after repair. The leaf
+  stage splits leaves by routed wire length (over 1,000 um), not by their slew, which sign-off judges.
 - The written SDC keeps the slow corner's reference registers, and sign-off takes others at the fast corner.
   `scripts/compare_views.py` measures the offset in every `make signoff` (R-18): on route-17 the written ones see
   the clock 13.1 ps earlier (`clk`) and 1.1 ps later (`pclk`) than sign-off's at the fast corner.

@@ -25,8 +25,8 @@ release  commit     run                                             state
 1.5      2326e2d    route-14, signoff-13 (make signoff from a       signed off: SIGNOFF PASS, 29 checks, lock compared,
                     clean clone at 2326e2d)                         release bars 30, 37.77 mW; own checks 19 of 19
 1.6      0a3bbb2    route-18b, signoff-18 (route-18's build         100 MHz grade with the pairing mended, also while
-                    folder from make signoff, taken on from the     a stream drops a frame; not signed off: 19 checks
-                    spare stage with the leaf stage; every stage    passed item by item; power, IR, DRC, LVS, rtl and
+                    folder from make signoff, taken on from the     a stream drops a frame; not signed off: 21 checks
+                    spare stage with the leaf stage; every stage    passed item by item, rtl failed, DRC, LVS and
                     on 0a3bbb2's content)                           gate-level runs not finished; setup +0.213 ns,
                                                                     broadcast passes
 =======  =========  ==============================================  ====================================================
@@ -428,8 +428,10 @@ after seven legal input sequences. The register map and ``ID`` are
 unchanged. Its first layout, route-18, failed sign-off's clock slew at
 three registers of one long leaf; route-18b adds the flow's leaf stage,
 which splits such leaves.
-Route-18b's sign-off checks passed item by item as far as they ran
-(runs/route_18.rst), and the own check ``broadcast`` passes again.
+Route-18b's sign-off checks passed item by item as far as they ran,
+but for ``rtl`` (56 random-run differences in ``u_blend`` in cycle 0,
+not traced), and the own check ``broadcast`` passes again
+(runs/route_18.rst).
 
 Build times
 -----------

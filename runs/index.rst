@@ -96,7 +96,7 @@ route-18a    efc049f     spares        n/a          n/a          n/a         n/a
 route-18     b9274f8     GDS, spares   +0.213 ns    0.000 ns     +0.107 ns   0         0 router   0.908 mm2, 61,480 cells
 signoff-17   b9274f8     sign-off      +0.213 ns    0.000 ns     +0.107 ns   0         n/a        clocks FAIL, stopped
 route-18b    0a3bbb2     GDS, leaves   +0.213 ns    0.000 ns     +0.099 ns   0         0 router   0.908 mm2, 61,483 cells
-signoff-18   0a3bbb2     sign-off      +0.213 ns    0.000 ns     +0.099 ns   0         not run    19 passed, not finished
+signoff-18   0a3bbb2     sign-off      +0.213 ns    0.000 ns     +0.099 ns   0         not run    21 passed, rtl FAIL
 ===========  ==========  ============  ===========  ===========  ==========  ========  =========  ==========================
 
 Records: ``synth_noise_segments.rst`` (syn-nseg), ``place_1.rst``

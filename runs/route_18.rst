@@ -405,12 +405,22 @@ alone from 21:11:
    PASS  clocks       16 of 16 items passed, 536 s
    PASS  routing      6 of 6 items passed, 1354 s
 
-When this record was written, at 21:55, power, IR drop, LVS and the
-rtl comparison of the layout run, and the DRC run, had not ended: the
-layout run was still building its simulator for the workload's activity
-and the rtl comparison, and extracting for LVS, and the DRC decks were
-running. These runs end with the session, so those items stand
-unjudged on route-18b.
+Later in the layout run:
+
+::
+
+   PASS  power        4 of 4 items passed, 3861 s
+   PASS  ir           2 of 2 items passed, 3992 s
+   FAIL  rtl          6 of 7 items passed, 4041 s
+           fail random: 56 differences from the RTL in 64 random runs of 20000 cycles: u_blend.gen_lane[0].contrast_q[0] in cycle 0, ...
+
+The instance powers of ``power/instances.tsv`` sum to 45.55 mW, and the
+worst static IR drop is 0.596 mV (0.05%) on VDD and 0.06% on VSS. The
+``rtl`` failure, all in ``u_blend`` contrast registers in cycle 0, was
+not traced: the RTL of ``u_blend`` is route-17's, which passed the same
+check, and ``equiv`` passes on route-18b. At 22:07, when this record was
+written, LVS and DRC had not ended. These runs end with the session, so
+both stand unjudged on route-18b.
 
 The function items (bench, coverage, mutants) read the RTL and bench
 alone, which are the same at b9274f8, where ``make ci`` gave bench,
@@ -456,8 +466,8 @@ check reads the channel at 66.8% (467,816 of 699,992 um2), column 4 at
 Not checked
 -----------
 
-- Sign-off's power, IR drop, DRC, LVS and rtl items on route-18b:
-  not finished when the runs were stopped (Sign-off).
+- Sign-off's DRC and LVS on route-18b: not finished when the runs
+  were stopped (Sign-off). Its ``rtl`` failure is not traced.
 - Gate-level simulation on route-18b's netlist, and a full sign-off
   run with ``--record``.
 - The own checks that read sign-off's power results (``clock_power``,

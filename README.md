@@ -28,9 +28,9 @@ route-18b was stopped before it ended, and its items ran in runs of their own (W
 | core clock `clk` | 100 MHz (10.000 ns) at the slow corner (1.08 V, 125 C), 5% OCV, 0.35 ns setup uncertainty, hold met at the fast corner | setup WNS +0.213 ns, hold WNS +0.099 ns | 85 MHz: +0.382 ns, +0.097 ns |
 | APB clock `pclk` | 50 MHz (20.0 ns), asynchronous to `clk` | met | met |
 | clock tree | insertion delay at most 2.7 ns at the slow corner, skew at most 0.6 ns | `clk` 2.220 ns, skew 0.513 ns; `pclk` 1.632 ns, 0.321 ns | 2.268 ns, 0.570 ns |
-| static IR drop | at most 3% per rail | not judged on route-18b (route-17: 0.054%) | 0.045% |
+| static IR drop | at most 3% per rail | 0.06% (sign-off's `ir` passed) | 0.045% |
 | throughput | at least 87.4% of cycles (1080p60 with blanking at two pixels per clock) | 99.91% (CI's bench at b9274f8, same RTL) | 99.91% |
-| power | at most 46.3 mW on the workload at 100 MHz, typical corner (release 1.5's 39.39 mW at the same energy per cycle) | not judged on route-18b (route-17: 45.19 mW, 3,621 nJ) | 37.77 mW at 85 MHz (3,541 nJ) |
+| power | at most 46.3 mW on the workload at 100 MHz, typical corner (release 1.5's 39.39 mW at the same energy per cycle) | 45.55 mW, the sum of sign-off's instance powers (`power` passed) | 37.77 mW at 85 MHz (3,541 nJ) |
 | die outline | 3288.96 x 1598.94 um (5,258,849.7 um2), core 3268.80 x 1576.26 um, frozen at RTL freeze | as specified; the abstract LEF is release 1.5's byte for byte | as specified |
 | cells | about 31,000 planned, at most 62,000 | 61,483 in the final layout (sign-off's `size` passed) | 40,977, 60,299 |
 
@@ -44,7 +44,7 @@ route-18b was stopped before it ended, and its items ran in runs of their own (W
 | release 1.3 | 08ef852 | route-11, signoff-10 (make signoff at 08ef852) | 66 groups of spare cells after the hold stage, signed off |
 | release 1.4 | 04e06fa | route-12, signoff-11 (make signoff at 04e06fa) | `STATUS.CORE_RESET_SEEN` and `ID` = 0x47480101 in metal alone on release 1.3's layout (nine masks), signed off |
 | release 1.5 | 2326e2d | route-14, signoff-13 (make signoff from a clean clone at 2326e2d) | new layout of release 1.4's function for power: slew-sized clock roots and leaves, power recovery after global routing, stall enable nets held (R-17); 37.77 mW, SIGNOFF PASS, release bars passed (`--release`, 30), own checks 19 of 19 |
-| release 1.6 | 0a3bbb2 | route-18b, signoff-18 (route-18's build folder from `make signoff`, resumed after each flow fix, taken on from the spare stage with the leaf stage; every stage on 0a3bbb2's content) | 100 MHz grade of release 1.5's function in release 1.5's abstract, with the frame pairing after framing errors and resets, also while a stream drops a frame, and the `STATUS` event crossing mended: two-cycle delay-line read, stall term at the banks, local frame parameter copies, shorter window and noise-model logic; sign-off items run on route-18b passed (19 checks), the rest not finished (runs/route_18.rst); own checks passed but the three on power, which did not run; earlier layouts route-16 (e92b8ba), route-17 (a9a24b4) and route-18 (b9274f8) |
+| release 1.6 | 0a3bbb2 | route-18b, signoff-18 (route-18's build folder from `make signoff`, resumed after each flow fix, taken on from the spare stage with the leaf stage; every stage on 0a3bbb2's content) | 100 MHz grade of release 1.5's function in release 1.5's abstract, with the frame pairing after framing errors and resets, also while a stream drops a frame, and the `STATUS` event crossing mended: two-cycle delay-line read, stall term at the banks, local frame parameter copies, shorter window and noise-model logic; sign-off items run on route-18b passed (21 checks) but `rtl` (failed, not traced), DRC and LVS not finished (runs/route_18.rst); own checks passed but the three on power, which did not run; earlier layouts route-16 (e92b8ba), route-17 (a9a24b4) and route-18 (b9274f8) |
 
 A release is named by its commit, and the repository carries no tags. `make signoff` on main builds release 1.6
 from the RTL. Release 1.5, the 85 MHz grade, is built from its own commit in a clean clone beside the lock:
@@ -59,11 +59,12 @@ Closed on release 1.6 (`route-18b`): the pairing while a stream drops a frame (s
 sequence, fail on route-17's RTL and pass now), the specification's rules for it, and the own check `broadcast`
 (worst 0.567 ns). Sign-off's items that ran on route-18b passed: lock, design, size, structure, placement,
 crossings, grid, parasitics, electrical, corners, slack, sdc, constrained, exceptions, antenna, equivalence,
-macros, clocks and routing. The other own checks passed, with the changed-line mutants run on
+macros, clocks, routing, power and IR drop. The other own checks passed, with the changed-line mutants run on
 their own (12 of 12 killed). Open:
 
-- Sign-off on route-18b is not complete. Power, IR drop, DRC, LVS and the rtl comparison had not finished when
-  their runs were stopped at the end of the session, and gate-level simulation and a full run with `--record` did
+- Sign-off on route-18b is not complete. Its `rtl` check failed: 56 differences from the RTL in 64 random runs,
+  all in `u_blend` contrast registers in cycle 0, not traced (route-17 passed it). DRC and LVS had not finished
+  when their runs were stopped at the end of the session, and gate-level simulation and a full run with `--record` did
   not run, so `runs/signoff.csv` is still route-17's. The own checks that read sign-off's power results
   (`clock_power`, `power_breakdown`, `sustained_run`) did not run either.
 - The pairing and `STATUS` runs (24, `pair_*` and `status_burst`) are an extra bench in `signoff/gila_hdr.toml`,

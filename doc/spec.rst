@@ -430,13 +430,24 @@ Framing errors
   The rest of the frame is then discarded: its beats are taken at line
   rate and dropped, and the block follows them at the frame's `WIDTH`
   and `HEIGHT` until the frame ends. A row of a dropped frame ends at
-  `tlast` or at its last beat, as in a processed frame. After a row that
-  reaches its last beat without `tlast`, a `tlast` that comes before the
-  next row is complete ends that longer row instead. Errors inside a
-  dropped frame are not flagged and clear nothing. Where a processed or
-  dropped frame ends, the next beat must carry `tuser`. A `tuser` on the
-  beat right after a flagged early or late `tlast` or missing `tuser`
-  also starts a frame, because the error may have ended the frame early.
+  `tlast` or at its last beat, as in a processed frame. Errors inside a
+  dropped frame are not flagged and clear nothing.
+
+  An early `tlast` may stop its row, or the rest of the row may follow
+  up to the row's own `tlast`. A row without `tlast` may stop at its last
+  beat, or go on to a late `tlast`. The block therefore ends a row at the
+  early or late `tlast` and, until the next row is complete, takes a
+  further `tlast` as the end of that cut row. Both forms give the same
+  frame count. After a cut last row the frame is complete, and beats
+  without `tuser` are taken as the rest of that row until its `tlast`. If
+  a whole row of `WIDTH` pixels passes instead, the frame ended at the
+  cut, and that row is the first row of a frame without its `tuser`,
+  which is flagged at the row's last beat.
+
+  Where a processed or dropped frame ends, the next beat must carry
+  `tuser`. A `tuser` on the beat right after a flagged early or late
+  `tlast` or missing `tuser` also starts a frame, because the error may
+  have ended the frame early.
 
 Pairing
   A long frame start records its first row slot and waits to be paired.
@@ -472,10 +483,14 @@ Pairing
   held (`lexp_tready` low) until the first is paired.
 
   A discarded short frame is followed as it is dropped, at the geometry
-  of the long stream's latest frame start, and so is the rest of a short
-  frame that a long framing error cuts. Before the first processed short
-  frame after a reset the geometry is not known, so a discarded short
-  frame is then dropped up to the next `tuser`, which starts a frame.
+  of its own long frame, and so is the rest of a short frame that a long
+  framing error cuts. While orphans are counted, that is the geometry of
+  the latest long frame that left an orphan, because a newer long frame
+  start may already have taken new parameters. Otherwise it is the
+  geometry of the long stream's latest frame start. Before the first
+  processed short frame after a reset the geometry is not known, so a
+  discarded short frame is then dropped up to the next `tuser`, which
+  starts a frame.
 
 Lost frames
   A framing error on either stream clears a waiting long frame start,
@@ -498,10 +513,14 @@ Lost frames
   following the cut frame and, beside it, counts the beats from the
   `tuser` on as a frame of the cut frame's `WIDTH` and `HEIGHT`. If the
   next `tuser` comes where the cut frame ends, the misplaced one was a
-  stray, and the new frame starts. If that whole counted frame is dropped
-  first, the misplaced `tuser` started it, the frame is lost like a frame
-  without its `tuser`, and the next `tuser` is due where the counted
-  frame ends. A `tuser` anywhere else restarts the count from that beat.
+  stray, and the new frame starts. If the cut frame ends without one, the
+  block follows the next frame as a frame without its `tuser`, but does
+  not flag it yet. When the counted frame ends, one frame is lost under
+  either reading, and it is counted like a frame without its `tuser`. A
+  `tuser` on the next beat then starts a frame. Without one, the count
+  starts again from that beat beside the followed frame, and the next
+  `tuser` is due where either of them ends. A `tuser` anywhere else
+  restarts the count from that beat.
   A short frame start that was discarded after waiting while the long
   stream dropped such a frame is that lost long frame's short frame, so
   the lost long frame adds no orphan.

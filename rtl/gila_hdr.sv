@@ -102,6 +102,7 @@ module gila_hdr #(
     logic        long_beat_row_last;
     logic        long_frame_open;
     logic        long_frame_complete;
+    logic        long_beat_missing;
     logic        long_beat_ghost_end;
     logic        long_ghost_active;
     logic        long_take;
@@ -135,7 +136,10 @@ module gila_hdr #(
     logic        short_beat_frame_end;
     logic        short_frame_open;
     logic        short_beat_ghost_end;
-    logic        short_frame_complete;
+    logic        short_unused_frame_complete;
+    logic        short_beat_missing;
+    logic [10:0] short_start_width;
+    logic [10:0] short_start_height;
     logic        short_take;
     logic        short_enter;
     logic        short_abort;
@@ -341,6 +345,7 @@ module gila_hdr #(
         .beat_frame_end   (long_unused_frame_end),
         .frame_open       (long_frame_open),
         .frame_complete   (long_frame_complete),
+        .beat_missing     (long_beat_missing),
         .beat_ghost_end   (long_beat_ghost_end),
         .ghost_active     (long_ghost_active),
         .frame_width      (long_width),
@@ -356,8 +361,8 @@ module gila_hdr #(
         .tlast            (sexp_tlast),
         .tvalid           (sexp_tvalid),
         .tready           (sexp_tready),
-        .start_width      (long_width),
-        .start_height     (long_height),
+        .start_width      (short_start_width),
+        .start_height     (short_start_height),
         .take             (short_take),
         .enter            (short_enter),
         .abort            (short_abort),
@@ -376,7 +381,8 @@ module gila_hdr #(
         .beat_full_row    (short_beat_full_row),
         .beat_frame_end   (short_beat_frame_end),
         .frame_open       (short_frame_open),
-        .frame_complete   (short_frame_complete),
+        .frame_complete   (short_unused_frame_complete),
+        .beat_missing     (short_beat_missing),
         .beat_ghost_end   (short_beat_ghost_end),
         .ghost_active     (short_unused_ghost),
         .frame_width      (short_unused_width),
@@ -402,10 +408,12 @@ module gila_hdr #(
         .short_beat_frame_end  (short_beat_frame_end),
         .short_frame_open      (short_frame_open),
         .short_beat_ghost_end  (short_beat_ghost_end),
-        .short_frame_complete  (short_frame_complete),
+        .short_beat_missing    (short_beat_missing),
         .short_take            (short_take),
         .short_enter           (short_enter),
         .short_abort           (short_abort),
+        .short_start_width     (short_start_width),
+        .short_start_height    (short_start_height),
         .long_beat_valid       (long_beat_valid),
         .long_beat_start       (long_beat_start),
         .long_beat_in_frame    (long_beat_in_frame),
@@ -416,8 +424,13 @@ module gila_hdr #(
         .long_beat_row_last    (long_beat_row_last),
         .long_frame_open       (long_frame_open),
         .long_frame_complete   (long_frame_complete),
+        .long_beat_missing     (long_beat_missing),
         .long_beat_ghost_end   (long_beat_ghost_end),
         .long_ghost_active     (long_ghost_active),
+        .long_start_width      (committed_width),
+        .long_start_height     (committed_height),
+        .long_width            (long_width),
+        .long_height           (long_height),
         .long_take             (long_take),
         .long_enter            (long_enter),
         .long_block_any        (long_block_any),

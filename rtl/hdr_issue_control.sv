@@ -19,11 +19,13 @@ module hdr_issue_control (
     input  logic        short_beat_full_row,
     input  logic        short_beat_frame_end,
     input  logic        short_frame_open,
-    input  logic        short_frame_complete,
+    input  logic        short_beat_missing,
     input  logic        short_beat_ghost_end,
     output logic        short_take,
     output logic        short_enter,
     output logic        short_abort,
+    output logic [10:0] short_start_width,
+    output logic [10:0] short_start_height,
 
     // Long stream
     input  logic        long_beat_valid,
@@ -36,8 +38,13 @@ module hdr_issue_control (
     input  logic        long_beat_row_last,
     input  logic        long_frame_open,
     input  logic        long_frame_complete,
+    input  logic        long_beat_missing,
     input  logic        long_beat_ghost_end,
     input  logic        long_ghost_active,
+    input  logic [10:0] long_start_width,
+    input  logic [10:0] long_start_height,
+    input  logic [10:0] long_width,
+    input  logic [10:0] long_height,
     output logic        long_take,
     output logic        long_enter,
     output logic        long_block_any,
@@ -119,6 +126,9 @@ module hdr_issue_control (
     logic [3:0]  wait_drops_q;
     logic        ghost_partner_q;
     logic        ghost_partner_now;
+    logic [10:0] orphan_width_q;
+    logic [10:0] orphan_height_q;
+    logic        orphan_new_frame;
     logic        short_lost_held;
     logic        short_lost;
     logic        short_lost_partner;
@@ -300,12 +310,12 @@ module hdr_issue_control (
     assign beat_ready = query_ready & ~token_query_q;
 
     // Lost frames: a missing tuser, or a tuser in mid-frame followed by a whole dropped frame
-    assign short_lost_held = short_beat_valid & short_beat_drop & (short_frame_complete | short_beat_ghost_end);
+    assign short_lost_held = short_beat_valid & short_beat_drop & (short_beat_missing | short_beat_ghost_end);
     assign short_lost = short_lost_held & ~pad_go;
     assign short_lost_partner = short_lost & ~orphan_pos & waiting_q;
     assign ghost_partner_now = start_discard & ~orphan_pos & long_ghost_active;
     assign long_lost = long_beat_valid & long_beat_drop
-                     & (long_frame_complete | (long_beat_ghost_end & ~ghost_partner_q & ~ghost_partner_now));
+                     & (long_beat_missing | (long_beat_ghost_end & ~ghost_partner_q & ~ghost_partner_now));
 
     // An error orphans the waiting start's short frame, unless that short frame is the one lost
     assign waiting_cleared = error_clear & ~token_go & (waiting_q | (long_start_taken & ~orphan_neg))
@@ -313,6 +323,25 @@ module hdr_issue_control (
     assign orphan_up = {1'b0, long_lost} + {1'b0, waiting_cleared} + {1'b0, long_start_drop};
     assign orphan_down = (start_discard & orphan_pos) | (short_lost & ~short_lost_partner);
     assign orphan_sum = {orphan_q[5], orphan_q} + {5'd0, orphan_up} - {6'd0, orphan_down};
+
+    // Follow a discarded short frame at the geometry of its own long frame. While orphans are
+    // counted that is the latest long frame that left one, since a newer long frame start may
+    // already have taken new parameters. A long frame start or a long frame without its tuser
+    // takes the committed geometry in the same cycle, so that one is noted directly.
+    assign orphan_new_frame = long_start_taken | (long_take & long_beat_missing);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            orphan_width_q <= 11'd16;
+            orphan_height_q <= 11'd1;
+        end else if (long_lost || waiting_cleared) begin
+            orphan_width_q <= orphan_new_frame ? long_start_width : long_width;
+            orphan_height_q <= orphan_new_frame ? long_start_height : long_height;
+        end
+    end
+
+    assign short_start_width = orphan_pos ? orphan_width_q : long_width;
+    assign short_start_height = orphan_pos ? orphan_height_q : long_height;
 
     // Cut the short frame on its own error or on an error of its long frame
     assign partner_cut = long_error_now & long_frame_open & long_partner_q & short_frame_open

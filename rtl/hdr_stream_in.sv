@@ -30,6 +30,7 @@ module hdr_stream_in (
     output logic        beat_frame_end,
     output logic        frame_open,
     output logic        frame_complete,
+    output logic        beat_missing,
     output logic        beat_ghost_end,
     output logic        ghost_active,
     output logic [10:0] frame_width,
@@ -63,10 +64,13 @@ module hdr_stream_in (
     logic [9:0]  ghost_column_q;
     logic [10:0] ghost_row_q;
     logic        ghost_last_column;
+    logic        ghost_due_q;
     logic        known_q;
     logic        after_error_q;
-    logic        late_q;
-    logic        late_row;
+    logic        cut_q;
+    logic        cut_row;
+    logic        realign;
+    logic        frame_missing;
     logic        last_column;
     logic        last_row;
     logic        row_last;
@@ -122,6 +126,14 @@ module hdr_stream_in (
     assign last_row = (row_q + 11'd1) == height_q;
     assign row_last = hold_tlast_q | last_column;
 
+    // A row cut by an early or late tlast may still go on to its own tlast
+    assign cut_row = hold_tlast_q ^ last_column;
+    assign realign = cut_q & hold_tlast_q & ~last_column;
+
+    // A frame without its tuser shows at its first beat, or after a cut last row at the
+    // end of a whole row, since until then its beats may be the rest of that row
+    assign frame_missing = (mode_q == COMPLETE) & ~hold_tuser_q & (~cut_q | last_column);
+
     always_comb begin
         beat_start = 1'b0;
         beat_in_frame = 1'b0;
@@ -146,14 +158,14 @@ module hdr_stream_in (
             COMPLETE: begin
                 beat_start = hold_tuser_q;
                 beat_drop = ~hold_tuser_q;
-                beat_error = ~hold_tuser_q & ~ghost_q;
+                beat_error = frame_missing & ~ghost_q;
             end
             FOLLOW: begin
-                beat_start = hold_tuser_q & after_error_q;
+                beat_start = hold_tuser_q & (after_error_q | ghost_due_q);
                 beat_drop = ~beat_start;
             end
             default: begin
-                beat_start = hold_tuser_q & ~ghost_q;
+                beat_start = hold_tuser_q;
                 beat_drop = ~beat_start;
             end
         endcase
@@ -172,8 +184,8 @@ module hdr_stream_in (
     assign beat_row_first = (column_q == 10'd0) | (mode_q != IN_FRAME);
     assign frame_open = (mode_q == IN_FRAME);
     assign frame_complete = (mode_q == COMPLETE) & ~ghost_q;
-    assign misplaced_start = ((mode_q == IN_FRAME) | ((mode_q == FOLLOW) & ~after_error_q)
-                              | ((mode_q == DISCARD) & ghost_q))
+    assign beat_missing = frame_missing & ~ghost_q;
+    assign misplaced_start = ((mode_q == IN_FRAME) | ((mode_q == FOLLOW) & ~after_error_q & ~ghost_due_q))
                            & hold_tuser_q;
     assign beat_ghost_end = ghost_last_q & ~hold_tuser_q;
     assign ghost_active = ghost_q;
@@ -185,10 +197,12 @@ module hdr_stream_in (
 
     // Follow the dropped beats after a tuser in mid-frame as a frame of the cut geometry.
     // The ghost frame runs beside the frame position, which follows the cut frame in case
-    // the tuser was a stray. A later tuser before either ends starts the ghost frame again.
+    // the tuser was a stray, and the frames after it that come without tuser. A later tuser
+    // before either ends starts the ghost frame again. Where the ghost frame ends without a
+    // tuser next, both readings have lost one frame, so it starts again from the next beat.
     always_comb begin
         ghost_next = ghost_q;
-        if (take && (beat_start || beat_ghost_end)) begin
+        if (take && beat_start) begin
             ghost_next = 1'b0;
         end else if (take && misplaced_start) begin
             ghost_next = 1'b1;
@@ -197,18 +211,21 @@ module hdr_stream_in (
 
     // Advance the frame position on each taken beat.
     // Beats are dropped in FOLLOW at the known position, so that the next tuser, or its
-    // absence, is judged where the dropped frame ends. A row that reaches its last beat
-    // without tlast ends there, but a tlast before the next row is complete is then taken
-    // as that long row's own, so that a late tlast on a longer row does not count a row.
-    // A start taken without entering follows only once a frame has entered since reset,
-    // because the geometry is not known before.
-    assign late_row = last_column & ~hold_tlast_q;
-
+    // absence, is judged where the dropped frame ends. A row cut by an early or late tlast
+    // ends there, but a tlast before the next row is complete is then taken as the cut row's
+    // own, since the rest of the row may follow. After a cut last row the frame is complete,
+    // and beats without tuser are taken as the rest of that row until a whole row shows a
+    // frame without its tuser. A start taken without entering follows only once a frame has
+    // entered since reset, because the geometry is not known before.
     always_comb begin
         mode_next = mode_q;
         column_next = column_q;
         row_next = row_q;
-        if (take && (beat_start || (beat_error && mode_q == COMPLETE))) begin
+        if (take && frame_missing && cut_q) begin
+            column_next = '0;
+            row_next = 11'd1;
+            mode_next = (start_height == 11'd1) ? COMPLETE : FOLLOW;
+        end else if (take && (beat_start || frame_missing)) begin
             column_next = hold_tlast_q ? 10'd0 : 10'd1;
             row_next = hold_tlast_q ? 11'd1 : 11'd0;
             if (beat_start && enter && !beat_error) begin
@@ -218,20 +235,15 @@ module hdr_stream_in (
             end else begin
                 mode_next = DISCARD;
             end
-        end else if (take && beat_ghost_end) begin
-            mode_next = COMPLETE;
-        end else if (take && (mode_q == IN_FRAME || mode_q == FOLLOW)) begin
-            if (late_q && hold_tlast_q && !last_column) begin
+        end else if (take && (mode_q == IN_FRAME || mode_q == FOLLOW || mode_q == COMPLETE)) begin
+            if (realign) begin
                 column_next = '0;
-                if (row_q == height_q) begin
-                    mode_next = COMPLETE;
-                end
             end else if (row_last) begin
                 column_next = '0;
                 row_next = row_q + 11'd1;
-                if (last_row && !late_row) begin
+                if (last_row) begin
                     mode_next = COMPLETE;
-                end else if (beat_error || late_row) begin
+                end else if (beat_error || cut_row) begin
                     mode_next = FOLLOW;
                 end
             end else begin
@@ -240,8 +252,6 @@ module hdr_stream_in (
                     mode_next = FOLLOW;
                 end
             end
-        end else if (take && mode_q == COMPLETE && ghost_q) begin
-            mode_next = DISCARD;
         end
 
         // Drop the rest of a frame that the other stream's error cuts
@@ -259,8 +269,9 @@ module hdr_stream_in (
             height_q <= 11'd1;
             known_q <= 1'b0;
             after_error_q <= 1'b0;
-            late_q <= 1'b0;
+            cut_q <= 1'b0;
             ghost_q <= 1'b0;
+            ghost_due_q <= 1'b0;
             ghost_last_q <= 1'b0;
             ghost_column_q <= '0;
             ghost_row_q <= '0;
@@ -271,9 +282,12 @@ module hdr_stream_in (
 
             ghost_q <= ghost_next;
 
-            // Count the ghost frame from the misplaced tuser
+            // Count the ghost frame from the misplaced tuser, or again after its end
             if (take && misplaced_start) begin
                 ghost_column_q <= 10'd1;
+                ghost_row_q <= '0;
+            end else if (take && beat_ghost_end) begin
+                ghost_column_q <= '0;
                 ghost_row_q <= '0;
             end else if (take && ghost_q) begin
                 if (ghost_last_column) begin
@@ -287,11 +301,11 @@ module hdr_stream_in (
             // Flag the last beat of the frame that a tuser in mid-frame may have started
             if (take) begin
                 ghost_last_q <= ghost_step_last;
+                ghost_due_q <= beat_ghost_end;
             end
 
             // Take the geometry of a frame that starts, entered or followed
-            if (take && (beat_start || (beat_error && mode_q == COMPLETE))
-                && (enter || known_q || !beat_start)) begin
+            if (take && (beat_start || frame_missing) && (enter || known_q || !beat_start)) begin
                 width_q <= start_width;
                 height_q <= start_height;
             end
@@ -304,11 +318,13 @@ module hdr_stream_in (
                 after_error_q <= beat_error & ~misplaced_start;
             end
 
-            // Note a row that may go on to a late tlast
-            if (take && (beat_start || beat_ghost_end || mode_q == COMPLETE)) begin
-                late_q <= 1'b0;
-            end else if (take && (mode_q == IN_FRAME || mode_q == FOLLOW)) begin
-                late_q <= late_row | (late_q & ~hold_tlast_q & ~last_column);
+            // Note a cut row whose own tlast may still come
+            if (take && beat_start) begin
+                cut_q <= hold_tlast_q;
+            end else if (take && frame_missing) begin
+                cut_q <= cut_q ? ~hold_tlast_q : hold_tlast_q;
+            end else if (take && (mode_q == IN_FRAME || mode_q == FOLLOW || mode_q == COMPLETE)) begin
+                cut_q <= ~realign & (row_last ? cut_row : cut_q);
             end
         end
     end

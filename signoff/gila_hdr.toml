@@ -53,6 +53,9 @@ plusargs = [
   "+test=pair_double_stray +seed=1 +period_ns=10.0",
   "+test=pair_late_last_row +seed=1 +period_ns=10.0",
   "+test=pair_late_then_early +seed=1 +period_ns=10.0",
+  "+test=pair_stray_then_missing +seed=1 +period_ns=10.0",
+  "+test=pair_late_last_missing +seed=1 +period_ns=10.0",
+  "+test=pair_discard_new_height +seed=1 +period_ns=10.0",
 ]
 
 # scan is stitched by the flow after placement

@@ -4672,6 +4672,376 @@ module gila_hdr_tb;
     end
   endtask
 
+  // Stray tuser near the end of a frame, then a frame without its tuser, at stagger 1
+  function automatic segment stray_then_missing_segment(int t);
+    segment seg;
+    int cut;
+    cut = (t == 1) ? 1 : 2;
+    case (t)
+      0: seg = new_segment("stray_then_missing", 1, 0, 0);
+      1: seg = new_segment("stray_then_missing_24x4", 1, 0, 0);
+      default: seg = new_segment("stray_then_missing_long", 1, 0, 0);
+    endcase
+    add_frames(seg, 9, (t == 1) ? 24 : 40, 4);
+    if (t == 2) begin
+      seg.frames[2].long_error = ERR_MID_USER;
+      seg.frames[2].long_error_row = 3;
+      seg.frames[2].long_error_beat = 0;
+      seg.frames[3].long_error = ERR_MISSING_USER;
+      free_error(seg.frames[3]);
+    end else begin
+      seg.frames[cut].short_error = ERR_MID_USER;
+      seg.frames[cut].short_error_row = (t == 0) ? 3 : 2;
+      seg.frames[cut].short_error_beat = (t == 0) ? 0 : 8;
+      seg.frames[cut + 1].short_error = ERR_MISSING_USER;
+    end
+    return seg;
+  endfunction
+
+  // Late tlast in a frame's last row with the row's length kept, then a frame without its tuser
+  // The first two tries put both errors on the long and then on the short stream at 16x8 and
+  // stagger 1, and the third on the short stream at 56x7 and stagger 0 from frame 10 on.
+  function automatic segment late_last_missing_segment(int t);
+    segment seg;
+    int late;
+    late = (t == 2) ? 10 : 2;
+    case (t)
+      0: begin
+        seg = new_segment("late_last_missing_long", 1, 0, 0);
+        add_frames(seg, 9, 16, 8);
+      end
+      1: begin
+        seg = new_segment("late_last_missing", 1, 0, 0);
+        add_frames(seg, 9, 16, 8);
+      end
+      default: seg = lag_segment("late_last_missing_stagger0", 15, 56, 7, 3);
+    endcase
+    seg.frames[late].late_extra_beats = 0;
+    if (t == 0) begin
+      seg.frames[late].long_error = ERR_LATE_LAST;
+      seg.frames[late].long_error_row = seg.frames[late].height - 1;
+      seg.frames[late + 1].long_error = ERR_MISSING_USER;
+      free_error(seg.frames[late + 1]);
+    end else begin
+      seg.frames[late].short_error = ERR_LATE_LAST;
+      seg.frames[late].short_error_row = seg.frames[late].height - 1;
+      seg.frames[late + 1].short_error = ERR_MISSING_USER;
+    end
+    return seg;
+  endfunction
+
+  // 32x3 frames with the long stream a frame ahead, a late short tlast in row 1 of frame 2, and
+  // frames 4 to 9 at a new height under their own set
+  // Only HEIGHT differs between the two sets.
+  function automatic segment discard_new_height_segment(int height);
+    segment seg;
+    seg = new_segment($sformatf("discard_new_height%0d", height), 4, 0, 0);
+    add_frames(seg, 4, 32, 3);
+    for (int f = 4; f < 10; f++) begin
+      frame_plan plan;
+      plan = new_frame(32, height);
+      plan.params = seg.frames[0].params;
+      plan.params.height = 11'(height);
+      plan.commit = (f == 4);
+      random_scene(plan);
+      seg.frames.push_back(plan);
+    end
+    seg.frames[2].short_error = ERR_LATE_LAST;
+    seg.frames[2].short_error_row = 1;
+    seg.frames[2].late_extra_beats = 0;
+    seg.frames[3].processed = 0;
+    return seg;
+  endfunction
+
+  // Commit the first set, then each later set that a frame carries
+  // A later set is written only once the long frame before it has started and the last processed
+  // short frame before it has taken its token, so that neither loads the new set. The frame's
+  // long start waits for the commit.
+  task automatic run_params_between(segment seg, output longint started, output longint done);
+    started = -1;
+    done = -1;
+    commit_until_done(seg.frames[0].params);
+    foreach (seg.frames[f]) begin
+      if (f > 0 && seg.frames[f].commit) begin
+        int last;
+        last = f - 1;
+        while (last > 0 && !seg.frames[last].processed)
+          last--;
+        while (!(seg.frames[f - 1].long_launched && seg.frames[last].short_beats_sent >= 2))
+          @(negedge clk);
+        started = cycle;
+        commit_until_done(seg.frames[f].params);
+        done = cycle;
+        $display("%s: set of frame %0d (%0dx%0d) committed from cycle %0d to %0d", seg.name, f,
+                 seg.frames[f].width, seg.frames[f].height, started, done);
+      end
+      seg.frames[f].ready_generation = reset_generation;
+      seg.frames[f].ready = 1;
+    end
+  endtask
+
+  // Name the frame pairs whose merge starts with the given output beats, among frames up to 3
+  // apart
+  function automatic string output_pairing(segment seg, logic [39:0] beats[$]);
+    string found;
+    found = "";
+    foreach (seg.frames[k])
+      for (int j = k - 3; j <= k + 3; j++) begin
+        hdr_frame_t row;
+        bit same;
+        if (j < 0 || j >= seg.frames.size() || seg.frames[j].width != seg.frames[k].width ||
+            2 * beats.size() > seg.frames[k].width)
+          continue;
+        row = merge_frame(seg.frames[k].params, segments, seg.frames[k].width, 1,
+                          2 * beats.size(), seg.frames[j].long_raw, seg.frames[k].short_raw);
+        same = 1;
+        foreach (beats[b])
+          same &= ({row[2 * b + 1], row[2 * b]} == beats[b]);
+        if (same)
+          found = {found, (found == "") ? "" : " or ",
+                   $sformatf("short frame %0d with long frame %0d", k, j)};
+      end
+    return (found == "") ? "no pair of the sent frames" : found;
+  endfunction
+
+  // Present one long frame start, which the block holds only while an older one waits
+  task automatic probe_long_start(string name);
+    int held;
+    @(negedge clk);
+    lexp_tdata = 24'(data_random.next());
+    lexp_tuser = 1;
+    lexp_tlast = 0;
+    lexp_tvalid = 1;
+    held = 0;
+    forever begin
+      @(clk_strobe);
+      if (lexp_tready)
+        break;
+      held++;
+      if (held > 4)
+        fail($sformatf("%s: extra long start held for %0d cycles, so a long start was left waiting",
+                       name, held));
+    end
+    @(negedge clk);
+    lexp_tvalid = 0;
+    lexp_tuser = 0;
+    $display("%s: extra long start taken after %0d cycles held, no long start waiting", name,
+             held);
+  endtask
+
+  // Framing error followed by a lost or discarded frame, judged by the pair behind every later
+  // output frame
+  // The three runs share this task, because Verilator builds the pairing tasks again for every
+  // call. +try=N runs try N alone.
+  task automatic test_pair_lost_after_error();
+    int tries;
+    int only;
+    bit reset_first;
+    write_ok(REG_STATUS, 32'h0000_000F);
+    pair_watch = 1;
+    tries = (test_name == "pair_discard_new_height") ? 2 : 3;
+    if (!$value$plusargs("try=%d", only))
+      only = 0;
+    if (only > tries)
+      fail($sformatf("bench: %s has %0d tries, no try %0d", test_name, tries, only));
+    reset_first = 0;
+    for (int t = 0; t < tries; t++) begin
+      segment seg;
+      int error_frame;
+      logic [3:0] must_set;
+      logic [3:0] must_clear;
+      longint commit_started;
+      longint commit_done;
+      string lost;
+      int frames_before;
+      int merged;
+      bit done;
+
+      if (only > 0 && t + 1 != only)
+        continue;
+
+      // Start every try but the first from a core reset
+      if (reset_first)
+        core_reset(rst_min_ns, 0, 0.0);
+      reset_first = 1;
+      watchdog_cycles = cycle + 16000;
+
+      // Build the try's segment
+      case (test_name)
+        "pair_stray_then_missing": begin
+          seg = stray_then_missing_segment(t);
+          error_frame = (t == 1) ? 1 : 2;
+          if (t == 2) begin
+            $display("%s: lexp_tuser on beat 0 of row 3 of long frame 2, long frame 3 without lexp_tuser",
+                     seg.name);
+            must_set = STATUS_LONG_ERROR | STATUS_SHORT_DROPPED;
+            must_clear = STATUS_SHORT_ERROR;
+          end else begin
+            $display("%s: sexp_tuser on beat %0d of row %0d of short frame %0d, which keeps its length, short frame %0d without sexp_tuser",
+                     seg.name, seg.frames[error_frame].short_error_beat,
+                     seg.frames[error_frame].short_error_row, error_frame, error_frame + 1);
+            must_set = STATUS_SHORT_ERROR;
+            must_clear = STATUS_LONG_ERROR;
+          end
+        end
+        "pair_late_last_missing": begin
+          seg = late_last_missing_segment(t);
+          error_frame = (t == 2) ? 10 : 2;
+          if (t == 0)
+            $display("%s: long frame 2 sends the last beat of its last row (row 7) without lexp_tlast, and long frame 3 follows without lexp_tuser",
+                     seg.name);
+          else
+            $display("%s: short frame %0d sends the last beat of its last row (row %0d) without sexp_tlast, and short frame %0d follows without sexp_tuser",
+                     seg.name, error_frame, seg.frames[error_frame].height - 1, error_frame + 1);
+          must_set = (t == 0) ? (STATUS_LONG_ERROR | STATUS_SHORT_DROPPED) : STATUS_SHORT_ERROR;
+          must_clear = (t == 0) ? STATUS_SHORT_ERROR : STATUS_LONG_ERROR;
+        end
+        default: begin
+          seg = discard_new_height_segment((t == 0) ? 5 : 2);
+          error_frame = 2;
+          $display("%s: short frame 2 ends row 1 without sexp_tlast while long frame 3 waits, HEIGHT 3 to %0d committed between long frames 3 and 4",
+                   seg.name, seg.frames[4].height);
+          must_set = STATUS_SHORT_ERROR | STATUS_SHORT_DROPPED;
+          must_clear = STATUS_LONG_ERROR;
+        end
+      endcase
+
+      // Plan the output
+      finalize(seg);
+      current_segment = seg;
+      lost = "";
+      foreach (seg.frames[f])
+        if (!seg.frames[f].processed)
+          lost = {lost, (lost == "") ? "" : " ", $sformatf("%0d", f)};
+      $display("segment %s: %0d frames of %0dx%0d, stagger %0d", seg.name, seg.frames.size(),
+               seg.frames[0].width, seg.frames[0].height, seg.stagger);
+      $display("segment %s: frames %s planned to come out merged, frames %s not at all", seg.name,
+               merged_list(seg), lost);
+      foreach (seg.frames[f])
+        if (seg.frames[f].processed &&
+            (seg.frames[f].expect_rows < seg.frames[f].height ||
+             seg.frames[f].expect_last_width < seg.frames[f].width))
+          $display("segment %s: frame %0d must come out cut to %0d rows, the last one %0d pixels wide",
+                   seg.name, f, seg.frames[f].expect_rows, seg.frames[f].expect_last_width);
+
+      // Send the segment and watch the output and both treadys
+      frames_before = frames_checked;
+      short_position = 0;
+      long_row_position = 0;
+      long_beat_position = 0;
+      long_finished = 0;
+      short_finished = 0;
+      done = 0;
+      fork
+        begin
+          longint since;
+          fork
+            drive_long_pair(seg);
+            drive_short_pair(seg);
+            run_params_between(seg, commit_started, commit_done);
+          join
+          $display("%s: input sent at cycle %0d", seg.name, cycle);
+
+          // Wait for the output, then watch for anything beyond it
+          since = cycle;
+          while (expected.size() != 0 || current_frame != null) begin
+            @(negedge clk);
+            if (cycle > since + 3000)
+              fail($sformatf("%s: frame %0d incomplete 3000 cycles after the input ended",
+                             seg.name, (current_frame != null) ? current_frame.index :
+                                                                 expected[0].index));
+          end
+          $display("%s: output complete at cycle %0d, watching it for 1000 cycles", seg.name,
+                   cycle);
+          repeat (1000) begin
+            @(clk_strobe);
+            if (hdr_tvalid)
+              fail($sformatf("%s: output beat %h after the last expected frame", seg.name,
+                             hdr_tdata));
+          end
+          done = 1;
+        end
+        begin
+          int long_held;
+          int short_held;
+          logic [39:0] first_row[$];
+          longint first_cycle;
+          long_held = 0;
+          short_held = 0;
+          first_cycle = -1;
+          while (!done) begin
+            @(clk_strobe);
+
+            // Name each output frame by its first row
+            if (hdr_tvalid && hdr_tready) begin
+              if (hdr_tuser) begin
+                first_row.delete();
+                first_cycle = cycle;
+              end
+              if (first_cycle >= 0) begin
+                first_row.push_back(hdr_tdata);
+                if (hdr_tlast) begin
+                  $display("%s: output frame from cycle %0d has the first row of %s", seg.name,
+                           first_cycle, output_pairing(seg, first_row));
+                  first_cycle = -1;
+                end
+              end
+            end
+
+            long_held = (lexp_tvalid && !lexp_tready) ? long_held + 1 : 0;
+            short_held = (sexp_tvalid && !sexp_tready) ? short_held + 1 : 0;
+            if (long_held == 2000)
+              fail($sformatf("%s: lexp_tready low for 2000 cycles under a beat of long frame %0d",
+                             seg.name, long_frame_index));
+            if (short_held == 2000)
+              fail($sformatf("%s: sexp_tready low for 2000 cycles under a beat of short frame %0d",
+                             seg.name, short_frame_index));
+          end
+        end
+      join
+      merged = 0;
+      foreach (seg.frames[f])
+        merged += int'(seg.frames[f].processed);
+      if (frames_checked - frames_before != merged)
+        fail($sformatf("%s: %0d output frames, expected frames %s alone", seg.name,
+                       frames_checked - frames_before, merged_list(seg)));
+      $display("%s: frames %s out, each with its own long frame", seg.name, merged_list(seg));
+
+      // Report the error beat and the next frame starts
+      if (seg.frames[error_frame].long_error != ERR_NONE)
+        $display("%s: error beat of long frame %0d taken at cycle %0d, first beats of long and short frame %0d at %0d and %0d",
+                 seg.name, error_frame, seg.frames[error_frame].long_error_cycle, error_frame + 1,
+                 seg.frames[error_frame + 1].long_launch_cycle,
+                 seg.frames[error_frame + 1].short_start_cycle);
+      else
+        $display("%s: error beat of short frame %0d taken at cycle %0d, first beats of long and short frame %0d at %0d and %0d",
+                 seg.name, error_frame, seg.frames[error_frame].short_error_cycle,
+                 error_frame + 1, seg.frames[error_frame + 1].long_launch_cycle,
+                 seg.frames[error_frame + 1].short_start_cycle);
+
+      // Check the order of the late beat, the commit and the starts around the discard
+      if (test_name == "pair_discard_new_height") begin
+        $display("%s: long frame 3 taken at cycle %0d, late beat of short frame 2 at %0d, commit from %0d to %0d, long frame 4 taken at %0d, short frame 3 at %0d",
+                 seg.name, seg.frames[3].long_launch_cycle, seg.frames[2].short_error_cycle,
+                 commit_started, commit_done, seg.frames[4].long_launch_cycle,
+                 seg.frames[3].short_start_cycle);
+        if (seg.frames[3].long_launch_cycle >= seg.frames[2].short_error_cycle)
+          fail($sformatf("bench: %s: long frame 3 had not started at the late beat of short frame 2",
+                         seg.name));
+        if (commit_started <= seg.frames[3].long_launch_cycle ||
+            commit_done >= seg.frames[4].long_launch_cycle)
+          fail($sformatf("bench: %s: commit not between the starts of long frames 3 and 4",
+                         seg.name));
+        if (seg.frames[4].long_launch_cycle >= seg.frames[3].short_start_cycle)
+          fail($sformatf("bench: %s: short frame 3 started before long frame 4", seg.name));
+      end
+
+      check_idle(seg.name);
+      check_status(must_set, must_clear, seg.name);
+      probe_long_start(seg.name);
+    end
+  endtask
+
   // Long beats with tuser on consecutive cycles, each taken at once
   task automatic long_burst(int count, bit with_last);
     for (int i = 0; i < count; i++) begin
@@ -5002,6 +5372,8 @@ module gila_hdr_tb;
       "pair_missing_new_geometry": test_pair_missing_new_geometry();
       "pair_double_stray", "pair_late_last_row", "pair_late_then_early": test_pair_short_rows();
       "status_burst": test_status_burst();
+      "pair_stray_then_missing", "pair_late_last_missing", "pair_discard_new_height":
+        test_pair_lost_after_error();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     pass();

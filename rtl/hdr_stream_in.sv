@@ -72,6 +72,9 @@ module hdr_stream_in (
     logic        realign;
     logic        frame_missing;
     logic        last_column;
+    logic        last_column_q;
+    logic        take_geometry;
+    logic [10:0] width_next;
     logic        last_row;
     logic        row_last;
     mode_t       mode_next;
@@ -121,8 +124,10 @@ module hdr_stream_in (
         hold_tlast_q <= tlast;
     end
 
-    // Classify the held beat against the frame position
-    assign last_column = ({1'b0, column_q} + 11'd1) == {1'b0, width_q[10:1]};
+    // Classify the held beat against the frame position.
+    // The row's last column is worked out a beat ahead into a flop, because the decode of
+    // one stream reaches the other stream's tready through the pairing logic.
+    assign last_column = last_column_q;
     assign last_row = (row_q + 11'd1) == height_q;
     assign row_last = hold_tlast_q | last_column;
 
@@ -193,6 +198,13 @@ module hdr_stream_in (
     assign ghost_step_last = ghost_q & ~hold_tuser_q & ~ghost_last_q & ((ghost_row_q + 11'd1) == height_q)
                            & (({1'b0, ghost_column_q} + 11'd2) == {1'b0, width_q[10:1]});
     assign frame_width = width_q;
+    assign take_geometry = take & (beat_start | frame_missing) & (enter | known_q | ~beat_start);
+    assign width_next = take_geometry ? start_width : width_q;
+
+    // Check the registered last column against the position
+    assert property (@(posedge clk) disable iff (!rst_n)
+        last_column_q == (({1'b0, column_q} + 11'd1) == {1'b0, width_q[10:1]}))
+    else $error("registered last column differs from the position");
     assign frame_height = height_q;
 
     // Follow the dropped beats after a tuser in mid-frame as a frame of the cut geometry.
@@ -266,6 +278,7 @@ module hdr_stream_in (
             column_q <= '0;
             row_q <= '0;
             width_q <= 11'd16;
+            last_column_q <= 1'b0;
             height_q <= 11'd1;
             known_q <= 1'b0;
             after_error_q <= 1'b0;
@@ -305,10 +318,11 @@ module hdr_stream_in (
             end
 
             // Take the geometry of a frame that starts, entered or followed
-            if (take && (beat_start || frame_missing) && (enter || known_q || !beat_start)) begin
+            if (take_geometry) begin
                 width_q <= start_width;
                 height_q <= start_height;
             end
+            last_column_q <= ({1'b0, column_next} + 11'd1) == {1'b0, width_next[10:1]};
             if (take && beat_start && enter) begin
                 known_q <= 1'b1;
             end

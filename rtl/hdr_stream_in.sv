@@ -52,7 +52,12 @@ module hdr_stream_in (
     logic        hold_tlast_q;
     logic        load;
     logic        hold_clk;
+
+    // Keep the state binary. Yosys's recoding of this state machine leaves an unnamed copy of
+    // the state register, which the comparison of the netlist with the RTL cannot pair.
+    (* fsm_encoding = "none" *)
     mode_t       mode_q;
+
     logic [9:0]  column_q;
     logic [10:0] row_q;
     logic [10:0] width_q;

@@ -96,7 +96,12 @@ route-18a    efc049f     spares        n/a          n/a          n/a         n/a
 route-18     b9274f8     GDS, spares   +0.213 ns    0.000 ns     +0.107 ns   0         0 router   0.908 mm2, 61,480 cells
 signoff-17   b9274f8     sign-off      +0.213 ns    0.000 ns     +0.107 ns   0         n/a        clocks FAIL, stopped
 route-18b    0a3bbb2     GDS, leaves   +0.213 ns    0.000 ns     +0.099 ns   0         0 router   0.908 mm2, 61,483 cells
-signoff-18   0a3bbb2     sign-off      +0.213 ns    0.000 ns     +0.099 ns   0         not run    21 passed, rtl FAIL
+signoff-18   0a3bbb2     sign-off      +0.213 ns    0.000 ns     +0.099 ns   0         not run    22 passed (lvs), rtl FAIL
+fn-14        5d65fa6     function      n/a          n/a          n/a         n/a       n/a        10 ns: bench 14/16 (open 2)
+fm-4         b3b7941     mutants       n/a          n/a          n/a         n/a       n/a        29 hand: 16 killed
+route-19a    5d65fa6     global route  -1.239 grt   n/a          n/a         n/a       n/a        stopped: lexp_tready
+route-19b    a74c0ea     global route  n/a          n/a          n/a         n/a       n/a        stopped at DPL-0036
+route-19     1b4778a     route (ECO)   -0.07 grt    n/a          +0.11 grt   n/a       n/a        running at landing
 ===========  ==========  ============  ===========  ===========  ==========  ========  =========  ==========================
 
 Records: ``synth_noise_segments.rst`` (syn-nseg), ``place_1.rst``
@@ -125,6 +130,7 @@ metal-1), ``route_12.rst`` (route-12, signoff-11, signoff-11r),
 ``route_15.rst`` (route-15, signoff-14), ``route_16.rst`` (route-16a, route-16, signoff-15),
 ``route_17.rst`` (route-17a, route-17b, fn-11, fn-12, route-17, route-17c, signoff-16),
 ``route_18.rst`` (fm-1, fn-13, fm-2, fm-3, route-18a, route-18, signoff-17, route-18b, signoff-18),
+``route_19.rst`` (fn-14, fm-4, route-19a, route-19b, route-19; route-18b's rtl failure),
 ``own_checks.rst``
 and ``db_checks.rst`` (the project's own checks and their failing
 inputs).

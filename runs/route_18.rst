@@ -477,3 +477,9 @@ Not checked
   did not run.
 - Mutant survivor 26 of fn-13 has no run that kills it.
 - The 30 follow mutants were not judged together on the final bench.
+
+The cause of signoff-18's ``rtl`` failure was found later and is given in
+runs/route_19.rst: an unnamed copy of the stream inputs' state register
+in ``synth.v`` sent the check to an optimised reading of the RTL that
+ties unreset constant-fed registers to 0. The netlists match the RTL.
+signoff-18's LVS passed (``lvs 11 of 11 items passed, 3825 s``).

@@ -15,6 +15,13 @@ without the split of long clock leaves.
 
 ![Routed block of release 1.6 (route-18b)](doc/layout.png)
 
+Main holds a newer RTL than release 1.6: the stream inputs also follow a dropped frame after an early `tlast` whose
+row goes on, after a frame without its `tuser` behind a stray `tuser` or a cut last row, and at a discarded short
+frame's own geometry (5d65fa6, a74c0ea, 1b4778a, runs/route_19.rst). Its layout, `route-19`, had finished detailed
+routing and was in its ECO stage at commit time, and no sign-off item has judged it. Until it does, every figure
+below is release 1.6's at 0a3bbb2 (`route-18b`). The runs for an early `tlast` whose row goes on, and runs for 13
+surviving mutants of the new lines (fm-4), are open.
+
 ## Targets
 
 Figures of release 1.6 are from run `route-18b` and the sign-off command's runs on it (`signoff-18`,
@@ -44,7 +51,7 @@ route-18b was stopped before it ended, and its items ran in runs of their own (W
 | release 1.3 | 08ef852 | route-11, signoff-10 (make signoff at 08ef852) | 66 groups of spare cells after the hold stage, signed off |
 | release 1.4 | 04e06fa | route-12, signoff-11 (make signoff at 04e06fa) | `STATUS.CORE_RESET_SEEN` and `ID` = 0x47480101 in metal alone on release 1.3's layout (nine masks), signed off |
 | release 1.5 | 2326e2d | route-14, signoff-13 (make signoff from a clean clone at 2326e2d) | new layout of release 1.4's function for power: slew-sized clock roots and leaves, power recovery after global routing, stall enable nets held (R-17); 37.77 mW, SIGNOFF PASS, release bars passed (`--release`, 30), own checks 19 of 19 |
-| release 1.6 | 0a3bbb2 | route-18b, signoff-18 (route-18's build folder from `make signoff`, resumed after each flow fix, taken on from the spare stage with the leaf stage; every stage on 0a3bbb2's content) | 100 MHz grade of release 1.5's function in release 1.5's abstract, with the frame pairing after framing errors and resets, also while a stream drops a frame, and the `STATUS` event crossing mended: two-cycle delay-line read, stall term at the banks, local frame parameter copies, shorter window and noise-model logic; sign-off items run on route-18b passed (21 checks) but `rtl` (failed, not traced), DRC and LVS not finished (runs/route_18.rst); own checks passed but the three on power, which did not run; earlier layouts route-16 (e92b8ba), route-17 (a9a24b4) and route-18 (b9274f8) |
+| release 1.6 | 0a3bbb2 | route-18b, signoff-18 (route-18's build folder from `make signoff`, resumed after each flow fix, taken on from the spare stage with the leaf stage; every stage on 0a3bbb2's content) | 100 MHz grade of release 1.5's function in release 1.5's abstract, with the frame pairing after framing errors and resets, also while a stream drops a frame, and the `STATUS` event crossing mended: two-cycle delay-line read, stall term at the banks, local frame parameter copies, shorter window and noise-model logic; sign-off items run on route-18b passed (21 checks) but `rtl` (failed, cause in runs/route_19.rst) and DRC not finished; LVS passed (runs/route_18.rst); own checks passed but the three on power, which did not run; earlier layouts route-16 (e92b8ba), route-17 (a9a24b4) and route-18 (b9274f8) |
 
 A release is named by its commit, and the repository carries no tags. `make signoff` on main builds release 1.6
 from the RTL. Release 1.5, the 85 MHz grade, is built from its own commit in a clean clone beside the lock:
@@ -63,9 +70,10 @@ macros, clocks, routing, power and IR drop. The other own checks passed, with th
 their own (12 of 12 killed). Open:
 
 - Sign-off on route-18b is not complete. Its `rtl` check failed: 56 differences from the RTL in 64 random runs,
-  all in `u_blend` contrast registers in cycle 0, not traced (route-17 passed it). DRC and LVS had not finished
-  when their runs were stopped at the end of the session, and gate-level simulation and a full run with `--record` did
-  not run, so `runs/signoff.csv` is still route-17's. The own checks that read sign-off's power results
+  all in `u_blend` contrast registers in cycle 0. The cause is an unnamed copy of the stream inputs' state register
+  in synthesis, which sent the check to an optimised reading of the RTL that ties unreset registers to 0; the
+  netlists match the RTL, and main keeps the register named (runs/route_19.rst). LVS passed. DRC did not finish,
+  and gate-level simulation and a full run with `--record` did not run, so `runs/signoff.csv` is still route-17's. The own checks that read sign-off's power results
   (`clock_power`, `power_breakdown`, `sustained_run`) did not run either.
 - The pairing and `STATUS` runs (24, `pair_*` and `status_burst`) are an extra bench in `signoff/gila_hdr.toml`,
   because design.json already holds sign-off's limit of twelve runs. Sign-off runs an extra bench only in coverage

@@ -56,6 +56,11 @@ plusargs = [
   "+test=pair_stray_then_missing +seed=1 +period_ns=10.0",
   "+test=pair_late_last_missing +seed=1 +period_ns=10.0",
   "+test=pair_discard_new_height +seed=1 +period_ns=10.0",
+  "+test=pair_long_early_goes_on +seed=1 +period_ns=10.0",
+  "+test=pair_short_early_goes_on +seed=1 +period_ns=10.0",
+  "+test=pair_early_one_pair +seed=1 +period_ns=10.0",
+  "+test=pair_early_then_stop +seed=1 +period_ns=10.0",
+  "+test=pair_early_last_row +seed=1 +period_ns=10.0",
 ]
 
 # scan is stitched by the flow after placement

@@ -87,6 +87,10 @@ module gila_hdr_tb;
     int short_error = ERR_NONE;
     int short_error_row = 0;
     int short_error_beat = 0;
+
+    // Early tlast rows that go on to their own tlast
+    bit early_goes_on = 0;
+
     int blank_cycles = 0;
     int bubble_beat = -1;
     int tail_gap = 0;
@@ -1161,8 +1165,10 @@ module gila_hdr_tb;
             error_index = beats.size();
           if (error == ERR_EARLY_LAST) begin
             beat.last = 1;
-            beat.row_end = 1;
+            beat.row_end = !plan.early_goes_on;
             beats.push_back(beat);
+            if (plan.early_goes_on)
+              continue;
             break;
           end
           if (error == ERR_MID_USER)
@@ -5287,6 +5293,357 @@ module gila_hdr_tb;
   endtask
 
   //--------------------------------------------------------------------------------------------
+  // Early tlast rows that go on
+
+  // Plan an early tlast whose row goes on to its own last beat and tlast
+  function automatic void early_row_on(frame_plan plan, bit long_stream, int row, int beat);
+    if (long_stream) begin
+      plan.long_error = ERR_EARLY_LAST;
+      plan.long_error_row = row;
+      plan.long_error_beat = beat;
+    end else begin
+      plan.short_error = ERR_EARLY_LAST;
+      plan.short_error_row = row;
+      plan.short_error_beat = beat;
+    end
+    plan.early_goes_on = 1;
+  endfunction
+
+  // Pairs of short and long frames of a segment whose merge starts with an output beat
+  // The first beat can depend on the long pixels alone, so a wrong pair is listed with every
+  // short frame that fits it.
+  function automatic string match_pairs(segment seg, logic [39:0] data, int wanted,
+                                        output bit own);
+    string pairs;
+    own = 0;
+    pairs = "";
+    foreach (seg.frames[l]) begin
+      string shorts;
+      shorts = "";
+      foreach (seg.frames[s]) begin
+        hdr_frame_t row;
+        row = merge_frame(seg.frames[0].params, segments, seg.frames[l].width, 1,
+                          seg.frames[l].width, seg.frames[l].long_raw, seg.frames[s].short_raw);
+        if ({row[1], row[0]} == data) begin
+          shorts = {shorts, (shorts == "") ? "" : " or ", $sformatf("%0d", s)};
+          if (s == wanted && l == wanted)
+            own = 1;
+        end
+      end
+      if (shorts != "")
+        pairs = {pairs, (pairs == "") ? "" : ", or ",
+                 $sformatf("short frame %s merged with long frame %0d", shorts, l)};
+    end
+    if (own)
+      return $sformatf("short frame %0d merged with long frame %0d", wanted, wanted);
+    return (pairs == "") ? "no pair of short and long frames" : pairs;
+  endfunction
+
+  // STATUS event flags by name
+  function automatic string flag_names(logic [3:0] flags);
+    string names;
+    names = "";
+    if (flags[0])
+      names = {names, " LONG_ERROR"};
+    if (flags[1])
+      names = {names, " SHORT_ERROR"};
+    if (flags[2])
+      names = {names, " LONG_DROPPED"};
+    if (flags[3])
+      names = {names, " SHORT_DROPPED"};
+    return (names == "") ? "no flag" : names.substr(1, names.len() - 1);
+  endfunction
+
+  // Early tlast rows that go on to their own tlast, on either stream
+  // The five runs share this task, because Verilator builds a copy of the pairing tasks for
+  // every call.
+  task automatic test_pair_early_on();
+    int tries;
+    int first;
+    write_ok(REG_STATUS, 32'h0000_000F);
+    pair_watch = 1;
+    case (test_name)
+      "pair_early_one_pair": tries = 6;
+      "pair_early_last_row": tries = 2;
+      default: tries = 1;
+    endcase
+
+    // Run one try alone with +early_try=N
+    first = 0;
+    if ($value$plusargs("early_try=%d", first))
+      tries = first + 1;
+
+    for (int t = first; t < tries; t++) begin
+      segment seg;
+      logic [3:0] must_set;
+      logic [3:0] must_clear;
+      int frames_before;
+      int merged;
+      bit done;
+      longint long_end[];
+      watchdog_cycles = cycle + 24000;
+
+      // Build the run's segment
+      case (test_name)
+        "pair_long_early_goes_on": begin
+          seg = new_segment("long_early_goes_on", 1, 0, 0);
+          add_frames(seg, 8, 16, 4);
+          early_row_on(seg.frames[2], 1, 1, 1);
+
+          // Leave LONG_DROPPED open, because long frame 2 is already dropped for its own error
+          // when its orphaned short frame is discarded
+          must_set = STATUS_LONG_ERROR | STATUS_SHORT_DROPPED;
+          must_clear = STATUS_SHORT_ERROR;
+          $display("%s: lexp_tlast on beat 1 of row 1 of long frame 2, and the row goes on to lexp_tlast on beat 7",
+                   seg.name);
+          $display("%s: frame 2 must be lost, and short frames 3 to 7 merged with their own long frames",
+                   seg.name);
+        end
+        "pair_short_early_goes_on": begin
+          seg = new_segment("short_early_goes_on", 1, 0, 0);
+          add_frames(seg, 8, 32, 4);
+          early_row_on(seg.frames[2], 0, 0, 6);
+          must_set = STATUS_SHORT_ERROR;
+          must_clear = STATUS_LONG_ERROR | STATUS_SHORT_DROPPED;
+          $display("%s: sexp_tlast on beat 6 of row 0 of short frame 2, and the row goes on to sexp_tlast on beat 15",
+                   seg.name);
+          $display("%s: frame 2 must come out cut after beat 6 of row 0, and short frames 3 to 7 merged with their own long frames",
+                   seg.name);
+        end
+        "pair_early_one_pair": begin
+          // Send the long frame whole, then its short frame, then wait for the output
+          seg = new_segment($sformatf("early_one_pair_%0d", t), 0, 0, 0);
+          seg.short_coupled = 0;
+          seg.long_lead = 1 << 20;
+          add_frames(seg, 1, 16, 2);
+          seg.frames[0].short_after_long = 0;
+          early_row_on(seg.frames[0], 0, 0, 2);
+          must_set = STATUS_SHORT_ERROR;
+          must_clear = STATUS_LONG_ERROR | STATUS_LONG_DROPPED | STATUS_SHORT_DROPPED;
+          clear_status(seg.name);
+          $display("%s: pair %0d of %0d, the long frame whole and then the short frame, with sexp_tlast on beat 2 of row 0 and the row going on to beat 7",
+                   seg.name, t + 1, tries);
+          $display("%s: the frame must come out cut after beat 2 of row 0", seg.name);
+        end
+        "pair_early_then_stop": begin
+          seg = new_segment("early_then_stop", 1, 0, 0);
+          add_frames(seg, 5, 16, 2);
+          for (int f = 2; f < 5; f++)
+            early_row_on(seg.frames[f], 0, 0, 3);
+          must_set = STATUS_SHORT_ERROR;
+          must_clear = STATUS_LONG_ERROR | STATUS_SHORT_DROPPED;
+          $display("%s: sexp_tlast on beat 3 of row 0 of short frames 2, 3 and 4, each row going on to beat 7, then the input stops",
+                   seg.name);
+          $display("%s: frames 2 to 4 must come out cut after beat 3 of row 0, each with its own long frame",
+                   seg.name);
+        end
+        default: begin
+          seg = new_segment((t == 0) ? "early_last_row_short" : "early_last_row_long", 1, 0, 0);
+          add_frames(seg, 7, 16, 3);
+          early_row_on(seg.frames[2], t == 1, 2, 2);
+          if (t == 0) begin
+            // At stagger 1 long frame 3 starts before the error, which clears its waiting start.
+            // LONG_DROPPED is left open, as short frame 3 is discarded against that cleared start.
+            seg.frames[3].processed = 0;
+            must_set = STATUS_SHORT_ERROR | STATUS_SHORT_DROPPED;
+            must_clear = STATUS_LONG_ERROR;
+            $display("%s: sexp_tlast on beat 2 of the last row of short frame 2, and the row goes on to sexp_tlast on beat 7",
+                     seg.name);
+            $display("%s: frame 2 must come out cut after beat 2 of row 2, short frame 3 must be discarded with long frame 3, and short frames 4 to 6 merged",
+                     seg.name);
+          end else begin
+            // Leave LONG_DROPPED open, because the rest of long frame 2 is dropped for its own
+            // error
+            must_set = STATUS_LONG_ERROR | STATUS_SHORT_DROPPED;
+            must_clear = STATUS_SHORT_ERROR;
+            $display("%s: lexp_tlast on beat 2 of the last row of long frame 2, and the row goes on to lexp_tlast on beat 7",
+                     seg.name);
+            $display("%s: frame 2 must come out cut after row 0, and short frames 3 to 6 merged with their own long frames",
+                     seg.name);
+          end
+        end
+      endcase
+
+      // Send the segment beside a watch on both streams and on the pair of each output frame
+      frames_before = frames_checked;
+      long_end = new[seg.frames.size()];
+      done = 0;
+      fork
+        begin
+          run_pair_segment(seg);
+          done = 1;
+        end
+        begin
+          int short_held;
+          int long_held;
+          int quiet;
+          int out_count;
+          bit named;
+          short_held = 0;
+          long_held = 0;
+          quiet = 0;
+          out_count = 0;
+          named = 0;
+          while (!done) begin
+            // Name the pair of each output frame before the output check takes its first beat
+            @(negedge clk);
+            if (hdr_tvalid && hdr_tuser && rst_n && !named) begin
+              int wanted;
+              int n;
+              bit own;
+              string pairs;
+              wanted = -1;
+              n = 0;
+              foreach (seg.frames[f])
+                if (seg.frames[f].processed) begin
+                  if (n == out_count)
+                    wanted = f;
+                  n++;
+                end
+              out_count++;
+              named = 1;
+              pairs = match_pairs(seg, hdr_tdata, wanted, own);
+              $display("%s: output frame from cycle %0d is %s", seg.name, cycle, pairs);
+              if (!own)
+                fail($sformatf("%s: output frame from cycle %0d is %s, expected %s", seg.name,
+                               cycle, pairs,
+                               (wanted < 0) ? "no more frames" : $sformatf("frame %0d", wanted)));
+            end
+            @(clk_strobe);
+            if (hdr_tvalid && hdr_tready)
+              named = 0;
+            if (lexp_tvalid && lexp_tready && rst_n && long_frame_index < seg.frames.size())
+              long_end[long_frame_index] = cycle;
+
+            // Fail a stream held for good
+            short_held = (sexp_tvalid && !sexp_tready && rst_n) ? short_held + 1 : 0;
+            long_held = (lexp_tvalid && !lexp_tready && rst_n) ? long_held + 1 : 0;
+            if (short_held == 1000)
+              fail($sformatf("%s: beat %0d of row %0d of short frame %0d held with sexp_tready low for 1000 cycles",
+                             seg.name, short_beat_in_row, short_rows_in_frame, short_frame_index));
+            if (long_held == 1000)
+              fail($sformatf("%s: beat %0d of row %0d of long frame %0d held with lexp_tready low for 1000 cycles",
+                             seg.name, long_beat_in_row, long_rows_in_frame, long_frame_index));
+
+            // Fail output that does not come once the input has ended
+            quiet = (long_finished && short_finished && !hdr_tvalid &&
+                     (expected.size() != 0 || current_frame != null)) ? quiet + 1 : 0;
+            if (quiet == 2000) begin
+              logic [31:0] data;
+              bit error;
+              int waits;
+              reg_read(REG_STATUS, data, error, waits);
+              fail($sformatf("%s: frame %0d not out 2000 cycles after the input ended, STATUS %h (%s)",
+                             seg.name, (current_frame != null) ? current_frame.index : expected[0].index,
+                             data, flag_names(data[3:0])));
+            end
+          end
+        end
+      join
+
+      // Check the order of the errors and the frame starts
+      case (test_name)
+        "pair_long_early_goes_on": begin
+          $display("%s: early tlast of long frame 2 at cycle %0d, short frame 2 presented at %0d, long frame 3 taken at %0d",
+                   seg.name, seg.frames[2].long_error_cycle, seg.frames[2].short_present_cycle,
+                   seg.frames[3].long_launch_cycle);
+          if (seg.frames[2].short_present_cycle <= seg.frames[2].long_error_cycle)
+            fail("bench: long_early_goes_on: short frame 2 presented before the early tlast of long frame 2");
+        end
+        "pair_early_one_pair": begin
+          $display("%s: long frame taken at cycle %0d, short frame from %0d to %0d", seg.name,
+                   seg.frames[0].long_launch_cycle, seg.frames[0].short_start_cycle,
+                   seg.frames[0].short_end_cycle);
+        end
+        "pair_short_early_goes_on", "pair_early_then_stop": begin
+          foreach (seg.frames[f])
+            if (seg.frames[f].short_error != ERR_NONE && f + 1 < seg.frames.size()) begin
+              $display("%s: early tlast of short frame %0d at cycle %0d, long frame %0d taken at %0d",
+                       seg.name, f, seg.frames[f].short_error_cycle, f + 1,
+                       seg.frames[f + 1].long_launch_cycle);
+              if (seg.frames[f + 1].long_launch_cycle <= seg.frames[f].short_error_cycle)
+                fail($sformatf("bench: %s: long frame %0d started before the early tlast of short frame %0d",
+                               seg.name, f + 1, f));
+            end
+        end
+        default: begin
+          longint error_cycle;
+          error_cycle = (t == 0) ? seg.frames[2].short_error_cycle : seg.frames[2].long_error_cycle;
+          $display("%s: early tlast of frame 2 at cycle %0d, long frame 3 taken at %0d, short frame 3 at %0d",
+                   seg.name, error_cycle, seg.frames[3].long_launch_cycle,
+                   seg.frames[3].short_start_cycle);
+          if ((seg.frames[3].long_launch_cycle < error_cycle) != (t == 0))
+            fail($sformatf("bench: %s: long frame 3 did not start %s the early tlast", seg.name,
+                           (t == 0) ? "before" : "after"));
+        end
+      endcase
+
+      // Watch the idle output
+      $display("%s: input stopped, watching the output for 500 cycles", seg.name);
+      repeat (500) begin
+        @(clk_strobe);
+        if (hdr_tvalid)
+          fail($sformatf("%s: output beat %h after the last expected frame", seg.name, hdr_tdata));
+      end
+      merged = 0;
+      foreach (seg.frames[f])
+        merged += int'(seg.frames[f].processed);
+      if (frames_checked - frames_before != merged)
+        fail($sformatf("%s: %0d output frames, expected frames %s alone", seg.name,
+                       frames_checked - frames_before, merged_list(seg)));
+      $display("%s: frames %s out, each with its own long frame", seg.name, merged_list(seg));
+      check_idle(seg.name);
+
+      // Expect LONG_DROPPED when long beats of a cut short frame's pair came after its early tlast
+      if (test_name == "pair_short_early_goes_on" || test_name == "pair_early_then_stop") begin
+        int left;
+        left = 0;
+        foreach (seg.frames[f])
+          if (seg.frames[f].short_error != ERR_NONE) begin
+            $display("%s: last beat of long frame %0d taken at cycle %0d, early tlast of short frame %0d at %0d",
+                     seg.name, f, long_end[f], f, seg.frames[f].short_error_cycle);
+            left += int'(long_end[f] > seg.frames[f].short_error_cycle);
+          end
+        if (left > 0) begin
+          must_set |= STATUS_LONG_DROPPED;
+          $display("%s: long beats left after %0d early tlasts, so LONG_DROPPED must be set",
+                   seg.name, left);
+        end else begin
+          must_clear |= STATUS_LONG_DROPPED;
+          $display("%s: every long frame whole by its short frame's early tlast, so LONG_DROPPED must be clear",
+                   seg.name);
+        end
+      end
+      check_status(must_set, must_clear, seg.name);
+
+      // Present one more long start, which is held if an old one still waits
+      if (test_name == "pair_early_then_stop") begin
+        int held;
+        @(negedge clk);
+        lexp_tdata = 24'(data_random.next());
+        lexp_tuser = 1;
+        lexp_tlast = 0;
+        lexp_tvalid = 1;
+        held = 0;
+        forever begin
+          @(clk_strobe);
+          if (lexp_tready)
+            break;
+          held++;
+          if (held > 4)
+            fail($sformatf("%s: extra long start held for %0d cycles, so a long start was left waiting",
+                           seg.name, held));
+        end
+        @(negedge clk);
+        lexp_tvalid = 0;
+        lexp_tuser = 0;
+        $display("%s: extra long start taken after %0d cycles held, no long start waiting",
+                 seg.name, held);
+      end
+    end
+  endtask
+
+  //--------------------------------------------------------------------------------------------
   // Main
 
   initial begin
@@ -5371,6 +5728,8 @@ module gila_hdr_tb;
       "pair_one_row_tlast": test_pair_one_row_tlast();
       "pair_missing_new_geometry": test_pair_missing_new_geometry();
       "pair_double_stray", "pair_late_last_row", "pair_late_then_early": test_pair_short_rows();
+      "pair_long_early_goes_on", "pair_short_early_goes_on", "pair_early_one_pair",
+          "pair_early_then_stop", "pair_early_last_row": test_pair_early_on();
       "status_burst": test_status_burst();
       "pair_stray_then_missing", "pair_late_last_missing", "pair_discard_new_height":
         test_pair_lost_after_error();

@@ -72,11 +72,26 @@ and each later try fails when run alone:
    late_last_missing_stagger0:12 row 0 column 0 expected 40272 got 44480 (cycle 3450)
    discard_new_height2:4 row 0 column 0 expected 53696 got 9120 (cycle 711)
 
-The runs for the first four sequences (an early ``tlast`` whose row goes
-on, on the long and the short stream, one pair at a time, and before the
-sensor stops) were written in a separate clone and had not landed when
-this record was written, so the early-``tlast`` mend rests on its rule and
-on the runs above, not on runs of its own. They are open.
+The first four sequences (an early ``tlast`` whose row goes on) have
+runs of their own (6f40925): ``pair_long_early_goes_on``,
+``pair_short_early_goes_on``, ``pair_early_one_pair``,
+``pair_early_then_stop`` and ``pair_early_last_row`` (both streams). On
+f9f7ace each fails:
+
+::
+
+   pair_long_early_goes_on    output frame from cycle 545 is short frame 5 merged with long frame 4, expected frame 3
+   pair_short_early_goes_on   output frame from cycle 700 is short frame 5 merged with long frame 5, expected frame 3
+   pair_early_one_pair        early_one_pair_1: frame 0 not out 2000 cycles after the input ended, STATUS 00000004
+   pair_early_then_stop       beat 1 of row 0 of short frame 4 held with sexp_tready low for 1000 cycles
+   pair_early_last_row        short frame 5 merged with long frame 5, expected frame 4 (long try: 5 with 4, expected 3)
+
+In the short try of ``pair_early_last_row`` long frame 3 has started
+before short frame 2's early ``tlast``, so the error clears that waiting
+start and short frame 3 is discarded as its orphan, as the Lost frames
+rule states; frames 4 on are merged. On 1b4778a the assertion build
+passes all 37 runs with no assertion fired, and the design.json runs that
+it leaves out pass too, but ``reset_edges`` and ``reset_seen`` at 10 ns.
 
 On 5d65fa6 the assertion build (``scripts/assertion_sim.sh``) passes
 every run with no assertion fired (29 runs before the new ones, 32 with

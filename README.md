@@ -19,8 +19,7 @@ Main holds a newer RTL than release 1.6: the stream inputs also follow a dropped
 row goes on, after a frame without its `tuser` behind a stray `tuser` or a cut last row, and at a discarded short
 frame's own geometry (5d65fa6, a74c0ea, 1b4778a, runs/route_19.rst). Its layout, `route-19`, had finished detailed
 routing and was in its ECO stage at commit time, and no sign-off item has judged it. Until it does, every figure
-below is release 1.6's at 0a3bbb2 (`route-18b`). The runs for an early `tlast` whose row goes on, and runs for 13
-surviving mutants of the new lines (fm-4), are open.
+below is release 1.6's at 0a3bbb2 (`route-18b`). Runs for 13 surviving mutants of the new lines (fm-4) are open.
 
 ## Targets
 

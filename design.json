@@ -7,6 +7,7 @@
     "rtl/hdr_sram_2048x64.sv",
     "rtl/hdr_sram_1024x64.sv",
     "rtl/hdr_stream_in.sv",
+    "rtl/hdr_orphan_geometry.sv",
     "rtl/hdr_issue_control.sv",
     "rtl/hdr_long_writer.sv",
     "rtl/hdr_delay_line.sv",

@@ -126,9 +126,19 @@ module hdr_issue_control (
     logic [3:0]  wait_drops_q;
     logic        ghost_partner_q;
     logic        ghost_partner_now;
-    logic [10:0] orphan_width_q;
-    logic [10:0] orphan_height_q;
-    logic        orphan_new_frame;
+    logic [5:0]  orphan_next;
+    logic [4:0]  orphan_kept;
+    logic [4:0]  orphan_after;
+    logic        orphan_pop;
+    logic        orphan_push_first;
+    logic        orphan_push_second;
+    logic [10:0] waiting_width;
+    logic [10:0] waiting_height;
+    logic [10:0] lost_width;
+    logic [10:0] lost_height;
+    logic [5:0]  orphan_entries;
+    logic [10:0] orphan_width;
+    logic [10:0] orphan_height;
     logic        short_lost_held;
     logic        short_lost;
     logic        short_lost_partner;
@@ -324,24 +334,58 @@ module hdr_issue_control (
     assign orphan_down = (start_discard & orphan_pos) | (short_lost & ~short_lost_partner);
     assign orphan_sum = {orphan_q[5], orphan_q} + {5'd0, orphan_up} - {6'd0, orphan_down};
 
-    // Follow a discarded short frame at the geometry of its own long frame. While orphans are
-    // counted that is the latest long frame that left one, since a newer long frame start may
-    // already have taken new parameters. A long frame start or a long frame without its tuser
-    // takes the committed geometry in the same cycle, so that one is noted directly.
-    assign orphan_new_frame = long_start_taken | (long_take & long_beat_missing);
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            orphan_width_q <= 11'd16;
-            orphan_height_q <= 11'd1;
-        end else if (long_lost || waiting_cleared) begin
-            orphan_width_q <= orphan_new_frame ? long_start_width : long_width;
-            orphan_height_q <= orphan_new_frame ? long_start_height : long_height;
+    // Count orphans from -32 to 31
+    always_comb begin
+        if (!orphan_sum[6] && orphan_sum[5]) begin
+            orphan_next = 6'd31;
+        end else if (orphan_sum[6] && !orphan_sum[5]) begin
+            orphan_next = 6'b100000;
+        end else begin
+            orphan_next = orphan_sum[5:0];
         end
     end
 
-    assign short_start_width = orphan_pos ? orphan_width_q : long_width;
-    assign short_start_height = orphan_pos ? orphan_height_q : long_height;
+    // Queue each orphan's geometry, so that every discarded short frame is followed at the
+    // geometry of its own long frame. An error that clears a waiting start and a lost long
+    // frame can add two orphans in one cycle, the waiting start's first because its short
+    // frame comes first. An orphan that only cancels a count below zero, or that meets a full
+    // count, adds no geometry.
+    assign orphan_pop = orphan_down & orphan_pos;
+    assign orphan_kept = (orphan_pos ? orphan_q[4:0] : 5'd0) - {4'd0, orphan_pop};
+    assign orphan_after = orphan_next[5] ? 5'd0 : orphan_next[4:0];
+    assign orphan_push_first = orphan_after != orphan_kept;
+    assign orphan_push_second = orphan_after == orphan_kept + 5'd2;
+
+    // Take the geometry a long frame start or a long frame without its tuser commits in this
+    // cycle directly
+    assign waiting_width = long_start_taken ? long_start_width : long_width;
+    assign waiting_height = long_start_taken ? long_start_height : long_height;
+    assign lost_width = (long_take & long_beat_missing) ? long_start_width : long_width;
+    assign lost_height = (long_take & long_beat_missing) ? long_start_height : long_height;
+
+    hdr_orphan_geometry u_orphan_geometry (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .scan_en      (scan_en),
+        .pop          (orphan_pop),
+        .push_first   (orphan_push_first),
+        .push_second  (orphan_push_second),
+        .first_width  (waiting_cleared ? waiting_width : lost_width),
+        .first_height (waiting_cleared ? waiting_height : lost_height),
+        .second_width (lost_width),
+        .second_height(lost_height),
+        .entries      (orphan_entries),
+        .head_width   (orphan_width),
+        .head_height  (orphan_height)
+    );
+
+    // Check the queue against the count
+    assert property (@(posedge clk) disable iff (!rst_n)
+        orphan_entries == (orphan_pos ? {1'b0, orphan_q[4:0]} : 6'd0))
+    else $error("orphan geometry queue differs from the orphan count");
+
+    assign short_start_width = orphan_pos ? orphan_width : long_width;
+    assign short_start_height = orphan_pos ? orphan_height : long_height;
 
     // Cut the short frame on its own error or on an error of its long frame
     assign partner_cut = long_error_now & long_frame_open & long_partner_q & short_frame_open
@@ -529,14 +573,7 @@ module hdr_issue_control (
                 long_partner_q <= 1'b1;
             end
 
-            // Count orphans up to 31
-            if (!orphan_sum[6] && orphan_sum[5]) begin
-                orphan_q <= 6'd31;
-            end else if (orphan_sum[6] && !orphan_sum[5]) begin
-                orphan_q <= 6'b100000;
-            end else begin
-                orphan_q <= orphan_sum[5:0];
-            end
+            orphan_q <= orphan_next;
 
             // Count long beats dropped while a short frame start waits
             if (!(short_beat_valid && short_beat_start) || short_take || waiting_q) begin

@@ -484,9 +484,17 @@ Pairing
 
   A discarded short frame is followed as it is dropped, at the geometry
   of its own long frame, and so is the rest of a short frame that a long
-  framing error cuts. While orphans are counted, that is the geometry of
-  the latest long frame that left an orphan, because a newer long frame
-  start may already have taken new parameters. Otherwise it is the
+  framing error cuts. Each orphan keeps the `WIDTH` and `HEIGHT` of the
+  long frame that left it, in the order of the orphans, for every orphan
+  that the count holds: a cleared long frame start keeps the geometry
+  that it took, and a lost long frame the geometry that its start would
+  have taken. When an error clears a waiting start in the cycle in which
+  a lost long frame is counted, the waiting start's orphan comes first.
+  A short frame discarded while orphans are counted is followed at the
+  oldest orphan's geometry, and a short frame without its `tuser` that
+  uses up an orphan uses up the oldest. An orphan that only cancels a
+  count below zero, or that the count cannot hold at 31, keeps no
+  geometry. Without orphans, a discarded short frame is followed at the
   geometry of the long stream's latest frame start. Before the first
   processed short frame after a reset the geometry is not known, so a
   discarded short frame is then dropped up to the next `tuser`, which

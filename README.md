@@ -126,10 +126,8 @@ is never committed.
 - The pairing rules have limits that the specification states: at stagger 0 a short frame start must come within
   7 long beats of its long frame start while the long stream drops beats, and after a core reset frames no taller
   than the stagger pair wrongly. Neither saturation arm of the orphan count is reached by any run.
-- A dropped frame is followed at the geometry that a frame start takes at that moment. A discarded short frame is
-  followed at the geometry of the latest long frame that left an orphan, so with two orphans counted whose long
-  frames differ in `WIDTH` or `HEIGHT` the older one is followed at the newer geometry. Before the first processed short frame after a reset a discarded short frame is not followed, and a stray
-  `tuser` in it starts a frame. Faults close together in one stream can still mispair: by analysis, a stray
+- A dropped frame is followed at the geometry that a frame start takes at that moment. Before the first processed
+  short frame after a reset a discarded short frame is not followed, and a stray `tuser` in it starts a frame. Faults close together in one stream can still mispair: by analysis, a stray
   `tuser`, a frame without its `tuser` and a second stray `tuser` close together can leave the count a frame off,
   because no rule that judges each beat alone can tell such a stray from the missing frame's start. No run sends
   them.

@@ -19,29 +19,51 @@ module hdr_orphan_geometry (
     // Entry: WIDTH in units of 8 pixels, then HEIGHT
     logic [18:0] entry [32];
     logic [18:0] first_entry;
-    logic [18:0] second_entry;
+    logic        push_first_q;
+    logic        push_second_q;
+    logic [18:0] first_q;
+    logic [18:0] second_q;
     logic [18:0] head_q;
     logic [18:0] after_head;
     logic [4:0]  read_q;
+    logic [4:0]  read_next;
     logic [4:0]  write_q;
     logic [4:0]  write_next;
-    logic [4:0]  fill;
+    logic [4:0]  stored;
+    logic [5:0]  fill;
     logic        head_load;
 
     assign first_entry = {first_width[10:3], first_height};
-    assign second_entry = {second_width[10:3], second_height};
-    assign write_next = write_q + 5'd1;
-    assign fill = write_q - read_q;
 
-    // Store each new orphan's geometry behind the older ones
+    // Write each push into the slots a cycle later, so that the pairing decision drives a few
+    // flops and not the slots. The two held pushes belong behind the stored entries.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            push_first_q <= 1'b0;
+            push_second_q <= 1'b0;
+            first_q <= {8'd2, 11'd1};
+            second_q <= {8'd2, 11'd1};
+        end else begin
+            push_first_q <= push_first;
+            push_second_q <= push_second;
+            first_q <= first_entry;
+            second_q <= {second_width[10:3], second_height};
+        end
+    end
+
+    assign write_next = write_q + 5'd1;
+    assign stored = write_q - read_q;
+    assign fill = {1'b0, stored} + {5'd0, push_first_q} + {5'd0, push_second_q};
+
+    // Store the held pushes behind the older entries
     for (genvar slot = 0; slot < 32; slot++) begin : gen_slot
-        logic take_first;
-        logic take_second;
-        logic slot_clk;
+        logic        take_first;
+        logic        take_second;
+        logic        slot_clk;
         logic [18:0] entry_q;
 
-        assign take_first = push_first & (write_q == 5'(slot));
-        assign take_second = push_second & (write_next == 5'(slot));
+        assign take_first = push_first_q & (write_q == 5'(slot));
+        assign take_second = push_second_q & (write_next == 5'(slot));
 
         hdr_clock_gate u_clock_gate (
             .clk        (clk),
@@ -51,16 +73,29 @@ module hdr_orphan_geometry (
         );
 
         always_ff @(posedge slot_clk) begin
-            entry_q <= take_first ? first_entry : second_entry;
+            entry_q <= take_first ? first_q : second_q;
         end
 
         assign entry[slot] = entry_q;
     end
 
-    // Keep the oldest geometry in a register of its own, so that a short frame start reads no
-    // multiplexer. The entry behind the head is read before the pop that needs it.
-    assign after_head = entry[read_q + 5'd1];
-    assign head_load = (pop & (fill != 5'd1)) | (push_first & (fill == {4'd0, pop}));
+    // Read the entry behind the head from the slots or from the held pushes. A pop can pass
+    // a held push that has not reached its slot yet, which is then written and never read.
+    assign read_next = read_q + 5'd1;
+
+    always_comb begin
+        if (stored >= 5'd2) begin
+            after_head = entry[read_next];
+        end else if (stored == 5'd1) begin
+            after_head = first_q;
+        end else begin
+            after_head = second_q;
+        end
+    end
+
+    // Keep the oldest geometry in a register of its own, loaded in the cycle of the pop or of
+    // a push into an empty queue
+    assign head_load = (pop & (fill >= 6'd2)) | (push_first & ((fill == 6'd0) | (pop & (fill == 6'd1))));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -69,19 +104,19 @@ module hdr_orphan_geometry (
             head_q <= {8'd2, 11'd1};
         end else begin
             read_q <= read_q + {4'd0, pop};
-            write_q <= write_q + {4'd0, push_first} + {4'd0, push_second};
+            write_q <= write_q + {4'd0, push_first_q} + {4'd0, push_second_q};
             if (head_load) begin
-                head_q <= (pop & (fill != 5'd1)) ? after_head : first_entry;
+                head_q <= (pop & (fill >= 6'd2)) ? after_head : first_entry;
             end
         end
     end
 
-    assign entries = {1'b0, fill};
+    assign entries = fill;
     assign head_width = {head_q[18:11], 3'b000};
     assign head_height = head_q[10:0];
 
     // Check the queue's use
-    assert property (@(posedge clk) disable iff (!rst_n) !(pop && fill == 5'd0))
+    assert property (@(posedge clk) disable iff (!rst_n) !(pop && fill == 6'd0))
     else $error("orphan geometry popped from an empty queue");
 
     assert property (@(posedge clk) disable iff (!rst_n) !(push_second && !push_first))

@@ -4759,6 +4759,19 @@ module gila_hdr_tb;
     return seg;
   endfunction
 
+  // The HEIGHT 2 case of discard_new_height at another stagger, with an early long tlast on beat
+  // 3 of row 0 of frame 4 whose row goes on to its own tlast
+  // Short frames 3 and 4 are then both orphans, of a 3-row and a 2-row long frame.
+  function automatic segment two_orphan_heights_segment(int stagger);
+    segment seg;
+    seg = discard_new_height_segment(2);
+    seg.name = $sformatf("two_orphan_heights_stagger%0d", stagger);
+    seg.stagger = stagger;
+    early_row_on(seg.frames[4], 1, 0, 3);
+    free_error(seg.frames[4]);
+    return seg;
+  endfunction
+
   // Commit the first set, then each later set that a frame carries
   // A later set is written only once the long frame before it has started and the last processed
   // short frame before it has taken its token, so that neither loads the new set. The frame's
@@ -4837,7 +4850,7 @@ module gila_hdr_tb;
 
   // Framing error followed by a lost or discarded frame, judged by the pair behind every later
   // output frame
-  // The three runs share this task, because Verilator builds the pairing tasks again for every
+  // The four runs share this task, because Verilator builds the pairing tasks again for every
   // call. +try=N runs try N alone.
   task automatic test_pair_lost_after_error();
     int tries;
@@ -4845,7 +4858,10 @@ module gila_hdr_tb;
     bit reset_first;
     write_ok(REG_STATUS, 32'h0000_000F);
     pair_watch = 1;
-    tries = (test_name == "pair_discard_new_height") ? 2 : 3;
+    case (test_name)
+      "pair_discard_new_height", "pair_two_orphan_heights": tries = 2;
+      default: tries = 3;
+    endcase
     if (!$value$plusargs("try=%d", only))
       only = 0;
     if (only > tries)
@@ -4901,6 +4917,21 @@ module gila_hdr_tb;
                      seg.name, error_frame, seg.frames[error_frame].height - 1, error_frame + 1);
           must_set = (t == 0) ? (STATUS_LONG_ERROR | STATUS_SHORT_DROPPED) : STATUS_SHORT_ERROR;
           must_clear = (t == 0) ? STATUS_SHORT_ERROR : STATUS_LONG_ERROR;
+        end
+        "pair_two_orphan_heights": begin
+          seg = two_orphan_heights_segment((t == 0) ? 5 : 4);
+          error_frame = 2;
+          $display("%s: short frame 2 ends row 1 without sexp_tlast while long frame 3 waits, HEIGHT 3 to 2 committed between long frames 3 and 4",
+                   seg.name);
+          $display("%s: lexp_tlast on beat 3 of row 0 of long frame 4 while it waits, and the row goes on to lexp_tlast on beat 15",
+                   seg.name);
+          $display("%s: short frames 3 and 4 must be discarded and followed as 3 and 2 rows, and short frames 5 to 9 merged with their own long frames",
+                   seg.name);
+
+          // Leave LONG_DROPPED open, because it depends on how much of long frame 3 is left when
+          // the late beat clears its start
+          must_set = STATUS_LONG_ERROR | STATUS_SHORT_ERROR | STATUS_SHORT_DROPPED;
+          must_clear = 4'b0000;
         end
         default: begin
           seg = discard_new_height_segment((t == 0) ? 5 : 2);
@@ -4972,11 +5003,40 @@ module gila_hdr_tb;
           int short_held;
           logic [39:0] first_row[$];
           longint first_cycle;
+          int out_count;
+          bit named;
           long_held = 0;
           short_held = 0;
           first_cycle = -1;
+          out_count = 0;
+          named = 0;
           while (!done) begin
+            // Check the pair of each output frame before the output check takes its first beat
+            @(negedge clk);
+            if (hdr_tvalid && hdr_tuser && rst_n && !named) begin
+              int wanted;
+              int n;
+              bit own;
+              string pairs;
+              wanted = -1;
+              n = 0;
+              foreach (seg.frames[f])
+                if (seg.frames[f].processed) begin
+                  if (n == out_count)
+                    wanted = f;
+                  n++;
+                end
+              out_count++;
+              named = 1;
+              pairs = match_pairs(seg, hdr_tdata, wanted, own);
+              if (!own)
+                fail($sformatf("%s: output frame from cycle %0d is %s, expected %s", seg.name,
+                               cycle, pairs,
+                               (wanted < 0) ? "no more frames" : $sformatf("frame %0d", wanted)));
+            end
             @(clk_strobe);
+            if (hdr_tvalid && hdr_tready)
+              named = 0;
 
             // Name each output frame by its first row
             if (hdr_tvalid && hdr_tready) begin
@@ -5040,6 +5100,29 @@ module gila_hdr_tb;
                          seg.name));
         if (seg.frames[4].long_launch_cycle >= seg.frames[3].short_start_cycle)
           fail($sformatf("bench: %s: short frame 3 started before long frame 4", seg.name));
+      end
+
+      // Check that both errors found a waiting long start and came before short frame 3
+      if (test_name == "pair_two_orphan_heights") begin
+        $display("%s: long frame 3 taken at cycle %0d, late beat of short frame 2 at %0d, commit from %0d to %0d",
+                 seg.name, seg.frames[3].long_launch_cycle, seg.frames[2].short_error_cycle,
+                 commit_started, commit_done);
+        $display("%s: long frame 4 taken at cycle %0d, its early tlast at %0d, short frame 3 at %0d, long frame 5 at %0d",
+                 seg.name, seg.frames[4].long_launch_cycle, seg.frames[4].long_error_cycle,
+                 seg.frames[3].short_start_cycle, seg.frames[5].long_launch_cycle);
+        if (seg.frames[3].long_launch_cycle >= seg.frames[2].short_error_cycle)
+          fail($sformatf("bench: %s: long frame 3 had not started at the late beat of short frame 2",
+                         seg.name));
+        if (commit_started <= seg.frames[3].long_launch_cycle ||
+            commit_done >= seg.frames[4].long_launch_cycle)
+          fail($sformatf("bench: %s: commit not between the starts of long frames 3 and 4",
+                         seg.name));
+        if (seg.frames[4].long_launch_cycle <= seg.frames[2].short_error_cycle)
+          fail($sformatf("bench: %s: long frame 4 started before the late beat of short frame 2",
+                         seg.name));
+        if (seg.frames[4].long_error_cycle >= seg.frames[3].short_start_cycle)
+          fail($sformatf("bench: %s: short frame 3 started before the early tlast of long frame 4",
+                         seg.name));
       end
 
       check_idle(seg.name);
@@ -5731,8 +5814,8 @@ module gila_hdr_tb;
       "pair_long_early_goes_on", "pair_short_early_goes_on", "pair_early_one_pair",
           "pair_early_then_stop", "pair_early_last_row": test_pair_early_on();
       "status_burst": test_status_burst();
-      "pair_stray_then_missing", "pair_late_last_missing", "pair_discard_new_height":
-        test_pair_lost_after_error();
+      "pair_stray_then_missing", "pair_late_last_missing", "pair_discard_new_height",
+          "pair_two_orphan_heights": test_pair_lost_after_error();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     pass();

@@ -5131,6 +5131,122 @@ module gila_hdr_tb;
     end
   endtask
 
+  // Long frame lost while the previous long start still waits for its short frame
+  // With frames shorter than the stagger, long frame 3 is presented before short frame 2 starts,
+  // and its orphan must not take short frame 2, because long frame 2 is older. With taller
+  // frames short frame 2 has started by then. +try=N runs try N alone.
+  task automatic test_pair_lost_behind_waiting();
+    int heights[2] = '{2, 8};
+    int only;
+    bit reset_first;
+    write_ok(REG_STATUS, 32'h0000_000F);
+    pair_watch = 1;
+    if (!$value$plusargs("try=%d", only))
+      only = 0;
+    if (only > 2)
+      fail($sformatf("bench: %s has 2 tries, no try %0d", test_name, only));
+    reset_first = 0;
+    for (int t = 0; t < 2; t++) begin
+      segment seg;
+      int frames_before;
+      int merged;
+      bit done;
+
+      if (only > 0 && t + 1 != only)
+        continue;
+
+      // Start from a core reset with both streams stopped
+      if (reset_first)
+        core_reset(rst_min_ns, 0, 0.0);
+      reset_first = 1;
+      watchdog_cycles = cycle + 16000;
+
+      // Build the segment
+      seg = new_segment($sformatf("lost_behind_waiting_h%0d", heights[t]), 5, 0, 0);
+      add_frames(seg, 8, 32, heights[t]);
+      seg.frames[3].long_error = ERR_MISSING_USER;
+      free_error(seg.frames[3]);
+      $display("%s: long frame 3 without lexp_tuser, sent as soon as long frame 2 ends",
+               seg.name);
+      $display("%s: short frame 2 must merge with long frame 2, short frame 3 must be discarded",
+               seg.name);
+
+      // Send it and name the pair of every output frame
+      frames_before = frames_checked;
+      done = 0;
+      fork
+        begin
+          run_pair_segment(seg);
+          done = 1;
+        end
+        begin
+          int out_count;
+          bit named;
+          out_count = 0;
+          named = 0;
+          while (!done) begin
+            @(negedge clk);
+            if (hdr_tvalid && hdr_tuser && rst_n && !named) begin
+              int wanted;
+              int n;
+              bit own;
+              string pairs;
+              wanted = -1;
+              n = 0;
+              foreach (seg.frames[f])
+                if (seg.frames[f].processed) begin
+                  if (n == out_count)
+                    wanted = f;
+                  n++;
+                end
+              out_count++;
+              named = 1;
+              pairs = match_pairs(seg, hdr_tdata, wanted, own);
+              $display("%s: output frame at cycle %0d is %s", seg.name, cycle, pairs);
+              if (!own)
+                fail($sformatf("%s: output frame from cycle %0d is %s, expected %s", seg.name,
+                               cycle, pairs,
+                               (wanted < 0) ? "no more frames" : $sformatf("frame %0d", wanted)));
+            end
+            @(clk_strobe);
+            if (hdr_tvalid && hdr_tready)
+              named = 0;
+          end
+        end
+      join
+
+      // Report the order of the starts around the lost frame
+      $display("%s: long frame 2 taken at cycle %0d, first beat of long frame 3 presented at %0d and taken at %0d, short frame 2 at %0d",
+               seg.name, seg.frames[2].long_launch_cycle, seg.frames[3].long_present_cycle,
+               seg.frames[3].long_error_cycle, seg.frames[2].short_start_cycle);
+      if (heights[t] < seg.stagger) begin
+        if (seg.frames[3].long_present_cycle >= seg.frames[2].short_start_cycle)
+          fail($sformatf("bench: %s: long frame 3 not presented while long frame 2 waited",
+                         seg.name));
+        if (seg.frames[3].long_error_cycle < seg.frames[2].short_start_cycle)
+          $display("%s: long frame 3 taken while long frame 2 waited", seg.name);
+        else
+          $display("%s: first beat of long frame 3 held %0d cycles, until after short frame 2 started",
+                   seg.name, seg.frames[3].long_error_cycle - seg.frames[3].long_present_cycle);
+      end else if (seg.frames[3].long_present_cycle <= seg.frames[2].short_start_cycle) begin
+        fail($sformatf("bench: %s: long frame 3 presented before short frame 2 started",
+                       seg.name));
+      end
+
+      // Check the count, the streams and STATUS
+      merged = 0;
+      foreach (seg.frames[f])
+        merged += int'(seg.frames[f].processed);
+      if (frames_checked - frames_before != merged)
+        fail($sformatf("%s: %0d output frames, expected frames %s alone", seg.name,
+                       frames_checked - frames_before, merged_list(seg)));
+      $display("%s: frames %s out, each with its own long frame", seg.name, merged_list(seg));
+      check_idle(seg.name);
+      check_status(STATUS_LONG_ERROR | STATUS_SHORT_DROPPED, STATUS_SHORT_ERROR, seg.name);
+      probe_long_start(seg.name);
+    end
+  endtask
+
   // Long beats with tuser on consecutive cycles, each taken at once
   task automatic long_burst(int count, bit with_last);
     for (int i = 0; i < count; i++) begin
@@ -5816,6 +5932,7 @@ module gila_hdr_tb;
       "status_burst": test_status_burst();
       "pair_stray_then_missing", "pair_late_last_missing", "pair_discard_new_height",
           "pair_two_orphan_heights": test_pair_lost_after_error();
+      "pair_lost_behind_waiting": test_pair_lost_behind_waiting();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     pass();

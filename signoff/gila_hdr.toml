@@ -62,6 +62,7 @@ plusargs = [
   "+test=pair_early_then_stop +seed=1 +period_ns=10.0",
   "+test=pair_early_last_row +seed=1 +period_ns=10.0",
   "+test=pair_two_orphan_heights +seed=1 +period_ns=10.0",
+  "+test=pair_lost_behind_waiting +seed=1 +period_ns=10.0",
 ]
 
 # scan is stitched by the flow after placement

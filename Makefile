@@ -20,7 +20,7 @@ SRAM_LIBS := $(foreach sram,RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_1024x
 RTL := $(if $(VERILOG_FILES),$(VERILOG_FILES),$(sort $(wildcard rtl/*.sv)))
 SYNTH_INPUTS := $(RTL) constraints/flow.sdc constraints/func.sdc $(SRAM_LIBS)
 FLOORPLAN_INPUTS := flow/tracks.tcl flow/fastroute.tcl flow/floorplan.tcl flow/tie_fanout.tcl \
-	flow/tapcell.tcl flow/scan_swap.tcl flow/orphan_slots.tcl flow/pdn.tcl
+	flow/tapcell.tcl flow/scan_swap.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/scan_stitch.tcl flow/placement_structure.tcl flow/clock_groups.tcl flow/place_repair.tcl flow/bank_clear.tcl \
 	flow/place_finish.tcl flow/remove_buffer_chains.tcl flow/connect_supplies.tcl
 CTS_INPUTS := flow/clock_tree.tcl flow/clock_groups.tcl flow/cts_repair.tcl flow/remove_buffer_chains.tcl \

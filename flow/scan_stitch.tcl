@@ -2,18 +2,6 @@
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-# Free the orphan slots that the floorplan fixed for global placement, so
-# that repair and legalization can move them
-set freed 0
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "FIRM" && [string match u_issue_control/u_orphan_geometry/gen_slot* [$inst getName]]} {
-    $inst setPlacementStatus PLACED
-    incr freed
-  }
-}
-puts "Orphan slots: $freed cells freed"
-
 set chain_count 8
 set pclk_chains 1
 set band_height 20.0

@@ -24,6 +24,3 @@ if {[llength $plain_flops]} {
   utl::error FLW 921 "[llength $plain_flops] registers have no scan twin: [lrange $plain_flops 0 9]"
 }
 puts "Scan: $scan_flops flops swapped, enables on scan_en"
-
-# Place the orphan slots once their scan masters are known
-source $::env(HOOK_DIR)/orphan_slots.tcl

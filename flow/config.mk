@@ -58,6 +58,11 @@ export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
+# Timing-driven placement keeps the stream inputs at their west pins, where
+# the orphan geometry queue would otherwise push them 650 to 920 um east.
+# It is passed as an argument, because GPL_TIMING_DRIVEN would first remove
+# every buffer, the strip's port buffers among them.
+export GLOBAL_PLACEMENT_ARGS = -timing_driven
 export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/placement_structure.tcl

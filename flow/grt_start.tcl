@@ -9,3 +9,16 @@ proc detailed_placement {args} {
   source [file join $::flow_dir bank_clear.tcl]
   stock_detailed_placement {*}$args
 }
+
+# Repair design on placement parasitics in this stage
+# On global-route parasitics each buffer that repair_design inserts is
+# rerouted at once, and that reroute legalizes it where it was put. A wire
+# repeater on a route over a bank is then out of the legalizer's reach
+# (DPL-0036 in the first build with timing-driven placement), before the
+# bank clear above can move it. Timing repair still reads the global routes.
+rename repair_design stock_repair_design
+proc repair_design {args} {
+  estimate_parasitics -placement
+  stock_repair_design {*}$args
+  estimate_parasitics -global_routing
+}

@@ -71,7 +71,7 @@ proc box_set {box {grow 0}} {
 source [file join $script_dir measure_utilization.tcl]
 set util_target [expr {[info exists ::env(UTIL_TARGET)] ? $::env(UTIL_TARGET) : 52.0}]
 set util_tolerance [expr {[info exists ::env(UTIL_TOLERANCE)] ? $::env(UTIL_TOLERANCE) : 3.0}]
-check [expr {abs($utilization - $util_target) <= $util_tolerance}] \
+check_open floorplan_utilization [expr {abs($utilization - $util_target) <= $util_tolerance}] \
   [format "utilization %.1f%% within %.1f of %.1f%% (tool figure %.1f%%)" \
     $utilization $util_tolerance $util_target $tool_utilization]
 

@@ -2,7 +2,8 @@
 
 # Utilization here is standard-cell area of the synthesized scan netlist
 # over the core area left after the macros and their halos. Buffers that
-# fanout repair adds during placement are left out of it. The tool-style
+# fanout repair adds during placement are left out of it, and so are those
+# of timing-driven global placement, which are named placeN. The tool-style
 # figure (all cells and macros over the core) is printed beside it and is
 # not a target.
 
@@ -42,7 +43,7 @@ foreach inst [$block getInsts] {
   } elseif {[$master getType] ni {CORE_SPACER CORE_WELLTAP ENDCAP}} {
     set cell_area [expr {$cell_area + $area}]
     incr cell_count
-    if {[regexp {(^|/)(fanout|wire|split|max_cap|max_length|rebuffer|load_slew)[0-9]+$} [$inst getName]]} {
+    if {[regexp {(^|/)(fanout|place|wire|split|max_cap|max_length|rebuffer|load_slew)[0-9]+$} [$inst getName]]} {
       set repair_area [expr {$repair_area + $area}]
     }
   }

@@ -14,11 +14,14 @@ proc detailed_placement {args} {
 # On global-route parasitics each buffer that repair_design inserts is
 # rerouted at once, and that reroute legalizes it where it was put. A wire
 # repeater on a route over a bank is then out of the legalizer's reach
-# (DPL-0036 in the first build with timing-driven placement), before the
-# bank clear above can move it. Timing repair still reads the global routes.
+# (DPL-0036 in route-20j), before the bank clear above can move it. The new
+# buffers are legalized here instead, and the design is routed again, so
+# that the incremental routing that follows knows every net.
 rename repair_design stock_repair_design
 proc repair_design {args} {
   estimate_parasitics -placement
   stock_repair_design {*}$args
+  detailed_placement
+  global_route
   estimate_parasitics -global_routing
 }

@@ -274,6 +274,7 @@ proc antenna_faults {} {
 
 proc route_changes {title} {
   set rerouted 0
+  set diodes {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial]} {
       continue
@@ -286,9 +287,27 @@ proc route_changes {title} {
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
+    if {[info exists ::drop_rerouted_diodes]} {
+      foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+          lappend diodes [$iterm getInst]
+        }
+      }
+    }
     incr rerouted
   }
   puts "$title: $rerouted nets to route again"
+
+  # Drop the diodes of the nets routed again
+  # The global router's incremental maze search stopped on a net with two
+  # diodes at a port buffer (GRT-0183, heap underflow, in route-20's ECO).
+  # The antenna rounds below place diodes again where the new wires need them.
+  foreach diode $diodes {
+    odb::dbInst_destroy $diode
+  }
+  if {[info exists ::drop_rerouted_diodes]} {
+    puts "$title: [llength $diodes] antenna diodes dropped from those nets"
+  }
   set_aside_clock_wires
   global_route -end_incremental
   put_back_clock_wires

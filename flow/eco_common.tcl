@@ -274,7 +274,6 @@ proc antenna_faults {} {
 
 proc route_changes {title} {
   set rerouted 0
-  set diodes {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial]} {
       continue
@@ -287,29 +286,20 @@ proc route_changes {title} {
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
-    if {[info exists ::drop_rerouted_diodes]} {
-      foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
-          lappend diodes [$iterm getInst]
-        }
-      }
-    }
     incr rerouted
   }
   puts "$title: $rerouted nets to route again"
-
-  # Drop the diodes of the nets routed again
-  # The global router's incremental maze search stopped on a net with two
-  # diodes at a port buffer (GRT-0183, heap underflow, in route-20's ECO).
-  # The antenna rounds below place diodes again where the new wires need them.
-  foreach diode $diodes {
-    odb::dbInst_destroy $diode
-  }
-  if {[info exists ::drop_rerouted_diodes]} {
-    puts "$title: [llength $diodes] antenna diodes dropped from those nets"
-  }
   set_aside_clock_wires
-  global_route -end_incremental
+
+  # Route the whole design globally where the incremental search stops
+  # Route-20's ECO repair stopped on a port buffer's net in the strip, whose
+  # pins lie on both sides of the south history bank (GRT-0183, heap
+  # underflow during 3D maze routing), also with its diodes dropped. Wires
+  # already in place stay, and only the guides are worked out again.
+  if {[catch {global_route -end_incremental} message]} {
+    puts "$title: incremental global routing stopped ($message), so every net is routed globally again"
+    global_route -congestion_report_file $::env(REPORTS_DIR)/eco_global_congestion.rpt
+  }
   put_back_clock_wires
   global_connect
   if {[env_var_equals ECO_STOP grt]} {

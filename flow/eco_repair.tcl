@@ -11,9 +11,6 @@ source $::env(HOOK_DIR)/eco_common.tcl
 source $::env(RESULTS_DIR)/5_5_eco_plan.tcl
 set block [ord::get_db_block]
 
-# Drop the diodes of every net routed again (flow/eco_common.tcl)
-set ::drop_rerouted_diodes 1
-
 # Take out the fill cells and load the global routes
 remove_fillers
 read_database_guides 5_6_eco_start 5_4_eco_start

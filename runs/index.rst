@@ -101,7 +101,17 @@ fn-14        5d65fa6     function      n/a          n/a          n/a         n/a
 fm-4         b3b7941     mutants       n/a          n/a          n/a         n/a       n/a        29 hand: 16 killed
 route-19a    5d65fa6     global route  -1.239 grt   n/a          n/a         n/a       n/a        stopped: lexp_tready
 route-19b    a74c0ea     global route  n/a          n/a          n/a         n/a       n/a        stopped at DPL-0036
-route-19     1b4778a     route (ECO)   -0.07 grt    n/a          +0.11 grt   n/a       n/a        running at landing
+route-19     1b4778a     route (ECO)   -0.07 grt    n/a          +0.11 grt   n/a       n/a        stopped in ECO, lost
+fn-15        510b957     function      n/a          n/a          n/a         n/a       n/a        10 ns: bench 14/16 (open 2)
+route-20a    510b957     global route  -0.868 grt   n/a          n/a         0         n/a        stopped: lexp_tready
+route-20b    7236258     route (ECO)   -0.851 grt   n/a          n/a         0         0 router   stopped: lexp_tready
+route-20e    9e9a337     global route  +0.222 cts   n/a          n/a         >0        n/a        stopped: overflow
+route-20f    9e9a337     clock tree    -0.553 cts   n/a          n/a         n/a       n/a        stopped
+route-20g    9e9a337     global route  -0.01 cts    n/a          +0.15 cts   >0        n/a        stopped: overflow
+route-20h    5ccd1cd     global route  +0.26 cts    n/a          +0.15 cts   >0        n/a        stopped: overflow
+route-20i    5ccd1cd     global route  +0.02 cts    n/a          +0.15 cts   >0        n/a        stopped: overflow
+route-20j    5ccd1cd+    global route  +0.19 cts    n/a          +0.15 cts   0         n/a        stopped at DPL-0036
+route-20     69ae8a4     global route  +0.28 grt    n/a          +0.10 grt   0         n/a        ROUTE20_RESULT
 ===========  ==========  ============  ===========  ===========  ==========  ========  =========  ==========================
 
 Records: ``synth_noise_segments.rst`` (syn-nseg), ``place_1.rst``
@@ -131,6 +141,7 @@ metal-1), ``route_12.rst`` (route-12, signoff-11, signoff-11r),
 ``route_17.rst`` (route-17a, route-17b, fn-11, fn-12, route-17, route-17c, signoff-16),
 ``route_18.rst`` (fm-1, fn-13, fm-2, fm-3, route-18a, route-18, signoff-17, route-18b, signoff-18),
 ``route_19.rst`` (fn-14, fm-4, route-19a, route-19b, route-19; route-18b's rtl failure),
+``route_20.rst`` (fn-15, route-20a to route-20j, route-20),
 ``own_checks.rst``
 and ``db_checks.rst`` (the project's own checks and their failing
 inputs).

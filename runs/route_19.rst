@@ -214,7 +214,7 @@ Route-19's global routing, at 10 ns on the global routes:
 
 which is route-18's standing (+0.293 ns after power recovery, -0.05 ns
 at the end of the stage). Detailed routing finished at 06:05 and the ECO
-stage was running when this record was written. Nothing of route-19 has
-been judged by sign-off yet: its ECO, hold, spare, leaf and final stages,
-its views and the full ``make signoff`` with ``--record`` are the next
-work, and the stages rerun only where their inputs' content changed.
+stage was running when the session's runs ended. Its build folder was
+not kept. A second build of 17519fd was stopped during placement,
+because the RTL had changed again (route_20.rst), so route-19 never
+finished and nothing of it was judged by sign-off.

@@ -15,11 +15,14 @@ without the split of long clock leaves.
 
 ![Routed block of release 1.6 (route-18b)](doc/layout.png)
 
-Main holds a newer RTL than release 1.6: the stream inputs also follow a dropped frame after an early `tlast` whose
-row goes on, after a frame without its `tuser` behind a stray `tuser` or a cut last row, and at a discarded short
-frame's own geometry (5d65fa6, a74c0ea, 1b4778a, runs/route_19.rst). Its layout, `route-19`, had finished detailed
-routing and was in its ECO stage at commit time, and no sign-off item has judged it. Until it does, every figure
-below is release 1.6's at 0a3bbb2 (`route-18b`). Runs for 13 surviving mutants of the new lines (fm-4) are open.
+Main holds a newer RTL than release 1.6, and it has no layout. The stream inputs also follow a dropped frame after
+an early `tlast` whose row goes on, and after a frame without its `tuser` behind a stray `tuser` or a cut last row
+(5d65fa6, a74c0ea, 1b4778a, runs/route_19.rst), and every orphan keeps its own long frame's geometry, so each
+discarded short frame is followed at that geometry (510b957, 7236258, runs/route_20.rst). The last finished layout is
+release 1.6's `route-18b` at 0a3bbb2, which holds the RTL before these changes. Route-19, the layout of 1b4778a, did
+not finish. Route-20, the layout of main's RTL, has reached global routing only: the geometry queue adds about 55,000
+um2 of cells to the channel, and its placements miss `lexp_tready` by 0.85 ns at 10 ns. Every figure below is
+release 1.6's at 0a3bbb2 (`route-18b`).
 
 ## Targets
 

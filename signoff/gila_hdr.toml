@@ -63,6 +63,13 @@ plusargs = [
   "+test=pair_early_last_row +seed=1 +period_ns=10.0",
   "+test=pair_two_orphan_heights +seed=1 +period_ns=10.0",
   "+test=pair_lost_behind_waiting +seed=1 +period_ns=10.0",
+  "+test=pair_start_tlast_goes_on +seed=1 +period_ns=10.0",
+  "+test=pair_realign_then_early +seed=1 +period_ns=10.0",
+  "+test=pair_cut_missing_rows +seed=1 +period_ns=10.0",
+  "+test=pair_ghost_due_start_tlast +seed=1 +period_ns=10.0",
+  "+test=pair_ghost_partner_twice +seed=1 +period_ns=10.0",
+  "+test=pair_lost_at_discard +seed=1 +period_ns=10.0",
+  "+test=pair_lost_after_negative +seed=1 +period_ns=10.0",
 ]
 
 # scan is stitched by the flow after placement

@@ -133,6 +133,7 @@ module gila_hdr_tb;
     bit hold_at_error = 1;
     bit output_cut = 0;
     int short_lag = -1;
+    int short_lag_frame = -1;
     longint long_present_cycle = -1;
     bit long_waits_at_error = 1;
     int error_wait_rows = -1;
@@ -1971,11 +1972,13 @@ module gila_hdr_tb;
           while (!(plan.long_error_done && cycle >= plan.long_error_cycle + 20))
             @(negedge clk);
 
-        // Follow the long frame start by a set number of cycles
+        // Follow its own or a given long frame start by a set number of cycles
         if (k == 0 && plan.short_lag >= 0) begin
-          while (plan.long_present_cycle < 0)
+          frame_plan leader;
+          leader = (plan.short_lag_frame >= 0) ? seg.frames[plan.short_lag_frame] : plan;
+          while (leader.long_present_cycle < 0)
             @(long_start_presented);
-          while (cycle < plan.long_present_cycle + plan.short_lag)
+          while (cycle < leader.long_present_cycle + plan.short_lag)
             @(negedge clk);
         end
 
@@ -5247,6 +5250,390 @@ module gila_hdr_tb;
     end
   endtask
 
+  // Cut rows, ghost frames and orphan geometry at the edges of the follow rules
+  // The runs share this task, because Verilator builds the pairing tasks again for every call.
+  // +try=N runs try N alone.
+  task automatic test_pair_follow_edges();
+    int tries;
+    int only;
+    bit reset_first;
+    write_ok(REG_STATUS, 32'h0000_000F);
+    pair_watch = 1;
+    case (test_name)
+      "pair_start_tlast_goes_on": tries = 2;
+      "pair_cut_missing_rows": tries = 3;
+      "pair_lost_at_discard": tries = 5;
+      default: tries = 1;
+    endcase
+    if (!$value$plusargs("try=%d", only))
+      only = 0;
+    if (only > tries)
+      fail($sformatf("bench: %s has %0d tries, no try %0d", test_name, tries, only));
+    reset_first = 0;
+    for (int t = 0; t < tries; t++) begin
+      segment seg;
+      logic [3:0] must_set;
+      logic [3:0] must_clear;
+      bit between;
+      int lag;
+      int edit_frame;
+      int edit_row;
+      int edit_beat;
+      longint commit_started;
+      longint commit_done;
+      int frames_before;
+      int expected_out;
+      int next_frame;
+      bit done;
+
+      if (only > 0 && t + 1 != only)
+        continue;
+
+      // Start every try but the first from a core reset
+      if (reset_first)
+        core_reset(rst_min_ns, 0, 0.0);
+      reset_first = 1;
+      watchdog_cycles = cycle + 24000;
+      between = 0;
+      lag = -1;
+      edit_frame = -1;
+      edit_row = 0;
+      edit_beat = 0;
+
+      // Build the try's segment
+      case (test_name)
+        "pair_start_tlast_goes_on": begin
+          if (t == 0) begin
+            seg = new_segment("long_start_tlast_goes_on", 1, 0, 0);
+            add_frames(seg, 8, 16, 4);
+            early_row_on(seg.frames[2], 1, 0, 0);
+            must_set = STATUS_LONG_ERROR | STATUS_SHORT_DROPPED;
+            must_clear = STATUS_SHORT_ERROR;
+            $display("%s: lexp_tuser and lexp_tlast on beat 0 of long frame 2, and row 0 goes on to lexp_tlast on beat 7",
+                     seg.name);
+            $display("%s: frame 2 must be lost, and short frames 3 to 7 merged with their own long frames",
+                     seg.name);
+          end else begin
+            seg = new_segment("short_start_tlast_goes_on", 1, 0, 0);
+            add_frames(seg, 8, 32, 4);
+            early_row_on(seg.frames[2], 0, 0, 0);
+            must_set = STATUS_SHORT_ERROR;
+            must_clear = STATUS_LONG_ERROR;
+            $display("%s: sexp_tuser and sexp_tlast on beat 0 of short frame 2, and row 0 goes on to sexp_tlast on beat 15",
+                     seg.name);
+            $display("%s: frame 2 must come out as its first beat, and short frames 3 to 7 merged with their own long frames",
+                     seg.name);
+          end
+        end
+        "pair_realign_then_early": begin
+          seg = new_segment("realign_then_early", 1, 0, 0);
+          add_frames(seg, 8, 32, 4);
+          early_row_on(seg.frames[2], 0, 1, 2);
+          edit_frame = 2;
+          edit_row = 2;
+          edit_beat = 3;
+          must_set = STATUS_SHORT_ERROR;
+          must_clear = STATUS_LONG_ERROR;
+          $display("%s: sexp_tlast on beat 2 of row 1 of short frame 2, the row going on to sexp_tlast on beat 15, then row 2 ends with sexp_tlast on beat 3",
+                   seg.name);
+          $display("%s: frame 2 must come out cut after beat 2 of row 1, and short frames 3 to 7 merged with their own long frames",
+                   seg.name);
+        end
+        "pair_cut_missing_rows": begin
+          seg = (t == 0) ? new_segment("cut_last_goes_on_missing", 1, 0, 0) :
+                           lag_segment((t == 1) ? "one_row_cut_missing" : "cut_missing_early_row", 7,
+                                       32, (t == 1) ? 1 : 3, 2);
+          if (t == 0) begin
+            add_frames(seg, 8, 32, 3);
+            early_row_on(seg.frames[2], 0, 2, 4);
+          end else begin
+            seg.frames[2].short_error = ERR_EARLY_LAST;
+            seg.frames[2].short_error_row = seg.frames[2].height - 1;
+            seg.frames[2].short_error_beat = 4;
+          end
+          seg.frames[3].short_error = ERR_MISSING_USER;
+          edit_frame = (t == 1) ? -1 : 3;
+          edit_row = (t == 0) ? 0 : 1;
+          edit_beat = 5;
+          must_set = STATUS_SHORT_ERROR;
+          must_clear = STATUS_LONG_ERROR;
+          case (t)
+            0: $display("%s: sexp_tlast on beat 4 of the last row of short frame 2, the row going on to sexp_tlast on beat 15, then short frame 3 without sexp_tuser and with sexp_tlast on beat 5 of row 0",
+                        seg.name);
+            1: $display("%s: one-row frames, sexp_tlast on beat 4 of short frame 2, then short frame 3 without sexp_tuser",
+                        seg.name);
+            default: $display("%s: sexp_tlast on beat 4 of the last row of short frame 2, then short frame 3 without sexp_tuser and with sexp_tlast on beat 5 of row 1",
+                              seg.name);
+          endcase
+          $display("%s: frame 2 must come out cut after beat 4 of its last row, short frame 3 must be lost, and short frames 4 on merged with their own long frames",
+                   seg.name);
+        end
+        "pair_ghost_due_start_tlast": begin
+          seg = lead_segment("ghost_due_start_tlast", 8, 32, 3, 2);
+          seg.frames[1].short_error = ERR_TRUNCATE;
+          seg.frames[1].short_error_row = 1;
+          seg.frames[1].short_error_beat = 3;
+          seg.frames[2].processed = 0;
+
+          // Send short frame 3 as its first beat alone, with sexp_tlast
+          seg.frames[3].short_error = ERR_TRUNCATE;
+          seg.frames[3].short_error_row = 0;
+          seg.frames[3].short_error_beat = 1;
+          seg.frames[3].output_cut = 1;
+          seg.frames[3].output_optional = 1;
+          edit_frame = 3;
+          edit_row = 0;
+          edit_beat = 0;
+
+          // Present short frames 3 and 4 only once the long frame before each has been sent, so
+          // that neither waits through 8 dropped long beats
+          seg.frames[3].short_after_long = 2;
+          seg.frames[4].short_after_long = 3;
+          must_set = STATUS_SHORT_ERROR;
+          must_clear = STATUS_LONG_ERROR;
+          $display("%s: short frame 1 cut after beat 2 of row 1 by short frame 2, sent whole, then short frame 3 as one beat with sexp_tuser and sexp_tlast",
+                   seg.name);
+          $display("%s: short frame 2 must be lost, frame 3 may come out cut or not at all, and short frames 4 to 7 merged with their own long frames",
+                   seg.name);
+        end
+        "pair_ghost_partner_twice": begin
+          seg = lead_segment("ghost_partner_twice", 8, 32, 3, 2);
+          seg.frames[1].long_error = ERR_TRUNCATE;
+          seg.frames[1].long_error_row = 1;
+          seg.frames[1].long_error_beat = 3;
+          seg.frames[1].hold_at_error = 0;
+          seg.frames[1].output_cut = 1;
+          seg.frames[2].processed = 0;
+
+          // Send long frame 3 without its tuser and whole before short frame 3 starts. The long
+          // stream may then run a frame ahead of the short one.
+          seg.frames[3].long_error = ERR_MISSING_USER;
+          seg.frames[3].short_lead = -1;
+          seg.frames[3].short_after_long = 3;
+          seg.long_lead = 8;
+          must_set = STATUS_LONG_ERROR | STATUS_SHORT_DROPPED;
+          must_clear = STATUS_SHORT_ERROR;
+          $display("%s: long frame 1 cut after beat 2 of row 1 by long frame 2, long frame 3 without lexp_tuser and sent whole before short frame 3",
+                   seg.name);
+          $display("%s: short frames 2 and 3 must be discarded, and short frames 4 to 7 merged with their own long frames",
+                   seg.name);
+        end
+        "pair_lost_after_negative": begin
+          // Three geometries in turn, each committed before the first long start of its frames
+          seg = lead_segment("lost_after_negative", 4, 32, 3, 2);
+          for (int f = 4; f < 12; f++) begin
+            frame_plan plan;
+            plan = new_frame(32, (f < 8) ? 2 : 3);
+            plan.params = seg.frames[0].params;
+            plan.params.height = 11'(plan.height);
+            plan.commit = (f == 4 || f == 8);
+            plan.short_lead = 2;
+            random_scene(plan);
+            seg.frames.push_back(plan);
+          end
+          between = 1;
+          seg.frames[2].short_error = ERR_MISSING_USER;
+          seg.frames[5].long_error = ERR_MISSING_USER;
+          seg.frames[9].long_error = ERR_MISSING_USER;
+          free_error(seg.frames[5]);
+          free_error(seg.frames[9]);
+          must_set = STATUS_LONG_ERROR | STATUS_SHORT_ERROR | STATUS_SHORT_DROPPED;
+          must_clear = 4'b0000;
+          $display("%s: stagger 0 with each short start 2 cycles ahead, HEIGHT 3, 2 and 3 from frames 0, 4 and 8",
+                   seg.name);
+          $display("%s: short frame 2 without sexp_tuser, long frames 5 and 9 without lexp_tuser",
+                   seg.name);
+          $display("%s: short frames 5 and 9 must be discarded and followed as 2 and 3 rows, and the frames other than 2, 5 and 9 merged",
+                   seg.name);
+        end
+        default: begin
+          seg = discard_new_height_segment(2);
+          seg.stagger = 2;
+          seg.long_lead = 3;
+          between = 1;
+          seg.frames[4].long_error = ERR_MISSING_USER;
+          free_error(seg.frames[4]);
+          if (t < 4) begin
+            lag = (t == 0) ? 1 : ((t == 1) ? 0 : t);
+            seg.name = $sformatf("lost_at_discard_lag%0d", lag);
+            seg.frames[3].short_lag = lag;
+            seg.frames[3].short_lag_frame = 4;
+            must_set = STATUS_LONG_ERROR | STATUS_SHORT_ERROR | STATUS_SHORT_DROPPED;
+            must_clear = 4'b0000;
+            $display("%s: short frame 2 ends row 1 without sexp_tlast while long frame 3 waits, HEIGHT 3 to 2 committed, long frame 4 without lexp_tuser",
+                     seg.name);
+            $display("%s: short frame 3 presented %0d cycles after the first beat of long frame 4", seg.name,
+                     lag);
+          end else begin
+            seg.name = "lost_at_discard_missing";
+            seg.frames[3].short_error = ERR_MISSING_USER;
+            must_set = STATUS_LONG_ERROR | STATUS_SHORT_ERROR;
+            must_clear = 4'b0000;
+            $display("%s: short frame 2 ends row 1 without sexp_tlast while long frame 3 waits, HEIGHT 3 to 2 committed, long frame 4 and short frame 3 without their tuser",
+                     seg.name);
+          end
+          $display("%s: short frames 3 and 4 must be followed as 3 and 2 rows, and short frames 5 to 9 merged with their own long frames",
+                   seg.name);
+        end
+      endcase
+
+      // Plan the output
+      finalize(seg);
+      current_segment = seg;
+      if (test_name == "pair_ghost_due_start_tlast")
+        seg.frames[3].processed = 0;
+      $display("segment %s: %0d frames, stagger %0d, frames %s planned to come out merged", seg.name,
+               seg.frames.size(), seg.stagger, merged_list(seg));
+
+      // End a short row early, as a second error that build_beats cannot place
+      if (edit_frame >= 0) begin
+        if (edit_row == 0 && edit_beat == 0) begin
+          seg.frames[edit_frame].short_beats[0].last = 1;
+          $display("%s: sexp_tlast on the first beat of short frame %0d", seg.name, edit_frame);
+        end else begin
+          short_early_last(seg.frames[edit_frame], edit_row, edit_beat);
+        end
+      end
+
+      // Send the segment and name the pair of every output frame
+      frames_before = frames_checked;
+      short_position = 0;
+      long_row_position = 0;
+      long_beat_position = 0;
+      long_finished = 0;
+      short_finished = 0;
+      expected_out = 0;
+      next_frame = 0;
+      done = 0;
+      fork
+        begin
+          longint since;
+          fork
+            drive_long_pair(seg);
+            drive_short_pair(seg);
+            if (between)
+              run_params_between(seg, commit_started, commit_done);
+            else
+              run_params_once(seg);
+          join
+          $display("%s: input sent at cycle %0d", seg.name, cycle);
+
+          // Wait for the output, then watch for anything beyond it
+          since = cycle;
+          while (expected.size() != 0 || current_frame != null) begin
+            @(negedge clk);
+            if (cycle > since + 3000)
+              fail($sformatf("%s: frame %0d incomplete 3000 cycles after the input ended",
+                             seg.name, (current_frame != null) ? current_frame.index :
+                                                                 expected[0].index));
+          end
+          $display("%s: output complete at cycle %0d, watching it for 1000 cycles", seg.name,
+                   cycle);
+          repeat (1000) begin
+            @(clk_strobe);
+            if (hdr_tvalid)
+              fail($sformatf("%s: output beat %h after the last expected frame", seg.name,
+                             hdr_tdata));
+          end
+          done = 1;
+        end
+        begin
+          int long_held;
+          int short_held;
+          bit named;
+          long_held = 0;
+          short_held = 0;
+          named = 0;
+          while (!done) begin
+            // Match each output frame to the next frame planned to come out, passing over a
+            // frame that may be lost
+            @(negedge clk);
+            if (hdr_tvalid && hdr_tuser && rst_n && !named) begin
+              int wanted;
+              bit own;
+              string pairs;
+              wanted = -1;
+              for (int f = next_frame; f < seg.frames.size() && wanted < 0; f++) begin
+                if (seg.frames[f].processed) begin
+                  wanted = f;
+                end else if (seg.frames[f].output_optional) begin
+                  pairs = match_pairs(seg, hdr_tdata, f, own);
+                  if (own)
+                    wanted = f;
+                end
+              end
+              named = 1;
+              pairs = match_pairs(seg, hdr_tdata, wanted, own);
+              $display("%s: output frame from cycle %0d is %s", seg.name, cycle, pairs);
+              if (!own)
+                fail($sformatf("%s: output frame from cycle %0d is %s, expected %s", seg.name,
+                               cycle, pairs,
+                               (wanted < 0) ? "no more frames" : $sformatf("frame %0d", wanted)));
+              next_frame = wanted + 1;
+              expected_out++;
+            end
+            @(clk_strobe);
+            if (hdr_tvalid && hdr_tready)
+              named = 0;
+
+            long_held = (lexp_tvalid && !lexp_tready) ? long_held + 1 : 0;
+            short_held = (sexp_tvalid && !sexp_tready) ? short_held + 1 : 0;
+            if (long_held == 2000)
+              fail($sformatf("%s: lexp_tready low for 2000 cycles under a beat of long frame %0d",
+                             seg.name, long_frame_index));
+            if (short_held == 2000)
+              fail($sformatf("%s: sexp_tready low for 2000 cycles under a beat of short frame %0d",
+                             seg.name, short_frame_index));
+          end
+        end
+      join
+
+      // Check that every planned frame came out
+      foreach (seg.frames[f])
+        if (seg.frames[f].processed && f >= next_frame)
+          fail($sformatf("%s: frame %0d not out, output ended at frame %0d", seg.name, f,
+                         next_frame - 1));
+      if (frames_checked - frames_before != expected_out)
+        fail($sformatf("%s: %0d output frames checked, %0d named", seg.name,
+                       frames_checked - frames_before, expected_out));
+      $display("%s: frames %s out, each with its own long frame", seg.name, merged_list(seg));
+
+      // Check the order of the starts that each try rests on
+      case (test_name)
+        "pair_ghost_partner_twice": begin
+          $display("%s: long frame 2 taken at cycle %0d, short frame 2 presented at %0d, long frame 3 first taken at %0d and sent by %0d, short frame 3 presented at %0d",
+                   seg.name, seg.frames[2].long_launch_cycle, seg.frames[2].short_present_cycle,
+                   seg.frames[3].long_launch_cycle, seg.frames[3].long_error_cycle,
+                   seg.frames[3].short_present_cycle);
+          if (seg.frames[2].short_present_cycle <= seg.frames[2].long_launch_cycle ||
+              seg.frames[2].short_present_cycle >= seg.frames[3].long_launch_cycle)
+            fail($sformatf("bench: %s: short frame 2 not presented while long frame 2 was dropped",
+                           seg.name));
+        end
+        "pair_lost_at_discard": begin
+          $display("%s: long frame 3 taken at cycle %0d, late beat of short frame 2 at %0d, commit from %0d to %0d",
+                   seg.name, seg.frames[3].long_launch_cycle, seg.frames[2].short_error_cycle,
+                   commit_started, commit_done);
+          $display("%s: first beat of long frame 4 presented at cycle %0d, short frame 3 presented at %0d and taken at %0d",
+                   seg.name, seg.frames[4].long_present_cycle, seg.frames[3].short_present_cycle,
+                   seg.frames[3].short_start_cycle);
+          if (seg.frames[3].long_launch_cycle >= seg.frames[2].short_error_cycle)
+            fail($sformatf("bench: %s: long frame 3 had not started at the late beat of short frame 2",
+                           seg.name));
+          if (lag >= 0 &&
+              seg.frames[3].short_present_cycle != seg.frames[4].long_present_cycle + lag)
+            fail($sformatf("bench: %s: short frame 3 not presented %0d cycles after long frame 4",
+                           seg.name, lag));
+        end
+        default: ;
+      endcase
+
+      check_idle(seg.name);
+      check_status(must_set, must_clear, seg.name);
+      probe_long_start(seg.name);
+    end
+  endtask
+
   // Long beats with tuser on consecutive cycles, each taken at once
   task automatic long_burst(int count, bit with_last);
     for (int i = 0; i < count; i++) begin
@@ -5933,6 +6320,10 @@ module gila_hdr_tb;
       "pair_stray_then_missing", "pair_late_last_missing", "pair_discard_new_height",
           "pair_two_orphan_heights": test_pair_lost_after_error();
       "pair_lost_behind_waiting": test_pair_lost_behind_waiting();
+      "pair_start_tlast_goes_on", "pair_realign_then_early", "pair_ghost_due_start_tlast",
+          "pair_ghost_partner_twice", "pair_lost_at_discard", "pair_cut_missing_rows",
+          "pair_lost_after_negative":
+          test_pair_follow_edges();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     pass();

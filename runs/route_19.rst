@@ -113,6 +113,55 @@ survived. Runs for the survivors were being written when this record was
 written; those runs have not landed, and the 13 survivors
 stand open.
 
+The orphan geometry queue (510b957, 7236258) removed the text of five
+mutants of the table. They were rewritten against the queue's inputs and
+``take_geometry``, and ten mutants of the queue and of the issue control's
+push and pop lines were added, 39 in all. The table was judged at 10 ns in
+three rounds. The first (fm-5a) used the 37 runs of fm-4. The second (fm-5b)
+took the fm-5a survivors and the mutants not yet judged, with the seven
+new runs of a6ace59 after the old ones, so a mutant killed by a new run
+passed every old run. Three mutants (fm-5c) were built with the script's
+Verilator command on the final bench and run through the same 44 runs in
+the same order.
+
+================================  ========  ==================================
+mutant                            round     killed by
+================================  ========  ==================================
+start_not_cut                     fm-5b     ``pair_start_tlast_goes_on``
+cut_kept_at_realign               fm-5b     ``pair_realign_then_early``
+cut_kept_in_complete              fm-5b     ``pair_cut_missing_rows``
+cut_missing_tlast_swapped         fm-5b     ``pair_cut_missing_rows``
+cut_missing_one_row_follows       fm-5c     ``pair_cut_missing_rows`` (one-row try)
+ghost_due_misplaced               fm-5b     ``pair_ghost_due_start_tlast``
+ghost_partner_kept_past_end       fm-5b     ``pair_ghost_partner_twice``
+queue_head_not_loaded_on_pop_push fm-5b     ``pair_lost_at_discard``
+queue_held_second_behind_head     fm-5c     ``pair_lost_at_discard`` (start try)
+================================  ========  ==================================
+
+::
+
+   cut_missing_one_row_follows:    BENCH FAIL one_row_cut_missing: output frame from cycle 2281 is short frame 6 merged with long frame 5, expected frame 5
+   queue_held_second_behind_head:  BENCH FAIL lost_at_discard_start_tlast: output frame from cycle 10003 is short frame 6 merged with long frame 6, expected frame 5
+
+fm-5b ran the bench of a6ace59. For its two survivors the bench then got a
+second frame without its ``tuser`` in the one-row try and a try whose lost
+long frame is cleared by ``tlast`` on its first beat.
+
+Of the 28 mutants judged, 27 were killed: the nine above by new runs, and
+18 by old runs (15 in fm-5a, then ``queue_fill_without_held_first``,
+``orphan_push_any_up`` and ``orphan_kept_ignores_pop``, the last through
+the queue's fill assertion). ``discard_start_blocked_by_ghost`` survived
+as an equivalent mutant. The
+table's comments give the reason for it and for ``orphan_second_never``
+and ``orphan_lost_first``, which were not judged. Also not judged are
+``orphan_pop_discard_only``, ``queue_held_read_from_slot``,
+``queue_after_head_is_head``, ``orphan_missing_old_geometry``,
+``orphan_geometry_lost_only``, ``orphan_width_from_frame``,
+``short_width_ignores_orphan``, ``orphan_start_height_late`` and
+``ghost_stops_at_end``, whose fm-5a build ran past the script's 900 s
+limit. The assertion build passes all 46 runs with no assertion fired on
+the final bench.
+
 Route-18b's rtl failure
 -----------------------
 

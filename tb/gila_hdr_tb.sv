@@ -5262,7 +5262,7 @@ module gila_hdr_tb;
     case (test_name)
       "pair_start_tlast_goes_on": tries = 2;
       "pair_cut_missing_rows": tries = 3;
-      "pair_lost_at_discard": tries = 5;
+      "pair_lost_at_discard": tries = 6;
       default: tries = 1;
     endcase
     if (!$value$plusargs("try=%d", only))
@@ -5352,6 +5352,8 @@ module gila_hdr_tb;
             seg.frames[2].short_error_beat = 4;
           end
           seg.frames[3].short_error = ERR_MISSING_USER;
+          if (t == 1)
+            seg.frames[4].short_error = ERR_MISSING_USER;
           edit_frame = (t == 1) ? -1 : 3;
           edit_row = (t == 0) ? 0 : 1;
           edit_beat = 5;
@@ -5360,13 +5362,13 @@ module gila_hdr_tb;
           case (t)
             0: $display("%s: sexp_tlast on beat 4 of the last row of short frame 2, the row going on to sexp_tlast on beat 15, then short frame 3 without sexp_tuser and with sexp_tlast on beat 5 of row 0",
                         seg.name);
-            1: $display("%s: one-row frames, sexp_tlast on beat 4 of short frame 2, then short frame 3 without sexp_tuser",
+            1: $display("%s: one-row frames, sexp_tlast on beat 4 of short frame 2, then short frames 3 and 4 without sexp_tuser",
                         seg.name);
             default: $display("%s: sexp_tlast on beat 4 of the last row of short frame 2, then short frame 3 without sexp_tuser and with sexp_tlast on beat 5 of row 1",
                               seg.name);
           endcase
-          $display("%s: frame 2 must come out cut after beat 4 of its last row, short frame 3 must be lost, and short frames 4 on merged with their own long frames",
-                   seg.name);
+          $display("%s: frame 2 must come out cut after beat 4 of its last row, short frame 3%s lost, and the short frames after it merged with their own long frames",
+                   seg.name, (t == 1) ? " and 4 must be" : " must be");
         end
         "pair_ghost_due_start_tlast": begin
           seg = lead_segment("ghost_due_start_tlast", 8, 32, 3, 2);
@@ -5464,6 +5466,19 @@ module gila_hdr_tb;
                      seg.name);
             $display("%s: short frame 3 presented %0d cycles after the first beat of long frame 4", seg.name,
                      lag);
+          end else if (t == 5) begin
+            // Clear long frame 4 at its start instead, by lexp_tlast on its first beat
+            lag = 1;
+            seg.name = "lost_at_discard_start_tlast";
+            seg.frames[4].long_error = ERR_NONE;
+            early_row_on(seg.frames[4], 1, 0, 0);
+            seg.frames[3].short_lag = lag;
+            seg.frames[3].short_lag_frame = 4;
+            must_set = STATUS_LONG_ERROR | STATUS_SHORT_ERROR | STATUS_SHORT_DROPPED;
+            must_clear = 4'b0000;
+            $display("%s: short frame 2 ends row 1 without sexp_tlast while long frame 3 waits, HEIGHT 3 to 2 committed, lexp_tuser and lexp_tlast on beat 0 of long frame 4",
+                     seg.name);
+            $display("%s: short frame 3 presented 1 cycle after the first beat of long frame 4", seg.name);
           end else begin
             seg.name = "lost_at_discard_missing";
             seg.frames[3].short_error = ERR_MISSING_USER;

@@ -5,7 +5,7 @@ Route-20 is the layout work on the RTL that keeps the geometry of every
 orphan counted, so that each discarded short frame is followed at its own
 long frame's ``WIDTH`` and ``HEIGHT``. This record gives the fault, the
 RTL change, its run, and the placements and global routes of the layout
-attempts. No attempt reached detailed routing in this record.
+attempts. Route-20 had not finished when this record was written.
 
 The fault
 ---------
@@ -212,3 +212,53 @@ version without the new routing (808fe42) crashed in
 ``grt::GlobalRouter::addDirtyNet`` when the bank clear moved a cell under
 incremental routing, because the new buffers' nets had no route.
 
+Route-20
+--------
+
+Route-20 is the layout of 7236258's RTL with the flow of 69ae8a4, built
+from an empty build folder at a fixed 4 threads (8 from global routing
+on). Its ECO stage resumed at its repair step with the flow of 80bd72f
+(below), whose change leaves the two steps before it as they ran.
+
+=================================  ==================================
+stage                              result (flow figures, 10 ns)
+=================================  ==================================
+placement and clock tree           +0.19 ns setup, +0.15 ns hold
+global routing                     no overflow after 15 extra
+                                   iterations, 4,875,926 um
+after repair and power recovery    +0.28 ns setup, +0.10 ns hold
+detailed routing                   0 faults after 4 iterations
+                                   (14 min), 71 antenna faults
+                                   cleared by diodes, 19 min in all
+ECO read data lines                -0.074 ns on the stage's own
+                                   extraction, 0.000 ns with the
+                                   planned sizes, at ``lexp_tready``
+=================================  ==================================
+
+The ECO's repair step stopped in its incremental global routing:
+
+::
+
+   Repair: 281 cells resized, 86 buffers added
+   Repair: 2940 nets to route again
+   [ERROR GRT-0183] Net net12238: heap underflow during 3D maze routing.
+
+``net12238`` joins ``u_apb_regs/prdata[5]`` above the south history bank
+to its port buffer in the strip below it. The plan splits it, and 15 more
+``prdata`` nets, with a buffer halfway between driver and loads, which
+lies over the bank and is moved out of it by legalization. Dropping the
+diodes of the rerouted nets (f892196) did not help, and 80bd72f takes
+that out again. The ECO's routing now routes the whole design globally
+when the incremental search stops. The repair's detailed routing then
+left 9 faults for the mending session, but the antenna round that
+followed routed the whole design again in detail: its first iterations
+read 62,876, 32,792 and 29,813 faults, at about 12 minutes each. That
+round was still running at commit time, and the hold, spare, leaf and
+final stages, the views, sign-off and the own checks have not run.
+
+Two things are left for the next build. The split buffer should stay on
+the driver's side of a macro, so that the incremental search has a
+route. And the global route that the global-route stage's
+``repair_design`` wrapper runs (69ae8a4) writes its congestion report
+under a name the tool makes up, because no report file is given. The
+report held one gcell at overflow 1 (x 3045.6 um, y 957.6 um).

@@ -15,14 +15,15 @@ without the split of long clock leaves.
 
 ![Routed block of release 1.6 (route-18b)](doc/layout.png)
 
-Main holds a newer RTL than release 1.6, and it has no layout. The stream inputs also follow a dropped frame after
-an early `tlast` whose row goes on, and after a frame without its `tuser` behind a stray `tuser` or a cut last row
-(5d65fa6, a74c0ea, 1b4778a, runs/route_19.rst), and every orphan keeps its own long frame's geometry, so each
-discarded short frame is followed at that geometry (510b957, 7236258, runs/route_20.rst). The last finished layout is
-release 1.6's `route-18b` at 0a3bbb2, which holds the RTL before these changes. Route-19, the layout of 1b4778a, did
-not finish. Route-20, the layout of main's RTL, has reached global routing only: the geometry queue adds about 55,000
-um2 of cells to the channel, and its placements miss `lexp_tready` by 0.85 ns at 10 ns. Every figure below is
-release 1.6's at 0a3bbb2 (`route-18b`).
+Main holds a newer RTL than release 1.6, and it has no finished layout. The stream inputs also follow a dropped
+frame after an early `tlast` whose row goes on, and after a frame without its `tuser` behind a stray `tuser` or a cut
+last row (5d65fa6, a74c0ea, 1b4778a, runs/route_19.rst), and every orphan keeps its own long frame's geometry, so
+each discarded short frame is followed at that geometry (510b957, 7236258, runs/route_20.rst). The last finished
+layout is release 1.6's `route-18b` at 0a3bbb2, which holds the RTL before these changes, and every figure below is
+route-18b's. Route-19, the layout of 1b4778a, did not finish. Route-20 is the layout of main's RTL with the flow of
+80bd72f: it met timing after global routing at 10 ns (flow figures +0.28 ns setup, +0.10 ns hold, no overflow) and
+routed with no fault, and its ECO stage was still running at commit time (runs/route_20.rst). No sign-off item has
+judged it.
 
 ## Targets
 
@@ -64,6 +65,12 @@ power breakdown of release 1.5.
 
 ## What is closed and what is open
 
+Closed on main's RTL, with no layout: the pairing after two orphans of different geometry. Every orphan keeps its
+own long frame's `WIDTH` and `HEIGHT` in a queue of 31 entries, and the run `pair_two_orphan_heights` fails on
+17519fd for every seed and passes now. The assertion build passes all 46 runs of the bench and the extra bench with
+no assertion fired. Of 39 hand-written mutants of the changed lines (fm-5, runs/route_19.rst), 28 were judged and
+27 killed. The 28th is equivalent, and 11 were not judged because their builds ran past the script's limit.
+
 Closed on release 1.6 (`route-18b`): the pairing while a stream drops a frame (seven runs, one per input
 sequence, fail on route-17's RTL and pass now), the specification's rules for it, and the own check `broadcast`
 (worst 0.567 ns). Sign-off's items that ran on route-18b passed: lock, design, size, structure, placement,
@@ -71,13 +78,21 @@ crossings, grid, parasitics, electrical, corners, slack, sdc, constrained, excep
 macros, clocks, routing, power and IR drop. The other own checks passed, with the changed-line mutants run on
 their own (12 of 12 killed). Open:
 
+- Main's RTL has no finished layout and no sign-off. Route-20 (runs/route_20.rst) is to be taken on from its ECO
+  stage through the hold, spare, leaf and final stages, the views, a full sign-off with `--record` and the own
+  checks, `broadcast` among them. Its ECO plan puts split buffers of the `prdata` nets over the south history bank,
+  and the incremental global routing of one such net stopped with GRT-0183; the ECO then routes the whole design
+  globally, and its antenna rounds route the whole design in detail, which takes hours.
+- The orphan geometry queue (608 flops, about 70,000 um2 after the scan swap) does not fit the frozen outline at
+  the plan's densities: on route-20's placement utilization reads 59.0% against 52% +/- 3, the channel 70.4% and
+  column 4 67.1% against about 65%. All three stand open in `signoff/pending`.
 - Sign-off on route-18b is not complete. Its `rtl` check failed: 56 differences from the RTL in 64 random runs,
   all in `u_blend` contrast registers in cycle 0. The cause is an unnamed copy of the stream inputs' state register
   in synthesis, which sent the check to an optimised reading of the RTL that ties unreset registers to 0; the
   netlists match the RTL, and main keeps the register named (runs/route_19.rst). LVS passed. DRC did not finish,
   and gate-level simulation and a full run with `--record` did not run, so `runs/signoff.csv` is still route-17's. The own checks that read sign-off's power results
   (`clock_power`, `power_breakdown`, `sustained_run`) did not run either.
-- The pairing and `STATUS` runs (24, `pair_*` and `status_burst`) are an extra bench in `signoff/gila_hdr.toml`,
+- The pairing and `STATUS` runs (41, `pair_*` and `status_burst`) are an extra bench in `signoff/gila_hdr.toml`,
   because design.json already holds sign-off's limit of twelve runs. Sign-off runs an extra bench only in coverage
   and mutants, which are open at 10 ns, and not at a release, so the assertion simulation in `make ci` runs them at
   10 ns with the RTL's assertions on.
@@ -92,8 +107,6 @@ their own (12 of 12 killed). Open:
   control survivor is now killed by a later run; the other, survivor 26, keeps a long ghost frame's partner note
   past its end, which matters only for a second long ghost frame before the next long start, and no run sends
   that.
-- The channel between the bank rows holds 66.8% of its free area in cells after placement, against the plan's
-  bound of about 65% (column 4: 63.4%). It stands open in `signoff/pending` (`floorplan_channel_density`).
 - The weaknesses below.
 
 ## Building

@@ -154,6 +154,37 @@ proc split_loads {driver reason} {
     set y [expr {($y + $y0 / double($dbu)) / 2}]
   }
 
+  # Keep the buffer off the macros, on the driver's side
+  # Halfway between a register above the south history bank and its port
+  # buffer in the strip lies over the bank. Legalization carried such a
+  # buffer far aside, and the incremental global routing of its net then
+  # stopped (GRT-0183 in route-20's ECO).
+  set halo $::env(MACRO_HALO)
+  set driver_x [expr {$x0 / double($dbu)}]
+  set driver_y [expr {$y0 / double($dbu)}]
+  foreach macro [[ord::get_db_block] getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+      continue
+    }
+    set box [$macro getBBox]
+    set left [expr {[$box xMin] / double($dbu) - $halo}]
+    set right [expr {[$box xMax] / double($dbu) + $halo}]
+    set bottom [expr {[$box yMin] / double($dbu) - $halo}]
+    set top [expr {[$box yMax] / double($dbu) + $halo}]
+    if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} {
+      continue
+    }
+    if {$driver_y >= $top} {
+      set y [expr {$top + 2.0}]
+    } elseif {$driver_y <= $bottom} {
+      set y [expr {$bottom - 2.0}]
+    } elseif {$driver_x <= $left} {
+      set x [expr {$left - 2.0}]
+    } else {
+      set x [expr {$right + 2.0}]
+    }
+  }
+
   # Send each diode with its nearest load
   set names [lmap load $far {lindex $load 1}]
   foreach diode $diodes {

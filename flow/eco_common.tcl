@@ -156,9 +156,8 @@ proc split_loads {driver reason} {
 
   # Keep the buffer off the macros, on the driver's side
   # Halfway between a register above the south history bank and its port
-  # buffer in the strip lies over the bank. Legalization carried such a
-  # buffer far aside, and the incremental global routing of its net then
-  # stopped (GRT-0183 in route-20's ECO).
+  # buffer in the strip lies over the bank, where legalization has to carry
+  # the buffer far aside (16 prdata nets in route-20's ECO plan).
   set halo $::env(MACRO_HALO)
   set driver_x [expr {$x0 / double($dbu)}]
   set driver_y [expr {$y0 / double($dbu)}]

@@ -252,13 +252,34 @@ that out again. The ECO's routing now routes the whole design globally
 when the incremental search stops. The repair's detailed routing then
 left 9 faults for the mending session, but the antenna round that
 followed routed the whole design again in detail: its first iterations
-read 62,876, 32,792 and 29,813 faults, at about 12 minutes each. That
-round was still running at commit time, and the hold, spare, leaf and
-final stages, the views, sign-off and the own checks have not run.
+read 62,876, 32,792 and 29,813 faults, at about 12 minutes each.
 
-Two things are left for the next build. The split buffer should stay on
-the driver's side of a macro, so that the incremental search has a
-route. And the global route that the global-route stage's
-``repair_design`` wrapper runs (69ae8a4) writes its congestion report
-under a name the tool makes up, because no report file is given. The
+That run was stopped, and the ECO was started again from the routed
+database with the split buffers kept off the macros on their driver's
+side (7c45789). Its read data step and plan gave the same figures
+(281 cells resized, 86 buffers added, 0.000 ns planned at
+``lexp_tready``), and its incremental global routing stopped the same
+way on one of the new split nets:
+
+::
+
+   Repair: 2964 nets to route again
+   [ERROR GRT-0183] Net eco_split_3235899: heap underflow during 3D maze routing.
+   Repair: incremental global routing stopped (GRT-0183), so every net is routed globally again
+
+So the underflow does not come from the buffers over the bank. That
+build was in its whole-design routing at commit time, and the hold,
+spare, leaf and final stages, the views, sign-off and the own checks
+have not run on route-20. The global-route stage's ``repair_design``
+wrapper (69ae8a4) also runs a global route without a report file, and
+the tool wrote its congestion report under a name of its own making. The
 report held one gcell at overflow 1 (x 3045.6 um, y 957.6 um).
+
+Sign-off's bench on the RTL and bench of 7c45789 at 10 ns:
+
+::
+
+   OPEN  bench        14 of 16 items passed, 2772 s
+   figures: bench_cycles=8012 bench_throughput_pct=99.91
+
+The two misses are ``reset_edges`` and ``reset_seen`` (``signoff/pending``).

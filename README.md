@@ -20,10 +20,10 @@ frame after an early `tlast` whose row goes on, and after a frame without its `t
 last row (5d65fa6, a74c0ea, 1b4778a, runs/route_19.rst), and every orphan keeps its own long frame's geometry, so
 each discarded short frame is followed at that geometry (510b957, 7236258, runs/route_20.rst). The last finished
 layout is release 1.6's `route-18b` at 0a3bbb2, which holds the RTL before these changes, and every figure below is
-route-18b's. Route-19, the layout of 1b4778a, did not finish. Route-20 is the layout of main's RTL with the flow of
-80bd72f: it met timing after global routing at 10 ns (flow figures +0.28 ns setup, +0.10 ns hold, no overflow) and
-routed with no fault, and its ECO stage was still running at commit time (runs/route_20.rst). No sign-off item has
-judged it.
+route-18b's. Route-19, the layout of 1b4778a, did not finish. Route-20 is the layout of main's RTL. Its stages up to
+detailed routing ran on the flow of 69ae8a4, which main keeps for them. It met timing after global routing at 10 ns
+(flow figures +0.28 ns setup, +0.10 ns hold, no overflow) and routed with no fault, and its ECO stage was still
+running at commit time (runs/route_20.rst). No sign-off item has judged it.
 
 ## Targets
 
@@ -80,9 +80,10 @@ their own (12 of 12 killed). Open:
 
 - Main's RTL has no finished layout and no sign-off. Route-20 (runs/route_20.rst) is to be taken on from its ECO
   stage through the hold, spare, leaf and final stages, the views, a full sign-off with `--record` and the own
-  checks, `broadcast` among them. Its ECO plan puts split buffers of the `prdata` nets over the south history bank,
-  and the incremental global routing of one such net stopped with GRT-0183; the ECO then routes the whole design
-  globally, and its antenna rounds route the whole design in detail, which takes hours.
+  checks, `broadcast` among them. In both of its ECO builds the incremental global routing of the repair stopped
+  with GRT-0183 (heap underflow during 3D maze routing), once on a `prdata` net and once on a new split net. The
+  ECO then routes the whole design globally, and its antenna round routes the whole design in detail, at about
+  12 minutes an iteration. Sign-off's bench on main's RTL reads 14 of 16 at 10 ns, with the two misses below.
 - The orphan geometry queue (608 flops, about 70,000 um2 after the scan swap) does not fit the frozen outline at
   the plan's densities: on route-20's placement utilization reads 59.0% against 52% +/- 3, the channel 70.4% and
   column 4 67.1% against about 65%. All three stand open in `signoff/pending`.

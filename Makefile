@@ -27,10 +27,10 @@ CTS_INPUTS := flow/clock_tree.tcl flow/clock_groups.tcl flow/cts_repair.tcl flow
 	flow/fastroute.tcl constraints/flow.sdc constraints/func.sdc
 GRT_INPUTS := flow/fastroute.tcl flow/grt_start.tcl flow/bank_clear.tcl flow/grt_finish.tcl flow/power_recovery.tcl flow/remove_buffer_chains.tcl
 ROUTE_INPUTS :=
-ECO_INPUTS := flow/eco.tcl flow/eco_plan.tcl flow/eco_repair.tcl flow/eco_common.tcl constraints/flow.sdc constraints/func.sdc
-HOLD_INPUTS := flow/hold_plan.tcl flow/hold_repair.tcl flow/antenna_sizing.tcl flow/route_mend.tcl flow/eco_common.tcl constraints/flow.sdc constraints/func.sdc
-SPARE_INPUTS := flow/spare_plan.py flow/spares.tcl flow/spare_mend.tcl flow/keep_fillers.tcl flow/eco_common.tcl
-LEAF_INPUTS := flow/clock_leaves.tcl flow/leaf_mend.tcl flow/keep_fillers.tcl flow/eco_common.tcl
+ECO_INPUTS := flow/eco.tcl flow/antenna_rounds.tcl flow/eco_plan.tcl flow/eco_repair.tcl flow/eco_common.tcl constraints/flow.sdc constraints/func.sdc
+HOLD_INPUTS := flow/hold_plan.tcl flow/antenna_rounds.tcl flow/hold_repair.tcl flow/antenna_sizing.tcl flow/route_mend.tcl flow/eco_common.tcl constraints/flow.sdc constraints/func.sdc
+SPARE_INPUTS := flow/spare_plan.py flow/antenna_rounds.tcl flow/spares.tcl flow/spare_mend.tcl flow/keep_fillers.tcl flow/eco_common.tcl
+LEAF_INPUTS := flow/clock_leaves.tcl flow/antenna_rounds.tcl flow/leaf_mend.tcl flow/keep_fillers.tcl flow/eco_common.tcl
 FINAL_INPUTS := $(CONFIG)
 
 .PHONY: all synth floorplan place cts grt route eco hold spares leaves final base metal-eco views signoff own-checks check utilization picture tree-picture unit-picture ci clean FORCE
@@ -70,7 +70,7 @@ $(BUILD)/eco.hash: $(BUILD)/route.done FORCE
 	$(call hash_inputs,$(BUILD)/routed.odb $(ECO_INPUTS),sed -n '/^# Final/q;p' $(CONFIG);)
 
 $(BUILD)/hold.hash: $(BUILD)/eco.done FORCE
-	$(call hash_inputs,$(BUILD)/eco.odb $(HOLD_INPUTS),sed -n '/^# Final/q;p' $(CONFIG);)
+	$(call hash_inputs,$(BUILD)/eco.odb $(HOLD_INPUTS),sed -n '/^# Final/q;p' $(CONFIG); echo $(HOLD_ROUNDS);)
 
 $(BUILD)/spares.hash: $(BUILD)/hold.done FORCE
 	$(call hash_inputs,$(BUILD)/hold.odb $(SPARE_INPUTS) $(CONFIG))
@@ -140,6 +140,19 @@ $(BUILD)/route.done: $(BUILD)/route.hash
 	cp $(RESULTS)/5_route.odb $(BUILD)/routed.odb
 	touch $@
 
+# Diode rounds after a stopped incremental search
+# A routing session whose incremental global routing stopped leaves its
+# diode rounds pending, and they run on its result in a session of their
+# own, which writes the result back in place.
+define antenna_rounds
+	if [ -e $(RESULTS)/antenna_rounds.pending ]; then \
+		cp $(1) $(RESULTS)/5_route.odb; \
+		$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/antenna_rounds.tcl) RUN_LOG_NAME_STEM=$(2) \
+			ANTENNA_ODB=$(abspath $(1)); \
+		rm $(RESULTS)/antenna_rounds.pending; \
+	fi
+endef
+
 # ECO on the routed database
 # The ECO always starts from the detailed router's database, and its
 # result takes that database's place as the final stage's input. The read
@@ -149,35 +162,59 @@ eco: $(BUILD)/eco.done
 $(BUILD)/eco.done: $(BUILD)/eco.hash
 	cp $(BUILD)/routed.odb $(RESULTS)/5_route.odb
 	rm -f $(RESULTS)/5_4_eco_lines.odb $(RESULTS)/5_5_eco_plan.tcl $(BUILD)/eco.odb
+	rm -f $(RESULTS)/antenna_rounds.pending
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_lines
+	$(call antenna_rounds,$(RESULTS)/5_4_eco_lines.odb,5_4_eco_lines_antennas)
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/eco_plan.tcl) RUN_LOG_NAME_STEM=5_5_eco_plan
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/eco_repair.tcl) RUN_LOG_NAME_STEM=5_6_eco_repair \
 		ECO_ODB=$(abspath $(BUILD)/eco.odb)
 	test -s $(BUILD)/eco.odb
+	$(call antenna_rounds,$(BUILD)/eco.odb,5_6_eco_antennas)
 	cp $(BUILD)/eco.odb $(RESULTS)/5_route.odb
 	touch $@
 
 # Hold repair on the ECO result
 # Hold is repaired before detailed routing only, and the routed clock tree
-# can leave misses that the extraction shows. Delay cells and load splits
-# are planned from the extracted ECO result and applied in a second
-# session, and the result takes the ECO's place as the final stage's input.
-# A last session lets the router mend, with no net held, any fault left
-# against the clock wires that the ECO and hold routings held.
+# can leave misses that the extraction shows. Delay cells, load splits and
+# stronger drivers are planned from the extracted ECO result and applied
+# in a second session. A third session lets the router mend, with no net
+# held, any fault left against the clock wires that the ECO and hold
+# routings held, and lists what its extraction still misses. A round
+# starts again from that result while it lists a miss or a pin over the
+# transition aim and its plan changes something. What the last round
+# leaves stays listed in hold_misses.rpt, which the sign-off target reads.
+HOLD_ROUNDS := 3
 hold: $(BUILD)/hold.done
 
 $(BUILD)/hold.done: $(BUILD)/hold.hash
 	cp $(BUILD)/eco.odb $(RESULTS)/5_route.odb
-	rm -f $(RESULTS)/5_7_hold_plan.tcl $(BUILD)/hold_repaired.odb $(BUILD)/hold.odb
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/hold_plan.tcl) RUN_LOG_NAME_STEM=5_7_hold_plan
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/hold_repair.tcl) RUN_LOG_NAME_STEM=5_8_hold_repair \
-		HOLD_ODB=$(abspath $(BUILD)/hold_repaired.odb)
-	test -s $(BUILD)/hold_repaired.odb
-	cp $(BUILD)/hold_repaired.odb $(RESULTS)/5_route.odb
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/route_mend.tcl) RUN_LOG_NAME_STEM=5_9_route_mend \
-		MEND_ODB=$(abspath $(BUILD)/hold.odb)
+	rm -f $(RESULTS)/5_7_hold_plan.tcl $(BUILD)/hold_repaired.odb $(BUILD)/hold.odb $(BUILD)/hold_misses.rpt
+	for round in $$(seq $(HOLD_ROUNDS)); do \
+		echo "Hold: round $$round"; \
+		$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/hold_plan.tcl) \
+			RUN_LOG_NAME_STEM=5_7_hold_plan_$$round; \
+		if [ $$round -gt 1 ] && grep -qx 'set hold_changes 0' $(RESULTS)/5_7_hold_plan.tcl; then \
+			echo "Hold: round $$round plans no change"; \
+			break; \
+		fi; \
+		rm -f $(BUILD)/hold_repaired.odb $(BUILD)/hold.odb; \
+		$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/hold_repair.tcl) \
+			RUN_LOG_NAME_STEM=5_8_hold_repair_$$round HOLD_ODB=$(abspath $(BUILD)/hold_repaired.odb); \
+		test -s $(BUILD)/hold_repaired.odb; \
+		$(call antenna_rounds,$(BUILD)/hold_repaired.odb,5_8_hold_antennas_$$round); \
+		cp $(BUILD)/hold_repaired.odb $(RESULTS)/5_route.odb; \
+		$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/route_mend.tcl) \
+			RUN_LOG_NAME_STEM=5_9_route_mend_$$round MEND_ODB=$(abspath $(BUILD)/hold.odb); \
+		test -s $(BUILD)/hold.odb; \
+		cp $(BUILD)/hold.odb $(RESULTS)/5_route.odb; \
+		cp $(BUILD)/reports/ihp-sg13g2/gila_hdr/base/hold_misses.rpt $(BUILD)/hold_misses.rpt; \
+		grep -qv '^#' $(BUILD)/hold_misses.rpt || break; \
+	done
 	test -s $(BUILD)/hold.odb
-	cp $(BUILD)/hold.odb $(RESULTS)/5_route.odb
+	if grep -qE '^(setup|hold|capacitance|annotation) ' $(BUILD)/hold_misses.rpt; then \
+		echo "Hold: misses left after the last round, listed in $(BUILD)/hold_misses.rpt"; \
+		grep -E '^(setup|hold|capacitance|annotation) ' $(BUILD)/hold_misses.rpt; \
+	fi
 	touch $@
 
 # Spare cells
@@ -200,6 +237,7 @@ $(BUILD)/spares.done: $(BUILD)/spares.hash
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/spares.tcl) RUN_LOG_NAME_STEM=5_11_spares \
 		SPARES_ODB=$(abspath $(BUILD)/spares_routed.odb)
 	test -s $(BUILD)/spares_routed.odb
+	$(call antenna_rounds,$(BUILD)/spares_routed.odb,5_11_spare_antennas)
 	cp $(BUILD)/spares_routed.odb $(RESULTS)/5_route.odb
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/spare_mend.tcl) RUN_LOG_NAME_STEM=5_12_spare_mend \
 		MEND_ODB=$(abspath $(BUILD)/spares.odb)
@@ -222,6 +260,7 @@ $(BUILD)/leaves.done: $(BUILD)/leaves.hash
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/clock_leaves.tcl) RUN_LOG_NAME_STEM=5_13_leaves \
 		LEAVES_ODB=$(abspath $(BUILD)/leaves_routed.odb) LEAF_WIRE_LIMIT=$(LEAF_WIRE_LIMIT) LEAF_SPLIT_CELL=$(LEAF_SPLIT_CELL)
 	test -s $(BUILD)/leaves_routed.odb
+	$(call antenna_rounds,$(BUILD)/leaves_routed.odb,5_13_leaf_antennas)
 	cp $(BUILD)/leaves_routed.odb $(RESULTS)/5_route.odb
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/leaf_mend.tcl) RUN_LOG_NAME_STEM=5_14_leaf_mend \
 		MEND_ODB=$(abspath $(BUILD)/leaves.odb)
@@ -270,9 +309,17 @@ $(BUILD)/views.done: $(BUILD)/final.done $(SRAM_LIBS) scripts/write_views.tcl sc
 # Sign-off
 # The command judges the final layout in every mode and group; the
 # project's own checks follow on the same database and netlist. Both run
-# to the end, and the target fails if either failed.
+# to the end, and the target fails if either failed or the hold stage
+# left a miss.
 signoff: synth views
 	status=0; \
+	if [ ! -s $(BUILD)/hold_misses.rpt ]; then \
+		echo "Hold stage: no list of misses in $(BUILD)/hold_misses.rpt"; \
+		status=1; \
+	elif grep -E '^(setup|hold|capacitance|annotation) ' $(BUILD)/hold_misses.rpt; then \
+		echo "Hold stage: misses left (see $(BUILD)/hold_misses.rpt)"; \
+		status=1; \
+	fi; \
 	signoff run signoff/gila_hdr.toml -j 8 --record --out build/signoff/gila_hdr || status=1; \
 	env $(VIEW_INPUTS) VIEWS_DIR=$(VIEWS) SIGNOFF_DIR=build/signoff/gila_hdr \
 		python3 scripts/compare_views.py > $(VIEWS)/compare_views.log 2>&1 || status=1; \

@@ -445,7 +445,17 @@ sign-off's extraction (runs/route_10.rst, runs/route_11.rst).
 Both steps start incremental global routing from the guides that the
 database keeps for every net, written to a file, because the routing
 stage's own guide file misses the nets that repair made after writing
-it, and a changed net without guides would be left unrouted. The plan is
+it, and a changed net without guides would be left unrouted. The
+incremental search stops (GRT-0183, heap underflow during 3D maze
+routing) on a changed net whose pins lie on both sides of a history
+bank, such as a ``prdata`` port buffer's net or its split. The session
+then routes every net globally. The detailed wires already in place stay,
+and only the changed nets are routed again in detail. The stopped search
+leaves its database callback in place, which marks every net that the
+detailed router writes as changed, and a diode round in that session
+would route the whole design again. The diode rounds therefore run on
+the session's result in a new session (``flow/antenna_rounds.tcl``),
+which every stage that routes changes starts when the search stopped. The plan is
 made in a session of its own because the extraction rewrites the routed
 wires into a form that the detailed router rejects. Each step stops if
 any net is left without wires. On route-7 the stage took 68 minutes at 8
@@ -462,13 +472,15 @@ saw. The hold stage (``make hold``) repairs what the extraction of the
 ECO result shows, in the same two sessions as the ECO's repair.
 
 ``flow/hold_plan.tcl`` extracts the ECO result as ``flow/eco_repair.tcl``
-does and plans three kinds of change:
+does and plans four kinds of change:
 
+- Every buffer of size 1, 2 or 4 on a path that misses setup takes
+  ``sg13g2_buf_8``, as in the ECO plan.
 - Every net over 0.285 pF, the ECO plan's margin under the 0.3 pF design
-  limit, has its farther half of loads moved to a new ``sg13g2_buf_8``.
-  The last repeater of a stall enable line is marked do not touch, but its
-  output net is not, so that net can be split. Clock nets are left to
-  sign-off.
+  limit, and every SRAM read pin over its 64 fF limit, has its farther
+  half of loads moved to a new ``sg13g2_buf_8``. The last repeater of a
+  stall enable line is marked do not touch, but its output net is not,
+  so that net can be split. Clock nets are left to sign-off.
 - Every endpoint with less than 0.05 ns of hold slack at either corner
   gets a delay cell in front of its pin. The candidates are tried in
   place in this order, and the first that meets the margin at both
@@ -479,25 +491,35 @@ does and plans three kinds of change:
 - Every net still over 0.57 ns of transition, 95% of the flow's 0.6 ns
   aim, has its farther half of loads moved to a new ``sg13g2_buf_8``, or
   a buffer halfway to a single load, if its path keeps 0.3 ns of setup
-  slack. These are planned after the delay cells, so the hold search runs
-  on the extracted wires alone, and a net that feeds a delay cell on
+  slack. Otherwise its driver takes the next stronger size, which adds no
+  stage. These are planned after the delay cells, so the hold search
+  runs on the extracted wires alone, and a net that feeds a delay cell on
   trial is left. Clock nets, held nets, tie cells and ports are left to
-  sign-off. The stage reports the pins over 0.6 ns after its routing,
-  and the own check ``broadcast`` judges the stall enable and the frame
-  parameters on the final layout.
+  sign-off, and the own check ``broadcast`` judges the stall enable and
+  the frame parameters on the final layout.
 
 The margin is small because this extraction reads the same as
 sign-off's, so it only covers the reroute of the changed nets.
-``flow/hold_repair.tcl`` inserts the planned cells, legalizes them while
-every other cell is held in place, routes the changed nets again and
-fills the rows. It then extracts the result and stops the stage if any
-net is left without wires, the router leaves a violation, a load is left
-without parasitics, or any setup or hold miss or capacitance violation
-remains. The new nets are named apart from the new cells
+``flow/hold_repair.tcl`` inserts the planned cells, sizes the planned
+drivers, legalizes them while every other cell is held in place, routes
+the changed nets again and fills the rows. It stops if any net is left
+without wires. The new nets are named apart from the new cells
 (``hold_delay_net_`` and ``hold_delay_`` with a number), because the
-timer reads the internal SPEF nodes of a net that shares a cell's
-name as that cell's pins and leaves the net's loads unannotated. The plan
-is written to ``5_7_hold_plan.tcl`` in the results folder.
+timer reads the internal SPEF nodes of a net that shares a cell's name
+as that cell's pins and leaves the net's loads unannotated. The plan is
+written to ``5_7_hold_plan.tcl`` in the results folder.
+
+The mending session then extracts its result and lists in
+``hold_misses.rpt`` every setup or hold miss, every pin over its
+capacitance limit and every driver whose loads lack parasitics, with the
+pin and its figure, and every pin over the 0.6 ns transition aim. While
+that list is not empty, the stage plans and repairs again from the
+mended result, for up to three rounds (``HOLD_ROUNDS`` in the Makefile),
+and it ends early when a round's plan changes nothing. The stage keeps
+the last round's result. A miss that the last round leaves is printed and
+stays in ``build/flow/hold_misses.rpt``, the later stages and sign-off
+run on that result, and ``make signoff`` then fails after its checks
+with the list.
 
 Spare cells
 -----------

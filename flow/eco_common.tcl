@@ -85,6 +85,23 @@ proc report_figures {title} {
   report_check_types -max_slew -max_capacitance -violators
 }
 
+# Find the next drive strength of a cell
+# Buffers and inverters go straight to size 8, other cells one step up.
+proc stronger_master {master} {
+  if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master all family size]} {
+    return ""
+  }
+  if {[regexp {^sg13g2_(buf|inv)$} $family] && $size < 8} {
+    return ${family}_8
+  }
+  foreach step {2 4 8 16} {
+    if {$step > $size && [[ord::get_db] findMaster ${family}_$step] ne "NULL"} {
+      return ${family}_$step
+    }
+  }
+  return ""
+}
+
 # Measure the load of every connected SRAM read pin
 # The list runs from the largest load down, in pF at the worst scene.
 proc read_pin_loads {} {
@@ -245,6 +262,83 @@ proc read_database_guides {name {earlier ""}} {
   close $channel
   puts "Guides of $count nets written to $file, $taken of them from $earlier"
   read_guides $file
+  set ::start_guides $file
+}
+
+# Give each net its guides from the session's start again
+# Routing every net globally again moves nets aside to clear its overflow,
+# so a net whose cells were only resized can be led around a history bank
+# (0.67 pF where 0.1 pF would serve). A net whose pins all lie inside its
+# guides from the start of the session keeps those guides, and only the
+# others take the new ones.
+proc pins_inside {net boxes} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] ok x y
+    lappend points $x $y
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend points [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  foreach {x y} $points {
+    set inside 0
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      return 0
+    }
+  }
+  return 1
+}
+proc keep_start_guides {} {
+  set channel [open $::start_guides]
+  set text [read $channel]
+  close $channel
+  set start {}
+  foreach {all net body} [regexp -all -inline -line {^(\S+)\n\(\n((?:[^()]*\n)*?)\)$} $text] {
+    dict set start $net $body
+  }
+  unset text
+
+  set file $::env(RESULTS_DIR)/[file rootname [file tail $::start_guides]]_kept.guide
+  set channel [open $file w]
+  set kept 0
+  set moved 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {[dict exists $start $name]} {
+      set body [dict get $start $name]
+      set boxes [lmap line [split [string trim $body] \n] {lrange $line 0 3}]
+      if {[pins_inside $net $boxes]} {
+        puts -nonewline $channel "$name\n(\n$body)\n"
+        incr kept
+        continue
+      }
+    }
+    set guides [$net getGuides]
+    if {[llength $guides] == 0} {
+      continue
+    }
+    puts $channel "$name\n("
+    foreach guide $guides {
+      set box [$guide getBox]
+      puts $channel "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]"
+    }
+    puts $channel ")"
+    incr moved
+  }
+  close $channel
+  read_guides $file
+  puts "Guides: $kept nets keep their guides from [file tail $::start_guides], $moved take new ones ($file)"
 }
 
 # Note where every cell stands and what every net connects
@@ -302,6 +396,24 @@ proc antenna_faults {} {
   return [lsort -unique $faults]
 }
 
+# Add diodes and route again while antenna faults change
+proc antenna_rounds {title report} {
+  set faults [antenna_faults]
+  set rounds 0
+  while {[llength $faults] > 0 && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    route_held $report
+    incr rounds
+    set left [antenna_faults]
+    if {$left eq $faults} {
+      puts "$title: diode round $rounds left [llength $left] antenna faults as they were, so no further round"
+      break
+    }
+    set faults $left
+  }
+  puts "$title: [llength $faults] antenna faults after $rounds diode rounds"
+}
+
 proc route_changes {title} {
   set rerouted 0
   foreach net [[ord::get_db_block] getNets] {
@@ -322,13 +434,16 @@ proc route_changes {title} {
   set_aside_clock_wires
 
   # Route the whole design globally where the incremental search stops
-  # Route-20's ECO repair stopped on a port buffer's net in the strip, whose
-  # pins lie on both sides of the south history bank (GRT-0183, heap
-  # underflow during 3D maze routing), also with its diodes dropped. Wires
-  # already in place stay, and only the guides are worked out again.
-  if {[catch {global_route -end_incremental} message]} {
+  # The incremental search stops on a net whose pins lie on both sides of
+  # a history bank (GRT-0183, heap underflow during 3D maze routing), as
+  # on port buffer and split nets in route-20. Wires already in place
+  # stay, and only the guides are worked out again.
+  file delete $::env(RESULTS_DIR)/antenna_rounds.pending
+  set incremental [expr {![catch {global_route -end_incremental} message]}]
+  if {!$incremental} {
     puts "$title: incremental global routing stopped ($message), so every net is routed globally again"
     global_route -congestion_report_file $::env(REPORTS_DIR)/eco_global_congestion.rpt
+    keep_start_guides
   }
   put_back_clock_wires
   global_connect
@@ -339,22 +454,24 @@ proc route_changes {title} {
   set report $::env(REPORTS_DIR)/eco_route_drc.rpt
   hold_clock_wires
   route_held $report
-  set faults [antenna_faults]
-  set rounds 0
-  while {[llength $faults] > 0 && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-    repair_antennas
-    route_held $report
-    incr rounds
-    set left [antenna_faults]
-    if {$left eq $faults} {
-      puts "$title: diode round $rounds left [llength $left] antenna faults as they were, so no further round"
-      break
-    }
-    set faults $left
+
+  # Leave the diode rounds to a new session after a stopped search
+  # The stopped incremental routing leaves its database callback in
+  # place, which marks every net that the detailed router writes as
+  # changed. A diode round in the same session then routed the whole
+  # design again in route-20 (62,876 faults in its first iteration).
+  if {$incremental} {
+    antenna_rounds $title $report
+  } else {
+    close [open $::env(RESULTS_DIR)/antenna_rounds.pending w]
+    puts "$title: diode rounds left to flow/antenna_rounds.tcl"
   }
   release_clock_wires
+  check_wires $title
+}
 
-  # Stop on any net left without wires
+# Stop on any net left without wires
+proc check_wires {title} {
   set open {}
   foreach net [[ord::get_db_block] getNets] {
     set terms [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]

@@ -91,23 +91,6 @@ proc net_driver {pin_name} {
   return ""
 }
 
-# Find the next drive strength of a cell
-# Buffers and inverters go straight to size 8, other cells one step up.
-proc stronger_master {master} {
-  if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master all family size]} {
-    return ""
-  }
-  if {[regexp {^sg13g2_(buf|inv)$} $family] && $size < 8} {
-    return ${family}_8
-  }
-  foreach step {2 4 8 16} {
-    if {$step > $size && [[ord::get_db] findMaster ${family}_$step] ne "NULL"} {
-      return ${family}_$step
-    }
-  }
-  return ""
-}
-
 # Size up the driver of every net over the slew limit
 # A driver with no stronger size, or one whose net is more than half as
 # slow again as the limit, gets a buffer in front of its far loads,

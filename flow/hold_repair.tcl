@@ -35,6 +35,17 @@ foreach entry $hold_buffers {
   }
   insert_buffer -buffer_cell $master -load_pins $loads -location [list $x $y] -buffer_name $base -net_name ${base}net_
 }
+
+# Size up the planned drivers
+# The sizes follow every inserted cell, because the resizer rejects an
+# insertion after them (EST-0104).
+foreach name [dict keys $hold_resize] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "Hold: no instance $name"
+  }
+  $inst swapMaster [[ord::get_db] findMaster [dict get $hold_resize $name]]
+}
 global_connect
 
 # Size up the gates whose antenna faults diodes cannot clear
@@ -50,14 +61,14 @@ set held {}
 foreach inst [$block getInsts] {
   if {![dict exists $existing [$inst getName]]} {
     lappend added [$inst getName]
-  } elseif {[$inst getName] in $antenna_resized} {
+  } elseif {[$inst getName] in $antenna_resized || [dict exists $hold_resize [$inst getName]]} {
     continue
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus FIRM
     lappend held $inst
   }
 }
-puts "Hold: [llength $added] cells added, [llength $held] cells held in place"
+puts "Hold: [llength $added] cells added, [dict size $hold_resize] resized, [llength $held] cells held in place"
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
@@ -87,58 +98,3 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 write_db $::env(HOLD_ODB)
-
-# Report the routed figures
-read_extraction hold_routed
-report_figures "Hold routed"
-
-# Report each corner's worst slack
-foreach scene [sta::scenes] {
-  foreach delay {max min} {
-    set slack [lmap path_end [find_timing_paths -path_delay $delay -scenes $scene -sort_by_slack] {
-      sta::time_sta_ui [$path_end slack]
-    }]
-    puts [format "Worst %s slack at %s: %.3f ns" $delay $scene [lindex $slack 0]]
-  }
-}
-
-# Find the largest load on a switching cell output
-# Tie cell nets never switch and carry no limit.
-set largest 0.0
-set largest_pin ""
-foreach net [get_nets -hierarchical *] {
-  foreach pin [get_pins -quiet -of_objects $net] {
-    if {![$pin is_driver] || [$pin is_top_level_port] || [sta::pin_sim_logic_value $pin] in {0 1}} {
-      continue
-    }
-    foreach scene [sta::scenes] {
-      set load [sta::capacitance_sta_ui [$net capacitance $scene max]]
-      if {$load > $largest} {
-        set largest $load
-        set largest_pin [get_full_name $pin]
-      }
-    }
-  }
-}
-puts [format "Largest load: %s %.4f pF" $largest_pin $largest]
-
-# Count the drivers whose loads the extraction misses
-sta::redirect_string_begin
-report_parasitic_annotation
-set report [sta::redirect_string_end]
-set counts [regexp -all -inline {Found (\d+) partially unannotated drivers} $report]
-if {[llength $counts] == 0} {
-  error "Hold: unreadable parasitic annotation report"
-}
-set partial [tcl::mathop::+ {*}[lmap {all count} $counts {set count}]]
-puts "Hold routed: $partial drivers with partly annotated loads"
-
-# Stop on any miss left
-set setup_misses [llength [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 100000 -endpoint_path_count 1]]
-set hold_misses [llength [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 100000 -endpoint_path_count 1]]
-set cap_misses [sta::max_capacitance_violation_count]
-puts "Hold routed: $setup_misses setup misses, $hold_misses hold misses, $cap_misses pins over their capacitance limit"
-report_transition_aim "Hold routed"
-if {$setup_misses + $hold_misses + $cap_misses + $partial > 0} {
-  error "Hold: misses left after the repair"
-}

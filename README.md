@@ -56,9 +56,9 @@ route-18b was stopped before it ended, and its items ran in runs of their own (W
 | release 1.5 | 2326e2d | route-14, signoff-13 (make signoff from a clean clone at 2326e2d) | new layout of release 1.4's function for power: slew-sized clock roots and leaves, power recovery after global routing, stall enable nets held (R-17); 37.77 mW, SIGNOFF PASS, release bars passed (`--release`, 30), own checks 19 of 19 |
 | release 1.6 | 0a3bbb2 | route-18b, signoff-18 (route-18's build folder from `make signoff`, resumed after each flow fix, taken on from the spare stage with the leaf stage; every stage on 0a3bbb2's content) | 100 MHz grade of release 1.5's function in release 1.5's abstract, with the frame pairing after framing errors and resets, also while a stream drops a frame, and the `STATUS` event crossing mended: two-cycle delay-line read, stall term at the banks, local frame parameter copies, shorter window and noise-model logic; sign-off items run on route-18b passed (21 checks) but `rtl` (failed, cause in runs/route_19.rst) and DRC not finished; LVS passed (runs/route_18.rst); own checks passed but the three on power, which did not run; earlier layouts route-16 (e92b8ba), route-17 (a9a24b4) and route-18 (b9274f8) |
 
-A release is named by its commit, and the repository carries no tags. `make signoff` on main builds release 1.6
-from the RTL. Release 1.5, the 85 MHz grade, is built from its own commit in a clean clone beside the lock:
-`git checkout 2326e2d && make signoff`. Release 1.4 is built the same way from 04e06fa, which rebuilds
+A release is named by its commit, and the repository carries no tags. `make signoff` on main builds main's RTL,
+which is newer than release 1.6's. Each release is built from its own commit in a clean clone beside the lock,
+release 1.6 by `git checkout 0a3bbb2 && make signoff` and release 1.5, the 85 MHz grade, from 2326e2d. Release 1.4 is built the same way from 04e06fa, which rebuilds
 release 1.3 from 08ef852 by `git archive` and applies the metal change. The releases document
 (doc/releases.rst) gives the history, runs/speed_1.rst the 100 MHz budget and trials, and runs/power_1.rst the
 power breakdown of release 1.5.
@@ -120,9 +120,9 @@ project's sign-off and judges everything built here.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, the assertion simulation (which also runs the extra bench's pairing runs), then the flow to global placement with the floorplan, constraint and early sign-off checks |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `hold`, `spares`, `leaves`, `final` | flow stages, each rerun only when the content of its inputs changes; `eco` is the ECO on the routed database (read data lines, then a repair planned from their extraction), `hold` repairs the hold misses and overloaded nets that the ECO result's extraction shows, then lets the router mend any fault left at the clock wires that both stages hold, `spares` adds the spare groups where fill cells stood and routes their tie nets, and `leaves` splits the clock leaves with over 1,000 um of wire |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `hold`, `spares`, `leaves`, `final` | flow stages, each rerun only when the content of its inputs changes; `eco` is the ECO on the routed database (read data lines, then a repair planned from their extraction), `hold` repairs the hold misses, overloaded nets and slow nets that the ECO result's extraction shows, lets the router mend any fault left at the clock wires that both stages hold, and repeats that from the mended result while its extraction shows a miss, for up to three rounds, listing what the last round leaves in build/flow/hold_misses.rpt, `spares` adds the spare groups where fill cells stood and routes their tie nets, and `leaves` splits the clock leaves with over 1,000 um of wire |
 | `make views` | hand-off views in build/flow/views, each checked (see doc/integration.rst) |
-| `make signoff` | release 1.6 from a clean checkout: the flow from the RTL, GDS and the views, then `signoff run --record` in full, the comparison of the views with sign-off's files and the project's own checks (`scripts/own_checks.sh`) |
+| `make signoff` | main's RTL from a clean checkout: the flow from the RTL, GDS and the views, then `signoff run --record` in full, the comparison of the views with sign-off's files and the project's own checks (`scripts/own_checks.sh`); it fails after all of them if one failed or the hold stage left a miss |
 | `make base`, `metal-eco` | the metal-only procedure, kept for the next such change and not part of the release build: release 1.3 rebuilt in build/base from 08ef852 with that commit's own Makefile and flow, then release 1.4's plan (flow/metal_eco_plan.tcl) joined and routed in the flow variant `metal_eco` |
 | `make check`, `utilization` | floorplan, scan and grid check on the placed database, and the utilization figure of the specification |
 | `make unit-picture`, `tree-picture` | doc/units.png, the cells coloured by unit, and doc/clock_tree.png, every clock tree connection coloured by its stage |
@@ -153,7 +153,8 @@ is never committed.
 - Every stage that routes again lists the pins it leaves over the flow's 0.6 ns transition aim on its own
   extraction (R-24): in route-18 the ECO left 20, the hold stage and each mending session 5, which only sign-off's
   Liberty limits and the own check `broadcast` judge further. The ECO stage also lists the SRAM read pins' loads
-  after its reroute, but neither it nor a later stage repairs them; the own check `sram_loads` judges them.
+  after its reroute. The hold stage splits a read net only over the SRAM's 64 fF limit, not over the own check's
+  57.6 fF, so the own check `sram_loads` judges the range between them.
 - The kit's cumulative antenna ratio has no diode term, so a diode cannot clear a fault over it. The route stage,
   the flow's own script, still spends its five diode rounds on such a fault, the ECO stages stop once a round changes
   nothing, and only the hold stage clears it by sizing the gate up (two gates in route-17).

@@ -16,7 +16,11 @@ releases document). Release 1.5 is a new layout and has none.
 After the command, ``scripts/compare_views.py`` compares the hand-off
 views with the netlists and SPEF that sign-off wrote and measures the
 written SDC's reference registers at both corners (integration notes,
-Views). A mismatch fails ``make signoff`` as an own check does.
+Views). A mismatch fails ``make signoff`` as an own check does. So does
+any setup, hold or capacitance miss, or load without parasitics, that
+the hold stage's last round leaves in ``build/flow/hold_misses.rpt``
+(floorplan document, Hold repair after the ECO). The layout still goes
+on to the command and the own checks, which judge it as it is.
 
 Gila-HDR has one level. It contains no hardened partition, so the
 command's level checks and a flat timing run across a hierarchy do not

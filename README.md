@@ -20,10 +20,10 @@ frame after an early `tlast` whose row goes on, and after a frame without its `t
 last row (5d65fa6, a74c0ea, 1b4778a, runs/route_19.rst), and every orphan keeps its own long frame's geometry, so
 each discarded short frame is followed at that geometry (510b957, 7236258, runs/route_20.rst). The last finished
 layout is release 1.6's `route-18b` at 0a3bbb2, which holds the RTL before these changes, and every figure below is
-route-18b's. Route-19, the layout of 1b4778a, did not finish. Route-20 is the layout of main's RTL. Its stages up to
-detailed routing ran on the flow of 69ae8a4, which main keeps for them. It met timing after global routing at 10 ns
-(flow figures +0.28 ns setup, +0.10 ns hold, no overflow) and routed with no fault, and its ECO stage was still
-running at commit time (runs/route_20.rst). No sign-off item has judged it.
+route-18b's. Route-19, the layout of 1b4778a, and route-20 did not finish. Route-21 is the layout of main's RTL from
+an empty build folder with the flow of a02b8fb. It met timing after global routing at 10 ns (flow figures +0.28 ns
+setup, +0.10 ns hold, no overflow), routed with no fault, passed its ECO stage, and left no miss after the first round of
+its hold stage, whose second round was running at commit time (runs/route_21.rst). No sign-off item has judged it.
 
 ## Targets
 
@@ -78,12 +78,16 @@ crossings, grid, parasitics, electrical, corners, slack, sdc, constrained, excep
 macros, clocks, routing, power and IR drop. The other own checks passed, with the changed-line mutants run on
 their own (12 of 12 killed). Open:
 
-- Main's RTL has no finished layout and no sign-off. Route-20 (runs/route_20.rst) is to be taken on from its ECO
-  stage through the hold, spare, leaf and final stages, the views, a full sign-off with `--record` and the own
-  checks, `broadcast` among them. In both of its ECO builds the incremental global routing of the repair stopped
-  with GRT-0183 (heap underflow during 3D maze routing), once on a `prdata` net and once on a new split net. The
-  ECO then routes the whole design globally, and its antenna round routes the whole design in detail, at about
-  12 minutes an iteration. Sign-off's bench on main's RTL reads 14 of 16 at 10 ns, with the two misses below.
+- Main's RTL has no finished layout and no sign-off. Route-21 (runs/route_21.rst) is main's RTL built by
+  `make hold` from an empty build folder with the flow of a02b8fb. Its ECO repair's incremental global routing
+  stops with GRT-0183 (heap underflow during 3D maze routing) on a split net across a history bank, and the
+  session routes every net globally. Nets keep their guides from the start of the session where their pins lie
+  inside them, and the ECO result reads +0.194 ns setup and +0.097 ns hold on the flow's own extraction, with 44
+  pins over the 0.6 ns transition aim (up to 3.73 ns) and one read pin at 68.5 fF. A few nets whose cells moved
+  still run around a bank. The hold stage, which now repairs in rounds, left no miss after its first round
+  (+0.196 ns setup, +0.097 ns hold, largest load 0.284 pF) and three pins up to 0.609 ns over the 0.6 ns aim, and
+  its second round was running at commit time. No later stage, view or sign-off item has judged main's RTL. Sign-off's bench on main's RTL reads
+  14 of 16 at 10 ns, with the two misses below.
 - The orphan geometry queue (608 flops, about 70,000 um2 after the scan swap) does not fit the frozen outline at
   the plan's densities: on route-20's placement utilization reads 59.0% against 52% +/- 3, the channel 70.4% and
   column 4 67.1% against about 65%. All three stand open in `signoff/pending`.
@@ -155,6 +159,12 @@ is never committed.
   Liberty limits and the own check `broadcast` judge further. The ECO stage also lists the SRAM read pins' loads
   after its reroute. The hold stage splits a read net only over the SRAM's 64 fF limit, not over the own check's
   57.6 fF, so the own check `sram_loads` judges the range between them.
+- The incremental global routing of the ECO repair stops with GRT-0183 on a split net across a history bank, so
+  that session routes every net globally. Only nets whose pins lie inside their earlier guides keep them (56,410
+  of 65,414 in route-21). A net whose cell the repair legalized aside takes a new guide, which can lead it around a
+  bank (`u_delay_line/_2964_/Y` at 0.58 pF, 3.6 ns), and the hold stage then has to split it.
+- The hold stage repairs for at most three rounds. A setup, hold or capacitance miss that the last one leaves goes
+  on to the later stages and sign-off and is listed in build/flow/hold_misses.rpt, and `make signoff` then fails.
 - The kit's cumulative antenna ratio has no diode term, so a diode cannot clear a fault over it. The route stage,
   the flow's own script, still spends its five diode rounds on such a fault, the ECO stages stop once a round changes
   nothing, and only the hold stage clears it by sizing the gate up (two gates in route-17).

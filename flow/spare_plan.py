@@ -268,47 +268,74 @@ def take_run(name, suffix, master_name, width, best, cells):
 
 
 moved = []
+MOST_MOVED = 4
 
 
-def open_room(points):
-    """Shift one logic cell along its row so that the fill runs on both its
-    sides join into one run that holds the widest cell, at the place that
-    brings the most of the given cells within the distance rule, moving the
-    cell the least. Return the run and the register's place in it."""
+def open_room(points, reserved):
+    """Shift up to MOST_MOVED logic cells along their row, together, so that
+    the fill runs between them join into one run that holds the widest
+    cell, at the place that brings the most of the given cells within the
+    distance rule, moving the cells the least. A run opened for another
+    register is left whole, and a cell moves once. Return the run and the
+    register's place in it."""
     centre = points.mean(0)
     best = None
     for y, row_runs in run_index.items():
         yc = (y + row_height / 2) / dbu
         if numpy.abs(points[:, 1] - yc).min() > DISTANCE:
             continue
-        starts = {run[1]: run for run in row_runs}
-        cells = row_cells.get(y, {})
-        for run_a in row_runs:
-            cell = cells.get(run_a[2])
-            if cell is None or not cell[2]:
+        items = [(run[1], run[2], run) for run in row_runs]
+        items += [(x0, cell[0], None) for x0, cell in row_cells.get(y, {}).items()]
+        items.sort(key=lambda item: item[0])
+        for first, (start, _, first_run) in enumerate(items):
+            if first_run is None or any(run is first_run for run in reserved):
                 continue
-            x0, (x1, name, _, orient) = run_a[2], cell
-            run_b = starts.get(x1)
-            if run_b is None:
-                continue
-            room = (run_a[2] - run_a[1]) + (run_b[2] - run_b[1])
+            room = 0
+            window = []
+            for x0, x1, run in items[first:]:
+                if window and x0 != window[-1][1]:
+                    break
+                if run is None:
+                    cell = row_cells[y][x0]
+                    if not cell[2] or cell[1] in moved_names or \
+                            sum(1 for item in window if item[2] is None) == MOST_MOVED:
+                        break
+                elif any(run is other for other in reserved):
+                    break
+                else:
+                    room += x1 - x0
+                window.append((x0, x1, run))
+                if room >= widest:
+                    break
             if room < widest:
                 continue
-            # Move the cell to the west end of the two runs or to the east end
-            for shift, new_x, free_start in ((run_a[2] - run_a[1], run_a[1], run_a[1] + x1 - x0),
-                                             (run_b[2] - run_b[1], run_b[2] - (x1 - x0), run_a[1])):
+            end = window[-1][1]
+            shifted = [item for item in window if item[2] is None]
+            if not shifted:
+                continue
+            # Pack the cells to the west end of the window or to the east end
+            for side in ("west", "east"):
+                place = start if side == "west" else end - sum(x1 - x0 for x0, x1, _ in shifted)
+                moves = []
+                for x0, x1, _ in shifted:
+                    moves.append((x0, place))
+                    place += x1 - x0
+                free_start = place if side == "west" else start
+                shift = sum(abs(new_x - x0) for x0, new_x in moves)
                 want = free_start + round((centre[0] * dbu - widest / 2 - free_start) / site_width) * site_width
                 x = min(max(want, free_start), free_start + room - widest)
                 spot = numpy.array([(x + widest / 2) / dbu, yc])
                 distance = numpy.abs(points - spot).sum(1)
                 key = (-int((distance <= DISTANCE).sum()), distance.max(), shift)
                 if best is None or key < best[0]:
-                    best = (key, y, run_a, run_b, name, orient, x0, x1, new_x, free_start, room, x)
+                    best = (key, y, window, moves, free_start, room, x)
     if best is None:
         sys.exit("Spare plan: no cell can move to open room for a spare register")
-    key, y, run_a, run_b, name, orient, x0, x1, new_x, free_start, room, x = best
+    key, y, window, moves, free_start, room, x = best
     row_runs = run_index[y]
-    for run in (run_a, run_b):
+    for _, _, run in window:
+        if run is None:
+            continue
         row_runs.remove(run)
         runs.remove(run)
         for f0, f1, filler in fillers[y]:
@@ -318,12 +345,20 @@ def open_room(points):
     row_runs.append(run)
     runs.append(run)
     cells = row_cells[y]
-    cells[new_x] = cells.pop(x0)
-    moved.append((name, x0, new_x, y, orient, x1 - x0))
-    say(f"moved {name} by {abs(new_x - x0) / dbu:.2f} um in its row to open {room / dbu:.2f} um at "
-        f"({(x + widest / 2) / dbu:.1f}, {(y + row_height / 2) / dbu:.1f}); "
-        f"{-key[0]} of {len(points)} far cells within {DISTANCE:.0f} um, the farthest {key[1]:.1f} um")
+    shifted = {x0: cells.pop(x0) for x0, _ in moves}
+    for x0, new_x in moves:
+        x1, name, movable, orient = shifted[x0]
+        cells[new_x] = (new_x + x1 - x0, name, movable, orient)
+        moved.append((name, x0, new_x, y, orient, x1 - x0))
+        moved_names.add(name)
+        say(f"moved {name} by {abs(new_x - x0) / dbu:.2f} um in its row")
+    say(f"opened {room / dbu:.2f} um at ({(x + widest / 2) / dbu:.1f}, {(y + row_height / 2) / dbu:.1f}) "
+        f"by moving {len(moves)} cells; {-key[0]} of {len(points)} far cells within {DISTANCE:.0f} um, "
+        f"the farthest {key[1]:.1f} um")
     return run, x
+
+
+moved_names = set()
 
 
 def region(cx, cy):
@@ -351,15 +386,16 @@ for round_number in range(10):
         name = f"spare_g{len(groups) + 1:02d}"
         cells = place_group(name, cx, cy)
         groups.append((name, cx, cy, cells))
-    if round_number and not chosen and far_register.any():
-        # No run of fill near the cells left holds a spare register: shift
-        # a logic cell in its row for each of a new group's two registers.
-        # Route-18's hold stage left no such run within 200 um of 15 cells
-        # between the macro rows.
-        points = logic_xy[far_register]
+    if round_number and not chosen and uncovered.any():
+        # No candidate centre lies near the cells left: open room for a new
+        # group's two registers by shifting logic cells in their rows, near
+        # the cells that no spare register covers, or else near the cells
+        # that other kinds leave uncovered. The group's other cells take
+        # the nearest runs that hold them.
+        points = logic_xy[far_register if far_register.any() else far_any]
         prefer = {}
         for suffix in ("dff0", "dff1"):
-            prefer[suffix] = open_room(points)
+            prefer[suffix] = open_room(points, [run for run, _ in prefer.values()])
         cx = numpy.mean([(x + widest / 2) / dbu for _, x in prefer.values()])
         cy = numpy.mean([(run[0] + row_height / 2) / dbu for run, _ in prefer.values()])
         name = f"spare_g{len(groups) + 1:02d}"
@@ -367,6 +403,7 @@ for round_number in range(10):
         groups.append((name, cx, cy, cells))
     worst = 0.0
     uncovered = numpy.zeros_like(occupied)
+    far_any = numpy.zeros(len(logic_xy), dtype=bool)
     for kind in sorted({master for _, master in MIX}):
         spots = numpy.array([((x + w / 2) / dbu, (y + row_height / 2) / dbu)
                              for _, master, x, y, _, w in placed if master == kind])
@@ -375,6 +412,7 @@ for round_number in range(10):
             nearest = numpy.minimum(nearest, numpy.abs(logic_xy - spot).sum(1))
         worst = max(worst, nearest.max())
         far = nearest > DISTANCE
+        far_any |= far
         uncovered[bins[far, 0], bins[far, 1]] = True
         if db.findMaster(kind).getWidth() == widest:
             far_register = far

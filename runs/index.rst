@@ -115,6 +115,7 @@ route-20     69ae8a4     route (ECO)   +0.28 grt    n/a          +0.10 grt   0  
 fm-5         a6ace59     mutants       n/a          n/a          n/a         n/a       n/a        39 hand: 27 of 28 killed
 route-21a    see record  ECO           -0.483 own   -0.676 ns    +0.097 own  0         9 router   new guides: 4.06 ns slew
 route-21     a02b8fb     hold round 1  +0.196 own   0.000 ns     +0.097 own  0         0 mended   no miss, 3 pins > 0.6 ns
+area-1       41c17bd     synthesis     n/a          n/a          n/a         n/a       n/a        queue 60,311 um2, no fit
 ===========  ==========  ============  ===========  ===========  ==========  ========  =========  ==========================
 
 Records: ``synth_noise_segments.rst`` (syn-nseg), ``place_1.rst``
@@ -146,6 +147,7 @@ metal-1), ``route_12.rst`` (route-12, signoff-11, signoff-11r),
 ``route_19.rst`` (fn-14, fm-4, fm-5, route-19a, route-19b, route-19; route-18b's rtl failure),
 ``route_20.rst`` (fn-15, route-20a to route-20j, route-20),
 ``route_21.rst`` (route-21a, route-21),
+``area_1.rst`` (area-1),
 ``own_checks.rst``
 and ``db_checks.rst`` (the project's own checks and their failing
 inputs).

@@ -90,7 +90,9 @@ their own (12 of 12 killed). Open:
   14 of 16 at 10 ns, with the two misses below.
 - The orphan geometry queue (608 flops, about 70,000 um2 after the scan swap) does not fit the frozen outline at
   the plan's densities: on route-20's placement utilization reads 59.0% against 52% +/- 3, the channel 70.4% and
-  column 4 67.1% against about 65%. All three stand open in `signoff/pending`.
+  column 4 67.1% against about 65%. All three stand open in `signoff/pending`. No cheaper storage fits (run area-1,
+  runs/area_1.rst). A queue in flops needs 589 entry flops, about 37,400 um2, and the macros' read enables hold
+  in a stall, in which the count can rise to 31 and fall to 0 again.
 - Sign-off on route-18b is not complete. Its `rtl` check failed: 56 differences from the RTL in 64 random runs,
   all in `u_blend` contrast registers in cycle 0. The cause is an unnamed copy of the stream inputs' state register
   in synthesis, which sent the check to an optimised reading of the RTL that ties unreset registers to 0; the

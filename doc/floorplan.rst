@@ -550,15 +550,19 @@ then measures every logic cell's distance to the nearest cell of each
 kind, works the candidate centres out again from the fill runs left, and
 adds groups where a kind lies beyond 200 um, for up to ten rounds.
 
-Where no candidate centre can reach the cells left, no run of fill near
-them holds a spare register. The plan then shifts one combinational cell
-off the clock tree along its row, so that the fill runs on its two sides
-join into one run long enough for a register, for each of a new group's
-two registers. It picks the shift that brings the most of those cells
-within 200 um and moves the cell the least. Registers, clock tree cells,
-antenna diodes and do-not-touch cells never move. In route-18 the hold
-stage left 15 cells between the macro rows 208 um from the nearest such
-run, and the plan moved a tie cell by 5.28 um and a buffer by 12.00 um.
+Where no candidate centre can reach the cells left, the plan opens room
+for a new group's two registers by shifting combinational cells off the
+clock tree along their row. Up to four neighbouring cells move together
+to one end of a window of fill runs and cells, so that the runs join
+into one run long enough for a register. The plan picks the window that
+brings the most of the cells that no spare register covers within
+200 um, or, when every register is near enough, the most of the cells
+that other kinds leave uncovered, and then the smallest total shift.
+The group's other cells take the nearest runs that fit them. Registers,
+clock tree cells, antenna diodes and do-not-touch cells never move, a
+cell moves at most once, and a run opened for one register is never
+joined into another. In route-21 the plan needed six rounds and moved
+32 cells by up to 15.36 um.
 The plan is written to ``5_10_spare_plan.tcl`` in the results folder.
 
 ``flow/spares.tcl`` takes out the fill cells under the planned cells,

@@ -912,9 +912,9 @@ Spare cells
 The released layout carries groups of spare cells, so that a late fix
 of function or timing can be made in the metal and via layers alone.
 They are added after the hold stage into space that fill cells held.
-Where no run of fill near some logic cells can hold a spare register, a
-combinational cell off the clock tree is shifted along its row, so that
-the fill on its two sides joins into such a run. No other cell of the
+Where no run of fill near some logic cells can hold a spare register, up
+to four neighbouring combinational cells off the clock tree are shifted
+along their row, so that the fill between them joins into such a run. No other cell of the
 hold stage's layout moves, and no cell changes or loses a connection.
 The RTL, constraints, outline and clock tree are not changed for them.
 

@@ -114,7 +114,8 @@ route-20j    5ccd1cd+    global route  +0.19 cts    n/a          +0.15 cts   0  
 route-20     69ae8a4     route (ECO)   +0.28 grt    n/a          +0.10 grt   0         0 router   stopped in its ECO
 fm-5         a6ace59     mutants       n/a          n/a          n/a         n/a       n/a        39 hand: 27 of 28 killed
 route-21a    see record  ECO           -0.483 own   -0.676 ns    +0.097 own  0         9 router   new guides: 4.06 ns slew
-route-21     a02b8fb     hold round 1  +0.196 own   0.000 ns     +0.097 own  0         0 mended   no miss, 3 pins > 0.6 ns
+route-21     0520b83     GDS, leaves   +0.152 ns    0.000 ns     +0.096 ns   0         0 router   0.985 mm2, 66,383 cells
+signoff-21   0520b83     sign-off      +0.152 ns    0.000 ns     +0.096 ns   0         0          24 passed, function running
 area-1       41c17bd     synthesis     n/a          n/a          n/a         n/a       n/a        queue 60,311 um2, no fit
 ===========  ==========  ============  ===========  ===========  ==========  ========  =========  ==========================
 
@@ -146,7 +147,7 @@ metal-1), ``route_12.rst`` (route-12, signoff-11, signoff-11r),
 ``route_18.rst`` (fm-1, fn-13, fm-2, fm-3, route-18a, route-18, signoff-17, route-18b, signoff-18),
 ``route_19.rst`` (fn-14, fm-4, fm-5, route-19a, route-19b, route-19; route-18b's rtl failure),
 ``route_20.rst`` (fn-15, route-20a to route-20j, route-20),
-``route_21.rst`` (route-21a, route-21),
+``route_21.rst`` (route-21a, route-21, signoff-21),
 ``area_1.rst`` (area-1),
 ``own_checks.rst``
 and ``db_checks.rst`` (the project's own checks and their failing

@@ -15,15 +15,13 @@ without the split of long clock leaves.
 
 ![Routed block of release 1.6 (route-18b)](doc/layout.png)
 
-Main holds a newer RTL than release 1.6, and it has no finished layout. The stream inputs also follow a dropped
-frame after an early `tlast` whose row goes on, and after a frame without its `tuser` behind a stray `tuser` or a cut
-last row (5d65fa6, a74c0ea, 1b4778a, runs/route_19.rst), and every orphan keeps its own long frame's geometry, so
-each discarded short frame is followed at that geometry (510b957, 7236258, runs/route_20.rst). The last finished
-layout is release 1.6's `route-18b` at 0a3bbb2, which holds the RTL before these changes, and every figure below is
-route-18b's. Route-19, the layout of 1b4778a, and route-20 did not finish. Route-21 is the layout of main's RTL from
-an empty build folder with the flow of a02b8fb. It met timing after global routing at 10 ns (flow figures +0.28 ns
-setup, +0.10 ns hold, no overflow), routed with no fault, passed its ECO stage, and left no miss after the first round of
-its hold stage, whose second round was running at commit time (runs/route_21.rst). No sign-off item has judged it.
+Main holds a newer RTL than release 1.6. The stream inputs also follow a dropped frame after an early `tlast`
+whose row goes on, and after a frame without its `tuser` behind a stray `tuser` or a cut last row (5d65fa6, a74c0ea,
+1b4778a, runs/route_19.rst), and every orphan keeps its own long frame's geometry, so each discarded short frame is
+followed at that geometry (510b957, 7236258, runs/route_20.rst). Its layout is `route-21` (runs/route_21.rst,
+picture runs/route_21.png), built from an empty build folder, resumed after a stop in its hold stage, and finished by
+`make signoff` with the flow of 0520b83. Sign-off's runs on it (`signoff-21`) are given in the table below and
+in What is closed and what is open. Route-21 does not meet the floorplan's densities, and it is not signed off.
 
 ## Targets
 
@@ -33,16 +31,20 @@ folder and resumed in that folder after each flow fix, and route-18b took that b
 at 0a3bbb2. Every stage ran on the content of commit 0a3bbb2. The sign-off command's full `--record` run on
 route-18b was stopped before it ended, and its items ran in runs of their own (What is closed and what is open).
 
-| target | specification | release 1.6 (`route-18b`, `signoff-18`) | release 1.5 (`route-14`) |
-|---|---|---|---|
-| core clock `clk` | 100 MHz (10.000 ns) at the slow corner (1.08 V, 125 C), 5% OCV, 0.35 ns setup uncertainty, hold met at the fast corner | setup WNS +0.213 ns, hold WNS +0.099 ns | 85 MHz: +0.382 ns, +0.097 ns |
-| APB clock `pclk` | 50 MHz (20.0 ns), asynchronous to `clk` | met | met |
-| clock tree | insertion delay at most 2.7 ns at the slow corner, skew at most 0.6 ns | `clk` 2.220 ns, skew 0.513 ns; `pclk` 1.632 ns, 0.321 ns | 2.268 ns, 0.570 ns |
-| static IR drop | at most 3% per rail | 0.06% (sign-off's `ir` passed) | 0.045% |
-| throughput | at least 87.4% of cycles (1080p60 with blanking at two pixels per clock) | 99.91% (CI's bench at b9274f8, same RTL) | 99.91% |
-| power | at most 46.3 mW on the workload at 100 MHz, typical corner (release 1.5's 39.39 mW at the same energy per cycle) | 45.55 mW, the sum of sign-off's instance powers (`power` passed) | 37.77 mW at 85 MHz (3,541 nJ) |
-| die outline | 3288.96 x 1598.94 um (5,258,849.7 um2), core 3268.80 x 1576.26 um, frozen at RTL freeze | as specified; the abstract LEF is release 1.5's byte for byte | as specified |
-| cells | about 31,000 planned, at most 62,000 | 61,483 in the final layout (sign-off's `size` passed) | 40,977, 60,299 |
+Figures of main are from run `route-21` and the sign-off command's runs on it (`signoff-21`, runs/route_21.rst),
+each of its stages on the content of 0520b83. The sign-off step of `make signoff` ran as three runs side by side,
+by group, with `--record`.
+
+| target | specification | main (`route-21`, `signoff-21`) | release 1.6 (`route-18b`, `signoff-18`) | release 1.5 (`route-14`) |
+|---|---|---|---|---|
+| core clock `clk` | 100 MHz (10.000 ns) at the slow corner (1.08 V, 125 C), 5% OCV, 0.35 ns setup uncertainty, hold met at the fast corner | setup WNS +0.152 ns, hold WNS +0.096 ns | setup WNS +0.213 ns, hold WNS +0.099 ns | 85 MHz: +0.382 ns, +0.097 ns |
+| APB clock `pclk` | 50 MHz (20.0 ns), asynchronous to `clk` | met | met | met |
+| clock tree | insertion delay at most 2.7 ns at the slow corner, skew at most 0.6 ns | `clk` 2.151 ns, skew 0.430 ns; `pclk` 1.560 ns, 0.284 ns | `clk` 2.220 ns, skew 0.513 ns; `pclk` 1.632 ns, 0.321 ns | 2.268 ns, 0.570 ns |
+| static IR drop | at most 3% per rail | 0.05% (`ir` passed) | 0.06% (sign-off's `ir` passed) | 0.045% |
+| throughput | at least 87.4% of cycles (1080p60 with blanking at two pixels per clock) | 99.91% (sign-off's bench run `workload` on main's RTL, `signoff-21`) | 99.91% (CI's bench at b9274f8, same RTL) | 99.91% |
+| power | at most 46.3 mW on the workload at 100 MHz, typical corner (release 1.5's 39.39 mW at the same energy per cycle) | 44.22 mW (`power` passed) | 45.55 mW, the sum of sign-off's instance powers (`power` passed) | 37.77 mW at 85 MHz (3,541 nJ) |
+| die outline | 3288.96 x 1598.94 um (5,258,849.7 um2), core 3268.80 x 1576.26 um, frozen at RTL freeze | as specified; the abstract LEF is release 1.4's byte for byte (own check `abstract`) | as specified; the abstract LEF is release 1.5's byte for byte | as specified |
+| cells | about 31,000 planned, at most 62,000 | 66,383 in the final layout, 45,669 with buffers and ties aside (`size` passed) | 61,483 in the final layout (sign-off's `size` passed) | 40,977, 60,299 |
 
 ## Releases
 
@@ -65,40 +67,44 @@ power breakdown of release 1.5.
 
 ## What is closed and what is open
 
-Closed on main's RTL, with no layout: the pairing after two orphans of different geometry. Every orphan keeps its
-own long frame's `WIDTH` and `HEIGHT` in a queue of 31 entries, and the run `pair_two_orphan_heights` fails on
-17519fd for every seed and passes now. The assertion build passes all 46 runs of the bench and the extra bench with
-no assertion fired. Of 39 hand-written mutants of the changed lines (fm-5, runs/route_19.rst), 28 were judged and
-27 killed. The 28th is equivalent, and 11 were not judged because their builds ran past the script's limit.
+Closed on main's RTL (`route-21`): the layout from an empty build folder to GDS and the hand-off views. Its hold
+stage ends after two rounds with no miss on its own extraction (+0.196 ns setup, +0.097 ns hold, largest load
+0.284 pF, no pin over the 0.6 ns transition aim), and a mending session on a bad ECO result is seen to list 20
+misses, which fail the sign-off target. Sign-off's items on route-21 passed: lock, design, size, structure,
+crossings, equivalence, rtl, placement, macros, grid, routing, antenna, power, IR drop, corners, parasitics, slack,
+clocks, electrical, sdc, constrained, exceptions, DRC and LVS. The view comparison passed, and so did the own checks
+`abstract`, `scan_shift`, `reset_xprop`, `clock_tree`, `clock_path`, `sram_loads`, `sram_straps`,
+`floorplan` (with its three open rows), `congestion`, `broadcast` (stall enable +0.342 ns and 0.472 ns, frame
+parameters +3.807 ns and 0.561 ns), `spares`, `clock_power`, `power_breakdown`, `power_floor` and
+`new_line_mutants` (12 of 12 killed). The pairing after two orphans of different geometry is closed on this RTL:
+the run `pair_two_orphan_heights` fails on 17519fd for every seed and passes now, and the assertion build passes all 46
+runs of the bench and the extra bench with no assertion fired. Of 39 hand-written mutants of the changed lines
+(fm-5, runs/route_19.rst), 28 were judged and 27 killed. The 28th is equivalent, and 11 were not judged because
+their builds ran past the script's limit.
 
 Closed on release 1.6 (`route-18b`): the pairing while a stream drops a frame (seven runs, one per input
 sequence, fail on route-17's RTL and pass now), the specification's rules for it, and the own check `broadcast`
 (worst 0.567 ns). Sign-off's items that ran on route-18b passed: lock, design, size, structure, placement,
 crossings, grid, parasitics, electrical, corners, slack, sdc, constrained, exceptions, antenna, equivalence,
-macros, clocks, routing, power and IR drop. The other own checks passed, with the changed-line mutants run on
-their own (12 of 12 killed). Open:
+macros, clocks, routing, power and IR drop. Its `rtl` check failed on an unnamed copy of a state register in
+synthesis, which main keeps named (runs/route_19.rst), and its DRC and gate-level simulation did not finish. Open:
 
-- Main's RTL has no finished layout and no sign-off. Route-21 (runs/route_21.rst) is main's RTL built by
-  `make hold` from an empty build folder with the flow of a02b8fb. Its ECO repair's incremental global routing
-  stops with GRT-0183 (heap underflow during 3D maze routing) on a split net across a history bank, and the
-  session routes every net globally. Nets keep their guides from the start of the session where their pins lie
-  inside them, and the ECO result reads +0.194 ns setup and +0.097 ns hold on the flow's own extraction, with 44
-  pins over the 0.6 ns transition aim (up to 3.73 ns) and one read pin at 68.5 fF. A few nets whose cells moved
-  still run around a bank. The hold stage, which now repairs in rounds, left no miss after its first round
-  (+0.196 ns setup, +0.097 ns hold, largest load 0.284 pF) and three pins up to 0.609 ns over the 0.6 ns aim, and
-  its second round was running at commit time. No later stage, view or sign-off item has judged main's RTL. Sign-off's bench on main's RTL reads
-  14 of 16 at 10 ns, with the two misses below.
+- Route-21 is not signed off. Its function run (bench, coverage, mutants and gate-level simulation) was still
+  running at commit time, and its bench had passed `staggers` and `workload`. The rows of `signoff/pending` for
+  the bench runs `reset_edges` and `reset_seen`, coverage, mutants and gate-level simulation stand as before. The
+  own check `sustained_run` failed, because it reads the bench logs from the first run's folder, and
+  `multicycle_mutants` was still running. The split run's `goals` check read no bench throughput,
+  which only a run with the bench measures, and the decks run's `record` check had no figure to record. The
+  main run wrote its 14 figures to `runs/signoff.csv`.
 - The orphan geometry queue (608 flops, about 70,000 um2 after the scan swap) does not fit the frozen outline at
-  the plan's densities: on route-20's placement utilization reads 59.0% against 52% +/- 3, the channel 70.4% and
-  column 4 67.1% against about 65%. All three stand open in `signoff/pending`. No cheaper storage fits (run area-1,
-  runs/area_1.rst). A queue in flops needs 589 entry flops, about 37,400 um2, and the macros' read enables hold
-  in a stall, in which the count can rise to 31 and fall to 0 again.
-- Sign-off on route-18b is not complete. Its `rtl` check failed: 56 differences from the RTL in 64 random runs,
-  all in `u_blend` contrast registers in cycle 0. The cause is an unnamed copy of the stream inputs' state register
-  in synthesis, which sent the check to an optimised reading of the RTL that ties unreset registers to 0; the
-  netlists match the RTL, and main keeps the register named (runs/route_19.rst). LVS passed. DRC did not finish,
-  and gate-level simulation and a full run with `--record` did not run, so `runs/signoff.csv` is still route-17's. The own checks that read sign-off's power results
-  (`clock_power`, `power_breakdown`, `sustained_run`) did not run either.
+  the plan's densities: on route-21's placement, as on route-20's, utilization reads 59.0% against 52% +/- 3, the
+  channel 70.4% and column 4 67.1% against about 65%. All three stand open in `signoff/pending`. No cheaper
+  storage fits (run area-1, runs/area_1.rst). A queue in flops needs 589 entry flops, about 37,400 um2, and the
+  macros' read enables hold in a stall, in which the count can rise to 31 and fall to 0 again.
+- The spare stage's diode round placed two diodes 45 and 91 um from their loads on the scan enable net of three
+  orphan queue clock gate cells (`net33615`), in the full channel, and the flow's own extraction reads 0.73 ns
+  there against its 0.6 ns aim. No stage after the hold stage repairs transition, and sign-off does not time the
+  net, because `scan_en` is held constant in both modes.
 - The pairing and `STATUS` runs (41, `pair_*` and `status_burst`) are an extra bench in `signoff/gila_hdr.toml`,
   because design.json already holds sign-off's limit of twelve runs. Sign-off runs an extra bench only in coverage
   and mutants, which are open at 10 ns, and not at a release, so the assertion simulation in `make ci` runs them at
@@ -157,8 +163,9 @@ is never committed.
 - `ID` stays 0x47480101 although the mend changes what `STATUS` and the pairing show after framing errors; the
   register map is unchanged.
 - Every stage that routes again lists the pins it leaves over the flow's 0.6 ns transition aim on its own
-  extraction (R-24): in route-18 the ECO left 20, the hold stage and each mending session 5, which only sign-off's
-  Liberty limits and the own check `broadcast` judge further. The ECO stage also lists the SRAM read pins' loads
+  extraction (R-24): in route-21 the ECO left 44, the hold stage none, and the spare and leaf stages 7 on one scan
+  enable net. Only sign-off's Liberty and SDC limits and the own check `broadcast` judge them further, and sign-off
+  leaves out nets that the modes hold constant, such as `scan_en`. The ECO stage also lists the SRAM read pins' loads
   after its reroute. The hold stage splits a read net only over the SRAM's 64 fF limit, not over the own check's
   57.6 fF, so the own check `sram_loads` judges the range between them.
 - The incremental global routing of the ECO repair stops with GRT-0183 on a split net across a history bank, so
@@ -194,9 +201,9 @@ is never committed.
   assertions check.
 - The spare stage's routing moves neighbours of the new tie nets (358 nets by up to 14 um in route-11). The strip
   groups are 414 to 544 um from a free register clock leaf, the tied spare registers show as unclocked to
-  OpenSTA's own setup check, and the planner's greedy cover is not shown to be minimal. Where the hold stage
-  leaves no fill run for a spare register near some cells, the plan shifts a combinational cell along its row
-  (two in route-18, by 5.28 and 12.00 um).
+  OpenSTA's own setup check, and the planner's greedy cover is not shown to be minimal. Where no fill run near
+  some cells holds a spare register, the plan shifts up to four combinational cells of a row together to open one
+  (32 cells in route-21, by up to 15.36 um), and their nets are routed again.
 - The clock tree is built on the placement, and a leaf's registers can end far apart after repair. The leaf
   stage splits leaves by routed wire length (over 1,000 um), not by their slew, which sign-off judges.
 - The written SDC keeps the slow corner's reference registers, and sign-off takes others at the fast corner.

@@ -272,7 +272,8 @@ Seventeen passed: ``abstract`` and ``abstract_changed``, ``scan_shift``,
 ``power_floor_raised``. ``sustained_run`` failed, because it reads the
 bench logs from the first run's folder and the split sign-off writes
 them to the function run's. ``new_line_mutants`` passed (12 of 12
-killed), and ``multicycle_mutants`` was still running at commit time.
+killed) and ``multicycle_mutants`` passed (2 of 2 caught by the
+assertions), so the own checks ended with 19 passed and 1 failed.
 
 Not checked
 -----------

@@ -75,8 +75,8 @@ crossings, equivalence, rtl, placement, macros, grid, routing, antenna, power, I
 clocks, electrical, sdc, constrained, exceptions, DRC and LVS. The view comparison passed, and so did the own checks
 `abstract`, `scan_shift`, `reset_xprop`, `clock_tree`, `clock_path`, `sram_loads`, `sram_straps`,
 `floorplan` (with its three open rows), `congestion`, `broadcast` (stall enable +0.342 ns and 0.472 ns, frame
-parameters +3.807 ns and 0.561 ns), `spares`, `clock_power`, `power_breakdown`, `power_floor` and
-`new_line_mutants` (12 of 12 killed). The pairing after two orphans of different geometry is closed on this RTL:
+parameters +3.807 ns and 0.561 ns), `spares`, `clock_power`, `power_breakdown`, `power_floor`,
+`new_line_mutants` (12 of 12 killed) and `multicycle_mutants` (2 of 2 caught). The pairing after two orphans of different geometry is closed on this RTL:
 the run `pair_two_orphan_heights` fails on 17519fd for every seed and passes now, and the assertion build passes all 46
 runs of the bench and the extra bench with no assertion fired. Of 39 hand-written mutants of the changed lines
 (fm-5, runs/route_19.rst), 28 were judged and 27 killed. The 28th is equivalent, and 11 were not judged because
@@ -92,8 +92,8 @@ synthesis, which main keeps named (runs/route_19.rst), and its DRC and gate-leve
 - Route-21 is not signed off. Its function run (bench, coverage, mutants and gate-level simulation) was still
   running at commit time, and its bench had passed `staggers` and `workload`. The rows of `signoff/pending` for
   the bench runs `reset_edges` and `reset_seen`, coverage, mutants and gate-level simulation stand as before. The
-  own check `sustained_run` failed, because it reads the bench logs from the first run's folder, and
-  `multicycle_mutants` was still running. The split run's `goals` check read no bench throughput,
+  own check `sustained_run` failed, because it reads the bench logs from the first run's folder, so the sustained
+  run is not recorded for route-21. The split run's `goals` check read no bench throughput,
   which only a run with the bench measures, and the decks run's `record` check had no figure to record. The
   main run wrote its 14 figures to `runs/signoff.csv`.
 - The orphan geometry queue (608 flops, about 70,000 um2 after the scan swap) does not fit the frozen outline at
